@@ -112,3 +112,13 @@ max = 2.0
 [[goal]]
 figure = "bench_clean_cycles_per_sample"
 max = 2.0
+
+# March C- on all ten memories through the TAP in under 20,000 core cycles
+[[goal]]
+figure = "bench_bist_cycles"
+max = 19999
+
+# die outline frozen with the RTL: 2523 x 2281 um, from 52% utilization of what the notch, macros and halos leave
+[[goal]]
+figure = "die_area_um2"
+max = 5755000
