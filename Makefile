@@ -46,8 +46,29 @@ early: $(PLACED_DEF)
 check-scan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_scan.py --report $(FLOW_REPORTS)/scan_chains.txt --def $(PLACED_DEF) --enable-fanout 8
 
+# Scan shift through the routed netlist, with no delay and with the delays
+# of the slow and fast corners, and with three faults that must fail
+# The delays are written afresh every time, because FLOW_RESULTS can name
+# another layout than the last run's.
+SCAN_SIM_DIR = $(PROJECT_DIR)/build/handoff/scan_sim
+SCAN_SDF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+SCAN_DELAYS_slow_1p08V_125C = max
+SCAN_DELAYS_fast_1p32V_m40C = min
+
+define write_sdf
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	SDF_SDC=constraints/plb_shift.sdc SDF_FILE=$(SCAN_SIM_DIR)/$(1).sdf SDF_LIBS="$(call CORNER_LIBS,$(1))" \
+	$(PNR_CMD) scripts/write_sdf.tcl > $(SCAN_SIM_DIR)/$(1).sdf.log 2>&1; \
+	status=$$?; grep "^write_sdf:" $(SCAN_SIM_DIR)/$(1).sdf.log; exit $$status
+
+endef
+
 scan-sim:
-	$(PYTHON) scripts/scan_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(FLOW_REPORTS)/scan_chains.txt --broken
+	mkdir -p $(SCAN_SIM_DIR)
+	$(foreach corner,$(SCAN_SDF_CORNERS),$(call write_sdf,$(corner)))
+	$(PYTHON) scripts/scan_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(FLOW_REPORTS)/scan_chains.txt \
+	  --out $(SCAN_SIM_DIR) --faults cut,swap,cross \
+	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(SCAN_SIM_DIR)/$(corner).sdf)
 
 # Hand-off views
 VIEW_DIR = $(PROJECT_DIR)/build/views
@@ -58,6 +79,7 @@ VIEW_IO_fast_1p32V_m40C = sg13g2_io_fast_1p32V_3p6V_m40C
 VIEW_MACROS_slow_1p08V_125C = $(MACRO_SLOW_LIBS)
 VIEW_MACROS_typ_1p20V_25C = $(MACRO_TYP_LIBS)
 VIEW_MACROS_fast_1p32V_m40C = $(MACRO_FAST_LIBS)
+CORNER_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(IHP_PLATFORM)/lib/$(VIEW_IO_$(1)).lib $(VIEW_MACROS_$(1))
 
 views: views-layout $(foreach corner,$(VIEW_CORNERS),views-$(corner))
 	ls -l $(VIEW_DIR)

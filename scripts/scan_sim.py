@@ -6,21 +6,55 @@ import os
 import re
 import subprocess
 import sys
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PDK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+TOP = "plb_scan_tb"
+PROBE = "plb_scan_probe"
+SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+LOCKUP = re.compile(r"sg13g2_dl[hl]\w+")
 
 
 def chain_report(path):
-    lengths, order = {}, {}
+    """Read chain lengths and elements in shift order; a lockup latch is listed ahead of the flop it feeds."""
+    lengths, elements = {}, {}
     with open(path) as stream:
         for line in stream:
             words = line.split()
-            if len(words) == 5 and words[2] == "flop":
-                order.setdefault(int(words[0]), []).append(words[3])
+            if len(words) == 5 and words[2] in ("flop", "lockup") and words[0].isdigit():
+                elements.setdefault(int(words[0]), []).append((words[2], words[3]))
             elif words and words[0].isdigit() and "|" in words:
                 lengths[int(words[0])] = int(words[1])
-    return lengths, order
+    return lengths, elements
+
+
+def instances(netlist_text):
+    found = {}
+    for master, name in re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\(", netlist_text, re.M):
+        found[name[1:] if name.startswith("\\") else name] = master
+    return found
+
+
+def check_report(lengths, elements, netlist_text):
+    """Hold the chain report to the netlist: every element there, every scan cell on a chain."""
+    masters = instances(netlist_text)
+    errors = []
+    for chain in sorted(elements):
+        flops = sum(1 for kind, _ in elements[chain] if kind == "flop")
+        if flops != lengths.get(chain):
+            errors.append(f"chain {chain}: report header says {lengths.get(chain)} flops, its list has {flops}")
+        for kind, name in elements[chain]:
+            master = masters.get(name)
+            pattern = SCAN_FLOP if kind == "flop" else LOCKUP
+            if master is None or not pattern.fullmatch(master):
+                errors.append(f"chain {chain}: {kind} {name} is {master or 'missing'} in the netlist")
+    listed = {name for items in elements.values() for _, name in items}
+    for name, master in sorted(masters.items()):
+        if (SCAN_FLOP.fullmatch(master) or LOCKUP.fullmatch(master)) and name not in listed:
+            errors.append(f"{master} {name} is on no chain")
+    others = sorted(name for name, master in masters.items() if re.fullmatch(r"sg13g2_(dfr|dfrbp|dfrbpq)\w*", master))
+    return errors, others
 
 
 def model_files(netlist_text):
@@ -60,60 +94,248 @@ def physical_stubs(netlist_text, files, out_dir):
     return [path]
 
 
-def break_chain(text, flop):
-    """Tie the flop's scan input to its own output, which cuts the chain there."""
-    name = re.escape(flop)
-    match = re.search(r"(?:\\" + name + r"\s+|(?<![\w\\.])" + name + r"\s*)\((.*?)\);", text, re.S)
+def write_probe(elements, period, path):
+    """Write a second top that reads every chain element's output in each shift cycle.
+
+    After the n-th rising edge, flop f of a chain (counting flops only) holds the
+    bit that the testbench drove n - f cycles before. A lockup latch follows the
+    flop before it while the clock is low, and holds that flop's previous bit
+    while the clock is high.
+    """
+    rows, chains, index, kinds = [], [], [], []
+    for chain in sorted(elements):
+        flop = -1
+        for kind, name in elements[chain]:
+            if kind == "flop":
+                flop += 1
+            rows.append(f"  assign q[{len(chains)}] = {TOP}.dut.\\{name} .Q;")
+            chains.append(chain)
+            index.append(flop)
+            kinds.append(1 if kind == "lockup" else 0)
+    count = len(chains)
+    names = ",\n    ".join(f'"{name}"' for chain in sorted(elements) for _, name in elements[chain])
+    text = f"""// Scan element probe, written by scripts/scan_sim.py
+`timescale 1ns / 1ps
+
+module {PROBE};
+
+  localparam int ELEMENTS = {count};
+  localparam real PERIOD = {period};
+  localparam int CHAIN [ELEMENTS] = '{{{", ".join(map(str, chains))}}};
+  localparam int FLOP [ELEMENTS] = '{{{", ".join(map(str, index))}}};
+  localparam bit LATCH [ELEMENTS] = '{{{", ".join(map(str, kinds))}}};
+  localparam string NAME [ELEMENTS] = '{{
+    {names}}};
+
+  wire [ELEMENTS-1:0] q;
+{chr(10).join(rows)}
+
+  bit history [8][$];
+  int checked [ELEMENTS];
+  bit seen_zero [ELEMENTS];
+  bit seen_one [ELEMENTS];
+  int errors;
+  int cycle;
+
+  // Compare every element with the bit it must hold in this phase
+  task automatic compare(input bit high);
+    int position;
+    logic expected;
+    for (int n = 0; n < ELEMENTS; n++) begin
+      if (LATCH[n] && FLOP[n] < 0) position = 0;
+      else if (LATCH[n] && high) position = FLOP[n] + 1;
+      else position = FLOP[n];
+      if (position < history[CHAIN[n]].size()) begin
+        expected = history[CHAIN[n]][position];
+        checked[n]++;
+        if (q[n] === 1'b0) seen_zero[n] = 1'b1;
+        if (q[n] === 1'b1) seen_one[n] = 1'b1;
+        if (q[n] !== expected) begin
+          errors++;
+          if (errors <= 10)
+            $display("probe: chain %0d %s %s is %b in cycle %0d with the clock %s, expected %b", CHAIN[n],
+                     LATCH[n] ? "lockup" : "flop", NAME[n], q[n], cycle, high ? "high" : "low", expected);
+        end
+      end
+    end
+  endtask
+
+  // Record each bit as the first element takes it, then check both clock phases
+  always @(posedge {TOP}.clk) begin
+    cycle++;
+    for (int i = 0; i < 8; i++)
+      history[i].push_front({TOP}.rx_data[i]);
+    #(PERIOD * 0.25);
+    compare(1'b1);
+    #(PERIOD * 0.45);
+    compare(1'b0);
+  end
+
+  final begin
+    int flops;
+    int latches;
+    int idle;
+    int fewest;
+    fewest = 1 << 30;
+    for (int chain = 0; chain < 8; chain++) begin
+      flops = 0;
+      latches = 0;
+      for (int n = 0; n < ELEMENTS; n++) begin
+        if (CHAIN[n] != chain) continue;
+        if (LATCH[n]) latches++;
+        else flops++;
+        if (checked[n] < fewest) fewest = checked[n];
+        if (!(seen_zero[n] && seen_one[n])) begin
+          idle++;
+          if (idle <= 10) $display("probe: chain %0d %s never held both 0 and 1", chain, NAME[n]);
+        end
+      end
+      $display("probe: chain %0d, %0d flops and %0d lockup latches read in every cycle", chain, flops, latches);
+    end
+    $display("probe: %0d elements, each compared %0d times or more, %0d mismatches, %0d never toggled",
+             ELEMENTS, fewest, errors, idle);
+    if (errors == 0 && idle == 0 && fewest >= 64)
+      $display("PROBE PASS: every flop and lockup latch passed its bit");
+    else
+      $error("PROBE FAIL: %0d mismatches, %0d elements that never toggled", errors, idle);
+  end
+
+endmodule
+"""
+    with open(path, "w") as stream:
+        stream.write(text)
+
+
+def find_instance(text, name):
+    escaped = re.escape(name)
+    match = re.search(r"(?:\\" + escaped + r"\s+|(?<![\w\\.])" + escaped + r"\s*)\((.*?)\);", text, re.S)
     if match is None:
-        raise SystemExit(f"FAIL: instance {flop} not found in the netlist")
-    body = match.group(1)
-    q_net = re.search(r"\.Q\(([^()]*)\)", body).group(1)
-    body = re.sub(r"\.SCD\([^()]*\)", lambda _: f".SCD({q_net})", body)
+        raise SystemExit(f"FAIL: instance {name} not found in the netlist")
+    return match
+
+
+def pin_net(text, name, pin):
+    body = find_instance(text, name).group(1)
+    return re.search(r"\." + pin + r"\(([^()]*)\)", body).group(1).strip()
+
+
+def set_pin(text, name, pin, net):
+    match = find_instance(text, name)
+    # An escaped name ends at white space, so keep one before the parenthesis
+    spelled = net + " " if net.startswith("\\") else net
+    body = re.sub(r"\." + pin + r"\([^()]*\)", lambda _: f".{pin}({spelled})", match.group(1))
     return text[:match.start(1)] + body + text[match.end(1):]
 
 
-def simulate(label, netlist, lengths, out_dir, args):
+def flops_of(elements, chain):
+    return [name for kind, name in elements[chain] if kind == "flop"]
+
+
+def cut_chain(text, elements):
+    """Tie a flop's scan input to its own output in the middle of chain 0."""
+    flop = flops_of(elements, 0)[len(flops_of(elements, 0)) // 2]
+    return set_pin(text, flop, "SCD", pin_net(text, flop, "Q")), f"chain 0 cut at {flop}"
+
+
+def swap_flops(text, elements):
+    """Exchange two neighbouring flops in the middle of chain 6, which keeps its length."""
+    flops = flops_of(elements, 6)
+    middle = len(flops) // 2
+    before, first, second, after = flops[middle - 1:middle + 3]
+    into_first = pin_net(text, first, "SCD")
+    text = set_pin(text, second, "SCD", into_first)
+    text = set_pin(text, first, "SCD", pin_net(text, second, "Q"))
+    text = set_pin(text, after, "SCD", pin_net(text, first, "Q"))
+    return text, f"chain 6 with {first} and {second} swapped"
+
+
+def cross_chains(text, elements):
+    """Cross chains 2 and 3 in their middles, so each ends on the other's tail."""
+    one = flops_of(elements, 2)[len(flops_of(elements, 2)) // 2]
+    other = flops_of(elements, 3)[len(flops_of(elements, 3)) // 2]
+    into_one, into_other = pin_net(text, one, "SCD"), pin_net(text, other, "SCD")
+    text = set_pin(text, one, "SCD", into_other)
+    text = set_pin(text, other, "SCD", into_one)
+    return text, f"chains 2 and 3 crossed at {one} and {other}"
+
+
+FAULTS = {"cut": cut_chain, "swap": swap_flops, "cross": cross_chains}
+
+
+def simulate(label, netlist, lengths, probe, out_dir, args, sdf=None):
     text = open(netlist).read()
-    files = [os.path.join(ROOT, "tb/scan/plb_scan_tb.sv"), netlist] + model_files(text)
+    files = [os.path.join(ROOT, "tb/scan/plb_scan_tb.sv"), probe, netlist] + model_files(text)
     for path in files:
         if not os.path.isfile(path):
             print(f"FAIL: {path} not found")
-            return None
-    files += physical_stubs(text, files[2:], out_dir)
+            return None, []
+    files += physical_stubs(text, files[3:], out_dir)
     file_list = os.path.join(out_dir, f"{label}.f")
     with open(file_list, "w") as stream:
         stream.write("\n".join(files) + "\n")
     plusargs = [f"+scan_length_{i}={lengths[i]}" for i in sorted(lengths)] + [f"+seed={args.seed}"]
-    command = args.simulator.split() + [file_list, "plb_scan_tb"] + plusargs
+    if sdf:
+        delays, path = sdf
+        command = args.sdf_simulator.split() + [f"{delays}:{TOP}.dut={path}"]
+    else:
+        command = args.simulator.split()
+    command += [file_list, TOP, "--top", PROBE] + plusargs
     log = os.path.join(out_dir, f"{label}.log")
-    print(f"Simulating {label}: {netlist}")
+    print(f"Simulating {label}: {netlist}" + (f", {delays} delays of {path}" if sdf else ", zero delay"))
+    start = time.time()
     with open(log, "w") as stream:
+        stream.write(" ".join(command) + "\n")
         try:
             result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                     timeout=args.timeout)
         except (OSError, subprocess.TimeoutExpired) as error:
             print(f"FAIL: simulator did not run: {error}")
-            return None
+            return None, []
         stream.write(result.stdout)
-    for line in result.stdout.splitlines():
-        if re.match(r"\s*(Shifting|chain \d|PASS|.*mismatch|.*failed)", line):
-            print("  " + line.strip())
-    passed = result.returncode == 0 and "PASS: every chain shifts" in result.stdout
-    print(f"  {label}: simulator exit {result.returncode}, {'pass' if passed else 'fail'}; log in {log}")
-    return passed
+    lines = [line.strip() for line in result.stdout.splitlines()
+             if re.match(r"\s*(Shifting|chain \d|PASS|PROBE|probe:|.*mismatch|.*failed|.*[Vv]iolation|.*SDF)", line)]
+    for line in lines[:40]:
+        print("  " + line)
+    if "Shifting" not in result.stdout:
+        print(f"  {label}: the simulation did not start (exit {result.returncode}); see {log}")
+        return None, [f"{label}: did not start"]
+    shifted = "PASS: every chain shifts" in result.stdout
+    probed = "PROBE PASS" in result.stdout
+    passed = result.returncode == 0 and shifted and probed
+    summary = (f"{label}: simulator exit {result.returncode}, end-to-end {'pass' if shifted else 'fail'}, "
+               f"probe {'pass' if probed else 'fail'}, {time.time() - start:.0f} s")
+
+    # Require the delays on every cell and no timing check violated
+    if sdf:
+        annotated = re.search(r"cells (\d+)/(\d+) matched .*parse errors (\d+)", result.stdout)
+        violations = re.search(r"timing checks .*?: (\d+) violation", result.stdout)
+        if not annotated or annotated.group(1) != annotated.group(2) or annotated.group(3) != "0":
+            summary += ", SDF not annotated on every cell"
+            passed = False
+        if not violations or violations.group(1) != "0":
+            summary += f", {violations.group(1) if violations else 'unknown'} timing check violations"
+            passed = False
+    print("  " + summary)
+    quoted = [line for line in lines if re.match(r"(\[sdf\]|\[tchk\]|PASS|PROBE|FATAL|ERROR|probe: \d+ elements)", line)]
+    quoted += [line for line in lines if re.match(r"(probe: chain \d+ (flop|lockup) |chain \d+ cycle )", line)][:2]
+    return passed, [summary] + quoted
 
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("--netlist", required=True, help="flat gate-level netlist of plb_chip")
     parser.add_argument("--report", required=True, help="chain report of the stitching step")
-    parser.add_argument("--out", default=os.path.join(ROOT, "build/scan/sim"))
+    parser.add_argument("--out", default=os.path.join(ROOT, "build/handoff/scan_sim"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each simulation")
+    parser.add_argument("--period", type=float, default=40.0, help="shift clock period of the testbench, ns")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each simulation")
     parser.add_argument("--simulator", default=os.environ.get("SIM_GATE", os.path.join(ROOT, "tools/sim_gate.sh")),
                         help="command that takes a file list, a top and plusargs")
-    parser.add_argument("--broken", action="store_true",
-                        help="also cut chain 0 in a copy of the netlist and require that run to fail")
+    parser.add_argument("--sdf-simulator", default=os.path.join(ROOT, "tools/sim_gate_sdf.sh"),
+                        help="command that takes DELAYS:SCOPE=SDF, then what --simulator takes")
+    parser.add_argument("--sdf", action="append", default=[], metavar="CORNER=DELAYS:FILE",
+                        help="also run with delays from an SDF file, e.g. slow=max:slow.sdf")
+    parser.add_argument("--faults", default="", help="comma-separated faults that must fail: cut, swap, cross")
     args = parser.parse_args()
 
     for path in (args.netlist, args.report):
@@ -121,30 +343,73 @@ def main():
             print(f"FAIL: {path} not found")
             return 1
     os.makedirs(args.out, exist_ok=True)
-    lengths, order = chain_report(args.report)
-    if len(lengths) != 8:
+    record = [f"netlist {args.netlist}", f"report {args.report}"]
+
+    # Hold the chain report to the netlist
+    lengths, elements = chain_report(args.report)
+    if len(lengths) != 8 or sorted(elements) != list(range(8)):
         print(f"FAIL: the report lists {len(lengths)} chains")
         return 1
-
-    passed = simulate("scan_shift", args.netlist, lengths, args.out, args)
-    if not passed:
-        print("FAIL: scan shift")
+    netlist_text = open(args.netlist).read()
+    errors, others = check_report(lengths, elements, netlist_text)
+    for error in errors[:20]:
+        print(f"  {error}")
+    if errors:
+        print(f"FAIL: {len(errors)} differences between the chain report and the netlist")
         return 1
+    for chain in sorted(elements):
+        latches = [name for kind, name in elements[chain] if kind == "lockup"]
+        line = f"chain {chain}: {lengths[chain]} flops, {len(latches)} lockup latches {' '.join(latches)}".rstrip()
+        print(line)
+        record.append(line)
+    line = (f"{sum(lengths.values())} scan flops on 8 chains, the report matches the netlist; "
+            f"{len(others)} flops off the chains, {len([n for n in others if 'u_tap' in n or 'u_tck_reset' in n])} "
+            f"of them in the TAP and its reset synchronizer")
+    print(line)
+    record.append(line)
 
-    # Cut chain 0 in the middle, which must make the test fail
-    if args.broken:
-        flop = order[0][len(order[0]) // 2]
-        broken = os.path.join(args.out, "broken_chain.v")
-        with open(broken, "w") as stream:
-            stream.write(break_chain(open(args.netlist).read(), flop))
-        print(f"Cutting chain 0 at {flop}")
-        if simulate("broken_chain", broken, lengths, args.out, args) is not False:
-            print("FAIL: the cut chain was not detected")
+    probe = os.path.join(args.out, "scan_probe.sv")
+    write_probe(elements, args.period, probe)
+    failed = []
+
+    # Shift through the netlist as written, without and with delays
+    runs = [("scan_shift", None)]
+    for item in args.sdf:
+        corner, _, rest = item.partition("=")
+        delays, _, path = rest.partition(":")
+        if not os.path.isfile(path):
+            print(f"FAIL: {path} not found")
             return 1
-        print("  the cut chain was detected")
+        runs.append((f"scan_shift_{corner}", (delays, path)))
+    for label, sdf in runs:
+        passed, lines = simulate(label, args.netlist, lengths, probe, args.out, args, sdf)
+        record += lines
+        if not passed:
+            failed.append(label)
 
-    print("PASS: scan shift through every chain")
-    return 0
+    # Plant each fault in a copy of the netlist, which must fail
+    for fault in filter(None, args.faults.split(",")):
+        text, what = FAULTS[fault](netlist_text, elements)
+        broken = os.path.join(args.out, f"fault_{fault}.v")
+        with open(broken, "w") as stream:
+            stream.write(text)
+        print(f"Fault {fault}: {what}")
+        passed, lines = simulate(f"fault_{fault}", broken, lengths, probe, args.out, args)
+        record += [f"fault {fault}: {what}"] + lines
+        if passed is not False:
+            print(f"  FAIL: fault {fault} was not detected")
+            failed.append(f"fault_{fault}")
+        else:
+            print(f"  fault {fault} detected")
+            record.append(f"fault {fault} detected")
+
+    verdict = f"FAIL: scan simulation: {', '.join(failed)}" if failed else "PASS: scan shift through every chain"
+    record.append(verdict)
+    with open(os.path.join(args.out, "excerpt.txt"), "w") as stream:
+        stream.write("\n".join(record) + "\n")
+    print(f"Excerpt for the run record in {os.path.join(args.out, 'excerpt.txt')}")
+    print(verdict)
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
