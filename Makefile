@@ -12,7 +12,7 @@ include tools/verify.mk
 
 PYTHON ?= python3
 
-.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim signoff views views-layout layout-picture clean
+.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim pinout signoff views views-layout layout-picture clean
 
 help:
 	@echo "make ci            what CI runs: model, lock, design, bench, mutants, flow to placement, checks"
@@ -69,6 +69,11 @@ scan-sim:
 	$(PYTHON) scripts/scan_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(FLOW_REPORTS)/scan_chains.txt \
 	  --out $(SCAN_SIM_DIR) --faults cut,swap,cross \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(SCAN_SIM_DIR)/$(corner).sdf)
+
+# Pinout of the final layout
+pinout: $(FLOW_RESULTS)/6_final.def
+	$(PYTHON) scripts/pinout.py $< doc/pinout.rst \
+	  --lef $(IHP_PLATFORM)/lef/sg13g2_io.lef $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 
 # Hand-off views
 VIEW_DIR = $(PROJECT_DIR)/build/views

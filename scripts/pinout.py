@@ -1,35 +1,48 @@
 #!/usr/bin/env python3
-# Pinout from the placed pad ring
-"""Write the chip's pinout, side by side, from the pad instances of a DEF."""
+"""Pinout from the final layout"""
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
-SUPPLY_NAMES = {"vdd": "core VDD", "vss": "core VSS", "iovdd": "I/O VDD", "iovss": "I/O VSS"}
+SUPPLIES = {"VDD": ("core VDD", "VDD, 1.2 V"), "VSS": ("core VSS", "VSS, 0 V"),
+            "IOVDD": ("I/O VDD", "IOVDD, 3.3 V"), "IOVSS": ("I/O VSS", "IOVSS, 0 V")}
+PADS = 76
+SWAPPED = {"E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90"}
+
+
+def lef_macros(paths):
+    macros = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([^;]+);", body)
+            macros[name] = {"size": tuple(map(float, size.groups())) if size else None,
+                            "class": kind.group(1).split() if kind else []}
+    return macros
 
 
 def read_def(path):
     text = Path(path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    pads = []
-    for match in re.finditer(r"-\s+(u_pad_\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text):
-        name, master, x, y, orient = match.groups()
-        pads.append((name, master, int(x) / units, int(y) / units, orient))
-    return [v / units for v in die], pads
+    die = [int(value) / units for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    placed = {}
+    for name, master, x, y, orient in re.findall(
+            r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components):
+        if name.startswith(("u_pad_", "IO_BOND_u_pad_")):
+            placed[name] = (master, int(x) / units, int(y) / units, orient)
 
-
-def signal_name(instance):
-    name = instance[len("u_pad_"):]
-    kind = re.match(r"(iovdd|iovss|vdd|vss)_\d+$", name)
-    if kind:
-        return SUPPLY_NAMES[kind.group(1)]
-    bus = re.match(r"(.+)_(\d+)$", name)
-    if bus and bus.group(1) in ("dac_data", "rx_data", "clean_data"):
-        return f"{bus.group(1)}[{bus.group(2)}]"
-    return name
+    # Find each pad's net: a port for a signal pad, a supply net for a supply pad
+    nets = {}
+    special = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
+    for net, body in re.findall(r"^\s*-\s+(\S+)(.*?);\s*$", special, re.M | re.S):
+        for instance in re.findall(r"\(\s*(u_pad_\S+|IO_BOND_u_pad_\S+)\s+pad\s*\)", body):
+            nets.setdefault(instance.removeprefix("IO_BOND_"), net)
+    return die, placed, nets
 
 
 def side_of(die, x, y):
@@ -38,39 +51,91 @@ def side_of(die, x, y):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the pinout of the pad ring from the final DEF.")
     parser.add_argument("def_file")
     parser.add_argument("output")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF of the pad cells and the bond pad")
     arguments = parser.parse_args()
 
-    die, pads = read_def(arguments.def_file)
-    if len(pads) != 76:
-        print(f"pinout: FAIL {len(pads)} pads in {arguments.def_file}, expected 76")
-        return 1
-    sides = {"south": [], "east": [], "north": [], "west": []}
-    for name, master, x, y, orient in pads:
+    macros = lef_macros(arguments.lef)
+    die, placed, nets = read_def(arguments.def_file)
+    pads = sorted(name for name in placed if name.startswith("u_pad_"))
+    print(f"pinout: {len(pads)} pads and {sum(n.startswith('IO_BOND_') for n in placed)} bond pads "
+          f"in {arguments.def_file}")
+    errors = []
+    if len(pads) != PADS:
+        errors.append(f"{len(pads)} pads, expected {PADS}")
+
+    rows = []
+    for pad in pads:
+        master = placed[pad][0]
+        bond = placed.get("IO_BOND_" + pad)
+        net = nets.get(pad)
+        if bond is None or net is None or master not in macros:
+            errors.append(f"{pad}: bond pad {'found' if bond else 'missing'}, net {net or 'missing'}, "
+                          f"cell {master} {'known' if master in macros else 'not in the LEF'}")
+            continue
+
+        # Take the bond pad's centre, turning its outline with its orientation
+        width, height = macros[bond[0]]["size"]
+        if bond[3] in SWAPPED:
+            width, height = height, width
+        x, y = bond[1] + width / 2, bond[2] + height / 2
         side = side_of(die, x, y)
-        along = x if side in ("south", "north") else y
-        sides[side].append((along, name, master))
+
+        kind = macros[master]["class"][-1].lower()
+        drive = re.search(r"(\d+)mA", master)
+        if kind == "power":
+            signal, supply = SUPPLIES[net]
+            direction = "supply"
+        else:
+            signal, supply = net, "IOVDD"
+            direction = kind
+        rows.append({"pad": pad, "signal": signal, "side": side, "x": x, "y": y, "direction": direction,
+                     "drive": f"{drive.group(1)} mA" if drive else "", "supply": supply, "cell": master})
+    if errors:
+        for error in errors:
+            print(f"pinout: {error}")
+        print("pinout: FAIL")
+        return 1
+
+    # Number the ring counterclockwise from the south-west corner
+    order = {"south": lambda row: (0, row["x"]), "east": lambda row: (1, row["y"]),
+             "north": lambda row: (2, -row["x"]), "west": lambda row: (3, -row["y"])}
+    rows.sort(key=lambda row: order[row["side"]](row))
+    counts = {side: sum(row["side"] == side for row in rows) for side in order}
 
     lines = [
         "..",
-        "   generated by scripts/pinout.py from the final DEF; do not edit",
+        "   generated by scripts/pinout.py from the final DEF (make pinout); do not edit",
         "",
         "Pseudolite beacon generator: pinout",
         "===================================",
         "",
-        f"The die is {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um. Positions give the pad cell's lower-left corner along its side, counted from the die's west edge on the south and north sides and from its south edge on the west and east sides.",
+        f"The die is {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, with its origin at the south-west corner. "
+        f"The ring holds {len(rows)} pads: {counts['south']} on the south side, {counts['east']} on the east, "
+        f"{counts['north']} on the north and {counts['west']} on the west. They are numbered counterclockwise "
+        "from the south-west corner, as seen from above, and each position is the centre of the pad's "
+        "70 x 70 um bond pad in die coordinates.",
+        "",
+        "The supply column gives the net that a supply pad carries, or the supply of a signal pad's driver and "
+        "receiver: every signal pad switches at 3.3 V between IOVDD and IOVSS, and its core side runs from VDD "
+        "and VSS. Outputs are the kit's 16 mA output cells, inputs its plain input cells.",
         "",
     ]
-    for side in ("south", "east", "north", "west"):
+    for side in order:
         title = f"{side.capitalize()} side"
         lines += [title, "-" * len(title), "", ".. list-table::", "   :header-rows: 1", "",
-                  "   * - Position (um)", "     - Signal", "     - Pad cell"]
-        for along, name, master in sorted(sides[side]):
-            lines += [f"   * - {along:.1f}", f"     - ``{signal_name(name)}``", f"     - {master}"]
+                  "   * - Pad", "     - Signal", "     - x (um)", "     - y (um)", "     - Direction",
+                  "     - Drive", "     - Supply", "     - Pad cell", "     - Instance"]
+        for number, row in enumerate(rows, start=1):
+            if row["side"] != side:
+                continue
+            lines += [f"   * - {number}", f"     - ``{row['signal']}``", f"     - {row['x']:.1f}",
+                      f"     - {row['y']:.1f}", f"     - {row['direction']}", f"     - {row['drive']}".rstrip(),
+                      f"     - {row['supply']}", f"     - {row['cell']}", f"     - ``{row['pad']}``"]
         lines.append("")
-        print(f"pinout: {side} {len(sides[side])} pads")
+        print(f"pinout: {side} {counts[side]} pads")
     Path(arguments.output).write_text("\n".join(lines))
     print(f"pinout: wrote {arguments.output}")
     return 0
