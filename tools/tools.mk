@@ -15,5 +15,6 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
 
 # Layout sessions of the project's own scripts
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads 8
+PNR_CMD_SMALL = $(PNR_EXE) -exit -no_init -threads 4
 
 endif
