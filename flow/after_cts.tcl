@@ -3,6 +3,7 @@
 # Read the constraints again on the built tree
 # Port budgets that count from the clock's arrival at the registers take their
 # reference from the tree, so the constraints are read once it stands.
+set ::repair_estimate -placement
 source [file join [file dirname [info script]] test_modes.tcl]
 estimate_parasitics -placement
 

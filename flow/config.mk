@@ -17,6 +17,9 @@ export ADDITIONAL_SLOW_LIBS = $(MACRO_SLOW_LIBS)
 export ADDITIONAL_FAST_LIBS = $(MACRO_FAST_LIBS)
 export ADDITIONAL_TYP_LIBS = $(MACRO_TYP_LIBS)
 
+# Wire parasitics of the estimates, scaled by corner as sign-off's extraction is
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Bar the pads from repair, beside the platform's own list
 export DONT_USE_CELLS = sg13g2_IOPad*
 

@@ -20,3 +20,22 @@ foreach sdc_file $::env(TEST_SDC_FILES) {
 }
 set_mode layout
 puts "test_modes: timing [llength [sta::scenes]] scenes"
+
+# Repair setup and hold each at its own corner's wire loads
+# With both corners in one session the estimates give every corner the same
+# wire capacitance, so hold at the fast corner would be judged with the slow
+# corner's loads and come out about 50 ps better than sign-off finds it.
+if {![info exists ::repair_estimate]} {
+  set ::repair_estimate -global_routing
+}
+if {[info procs ::repair_timing_both_corners] eq ""} {
+  rename ::repair_timing_helper ::repair_timing_both_corners
+  proc ::repair_timing_helper {args} {
+    ::repair_timing_both_corners -setup {*}$args
+    layer_rc_for fast
+    estimate_parasitics $::repair_estimate
+    ::repair_timing_both_corners -hold {*}$args
+    layer_rc_for slow
+    estimate_parasitics $::repair_estimate
+  }
+}
