@@ -15,3 +15,27 @@ set_false_path -from [get_ports {test_mode scan_en}]
 source [file join [file dirname [info script]] plb_ports.tcl]
 source [file join [file dirname [info script]] plb_jtag.tcl]
 source [file join [file dirname [info script]] plb_functional.tcl]
+
+# Receive-domain clock mux
+# With test_mode free the mux passes rx_clk and clk alike, so each input gets a
+# generated clock at the mux output, and the two never run at once. The tree
+# builder stops on two clocks at one pin, so they are made once the tree stands.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set rx_mux u_core.u_clocks.u_rx_clock_mux.u_mux
+  create_generated_clock -name rx_domain_rx -master_clock rx_clk -combinational \
+    -source [get_pins $rx_mux/A0] [get_pins $rx_mux/X]
+  create_generated_clock -name rx_domain_core -master_clock clk -combinational -add \
+    -source [get_pins $rx_mux/A1] [get_pins $rx_mux/X]
+  set_clock_groups -physically_exclusive -group rx_domain_rx -group rx_domain_core
+
+  # The receive domain on rx_clk crosses to the core as in the functional mode,
+  # through the Gray pointer's synchronizer and the receive reset synchronizer.
+  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rx_domain_rx] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks rx_domain_rx] -to [get_clocks clk]
+  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rx_domain_rx]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_domain_rx]
+
+  # The receive bus is timed on rx_clk only while test_mode is low. With it high
+  # the bus carries scan data, which the shift mode times against clk.
+  set_false_path -from [get_clocks rx_clk] -to [get_clocks rx_domain_core]
+}
