@@ -83,3 +83,48 @@ picture: $(FLOW_RESULTS)/3_place.odb
 check-floorplan:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan
+
+# Final timing of every mode at every corner
+# The routed layout is extracted as sign-off extracts it, capacitance is scaled
+# by corner, and each corner and mode is timed in a session of its own.
+FINAL_TIMING_DIR = $(FLOW_REPORTS)/final_timing
+FINAL_LEF_FILES = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
+FINAL_MODES = func shift capture bist
+FINAL_LIBS_slow = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(IHP_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(MACRO_SLOW_LIBS)
+FINAL_LIBS_typ = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(IHP_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(MACRO_TYP_LIBS)
+FINAL_LIBS_fast = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(IHP_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(MACRO_FAST_LIBS)
+FINAL_CAP_SCALE_slow = 1.12
+FINAL_CAP_SCALE_typ = 1.0
+FINAL_CAP_SCALE_fast = 0.88
+SIGNOFF_REPORT ?=
+
+.PHONY: final-timing
+
+$(FINAL_TIMING_DIR)/nominal.spef: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(FINAL_TIMING_DIR)
+	LEF_FILES="$(FINAL_LEF_FILES)" DEF_FILE=$< SPEF_FILE=$@.tmp \
+	RCX_RULES=$(IHP_PLATFORM)/IHP_rcx_patterns.rules \
+	openroad -exit -no_init -no_splash -threads 8 $(FLOW_DIR)/extract.tcl > $(FINAL_TIMING_DIR)/extract.log 2>&1 \
+	  || { tail -n 20 $(FINAL_TIMING_DIR)/extract.log; exit 1; }
+	mv $@.tmp $@
+
+$(FINAL_TIMING_DIR)/%.spef: $(FINAL_TIMING_DIR)/nominal.spef
+	python3 $(PROJECT_DIR)/scripts/corner_spef.py $< $@ --cap-scale $(FINAL_CAP_SCALE_$*)
+
+final-timing-%: $(FINAL_TIMING_DIR)/%.spef $(FLOW_RESULTS)/6_final.odb
+	for mode in $(FINAL_MODES); do \
+	  CORNER_LIBS="$(FINAL_LIBS_$*)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$< \
+	  MODE_SDC=$(PROJECT_DIR)/constraints/plb_$$mode.sdc TIMING_NAME=$${mode}_$* TIMING_DIR=$(FINAL_TIMING_DIR) \
+	  $(PNR_CMD_SMALL) $(FLOW_DIR)/final_timing.tcl > $(FINAL_TIMING_DIR)/$${mode}_$*.log 2>&1 \
+	    || { tail -n 20 $(FINAL_TIMING_DIR)/$${mode}_$*.log; exit 1; }; \
+	  grep '^final_timing:' $(FINAL_TIMING_DIR)/$${mode}_$*.log; \
+	done
+
+final-timing:
+	rm -f $(FINAL_TIMING_DIR)/*.tsv
+	$(MAKE) --no-print-directory -j 3 final-timing-slow final-timing-typ final-timing-fast
+	python3 $(PROJECT_DIR)/scripts/timing_table.py $(FINAL_TIMING_DIR) --output $(FINAL_TIMING_DIR)/table.rst \
+	  $(if $(SIGNOFF_REPORT),--signoff $(SIGNOFF_REPORT))

@@ -1,0 +1,23 @@
+# Final timing of one corner in one mode
+
+# Each session loads one corner and one mode, as sign-off does, because with
+# several corners a generated clock's latency and a SPEF read once mix them.
+foreach library $::env(CORNER_LIBS) {
+  read_liberty $library
+}
+read_db $::env(ODB_FILE)
+read_spef $::env(SPEF_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+# Report the worst slacks and paths
+set name $::env(TIMING_NAME)
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set out [open $::env(TIMING_DIR)/$name.tsv w]
+puts $out [format "%s\t%.4f\t%.4f" $name $setup $hold]
+close $out
+puts [format "final_timing: %s setup %.3f hold %.3f" $name $setup $hold]
+report_checks -path_delay min -group_path_count 3 -digits 4 > $::env(TIMING_DIR)/${name}_hold.rpt
+report_checks -path_delay max -group_path_count 3 -digits 4 > $::env(TIMING_DIR)/${name}_setup.rpt
