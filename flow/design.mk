@@ -64,8 +64,9 @@ SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g
 # beside the delay buffer (702.83 um), so 1,846.11 um. The height then gives
 # back what the width gained. Width is rounded up to 4 sites (1.92 um) and
 # height to 4 rows (15.12 um), so that the notch edges lie on the site and row
-# grid. The first synthesis gave A = 521,564 um2 and R = 4,735.
-SYNTH_CELL_AREA ?= 521564
+# grid. The trial synthesis with three taps (run r01) gave A = 520,906 um2 and
+# R = 4,735.
+SYNTH_CELL_AREA ?= 520906
 SYNTH_REGISTERS ?= 4735
 CORE_SIZE := $(shell awk -v a=$(SYNTH_CELL_AREA) -v r=$(SYNTH_REGISTERS) 'BEGIN { \
   c = (a + 15 * r) * 1.15; f = c / 0.52; l = f + 883079 + 571957; b = l * 16 / 15; \
