@@ -3,6 +3,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG = signoff/plb.toml
 SIGNOFF_OUT = build/signoff
+SIGNOFF_FLAGS ?=
 
 # Scan chain ends, shared with functional outputs
 EQUIV_SCAN_OUTPUTS = dac_data[7:0]
@@ -136,9 +137,45 @@ ci:
 signoff: model-check
 	$(MAKE) place
 	$(MAKE) finish
-	$(MAKE) scan-sim reset-x
-	$(PYTHON) scripts/check_scan.py --report $(FLOW_REPORTS)/scan_chains.txt --def $(FLOW_RESULTS)/6_final.def --enable-fanout 8
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/plb
+	$(MAKE) chip-gds
+	$(MAKE) own-checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/plb; status=$$?; \
+	$(MAKE) final-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/plb/report.json || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
+# The project's own checks on the final layout
+# Each measures a target that sign-off does not. A failing check writes its row
+# into signoff/pending under its own key, and a passing one removes it.
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+OWN_CHECKS = floorplan scan_chains scan_sim reset_x
+
+.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x
+
+own-floorplan:
+	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_FINAL=1 $(MAKE) --no-print-directory check-floorplan
+
+own-scan_chains:
+	$(PYTHON) scripts/check_scan.py --report $(FLOW_REPORTS)/scan_chains.txt --def $(FINAL_DEF) --enable-fanout 8
+
+own-scan_sim: scan-sim
+
+own-reset_x: reset-x
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  sed -i "/^$$check /d" signoff/pending; \
+	  if $(MAKE) --no-print-directory own-$$check; then \
+	    echo "own check $$check: PASS"; \
+	  else \
+	    failed="$$failed $$check"; \
+	    printf '%-22s %s\n' $$check "failed on the layout of commit $$(git rev-parse --short HEAD); 'make own-$$check' gives its report" >> signoff/pending; \
+	    echo "own check $$check: FAIL, row written to signoff/pending"; \
+	  fi; \
+	done; \
+	echo "own checks failed:$${failed:- none}"
+
+# The own checks run first, so that their rows stand in signoff/pending when
+# sign-off reads it. The flow's final timing is then set against sign-off's.

@@ -112,6 +112,8 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {$type eq "BLOCK"} {
     lappend macros $inst
+  } elseif {$type eq "CORE_SPACER"} {
+    continue
   } elseif {[string match CORE* $type]} {
     lappend cells $inst
   } elseif {[string match sg13g2_IOPad* $name]} {
@@ -335,9 +337,16 @@ set placed [expr {100.0 * $cell_area / $free}]
 set projected [expr {100.0 * ($cell_area + 15.0 * $plain_flops) * 1.15 / $free}]
 puts "check_floorplan: free area [format %.0f $free] um2, cells [format %.0f $cell_area] um2,\
   $plain_flops plain and $scan_flops scan flops"
-verdict [expr {abs($projected - $target_utilization) <= $utilization_tolerance}] \
-  "utilization [format %.1f $placed] % placed, [format %.1f $projected] % projected,\
-  $target_utilization +- $utilization_tolerance % wanted"
+if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)} {
+  # Hold the routed layout's own figure, fill cells left out, to the target
+  verdict [expr {abs($placed - $target_utilization) <= $utilization_tolerance}] \
+    "utilization [format %.1f $placed] % of the routed layout,\
+    $target_utilization +- $utilization_tolerance % wanted"
+} else {
+  verdict [expr {abs($projected - $target_utilization) <= $utilization_tolerance}] \
+    "utilization [format %.1f $placed] % placed, [format %.1f $projected] % projected,\
+    $target_utilization +- $utilization_tolerance % wanted"
+}
 
 # Check the pad ring
 # Sides follow the interface: DAC bus south, receive bus west, cleaned bus
