@@ -6,12 +6,6 @@ read_db $::env(ODB_FILE)
 foreach library $::env(VIEW_LIBS) {
   read_liberty $library
 }
-
-# Read the constraints without the inputs' driving cell
-# The model would otherwise count the driver into every input arc, and the
-# board's own driver is added again where the view is used.
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(SPEF_FILE)
 
