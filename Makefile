@@ -13,7 +13,7 @@ include tools/verify.mk
 
 PYTHON ?= python3
 
-.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim pinout signoff views views-layout views-check layout-picture clean
+.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim pinout signoff views views-layout views-sdf views-check layout-picture clean
 
 help:
 	@echo "make ci            what CI runs: model, lock, design, bench, mutants, flow to placement, checks"
@@ -56,17 +56,18 @@ SCAN_SDF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 SCAN_DELAYS_slow_1p08V_125C = max
 SCAN_DELAYS_fast_1p32V_m40C = min
 
+# One session for each corner and mode
 define write_sdf
 	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
-	SDF_SDC=constraints/plb_shift.sdc SDF_FILE=$(SCAN_SIM_DIR)/$(1).sdf SDF_LIBS="$(call CORNER_LIBS,$(1))" \
-	$(PNR_CMD) scripts/write_sdf.tcl > $(SCAN_SIM_DIR)/$(1).sdf.log 2>&1; \
-	status=$$?; grep "^write_sdf:" $(SCAN_SIM_DIR)/$(1).sdf.log; exit $$status
+	SDF_SDC=constraints/plb_$(2).sdc SDF_FILE=$(3) SDF_LIBS="$(call CORNER_LIBS,$(1))" \
+	$(PNR_CMD) scripts/write_sdf.tcl > $(3).log 2>&1; \
+	status=$$?; grep "^write_sdf:" $(3).log; exit $$status
 
 endef
 
 scan-sim:
 	mkdir -p $(SCAN_SIM_DIR)
-	$(foreach corner,$(SCAN_SDF_CORNERS),$(call write_sdf,$(corner)))
+	$(foreach corner,$(SCAN_SDF_CORNERS),$(call write_sdf,$(corner),shift,$(SCAN_SIM_DIR)/$(corner).sdf))
 	$(PYTHON) scripts/scan_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(FLOW_REPORTS)/scan_chains.txt \
 	  --out $(SCAN_SIM_DIR) --faults cut,swap,cross \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(SCAN_SIM_DIR)/$(corner).sdf)
@@ -106,6 +107,12 @@ views-%: $(FLOW_RESULTS)/6_final.odb views-layout
 	ODB_FILE=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SDC=constraints/plb_func.sdc \
 	SPEF_FILE=$(FLOW_RESULTS)/6_final.spef VIEW_LIBS="$(call CORNER_LIBS,$*)" \
 	$(PNR_CMD) $(FLOW_DIR)/views.tcl
+
+# Delays of each mode at the slow and fast corners, for gate-level simulation
+views-sdf: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(VIEW_DIR)/sdf
+	$(foreach corner,$(SCAN_SDF_CORNERS),$(foreach mode,$(VIEW_MODES),\
+	  $(call write_sdf,$(corner),$(mode),$(VIEW_DIR)/sdf/plb_chip_$(mode)_$(corner).sdf)))
 
 # Every view read back in a fresh session, and the GDS in KLayout
 VIEW_CHECK_LOG = $(PROJECT_DIR)/build/handoff/views_check.log
