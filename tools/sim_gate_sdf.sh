@@ -8,4 +8,4 @@ sdf=$1
 files=$2
 top=$3
 shift 3
-exec poppy sim -sdf "$sdf" --threads 4 -f "$files" --top "$top" "$@"
+exec poppy sim -sdf "$sdf" --timescale 1ns/1ps --threads 4 -f "$files" --top "$top" "$@"
