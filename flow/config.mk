@@ -70,6 +70,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing and fill
 # Repair after global routing sees the tester's modes too.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_modes.tcl
+# Hold is repaired once more against the extracted routed layout.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_hold.tcl
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # Decap cells break the kit's Metal1 rules, so the rows are filled with plain
 # fill cells alone. Metal fill after routing brings Metal1 to TopMetal2 to the
 # kit's densities.

@@ -1,0 +1,75 @@
+# Hold repair on the routed layout
+
+# Estimates before routing place some clock leaves up to 70 ps late, so hold
+# met in their view can come out thin once the tree is routed. The routed
+# layout is extracted, scaled by corner as sign-off scales it, and hold is
+# repaired against that. Touched nets lose their wires and are routed again.
+set eco_dir $::env(RESULTS_DIR)/eco_hold
+file mkdir $eco_dir
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+
+proc eco_hold_extract {eco_dir project_dir} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_dir/nominal.spef
+  foreach {corner scale} $::layer_rc_scales {
+    exec python3 $project_dir/scripts/corner_spef.py $eco_dir/nominal.spef $eco_dir/$corner.spef \
+      --cap-scale $scale >@ stdout
+    read_spef -corner $corner $eco_dir/$corner.spef
+  }
+}
+
+proc eco_hold_report {label} {
+  puts [format "eco_hold: %s: hold %.3f ns at the fast corner, setup %.3f ns at the slow corner" $label \
+    [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
+}
+
+# Time the routed layout
+eco_hold_extract $eco_dir $project_dir
+eco_hold_report "routed"
+
+# Record every cell's place and master
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair hold, and legalize the new buffers
+global_route -start_incremental
+repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+
+# Take the wires off every net of a new, moved or resized cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_hold: [dict size $touched] nets routed again"
+
+# Route the touched nets, and repair antennas on them
+global_route -end_incremental
+detailed_route {*}$::all_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$::all_args
+}
+
+# Time the repaired layout
+eco_hold_extract $eco_dir $project_dir
+eco_hold_report "repaired"
