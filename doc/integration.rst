@@ -1,48 +1,284 @@
 Pseudolite beacon generator: integration notes
 ==============================================
 
-These notes are for the board and package that carry the chip, and for the team that places it in a product. The pins and registers are in Pseudolite beacon generator: interface, and the pad order in Pseudolite beacon generator: pinout.
+The pseudolite beacon generator is a single IHP SG13G2 die of 2523 x 2281 um with a ring of 76 pads, 58 for signals and 18 for supplies. It runs from one 100 MHz core clock, sends its transmit samples to an external DAC, cleans the samples of a co-located receiver, and is configured over SPI and tested through an IEEE 1149.1 TAP and eight scan chains. These notes are for you as the board or test engineer. The pins and registers are specified in Pseudolite beacon generator: interface, and the position of every pad is listed in Pseudolite beacon generator: pinout.
 
-Supplies
---------
+Supplies and pad ring
+---------------------
 
-The core runs from 1.2 V on five core VDD and five core VSS pads, and the I/O cells from 3.3 V on four I/O VDD and four I/O VSS pads. Every side has at least one core VDD and one core VSS pad, and each core supply pad is joined to the core ring by its own strap. The core grid is fed only through these pads, and the static drop is budgeted at 1.6% of each rail at the workload's power, so that it stays within 2% at 1.25 times that power. Bond every supply pad.
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Voltage
+     - Pads
+     - Feeds
+   * - VDD
+     - 1.2 V
+     - 5 (two south, one on each other side)
+     - core logic, SRAMs, core side of every pad
+   * - VSS
+     - 0 V
+     - 5 (two west, one on each other side)
+     - core ground
+   * - IOVDD
+     - 3.3 V
+     - 4 (one on each side)
+     - drivers and receivers of the signal pads
+   * - IOVSS
+     - 0 V
+     - 4 (two east, one south, one west)
+     - I/O ground
+
+Bond every supply pad. The core grid is fed only through the core supply pads, each joined to the core ring by its own strap. The static drop is budgeted at 1.6% of each rail at the workload's power, so that it stays within 2% at 1.25 times that power, and was 0.279% in sign-off run s01. The workload (four channels pulsing at full gain, the canceller adapting) takes 131.1 mW at the typical corner, 91.6 mW of it in the pads.
+
+The DAC bus and its clock are on the south side, the receive bus on the west, the cleaned bus on the east, and the host, test and reference pins on the north. Every output is a 16 mA pad. The bond pads are 70 x 70 um on TopMetal2, and their centres lie 105 um inside the die edge.
 
 Clocks
 ------
 
-Drive ``clk`` with a 100 MHz clock. ``rx_clk`` comes with the receiver's bus and may be offset from ``clk`` by up to 1,000 ppm; the chip is specified for 100 ppm. ``jtag_tck`` runs at up to 10 MHz. ``dac_clk`` and ``clean_clk`` are copies of ``clk`` that leave through output pads of the same kind as their buses. The far device captures each bus on the rising edge of its clock that follows the one that launched the data.
+.. list-table::
+   :header-rows: 1
 
-Resets and unused pins
-----------------------
+   * - Clock
+     - Pin
+     - Rate
+     - Relation
+   * - core clock
+     - ``clk``
+     - 100 MHz (25 MHz in scan)
+     - master of every core register, the SRAMs and the BIST
+   * - receive clock
+     - ``rx_clk``
+     - 100 MHz
+     - asynchronous to ``clk``; up to 1,000 ppm apart is absorbed by the receive FIFO, and the chip is specified for 100 ppm
+   * - test clock
+     - ``jtag_tck``
+     - up to 10 MHz
+     - asynchronous to both
+   * - DAC clock
+     - ``dac_clk`` (output)
+     - 100 MHz
+     - copy of ``clk``, forwarded with the DAC bus and ``pps_out``
+   * - cleaned-bus clock
+     - ``clean_clk`` (output)
+     - 100 MHz
+     - copy of ``clk``, forwarded with the cleaned bus
 
-Hold ``rst_n`` low for at least 100 ns with ``clk`` running. Hold ``jtag_trst_n`` low on boards that do not use JTAG, so that the TAP stays in Test-Logic-Reset. Tie ``test_mode`` and ``scan_en`` low in operation. Tie ``pps_in`` low if no 1PPS reference is fitted; the discipline loop then stays in acquisition and ``pps_out`` stays low.
+The forwarded clocks run whenever ``clk`` runs, also during reset. Each bus word changes on a rising edge of its own clock, and the far device captures it on the next rising edge. In test mode the receive domain runs on ``clk``, and ``rx_clk`` is not used.
 
-Loads
------
+Resets
+------
 
-Every output is a 16 mA pad, timed into 8 pF. The DAC and cleaned buses meet their output delays (4.0 and 4.5 ns) with the forwarded clock at the same load. Keep the traces of each bus and its clock matched.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_n`` low
+     - 100 ns, with ``clk`` running
+     - every register of the ``clk`` and receive domains, the SPI port and the TAP's BIST_CTRL bit; memory contents and the rest of the TAP are kept
+   * - ``RX_RESET`` written 1
+     - 100 ns
+     - the receive domain alone; the FIFO refills to half before samples leave it
+   * - ``jtag_trst_n`` low
+     - 50 ns
+     - the TAP alone: Test-Logic-Reset, IDCODE selected, BIST_CTRL cleared
+
+``rst_n`` asserts at once and is released through a synchronizer in each domain. After it rises, the ``clk`` domain leaves reset within 3 cycles and the receive domain within 3 ``rx_clk`` cycles, and the first SPI frame may start 100 ns later. The exact rules are in Pseudolite beacon generator: interface, section Resets.
+
+Tie ``test_mode`` and ``scan_en`` low in operation. On a board without JTAG, hold ``jtag_trst_n`` low so that the TAP stays in Test-Logic-Reset. If no 1PPS reference is fitted, tie ``pps_in`` low: the discipline loop then stays in acquisition and ``pps_out`` stays low.
+
+Port timing
+-----------
+
+Every output is timed into 8 pF and every input from a board driver. Times are at the pins and count from the rising edge of the named clock at its own pin. The slack columns are the worst of each group in sign-off run s01, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Board requirement
+     - Setup slack
+     - Hold slack
+   * - ``dac_data[11:0]``, ``dac_iq``
+     - ``dac_clk``
+     - far device's setup up to 4.0 ns, hold 0
+     - 1.56 ns
+     - 0.37 ns
+   * - ``pps_out``
+     - ``dac_clk``
+     - setup up to 5.0 ns, hold 0
+     - 1.57 ns
+     - 0.35 ns
+   * - ``clean_data[11:0]``, ``clean_iq``
+     - ``clean_clk``
+     - setup up to 4.5 ns, hold 0
+     - 1.18 ns
+     - 0.38 ns
+   * - ``rx_data[11:0]``, ``rx_iq``
+     - ``rx_clk``
+     - data changes 0 to 5.0 ns after the edge
+     - 0.88 ns
+     - 0.18 ns
+   * - ``jtag_tms``, ``jtag_tdi``
+     - ``jtag_tck``
+     - sampled on the rising edge, valid by 40 ns after the previous one
+     - 57.4 ns
+     - 0.15 ns
+   * - ``jtag_tdo``
+     - ``jtag_tck``
+     - changes after the falling edge, read on the next rising edge
+     - 3.49 ns
+     - 52.0 ns
+
+The SPI pins and ``pps_in`` pass two-stage synchronizers, so they have no setup or hold window. ``spi_sclk`` must stay high and low for at least 50 ns each (8 MHz), ``spi_cs_n`` high for at least 100 ns between frames, and a 1PPS pulse high for at least ``PPS_MIN_WIDTH`` core cycles. ``spi_miso`` and ``irq`` leave within 10 ns of the internal change and are read as levels. Route each bus with its forwarded clock, matched in length.
 
 Start-up
 --------
 
-1. Release ``rst_n``. Wait 100 ns before the first SPI frame.
-2. Load the ramp table, the code memories and the messages through their windows, and set the channel registers.
-3. Set ``CANCEL_CFG``, then ``CANCEL_EN`` and ``ADAPT``. ``RX_READY`` shows when the receive FIFO has filled.
-4. Set ``RUN``. The first transmit sample follows about 10 us later.
-5. For the discipline loop, set ``EPOCH_CYCLES`` to the reference channel's code period in core cycles, the gains in ``DSC_CTRL``, and ``LOOP_EN``.
+1. Hold ``rst_n`` low for at least 100 ns with ``clk`` running, then release it and wait 100 ns before the first SPI frame.
+2. Load the ramp table, the code memories and the message memories through their windows, and set the channel registers.
+3. Write ``CANCEL_CFG``, then set ``CANCEL_EN`` and ``ADAPT``. ``RX_READY`` reads 1 once the receive FIFO has filled.
+4. Set ``RUN``. Sample 0 of the run leaves a fixed time after the write (Pseudolite beacon generator: plan, section Runs).
+5. For the discipline loop, write ``EPOCH_CYCLES`` with the reference channel's code period in core cycles and the gains in ``DSC_CTRL``, then set ``LOOP_EN``.
 
 Memory test
 -----------
 
-Stop the channels, then run March C- through the TAP as the interface describes. The test takes about 10,300 core cycles and leaves every memory holding zeros, so load the memories again afterwards.
+March C- runs on all ten SRAMs at once under control of the TAP. Stop the channels (``RUN`` = 0) first. While the test runs, functional and SPI accesses to the memories are dropped, and afterwards every memory holds zeros, so load them again.
+
+The instruction register is 4 bits and captures ``0b0001``. There is no boundary-scan register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``0b0001``
+     - IDCODE, selected in Test-Logic-Reset
+     - 32 bits, ``0x15C0B001``
+   * - ``0b1000``
+     - BIST_CTRL
+     - 1 bit, ``START``
+   * - ``0b1001``
+     - BIST_STATUS
+     - 12 bits, captured in Capture-DR
+   * - any other
+     - BYPASS
+     - 1 bit, captures 0
+
+To run the test, shift ``0b1000`` into the instruction register and 1 into BIST_CTRL, then select BIST_STATUS and read it until ``DONE`` is 1. The engine starts on a rising edge of ``START`` after its own reset has ended, so to run again, write 0 and then 1. The engine itself takes 10,300 core cycles or fewer. With the TAP traffic at 10 MHz, 10,630 core cycles passed from the first TCK cycle of the test to the end of the status read that showed ``DONE``, on the final netlist with and without delays, against the limit of 20,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST_STATUS bit
+     - Meaning
+   * - 0
+     - ``DONE``, the test has ended
+   * - 1
+     - ``FAIL``, some memory failed
+   * - 2 to 5
+     - code memories of channels 0 to 3
+   * - 6 to 9
+     - message memories of channels 0 to 3
+   * - 10
+     - ramp table
+   * - 11
+     - canceller delay buffer
+
+A passing chip reads ``0x001``. ``DONE`` and the fail bits hold until the next start or ``rst_n``.
 
 Scan
 ----
 
-With ``test_mode`` high, the receive domain runs on ``clk`` and every asynchronous reset comes straight from ``rst_n``. Eight chains run from ``rx_data[i]`` to ``dac_data[i]``, for i from 0 to 7, at 25 MHz. The TAP's flops are not on the chains. The chain lengths and orders come with each layout (``scan_chains.txt`` of the build).
+All core flops outside the TAP are scan flops on eight chains. Chain *i* runs from ``rx_data[i]`` to ``dac_data[i]`` for *i* from 0 to 7. Hold ``test_mode`` high throughout. It runs the receive domain on ``clk``, enables every clock gate, and routes every asynchronous reset straight from ``rst_n``, which you hold high. The TAP is not on the chains, and the scan testbench keeps it in Test-Logic-Reset with ``jtag_trst_n`` low and ``jtag_tck`` still.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``scan_en``
+     - ``clk``
+   * - shift
+     - 1
+     - 25 MHz (40 ns), one cycle for each bit
+   * - capture
+     - 0
+     - one or more pulses at 40 ns
+
+The tester drives ``rx_data[7:0]`` and the other inputs within 10 ns after a rising edge of ``clk``, and strobes ``dac_data[7:0]`` and the other outputs in the last 10 ns before the next one. In sign-off run s01 shift mode had 20.2 ns of setup slack at the scan outputs and 27.0 ns at the scan inputs at the slow corner, and 0.22 ns of hold at the scan inputs at the fast corner.
+
+The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the snapshot of run s01's layout they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Flops
+     - 607
+     - 606
+     - 607
+     - 607
+     - 606
+     - 606
+     - 606
+     - 606
+   * - Lockup latches
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+
+A lockup latch stands where a chain passes from the receive clock tree to the core tree. It is transparent while ``clk`` is low and adds no shift cycle, so a bit driven into ``rx_data[i]`` leaves ``dac_data[i]`` as many cycles later as the chain has flops. ``make scan-sim`` shows this for every flop and latch of the routed netlist, without delays and with the delays of the slow and fast corners (run record: Scan shift simulation of the routed netlist).
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty timing views for the slow, typical and fast corners, the routed netlist, the parasitics (SPEF) and the constraints of each mode under ``build/views/``. Each Liberty view is written in a session with its own corner alone.
+``make views`` builds the views from the signed-off layout under ``build/views/``, and ``make views-check`` reads each of them back in a fresh session: the LEF and Liberty files are read, the netlist is linked against the kit's cells, the SPEF is read onto it, the SDC of every mode is applied, and the GDS is opened in KLayout. It fails when a view is missing, empty or unreadable, or when the pins of the abstract, the timing views and the netlist differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Target
+   * - ``plb_chip.gds``
+     - the final layout with seal ring and fill, as sign-off reads it
+     - ``make views``
+   * - ``plb_chip.lef``
+     - abstract: the die outline and 62 pins on the bond pads
+     - ``make views``
+   * - ``plb_chip_slow_1p08V_125C.lib``, ``plb_chip_typ_1p20V_25C.lib``, ``plb_chip_fast_1p32V_m40C.lib``
+     - timing model of the chip in functional mode, each corner written in a session of its own
+     - ``make views``
+   * - ``plb_chip.v``
+     - routed netlist, without fillers, corner cells, bond pads, fill and decap cells
+     - ``make views``
+   * - ``plb_chip.spef``
+     - parasitics of the routed layout
+     - ``make views``
+   * - ``sdc/plb_func.sdc``, ``plb_shift.sdc``, ``plb_capture.sdc``, ``plb_bist.sdc``
+     - constraints of the four modes, with the Tcl files that they source
+     - ``make views``
+   * - ``sdf/plb_chip_MODE_CORNER.sdf``
+     - delays of each mode at the slow and fast corners, for gate-level simulation
+     - ``make views-sdf``
+
+The pinout is regenerated from the final layout with ``make pinout``. The memory test figures of a sign-off run are collected by ``scripts/bist_record.py`` (run record: Memory test simulation of the routed netlist).
