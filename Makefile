@@ -16,7 +16,7 @@ PYTHON ?= python3
 .PHONY: help ci model-check bench signoff-quick early check-scan scan-sim pinout signoff views views-layout views-sdf views-check layout-picture clean
 
 help:
-	@echo "make ci            what CI runs: model, lock, design, bench, mutants, flow to placement, checks"
+	@echo "make ci            what CI runs: model, lock, design, bench, coverage, mutants, flow to placement, checks"
 	@echo "make bench         the testbench on the RTL, through sign-off's bench check"
 	@echo "make place         synthesis, floorplan and placement"
 	@echo "make signoff       every level from a clean checkout to GDS, and the whole sign-off"
@@ -32,7 +32,7 @@ bench:
 
 # Lock, design, testbench and mutants, as CI runs them
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/quick
 
 # Constraints of every mode on the placed layout
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def

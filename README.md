@@ -36,7 +36,7 @@ The project needs, on the machine: the `signoff` command (the project's sign-off
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (about 5 minutes): model checks, sign-off's lock, design, bench and mutant checks, the flow through placement, the checks after placement, the floorplan and scan checks, equivalence of the placed netlist with the RTL, `signoff run --early` in every mode, and the four-state reset check. `.ci/run` calls it. |
+| `make ci` | What CI runs (about 5 minutes): model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the checks after placement, the floorplan and scan checks, equivalence of the placed netlist with the RTL, `signoff run --early` in every mode, and the four-state reset check. `.ci/run` calls it. |
 | `make bench` | The testbench on the RTL through sign-off's bench check |
 | `make place`, `make finish` | Synthesis to placement, and on to the routed, filled GDS |
 | `make signoff` | Every stage from a clean checkout to GDS, the scan simulation of the routed netlist, and the whole sign-off |
