@@ -159,18 +159,6 @@ ci:
 	echo "PASS ci"; \
 	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# The whole sign-off, from a clean checkout
-signoff: model-check
-	$(MAKE) place
-	$(MAKE) finish
-	$(MAKE) chip-gds
-	$(MAKE) own-checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/plb; status=$$?; \
-	$(MAKE) final-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/plb/report.json || status=1; \
-	exit $$status
-
-clean:
-	rm -rf build/flow build/signoff
 # The project's own checks on the final layout
 # Each measures a target that sign-off does not. A failing check writes its row
 # into signoff/pending under its own key, and a passing one removes it.
@@ -203,5 +191,17 @@ own-checks:
 	done; \
 	echo "own checks failed:$${failed:- none}"
 
+# The whole sign-off, from a clean checkout
 # The own checks run first, so that their rows stand in signoff/pending when
 # sign-off reads it. The flow's final timing is then set against sign-off's.
+signoff: model-check
+	$(MAKE) place
+	$(MAKE) finish
+	$(MAKE) chip-gds
+	$(MAKE) own-checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/plb; status=$$?; \
+	$(MAKE) final-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/plb/report.json || status=1; \
+	exit $$status
+
+clean:
+	rm -rf build/flow build/signoff
