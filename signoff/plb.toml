@@ -145,6 +145,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches hold a chain's bit for half a cycle where it passes from the receive clock tree to the core tree in shift."
 
+# bench runs with checks bound to the memory macros and clock gates
+[[extra_bench]]
+top = "plb_tb"
+files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_tb.sv", "tb/plb_macro_checks.sv"]
+plusargs = ["+test=bist", "+test=channels"]
+
 # activity from the sustained workload, over its steady part
 [power]
 workload = "test=workload"

@@ -1395,6 +1395,30 @@ module plb_tb;
     wait_cycles(2500);
     probe_check(32'h7A110000, "after rst_n ended a memory test (no new test may follow)");
     note("rst_n swept across a status read");
+
+    // Two more tests, with every code memory fetching a word in every other cycle.
+    // They start in cycles of opposite parity, so that one of them meets a fetch
+    // in its start cycle and in its last cycle in each code memory.
+    for (int channel = 0; channel < 4; channel++) begin
+      words = '{32'h13 | (32'(channel) << 2), 32'h0, 32'h0, 32'hFFFFFFFF, 32'd1};
+      spi.write_burst(16'h0020 + 16'(channel) * 16'h10, words);
+      reg_write(16'h002A + 16'(channel) * 16'h10, 32'h1);
+    end
+    reg_write(CTRL, RUN);
+    wait_cycles(1100);
+    for (int parity = 0; parity < 2; parity++) begin
+      tap_ir(IR_BIST_CTRL);
+      jtag.scan_dr(1, 64'h0, seen);
+      @(posedge clk);
+      if (cycle % 2 != parity)
+        @(posedge clk);
+      bist_start();
+      bist_wait(cycle + 30000, status, captured_at);
+      check_word($sformatf("BIST_STATUS of a test started in an %s cycle with fetches in every other cycle",
+                           parity ? "odd" : "even"), {20'h0, status}, 32'h001);
+    end
+    reg_write(CTRL, 32'h0);
+    note("memory tests with a code fetch in every other cycle");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2056,7 +2080,7 @@ module plb_tb;
       "channels": watchdog_ns = 2.5e6;
       "scaling": watchdog_ns = 1.5e6;
       "spi": watchdog_ns = 3.0e6;
-      "bist": watchdog_ns = 1.5e6;
+      "bist": watchdog_ns = 2.0e6;
       "resets": watchdog_ns = 1.5e6;
       "slips": watchdog_ns = 1.0e6;
       "pps": watchdog_ns = 2.5e6;
