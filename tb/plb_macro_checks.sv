@@ -69,9 +69,9 @@ module plb_prefetch_check (
 
 endmodule
 
-// Bind to the kit's macros and cells alone. They keep their ports in the RTL,
-// in the flattened netlist that the mutants are simulated on, and in the gate
-// netlists, where the RTL's own modules are gone.
+// Bind to the kit's macros and cells alone. They keep their ports in the RTL
+// and in the flattened netlist that the mutants are simulated on, where the
+// RTL's own modules are gone.
 bind RM_IHPSG13_1P_1024x32_c2_bm_bist plb_collar_check u_collar_check (
   .clk              (A_CLK),
   .test_enable      (A_BIST_EN),
