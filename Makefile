@@ -30,7 +30,7 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# Lock, design, testbench and mutants, as CI runs them
+# Lock, design, testbench, coverage and mutants, as CI runs them
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/quick
 
