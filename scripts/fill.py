@@ -1,0 +1,396 @@
+#!/usr/bin/env python3
+# Fill and density of the chip's GDS
+"""Add Activ, GatPoly, Metal1 and Metal2 fill to a sealed chip GDS, or report its densities."""
+
+import argparse
+import fnmatch
+import json
+import os
+import sys
+import time
+from pathlib import Path
+
+import klayout.db as db
+
+START = time.time()
+
+# Layers as (layer, datatype)
+ACTIV, ACTIV_MASK, ACTIV_FILL, ACTIV_NOFILL = (1, 0), (1, 20), (1, 22), (1, 23)
+GATPOLY, GATPOLY_FILL, GATPOLY_NOFILL = (5, 0), (5, 22), (5, 23)
+CONT, NSD_BLOCK, PSD, TRANS, SALBLOCK = (6, 0), (7, 21), (14, 0), (26, 0), (28, 0)
+NWELL, NBULAY, PWELL_BLOCK = (31, 0), (32, 0), (46, 21)
+EDGESEAL, EDGESEAL_BOUNDARY = (39, 0), (39, 4)
+NO_METAL_FILL = (160, 0)
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+          "TopMetal1": 126, "TopMetal2": 134}
+DRAWN, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
+
+# Instances by master name
+PAD_MASTERS = ("sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad_*")
+MACRO_MASTERS = ("RM_IHPSG13_*",)
+CELL_MASTERS = ("sg13g2_*",)
+
+# Distances in um beyond the kit's minima
+# Every front-end spacing of the kit's fill rules is 1.5 um or less, so shapes
+# inside a cell, macro or pad are never nearer to the fill than its outline.
+SEAL_CLEARANCE = 6.0
+BLOCK_CLEARANCE = 1.5
+FILL_TO_FILL = 0.6
+
+# Metal fill keeps the flow's 1 um from wires, except on Metal2, which reaches
+# its 35% only at 0.6 um (34.6% at 1 um).
+METAL_SPACING = {"Metal1": 1.0, "Metal2": 0.6}
+
+# Activ square crossed by two GatPoly bars, on a 5 um grid
+FEOL_PITCH = 5.0
+FEOL_ACTIV = (0.6, 0.6, 4.4, 4.4)
+FEOL_GATPOLY = ((0.8, 0.4, 2.1, 4.6), (2.9, 0.4, 4.2, 4.6))
+
+# Metal fill passes: large squares first, then bars in what they leave
+METAL_PASSES = ((4.0, 4.0), (4.6, 1.2), (1.2, 4.6), (2.0, 2.0), (1.0, 1.0))
+
+
+def log(message):
+    print(f"[fill {time.time() - START:7.1f} s] {message}", flush=True)
+
+
+def um(value):
+    return int(round(value * 1000))
+
+
+def kit_rules(pdk_root):
+    kit = Path(pdk_root) / "ihp-sg13g2/libs.tech/klayout"
+    rules = json.loads((kit / "tech/drc/rule_decks/sg13g2_tech_default.json").read_text())["drc_rules"]
+    rules.update(json.loads((kit / "python/sg13g2_pycell_lib/sg13g2_tech_mod.json").read_text())["drc_rules"])
+    return rules
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+class Chip:
+    """The layout with its top cell and the instance outlines by kind."""
+
+    def __init__(self, path, threads):
+        self.layout = db.Layout()
+        self.layout.read(path)
+        self.top = self.layout.top_cell()
+        self.threads = threads
+        self.pads = db.Region()
+        self.macros = db.Region()
+        self.cells = db.Region()
+        for instance in self.top.each_inst():
+            name = instance.cell.name
+            if matches(name, PAD_MASTERS):
+                self.pads.insert(instance.bbox())
+            elif matches(name, MACRO_MASTERS):
+                self.macros.insert(instance.bbox())
+            elif matches(name, CELL_MASTERS):
+                self.cells.insert(instance.bbox())
+        boundary = self.region([EDGESEAL_BOUNDARY])
+        self.die = boundary.bbox() if not boundary.is_empty() else self.top.bbox()
+
+    def layer(self, spec):
+        return self.layout.layer(*spec)
+
+    def shapes(self, specs, skip=()):
+        """Recursive shapes of several layers, without the masters given."""
+        layers = [self.layer(spec) for spec in specs]
+        iterator = db.RecursiveShapeIterator(self.layout, self.top, layers)
+        for pattern in skip:
+            iterator.unselect_cells(pattern)
+        return iterator
+
+    def region(self, specs):
+        return db.Region(self.shapes(specs))
+
+    def tiled(self, title, script, inputs, receiver=None, tile=250.0, border=5.0):
+        """Run one expression on every tile, in threads, and return its merged output."""
+        processor = db.TilingProcessor()
+        processor.frame = db.DBox(self.die.to_dtype(self.layout.dbu))
+        processor.dbu = self.layout.dbu
+        processor.tile_size(tile, tile)
+        processor.tile_border(border, border)
+        processor.threads = self.threads
+        for name, source in inputs.items():
+            processor.input(name, source)
+        output = db.Region()
+        processor.output("result", receiver if receiver else output)
+        processor.queue(script)
+        processor.execute(title)
+        output.merge()
+        return output
+
+
+def outline_errors(chip, die):
+    """Differences between the die outline and the chip's extent and seal ring boundary."""
+    dbu = chip.layout.dbu
+    expected = db.Box(*[um(float(value)) for value in die.split()])
+    boundary = chip.region([EDGESEAL_BOUNDARY]).bbox()
+    errors = []
+    for name, box in (("layout extent", chip.top.bbox()), ("seal ring boundary", boundary)):
+        if box != expected:
+            errors.append(f"{name} {box.to_dtype(dbu)} differs from the die {expected.to_dtype(dbu)}")
+    return errors
+
+
+def seal_frame(chip):
+    """Area inside the seal ring, held off its inner edge."""
+    seal = chip.region([EDGESEAL])
+    seal.merge()
+    inner = seal.holes()
+    if inner.is_empty():
+        sys.exit("fill: no seal ring (EdgeSeal) in the layout, so there is no area to fill")
+    return inner.sized(-um(SEAL_CLEARANCE))
+
+
+def feol_area(chip, rules, frame):
+    """Area open to the Activ and GatPoly fill pattern."""
+    blocked = (chip.pads + chip.macros + chip.cells).merged().sized(um(BLOCK_CLEARANCE))
+    open_area = frame - blocked
+
+    # Keep each kit spacing of Activ:filler and GatPoly:filler to the shapes outside the outlines
+    outside = PAD_MASTERS + MACRO_MASTERS + CELL_MASTERS
+    inputs = {
+        "open": open_area,
+        "activ": chip.shapes([ACTIV, ACTIV_MASK], outside),
+        "gatpoly": chip.shapes([GATPOLY], outside),
+        "cont": chip.shapes([CONT], outside),
+        "implant": chip.shapes([PSD, NSD_BLOCK, SALBLOCK], outside),
+        "well": chip.shapes([NWELL, NBULAY], outside),
+        "trans": chip.shapes([TRANS], outside),
+        "pwblock": chip.shapes([PWELL_BLOCK], outside),
+        "nofill": chip.shapes([ACTIV_NOFILL, GATPOLY_NOFILL]),
+    }
+    spacing = max(rules["AFil_c"], rules["GFil_d"])
+    script = (
+        "var keep = activ.sized({activ}) + gatpoly.sized({poly}) + cont.sized({poly})"
+        " + implant.sized({poly}) + well.sized({well}) + trans.sized({trans})"
+        " + (pwblock.sized({pwell}) - pwblock.sized(-{pwell})) + nofill;"
+        " _output(result, (open & _tile) - keep)"
+    ).format(activ=um(rules["AFil_c1"]), poly=um(spacing),
+             well=um(max(rules["AFil_d"], rules["GFil_e"])),
+             trans=um(max(rules["AFil_e"], rules["GFil_f"])), pwell=um(rules["AFil_i"]))
+    return chip.tiled("Activ and GatPoly fill area", script, inputs)
+
+
+def metal_area(chip, rules, frame, metal):
+    """Area open to the fill of one metal."""
+    blocked = (chip.pads + chip.macros).merged().sized(um(BLOCK_CLEARANCE))
+    number = METALS[metal]
+    inputs = {
+        "open": frame - blocked,
+        "drawn": chip.shapes([(number, DRAWN), (number, PIN)], PAD_MASTERS + MACRO_MASTERS),
+        "filler": chip.shapes([(number, FILLER)], PAD_MASTERS + MACRO_MASTERS),
+        "nofill": chip.shapes([(number, NOFILL), NO_METAL_FILL]),
+        "trans": chip.shapes([TRANS]),
+    }
+    script = (
+        "_output(result, (open & _tile) - drawn.sized({drawn}) - filler.sized({filler})"
+        " - nofill - trans.sized({trans}))"
+    ).format(drawn=um(max(METAL_SPACING[metal], rules["MFil_c"])), filler=um(FILL_TO_FILL),
+             trans=um(rules["MFil_d"]))
+    return chip.tiled(f"{metal} fill area", script, inputs)
+
+
+def pattern_cell(layout, name, shapes):
+    cell = layout.create_cell(name)
+    for spec, box in shapes:
+        cell.shapes(layout.layer(*spec)).insert(db.DBox(*box))
+    return cell
+
+
+def fill_feol(chip, fill_cell, area):
+    """Place the Activ and GatPoly pattern on one grid over the whole die."""
+    layout = chip.layout
+    shapes = [(ACTIV_FILL, FEOL_ACTIV)] + [(GATPOLY_FILL, bar) for bar in FEOL_GATPOLY]
+    pattern = pattern_cell(layout, f"{fill_cell.name}_FEOL", shapes)
+    footprint = pattern.bbox()
+    step = um(FEOL_PITCH)
+
+    area.fill(fill_cell, pattern.cell_index(), footprint, db.Vector(step, 0), db.Vector(0, step), footprint.p1)
+    log(f"Activ and GatPoly pattern placed, {fill_cell.child_instances()} arrays")
+
+
+def fill_metal(chip, fill_cell, metal, area):
+    """Fill one metal in passes, each pass placed for best fit in every polygon left."""
+    layout = chip.layout
+    spec = (METALS[metal], FILLER)
+    gap = um(FILL_TO_FILL)
+    remaining = area
+    for width, height in METAL_PASSES:
+        name = f"{fill_cell.name}_{metal}_{um(width)}x{um(height)}"
+        pattern = pattern_cell(layout, name, [(spec, (0, 0, width, height))])
+        footprint = pattern.bbox()
+        step_x, step_y = footprint.width() + gap, footprint.height() + gap
+        parts, untouched = db.Region(), db.Region()
+        remaining.fill(fill_cell, pattern.cell_index(), footprint, db.Vector(step_x, 0),
+                       db.Vector(0, step_y), None, parts, db.Vector(gap, gap), untouched)
+        remaining = parts + untouched
+        log(f"{metal} {width:g} x {height:g} um pass: {remaining.area() / 1e6:.0f} um2 left open")
+
+
+def density_windows(die, size, step):
+    """Windows of the kit's density rules, with the extra row and column on the far edges."""
+    def starts(low, high):
+        values = list(range(low, high - size + 1, step)) or [low]
+        if values[-1] + size < high:
+            values.append(high - size)
+        return values
+    return [db.Box(x, y, x + size, y + size)
+            for x in starts(die.left, die.right) for y in starts(die.bottom, die.top)]
+
+
+class AreaGrid(db.TileOutputReceiver):
+    """Sums the area of each tile's shapes in the cells cut by the window edges."""
+
+    def __init__(self, xs, ys):
+        self.xs, self.ys = xs, ys
+        self.area = {}
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        for i in range(len(self.xs) - 1):
+            for j in range(len(self.ys) - 1):
+                cell = db.Box(self.xs[i], self.ys[j], self.xs[i + 1], self.ys[j + 1]) & tile
+                if not cell.empty() and cell.area() > 0:
+                    self.area[(i, j)] = self.area.get((i, j), 0) + (obj & db.Region(cell)).area()
+
+
+def layer_densities(chip, rules):
+    """Global density of every layer, and the 800 um windows of the front end and Metal1 to Metal5."""
+    size = um(rules["MFil_h_w"])
+    windows = density_windows(chip.die, size, size // 2)
+    xs = sorted({w.left for w in windows} | {w.right for w in windows})
+    ys = sorted({w.bottom for w in windows} | {w.top for w in windows})
+    layers = {"Activ": ([ACTIV, ACTIV_MASK, ACTIV_FILL], []), "GatPoly": ([GATPOLY, GATPOLY_FILL], [])}
+    for metal, number in METALS.items():
+        layers[metal] = ([(number, DRAWN), (number, FILLER)], [(number, SLIT)])
+    result = {}
+    for name, (specs, slits) in layers.items():
+        grid = AreaGrid(xs, ys)
+        inputs = {"material": chip.shapes(specs), "slit": chip.shapes(slits) if slits else db.Region()}
+        chip.tiled(f"{name} density", "_output(result, (material.merged - slit) & _tile)", inputs,
+                   receiver=grid, tile=400.0, border=0.0)
+        total = sum(grid.area.values()) / chip.die.area()
+        figures = []
+        for window in windows:
+            area = sum(value for (i, j), value in grid.area.items()
+                       if xs[i] >= window.left and xs[i + 1] <= window.right
+                       and ys[j] >= window.bottom and ys[j + 1] <= window.top)
+            figures.append((window, area / window.area()))
+        result[name] = (total, figures)
+        log(f"{name}: {100 * total:.2f} %, lowest window {100 * min(f for _, f in figures):.2f} %")
+    return result
+
+
+def density_misses(densities, rules):
+    """Every global or window density outside the kit's limits."""
+    limits = {"Activ": (rules["AFil_g"], rules["AFil_g1"], rules["AFil_g2"], rules["AFil_g3"]),
+              "GatPoly": (rules["GFil_g"], None, None, None),
+              "TopMetal1": (rules["TM1_c"], rules["TM1_d"], None, None),
+              "TopMetal2": (rules["TM2_c"], rules["TM2_d"], None, None)}
+    for metal in ("Metal2", "Metal3", "Metal4", "Metal5"):
+        limits[metal] = (rules["Mn_j"], rules["Mn_k"], rules["MFil_h"], rules["MFil_k"])
+    limits["Metal1"] = (rules["M1_j"], rules["M1_k"], rules["MFil_h"], rules["MFil_k"])
+    misses = []
+    for name, (total, figures) in densities.items():
+        low, high, window_low, window_high = limits[name]
+        if total < low or (high is not None and total > high):
+            misses.append((name, "global", None, total))
+        for window, value in figures:
+            if (window_low is not None and value < window_low) or (window_high is not None and value > window_high):
+                misses.append((name, "window", window, value))
+    return limits, misses
+
+
+def window_name(window, dbu):
+    return f"({window.left * dbu:.0f}, {window.bottom * dbu:.0f})"
+
+
+def write_report(path, chip, densities, rules, outline):
+    """Write the density table, then every miss and the outline check."""
+    limits, misses = density_misses(densities, rules)
+    dbu = chip.layout.dbu
+    size = rules["MFil_h_w"]
+    lines = [f"Densities of {chip.top.name}, die {chip.die.to_dtype(dbu)} um,"
+             f" windows of {size:.0f} x {size:.0f} um named by their lower left corner",
+             "",
+             f"{'Layer':<11}{'Global %':>9}  {'Limits %':<10}{'Lowest window %':>16}  {'at':<13}"
+             f"{'Highest window %':>17}"]
+    for name, (total, figures) in densities.items():
+        low, high = limits[name][:2]
+        span = f"{100 * low:.0f}" + (f" to {100 * high:.0f}" if high is not None else "")
+        lowest = min(figures, key=lambda figure: figure[1])
+        highest = max(value for _, value in figures)
+        lines.append(f"{name:<11}{100 * total:9.2f}  {span:<10}{100 * lowest[1]:16.2f}"
+                     f"  {window_name(lowest[0], dbu):<13}{100 * highest:17.2f}")
+    lines.append("")
+    if misses:
+        lines.append(f"{len(misses)} densities outside the kit's limits:")
+        for name, _, window, value in misses:
+            where = "whole die" if window is None else "window " + window_name(window, dbu)
+            lines.append(f"  {name:<11}{where:<24}{100 * value:6.2f} %")
+    else:
+        lines.append("Every density is within the kit's limits.")
+    lines.extend(outline)
+    text = "\n".join(lines) + "\n"
+    if path:
+        Path(path).parent.mkdir(parents=True, exist_ok=True)
+        Path(path).write_text(text)
+    print(text, end="", flush=True)
+    return not misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("input", help="GDS with its seal ring")
+    parser.add_argument("--output", help="filled GDS to write; without it the input's densities are reported")
+    parser.add_argument("--report", help="density table to write")
+    parser.add_argument("--die", help="die outline 'x0 y0 x1 y1' (um) that the chip must keep exactly")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    args = parser.parse_args()
+
+    rules = kit_rules(args.pdk_root)
+    chip = Chip(args.input, args.threads)
+    log(f"read {args.input}: top cell {chip.top.name}, {chip.cells.count()} standard cells,"
+        f" {chip.macros.count()} macros, {chip.pads.count()} pad ring cells")
+
+    if args.output:
+        frame = seal_frame(chip)
+        fill_cell = chip.layout.create_cell(f"{chip.top.name}_CHIP_FILL")
+
+        # Fill the front end outside every cell outline
+        area = feol_area(chip, rules, frame)
+        log(f"Activ and GatPoly fill area: {area.area() / 1e6:.0f} um2")
+        fill_feol(chip, fill_cell, area)
+
+        # Fill Metal1 and Metal2 around the drawn metal
+        for metal in ("Metal1", "Metal2"):
+            area = metal_area(chip, rules, frame, metal)
+            log(f"{metal} fill area: {area.area() / 1e6:.0f} um2")
+            fill_metal(chip, fill_cell, metal, area)
+
+        # Place the fill cell in the top cell
+        chip.top.insert(db.CellInstArray(fill_cell.cell_index(), db.Trans()))
+        log(f"fill cell {fill_cell.name}: {fill_cell.child_instances()} instances and arrays")
+
+    # Hold the outline, seal ring included, to the die
+    errors, outline = [], []
+    if args.die:
+        errors = outline_errors(chip, args.die)
+        outline = [f"Outline: {error}." for error in errors] or [
+            f"Outline: the extent and the seal ring boundary equal the die ({args.die} um)."]
+
+    densities = layer_densities(chip, rules)
+    passed = write_report(args.report, chip, densities, rules, outline) and not errors
+
+    if args.output:
+        chip.layout.write(args.output)
+        log(f"wrote {args.output}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
