@@ -128,3 +128,6 @@ final-timing:
 	$(MAKE) --no-print-directory -j 3 final-timing-slow final-timing-typ final-timing-fast
 	python3 $(PROJECT_DIR)/scripts/timing_table.py $(FINAL_TIMING_DIR) --output $(FINAL_TIMING_DIR)/table.rst \
 	  $(if $(SIGNOFF_REPORT),--signoff $(SIGNOFF_REPORT))
+
+# Seal ring and fill of the chip's GDS
+include $(FLOW_DIR)/gds.mk
