@@ -17,11 +17,13 @@ $(FLOW_RESULTS)/7_1_seal.gds: $(FLOW_RESULTS)/6_final.gds
 	@test -n "$(GDS_DIE_BOX)" || { echo "chip-gds: no die outline (GDS_DIE_BOX)"; exit 1; }
 	mkdir -p $(FLOW_REPORTS)
 	rm -f $@.tmp.gds
-	cd $(dir $@) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(GDS_KIT) klayout -n sg13g2 -zz \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(GDS_KIT) klayout -n sg13g2 -zz \
 	  -r $(GDS_KIT)/tech/scripts/sealring.py \
-	  -rd width=$(word 4,$(GDS_DIE_BOX)) -rd height=$(word 3,$(GDS_DIE_BOX)) \
+	  -rd width=$$(echo $(GDS_DIE_BOX) | awk '{ print $$4 - $$2 }') \
+	  -rd height=$$(echo $(GDS_DIE_BOX) | awk '{ print $$3 - $$1 }') \
 	  -rd offset_x=$(word 1,$(GDS_DIE_BOX)) -rd offset_y=$(word 2,$(GDS_DIE_BOX)) \
-	  -rd input=$< -rd output=$@.tmp.gds > $(FLOW_REPORTS)/7_1_seal.log 2>&1
+	  -rd input=$< -rd output=$@.tmp.gds > $(FLOW_REPORTS)/7_1_seal.log 2>&1 \
+	  || { tail -n 5 $(FLOW_REPORTS)/7_1_seal.log; exit 1; }
 	test -s $@.tmp.gds
 	mv $@.tmp.gds $@
 
@@ -29,7 +31,7 @@ $(FLOW_RESULTS)/7_1_seal.gds: $(FLOW_RESULTS)/6_final.gds
 # The script fails on any density outside the kit's limits, and leaves its
 # output as 7_chip.gds.tmp.gds for a look at the misses.
 $(FLOW_RESULTS)/7_chip.gds: $(FLOW_RESULTS)/7_1_seal.gds $(PROJECT_DIR)/scripts/fill.py
-	rm -f $@.tmp.gds
+	rm -f $@.tmp.gds $(FLOW_REPORTS)/7_chip_density.rpt
 	PDK_ROOT=$(PDK_ROOT) $(PYTHON) $(PROJECT_DIR)/scripts/fill.py $< --output $@.tmp.gds \
 	  --die "$(GDS_DIE_BOX)" --threads $(GDS_THREADS) --report $(FLOW_REPORTS)/7_chip_density.rpt \
 	  > $(FLOW_REPORTS)/7_chip_fill.log 2>&1; \

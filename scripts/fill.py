@@ -42,6 +42,8 @@ FILL_TO_FILL = 0.6
 METAL_SPACING = {"Metal1": 1.0, "Metal2": 0.6}
 
 # Activ square crossed by two GatPoly bars, on a 5 um grid
+# The bars end 0.2 um beyond the square, over the kit's end cap of 0.18 um
+# (GFil.j), and the squares stand 1.2 um apart.
 FEOL_PITCH = 5.0
 FEOL_ACTIV = (0.6, 0.6, 4.4, 4.4)
 FEOL_GATPOLY = ((0.8, 0.4, 2.1, 4.6), (2.9, 0.4, 4.2, 4.6))
