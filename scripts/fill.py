@@ -220,6 +220,8 @@ def fill_metal(chip, fill_cell, metal, area):
     layout = chip.layout
     spec = (METALS[metal], FILLER)
     gap = um(FILL_TO_FILL)
+    metal_cell = layout.create_cell(f"{fill_cell.name}_{metal}")
+    fill_cell.insert(db.CellInstArray(metal_cell.cell_index(), db.Trans()))
     remaining = area
     for width, height in METAL_PASSES:
         name = f"{fill_cell.name}_{metal}_{um(width)}x{um(height)}"
@@ -227,10 +229,28 @@ def fill_metal(chip, fill_cell, metal, area):
         footprint = pattern.bbox()
         step_x, step_y = footprint.width() + gap, footprint.height() + gap
         parts, untouched = db.Region(), db.Region()
-        remaining.fill(fill_cell, pattern.cell_index(), footprint, db.Vector(step_x, 0),
+        remaining.fill(metal_cell, pattern.cell_index(), footprint, db.Vector(step_x, 0),
                        db.Vector(0, step_y), None, parts, db.Vector(gap, gap), untouched)
         remaining = parts + untouched
         log(f"{metal} {width:g} x {height:g} um pass: {remaining.area() / 1e6:.0f} um2 left open")
+
+    # Drop the shapes that came nearer to each other than the fill spacing
+    # Each polygon of the area gets a grid of its own, so shapes placed in two
+    # polygons that lie close together can end up 0.24 um apart (M2Fil.b).
+    metal_cell.flatten(True)
+    shapes = metal_cell.shapes(layout.layer(*spec))
+    pairs = db.Region(shapes).merged().space_check(gap).polygons()
+    boxes = db.Region(shapes)
+    boxes.merged_semantics = False
+    keep = boxes.not_interacting(pairs)
+    dropped = boxes.count() - keep.count()
+    shapes.clear()
+    shapes.insert(keep)
+    left = db.Region(shapes).merged().space_check(gap).count()
+    log(f"{metal}: {pairs.count()} pairs nearer than {FILL_TO_FILL} um, {dropped} shapes dropped,"
+        f" {left} pairs left")
+    if left:
+        sys.exit(f"FAIL: {left} {metal} fill pairs nearer than {FILL_TO_FILL} um")
 
 
 def density_windows(die, size, step):
