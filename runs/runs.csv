@@ -18,3 +18,4 @@ f07,2026-12-23,bb83094,finish,0.565,0.000,0.004,0,0,2775270,43856,RTL 05e4cc4; e
 s01,2026-12-23,86db6a6,signoff,0.849,,0.022,0,26,2960288,44207,whole sign-off in all four modes: every check passes but DRC density (Activ, GatPoly, Metal1, Metal2); no seal ring
 c02,2026-12-23,dd4eff9,finish,0.635,,0.036,0,0,2960288,,final timing of every mode and corner as sign-off extracts; hold repaired with fast-corner wire loads
 c04,2026-12-23,864b867,finish,0.634,0.000,0.109,0,0,2960288,44403,hold repaired again on the extracted routed layout (513 buffers); flow's final timing within 1 ps of sign-off's timing checks
+s02,2026-12-23,c303c46,signoff,0.634,,0.109,0,82,2960288,44403,whole sign-off of the sealed and filled GDS: every check passes but DRC M2Fil.b (82 fill pairs 0.24 um apart); every density rule passes
