@@ -21,3 +21,31 @@ close $out
 puts [format "final_timing: %s setup %.3f hold %.3f" $name $setup $hold]
 report_checks -path_delay min -group_path_count 3 -digits 4 > $::env(TIMING_DIR)/${name}_hold.rpt
 report_checks -path_delay max -group_path_count 3 -digits 4 > $::env(TIMING_DIR)/${name}_setup.rpt
+
+# Report the worst slack of each group of pins
+# These are the port timing figures that the integration notes give.
+set port_groups {
+  dac {dac_data[*] dac_iq} to
+  pps_out {pps_out} to
+  clean {clean_data[*] clean_iq} to
+  rx {rx_data[*] rx_iq} from
+  jtag_in {jtag_tms jtag_tdi} from
+  jtag_tdo {jtag_tdo} to
+}
+set out [open $::env(TIMING_DIR)/${name}_ports.tsv w]
+foreach {group pins direction} $port_groups {
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -$direction [get_ports $pins] -path_delay $delay -group_path_count 1]
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend slacks [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+  }
+  puts $out [join [concat $group $slacks] \t]
+}
+close $out
