@@ -277,7 +277,7 @@ The floorplan scripts and their derivations are in ``flow/``. The first estimate
 
 Each side of the die adds 337.5 um to the core: the seal ring and its offset (70 um), the bond pad (70 um), the I/O cell (180 um) and the core ring margin (17.5 um). The die is then about 2.53 x 2.34 mm.
 
-The trial synthesis of the whole RTL with three canceller taps (run r01) gave 35,190 logic cells, 520,906 um2 of cells and 4,735 registers. Allowing 15 um2 more for each scan flop and 15% for the tree and repair, 52% utilization of the free area then needs a core box of 1847.04 x 1602.72 um (held at the width that the macro columns and the delay buffer need; the height rounds up to whole rows). With the core's corner snapped to the site and row grid, the die outline is 2523 x 2281 um, 5,754,963 um2, and this outline is frozen with the RTL. The routed cells fill 52.7% of the free area (sign-off run s01). ``flow/design.mk`` holds the derivation.
+The trial synthesis of the whole RTL with three canceller taps (run r01) gave 35,190 logic cells, 520,906 um2 of cells and 4,735 registers. Allowing 15 um2 more for each scan flop and 15% for the tree and repair, 52% utilization of the free area then needs a core box of 1847.04 x 1602.72 um (held at the width that the macro columns and the delay buffer need; the height rounds up to whole rows). With the core's corner snapped to the site and row grid, the die outline is 2523 x 2281 um, 5,754,963 um2, and this outline is frozen with the RTL. The routed cells fill 52.9% of the free area (sign-off run s03 of release 1.0). ``flow/design.mk`` holds the derivation.
 
 Budgets
 -------

@@ -14,7 +14,7 @@ The commands for a sign-off output ``OUT`` and a layout are:
      --sdf slow_1p08V_125C=max:build/views/sdf/plb_chip_bist_slow_1p08V_125C.sdf \
      --sdf fast_1p32V_m40C=min:build/views/sdf/plb_chip_bist_fast_1p32V_m40C.sdf
 
-The script writes the lines quoted below to ``build/handoff/bist_sim/excerpt.txt``. The zero-delay figures come from the gatesim logs of the last sign-off (``build/signoff/plb``), and the runs with delays used the snapshot of run s01's layout.
+The script writes the lines quoted below to ``build/handoff/bist_sim/excerpt.txt``. The zero-delay figures come from the gatesim logs of sign-off run s02, and the runs with delays used the SDF of the same layout, which is that of release 1.0 (run c04's layout, signed off in runs s03 and s04).
 
 Results
 -------
@@ -33,11 +33,11 @@ Results
    * - final netlist, slow corner SDF
      - 10,630
      - ``0x001``
-     - 0 (12 before the start line)
+     - 0 (none before the start line)
    * - final netlist, fast corner SDF
      - 10,630
      - ``0x001``
-     - 0 (7 before the start line)
+     - 0 (9 before the start line)
 
 ::
 
@@ -46,12 +46,13 @@ Results
     message 0 0, message 1 0, message 2 0, message 3 0, ramp 0, delay 0
   BENCH PASS
   final netlist, zero delay, seed1: 10630 cycles from the first TCK cycle of the test to the status read showing DONE, pass
-  [sdf] .../plb_chip_bist_slow_1p08V_125C.sdf (Max, scope plb_tb.dut): cells 43537/43537 matched (0 not found,
-    0 CELLTYPE mismatch); IOPATH 173343 (173343 applied); INTERCONNECT/PORT 112196 (112103 applied, 61 unresolved)
-  bist_slow_1p08V_125C: 0 timing check violations from the start line at 410.0 ns on, 12 before it, in the first 10.6 ns
-    $setup u_core.u_rx_if.entry_q_q[0][5]$_DFFE_PN0P_ at 10.559 ns, short by 90 ps
+  [sdf] build/views/sdf/plb_chip_bist_slow_1p08V_125C.sdf (Max, scope plb_tb.dut): cells 43730/43730 matched
+    (0 not found, 0 CELLTYPE mismatch); IOPATH 173500 (173500 applied); INTERCONNECT/PORT 112286 (112190 applied, 64 unresolved)
+  bist_slow_1p08V_125C: 0 timing check violations from the start line at 410.0 ns on, 0 before it, in the first 0.0 ns
+  bist_fast_1p32V_m40C: 0 timing check violations from the start line at 410.0 ns on, 9 before it, in the first 6.3 ns
+    $setup u_core.u_regs.cfg_q[2][160]$_DFFE_PN0P_ at 6.208 ns, short by 13 ps
 
-The 10,630 cycles are the 10,240 cycles of the 1,024-word memories plus the TAP traffic around them, well within 20,000. Every memory's fail bit reads 0. The violations before the start line are setup checks at the first clock edge, on receive FIFO flops (slow corner) and register-file flops (fast corner), whose inputs are still leaving the unknown start state while the first reset is applied. Each run with delays takes about 30 s. The simulator ends it at the time limit with exit status 1, so the script judges the run by its lines and not by that status.
+The 10,630 cycles are the 10,240 cycles of the 1,024-word memories plus the TAP traffic around them, well within 20,000. Every memory's fail bit reads 0. The violations before the start line are setup checks at the first clock edge, on register-file and channel flops at the fast corner, whose inputs are still leaving the unknown start state while the first reset is applied. Each run with delays takes about 30 s. The simulator ends it at the time limit with exit status 1, so the script judges the run by its lines and not by that status.
 
 The script was seen to fail on a copy of a log edited to 21,030 cycles and status ``0x00b`` (the fail bit of code memory 1), and on a folder without logs.
 

@@ -19,3 +19,5 @@ s01,2026-12-23,86db6a6,signoff,0.849,,0.022,0,26,2960288,44207,whole sign-off in
 c02,2026-12-23,dd4eff9,finish,0.635,,0.036,0,0,2960288,,final timing of every mode and corner as sign-off extracts; hold repaired with fast-corner wire loads
 c04,2026-12-23,864b867,finish,0.634,0.000,0.109,0,0,2960288,44403,hold repaired again on the extracted routed layout (513 buffers); flow's final timing within 1 ps of sign-off's timing checks
 s02,2026-12-23,c303c46,signoff,0.634,,0.109,0,82,2960288,44403,whole sign-off of the sealed and filled GDS: every check passes but DRC M2Fil.b (82 fill pairs 0.24 um apart); every density rule passes
+s03,2026-12-23,048056d,signoff,0.634,,0.109,0,0,2960288,44403,make signoff on a clean checkout: SIGNOFF PASS in all four modes; DRC 0 counted markers with the kit's extra rules (3060 s); own checks pass
+s04,2026-12-23,048056d,release,0.634,,0.109,0,0,2960288,44403,signoff run --release on the build of s03: SIGNOFF PASS at the release bars (main bench alone 28/30 and 19/20 mutants)
