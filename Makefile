@@ -56,15 +56,6 @@ SCAN_SDF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 SCAN_DELAYS_slow_1p08V_125C = max
 SCAN_DELAYS_fast_1p32V_m40C = min
 
-# One session for each corner and mode
-define write_sdf
-	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
-	SDF_SDC=constraints/plb_$(2).sdc SDF_FILE=$(3) SDF_LIBS="$(call CORNER_LIBS,$(1))" \
-	$(PNR_CMD) scripts/write_sdf.tcl > $(3).log 2>&1; \
-	status=$$?; grep "^write_sdf:" $(3).log; exit $$status
-
-endef
-
 scan-sim:
 	mkdir -p $(SCAN_SIM_DIR)
 	$(foreach corner,$(SCAN_SDF_CORNERS),$(call write_sdf,$(corner),shift,$(SCAN_SIM_DIR)/$(corner).sdf))
@@ -77,58 +68,7 @@ pinout: $(FLOW_RESULTS)/6_final.def
 	$(PYTHON) scripts/pinout.py $< doc/pinout.rst \
 	  --lef $(IHP_PLATFORM)/lef/sg13g2_io.lef $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 
-# Hand-off views of the signed-off layout
-# The GDS is the one that sign-off reads, with seal ring and fill.
-VIEW_DIR = $(PROJECT_DIR)/build/views
-VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_IO_slow_1p08V_125C = sg13g2_io_slow_1p08V_3p0V_125C
-VIEW_IO_typ_1p20V_25C = sg13g2_io_typ_1p2V_3p3V_25C
-VIEW_IO_fast_1p32V_m40C = sg13g2_io_fast_1p32V_3p6V_m40C
-VIEW_MACROS_slow_1p08V_125C = $(MACRO_SLOW_LIBS)
-VIEW_MACROS_typ_1p20V_25C = $(MACRO_TYP_LIBS)
-VIEW_MACROS_fast_1p32V_m40C = $(MACRO_FAST_LIBS)
-CORNER_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(IHP_PLATFORM)/lib/$(VIEW_IO_$(1)).lib $(VIEW_MACROS_$(1))
-VIEW_MODES = func shift capture bist
-VIEW_LEFS = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
-
-views: views-layout $(foreach corner,$(VIEW_CORNERS),views-$(corner))
-	ls -l $(VIEW_DIR) $(VIEW_DIR)/sdc
-
-views-layout: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_chip.gds
-	mkdir -p $(VIEW_DIR)/sdc
-	rm -f $(VIEW_DIR)/plb_chip* $(VIEW_DIR)/sdc/*
-	cp $(FLOW_RESULTS)/7_chip.gds $(VIEW_DIR)/plb_chip.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/plb_chip.spef
-	cp $(foreach mode,$(VIEW_MODES),constraints/plb_$(mode).sdc) constraints/*.tcl $(VIEW_DIR)/sdc/
-	ODB_FILE=$< VIEW_DIR=$(VIEW_DIR) $(PNR_CMD) $(FLOW_DIR)/views_layout.tcl
-
-# One session for each corner
-views-%: $(FLOW_RESULTS)/6_final.odb views-layout
-	ODB_FILE=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SDC=constraints/plb_func.sdc \
-	SPEF_FILE=$(FLOW_RESULTS)/6_final.spef VIEW_LIBS="$(call CORNER_LIBS,$*)" \
-	$(PNR_CMD) $(FLOW_DIR)/views.tcl
-
-# Delays of each mode at the slow and fast corners, for gate-level simulation
-views-sdf: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(VIEW_DIR)/sdf
-	$(foreach corner,$(SCAN_SDF_CORNERS),$(foreach mode,$(VIEW_MODES),\
-	  $(call write_sdf,$(corner),$(mode),$(VIEW_DIR)/sdf/plb_chip_$(mode)_$(corner).sdf)))
-
-# Every view read back in a fresh session, and the GDS in KLayout
-VIEW_CHECK_LOG = $(PROJECT_DIR)/build/handoff/views_check.log
-
-views-check:
-	mkdir -p $(dir $(VIEW_CHECK_LOG))
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" KIT_LEFS="$(VIEW_LEFS)" \
-	KIT_LIBS="$(call CORNER_LIBS,slow_1p08V_125C)" \
-	$(PNR_CMD) $(FLOW_DIR)/views_check.tcl > $(VIEW_CHECK_LOG) 2>&1; status=$$?; \
-	grep -h "views-check:\|Error" $(VIEW_CHECK_LOG); \
-	if [ $$status -ne 0 ] || ! grep -q "^views-check: read back" $(VIEW_CHECK_LOG); then \
-	  echo "FAIL views-check, log in $(VIEW_CHECK_LOG)"; exit 1; \
-	fi
-	klayout -b -r scripts/views_check_gds.py -rd gds=$(VIEW_DIR)/plb_chip.gds -rd lef=$(VIEW_DIR)/plb_chip.lef \
-	  || { echo "FAIL views-check"; exit 1; }
-	@echo "PASS views-check"
+include flow/views.mk
 
 # Small picture of the final layout for the README
 layout-picture: $(FLOW_RESULTS)/6_final.def
