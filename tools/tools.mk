@@ -13,6 +13,9 @@ SYNTH_CMD = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 PNR_EXE ?= /usr/local/bin/laypnr
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
 
+# Netlist change on a loaded layout, for the ECO stage
+ECO_UPDATE_TCL = $(TOOLS_DIR)/eco_update.tcl
+
 # Layout sessions of the project's own scripts
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads 8
 PNR_CMD_SMALL = $(PNR_EXE) -exit -no_init -threads 4
