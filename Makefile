@@ -19,6 +19,7 @@ help:
 	@echo "make ci            what CI runs: model, lock, design, bench, coverage, mutants, flow to placement, checks"
 	@echo "make bench         the testbench on the RTL, through sign-off's bench check"
 	@echo "make place         synthesis, floorplan and placement"
+	@echo "make eco           release 1.0's layout rebuilt from its commit, and the change made on it by ECO"
 	@echo "make signoff       every level from a clean checkout to GDS, and the whole sign-off"
 
 # Reference model and its vectors
@@ -125,7 +126,7 @@ own-checks:
 	    echo "own check $$check: PASS"; \
 	  else \
 	    failed="$$failed $$check"; \
-	    printf '%-22s %s\n' $$check "failed on the layout of commit $$(git rev-parse --short HEAD); 'make own-$$check' gives its report" >> signoff/pending; \
+	    printf '%-22s %s\n' $$check "failed on the layout of commit $$(git rev-parse --short HEAD); 'make $(RELEASE) own-$$check' gives its report" >> signoff/pending; \
 	    echo "own check $$check: FAIL, row written to signoff/pending"; \
 	  fi; \
 	done; \
@@ -134,13 +135,16 @@ own-checks:
 # The whole sign-off, from a clean checkout
 # The own checks run first, so that their rows stand in signoff/pending when
 # sign-off reads it. The flow's final timing is then set against sign-off's.
+# Release 1.1 is release 1.0's layout with the change made by ECO, so the
+# base layout is rebuilt from 1.0's commit first.
+RELEASE = FLOW_VARIANT=$(ECO_VARIANT)
+
 signoff: model-check
-	$(MAKE) place
-	$(MAKE) finish
-	$(MAKE) chip-gds
-	$(MAKE) own-checks
+	$(MAKE) eco
+	$(MAKE) $(RELEASE) chip-gds
+	$(MAKE) $(RELEASE) own-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/plb; status=$$?; \
-	$(MAKE) final-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/plb/report.json || status=1; \
+	$(MAKE) $(RELEASE) final-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/plb/report.json || status=1; \
 	exit $$status
 
 clean:

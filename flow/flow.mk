@@ -131,3 +131,6 @@ final-timing:
 
 # Seal ring and fill of the chip's GDS
 include $(FLOW_DIR)/gds.mk
+
+# Functional ECO on release 1.0's layout
+include $(FLOW_DIR)/eco.mk

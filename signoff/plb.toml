@@ -4,9 +4,9 @@ include = "signoff/plb.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/plb_chip/base/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/plb_chip/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/plb_chip/base/7_chip.gds"
+synth = "build/flow/results/ihp-sg13g2/plb_chip/eco/1_2_yosys.v"
+def = "build/flow/results/ihp-sg13g2/plb_chip/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/plb_chip/eco/7_chip.gds"
 
 # kit views with the pad ring's cells and bond pads
 [platform]

@@ -1,0 +1,73 @@
+# Functional ECO on the routed layout of release 1.0
+
+# The base layout is rebuilt from release 1.0's own committed files, in a
+# tree of its own, so that it stays buildable and the change starts from
+# exactly the layout that was signed off. Its stages are redone only when the
+# commit changes.
+BASE_COMMIT = 048056d4b60d6e249f166aea0f634cf5ee847906
+BASE_DIR = $(PROJECT_DIR)/build/base_1.0
+BASE_TREE = $(BASE_DIR)/tree
+BASE_RESULTS = $(BASE_TREE)/build/flow/results/$(PLATFORM)/$(DESIGN_NAME)/base
+BASE_REPORTS = $(BASE_TREE)/build/flow/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) $(FLOW_TOOL_VARS)
+
+ECO_LEF_FILES = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
+
+.PHONY: base-layout eco-synth eco-layout eco-finish eco
+
+# Base layout of release 1.0
+base-layout:
+	@if [ "$$(cat $(BASE_DIR)/commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	  echo "base-layout: reading release 1.0 ($(BASE_COMMIT)) into $(BASE_TREE)"; \
+	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_TREE) && \
+	  git -C $(PROJECT_DIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) && \
+	  echo $(BASE_COMMIT) > $(BASE_DIR)/commit || exit 1; \
+	fi
+	$(MAKE) --no-print-directory -C $(BASE_TREE) finish > $(BASE_DIR)/finish.log 2>&1 \
+	  || { tail -n 20 $(BASE_DIR)/finish.log; exit 1; }
+	test -s $(BASE_RESULTS)/5_route.odb
+	@echo "base-layout: release 1.0 routed in $(BASE_RESULTS)"
+
+# Netlist of the change, synthesized with the same settings
+eco-synth:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/1_2_yosys.v
+
+# Netlist with the base layout's pad ring and scan chains, then the layout
+eco-layout: base-layout eco-synth
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	ODB_FILE=$(BASE_RESULTS)/5_route.odb ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl \
+	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_base_plan.tcl > $(ECO_LOGS)/5_0_plan.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/5_0_plan.log; exit 1; }
+	grep "^eco_base_plan:" $(ECO_LOGS)/5_0_plan.log
+	DESIGN_NAME=$(DESIGN_NAME) ECO_LEF_FILES="$(ECO_LEF_FILES)" ECO_LIB_FILES="$(SYNTH_LIB_FILES)" \
+	ECO_SYNTH_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl \
+	ECO_NEW_FLOPS=$(ECO_RESULTS)/eco_new_flops.txt ECO_NETLIST=$(ECO_RESULTS)/eco_netlist.v \
+	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_netlist.tcl > $(ECO_LOGS)/5_0_netlist.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/5_0_netlist.log; exit 1; }
+	grep "^eco_netlist:" $(ECO_LOGS)/5_0_netlist.log
+	cp $(BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
+	echo "source $(FLOW_SDC_FILE)" > $(ECO_RESULTS)/5_0_base.sdc
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout.tcl RUN_LOG_NAME_STEM=5_0_eco \
+	  ECO_UPDATE_TCL=$(ECO_UPDATE_TCL) ECO_NETLIST=$(ECO_RESULTS)/eco_netlist.v \
+	  ECO_BASE_SCAN_REPORT=$(BASE_REPORTS)/scan_chains.txt ECO_NEW_FLOPS=$(ECO_RESULTS)/eco_new_flops.txt \
+	  ECO_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt > /dev/null 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/5_0_eco.log; exit 1; }
+	grep "^eco_\|^ECO" $(ECO_LOGS)/5_0_eco.log
+
+# Final views of the changed layout, as the flow writes them
+# The change's layout takes the place of the routed stage, so that the
+# flow's metal fill, final report, DEF, netlist and GDS follow from it.
+eco-finish: eco-layout
+	$(ECO_FLOW_MAKE) do-finish > $(ECO_LOGS)/6_eco_finish.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/6_eco_finish.log; exit 1; }
+	$(ECO_FLOW_MAKE) do-gds > $(ECO_LOGS)/6_eco_gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/6_eco_gds.log; exit 1; }
+	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.gds
+
+eco: eco-finish

@@ -1,0 +1,187 @@
+# Functional ECO on the base layout
+
+# The base layout keeps its floorplan, pad ring, macros, power grid, clock
+# tree and wires. The new netlist is taken on by the layout tool's netlist
+# update, new cells are legalized beside their logic, new flops join the scan
+# chains, and only nets that changed are routed again. Setup and hold are then
+# repaired against the extracted layout, as the flow does after routing.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_base.odb 5_0_base.sdc
+set_propagated_clock [all_clocks]
+set flow_dir [file dirname [info script]]
+set block [ord::get_db_block]
+
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+
+# Record the base layout
+set base [cell_state $block]
+puts "eco_layout: base layout of [dict size $base] cells, fill cells aside"
+
+# Take on the new netlist
+global_route -start_incremental
+source $::env(ECO_UPDATE_TCL)
+eco_update_netlist $::env(ECO_NETLIST)
+
+# Legalize the new cells in the room of the fill cells
+remove_fillers
+detailed_placement
+check_placement -verbose
+
+# Stitch the new flops into the chains
+source [file join $flow_dir eco_scan.tcl]
+
+# Take the wires off every net whose pins, cells or places changed
+proc touched_nets {block before} {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set same 0
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location orient pins
+      set now_pins {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+          lappend now_pins [[$iterm getMTerm] getName] [$net getName]
+        }
+      }
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+          && $orient eq [$inst getOrient]} {
+        # Unchanged cell: only nets that lost or gained this cell's pins
+        foreach {pin net} $now_pins {
+          if {[dict exists $pins $pin] && [dict get $pins $pin] eq $net} {
+            continue
+          }
+          dict set touched $net 1
+          if {[dict exists $pins $pin]} {
+            dict set touched [dict get $pins $pin] 1
+          }
+        }
+        foreach {pin net} $pins {
+          if {![dict exists $now_pins $pin]} {
+            dict set touched $net 1
+          }
+        }
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  # Nets of cells that went
+  dict for {name entry} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach {pin net} [lindex $entry 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc reroute {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+
+set changed_nets [touched_nets $block $base]
+puts "eco_layout: [reroute $changed_nets] nets routed again after the change"
+
+# Route the changed nets
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+global_route -end_incremental
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# Repair setup, then hold, against the extracted layout
+set ::all_args $route_args
+set ::env(ECO_REPAIR_SETUP) 1
+source [file join $flow_dir eco_hold.tcl]
+
+# Fill the rows again and write the layout
+filler_placement $::env(FILL_CELLS)
+check_placement
+if {![design_is_routed]} {
+  utl::error FLW 971 "ECO: the layout has unrouted nets."
+}
+
+# Write what the change did
+set final [cell_state $block]
+set added 0
+set removed 0
+set resized 0
+set moved 0
+dict for {name entry} $final {
+  if {![dict exists $base $name]} {
+    incr added
+  } else {
+    lassign [dict get $base $name] master location
+    if {$master ne [lindex $entry 0]} {
+      incr resized
+    } elseif {$location ne [lindex $entry 1]} {
+      incr moved
+    }
+  }
+}
+dict for {name entry} $base {
+  if {![dict exists $final $name]} {
+    incr removed
+  }
+}
+set routed [llength [touched_nets $block $base]]
+set stream [open $::env(REPORTS_DIR)/eco_changes.txt w]
+puts $stream "cells_base [dict size $base]"
+puts $stream "cells_final [dict size $final]"
+puts $stream "cells_added $added"
+puts $stream "cells_removed $removed"
+puts $stream "cells_resized $resized"
+puts $stream "cells_moved $moved"
+puts $stream "nets_routed_again $routed"
+close $stream
+puts "eco_layout: $added cells added, $removed removed, $resized resized, $moved moved, $routed nets routed again"
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc

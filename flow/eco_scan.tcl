@@ -1,0 +1,202 @@
+# Scan chains after the change
+
+# The base layout's chains stand as they were, less any flop that is gone.
+# Each new flop joins the shortest chain of its clock domain, at the link
+# where it adds the least wire, so chains stay within one flop of each other
+# and in placement order. The chain report is written again for the checks.
+source [file join [file dirname [info script]] scan_common.tcl]
+
+namespace eval plb_eco_scan {
+  proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+
+  proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+
+  proc domain {inst} {
+    set clock [plb_scan::clock_root [plb_scan::pin_net $inst CLK]]
+    return [lindex $clock 0][expr {[lindex $clock 1] ? "~" : ""}]
+  }
+}
+
+set block [ord::get_db_block]
+set units [[$block getTech] getDbUnitsPerMicron]
+
+# Read the base chain report
+set chains [dict create]
+set header {}
+set stream [open $::env(ECO_BASE_SCAN_REPORT)]
+while {[gets $stream line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] == 5 && [lsearch -exact {flop lockup} [lindex $words 2]] >= 0} {
+    lassign $words chain position kind name clock
+    dict lappend chains $chain [list $kind $name $clock]
+  }
+}
+close $stream
+set chain_count [dict size $chains]
+if {$chain_count == 0} {
+  utl::error FLW 961 "ECO scan: no chains in $::env(ECO_BASE_SCAN_REPORT)."
+}
+
+# Drop the flops that are gone
+set gone {}
+dict for {chain elements} $chains {
+  set kept {}
+  foreach element $elements {
+    lassign $element kind name clock
+    if {[plb_scan::find_inst $block $name] eq "NULL"} {
+      lappend gone $name
+    } else {
+      lappend kept $element
+    }
+  }
+  dict set chains $chain $kept
+}
+
+proc flop_count {elements} {
+  return [llength [lsearch -all -index 0 $elements flop]]
+}
+
+# Pin that takes the scan data after position k of a chain
+proc next_scan_pin {chain elements k} {
+  if {$k + 1 < [llength $elements]} {
+    lassign [lindex $elements [expr {$k + 1}]] kind name
+    set inst [plb_scan::find_inst $::block $name]
+    return [$inst findITerm [expr {$kind eq "lockup" ? "D" : "SCD"}]]
+  }
+  return [[plb_scan::find_inst $::block u_core.u_scan_out_$chain] findITerm A]
+}
+
+# Place of the cell that takes the scan data after position k
+proc next_place {chain elements k} {
+  return [plb_eco_scan::center [[next_scan_pin $chain $elements $k] getInst]]
+}
+
+# Stitch each new flop
+set new_flops {}
+set stream [open $::env(ECO_NEW_FLOPS)]
+while {[gets $stream name] >= 0} {
+  if {$name ne ""} {
+    lappend new_flops $name
+  }
+}
+close $stream
+
+set added_wire 0.0
+foreach name $new_flops {
+  set inst [plb_scan::find_inst $block $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 962 "ECO scan: new flop $name is missing."
+  }
+  set domain [plb_eco_scan::domain $inst]
+  set place [plb_eco_scan::center $inst]
+
+  # Find the shortest chains, then the cheapest link between two flops of the domain
+  set least ""
+  dict for {chain elements} $chains {
+    set count [flop_count $elements]
+    if {$least eq "" || $count < $least} {
+      set least $count
+    }
+  }
+  set best ""
+  dict for {chain elements} $chains {
+    if {[flop_count $elements] != $least} {
+      continue
+    }
+    for {set k 0} {$k < [llength $elements]} {incr k} {
+      lassign [lindex $elements $k] kind here clock
+      if {$kind ne "flop" || $clock ne $domain} {
+        continue
+      }
+      if {$k + 1 < [llength $elements]} {
+        lassign [lindex $elements [expr {$k + 1}]] next_kind next_name next_clock
+        if {$next_kind ne "flop" || $next_clock ne $domain} {
+          continue
+        }
+      }
+      set a [plb_eco_scan::center [plb_scan::find_inst $block $here]]
+      set b [next_place $chain $elements $k]
+      set cost [expr {[plb_eco_scan::distance $a $place] + [plb_eco_scan::distance $place $b] - [plb_eco_scan::distance $a $b]}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $chain $k]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 963 "ECO scan: no chain link of domain $domain for $name."
+  }
+  lassign $best cost chain k
+  set elements [dict get $chains $chain]
+
+  # Take the new flop's scan data from the link, and feed the link's far end
+  set far [next_scan_pin $chain $elements $k]
+  set link_net [$far getNet]
+  set q_net [plb_scan::pin_net $inst Q]
+  set scd [$inst findITerm SCD]
+  set loop_net [$scd getNet]
+  $scd disconnect
+  $scd connect $link_net
+  $far disconnect
+  $far connect $q_net
+  if {$loop_net ne "NULL" && $loop_net ne $q_net} {
+    plb_scan::drop_unloaded $loop_net
+  }
+  dict set chains $chain [linsert $elements [expr {$k + 1}] [list flop [plb_scan::plain_name [$inst getName]] $domain]]
+  set added_wire [expr {$added_wire + $cost / $units}]
+  puts [format "eco_scan: %s joins chain %d after position %d, %.0f um more scan wire" [plb_scan::plain_name $name] $chain $k [expr {$cost / $units}]]
+}
+
+# Write the chain report again, with wire measured from cell to cell
+set report_file $::env(ECO_SCAN_REPORT)
+set rows {}
+set lines {}
+set flop_total 0
+set lockup_total 0
+set wire_total 0.0
+dict for {chain elements} [lsort -stride 2 -integer -index 0 $chains] {
+  set wire 0.0
+  set previous [plb_eco_scan::center [plb_scan::find_inst $block u_pad_rx_data_$chain]]
+  set position 0
+  foreach element $elements {
+    lassign $element kind name clock
+    set here [plb_eco_scan::center [plb_scan::find_inst $block $name]]
+    set wire [expr {$wire + [plb_eco_scan::distance $previous $here]}]
+    set previous $here
+    lappend lines [format "%d %d %s %s %s" $chain $position $kind $name $clock]
+    incr position
+  }
+  set wire [expr {$wire + [plb_eco_scan::distance $previous [plb_eco_scan::center [plb_scan::find_inst $block u_core.u_scan_out_$chain]]]}]
+  set flops [flop_count $elements]
+  set lockups [expr {[llength $elements] - $flops}]
+  set flop_names [lmap element $elements {expr {[lindex $element 0] eq "flop" ? [lindex $element 1] : [continue]}}]
+  lappend rows [format "%-5d %-6d %-7d %-8.0f %-22s %-22s %s | %s" $chain $flops $lockups [expr {$wire / $units}] \
+    u_pad_rx_data_$chain/p2c u_core.u_scan_out_$chain/A [lindex $flop_names 0] [lindex $flop_names end]]
+  incr flop_total $flops
+  incr lockup_total $lockups
+  set wire_total [expr {$wire_total + $wire / $units}]
+}
+set stream [open $report_file w]
+puts $stream "# Scan chains of [$block getName]"
+puts $stream "chains $chain_count"
+puts $stream "flops $flop_total"
+puts $stream "lockups $lockup_total"
+puts $stream [format "wire_um %.0f" $wire_total]
+puts $stream ""
+puts $stream [format "%-5s %-6s %-7s %-8s %-22s %-22s %s | %s" chain length lockups wire_um scan_in scan_out first last]
+puts $stream [join $rows "\n"]
+puts $stream ""
+puts $stream "# chain position kind name clock"
+puts $stream [join $lines "\n"]
+close $stream
+
+set lengths [lsort -integer [lmap {chain elements} $chains {flop_count $elements}]]
+puts [format "eco_scan: %d new flops stitched, %d gone (%s), chains of %d to %d flops, %.0f um more scan wire; report in %s" \
+  [llength $new_flops] [llength $gone] [join $gone {, }] [lindex $lengths 0] [lindex $lengths end] $added_wire $report_file]
+if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
+  utl::error FLW 964 "ECO scan: chains differ by more than one flop."
+}
