@@ -148,7 +148,7 @@ Every signal passes through a pad of the kit's I/O library. Outputs use 16 mA or
      - north
      - async
      - ``set_max_delay`` 10 ns
-     - SPI data out, low while ``spi_cs_n`` is high
+     - SPI data out. It follows ``spi_cs_n`` without a clock and is low whenever ``spi_cs_n`` is high.
 
 The ring also holds five core VDD, five core VSS, four I/O VDD and four I/O VSS pads. The plan (section Pad ring) gives the order on each side.
 
@@ -349,6 +349,36 @@ Channel *k* (0 to 3) has its registers at ``0x0020 + 0x10 * k`` plus the offset 
    * - ``0xD``
      - ``CODE_DELTA``
      - RO, signed correction added to ``CODE_INC``
+
+Channel writes during a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a run is in progress, a write to a channel register other than ``CARRIER_PHASE`` takes effect at the next sample (plan, section Runs). Below, that sample is called *n*.
+
+A write to a length register changes the length of the count in progress. A count below the new length runs on up to it. A count that is at or past the new length returns to 0 at its next step, just as after the last step of a full count, so the code epoch, slot, symbol or pass through the message ends at that step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Count
+     - Steps
+   * - ``CODE_LEN``
+     - chip index
+     - with each chip
+   * - ``SLOT_LEN``
+     - chip within the slot
+     - with each chip
+   * - ``SYM_EPOCHS``
+     - code epoch within the symbol
+     - at each code epoch
+   * - ``MSG_WORDS``
+     - message word that the encoder reads
+     - after the last bit of the word has been encoded
+
+The encoder reads the four message words of an interleaver block while the block before it is sent, so a change of ``MSG_BASE`` or ``MSG_WORDS`` reaches the transmitted symbols one block later.
+
+With ``CODE_SRC`` = 1, a write that changes ``MEM_SEL`` or ``CODE_LEN`` makes the channel read its code words again, because the code memory cannot deliver a word within one sample. The chip index follows the new ``CODE_LEN`` from sample *n*. From sample *n* + 3 on, every chip is the one that the new ``MEM_SEL`` and ``CODE_LEN`` give (plan, section Code NCO and chips), and the chips of samples *n* to *n* + 2 are not defined. This holds whatever the host does in the code memory window at the same time, because the channel's reads go first. A write that leaves both fields as they were, such as a write of ``CH_CTRL`` that changes ``MSG_EN`` alone, does not disturb the code.
 
 Canceller coefficients
 ~~~~~~~~~~~~~~~~~~~~~~
