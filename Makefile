@@ -24,6 +24,8 @@ help:
 
 # Reference model and its vectors
 model-check:
+	@$(PYTHON) -c "import pytest" 2> /dev/null || \
+	  { echo "model-check: Python's pytest is missing; install it with '$(PYTHON) -m pip install pytest'"; exit 1; }
 	$(PYTHON) -m pytest -q model
 	$(PYTHON) model/gen_vectors.py --check
 
