@@ -1,7 +1,7 @@
 Pseudolite beacon generator: design review
 ==========================================
 
-The plan was read against the requirements by reviewers who had no part in writing it, working concrete cases through it. A second set of cases came from a later reading of the plan. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
+The plan was read against the requirements by reviewers who had no part in writing it, working concrete cases through it. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,8 @@ The plan was read against the requirements by reviewers who had no part in writi
      - medium
      - Holdover keeps the integral term alone.
      - ``pps`` with a long holdover that starts with a nonzero phase error.
+   * - F1
+     - With a memory code of 320 chips on channel 0 (``CODE_INC`` ``0x40000000``, ten different words), a write of ``CODE_LEN`` = 200 in word 5 made word 7 lead the next epoch. The fetch kept a word index of its own, which wrapped only when it equalled the new last word and so ran on to 511, and the code stayed a word behind. Lengthening from 200 to 310 in word 5 left the code three words out, and a change of ``MEM_SEL`` kept up to 64 chips of the old code.
+     - high
+     - The word fetched follows the chip index and ``MEM_SEL``. A change of ``MEM_SEL`` or of the code's last word reads both words in hand again, so the new code holds from sample *n* + 3 (interface, section Channel writes during a run).
+     - ``channels``

@@ -6,8 +6,8 @@ module plb_code_fetch (
   input  logic                   phase,
   input  logic                   run,
   input  logic                   prime,
-  input  logic                   start,
   input  logic                   advance,
+  input  logic [8:0]             chip_word,
   input  logic [4:0]             chip_offset,
   input  logic                   chip_last,
   input  logic [13:0]            code_length,
@@ -22,14 +22,21 @@ module plb_code_fetch (
   output logic                   chip_bit
 );
 
+  logic        crossing;
+  logic        changed;
+  logic        refetch;
   logic        switch_word;
   logic        fetch_q;
+  logic        reload_q;
   logic        next_clk;
   logic        current_clk;
   logic [31:0] next_word_q;
   logic [31:0] current_word_q;
-  logic [8:0]  fetch_index_q;
-  logic [8:0]  last_index;
+  logic [8:0]  last_word;
+  logic [8:0]  last_word_q;
+  logic [1:0]  memory_select_q;
+  logic [8:0]  word_index;
+  logic [8:0]  fetch_word;
   logic [3:0]  base_high;
   logic [9:0]  fetch_addr;
   logic        host_go;
@@ -40,25 +47,45 @@ module plb_code_fetch (
   logic [31:0] host_rdata_q;
 
   // Move to the prefetched word as the chip crosses a word boundary
-  // Warm-up issues two extra switches, so that the first word is current and
-  // the second prefetched when sample 0 starts.
-  assign switch_word = (!phase && advance && (chip_last || (&chip_offset))) || prime || start;
+  assign crossing = !phase && advance && (chip_last || (&chip_offset));
 
-  // Fetch the word after the prefetched one, wrapping after the code's last word
-  assign last_index = 9'((code_length - 14'd1) >> 5);
+  // Read the words in hand again after a change of code or of last word
+  // A refetch reads the word of the chip that is current after this cycle, and
+  // the first cycle of the next sample moves it into place and prefetches the
+  // word after it. If the chip crosses a word boundary in that cycle, the word
+  // read is no longer current and the refetch is repeated. Warm-up runs the
+  // same two steps from prime, which falls in the first cycle of a sample.
+  assign last_word   = 9'((code_length - 14'd1) >> 5);
+  assign changed     = (last_word != last_word_q) || (memory_select != memory_select_q);
+  assign refetch     = prime || (!phase && run && changed) || (reload_q && crossing);
+  assign switch_word = crossing || refetch || (reload_q && !phase);
+
+  // Fetch the current chip's word on a refetch, else the word after it
+  // A chip left past a shortened code is followed by word 0, as the chip index
+  // returns to 0 at its next step.
+  assign word_index = crossing ? (chip_last ? 9'd0 : chip_word + 9'd1) : chip_word;
+  assign fetch_word = refetch ? word_index : ((word_index >= last_word_q) ? 9'd0 : word_index + 9'd1);
   assign base_high  = {memory_select, 2'b00} + {2'b00, memory_select};
-  assign fetch_addr = {base_high + {1'b0, fetch_index_q[8:6]}, fetch_index_q[5:0]};
+  assign fetch_addr = {base_high + {1'b0, fetch_word[8:6]}, fetch_word[5:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_index_q <= '0;
-      fetch_q       <= 1'b0;
+      fetch_q         <= 1'b0;
+      reload_q        <= 1'b0;
+      last_word_q     <= '0;
+      memory_select_q <= '0;
     end else begin
       fetch_q <= switch_word;
       if (!run) begin
-        fetch_index_q <= '0;
-      end else if (switch_word) begin
-        fetch_index_q <= (fetch_index_q == last_index) ? 9'd0 : fetch_index_q + 9'd1;
+        reload_q <= 1'b0;
+      end else if (refetch) begin
+        reload_q <= 1'b1;
+      end else if (!phase) begin
+        reload_q <= 1'b0;
+      end
+      if (!phase) begin
+        last_word_q     <= last_word;
+        memory_select_q <= memory_select;
       end
     end
   end
