@@ -1,16 +1,10 @@
 # Hand-off views
 
-# One session for each corner and mode
-define write_sdf
-	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
-	SDF_SDC=constraints/plb_$(2).sdc SDF_FILE=$(3) SDF_LIBS="$(call CORNER_LIBS,$(1))" \
-	$(PNR_CMD) scripts/write_sdf.tcl > $(3).log 2>&1; \
-	status=$$?; grep "^write_sdf:" $(3).log; exit $$status
-
-endef
-
-# Hand-off views of the signed-off layout
-# The GDS is the one that sign-off reads, with seal ring and fill.
+# Views of the signed-off layout
+# The GDS is the one that sign-off reads, with seal ring and fill. Parasitics,
+# timing views and delays of each corner come from the corner SPEF of the final
+# timing, which is extracted and scaled as sign-off's, with the nets between
+# bond pads and I/O cells left unannotated.
 VIEW_DIR = $(PROJECT_DIR)/build/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_IO_slow_1p08V_125C = sg13g2_io_slow_1p08V_3p0V_125C
@@ -19,9 +13,23 @@ VIEW_IO_fast_1p32V_m40C = sg13g2_io_fast_1p32V_3p6V_m40C
 VIEW_MACROS_slow_1p08V_125C = $(MACRO_SLOW_LIBS)
 VIEW_MACROS_typ_1p20V_25C = $(MACRO_TYP_LIBS)
 VIEW_MACROS_fast_1p32V_m40C = $(MACRO_FAST_LIBS)
+VIEW_SPEF_slow_1p08V_125C = $(FINAL_TIMING_DIR)/slow.spef
+VIEW_SPEF_typ_1p20V_25C = $(FINAL_TIMING_DIR)/typ.spef
+VIEW_SPEF_fast_1p32V_m40C = $(FINAL_TIMING_DIR)/fast.spef
 CORNER_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(IHP_PLATFORM)/lib/$(VIEW_IO_$(1)).lib $(VIEW_MACROS_$(1))
 VIEW_MODES = func shift capture bist
 VIEW_LEFS = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
+
+# Delays of one corner and mode, in a session of their own
+# The corner SPEF is made first, because scan-sim calls this without it.
+define write_sdf
+	$(MAKE) --no-print-directory $(VIEW_SPEF_$(1))
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_SPEF_$(1)) \
+	SDF_SDC=constraints/plb_$(2).sdc SDF_FILE=$(3) SDF_LIBS="$(call CORNER_LIBS,$(1))" \
+	$(PNR_CMD) scripts/write_sdf.tcl > $(3).log 2>&1; \
+	status=$$?; grep "^write_sdf:" $(3).log; exit $$status
+
+endef
 
 views: views-layout $(foreach corner,$(VIEW_CORNERS),views-$(corner))
 	ls -l $(VIEW_DIR) $(VIEW_DIR)/sdc
@@ -30,15 +38,17 @@ views-layout: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_chip.gds
 	mkdir -p $(VIEW_DIR)/sdc
 	rm -f $(VIEW_DIR)/plb_chip* $(VIEW_DIR)/sdc/*
 	cp $(FLOW_RESULTS)/7_chip.gds $(VIEW_DIR)/plb_chip.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/plb_chip.spef
 	cp $(foreach mode,$(VIEW_MODES),constraints/plb_$(mode).sdc) constraints/*.tcl $(VIEW_DIR)/sdc/
 	ODB_FILE=$< VIEW_DIR=$(VIEW_DIR) $(PNR_CMD) $(FLOW_DIR)/views_layout.tcl
 
-# One session for each corner
+# Parasitics and timing view of one corner, with only its own libraries loaded
 views-%: $(FLOW_RESULTS)/6_final.odb views-layout
+	cp $(VIEW_SPEF_$*) $(VIEW_DIR)/plb_chip_$*.spef
 	ODB_FILE=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SDC=constraints/plb_func.sdc \
-	SPEF_FILE=$(FLOW_RESULTS)/6_final.spef VIEW_LIBS="$(call CORNER_LIBS,$*)" \
+	SPEF_FILE=$(VIEW_SPEF_$*) VIEW_LIBS="$(call CORNER_LIBS,$*)" \
 	$(PNR_CMD) $(FLOW_DIR)/views.tcl
+
+$(foreach corner,$(VIEW_CORNERS),$(eval views-$(corner): $(VIEW_SPEF_$(corner))))
 
 # Delays of each mode at the slow and fast corners, for gate-level simulation
 views-sdf: $(FLOW_RESULTS)/6_final.odb

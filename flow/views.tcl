@@ -9,7 +9,13 @@ foreach library $::env(VIEW_LIBS) {
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(SPEF_FILE)
 
+# Propagate the clocks through the routed tree
+# The constraints leave the clocks ideal, and a model written so leaves the
+# tree's latency out of every arc, which moved the port slacks by 1.4 to 2.8 ns
+# at the slow corner.
+set_propagated_clock [all_clocks]
+
 # Write the timing model
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name plb_chip_$corner $::env(VIEW_DIR)/plb_chip_$corner.lib
-puts "views: wrote plb_chip_$corner.lib"
+puts "views: wrote plb_chip_$corner.lib from [file tail $::env(SPEF_FILE)]"

@@ -15,9 +15,9 @@ proc port_names {names} {
 }
 
 # Require every view
-set expected [list plb_chip.gds plb_chip.lef plb_chip.v plb_chip.spef]
+set expected [list plb_chip.gds plb_chip.lef plb_chip.v]
 foreach corner $corners {
-  lappend expected plb_chip_$corner.lib
+  lappend expected plb_chip_$corner.lib plb_chip_$corner.spef
 }
 foreach name $expected {
   if {![file isfile $view_dir/$name] || [file size $view_dir/$name] == 0} {
@@ -81,15 +81,41 @@ if {[llength $modes] != 4} {
   fail "sdc/ holds [llength $modes] mode files, expected 4"
 }
 
-# Read the parasitics onto it
-link_design plb_chip
-read_spef $view_dir/plb_chip.spef
-sta::with_output_to_variable report {report_parasitic_annotation}
-regexp {Found (\d+) unannotated} $report match unannotated
-regexp {Found (\d+) partially} $report match partial
-puts "views-check: plb_chip.spef read, $unannotated drivers without parasitics, $partial with them in part"
-if {$unannotated > 0 || $partial > 0} {
-  fail "plb_chip.spef leaves drivers without parasitics"
+# Read each corner's parasitics onto it
+# The nets between the bond pads and the I/O cells are left out of the SPEF,
+# as sign-off leaves them, so their drivers alone may stay unannotated.
+foreach corner $corners {
+  link_design plb_chip
+  read_spef $view_dir/plb_chip_$corner.spef
+  sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated} $report match unannotated] || ![regexp {Found (\d+) partially} $report match partial]} {
+    fail "cannot read the annotation report of plb_chip_$corner.spef"
+    continue
+  }
+  set inside {}
+  set listed 0
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set listed 1
+      continue
+    }
+    if {[regexp {^Found} $line]} {
+      set listed 0
+    }
+    set name [string trim $line]
+    if {!$listed || $name eq "" || [llength [get_ports -quiet $name]] > 0} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq "" || [lsearch -exact $ports [string map {\\ {}} [get_full_name $net]]] < 0} {
+      lappend inside $name
+    }
+  }
+  puts "views-check: plb_chip_$corner.spef read, $unannotated drivers without parasitics\
+    ([llength $inside] of them off the port nets), $partial with them in part"
+  if {[llength $inside] > 0 || $partial > 0} {
+    fail "plb_chip_$corner.spef leaves drivers inside the chip without parasitics: [lrange $inside 0 4]"
+  }
 }
 
 if {$failures == 0} {
