@@ -11,7 +11,7 @@ read_spef $::env(SPEF_FILE)
 
 # Propagate the clocks through the routed tree
 # The constraints leave the clocks ideal, and a model written so leaves the
-# tree's latency out of every arc, which moved the port slacks by 1.4 to 2.8 ns
+# tree's latency out of every arc, which moved the port slacks by 1.3 to 1.7 ns
 # at the slow corner.
 set_propagated_clock [all_clocks]
 
