@@ -20,6 +20,8 @@ CORNER_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(IHP_PLATFORM)/lib/$(
 VIEW_MODES = func shift capture bist
 VIEW_LEFS = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 
+.PHONY: views-ports
+
 # Delays of one corner and mode, in a session of their own
 # The corner SPEF is made first, because scan-sim calls this without it.
 define write_sdf
@@ -56,7 +58,7 @@ views-sdf: $(FLOW_RESULTS)/6_final.odb
 	$(foreach corner,$(SCAN_SDF_CORNERS),$(foreach mode,$(VIEW_MODES),\
 	  $(call write_sdf,$(corner),$(mode),$(VIEW_DIR)/sdf/plb_chip_$(mode)_$(corner).sdf)))
 
-# Every view read back in a fresh session, and the GDS in KLayout
+# Every view read back in a fresh session, the GDS in KLayout, and the port timing
 VIEW_CHECK_LOG = $(PROJECT_DIR)/build/handoff/views_check.log
 
 views-check:
@@ -70,4 +72,34 @@ views-check:
 	fi
 	klayout -b -r scripts/views_check_gds.py -rd gds=$(VIEW_DIR)/plb_chip.gds -rd lef=$(VIEW_DIR)/plb_chip.lef \
 	  || { echo "FAIL views-check"; exit 1; }
+	$(MAKE) --no-print-directory views-ports || { echo "FAIL views-check"; exit 1; }
 	@echo "PASS views-check"
+
+# Port timing of each corner's Liberty against sign-off's, port by port
+# Each timing view is timed alone in a netlist of its own, and the layout with
+# its corner SPEF beside it, both under the functional constraints. The layout's
+# session gives the credit for the clock trunk that a bus shares with its
+# forwarded clock inside the chip, which sign-off takes off the output paths
+# and which no Liberty arc can hold.
+VIEW_SIGNOFF_DIR = $(PROJECT_DIR)/$(SIGNOFF_OUT)/plb
+VIEW_PORTS_DIR = $(dir $(VIEW_CHECK_LOG))views_ports
+VIEW_PORTS_CORNERS = $(VIEW_CORNERS)
+
+views-ports: $(FLOW_RESULTS)/6_final.odb $(foreach corner,$(VIEW_PORTS_CORNERS),$(VIEW_SPEF_$(corner)))
+	mkdir -p $(VIEW_PORTS_DIR)
+	rm -f $(VIEW_PORTS_DIR)/*.tsv
+	$(foreach corner,$(VIEW_PORTS_CORNERS),\
+	  $(call time_ports,$(corner),layout,ODB_FILE=$< SPEF_FILE=$(VIEW_SPEF_$(corner)))\
+	  $(call time_ports,$(corner),view,VIEW_LIB=$(VIEW_DIR)/plb_chip_$(corner).lib))
+	$(PYTHON) scripts/views_ports.py --signoff $(VIEW_SIGNOFF_DIR)/timing/func --timing $(VIEW_PORTS_DIR) \
+	  --views $(VIEW_DIR) --corners "$(VIEW_PORTS_CORNERS)" --output $(VIEW_PORTS_DIR)/ports.tsv
+
+# One session of the port timing: corner, layout or view, and what it reads
+define time_ports
+	@PORTS_NETLIST=$(2) $(3) PORTS_LIBS="$(call CORNER_LIBS,$(1))" PORTS_SDC=constraints/plb_func.sdc \
+	PORTS_FILE=$(VIEW_PORTS_DIR)/$(2)_$(1).tsv \
+	$(PNR_CMD) scripts/views_ports.tcl > $(VIEW_PORTS_DIR)/$(2)_$(1).log 2>&1 \
+	  || { tail -n 20 $(VIEW_PORTS_DIR)/$(2)_$(1).log; echo "FAIL views-ports: $(2) session of $(1)"; exit 1; }
+	@grep "^views-ports:" $(VIEW_PORTS_DIR)/$(2)_$(1).log
+
+endef
