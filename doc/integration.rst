@@ -251,34 +251,51 @@ A lockup latch stands where a chain passes from the receive clock tree to the co
 Hand-off views
 --------------
 
-``make views`` builds the views from the signed-off layout under ``build/views/``, and ``make views-check`` reads each of them back in a fresh session: the LEF and Liberty files are read, the netlist is linked against the kit's cells, the SPEF is read onto it, the SDC of every mode is applied, and the GDS is opened in KLayout. It fails when a view is missing, empty or unreadable, or when the pins of the abstract, the timing views and the netlist differ.
+``make views`` builds the views of the signed-off layout under ``build/views/``. Every view with timing in it comes from the extraction that sign-off and ``make final-timing`` time: the final layout extracted with OpenRCX and the kit's pattern rules, with its capacitance scaled by 1.12 at the slow corner, 1.0 at the typical corner and 0.88 at the fast corner. The nets between the bond pads and the I/O cells are left unannotated, as sign-off leaves them, because the pads' Liberty pin capacitance already holds their metal. The layout tool's own extraction, which reads about 5% more wire capacitance and adds 94 pF on those nets, is not used for any view.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Comes from
      - Target
    * - ``plb_chip.gds``
      - the final layout with seal ring and fill, as sign-off reads it
+     - ``make chip-gds``
      - ``make views``
    * - ``plb_chip.lef``
      - abstract: the die outline and 62 pins on the bond pads
-     - ``make views``
-   * - ``plb_chip_slow_1p08V_125C.lib``, ``plb_chip_typ_1p20V_25C.lib``, ``plb_chip_fast_1p32V_m40C.lib``
-     - timing model of the chip in functional mode, each corner written in a session of its own
+     - the routed database
      - ``make views``
    * - ``plb_chip.v``
      - routed netlist, without fillers, corner cells, bond pads, fill and decap cells
+     - the routed database
      - ``make views``
-   * - ``plb_chip.spef``
-     - parasitics of the routed layout
+   * - ``plb_chip_slow_1p08V_125C.spef``, ``plb_chip_typ_1p20V_25C.spef``, ``plb_chip_fast_1p32V_m40C.spef``
+     - parasitics of each corner
+     - the corner SPEF of the final timing (``slow.spef``, ``typ.spef``, ``fast.spef``)
+     - ``make views``
+   * - ``plb_chip_slow_1p08V_125C.lib``, ``plb_chip_typ_1p20V_25C.lib``, ``plb_chip_fast_1p32V_m40C.lib``
+     - timing model of the chip in functional mode, with the clocks propagated through the routed tree
+     - the same corner's SPEF, in a session with only that corner's libraries loaded
      - ``make views``
    * - ``sdc/plb_func.sdc``, ``plb_shift.sdc``, ``plb_capture.sdc``, ``plb_bist.sdc``
      - constraints of the four modes, with the Tcl files that they source
+     - the signed-off constraints
      - ``make views``
    * - ``sdf/plb_chip_MODE_CORNER.sdf``
      - delays of each mode at the slow and fast corners, for gate-level simulation
+     - the same corner's SPEF, with the clocks propagated
      - ``make views-sdf``
+
+The scan shift simulation (``make scan-sim``) writes its delays in the same way.
+
+``make views-check`` reads each view back in a fresh session: the LEF and Liberty files are read, the netlist is linked against the kit's cells, each corner's SPEF is read onto it, the SDC of every mode is applied, and the GDS is opened in KLayout. It fails when a view is missing, empty or unreadable, when the pins of the abstract, the timing views and the netlist differ, or when a SPEF leaves a net without parasitics other than a port net. It then runs ``make views-ports``, which times each corner's Liberty on its own, with the board drivers and loads of the functional constraints, and sets the slack of every port of the DAC bus, ``pps_out``, the cleaned bus and the receive bus against sign-off's slack of that port (the timing facts of the sign-off run). Outputs are compared at the port, and inputs at the registers of ``rx_clk``. Every setup and hold slack must lie within 25 ps of sign-off's, and a missing port, arc or report fails the check. On the layout of release 1.0 the largest difference was 9 ps.
+
+Two properties of the timing views matter at the board:
+
+- A bus and its forwarded clock share the clock trunk inside the chip, and sign-off takes that trunk's early and late spread off the output paths (clock reconvergence pessimism). A Liberty arc cannot carry this credit, so the outputs' setup and hold slack on the views alone is lower than sign-off's by 0.13 to 0.23 ns at the slow corner, 0.08 to 0.15 ns at the typical corner and 0.05 to 0.10 ns at the fast corner (release 1.0). ``make views-ports`` adds the credit from a timing session of the layout before it compares.
+- Paths that the constraints bound by a maximum delay that ignores clock latency (the synchronized inputs, the scan inputs of the receive bus into core-clock flops, ``spi_miso`` and ``irq``) are held in the views as plain arcs against a clock, with the clock's latency in them. A top that applies the same bounds reads those inputs about 1.4 ns optimistic and those outputs about 1.6 ns pessimistic at the slow corner. Sign-off meets these bounds inside the chip, so time the board against ``rx_clk``, ``dac_clk`` and ``clean_clk`` only.
 
 The pinout is regenerated from the final layout with ``make pinout``. The memory test figures of a sign-off run are collected by ``scripts/bist_record.py`` (run record: Memory test simulation of the routed netlist).
