@@ -10,6 +10,13 @@ BASE_TREE = $(BASE_DIR)/tree
 BASE_RESULTS = $(BASE_TREE)/build/flow/results/$(PLATFORM)/$(DESIGN_NAME)/base
 BASE_REPORTS = $(BASE_TREE)/build/flow/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 
+# Sums of the release build's netlist, routed database and final DEF
+# The sub-make gets none of this make's variables, and its results must match
+# these sums, so that nothing of the change can leak into the base.
+BASE_SHA256 = ce55cd52e3003c06bfdfb8694342367647925f848c6d1930b8185f0813297770:1_2_yosys.v \
+  f1ae3bc013084697322a3e57bb844cd212b579854106fb6ae7f7b29b08a3498d:5_route.odb \
+  e7cbfbeb904de37e070a4b4772aafcec33e4f793566b0d3374b9d156c2a3054c:6_final.def
+
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
@@ -19,20 +26,30 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Mak
 
 ECO_LEF_FILES = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 
-.PHONY: base-layout eco-synth eco-layout eco-finish eco
+.PHONY: base-layout base-build eco-synth eco-layout eco-finish eco
 
 # Base layout of release 1.0
+# A base whose sums differ (a build left by an older make, say) is built anew
+# once from an empty tree.
+BASE_CHECK = ( cd $(BASE_RESULTS) 2> /dev/null && echo "$(BASE_SHA256)" | tr ' ' '\n' | sed 's/:/  /' \
+  | sha256sum --check --quiet > /dev/null 2>&1 )
+
 base-layout:
+	@$(BASE_CHECK) || $(MAKE) --no-print-directory base-build || { rm -rf $(BASE_DIR); $(MAKE) --no-print-directory base-build; }
+	@$(BASE_CHECK) || { echo "base-layout: FAIL, the rebuilt layout differs from release 1.0's"; exit 1; }
+	@echo "base-layout: release 1.0 routed in $(BASE_RESULTS), identical to the signed-off build"
+
+base-build:
 	@if [ "$$(cat $(BASE_DIR)/commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
 	  echo "base-layout: reading release 1.0 ($(BASE_COMMIT)) into $(BASE_TREE)"; \
 	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_TREE) && \
 	  git -C $(PROJECT_DIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) && \
 	  echo $(BASE_COMMIT) > $(BASE_DIR)/commit || exit 1; \
 	fi
-	$(MAKE) --no-print-directory -C $(BASE_TREE) finish > $(BASE_DIR)/finish.log 2>&1 \
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u RTL_FILES -u FLOW_VARIANT \
+	  $(MAKE) --no-print-directory -C $(BASE_TREE) finish > $(BASE_DIR)/finish.log 2>&1 \
 	  || { tail -n 20 $(BASE_DIR)/finish.log; exit 1; }
-	test -s $(BASE_RESULTS)/5_route.odb
-	@echo "base-layout: release 1.0 routed in $(BASE_RESULTS)"
+	@$(BASE_CHECK)
 
 # Netlist of the change, synthesized with the same settings
 eco-synth:

@@ -41,7 +41,8 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 # Floorplan: die, pad ring, notch, macros, rows and power grid
 # The flow remakes a stage only for a few of its inputs, so a stage is redone
 # here whenever any hook or setting is newer than its database.
-FLOW_HOOKS = $(filter-out %/picture.tcl %/write_def.tcl %/check_placed.tcl,$(wildcard $(FLOW_DIR)/*.tcl)) \
+FLOW_HOOKS = $(filter-out %/picture.tcl %/write_def.tcl %/check_placed.tcl %/eco_%.tcl %/views%.tcl \
+  %/extract.tcl %/final_timing.tcl,$(wildcard $(FLOW_DIR)/*.tcl)) \
   $(FLOW_DIR)/config.mk $(FLOW_DIR)/design.mk
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_HOOKS)
