@@ -39,8 +39,22 @@ source $::env(ECO_UPDATE_TCL)
 eco_update_netlist $::env(ECO_NETLIST)
 
 # Legalize the new cells in the room of the fill cells
+# Every cell that the update left where the base layout had it is held in
+# place meanwhile, so that only new and changed cells move.
 remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $base $name] 1] eq [$inst getLocation]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Stitch the new flops into the chains

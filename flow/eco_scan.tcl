@@ -1,9 +1,10 @@
 # Scan chains after the change
 
 # The base layout's chains stand as they were, less any flop that is gone.
-# Each new flop joins the shortest chain of its clock domain, at the link
-# where it adds the least wire, so chains stay within one flop of each other
-# and in placement order. The chain report is written again for the checks.
+# New flops join at the links between two flops of their clock domain where
+# they add the least wire, cheapest first, and a chain takes no more once it
+# reaches its share, so chains end within one flop of each other and in
+# placement order. The chain report is written again for the checks.
 source [file join [file dirname [info script]] scan_common.tcl]
 
 namespace eval plb_eco_scan {
@@ -76,7 +77,7 @@ proc next_place {chain elements k} {
   return [plb_eco_scan::center [[next_scan_pin $chain $elements $k] getInst]]
 }
 
-# Stitch each new flop
+# Read the new flops
 set new_flops {}
 set stream [open $::env(ECO_NEW_FLOPS)]
 while {[gets $stream name] >= 0} {
@@ -86,51 +87,89 @@ while {[gets $stream name] >= 0} {
 }
 close $stream
 
-set added_wire 0.0
+# Final lengths may differ by one: every chain stops at the ceiling, and only
+# as many chains as the remainder leaves may reach it.
+set total [llength $new_flops]
+dict for {chain elements} $chains {
+  incr total [flop_count $elements]
+}
+set ceiling [expr {($total + $chain_count - 1) / $chain_count}]
+set at_ceiling [expr {$total % $chain_count == 0 ? $chain_count : $total % $chain_count}]
+proc eligible {chains ceiling at_ceiling} {
+  set full 0
+  dict for {chain elements} $chains {
+    if {[flop_count $elements] >= $ceiling} {
+      incr full
+    }
+  }
+  set open {}
+  dict for {chain elements} $chains {
+    set count [flop_count $elements]
+    if {$count < $ceiling - 1 || ($count == $ceiling - 1 && $full < $at_ceiling)} {
+      lappend open $chain
+    }
+  }
+  return $open
+}
+
+# Cheapest link of one chain for a flop: between two flops of its domain
+proc best_link {chain elements inst domain} {
+  set place [plb_eco_scan::center $inst]
+  set best ""
+  for {set k 0} {$k < [llength $elements]} {incr k} {
+    lassign [lindex $elements $k] kind here clock
+    if {$kind ne "flop" || $clock ne $domain} {
+      continue
+    }
+    if {$k + 1 < [llength $elements]} {
+      lassign [lindex $elements [expr {$k + 1}]] next_kind next_name next_clock
+      if {$next_kind ne "flop" || $next_clock ne $domain} {
+        continue
+      }
+    }
+    set a [plb_eco_scan::center [plb_scan::find_inst $::block $here]]
+    set b [next_place $chain $elements $k]
+    set cost [expr {[plb_eco_scan::distance $a $place] + [plb_eco_scan::distance $place $b] - [plb_eco_scan::distance $a $b]}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $chain $k]
+    }
+  }
+  return $best
+}
+
+# Stitch the flop with the cheapest link first, until all have joined
+set waiting [dict create]
 foreach name $new_flops {
   set inst [plb_scan::find_inst $block $name]
   if {$inst eq "NULL"} {
     utl::error FLW 962 "ECO scan: new flop $name is missing."
   }
+  set links [dict create]
   set domain [plb_eco_scan::domain $inst]
-  set place [plb_eco_scan::center $inst]
-
-  # Find the shortest chains, then the cheapest link between two flops of the domain
-  set least ""
   dict for {chain elements} $chains {
-    set count [flop_count $elements]
-    if {$least eq "" || $count < $least} {
-      set least $count
-    }
+    dict set links $chain [best_link $chain $elements $inst $domain]
   }
-  set best ""
-  dict for {chain elements} $chains {
-    if {[flop_count $elements] != $least} {
-      continue
-    }
-    for {set k 0} {$k < [llength $elements]} {incr k} {
-      lassign [lindex $elements $k] kind here clock
-      if {$kind ne "flop" || $clock ne $domain} {
-        continue
-      }
-      if {$k + 1 < [llength $elements]} {
-        lassign [lindex $elements [expr {$k + 1}]] next_kind next_name next_clock
-        if {$next_kind ne "flop" || $next_clock ne $domain} {
-          continue
-        }
-      }
-      set a [plb_eco_scan::center [plb_scan::find_inst $block $here]]
-      set b [next_place $chain $elements $k]
-      set cost [expr {[plb_eco_scan::distance $a $place] + [plb_eco_scan::distance $place $b] - [plb_eco_scan::distance $a $b]}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $chain $k]
+  dict set waiting $name [dict create inst $inst domain $domain links $links]
+}
+set added_wire 0.0
+while {[dict size $waiting] > 0} {
+  set open [eligible $chains $ceiling $at_ceiling]
+  set pick ""
+  dict for {name entry} $waiting {
+    foreach chain $open {
+      set link [dict get $entry links $chain]
+      if {$link ne "" && ($pick eq "" || [lindex $link 0] < [lindex $pick 1 0])} {
+        set pick [list $name $link]
       }
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 963 "ECO scan: no chain link of domain $domain for $name."
+  if {$pick eq ""} {
+    utl::error FLW 963 "ECO scan: no open chain has a link of the domain of [join [dict keys $waiting] {, }]."
   }
-  lassign $best cost chain k
+  lassign $pick name link
+  lassign $link cost chain k
+  set inst [dict get $waiting $name inst]
+  set domain [dict get $waiting $name domain]
   set elements [dict get $chains $chain]
 
   # Take the new flop's scan data from the link, and feed the link's far end
@@ -146,10 +185,70 @@ foreach name $new_flops {
   if {$loop_net ne "NULL" && $loop_net ne $q_net} {
     plb_scan::drop_unloaded $loop_net
   }
-  dict set chains $chain [linsert $elements [expr {$k + 1}] [list flop [plb_scan::plain_name [$inst getName]] $domain]]
+  set elements [linsert $elements [expr {$k + 1}] [list flop [plb_scan::plain_name [$inst getName]] $domain]]
+  dict set chains $chain $elements
+  dict unset waiting $name
   set added_wire [expr {$added_wire + $cost / $units}]
   puts [format "eco_scan: %s joins chain %d after position %d, %.0f um more scan wire" [plb_scan::plain_name $name] $chain $k [expr {$cost / $units}]]
+
+  # The chain's links changed, so its best link is found again for the others
+  dict for {other entry} $waiting {
+    dict set waiting $other links $chain [best_link $chain $elements [dict get $entry inst] [dict get $entry domain]]
+  }
 }
+
+# Take each new flop's scan enable from the nearest leaf of the enable tree
+# that has room, as the tree's fanout limit of 8 allows
+set enable_limit 8
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SCE]
+  if {$iterm eq "NULL" || [lsearch -exact $new_flops [plb_scan::plain_name [$inst getName]]] >= 0} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  dict set leaves [$net getName] [list $net [llength [$net getITerms]] [plb_eco_scan::center [$driver getInst]]]
+}
+set moved_enables 0
+foreach name $new_flops {
+  set inst [plb_scan::find_inst $block $name]
+  set iterm [$inst findITerm SCE]
+  set place [plb_eco_scan::center $inst]
+  set best ""
+  dict for {leaf entry} $leaves {
+    lassign $entry net pins driver_place
+    # Pins count the driver too
+    if {$pins - 1 >= $enable_limit} {
+      continue
+    }
+    set distance [plb_eco_scan::distance $place $driver_place]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 965 "ECO scan: no leaf of the scan enable tree has room for $name."
+  }
+  lassign [dict get $leaves [lindex $best 1]] net pins driver_place
+  set old [$iterm getNet]
+  if {$old ne $net} {
+    $iterm disconnect
+    $iterm connect $net
+    if {$old ne "NULL"} {
+      plb_scan::drop_unloaded $old
+    }
+    dict set leaves [lindex $best 1] [list $net [expr {$pins + 1}] $driver_place]
+    incr moved_enables
+  }
+}
+puts "eco_scan: $moved_enables new flops take their scan enable from leaves of the enable tree"
 
 # Write the chain report again, with wire measured from cell to cell
 set report_file $::env(ECO_SCAN_REPORT)
