@@ -55,8 +55,10 @@ module plb_code_nco (
     .gated_clk(chip_clk)
   );
 
+  // Return to chip 0 after the last chip, or after the current one when a
+  // shorter length is written
   assign chip_next = chip_q + 14'd1;
-  assign chip_last = (chip_next == code_length);
+  assign chip_last = (chip_next >= code_length);
 
   always_ff @(posedge chip_clk or negedge rst_n) begin
     if (!rst_n) begin

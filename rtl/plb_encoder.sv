@@ -29,6 +29,7 @@ module plb_encoder (
   logic        first_symbol;
   logic        second_symbol;
   logic [6:0]  word_next;
+  logic        word_last;
 
   // Pace one message bit every eight cycles
   // The count also times the warm-up, because encoding the first block fills
@@ -60,8 +61,11 @@ module plb_encoder (
   assign write_req   = encoding_q && (position_q[2:0] == 3'd2) && (&position_q[6:3]);
   assign memory_addr = read_req ? {1'b0, message_base + word_q} : {4'b1000, buffer_q, position_q[9:7]};
 
-  // Step the message word after its last bit
+  // Step the message word after its last bit, 0 acting as 128
+  // The compare is one bit wider, so that a count left at or past a shortened
+  // length returns to word 0 at its next step.
   assign word_next = word_q + 7'd1;
+  assign word_last = (8'(word_q) + 8'd1 >= {message_words == 7'd0, message_words});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,7 +73,7 @@ module plb_encoder (
     end else if (run_start) begin
       word_q <= '0;
     end else if (capture && (&position_q[7:3])) begin
-      word_q <= (word_next == message_words) ? 7'd0 : word_next;
+      word_q <= word_last ? 7'd0 : word_next;
     end
   end
 

@@ -45,8 +45,10 @@ module plb_interleaver (
   logic       ack_q;
 
   // Count code epochs into symbols, 0 acting as 256
+  // The compare is one bit wider, so that a count left at or past a shortened
+  // length ends the symbol at its next step.
   assign epoch_next  = epoch_q + 8'd1;
-  assign symbol_last = (epoch_next == symbol_epochs);
+  assign symbol_last = (9'(epoch_q) + 9'd1 >= {symbol_epochs == 8'd0, symbol_epochs});
 
   plb_clock_gate u_epoch_gate (
     .clk      (clk),

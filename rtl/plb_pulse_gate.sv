@@ -30,7 +30,7 @@ module plb_pulse_gate (
   assign slot_mask[3] = slots_log2[2];
 
   assign chip_in_slot_next = chip_in_slot_q + 16'd1;
-  assign slot_last         = (chip_in_slot_next == slot_length);
+  assign slot_last         = (chip_in_slot_next >= slot_length);
   assign frame_last        = &(slot_q | ~slot_mask);
 
   assign hop_start = (hop_seed == 8'd0) ? 8'd1 : hop_seed;
