@@ -88,7 +88,7 @@ The plan was read against the requirements by reviewers who had no part in writi
      - The word fetched follows the chip index and ``MEM_SEL``. A change of ``MEM_SEL`` or of the code's last word reads both words in hand again, so the new code holds from sample *n* + 3 (interface, section Channel writes during a run).
      - ``channels``
    * - F2
-     - A length register written below its running count (``SLOT_LEN``, ``SYM_EPOCHS``, ``MSG_WORDS``, ``CODE_LEN``) let the counter run on to its wrap, because each count ended only on equality with the length. A ``CODE_LEN`` of 200 written at chip 250 gave an epoch of 16,384 chips.
+     - A length register written below its running count (``SLOT_LEN``, ``SYM_EPOCHS``, ``MSG_WORDS``, ``CODE_LEN``) let the counter run on to its wrap, because each count ended only on equality with the length. A ``CODE_LEN`` of 200 written at chip 250 let the chip index run on to 16,383 and through 0, and the epoch ended only at chip 199.
      - medium
      - Each count ends when its next value reaches or passes the length, so a count at or past a new length returns to 0 at its next step (interface, section Channel writes during a run).
      - length registers in ``channels``
