@@ -92,3 +92,8 @@ The plan was read against the requirements by reviewers who had no part in writi
      - medium
      - Each count ends when its next value reaches or passes the length, so a count at or past a new length returns to 0 at its next step (interface, section Channel writes during a run).
      - length registers in ``channels``
+   * - F3
+     - With ``PPS_MIN_WIDTH`` 0 or 1, a pulse whose synchronized rising edge fell in the last cycle of the window was accepted and declared missing in the same cycle. ``STATUS`` showed ``PPS_MISSING``, ``irq`` rose and the loop updated anyway, because the qualifier took widths below 2 as 2 while the missing point took 0 as 1.
+     - medium
+     - The missing point takes widths below 2 as 2, as the qualifier does. A pulse up to +``PPS_WINDOW`` is accepted with ``PPS_MISSING`` 0, and one at +``PPS_WINDOW`` + 1 gives ``PPS_OUTSIDE`` and ``PPS_MISSING``.
+     - ``pps``

@@ -104,7 +104,7 @@ module plb_discipline (
   assign early_margin       = 34'(second_q) + 34'(pps_window) - 34'(sec_cycles);
   assign other_early_margin = 34'(other_q) + 34'(pps_window) - 34'(sec_cycles);
   assign other_late_margin  = 34'(sec_cycles) + 34'(pps_window) - 34'(other_q);
-  assign missing_point      = 25'(pps_window) + 25'(pps_min_width) + 25'(pps_min_width == 16'd0);
+  assign missing_point      = 25'(pps_window) + ((pps_min_width < 16'd2) ? 25'd2 : 25'(pps_min_width));
 
   // An accepted pulse restarts the count near 0, so the late side of the
   // window is open only while no pulse of this window has been accepted.
@@ -129,7 +129,8 @@ module plb_discipline (
 
   // Decide when the pulse is qualified
   // A missing pulse is declared once a pulse that rose in the last cycle of
-  // the window would have been qualified.
+  // the window would have been qualified. The width counts as at least 2, as
+  // in the qualifier, so that a pulse accepted in that cycle is never missing.
   assign accept  = valid && (in_window_q || other_match_q);
   assign reject  = valid && !accept && (mode_q != ACQUIRE);
   assign missing = (mode_q != ACQUIRE) && !window_met_q && (second_q == 32'(missing_point));
