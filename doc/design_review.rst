@@ -97,3 +97,8 @@ The plan was read against the requirements by reviewers who had no part in writi
      - medium
      - The missing point takes widths below 2 as 2, as the qualifier does. A pulse up to +``PPS_WINDOW`` is accepted with ``PPS_MISSING`` 0, and one at +``PPS_WINDOW`` + 1 gives ``PPS_OUTSIDE`` and ``PPS_MISSING``.
      - ``pps``
+   * - F4
+     - ``spi_miso`` held the last data bit for 2 to 3 core cycles after ``spi_cs_n`` rose, while the interface has it low whenever ``spi_cs_n`` is high. The MISO register was cleared only once the rise had passed the chip select synchronizer.
+     - low
+     - The MISO register is gated with ``spi_cs_n`` from its pad, ahead of the synchronizer, so the pin goes low with the rise and without a clock. No test mode uses ``spi_cs_n``, and scan still observes the MISO register through its chain.
+     - ``spi``

@@ -185,6 +185,10 @@ module plb_spi (
   assign bus_we    = we_q;
   assign bus_addr  = address_q;
   assign bus_wdata = data_q;
-  assign spi_miso  = miso_q;
+
+  // Gate MISO with the raw chip select, ahead of its synchronizer, so that the
+  // pin goes low as spi_cs_n rises. This leaves a path from pad to pad without
+  // a register, which the constraints bound on their own.
+  assign spi_miso = miso_q & ~spi_cs_n;
 
 endmodule
