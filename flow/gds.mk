@@ -28,15 +28,20 @@ $(FLOW_RESULTS)/7_1_seal.gds: $(FLOW_RESULTS)/6_final.gds
 	mv $@.tmp.gds $@
 
 # Fill cell, merged into the chip, and the density table
-# The script fails on any density outside the kit's limits, and leaves its
-# output as 7_chip.gds.tmp.gds for a look at the misses.
+# The script fails on any density outside the kit's limits or nearer to one
+# than the margin (points), and leaves its output as 7_chip.gds.tmp.gds for a
+# look at the misses.
+GDS_DENSITY_MARGIN ?= 2
+
 $(FLOW_RESULTS)/7_chip.gds: $(FLOW_RESULTS)/7_1_seal.gds $(PROJECT_DIR)/scripts/fill.py
 	rm -f $@.tmp.gds $(FLOW_REPORTS)/7_chip_density.rpt
 	PDK_ROOT=$(PDK_ROOT) $(PYTHON) $(PROJECT_DIR)/scripts/fill.py $< --output $@.tmp.gds \
-	  --die "$(GDS_DIE_BOX)" --threads $(GDS_THREADS) --report $(FLOW_REPORTS)/7_chip_density.rpt \
+	  --die "$(GDS_DIE_BOX)" --margin $(GDS_DENSITY_MARGIN) --threads $(GDS_THREADS) \
+	  --report $(FLOW_REPORTS)/7_chip_density.rpt \
 	  > $(FLOW_REPORTS)/7_chip_fill.log 2>&1; \
 	status=$$?; cat $(FLOW_REPORTS)/7_chip_density.rpt 2>/dev/null || tail -n 20 $(FLOW_REPORTS)/7_chip_fill.log; \
 	exit $$status
 	mv $@.tmp.gds $@
 
 chip-gds: $(FLOW_RESULTS)/7_chip.gds
+

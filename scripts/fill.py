@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Fill and density of the chip's GDS
-"""Add Activ, GatPoly, Metal1 and Metal2 fill to a sealed chip GDS, or report its densities."""
+"""Add Activ, GatPoly and Metal1 to Metal4 fill to a sealed chip GDS, or report its densities."""
 
 import argparse
 import fnmatch
@@ -25,7 +25,8 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
 DRAWN, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
 
-# Instances by master name
+# Instances by master name, and the cell of the flow's own metal fill
+FLOW_FILL_CELL = "*_DEF_FILL"
 PAD_MASTERS = ("sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad_*")
 MACRO_MASTERS = ("RM_IHPSG13_*",)
 CELL_MASTERS = ("sg13g2_*",)
@@ -38,13 +39,21 @@ BLOCK_CLEARANCE = 1.5
 FILL_TO_FILL = 0.6
 
 # Metal fill keeps the flow's 1 um from wires, except on Metal2, which reaches
-# its 35% only at 0.6 um (34.6% at 1 um).
-METAL_SPACING = {"Metal1": 1.0, "Metal2": 0.6}
+# its 35% only at 0.6 um (34.6% at 1 um). Metal3 and Metal4 are filled around
+# the flow's fill, whose lowest windows over the SRAM columns were 25.3% and
+# 26.6%.
+METAL_SPACING = {"Metal1": 1.0, "Metal2": 0.6, "Metal3": 1.0, "Metal4": 1.0}
 
-# Activ square crossed by two GatPoly bars, on a 5 um grid
+# Metal2 fill of the flow is taken out and filled anew
+# Its 5 x 2 um bars stand 1.2 um apart, too close for any fill between them,
+# which left Metal2 at 36.2%, within 2 points of its 35%.
+REFILLED_METALS = ("Metal2",)
+
+# Activ square crossed by two GatPoly bars, on a grid of 4.4 x 5 um
 # The bars end 0.2 um beyond the square, over the kit's end cap of 0.18 um
-# (GFil.j), and the squares stand 1.2 um apart.
-FEOL_PITCH = 5.0
+# (GFil.j), so the rows stand 1.2 um apart, for 0.8 um between bars (GFil.c).
+# Along a row the squares stand 0.6 um apart (AFil.b 0.42 um).
+FEOL_PITCH = (4.4, 5.0)
 FEOL_ACTIV = (0.6, 0.6, 4.4, 4.4)
 FEOL_GATPOLY = ((0.8, 0.4, 2.1, 4.6), (2.9, 0.4, 4.2, 4.6))
 
@@ -209,10 +218,22 @@ def fill_feol(chip, fill_cell, area):
     shapes = [(ACTIV_FILL, FEOL_ACTIV)] + [(GATPOLY_FILL, bar) for bar in FEOL_GATPOLY]
     pattern = pattern_cell(layout, f"{fill_cell.name}_FEOL", shapes)
     footprint = pattern.bbox()
-    step = um(FEOL_PITCH)
+    step_x, step_y = (um(value) for value in FEOL_PITCH)
 
-    area.fill(fill_cell, pattern.cell_index(), footprint, db.Vector(step, 0), db.Vector(0, step), footprint.p1)
+    area.fill(fill_cell, pattern.cell_index(), footprint, db.Vector(step_x, 0), db.Vector(0, step_y), footprint.p1)
     log(f"Activ and GatPoly pattern placed, {fill_cell.child_instances()} arrays")
+
+
+def drop_flow_fill(chip, metal):
+    """Take one metal's shapes out of the flow's fill cell."""
+    layer = chip.layer((METALS[metal], FILLER))
+    cells = [cell for cell in chip.layout.each_cell() if fnmatch.fnmatchcase(cell.name, FLOW_FILL_CELL)]
+    if not cells:
+        sys.exit(f"fill: no cell {FLOW_FILL_CELL} holds the flow's fill, so {metal} can't be filled anew")
+    for cell in cells:
+        count = cell.shapes(layer).size()
+        cell.shapes(layer).clear()
+        log(f"{metal}: {count} shapes of the flow's fill taken out of {cell.name}")
 
 
 def fill_metal(chip, fill_cell, metal, area):
@@ -306,62 +327,99 @@ def layer_densities(chip, rules):
     return result
 
 
-def density_misses(densities, rules):
-    """Every global or window density outside the kit's limits."""
-    limits = {"Activ": (rules["AFil_g"], rules["AFil_g1"], rules["AFil_g2"], rules["AFil_g3"]),
-              "GatPoly": (rules["GFil_g"], None, None, None),
-              "TopMetal1": (rules["TM1_c"], rules["TM1_d"], None, None),
-              "TopMetal2": (rules["TM2_c"], rules["TM2_d"], None, None)}
-    for metal in ("Metal2", "Metal3", "Metal4", "Metal5"):
-        limits[metal] = (rules["Mn_j"], rules["Mn_k"], rules["MFil_h"], rules["MFil_k"])
-    limits["Metal1"] = (rules["M1_j"], rules["M1_k"], rules["MFil_h"], rules["MFil_k"])
-    misses = []
-    for name, (total, figures) in densities.items():
-        low, high, window_low, window_high = limits[name]
-        if total < low or (high is not None and total > high):
-            misses.append((name, "global", None, total))
-        for window, value in figures:
-            if (window_low is not None and value < window_low) or (window_high is not None and value > window_high):
-                misses.append((name, "window", window, value))
-    return limits, misses
+def density_limits(rules):
+    """The kit's limits of each layer as (lowest, highest), for the whole die and for a window."""
+    metal = ((rules["Mn_j"], rules["Mn_k"]), (rules["MFil_h"], rules["MFil_k"]))
+    limits = {"Activ": ((rules["AFil_g"], rules["AFil_g1"]), (rules["AFil_g2"], rules["AFil_g3"])),
+              "GatPoly": ((rules["GFil_g"], None), None),
+              "Metal1": ((rules["M1_j"], rules["M1_k"]), (rules["MFil_h"], rules["MFil_k"]))}
+    for name in ("Metal2", "Metal3", "Metal4", "Metal5"):
+        limits[name] = metal
+    limits["TopMetal1"] = ((rules["TM1_c"], rules["TM1_d"]), None)
+    limits["TopMetal2"] = ((rules["TM2_c"], rules["TM2_d"]), None)
+    return limits
+
+
+def span(limits):
+    if limits is None:
+        return "none"
+    low, high = limits
+    return f"{100 * low:.0f}" + (f" to {100 * high:.0f}" if high is not None else "")
 
 
 def window_name(window, dbu):
     return f"({window.left * dbu:.0f}, {window.bottom * dbu:.0f})"
 
 
-def write_report(path, chip, densities, rules, outline):
-    """Write the density table, then every miss and the outline check."""
-    limits, misses = density_misses(densities, rules)
+def density_checks(densities, limits, margin, dbu):
+    """Table rows, every density outside the kit's limits, and every figure nearer to a limit than the margin."""
+    rows, misses, close = [], [], []
+    for name, (total, figures) in densities.items():
+        whole, window = limits[name]
+        lowest = min(figures, key=lambda figure: figure[1])
+        highest = max(figures, key=lambda figure: figure[1])
+
+        # Check the whole die and every window against the limits
+        figures_checked = [("whole die", total, whole)]
+        if window is not None:
+            figures_checked += [("window " + window_name(box, dbu), value, window) for box, value in figures]
+        for where, value, (low, high) in figures_checked:
+            if value < low or (high is not None and value > high):
+                misses.append(f"  {name:<11}{where:<24}{100 * value:6.2f} %")
+
+        # Measure the margin of the global figure and of the lowest and highest window
+        bounds = [("global", total, whole)]
+        if window is not None:
+            bounds += [("lowest window " + window_name(lowest[0], dbu), lowest[1], window),
+                       ("highest window " + window_name(highest[0], dbu), highest[1], window)]
+        distances = []
+        for where, value, (low, high) in bounds:
+            distances.append((value - low, where, value, low))
+            if high is not None:
+                distances.append((high - value, where, value, high))
+        nearest = min(distances)
+        for distance, where, value, limit in distances:
+            if distance < margin:
+                close.append(f"  {name:<11}{where:<30}{100 * value:6.2f} % against {100 * limit:.0f} %")
+
+        rows.append(f"{name:<11}{100 * total:9.2f}  {span(whole):<10}{100 * lowest[1]:16.2f}"
+                    f"  {window_name(lowest[0], dbu):<13}{100 * highest[1]:17.2f}"
+                    f"  {window_name(highest[0], dbu):<14}{span(window):<10}{100 * nearest[0]:7.2f}")
+    return rows, misses, close
+
+
+def write_report(path, chip, densities, rules, outline, margin):
+    """Write the density table, then every miss, every figure short of its margin and the outline check."""
+    limits = density_limits(rules)
     dbu = chip.layout.dbu
     size = rules["MFil_h_w"]
+    rows, misses, close = density_checks(densities, limits, margin, dbu)
     lines = [f"Densities of {chip.top.name}, die {chip.die.to_dtype(dbu)} um,"
              f" windows of {size:.0f} x {size:.0f} um named by their lower left corner",
+             f"Margin: points between a layer's global, lowest and highest window density"
+             f" and the nearest of the kit's limits, at least {100 * margin:.1f}",
              "",
              f"{'Layer':<11}{'Global %':>9}  {'Limits %':<10}{'Lowest window %':>16}  {'at':<13}"
-             f"{'Highest window %':>17}"]
-    for name, (total, figures) in densities.items():
-        low, high = limits[name][:2]
-        span = f"{100 * low:.0f}" + (f" to {100 * high:.0f}" if high is not None else "")
-        lowest = min(figures, key=lambda figure: figure[1])
-        highest = max(value for _, value in figures)
-        lines.append(f"{name:<11}{100 * total:9.2f}  {span:<10}{100 * lowest[1]:16.2f}"
-                     f"  {window_name(lowest[0], dbu):<13}{100 * highest:17.2f}")
+             f"{'Highest window %':>17}  {'at':<14}{'Limits %':<10}{'Margin':>7}"]
+    lines.extend(rows)
     lines.append("")
     if misses:
         lines.append(f"{len(misses)} densities outside the kit's limits:")
-        for name, _, window, value in misses:
-            where = "whole die" if window is None else "window " + window_name(window, dbu)
-            lines.append(f"  {name:<11}{where:<24}{100 * value:6.2f} %")
+        lines.extend(misses)
     else:
         lines.append("Every density is within the kit's limits.")
+    if close:
+        lines.append(f"{len(close)} densities within {100 * margin:.1f} points of a limit:")
+        lines.extend(close)
+    else:
+        lines.append(f"Every layer keeps {100 * margin:.1f} points from the kit's limits.")
     lines.extend(outline)
     text = "\n".join(lines) + "\n"
     if path:
         Path(path).parent.mkdir(parents=True, exist_ok=True)
         Path(path).write_text(text)
     print(text, end="", flush=True)
-    return not misses
+    return not misses and not close
 
 
 def main():
@@ -370,6 +428,8 @@ def main():
     parser.add_argument("--output", help="filled GDS to write; without it the input's densities are reported")
     parser.add_argument("--report", help="density table to write")
     parser.add_argument("--die", help="die outline 'x0 y0 x1 y1' (um) that the chip must keep exactly")
+    parser.add_argument("--margin", type=float, default=2.0,
+                        help="points that every density must keep from the kit's limits")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     args = parser.parse_args()
@@ -388,8 +448,10 @@ def main():
         log(f"Activ and GatPoly fill area: {area.area() / 1e6:.0f} um2")
         fill_feol(chip, fill_cell, area)
 
-        # Fill Metal1 and Metal2 around the drawn metal
-        for metal in ("Metal1", "Metal2"):
+        # Fill Metal1 to Metal4 around the drawn metal and the flow's fill
+        for metal in METAL_SPACING:
+            if metal in REFILLED_METALS:
+                drop_flow_fill(chip, metal)
             area = metal_area(chip, rules, frame, metal)
             log(f"{metal} fill area: {area.area() / 1e6:.0f} um2")
             fill_metal(chip, fill_cell, metal, area)
@@ -406,7 +468,7 @@ def main():
             f"Outline: the extent and the seal ring boundary equal the die ({args.die} um)."]
 
     densities = layer_densities(chip, rules)
-    passed = write_report(args.report, chip, densities, rules, outline) and not errors
+    passed = write_report(args.report, chip, densities, rules, outline, args.margin / 100) and not errors
 
     if args.output:
         chip.layout.write(args.output)
