@@ -60,6 +60,33 @@ check_placement -verbose
 # Stitch the new flops into the chains
 source [file join $flow_dir eco_scan.tcl]
 
+# Keep repairs off the base layout's unchanged cells
+# Setup repair in the layout constraints, where the reset's hold is false,
+# otherwise turns the reset's hold buffers into plain buffers, and the tester's
+# modes then miss removal.
+set kept_cells {}
+foreach inst $held {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
+  }
+}
+
+# Buffer the nets that the update loaded past the fanout, capacitance and
+# slew limits, and legalize the new buffers, the base layout held as before
+# The update hangs new loads on existing buffer and reset tree leaves, which
+# took one leaf from 8 loads to 72.
+estimate_parasitics -placement
+repair_design -verbose
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 # Take the wires off every net whose pins, cells or places changed
 proc touched_nets {block before} {
   set touched [dict create]
@@ -154,6 +181,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 set ::all_args $route_args
 set ::env(ECO_REPAIR_SETUP) 1
 source [file join $flow_dir eco_hold.tcl]
+
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+}
 
 # Fill the rows again and write the layout
 filler_placement $::env(FILL_CELLS)

@@ -250,6 +250,72 @@ foreach name $new_flops {
 }
 puts "eco_scan: $moved_enables new flops take their scan enable from leaves of the enable tree"
 
+# Take each new flop's clock from the nearest leaf of its own clock that has
+# room, since the update can hang it on a leaf that is already full
+proc clock_source {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $inverted]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_inv_} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^sg13g2_buf_} $master]} {
+      return [list [$inst getName] $inverted]
+    }
+    set net [plb_scan::pin_net $inst A]
+  }
+  return [list NULL 0]
+}
+set clock_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [lsearch -exact $new_flops [plb_scan::plain_name [$inst getName]]] >= 0} {
+    continue
+  }
+  set net [plb_scan::pin_net $inst CLK]
+  if {$net eq "NULL" || [dict exists $clock_leaves [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  dict set clock_leaves [$net getName] [list $net [clock_source $net] [plb_eco_scan::center [$driver getInst]]]
+}
+set moved_clocks 0
+foreach name $new_flops {
+  set inst [plb_scan::find_inst $block $name]
+  set iterm [$inst findITerm CLK]
+  set now [$iterm getNet]
+  set loads [expr {[llength [$now getITerms]] - 1}]
+  if {$loads <= $enable_limit} {
+    continue
+  }
+  set source [clock_source $now]
+  set place [plb_eco_scan::center $inst]
+  set best ""
+  dict for {leaf entry} $clock_leaves {
+    lassign $entry net leaf_source driver_place
+    if {$leaf_source ne $source || [llength [$net getITerms]] - 1 >= $enable_limit} {
+      continue
+    }
+    set distance [plb_eco_scan::distance $place $driver_place]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 966 "ECO scan: no leaf of clock [lindex $source 0] has room for $name."
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+  incr moved_clocks
+}
+puts "eco_scan: $moved_clocks new flops moved to clock leaves with room"
+
 # Write the chain report again, with wire measured from cell to cell
 set report_file $::env(ECO_SCAN_REPORT)
 set rows {}
