@@ -24,6 +24,12 @@ ECO_LOGS = $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) $(FLOW_TOOL_VARS)
 
+# Setup margin of the change's repair
+# The GDS fill, which the extraction does not hold, takes up to 0.23 ns off
+# the new code-fetch address paths (make fill-timing), so the change is
+# repaired to 0.3 ns.
+ECO_SETUP_MARGIN = 0.3
+
 ECO_LEF_FILES = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 
 .PHONY: base-layout base-build eco-synth eco-layout eco-finish eco
@@ -71,7 +77,7 @@ eco-layout: base-layout eco-synth
 	cp $(BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
 	echo "source $(FLOW_SDC_FILE)" > $(ECO_RESULTS)/5_0_base.sdc
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout.tcl RUN_LOG_NAME_STEM=5_0_eco \
-	  ECO_UPDATE_TCL=$(ECO_UPDATE_TCL) ECO_NETLIST=$(ECO_RESULTS)/eco_netlist.v \
+	  ECO_UPDATE_TCL=$(ECO_UPDATE_TCL) ECO_NETLIST=$(ECO_RESULTS)/eco_netlist.v ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_BASE_SCAN_REPORT=$(BASE_REPORTS)/scan_chains.txt ECO_NEW_FLOPS=$(ECO_RESULTS)/eco_new_flops.txt \
 	  ECO_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt > /dev/null 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/5_0_eco.log; exit 1; }

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 # Repair hold, and setup first after a functional change, and legalize the new buffers
 global_route -start_incremental
 if {[info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
