@@ -1,7 +1,7 @@
 Run e02: the change of release 1.1, made by ECO on release 1.0's layout
 ======================================================================
 
-Release 1.1 fixes four faults of the RTL (Pseudolite beacon generator: design review, rows F1 to F4). The change is made on the routed layout of release 1.0 (commit 048056d), as `make eco` does it, so the die, pad ring, pinout, floorplan, macro placement, power grid and clock tree of 1.0 stand. The figures below come from the ECO stage at commit 5a25526, the sign-off checks of that layout run with `--only` (build folders q7 and rec1), and `make final-timing`. The whole sign-off of the release is in "Release 1.1".
+Release 1.1 fixes four faults of the RTL (Pseudolite beacon generator: design review, rows F1 to F4). The change is made on the routed layout of release 1.0 (commit 048056d), as `make eco` does it, so the die, pad ring, pinout, floorplan, macro placement, power grid and clock tree of 1.0 stand. The figures below come from the ECO stage at commit 088f879, the sign-off checks of that layout run with `--only` (build folder q8), and `make final-timing`. The whole sign-off of the release is in "Release 1.1".
 
 How the change is made
 ----------------------
@@ -23,7 +23,7 @@ The new RTL drops the four 9-bit code-fetch word indexes (36 flops) and adds 48 
    * - Figure
      - Value
    * - Cells added (logic, buffers, hold and fanout repair)
-     - 1,625
+     - 1,674
    * - Cells removed
      - 550
    * - Cells resized
@@ -31,11 +31,11 @@ The new RTL drops the four 9-bit code-fetch word indexes (36 flops) and adds 48 
    * - Cells moved
      - 33
    * - Nets routed again
-     - 3,373
+     - 3,452
    * - Ports, pins, pin order, die and core outline
      - 0 changes
 
-The ECO stage's own count (``eco_changes.txt``, fill cells aside) gives 1,625 added, 550 removed, 19 resized, 14 moved and 2,497 nets routed again. Sign-off counts the flow's metal fill stage too. The netlist update took 1,780 nets to other pins, repair after it inserted 149 buffers, the setup and hold repair on the extracted layout inserted 329 and resized 98 cells. The scan chains hold 607 to 608 flops (4,863 in all, 3 lockups), with 2,813 um more scan wire.
+The ECO stage's own count (``eco_changes.txt``, fill cells aside) gives 1,674 added, 550 removed, 19 resized, 14 moved and 2,565 nets routed again. Sign-off counts the flow's metal fill stage too. The netlist update took 1,780 nets to other pins, repair after it inserted 149 buffers, and the setup and hold repair on the extracted layout added the rest. The scan chains hold 607 to 608 flops (4,863 in all, 3 lockups), with 2,813 um more scan wire.
 
 Figures against release 1.0
 ---------------------------
@@ -45,10 +45,10 @@ Figures against release 1.0
 
    * - Figure
      - 1.0 (s03)
-     - 1.1 layout (q7, rec1)
+     - 1.1 layout (q8)
    * - Setup slack, slow corner, func and bist
      - +0.634 ns
-     - +0.179 ns
+     - +0.504 ns
    * - Setup slack, shift and capture
      - +3.556 ns
      - +3.556 ns
@@ -60,23 +60,23 @@ Figures against release 1.0
      - 37,434
    * - Cell area
      - 681,592 um2
-     - 690,392 um2
+     - 690,925 um2
    * - Wire length
      - 2,657,520 um
-     - 2,751,250 um
+     - 2,752,770 um
    * - Timed endpoints
      - 62,454
      - 62,600
    * - Power at the typical corner
      - 130.8 mW
-     - 131.07 mW
+     - 131.08 mW
    * - Die
      - 2523 x 2281 um
      - unchanged
 
-Wire length grows by 3.5%, far more than the 2,813 um of new scan wire: the 3,373 nets routed again take longer paths around wires that stay, and the repairs add 478 buffers. This was not looked into further.
+Wire length grows by 3.5%, far more than the 2,813 um of new scan wire: the 3,452 nets routed again take longer paths around wires that stay, and the repairs add buffers. This was not looked into further.
 
-The worst setup path is new: ``CODE_LEN`` (``u_regs.cfg_q[2][78]``) through the new last-word compare and fetch address multiplexer into channel 2's code memory address, +0.179 ns. Channel 1's same path has +0.529 ns. The design review had named this as the deeper logic of fault 1.
+The new code-fetch logic is deeper than the old word index: ``CODE_LEN`` (``u_regs.cfg_q``) through the new last-word compare and fetch address multiplexer into a code memory's address. Repaired to no margin, its worst path had +0.179 ns, and ``make fill-timing`` then gave -0.055 ns with the GDS fill in the extraction: the fill took 0.233 ns off that path. The change is therefore repaired to 0.3 ns of setup margin (``ECO_SETUP_MARGIN``). With it the worst functional path has +0.504 ns and the fill bound +0.274 ns (fill timing at commit 088f879: largest change -0.229 ns setup, 0.000 ns hold).
 
 Trials and faults found on the way
 ----------------------------------
@@ -105,6 +105,9 @@ Trials and faults found on the way
    * - All four faults, no repair before routing
      - electrical: 73 pins over slew, one buffer leaf taken from 8 loads to 72, 12 fanout misses
      - repair_design on the changed layout
+   * - Fill bound on the change repaired to no margin
+     - func and bist setup -0.055 ns with grounded fill, +0.178 ns without
+     - change repaired to 0.3 ns of setup margin: +0.504 ns, bound +0.274 ns
    * - Repair on the whole layout
      - removal misses of -0.374 ns at the chip reset synchronizer in shift and capture: setup repair, under the layout constraints where the reset's hold is false, had turned its hold delay cells into buffers; two clock leaves at 9 loads
      - unchanged cells kept out of every repair; new flops moved to clock leaves with room
