@@ -2,6 +2,7 @@
 # Test vector generator
 
 import argparse
+import copy
 import filecmp
 import json
 import math
@@ -14,8 +15,16 @@ import plb_model as model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 OUTPUT_SUFFIXES = ("_regs.txt", "_regs.hex", "_dac.hex", "_rx.hex", "_clean.hex", "_summary.txt")
+RUN_WRITES_SUFFIX = "_writes.txt"
 SCENARIO_KEYS = {"samples", "regs", "echo", "canceller_latency"}
-OPTIONAL_KEYS = {"description"}
+OPTIONAL_KEYS = {"description", "run_writes"}
+
+# The bench places a write during a run to within this many samples of the
+# stated one, because the DAC bus latency is not part of the interface.
+WRITE_SLACK = 8
+# States of the stated case kept after a write, so that another case can
+# stop once it meets one; a case that never does runs to the end.
+MEET_WITHIN = 4096
 ECHO_KEYS = {"delay_samples", "taps", "noise_seed", "noise_amp"}
 
 
@@ -44,6 +53,16 @@ def load_scenario(path):
         raise model.ModelError(f"{path.name}: noise_amp must lie in 0 to 2047")
     if echo["noise_seed"] % 0x10000 == 0:
         raise model.ModelError(f"{path.name}: noise_seed must be nonzero in its low 16 bits")
+    writes = [(number(sample), number(address), number(data) & 0xFFFFFFFF)
+              for sample, address, data in scenario.get("run_writes", [])]
+    for sample, address, _ in writes:
+        if not WRITE_SLACK < sample < scenario["samples"] - WRITE_SLACK:
+            raise model.ModelError(f"{path.name}: a write at sample {sample} leaves no room for its slack")
+    if writes != sorted(writes):
+        raise model.ModelError(f"{path.name}: run_writes must be in order of their samples")
+    if writes and any(tap != (0, 0) for tap in echo["taps"]):
+        raise model.ModelError(f"{path.name}: a scenario with writes during the run takes no echo")
+    scenario["run_writes"] = writes
     return scenario
 
 
@@ -85,7 +104,7 @@ def receive(transmitted, echo):
         sum_q = 0
         for i, (h_i, h_q) in enumerate(echo["taps"]):
             j = k - delay - i
-            if j < 0:
+            if j < 0 or (h_i, h_q) == (0, 0):
                 continue
             x_i, x_q = transmitted[j]
             sum_i += h_i * x_i - h_q * x_q
@@ -117,7 +136,94 @@ def cancel(registers, transmitted, received, latency):
     return cleaned, canceller
 
 
+def write_cases(sample, address):
+    """Each way in which the chip may take a write during the run: (sample, reads_before)."""
+    if (address - model.CHANNEL_BASE) % 0x10 == 0xB:
+        return [(sample, reads) for reads in range(5)]
+    return [(sample, 0)] + [(sample + offset, 0) for offset in range(-WRITE_SLACK, WRITE_SLACK + 1) if offset]
+
+
+def transmit(registers, samples, writes):
+    """Transmit samples with the writes at their stated samples, and with each other case of each write.
+
+    Returns the samples of the stated cases, the transmitter, and for each write
+    the first and last sample that its cases change, the distinct runs of samples
+    over that span, the stated case first, each with the cases that give it, and
+    the code word switches of each channel up to the write.
+    """
+    starts = {min(case[0] for case in write_cases(sample, address)) for sample, address, _ in writes}
+    schedule = {}
+    for index, (sample, address, data) in enumerate(writes):
+        schedule.setdefault(sample, []).append((index, address, data, 0))
+
+    # stated cases, keeping a copy at the start of each write's cases and the states after it
+    transmitter = model.Transmitter(copy.deepcopy(registers))
+    copies = {}
+    states = {}
+    switches = {}
+    transmitted = []
+    for n in range(samples):
+        if n in starts:
+            copies[n] = copy.deepcopy(transmitter)
+        for index, address, data, reads in schedule.get(n, []):
+            switches[index] = [channel.word_switches for channel in transmitter.channels]
+            transmitter.write(n, address, data, reads)
+        if any(0 <= n - sample <= WRITE_SLACK + MEET_WITHIN for sample, _, _ in writes):
+            states[n] = transmitter.state(n)
+        transmitted.append(transmitter.step(n))
+    transmitter.check_symbol_length()
+
+    spans = []
+    for index, (sample, address, data) in enumerate(writes):
+        cases = write_cases(sample, address)
+        first = min(case[0] for case in cases)
+        runs = []
+        for case_sample, reads in cases:
+            other = copy.deepcopy(copies[first])
+            moved = {}
+            for n, entries in schedule.items():
+                for entry in entries:
+                    if entry[0] == index:
+                        moved.setdefault(case_sample, []).append((index, address, data, reads))
+                    else:
+                        moved.setdefault(n, []).append(entry)
+            own = {}
+            for n in range(first, samples):
+                for _, write_address, write_data, write_reads in moved.get(n, []):
+                    other.write(n, write_address, write_data, write_reads)
+                if n > max(sample, case_sample) and n in states and other.state(n) == states[n]:
+                    break
+                own[n] = other.step(n)
+            else:
+                other.check_symbol_length()
+            runs.append(((case_sample, reads), own))
+
+        # the span over which any case differs from the stated one
+        changed = [n for _, own in runs for n, value in own.items() if value != transmitted[n]]
+        span = dict(sample=sample, address=address, data=data, switches=switches[index], low=None, high=None,
+                    runs=[])
+        if changed:
+            span["low"], span["high"] = min(changed), max(changed)
+            distinct = {}
+            for case, own in runs:
+                values = tuple(own.get(n, transmitted[n]) for n in range(span["low"], span["high"] + 1))
+                distinct.setdefault(values, []).append(case)
+            span["runs"] = [(cases, values) for values, cases in distinct.items()]
+            if len(span["runs"]) > 64:
+                raise model.ModelError(f"the write at sample {sample} has {len(span['runs'])} cases, above 64")
+        spans.append(span)
+
+    # spans of different writes must not overlap
+    changing = [span for span in spans if span["low"] is not None]
+    for earlier, later in zip(changing, changing[1:]):
+        if later["low"] <= earlier["high"]:
+            raise model.ModelError(f"the writes at samples {earlier['sample']} and {later['sample']}"
+                                   " change the same samples")
+    return transmitted, transmitter, spans
+
+
 def power_db(samples):
+    samples = [sample for sample in samples if sample is not None]
     if not samples:
         return "n/a"
     power = sum(i * i + q * q for i, q in samples) / len(samples)
@@ -125,6 +231,8 @@ def power_db(samples):
 
 
 def sample_word(sample):
+    if sample is None:
+        return "XXXXXX"
     i, q = sample
     return f"{((i & 0xFFF) << 12) | (q & 0xFFF):06X}"
 
@@ -163,29 +271,78 @@ def summary_lines(name, scenario, registers, transmitter, transmitted, received,
     return lines
 
 
+def case_text(cases, address):
+    if (address - model.CHANNEL_BASE) % 0x10 == 0xB:
+        reads = ", ".join(str(count) for _, count in sorted(cases, key=lambda case: case[1]))
+        return f"after {reads} of the four word reads of the next block"
+    ranges = []
+    for sample in sorted(sample for sample, _ in cases):
+        if ranges and sample == ranges[-1][1] + 1:
+            ranges[-1][1] = sample
+        else:
+            ranges.append([sample, sample])
+    return "in force from sample " + ", ".join(f"{a}" if a == b else f"{a} to {b}" for a, b in ranges)
+
+
+def write_lines(spans, transmitter):
+    lines = []
+    for span in spans:
+        text = f"write during the run at sample {span['sample']}: {span['address']:04X} {span['data']:08X}"
+        if span["low"] is None:
+            lines.append(text + ", no sample changes with its timing")
+        else:
+            lines.append(text + f", {len(span['runs'])} cases over samples {span['low']} to {span['high']}")
+        for number, (cases, _) in enumerate(span["runs"]):
+            lines.append(f"  case {number}: {case_text(cases, span['address'])}")
+        for k, channel in enumerate(transmitter.channels):
+            if channel.settings.enable and channel.settings.code_source:
+                lines.append(f"  channel {k}: {channel.word_switches - span['switches'][k]} code word switches"
+                             " from the write to the end")
+    return lines
+
+
+def dac_lines(transmitted, spans):
+    lines = [sample_word(sample) for sample in transmitted]
+    for span in spans:
+        if span["low"] is None:
+            continue
+        for n in range(span["low"], span["high"] + 1):
+            lines[n] = " ".join(sample_word(values[n - span["low"]]) for _, values in span["runs"])
+    return lines
+
+
 def generate(path, folder):
     name = path.stem
     scenario = load_scenario(path)
     registers = configure(scenario, name)
-    transmitter = model.Transmitter(registers)
+    writes = scenario["run_writes"]
+    if writes and registers.cancel_enable:
+        raise model.ModelError(f"{name}: a scenario with writes during the run takes no canceller")
+
     # Run the transmitter on past the last sample, because a negative pairing
     # reads transmit samples ahead of the receive sample.
     lookahead = max(0, -scenario["canceller_latency"])
-    transmitted = transmitter.run(scenario["samples"] + lookahead)
+    transmitted, transmitter, spans = transmit(registers, scenario["samples"] + lookahead, writes)
     received = receive(transmitted[:scenario["samples"]], scenario["echo"])
     cleaned, canceller = cancel(registers, transmitted, received, scenario["canceller_latency"])
     transmitted = transmitted[:scenario["samples"]]
+    for span in spans:
+        if span["high"] is not None and span["high"] >= scenario["samples"]:
+            span["high"] = scenario["samples"] - 1
+            span["runs"] = [(cases, values[:span["high"] - span["low"] + 1]) for cases, values in span["runs"]]
 
     header = f"// generated by model/gen_vectors.py from {path.name}"
     files = {
         "_regs.txt": [f"{address:04X} {data:08X}" for address, data in scenario["regs"]],
         "_regs.hex": [f"{address:04X}{data:08X}" for address, data in scenario["regs"]],
-        "_dac.hex": [sample_word(sample) for sample in transmitted],
+        "_dac.hex": dac_lines(transmitted, spans),
         "_rx.hex": [sample_word(sample) for sample in received],
         "_clean.hex": [sample_word(sample) for sample in cleaned],
         "_summary.txt": summary_lines(name, scenario, registers, transmitter, transmitted, received,
-                                      cleaned, canceller),
+                                      cleaned, canceller) + write_lines(spans, transmitter),
     }
+    if writes:
+        files[RUN_WRITES_SUFFIX] = [f"{sample} {address:04X} {data:08X}" for sample, address, data in writes]
     for suffix, lines in files.items():
         (folder / f"{name}{suffix}").write_text("\n".join([header] + lines) + "\n")
     return files["_summary.txt"]
@@ -197,7 +354,13 @@ def check(paths):
         scratch = Path(scratch)
         for path in paths:
             generate(path, scratch)
-            for suffix in OUTPUT_SUFFIXES:
+            suffixes = OUTPUT_SUFFIXES
+            if (scratch / f"{path.stem}{RUN_WRITES_SUFFIX}").exists():
+                suffixes += (RUN_WRITES_SUFFIX,)
+            elif (CASES / f"{path.stem}{RUN_WRITES_SUFFIX}").exists():
+                print(f"STALE {path.stem}{RUN_WRITES_SUFFIX}")
+                failures += 1
+            for suffix in suffixes:
                 name = f"{path.stem}{suffix}"
                 committed = CASES / name
                 if not committed.exists():
@@ -210,7 +373,7 @@ def check(paths):
 
     # look for outputs left behind by a removed scenario
     for output in sorted(CASES.iterdir()):
-        for suffix in OUTPUT_SUFFIXES:
+        for suffix in OUTPUT_SUFFIXES + (RUN_WRITES_SUFFIX,):
             stem = output.name[:-len(suffix)]
             if output.name.endswith(suffix) and not (CASES / f"{stem}.json").exists():
                 print(f"STALE {output.name}")

@@ -294,6 +294,18 @@ def frequency_deltas(increment, correction):
 
 # Channel
 
+# Fields that a write during a run may change, and what it then does
+RUN_FIELDS = {"memory_select", "code_length", "slot_length", "symbol_epochs", "message_base", "message_words",
+              "carrier_phase"}
+CODE_FIELDS = {"memory_select", "code_length"}
+MESSAGE_FIELDS = {"message_base", "message_words"}
+UNDEFINED_CHIPS = 3
+
+
+def settings_fields(settings):
+    return {name: value for name, value in vars(settings).items() if name not in ("carrier_delta", "code_delta")}
+
+
 class Channel:
     def __init__(self, settings, code_memory, message_memory):
         self.settings = settings
@@ -314,20 +326,80 @@ class Channel:
         self.chip_index = 0
         self.epochs = 0
         self.chips = 0
+        self.word_switches = 0
+        self.epoch_in_symbol = 0
+        self.symbol_number = 0
         self.chip_in_slot = 0
         self.slot_in_frame = 0
         self.hop = settings.hop_seed
+        self.undefined = (0, 0)
 
-    def code_chip(self):
+        # the encoder's message word count, and changes that wait for a given word read
+        self.message_base = settings.message_base
+        self.message_words = settings.message_words
+        self.word_count = 0
+        self.words_read = []
+        self.message_changes = {}
+
+    def update(self, settings, n, reads_before=0):
+        """Take channel settings written so that they are in force from sample n."""
+        old = settings_fields(self.settings)
+        new = settings_fields(settings)
+        changed = {name for name in new if new[name] != old[name]}
+        if changed - RUN_FIELDS:
+            raise ModelError(f"channel {settings.index}: a change of {', '.join(sorted(changed - RUN_FIELDS))}"
+                             " during a run is not modelled")
+        settings.carrier_delta = self.settings.carrier_delta
+        settings.code_delta = self.settings.code_delta
+        self.settings = settings
+        if settings.code_source == 1 and changed & CODE_FIELDS:
+            self.undefined = (n, n + UNDEFINED_CHIPS)
+
+        # The encoder reads the words of block b + 1 while block b is sent, so a
+        # message change meets those four reads after reads_before of them.
+        if changed & MESSAGE_FIELDS:
+            if settings.message_base + settings.message_words > 128:
+                raise ModelError(f"channel {settings.index}: message runs past word 127")
+            if not 0 <= reads_before <= 4:
+                raise ModelError(f"channel {settings.index}: {reads_before} reads of a block's four")
+            position = 4 * (self.symbol_number // 256 + 1) + reads_before
+            if position < len(self.words_read) or position in self.message_changes:
+                raise ModelError(f"channel {settings.index}: a message change at word read {position} comes too late")
+            self.message_changes[position] = (settings.message_base, settings.message_words)
+
+    def state(self, n):
+        """Everything that decides the samples from n on, for comparing runs."""
+        gold = (self.gold.g1, self.gold.g2) if self.gold else None
+        undefined = self.undefined if self.undefined[1] > n else None
+        return (tuple(sorted(settings_fields(self.settings).items())), self.carrier_phase, self.code_phase,
+                self.chip_index, self.epoch_in_symbol, self.symbol_number, self.chip_in_slot,
+                self.slot_in_frame, self.hop, gold, undefined, self.message_base, self.message_words,
+                self.word_count, tuple(self.words_read), tuple(sorted(self.message_changes.items())))
+
+    def code_chip(self, n):
         settings = self.settings
         if settings.code_source == 0:
             return self.gold.chip()
+        if self.undefined[0] <= n < self.undefined[1]:
+            return None
         word = (320 * settings.memory_select + self.chip_index // 32) % 1024
         return (self.code_memory.read(word) >> (31 - self.chip_index % 32)) & 1
 
+    def message_word(self, position):
+        """Address of the message word that the encoder reads in the given place."""
+        while len(self.words_read) <= position:
+            read = len(self.words_read)
+            if read in self.message_changes:
+                self.message_base, self.message_words = self.message_changes.pop(read)
+            address = self.message_base + self.word_count
+            if address > 127:
+                raise ModelError(f"channel {self.settings.index}: message word {address} is past word 127")
+            self.words_read.append(address)
+            self.word_count = 0 if self.word_count + 1 >= self.message_words else self.word_count + 1
+        return self.words_read[position]
+
     def message_bit(self, t):
-        settings = self.settings
-        word = settings.message_base + (t // 32) % settings.message_words
+        word = self.message_word(t // 32)
         return (self.message_memory.read(word) >> (31 - t % 32)) & 1
 
     def symbol(self, i):
@@ -340,15 +412,17 @@ class Channel:
         mask = (1 << self.settings.slots_log2) - 1
         return self.slot_in_frame == self.hop & mask
 
-    def sample(self):
-        """Return (I, Q, pulse) for the current sample."""
+    def sample(self, n):
+        """Return (I, Q, pulse) for sample n, with None for I and Q where the chip is not defined."""
         settings = self.settings
         if not settings.enable:
             return 0, 0, False
-        symbol = self.symbol(self.epochs // settings.symbol_epochs) if settings.message_enable else 0
-        bit = self.code_chip() ^ symbol
+        symbol = self.symbol(self.symbol_number) if settings.message_enable else 0
+        chip = self.code_chip(n)
         p = self.carrier_phase >> 24
-        sign = 1 - 2 * bit
+        if chip is None:
+            return None, None, self.pulsing()
+        sign = 1 - 2 * (chip ^ symbol)
         return sign * cosine(p), sign * sine(p), self.pulsing()
 
     def advance(self):
@@ -359,26 +433,37 @@ class Channel:
         if total < PHASE_MODULUS:
             return
 
-        # advance the chip and restart at each epoch
+        # A count at or past its length returns to 0 at its next step, so a
+        # length written below the count ends the epoch, slot or symbol there.
         self.chips += 1
-        self.chip_index += 1
-        if self.chip_index == settings.code_length:
+        word = self.chip_index // 32
+        if self.chip_index + 1 >= settings.code_length:
             self.chip_index = 0
             self.epochs += 1
             if self.gold:
                 self.gold.restart()
-        elif self.gold:
-            self.gold.shift()
+            if self.epoch_in_symbol + 1 >= settings.symbol_epochs:
+                self.epoch_in_symbol = 0
+                self.symbol_number += 1
+            else:
+                self.epoch_in_symbol += 1
+        else:
+            self.chip_index += 1
+            if self.gold:
+                self.gold.shift()
+        if self.chip_index // 32 != word:
+            self.word_switches += 1
 
         # count slots and frames, stepping the hop register
-        self.chip_in_slot += 1
-        if self.chip_in_slot == settings.slot_length:
+        if self.chip_in_slot + 1 >= settings.slot_length:
             self.chip_in_slot = 0
             self.slot_in_frame += 1
             if self.slot_in_frame == 1 << settings.slots_log2:
                 self.slot_in_frame = 0
                 feedback = ((self.hop >> 7) ^ (self.hop >> 5) ^ (self.hop >> 4) ^ (self.hop >> 3)) & 1
                 self.hop = ((self.hop << 1) & 0xFF) | feedback
+        else:
+            self.chip_in_slot += 1
 
 
 # Combiner
@@ -394,6 +479,7 @@ class Combiner:
         self.saturations = 0
 
     def combine(self, n, samples):
+        """Return the DAC sample, or None where a channel's chip is not defined."""
         # step envelope indices at each frame start
         if n % 4 == 0:
             if n > 0:
@@ -407,13 +493,19 @@ class Combiner:
 
         sum_i = 0
         sum_q = 0
+        undefined = False
         for k, (i, q, _) in enumerate(samples):
             if not self.settings[k].enable:
                 continue
             self.ramp_reads.add(self.index[k])
             scale = self.settings[k].gain * self.ramp.read(self.index[k])
+            if i is None:
+                undefined = True
+                continue
             sum_i += i * scale
             sum_q += q * scale
+        if undefined:
+            return None
         dac_i = saturate(sum_i >> self.shift, 12)
         dac_q = saturate(sum_q >> self.shift, 12)
         if dac_i != sum_i >> self.shift or dac_q != sum_q >> self.shift:
@@ -438,20 +530,42 @@ class Transmitter:
         self.pulse_starts = [0] * CHANNELS
         self.previous_pulse = [False] * CHANNELS
 
-    def run(self, samples):
+    def write(self, n, address, data, reads_before=0):
+        """A channel register write during the run, in force from sample n."""
+        if not CHANNEL_BASE <= address < CHANNEL_BASE + 0x10 * CHANNELS:
+            raise ModelError(f"a write of {address:#06x} during a run is not modelled")
+        k = (address - CHANNEL_BASE) // 0x10
+        self.registers.write(address, data)
+        settings = ChannelSettings(self.registers, k)
+        self.channels[k].update(settings, n, reads_before)
+        self.settings[k] = settings
+
+    def state(self, n):
+        return (tuple(channel.state(n) for channel in self.channels), tuple(self.combiner.index),
+                tuple(self.combiner.frame_pulse), tuple(self.previous_pulse))
+
+    def step(self, n):
+        channel_samples = [channel.sample(n) for channel in self.channels]
+        transmitted = self.combiner.combine(n, channel_samples)
+        for k, (_, _, pulse) in enumerate(channel_samples):
+            if pulse and not self.previous_pulse[k]:
+                self.pulse_starts[k] += 1
+            self.previous_pulse[k] = pulse
+        for k, channel in enumerate(self.channels):
+            symbol = channel.symbol_number
+            channel.advance()
+            if channel.symbol_number != symbol:
+                self.symbol_starts[k].append(n + 1)
+        return transmitted
+
+    def run(self, samples, writes=()):
+        """Samples 0 to samples - 1, with writes (sample, address, data) during the run."""
+        pending = sorted(writes)
         transmitted = []
         for n in range(samples):
-            channel_samples = [channel.sample() for channel in self.channels]
-            transmitted.append(self.combiner.combine(n, channel_samples))
-            for k, (_, _, pulse) in enumerate(channel_samples):
-                if pulse and not self.previous_pulse[k]:
-                    self.pulse_starts[k] += 1
-                self.previous_pulse[k] = pulse
-            for k, channel in enumerate(self.channels):
-                symbol = channel.epochs // channel.settings.symbol_epochs
-                channel.advance()
-                if channel.epochs // channel.settings.symbol_epochs != symbol:
-                    self.symbol_starts[k].append(n + 1)
+            while pending and pending[0][0] == n:
+                self.write(*pending.pop(0))
+            transmitted.append(self.step(n))
         self.check_symbol_length()
         return transmitted
 

@@ -251,3 +251,119 @@ def test_deltas_follow_integ_writes():
     loop.write_integ(0, -(1 << 21))
     assert loop.corr == -(1 << 21)
     assert loop.deltas[1] == -(1 << 11)
+
+
+# Writes during a run
+
+def channel_registers(offset_values, channel=0, code_words=(), message_words=()):
+    registers = model.Registers()
+    registers.write(model.RAMP_WINDOW, 0x1000)
+    registers.write(model.RAMP_WINDOW + 255, 0xFFFF)
+    for word, value in code_words:
+        registers.write(model.CODE_WINDOW + 0x400 * channel + word, value)
+    for word, value in message_words:
+        registers.write(model.MESSAGE_WINDOW + 0x100 * channel + word, value)
+    for offset, value in offset_values:
+        registers.write(model.CHANNEL_BASE + 0x10 * channel + offset, value)
+    return registers
+
+
+def test_code_length_written_below_chip_index():
+    # Gold code of 100 chips, a chip every four samples, a carrier with COS > 0
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 100), (0x8, 255), (0x9, 255), (0x0, 0x01)])
+    write = (80 * 4 + 2, model.CHANNEL_BASE + 0x4, 40)
+    transmitted = model.Transmitter(registers).run(1200, [write])
+
+    # chip 80 returns to 0 at its next step, sample 324, then epochs of 40 chips follow
+    for start in (324, 324 + 160, 324 + 320):
+        chips = "".join("1" if transmitted[start + 4 * c][0] < 0 else "0" for c in range(10))
+        assert chips == "1100100000"
+
+
+def test_code_length_lengthened_during_run():
+    # Memory code 0 holding ones in word 6 and zeros elsewhere, 200 chips, written to 310 in word 5
+    words = [(word, 0xFFFFFFFF if word == 6 else 0) for word in range(10)]
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 200), (0x8, 255), (0x9, 255), (0x0, 0x03)], code_words=words)
+    transmitter = model.Transmitter(registers)
+    transmitted = transmitter.run(2400, [(4 * 176, model.CHANNEL_BASE + 0x4, 310)])
+
+    # word 6 holds chips 192 to 223, and the epoch now ends after chip 309
+    negative = [n for n in range(4 * 182, 2400) if transmitted[n][0] < 0]
+    assert negative == list(range(4 * 192, 4 * 224)) + list(range(4 * (310 + 192), 4 * (310 + 224)))
+    assert transmitter.channels[0].epochs == 1
+
+
+def test_memory_select_written_in_last_word():
+    # words 0 to 9 hold zeros, words 320 to 329 ones
+    words = [(word, 0) for word in range(10)] + [(320 + word, 0xFFFFFFFF) for word in range(10)]
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 320), (0x8, 255), (0x9, 255), (0x0, 0x03)], code_words=words)
+    n = 4 * 304
+    transmitted = model.Transmitter(registers).run(2000, [(n, model.CHANNEL_BASE + 0x0, 0x07)])
+
+    # the chips of samples n to n + 2 are not defined, and every later chip comes from MEM_SEL 1
+    assert all(sample[0] > 0 for sample in transmitted[4:n])
+    assert transmitted[n:n + 3] == [None, None, None]
+    assert all(sample[0] < 0 for sample in transmitted[n + 3:])
+
+
+def test_unchanged_code_fields_keep_the_code():
+    words = [(word, 0x5A5A5A5A) for word in range(10)]
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 320), (0x8, 255), (0x9, 255), (0x0, 0x03)], code_words=words)
+    transmitted = model.Transmitter(registers).run(600, [(300, model.CHANNEL_BASE + 0x4, 320)])
+    assert None not in transmitted
+
+
+def test_slot_length_written_below_count():
+    # two slots of 100 chips a frame, HOP_SEED 1 so that slot 1 pulses in frame 0
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 1023), (0x6, 100), (0x7, 1), (0x8, 255), (0x9, 255),
+                                   (0x0, 0x21)])
+    transmitter = model.Transmitter(registers)
+    pulses = []
+    for n in range(4 * 160):
+        if n == 4 * 60 + 1:
+            transmitter.write(n, model.CHANNEL_BASE + 0x6, 30)
+        pulses.append(transmitter.channels[0].pulsing())
+        transmitter.step(n)
+
+    # slot 1 starts at chip 61, the frame after it holds h = 2 and pulses in slot 0, so the
+    # pulse lasts from chip 61 to 120
+    chips = [pulses[4 * c] for c in range(160)]
+    assert chips == [False] * 61 + [True] * 60 + [False] * 30 + [True] * 9
+
+
+def test_symbol_epochs_written_below_count():
+    # epochs of 16 chips at four samples a chip, symbols of eight epochs, written to 3 in epoch 21
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 16), (0x8, 255), (0x9, 255), (0xA, 8), (0xB, 0x0400),
+                                   (0x0, 0x11)], message_words=[(word, 0x12345678) for word in range(4)])
+    transmitter = model.Transmitter(registers)
+    transmitter.run(2000, [(21 * 64 + 32, model.CHANNEL_BASE + 0xA, 3)])
+    assert transmitter.symbol_starts[0][:7] == [0, 512, 1024, 22 * 64, 25 * 64, 28 * 64, 31 * 64]
+
+
+@pytest.mark.parametrize("reads_before, words", [
+    (0, [4, 0, 1, 2, 0, 1, 2, 0]),
+    (1, [4, 5, 0, 1, 2, 0, 1, 2]),
+    (2, [4, 5, 6, 0, 1, 2, 0, 1]),
+    (3, [4, 5, 6, 7, 0, 1, 2, 0]),
+    (4, [4, 5, 6, 7, 8, 0, 1, 2]),
+])
+def test_message_words_written_below_count(reads_before, words):
+    # 16 message words written to 3 while block 0 is sent: a count at 4 or past it reads its
+    # word and then returns to 0
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 8), (0x8, 255), (0x9, 255), (0xA, 1), (0xB, 0x1000),
+                                   (0x0, 0x11)], message_words=[(word, 0x9E3779B9 * word & 0xFFFFFFFF)
+                                                                for word in range(16)])
+    transmitter = model.Transmitter(registers)
+    for n in range(4096):
+        transmitter.step(n)
+    transmitter.write(4096, model.CHANNEL_BASE + 0xB, 0x0300, reads_before)
+    channel = transmitter.channels[0]
+    assert [channel.message_word(position) for position in range(4, 12)] == words
+
+
+def test_writes_outside_the_modelled_set_are_refused():
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 16), (0x8, 255), (0x9, 255), (0x0, 0x01)])
+    with pytest.raises(model.ModelError):
+        model.Transmitter(registers).run(100, [(50, model.CHANNEL_BASE + 0x8, 128)])
+    with pytest.raises(model.ModelError):
+        model.Transmitter(registers).run(100, [(50, model.RAMP_WINDOW, 0)])
