@@ -209,6 +209,9 @@ module plb_tb;
   // ---------------------------------------------------------------------------
   // Vector files
 
+  int dac_expected[$];
+  int dac_cases[int][$];
+
   task automatic load_hex(input string path, output logic [23:0] words[$]);
     int file;
     string line;
@@ -224,6 +227,97 @@ module plb_tb;
         continue;
       if ($sscanf(line, "%h", value) == 1)
         words.push_back(value);
+    end
+    $fclose(file);
+  endtask
+
+  // Words of one DAC line, one for each case of a write during the run, and -1 for XXXXXX,
+  // a sample whose chip is not defined
+  function automatic bit line_words(input string line, output int words[$]);
+    int at;
+    int token_end;
+    string token;
+    int value;
+    words.delete();
+
+    // one sample, the usual line
+    if (line.len() <= 7 && line[0] != "X") begin
+      if ($sscanf(line, "%h", value) != 1)
+        return 1'b0;
+      words.push_back(value);
+      return 1'b1;
+    end
+
+    at = 0;
+    while (at < line.len()) begin
+      if (line[at] == " " || line[at] == "\n" || line[at] == "\r") begin
+        at++;
+        continue;
+      end
+      token_end = at;
+      while (token_end < line.len() && line[token_end] != " " && line[token_end] != "\n" && line[token_end] != "\r")
+        token_end++;
+      if (token_end - at != 6)
+        return 1'b0;
+      token = line.substr(at, token_end - 1);
+      words.push_back(token == "XXXXXX" ? -1 : token.atohex());
+      at = token_end;
+    end
+    return words.size() > 0;
+  endfunction
+
+  // Column 0 of each sample into dac_expected, and every column of lines with more than one into dac_cases
+  task automatic load_dac(input string path);
+    int file;
+    int words[$];
+    string line;
+    dac_expected.delete();
+    dac_cases.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      miss($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      if (!line_words(line, words)) begin
+        miss($sformatf("%s: line %0d is not a list of samples", path, dac_expected.size() + 2));
+        break;
+      end
+      if (words.size() > 64) begin
+        miss($sformatf("%s: %0d cases in line %0d, the bench follows 64", path, words.size(), dac_expected.size() + 2));
+        break;
+      end
+      if (words.size() > 1)
+        dac_cases[dac_expected.size()] = words;
+      dac_expected.push_back(words[0]);
+    end
+    $fclose(file);
+  endtask
+
+  // Writes during the run, each with the sample from which it must be in force
+  task automatic load_run_writes(input string path, output int samples[$], output logic [15:0] addresses[$],
+                                 output logic [31:0] values[$]);
+    int file;
+    string line;
+    int sample;
+    logic [15:0] address;
+    logic [31:0] value;
+    samples.delete();
+    addresses.delete();
+    values.delete();
+    file = $fopen(path, "r");
+    if (file == 0)
+      return;
+    while ($fgets(line, file) != 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%d %h %h", sample, address, value) == 3) begin
+        samples.push_back(sample);
+        addresses.push_back(address);
+        values.push_back(value);
+      end
     end
     $fclose(file);
   endtask
@@ -287,7 +381,6 @@ module plb_tb;
   bit dac_armed = 1'b0;
   bit dac_aligned = 1'b0;
   int dac_base = 0;
-  logic [23:0] dac_expected[$];
   int dac_compared = 0;
   int dac_wrong = 0;
   realtime dac_first_ns = 0.0;
@@ -299,6 +392,59 @@ module plb_tb;
 
   function automatic string iq_text(input logic [23:0] sample);
     return $sformatf("(%0d, %0d)", $signed(sample[23:12]), $signed(sample[11:0]));
+  endfunction
+
+  // cases of a write during the run that the samples so far fit, one bit each
+  bit dac_in_span = 1'b0;
+  bit [63:0] dac_live = '0;
+  int dac_span_from = 0;
+  int dac_span_cases = 0;
+
+  function automatic void end_case_span(input int last);
+    int first_case;
+    int fitting;
+    first_case = -1;
+    fitting = 0;
+    for (int j = 0; j < dac_span_cases; j++)
+      if (dac_live[j]) begin
+        fitting++;
+        if (first_case < 0)
+          first_case = j;
+      end
+    note($sformatf("%s: DAC samples %0d to %0d fit case %0d of %0d of the write during the run (%0d cases fit)",
+                   scenario, dac_span_from, last, first_case, dac_span_cases, fitting));
+    dac_in_span = 1'b0;
+  endfunction
+
+  function automatic void check_dac_cases(input int n, input logic [23:0] seen);
+    bit [63:0] kept;
+    int first_case;
+    if (!dac_in_span) begin
+      dac_in_span = 1'b1;
+      dac_span_from = n;
+      dac_span_cases = dac_cases[n].size();
+      dac_live = dac_span_cases == 64 ? '1 : (64'd1 << dac_span_cases) - 64'd1;
+    end
+    kept = dac_live;
+    first_case = -1;
+    for (int j = 0; j < dac_cases[n].size(); j++)
+      if (kept[j]) begin
+        if (first_case < 0)
+          first_case = j;
+        if (dac_cases[n][j] >= 0 && seen !== 24'(dac_cases[n][j]))
+          kept[j] = 1'b0;
+      end
+    if (kept != '0) begin
+      dac_live = kept;
+      return;
+    end
+    dac_wrong++;
+    if (dac_wrong <= 8)
+      miss($sformatf("%s DAC sample %0d: seen %s, which no case of the write during the run gives (case %0d expected %s)",
+                     scenario, n, iq_text(seen), first_case,
+                     dac_cases[n][first_case] < 0 ? "any sample" : iq_text(24'(dac_cases[n][first_case]))));
+    else
+      misses++;
   endfunction
 
   function automatic void check_dac_sample(input int index, input logic [23:0] seen);
@@ -315,10 +461,16 @@ module plb_tb;
     dac_last_ns = dac_i_time;
     dac_times[n] = dac_i_time;
     dac_compared++;
-    if (seen !== dac_expected[n]) begin
+    if (dac_cases.exists(n)) begin
+      check_dac_cases(n, seen);
+      return;
+    end
+    if (dac_in_span)
+      end_case_span(n - 1);
+    if (dac_expected[n] >= 0 && seen !== 24'(dac_expected[n])) begin
       dac_wrong++;
       if (dac_wrong <= 8)
-        miss($sformatf("%s DAC sample %0d: expected %s, seen %s", scenario, n, iq_text(dac_expected[n]), iq_text(seen)));
+        miss($sformatf("%s DAC sample %0d: expected %s, seen %s", scenario, n, iq_text(24'(dac_expected[n])), iq_text(seen)));
       else
         misses++;
     end
@@ -714,7 +866,7 @@ module plb_tb;
     jtag.scan_dr(1, 64'h1, ignored);
   endtask
 
-  // Poll until DONE; return the cycle of the capture that saw it
+  // Poll token_end DONE; return the cycle of the capture that saw it
   task automatic bist_wait(input longint limit, output logic [11:0] status, output longint captured_at);
     longint start;
     tap_ir(IR_BIST_STATUS);
@@ -752,6 +904,7 @@ module plb_tb;
   // Scenarios from the reference model
 
   task automatic reset_monitors();
+    dac_in_span = 1'b0;
     dac_armed = 1'b0;
     dac_aligned = 1'b0;
     dac_compared = 0;
@@ -808,6 +961,25 @@ module plb_tb;
     note($sformatf("ramp window: %0d reads of entries in use, %0d spare entries written and read back", reads + 1, spare.size()));
   endtask
 
+  // Start a write frame so that the write is in force from the given sample. A frame
+  // takes 347 samples to its last data bit, and the release 1.0 chip took six more to
+  // the DAC bus. That latency is not part of the interface, so the vectors hold a case
+  // for each sample up to eight either side.
+  localparam int WRITE_LEAD = 353;
+
+  task automatic run_write(input int sample, input logic [15:0] address, input logic [31:0] value);
+    int shown_at;
+    while (dac_index - dac_base < sample - WRITE_LEAD)
+      @(negedge clk);
+    shown_at = dac_index - dac_base;
+    if (shown_at != sample - WRITE_LEAD)
+      miss($sformatf("%s: write of %04h meant for sample %0d started at DAC sample %0d, too late", scenario,
+                     address, sample, shown_at));
+    reg_write(address, value);
+    note($sformatf("%s: %04h written with %08h during the run, started at DAC sample %0d for sample %0d", scenario,
+                   address, value, shown_at, sample));
+  endtask
+
   // Scenarios run in one process, so that the code exists once
   string scenario_name = "";
   bit scenario_traffic = 1'b0;
@@ -834,24 +1006,28 @@ module plb_tb;
   task automatic scenario_body(input string name, input bit host_traffic, input int cut);
     logic [15:0] addresses[$];
     logic [31:0] values[$];
-    logic [23:0] dac_file[$];
     logic [23:0] rx_file[$];
     logic [23:0] clean_file[$];
+    int write_samples[$];
+    logic [15:0] write_addresses[$];
+    logic [31:0] write_values[$];
     longint started;
     int count;
 
     scenario = name;
+    reset_monitors();
     load_writes({"tests/cases/", name, "_regs.txt"}, addresses, values);
-    load_hex({"tests/cases/", name, "_dac.hex"}, dac_file);
+    load_run_writes({"tests/cases/", name, "_writes.txt"}, write_samples, write_addresses, write_values);
+    load_dac({"tests/cases/", name, "_dac.hex"});
     load_hex({"tests/cases/", name, "_rx.hex"}, rx_file);
     load_hex({"tests/cases/", name, "_clean.hex"}, clean_file);
-    count = dac_file.size();
+    count = dac_expected.size();
     if (count < 2 || rx_file.size() != count || clean_file.size() != count || addresses.size() == 0) begin
       miss($sformatf("%s: vector files missing or of unequal length", name));
       return;
     end
     dac_first = 0;
-    while (dac_first < count - 1 && dac_file[dac_first] == '0)
+    while (dac_first < count - 1 && dac_expected[dac_first] == 0)
       dac_first++;
     for (int k = 0; k < dac_first; k++)
       if (rx_file[k] != '0) begin
@@ -859,11 +1035,9 @@ module plb_tb;
         return;
       end
 
-    reset_monitors();
     rx_mode = RX_IDLE;
     clean_mode = CLEAN_IDLE;
     chip_reset();
-    dac_expected = dac_file;
     dac_times = new[count];
 
     // first run, cut short by rst_n
@@ -915,9 +1089,13 @@ module plb_tb;
 
     if (host_traffic)
       ramp_traffic(addresses, values);
+    foreach (write_samples[w])
+      run_write(write_samples[w], write_addresses[w], write_values[w]);
 
     while (dac_index - dac_base < count + 100)
       @(posedge clk);
+    if (dac_in_span)
+      end_case_span(count - 1);
     if (dac_compared != count - dac_first)
       miss($sformatf("%s: %0d of %0d DAC samples compared", name, dac_compared, count - dac_first));
     if (clean_start >= 0 && clean_compared != count - clean_from)
@@ -968,6 +1146,20 @@ module plb_tb;
     run_scenario("channel_mix", 1'b0);
     // rst_n in the cycle of the code fetch at chip 32 of channels 0 and 2
     run_scenario("code_wrap", 1'b0, 61);
+    // CODE_LEN and MEM_SEL written during a run
+    run_scenario("fetch_shorten", 1'b0);
+    run_scenario("fetch_lengthen", 1'b0);
+    run_scenario("fetch_select", 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // lengths: each length register written below its running count
+
+  task automatic test_lengths();
+    run_scenario("length_code", 1'b0);
+    run_scenario("length_slot", 1'b0);
+    run_scenario("length_symbol", 1'b0);
+    run_scenario("length_message", 1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2047,6 +2239,7 @@ module plb_tb;
     check_loop("a two-cycle pulse on time with PPS_MIN_WIDTH 1", integ, error);
     expect_reg(REJECT_COUNT, 32'h0, "after one-cycle pulses and a two-cycle pulse on time");
     note("PPS_MIN_WIDTH 0 and 1 checked with pulses of one and two cycles");
+
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2077,7 +2270,8 @@ module plb_tb;
     case (test_name)
       "workload": watchdog_ns = 1.2e6;
       "delays": watchdog_ns = 1.5e6;
-      "channels": watchdog_ns = 2.5e6;
+      "channels": watchdog_ns = 8.0e6;
+      "lengths": watchdog_ns = 2.0e6;
       "scaling": watchdog_ns = 1.5e6;
       "spi": watchdog_ns = 3.0e6;
       "bist": watchdog_ns = 2.0e6;
@@ -2090,7 +2284,7 @@ module plb_tb;
     // power-up: the TAP is left alone in the resets run, as on a board without JTAG
     // Both resets fall after time 0, and rst_n falls twice: a reset synchronizer that starts
     // at 0 gives the flops behind it no edge the first time, and flops on gated clocks keep
-    // their start state in simulation until one comes.
+    // their start state in simulation token_end one comes.
     jtag.trst_n = 1'b1;
     #(0.5);
     jtag.trst_n = test_name == "resets" ? 1'b1 : 1'b0;
@@ -2149,6 +2343,14 @@ module plb_tb;
 
   initial begin
     wait (started);
+    if (test_name == "lengths") begin
+      test_lengths();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "scaling") begin
       test_scaling();
       finish_bench();
@@ -2197,7 +2399,8 @@ module plb_tb;
 
   initial begin
     wait (started);
-    if (!(test_name inside {"workload", "delays", "channels", "scaling", "spi", "bist", "resets", "slips", "pps"})) begin
+    if (!(test_name inside {"workload", "delays", "channels", "lengths", "scaling", "spi", "bist", "resets", "slips",
+                            "pps"})) begin
       miss($sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
