@@ -45,3 +45,66 @@ $(FLOW_RESULTS)/7_chip.gds: $(FLOW_RESULTS)/7_1_seal.gds $(PROJECT_DIR)/scripts/
 
 chip-gds: $(FLOW_RESULTS)/7_chip.gds
 
+# Final timing with the chip's metal fill
+# The fill of the chip GDS, the flow's and the fill step's alike, goes into
+# the routed DEF as a grounded net, which bounds the capacitance that any
+# floating fill can add. Fill on the data nets alone bounds setup, and fill on
+# the clock nets alone bounds hold, beside fill on every net and on none.
+FILL_TIMING_DIR ?= $(FLOW_REPORTS)/fill_timing
+FILL_TIMING_DEF ?= $(FLOW_RESULTS)/6_final.def
+FILL_TIMING_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FILL_TIMING_GDS ?= $(FLOW_RESULTS)/7_chip.gds
+FILL_VARIANTS = bare filled data clock
+FILL_CORNERS = slow fast
+
+.PHONY: fill-timing
+
+$(FILL_TIMING_DIR)/filled.def: $(FILL_TIMING_DEF) $(FILL_TIMING_GDS) $(PROJECT_DIR)/scripts/fill_def.py
+	mkdir -p $(FILL_TIMING_DIR)
+	$(PYTHON) $(PROJECT_DIR)/scripts/fill_def.py $(FILL_TIMING_DEF) $(FILL_TIMING_GDS) \
+	  --bare $(FILL_TIMING_DIR)/bare.def --filled $@.tmp --count $(FILL_TIMING_DIR)/fill_shapes.txt
+	mv $@.tmp $@
+
+# Extraction with and without the fill
+$(FILL_TIMING_DIR)/bare.spef $(FILL_TIMING_DIR)/filled.spef: $(FILL_TIMING_DIR)/%.spef: $(FILL_TIMING_DIR)/filled.def
+	LEF_FILES="$(FINAL_LEF_FILES)" DEF_FILE=$(FILL_TIMING_DIR)/$*.def SPEF_FILE=$@.tmp \
+	FILL_SHAPES=$(if $(filter filled,$*),$$(cat $(FILL_TIMING_DIR)/fill_shapes.txt),0) \
+	RCX_RULES=$(IHP_PLATFORM)/IHP_rcx_patterns.rules \
+	openroad -exit -no_init -no_splash -threads 8 $(FLOW_DIR)/fill_extract.tcl > $(FILL_TIMING_DIR)/$*_extract.log 2>&1 \
+	  || { tail -n 20 $(FILL_TIMING_DIR)/$*_extract.log; exit 1; }
+	grep '^fill_extract:' $(FILL_TIMING_DIR)/$*_extract.log
+	mv $@.tmp $@
+
+# Fill on the clock nets alone, and on the data nets alone
+$(FILL_TIMING_DIR)/data.spef: $(FILL_TIMING_DIR)/bare.spef $(FILL_TIMING_DIR)/filled.spef $(PROJECT_DIR)/scripts/fill_spef.py
+	$(PYTHON) $(PROJECT_DIR)/scripts/fill_spef.py $(FILL_TIMING_DIR)/bare.spef $(FILL_TIMING_DIR)/filled.spef \
+	  --def $(FILL_TIMING_DIR)/bare.def --clock $(FILL_TIMING_DIR)/clock.spef.tmp --data $@.tmp
+	mv $(FILL_TIMING_DIR)/clock.spef.tmp $(FILL_TIMING_DIR)/clock.spef
+	mv $@.tmp $@
+
+$(FILL_TIMING_DIR)/clock.spef: $(FILL_TIMING_DIR)/data.spef
+
+# Corners of each extraction
+$(FILL_TIMING_DIR)/%_slow.spef: $(FILL_TIMING_DIR)/%.spef
+	$(PYTHON) $(PROJECT_DIR)/scripts/corner_spef.py $< $@ --cap-scale $(FINAL_CAP_SCALE_slow)
+
+$(FILL_TIMING_DIR)/%_fast.spef: $(FILL_TIMING_DIR)/%.spef
+	$(PYTHON) $(PROJECT_DIR)/scripts/corner_spef.py $< $@ --cap-scale $(FINAL_CAP_SCALE_fast)
+
+# Each extraction at each corner, every mode in a session of its own
+fill-timing-%: $(FILL_TIMING_DIR)/%.spef $(FILL_TIMING_ODB)
+	mkdir -p $(FILL_TIMING_DIR)/$(firstword $(subst _, ,$*))
+	for mode in $(FINAL_MODES); do \
+	  CORNER_LIBS="$(FINAL_LIBS_$(lastword $(subst _, ,$*)))" ODB_FILE=$(FILL_TIMING_ODB) SPEF_FILE=$< \
+	  MODE_SDC=$(PROJECT_DIR)/constraints/plb_$$mode.sdc TIMING_NAME=$${mode}_$(lastword $(subst _, ,$*)) \
+	  TIMING_DIR=$(FILL_TIMING_DIR)/$(firstword $(subst _, ,$*)) \
+	  $(PNR_CMD_SMALL) $(FLOW_DIR)/final_timing.tcl > $(FILL_TIMING_DIR)/$*_$${mode}.log 2>&1 \
+	    || { tail -n 20 $(FILL_TIMING_DIR)/$*_$${mode}.log; exit 1; }; \
+	  echo "$*: $$(grep '^final_timing:' $(FILL_TIMING_DIR)/$*_$${mode}.log)"; \
+	done
+
+fill-timing:
+	rm -f $(foreach variant,$(FILL_VARIANTS),$(FILL_TIMING_DIR)/$(variant)/*.tsv)
+	$(MAKE) --no-print-directory -j 4 \
+	  $(foreach variant,$(FILL_VARIANTS),$(foreach corner,$(FILL_CORNERS),fill-timing-$(variant)_$(corner)))
+	$(PYTHON) $(PROJECT_DIR)/scripts/fill_timing.py $(FILL_TIMING_DIR) --output $(FILL_TIMING_DIR)/table.rst
