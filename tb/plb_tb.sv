@@ -2015,6 +2015,21 @@ module plb_tb;
     miss($sformatf("pps_out did not fall after cycle %0d (%s)", at, what));
   endfunction
 
+  // irq must stay low over a span of cycles
+  task automatic watch_irq(input longint from, input longint to, input string what);
+    int high;
+    high = 0;
+    wait_until(from);
+    while (cycle < to) begin
+      @(posedge clk);
+      #(1.0);
+      if (irq !== 1'b0)
+        high++;
+    end
+    if (high != 0)
+      miss($sformatf("irq high in %0d cycles around %s", high, what));
+  endtask
+
   task automatic test_pps();
     logic [31:0] words[$];
     logic [31:0] integ;
@@ -2027,6 +2042,8 @@ module plb_tb;
     int last;
     int shift;
     longint free[$];
+    longint expected_second;
+    int rejected;
 
     words = '{32'h1, 32'h01234567, 32'h0, 32'h80000000, 32'd125, 32'h62, 32'h1, 32'h1, 32'hFF, 32'hFF};
     spi.write_burst(16'h0020, words);
@@ -2240,6 +2257,45 @@ module plb_tb;
     expect_reg(REJECT_COUNT, 32'h0, "after one-cycle pulses and a two-cycle pulse on time");
     note("PPS_MIN_WIDTH 0 and 1 checked with pulses of one and two cycles");
 
+    // a two-cycle pulse stepped across the late end of the window, for each width that acts as 2
+    reg_write(STATUS, 32'h1F);
+    expected_second = p[12] + SECOND;
+    rejected = 0;
+    for (int width = 0; width <= 2; width++) begin
+      reg_write(PPS_MIN_WIDTH, width);
+      for (int offset = WINDOW - 1; offset <= WINDOW + 1; offset++) begin
+        string what;
+        longint at;
+        at = expected_second + offset;
+        what = $sformatf("a two-cycle pulse %0d cycles late with PPS_MIN_WIDTH %0d", offset, width);
+        if (cycle > at - 100)
+          miss($sformatf("cycle %0d is too late for a pulse at %0d", cycle, at));
+        pps_pulse(at, 2);
+        if (offset <= WINDOW) begin
+          watch_irq(at - 20, at + 300, what);
+          expect_bits(STATUS, 32'h31F, LOCKED, $sformatf("after %s", what));
+          check_loop(what, integ, error);
+          expected_second = at + SECOND;
+        end else begin
+          wait_until(at + 300);
+          rejected++;
+          expect_bits(STATUS, PPS_OUTSIDE | PPS_MISSING | HOLDOVER, PPS_OUTSIDE | PPS_MISSING | HOLDOVER,
+                      $sformatf("after %s", what));
+          expect_reg(REJECT_COUNT, 32'(rejected), $sformatf("after %s", what));
+          check_holdover($sformatf("after %s", what), integ);
+          reg_write(STATUS, 32'h1F);
+          expected_second += SECOND;
+        end
+      end
+    end
+
+    // the next pulse on the free-running second ends that holdover
+    pps_pulse(expected_second, 2);
+    wait_until(expected_second + 300);
+    expect_bits(STATUS, 32'h31F, LOCKED, "after a two-cycle pulse on time ended the holdover");
+    check_loop("a two-cycle pulse on time after the holdover", integ, error);
+    note($sformatf("two-cycle pulses at %0d to %0d cycles late checked with PPS_MIN_WIDTH 0, 1 and 2", WINDOW - 1,
+                   WINDOW + 1));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2277,7 +2333,7 @@ module plb_tb;
       "bist": watchdog_ns = 2.0e6;
       "resets": watchdog_ns = 1.5e6;
       "slips": watchdog_ns = 1.0e6;
-      "pps": watchdog_ns = 2.5e6;
+      "pps": watchdog_ns = 3.5e6;
       default: watchdog_ns = 1.0e5;
     endcase
 
