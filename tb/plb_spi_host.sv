@@ -1,5 +1,6 @@
 // SPI host for the chip testbench
 interface plb_spi_host (
+  input logic clk,
   input logic miso
 );
 
@@ -56,6 +57,31 @@ interface plb_spi_host (
       done = 1'b1;
     end
   end
+
+  // MISO while spi_cs_n is high, 1 ns after it rises and at every clk edge after that
+  bit watch_miso = 1'b0;
+  int idle_checks = 0;
+  realtime raised_at = 0.0;
+
+  function automatic void check_idle(input string when);
+    idle_checks++;
+    if (miso !== 1'b0) begin
+      misses++;
+      if (misses <= 20)
+        $display("MISMATCH spi: MISO %b while spi_cs_n is high, %s, at %0.1f ns", miso, when, $realtime);
+    end
+  endfunction
+
+  always @(posedge cs_n) begin
+    raised_at = $realtime;
+    #(1.0);
+    if (watch_miso && cs_n === 1'b1)
+      check_idle("1 ns after it rose");
+  end
+
+  always @(posedge clk)
+    if (watch_miso && cs_n === 1'b1 && $realtime >= raised_at + 1.0)
+      check_idle("at a clk edge");
 
   // Shift bytes, cut after bits; MISO must stay low in the first quiet bytes
   task automatic frame(input logic [7:0] bytes[$], input int bits, input int quiet, output logic [7:0] received[$]);

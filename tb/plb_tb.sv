@@ -83,7 +83,7 @@ module plb_tb;
   wire jtag_tdo;
   wire spi_miso;
 
-  plb_spi_host spi (.miso(spi_miso));
+  plb_spi_host spi (.clk(clk), .miso(spi_miso));
   plb_jtag_host jtag (.tdo(jtag_tdo));
 
   plb_chip dut (
@@ -2357,12 +2357,14 @@ module plb_tb;
     #(100.0);
     note($sformatf("start, clock period %0.2f ns", period_ns));
 
+    spi.watch_miso = 1'b1;
     started = 1'b1;
   end
 
   task automatic finish_bench();
     misses += spi.misses;
-    note($sformatf("done after %0d cycles, %0d SPI frames, %0d TCK cycles", cycle, spi.frames, jtag.cycles));
+    note($sformatf("done after %0d cycles, %0d SPI frames, %0d TCK cycles, MISO checked low %0d times with spi_cs_n high",
+                   cycle, spi.frames, jtag.cycles, spi.idle_checks));
     if (misses == 0) begin
       $display("BENCH PASS");
     end else begin
