@@ -106,9 +106,9 @@ ci:
 # Each measures a target that sign-off does not. A failing check writes its row
 # into signoff/pending under its own key, and a passing one removes it.
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
-OWN_CHECKS = floorplan scan_chains scan_sim reset_x
+OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing
 
-.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x
+.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-fill_timing
 
 own-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_FINAL=1 $(MAKE) --no-print-directory check-floorplan
@@ -119,6 +119,8 @@ own-scan_chains:
 own-scan_sim: scan-sim
 
 own-reset_x: reset-x
+
+own-fill_timing: fill-timing
 
 own-checks:
 	@failed=""; \
