@@ -134,7 +134,7 @@ Every output is timed into 8 pF and every input from a board driver. Times are a
      - 3.56 ns
      - 51.9 ns
 
-The SPI pins and ``pps_in`` pass two-stage synchronizers, so they have no setup or hold window. ``spi_sclk`` must stay high and low for at least 50 ns each (8 MHz), ``spi_cs_n`` high for at least 100 ns between frames, and a 1PPS pulse high for at least ``PPS_MIN_WIDTH`` core cycles. ``spi_miso`` and ``irq`` leave within 10 ns of the internal change and are read as levels. Route each bus with its forwarded clock, matched in length.
+The SPI pins and ``pps_in`` pass two-stage synchronizers, so they have no setup or hold window. ``spi_sclk`` must stay high and low for at least 50 ns each (8 MHz), ``spi_cs_n`` high for at least 100 ns between frames, and a 1PPS pulse high for at least ``PPS_MIN_WIDTH`` core cycles. ``spi_miso`` and ``irq`` leave within 10 ns of the internal change and are read as levels. From release 1.1 on, ``spi_miso`` also follows ``spi_cs_n`` through logic alone, with no clock: it goes low within 10 ns of the rise of ``spi_cs_n`` and stays low while ``spi_cs_n`` is high. Route each bus with its forwarded clock, matched in length.
 
 Start-up
 --------
