@@ -76,7 +76,7 @@ Results
      - fails in ``spi``, ``resets``, ``scaling`` and ``pps``
      - passes in every run
 
-On release 1.0 sign-off's bench check gave ``FAIL bench 9 of 15 items passed``, with ``channels``, ``lengths``, ``pps``, ``spi``, ``resets`` and ``scaling`` failing. ``fetch_shorten`` fails from sample 2,084, the second chip of the epoch that should start at the new length, and the code stays wrong until the run ends. ``fetch_lengthen`` fails from sample 1,700, chip 225, the second chip of word 7, which the code reached after the write. ``fetch_select`` follows the old code up to the end of its span of cases, so only the latest case fits, and it fails at the first sample after it. The chip then uses the old words in hand for the rest of the epoch and recovers at the next one, which is why only 89 samples differ.
+On release 1.0 sign-off's bench check gave ``FAIL bench 9 of 15 items passed``, with ``channels``, ``lengths``, ``pps``, ``spi``, ``resets`` and ``scaling`` failing. ``fetch_shorten`` fails from sample 2,084, the second chip of the epoch that should start at the new length, and the code stays wrong until the run ends. ``fetch_lengthen`` fails from sample 1,700, chip 225, the second chip of word 7, which the code reached after the write. ``fetch_select`` follows the old code up to the end of its span of cases, so only the latest case fits, and it fails at the first sample after it. Only 89 samples differ in all, fewer than a code word holds, so that chip comes back to the right code soon after.
 
 ::
 
