@@ -91,7 +91,7 @@ The plan was read against the requirements by reviewers who had no part in writi
      - A length register written below its running count (``SLOT_LEN``, ``SYM_EPOCHS``, ``MSG_WORDS``, ``CODE_LEN``) let the counter run on to its wrap, because each count ended only on equality with the length. A ``CODE_LEN`` of 200 written at chip 250 let the chip index run on to 16,383 and through 0, and the epoch ended only at chip 199.
      - medium
      - Each count ends when its next value reaches or passes the length, so a count at or past a new length returns to 0 at its next step (interface, section Channel writes during a run).
-     - length registers in ``channels``
+     - ``lengths``
    * - F3
      - With ``PPS_MIN_WIDTH`` 0 or 1, a pulse whose synchronized rising edge fell in the last cycle of the window was accepted and declared missing in the same cycle. ``STATUS`` showed ``PPS_MISSING``, ``irq`` rose and the loop updated anyway, because the qualifier took widths below 2 as 2 while the missing point took 0 as 1.
      - medium
