@@ -93,6 +93,7 @@ foreach corner $corners {
     continue
   }
   set inside {}
+  set unloaded {}
   set listed 0
   foreach line [split $report \n] {
     if {[regexp {^Found \d+ unannotated} $line]} {
@@ -107,12 +108,18 @@ foreach corner $corners {
       continue
     }
     set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    # A driver with no load has no path to time, so it is counted apart
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
+      lappend unloaded $name
+      continue
+    }
     if {$net eq "" || [lsearch -exact $ports [string map {\\ {}} [get_full_name $net]]] < 0} {
       lappend inside $name
     }
   }
   puts "views-check: plb_chip_$corner.spef read, $unannotated drivers without parasitics\
-    ([llength $inside] of them off the port nets), $partial with them in part"
+    ([llength $inside] of them off the port nets, [llength $unloaded] without loads: [lrange $unloaded 0 4]),\
+    $partial with them in part"
   if {[llength $inside] > 0 || $partial > 0} {
     fail "plb_chip_$corner.spef leaves drivers inside the chip without parasitics: [lrange $inside 0 4]"
   }
