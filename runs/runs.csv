@@ -21,3 +21,6 @@ c04,2026-12-23,864b867,finish,0.634,0.000,0.109,0,0,2960288,44403,hold repaired 
 s02,2026-12-23,c303c46,signoff,0.634,,0.109,0,82,2960288,44403,whole sign-off of the sealed and filled GDS: every check passes but DRC M2Fil.b (82 fill pairs 0.24 um apart); every density rule passes
 s03,2026-12-23,048056d,signoff,0.634,,0.109,0,0,2960288,44403,make signoff on a clean checkout: SIGNOFF PASS in all four modes; DRC 0 counted markers with the kit's extra rules (3060 s); own checks pass
 s04,2026-12-23,048056d,release,0.634,,0.109,0,0,2960288,44403,signoff run --release on the build of s03: SIGNOFF PASS at the release bars (main bench alone 28/30 and 19/20 mutants)
+e02,2026-12-23,088f879,eco,0.504,,0.109,0,,2960288,,change of release 1.1 made by ECO on release 1.0's routed layout: 1674 cells added 550 removed 19 resized 33 moved 3452 nets routed again; ports pins outline unchanged; fill bound +0.274 ns
+s05,2026-12-23,edaf7df,signoff,0.504,,0.109,0,0,2960288,45527,make signoff on a clean checkout of release 1.1: rebuilt 1.0 and the ECO; SIGNOFF PASS in all four modes with the kit's extra DRC rules; own checks pass
+s06,2026-12-23,edaf7df,release,0.504,,0.109,0,0,2960288,45527,signoff run --release on the build of s05: SIGNOFF PASS at the release bars (main bench alone 28/30 and 19/20 mutants)

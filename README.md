@@ -4,47 +4,61 @@ A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels eac
 
 <img src="doc/layout.png" alt="Final layout: L-shaped core with the notch at the north-east, ten SRAMs and the pad ring" width="420">
 
-**Status: signed off, release 1.0 (commit 048056d).** `make signoff` on a clean checkout gave SIGNOFF PASS at the chip level in `func`, `shift`, `capture` and `bist` (run s03), and `signoff run --release` passed the release bars (run s04). `signoff/pending` is empty. The record is [runs/release_1.0.rst](runs/release_1.0.rst).
+**Status: release 1.1 (commit edaf7df).** `make signoff` on a clean checkout gave SIGNOFF PASS at the chip level in `func`, `shift`, `capture` and `bist` (run s05), and `signoff run --release` passed the release bars (run s06). `signoff/pending` is empty. The record is [runs/release_1.1.rst](runs/release_1.1.rst).
+
+## Releases
+
+| Release | Commit | What changed |
+|---|---|---|
+| 1.0 | 048056d (tag v1.0) | First signed-off release (runs s03, s04, [record](runs/release_1.0.rst)) |
+| 1.1 | edaf7df | Four RTL faults fixed (design review rows F1 to F4: code fetch during a run, length registers written below their count, `PPS_MISSING` on an accepted pulse, `spi_miso` after `spi_cs_n` rises), made by ECO on 1.0's routed layout ([run e02](runs/e02.rst)); hand-off SPEF, Liberty and SDF from the signed-off extraction, each corner with its own; fill timing bounded and every density kept 2 points inside its limits ([fill_timing](runs/fill_timing.rst)) |
+
+Release 1.1's layout is release 1.0's with the change made on it, so `make signoff` first rebuilds 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`, held to the sums of 1.0's release build) and then makes the change (`make eco`). To rebuild release 1.0 itself, check out its commit (`git checkout v1.0`) and run `make signoff` there.
 
 ## Targets and results
 
-Figures come from the sign-off runs named in the last column; `runs/` holds the table of runs and a record of each.
+Figures come from the sign-off runs of release 1.1 named in the last column (s05: `make signoff` on a clean checkout, s06: `signoff run --release` on its build); `runs/` holds the table of runs and a record of each.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 100 MHz at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty | setup slack >= 0 | +0.634 ns (func, bist); +3.56 ns (shift, capture at 40 ns) | s03 |
-| Hold at the fast corner, every mode | hold slack >= 0 | +0.109 ns | s03 |
-| Flow's final timing against sign-off's, every mode and corner | about 25 ps | within 1 ps | c04 |
-| One complex sample every two cycles on the DAC and cleaned buses | 2.0 cycles | 2.0 and 2.0 | s03 |
-| Static IR drop at the workload's power, fed at the core pads alone | 1.6% | 0.264% | s03 |
-| Utilization of what the notch, macros and halos leave | 52% | 52.9% (sign-off), 51.0% (floorplan check, fill cells out) | s03 |
-| Die outline, seal ring included | 5,755,000 um2 | 2523 x 2281 um, 5,754,963 um2 | s03 |
-| March C- BIST through the TAP, RTL and final netlist | < 20,000 cycles | 10,630; every fail bit 0, also with slow and fast SDF delays | s03, [bist_sim](runs/bist_sim.rst) |
-| Scan chains of the routed netlist | 8, within one flop | 8 of 606 to 607 flops, 3 lockup latches; shift simulated at 40 ns, zero delay and slow and fast SDF | s03, [scan_sim](runs/scan_sim.rst) |
-| Planned size | about 32,000 cells | 34,720 logic cells (CANCEL_TAPS = 3) | s03, r01 |
-| Port budgets, skew of port registers, slew, capacitance, fanout | as locked | pass | s03 |
-| Coverage | 90% of lines and branches | 99.85% and 99.26% | s03 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with both benches (s03); 28 of 30, 19 of 20 by the main bench alone, which binds at a release (s04) | s03, s04 |
-| Equivalence (netlist and RTL), crossings, structure | pass | pass | s03 |
-| Density of every layer, global and in 800 um windows | the kit's | pass (Activ 39.1%, GatPoly 16.7%, Metal1 42.5%, Metal2 36.2%; lowest Metal2 window 28.7%) | s03 |
-| DRC without waivers | clean | 0 markers counted, with the kit's extra rules (s03) and without (s04); 929 recommended-rule markers inside the kit's pad cells are noted | s03, s04 |
-| LVS | clean | pass | s03 |
+| Core clock 100 MHz at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty | setup slack >= 0 | +0.179 ns (func, bist: `CODE_LEN` into a code memory's address, new in 1.1); +3.556 ns (shift, capture at 40 ns) | s05 |
+| Hold at the fast corner, every mode | hold slack >= 0 | +0.109 ns | s05 |
+| Flow's final timing against sign-off's, every mode and corner | about 25 ps | within 1 ps | s05 |
+| Timing with the GDS fill in the extraction (grounded, a bound) | slack >= 0 | +0.274 ns setup (func, bist), hold unchanged at +0.109 ns | [fill_timing](runs/fill_timing.rst) |
+| One complex sample every two cycles on the DAC and cleaned buses | 2.0 cycles | 2.0 and 2.0 | s05 |
+| Static IR drop at the workload's power, fed at the core pads alone | 1.6% | 0.265% | s05 |
+| Utilization of what the notch, macros and halos leave | 52% | 53.2% (sign-off), 52.0% (floorplan check, fill cells out) | s05 |
+| Die outline, seal ring included | 5,755,000 um2 | 2523 x 2281 um, 5,754,963 um2, unchanged from 1.0 (sign-off's frozen check: ports, pins, pin order and outline unchanged) | s05 |
+| March C- BIST through the TAP, RTL and final netlist | < 20,000 cycles | 10,630, also in sign-off's gate-level runs of the final netlist | s05 |
+| Scan chains of the routed netlist | 8, within one flop | 8 of 607 to 608 flops, 3 lockup latches; shift simulated at 40 ns, zero delay and slow and fast SDF | s05 |
+| Planned size | about 32,000 cells | 37,434 cells after synthesis (36,669 in 1.0) | s05 |
+| Port budgets, skew of port registers, slew, capacitance, fanout | as locked | pass | s05 |
+| Coverage | 90% of lines and branches | 99.85% and 99.27% | s05 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with both benches (s05); 28 of 30, 19 of 20 by the main bench alone, which binds at a release (s06) | s05, s06 |
+| Equivalence of the final netlist with the synthesized netlist | proof | pass, with scan_en at 0 | s05 |
+| Final netlist against the RTL | proof | pass, but not a full proof: 100 of 16,417 compare points (the canceller's sums `u_canceller.sum_q`) rest on 64 random runs of 20,000 cycles | s05 |
+| Crossings, structure | pass | pass | s05 |
+| Density of every layer, global and in 800 um windows, 2 points inside the kit's limits | the kit's | pass; lowest windows Metal2 30.9%, Metal3 28.9%, Metal4 31.5% against 25% | s05 |
+| DRC without waivers | clean | 0 markers counted, with the kit's extra rules (s05) and without (s06); 929 recommended-rule markers inside the kit's pad cells are noted | s05, s06 |
+| LVS | clean | pass | s05 |
 
-The workload's power is 130.8 mW at the typical corner, of which the pads take 91.6 mW (s03).
+The workload's power is 131.1 mW at the typical corner (130.8 mW in 1.0), of which the pads take 91.6 mW (s06).
 
 ## Using the repository
 
-The project needs, on the machine: the `signoff` command (the project's sign-off, not part of this repository), the OpenROAD flow scripts with the IHP SG13G2 kit, OpenROAD, Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `tools/` holds everything that names those tools.
+The project needs, on the machine: the `signoff` command (the project's sign-off, not part of this repository), the OpenROAD flow scripts with the IHP SG13G2 kit, OpenROAD, Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), and Python 3 with pytest (`python3 -m pip install pytest`; `.ci/run` installs it, and `make model-check` stops with that advice without it), git (the base layout is read from release 1.0's commit) and make. `tools/` holds everything that names those tools.
 
 | Command | What it does |
 |---|---|
 | `make ci` | What CI runs (about 5 minutes): model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the checks after placement, the floorplan and scan checks, equivalence of the placed netlist with the RTL, `signoff run --early` in every mode, and the four-state reset check. `.ci/run` calls it. |
 | `make bench` | The testbench on the RTL through sign-off's bench check |
-| `make place`, `make finish` | Synthesis to placement, and on to the routed layout with its hold repair after routing |
+| `make place`, `make finish` | Synthesis to placement, and on to the routed layout with its hold repair after routing, from the RTL alone (variant `base`) |
+| `make base-layout`, `make eco` | Release 1.0's routed layout rebuilt from its commit, and the change of release 1.1 made on it (variant `eco`, the released layout); layout targets take `FLOW_VARIANT=eco` to work on it |
 | `make chip-gds` | The chip's GDS: the kit's seal ring and the project's fill cell added to the routed GDS |
 | `make signoff` | Every stage from a clean checkout to the chip's GDS, the project's own checks on the final layout (floorplan, scan chains, scan simulation, four-state reset), the whole sign-off, and the flow's final timing against sign-off's |
 | `make final-timing` | Every mode at every corner, extracted as sign-off extracts, one session each; with `SIGNOFF_REPORT=` it sets the figures against a sign-off report |
-| `make views`, `make views-check` | Hand-off views under `build/views`: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC; `views-check` reads each back in a fresh session |
+| `make views`, `make views-check` | Hand-off views under `build/views`: GDS, LEF, netlist, SDC, and for each corner the SPEF, Liberty and SDF of the extraction that sign-off times; `views-check` reads each back in a fresh session and runs `views-ports`, which holds each Liberty's port arcs to sign-off's port slacks within 25 ps |
+| `make fill-timing` | Timing with the GDS's metal fill brought into the extraction, as a bound |
 | `make scan-sim`, `make pinout` | Scan shift simulation of the routed netlist; the pinout from the final DEF |
 
 ## Layout of the repository
@@ -67,13 +81,13 @@ RTL is frozen at commit 86db6a6, the RTL of the whole sign-off run s01. Later RT
 
 ## Open items
 
-`signoff/pending` is empty: every target of the requirements is met at release 1.0. These were noticed and left:
+`signoff/pending` is empty: every target of the requirements is met at release 1.1. These were noticed and left:
 
-- The GDS fill on Metal1 and Metal2 is added after extraction, so its coupling to the wires (1.0 um and 0.6 um away) is in no timing figure.
-- Metal3's lowest 800 um window is at 25.3%, 0.3 points over its limit, with the flow's fill alone.
-- The flow's stock final report still shows about -2.4 ns on chip-reset paths through the test-mode bypass, read with the layout tool's pad-net capacitance. No figure uses it: `make final-timing` gives the flow's final timing, within 1 ps of sign-off's (runs/c04.rst).
-- The hold repair after routing adds 513 delay buffers. The worst functional-mode setup path is a receive-bus scan input into a scan flop (+0.634 ns), lengthened by the shift mode's hold buffers; the worst functional path has +0.733 ns.
-- The hand-off SPEF is the flow's own extraction, not sign-off's, and the SDF of the gate-level runs with delays comes from it.
+- The change of 1.1 adds 3.5% of wire length (3,452 nets routed again around wires that stay, [run e02](runs/e02.rst)), which was not looked into.
+- The new code-fetch address path is the worst setup path (+0.504 ns, repaired to 0.3 ns of margin). With the GDS fill in the extraction its bound is +0.274 ns ([fill_timing](runs/fill_timing.rst)); the fill is in no sign-off figure, because sign-off's extraction does not read it.
+- The hold repair after routing adds delay buffers, 513 in 1.0 and more in the change. The tester's modes are repaired only through the flow's stages before routing and checked by sign-off; the change's repair works in the layout constraints.
+- The flow's stock final report still shows about -2.4 ns on chip-reset paths through the test-mode bypass, read with the layout tool's pad-net capacitance. No figure uses it: `make final-timing` gives the flow's final timing.
+- Sign-off notes 929 recommended-rule markers (Pad.fR) inside the kit's pad cells where bond pads meet I/O cells; they are not counted, and the bond pads keep the kit's placement.
+- Paths bounded by a maximum delay that ignores clock latency (synchronized inputs, receive-bus scan inputs, `spi_miso`, `irq`) become plain clock arcs in the Liberty views; the integration notes say how to time the board against them.
 - Three mutants (a collar's functional hold during BIST in two memories, and the reset of a code-fetch strobe) are caught only by the second bench, whose checks are bound to the memory macros and clock gates; `tb/README.rst` gives why the pins cannot show them.
 - The equivalence job gives no counterexample on a faulty netlist: it ends with no answer (exit 2) after a budget of about 400 s, so a real fault costs CI that time before it fails.
-
