@@ -239,7 +239,7 @@ Global registers
      - ``CANCEL_CFG``
      - RW
      - 0
-     - [7:0] ``DELAY``, the echo delay in samples plus 5 (plan, section Canceller), [11:8] ``MU_SHIFT``
+     - [7:0] ``DELAY``, the echo delay in samples plus 5, usable from 5 to 254 (plan, section Canceller), [11:8] ``MU_SHIFT``, the LMS step of 2^−``MU_SHIFT`` (12 to 15 act alike)
    * - ``0x0006``
      - ``RX_LEVEL``
      - RO
@@ -284,7 +284,7 @@ Global registers
      - ``LOOP_INTEG``
      - RW
      - 0
-     - Integral term of the loop, signed, in units of 2^-40
+     - Integral term of the loop, signed, in units of 2^-40; held while ``RUN`` is 0 and until the reference channel's first code epoch of a run
    * - ``0x0010``
      - ``LOOP_CORR``
      - RO
@@ -384,6 +384,8 @@ Canceller coefficients
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Tap *j* has its real part at ``0x0080 + 2 * j`` and its imaginary part at ``0x0081 + 2 * j``, for *j* below ``CANCEL_TAPS`` (3 in this chip). Each is an 18-bit two's complement value with 16 fractional bits, sign-extended to 32 bits on reads. Writes take the low 18 bits. Addresses of taps that the chip does not have read 0.
+
+With ``ADAPT`` set, every ``MU_SHIFT`` adapts the coefficients toward positive and negative values alike. From 12 to 15 a coefficient moves by 0 or 1 LSB a sample, so these settings learn a coefficient of c LSBs in no fewer than c samples (plan, section Canceller). ``DELAY`` must lie between 5 and 254. At 255 the lag wraps to 0 while the receive FIFO runs high, which it does when ``rx_clk`` is faster than ``clk``, and the echo is then neither cancelled nor learned.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -497,4 +499,6 @@ Resets
 
 After ``rst_n`` rises, the ``clk`` domain leaves reset within 3 cycles, the receive domain within 3 ``rx_clk`` cycles, and the first SPI frame may start 100 ns later. While ``RX_RESET`` is set or the receive FIFO is filling, ``clean_data`` carries 0, the canceller does not adapt, and ``RX_READY`` reads 0. In test mode every asynchronous reset comes straight from ``rst_n``, except the TAP's: ``jtag_trst_n`` alone resets the TAP, which is not on the scan chains.
 
-A reset of the receive domain alone leaves the canceller's coefficients and the delay buffer as they were. A run in progress continues through it.
+A reset of the receive domain alone leaves the canceller's coefficients and the delay buffer as they were. A run in progress continues through it. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so the last update comes from a sample that left the FIFO before the write took effect.
+
+Stopping the channels (``RUN`` = 0, as for a memory test) leaves the discipline loop qualifying 1PPS and keeping its lock state, but accepted pulses do not update ``LOOP_INTEG`` or ``LOOP_CORR`` until the reference channel has given its first code epoch of the next run (plan, section Discipline loop).

@@ -140,7 +140,9 @@ Canceller
 
 For each receive sample r(n) that leaves the FIFO, the canceller reads one transmit sample x(n) from the delay buffer at lag L(n) = ``DELAY`` + a(n) − 3 (mod 256) behind the write address of the same sample period, where a(n) is the FIFO occupancy that the core side sees after taking the sample (0 after a repeat). The occupancy term keeps the pairing of receive and transmit samples constant as the FIFO level moves, so slips do not move the canceller out of alignment. Around each slip the tap line holds samples from both sides of it, so up to six cleaned samples after a drop, and three after a repeat, are not fully cancelled. The error does not accumulate. A lag of 0 returns the sample written one cycle earlier.
 
-With the receive bus driven in step with the DAC bus, so that the I word of receive sample k is on ``rx_data`` in the cycle that the I word of transmit sample k leaves ``dac_data``, the canceller pairs r(k) with transmit sample k − ``DELAY`` + 5. The 5 samples are the chip's own latency from the delay buffer to the DAC pins less that from the receive pins through the FIFO. To cancel an echo that arrives E samples after its transmit sample, set ``DELAY`` to E + 5, so echoes of 0 to 250 samples can be cancelled.
+With the receive bus driven in step with the DAC bus, so that the I word of receive sample k is on ``rx_data`` in the cycle that the I word of transmit sample k leaves ``dac_data``, the canceller pairs r(k) with transmit sample k − ``DELAY`` + 5. The 5 samples are the chip's own latency from the delay buffer to the DAC pins less that from the receive pins through the FIFO. To cancel an echo that arrives E samples after its transmit sample, set ``DELAY`` to E + 5.
+
+The usable range is ``DELAY`` 5 to 254, which cancels echoes of 0 to 249 samples at any receive clock offset that the FIFO tolerates. The 256-word buffer holds lags of 0 to 255, and a(n) reaches 4 while the FIFO runs high, so ``DELAY`` = 255 gives a lag of 256 there, which wraps to 0. While the receive clock runs fast, the canceller then pairs each receive sample with the newest transmit sample instead of the one 256 samples older, the echo is not cancelled, and ``ADAPT`` trains the coefficients on that pairing. ``DELAY`` = 255 works only while a(n) stays at 3 or below. Values below 5 pair a receive sample with a transmit sample that follows it.
 
 The replica and the error are, with w_j the coefficients and j from 0 to ``CANCEL_TAPS`` − 1,
 
@@ -150,11 +152,25 @@ The replica and the error are, with w_j the coefficients and j from 0 to ``CANCE
 
 With ``CANCEL_EN`` = 0 the cleaned output is r(n) unchanged. The tap line x(n − j) starts at 0 after reset.
 
-The coefficients are 18-bit signed values with 16 fractional bits. With s_I and s_Q the signs of the real and imaginary parts of e(n) (+1 for zero or above, else −1), the update from sample n is
+The coefficients are 18-bit signed values with 16 fractional bits. With s_I and s_Q the signs of the real and imaginary parts of e(n) (+1 for zero or above, else −1) and s = s_I · s_Q, the update from sample n is
 
-  Δ_j(n) = ((s_I · x_I(n − j) + s_Q · x_Q(n − j)) >>> ``MU_SHIFT``, (s_Q · x_I(n − j) − s_I · x_Q(n − j)) >>> ``MU_SHIFT``)
+  Δ_j(n) = (s_I · ((x_I(n − j) + s · x_Q(n − j)) >>> ``MU_SHIFT``), s_Q · ((x_I(n − j) − s · x_Q(n − j)) >>> ``MU_SHIFT``))
 
-Each update is added with saturation to 18 bits. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps (5) and replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present.
+The shift rounds toward minus infinity, and the error's sign is applied after it, so the step for a negative error is exactly the negated step for a positive one. The update's real part is then s_I · x_I + s_Q · x_Q and its imaginary part s_Q · x_I − s_I · x_Q, each scaled by 2^−``MU_SHIFT``. The rounding takes less than one LSB off each shifted term, and because that term is multiplied by the error's sign, the loss averages to zero wherever the error signs are balanced, which is where the loop settles. Each update is added with saturation to 18 bits.
+
+The shifted terms lie between −4096 and 4094, so the step resolution is set by ``MU_SHIFT`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MU_SHIFT``
+     - Step of each part, in coefficient LSBs (2^−16)
+   * - 0 to 11
+     - up to 2^(12 − ``MU_SHIFT``), the shifted term
+   * - 12 to 15
+     - 1 where the sum or difference is negative, else 0, so these settings act alike
+
+Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps (5) and replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus.
 
 ``CANCEL_TAPS`` is 3. The first synthesis of the whole chip gave 35,190 logic cells with 3 taps, 38,133 with 4, 41,204 with 5 and 43,470 with 6 (buffers left out), so 3 taps come nearest the planned 32,000 cells. The record of that synthesis is in runs/.
 
@@ -173,6 +189,8 @@ Each accepted pulse sets the expected second to its time plus ``SEC_CYCLES``. It
   integ = sat32(integ − (err << ``KI_SHIFT``)),  corr = sat32(integ − (err << ``KP_SHIFT``))
 
 In holdover and in acquisition the correction is the integral term alone, corr = integ, so a phase error at the last pulse does not become a lasting frequency error. With ``LOOP_EN`` = 0, corr = integ and pulses do not update it.
+
+The phase error needs a reference epoch of the run in progress. The reference epoch is valid from the reference channel's first code epoch after ``RUN`` is set until ``RUN`` is cleared. A pulse whose rising edge finds no valid reference epoch (``RUN`` = 0, or a run that has not yet given its first reference epoch) updates neither term, so integ and corr keep their values. It still counts as accepted for the window, the expected second, the local second and the lock state. A stopped run therefore leaves the loop locked and its correction unchanged, and the first pulse after the first epoch of the next run updates the loop as usual.
 
 The correction is a fractional frequency offset in units of 2^-40. Every time it changes, one shared sequential multiplier scales it to each NCO's own increment: ``CARRIER_DELTA`` = (``CARRIER_INC`` · corr) >>> 40 and ``CODE_DELTA`` = (``CODE_INC`` · corr) >>> 40, with the increments unsigned. All eight deltas take effect together, within 400 cycles of the change. A channel on a slower code therefore gets a proportionally smaller correction.
 
