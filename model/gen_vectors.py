@@ -19,9 +19,6 @@ RUN_WRITES_SUFFIX = "_writes.txt"
 SCENARIO_KEYS = {"samples", "regs", "echo", "canceller_latency"}
 OPTIONAL_KEYS = {"description", "run_writes"}
 
-# The bench places a write during a run to within this many samples of the
-# stated one, because the DAC bus latency is not part of the interface.
-WRITE_SLACK = 8
 # States of the stated case kept after a write, so that another case can
 # stop once it meets one; a case that never does runs to the end.
 MEET_WITHIN = 4096
@@ -56,8 +53,8 @@ def load_scenario(path):
     writes = [(number(sample), number(address), number(data) & 0xFFFFFFFF)
               for sample, address, data in scenario.get("run_writes", [])]
     for sample, address, _ in writes:
-        if not WRITE_SLACK < sample < scenario["samples"] - WRITE_SLACK:
-            raise model.ModelError(f"{path.name}: a write at sample {sample} leaves no room for its slack")
+        if not 0 < sample < scenario["samples"]:
+            raise model.ModelError(f"{path.name}: a write at sample {sample} lies outside the run")
     if writes != sorted(writes):
         raise model.ModelError(f"{path.name}: run_writes must be in order of their samples")
     if writes and any(tap != (0, 0) for tap in echo["taps"]):
@@ -137,10 +134,14 @@ def cancel(registers, transmitted, received, latency):
 
 
 def write_cases(sample, address):
-    """Each way in which the chip may take a write during the run: (sample, reads_before)."""
+    """Each way in which the chip may take a write during the run: (sample, reads_before).
+
+    The bench ends the write's frame where the interface allows the stated sample
+    alone, so only the encoder's reads of the next block leave a choice.
+    """
     if (address - model.CHANNEL_BASE) % 0x10 == 0xB:
         return [(sample, reads) for reads in range(5)]
-    return [(sample, 0)] + [(sample + offset, 0) for offset in range(-WRITE_SLACK, WRITE_SLACK + 1) if offset]
+    return [(sample, 0)]
 
 
 def transmit(registers, samples, writes):
@@ -168,7 +169,7 @@ def transmit(registers, samples, writes):
         for index, address, data, reads in schedule.get(n, []):
             switches[index] = [channel.word_switches for channel in transmitter.channels]
             transmitter.write(n, address, data, reads)
-        if any(0 <= n - sample <= WRITE_SLACK + MEET_WITHIN for sample, _, _ in writes):
+        if any(0 <= n - sample <= MEET_WITHIN for sample, _, _ in writes):
             states[n] = transmitter.state(n)
         transmitted.append(transmitter.step(n))
     transmitter.check_symbol_length()
@@ -288,7 +289,9 @@ def write_lines(spans, transmitter):
     lines = []
     for span in spans:
         text = f"write during the run at sample {span['sample']}: {span['address']:04X} {span['data']:08X}"
-        if span["low"] is None:
+        if len(write_cases(span["sample"], span["address"])) == 1:
+            lines.append(text + f", in force from sample {span['sample']}")
+        elif span["low"] is None:
             lines.append(text + ", no sample changes with its timing")
         else:
             lines.append(text + f", {len(span['runs'])} cases over samples {span['low']} to {span['high']}")

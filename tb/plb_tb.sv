@@ -961,23 +961,67 @@ module plb_tb;
     note($sformatf("ramp window: %0d reads of entries in use, %0d spare entries written and read back", reads + 1, spare.size()));
   endtask
 
-  // Start a write frame so that the write is in force from the given sample. A frame
-  // takes 347 samples to its last data bit, and the release 1.0 chip took six more to
-  // the DAC bus. That latency is not part of the interface, so the vectors hold a case
-  // for each sample up to eight either side.
-  localparam int WRITE_LEAD = 353;
+  // A write during a run is in force from the first sample whose I word the DAC bus takes
+  // WRITE_CYCLES or more cycles after the first clk edge that follows the rising spi_sclk
+  // edge of its last data bit, or from the next sample if the synchronizer takes that
+  // edge a cycle late.
+  localparam int WRITE_CYCLES = 8;
+  localparam int WRITE_FRAME_BITS = 56;
 
+  // Find the earliest and latest sample from which the last write frame can be in force
+  task automatic write_in_force(output realtime edge_ns, output int earliest, output int latest);
+    int word_sample;
+    int lag;
+    wait (spi.cs_n === 1'b0);
+    repeat (WRITE_FRAME_BITS) @(posedge spi.sclk);
+    edge_ns = $realtime;
+
+    // take the word that dac_data changed to at the first clk edge after it
+    @(posedge clk);
+    #(period_ns / 4.0);
+    word_sample = dac_now() - dac_base;
+    lag = dac_iq === 1'b1 ? 0 : 1;
+    earliest = word_sample + (WRITE_CYCLES + lag + 1) / 2;
+    latest = word_sample + (WRITE_CYCLES + lag + 2) / 2;
+  endtask
+
+  // Start the frame so that its last data bit comes half a cycle ahead of the clk edge that
+  // launches the Q word five samples before the stated one. The synchronizer may take it
+  // there or one cycle later, and either puts the write in force from the stated sample.
   task automatic run_write(input int sample, input logic [15:0] address, input logic [31:0] value);
+    realtime frame_ns;
+    realtime start_ns;
+    realtime edge_ns;
+    int lead;
     int shown_at;
-    while (dac_index - dac_base < sample - WRITE_LEAD)
+    int earliest;
+    int latest;
+
+    // wait for a DAC sample far enough ahead of the write
+    frame_ns = (2 * WRITE_FRAME_BITS - 1) * spi.half_ns;
+    lead = (WRITE_CYCLES + 2) / 2 + int'($ceil(frame_ns / (2.0 * period_ns))) + 1;
+    while (dac_index - dac_base < sample - lead)
       @(negedge clk);
     shown_at = dac_index - dac_base;
-    if (shown_at != sample - WRITE_LEAD)
-      miss($sformatf("%s: write of %04h meant for sample %0d started at DAC sample %0d, too late", scenario,
+
+    // start it from the time of that sample's I word
+    start_ns = dac_i_time + 2.0 * period_ns * (sample - shown_at) - (WRITE_CYCLES + 2) * period_ns - frame_ns;
+    if (start_ns < $realtime) begin
+      miss($sformatf("%s: write of %04h meant for sample %0d could not start before DAC sample %0d", scenario,
                      address, sample, shown_at));
-    reg_write(address, value);
-    note($sformatf("%s: %04h written with %08h during the run, started at DAC sample %0d for sample %0d", scenario,
-                   address, value, shown_at, sample));
+      start_ns = $realtime;
+    end
+    #(start_ns - $realtime);
+
+    fork
+      write_in_force(edge_ns, earliest, latest);
+      reg_write(address, value);
+    join
+    if (earliest != sample || latest != sample)
+      miss($sformatf("%s: the last data bit of the write of %04h at %0.1f ns puts it in force from sample %0d or %0d, the vectors from %0d",
+                     scenario, address, edge_ns, earliest, latest, sample));
+    note($sformatf("%s: %04h written with %08h during the run, last data bit at %0.1f ns, in force from sample %0d",
+                   scenario, address, value, edge_ns, sample));
   endtask
 
   // Scenarios run in one process, so that the code exists once
