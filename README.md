@@ -10,10 +10,10 @@ A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels eac
 
 | Release | Commit | What changed |
 |---|---|---|
-| 1.0 | 048056d (tag v1.0) | First signed-off release (runs s03, s04, [record](runs/release_1.0.rst)) |
+| 1.0 | 048056d | First signed-off release (runs s03, s04, [record](runs/release_1.0.rst)) |
 | 1.1 | edaf7df | Four RTL faults fixed (design review rows F1 to F4: code fetch during a run, length registers written below their count, `PPS_MISSING` on an accepted pulse, `spi_miso` after `spi_cs_n` rises), made by ECO on 1.0's routed layout ([run e02](runs/e02.rst)); hand-off SPEF, Liberty and SDF from the signed-off extraction, each corner with its own; fill timing bounded and every density kept 2 points inside its limits ([fill_timing](runs/fill_timing.rst)) |
 
-Release 1.1's layout is release 1.0's with the change made on it, so `make signoff` first rebuilds 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`, held to the sums of 1.0's release build) and then makes the change (`make eco`). To rebuild release 1.0 itself, check out its commit (`git checkout v1.0`) and run `make signoff` there.
+Release 1.1's layout is release 1.0's with the change made on it, so `make signoff` first rebuilds 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`, held to the sums of 1.0's release build) and then makes the change (`make eco`). To rebuild release 1.0 itself, check out its commit (`git checkout 048056d`) and run `make signoff` there.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Figures come from the sign-off runs of release 1.1 named in the last column (s05
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 100 MHz at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty | setup slack >= 0 | +0.179 ns (func, bist: `CODE_LEN` into a code memory's address, new in 1.1); +3.556 ns (shift, capture at 40 ns) | s05 |
+| Core clock 100 MHz at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty | setup slack >= 0 | +0.504 ns (func, bist: `CODE_LEN` into a code memory's address, new in 1.1, repaired to 0.3 ns of margin); +3.556 ns (shift, capture at 40 ns) | s05 |
 | Hold at the fast corner, every mode | hold slack >= 0 | +0.109 ns | s05 |
 | Flow's final timing against sign-off's, every mode and corner | about 25 ps | within 1 ps | s05 |
 | Timing with the GDS fill in the extraction (grounded, a bound) | slack >= 0 | +0.274 ns setup (func, bist), hold unchanged at +0.109 ns | [fill_timing](runs/fill_timing.rst) |
