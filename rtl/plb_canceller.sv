@@ -45,11 +45,8 @@ module plb_canceller
   logic signed [11:0] line_second_q [TAPS];
   logic signed [12:0] line_sum;
   logic signed [12:0] line_difference;
-  logic [12:0]        dropped_mask;
   logic signed [12:0] scaled_sum_q [TAPS];
   logic signed [12:0] scaled_difference_q [TAPS];
-  logic [TAPS-1:0]    dropped_sum_q;
-  logic [TAPS-1:0]    dropped_difference_q;
   logic               receive_clock;
   logic [11:0]        receive_i_q [3];
   logic [11:0]        receive_q_q [3];
@@ -156,7 +153,6 @@ module plb_canceller
   // cycle the second word of the line holds I.
   assign line_sum        = 13'(line_second_q[1]) + 13'(line_first_q[1]);
   assign line_difference = 13'(line_second_q[1]) - 13'(line_first_q[1]);
-  assign dropped_mask    = ~(13'h1FFF << mu_shift);
 
   plb_clock_gate u_line_gate (
     .clk      (clk),
@@ -170,19 +166,13 @@ module plb_canceller
       for (int k = 0; k < TAPS; k++) begin
         scaled_sum_q[k]         <= '0;
         scaled_difference_q[k]  <= '0;
-        dropped_sum_q[k]        <= 1'b0;
-        dropped_difference_q[k] <= 1'b0;
       end
     end else begin
       scaled_sum_q[0]         <= line_sum >>> mu_shift;
       scaled_difference_q[0]  <= line_difference >>> mu_shift;
-      dropped_sum_q[0]        <= (line_sum & dropped_mask) != '0;
-      dropped_difference_q[0] <= (line_difference & dropped_mask) != '0;
       for (int k = 1; k < TAPS; k++) begin
         scaled_sum_q[k]         <= scaled_sum_q[k-1];
         scaled_difference_q[k]  <= scaled_difference_q[k-1];
-        dropped_sum_q[k]        <= dropped_sum_q[k-1];
-        dropped_difference_q[k] <= dropped_difference_q[k-1];
       end
     end
   end
@@ -226,8 +216,6 @@ module plb_canceller
       .line_second       (line_second_q[j]),
       .scaled_sum        (scaled_sum_q[j]),
       .scaled_difference (scaled_difference_q[j]),
-      .dropped_sum       (dropped_sum_q[j]),
-      .dropped_difference(dropped_difference_q[j]),
       .negative_i        (negative_i_q[j]),
       .negative_q        (negative_q_q[j]),
       .opposite_signs    (opposite_signs_q[j]),
@@ -276,10 +264,10 @@ module plb_canceller
   assign error_q = 18'($signed(receive_q_q[2])) - 18'(replica_im_q);
 
   // Each tap takes its own copy of the signs, which steer every bit of its update.
-  // Keep these copies and the dropped flags packed, so that bit j is tap j in
-  // every reader. Slang flattens an unpacked array of bits with element 0 on
-  // the top bit, and the copies, alike in function, are then paired by name
-  // with the wrong taps of the netlist.
+  // Keep these copies packed, so that bit j is tap j in every reader. Slang
+  // flattens an unpacked array of bits with element 0 on the top bit, and the
+  // copies, alike in function, are then paired by name with the wrong taps of
+  // the netlist.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < TAPS; j++) begin

@@ -10,8 +10,6 @@ module plb_lms_tap #(
   input  logic signed [11:0] line_second,
   input  logic signed [12:0] scaled_sum,
   input  logic signed [12:0] scaled_difference,
-  input  logic               dropped_sum,
-  input  logic               dropped_difference,
   input  logic               negative_i,
   input  logic               negative_q,
   input  logic               opposite_signs,
@@ -32,8 +30,6 @@ module plb_lms_tap #(
   logic signed [17:0] weight_im_q;
   logic signed [12:0] gradient_re;
   logic signed [12:0] gradient_im;
-  logic               exact_re;
-  logic               exact_im;
   logic signed [17:0] step_re;
   logic signed [17:0] step_im;
   logic signed [18:0] sum_re;
@@ -58,20 +54,18 @@ module plb_lms_tap #(
   // Sign-error gradient of this tap
   // With both error signs alike the real part is the sum of I and Q and the
   // imaginary part their difference, otherwise the other way round. The sign of
-  // each part is applied to the shifted term, as the complement plus one only
-  // where the shift dropped no bits, so that the step still rounds toward minus
-  // infinity.
+  // each part is applied to the shifted term as an exact negation, the
+  // complement here and the plus one as the carry into the coefficient add, so
+  // that a negative error steps by exactly the opposite of a positive one.
   assign gradient_re = opposite_signs ? scaled_difference : scaled_sum;
   assign gradient_im = opposite_signs ? scaled_sum : scaled_difference;
-  assign exact_re    = !(opposite_signs ? dropped_difference : dropped_sum);
-  assign exact_im    = !(opposite_signs ? dropped_sum : dropped_difference);
 
   assign step_re = negative_i ? ~18'(gradient_re) : 18'(gradient_re);
   assign step_im = negative_q ? ~18'(gradient_im) : 18'(gradient_im);
 
   // Add with saturation to 18 bits
-  assign sum_re = 19'(weight_re_q) + 19'(step_re) + 19'(negative_i && exact_re);
-  assign sum_im = 19'(weight_im_q) + 19'(step_im) + 19'(negative_q && exact_im);
+  assign sum_re = 19'(weight_re_q) + 19'(step_re) + 19'(negative_i);
+  assign sum_im = 19'(weight_im_q) + 19'(step_im) + 19'(negative_q);
 
   assign next_re = (sum_re[18] != sum_re[17]) ? {sum_re[18], {17{!sum_re[18]}}} : sum_re[17:0];
   assign next_im = (sum_im[18] != sum_im[17]) ? {sum_im[18], {17{!sum_im[18]}}} : sum_im[17:0];
