@@ -422,6 +422,7 @@ module plb_core
     .clk             (clk),
     .rst_n           (core_rst_n),
     .pps_in          (pps_in),
+    .run             (run),
     .epoch           (epoch),
     .loop_en         (loop_en),
     .ref_ch          (ref_ch),

@@ -3,6 +3,7 @@ module plb_discipline (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pps_in,
+  input  logic        run,
   input  logic        epoch [4],
   input  logic        loop_en,
   input  logic [1:0]  ref_ch,
@@ -49,6 +50,7 @@ module plb_discipline (
   logic               other_valid_q;
   logic [31:0]        since_epoch_q;
   logic               epoch_now;
+  logic               epoch_valid;
   logic               window_wraps;
   logic signed [33:0] early_margin;
   logic signed [33:0] other_early_margin;
@@ -63,6 +65,7 @@ module plb_discipline (
   logic               in_window_q;
   logic               other_match_q;
   logic [31:0]        epoch_to_rise_q;
+  logic               epoch_valid_q;
   logic               accept;
   logic               reject;
   logic               missing;
@@ -120,10 +123,12 @@ module plb_discipline (
       in_window_q     <= 1'b0;
       other_match_q   <= 1'b0;
       epoch_to_rise_q <= '0;
+      epoch_valid_q   <= 1'b0;
     end else if (rise) begin
       in_window_q     <= (mode_q != ACQUIRE) && (early || late);
       other_match_q   <= other_valid_q && other_in_window;
       epoch_to_rise_q <= epoch_now ? 32'd0 : since_epoch_q;
+      epoch_valid_q   <= epoch_valid;
     end
   end
 
@@ -192,14 +197,20 @@ module plb_discipline (
   end
 
   // Time since the reference channel's last code epoch
-  assign epoch_now = epoch[ref_ch];
+  // A count of 0 marks the reference epoch as not valid. The count holds at 0
+  // while run is 0 and until the first epoch of the run. A channel can still
+  // give an epoch in the cycle after run falls, and run masks it.
+  assign epoch_now   = epoch[ref_ch];
+  assign epoch_valid = run && (epoch_now || (since_epoch_q != '0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_epoch_q <= '0;
+    end else if (!run) begin
+      since_epoch_q <= '0;
     end else if (epoch_now) begin
       since_epoch_q <= 32'd1;
-    end else if (since_epoch_q != 32'hFFFF_FFFF) begin
+    end else if ((since_epoch_q != '0) && (since_epoch_q != 32'hFFFF_FFFF)) begin
       since_epoch_q <= since_epoch_q + 32'd1;
     end
   end
@@ -210,20 +221,22 @@ module plb_discipline (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_q <= '0;
-    end else if (accept) begin
+    end else if (accept && epoch_valid_q) begin
       error_q <= error;
     end
   end
 
   // PI update over the two cycles after an accepted pulse
-  // The integral term is updated first, and the correction then uses it.
+  // The integral term is updated first, and the correction then uses it. A
+  // pulse that rose with no valid reference epoch is accepted but updates
+  // neither term.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pi_step_q <= '0;
     end else if (integ_write) begin
       pi_step_q <= '0;
     end else begin
-      pi_step_q <= {pi_step_q[0], accept && loop_en};
+      pi_step_q <= {pi_step_q[0], accept && loop_en && epoch_valid_q};
     end
   end
 
