@@ -17,7 +17,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 OUTPUT_SUFFIXES = ("_regs.txt", "_regs.hex", "_dac.hex", "_rx.hex", "_clean.hex", "_summary.txt")
 RUN_WRITES_SUFFIX = "_writes.txt"
 SCENARIO_KEYS = {"samples", "regs", "echo", "canceller_latency"}
-OPTIONAL_KEYS = {"description", "run_writes"}
+OPTIONAL_KEYS = {"description", "run_writes", "residual_after", "residual_within"}
 
 # The bench places a write during a run to within this many samples of the
 # stated one, because the DAC bus latency is not part of the interface.
@@ -63,6 +63,8 @@ def load_scenario(path):
     if writes and any(tap != (0, 0) for tap in echo["taps"]):
         raise model.ModelError(f"{path.name}: a scenario with writes during the run takes no echo")
     scenario["run_writes"] = writes
+    if ("residual_after" in scenario) != ("residual_within" in scenario):
+        raise model.ModelError(f"{path.name}: residual_after and residual_within go together")
     return scenario
 
 
@@ -222,6 +224,28 @@ def transmit(registers, samples, writes):
     return transmitted, transmitter, spans
 
 
+def settled_from(cleaned, within):
+    """First sample from which every cleaned sample lies within the given LSBs."""
+    first = 0
+    for n, (i, q) in enumerate(cleaned):
+        if max(abs(i), abs(q)) > within:
+            first = n + 1
+    return first
+
+
+def check_residual(name, scenario, cleaned):
+    if "residual_after" not in scenario:
+        return []
+    after = scenario["residual_after"]
+    within = scenario["residual_within"]
+    settled = settled_from(cleaned, within)
+    if settled > after:
+        raise model.ModelError(f"{name}: cleaned samples exceed +/-{within} LSB up to sample {settled - 1},"
+                               f" past residual_after {after}")
+    return [f"residual: every cleaned sample from sample {after} on lies within +/-{within} LSB"
+            f" (from sample {settled} on in the model)"]
+
+
 def power_db(samples):
     samples = [sample for sample in samples if sample is not None]
     if not samples:
@@ -339,7 +363,8 @@ def generate(path, folder):
         "_rx.hex": [sample_word(sample) for sample in received],
         "_clean.hex": [sample_word(sample) for sample in cleaned],
         "_summary.txt": summary_lines(name, scenario, registers, transmitter, transmitted, received,
-                                      cleaned, canceller) + write_lines(spans, transmitter),
+                                      cleaned, canceller) + check_residual(name, scenario, cleaned)
+                        + write_lines(spans, transmitter),
     }
     if writes:
         files[RUN_WRITES_SUFFIX] = [f"{sample} {address:04X} {data:08X}" for sample, address, data in writes]

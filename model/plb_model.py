@@ -600,6 +600,20 @@ class Canceller:
                     self.coefficient_saturations += 1
                 self.weights[j][part] = saturate(total, 18)
 
+    def update(self, error_i, error_q):
+        """Steps of every tap for one error, shifted first and then signed, so that step(-e) = -step(e)."""
+        sign_i = 1 if error_i >= 0 else -1
+        sign_q = 1 if error_q >= 0 else -1
+        sign = sign_i * sign_q
+        return [(sign_i * ((x_i + sign * x_q) >> self.mu_shift),
+                 sign_q * ((x_i - sign * x_q) >> self.mu_shift))
+                for x_i, x_q in self.line]
+
+    def settle(self):
+        """Apply the updates still in the loop, as the chip does when the receive samples stop."""
+        while self.pending:
+            self.apply(self.pending.popleft())
+
     def step(self, received, transmitted):
         """Take r(n) and x(n) and return the cleaned sample."""
         self.line = [transmitted] + self.line[:-1]
@@ -619,12 +633,7 @@ class Canceller:
         error_q = received[1] - (sum_q >> 16)
 
         if self.adapt:
-            sign_i = 1 if error_i >= 0 else -1
-            sign_q = 1 if error_q >= 0 else -1
-            update = [((sign_i * x_i + sign_q * x_q) >> self.mu_shift,
-                       (sign_q * x_i - sign_i * x_q) >> self.mu_shift)
-                      for x_i, x_q in self.line]
-            self.pending.append(update)
+            self.pending.append(self.update(error_i, error_q))
         cleaned = saturate(error_i, 12), saturate(error_q, 12)
         if cleaned != (error_i, error_q):
             self.clean_saturations += 1
@@ -646,6 +655,7 @@ class DisciplineLoop:
     """Event model of the 1PPS loop, in core cycles of the synchronized pps_in.
 
     Pulses are (rise, width) pairs and epochs are the cycles of the reference channel's code epochs.
+    Runs are [start, stop) spans of RUN = 1; without them the channels run throughout.
     """
 
     def __init__(self, sec_cycles=100000000, min_width=1000, window=10000, out_width=10000000,
@@ -703,24 +713,40 @@ class DisciplineLoop:
         self.set_correction(self.integ)
         self.log(cycle, "integ written", integ=self.integ, corr=self.corr)
 
-    def phase_error(self, rise, epochs):
+    @staticmethod
+    def reference_epoch(rise, epochs, runs):
+        """The last reference epoch at the rise, or None where the run in progress has given none."""
         position = bisect.bisect_right(epochs, rise)
-        last_epoch = epochs[position - 1] if position else 0
+        last_epoch = epochs[position - 1] if position else None
+        if runs is None:
+            return 0 if last_epoch is None else last_epoch
+        for start, stop in runs:
+            if start <= rise < stop:
+                return last_epoch if last_epoch is not None and last_epoch > start else None
+        return None
+
+    def phase_error(self, rise, last_epoch):
         t = rise - last_epoch
         return t - self.epoch_cycles if 2 * t >= self.epoch_cycles else t
 
-    def accept(self, rise, decided, epochs):
+    def accept(self, rise, decided, epochs, runs):
         self.state = LOCKED
         self.flags.discard("HOLDOVER")
         self.expected = rise + self.sec_cycles
         self.last_rejected = None
         self.candidate = None
-        self.error = self.phase_error(rise, epochs)
-        if self.loop_enable:
+
+        # A pulse without a reference epoch of the run in progress leaves both terms as they are.
+        last_epoch = self.reference_epoch(rise, epochs, runs)
+        updated = last_epoch is not None
+        if updated:
+            self.error = self.phase_error(rise, last_epoch)
+        if self.loop_enable and updated:
             self.integ = saturate32(self.integ - (self.error << self.ki_shift))
             self.set_correction(saturate32(self.integ - (self.error << self.kp_shift)))
         self.seconds.append((decided, rise))
-        self.log(decided, "accepted", rise=rise, error=self.error, integ=self.integ, corr=self.corr)
+        self.log(decided, "accepted", rise=rise, error=self.error, integ=self.integ, corr=self.corr,
+                 updated=updated)
 
     def expire(self, until):
         # A missing pulse is declared once a pulse that rose in the window's last cycle would have been qualified.
@@ -732,8 +758,9 @@ class DisciplineLoop:
             self.expected += self.sec_cycles
             self.log(decided, "missing", expected=self.expected, corr=self.corr)
 
-    def run(self, pulses, epochs=(), end=None):
+    def run(self, pulses, epochs=(), end=None, runs=None):
         epochs = sorted(epochs)
+        runs = sorted(runs) if runs is not None else None
         for rise, width in sorted(pulses):
             if width < self.min_width:
                 self.expire(rise + width)
@@ -745,14 +772,14 @@ class DisciplineLoop:
             self.expire(decided)
             if self.state == ACQUIRE:
                 if self.candidate is not None and abs(rise - self.candidate - self.sec_cycles) <= self.window:
-                    self.accept(rise, decided, epochs)
+                    self.accept(rise, decided, epochs, runs)
                 else:
                     self.candidate = rise
                     self.log(decided, "candidate", rise=rise)
             elif abs(rise - self.expected) <= self.window:
-                self.accept(rise, decided, epochs)
+                self.accept(rise, decided, epochs, runs)
             elif self.last_rejected is not None and abs(rise - self.last_rejected - self.sec_cycles) <= self.window:
-                self.accept(rise, decided, epochs)
+                self.accept(rise, decided, epochs, runs)
             else:
                 self.last_rejected = rise
                 self.flags.add("PPS_OUTSIDE")

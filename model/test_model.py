@@ -165,6 +165,76 @@ def test_lms_coefficient_saturates():
     assert canceller.coefficient_saturations == 1
 
 
+# Steps of one tap for x = (-1500, -400), worked out by hand: with error signs (s_I, s_Q) and
+# s = s_I * s_Q, (s_I * ((x_I + s * x_Q) >>> m), s_Q * ((x_I - s * x_Q) >>> m))
+HAND_STEPS = {
+    (1, 1): {0: (-1900, -1100), 5: (-60, -35), 13: (-1, -1)},
+    (-1, -1): {0: (1900, 1100), 5: (60, 35), 13: (1, 1)},
+    (1, -1): {0: (-1100, 1900), 5: (-35, 60), 13: (-1, 1)},
+    (-1, 1): {0: (1100, -1900), 5: (35, -60), 13: (1, -1)},
+}
+
+
+@pytest.mark.parametrize("signs", sorted(HAND_STEPS))
+@pytest.mark.parametrize("mu_shift", [0, 5, 13])
+def test_lms_step_by_hand(signs, mu_shift):
+    canceller = model.Canceller(True, True, mu_shift, taps=1)
+    canceller.step((7 * signs[0], 7 * signs[1]), (-1500, -400))
+    assert list(canceller.pending) == [[HAND_STEPS[signs][mu_shift]]]
+
+
+def test_lms_step_positive_at_large_shift():
+    # x = (1000, -300) gives sums of 700 and 1300, which shift to 0 from 11 on
+    canceller = model.Canceller(True, True, 13, taps=1)
+    canceller.line = [(1000, -300)]
+    assert canceller.update(5, 5) == [(0, 0)]
+    assert canceller.update(-5, -5) == [(0, 0)]
+    canceller.mu_shift = 5
+    assert canceller.update(5, -5) == [(40, -21)]
+
+
+def test_lms_step_is_odd_in_the_error():
+    generator = random.Random(11)
+    for _ in range(2000):
+        canceller = model.Canceller(True, True, generator.randrange(16))
+        canceller.line = [(generator.randint(-2048, 2047), generator.randint(-2048, 2047)) for _ in canceller.line]
+        error = (generator.choice([-1, 1]) * generator.randint(1, 2047),
+                 generator.choice([-1, 1]) * generator.randint(1, 2047))
+        forward = canceller.update(*error)
+        backward = canceller.update(-error[0], -error[1])
+        assert backward == [(-a, -b) for a, b in forward]
+
+
+def test_lms_step_resolution():
+    generator = random.Random(5)
+    for mu_shift in range(16):
+        canceller = model.Canceller(True, True, mu_shift)
+        largest = 0
+        for _ in range(500):
+            canceller.line = [(generator.randint(-2048, 2047), generator.randint(-2048, 2047)) for _ in canceller.line]
+            steps = canceller.update(generator.randint(-9, 9), generator.randint(-9, 9))
+            largest = max(largest, max(abs(part) for step in steps for part in step))
+        assert largest <= (1 << (12 - mu_shift) if mu_shift < 12 else 1)
+        assert largest >= 1
+
+
+@pytest.mark.parametrize("mu_shift", [4, 13])
+@pytest.mark.parametrize("sign", [1, -1])
+def test_lms_learns_either_sign(mu_shift, sign):
+    # 2048 LSBs take at least 2048 samples at MU_SHIFT 13, and about two a LSB
+    taps = [(sign * 2048, 0)]
+    received, cleaned, canceller = echo_run(taps, 6000, mu_shift)
+    step = 1 << max(0, 12 - mu_shift)
+    assert abs(canceller.weights[0][0] - sign * 2048) < 2 * step + 64
+    assert abs(canceller.weights[0][1]) < 2 * step + 64
+    assert 10 * math.log10(power(received[-500:]) / power(cleaned[-500:])) > 10
+
+
+def test_lms_large_shift_needs_a_sample_a_lsb():
+    _, _, canceller = echo_run([(2048, 0)], 2047, 13)
+    assert 0 < canceller.weights[0][0] < 2048
+
+
 def test_memory_code_bit_order():
     registers = model.Registers()
     for word in range(1024):
@@ -229,6 +299,29 @@ def test_pps_out_follows_accepted_pulses():
     loop = discipline()
     loop.run(steady_pulses(500, 2), epochs=[0])
     assert loop.pps_out_intervals(30000) == [(10549, 11500), (20500, 21500)]
+
+
+def test_discipline_holds_while_stopped():
+    # locked at the second pulse, stopped from cycle 30000, started again at cycle 60200
+    loop = discipline()
+    epochs = list(range(0, 30000, 1000)) + list(range(60700, 90000, 1000))
+    runs = [(0, 30000), (60200, 90000)]
+    loop.run(steady_pulses(500, 3), epochs=epochs, runs=runs)
+    held = (loop.integ, loop.corr, loop.error)
+    assert loop.integ != 0
+
+    # pulses with RUN at 0, and the one before the first epoch of the new run, change nothing
+    loop.run(steady_pulses(30500, 4), epochs=epochs, runs=runs)
+    assert loop.state == model.LOCKED
+    assert (loop.integ, loop.corr, loop.error) == held
+    assert [event["updated"] for event in loop.events if event["kind"] == "accepted"] == [True] * 2 + [False] * 4
+
+    # the next pulse comes 800 cycles after the epoch at 69700 and updates as usual
+    integ = loop.integ
+    loop.run([(70500, 100)], epochs=epochs, runs=runs)
+    assert loop.error == -200
+    assert loop.integ == integ + (200 << 2)
+    assert loop.corr == loop.integ + (200 << 4)
 
 
 def test_delta_scaling():
