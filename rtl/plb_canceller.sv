@@ -13,6 +13,7 @@ module plb_canceller
   input  logic [11:0] rx_i,
   input  logic [11:0] rx_q,
   input  logic [3:0]  rx_occupancy_after,
+  input  logic        rx_reset,
   input  logic        cancel_en,
   input  logic        adapt,
   input  logic [7:0]  delay,
@@ -51,6 +52,7 @@ module plb_canceller
   logic [11:0]        receive_i_q [3];
   logic [11:0]        receive_q_q [3];
   logic [2:0]         receive_valid_q;
+  logic               receive_present;
   logic [TAPS-1:0]    negative_i_q;
   logic [TAPS-1:0]    negative_q_q;
   logic [TAPS-1:0]    opposite_signs_q;
@@ -178,6 +180,9 @@ module plb_canceller
   end
 
   // Receive samples wait for their replica
+  // RX_RESET drops every sample held here. The valid bits clear on a phase-1
+  // edge, the same edge that the error stage registers on, so the error stage
+  // is masked with rx_reset as well.
   plb_clock_gate u_receive_gate (
     .clk      (clk),
     .enable   (phase),
@@ -199,9 +204,11 @@ module plb_canceller
       receive_q_q[1]  <= receive_q_q[0];
       receive_i_q[2]  <= receive_i_q[1];
       receive_q_q[2]  <= receive_q_q[1];
-      receive_valid_q <= {receive_valid_q[1:0], rx_valid};
+      receive_valid_q <= rx_reset ? 3'b000 : {receive_valid_q[1:0], rx_valid};
     end
   end
+
+  assign receive_present = receive_valid_q[2] && !rx_reset;
 
   // Taps
   for (genvar j = 0; j < TAPS; j++) begin : g_tap
@@ -282,7 +289,7 @@ module plb_canceller
         negative_q_q[j]     <= error_q[17];
         opposite_signs_q[j] <= error_i[17] != error_q[17];
       end
-      update_q <= phase && receive_valid_q[2] && cancel_en && adapt;
+      update_q <= phase && receive_present && cancel_en && adapt;
     end
   end
 
@@ -290,10 +297,10 @@ module plb_canceller
   always_comb begin
     clean_i = '0;
     clean_q = '0;
-    if (receive_valid_q[2] && !cancel_en) begin
+    if (receive_present && !cancel_en) begin
       clean_i = receive_i_q[2];
       clean_q = receive_q_q[2];
-    end else if (receive_valid_q[2]) begin
+    end else if (receive_present) begin
       clean_i = (error_i[17:11] == {7{error_i[17]}}) ? error_i[11:0] : {error_i[17], {11{!error_i[17]}}};
       clean_q = (error_q[17:11] == {7{error_q[17]}}) ? error_q[11:0] : {error_q[17], {11{!error_q[17]}}};
     end

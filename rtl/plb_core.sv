@@ -402,6 +402,7 @@ module plb_core
     .rx_i              (rx_i),
     .rx_q              (rx_q),
     .rx_occupancy_after(rx_occupancy_after),
+    .rx_reset          (rx_reset),
     .cancel_en         (cancel_en),
     .adapt             (adapt),
     .delay             (delay),
