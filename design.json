@@ -52,7 +52,7 @@
     "data": ["tests/cases"],
     "seconds": 15,
     "plusargs": ["+test=workload", "+test=resets", "+test=bist", "+test=spi", "+test=slips",
-                 "+test=delays", "+test=pps", "+test=scaling", "+test=channels", "+test=lengths"]
+                 "+test=delays", "+test=cancel_step", "+test=pps", "+test=scaling", "+test=channels", "+test=lengths"]
   },
   "spec": "doc/plan.rst",
   "model": "model/plb_model.py",

@@ -346,6 +346,81 @@ module plb_tb;
     $fclose(file);
   endtask
 
+  // A top-level integer key of a scenario file, or -1 where the file has none
+  task automatic load_json_number(input string path, input string key, output int value);
+    int file;
+    int at;
+    string line;
+    string quoted;
+    value = -1;
+    quoted = {"\"", key, "\""};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      miss($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      at = -1;
+      for (int i = 0; i + quoted.len() <= line.len(); i++)
+        if (line.substr(i, i + quoted.len() - 1) == quoted)
+          at = i + quoted.len();
+      while (at >= 0 && at < line.len() && line[at] != ":")
+        at++;
+      if (at >= 0 && at < line.len() && $sscanf(line.substr(at + 1, line.len() - 1), "%d", value) != 1)
+        miss($sformatf("%s in %s is not a number", key, path));
+    end
+    $fclose(file);
+  endtask
+
+  // Every integer of a text line, in order
+  function automatic void line_numbers(input string line, output int numbers[$]);
+    int value;
+    int sign;
+    bit in_number;
+    numbers.delete();
+    in_number = 1'b0;
+    value = 0;
+    sign = 1;
+    for (int i = 0; i <= line.len(); i++) begin
+      byte c;
+      c = i < line.len() ? line[i] : " ";
+      if (c >= "0" && c <= "9") begin
+        value = 10 * value + (c - "0");
+        in_number = 1'b1;
+      end else begin
+        if (in_number)
+          numbers.push_back(sign * value);
+        in_number = 1'b0;
+        value = 0;
+        sign = c == "-" ? -1 : 1;
+      end
+    end
+  endfunction
+
+  // The coefficients that the model holds at the end of a scenario, real and imaginary part of each tap
+  task automatic load_final_coefficients(input string path, output logic [31:0] coefficients[$]);
+    int file;
+    int numbers[$];
+    string line;
+    string head;
+    coefficients.delete();
+    head = "final coefficients (re, im):";
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      miss($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0)
+      if (line.len() > head.len() && line.substr(0, head.len() - 1) == head) begin
+        line_numbers(line.substr(head.len(), line.len() - 1), numbers);
+        foreach (numbers[n])
+          coefficients.push_back(32'(numbers[n]));
+      end
+    $fclose(file);
+    if (coefficients.size() != 2 * TAPS)
+      miss($sformatf("%s gives %0d coefficient parts, the chip has %0d", path, coefficients.size(), 2 * TAPS));
+  endtask
+
   task automatic load_writes(input string path, output logic [15:0] addresses[$], output logic [31:0] values[$]);
     int file;
     string line;
@@ -616,6 +691,12 @@ module plb_tb;
   realtime clean_first_ns = 0.0;
   realtime clean_last_ns = 0.0;
 
+  // residual bound from a given cleaned sample on, off while residual_from is negative
+  int residual_from = -1;
+  int residual_within = 0;
+  int residual_checked = 0;
+  int residual_wrong = 0;
+
   // receive pattern passed straight through: I = n, Q = ~n
   bit pass_gap_allowed = 1'b1;
   bit pass_zero_only = 1'b0;
@@ -630,6 +711,16 @@ module plb_tb;
   int leak_largest = 0;
   int leak_run = 0;
   int leak_longest = 0;
+
+  function automatic int magnitude(input logic [23:0] sample);
+    int size_i;
+    int size_q;
+    size_i = $signed(sample[23:12]);
+    size_q = $signed(sample[11:0]);
+    size_i = size_i < 0 ? -size_i : size_i;
+    size_q = size_q < 0 ? -size_q : size_q;
+    return size_i > size_q ? size_i : size_q;
+  endfunction
 
   // The first scenario of a run places its cleaned samples by the first nonzero one, and so
   // measures their latency behind the DAC samples; later scenarios place them by that latency,
@@ -663,6 +754,17 @@ module plb_tb;
       return;
     clean_last_ns = clean_i_time;
     clean_compared++;
+    if (residual_from >= 0 && clean_position >= residual_from) begin
+      residual_checked++;
+      if (magnitude(seen) > residual_within) begin
+        residual_wrong++;
+        if (residual_wrong <= 8)
+          miss($sformatf("%s cleaned sample %0d: %s lies outside +/-%0d LSB, the bound from sample %0d on", scenario,
+                         clean_position, iq_text(seen), residual_within, residual_from));
+        else
+          misses++;
+      end
+    end
     if (seen !== clean_expected[clean_position]) begin
       clean_wrong++;
       if (clean_wrong <= 8)
@@ -1136,6 +1238,40 @@ module plb_tb;
     run_scenario("cancel_delay1", 1'b0);
     run_scenario("cancel_fixed", 1'b0);
     run_scenario("cancel_saturation", 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // cancel_step: a tap of either sign learned from reset at a large and a small MU_SHIFT
+
+  task automatic test_cancel_step();
+    string names[$] = '{"cancel_step_pos13", "cancel_step_neg13", "cancel_step_pos4", "cancel_step_neg4"};
+    logic [31:0] coefficients[$];
+    logic [31:0] seen[$];
+    foreach (names[n]) begin
+      string path;
+      path = {"tests/cases/", names[n], ".json"};
+      load_json_number(path, "residual_after", residual_from);
+      load_json_number(path, "residual_within", residual_within);
+      if (residual_from < 0 || residual_within < 0)
+        miss($sformatf("%s: no residual bound", names[n]));
+      residual_checked = 0;
+      residual_wrong = 0;
+      run_scenario(names[n], 1'b0);
+      note($sformatf("%s: %0d cleaned samples from sample %0d on checked within +/-%0d LSB, %0d outside", names[n],
+                     residual_checked, residual_from, residual_within, residual_wrong));
+      if (residual_checked == 0)
+        miss($sformatf("%s: no cleaned sample reached the residual bound", names[n]));
+      residual_from = -1;
+
+      // the channel is silent now, so the coefficients hold
+      load_final_coefficients({"tests/cases/", names[n], "_summary.txt"}, coefficients);
+      spi.read_burst(COEFFICIENTS, 2 * TAPS, seen);
+      foreach (coefficients[j])
+        check_word($sformatf("%s final coefficient, register %04h", names[n], COEFFICIENTS + 16'(j)), seen[j],
+                   coefficients[j]);
+      note($sformatf("%s: tap 0 read back as (%0d, %0d), the model ends at (%0d, %0d)", names[n], $signed(seen[0]),
+                     $signed(seen[1]), $signed(coefficients[0]), $signed(coefficients[1])));
+    end
   endtask
 
   task automatic test_channels();
@@ -2326,6 +2462,7 @@ module plb_tb;
     case (test_name)
       "workload": watchdog_ns = 1.2e6;
       "delays": watchdog_ns = 1.5e6;
+      "cancel_step": watchdog_ns = 1.0e6;
       "channels": watchdog_ns = 8.0e6;
       "lengths": watchdog_ns = 2.0e6;
       "scaling": watchdog_ns = 1.5e6;
@@ -2387,6 +2524,14 @@ module plb_tb;
     wait (started);
     if (test_name == "delays") begin
       test_delays();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cancel_step") begin
+      test_cancel_step();
       finish_bench();
     end
   end
@@ -2457,8 +2602,8 @@ module plb_tb;
 
   initial begin
     wait (started);
-    if (!(test_name inside {"workload", "delays", "channels", "lengths", "scaling", "spi", "bist", "resets", "slips",
-                            "pps"})) begin
+    if (!(test_name inside {"workload", "delays", "cancel_step", "channels", "lengths", "scaling", "spi", "bist",
+                            "resets", "slips", "pps"})) begin
       miss($sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
