@@ -2180,6 +2180,9 @@ module plb_tb;
     longint free[$];
     longint expected_second;
     int rejected;
+    longint stopped_at;
+    longint restart;
+    logic [31:0] held[$];
 
     words = '{32'h1, 32'h01234567, 32'h0, 32'h80000000, 32'd125, 32'h62, 32'h1, 32'h1, 32'hFF, 32'hFF};
     spi.write_burst(16'h0020, words);
@@ -2432,6 +2435,61 @@ module plb_tb;
     check_loop("a two-cycle pulse on time after the holdover", integ, error);
     note($sformatf("two-cycle pulses at %0d to %0d cycles late checked with PPS_MIN_WIDTH 0, 1 and 2", WINDOW - 1,
                    WINDOW + 1));
+
+    // channels stopped for four seconds of pulses, then started again
+    reg_write(PPS_MIN_WIDTH, MIN_WIDTH);
+    reg_write(STATUS, 32'h1F);
+    stopped_at = expected_second + SECOND / 2;
+    wait_until(stopped_at);
+    reg_write(CTRL, LOOP_EN);
+    spi.read_burst(LOOP_INTEG, 2, held);
+    if (held[0] != integ)
+      miss($sformatf("LOOP_INTEG %08h after RUN was cleared, expected %08h", held[0], integ));
+    for (int second = 1; second <= 4; second++) begin
+      string what;
+      longint at;
+      at = expected_second + second * SECOND;
+      what = $sformatf("pulse %0d with RUN at 0", second);
+      pps_pulse(at, 100);
+      wait_until(at + 600);
+      expect_bits(STATUS, 32'h31F, LOCKED, $sformatf("after %s", what));
+      check_held(what, held);
+      expect_pps_out(at + latency, what);
+    end
+
+    // RUN in force about 250 cycles ahead of the next pulse, so that it comes before the run's first epoch
+    restart = expected_second + 5 * SECOND;
+    wait_until(restart - 250 - longint'(6937.5 / period_ns));
+    pps_pulse(restart, 100);
+    reg_write(CTRL, RUN | LOOP_EN);
+    wait_until(restart + 600);
+    expect_bits(STATUS, 32'h31F, LOCKED, "after the pulse before the first epoch of the new run");
+    check_held("the pulse before the first epoch of the new run", held);
+    expect_pps_out(restart + latency, "pulse before the first epoch of the new run");
+
+    // the next pulse follows epochs of the new run and updates both terms
+    integ = held[0];
+    for (int second = 1; second <= 2; second++) begin
+      string what;
+      what = $sformatf("pulse %0d of the new run", second + 1);
+      pps_pulse(restart + second * SECOND, 100);
+      wait_until(restart + second * SECOND + 600);
+      expect_bits(STATUS, 32'h31F, LOCKED, $sformatf("after %s", what));
+      check_loop(what, integ, error);
+      if (second == 1 && error == 0)
+        miss($sformatf("LOOP_ERR 0 after %s, which cannot show an update", what));
+      expect_pps_out(restart + second * SECOND + latency, what);
+    end
+    note($sformatf("loop held at LOOP_INTEG %0d and LOOP_CORR %0d through a stop of four seconds and the first pulse of the next run, then updated with LOOP_ERR %0d",
+                   $signed(held[0]), $signed(held[1]), error));
+  endtask
+
+  // LOOP_INTEG and LOOP_CORR as they stood when the channels stopped
+  task automatic check_held(input string what, input logic [31:0] held[$]);
+    logic [31:0] seen[$];
+    spi.read_burst(LOOP_INTEG, 2, seen);
+    check_word($sformatf("LOOP_INTEG after %s, held", what), seen[0], held[0]);
+    check_word($sformatf("LOOP_CORR after %s, held", what), seen[1], held[1]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2470,7 +2528,7 @@ module plb_tb;
       "bist": watchdog_ns = 2.0e6;
       "resets": watchdog_ns = 1.5e6;
       "slips": watchdog_ns = 1.0e6;
-      "pps": watchdog_ns = 3.5e6;
+      "pps": watchdog_ns = 4.0e6;
       default: watchdog_ns = 1.0e5;
     endcase
 
