@@ -16,6 +16,12 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
 # Netlist change on a loaded layout, for the ECO stage
 ECO_UPDATE_TCL = $(TOOLS_DIR)/eco_update.tcl
 
+# Hold repair of the ECO stage
+# laypnr pads ends that meet the hold margin narrowly, which added 21 hold
+# buffers to release 1.1's layout with its own netlist. The ECO repairs only
+# the ends that miss the margin.
+ECO_HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Layout sessions of the project's own scripts
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads 8
 PNR_CMD_SMALL = $(PNR_EXE) -exit -no_init -threads 4
