@@ -1,6 +1,6 @@
-# Functional ECO on the routed layout of release 1.0
+# Functional ECO on the routed layout of release 1.1
 
-# The base layout is rebuilt from release 1.0's own committed files, in a
+# Each base layout is rebuilt from its release's own committed files, in a
 # tree of its own, so that it stays buildable and the change starts from
 # exactly the layout that was signed off. Its stages are redone only when the
 # commit changes.
@@ -17,6 +17,17 @@ BASE_SHA256 = ce55cd52e3003c06bfdfb8694342367647925f848c6d1930b8185f0813297770:1
   f1ae3bc013084697322a3e57bb844cd212b579854106fb6ae7f7b29b08a3498d:5_route.odb \
   e7cbfbeb904de37e070a4b4772aafcec33e4f793566b0d3374b9d156c2a3054c:6_final.def
 
+# Release 1.1 is release 1.0's layout with its own change, made by the ECO of
+# its commit in variant eco
+BASE11_COMMIT = edaf7df1923466898672c8edf1664bdad0124ecd
+BASE11_DIR = $(PROJECT_DIR)/build/base_1.1
+BASE11_TREE = $(BASE11_DIR)/tree
+BASE11_RESULTS = $(BASE11_TREE)/build/flow/results/$(PLATFORM)/$(DESIGN_NAME)/eco
+BASE11_REPORTS = $(BASE11_TREE)/build/flow/reports/$(PLATFORM)/$(DESIGN_NAME)/eco
+BASE11_SHA256 = 6de39d4520823e402f7964ae9cc7ddd305547fee8391440143768307d7ced94a:1_2_yosys.v \
+  1836848fda0da9662fe4d10582b9147a16cd2dd1268d72c7e1928603d58fb19e:5_route.odb \
+  caca347a6acb06fd07827612e39cf8188b33da6333858982dfbd91928fd1fe20:6_final.def
+
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
@@ -25,14 +36,14 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) $(FLOW_TOOL_VARS)
 
 # Setup margin of the change's repair
-# The GDS fill, which the extraction does not hold, takes up to 0.23 ns off
-# the new code-fetch address paths (make fill-timing), so the change is
-# repaired to 0.3 ns.
+# The GDS fill, which the extraction does not hold, took up to 0.23 ns off
+# release 1.1's new code-fetch address paths (make fill-timing), so every
+# change is repaired to 0.3 ns.
 ECO_SETUP_MARGIN = 0.3
 
 ECO_LEF_FILES = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 
-.PHONY: base-layout base-build eco-synth eco-layout eco-finish eco
+.PHONY: base-layout base-build base-layout-1.1 base-build-1.1 eco-synth eco-layout eco-finish eco-unloaded eco
 
 # Base layout of release 1.0
 # A base whose sums differ (a build left by an older make, say) is built anew
@@ -57,14 +68,40 @@ base-build:
 	  || { tail -n 20 $(BASE_DIR)/finish.log; exit 1; }
 	@$(BASE_CHECK)
 
+# Base layout of release 1.1, held to the sums of its release build
+# The tree of 1.1 would read release 1.0 again with git archive, which it
+# cannot do without a repository. Its build/base_1.0 is therefore a link to
+# the 1.0 build above, which its own sum check then accepts as it stands.
+BASE11_CHECK = ( cd $(BASE11_RESULTS) 2> /dev/null && echo "$(BASE11_SHA256)" | tr ' ' '\n' | sed 's/:/  /' \
+  | sha256sum --check --quiet > /dev/null 2>&1 )
+
+base-layout-1.1: base-layout
+	@$(BASE11_CHECK) || $(MAKE) --no-print-directory base-build-1.1 || { rm -rf $(BASE11_DIR); $(MAKE) --no-print-directory base-build-1.1; }
+	@$(BASE11_CHECK) || { echo "base-layout-1.1: FAIL, the rebuilt layout differs from release 1.1's"; exit 1; }
+	@echo "base-layout-1.1: release 1.1 routed in $(BASE11_RESULTS), identical to the signed-off build"
+
+base-build-1.1:
+	@if [ "$$(cat $(BASE11_DIR)/commit 2>/dev/null)" != "$(BASE11_COMMIT)" ]; then \
+	  echo "base-layout-1.1: reading release 1.1 ($(BASE11_COMMIT)) into $(BASE11_TREE)"; \
+	  rm -rf $(BASE11_DIR) && mkdir -p $(BASE11_TREE) && \
+	  git -C $(PROJECT_DIR) archive $(BASE11_COMMIT) | tar -x -C $(BASE11_TREE) && \
+	  echo $(BASE11_COMMIT) > $(BASE11_DIR)/commit || exit 1; \
+	fi
+	mkdir -p $(BASE11_TREE)/build
+	ln -sfn $(BASE_DIR) $(BASE11_TREE)/build/base_1.0
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u RTL_FILES -u FLOW_VARIANT \
+	  $(MAKE) --no-print-directory -C $(BASE11_TREE) eco > $(BASE11_DIR)/eco.log 2>&1 \
+	  || { tail -n 20 $(BASE11_DIR)/eco.log; exit 1; }
+	@$(BASE11_CHECK)
+
 # Netlist of the change, synthesized with the same settings
 eco-synth:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/1_2_yosys.v
 
 # Netlist with the base layout's pad ring and scan chains, then the layout
-eco-layout: base-layout eco-synth
+eco-layout: base-layout-1.1 eco-synth
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	ODB_FILE=$(BASE_RESULTS)/5_route.odb ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl \
+	ODB_FILE=$(BASE11_RESULTS)/5_route.odb ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl \
 	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_base_plan.tcl > $(ECO_LOGS)/5_0_plan.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/5_0_plan.log; exit 1; }
 	grep "^eco_base_plan:" $(ECO_LOGS)/5_0_plan.log
@@ -74,11 +111,11 @@ eco-layout: base-layout eco-synth
 	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_netlist.tcl > $(ECO_LOGS)/5_0_netlist.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/5_0_netlist.log; exit 1; }
 	grep "^eco_netlist:" $(ECO_LOGS)/5_0_netlist.log
-	cp $(BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
+	cp $(BASE11_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
 	echo "source $(FLOW_SDC_FILE)" > $(ECO_RESULTS)/5_0_base.sdc
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout.tcl RUN_LOG_NAME_STEM=5_0_eco \
-	  ECO_UPDATE_TCL=$(ECO_UPDATE_TCL) ECO_NETLIST=$(ECO_RESULTS)/eco_netlist.v ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_BASE_SCAN_REPORT=$(BASE_REPORTS)/scan_chains.txt ECO_NEW_FLOPS=$(ECO_RESULTS)/eco_new_flops.txt \
+	  ECO_UPDATE_TCL=$(ECO_UPDATE_TCL) ECO_HOLD_ARGS="$(ECO_HOLD_REPAIR_ARGS)" ECO_NETLIST=$(ECO_RESULTS)/eco_netlist.v ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_BASE_SCAN_REPORT=$(BASE11_REPORTS)/scan_chains.txt ECO_NEW_FLOPS=$(ECO_RESULTS)/eco_new_flops.txt \
 	  ECO_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt > /dev/null 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/5_0_eco.log; exit 1; }
 	grep "^eco_\|^ECO" $(ECO_LOGS)/5_0_eco.log
@@ -93,4 +130,18 @@ eco-finish: eco-layout
 	  || { tail -n 20 $(ECO_LOGS)/6_eco_gds.log; exit 1; }
 	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.gds
 
+# Cells that drive no load
+# The ECO removes them, so any found in its final layout fails the stage.
+UNLOADED_ODB ?= $(ECO_RESULTS)/6_final.odb
+UNLOADED_REPORT ?= $(ECO_REPORTS)/unloaded_cells.txt
+
+eco-unloaded:
+	mkdir -p $(dir $(UNLOADED_REPORT))
+	CHECK_ODB=$(UNLOADED_ODB) CHECK_REPORT=$(UNLOADED_REPORT) \
+	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_unloaded_check.tcl > $(UNLOADED_REPORT:.txt=.log) 2>&1; \
+	status=$$?; grep "^eco-unloaded:" $(UNLOADED_REPORT:.txt=.log) \
+	  || { tail -n 20 $(UNLOADED_REPORT:.txt=.log); echo "eco-unloaded: FAIL, the check gave no verdict"; exit 1; }; \
+	exit $$status
+
 eco: eco-finish
+	$(MAKE) --no-print-directory eco-unloaded

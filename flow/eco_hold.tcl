@@ -39,7 +39,11 @@ global_route -start_incremental
 if {[info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
-repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set hold_args {}
+if {[info exists ::env(ECO_HOLD_ARGS)]} {
+  set hold_args $::env(ECO_HOLD_ARGS)
+}
+repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -verbose
 detailed_placement
 
 # Take the wires off every net of a new, moved or resized cell

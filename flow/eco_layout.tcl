@@ -29,65 +29,7 @@ proc cell_state {block} {
   return $state
 }
 
-# Record the base layout
-set base [cell_state $block]
-puts "eco_layout: base layout of [dict size $base] cells, fill cells aside"
-
-# Take on the new netlist
-global_route -start_incremental
-source $::env(ECO_UPDATE_TCL)
-eco_update_netlist $::env(ECO_NETLIST)
-
-# Legalize the new cells in the room of the fill cells
-# Every cell that the update left where the base layout had it is held in
-# place meanwhile, so that only new and changed cells move.
-remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $base $name] 1] eq [$inst getLocation]} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Stitch the new flops into the chains
-source [file join $flow_dir eco_scan.tcl]
-
-# Keep repairs off the base layout's unchanged cells
-# Setup repair in the layout constraints, where the reset's hold is false,
-# otherwise turns the reset's hold buffers into plain buffers, and the tester's
-# modes then miss removal.
-set kept_cells {}
-foreach inst $held {
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend kept_cells $inst
-  }
-}
-
-# Buffer the nets that the update loaded past the fanout, capacitance and
-# slew limits, and legalize the new buffers, the base layout held as before
-# The update hangs new loads on existing buffer and reset tree leaves, which
-# took one leaf from 8 loads to 72.
-estimate_parasitics -placement
-repair_design -verbose
-foreach inst $held {
-  $inst setPlacementStatus FIRM
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every net whose pins, cells or places changed
+# Nets whose pins, cells or places changed since a recorded state
 proc touched_nets {block before} {
   set touched [dict create]
   foreach inst [$block getInsts] {
@@ -150,6 +92,95 @@ proc touched_nets {block before} {
   return $nets
 }
 
+# Record the base layout
+set base [cell_state $block]
+puts "eco_layout: base layout of [dict size $base] cells, fill cells aside"
+
+# Take on the new netlist
+global_route -start_incremental
+source $::env(ECO_UPDATE_TCL)
+eco_update_netlist $::env(ECO_NETLIST)
+
+# Legalize the new cells in the room of the fill cells
+# Every cell that the update left where the base layout had it is held in
+# place meanwhile, so that only new and changed cells move.
+proc base_cells {block base} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $base $name] 1] eq [$inst getLocation]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+remove_fillers
+set held [base_cells $block $base]
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Stitch the new flops into the chains
+source [file join $flow_dir eco_scan.tcl]
+
+# Remove the cells that drive no load
+source [file join $flow_dir eco_unloaded.tcl]
+lassign [plb_unloaded::remove $block] unloaded_cells unloaded_nets
+puts "eco_layout: [llength $unloaded_cells] cells without loads removed ([join $unloaded_cells {, }]),\
+  [llength $unloaded_nets] nets lose their wires"
+set held [base_cells $block $base]
+
+# Keep repairs off the base layout's unchanged cells
+# Setup repair in the layout constraints, where the reset's hold is false,
+# otherwise turns the reset's hold buffers into plain buffers, and the tester's
+# modes then miss removal.
+set kept_cells {}
+foreach inst $held {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
+  }
+}
+
+# Buffer the nets that the update loaded past the fanout, capacitance and
+# slew limits, and legalize the new buffers, the base layout held as before
+# The update hangs new loads on existing buffer and reset tree leaves, which
+# took one leaf from 8 loads to 72. Nets that the change left as they were
+# are frozen meanwhile, because the repair would otherwise buffer some of them
+# against crosstalk that no limit asks for.
+set changed [dict create]
+foreach net [touched_nets $block $base] {
+  dict set changed [$net getName] 1
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $changed [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend frozen_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design -verbose
+foreach net $frozen_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins, cells or places changed
 proc reroute {nets} {
   set count 0
   foreach net $nets {
@@ -217,16 +248,20 @@ dict for {name entry} $base {
   }
 }
 set routed [llength [touched_nets $block $base]]
+set removed [expr {$removed - [llength [lmap name $unloaded_cells {expr {[dict exists $base $name] ? $name : [continue]}}]]}]
 set stream [open $::env(REPORTS_DIR)/eco_changes.txt w]
 puts $stream "cells_base [dict size $base]"
 puts $stream "cells_final [dict size $final]"
 puts $stream "cells_added $added"
 puts $stream "cells_removed $removed"
+puts $stream "cells_unloaded_removed [llength $unloaded_cells]"
+puts $stream "nets_unloaded_unwired [llength $unloaded_nets]"
 puts $stream "cells_resized $resized"
 puts $stream "cells_moved $moved"
 puts $stream "nets_routed_again $routed"
 close $stream
-puts "eco_layout: $added cells added, $removed removed, $resized resized, $moved moved, $routed nets routed again"
+puts "eco_layout: $added cells added, $removed removed, [llength $unloaded_cells] unloaded cells removed,\
+  $resized resized, $moved moved, $routed nets routed again"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc $::env(RESULTS_DIR)/5_route.sdc
