@@ -1238,6 +1238,80 @@ module plb_tb;
     run_scenario("cancel_delay1", 1'b0);
     run_scenario("cancel_fixed", 1'b0);
     run_scenario("cancel_saturation", 1'b0);
+    delay_range(254);
+  endtask
+
+  // Leakage at the largest usable DELAY, cancelled by a fixed tap while the receive clock runs fast
+  task automatic delay_range(input int delay);
+    logic [31:0] words[$];
+    logic [31:0] value;
+    int pairing;
+    int receive;
+    int core;
+    int drops;
+    int level;
+    int fast_residuals;
+
+    rx_mode = RX_IDLE;
+    clean_mode = CLEAN_IDLE;
+    chip_reset();
+    words = '{32'h0000FFFF};
+    spi.write_burst(RAMP_WINDOW + 16'hFF, words);
+    words = '{32'h00004000};
+    spi.write_burst(RAMP_WINDOW, words);
+    words = '{32'h1, 32'h0A3D70A4, 32'h0, 32'h40000000, 32'd1023, 32'h62, 32'h1, 32'h1, 32'hFF, 32'hFF};
+    spi.write_burst(16'h0020, words);
+
+    // tap 1 equal to the leakage
+    load_pairing(pairing);
+    dac_expected.delete();
+    dac_cases.delete();
+    leak_re = -21000;
+    leak_im = 9000;
+    leak_lag = delay + pairing + 1;
+    words = '{32'h0, 32'h0, 32'(leak_re), 32'(leak_im)};
+    spi.write_burst(COEFFICIENTS, words);
+    reg_write(CANCEL_CFG, 32'(delay));
+    rx_sync = 1'b1;
+    rx_mode = RX_LEAK;
+    clean_mode = CLEAN_LEAK;
+    reset_monitors();
+    dac_armed = 1'b1;
+    reg_write(CTRL, RUN | CANCEL_EN);
+    for (int n = 0; n < 20000 && !dac_aligned; n++)
+      @(posedge clk);
+    if (!dac_aligned)
+      miss("no nonzero DAC sample within 20000 cycles of RUN");
+
+    // in step once the delay buffer holds the lag, then 2.5% fast
+    wait_cycles(2 * leak_lag + 100);
+    leak_check = 1'b1;
+    slip_phase($sformatf("DELAY %0d in step", delay), 1.0, 100, receive, core);
+    fork
+      begin
+        slip_phase($sformatf("DELAY %0d, receive clock 2.5%% fast", delay), 1.0 / 1.025, 12000, receive, core);
+        fast_residuals = slip_residuals;
+      end
+      begin
+        wait_cycles(8000);
+        reg_read(RX_LEVEL, value);
+        level = value;
+        if (value < 5 || value > 8)
+          miss($sformatf("RX_LEVEL %0d at DELAY %0d with a fast receive clock, the FIFO runs near full", value, delay));
+      end
+    join
+    reg_read(SLIP_COUNT, value);
+    drops = value[31:16];
+    note($sformatf("DELAY %0d: %0d drops, RX_LEVEL %0d, %0d cleaned samples left a residual while the receive clock ran fast",
+                   delay, drops, level, fast_residuals));
+    if (drops < 100)
+      miss($sformatf("DELAY %0d: %0d drops with a fast receive clock", delay, drops));
+    if (fast_residuals > 8 * drops + 4)
+      miss($sformatf("DELAY %0d: %0d cleaned samples left a residual across %0d drops", delay, fast_residuals, drops));
+    leak_check = 1'b0;
+    rx_mode = RX_IDLE;
+    clean_mode = CLEAN_IDLE;
+    reg_write(CTRL, 32'h0);
   endtask
 
   // ---------------------------------------------------------------------------
