@@ -1,7 +1,7 @@
 Pseudolite beacon generator: design review
 ==========================================
 
-The plan was read against the requirements by reviewers who had no part in writing it, working concrete cases through it. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
+The plan was read against the requirements by reviewers who had no part in writing it, working concrete cases through it. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,23 @@ The plan was read against the requirements by reviewers who had no part in writi
      - low
      - The MISO register is gated with ``spi_cs_n`` from its pad, ahead of the synchronizer, so the pin goes low with the rise and without a clock. No test mode uses ``spi_cs_n``, and scan still observes the MISO register through its chain.
      - ``spi``
+   * - G1
+     - From reset with ``ADAPT`` set, ``MU_SHIFT`` 13 and a positive real leakage on tap 0, the coefficient never rose above 0. Each tap completed the negation of the shifted term for a negative error only where the shift had dropped no bits, so the step was floor(s · g / 2^m), with s the error's sign, g the sum or difference of I and Q and m the ``MU_SHIFT``. That is 0 or −1 whenever \|g\| < 2^m. At 13 to 15 a coefficient could only fall, and at every setting each update carried a bias of −1/2 LSB.
+     - high
+     - The shift comes first, and the error's sign is then applied as an exact two's complement negation, so the step for a negative error is the opposite of the step for a positive one. The dropped-bit flags are gone. The plan gives the step resolution at each ``MU_SHIFT`` (plan, section Canceller).
+     - ``cancel_step``
+   * - G2
+     - Locked with ``LOOP_EN`` = 1, the channels stopped (``RUN`` = 0, as for the memory test) for a second or more. The count since the reference epoch ran on while stopped, and every accepted pulse updated both terms from it, so ``LOOP_INTEG`` saturated and ``LOOP_CORR`` went to full scale. A shorter stop still upset every restart, because a pulse accepted before the new run's first epoch measured from the last epoch of the run before.
+     - high
+     - The reference epoch is valid from the reference channel's first code epoch after ``RUN`` is set until ``RUN`` is cleared. A pulse whose rising edge finds no valid reference epoch updates neither term. It still counts as accepted for the window, the expected second, the local second and the lock state (plan, section Discipline loop).
+     - ``pps``
+   * - G3
+     - ``DELAY`` = 255 with ``rx_clk`` faster than ``clk``. The FIFO runs high, a(n) reaches 4, and the lag of 256 wraps to 0 in the buffer's 8-bit address. Each receive sample was paired with the newest transmit sample instead of the one 256 samples older, the echo was not cancelled, and ``ADAPT`` trained the coefficients on that pairing. The plan had allowed echoes of up to 250 samples.
+     - medium
+     - No change to the RTL, because the 256-word buffer cannot hold a lag of 256. The usable range is ``DELAY`` 5 to 254, which cancels echoes of 0 to 249 samples, and the plan and the interface describe what 255 does (plan, section Canceller).
+     - ``delays``
+   * - G4
+     - ``RX_RESET`` set in mid-run with ``CANCEL_EN`` and ``ADAPT``. The receive samples already in the canceller went on to update the coefficients after the write and reached the cleaned bus. The tap line had stopped with the receive stream, so two of those updates paired their error with the wrong transmit sample.
+     - low
+     - The core-side ``RX_RESET`` level reaches the canceller and clears the valid bits of its receive pipeline. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus (interface, section Resets).
+     - ``resets``
