@@ -13,6 +13,7 @@ module plb_canceller
   input  logic [11:0] rx_i,
   input  logic [11:0] rx_q,
   input  logic [3:0]  rx_occupancy_after,
+  input  logic        rx_reset,
   input  logic        cancel_en,
   input  logic        adapt,
   input  logic [7:0]  delay,
@@ -45,15 +46,13 @@ module plb_canceller
   logic signed [11:0] line_second_q [TAPS];
   logic signed [12:0] line_sum;
   logic signed [12:0] line_difference;
-  logic [12:0]        dropped_mask;
   logic signed [12:0] scaled_sum_q [TAPS];
   logic signed [12:0] scaled_difference_q [TAPS];
-  logic [TAPS-1:0]    dropped_sum_q;
-  logic [TAPS-1:0]    dropped_difference_q;
   logic               receive_clock;
   logic [11:0]        receive_i_q [3];
   logic [11:0]        receive_q_q [3];
   logic [2:0]         receive_valid_q;
+  logic               receive_present;
   logic [TAPS-1:0]    negative_i_q;
   logic [TAPS-1:0]    negative_q_q;
   logic [TAPS-1:0]    opposite_signs_q;
@@ -156,7 +155,6 @@ module plb_canceller
   // cycle the second word of the line holds I.
   assign line_sum        = 13'(line_second_q[1]) + 13'(line_first_q[1]);
   assign line_difference = 13'(line_second_q[1]) - 13'(line_first_q[1]);
-  assign dropped_mask    = ~(13'h1FFF << mu_shift);
 
   plb_clock_gate u_line_gate (
     .clk      (clk),
@@ -170,24 +168,21 @@ module plb_canceller
       for (int k = 0; k < TAPS; k++) begin
         scaled_sum_q[k]         <= '0;
         scaled_difference_q[k]  <= '0;
-        dropped_sum_q[k]        <= 1'b0;
-        dropped_difference_q[k] <= 1'b0;
       end
     end else begin
       scaled_sum_q[0]         <= line_sum >>> mu_shift;
       scaled_difference_q[0]  <= line_difference >>> mu_shift;
-      dropped_sum_q[0]        <= (line_sum & dropped_mask) != '0;
-      dropped_difference_q[0] <= (line_difference & dropped_mask) != '0;
       for (int k = 1; k < TAPS; k++) begin
         scaled_sum_q[k]         <= scaled_sum_q[k-1];
         scaled_difference_q[k]  <= scaled_difference_q[k-1];
-        dropped_sum_q[k]        <= dropped_sum_q[k-1];
-        dropped_difference_q[k] <= dropped_difference_q[k-1];
       end
     end
   end
 
   // Receive samples wait for their replica
+  // RX_RESET drops every sample held here. The valid bits clear on a phase-1
+  // edge, the same edge that the error stage registers on, so the error stage
+  // is masked with rx_reset as well.
   plb_clock_gate u_receive_gate (
     .clk      (clk),
     .enable   (phase),
@@ -209,9 +204,11 @@ module plb_canceller
       receive_q_q[1]  <= receive_q_q[0];
       receive_i_q[2]  <= receive_i_q[1];
       receive_q_q[2]  <= receive_q_q[1];
-      receive_valid_q <= {receive_valid_q[1:0], rx_valid};
+      receive_valid_q <= rx_reset ? 3'b000 : {receive_valid_q[1:0], rx_valid};
     end
   end
+
+  assign receive_present = receive_valid_q[2] && !rx_reset;
 
   // Taps
   for (genvar j = 0; j < TAPS; j++) begin : g_tap
@@ -226,8 +223,6 @@ module plb_canceller
       .line_second       (line_second_q[j]),
       .scaled_sum        (scaled_sum_q[j]),
       .scaled_difference (scaled_difference_q[j]),
-      .dropped_sum       (dropped_sum_q[j]),
-      .dropped_difference(dropped_difference_q[j]),
       .negative_i        (negative_i_q[j]),
       .negative_q        (negative_q_q[j]),
       .opposite_signs    (opposite_signs_q[j]),
@@ -276,10 +271,10 @@ module plb_canceller
   assign error_q = 18'($signed(receive_q_q[2])) - 18'(replica_im_q);
 
   // Each tap takes its own copy of the signs, which steer every bit of its update.
-  // Keep these copies and the dropped flags packed, so that bit j is tap j in
-  // every reader. Slang flattens an unpacked array of bits with element 0 on
-  // the top bit, and the copies, alike in function, are then paired by name
-  // with the wrong taps of the netlist.
+  // Keep these copies packed, so that bit j is tap j in every reader. Slang
+  // flattens an unpacked array of bits with element 0 on the top bit, and the
+  // copies, alike in function, are then paired by name with the wrong taps of
+  // the netlist.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < TAPS; j++) begin
@@ -294,7 +289,7 @@ module plb_canceller
         negative_q_q[j]     <= error_q[17];
         opposite_signs_q[j] <= error_i[17] != error_q[17];
       end
-      update_q <= phase && receive_valid_q[2] && cancel_en && adapt;
+      update_q <= phase && receive_present && cancel_en && adapt;
     end
   end
 
@@ -302,10 +297,10 @@ module plb_canceller
   always_comb begin
     clean_i = '0;
     clean_q = '0;
-    if (receive_valid_q[2] && !cancel_en) begin
+    if (receive_present && !cancel_en) begin
       clean_i = receive_i_q[2];
       clean_q = receive_q_q[2];
-    end else if (receive_valid_q[2]) begin
+    end else if (receive_present) begin
       clean_i = (error_i[17:11] == {7{error_i[17]}}) ? error_i[11:0] : {error_i[17], {11{!error_i[17]}}};
       clean_q = (error_q[17:11] == {7{error_q[17]}}) ? error_q[11:0] : {error_q[17], {11{!error_q[17]}}};
     end

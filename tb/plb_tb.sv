@@ -346,6 +346,81 @@ module plb_tb;
     $fclose(file);
   endtask
 
+  // A top-level integer key of a scenario file, or -1 where the file has none
+  task automatic load_json_number(input string path, input string key, output int value);
+    int file;
+    int at;
+    string line;
+    string quoted;
+    value = -1;
+    quoted = {"\"", key, "\""};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      miss($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      at = -1;
+      for (int i = 0; i + quoted.len() <= line.len(); i++)
+        if (line.substr(i, i + quoted.len() - 1) == quoted)
+          at = i + quoted.len();
+      while (at >= 0 && at < line.len() && line[at] != ":")
+        at++;
+      if (at >= 0 && at < line.len() && $sscanf(line.substr(at + 1, line.len() - 1), "%d", value) != 1)
+        miss($sformatf("%s in %s is not a number", key, path));
+    end
+    $fclose(file);
+  endtask
+
+  // Every integer of a text line, in order
+  function automatic void line_numbers(input string line, output int numbers[$]);
+    int value;
+    int sign;
+    bit in_number;
+    numbers.delete();
+    in_number = 1'b0;
+    value = 0;
+    sign = 1;
+    for (int i = 0; i <= line.len(); i++) begin
+      byte c;
+      c = i < line.len() ? line[i] : " ";
+      if (c >= "0" && c <= "9") begin
+        value = 10 * value + (c - "0");
+        in_number = 1'b1;
+      end else begin
+        if (in_number)
+          numbers.push_back(sign * value);
+        in_number = 1'b0;
+        value = 0;
+        sign = c == "-" ? -1 : 1;
+      end
+    end
+  endfunction
+
+  // The coefficients that the model holds at the end of a scenario, real and imaginary part of each tap
+  task automatic load_final_coefficients(input string path, output logic [31:0] coefficients[$]);
+    int file;
+    int numbers[$];
+    string line;
+    string head;
+    coefficients.delete();
+    head = "final coefficients (re, im):";
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      miss($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0)
+      if (line.len() > head.len() && line.substr(0, head.len() - 1) == head) begin
+        line_numbers(line.substr(head.len(), line.len() - 1), numbers);
+        foreach (numbers[n])
+          coefficients.push_back(32'(numbers[n]));
+      end
+    $fclose(file);
+    if (coefficients.size() != 2 * TAPS)
+      miss($sformatf("%s gives %0d coefficient parts, the chip has %0d", path, coefficients.size(), 2 * TAPS));
+  endtask
+
   task automatic load_writes(input string path, output logic [15:0] addresses[$], output logic [31:0] values[$]);
     int file;
     string line;
@@ -616,6 +691,12 @@ module plb_tb;
   realtime clean_first_ns = 0.0;
   realtime clean_last_ns = 0.0;
 
+  // residual bound from a given cleaned sample on, off while residual_from is negative
+  int residual_from = -1;
+  int residual_within = 0;
+  int residual_checked = 0;
+  int residual_wrong = 0;
+
   // receive pattern passed straight through: I = n, Q = ~n
   bit pass_gap_allowed = 1'b1;
   bit pass_zero_only = 1'b0;
@@ -630,6 +711,16 @@ module plb_tb;
   int leak_largest = 0;
   int leak_run = 0;
   int leak_longest = 0;
+
+  function automatic int magnitude(input logic [23:0] sample);
+    int size_i;
+    int size_q;
+    size_i = $signed(sample[23:12]);
+    size_q = $signed(sample[11:0]);
+    size_i = size_i < 0 ? -size_i : size_i;
+    size_q = size_q < 0 ? -size_q : size_q;
+    return size_i > size_q ? size_i : size_q;
+  endfunction
 
   // The first scenario of a run places its cleaned samples by the first nonzero one, and so
   // measures their latency behind the DAC samples; later scenarios place them by that latency,
@@ -663,6 +754,17 @@ module plb_tb;
       return;
     clean_last_ns = clean_i_time;
     clean_compared++;
+    if (residual_from >= 0 && clean_position >= residual_from) begin
+      residual_checked++;
+      if (magnitude(seen) > residual_within) begin
+        residual_wrong++;
+        if (residual_wrong <= 8)
+          miss($sformatf("%s cleaned sample %0d: %s lies outside +/-%0d LSB, the bound from sample %0d on", scenario,
+                         clean_position, iq_text(seen), residual_within, residual_from));
+        else
+          misses++;
+      end
+    end
     if (seen !== clean_expected[clean_position]) begin
       clean_wrong++;
       if (clean_wrong <= 8)
@@ -1180,6 +1282,114 @@ module plb_tb;
     run_scenario("cancel_delay1", 1'b0);
     run_scenario("cancel_fixed", 1'b0);
     run_scenario("cancel_saturation", 1'b0);
+    delay_range(254);
+  endtask
+
+  // Leakage at the largest usable DELAY, cancelled by a fixed tap while the receive clock runs fast
+  task automatic delay_range(input int delay);
+    logic [31:0] words[$];
+    logic [31:0] value;
+    int pairing;
+    int receive;
+    int core;
+    int drops;
+    int level;
+    int fast_residuals;
+
+    rx_mode = RX_IDLE;
+    clean_mode = CLEAN_IDLE;
+    chip_reset();
+    words = '{32'h0000FFFF};
+    spi.write_burst(RAMP_WINDOW + 16'hFF, words);
+    words = '{32'h00004000};
+    spi.write_burst(RAMP_WINDOW, words);
+    words = '{32'h1, 32'h0A3D70A4, 32'h0, 32'h40000000, 32'd1023, 32'h62, 32'h1, 32'h1, 32'hFF, 32'hFF};
+    spi.write_burst(16'h0020, words);
+
+    // tap 1 equal to the leakage
+    load_pairing(pairing);
+    dac_expected.delete();
+    dac_cases.delete();
+    leak_re = -21000;
+    leak_im = 9000;
+    leak_lag = delay + pairing + 1;
+    words = '{32'h0, 32'h0, 32'(leak_re), 32'(leak_im)};
+    spi.write_burst(COEFFICIENTS, words);
+    reg_write(CANCEL_CFG, 32'(delay));
+    rx_sync = 1'b1;
+    rx_mode = RX_LEAK;
+    clean_mode = CLEAN_LEAK;
+    reset_monitors();
+    dac_armed = 1'b1;
+    reg_write(CTRL, RUN | CANCEL_EN);
+    for (int n = 0; n < 20000 && !dac_aligned; n++)
+      @(posedge clk);
+    if (!dac_aligned)
+      miss("no nonzero DAC sample within 20000 cycles of RUN");
+
+    // in step once the delay buffer holds the lag, then 2.5% fast
+    wait_cycles(2 * leak_lag + 100);
+    leak_check = 1'b1;
+    slip_phase($sformatf("DELAY %0d in step", delay), 1.0, 100, receive, core);
+    fork
+      begin
+        slip_phase($sformatf("DELAY %0d, receive clock 2.5%% fast", delay), 1.0 / 1.025, 12000, receive, core);
+        fast_residuals = slip_residuals;
+      end
+      begin
+        wait_cycles(8000);
+        reg_read(RX_LEVEL, value);
+        level = value;
+        if (value < 5 || value > 8)
+          miss($sformatf("RX_LEVEL %0d at DELAY %0d with a fast receive clock, the FIFO runs near full", value, delay));
+      end
+    join
+    reg_read(SLIP_COUNT, value);
+    drops = value[31:16];
+    note($sformatf("DELAY %0d: %0d drops, RX_LEVEL %0d, %0d cleaned samples left a residual while the receive clock ran fast",
+                   delay, drops, level, fast_residuals));
+    if (drops < 100)
+      miss($sformatf("DELAY %0d: %0d drops with a fast receive clock", delay, drops));
+    if (fast_residuals > 8 * drops + 4)
+      miss($sformatf("DELAY %0d: %0d cleaned samples left a residual across %0d drops", delay, fast_residuals, drops));
+    leak_check = 1'b0;
+    rx_mode = RX_IDLE;
+    clean_mode = CLEAN_IDLE;
+    reg_write(CTRL, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // cancel_step: a tap of either sign learned from reset at a large and a small MU_SHIFT
+
+  task automatic test_cancel_step();
+    string names[$] = '{"cancel_step_pos13", "cancel_step_neg13", "cancel_step_pos4", "cancel_step_neg4"};
+    logic [31:0] coefficients[$];
+    logic [31:0] seen[$];
+    foreach (names[n]) begin
+      string path;
+      path = {"tests/cases/", names[n], ".json"};
+      load_json_number(path, "residual_after", residual_from);
+      load_json_number(path, "residual_within", residual_within);
+      if (residual_from < 0 || residual_within < 0)
+        miss($sformatf("%s: no residual bound", names[n]));
+      residual_checked = 0;
+      residual_wrong = 0;
+      run_scenario(names[n], 1'b0);
+      note($sformatf("%s: %0d cleaned samples from sample %0d on checked within +/-%0d LSB, %0d outside", names[n],
+                     residual_checked, residual_from, residual_within, residual_wrong));
+      if (residual_checked == 0)
+        miss($sformatf("%s: no cleaned sample reached the residual bound", names[n]));
+      residual_from = -1;
+
+      // the channel is silent now, so the coefficients hold
+      load_final_coefficients({"tests/cases/", names[n], "_summary.txt"}, coefficients);
+      spi.read_burst(COEFFICIENTS, 2 * TAPS, seen);
+      foreach (coefficients[j])
+        check_word($sformatf("%s final coefficient, register %04h", names[n], COEFFICIENTS + 16'(j)), seen[j],
+                   coefficients[j]);
+      note($sformatf("%s: tap 0 read back as (%0d, %0d), the model ends at (%0d, %0d)", names[n], $signed(seen[0]),
+                     $signed(seen[1]), $signed(coefficients[0]), $signed(coefficients[1])));
+    end
   endtask
 
   task automatic test_channels();
@@ -2088,6 +2298,9 @@ module plb_tb;
     longint free[$];
     longint expected_second;
     int rejected;
+    longint stopped_at;
+    longint restart;
+    logic [31:0] held[$];
 
     words = '{32'h1, 32'h01234567, 32'h0, 32'h80000000, 32'd125, 32'h62, 32'h1, 32'h1, 32'hFF, 32'hFF};
     spi.write_burst(16'h0020, words);
@@ -2340,6 +2553,61 @@ module plb_tb;
     check_loop("a two-cycle pulse on time after the holdover", integ, error);
     note($sformatf("two-cycle pulses at %0d to %0d cycles late checked with PPS_MIN_WIDTH 0, 1 and 2", WINDOW - 1,
                    WINDOW + 1));
+
+    // channels stopped for four seconds of pulses, then started again
+    reg_write(PPS_MIN_WIDTH, MIN_WIDTH);
+    reg_write(STATUS, 32'h1F);
+    stopped_at = expected_second + SECOND / 2;
+    wait_until(stopped_at);
+    reg_write(CTRL, LOOP_EN);
+    spi.read_burst(LOOP_INTEG, 2, held);
+    if (held[0] != integ)
+      miss($sformatf("LOOP_INTEG %08h after RUN was cleared, expected %08h", held[0], integ));
+    for (int second = 1; second <= 4; second++) begin
+      string what;
+      longint at;
+      at = expected_second + second * SECOND;
+      what = $sformatf("pulse %0d with RUN at 0", second);
+      pps_pulse(at, 100);
+      wait_until(at + 600);
+      expect_bits(STATUS, 32'h31F, LOCKED, $sformatf("after %s", what));
+      check_held(what, held);
+      expect_pps_out(at + latency, what);
+    end
+
+    // RUN in force about 250 cycles ahead of the next pulse, so that it comes before the run's first epoch
+    restart = expected_second + 5 * SECOND;
+    wait_until(restart - 250 - longint'(6937.5 / period_ns));
+    pps_pulse(restart, 100);
+    reg_write(CTRL, RUN | LOOP_EN);
+    wait_until(restart + 600);
+    expect_bits(STATUS, 32'h31F, LOCKED, "after the pulse before the first epoch of the new run");
+    check_held("the pulse before the first epoch of the new run", held);
+    expect_pps_out(restart + latency, "pulse before the first epoch of the new run");
+
+    // the next pulse follows epochs of the new run and updates both terms
+    integ = held[0];
+    for (int second = 1; second <= 2; second++) begin
+      string what;
+      what = $sformatf("pulse %0d of the new run", second + 1);
+      pps_pulse(restart + second * SECOND, 100);
+      wait_until(restart + second * SECOND + 600);
+      expect_bits(STATUS, 32'h31F, LOCKED, $sformatf("after %s", what));
+      check_loop(what, integ, error);
+      if (second == 1 && error == 0)
+        miss($sformatf("LOOP_ERR 0 after %s, which cannot show an update", what));
+      expect_pps_out(restart + second * SECOND + latency, what);
+    end
+    note($sformatf("loop held at LOOP_INTEG %0d and LOOP_CORR %0d through a stop of four seconds and the first pulse of the next run, then updated with LOOP_ERR %0d",
+                   $signed(held[0]), $signed(held[1]), error));
+  endtask
+
+  // LOOP_INTEG and LOOP_CORR as they stood when the channels stopped
+  task automatic check_held(input string what, input logic [31:0] held[$]);
+    logic [31:0] seen[$];
+    spi.read_burst(LOOP_INTEG, 2, seen);
+    check_word($sformatf("LOOP_INTEG after %s, held", what), seen[0], held[0]);
+    check_word($sformatf("LOOP_CORR after %s, held", what), seen[1], held[1]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2370,6 +2638,7 @@ module plb_tb;
     case (test_name)
       "workload": watchdog_ns = 1.2e6;
       "delays": watchdog_ns = 1.5e6;
+      "cancel_step": watchdog_ns = 1.0e6;
       "channels": watchdog_ns = 8.0e6;
       "lengths": watchdog_ns = 2.0e6;
       "scaling": watchdog_ns = 1.5e6;
@@ -2377,7 +2646,7 @@ module plb_tb;
       "bist": watchdog_ns = 2.0e6;
       "resets": watchdog_ns = 1.5e6;
       "slips": watchdog_ns = 1.0e6;
-      "pps": watchdog_ns = 3.5e6;
+      "pps": watchdog_ns = 4.0e6;
       default: watchdog_ns = 1.0e5;
     endcase
 
@@ -2431,6 +2700,14 @@ module plb_tb;
     wait (started);
     if (test_name == "delays") begin
       test_delays();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cancel_step") begin
+      test_cancel_step();
       finish_bench();
     end
   end
@@ -2501,8 +2778,8 @@ module plb_tb;
 
   initial begin
     wait (started);
-    if (!(test_name inside {"workload", "delays", "channels", "lengths", "scaling", "spi", "bist", "resets", "slips",
-                            "pps"})) begin
+    if (!(test_name inside {"workload", "delays", "cancel_step", "channels", "lengths", "scaling", "spi", "bist",
+                            "resets", "slips", "pps"})) begin
       miss($sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
