@@ -190,7 +190,7 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises.
      - further words to address + 1, + 2, ...
      - byte 7 carries data bits 7 to 0, then further words from address + 1, ...
 
-A write takes effect when the last bit of its fourth data byte has been sampled. Counting the first rising edge of ``clk`` after the rising ``spi_sclk`` edge of that bit as the first, the register holds the written value from the fifth edge on. A ``spi_sclk`` edge close to a ``clk`` edge can be taken by the synchronizer one cycle later, and the register then changes one edge later. A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
+A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` after it. When the two edges come close together, with the ``spi_sclk`` edge just before or just after a ``clk`` edge, it can take it at that ``clk`` edge or at the next one. Counting the ``clk`` edge that takes it as the first, the register holds the written value from the fifth edge on. A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
 
 A frame is accepted only if ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. A frame in progress when ``rst_n`` falls is lost, and the port waits for ``spi_cs_n`` to rise before it accepts another.
 
@@ -355,22 +355,19 @@ Channel writes during a run
 
 While a run is in progress, a write to a channel register other than ``CARRIER_PHASE`` takes effect at the next sample (plan, section Runs). Below, that sample is called *n*.
 
-You can find *n* at the pins. Number the samples on the DAC bus from the first one of the run, and take the first rising edge of ``clk`` after the rising ``spi_sclk`` edge of the write's last data bit. The write is in force from the first sample whose I word ``dac_data`` takes 8 or more ``clk`` cycles after that edge, which is 4 cycles after the channel register changes. The table gives *n* from the word that ``dac_data`` takes at that edge itself (on the matching rising edge of ``dac_clk``).
+You can find *n* at the pins. Number the samples on the DAC bus from the first one of the run. The write is in force from the first sample whose I word ``dac_data`` takes 8 or more ``clk`` cycles after the ``clk`` edge that takes the rising ``spi_sclk`` edge of its last data bit (section SPI frame), which is 4 cycles after the channel register changes. The table gives *n* from the word that ``dac_data`` takes at that edge itself (on the matching rising edge of ``dac_clk``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Word taken at the first ``clk`` edge
+   * - Word that ``dac_data`` takes at that ``clk`` edge
      - *n*
-     - *n* when the synchronizer takes the ``spi_sclk`` edge one cycle late
    * - I word of sample *m*
      - *m* + 4
-     - *m* + 5
    * - Q word of sample *m*
      - *m* + 5
-     - *m* + 5
 
-A write whose last data bit is taken ahead of a Q word is therefore in force from exactly one sample, and any other write from one of two adjacent samples. The time from a write to the DAC bus is fixed by this, although the latency of the DAC bus from the start of a run is not part of the interface.
+The Q word of sample *m* and the I word of sample *m* + 1 both give *m* + 5. A write whose last data bit comes in a cycle that ends with the launch of a Q word, and not just after that cycle's start, is therefore in force from exactly one sample, and any other write from one of two adjacent samples. The time from a write to the DAC bus is fixed by this, although the latency of the DAC bus from the start of a run is not part of the interface.
 
 A write to a length register changes the length of the count in progress. A count below the new length runs on up to it. A count that is at or past the new length returns to 0 at its next step, just as after the last step of a full count, so the code epoch, slot, symbol or pass through the message ends at that step.
 
