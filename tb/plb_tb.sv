@@ -1064,32 +1064,40 @@ module plb_tb;
   endtask
 
   // A write during a run is in force from the first sample whose I word the DAC bus takes
-  // WRITE_CYCLES or more cycles after the first clk edge that follows the rising spi_sclk
-  // edge of its last data bit, or from the next sample if the synchronizer takes that
-  // edge a cycle late.
+  // WRITE_CYCLES or more cycles after the clk edge that takes the rising spi_sclk edge of
+  // its last data bit. That is the first clk edge after it, and an spi_sclk edge close to
+  // a clk edge may be taken at that edge or the next. The bench counts a quarter cycle as close.
   localparam int WRITE_CYCLES = 8;
   localparam int WRITE_FRAME_BITS = 56;
 
-  // Find the earliest and latest sample from which the last write frame can be in force
+  // Find the earliest and latest sample from which the next write frame can be in force
   task automatic write_in_force(output realtime edge_ns, output int earliest, output int latest);
+    realtime clk_ns;
     int word_sample;
     int lag;
+    int taken_earlier;
+    int taken_later;
     wait (spi.cs_n === 1'b0);
     repeat (WRITE_FRAME_BITS) @(posedge spi.sclk);
     edge_ns = $realtime;
 
     // take the word that dac_data changed to at the first clk edge after it
     @(posedge clk);
+    clk_ns = $realtime;
     #(period_ns / 4.0);
     word_sample = dac_now() - dac_base;
     lag = dac_iq === 1'b1 ? 0 : 1;
-    earliest = word_sample + (WRITE_CYCLES + lag + 1) / 2;
-    latest = word_sample + (WRITE_CYCLES + lag + 2) / 2;
+
+    // widen by a cycle either way where the edge lies close to a clk edge
+    taken_earlier = edge_ns - (clk_ns - period_ns) < period_ns / 4.0 ? 1 : 0;
+    taken_later = clk_ns - edge_ns < period_ns / 4.0 ? 1 : 0;
+    earliest = word_sample + (WRITE_CYCLES + lag + 1 - taken_earlier) / 2;
+    latest = word_sample + (WRITE_CYCLES + lag + 1 + taken_later) / 2;
   endtask
 
   // Start the frame so that its last data bit comes half a cycle ahead of the clk edge that
-  // launches the Q word five samples before the stated one. The synchronizer may take it
-  // there or one cycle later, and either puts the write in force from the stated sample.
+  // launches the Q word five samples before the stated one. That edge and the next both
+  // put the write in force from the stated sample.
   task automatic run_write(input int sample, input logic [15:0] address, input logic [31:0] value);
     realtime frame_ns;
     realtime start_ns;
@@ -1120,8 +1128,9 @@ module plb_tb;
       reg_write(address, value);
     join
     if (earliest != sample || latest != sample)
-      miss($sformatf("%s: the last data bit of the write of %04h at %0.1f ns puts it in force from sample %0d or %0d, the vectors from %0d",
-                     scenario, address, edge_ns, earliest, latest, sample));
+      miss($sformatf("%s: the last data bit of the write of %04h at %0.1f ns puts it in force from sample %s, the vectors from %0d",
+                     scenario, address, edge_ns,
+                     earliest == latest ? $sformatf("%0d", earliest) : $sformatf("%0d or %0d", earliest, latest), sample));
     note($sformatf("%s: %04h written with %08h during the run, last data bit at %0.1f ns, in force from sample %0d",
                    scenario, address, value, edge_ns, sample));
   endtask
