@@ -1,6 +1,7 @@
 # Scan chains after the change
 
-# The base layout's chains stand as they were, less any flop that is gone.
+# The base layout's chains stand as they were, less any flop that is gone
+# and any flop that must leave a chain that is now too long for its share.
 # New flops join at the links between two flops of their clock domain where
 # they add the least wire, cheapest first, and a chain takes no more once it
 # reaches its share, so chains end within one flop of each other and in
@@ -113,19 +114,19 @@ proc eligible {chains ceiling at_ceiling} {
 }
 
 # Cheapest link of one chain for a flop: between two flops of its domain
+# The chain's last link ends on its hookup buffer, which the floorplan keeps
+# from every change.
 proc best_link {chain elements inst domain} {
   set place [plb_eco_scan::center $inst]
   set best ""
-  for {set k 0} {$k < [llength $elements]} {incr k} {
+  for {set k 0} {$k + 1 < [llength $elements]} {incr k} {
     lassign [lindex $elements $k] kind here clock
     if {$kind ne "flop" || $clock ne $domain} {
       continue
     }
-    if {$k + 1 < [llength $elements]} {
-      lassign [lindex $elements [expr {$k + 1}]] next_kind next_name next_clock
-      if {$next_kind ne "flop" || $next_clock ne $domain} {
-        continue
-      }
+    lassign [lindex $elements [expr {$k + 1}]] next_kind next_name next_clock
+    if {$next_kind ne "flop" || $next_clock ne $domain} {
+      continue
     }
     set a [plb_eco_scan::center [plb_scan::find_inst $::block $here]]
     set b [next_place $chain $elements $k]
@@ -137,9 +138,110 @@ proc best_link {chain elements inst domain} {
   return $best
 }
 
+# Take flops off the chains that removed flops left too long
+# No chain may keep more than the ceiling, and only as many as the remainder
+# allows may keep that. The flops over it leave from between two flops of
+# their own domain where the move costs the least wire, and are stitched again
+# with the new flops.
+proc detach_saving {chain elements k} {
+  lassign [lindex $elements $k] kind name clock
+  if {$kind ne "flop" || $k == 0} {
+    return ""
+  }
+  lassign [lindex $elements [expr {$k - 1}]] before_kind before_name before_clock
+  if {$before_kind ne "flop" || $before_clock ne $clock} {
+    return ""
+  }
+  lassign [lindex $elements [expr {$k + 1}]] next_kind next_name next_clock
+  if {$next_kind ne "flop" || $next_clock ne $clock} {
+    return ""
+  }
+  set a [plb_eco_scan::center [plb_scan::find_inst $::block $before_name]]
+  set here [plb_eco_scan::center [plb_scan::find_inst $::block $name]]
+  set b [next_place $chain $elements $k]
+  return [expr {[plb_eco_scan::distance $a $here] + [plb_eco_scan::distance $here $b] - [plb_eco_scan::distance $a $b]}]
+}
+
+proc detach {chain k} {
+  set elements [dict get $::chains $chain]
+  set name [lindex $elements $k 1]
+  set inst [plb_scan::find_inst $::block $name]
+  set scd [$inst findITerm SCD]
+  set in_net [$scd getNet]
+  set far [next_scan_pin $chain $elements $k]
+  set out_net [$far getNet]
+  set q_net [plb_scan::pin_net $inst Q]
+  $far disconnect
+  $far connect $in_net
+  $scd disconnect
+  $scd connect $q_net
+  if {$out_net ne $q_net} {
+    plb_scan::drop_unloaded $out_net
+  }
+  dict set ::chains $chain [lreplace $elements $k $k]
+}
+
+set moved_flops {}
+set saved_wire 0.0
+while {1} {
+  set over {}
+  set full {}
+  dict for {chain elements} $chains {
+    set count [flop_count $elements]
+    if {$count > $ceiling} {
+      lappend over $chain
+    } elseif {$count == $ceiling} {
+      lappend full $chain
+    }
+  }
+  if {[llength $over] == 0 && [llength $full] > $at_ceiling} {
+    set over $full
+  }
+  if {[llength $over] == 0} {
+    break
+  }
+  # Of the flops that save most where they are, take the one that costs
+  # least once stitched into an open chain
+  set open [eligible $chains $ceiling $at_ceiling]
+  set best ""
+  foreach chain $over {
+    set elements [dict get $chains $chain]
+    set savings {}
+    for {set k 0} {$k < [llength $elements]} {incr k} {
+      set saving [detach_saving $chain $elements $k]
+      if {$saving ne ""} {
+        lappend savings [list $saving $k]
+      }
+    }
+    foreach candidate [lrange [lsort -real -decreasing -index 0 $savings] 0 29] {
+      lassign $candidate saving k
+      lassign [lindex $elements $k] kind name clock
+      set inst [plb_scan::find_inst $block $name]
+      foreach target $open {
+        if {$target == $chain} {
+          continue
+        }
+        set link [best_link $target [dict get $chains $target] $inst $clock]
+        if {$link ne "" && ($best eq "" || [lindex $link 0] - $saving < [lindex $best 0])} {
+          set best [list [expr {[lindex $link 0] - $saving}] $saving $chain $k]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 967 "ECO scan: no flop of chains [join $over {, }] can leave for an open chain of its domain."
+  }
+  lassign $best cost saving chain k
+  set name [lindex [dict get $chains $chain] $k 1]
+  detach $chain $k
+  lappend moved_flops $name
+  set saved_wire [expr {$saved_wire + $saving / $units}]
+  puts [format "eco_scan: %s leaves chain %d at position %d, %.0f um less scan wire" $name $chain $k [expr {$saving / $units}]]
+}
+
 # Stitch the flop with the cheapest link first, until all have joined
 set waiting [dict create]
-foreach name $new_flops {
+foreach name [concat $new_flops $moved_flops] {
   set inst [plb_scan::find_inst $block $name]
   if {$inst eq "NULL"} {
     utl::error FLW 962 "ECO scan: new flop $name is missing."
@@ -151,7 +253,7 @@ foreach name $new_flops {
   }
   dict set waiting $name [dict create inst $inst domain $domain links $links]
 }
-set added_wire 0.0
+set added_wire [expr {-$saved_wire}]
 while {[dict size $waiting] > 0} {
   set open [eligible $chains $ceiling $at_ceiling]
   set pick ""
@@ -360,8 +462,8 @@ puts $stream [join $lines "\n"]
 close $stream
 
 set lengths [lsort -integer [lmap {chain elements} $chains {flop_count $elements}]]
-puts [format "eco_scan: %d new flops stitched, %d gone (%s), chains of %d to %d flops, %.0f um more scan wire; report in %s" \
-  [llength $new_flops] [llength $gone] [join $gone {, }] [lindex $lengths 0] [lindex $lengths end] $added_wire $report_file]
+puts [format "eco_scan: %d new flops stitched, %d moved to other chains, %d gone (%s), chains of %d to %d flops, %.0f um more scan wire; report in %s" \
+  [llength $new_flops] [llength $moved_flops] [llength $gone] [join $gone {, }] [lindex $lengths 0] [lindex $lengths end] $added_wire $report_file]
 if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
   utl::error FLW 964 "ECO scan: chains differ by more than one flop."
 }
