@@ -16,8 +16,11 @@ import plb_model as model
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 OUTPUT_SUFFIXES = ("_regs.txt", "_regs.hex", "_dac.hex", "_rx.hex", "_clean.hex", "_summary.txt")
 RUN_WRITES_SUFFIX = "_writes.txt"
+COEFFICIENTS_SUFFIX = "_coefficients.txt"
+# Last updating samples modelled around the sample at which RX_RESET is written
+RESET_SPAN = (-24, 8)
 SCENARIO_KEYS = {"samples", "regs", "echo", "canceller_latency"}
-OPTIONAL_KEYS = {"description", "run_writes", "residual_after", "residual_within"}
+OPTIONAL_KEYS = {"description", "run_writes", "residual_after", "residual_within", "rx_reset"}
 
 # The bench places a write during a run to within this many samples of the
 # stated one, because the DAC bus latency is not part of the interface.
@@ -63,6 +66,12 @@ def load_scenario(path):
     if writes and any(tap != (0, 0) for tap in echo["taps"]):
         raise model.ModelError(f"{path.name}: a scenario with writes during the run takes no echo")
     scenario["run_writes"] = writes
+    if "rx_reset" in scenario:
+        points = [number(point) for point in scenario["rx_reset"]]
+        if len(points) != 5 or points != sorted(points) or points[-1] >= scenario["samples"]:
+            raise model.ModelError(f"{path.name}: rx_reset needs five samples in order within the run: read before,"
+                                   " reset, restart, adapt again, read after")
+        scenario["rx_reset"] = points
     if ("residual_after" in scenario) != ("residual_within" in scenario):
         raise model.ModelError(f"{path.name}: residual_after and residual_within go together")
     return scenario
@@ -136,6 +145,60 @@ def cancel(registers, transmitted, received, latency):
         if k >= 0:
             cleaned.append(output)
     return cleaned, canceller
+
+
+# Samples a coefficient read needs, at 8 MHz with six words in one burst
+READ_SAMPLES = 1500
+
+
+def reset_cases(name, registers, transmitted, received, latency, points):
+    """Coefficients around an RX_RESET during adaptation, for each last updating sample.
+
+    Returns the coefficients at the read before the reset, and for each sample m of the span
+    (m, coefficients right after the reset, coefficients at the read after the FIFO has refilled
+    and adapted again). The receive samples after m up to the restart never reach the canceller,
+    it runs with ADAPT off from the restart, and ADAPT is set again at the adapt sample.
+    """
+    read_before, reset, restart, adapt, read_after = points
+
+    # The reads and the restart must fall where the transmit samples are 0, so that
+    # the coefficients hold whatever the exact timing of the host's frames.
+    quiet = [(read_before - 3, read_before + READ_SAMPLES), (restart - 3, adapt + 3),
+             (read_after - 3, read_after + READ_SAMPLES)]
+    for low, high in quiet:
+        if any(sample != (0, 0) for sample in transmitted[low:high]):
+            raise model.ModelError(f"{name}: transmit samples between {low} and {high} are not all 0")
+
+    pairing = registers.delay + latency
+    first = min(0, pairing)
+
+    def feed(canceller, low, high):
+        for k in range(low, high):
+            sample = received[k] if k >= 0 else (0, 0)
+            index = k - pairing
+            canceller.step(sample, transmitted[index] if index >= 0 else (0, 0))
+
+    canceller = model.Canceller(registers.cancel_enable, registers.adapt, registers.mu_shift,
+                                registers.coefficients)
+    feed(canceller, first, read_before)
+    ahead = copy.deepcopy(canceller)
+    ahead.settle()
+    before = [part for weight in ahead.weights for part in weight]
+    low = reset + RESET_SPAN[0]
+    feed(canceller, read_before, low)
+    cases = []
+    for last in range(low, reset + RESET_SPAN[1] + 1):
+        feed(canceller, last, last + 1)
+        other = copy.deepcopy(canceller)
+        other.settle()
+        after_reset = [part for weight in other.weights for part in weight]
+        other.adapt = 0
+        feed(other, restart, adapt)
+        other.adapt = registers.adapt
+        feed(other, adapt, read_after)
+        other.settle()
+        cases.append((last, after_reset, [part for weight in other.weights for part in weight]))
+    return before, cases
 
 
 def write_cases(sample, address):
@@ -345,10 +408,11 @@ def generate(path, folder):
 
     # Run the transmitter on past the last sample, because a negative pairing
     # reads transmit samples ahead of the receive sample.
-    lookahead = max(0, -scenario["canceller_latency"])
+    lookahead = max(0, -scenario["canceller_latency"], READ_SAMPLES if "rx_reset" in scenario else 0)
     transmitted, transmitter, spans = transmit(registers, scenario["samples"] + lookahead, writes)
     received = receive(transmitted[:scenario["samples"]], scenario["echo"])
     cleaned, canceller = cancel(registers, transmitted, received, scenario["canceller_latency"])
+    ahead = transmitted
     transmitted = transmitted[:scenario["samples"]]
     for span in spans:
         if span["high"] is not None and span["high"] >= scenario["samples"]:
@@ -368,6 +432,12 @@ def generate(path, folder):
     }
     if writes:
         files[RUN_WRITES_SUFFIX] = [f"{sample} {address:04X} {data:08X}" for sample, address, data in writes]
+    if "rx_reset" in scenario:
+        before, cases = reset_cases(name, registers, ahead, received, scenario["canceller_latency"],
+                                    scenario["rx_reset"])
+        files[COEFFICIENTS_SUFFIX] = ["before " + " ".join(str(part) for part in before)]
+        files[COEFFICIENTS_SUFFIX] += [f"{last} " + " ".join(str(part) for part in after_reset + final)
+                                       for last, after_reset, final in cases]
     for suffix, lines in files.items():
         (folder / f"{name}{suffix}").write_text("\n".join([header] + lines) + "\n")
     return files["_summary.txt"]
@@ -380,11 +450,12 @@ def check(paths):
         for path in paths:
             generate(path, scratch)
             suffixes = OUTPUT_SUFFIXES
-            if (scratch / f"{path.stem}{RUN_WRITES_SUFFIX}").exists():
-                suffixes += (RUN_WRITES_SUFFIX,)
-            elif (CASES / f"{path.stem}{RUN_WRITES_SUFFIX}").exists():
-                print(f"STALE {path.stem}{RUN_WRITES_SUFFIX}")
-                failures += 1
+            for suffix in (RUN_WRITES_SUFFIX, COEFFICIENTS_SUFFIX):
+                if (scratch / f"{path.stem}{suffix}").exists():
+                    suffixes += (suffix,)
+                elif (CASES / f"{path.stem}{suffix}").exists():
+                    print(f"STALE {path.stem}{suffix}")
+                    failures += 1
             for suffix in suffixes:
                 name = f"{path.stem}{suffix}"
                 committed = CASES / name
@@ -398,7 +469,7 @@ def check(paths):
 
     # look for outputs left behind by a removed scenario
     for output in sorted(CASES.iterdir()):
-        for suffix in OUTPUT_SUFFIXES + (RUN_WRITES_SUFFIX,):
+        for suffix in OUTPUT_SUFFIXES + (RUN_WRITES_SUFFIX, COEFFICIENTS_SUFFIX):
             stem = output.name[:-len(suffix)]
             if output.name.endswith(suffix) and not (CASES / f"{stem}.json").exists():
                 print(f"STALE {output.name}")

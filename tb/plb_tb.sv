@@ -691,6 +691,10 @@ module plb_tb;
   realtime clean_first_ns = 0.0;
   realtime clean_last_ns = 0.0;
 
+  // cleaned samples kept by position instead of compared, for a reset during a run
+  bit clean_keep = 1'b0;
+  logic [23:0] clean_kept [int];
+
   // residual bound from a given cleaned sample on, off while residual_from is negative
   int residual_from = -1;
   int residual_within = 0;
@@ -752,6 +756,11 @@ module plb_tb;
     end
     if (clean_position >= clean_expected.size())
       return;
+    if (clean_keep) begin
+      clean_kept[clean_position] = seen;
+      clean_position++;
+      return;
+    end
     clean_last_ns = clean_i_time;
     clean_compared++;
     if (residual_from >= 0 && clean_position >= residual_from) begin
@@ -1995,6 +2004,217 @@ module plb_tb;
     expect_bits(STATUS, 32'h403, RX_READY, "after the reset sweep");
     expect_reg(SLIP_COUNT, 32'h0, "after the reset sweep");
     note($sformatf("rst_n swept across a FIFO transfer, %0d receive samples checked in all", pass_samples));
+
+    // RX_RESET in mid-traffic while the canceller adapts
+    rx_reset_adapt();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // RX_RESET while the canceller adapts, coefficients against the model across it
+
+  task automatic wait_sample(input int sample);
+    while (dac_index - dac_base < sample)
+      @(negedge clk);
+  endtask
+
+  task automatic read_coefficients(output logic [31:0] seen[$]);
+    spi.read_burst(COEFFICIENTS, 2 * TAPS, seen);
+  endtask
+
+  task automatic rx_reset_adapt();
+    string name;
+    logic [15:0] addresses[$];
+    logic [31:0] values[$];
+    logic [23:0] rx_file[$];
+    logic [23:0] clean_file[$];
+    int points[$];
+    int model_before[$];
+    int cases[$][$];
+    int numbers[$];
+    int file;
+    string line;
+    logic [31:0] control;
+    logic [31:0] seen_before[$];
+    logic [31:0] seen_reset[$];
+    logic [31:0] seen_after[$];
+    int count;
+    int first_kept;
+    int last_kept;
+    int quiet;
+    int last;
+    int matched;
+    int differ;
+
+    // vectors, the five samples of the sequence and the model's coefficients for each last update
+    name = "rx_reset_adapt";
+    scenario = name;
+    reset_monitors();
+    load_writes({"tests/cases/", name, "_regs.txt"}, addresses, values);
+    load_dac({"tests/cases/", name, "_dac.hex"});
+    load_hex({"tests/cases/", name, "_rx.hex"}, rx_file);
+    load_hex({"tests/cases/", name, "_clean.hex"}, clean_file);
+    file = $fopen({"tests/cases/", name, ".json"}, "r");
+    if (file != 0) begin
+      while ($fgets(line, file) != 0)
+        for (int i = 0; i + 10 <= line.len(); i++)
+          if (line.substr(i, i + 9) == "\"rx_reset\"")
+            line_numbers(line.substr(i + 10, line.len() - 1), points);
+      $fclose(file);
+    end
+    file = $fopen({"tests/cases/", name, "_coefficients.txt"}, "r");
+    if (file != 0) begin
+      while ($fgets(line, file) != 0) begin
+        if (line.len() >= 2 && line.substr(0, 1) == "//")
+          continue;
+        line_numbers(line, numbers);
+        if (line.substr(0, 5) == "before")
+          model_before = numbers;
+        else if (numbers.size() == 1 + 4 * TAPS)
+          cases.push_back(numbers);
+      end
+      $fclose(file);
+    end
+    count = dac_expected.size();
+    if (points.size() != 5 || model_before.size() != 2 * TAPS || cases.size() == 0 || rx_file.size() != count
+        || clean_file.size() != count) begin
+      miss($sformatf("%s: vectors, rx_reset samples or coefficient cases missing", name));
+      return;
+    end
+    control = 32'h0;
+    foreach (addresses[n])
+      if (addresses[n] == CTRL)
+        control = values[n];
+    dac_first = 0;
+    while (dac_first < count - 1 && dac_expected[dac_first] == 0)
+      dac_first++;
+
+    // run from reset, cleaned samples placed by the first nonzero one
+    rx_mode = RX_IDLE;
+    clean_mode = CLEAN_IDLE;
+    chip_reset();
+    dac_times = new[count];
+    rx_vector = rx_file;
+    clean_expected = clean_file;
+    clean_latency = -1.0;
+    clean_start = -1;
+    foreach (clean_file[n])
+      if (clean_start < 0 && clean_file[n] != '0)
+        clean_start = n;
+    clean_kept.delete();
+    rx_mode = RX_STEP;
+    clean_mode = CLEAN_FILE;
+    dac_armed = 1'b1;
+    apply_writes(addresses, values);
+    for (int n = 0; n < 20000 && !dac_aligned; n++)
+      @(posedge clk);
+    if (!dac_aligned) begin
+      miss($sformatf("%s: no nonzero DAC sample within 20000 cycles of the last write", name));
+      return;
+    end
+    clean_armed = 1'b1;
+
+    // read in the first silent slot
+    wait_sample(points[0]);
+    read_coefficients(seen_before);
+    foreach (model_before[j])
+      check_word($sformatf("%s coefficient %04h before RX_RESET", name, COEFFICIENTS + 16'(j)), seen_before[j],
+                 32'(model_before[j]));
+
+    // RX_RESET with its last data bit sampled as the DAC bus carries the reset sample
+    wait_sample(points[1] - (WRITE_LEAD - 6));
+    if (dac_index - dac_base != points[1] - (WRITE_LEAD - 6))
+      miss($sformatf("%s: RX_RESET frame started at DAC sample %0d, too late", name, dac_index - dac_base));
+    clean_keep = 1'b1;
+    reg_write(CTRL, control | RX_RESET);
+    note($sformatf("%s: RX_RESET written for sample %0d, frame ended at DAC sample %0d", name, points[1],
+                   dac_index - dac_base));
+    read_coefficients(seen_reset);
+    expect_bits(STATUS, RX_READY, 32'h0, "RX_READY while RX_RESET is set");
+
+    // Release with ADAPT at 0 and set it again in the silent slot, because the tap line
+    // that the first samples after the refill meet is not stated.
+    reg_write(CTRL, control & ~ADAPT);
+    if (dac_index - dac_base > points[3] - (WRITE_LEAD - 6))
+      miss($sformatf("%s: RX_RESET released at DAC sample %0d, too late for ADAPT at %0d", name,
+                     dac_index - dac_base, points[3]));
+    wait_sample(points[3] - (WRITE_LEAD - 6));
+    reg_write(CTRL, control);
+    note($sformatf("%s: released, ADAPT set again for sample %0d, frame ended at DAC sample %0d", name, points[3],
+                   dac_index - dac_base));
+
+    // read after the next pulse, in the last silent slot
+    wait_sample(points[4]);
+    read_coefficients(seen_after);
+    expect_bits(STATUS, RX_READY, RX_READY, "RX_READY after RX_RESET");
+    clean_keep = 1'b0;
+    rx_mode = RX_IDLE;
+    clean_mode = CLEAN_IDLE;
+    dac_armed = 1'b0;
+
+    // The last update comes from the last cleaned sample before the bus carries 0.
+    first_kept = -1;
+    last_kept = -1;
+    foreach (clean_kept[n]) begin
+      if (first_kept < 0)
+        first_kept = n;
+      last_kept = n;
+    end
+    last = -1;
+    quiet = 0;
+    for (int n = first_kept; n >= 0 && n <= last_kept && quiet < 8; n++) begin
+      if (!clean_kept.exists(n) || clean_kept[n] != '0) begin
+        quiet = 0;
+        last = n;
+      end else
+        quiet++;
+    end
+    differ = 0;
+    for (int n = first_kept; n >= 0 && n <= last; n++)
+      if (clean_kept.exists(n) && clean_kept[n] !== clean_expected[n]) begin
+        differ++;
+        if (differ <= 4)
+          miss($sformatf("%s cleaned sample %0d before RX_RESET: expected %s, seen %s", name, n,
+                         iq_text(clean_expected[n]), iq_text(clean_kept[n])));
+      end
+
+    // a last sample whose model output is 0 cannot be told from the reset's zeros
+    matched = -1;
+    foreach (cases[c]) begin
+      bit fits;
+      int sample;
+      sample = cases[c][0];
+      fits = sample >= last;
+      for (int n = last + 1; n <= sample && fits; n++)
+        fits = clean_expected[n] == '0;
+      for (int j = 0; j < 2 * TAPS; j++)
+        fits &= seen_reset[j] == 32'(cases[c][1 + j]) && seen_after[j] == 32'(cases[c][1 + 2 * TAPS + j]);
+      if (fits && matched < 0)
+        matched = sample;
+    end
+    note($sformatf("%s: last cleaned sample before RX_RESET %0d, %0d compared before it, %0d differ", name, last,
+                   last - first_kept + 1, differ));
+    if (last > points[1])
+      miss($sformatf("%s: receive sample %0d reached the cleaned bus, but it was on the receive bus after the RX_RESET write took effect at sample %0d",
+                     name, last, points[1]));
+    if (last < cases[0][0] || last > cases[cases.size() - 1][0]) begin
+      miss($sformatf("%s: last cleaned sample %0d before RX_RESET lies outside the modelled %0d to %0d", name, last,
+                     cases[0][0], cases[cases.size() - 1][0]));
+      return;
+    end
+    if (matched >= 0) begin
+      note($sformatf("%s: coefficients right after RX_RESET and after the refill fit the last update from sample %0d",
+                     name, matched));
+      return;
+    end
+    foreach (cases[c])
+      if (cases[c][0] == last) begin
+        for (int j = 0; j < 2 * TAPS; j++)
+          check_word($sformatf("%s coefficient %04h right after RX_RESET, last update from sample %0d", name,
+                               COEFFICIENTS + 16'(j), last), seen_reset[j], 32'(cases[c][1 + j]));
+        for (int j = 0; j < 2 * TAPS; j++)
+          check_word($sformatf("%s coefficient %04h after the refill and adapting again", name,
+                               COEFFICIENTS + 16'(j)), seen_after[j], 32'(cases[c][1 + 2 * TAPS + j]));
+      end
   endtask
 
   // ---------------------------------------------------------------------------
