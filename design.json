@@ -50,7 +50,7 @@
     "files": ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 15,
+    "seconds": 16,
     "plusargs": ["+test=workload", "+test=resets", "+test=bist", "+test=spi", "+test=slips",
                  "+test=delays", "+test=cancel_step", "+test=pps", "+test=scaling", "+test=channels", "+test=lengths"]
   },
