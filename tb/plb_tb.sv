@@ -1077,10 +1077,13 @@ module plb_tb;
   // its last data bit. That is the first clk edge after it, and an spi_sclk edge close to
   // a clk edge may be taken at that edge or the next. The bench counts a quarter cycle as close.
   localparam int WRITE_CYCLES = 8;
+  localparam int WRITE_REGISTER_CYCLES = 4;
   localparam int WRITE_FRAME_BITS = 56;
 
-  // Find the earliest and latest sample from which the next write frame can be in force
-  task automatic write_in_force(output realtime edge_ns, output int earliest, output int latest);
+  // Find the earliest and latest sample from which the next write frame can be in force,
+  // and the last sample whose I word goes out by the clk edge at which its register changes
+  task automatic write_in_force(output realtime edge_ns, output int earliest, output int latest,
+                                output int last_before);
     realtime clk_ns;
     int word_sample;
     int lag;
@@ -1102,19 +1105,17 @@ module plb_tb;
     taken_later = clk_ns - edge_ns < period_ns / 4.0 ? 1 : 0;
     earliest = word_sample + (WRITE_CYCLES + lag + 1 - taken_earlier) / 2;
     latest = word_sample + (WRITE_CYCLES + lag + 1 + taken_later) / 2;
+    last_before = word_sample + (WRITE_REGISTER_CYCLES + lag + taken_later) / 2;
   endtask
 
   // Start the frame so that its last data bit comes half a cycle ahead of the clk edge that
   // launches the Q word five samples before the stated one. That edge and the next both
   // put the write in force from the stated sample.
-  task automatic run_write(input int sample, input logic [15:0] address, input logic [31:0] value);
+  task automatic wait_write_start(input int sample, input logic [15:0] address);
     realtime frame_ns;
     realtime start_ns;
-    realtime edge_ns;
     int lead;
     int shown_at;
-    int earliest;
-    int latest;
 
     // wait for a DAC sample far enough ahead of the write
     frame_ns = (2 * WRITE_FRAME_BITS - 1) * spi.half_ns;
@@ -1131,15 +1132,28 @@ module plb_tb;
       start_ns = $realtime;
     end
     #(start_ns - $realtime);
+  endtask
 
+  // Send a write started by wait_write_start and check at the pins where it fell
+  task automatic timed_write(input int sample, input logic [15:0] address, input logic [31:0] value,
+                             output realtime edge_ns, output int last_before);
+    int earliest;
+    int latest;
     fork
-      write_in_force(edge_ns, earliest, latest);
+      write_in_force(edge_ns, earliest, latest, last_before);
       reg_write(address, value);
     join
     if (earliest != sample || latest != sample)
       miss($sformatf("%s: the last data bit of the write of %04h at %0.1f ns puts it in force from sample %s, the vectors from %0d",
                      scenario, address, edge_ns,
                      earliest == latest ? $sformatf("%0d", earliest) : $sformatf("%0d or %0d", earliest, latest), sample));
+  endtask
+
+  task automatic run_write(input int sample, input logic [15:0] address, input logic [31:0] value);
+    realtime edge_ns;
+    int last_before;
+    wait_write_start(sample, address);
+    timed_write(sample, address, value, edge_ns, last_before);
     note($sformatf("%s: %04h written with %08h during the run, last data bit at %0.1f ns, in force from sample %0d",
                    scenario, address, value, edge_ns, sample));
   endtask
@@ -2097,6 +2111,9 @@ module plb_tb;
     int last;
     int matched;
     int differ;
+    realtime edge_ns;
+    int reset_bound;
+    int adapt_bound;
 
     // vectors, the five samples of the sequence and the model's coefficients for each last update
     name = "rx_reset_adapt";
@@ -2173,27 +2190,22 @@ module plb_tb;
       check_word($sformatf("%s coefficient %04h before RX_RESET", name, COEFFICIENTS + 16'(j)), seen_before[j],
                  32'(model_before[j]));
 
-    // RX_RESET with its last data bit sampled as the DAC bus carries the reset sample
-    wait_sample(points[1] - (WRITE_LEAD - 6));
-    if (dac_index - dac_base != points[1] - (WRITE_LEAD - 6))
-      miss($sformatf("%s: RX_RESET frame started at DAC sample %0d, too late", name, dac_index - dac_base));
+    // RX_RESET timed as a channel write in force from the reset sample
+    wait_write_start(points[1], CTRL);
     clean_keep = 1'b1;
-    reg_write(CTRL, control | RX_RESET);
-    note($sformatf("%s: RX_RESET written for sample %0d, frame ended at DAC sample %0d", name, points[1],
-                   dac_index - dac_base));
+    timed_write(points[1], CTRL, control | RX_RESET, edge_ns, reset_bound);
+    note($sformatf("%s: RX_RESET written for sample %0d, last data bit at %0.1f ns, receive samples up to %0d sent before it took effect",
+                   name, points[1], edge_ns, reset_bound));
     read_coefficients(seen_reset);
     expect_bits(STATUS, RX_READY, 32'h0, "RX_READY while RX_RESET is set");
 
     // Release with ADAPT at 0 and set it again in the silent slot, because the tap line
     // that the first samples after the refill meet is not stated.
     reg_write(CTRL, control & ~ADAPT);
-    if (dac_index - dac_base > points[3] - (WRITE_LEAD - 6))
-      miss($sformatf("%s: RX_RESET released at DAC sample %0d, too late for ADAPT at %0d", name,
-                     dac_index - dac_base, points[3]));
-    wait_sample(points[3] - (WRITE_LEAD - 6));
-    reg_write(CTRL, control);
-    note($sformatf("%s: released, ADAPT set again for sample %0d, frame ended at DAC sample %0d", name, points[3],
-                   dac_index - dac_base));
+    wait_write_start(points[3], CTRL);
+    timed_write(points[3], CTRL, control, edge_ns, adapt_bound);
+    note($sformatf("%s: released, ADAPT set again for sample %0d, last data bit at %0.1f ns", name, points[3],
+                   edge_ns));
 
     // read after the next pulse, in the last silent slot
     wait_sample(points[4]);
@@ -2246,9 +2258,9 @@ module plb_tb;
     end
     note($sformatf("%s: last cleaned sample before RX_RESET %0d, %0d compared before it, %0d differ", name, last,
                    last - first_kept + 1, differ));
-    if (last > points[1])
-      miss($sformatf("%s: receive sample %0d reached the cleaned bus, but it was on the receive bus after the RX_RESET write took effect at sample %0d",
-                     name, last, points[1]));
+    if (last > reset_bound)
+      miss($sformatf("%s: receive sample %0d reached the cleaned bus, but it was sent after the RX_RESET write took effect, with sample %0d the last before it",
+                     name, last, reset_bound));
     if (last < cases[0][0] || last > cases[cases.size() - 1][0]) begin
       miss($sformatf("%s: last cleaned sample %0d before RX_RESET lies outside the modelled %0d to %0d", name, last,
                      cases[0][0], cases[cases.size() - 1][0]));
