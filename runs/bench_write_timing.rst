@@ -29,7 +29,7 @@ An edge at 124,295.0 ns, on the clk edge itself, was taken by that edge. The cha
 Fix
 ---
 
-Pseudolite beacon generator: interface, section Channel writes during a run, now states this rule at the pins, and section SPI frame says that an spi_sclk edge close to a clk edge can be taken by that edge or the next. The bench ends each frame half a cycle ahead of the clk edge that launches the Q word of sample *N* − 5, where both outcomes give *N*, and checks the placement from the pins. The generator models each write in force from its stated sample alone, and a write of ``MSG_CFG`` keeps its five cases of the encoder's reads. ``length_code`` and ``length_slot`` moved to the last sample before a chip step (2591 and 1951), and ``length_symbol`` to the first sample of an epoch (1344). In the model, one sample late changes 1,152 and 128 samples of the first two, and one sample early changes 448 of the third.
+Pseudolite beacon generator: interface, section Channel writes during a run, now states this rule at the pins, and section SPI frame says that an spi_sclk edge close to a clk edge can be taken by that edge or the next. The bench ends each frame half a cycle ahead of the clk edge that launches the Q word of sample *N* − 5, where both outcomes give *N*, and checks the placement from the pins. The generator models each write in force from its stated sample alone, and a write of ``MSG_CFG`` keeps its five cases of the encoder's reads. The ``RX_RESET`` write of ``rx_reset_adapt`` in the resets run, and the write that sets ``ADAPT`` again after it, are placed and checked in the same way, for samples 4,800 and 7,600. ``CTRL`` then changes as the Q word of sample 4,797 is launched, so the last cleaned sample before the reset must come from receive sample 4,797 or earlier. It came from 4,787 on the tree, and from 4,807 on a copy whose ``RX_RESET`` reaches the receive path 40 cycles late, which failed. ``length_code`` and ``length_slot`` moved to the last sample before a chip step (2591 and 1951), and ``length_symbol`` to the first sample of an epoch (1344). In the model, one sample late changes 1,152 and 128 samples of the first two, and one sample early changes 448 of the third.
 
 Late RTL
 --------
@@ -38,7 +38,7 @@ A copy of the tree in ``build/writes/late/`` delays the write strobe, channel, o
 
 .. code-block:: text
 
-   FAIL  bench        15 of 16 items passed, 30 s
+   FAIL  bench        15 of 16 items passed, 38 s
    MISMATCH lengths: length_code DAC sample 2592: expected (508, 5), seen (-509, -6) (at 124730.0 ns)
    MISMATCH lengths: length_code DAC sample 2593: expected (485, 153), seen (-486, -154) (at 124750.0 ns)
    lengths: length_code: 5400 DAC and 5400 cleaned samples compared, 1152 and 0 differ, cleaned 20.0 cycles behind
@@ -51,7 +51,7 @@ On the tree itself every run passes:
 .. code-block:: text
 
    signoff run signoff/plb.toml --only lock,design,bench --out /work/main/build/writes/out
-   PASS  bench        16 of 16 items passed, 31 s
+   PASS  bench        16 of 16 items passed, 35 s
    lengths: length_code: 0034 written with 00000028 during the run, last data bit at 124600.0 ns, in force from sample 2591
    channels: fetch_select: 0020 written with 00000007 during the run, last data bit at 5319590.0 ns, in force from sample 2496
 
@@ -77,4 +77,4 @@ Not checked
 - The simulation has no metastability, and the bench places its edge half a cycle from every clk edge, so a take at the later edge is not exercised. How close an spi_sclk edge must come to a clk edge at the pins to be taken by either is not given in the interface, because it depends on the pad and clock tree delays of the layout. The bench takes a quarter cycle.
 - The sample of a ``MSG_CFG`` write is not visible, because its five read cases cover it.
 - Only the bench check was run, at a 10 ns clk. The gate-level, coverage and mutants checks were not run with the new bench.
-- The ``RX_RESET`` writes of ``resets`` are not timed against transmit samples, so they needed no change. That run keeps the cleaned bus at zero up to the last data bit of the clearing write and waits 20 cycles after the setting one.
+- The earlier ``RX_RESET`` writes of ``resets`` are not timed against transmit samples, so they were left as they are. That part keeps the cleaned bus at zero up to the last data bit of the clearing write and waits 20 cycles after the setting one.
