@@ -15,7 +15,7 @@ Four faults were found in the RTL of release 1.1 after its sign-off (Pseudolite 
 Model
 -----
 
-The LMS step now shifts each sum or difference of the tap's transmit parts first and applies the error's sign after the shift. The discipline loop takes the runs of ``RUN`` = 1, and a pulse without a reference epoch of the run in progress keeps both loop terms. Regenerating every scenario changed the cleaned vectors and summaries of the seven that adapt with a shift above 0: ``workload``, ``channel_mix``, ``memory_code``, ``pulse_gate``, ``cancel_delay0``, ``cancel_delay1`` and ``cancel_delay255``. Every other file stayed byte for byte, ``cancel_saturation`` among them, because at ``MU_SHIFT`` 0 the shift drops no bits. The self-checks gained steps worked out by hand for the four pairs of error signs at ``MU_SHIFT`` 0, 5 and 13, the odd symmetry of the step, its bound at each shift, learning a tap of either sign, and a stopped run that leaves the loop terms alone. With the old step in the model, 11 of them fail.
+The LMS step now shifts each sum or difference of the tap's transmit parts first and applies the error's sign after the shift. The discipline loop takes the runs of ``RUN`` = 1, and a pulse without a reference epoch of the run in progress keeps both loop terms and the last phase error. At ``RX_RESET`` the model settles the updates of the samples that reached the error stage and is never given the dropped ones. Regenerating every scenario changed the cleaned vectors and summaries of the seven that adapt with a shift above 0: ``workload``, ``channel_mix``, ``memory_code``, ``pulse_gate``, ``cancel_delay0``, ``cancel_delay1`` and ``cancel_delay255``. Every other file stayed byte for byte, ``cancel_saturation`` among them, because at ``MU_SHIFT`` 0 the shift drops no bits. The self-checks gained steps worked out by hand for the four pairs of error signs at ``MU_SHIFT`` 0, 5 and 13, the odd symmetry of the step, its bound at each shift, learning a tap of either sign, and a stopped run that leaves the loop terms alone. With the old step in the model, 11 of them fail.
 
 Tests
 -----
@@ -32,7 +32,7 @@ Tests
      - From reset, an echo 3 samples late with tap 0 of (2048, -512) and one of (-2048, 512), ``DELAY`` 8, ``RUN``, ``CANCEL_EN`` and ``ADAPT`` set, each at ``MU_SHIFT`` 13 and 4. Every DAC and cleaned sample against the model, every cleaned sample from sample 5,500 within +/-3 LSB at 13 and from sample 100 within +/-12 LSB at 4, and the six coefficients read back once the channel is silent.
    * - G2
      - ``pps``
-     - Locked with ``LOOP_EN`` = 1 and ``KI_SHIFT`` 4, ``RUN`` cleared for four seconds of pulses, then set about 250 cycles ahead of the next pulse, before the new run's first epoch. ``LOOP_INTEG`` and ``LOOP_CORR`` must hold through those five pulses, each accepted with the loop locked and ``pps_out`` restarted, and the next two pulses must update both terms from their own error.
+     - Locked with ``LOOP_EN`` = 1 and ``KI_SHIFT`` 4, ``RUN`` cleared for four seconds of pulses, then set about 250 cycles ahead of the next pulse, before the new run's first epoch. ``LOOP_ERR``, ``LOOP_INTEG`` and ``LOOP_CORR`` must hold through those five pulses, each accepted with the loop locked and ``pps_out`` restarted, and the next two pulses must update both terms from their own error.
    * - G3
      - ``delays``
      - Leakage 250 samples late cancelled by a fixed tap at ``DELAY`` 254, in step and with the receive clock 2.5% fast, where the FIFO runs high and a(n) = 4.
@@ -42,7 +42,7 @@ Tests
 
 The bound for G1 was worked out with the model. From reset, with a transmit signal of about 1,000 LSBs, a tap-0 coefficient of +/-0.03125 (2,048 LSBs) is learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within +/-3 LSB. The model gets there at sample 5,055 for the positive tap and 4,281 for the negative one. At ``MU_SHIFT`` 4 the same taps are learned within 100 samples (the model takes 29), after which every cleaned sample lies within +/-12 LSB, which is the jitter of steps of up to 256 LSBs.
 
-For G4 the interface states neither the latency from the receive pins to the FIFO's exit nor how many samples the canceller holds, so the last updating sample cannot be derived from the time of the write. The bench takes it from the cleaned bus, where by the plan the same samples stop, and accepts only that one case.
+For G4 the interface states neither the latency from the receive pins to the FIFO's exit nor how many samples the canceller holds, so the last updating sample cannot be derived from the time of the write. The bench takes it from the cleaned bus, where by the plan the same samples stop, and accepts only that one case. It must not lie after the receive sample that was on the bus when the last data bit was sampled. The FIFO is released with ``ADAPT`` at 0 and ``ADAPT`` is set again while the channel is silent, because the tap line keeps the transmit samples of the dropped samples, whose number is not stated either.
 
 Results
 -------
@@ -64,7 +64,7 @@ Results
      - fails, 1,232 of 1,700 differ each, within +/-12 LSB from sample 100
      - passes
    * - ``pps``, ``RUN`` cleared and set again
-     - fails, ``LOOP_INTEG`` winds up from 0x220 to 0xFFE8BF20 over five pulses
+     - fails, ``LOOP_INTEG`` winds up from 0x220 to 0xFFE8BF20 over five pulses and ``LOOP_ERR`` does not hold
      - passes
    * - ``delays``, ``DELAY`` 254 with the receive clock fast
      - passes
@@ -88,14 +88,16 @@ At ``MU_SHIFT`` 13 the positive tap never rises above 0 on release 1.1. The clea
   MISMATCH cancel_step: cancel_step_neg13 final coefficient, register 0081: expected 000001d0, seen fffff86f (at 503997.5 ns)
   [   631625.0 ns] cancel_step: cancel_step_pos4: 1696 DAC and 1700 cleaned samples compared, 0 and 1232 differ, cleaned 20.0 cycles behind
 
-With ``RUN`` at 0, release 1.1 takes each pulse's phase error from an epoch count that runs on, so the integral moves by tens of thousands of units a second.
+With ``RUN`` at 0, release 1.1 takes each pulse's phase error from an epoch count that runs on, so ``LOOP_ERR`` grows with the stop and the integral moves by tens of thousands of units a second.
 
 ::
 
-  MISMATCH pps: LOOP_INTEG after pulse 1 with RUN at 0, held: expected 00000220, seen ffff4320 (at 2507115.0 ns)
-  MISMATCH pps: LOOP_CORR after pulse 1 with RUN at 0, held: expected ffffca20, seen fff35320 (at 2507115.0 ns)
-  MISMATCH pps: LOOP_INTEG after pulse 4 with RUN at 0, held: expected 00000220, seen fff14e20 (at 2747115.0 ns)
-  MISMATCH pps: LOOP_INTEG after the pulse before the first epoch of the new run, held: expected 00000220, seen ffe8bf20 (at 2827115.0 ns)
+  MISMATCH pps: LOOP_ERR after pulse 1 with RUN at 0, held: expected 00000038, seen 00000bf0 (at 2511115.0 ns)
+  MISMATCH pps: LOOP_INTEG after pulse 1 with RUN at 0, held: expected 00000220, seen ffff4320 (at 2511115.0 ns)
+  MISMATCH pps: LOOP_CORR after pulse 1 with RUN at 0, held: expected ffffca20, seen fff35320 (at 2511115.0 ns)
+  MISMATCH pps: LOOP_INTEG after pulse 4 with RUN at 0, held: expected 00000220, seen fff14e20 (at 2751115.0 ns)
+  MISMATCH pps: LOOP_ERR after the pulse before the first epoch of the new run, held: expected 00000038, seen 000088f0 (at 2831115.0 ns)
+  MISMATCH pps: LOOP_INTEG after the pulse before the first epoch of the new run, held: expected 00000220, seen ffe8bf20 (at 2831115.0 ns)
   MISMATCH pps: LOOP_INTEG after pulse 2 of the new run (LOOP_ERR 220): expected fffff460, seen ffe8b160 (at 2911115.0 ns)
 
 At ``RX_RESET`` the last cleaned sample is 4,796 on release 1.1 and 4,793 on the fixed RTL. The three extra samples match the model on the cleaned bus, but the coefficients right after the reset are not those of updates up to sample 4,796, because the updates of the held samples pair them with transmit samples of a stopped tap line. The coefficients before the reset match, since the step at ``MU_SHIFT`` 0 is the same in both.

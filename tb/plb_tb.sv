@@ -2131,8 +2131,8 @@ module plb_tb;
     read_coefficients(seen_reset);
     expect_bits(STATUS, RX_READY, 32'h0, "RX_READY while RX_RESET is set");
 
-    // Release with ADAPT at 0 and set it again in the silent slot, because the tap line
-    // that the first samples after the refill meet is not stated.
+    // Release with ADAPT at 0 and set it again in the silent slot, because the tap line keeps
+    // the transmit samples of the dropped samples, whose number is not stated.
     reg_write(CTRL, control & ~ADAPT);
     if (dac_index - dac_base > points[3] - (WRITE_LEAD - 6))
       miss($sformatf("%s: RX_RESET released at DAC sample %0d, too late for ADAPT at %0d", name,
@@ -2736,9 +2736,10 @@ module plb_tb;
     stopped_at = expected_second + SECOND / 2;
     wait_until(stopped_at);
     reg_write(CTRL, LOOP_EN);
-    spi.read_burst(LOOP_INTEG, 2, held);
-    if (held[0] != integ)
-      miss($sformatf("LOOP_INTEG %08h after RUN was cleared, expected %08h", held[0], integ));
+    spi.read_burst(LOOP_ERR, 3, held);
+    if (held[0] != 32'(error) || held[1] != integ)
+      miss($sformatf("LOOP_ERR %08h and LOOP_INTEG %08h after RUN was cleared, expected %08h and %08h", held[0],
+                     held[1], 32'(error), integ));
     for (int second = 1; second <= 4; second++) begin
       string what;
       longint at;
@@ -2762,7 +2763,7 @@ module plb_tb;
     expect_pps_out(restart + latency, "pulse before the first epoch of the new run");
 
     // the next pulse follows epochs of the new run and updates both terms
-    integ = held[0];
+    integ = held[1];
     for (int second = 1; second <= 2; second++) begin
       string what;
       what = $sformatf("pulse %0d of the new run", second + 1);
@@ -2774,16 +2775,17 @@ module plb_tb;
         miss($sformatf("LOOP_ERR 0 after %s, which cannot show an update", what));
       expect_pps_out(restart + second * SECOND + latency, what);
     end
-    note($sformatf("loop held at LOOP_INTEG %0d and LOOP_CORR %0d through a stop of four seconds and the first pulse of the next run, then updated with LOOP_ERR %0d",
-                   $signed(held[0]), $signed(held[1]), error));
+    note($sformatf("loop held at LOOP_ERR %0d, LOOP_INTEG %0d and LOOP_CORR %0d through a stop of four seconds and the first pulse of the next run, then updated with LOOP_ERR %0d",
+                   $signed(held[0]), $signed(held[1]), $signed(held[2]), error));
   endtask
 
-  // LOOP_INTEG and LOOP_CORR as they stood when the channels stopped
+  // LOOP_ERR, LOOP_INTEG and LOOP_CORR as they stood when the channels stopped
   task automatic check_held(input string what, input logic [31:0] held[$]);
     logic [31:0] seen[$];
-    spi.read_burst(LOOP_INTEG, 2, seen);
-    check_word($sformatf("LOOP_INTEG after %s, held", what), seen[0], held[0]);
-    check_word($sformatf("LOOP_CORR after %s, held", what), seen[1], held[1]);
+    spi.read_burst(LOOP_ERR, 3, seen);
+    check_word($sformatf("LOOP_ERR after %s, held", what), seen[0], held[0]);
+    check_word($sformatf("LOOP_INTEG after %s, held", what), seen[1], held[1]);
+    check_word($sformatf("LOOP_CORR after %s, held", what), seen[2], held[2]);
   endtask
 
   // ---------------------------------------------------------------------------
