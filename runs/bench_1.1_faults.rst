@@ -113,15 +113,17 @@ On the fixed RTL sign-off gave:
 
 ::
 
-  PASS  bench        16 of 16 items passed, 46 s
-  PASS  coverage     3 of 3 items passed, 51 s
+  PASS  bench        16 of 16 items passed, 38 s
+  PASS  coverage     3 of 3 items passed, 46 s
           note: lines: 99.9% by the design's own bench alone, which is what binds at a release
           note: branches: 99.4% by the design's own bench alone, which is what binds at a release
-  PASS  mutants      2 of 2 items passed, 152 s
+  PASS  mutants      2 of 2 items passed, 107 s
+          note: all: 93.3% by the design's own bench alone, which is what binds at a release
+          note: control: 100.0% by the design's own bench alone, which is what binds at a release
   all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
-  control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+  control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
-The main bench alone catches 28 of 30 and 19 of 20 mutants, as on release 1.1, and the checks bound to the macros catch the rest.
+The main bench alone catches 28 of 30 and 20 of 20 mutants, and the checks bound to the macros catch the two others of the first draw. A run of the mutants check before the last change to ``pps`` gave 30 of 30 and 20 of 20 as well, with one mutant of the control draw proved equivalent and replaced, and 19 of 20 caught by the main bench alone.
 
 What did not fail on 1.1
 ------------------------
@@ -144,6 +146,6 @@ The ``cancel_step`` runs at ``MU_SHIFT`` 4 stay within +/-12 LSB on release 1.1.
 Cost and limits
 ---------------
 
-The eleven runs took 15.8 s of CPU in one bench check, against about 15 to 18 s before. ``cancel_step`` adds 0.56 s, ``pps`` grew by 0.2 s, ``delays`` by 0.1 s and ``resets`` by 0.4 s. The new vectors add 0.7 MB to ``tests/cases``.
+The eleven runs took 15.8 s and 18.9 s of CPU in two bench checks, against about 15 to 18 s before. ``cancel_step`` adds 0.56 s, ``pps`` grew by 0.2 s, ``delays`` by 0.1 s and ``resets`` by 0.4 s. The new vectors add 0.7 MB to ``tests/cases``.
 
 The cleaned samples after the ``RX_RESET`` write are not compared, and the bench does not bound how early the last update comes, because the interface leaves open how many samples the canceller holds. The bound of ``cancel_step`` holds for its transmit level and echo. The model does not follow the FIFO level, so ``DELAY`` 254 and 255 with a fast receive clock are checked by exact cancellation of generated leakage instead of against vectors.
