@@ -183,5 +183,5 @@ What was not checked
 --------------------
 
 - The rtl, gatesim, bench, coverage and mutant checks, DRC, LVS, antenna, power and static drop of this layout, which run in the whole sign-off. The equiv check compares the final netlist with the synthesized one only.
-- The project's own checks other than the fill bound (floorplan, scan chains, scan simulation, reset X), and the hand-off views.
+- The project's own floorplan, scan simulation and reset X checks, and the hand-off views. Of the own checks, the fill bound and the scan chain check ran (8 chains traced, 607 to 608 flops, PASS).
 - ``make views-check`` still counts unloaded drivers apart, and was not run on this layout.
