@@ -13,7 +13,7 @@ A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels eac
 | 1.0 | 048056d | First signed-off release (runs s03, s04, [record](runs/release_1.0.rst)) |
 | 1.1 | edaf7df | Four RTL faults fixed (design review rows F1 to F4: code fetch during a run, length registers written below their count, `PPS_MISSING` on an accepted pulse, `spi_miso` after `spi_cs_n` rises), made by ECO on 1.0's routed layout ([run e02](runs/e02.rst)); hand-off SPEF, Liberty and SDF from the signed-off extraction, each corner with its own; fill timing bounded and every density kept 2 points inside its limits ([fill_timing](runs/fill_timing.rst)) |
 
-Release 1.1's layout is release 1.0's with the change made on it, so `make signoff` first rebuilds 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`, held to the sums of 1.0's release build) and then makes the change (`make eco`). To rebuild release 1.0 itself, check out its commit (`git checkout 048056d`) and run `make signoff` there.
+Each release's layout is the one before it with the change made by ECO. `make signoff` on release 1.2 therefore rebuilds release 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`, held to the sums of 1.0's release build), then release 1.1 from commit edaf7df into `build/base_1.1` on that build (`make base-layout-1.1`, held to the sums of 1.1's release build), and then makes the change of 1.2 (`make eco`). To rebuild an earlier release by itself, check out its commit (`git checkout 048056d` for 1.0, `git checkout edaf7df` for 1.1) and run `make signoff` there.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ The project needs, on the machine: the `signoff` command (the project's sign-off
 | `make ci` | What CI runs (about 5 minutes): model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the checks after placement, the floorplan and scan checks, equivalence of the placed netlist with the RTL, `signoff run --early` in every mode, and the four-state reset check. `.ci/run` calls it. |
 | `make bench` | The testbench on the RTL through sign-off's bench check |
 | `make place`, `make finish` | Synthesis to placement, and on to the routed layout with its hold repair after routing, from the RTL alone (variant `base`) |
-| `make base-layout`, `make eco` | Release 1.0's routed layout rebuilt from its commit, and the change of release 1.1 made on it (variant `eco`, the released layout); layout targets take `FLOW_VARIANT=eco` to work on it |
+| `make base-layout`, `make base-layout-1.1`, `make eco` | Releases 1.0 and 1.1 rebuilt from their commits, and the change of release 1.2 made on 1.1's routed layout (variant `eco`, the released layout), ending with the check that every cell drives a load; layout targets take `FLOW_VARIANT=eco` to work on it |
 | `make chip-gds` | The chip's GDS: the kit's seal ring and the project's fill cell added to the routed GDS |
 | `make signoff` | Every stage from a clean checkout to the chip's GDS, the project's own checks on the final layout (floorplan, scan chains, scan simulation, four-state reset), the whole sign-off, and the flow's final timing against sign-off's |
 | `make final-timing` | Every mode at every corner, extracted as sign-off extracts, one session each; with `SIGNOFF_REPORT=` it sets the figures against a sign-off report |
