@@ -141,14 +141,14 @@ Start-up
 
 1. Hold ``rst_n`` low for at least 100 ns with ``clk`` running, then release it and wait 100 ns before the first SPI frame.
 2. Load the ramp table, the code memories and the message memories through their windows, and set the channel registers.
-3. Write ``CANCEL_CFG``, then set ``CANCEL_EN`` and ``ADAPT``. ``RX_READY`` reads 1 once the receive FIFO has filled.
+3. Write ``CANCEL_CFG`` (``DELAY`` from 5 to 254, the echo delay in samples plus 5), then set ``CANCEL_EN`` and ``ADAPT``. ``RX_READY`` reads 1 once the receive FIFO has filled.
 4. Set ``RUN``. Sample 0 of the run leaves a fixed time after the write (Pseudolite beacon generator: plan, section Runs).
 5. For the discipline loop, write ``EPOCH_CYCLES`` with the reference channel's code period in core cycles and the gains in ``DSC_CTRL``, then set ``LOOP_EN``.
 
 Memory test
 -----------
 
-March C- runs on all ten SRAMs at once under control of the TAP. Stop the channels (``RUN`` = 0) first. While the test runs, functional and SPI accesses to the memories are dropped, and afterwards every memory holds zeros, so load them again.
+March C- runs on all ten SRAMs at once under control of the TAP. Stop the channels (``RUN`` = 0) first. While the test runs, functional and SPI accesses to the memories are dropped, and afterwards every memory holds zeros, so load them again. ``LOOP_EN`` can stay set: from release 1.2 on, the discipline loop keeps its lock and holds ``LOOP_INTEG`` and ``LOOP_CORR`` while the channels are stopped, and resumes its updates after the reference channel's first code epoch of the next run.
 
 The instruction register is 4 bits and captures ``0b0001``. There is no boundary-scan register.
 
