@@ -25,3 +25,5 @@ e02,2026-12-23,088f879,eco,0.504,,0.109,0,,2960288,,change of release 1.1 made b
 s05,2026-12-23,edaf7df,signoff,0.504,,0.109,0,0,2960288,45527,make signoff on a clean checkout of release 1.1: rebuilt 1.0 and the ECO; SIGNOFF PASS in all four modes with the kit's extra DRC rules; own checks pass
 s06,2026-12-23,edaf7df,release,0.504,,0.109,0,0,2960288,45527,signoff run --release on the build of s05: SIGNOFF PASS at the release bars (main bench alone 28/30 and 19/20 mutants)
 e03,2026-12-23,cefe78f,eco,0.504,,0.109,0,,2960288,45519,change of release 1.2 made by ECO on release 1.1's routed layout: 49 cells added 55 removed 2 unloaded clock leaf buffers removed 0 resized 2 moved 175 nets routed again; ports pins outline unchanged; fill bound +0.274 ns; make eco in a clean clone 310 s
+s07,2026-12-23,d5a8463,signoff,0.504,,0.109,0,0,2960288,45519,make signoff on a clean checkout of release 1.2: rebuilt 1.0 and 1.1 from their commits and made the ECO; SIGNOFF PASS in all four modes with the kit's extra DRC rules; own checks pass; fill bound +0.274 ns
+s08,2026-12-23,d5a8463,release,0.504,,0.109,0,0,2960288,45519,signoff run --release on the build of s07: SIGNOFF PASS at the release bars (main bench alone 28/30 and 19/20 mutants)
