@@ -11,10 +11,10 @@ A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels eac
 | Release | Commit | What changed |
 |---|---|---|
 | 1.0 | 048056d | First signed-off release (runs s03, s04, [record](runs/release_1.0.rst)) |
-| 1.1 | edaf7df | Four RTL faults fixed (design review rows F1 to F4: code fetch during a run, length registers written below their count, `PPS_MISSING` on an accepted pulse, `spi_miso` after `spi_cs_n` rises), made by ECO on 1.0's routed layout ([run e02](runs/e02.rst)); hand-off SPEF, Liberty and SDF from the signed-off extraction, each corner with its own; fill timing bounded and every density kept 2 points inside its limits ([fill_timing](runs/fill_timing.rst)) |
+| 1.1 | edaf7df | Four RTL faults fixed (design review rows F1 to F4: code fetch during a run, length registers written below their count, `PPS_MISSING` on an accepted pulse, `spi_miso` after `spi_cs_n` rises), made by ECO on 1.0's routed layout ([run e02](runs/e02.rst)); hand-off SPEF, Liberty and SDF from the signed-off extraction, each corner with its own; fill timing bounded and every density kept 2 points inside its limits ([fill_timing](runs/fill_timing.rst)); runs s05, s06 ([record](runs/release_1.1.rst)) |
 | 1.2 | d5a8463 | Four RTL faults fixed (design review rows G1 to G4: the LMS step at large `MU_SHIFT`, the discipline loop winding up while the channels are stopped, the usable `DELAY` range, adaptation on samples held at `RX_RESET`), made by ECO on 1.1's routed layout ([run e03](runs/e03.rst)); every cell without a load removed and checked; the bench holds writes during a run to the interface's timing ([bench_write_timing](runs/bench_write_timing.rst)); records of s07 and s08 ([record](runs/release_1.2.rst)) |
 
-Each release's layout is the one before it with the change made by ECO. `make signoff` on release 1.2 therefore rebuilds release 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`, held to the sums of 1.0's release build), then release 1.1 from commit edaf7df into `build/base_1.1` on that build (`make base-layout-1.1`, held to the sums of 1.1's release build), and then makes the change of 1.2 (`make eco`). To rebuild an earlier release by itself, check out its commit (`git checkout 048056d` for 1.0, `git checkout edaf7df` for 1.1) and run `make signoff` there.
+Each release's layout is the one before it with the change made by ECO. `make signoff` on release 1.2 therefore rebuilds release 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`, held to the sums of 1.0's release build), then release 1.1 from commit edaf7df into `build/base_1.1` on that build (`make base-layout-1.1`, held to the sums of 1.1's release build), and then makes the change of 1.2 (`make eco`). To rebuild any release, check out its commit in a clone (`git checkout 048056d` for 1.0, `git checkout edaf7df` for 1.1, `git checkout d5a8463` for 1.2) and run `make signoff` there. Records and documents committed after d5a8463 (the memory test and scan shift records of 1.2's layout, the release record, the integration notes on `DELAY` and the memory test) change no file that the build reads.
 
 ## Targets and results
 
