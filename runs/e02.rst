@@ -91,7 +91,7 @@ Trials and faults found on the way
      - 0 of 26,384 register, macro and port inputs change, once the bond pads sit on the port nets (the clock ports' nets are of type CLOCK)
      - none
    * - A test change of one compare, then fault 1
-     - eqcheck proved the ECO netlist equal to the changed RTL in 7 s
+     - the equivalence tool proved the ECO netlist equal to the changed RTL in 7 s
      - none
    * - Legalization with the fill cells removed
      - 45 cells of 1.0 moved
