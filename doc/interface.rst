@@ -513,6 +513,12 @@ Resets
 
 After ``rst_n`` rises, the ``clk`` domain leaves reset within 3 cycles, the receive domain within 3 ``rx_clk`` cycles, and the first SPI frame may start 100 ns later. While ``RX_RESET`` is set or the receive FIFO is filling, ``clean_data`` carries 0, the canceller does not adapt, and ``RX_READY`` reads 0. In test mode every asynchronous reset comes straight from ``rst_n``, except the TAP's: ``jtag_trst_n`` alone resets the TAP, which is not on the scan chains.
 
-A reset of the receive domain alone leaves the canceller's coefficients and the delay buffer as they were. A run in progress continues through it. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so the last update comes from a sample that left the FIFO before the write took effect.
+A reset of the receive domain alone leaves the canceller's coefficients and the delay buffer as they were. A run in progress continues through it.
+
+The core side takes a receive sample from the FIFO at every ``clk`` edge that launches a Q word on ``dac_data``. The sample updates the coefficients and reaches the cleaned bus at the seventh ``clk`` edge after the one that took it. Let E be the ``clk`` edge at which ``RX_RESET`` takes effect, the fifth edge of its write (section SPI frame). The samples taken at the edges from E − 6 to E are dropped, so none of them updates a coefficient or reaches the cleaned bus. These are three samples when E launches an I word and four when it launches a Q word, and the last update comes from the sample taken at E − 7 or E − 8 respectively.
+
+A receive sample enters the FIFO at the rising edge of ``rx_clk`` after the one that captures its Q word, and the core side sees it from the second ``clk`` edge after that entry. When the entry falls close to a ``clk`` edge, the synchronizer can make this one edge later. Each take hands over the oldest sample that the core side sees. While the FIFO level is steady, ``RX_LEVEL`` reads the number L of samples that the core side sees in the cycle of a take, so the sample taken at an edge is the L-th newest of them.
+
+For a receive bus driven in step with the DAC bus, number the receive samples as the DAC samples, so that the I word of receive sample k goes onto ``rx_data`` at the first rising edge of ``rx_clk`` after the ``clk`` edge that launches the I word of DAC sample k, and let ``rx_clk`` run 2.5 ns behind ``clk``. The level is then steady and the last receive sample that updates the coefficients and reaches the cleaned bus is sample p − 6 − L, where p is the DAC sample whose I or Q word ``dac_data`` takes at E. L is 4 in this case once the FIFO has filled, and stays so until a slip.
 
 Stopping the channels (``RUN`` = 0, as for a memory test) leaves the discipline loop qualifying 1PPS and keeping its lock state, but accepted pulses do not update ``LOOP_INTEG`` or ``LOOP_CORR`` until the reference channel has given its first code epoch of the next run (plan, section Discipline loop).

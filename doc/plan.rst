@@ -170,7 +170,7 @@ The shifted terms lie between −4096 and 4094, so the step resolution is set by
    * - 12 to 15
      - 1 where the sum or difference is negative, else 0, so these settings act alike
 
-Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. As a measure of convergence, from reset, with a transmit signal of about 1,000 LSBs (one channel at full gain, ``DAC_SCALE`` 1), a tap-0 coefficient of +0.03125 or −0.03125 (2,048 LSBs, with an imaginary part of −512 or +512 LSBs) is learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within ±3 LSB, and at ``MU_SHIFT`` 4 within 100 samples, after which every cleaned sample lies within ±12 LSB. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps (5) and replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus. A sample whose error stage came before the write took effect completes its update. The tap line keeps the transmit samples that the dropped samples had taken in, so the first replicas after the FIFO has refilled use transmit samples from both sides of the reset, as around a slip.
+Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. As a measure of convergence, from reset, with a transmit signal of about 1,000 LSBs (one channel at full gain, ``DAC_SCALE`` 1), a tap-0 coefficient of +0.03125 or −0.03125 (2,048 LSBs, with an imaginary part of −512 or +512 LSBs) is learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within ±3 LSB, and at ``MU_SHIFT`` 4 within 100 samples, after which every cleaned sample lies within ±12 LSB. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps (5) and replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus. A sample whose error stage came before the write took effect completes its update. These are three or four samples, as Pseudolite beacon generator: interface, section Resets gives them. The tap line keeps the transmit samples that the dropped samples had taken in, so the first replicas after the FIFO has refilled use transmit samples from both sides of the reset, as around a slip.
 
 ``CANCEL_TAPS`` is 3. The first synthesis of the whole chip gave 35,190 logic cells with 3 taps, 38,133 with 4, 41,204 with 5 and 43,470 with 6 (buffers left out), so 3 taps come nearest the planned 32,000 cells. The record of that synthesis is in runs/.
 
