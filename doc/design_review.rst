@@ -122,3 +122,8 @@ The plan was read against the requirements by reviewers who had no part in writi
      - low
      - The core-side ``RX_RESET`` level reaches the canceller and clears the valid bits of its receive pipeline. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus (interface, section Resets).
      - ``resets``
+   * - H2
+     - ``CH_CTRL`` written from ``ENABLE`` 1 to 0 in a run, the last data bit taken at the edge that launches the I word of sample m. The interface gives n = m + 4, and the lengths follow it, but sample m + 4 still carried the channel and m + 5 was the first at zero. A channel register changed at the fifth edge of its write in either cycle of a sample, while ``ENABLE``, the sign (``CODE_SRC``, ``MSG_EN``), ``GOLD_TAPS`` and ``CARRIER_INC`` were taken in the second cycle of a sample, the lengths in the first cycle of the next and ``CODE_INC`` in the first cycle of the sample itself. ``CODE_INC`` was always one sample late, and in the case that the interface calls exact these fields gave m + 6 for one of the two edges.
+     - medium
+     - Channel registers change only at the edge that ends the first cycle of a sample, at the fourth or fifth edge of the write, and the code NCO adds ``CODE_INC`` in the second cycle, with the carrier NCO. Every field is in force from the sample that the table gives, and the interface says how each field acts from that sample, with ``GAIN``, ``RAMP_STEP`` and ``HOP_SEED`` taken per frame or per run (interface, section Channel writes during a run).
+     - ``field_timing``

@@ -355,7 +355,7 @@ Channel writes during a run
 
 While a run is in progress, a write to a channel register other than ``CARRIER_PHASE`` takes effect at the next sample (plan, section Runs). Below, that sample is called *n*.
 
-You can find *n* at the pins. Number the samples on the DAC bus from the first one of the run. The write is in force from the first sample whose I word ``dac_data`` takes 8 or more ``clk`` cycles after the ``clk`` edge that takes the rising ``spi_sclk`` edge of its last data bit (section SPI frame), which is 4 cycles after the channel register changes. The table gives *n* from the word that ``dac_data`` takes at that edge itself (on the matching rising edge of ``dac_clk``).
+You can find *n* at the pins. Number the samples on the DAC bus from the first one of the run. The write is in force from the first sample whose I word ``dac_data`` takes 8 or more ``clk`` cycles after the ``clk`` edge that takes the rising ``spi_sclk`` edge of its last data bit (section SPI frame). Channel registers change only at ``clk`` edges that launch a Q word on ``dac_data``. Counting the edge that takes the last bit as the first, a channel register therefore changes at the fourth or the fifth edge, whichever launches a Q word, 5 cycles before the I word of sample *n*. The table gives *n* from the word that ``dac_data`` takes at the edge that takes the last bit (on the matching rising edge of ``dac_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +368,34 @@ You can find *n* at the pins. Number the samples on the DAC bus from the first o
      - *m* + 5
 
 The Q word of sample *m* and the I word of sample *m* + 1 both give *m* + 5. A write whose last data bit comes in a cycle that ends with the launch of a Q word, and not just after that cycle's start, is therefore in force from exactly one sample, and any other write from one of two adjacent samples. The time from a write to the DAC bus is fixed by this, although the latency of the DAC bus from the start of a run is not part of the interface.
+
+This holds for every field of every channel register. A value in force from sample *n* is used for every quantity of sample *n* and for every step from sample *n* to *n* + 1 in the plan (Pseudolite beacon generator: plan, section Function), and the value before it for every earlier sample and step. The fields then act as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - A new value in force from sample *n*
+   * - ``ENABLE``
+     - Sample *n* is the first that is (0, 0) and not pulsing, or the first that is not held so.
+   * - ``CODE_SRC``, ``MSG_EN``, ``GOLD_TAPS``
+     - They give the chip and sign of sample *n*.
+   * - ``MEM_SEL``
+     - The memory code changes over as given below for a write with ``CODE_SRC`` = 1.
+   * - ``SLOTS_LOG2``
+     - It gives the pulse state of sample *n* and the slot count's step from *n* to *n* + 1.
+   * - ``CARRIER_INC``
+     - θ(*n* + 1) = θ(*n*) + ``CARRIER_INC`` + ``CARRIER_DELTA`` with the new value. θ(*n*) is not changed.
+   * - ``CODE_INC``
+     - φ(*n* + 1) = φ(*n*) + ``CODE_INC`` + ``CODE_DELTA`` with the new value, so it decides whether the chip advances at *n* + 1.
+   * - ``CODE_LEN``, ``SLOT_LEN``, ``SYM_EPOCHS``
+     - The length governs its count's step from *n* to *n* + 1, as below.
+   * - ``GAIN`` of channel *k*
+     - It is first used in the envelope frame that starts at sample *n* + 3 − *k* or the first one after it (plan, section Combiner and envelope).
+   * - ``RAMP_STEP``
+     - It is first used for the envelope index step from the frame that starts at sample *n* or the first one after it (plan, section Combiner and envelope).
+   * - ``HOP_SEED``
+     - No effect on the run in progress. The hopping register takes ``HOP_SEED`` only at sample 0 of a run.
 
 A write to a length register changes the length of the count in progress. A count below the new length runs on up to it. A count that is at or past the new length returns to 0 at its next step, just as after the last step of a full count, so the code epoch, slot, symbol or pass through the message ends at that step.
 

@@ -72,7 +72,7 @@ This section defines every transmitted and cleaned sample exactly. The reference
 Runs
 ~~~~
 
-Writing ``RUN`` = 1 starts a run. Sample 0 of the run is transmitted a fixed time after the write, which the channels use to encode their first interleaver block, and every channel starts from its programmed state at sample 0. Writing ``RUN`` = 0 stops the run, and the DAC bus then carries 0. Channel registers other than ``CARRIER_PHASE`` take effect at the next sample while a run is in progress. In what follows *n* counts the sample periods of a run from 0.
+Writing ``RUN`` = 1 starts a run. Sample 0 of the run is transmitted a fixed time after the write, which the channels use to encode their first interleaver block, and every channel starts from its programmed state at sample 0. Writing ``RUN`` = 0 stops the run, and the DAC bus then carries 0. Channel registers other than ``CARRIER_PHASE`` take effect at the next sample while a run is in progress. A value in force from sample *n* is used for every quantity of sample *n* and for every step from *n* to *n* + 1 below. Pseudolite beacon generator: interface, section Channel writes during a run, gives *n* for a write and the few fields that are taken less often. In what follows *n* counts the sample periods of a run from 0.
 
 Carrier NCO
 ~~~~~~~~~~~
@@ -114,13 +114,13 @@ With b(n) = chip xor symbol, the channel gives (I, Q) = (1 − 2b) · (COS(p), S
 Combiner and envelope
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ramp table is read in an eight-cycle frame: ch0, host, ch1, host, ch2, host, ch3, host. An envelope frame is four samples, and envelope frame m holds samples 4m to 4m + 3. Each channel k has an envelope index x_k, which is 0 in frame 0. For frame m ≥ 1, x_k(m) = min(255, x_k(m−1) + ``RAMP_STEP``) if channel k was pulsing at sample 4(m−1), else max(0, x_k(m−1) − ``RAMP_STEP``). The envelope of channel k in frame m is E_k = RAMP[x_k(m)].
+The ramp table is read in an eight-cycle frame: ch0, host, ch1, host, ch2, host, ch3, host. An envelope frame is four samples, and envelope frame m holds samples 4m to 4m + 3. Each channel k has an envelope index x_k, which is 0 in frame 0. For frame m ≥ 1, x_k(m) = min(255, x_k(m−1) + ``RAMP_STEP``) if channel k was pulsing at sample 4(m−1), else max(0, x_k(m−1) − ``RAMP_STEP``), with the ``RAMP_STEP`` in force at sample 4(m−1). The envelope of channel k in frame m is E_k = RAMP[x_k(m)].
 
-``GAIN`` is taken once per envelope frame, together with the envelope, so a change of ``GAIN`` takes effect within eight samples.
+``GAIN`` is taken once per envelope frame for each channel, a little after that channel's ramp read. The gain G_k(m) of channel k in frame m ≥ 1 is the ``GAIN`` in force at sample 4m − 3 + k, so a new value reaches channel 0 up to three samples later than channel 3. In frame 0 it is the ``GAIN`` at the start of the run.
 
-The transmit sample is, for I and alike for Q,
+The transmit sample in frame m is, for I and alike for Q,
 
-  DAC_I(n) = sat12((Σ_k I_k(n) · ``GAIN``_k · E_k) >>> (24 − ``DAC_SCALE``))
+  DAC_I(n) = sat12((Σ_k I_k(n) · G_k(m) · E_k) >>> (24 − ``DAC_SCALE``))
 
 The same sample is written into the delay buffer at the sample's write address, which advances by one each sample period.
 

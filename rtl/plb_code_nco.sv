@@ -21,12 +21,14 @@ module plb_code_nco (
   logic [13:0] chip_q;
   logic [13:0] chip_next;
 
-  // Step the code phase in two halves, increment first and correction second
+  // Step the code phase in two halves, correction first and increment second
   // The register is one bit wider than the phase. The first half drops the old
   // carry, and the second half's top bit is then the carry of phase plus step
-  // even when the signed correction is negative. Warm-up preloads the first
-  // half of sample 0's step.
-  assign addend   = phase ? {{9{code_delta[23]}}, code_delta} : {1'b0, code_inc};
+  // even when the signed correction is negative. The increment goes in the
+  // second cycle, where the carrier NCO takes its own, so that a channel write
+  // reaches both steps of the same sample. Warm-up preloads the first half of
+  // sample 0's step.
+  assign addend   = phase ? {1'b0, code_inc} : {{9{code_delta[23]}}, code_delta};
   assign code_sum = {phase && code_phase_q[32], code_phase_q[31:0]} + addend;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,7 +37,7 @@ module plb_code_nco (
     end else if (started) begin
       code_phase_q <= code_sum;
     end else begin
-      code_phase_q <= {1'b0, code_inc};
+      code_phase_q <= {{9{code_delta[23]}}, code_delta};
     end
   end
 

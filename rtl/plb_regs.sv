@@ -139,6 +139,7 @@ module plb_regs
   logic            access;
   logic            write_global;
   logic            write_channel;
+  logic            channel_hit;
   logic            sel_window;
   logic [1:0]      bus_channel;
 
@@ -215,7 +216,7 @@ module plb_regs
             we_q          <= bus_we;
             wdata_q       <= bus_wdata;
             sel_global_q  <= bus_addr[15:5] == '0;
-            sel_channel_q <= bus_addr[15:8] == '0 && bus_addr[7:4] >= 4'h2 && bus_addr[7:4] <= 4'h5;
+            sel_channel_q <= channel_hit;
             sel_coef_q    <= bus_addr[15:4] == 12'h008 && bus_addr[3:0] < 4'(2 * CANCEL_TAPS);
             sel_code_q    <= bus_addr[15:12] == 4'h1;
             sel_msg_q     <= bus_addr[15:10] == 6'b001000;
@@ -247,7 +248,15 @@ module plb_regs
 
   assign access        = bus_state_q == BUS_ACCESS;
   assign write_global  = access && we_q && sel_global_q;
-  assign write_channel = access && we_q && sel_channel_q;
+
+  // Write channel registers only at the end of phase 0
+  // A channel write lands at the end of the request's first cycle or of its
+  // access cycle, whichever ends phase 0, so that every unit sees it from
+  // the second cycle of one sample on. The first cycle decodes the bus
+  // itself, which holds address and data until the acknowledge.
+  assign channel_hit   = bus_addr[15:8] == '0 && bus_addr[7:4] >= 4'h2 && bus_addr[7:4] <= 4'h5;
+  assign write_channel = !phase_q && bus_we && channel_hit
+                         && (access || (bus_state_q == BUS_IDLE && bus_req && !ack_q));
   assign sel_window    = sel_code_q || sel_msg_q || sel_ramp_q;
 
   // Sample phase
@@ -389,49 +398,49 @@ module plb_regs
         cfg_q[k]           <= '0;
         cfg_q[k].gold_tap1 <= 4'd2;
         cfg_q[k].gold_tap2 <= 4'd6;
-      end else if (write_channel && channel_q == 2'(k)) begin
-        case (addr_q[3:0])
+      end else if (write_channel && bus_channel == 2'(k)) begin
+        case (bus_addr[3:0])
           OFFSET_CH_CTRL: begin
-            cfg_q[k].enable     <= wdata_q[0];
-            cfg_q[k].code_src   <= wdata_q[1];
-            cfg_q[k].mem_sel    <= wdata_q[3:2];
-            cfg_q[k].msg_en     <= wdata_q[4];
-            cfg_q[k].slots_log2 <= wdata_q[7:5];
+            cfg_q[k].enable     <= bus_wdata[0];
+            cfg_q[k].code_src   <= bus_wdata[1];
+            cfg_q[k].mem_sel    <= bus_wdata[3:2];
+            cfg_q[k].msg_en     <= bus_wdata[4];
+            cfg_q[k].slots_log2 <= bus_wdata[7:5];
           end
           OFFSET_CARRIER_INC: begin
-            cfg_q[k].carrier_inc <= wdata_q;
+            cfg_q[k].carrier_inc <= bus_wdata;
           end
           OFFSET_CARRIER_PHASE: begin
-            cfg_q[k].carrier_phase <= wdata_q;
+            cfg_q[k].carrier_phase <= bus_wdata;
           end
           OFFSET_CODE_INC: begin
-            cfg_q[k].code_inc <= wdata_q;
+            cfg_q[k].code_inc <= bus_wdata;
           end
           OFFSET_CODE_LEN: begin
-            cfg_q[k].code_len <= wdata_q[13:0];
+            cfg_q[k].code_len <= bus_wdata[13:0];
           end
           OFFSET_GOLD_TAPS: begin
-            cfg_q[k].gold_tap1 <= wdata_q[3:0];
-            cfg_q[k].gold_tap2 <= wdata_q[7:4];
+            cfg_q[k].gold_tap1 <= bus_wdata[3:0];
+            cfg_q[k].gold_tap2 <= bus_wdata[7:4];
           end
           OFFSET_SLOT_LEN: begin
-            cfg_q[k].slot_len <= wdata_q[15:0];
+            cfg_q[k].slot_len <= bus_wdata[15:0];
           end
           OFFSET_HOP_SEED: begin
-            cfg_q[k].hop_seed <= wdata_q[7:0];
+            cfg_q[k].hop_seed <= bus_wdata[7:0];
           end
           OFFSET_GAIN: begin
-            cfg_q[k].gain <= wdata_q[7:0];
+            cfg_q[k].gain <= bus_wdata[7:0];
           end
           OFFSET_RAMP_STEP: begin
-            cfg_q[k].ramp_step <= wdata_q[7:0];
+            cfg_q[k].ramp_step <= bus_wdata[7:0];
           end
           OFFSET_SYM_EPOCHS: begin
-            cfg_q[k].sym_epochs <= wdata_q[7:0];
+            cfg_q[k].sym_epochs <= bus_wdata[7:0];
           end
           OFFSET_MSG_CFG: begin
-            cfg_q[k].msg_base  <= wdata_q[6:0];
-            cfg_q[k].msg_words <= wdata_q[14:8];
+            cfg_q[k].msg_base  <= bus_wdata[6:0];
+            cfg_q[k].msg_words <= bus_wdata[14:8];
           end
           default: begin
           end
