@@ -394,6 +394,8 @@ This holds for every field of every channel register. A value in force from samp
      - It is first used in the envelope frame that starts at sample *n* + 3 − *k* or the first one after it (plan, section Combiner and envelope).
    * - ``RAMP_STEP``
      - It is first used for the envelope index step from the frame that starts at sample *n* or the first one after it (plan, section Combiner and envelope).
+   * - ``MSG_BASE``, ``MSG_WORDS``
+     - They govern the encoder's message word reads at sample *n* and later, as below.
    * - ``HOP_SEED``
      - No effect on the run in progress. The hopping register takes ``HOP_SEED`` only at sample 0 of a run.
 
@@ -416,9 +418,9 @@ A write to a length register changes the length of the count in progress. A coun
      - at each code epoch
    * - ``MSG_WORDS``
      - message word that the encoder reads
-     - after the last bit of the word has been encoded
+     - as the encoder reads the next word
 
-The encoder reads the four message words of an interleaver block while the block before it is sent, so a change of ``MSG_BASE`` or ``MSG_WORDS`` reaches the transmitted symbols one block later.
+The encoder reads each message word once, at its first bit, and encodes the whole word as read. It reads the four words of interleaver block *b* + 1 while block *b* is sent, at samples *s*, *s* + 128, *s* + 256 and *s* + 384, where *s* is the first sample of transmitted symbol 256 *b* (sample 0 for block 0, whose own words are read before sample 0). At each read the word count steps with the ``MSG_WORDS`` in force at that sample, and the word is read at ``MSG_BASE`` plus the count with the ``MSG_BASE`` in force at that sample. A change of ``MSG_BASE`` or ``MSG_WORDS`` in force from sample *n* therefore governs the reads at sample *n* and later and none before. It never mixes two words, and a block whose reads fall on both sides of *n* holds whole words of both settings.
 
 With ``CODE_SRC`` = 1, a write that changes ``MEM_SEL`` or ``CODE_LEN`` makes the channel read its code words again, because the code memory cannot deliver a word within one sample. The chip index follows the new ``CODE_LEN`` from sample *n*. From sample *n* + 3 on, every chip is the one that the new ``MEM_SEL`` and ``CODE_LEN`` give (plan, section Code NCO and chips), and the chips of samples *n* to *n* + 2 are not defined. This holds whatever the host does in the code memory window at the same time, because the channel's reads go first. A write that leaves both fields as they were, such as a write of ``CH_CTRL`` that changes ``MSG_EN`` alone, does not disturb the code.
 
@@ -466,7 +468,7 @@ Where two requests can meet on one address or resource, the outcome is as below.
      - The channel's read goes first and is never delayed. The SPI access waits for the next free cycle, at most 2 cycles. A word that the channel has already fetched is used as fetched, so a write reaches the code on the word's next pass. The order of an SPI write and a channel fetch of the same word is otherwise free.
    * - Message memory of a channel
      - SPI window and the channel's message reads, interleaver writes and symbol reads
-     - The channel goes first. The SPI access waits for a free cycle, at most 2 cycles while the channel encodes and at most 1 otherwise. An SPI write into the interleaver words (128 to 143) while ``MSG_EN`` is set changes transmitted symbols, and its order against the encoder is free.
+     - The channel goes first. The SPI access waits for a free cycle, at most 2 cycles while the channel encodes and at most 1 otherwise. An SPI write into the message word that the encoder reads at sample *r* (section Channel writes during a run) is sent whole in either case. It is used by that read if the same write to a channel register would be in force from sample *r* − 2 or earlier, and not used if it would be in force from *r* or later, and the word then takes it at its next read. For a write that would be in force from *r* − 1 the order is free. An SPI write into the interleaver words (128 to 143) while ``MSG_EN`` is set changes transmitted symbols, and its order against the encoder is free.
    * - Ramp table
      - SPI window and the four channels' envelope reads
      - Eight-cycle frame: ch0, host, ch1, host, ch2, host, ch3, host. A host access waits at most one cycle. A write is used by the next channel read of that word.

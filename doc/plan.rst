@@ -100,7 +100,7 @@ Chips are counted into slots of ``SLOT_LEN`` chips, independent of code epochs, 
 Message, encoder and interleaver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Message bit t is bit 31 − (t mod 32) of message word ``MSG_BASE`` + ((t div 32) mod ``MSG_WORDS``). The encoder starts with zeros in its six delay stages at sample 0 and emits two symbols per bit, first u(t) xor u(t−1) xor u(t−2) xor u(t−3) xor u(t−6) (generator 171 octal) and then u(t) xor u(t−2) xor u(t−3) xor u(t−5) xor u(t−6) (133 octal). Encoded symbol number s is therefore bit s mod 2 of the pair for bit s div 2.
+Message bit t is bit 31 − (t mod 32) of message word ``MSG_BASE`` + ((t div 32) mod ``MSG_WORDS``). The encoder reads each message word once, at its first bit, so every word is sent whole even when ``MSG_CFG`` or the word itself is written during a run. Pseudolite beacon generator: interface, section Channel writes during a run, gives the sample of each read. The encoder starts with zeros in its six delay stages at sample 0 and emits two symbols per bit, first u(t) xor u(t−1) xor u(t−2) xor u(t−3) xor u(t−6) (generator 171 octal) and then u(t) xor u(t−2) xor u(t−3) xor u(t−5) xor u(t−6) (133 octal). Encoded symbol number s is therefore bit s mod 2 of the pair for bit s div 2.
 
 Symbols are interleaved in blocks of 256, written by rows of 16 and read by columns. Transmitted symbol i of the run, with block b = i div 256 and j = i mod 256, is encoded symbol 256 · b + 16 · (j mod 16) + j div 16. Within an interleaver block in memory, encoded symbol s of the block is bit s mod 32 of word s div 32, with blocks at words 128 and 136 in turn.
 

@@ -21,6 +21,10 @@ module plb_encoder (
   logic        encoding_q;
   logic        buffer_q;
   logic [6:0]  word_q;
+  logic        word_clk;
+  logic [30:0] word_bits_q;
+  logic        word_first;
+  logic [6:0]  word_read;
   logic        shift_clk;
   logic        capture;
   logic        message_bit;
@@ -55,30 +59,52 @@ module plb_encoder (
     end
   end
 
-  // Read the message word in cycle 0, take the bit in cycle 1, write in cycle 2
+  // Read each message word once, in cycle 0 of its first bit
+  // Take the bit in cycle 1 and write symbols in cycle 2.
+  assign word_first  = position_q[7:3] == 5'd0;
   assign capture     = encoding_q && (position_q[2:0] == 3'd1);
-  assign read_req    = encoding_q && (position_q[2:0] == 3'd0);
+  assign read_req    = encoding_q && (position_q[2:0] == 3'd0) && word_first;
   assign write_req   = encoding_q && (position_q[2:0] == 3'd2) && (&position_q[6:3]);
-  assign memory_addr = read_req ? {1'b0, message_base + word_q} : {4'b1000, buffer_q, position_q[9:7]};
+  assign memory_addr = read_req ? {1'b0, message_base + word_read} : {4'b1000, buffer_q, position_q[9:7]};
 
-  // Step the message word after its last bit, 0 acting as 128
+  // Step the message word at its read, 0 acting as 128
   // The compare is one bit wider, so that a count left at or past a shortened
-  // length returns to word 0 at its next step.
+  // length returns to word 0 at its next step. A run starts the count at 127,
+  // which always steps to word 0.
   assign word_next = word_q + 7'd1;
   assign word_last = (8'(word_q) + 8'd1 >= {message_words == 7'd0, message_words});
+  assign word_read = word_last ? 7'd0 : word_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_q <= '0;
     end else if (run_start) begin
-      word_q <= '0;
-    end else if (capture && (&position_q[7:3])) begin
-      word_q <= word_last ? 7'd0 : word_next;
+      word_q <= 7'h7F;
+    end else if (read_req) begin
+      word_q <= word_read;
+    end
+  end
+
+  // Hold the word for its later bits
+  // The macro's output cannot serve them, because symbol reads and the host
+  // use the port between the encoder's reads.
+  plb_clock_gate u_word_gate (
+    .clk      (clk),
+    .enable   (capture && word_first),
+    .scan_en  (scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_bits_q <= '0;
+    end else begin
+      word_bits_q <= memory_rdata[30:0];
     end
   end
 
   // Encode one bit into a symbol pair
-  assign message_bit   = memory_rdata[~position_q[7:3]];
+  assign message_bit   = word_first ? memory_rdata[31] : word_bits_q[~position_q[7:3]];
   assign first_symbol  = message_bit ^ delay_q[0] ^ delay_q[1] ^ delay_q[2] ^ delay_q[5];
   assign second_symbol = message_bit ^ delay_q[1] ^ delay_q[2] ^ delay_q[4] ^ delay_q[5];
 
