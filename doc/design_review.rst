@@ -132,3 +132,8 @@ The plan was read against the requirements by reviewers who had no part in writi
      - medium
      - Channel registers change only at the edge that ends the first cycle of a sample, at the fourth or fifth edge of the write, and the code NCO adds ``CODE_INC`` in the second cycle, with the carrier NCO. Every field is in force from the sample that the table gives, and the interface says how each field acts from that sample, with ``GAIN``, ``RAMP_STEP`` and ``HOP_SEED`` taken per frame or per run (interface, section Channel writes during a run).
      - ``field_timing``
+   * - H3
+     - Locked with ``LOOP_EN`` = 1 and ``REF_CH`` = 0, ``REF_CH`` written to 1 during a run just after an epoch of channel 1, with the next 1PPS pulse before channel 1's next epoch. The count since the reference epoch ran on from channel 0's last epoch, so the pulse was measured against channel 0 and updated ``LOOP_ERR`` and both terms with an error of thousands of cycles.
+     - medium
+     - A write that changes ``REF_CH`` clears the reference epoch at the edge at which the new value takes effect, and it is valid again from the new channel's first code epoch. A pulse without a valid reference epoch is accepted but leaves ``LOOP_ERR``, ``LOOP_INTEG`` and ``LOOP_CORR`` as they are, as at a restart. A write of the same ``REF_CH`` changes nothing (plan, section Discipline loop).
+     - ``pps``

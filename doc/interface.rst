@@ -284,7 +284,7 @@ Global registers
      - ``LOOP_INTEG``
      - RW
      - 0
-     - Integral term of the loop, signed, in units of 2^-40; held while ``RUN`` is 0 and until the reference channel's first code epoch of a run
+     - Integral term of the loop, signed, in units of 2^-40; held while ``RUN`` is 0 and until the reference channel's first code epoch of a run or after a change of ``REF_CH`` (plan, section Discipline loop)
    * - ``0x0010``
      - ``LOOP_CORR``
      - RO

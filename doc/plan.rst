@@ -190,7 +190,7 @@ Each accepted pulse sets the expected second to its time plus ``SEC_CYCLES``. It
 
 In holdover and in acquisition the correction is the integral term alone, corr = integ, so a phase error at the last pulse does not become a lasting frequency error. With ``LOOP_EN`` = 0, corr = integ and pulses do not update it.
 
-The phase error needs a reference epoch of the run in progress. The reference epoch is valid from the reference channel's first code epoch after ``RUN`` is set until ``RUN`` is cleared, both as the channels take ``RUN`` at a sample boundary. A pulse whose rising edge finds no valid reference epoch (``RUN`` = 0, or a run that has not yet given its first reference epoch) updates neither term, so integ and corr keep their values, and ``LOOP_ERR`` keeps the last measured error. It still counts as accepted for the window, the expected second, the local second and the lock state. A stopped run therefore leaves the loop locked and its correction unchanged, and the first pulse after the first epoch of the next run updates the loop as usual.
+The phase error needs a reference epoch of the run in progress. The reference epoch is valid from the reference channel's first code epoch after ``RUN`` is set until ``RUN`` is cleared, both as the channels take ``RUN`` at a sample boundary. A write that changes ``REF_CH`` makes it not valid from the ``clk`` edge at which the new value takes effect until the new reference channel's first code epoch after that edge, so no pulse is measured against one channel's epoch while another is the reference. A write that leaves ``REF_CH`` as it was, such as one that changes only ``KP_SHIFT``, does not affect it. A pulse whose rising edge finds no valid reference epoch (``RUN`` = 0, a run that has not yet given its first reference epoch, or a new ``REF_CH`` whose channel has not yet given one) updates neither term, so integ and corr keep their values, and ``LOOP_ERR`` keeps the last measured error. It still counts as accepted for the window, the expected second, the local second and the lock state. A stopped run therefore leaves the loop locked and its correction unchanged, and the first pulse after the first epoch of the next run updates the loop as usual.
 
 The correction is a fractional frequency offset in units of 2^-40. Every time it changes, one shared sequential multiplier scales it to each NCO's own increment: ``CARRIER_DELTA`` = (``CARRIER_INC`` · corr) >>> 40 and ``CODE_DELTA`` = (``CODE_INC`` · corr) >>> 40, with the increments unsigned. All eight deltas take effect together, within 400 cycles of the change. A channel on a slower code therefore gets a proportionally smaller correction.
 

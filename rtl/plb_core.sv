@@ -75,6 +75,7 @@ module plb_core
   logic [17:0]     coef [2*CANCEL_TAPS];
   logic            loop_en;
   logic [1:0]      ref_ch;
+  logic            ref_ch_change;
   logic [4:0]      kp_shift;
   logic [4:0]      ki_shift;
   logic [31:0]     sec_cycles;
@@ -215,6 +216,7 @@ module plb_core
     .coef            (coef),
     .loop_en         (loop_en),
     .ref_ch          (ref_ch),
+    .ref_ch_change   (ref_ch_change),
     .kp_shift        (kp_shift),
     .ki_shift        (ki_shift),
     .sec_cycles      (sec_cycles),
@@ -427,6 +429,7 @@ module plb_core
     .epoch           (epoch),
     .loop_en         (loop_en),
     .ref_ch          (ref_ch),
+    .ref_ch_change   (ref_ch_change),
     .kp_shift        (kp_shift),
     .ki_shift        (ki_shift),
     .sec_cycles      (sec_cycles),

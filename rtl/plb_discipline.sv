@@ -7,6 +7,7 @@ module plb_discipline (
   input  logic        epoch [4],
   input  logic        loop_en,
   input  logic [1:0]  ref_ch,
+  input  logic        ref_ch_change,
   input  logic [4:0]  kp_shift,
   input  logic [4:0]  ki_shift,
   input  logic [31:0] sec_cycles,
@@ -199,9 +200,11 @@ module plb_discipline (
   // Time since the reference channel's last code epoch
   // A count of 0 marks the reference epoch as not valid. The count holds at 0
   // while run is 0 and until the first epoch of the run. A channel can still
-  // give an epoch in the cycle after run falls, and run masks it.
+  // give an epoch in the cycle after run falls, and run masks it. A change of
+  // REF_CH clears the count in the first cycle of the new channel, so that the
+  // old channel's epoch is never used against it.
   assign epoch_now   = epoch[ref_ch];
-  assign epoch_valid = run && (epoch_now || (since_epoch_q != '0));
+  assign epoch_valid = run && (epoch_now || ((since_epoch_q != '0) && !ref_ch_change));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,6 +213,8 @@ module plb_discipline (
       since_epoch_q <= '0;
     end else if (epoch_now) begin
       since_epoch_q <= 32'd1;
+    end else if (ref_ch_change) begin
+      since_epoch_q <= '0;
     end else if ((since_epoch_q != '0) && (since_epoch_q != 32'hFFFF_FFFF)) begin
       since_epoch_q <= since_epoch_q + 32'd1;
     end

@@ -52,6 +52,7 @@ module plb_regs
   // Discipline loop
   output logic            loop_en,
   output logic [1:0]      ref_ch,
+  output logic            ref_ch_change,
   output logic [4:0]      kp_shift,
   output logic [4:0]      ki_shift,
   output logic [31:0]     sec_cycles,
@@ -185,6 +186,7 @@ module plb_regs
   logic            coef_write_q;
   logic            integ_write_q;
   logic            reject_clear_q;
+  logic            ref_ch_change_q;
   logic            irq_q;
   channel_config_t cfg_q [4];
   logic [4:0]      status_events;
@@ -379,15 +381,19 @@ module plb_regs
   end
 
   // Write strobes to the canceller and the discipline loop
+  // The REF_CH strobe comes in the first cycle of the new value, and only for
+  // a write that changes it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_write_q   <= 1'b0;
-      integ_write_q  <= 1'b0;
-      reject_clear_q <= 1'b0;
+      coef_write_q    <= 1'b0;
+      integ_write_q   <= 1'b0;
+      reject_clear_q  <= 1'b0;
+      ref_ch_change_q <= 1'b0;
     end else begin
-      coef_write_q   <= access && we_q && sel_coef_q;
-      integ_write_q  <= write_global && addr_q[4:0] == ADDR_LOOP_INTEG;
-      reject_clear_q <= write_global && addr_q[4:0] == ADDR_REJECT_COUNT;
+      coef_write_q    <= access && we_q && sel_coef_q;
+      integ_write_q   <= write_global && addr_q[4:0] == ADDR_LOOP_INTEG;
+      reject_clear_q  <= write_global && addr_q[4:0] == ADDR_REJECT_COUNT;
+      ref_ch_change_q <= write_global && addr_q[4:0] == ADDR_DSC_CTRL && wdata_q[1:0] != ref_ch_q;
     end
   end
 
@@ -697,6 +703,7 @@ module plb_regs
   assign coef_write_data  = wdata_q[17:0];
   assign loop_en          = loop_en_q;
   assign ref_ch           = ref_ch_q;
+  assign ref_ch_change    = ref_ch_change_q;
   assign kp_shift         = kp_shift_q;
   assign ki_shift         = ki_shift_q;
   assign sec_cycles       = sec_cycles_q;
