@@ -190,7 +190,7 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises.
      - further words to address + 1, + 2, ...
      - byte 7 carries data bits 7 to 0, then further words from address + 1, ...
 
-A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` after it. When the two edges come close together, with the ``spi_sclk`` edge just before or just after a ``clk`` edge, it can take it at that ``clk`` edge or at the next one. Counting the ``clk`` edge that takes it as the first, the register holds the written value from the fifth edge on. A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
+A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` after it. When the two edges come close together, with the ``spi_sclk`` edge just before or just after a ``clk`` edge, it can take it at that ``clk`` edge or at the next one. Counting the ``clk`` edge that takes it as the first, the register holds the written value from the fifth edge on, and a channel register from the fourth or fifth (section Channel writes during a run). A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
 
 A frame is accepted only if ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. A frame in progress when ``rst_n`` falls is lost, and the port waits for ``spi_cs_n`` to rise before it accepts another.
 
