@@ -190,7 +190,7 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises.
      - further words to address + 1, + 2, ...
      - byte 7 carries data bits 7 to 0, then further words from address + 1, ...
 
-A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` after it. When the two edges come close together, with the ``spi_sclk`` edge just before or just after a ``clk`` edge, it can take it at that ``clk`` edge or at the next one. Counting the ``clk`` edge that takes it as the first, the register holds the written value from the fifth edge on. A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
+A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` after it. When the two edges come close together, with the ``spi_sclk`` edge just before or just after a ``clk`` edge, it can take it at that ``clk`` edge or at the next one. Counting the ``clk`` edge that takes it as the first, the register holds the written value from the fifth edge on, and a channel register from the fourth or fifth (section Channel writes during a run). A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
 
 A frame is accepted only if ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. A frame in progress when ``rst_n`` falls is lost, and the port waits for ``spi_cs_n`` to rise before it accepts another.
 
@@ -284,7 +284,7 @@ Global registers
      - ``LOOP_INTEG``
      - RW
      - 0
-     - Integral term of the loop, signed, in units of 2^-40; held while ``RUN`` is 0 and until the reference channel's first code epoch of a run
+     - Integral term of the loop, signed, in units of 2^-40; held while ``RUN`` is 0 and until the reference channel's first code epoch of a run or after a change of ``REF_CH`` (plan, section Discipline loop)
    * - ``0x0010``
      - ``LOOP_CORR``
      - RO
@@ -355,7 +355,7 @@ Channel writes during a run
 
 While a run is in progress, a write to a channel register other than ``CARRIER_PHASE`` takes effect at the next sample (plan, section Runs). Below, that sample is called *n*.
 
-You can find *n* at the pins. Number the samples on the DAC bus from the first one of the run. The write is in force from the first sample whose I word ``dac_data`` takes 8 or more ``clk`` cycles after the ``clk`` edge that takes the rising ``spi_sclk`` edge of its last data bit (section SPI frame), which is 4 cycles after the channel register changes. The table gives *n* from the word that ``dac_data`` takes at that edge itself (on the matching rising edge of ``dac_clk``).
+You can find *n* at the pins. Number the samples on the DAC bus from the first one of the run. The write is in force from the first sample whose I word ``dac_data`` takes 8 or more ``clk`` cycles after the ``clk`` edge that takes the rising ``spi_sclk`` edge of its last data bit (section SPI frame). Channel registers change only at ``clk`` edges that launch a Q word on ``dac_data``. Counting the edge that takes the last bit as the first, a channel register therefore changes at the fourth or the fifth edge, whichever launches a Q word, 5 cycles before the I word of sample *n*. The table gives *n* from the word that ``dac_data`` takes at the edge that takes the last bit (on the matching rising edge of ``dac_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +368,36 @@ You can find *n* at the pins. Number the samples on the DAC bus from the first o
      - *m* + 5
 
 The Q word of sample *m* and the I word of sample *m* + 1 both give *m* + 5. A write whose last data bit comes in a cycle that ends with the launch of a Q word, and not just after that cycle's start, is therefore in force from exactly one sample, and any other write from one of two adjacent samples. The time from a write to the DAC bus is fixed by this, although the latency of the DAC bus from the start of a run is not part of the interface.
+
+This holds for every field of every channel register. A value in force from sample *n* is used for every quantity of sample *n* and for every step from sample *n* to *n* + 1 in the plan (Pseudolite beacon generator: plan, section Function), and the value before it for every earlier sample and step. The fields then act as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - A new value in force from sample *n*
+   * - ``ENABLE``
+     - Sample *n* is the first that is (0, 0) and not pulsing, or the first that is not held so.
+   * - ``CODE_SRC``, ``MSG_EN``, ``GOLD_TAPS``
+     - They give the chip and sign of sample *n*.
+   * - ``MEM_SEL``
+     - The memory code changes over as given below for a write with ``CODE_SRC`` = 1.
+   * - ``SLOTS_LOG2``
+     - It gives the pulse state of sample *n* and the slot count's step from *n* to *n* + 1.
+   * - ``CARRIER_INC``
+     - θ(*n* + 1) = θ(*n*) + ``CARRIER_INC`` + ``CARRIER_DELTA`` with the new value. θ(*n*) is not changed.
+   * - ``CODE_INC``
+     - φ(*n* + 1) = φ(*n*) + ``CODE_INC`` + ``CODE_DELTA`` with the new value, so it decides whether the chip advances at *n* + 1.
+   * - ``CODE_LEN``, ``SLOT_LEN``, ``SYM_EPOCHS``
+     - The length governs its count's step from *n* to *n* + 1, as below.
+   * - ``GAIN`` of channel *k*
+     - It is first used in the envelope frame that starts at sample *n* + 3 − *k* or the first one after it (plan, section Combiner and envelope).
+   * - ``RAMP_STEP``
+     - It is first used for the envelope index step from the frame that starts at sample *n* or the first one after it (plan, section Combiner and envelope).
+   * - ``MSG_BASE``, ``MSG_WORDS``
+     - They govern the encoder's message word reads at sample *n* and later, as below.
+   * - ``HOP_SEED``
+     - No effect on the run in progress. The hopping register takes ``HOP_SEED`` only at sample 0 of a run.
 
 A write to a length register changes the length of the count in progress. A count below the new length runs on up to it. A count that is at or past the new length returns to 0 at its next step, just as after the last step of a full count, so the code epoch, slot, symbol or pass through the message ends at that step.
 
@@ -388,9 +418,9 @@ A write to a length register changes the length of the count in progress. A coun
      - at each code epoch
    * - ``MSG_WORDS``
      - message word that the encoder reads
-     - after the last bit of the word has been encoded
+     - as the encoder reads the next word
 
-The encoder reads the four message words of an interleaver block while the block before it is sent, so a change of ``MSG_BASE`` or ``MSG_WORDS`` reaches the transmitted symbols one block later.
+The encoder reads each message word once, at its first bit, and encodes the whole word as read. It reads the four words of interleaver block *b* + 1 while block *b* is sent, at samples *s*, *s* + 128, *s* + 256 and *s* + 384, where *s* is the first sample of transmitted symbol 256 *b* (sample 0 for block 0, whose own words are read before sample 0). At each read the word count steps with the ``MSG_WORDS`` in force at that sample, and the word is read at ``MSG_BASE`` plus the count with the ``MSG_BASE`` in force at that sample. A change of ``MSG_BASE`` or ``MSG_WORDS`` in force from sample *n* therefore governs the reads at sample *n* and later and none before. It never mixes two words, and a block whose reads fall on both sides of *n* holds whole words of both settings.
 
 With ``CODE_SRC`` = 1, a write that changes ``MEM_SEL`` or ``CODE_LEN`` makes the channel read its code words again, because the code memory cannot deliver a word within one sample. The chip index follows the new ``CODE_LEN`` from sample *n*. From sample *n* + 3 on, every chip is the one that the new ``MEM_SEL`` and ``CODE_LEN`` give (plan, section Code NCO and chips), and the chips of samples *n* to *n* + 2 are not defined. This holds whatever the host does in the code memory window at the same time, because the channel's reads go first. A write that leaves both fields as they were, such as a write of ``CH_CTRL`` that changes ``MSG_EN`` alone, does not disturb the code.
 
@@ -438,7 +468,7 @@ Where two requests can meet on one address or resource, the outcome is as below.
      - The channel's read goes first and is never delayed. The SPI access waits for the next free cycle, at most 2 cycles. A word that the channel has already fetched is used as fetched, so a write reaches the code on the word's next pass. The order of an SPI write and a channel fetch of the same word is otherwise free.
    * - Message memory of a channel
      - SPI window and the channel's message reads, interleaver writes and symbol reads
-     - The channel goes first. The SPI access waits for a free cycle, at most 2 cycles while the channel encodes and at most 1 otherwise. An SPI write into the interleaver words (128 to 143) while ``MSG_EN`` is set changes transmitted symbols, and its order against the encoder is free.
+     - The channel goes first. The SPI access waits for a free cycle, at most 2 cycles while the channel encodes and at most 1 otherwise. An SPI write into the message word that the encoder reads at sample *r* (section Channel writes during a run) is sent whole in either case. It is used by that read if the same write to a channel register would be in force from sample *r* − 2 or earlier, and not used if it would be in force from *r* or later, and the word then takes it at its next read. For a write that would be in force from *r* − 1 the order is free. An SPI write into the interleaver words (128 to 143) while ``MSG_EN`` is set changes transmitted symbols, and its order against the encoder is free.
    * - Ramp table
      - SPI window and the four channels' envelope reads
      - Eight-cycle frame: ch0, host, ch1, host, ch2, host, ch3, host. A host access waits at most one cycle. A write is used by the next channel read of that word.
@@ -513,6 +543,12 @@ Resets
 
 After ``rst_n`` rises, the ``clk`` domain leaves reset within 3 cycles, the receive domain within 3 ``rx_clk`` cycles, and the first SPI frame may start 100 ns later. While ``RX_RESET`` is set or the receive FIFO is filling, ``clean_data`` carries 0, the canceller does not adapt, and ``RX_READY`` reads 0. In test mode every asynchronous reset comes straight from ``rst_n``, except the TAP's: ``jtag_trst_n`` alone resets the TAP, which is not on the scan chains.
 
-A reset of the receive domain alone leaves the canceller's coefficients and the delay buffer as they were. A run in progress continues through it. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so the last update comes from a sample that left the FIFO before the write took effect.
+A reset of the receive domain alone leaves the canceller's coefficients and the delay buffer as they were. A run in progress continues through it.
+
+The core side takes a receive sample from the FIFO at every ``clk`` edge that launches a Q word on ``dac_data``. The sample updates the coefficients and reaches the cleaned bus at the seventh ``clk`` edge after the one that took it. Let E be the ``clk`` edge at which ``RX_RESET`` takes effect, the fifth edge of its write (section SPI frame). The samples taken at the edges from E − 6 to E are dropped, so none of them updates a coefficient or reaches the cleaned bus. These are three samples when E launches an I word and four when it launches a Q word, and the last update comes from the sample taken at E − 7 or E − 8 respectively.
+
+A receive sample enters the FIFO at the rising edge of ``rx_clk`` after the one that captures its Q word, and the core side sees it from the second ``clk`` edge after that entry. When the entry falls close to a ``clk`` edge, the synchronizer can make this one edge later. Each take hands over the oldest sample that the core side sees. While the FIFO level is steady, ``RX_LEVEL`` reads the number L of samples that the core side sees in the cycle of a take, so the sample taken at an edge is the L-th newest of them.
+
+For a receive bus driven in step with the DAC bus, number the receive samples as the DAC samples, so that the I word of receive sample k goes onto ``rx_data`` at the first rising edge of ``rx_clk`` after the ``clk`` edge that launches the I word of DAC sample k, and let ``rx_clk`` run 2.5 ns behind ``clk``. The level is then steady and the last receive sample that updates the coefficients and reaches the cleaned bus is sample p − 6 − L, where p is the DAC sample whose I or Q word ``dac_data`` takes at E. L is 4 in this case once the FIFO has filled, and stays so until a slip.
 
 Stopping the channels (``RUN`` = 0, as for a memory test) leaves the discipline loop qualifying 1PPS and keeping its lock state, but accepted pulses do not update ``LOOP_INTEG`` or ``LOOP_CORR`` until the reference channel has given its first code epoch of the next run (plan, section Discipline loop).

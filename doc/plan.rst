@@ -72,7 +72,7 @@ This section defines every transmitted and cleaned sample exactly. The reference
 Runs
 ~~~~
 
-Writing ``RUN`` = 1 starts a run. Sample 0 of the run is transmitted a fixed time after the write, which the channels use to encode their first interleaver block, and every channel starts from its programmed state at sample 0. Writing ``RUN`` = 0 stops the run, and the DAC bus then carries 0. Channel registers other than ``CARRIER_PHASE`` take effect at the next sample while a run is in progress. In what follows *n* counts the sample periods of a run from 0.
+Writing ``RUN`` = 1 starts a run. Sample 0 of the run is transmitted a fixed time after the write, which the channels use to encode their first interleaver block, and every channel starts from its programmed state at sample 0. Writing ``RUN`` = 0 stops the run, and the DAC bus then carries 0. Channel registers other than ``CARRIER_PHASE`` take effect at the next sample while a run is in progress. A value in force from sample *n* is used for every quantity of sample *n* and for every step from *n* to *n* + 1 below. Pseudolite beacon generator: interface, section Channel writes during a run, gives *n* for a write and the few fields that are taken less often. In what follows *n* counts the sample periods of a run from 0.
 
 Carrier NCO
 ~~~~~~~~~~~
@@ -100,7 +100,7 @@ Chips are counted into slots of ``SLOT_LEN`` chips, independent of code epochs, 
 Message, encoder and interleaver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Message bit t is bit 31 − (t mod 32) of message word ``MSG_BASE`` + ((t div 32) mod ``MSG_WORDS``). The encoder starts with zeros in its six delay stages at sample 0 and emits two symbols per bit, first u(t) xor u(t−1) xor u(t−2) xor u(t−3) xor u(t−6) (generator 171 octal) and then u(t) xor u(t−2) xor u(t−3) xor u(t−5) xor u(t−6) (133 octal). Encoded symbol number s is therefore bit s mod 2 of the pair for bit s div 2.
+Message bit t is bit 31 − (t mod 32) of message word ``MSG_BASE`` + ((t div 32) mod ``MSG_WORDS``). The encoder reads each message word once, at its first bit, so every word is sent whole even when ``MSG_CFG`` or the word itself is written during a run. Pseudolite beacon generator: interface, section Channel writes during a run, gives the sample of each read. The encoder starts with zeros in its six delay stages at sample 0 and emits two symbols per bit, first u(t) xor u(t−1) xor u(t−2) xor u(t−3) xor u(t−6) (generator 171 octal) and then u(t) xor u(t−2) xor u(t−3) xor u(t−5) xor u(t−6) (133 octal). Encoded symbol number s is therefore bit s mod 2 of the pair for bit s div 2.
 
 Symbols are interleaved in blocks of 256, written by rows of 16 and read by columns. Transmitted symbol i of the run, with block b = i div 256 and j = i mod 256, is encoded symbol 256 · b + 16 · (j mod 16) + j div 16. Within an interleaver block in memory, encoded symbol s of the block is bit s mod 32 of word s div 32, with blocks at words 128 and 136 in turn.
 
@@ -114,13 +114,13 @@ With b(n) = chip xor symbol, the channel gives (I, Q) = (1 − 2b) · (COS(p), S
 Combiner and envelope
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ramp table is read in an eight-cycle frame: ch0, host, ch1, host, ch2, host, ch3, host. An envelope frame is four samples, and envelope frame m holds samples 4m to 4m + 3. Each channel k has an envelope index x_k, which is 0 in frame 0. For frame m ≥ 1, x_k(m) = min(255, x_k(m−1) + ``RAMP_STEP``) if channel k was pulsing at sample 4(m−1), else max(0, x_k(m−1) − ``RAMP_STEP``). The envelope of channel k in frame m is E_k = RAMP[x_k(m)].
+The ramp table is read in an eight-cycle frame: ch0, host, ch1, host, ch2, host, ch3, host. An envelope frame is four samples, and envelope frame m holds samples 4m to 4m + 3. Each channel k has an envelope index x_k, which is 0 in frame 0. For frame m ≥ 1, x_k(m) = min(255, x_k(m−1) + ``RAMP_STEP``) if channel k was pulsing at sample 4(m−1), else max(0, x_k(m−1) − ``RAMP_STEP``), with the ``RAMP_STEP`` in force at sample 4(m−1). The envelope of channel k in frame m is E_k = RAMP[x_k(m)].
 
-``GAIN`` is taken once per envelope frame, together with the envelope, so a change of ``GAIN`` takes effect within eight samples.
+``GAIN`` is taken once per envelope frame for each channel, a little after that channel's ramp read. The gain G_k(m) of channel k in frame m ≥ 1 is the ``GAIN`` in force at sample 4m − 3 + k, so a new value reaches channel 0 up to three samples later than channel 3. In frame 0 it is the ``GAIN`` at the start of the run.
 
-The transmit sample is, for I and alike for Q,
+The transmit sample in frame m is, for I and alike for Q,
 
-  DAC_I(n) = sat12((Σ_k I_k(n) · ``GAIN``_k · E_k) >>> (24 − ``DAC_SCALE``))
+  DAC_I(n) = sat12((Σ_k I_k(n) · G_k(m) · E_k) >>> (24 − ``DAC_SCALE``))
 
 The same sample is written into the delay buffer at the sample's write address, which advances by one each sample period.
 
@@ -170,7 +170,7 @@ The shifted terms lie between −4096 and 4094, so the step resolution is set by
    * - 12 to 15
      - 1 where the sum or difference is negative, else 0, so these settings act alike
 
-Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. As a measure of convergence, from reset, with a transmit signal of about 1,000 LSBs (one channel at full gain, ``DAC_SCALE`` 1), a tap-0 coefficient of +0.03125 or −0.03125 (2,048 LSBs, with an imaginary part of −512 or +512 LSBs) is learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within ±3 LSB, and at ``MU_SHIFT`` 4 within 100 samples, after which every cleaned sample lies within ±12 LSB. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps (5) and replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus. A sample whose error stage came before the write took effect completes its update. The tap line keeps the transmit samples that the dropped samples had taken in, so the first replicas after the FIFO has refilled use transmit samples from both sides of the reset, as around a slip.
+Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. As a measure of convergence, from reset, with a transmit signal of about 1,000 LSBs (one channel at full gain, ``DAC_SCALE`` 1), a tap-0 coefficient of +0.03125 or −0.03125 (2,048 LSBs, with an imaginary part of −512 or +512 LSBs) is learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within ±3 LSB, and at ``MU_SHIFT`` 4 within 100 samples, after which every cleaned sample lies within ±12 LSB. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps (5) and replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus. A sample whose error stage came before the write took effect completes its update. These are three or four samples, as Pseudolite beacon generator: interface, section Resets gives them. The tap line keeps the transmit samples that the dropped samples had taken in, so the first replicas after the FIFO has refilled use transmit samples from both sides of the reset, as around a slip.
 
 ``CANCEL_TAPS`` is 3. The first synthesis of the whole chip gave 35,190 logic cells with 3 taps, 38,133 with 4, 41,204 with 5 and 43,470 with 6 (buffers left out), so 3 taps come nearest the planned 32,000 cells. The record of that synthesis is in runs/.
 
@@ -190,7 +190,7 @@ Each accepted pulse sets the expected second to its time plus ``SEC_CYCLES``. It
 
 In holdover and in acquisition the correction is the integral term alone, corr = integ, so a phase error at the last pulse does not become a lasting frequency error. With ``LOOP_EN`` = 0, corr = integ and pulses do not update it.
 
-The phase error needs a reference epoch of the run in progress. The reference epoch is valid from the reference channel's first code epoch after ``RUN`` is set until ``RUN`` is cleared, both as the channels take ``RUN`` at a sample boundary. A pulse whose rising edge finds no valid reference epoch (``RUN`` = 0, or a run that has not yet given its first reference epoch) updates neither term, so integ and corr keep their values, and ``LOOP_ERR`` keeps the last measured error. It still counts as accepted for the window, the expected second, the local second and the lock state. A stopped run therefore leaves the loop locked and its correction unchanged, and the first pulse after the first epoch of the next run updates the loop as usual.
+The phase error needs a reference epoch of the run in progress. The reference epoch is valid from the reference channel's first code epoch after ``RUN`` is set until ``RUN`` is cleared, both as the channels take ``RUN`` at a sample boundary. A write that changes ``REF_CH`` makes it not valid from the ``clk`` edge at which the new value takes effect until the new reference channel's first code epoch after that edge, so no pulse is measured against one channel's epoch while another is the reference. A write that leaves ``REF_CH`` as it was, such as one that changes only ``KP_SHIFT``, does not affect it. A pulse whose rising edge finds no valid reference epoch (``RUN`` = 0, a run that has not yet given its first reference epoch, or a new ``REF_CH`` whose channel has not yet given one) updates neither term, so integ and corr keep their values, and ``LOOP_ERR`` keeps the last measured error. It still counts as accepted for the window, the expected second, the local second and the lock state. A stopped run therefore leaves the loop locked and its correction unchanged, and the first pulse after the first epoch of the next run updates the loop as usual.
 
 The correction is a fractional frequency offset in units of 2^-40. Every time it changes, one shared sequential multiplier scales it to each NCO's own increment: ``CARRIER_DELTA`` = (``CARRIER_INC`` · corr) >>> 40 and ``CODE_DELTA`` = (``CODE_INC`` · corr) >>> 40, with the increments unsigned. All eight deltas take effect together, within 400 cycles of the change. A channel on a slower code therefore gets a proportionally smaller correction.
 

@@ -52,6 +52,7 @@ module plb_regs
   // Discipline loop
   output logic            loop_en,
   output logic [1:0]      ref_ch,
+  output logic            ref_ch_change,
   output logic [4:0]      kp_shift,
   output logic [4:0]      ki_shift,
   output logic [31:0]     sec_cycles,
@@ -139,6 +140,7 @@ module plb_regs
   logic            access;
   logic            write_global;
   logic            write_channel;
+  logic            channel_hit;
   logic            sel_window;
   logic [1:0]      bus_channel;
 
@@ -184,6 +186,7 @@ module plb_regs
   logic            coef_write_q;
   logic            integ_write_q;
   logic            reject_clear_q;
+  logic            ref_ch_change_q;
   logic            irq_q;
   channel_config_t cfg_q [4];
   logic [4:0]      status_events;
@@ -215,7 +218,7 @@ module plb_regs
             we_q          <= bus_we;
             wdata_q       <= bus_wdata;
             sel_global_q  <= bus_addr[15:5] == '0;
-            sel_channel_q <= bus_addr[15:8] == '0 && bus_addr[7:4] >= 4'h2 && bus_addr[7:4] <= 4'h5;
+            sel_channel_q <= channel_hit;
             sel_coef_q    <= bus_addr[15:4] == 12'h008 && bus_addr[3:0] < 4'(2 * CANCEL_TAPS);
             sel_code_q    <= bus_addr[15:12] == 4'h1;
             sel_msg_q     <= bus_addr[15:10] == 6'b001000;
@@ -247,7 +250,15 @@ module plb_regs
 
   assign access        = bus_state_q == BUS_ACCESS;
   assign write_global  = access && we_q && sel_global_q;
-  assign write_channel = access && we_q && sel_channel_q;
+
+  // Write channel registers only at the end of phase 0
+  // A channel write lands at the end of the request's first cycle or of its
+  // access cycle, whichever ends phase 0, so that every unit sees it from
+  // the second cycle of one sample on. The first cycle decodes the bus
+  // itself, which holds address and data until the acknowledge.
+  assign channel_hit   = bus_addr[15:8] == '0 && bus_addr[7:4] >= 4'h2 && bus_addr[7:4] <= 4'h5;
+  assign write_channel = !phase_q && bus_we && channel_hit
+                         && (access || (bus_state_q == BUS_IDLE && bus_req && !ack_q));
   assign sel_window    = sel_code_q || sel_msg_q || sel_ramp_q;
 
   // Sample phase
@@ -370,15 +381,19 @@ module plb_regs
   end
 
   // Write strobes to the canceller and the discipline loop
+  // The REF_CH strobe comes in the first cycle of the new value, and only for
+  // a write that changes it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_write_q   <= 1'b0;
-      integ_write_q  <= 1'b0;
-      reject_clear_q <= 1'b0;
+      coef_write_q    <= 1'b0;
+      integ_write_q   <= 1'b0;
+      reject_clear_q  <= 1'b0;
+      ref_ch_change_q <= 1'b0;
     end else begin
-      coef_write_q   <= access && we_q && sel_coef_q;
-      integ_write_q  <= write_global && addr_q[4:0] == ADDR_LOOP_INTEG;
-      reject_clear_q <= write_global && addr_q[4:0] == ADDR_REJECT_COUNT;
+      coef_write_q    <= access && we_q && sel_coef_q;
+      integ_write_q   <= write_global && addr_q[4:0] == ADDR_LOOP_INTEG;
+      reject_clear_q  <= write_global && addr_q[4:0] == ADDR_REJECT_COUNT;
+      ref_ch_change_q <= write_global && addr_q[4:0] == ADDR_DSC_CTRL && wdata_q[1:0] != ref_ch_q;
     end
   end
 
@@ -389,49 +404,49 @@ module plb_regs
         cfg_q[k]           <= '0;
         cfg_q[k].gold_tap1 <= 4'd2;
         cfg_q[k].gold_tap2 <= 4'd6;
-      end else if (write_channel && channel_q == 2'(k)) begin
-        case (addr_q[3:0])
+      end else if (write_channel && bus_channel == 2'(k)) begin
+        case (bus_addr[3:0])
           OFFSET_CH_CTRL: begin
-            cfg_q[k].enable     <= wdata_q[0];
-            cfg_q[k].code_src   <= wdata_q[1];
-            cfg_q[k].mem_sel    <= wdata_q[3:2];
-            cfg_q[k].msg_en     <= wdata_q[4];
-            cfg_q[k].slots_log2 <= wdata_q[7:5];
+            cfg_q[k].enable     <= bus_wdata[0];
+            cfg_q[k].code_src   <= bus_wdata[1];
+            cfg_q[k].mem_sel    <= bus_wdata[3:2];
+            cfg_q[k].msg_en     <= bus_wdata[4];
+            cfg_q[k].slots_log2 <= bus_wdata[7:5];
           end
           OFFSET_CARRIER_INC: begin
-            cfg_q[k].carrier_inc <= wdata_q;
+            cfg_q[k].carrier_inc <= bus_wdata;
           end
           OFFSET_CARRIER_PHASE: begin
-            cfg_q[k].carrier_phase <= wdata_q;
+            cfg_q[k].carrier_phase <= bus_wdata;
           end
           OFFSET_CODE_INC: begin
-            cfg_q[k].code_inc <= wdata_q;
+            cfg_q[k].code_inc <= bus_wdata;
           end
           OFFSET_CODE_LEN: begin
-            cfg_q[k].code_len <= wdata_q[13:0];
+            cfg_q[k].code_len <= bus_wdata[13:0];
           end
           OFFSET_GOLD_TAPS: begin
-            cfg_q[k].gold_tap1 <= wdata_q[3:0];
-            cfg_q[k].gold_tap2 <= wdata_q[7:4];
+            cfg_q[k].gold_tap1 <= bus_wdata[3:0];
+            cfg_q[k].gold_tap2 <= bus_wdata[7:4];
           end
           OFFSET_SLOT_LEN: begin
-            cfg_q[k].slot_len <= wdata_q[15:0];
+            cfg_q[k].slot_len <= bus_wdata[15:0];
           end
           OFFSET_HOP_SEED: begin
-            cfg_q[k].hop_seed <= wdata_q[7:0];
+            cfg_q[k].hop_seed <= bus_wdata[7:0];
           end
           OFFSET_GAIN: begin
-            cfg_q[k].gain <= wdata_q[7:0];
+            cfg_q[k].gain <= bus_wdata[7:0];
           end
           OFFSET_RAMP_STEP: begin
-            cfg_q[k].ramp_step <= wdata_q[7:0];
+            cfg_q[k].ramp_step <= bus_wdata[7:0];
           end
           OFFSET_SYM_EPOCHS: begin
-            cfg_q[k].sym_epochs <= wdata_q[7:0];
+            cfg_q[k].sym_epochs <= bus_wdata[7:0];
           end
           OFFSET_MSG_CFG: begin
-            cfg_q[k].msg_base  <= wdata_q[6:0];
-            cfg_q[k].msg_words <= wdata_q[14:8];
+            cfg_q[k].msg_base  <= bus_wdata[6:0];
+            cfg_q[k].msg_words <= bus_wdata[14:8];
           end
           default: begin
           end
@@ -688,6 +703,7 @@ module plb_regs
   assign coef_write_data  = wdata_q[17:0];
   assign loop_en          = loop_en_q;
   assign ref_ch           = ref_ch_q;
+  assign ref_ch_change    = ref_ch_change_q;
   assign kp_shift         = kp_shift_q;
   assign ki_shift         = ki_shift_q;
   assign sec_cycles       = sec_cycles_q;
