@@ -27,6 +27,11 @@ OPTIONAL_KEYS = {"description", "run_writes", "residual_after", "residual_within
 MEET_WITHIN = 4096
 ECHO_KEYS = {"delay_samples", "taps", "noise_seed", "noise_amp"}
 
+# Where the testbench puts the last spi_sclk edge of a write during the run: half a cycle ahead
+# of the clk edge that launches the Q word or the I word of a sample, or inside the synchronizer's
+# window ahead of an I word, where the write is in force from the stated sample or the one after it
+PLACEMENTS = ("q_word", "i_word", "window")
+
 
 def number(value):
     return int(value, 0) if isinstance(value, str) else int(value)
@@ -53,11 +58,18 @@ def load_scenario(path):
         raise model.ModelError(f"{path.name}: noise_amp must lie in 0 to 2047")
     if echo["noise_seed"] % 0x10000 == 0:
         raise model.ModelError(f"{path.name}: noise_seed must be nonzero in its low 16 bits")
-    writes = [(number(sample), number(address), number(data) & 0xFFFFFFFF)
-              for sample, address, data in scenario.get("run_writes", [])]
-    for sample, address, _ in writes:
+    writes = []
+    for entry in scenario.get("run_writes", []):
+        if len(entry) not in (3, 4) or (len(entry) == 4 and entry[3] not in PLACEMENTS):
+            raise model.ModelError(f"{path.name}: a run write is [sample, address, data] with one of"
+                                   f" {', '.join(PLACEMENTS)} after it, not {entry}")
+        placement = entry[3] if len(entry) == 4 else PLACEMENTS[0]
+        writes.append((number(entry[0]), number(entry[1]), number(entry[2]) & 0xFFFFFFFF, placement))
+    for sample, address, _, placement in writes:
         if not 0 < sample < scenario["samples"]:
             raise model.ModelError(f"{path.name}: a write at sample {sample} lies outside the run")
+        if placement == "window" and meets_reads(address):
+            raise model.ModelError(f"{path.name}: a write of {address:04X} in the window is not modelled")
     if writes != sorted(writes):
         raise model.ModelError(f"{path.name}: run_writes must be in order of their samples")
     if writes and any(tap != (0, 0) for tap in echo["taps"]):
@@ -198,13 +210,23 @@ def reset_cases(name, registers, transmitted, received, latency, points):
     return before, cases
 
 
-def write_cases(sample, address):
+def meets_reads(address):
+    """A write of MSG_CFG or of a message word, which the encoder meets between its word reads."""
+    if model.MESSAGE_WINDOW <= address < model.MESSAGE_WINDOW + 0x100 * model.CHANNELS:
+        return True
+    return model.CHANNEL_BASE <= address < model.CHANNEL_BASE + 0x10 * model.CHANNELS \
+        and (address - model.CHANNEL_BASE) % 0x10 == 0xB
+
+
+def write_cases(sample, address, placement):
     """Each way in which the chip may take a write during the run: (sample, reads_before).
 
-    The bench ends the write's frame where the interface allows the stated sample
-    alone, so only the encoder's reads of the next block leave a choice.
+    Outside the window the bench ends the write's frame where the interface allows the
+    stated sample alone, so only the encoder's reads of the next block leave a choice.
     """
-    if (address - model.CHANNEL_BASE) % 0x10 == 0xB:
+    if placement == "window":
+        return [(sample, 0), (sample + 1, 0)]
+    if meets_reads(address):
         return [(sample, reads) for reads in range(5)]
     return [(sample, 0)]
 
@@ -217,9 +239,10 @@ def transmit(registers, samples, writes):
     over that span, the stated case first, each with the cases that give it, and
     the code word switches of each channel up to the write.
     """
-    starts = {min(case[0] for case in write_cases(sample, address)) for sample, address, _ in writes}
+    starts = {min(case[0] for case in write_cases(sample, address, placement))
+              for sample, address, _, placement in writes}
     schedule = {}
-    for index, (sample, address, data) in enumerate(writes):
+    for index, (sample, address, data, _) in enumerate(writes):
         schedule.setdefault(sample, []).append((index, address, data, 0))
 
     # stated cases, keeping a copy at the start of each write's cases and the states after it
@@ -234,14 +257,14 @@ def transmit(registers, samples, writes):
         for index, address, data, reads in schedule.get(n, []):
             switches[index] = [channel.word_switches for channel in transmitter.channels]
             transmitter.write(n, address, data, reads)
-        if any(0 <= n - sample <= MEET_WITHIN for sample, _, _ in writes):
+        if any(0 <= n - sample <= MEET_WITHIN for sample, _, _, _ in writes):
             states[n] = transmitter.state(n)
         transmitted.append(transmitter.step(n))
     transmitter.check_symbol_length()
 
     spans = []
-    for index, (sample, address, data) in enumerate(writes):
-        cases = write_cases(sample, address)
+    for index, (sample, address, data, placement) in enumerate(writes):
+        cases = write_cases(sample, address, placement)
         first = min(case[0] for case in cases)
         runs = []
         for case_sample, reads in cases:
@@ -266,8 +289,8 @@ def transmit(registers, samples, writes):
 
         # the span over which any case differs from the stated one
         changed = [n for _, own in runs for n, value in own.items() if value != transmitted[n]]
-        span = dict(sample=sample, address=address, data=data, switches=switches[index], low=None, high=None,
-                    runs=[])
+        span = dict(sample=sample, address=address, data=data, placement=placement, switches=switches[index],
+                    low=None, high=None, runs=[])
         if changed:
             span["low"], span["high"] = min(changed), max(changed)
             distinct = {}
@@ -360,7 +383,7 @@ def summary_lines(name, scenario, registers, transmitter, transmitted, received,
 
 
 def case_text(cases, address):
-    if (address - model.CHANNEL_BASE) % 0x10 == 0xB:
+    if meets_reads(address):
         reads = ", ".join(str(count) for _, count in sorted(cases, key=lambda case: case[1]))
         return f"after {reads} of the four word reads of the next block"
     ranges = []
@@ -376,7 +399,7 @@ def write_lines(spans, transmitter):
     lines = []
     for span in spans:
         text = f"write during the run at sample {span['sample']}: {span['address']:04X} {span['data']:08X}"
-        if len(write_cases(span["sample"], span["address"])) == 1:
+        if len(write_cases(span["sample"], span["address"], span["placement"])) == 1:
             lines.append(text + f", in force from sample {span['sample']}")
         elif span["low"] is None:
             lines.append(text + ", no sample changes with its timing")
@@ -434,7 +457,8 @@ def generate(path, folder):
                         + write_lines(spans, transmitter),
     }
     if writes:
-        files[RUN_WRITES_SUFFIX] = [f"{sample} {address:04X} {data:08X}" for sample, address, data in writes]
+        files[RUN_WRITES_SUFFIX] = [f"{sample} {address:04X} {data:08X} {placement}"
+                                    for sample, address, data, placement in writes]
     if "rx_reset" in scenario:
         before, cases = reset_cases(name, registers, ahead, received, scenario["canceller_latency"],
                                     scenario["rx_reset"])

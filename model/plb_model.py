@@ -60,13 +60,17 @@ def cosine(p):
 # Gold code
 
 class GoldCode:
-    def __init__(self, first_tap, second_tap):
-        for tap in (first_tap, second_tap):
-            if not 1 <= tap <= 10:
-                raise ModelError(f"G2 tap {tap} outside 1 to 10")
+    def __init__(self, first_tap, second_tap, check=True):
         self.first_tap = first_tap
         self.second_tap = second_tap
+        if check:
+            self.check_taps()
         self.restart()
+
+    def check_taps(self):
+        for tap in (self.first_tap, self.second_tap):
+            if not 1 <= tap <= 10:
+                raise ModelError(f"G2 tap {tap} outside 1 to 10")
 
     def restart(self):
         # bit i - 1 holds register stage i
@@ -295,7 +299,8 @@ def frequency_deltas(increment, correction):
 # Channel
 
 # Fields that a write during a run may change, and what it then does
-RUN_FIELDS = {"memory_select", "code_length", "slot_length", "symbol_epochs", "message_base", "message_words",
+RUN_FIELDS = {"enable", "code_source", "message_enable", "first_tap", "second_tap", "carrier_inc", "code_inc",
+              "memory_select", "code_length", "slot_length", "symbol_epochs", "message_base", "message_words",
               "carrier_phase"}
 CODE_FIELDS = {"memory_select", "code_length"}
 MESSAGE_FIELDS = {"message_base", "message_words"}
@@ -313,11 +318,10 @@ class Channel:
         self.message_memory = message_memory
         if settings.message_enable and settings.message_base + settings.message_words > 128:
             raise ModelError(f"channel {settings.index}: message runs past word 127")
-        self.gold = GoldCode(settings.first_tap, settings.second_tap) if settings.code_source == 0 and settings.enable else None
-        self.code_step = settings.code_inc + settings.code_delta
-        if not 0 <= self.code_step < PHASE_MODULUS:
-            raise ModelError(f"channel {settings.index}: code step {self.code_step} is not below one chip a sample")
-        self.carrier_step = (settings.carrier_inc + settings.carrier_delta) % PHASE_MODULUS
+        # The Gold registers follow the chip index whatever the code source, so that a
+        # change of CODE_SRC or GOLD_TAPS during a run finds them where the plan has them.
+        self.gold = GoldCode(settings.first_tap, settings.second_tap, check=False)
+        self.take_steps(settings)
         self.symbol_cache = {}
 
         # start from the programmed state at sample 0
@@ -340,6 +344,22 @@ class Channel:
         self.word_count = 0
         self.words_read = []
         self.message_changes = {}
+        self.memory_changes = {}
+
+    def take_steps(self, settings):
+        self.code_step = settings.code_inc + settings.code_delta
+        if not 0 <= self.code_step < PHASE_MODULUS:
+            raise ModelError(f"channel {settings.index}: code step {self.code_step} is not below one chip a sample")
+        self.carrier_step = (settings.carrier_inc + settings.carrier_delta) % PHASE_MODULUS
+
+    def read_position(self, reads_before):
+        """Word read that a change during block b meets, after reads_before of the four reads of block b + 1."""
+        if not 0 <= reads_before <= 4:
+            raise ModelError(f"channel {self.settings.index}: {reads_before} reads of a block's four")
+        position = 4 * (self.symbol_number // 256 + 1) + reads_before
+        if position < len(self.words_read):
+            raise ModelError(f"channel {self.settings.index}: a change at word read {position} comes too late")
+        return position
 
     def update(self, settings, n, reads_before=0):
         """Take channel settings written so that they are in force from sample n."""
@@ -352,6 +372,9 @@ class Channel:
         settings.carrier_delta = self.settings.carrier_delta
         settings.code_delta = self.settings.code_delta
         self.settings = settings
+        self.take_steps(settings)
+        self.gold.first_tap = settings.first_tap
+        self.gold.second_tap = settings.second_tap
         if settings.code_source == 1 and changed & CODE_FIELDS:
             self.undefined = (n, n + UNDEFINED_CHIPS)
 
@@ -360,12 +383,17 @@ class Channel:
         if changed & MESSAGE_FIELDS:
             if settings.message_base + settings.message_words > 128:
                 raise ModelError(f"channel {settings.index}: message runs past word 127")
-            if not 0 <= reads_before <= 4:
-                raise ModelError(f"channel {settings.index}: {reads_before} reads of a block's four")
-            position = 4 * (self.symbol_number // 256 + 1) + reads_before
-            if position < len(self.words_read) or position in self.message_changes:
-                raise ModelError(f"channel {settings.index}: a message change at word read {position} comes too late")
+            position = self.read_position(reads_before)
+            if position in self.message_changes:
+                raise ModelError(f"channel {settings.index}: two message changes at word read {position}")
             self.message_changes[position] = (settings.message_base, settings.message_words)
+
+    def write_word(self, word, value, reads_before=0):
+        """A host write of message word during the run, seen by the reads from the given one of the next block on."""
+        if not 0 <= word < 128:
+            raise ModelError(f"channel {self.settings.index}: a write of message memory word {word} during a run"
+                             " is not modelled")
+        self.memory_changes.setdefault(self.read_position(reads_before), []).append((word, value))
 
     def state(self, n):
         """Everything that decides the samples from n on, for comparing runs."""
@@ -374,33 +402,43 @@ class Channel:
         return (tuple(sorted(settings_fields(self.settings).items())), self.carrier_phase, self.code_phase,
                 self.chip_index, self.epoch_in_symbol, self.symbol_number, self.chip_in_slot,
                 self.slot_in_frame, self.hop, gold, undefined, self.message_base, self.message_words,
-                self.word_count, tuple(self.words_read), tuple(sorted(self.message_changes.items())))
+                self.word_count, tuple(self.words_read), tuple(sorted(self.message_changes.items())),
+                tuple(sorted((position, tuple(writes)) for position, writes in self.memory_changes.items())))
 
     def code_chip(self, n):
         settings = self.settings
         if settings.code_source == 0:
+            self.gold.check_taps()
             return self.gold.chip()
         if self.undefined[0] <= n < self.undefined[1]:
             return None
         word = (320 * settings.memory_select + self.chip_index // 32) % 1024
         return (self.code_memory.read(word) >> (31 - self.chip_index % 32)) & 1
 
-    def message_word(self, position):
-        """Address of the message word that the encoder reads in the given place."""
+    def read_word(self, position):
+        """Address and contents of the message word that the encoder reads in the given place.
+
+        Each word is read once, before its first bit is encoded, and its bits come from that read.
+        """
         while len(self.words_read) <= position:
             read = len(self.words_read)
             if read in self.message_changes:
                 self.message_base, self.message_words = self.message_changes.pop(read)
+            for word, value in self.memory_changes.pop(read, []):
+                self.message_memory.write(word, value)
             address = self.message_base + self.word_count
             if address > 127:
                 raise ModelError(f"channel {self.settings.index}: message word {address} is past word 127")
-            self.words_read.append(address)
+            self.words_read.append((address, self.message_memory.read(address)))
             self.word_count = 0 if self.word_count + 1 >= self.message_words else self.word_count + 1
         return self.words_read[position]
 
+    def message_word(self, position):
+        return self.read_word(position)[0]
+
     def message_bit(self, t):
-        word = self.message_word(t // 32)
-        return (self.message_memory.read(word) >> (31 - t % 32)) & 1
+        _, value = self.read_word(t // 32)
+        return (value >> (31 - t % 32)) & 1
 
     def symbol(self, i):
         if i not in self.symbol_cache:
@@ -440,8 +478,7 @@ class Channel:
         if self.chip_index + 1 >= settings.code_length:
             self.chip_index = 0
             self.epochs += 1
-            if self.gold:
-                self.gold.restart()
+            self.gold.restart()
             if self.epoch_in_symbol + 1 >= settings.symbol_epochs:
                 self.epoch_in_symbol = 0
                 self.symbol_number += 1
@@ -449,8 +486,7 @@ class Channel:
                 self.epoch_in_symbol += 1
         else:
             self.chip_index += 1
-            if self.gold:
-                self.gold.shift()
+            self.gold.shift()
         if self.chip_index // 32 != word:
             self.word_switches += 1
 
@@ -531,7 +567,11 @@ class Transmitter:
         self.previous_pulse = [False] * CHANNELS
 
     def write(self, n, address, data, reads_before=0):
-        """A channel register write during the run, in force from sample n."""
+        """A channel register write during the run, in force from sample n, or a message word write."""
+        if MESSAGE_WINDOW <= address < MESSAGE_WINDOW + 0x100 * CHANNELS:
+            k, word = divmod(address - MESSAGE_WINDOW, 0x100)
+            self.channels[k].write_word(word, data & 0xFFFFFFFF, reads_before)
+            return
         if not CHANNEL_BASE <= address < CHANNEL_BASE + 0x10 * CHANNELS:
             raise ModelError(f"a write of {address:#06x} during a run is not modelled")
         k = (address - CHANNEL_BASE) // 0x10

@@ -460,3 +460,80 @@ def test_writes_outside_the_modelled_set_are_refused():
         model.Transmitter(registers).run(100, [(50, model.CHANNEL_BASE + 0x8, 128)])
     with pytest.raises(model.ModelError):
         model.Transmitter(registers).run(100, [(50, model.RAMP_WINDOW, 0)])
+
+
+def channel_samples(transmitter, samples, writes, channel=0):
+    """Channel samples (I, Q, pulse) and DAC samples with writes (sample, offset, data) to one channel."""
+    pending = sorted(writes)
+    outputs = []
+    transmitted = []
+    for n in range(samples):
+        while pending and pending[0][0] == n:
+            _, offset, data = pending.pop(0)
+            transmitter.write(n, model.CHANNEL_BASE + 0x10 * channel + offset, data)
+        outputs.append(transmitter.channels[channel].sample(n))
+        transmitted.append(transmitter.step(n))
+    return outputs, transmitted
+
+
+# Gold code with the reset taps, a chip every four samples and the carrier at p = 0, so that a
+# sample is (COS(0), SIN(0)) = (511, 6) for chip 0 and (-511, -6) for chip 1; chips 1100100000
+GOLD_STEADY = [(0x1, 0), (0x3, 1 << 30), (0x4, 1023), (0x8, 255), (0x9, 255), (0x0, 0x01)]
+
+
+def test_enable_written_during_run():
+    registers = channel_registers(GOLD_STEADY)
+    outputs, transmitted = channel_samples(model.Transmitter(registers), 24, [(10, 0x0, 0x00), (16, 0x0, 0x01)])
+
+    # chip 2 at samples 8 to 11, off from sample 10, and chip 4 at sample 16 because the code runs on
+    assert outputs[9] == (511, 6, True)
+    assert outputs[10:16] == [(0, 0, False)] * 6
+    assert outputs[16] == (-511, -6, True)
+    assert outputs[20] == (511, 6, True)
+
+    # the envelope of frame 4 follows sample 12, which was not pulsing, and frame 5 follows sample 16
+    assert transmitted[16] == ((-511 * 255 * 0x1000) >> 24, (-6 * 255 * 0x1000) >> 24)
+    assert transmitted[20] == ((511 * 255 * 0xFFFF) >> 24, (6 * 255 * 0xFFFF) >> 24)
+    assert transmitted[10:12] == [(0, 0)] * 2
+
+
+def test_carrier_increment_written_during_run():
+    # theta(9) = theta(8) + the new increment, so p steps by 16 from sample 9
+    registers = channel_registers(GOLD_STEADY)
+    outputs, _ = channel_samples(model.Transmitter(registers), 12, [(8, 0x1, 0x10000000)])
+    assert [sample[:2] for sample in outputs[7:11]] == [(-511, -6), (511, 6), (470, 201), (357, 366)]
+
+
+def test_code_increment_written_during_run():
+    # phi(6) = phi(5) + 3 * 2^30 carries, so chip 2 starts at sample 6, then chips 3 and 4 at 8 and 9
+    registers = channel_registers(GOLD_STEADY)
+    outputs, _ = channel_samples(model.Transmitter(registers), 10, [(5, 0x3, 0xC0000000)])
+    assert [sample[0] for sample in outputs] == [-511] * 6 + [511] * 3 + [-511]
+
+
+def test_code_source_and_taps_written_during_run():
+    # memory words of ones against the Gold code, then G2 taps 3 and 7 (PRN 2, first chips 1110010000)
+    words = [(word, 0xFFFFFFFF) for word in range(32)]
+    registers = channel_registers([(0x1, 0), (0x3, 1 << 30), (0x4, 1023), (0x8, 255), (0x9, 255), (0x0, 0x03)],
+                                  code_words=words)
+    outputs, _ = channel_samples(model.Transmitter(registers), 12, [(9, 0x0, 0x01), (10, 0x5, 0x73)])
+    assert [sample[0] for sample in outputs[8:12]] == [-511, 511, -511, -511]
+
+
+def test_message_word_written_during_run():
+    # four message words; word 1 is written while block 0 is sent, before 0 to 4 of the reads of block 1
+    message = [(word, 0x11111111 * (word + 1)) for word in range(4)]
+    for reads_before in range(5):
+        registers = channel_registers([(0x3, 1 << 30), (0x4, 8), (0x8, 255), (0x9, 255), (0xA, 1), (0xB, 0x0400),
+                                       (0x0, 0x11)], message_words=message)
+        transmitter = model.Transmitter(registers)
+        for n in range(100):
+            transmitter.step(n)
+        transmitter.write(100, model.MESSAGE_WINDOW + 1, 0xCAFEF00D, reads_before)
+        channel = transmitter.channels[0]
+        words = [channel.read_word(position)[1] for position in range(4, 12)]
+
+        # word 1 is read at positions 5 and 9: old there only if the write came after that read
+        expected_5 = 0xCAFEF00D if reads_before <= 1 else 0x22222222
+        assert words == [0x11111111, expected_5, 0x33333333, 0x44444444,
+                         0x11111111, 0xCAFEF00D, 0x33333333, 0x44444444]
