@@ -52,7 +52,8 @@
     "data": ["tests/cases"],
     "seconds": 16,
     "plusargs": ["+test=workload", "+test=resets", "+test=bist", "+test=spi", "+test=slips",
-                 "+test=delays", "+test=cancel_step", "+test=pps", "+test=scaling", "+test=channels", "+test=lengths"]
+                 "+test=delays", "+test=cancel_step", "+test=pps", "+test=scaling", "+test=channels", "+test=lengths",
+                 "+test=messages"]
   },
   "spec": "doc/plan.rst",
   "model": "model/plb_model.py",

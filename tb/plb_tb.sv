@@ -1449,6 +1449,14 @@ module plb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // messages: MSG_CFG and a message word written while the encoder reads the next block
+
+  task automatic test_messages();
+    run_scenario("message_switch", 1'b0);
+    run_scenario("message_write", 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // scaling: each NCO's correction follows its own increment
 
   function automatic logic [31:0] scaled(input logic [31:0] increment, input logic [31:0] correction);
@@ -2884,6 +2892,7 @@ module plb_tb;
       "cancel_step": watchdog_ns = 1.0e6;
       "channels": watchdog_ns = 8.0e6;
       "lengths": watchdog_ns = 2.0e6;
+      "messages": watchdog_ns = 2.0e6;
       "scaling": watchdog_ns = 1.5e6;
       "spi": watchdog_ns = 3.0e6;
       "bist": watchdog_ns = 2.0e6;
@@ -2973,6 +2982,14 @@ module plb_tb;
 
   initial begin
     wait (started);
+    if (test_name == "messages") begin
+      test_messages();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "scaling") begin
       test_scaling();
       finish_bench();
@@ -3021,8 +3038,8 @@ module plb_tb;
 
   initial begin
     wait (started);
-    if (!(test_name inside {"workload", "delays", "cancel_step", "channels", "lengths", "scaling", "spi", "bist",
-                            "resets", "slips", "pps"})) begin
+    if (!(test_name inside {"workload", "delays", "cancel_step", "channels", "lengths", "messages", "scaling", "spi",
+                            "bist", "resets", "slips", "pps"})) begin
       miss($sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
