@@ -53,7 +53,7 @@
     "seconds": 16,
     "plusargs": ["+test=workload", "+test=resets", "+test=bist", "+test=spi", "+test=slips",
                  "+test=delays", "+test=cancel_step", "+test=pps", "+test=scaling", "+test=channels", "+test=lengths",
-                 "+test=messages"]
+                 "+test=field_timing"]
   },
   "spec": "doc/plan.rst",
   "model": "model/plb_model.py",

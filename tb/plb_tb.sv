@@ -296,27 +296,33 @@ module plb_tb;
     $fclose(file);
   endtask
 
-  // Writes during the run, each with the sample from which it must be in force
+  // Writes during the run, each with the sample from which it must be in force and the placement of its last bit
   task automatic load_run_writes(input string path, output int samples[$], output logic [15:0] addresses[$],
-                                 output logic [31:0] values[$]);
+                                 output logic [31:0] values[$], output string placements[$]);
     int file;
     string line;
     int sample;
     logic [15:0] address;
     logic [31:0] value;
+    string placement;
     samples.delete();
     addresses.delete();
     values.delete();
+    placements.delete();
     file = $fopen(path, "r");
     if (file == 0)
       return;
     while ($fgets(line, file) != 0) begin
       if (line.len() >= 2 && line.substr(0, 1) == "//")
         continue;
-      if ($sscanf(line, "%d %h %h", sample, address, value) == 3) begin
+      placement = "";
+      if ($sscanf(line, "%d %h %h %s", sample, address, value, placement) >= 3) begin
+        if (!(placement inside {"q_word", "i_word", "window"}))
+          miss($sformatf("%s: write at sample %0d has no placement the bench knows ('%s')", path, sample, placement));
         samples.push_back(sample);
         addresses.push_back(address);
         values.push_back(value);
+        placements.push_back(placement);
       end
     end
     $fclose(file);
@@ -469,6 +475,19 @@ module plb_tb;
     return $sformatf("(%0d, %0d)", $signed(sample[23:12]), $signed(sample[11:0]));
   endfunction
 
+  // samples of the writes during the run, so that the first differing sample after each is shown
+  int dac_write_samples[$];
+  int dac_span_shown = -1;
+
+  function automatic int write_span(input int n);
+    int span;
+    span = 0;
+    foreach (dac_write_samples[w])
+      if (dac_write_samples[w] <= n)
+        span = w + 1;
+    return span;
+  endfunction
+
   // cases of a write during the run that the samples so far fit, one bit each
   bit dac_in_span = 1'b0;
   bit [63:0] dac_live = '0;
@@ -544,10 +563,11 @@ module plb_tb;
       end_case_span(n - 1);
     if (dac_expected[n] >= 0 && seen !== 24'(dac_expected[n])) begin
       dac_wrong++;
-      if (dac_wrong <= 8)
+      if (dac_wrong <= 8 || write_span(n) > dac_span_shown)
         miss($sformatf("%s DAC sample %0d: expected %s, seen %s", scenario, n, iq_text(24'(dac_expected[n])), iq_text(seen)));
       else
         misses++;
+      dac_span_shown = write_span(n);
     end
   endfunction
 
@@ -1074,24 +1094,35 @@ module plb_tb;
 
   // A write during a run is in force from the first sample whose I word the DAC bus takes
   // WRITE_CYCLES or more cycles after the clk edge that takes the rising spi_sclk edge of
-  // its last data bit. That is the first clk edge after it, and an spi_sclk edge close to
-  // a clk edge may be taken at that edge or the next. The bench counts a quarter cycle as close.
+  // its last data bit. That is the first clk edge more than SYNC_BEFORE_NS after it, and an
+  // edge from SYNC_BEFORE_NS before to SYNC_AFTER_NS after a clk edge may be taken at that
+  // clk edge or the next. The window is that of the synchronizer in the layout, measured at
+  // the pins over all corners. In the RTL it closes up on the clk edge itself.
   localparam int WRITE_CYCLES = 8;
   localparam int WRITE_REGISTER_CYCLES = 4;
   localparam int WRITE_FRAME_BITS = 56;
+  localparam realtime SYNC_BEFORE_NS = 1.7;
+  localparam realtime SYNC_AFTER_NS = -0.4;
+
+  realtime clk_rise_ns = 0.0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
 
   // Find the earliest and latest sample from which the next write frame can be in force,
   // and the last sample whose I word goes out by the clk edge at which its register changes
   task automatic write_in_force(output realtime edge_ns, output int earliest, output int latest,
                                 output int last_before);
+    realtime before_ns;
     realtime clk_ns;
     int word_sample;
     int lag;
-    int taken_earlier;
-    int taken_later;
+    int first_shift;
+    int last_shift;
     wait (spi.cs_n === 1'b0);
     repeat (WRITE_FRAME_BITS) @(posedge spi.sclk);
     edge_ns = $realtime;
+    before_ns = clk_rise_ns;
 
     // take the word that dac_data changed to at the first clk edge after it
     @(posedge clk);
@@ -1100,19 +1131,27 @@ module plb_tb;
     word_sample = dac_now() - dac_base;
     lag = dac_iq === 1'b1 ? 0 : 1;
 
-    // widen by a cycle either way where the edge lies close to a clk edge
-    taken_earlier = edge_ns - (clk_ns - period_ns) < period_ns / 4.0 ? 1 : 0;
-    taken_later = clk_ns - edge_ns < period_ns / 4.0 ? 1 : 0;
-    earliest = word_sample + (WRITE_CYCLES + lag + 1 - taken_earlier) / 2;
-    latest = word_sample + (WRITE_CYCLES + lag + 1 + taken_later) / 2;
-    last_before = word_sample + (WRITE_REGISTER_CYCLES + lag + taken_later) / 2;
+    // clk edges that may take it, counted from that edge
+    if (edge_ns - before_ns <= SYNC_AFTER_NS)
+      first_shift = -1;
+    else if (clk_ns - edge_ns >= -SYNC_AFTER_NS)
+      first_shift = 0;
+    else
+      first_shift = 1;
+    last_shift = clk_ns - edge_ns > SYNC_BEFORE_NS ? 0 : 1;
+    earliest = word_sample + (WRITE_CYCLES + lag + 1 + first_shift) / 2;
+    latest = word_sample + (WRITE_CYCLES + lag + 1 + last_shift) / 2;
+    last_before = word_sample + (WRITE_REGISTER_CYCLES + lag + last_shift) / 2;
   endtask
 
   // Start the frame so that its last data bit comes half a cycle ahead of the clk edge that
-  // launches the Q word five samples before the stated one. That edge and the next both
-  // put the write in force from the stated sample.
-  task automatic wait_write_start(input int sample, input logic [15:0] address);
+  // launches the Q word five samples before the stated one (q_word), or the I word four samples
+  // before it (i_word), or in the middle of the synchronizer's window ahead of that I word (window).
+  // The first two put the write in force from the stated sample alone, the third from it or the next.
+  task automatic wait_write_start(input int sample, input logic [15:0] address, input string placement = "q_word");
     realtime frame_ns;
+    realtime ahead_ns;
+    realtime edge_ns;
     realtime start_ns;
     int lead;
     int shown_at;
@@ -1124,8 +1163,15 @@ module plb_tb;
       @(negedge clk);
     shown_at = dac_index - dac_base;
 
-    // start it from the time of that sample's I word
-    start_ns = dac_i_time + 2.0 * period_ns * (sample - shown_at) - (WRITE_CYCLES + 2) * period_ns - frame_ns;
+    // reckon the launching clk edge from that sample's I word, and snap it to the clk edges seen
+    edge_ns = dac_i_time + 2.0 * period_ns * (sample - shown_at) - (WRITE_CYCLES + 1.5) * period_ns;
+    ahead_ns = period_ns / 2.0;
+    if (placement != "q_word")
+      edge_ns += period_ns;
+    if (placement == "window")
+      ahead_ns = (SYNC_BEFORE_NS - SYNC_AFTER_NS) / 2.0;
+    edge_ns = clk_rise_ns + period_ns * $floor((edge_ns - clk_rise_ns) / period_ns + 0.5);
+    start_ns = edge_ns - ahead_ns - frame_ns;
     if (start_ns < $realtime) begin
       miss($sformatf("%s: write of %04h meant for sample %0d could not start before DAC sample %0d", scenario,
                      address, sample, shown_at));
@@ -1136,26 +1182,29 @@ module plb_tb;
 
   // Send a write started by wait_write_start and check at the pins where it fell
   task automatic timed_write(input int sample, input logic [15:0] address, input logic [31:0] value,
-                             output realtime edge_ns, output int last_before);
+                             output realtime edge_ns, output int last_before, input string placement = "q_word");
     int earliest;
     int latest;
     fork
       write_in_force(edge_ns, earliest, latest, last_before);
       reg_write(address, value);
     join
-    if (earliest != sample || latest != sample)
-      miss($sformatf("%s: the last data bit of the write of %04h at %0.1f ns puts it in force from sample %s, the vectors from %0d",
+    if (earliest != sample || latest != (placement == "window" ? sample + 1 : sample))
+      miss($sformatf("%s: the last data bit of the write of %04h at %0.1f ns puts it in force from sample %s, the vectors from %0d%s",
                      scenario, address, edge_ns,
-                     earliest == latest ? $sformatf("%0d", earliest) : $sformatf("%0d or %0d", earliest, latest), sample));
+                     earliest == latest ? $sformatf("%0d", earliest) : $sformatf("%0d or %0d", earliest, latest), sample,
+                     placement == "window" ? $sformatf(" or %0d", sample + 1) : ""));
   endtask
 
-  task automatic run_write(input int sample, input logic [15:0] address, input logic [31:0] value);
+  task automatic run_write(input int sample, input logic [15:0] address, input logic [31:0] value,
+                           input string placement);
     realtime edge_ns;
     int last_before;
-    wait_write_start(sample, address);
-    timed_write(sample, address, value, edge_ns, last_before);
-    note($sformatf("%s: %04h written with %08h during the run, last data bit at %0.1f ns, in force from sample %0d",
-                   scenario, address, value, edge_ns, sample));
+    wait_write_start(sample, address, placement);
+    timed_write(sample, address, value, edge_ns, last_before, placement);
+    note($sformatf("%s: %04h written with %08h during the run, last data bit at %0.1f ns (%s), in force from sample %0d%s",
+                   scenario, address, value, edge_ns, placement, sample,
+                   placement == "window" ? $sformatf(" or %0d", sample + 1) : ""));
   endtask
 
   // Scenarios run in one process, so that the code exists once
@@ -1189,13 +1238,15 @@ module plb_tb;
     int write_samples[$];
     logic [15:0] write_addresses[$];
     logic [31:0] write_values[$];
+    string write_placements[$];
     longint started;
     int count;
 
     scenario = name;
     reset_monitors();
     load_writes({"tests/cases/", name, "_regs.txt"}, addresses, values);
-    load_run_writes({"tests/cases/", name, "_writes.txt"}, write_samples, write_addresses, write_values);
+    load_run_writes({"tests/cases/", name, "_writes.txt"}, write_samples, write_addresses, write_values,
+                    write_placements);
     load_dac({"tests/cases/", name, "_dac.hex"});
     load_hex({"tests/cases/", name, "_rx.hex"}, rx_file);
     load_hex({"tests/cases/", name, "_clean.hex"}, clean_file);
@@ -1204,6 +1255,8 @@ module plb_tb;
       miss($sformatf("%s: vector files missing or of unequal length", name));
       return;
     end
+    dac_write_samples = write_samples;
+    dac_span_shown = -1;
     dac_first = 0;
     while (dac_first < count - 1 && dac_expected[dac_first] == 0)
       dac_first++;
@@ -1268,7 +1321,7 @@ module plb_tb;
     if (host_traffic)
       ramp_traffic(addresses, values);
     foreach (write_samples[w])
-      run_write(write_samples[w], write_addresses[w], write_values[w]);
+      run_write(write_samples[w], write_addresses[w], write_values[w], write_placements[w]);
 
     while (dac_index - dac_base < count + 100)
       @(posedge clk);
@@ -1439,21 +1492,23 @@ module plb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // lengths: each length register written below its running count
+  // lengths: each length register written below its running count, then MSG_CFG and a message
+  // word written while the encoder reads the next block
 
   task automatic test_lengths();
     run_scenario("length_code", 1'b0);
     run_scenario("length_slot", 1'b0);
     run_scenario("length_symbol", 1'b0);
     run_scenario("length_message", 1'b0);
+    run_scenario("message_switch", 1'b0);
+    run_scenario("message_write", 1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
-  // messages: MSG_CFG and a message word written while the encoder reads the next block
+  // field_timing: each channel field written during a run, in force from the sample of the interface's table
 
-  task automatic test_messages();
-    run_scenario("message_switch", 1'b0);
-    run_scenario("message_write", 1'b0);
+  task automatic test_field_timing();
+    run_scenario("field_timing", 1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2891,8 +2946,8 @@ module plb_tb;
       "delays": watchdog_ns = 1.5e6;
       "cancel_step": watchdog_ns = 1.0e6;
       "channels": watchdog_ns = 8.0e6;
-      "lengths": watchdog_ns = 2.0e6;
-      "messages": watchdog_ns = 2.0e6;
+      "lengths": watchdog_ns = 3.5e6;
+      "field_timing": watchdog_ns = 0.5e6;
       "scaling": watchdog_ns = 1.5e6;
       "spi": watchdog_ns = 3.0e6;
       "bist": watchdog_ns = 2.0e6;
@@ -2982,8 +3037,8 @@ module plb_tb;
 
   initial begin
     wait (started);
-    if (test_name == "messages") begin
-      test_messages();
+    if (test_name == "field_timing") begin
+      test_field_timing();
       finish_bench();
     end
   end
@@ -3038,8 +3093,8 @@ module plb_tb;
 
   initial begin
     wait (started);
-    if (!(test_name inside {"workload", "delays", "cancel_step", "channels", "lengths", "messages", "scaling", "spi",
-                            "bist", "resets", "slips", "pps"})) begin
+    if (!(test_name inside {"workload", "delays", "cancel_step", "channels", "lengths", "field_timing",
+                            "scaling", "spi", "bist", "resets", "slips", "pps"})) begin
       miss($sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
