@@ -695,7 +695,8 @@ class DisciplineLoop:
     """Event model of the 1PPS loop, in core cycles of the synchronized pps_in.
 
     Pulses are (rise, width) pairs and epochs are the cycles of the reference channel's code epochs.
-    Runs are [start, stop) spans of RUN = 1; without them the channels run throughout.
+    Runs are [start, stop) spans of RUN = 1; without them the channels run throughout. Switches are
+    (cycle, epochs) pairs, a change of REF_CH at that cycle to a channel with those epochs.
     """
 
     def __init__(self, sec_cycles=100000000, min_width=1000, window=10000, out_width=10000000,
@@ -754,10 +755,18 @@ class DisciplineLoop:
         self.log(cycle, "integ written", integ=self.integ, corr=self.corr)
 
     @staticmethod
-    def reference_epoch(rise, epochs, runs):
-        """The last reference epoch at the rise, or None where the run in progress has given none."""
+    def reference_epoch(rise, epochs, runs, switches=()):
+        """The last reference epoch at the rise, or None where the run in progress, or the reference
+        channel since REF_CH last changed, has given none."""
+        since = None
+        for cycle, channel_epochs in switches:
+            if cycle <= rise:
+                since = cycle
+                epochs = channel_epochs
         position = bisect.bisect_right(epochs, rise)
         last_epoch = epochs[position - 1] if position else None
+        if since is not None and (last_epoch is None or last_epoch <= since):
+            return None
         if runs is None:
             return 0 if last_epoch is None else last_epoch
         for start, stop in runs:
@@ -769,7 +778,7 @@ class DisciplineLoop:
         t = rise - last_epoch
         return t - self.epoch_cycles if 2 * t >= self.epoch_cycles else t
 
-    def accept(self, rise, decided, epochs, runs):
+    def accept(self, rise, decided, epochs, runs, switches=()):
         self.state = LOCKED
         self.flags.discard("HOLDOVER")
         self.expected = rise + self.sec_cycles
@@ -777,7 +786,7 @@ class DisciplineLoop:
         self.candidate = None
 
         # A pulse without a reference epoch of the run in progress leaves both terms as they are.
-        last_epoch = self.reference_epoch(rise, epochs, runs)
+        last_epoch = self.reference_epoch(rise, epochs, runs, switches)
         updated = last_epoch is not None
         if updated:
             self.error = self.phase_error(rise, last_epoch)
@@ -798,9 +807,10 @@ class DisciplineLoop:
             self.expected += self.sec_cycles
             self.log(decided, "missing", expected=self.expected, corr=self.corr)
 
-    def run(self, pulses, epochs=(), end=None, runs=None):
+    def run(self, pulses, epochs=(), end=None, runs=None, switches=()):
         epochs = sorted(epochs)
         runs = sorted(runs) if runs is not None else None
+        switches = sorted((cycle, sorted(channel_epochs)) for cycle, channel_epochs in switches)
         for rise, width in sorted(pulses):
             if width < self.min_width:
                 self.expire(rise + width)
@@ -812,14 +822,14 @@ class DisciplineLoop:
             self.expire(decided)
             if self.state == ACQUIRE:
                 if self.candidate is not None and abs(rise - self.candidate - self.sec_cycles) <= self.window:
-                    self.accept(rise, decided, epochs, runs)
+                    self.accept(rise, decided, epochs, runs, switches)
                 else:
                     self.candidate = rise
                     self.log(decided, "candidate", rise=rise)
             elif abs(rise - self.expected) <= self.window:
-                self.accept(rise, decided, epochs, runs)
+                self.accept(rise, decided, epochs, runs, switches)
             elif self.last_rejected is not None and abs(rise - self.last_rejected - self.sec_cycles) <= self.window:
-                self.accept(rise, decided, epochs, runs)
+                self.accept(rise, decided, epochs, runs, switches)
             else:
                 self.last_rejected = rise
                 self.flags.add("PPS_OUTSIDE")

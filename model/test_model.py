@@ -324,6 +324,29 @@ def test_discipline_holds_while_stopped():
     assert loop.corr == loop.integ + (200 << 4)
 
 
+def test_discipline_holds_until_new_reference_epoch():
+    # locked on channel 0 with epochs every 1000 cycles; REF_CH moves at cycle 30200 to a channel
+    # whose epochs start at 30700, so the pulse at 30500 finds none and the one at 40500 takes 40200
+    loop = discipline()
+    epochs = range(0, 60000, 1000)
+    other = range(30700, 60000, 500)
+    switches = [(30200, other)]
+    loop.run(steady_pulses(500, 3), epochs=epochs, switches=switches)
+    held = (loop.integ, loop.corr, loop.error)
+    assert loop.error == -500
+
+    loop.run([(30500, 100)], epochs=epochs, switches=switches)
+    assert (loop.integ, loop.corr, loop.error) == held
+    assert loop.events[-1]["updated"] is False
+
+    # 40500 is 300 cycles after the epoch at 40200, while channel 0 would give 500 - 1000
+    integ = loop.integ
+    loop.run([(40500, 100)], epochs=epochs, switches=switches)
+    assert loop.error == 300
+    assert loop.integ == integ - (300 << 2)
+    assert loop.corr == loop.integ - (300 << 4)
+
+
 def test_delta_scaling():
     assert model.frequency_deltas(1 << 30, 1 << 20) == 1 << 10
     assert model.frequency_deltas(1 << 29, 1 << 20) == 1 << 9

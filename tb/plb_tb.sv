@@ -2605,9 +2605,16 @@ module plb_tb;
     longint stopped_at;
     longint restart;
     logic [31:0] held[$];
+    longint switched;
+    int before_switch;
+    int predicted;
 
     words = '{32'h1, 32'h01234567, 32'h0, 32'h80000000, 32'd125, 32'h62, 32'h1, 32'h1, 32'hFF, 32'hFF};
     spi.write_burst(16'h0020, words);
+
+    // channel 1 gives no code epoch until its CODE_INC is written, near the end
+    words = '{32'h1, 32'h0, 32'h0, 32'h0, 32'd125, 32'h62, 32'h1, 32'h1, 32'h0, 32'h0};
+    spi.write_burst(16'h0030, words);
     words = '{32'h0 | (KP << 8) | (KI << 16), SECOND, MIN_WIDTH, WINDOW, OUT_WIDTH, EPOCH};
     spi.write_burst(DSC_CTRL, words);
     reg_write(IRQ_EN, PPS_SHORT | PPS_OUTSIDE | PPS_MISSING);
@@ -2905,6 +2912,42 @@ module plb_tb;
     end
     note($sformatf("loop held at LOOP_ERR %0d, LOOP_INTEG %0d and LOOP_CORR %0d through a stop of four seconds and the first pulse of the next run, then updated with LOOP_ERR %0d",
                    $signed(held[0]), $signed(held[1]), $signed(held[2]), error));
+
+    // REF_CH moved to channel 1 during the run, whose first epoch comes about 210 cycles after
+    // the next pulse, because its CODE_INC is in force about 290 cycles ahead of that pulse and
+    // an epoch takes 500 cycles. The pulse is moved so that channel 0 would give an error, so
+    // pps_out has risen with the free-running second before it.
+    shift = wrapped(error + 37) == 0 ? 60 : 37;
+    switched = restart + 3 * SECOND + shift;
+    spi.read_burst(LOOP_ERR, 3, held);
+    pps_pulse(switched, 100);
+    reg_write(DSC_CTRL, 32'h1 | (KP << 8) | (KI << 16));
+    wait_until(switched - 290 - longint'(7062.5 / period_ns));
+    reg_write(16'h0033, 32'h80000000);
+    wait_until(switched + 600);
+    expect_bits(STATUS, 32'h31F, LOCKED, "after the pulse before the first epoch of the new REF_CH");
+    check_held("the pulse before the first epoch of the new REF_CH", held);
+
+    // the next two pulses update from channel 1's epochs, which channel 0's do not match
+    predicted = wrapped(error + shift);
+    integ = held[1];
+    for (int second = 1; second <= 2; second++) begin
+      string what;
+      what = $sformatf("pulse %0d after REF_CH was moved to channel 1", second + 1);
+      pps_pulse(switched + second * SECOND, 100);
+      wait_until(switched + second * SECOND + 600);
+      expect_bits(STATUS, 32'h31F, LOCKED, $sformatf("after %s", what));
+      check_loop(what, integ, error);
+      if (second == 1 && error == predicted)
+        miss($sformatf("LOOP_ERR %0d after %s, which channel 0's epochs give as well", error, what));
+      if (second == 2 && error != before_switch)
+        miss($sformatf("LOOP_ERR %0d after %s, one second after LOOP_ERR %0d from the same epochs", error, what,
+                       before_switch));
+      before_switch = error;
+      expect_pps_out(switched + second * SECOND + latency, what);
+    end
+    note($sformatf("loop held at LOOP_ERR %0d and LOOP_INTEG %0d at the pulse after REF_CH was moved to channel 1, then updated from channel 1 with LOOP_ERR %0d where channel 0 gives %0d",
+                   $signed(held[0]), $signed(held[1]), error, predicted));
   endtask
 
   // LOOP_ERR, LOOP_INTEG and LOOP_CORR as they stood when the channels stopped
