@@ -2170,13 +2170,14 @@ module plb_tb;
     int count;
     int first_kept;
     int last_kept;
-    int quiet;
-    int last;
     int matched;
     int differ;
     realtime edge_ns;
     int reset_bound;
     int adapt_bound;
+    logic [31:0] level;
+    int last_update;
+    int seen_last;
 
     // vectors, the five samples of the sequence and the model's coefficients for each last update
     name = "rx_reset_adapt";
@@ -2252,6 +2253,7 @@ module plb_tb;
     foreach (model_before[j])
       check_word($sformatf("%s coefficient %04h before RX_RESET", name, COEFFICIENTS + 16'(j)), seen_before[j],
                  32'(model_before[j]));
+    reg_read(RX_LEVEL, level);
 
     // RX_RESET timed as a channel write in force from the reset sample
     wait_write_start(points[1], CTRL);
@@ -2279,7 +2281,14 @@ module plb_tb;
     clean_mode = CLEAN_IDLE;
     dac_armed = 1'b0;
 
-    // The last update comes from the last cleaned sample before the bus carries 0.
+    // The samples taken at the seven clk edges up to the one at which RX_RESET takes effect are
+    // dropped. With the receive bus in step, the last update comes from receive sample p - 6 - L,
+    // p being the DAC sample whose word dac_data takes at that edge and L the level RX_LEVEL reads.
+    last_update = reset_bound - 6 - int'(level);
+    note($sformatf("%s: RX_RESET in force at the edge of DAC sample %0d with RX_LEVEL %0d, so the last update comes from receive sample %0d",
+                   name, reset_bound, level, last_update));
+
+    // every cleaned sample up to it as the model's, and zeros on the bus from the next one
     first_kept = -1;
     last_kept = -1;
     foreach (clean_kept[n]) begin
@@ -2287,62 +2296,52 @@ module plb_tb;
         first_kept = n;
       last_kept = n;
     end
-    last = -1;
-    quiet = 0;
-    for (int n = first_kept; n >= 0 && n <= last_kept && quiet < 8; n++) begin
-      if (!clean_kept.exists(n) || clean_kept[n] != '0) begin
-        quiet = 0;
-        last = n;
-      end else
-        quiet++;
-    end
+    seen_last = -1;
+    for (int n = first_kept; n >= 0 && n <= last_update + 8 && n <= last_kept; n++)
+      if (clean_kept.exists(n) && clean_kept[n] != '0)
+        seen_last = n;
     differ = 0;
-    for (int n = first_kept; n >= 0 && n <= last; n++)
-      if (clean_kept.exists(n) && clean_kept[n] !== clean_expected[n]) begin
+    for (int n = first_kept; n >= 0 && n <= last_update; n++)
+      if (!clean_kept.exists(n) || clean_kept[n] !== clean_expected[n]) begin
         differ++;
         if (differ <= 4)
           miss($sformatf("%s cleaned sample %0d before RX_RESET: expected %s, seen %s", name, n,
-                         iq_text(clean_expected[n]), iq_text(clean_kept[n])));
+                         iq_text(clean_expected[n]), clean_kept.exists(n) ? iq_text(clean_kept[n]) : "none"));
       end
+    note($sformatf("%s: last nonzero cleaned sample before RX_RESET %0d, %0d compared up to sample %0d, %0d differ", name,
+                   seen_last, last_update - first_kept + 1, last_update, differ));
+    if (seen_last > last_update)
+      miss($sformatf("%s: cleaned sample %0d reached the bus, but receive sample %0d is the last that RX_RESET lets through",
+                     name, seen_last, last_update));
 
-    // a last sample whose model output is 0 cannot be told from the reset's zeros
-    matched = -1;
-    foreach (cases[c]) begin
-      bit fits;
-      int sample;
-      sample = cases[c][0];
-      fits = sample >= last;
-      for (int n = last + 1; n <= sample && fits; n++)
-        fits = clean_expected[n] == '0;
-      for (int j = 0; j < 2 * TAPS; j++)
-        fits &= seen_reset[j] == 32'(cases[c][1 + j]) && seen_after[j] == 32'(cases[c][1 + 2 * TAPS + j]);
-      if (fits && matched < 0)
-        matched = sample;
-    end
-    note($sformatf("%s: last cleaned sample before RX_RESET %0d, %0d compared before it, %0d differ", name, last,
-                   last - first_kept + 1, differ));
-    if (last > reset_bound)
-      miss($sformatf("%s: receive sample %0d reached the cleaned bus, but it was sent after the RX_RESET write took effect, with sample %0d the last before it",
-                     name, last, reset_bound));
-    if (last < cases[0][0] || last > cases[cases.size() - 1][0]) begin
-      miss($sformatf("%s: last cleaned sample %0d before RX_RESET lies outside the modelled %0d to %0d", name, last,
-                     cases[0][0], cases[cases.size() - 1][0]));
-      return;
-    end
-    if (matched >= 0) begin
-      note($sformatf("%s: coefficients right after RX_RESET and after the refill fit the last update from sample %0d",
-                     name, matched));
-      return;
-    end
+    // coefficients right after the reset and after the refill, from the model's case for that sample
+    matched = 0;
     foreach (cases[c])
-      if (cases[c][0] == last) begin
+      if (cases[c][0] == last_update) begin
+        matched = 1;
         for (int j = 0; j < 2 * TAPS; j++)
           check_word($sformatf("%s coefficient %04h right after RX_RESET, last update from sample %0d", name,
-                               COEFFICIENTS + 16'(j), last), seen_reset[j], 32'(cases[c][1 + j]));
+                               COEFFICIENTS + 16'(j), last_update), seen_reset[j], 32'(cases[c][1 + j]));
         for (int j = 0; j < 2 * TAPS; j++)
           check_word($sformatf("%s coefficient %04h after the refill and adapting again", name,
                                COEFFICIENTS + 16'(j)), seen_after[j], 32'(cases[c][1 + 2 * TAPS + j]));
       end
+    if (matched == 0) begin
+      miss($sformatf("%s: last update from sample %0d lies outside the modelled %0d to %0d", name, last_update,
+                     cases[0][0], cases[cases.size() - 1][0]));
+      return;
+    end
+
+    // say which other cases the coefficients fit, for the record
+    foreach (cases[c]) begin
+      bit fits;
+      fits = 1'b1;
+      for (int j = 0; j < 2 * TAPS; j++)
+        fits &= seen_reset[j] == 32'(cases[c][1 + j]) && seen_after[j] == 32'(cases[c][1 + 2 * TAPS + j]);
+      if (fits)
+        note($sformatf("%s: coefficients right after RX_RESET and after the refill fit the last update from sample %0d",
+                       name, cases[c][0]));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
