@@ -301,7 +301,7 @@ def frequency_deltas(increment, correction):
 # Fields that a write during a run may change, and what it then does
 RUN_FIELDS = {"enable", "code_source", "message_enable", "first_tap", "second_tap", "carrier_inc", "code_inc",
               "memory_select", "code_length", "slot_length", "symbol_epochs", "message_base", "message_words",
-              "carrier_phase"}
+              "slots_log2", "hop_seed", "gain", "ramp_step", "carrier_phase"}
 CODE_FIELDS = {"memory_select", "code_length"}
 MESSAGE_FIELDS = {"message_base", "message_words"}
 UNDEFINED_CHIPS = 3
@@ -373,6 +373,9 @@ class Channel:
         settings.code_delta = self.settings.code_delta
         self.settings = settings
         self.take_steps(settings)
+        if self.slot_in_frame >= 1 << settings.slots_log2:
+            raise ModelError(f"channel {settings.index}: SLOTS_LOG2 written below slot {self.slot_in_frame} of the frame"
+                             " is not modelled")
         self.gold.first_tap = settings.first_tap
         self.gold.second_tap = settings.second_tap
         if settings.code_source == 1 and changed & CODE_FIELDS:
@@ -511,21 +514,30 @@ class Combiner:
         self.shift = 24 - dac_scale
         self.index = [0] * CHANNELS
         self.frame_pulse = [False] * CHANNELS
+        self.frame_step = [0] * CHANNELS
+        self.frame_gain = [settings[k].gain for k in range(CHANNELS)]
+        self.recent_gains = deque(maxlen=4)
         self.ramp_reads = set()
         self.saturations = 0
 
     def combine(self, n, samples):
         """Return the DAC sample, or None where a channel's chip is not defined."""
-        # step envelope indices at each frame start
+        # Channel k takes its gain for frame m at sample 4m - 3 + k, so channel 0 takes it in the frame before.
+        self.recent_gains.append([settings.gain for settings in self.settings])
+        if n % 4 == 0 and n > 0:
+            self.frame_gain = [self.recent_gains[k][k] for k in range(CHANNELS)]
+
+        # step envelope indices at each frame start, with the step in force at the last frame's start
         if n % 4 == 0:
             if n > 0:
-                for k, settings in enumerate(self.settings):
-                    step = settings.ramp_step
+                for k in range(CHANNELS):
+                    step = self.frame_step[k]
                     if self.frame_pulse[k]:
                         self.index[k] = min(255, self.index[k] + step)
                     else:
                         self.index[k] = max(0, self.index[k] - step)
             self.frame_pulse = [pulse for _, _, pulse in samples]
+            self.frame_step = [settings.ramp_step for settings in self.settings]
 
         sum_i = 0
         sum_q = 0
@@ -534,7 +546,7 @@ class Combiner:
             if not self.settings[k].enable:
                 continue
             self.ramp_reads.add(self.index[k])
-            scale = self.settings[k].gain * self.ramp.read(self.index[k])
+            scale = self.frame_gain[k] * self.ramp.read(self.index[k])
             if i is None:
                 undefined = True
                 continue
@@ -581,8 +593,10 @@ class Transmitter:
         self.settings[k] = settings
 
     def state(self, n):
-        return (tuple(channel.state(n) for channel in self.channels), tuple(self.combiner.index),
-                tuple(self.combiner.frame_pulse), tuple(self.previous_pulse))
+        combiner = self.combiner
+        return (tuple(channel.state(n) for channel in self.channels), tuple(combiner.index),
+                tuple(combiner.frame_pulse), tuple(combiner.frame_step), tuple(combiner.frame_gain),
+                tuple(tuple(gains) for gains in combiner.recent_gains), tuple(self.previous_pulse))
 
     def step(self, n):
         channel_samples = [channel.sample(n) for channel in self.channels]

@@ -478,11 +478,38 @@ def test_message_words_written_below_count(reads_before, words):
 
 
 def test_writes_outside_the_modelled_set_are_refused():
-    registers = channel_registers([(0x3, 1 << 30), (0x4, 16), (0x8, 255), (0x9, 255), (0x0, 0x01)])
-    with pytest.raises(model.ModelError):
-        model.Transmitter(registers).run(100, [(50, model.CHANNEL_BASE + 0x8, 128)])
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 16), (0x6, 2), (0x8, 255), (0x9, 255), (0x0, 0x61)])
     with pytest.raises(model.ModelError):
         model.Transmitter(registers).run(100, [(50, model.RAMP_WINDOW, 0)])
+
+    # slot 2 of four at sample 16, where a frame of two slots leaves the count undefined
+    with pytest.raises(model.ModelError):
+        model.Transmitter(registers).run(100, [(16, model.CHANNEL_BASE, 0x21)])
+
+
+@pytest.mark.parametrize("channel, sample, first_new", [(0, 5, 8), (0, 6, 12), (1, 6, 8), (1, 7, 12)])
+def test_gain_written_during_run(channel, sample, first_new):
+    # channel k takes the gain of frame m at sample 4m - 3 + k; chips 2 and 3 at samples 8 to 15 are 0
+    registers = channel_registers(GOLD_STEADY, channel=channel)
+    _, transmitted = channel_samples(model.Transmitter(registers), 16, [(sample, 0x8, 128)], channel)
+    full = (511 * 255 * 0xFFFF) >> 24
+    half = (511 * 128 * 0xFFFF) >> 24
+    assert [transmitted[n][0] for n in (8, 12)] == ([half, half] if first_new == 8 else [full, half])
+
+
+@pytest.mark.parametrize("sample, indices", [(4, [0, 100, 110, 120]), (5, [0, 100, 200, 210])])
+def test_ramp_step_written_during_run(sample, indices):
+    # x(m) steps by the RAMP_STEP in force at sample 4(m - 1), the start of the frame before; chips 1100
+    registers = channel_registers([(0x1, 0), (0x3, 1 << 30), (0x4, 1023), (0x8, 255), (0x9, 100), (0x0, 0x01)])
+    for entry in range(256):
+        registers.write(model.RAMP_WINDOW + entry, 0x100 * entry)
+    transmitter = model.Transmitter(registers)
+    seen = []
+    _, transmitted = channel_samples(transmitter, 13, [(sample, 0x9, 10)])
+    for frame in range(4):
+        seen.append(transmitted[4 * frame][0])
+    signs = [-1, -1, 1, 1]
+    assert seen == [(sign * 511 * 255 * 0x100 * index) >> 24 for sign, index in zip(signs, indices)]
 
 
 def channel_samples(transmitter, samples, writes, channel=0):
