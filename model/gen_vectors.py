@@ -68,7 +68,7 @@ def load_scenario(path):
     for sample, address, _, placement in writes:
         if not 0 < sample < scenario["samples"]:
             raise model.ModelError(f"{path.name}: a write at sample {sample} lies outside the run")
-        if placement == "window" and meets_reads(address):
+        if placement == "window" and message_word(address):
             raise model.ModelError(f"{path.name}: a write of {address:04X} in the window is not modelled")
     if writes != sorted(writes):
         raise model.ModelError(f"{path.name}: run_writes must be in order of their samples")
@@ -210,25 +210,21 @@ def reset_cases(name, registers, transmitted, received, latency, points):
     return before, cases
 
 
-def meets_reads(address):
-    """A write of MSG_CFG or of a message word, which the encoder meets between its word reads."""
-    if model.MESSAGE_WINDOW <= address < model.MESSAGE_WINDOW + 0x100 * model.CHANNELS:
-        return True
-    return model.CHANNEL_BASE <= address < model.CHANNEL_BASE + 0x10 * model.CHANNELS \
-        and (address - model.CHANNEL_BASE) % 0x10 == 0xB
+def message_word(address):
+    return model.MESSAGE_WINDOW <= address < model.MESSAGE_WINDOW + 0x100 * model.CHANNELS
 
 
 def write_cases(sample, address, placement):
-    """Each way in which the chip may take a write during the run: (sample, reads_before).
+    """Each way in which the chip may take a write during the run: (sample, early).
 
-    Outside the window the bench ends the write's frame where the interface allows the
-    stated sample alone, so only the encoder's reads of the next block leave a choice.
+    Outside the window the bench ends the write's frame where the interface allows the stated
+    sample alone, so only a message word read in the sample after it leaves a choice.
     """
     if placement == "window":
-        return [(sample, 0), (sample + 1, 0)]
-    if meets_reads(address):
-        return [(sample, reads) for reads in range(5)]
-    return [(sample, 0)]
+        return [(sample, False), (sample + 1, False)]
+    if message_word(address):
+        return [(sample, False), (sample, True)]
+    return [(sample, False)]
 
 
 def transmit(registers, samples, writes):
@@ -243,7 +239,7 @@ def transmit(registers, samples, writes):
               for sample, address, _, placement in writes}
     schedule = {}
     for index, (sample, address, data, _) in enumerate(writes):
-        schedule.setdefault(sample, []).append((index, address, data, 0))
+        schedule.setdefault(sample, []).append((index, address, data, False))
 
     # stated cases, keeping a copy at the start of each write's cases and the states after it
     transmitter = model.Transmitter(copy.deepcopy(registers))
@@ -254,9 +250,9 @@ def transmit(registers, samples, writes):
     for n in range(samples):
         if n in starts:
             copies[n] = copy.deepcopy(transmitter)
-        for index, address, data, reads in schedule.get(n, []):
+        for index, address, data, early in schedule.get(n, []):
             switches[index] = [channel.word_switches for channel in transmitter.channels]
-            transmitter.write(n, address, data, reads)
+            transmitter.write(n, address, data, early)
         if any(0 <= n - sample <= MEET_WITHIN for sample, _, _, _ in writes):
             states[n] = transmitter.state(n)
         transmitted.append(transmitter.step(n))
@@ -267,25 +263,25 @@ def transmit(registers, samples, writes):
         cases = write_cases(sample, address, placement)
         first = min(case[0] for case in cases)
         runs = []
-        for case_sample, reads in cases:
+        for case_sample, early in cases:
             other = copy.deepcopy(copies[first])
             moved = {}
             for n, entries in schedule.items():
                 for entry in entries:
                     if entry[0] == index:
-                        moved.setdefault(case_sample, []).append((index, address, data, reads))
+                        moved.setdefault(case_sample, []).append((index, address, data, early))
                     else:
                         moved.setdefault(n, []).append(entry)
             own = {}
             for n in range(first, samples):
-                for _, write_address, write_data, write_reads in moved.get(n, []):
-                    other.write(n, write_address, write_data, write_reads)
+                for _, write_address, write_data, write_early in moved.get(n, []):
+                    other.write(n, write_address, write_data, write_early)
                 if n > max(sample, case_sample) and n in states and other.state(n) == states[n]:
                     break
                 own[n] = other.step(n)
             else:
                 other.check_symbol_length()
-            runs.append(((case_sample, reads), own))
+            runs.append(((case_sample, early), own))
 
         # the span over which any case differs from the stated one
         changed = [n for _, own in runs for n, value in own.items() if value != transmitted[n]]
@@ -383,9 +379,9 @@ def summary_lines(name, scenario, registers, transmitter, transmitted, received,
 
 
 def case_text(cases, address):
-    if meets_reads(address):
-        reads = ", ".join(str(count) for _, count in sorted(cases, key=lambda case: case[1]))
-        return f"after {reads} of the four word reads of the next block"
+    if message_word(address):
+        return " or ".join("used by a read in the sample after it" if early else "not used by a read in the sample after it"
+                           for _, early in sorted(cases, key=lambda case: case[1]))
     ranges = []
     for sample in sorted(sample for sample, _ in cases):
         if ranges and sample == ranges[-1][1] + 1:

@@ -337,6 +337,7 @@ class Channel:
         self.slot_in_frame = 0
         self.hop = settings.hop_seed
         self.undefined = (0, 0)
+        self.block_start = 0
 
         # the encoder's message word count, and changes that wait for a given word read
         self.message_base = settings.message_base
@@ -352,16 +353,19 @@ class Channel:
             raise ModelError(f"channel {settings.index}: code step {self.code_step} is not below one chip a sample")
         self.carrier_step = (settings.carrier_inc + settings.carrier_delta) % PHASE_MODULUS
 
-    def read_position(self, reads_before):
-        """Word read that a change during block b meets, after reads_before of the four reads of block b + 1."""
-        if not 0 <= reads_before <= 4:
-            raise ModelError(f"channel {self.settings.index}: {reads_before} reads of a block's four")
+    def reads_from(self, sample):
+        """First word read at or after the given sample of block b.
+
+        The encoder reads the four words of block b + 1 at samples s, s + 128, s + 256 and s + 384,
+        where s is the first sample of block b.
+        """
+        reads_before = sum(1 for read in range(4) if self.block_start + 128 * read < sample)
         position = 4 * (self.symbol_number // 256 + 1) + reads_before
         if position < len(self.words_read):
             raise ModelError(f"channel {self.settings.index}: a change at word read {position} comes too late")
         return position
 
-    def update(self, settings, n, reads_before=0):
+    def update(self, settings, n):
         """Take channel settings written so that they are in force from sample n."""
         old = settings_fields(self.settings)
         new = settings_fields(settings)
@@ -381,22 +385,25 @@ class Channel:
         if settings.code_source == 1 and changed & CODE_FIELDS:
             self.undefined = (n, n + UNDEFINED_CHIPS)
 
-        # The encoder reads the words of block b + 1 while block b is sent, so a
-        # message change meets those four reads after reads_before of them.
+        # a message change governs the word reads from sample n on
         if changed & MESSAGE_FIELDS:
             if settings.message_base + settings.message_words > 128:
                 raise ModelError(f"channel {settings.index}: message runs past word 127")
-            position = self.read_position(reads_before)
+            position = self.reads_from(n)
             if position in self.message_changes:
                 raise ModelError(f"channel {settings.index}: two message changes at word read {position}")
             self.message_changes[position] = (settings.message_base, settings.message_words)
 
-    def write_word(self, word, value, reads_before=0):
-        """A host write of message word during the run, seen by the reads from the given one of the next block on."""
+    def write_word(self, n, word, value, early=False):
+        """A host write of a message word that a channel register write would put in force from sample n.
+
+        Reads from sample n + 2 on use it, reads up to sample n do not, and a read at n + 1 may
+        (early) or may not.
+        """
         if not 0 <= word < 128:
             raise ModelError(f"channel {self.settings.index}: a write of message memory word {word} during a run"
                              " is not modelled")
-        self.memory_changes.setdefault(self.read_position(reads_before), []).append((word, value))
+        self.memory_changes.setdefault(self.reads_from(n + 1 if early else n + 2), []).append((word, value))
 
     def state(self, n):
         """Everything that decides the samples from n on, for comparing runs."""
@@ -404,7 +411,7 @@ class Channel:
         undefined = self.undefined if self.undefined[1] > n else None
         return (tuple(sorted(settings_fields(self.settings).items())), self.carrier_phase, self.code_phase,
                 self.chip_index, self.epoch_in_symbol, self.symbol_number, self.chip_in_slot,
-                self.slot_in_frame, self.hop, gold, undefined, self.message_base, self.message_words,
+                self.slot_in_frame, self.hop, gold, undefined, self.block_start, self.message_base, self.message_words,
                 self.word_count, tuple(self.words_read), tuple(sorted(self.message_changes.items())),
                 tuple(sorted((position, tuple(writes)) for position, writes in self.memory_changes.items())))
 
@@ -578,18 +585,18 @@ class Transmitter:
         self.pulse_starts = [0] * CHANNELS
         self.previous_pulse = [False] * CHANNELS
 
-    def write(self, n, address, data, reads_before=0):
-        """A channel register write during the run, in force from sample n, or a message word write."""
+    def write(self, n, address, data, early=False):
+        """A channel register write during the run, in force from sample n, or a message word write timed as one."""
         if MESSAGE_WINDOW <= address < MESSAGE_WINDOW + 0x100 * CHANNELS:
             k, word = divmod(address - MESSAGE_WINDOW, 0x100)
-            self.channels[k].write_word(word, data & 0xFFFFFFFF, reads_before)
+            self.channels[k].write_word(n, word, data & 0xFFFFFFFF, early)
             return
         if not CHANNEL_BASE <= address < CHANNEL_BASE + 0x10 * CHANNELS:
             raise ModelError(f"a write of {address:#06x} during a run is not modelled")
         k = (address - CHANNEL_BASE) // 0x10
         self.registers.write(address, data)
         settings = ChannelSettings(self.registers, k)
-        self.channels[k].update(settings, n, reads_before)
+        self.channels[k].update(settings, n)
         self.settings[k] = settings
 
     def state(self, n):
@@ -610,6 +617,8 @@ class Transmitter:
             channel.advance()
             if channel.symbol_number != symbol:
                 self.symbol_starts[k].append(n + 1)
+                if channel.symbol_number % 256 == 0:
+                    channel.block_start = n + 1
         return transmitted
 
     def run(self, samples, writes=()):

@@ -456,23 +456,23 @@ def test_symbol_epochs_written_below_count():
     assert transmitter.symbol_starts[0][:7] == [0, 512, 1024, 22 * 64, 25 * 64, 28 * 64, 31 * 64]
 
 
-@pytest.mark.parametrize("reads_before, words", [
-    (0, [4, 0, 1, 2, 0, 1, 2, 0]),
-    (1, [4, 5, 0, 1, 2, 0, 1, 2]),
-    (2, [4, 5, 6, 0, 1, 2, 0, 1]),
-    (3, [4, 5, 6, 7, 0, 1, 2, 0]),
-    (4, [4, 5, 6, 7, 8, 0, 1, 2]),
+@pytest.mark.parametrize("sample, words", [
+    (4096, [4, 5, 6, 7, 8, 0, 1, 2]),
+    (200, [4, 5, 6, 0, 1, 2, 0, 1]),
+    (256, [4, 5, 6, 0, 1, 2, 0, 1]),
+    (257, [4, 5, 6, 7, 0, 1, 2, 0]),
 ])
-def test_message_words_written_below_count(reads_before, words):
-    # 16 message words written to 3 while block 0 is sent: a count at 4 or past it reads its
-    # word and then returns to 0
+def test_message_words_written_below_count(sample, words):
+    # 16 message words written to 3 while block 0 is sent, whose reads of block 1 come at samples
+    # 0, 128, 256 and 384: the reads from the write's sample on see the new length, and a count
+    # at 4 or past it reads its word and then returns to 0
     registers = channel_registers([(0x3, 1 << 30), (0x4, 8), (0x8, 255), (0x9, 255), (0xA, 1), (0xB, 0x1000),
                                    (0x0, 0x11)], message_words=[(word, 0x9E3779B9 * word & 0xFFFFFFFF)
                                                                 for word in range(16)])
     transmitter = model.Transmitter(registers)
-    for n in range(4096):
+    for n in range(sample):
         transmitter.step(n)
-    transmitter.write(4096, model.CHANNEL_BASE + 0xB, 0x0300, reads_before)
+    transmitter.write(sample, model.CHANNEL_BASE + 0xB, 0x0300)
     channel = transmitter.channels[0]
     assert [channel.message_word(position) for position in range(4, 12)] == words
 
@@ -570,20 +570,19 @@ def test_code_source_and_taps_written_during_run():
     assert [sample[0] for sample in outputs[8:12]] == [-511, 511, -511, -511]
 
 
-def test_message_word_written_during_run():
-    # four message words; word 1 is written while block 0 is sent, before 0 to 4 of the reads of block 1
+@pytest.mark.parametrize("sample, early, new_at_5", [(126, False, True), (127, False, False), (127, True, True),
+                                                     (128, True, False)])
+def test_message_word_written_during_run(sample, early, new_at_5):
+    # word 1 of four is read at sample 128 for block 1 and again for block 2; a write timed for
+    # sample n is used by reads from n + 2 on, by none up to n, and by a read at n + 1 or not
     message = [(word, 0x11111111 * (word + 1)) for word in range(4)]
-    for reads_before in range(5):
-        registers = channel_registers([(0x3, 1 << 30), (0x4, 8), (0x8, 255), (0x9, 255), (0xA, 1), (0xB, 0x0400),
-                                       (0x0, 0x11)], message_words=message)
-        transmitter = model.Transmitter(registers)
-        for n in range(100):
-            transmitter.step(n)
-        transmitter.write(100, model.MESSAGE_WINDOW + 1, 0xCAFEF00D, reads_before)
-        channel = transmitter.channels[0]
-        words = [channel.read_word(position)[1] for position in range(4, 12)]
-
-        # word 1 is read at positions 5 and 9: old there only if the write came after that read
-        expected_5 = 0xCAFEF00D if reads_before <= 1 else 0x22222222
-        assert words == [0x11111111, expected_5, 0x33333333, 0x44444444,
-                         0x11111111, 0xCAFEF00D, 0x33333333, 0x44444444]
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 8), (0x8, 255), (0x9, 255), (0xA, 1), (0xB, 0x0400),
+                                   (0x0, 0x11)], message_words=message)
+    transmitter = model.Transmitter(registers)
+    for n in range(sample):
+        transmitter.step(n)
+    transmitter.write(sample, model.MESSAGE_WINDOW + 1, 0xCAFEF00D, early)
+    channel = transmitter.channels[0]
+    words = [channel.read_word(position)[1] for position in range(4, 12)]
+    assert words == [0x11111111, 0xCAFEF00D if new_at_5 else 0x22222222, 0x33333333, 0x44444444,
+                     0x11111111, 0xCAFEF00D, 0x33333333, 0x44444444]
