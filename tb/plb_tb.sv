@@ -1509,6 +1509,7 @@ module plb_tb;
 
   task automatic test_field_timing();
     run_scenario("field_timing", 1'b0);
+    run_scenario("field_envelope", 1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2989,7 +2990,7 @@ module plb_tb;
       "cancel_step": watchdog_ns = 1.0e6;
       "channels": watchdog_ns = 8.0e6;
       "lengths": watchdog_ns = 3.5e6;
-      "field_timing": watchdog_ns = 0.5e6;
+      "field_timing": watchdog_ns = 1.0e6;
       "scaling": watchdog_ns = 1.5e6;
       "spi": watchdog_ns = 3.0e6;
       "bist": watchdog_ns = 2.0e6;
