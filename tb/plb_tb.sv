@@ -997,7 +997,7 @@ module plb_tb;
     jtag.scan_dr(1, 64'h1, ignored);
   endtask
 
-  // Poll token_end DONE; return the cycle of the capture that saw it
+  // Poll until DONE; return the cycle of the capture that saw it
   task automatic bist_wait(input longint limit, output logic [11:0] status, output longint captured_at);
     longint start;
     tap_ir(IR_BIST_STATUS);
@@ -3003,7 +3003,7 @@ module plb_tb;
     // power-up: the TAP is left alone in the resets run, as on a board without JTAG
     // Both resets fall after time 0, and rst_n falls twice: a reset synchronizer that starts
     // at 0 gives the flops behind it no edge the first time, and flops on gated clocks keep
-    // their start state in simulation token_end one comes.
+    // their start state in simulation until one comes.
     jtag.trst_n = 1'b1;
     #(0.5);
     jtag.trst_n = test_name == "resets" ? 1'b1 : 1'b0;
