@@ -151,7 +151,7 @@ Sign-off's bench check on the fixed RTL gave ``FAIL bench 16 of 17 items passed`
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
 
-One mutant of the control draw (``plb_bist_collar.sv``, the ``STATE_MARCH`` case match stuck at 1) was proved equivalent and replaced. ``field_timing`` and ``lengths`` each catch one mutant of the first draw first. Coverage and mutants were not run with ``length_message`` in place, since the checks need every run to pass.
+One mutant of the control draw (``plb_bist_collar.sv``, the ``STATE_MARCH`` case match stuck at 1) was proved equivalent and replaced. ``lengths`` is the first run to catch one mutant of the first draw (the symbol count's compare in the interleaver), and ``field_timing`` one of the control draw (the decode of ``GOLD_TAPS`` in the register map). Coverage and mutants were not run with ``length_message`` in place, since the checks need every run to pass.
 
 Cost
 ----
