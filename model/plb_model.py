@@ -60,13 +60,17 @@ def cosine(p):
 # Gold code
 
 class GoldCode:
-    def __init__(self, first_tap, second_tap):
-        for tap in (first_tap, second_tap):
-            if not 1 <= tap <= 10:
-                raise ModelError(f"G2 tap {tap} outside 1 to 10")
+    def __init__(self, first_tap, second_tap, check=True):
         self.first_tap = first_tap
         self.second_tap = second_tap
+        if check:
+            self.check_taps()
         self.restart()
+
+    def check_taps(self):
+        for tap in (self.first_tap, self.second_tap):
+            if not 1 <= tap <= 10:
+                raise ModelError(f"G2 tap {tap} outside 1 to 10")
 
     def restart(self):
         # bit i - 1 holds register stage i
@@ -295,8 +299,9 @@ def frequency_deltas(increment, correction):
 # Channel
 
 # Fields that a write during a run may change, and what it then does
-RUN_FIELDS = {"memory_select", "code_length", "slot_length", "symbol_epochs", "message_base", "message_words",
-              "carrier_phase"}
+RUN_FIELDS = {"enable", "code_source", "message_enable", "first_tap", "second_tap", "carrier_inc", "code_inc",
+              "memory_select", "code_length", "slot_length", "symbol_epochs", "message_base", "message_words",
+              "slots_log2", "hop_seed", "gain", "ramp_step", "carrier_phase"}
 CODE_FIELDS = {"memory_select", "code_length"}
 MESSAGE_FIELDS = {"message_base", "message_words"}
 UNDEFINED_CHIPS = 3
@@ -313,11 +318,10 @@ class Channel:
         self.message_memory = message_memory
         if settings.message_enable and settings.message_base + settings.message_words > 128:
             raise ModelError(f"channel {settings.index}: message runs past word 127")
-        self.gold = GoldCode(settings.first_tap, settings.second_tap) if settings.code_source == 0 and settings.enable else None
-        self.code_step = settings.code_inc + settings.code_delta
-        if not 0 <= self.code_step < PHASE_MODULUS:
-            raise ModelError(f"channel {settings.index}: code step {self.code_step} is not below one chip a sample")
-        self.carrier_step = (settings.carrier_inc + settings.carrier_delta) % PHASE_MODULUS
+        # The Gold registers follow the chip index whatever the code source, so that a
+        # change of CODE_SRC or GOLD_TAPS during a run finds them where the plan has them.
+        self.gold = GoldCode(settings.first_tap, settings.second_tap, check=False)
+        self.take_steps(settings)
         self.symbol_cache = {}
 
         # start from the programmed state at sample 0
@@ -333,6 +337,7 @@ class Channel:
         self.slot_in_frame = 0
         self.hop = settings.hop_seed
         self.undefined = (0, 0)
+        self.block_start = 0
 
         # the encoder's message word count, and changes that wait for a given word read
         self.message_base = settings.message_base
@@ -340,8 +345,27 @@ class Channel:
         self.word_count = 0
         self.words_read = []
         self.message_changes = {}
+        self.memory_changes = {}
 
-    def update(self, settings, n, reads_before=0):
+    def take_steps(self, settings):
+        self.code_step = settings.code_inc + settings.code_delta
+        if not 0 <= self.code_step < PHASE_MODULUS:
+            raise ModelError(f"channel {settings.index}: code step {self.code_step} is not below one chip a sample")
+        self.carrier_step = (settings.carrier_inc + settings.carrier_delta) % PHASE_MODULUS
+
+    def reads_from(self, sample):
+        """First word read at or after the given sample of block b.
+
+        The encoder reads the four words of block b + 1 at samples s, s + 128, s + 256 and s + 384,
+        where s is the first sample of block b.
+        """
+        reads_before = sum(1 for read in range(4) if self.block_start + 128 * read < sample)
+        position = 4 * (self.symbol_number // 256 + 1) + reads_before
+        if position < len(self.words_read):
+            raise ModelError(f"channel {self.settings.index}: a change at word read {position} comes too late")
+        return position
+
+    def update(self, settings, n):
         """Take channel settings written so that they are in force from sample n."""
         old = settings_fields(self.settings)
         new = settings_fields(settings)
@@ -352,20 +376,34 @@ class Channel:
         settings.carrier_delta = self.settings.carrier_delta
         settings.code_delta = self.settings.code_delta
         self.settings = settings
+        self.take_steps(settings)
+        if self.slot_in_frame >= 1 << settings.slots_log2:
+            raise ModelError(f"channel {settings.index}: SLOTS_LOG2 written below slot {self.slot_in_frame} of the frame"
+                             " is not modelled")
+        self.gold.first_tap = settings.first_tap
+        self.gold.second_tap = settings.second_tap
         if settings.code_source == 1 and changed & CODE_FIELDS:
             self.undefined = (n, n + UNDEFINED_CHIPS)
 
-        # The encoder reads the words of block b + 1 while block b is sent, so a
-        # message change meets those four reads after reads_before of them.
+        # a message change governs the word reads from sample n on
         if changed & MESSAGE_FIELDS:
             if settings.message_base + settings.message_words > 128:
                 raise ModelError(f"channel {settings.index}: message runs past word 127")
-            if not 0 <= reads_before <= 4:
-                raise ModelError(f"channel {settings.index}: {reads_before} reads of a block's four")
-            position = 4 * (self.symbol_number // 256 + 1) + reads_before
-            if position < len(self.words_read) or position in self.message_changes:
-                raise ModelError(f"channel {settings.index}: a message change at word read {position} comes too late")
+            position = self.reads_from(n)
+            if position in self.message_changes:
+                raise ModelError(f"channel {settings.index}: two message changes at word read {position}")
             self.message_changes[position] = (settings.message_base, settings.message_words)
+
+    def write_word(self, n, word, value, early=False):
+        """A host write of a message word that a channel register write would put in force from sample n.
+
+        Reads from sample n + 2 on use it, reads up to sample n do not, and a read at n + 1 may
+        (early) or may not.
+        """
+        if not 0 <= word < 128:
+            raise ModelError(f"channel {self.settings.index}: a write of message memory word {word} during a run"
+                             " is not modelled")
+        self.memory_changes.setdefault(self.reads_from(n + 1 if early else n + 2), []).append((word, value))
 
     def state(self, n):
         """Everything that decides the samples from n on, for comparing runs."""
@@ -373,34 +411,44 @@ class Channel:
         undefined = self.undefined if self.undefined[1] > n else None
         return (tuple(sorted(settings_fields(self.settings).items())), self.carrier_phase, self.code_phase,
                 self.chip_index, self.epoch_in_symbol, self.symbol_number, self.chip_in_slot,
-                self.slot_in_frame, self.hop, gold, undefined, self.message_base, self.message_words,
-                self.word_count, tuple(self.words_read), tuple(sorted(self.message_changes.items())))
+                self.slot_in_frame, self.hop, gold, undefined, self.block_start, self.message_base, self.message_words,
+                self.word_count, tuple(self.words_read), tuple(sorted(self.message_changes.items())),
+                tuple(sorted((position, tuple(writes)) for position, writes in self.memory_changes.items())))
 
     def code_chip(self, n):
         settings = self.settings
         if settings.code_source == 0:
+            self.gold.check_taps()
             return self.gold.chip()
         if self.undefined[0] <= n < self.undefined[1]:
             return None
         word = (320 * settings.memory_select + self.chip_index // 32) % 1024
         return (self.code_memory.read(word) >> (31 - self.chip_index % 32)) & 1
 
-    def message_word(self, position):
-        """Address of the message word that the encoder reads in the given place."""
+    def read_word(self, position):
+        """Address and contents of the message word that the encoder reads in the given place.
+
+        Each word is read once, before its first bit is encoded, and its bits come from that read.
+        """
         while len(self.words_read) <= position:
             read = len(self.words_read)
             if read in self.message_changes:
                 self.message_base, self.message_words = self.message_changes.pop(read)
+            for word, value in self.memory_changes.pop(read, []):
+                self.message_memory.write(word, value)
             address = self.message_base + self.word_count
             if address > 127:
                 raise ModelError(f"channel {self.settings.index}: message word {address} is past word 127")
-            self.words_read.append(address)
+            self.words_read.append((address, self.message_memory.read(address)))
             self.word_count = 0 if self.word_count + 1 >= self.message_words else self.word_count + 1
         return self.words_read[position]
 
+    def message_word(self, position):
+        return self.read_word(position)[0]
+
     def message_bit(self, t):
-        word = self.message_word(t // 32)
-        return (self.message_memory.read(word) >> (31 - t % 32)) & 1
+        _, value = self.read_word(t // 32)
+        return (value >> (31 - t % 32)) & 1
 
     def symbol(self, i):
         if i not in self.symbol_cache:
@@ -440,8 +488,7 @@ class Channel:
         if self.chip_index + 1 >= settings.code_length:
             self.chip_index = 0
             self.epochs += 1
-            if self.gold:
-                self.gold.restart()
+            self.gold.restart()
             if self.epoch_in_symbol + 1 >= settings.symbol_epochs:
                 self.epoch_in_symbol = 0
                 self.symbol_number += 1
@@ -449,8 +496,7 @@ class Channel:
                 self.epoch_in_symbol += 1
         else:
             self.chip_index += 1
-            if self.gold:
-                self.gold.shift()
+            self.gold.shift()
         if self.chip_index // 32 != word:
             self.word_switches += 1
 
@@ -475,21 +521,30 @@ class Combiner:
         self.shift = 24 - dac_scale
         self.index = [0] * CHANNELS
         self.frame_pulse = [False] * CHANNELS
+        self.frame_step = [0] * CHANNELS
+        self.frame_gain = [settings[k].gain for k in range(CHANNELS)]
+        self.recent_gains = deque(maxlen=4)
         self.ramp_reads = set()
         self.saturations = 0
 
     def combine(self, n, samples):
         """Return the DAC sample, or None where a channel's chip is not defined."""
-        # step envelope indices at each frame start
+        # Channel k takes its gain for frame m at sample 4m - 3 + k, so channel 0 takes it in the frame before.
+        self.recent_gains.append([settings.gain for settings in self.settings])
+        if n % 4 == 0 and n > 0:
+            self.frame_gain = [self.recent_gains[k][k] for k in range(CHANNELS)]
+
+        # step envelope indices at each frame start, with the step in force at the last frame's start
         if n % 4 == 0:
             if n > 0:
-                for k, settings in enumerate(self.settings):
-                    step = settings.ramp_step
+                for k in range(CHANNELS):
+                    step = self.frame_step[k]
                     if self.frame_pulse[k]:
                         self.index[k] = min(255, self.index[k] + step)
                     else:
                         self.index[k] = max(0, self.index[k] - step)
             self.frame_pulse = [pulse for _, _, pulse in samples]
+            self.frame_step = [settings.ramp_step for settings in self.settings]
 
         sum_i = 0
         sum_q = 0
@@ -498,7 +553,7 @@ class Combiner:
             if not self.settings[k].enable:
                 continue
             self.ramp_reads.add(self.index[k])
-            scale = self.settings[k].gain * self.ramp.read(self.index[k])
+            scale = self.frame_gain[k] * self.ramp.read(self.index[k])
             if i is None:
                 undefined = True
                 continue
@@ -530,19 +585,25 @@ class Transmitter:
         self.pulse_starts = [0] * CHANNELS
         self.previous_pulse = [False] * CHANNELS
 
-    def write(self, n, address, data, reads_before=0):
-        """A channel register write during the run, in force from sample n."""
+    def write(self, n, address, data, early=False):
+        """A channel register write during the run, in force from sample n, or a message word write timed as one."""
+        if MESSAGE_WINDOW <= address < MESSAGE_WINDOW + 0x100 * CHANNELS:
+            k, word = divmod(address - MESSAGE_WINDOW, 0x100)
+            self.channels[k].write_word(n, word, data & 0xFFFFFFFF, early)
+            return
         if not CHANNEL_BASE <= address < CHANNEL_BASE + 0x10 * CHANNELS:
             raise ModelError(f"a write of {address:#06x} during a run is not modelled")
         k = (address - CHANNEL_BASE) // 0x10
         self.registers.write(address, data)
         settings = ChannelSettings(self.registers, k)
-        self.channels[k].update(settings, n, reads_before)
+        self.channels[k].update(settings, n)
         self.settings[k] = settings
 
     def state(self, n):
-        return (tuple(channel.state(n) for channel in self.channels), tuple(self.combiner.index),
-                tuple(self.combiner.frame_pulse), tuple(self.previous_pulse))
+        combiner = self.combiner
+        return (tuple(channel.state(n) for channel in self.channels), tuple(combiner.index),
+                tuple(combiner.frame_pulse), tuple(combiner.frame_step), tuple(combiner.frame_gain),
+                tuple(tuple(gains) for gains in combiner.recent_gains), tuple(self.previous_pulse))
 
     def step(self, n):
         channel_samples = [channel.sample(n) for channel in self.channels]
@@ -556,6 +617,8 @@ class Transmitter:
             channel.advance()
             if channel.symbol_number != symbol:
                 self.symbol_starts[k].append(n + 1)
+                if channel.symbol_number % 256 == 0:
+                    channel.block_start = n + 1
         return transmitted
 
     def run(self, samples, writes=()):
@@ -655,7 +718,8 @@ class DisciplineLoop:
     """Event model of the 1PPS loop, in core cycles of the synchronized pps_in.
 
     Pulses are (rise, width) pairs and epochs are the cycles of the reference channel's code epochs.
-    Runs are [start, stop) spans of RUN = 1; without them the channels run throughout.
+    Runs are [start, stop) spans of RUN = 1; without them the channels run throughout. Switches are
+    (cycle, epochs) pairs, a change of REF_CH at that cycle to a channel with those epochs.
     """
 
     def __init__(self, sec_cycles=100000000, min_width=1000, window=10000, out_width=10000000,
@@ -714,10 +778,18 @@ class DisciplineLoop:
         self.log(cycle, "integ written", integ=self.integ, corr=self.corr)
 
     @staticmethod
-    def reference_epoch(rise, epochs, runs):
-        """The last reference epoch at the rise, or None where the run in progress has given none."""
+    def reference_epoch(rise, epochs, runs, switches=()):
+        """The last reference epoch at the rise, or None where the run in progress, or the reference
+        channel since REF_CH last changed, has given none."""
+        since = None
+        for cycle, channel_epochs in switches:
+            if cycle <= rise:
+                since = cycle
+                epochs = channel_epochs
         position = bisect.bisect_right(epochs, rise)
         last_epoch = epochs[position - 1] if position else None
+        if since is not None and (last_epoch is None or last_epoch <= since):
+            return None
         if runs is None:
             return 0 if last_epoch is None else last_epoch
         for start, stop in runs:
@@ -729,7 +801,7 @@ class DisciplineLoop:
         t = rise - last_epoch
         return t - self.epoch_cycles if 2 * t >= self.epoch_cycles else t
 
-    def accept(self, rise, decided, epochs, runs):
+    def accept(self, rise, decided, epochs, runs, switches=()):
         self.state = LOCKED
         self.flags.discard("HOLDOVER")
         self.expected = rise + self.sec_cycles
@@ -737,7 +809,7 @@ class DisciplineLoop:
         self.candidate = None
 
         # A pulse without a reference epoch of the run in progress leaves both terms as they are.
-        last_epoch = self.reference_epoch(rise, epochs, runs)
+        last_epoch = self.reference_epoch(rise, epochs, runs, switches)
         updated = last_epoch is not None
         if updated:
             self.error = self.phase_error(rise, last_epoch)
@@ -758,9 +830,10 @@ class DisciplineLoop:
             self.expected += self.sec_cycles
             self.log(decided, "missing", expected=self.expected, corr=self.corr)
 
-    def run(self, pulses, epochs=(), end=None, runs=None):
+    def run(self, pulses, epochs=(), end=None, runs=None, switches=()):
         epochs = sorted(epochs)
         runs = sorted(runs) if runs is not None else None
+        switches = sorted((cycle, sorted(channel_epochs)) for cycle, channel_epochs in switches)
         for rise, width in sorted(pulses):
             if width < self.min_width:
                 self.expire(rise + width)
@@ -772,14 +845,14 @@ class DisciplineLoop:
             self.expire(decided)
             if self.state == ACQUIRE:
                 if self.candidate is not None and abs(rise - self.candidate - self.sec_cycles) <= self.window:
-                    self.accept(rise, decided, epochs, runs)
+                    self.accept(rise, decided, epochs, runs, switches)
                 else:
                     self.candidate = rise
                     self.log(decided, "candidate", rise=rise)
             elif abs(rise - self.expected) <= self.window:
-                self.accept(rise, decided, epochs, runs)
+                self.accept(rise, decided, epochs, runs, switches)
             elif self.last_rejected is not None and abs(rise - self.last_rejected - self.sec_cycles) <= self.window:
-                self.accept(rise, decided, epochs, runs)
+                self.accept(rise, decided, epochs, runs, switches)
             else:
                 self.last_rejected = rise
                 self.flags.add("PPS_OUTSIDE")

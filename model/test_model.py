@@ -324,6 +324,29 @@ def test_discipline_holds_while_stopped():
     assert loop.corr == loop.integ + (200 << 4)
 
 
+def test_discipline_holds_until_new_reference_epoch():
+    # locked on channel 0 with epochs every 1000 cycles; REF_CH moves at cycle 30200 to a channel
+    # whose epochs start at 30700, so the pulse at 30500 finds none and the one at 40500 takes 40200
+    loop = discipline()
+    epochs = range(0, 60000, 1000)
+    other = range(30700, 60000, 500)
+    switches = [(30200, other)]
+    loop.run(steady_pulses(500, 3), epochs=epochs, switches=switches)
+    held = (loop.integ, loop.corr, loop.error)
+    assert loop.error == -500
+
+    loop.run([(30500, 100)], epochs=epochs, switches=switches)
+    assert (loop.integ, loop.corr, loop.error) == held
+    assert loop.events[-1]["updated"] is False
+
+    # 40500 is 300 cycles after the epoch at 40200, while channel 0 would give 500 - 1000
+    integ = loop.integ
+    loop.run([(40500, 100)], epochs=epochs, switches=switches)
+    assert loop.error == 300
+    assert loop.integ == integ - (300 << 2)
+    assert loop.corr == loop.integ - (300 << 4)
+
+
 def test_delta_scaling():
     assert model.frequency_deltas(1 << 30, 1 << 20) == 1 << 10
     assert model.frequency_deltas(1 << 29, 1 << 20) == 1 << 9
@@ -433,30 +456,133 @@ def test_symbol_epochs_written_below_count():
     assert transmitter.symbol_starts[0][:7] == [0, 512, 1024, 22 * 64, 25 * 64, 28 * 64, 31 * 64]
 
 
-@pytest.mark.parametrize("reads_before, words", [
-    (0, [4, 0, 1, 2, 0, 1, 2, 0]),
-    (1, [4, 5, 0, 1, 2, 0, 1, 2]),
-    (2, [4, 5, 6, 0, 1, 2, 0, 1]),
-    (3, [4, 5, 6, 7, 0, 1, 2, 0]),
-    (4, [4, 5, 6, 7, 8, 0, 1, 2]),
+@pytest.mark.parametrize("sample, words", [
+    (4096, [4, 5, 6, 7, 8, 0, 1, 2]),
+    (200, [4, 5, 6, 0, 1, 2, 0, 1]),
+    (256, [4, 5, 6, 0, 1, 2, 0, 1]),
+    (257, [4, 5, 6, 7, 0, 1, 2, 0]),
 ])
-def test_message_words_written_below_count(reads_before, words):
-    # 16 message words written to 3 while block 0 is sent: a count at 4 or past it reads its
-    # word and then returns to 0
+def test_message_words_written_below_count(sample, words):
+    # 16 message words written to 3 while block 0 is sent, whose reads of block 1 come at samples
+    # 0, 128, 256 and 384: the reads from the write's sample on see the new length, and a count
+    # at 4 or past it reads its word and then returns to 0
     registers = channel_registers([(0x3, 1 << 30), (0x4, 8), (0x8, 255), (0x9, 255), (0xA, 1), (0xB, 0x1000),
                                    (0x0, 0x11)], message_words=[(word, 0x9E3779B9 * word & 0xFFFFFFFF)
                                                                 for word in range(16)])
     transmitter = model.Transmitter(registers)
-    for n in range(4096):
+    for n in range(sample):
         transmitter.step(n)
-    transmitter.write(4096, model.CHANNEL_BASE + 0xB, 0x0300, reads_before)
+    transmitter.write(sample, model.CHANNEL_BASE + 0xB, 0x0300)
     channel = transmitter.channels[0]
     assert [channel.message_word(position) for position in range(4, 12)] == words
 
 
 def test_writes_outside_the_modelled_set_are_refused():
-    registers = channel_registers([(0x3, 1 << 30), (0x4, 16), (0x8, 255), (0x9, 255), (0x0, 0x01)])
-    with pytest.raises(model.ModelError):
-        model.Transmitter(registers).run(100, [(50, model.CHANNEL_BASE + 0x8, 128)])
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 16), (0x6, 2), (0x8, 255), (0x9, 255), (0x0, 0x61)])
     with pytest.raises(model.ModelError):
         model.Transmitter(registers).run(100, [(50, model.RAMP_WINDOW, 0)])
+
+    # slot 2 of four at sample 16, where a frame of two slots leaves the count undefined
+    with pytest.raises(model.ModelError):
+        model.Transmitter(registers).run(100, [(16, model.CHANNEL_BASE, 0x21)])
+
+
+@pytest.mark.parametrize("channel, sample, first_new", [(0, 5, 8), (0, 6, 12), (1, 6, 8), (1, 7, 12)])
+def test_gain_written_during_run(channel, sample, first_new):
+    # channel k takes the gain of frame m at sample 4m - 3 + k; chips 2 and 3 at samples 8 to 15 are 0
+    registers = channel_registers(GOLD_STEADY, channel=channel)
+    _, transmitted = channel_samples(model.Transmitter(registers), 16, [(sample, 0x8, 128)], channel)
+    full = (511 * 255 * 0xFFFF) >> 24
+    half = (511 * 128 * 0xFFFF) >> 24
+    assert [transmitted[n][0] for n in (8, 12)] == ([half, half] if first_new == 8 else [full, half])
+
+
+@pytest.mark.parametrize("sample, indices", [(4, [0, 100, 110, 120]), (5, [0, 100, 200, 210])])
+def test_ramp_step_written_during_run(sample, indices):
+    # x(m) steps by the RAMP_STEP in force at sample 4(m - 1), the start of the frame before; chips 1100
+    registers = channel_registers([(0x1, 0), (0x3, 1 << 30), (0x4, 1023), (0x8, 255), (0x9, 100), (0x0, 0x01)])
+    for entry in range(256):
+        registers.write(model.RAMP_WINDOW + entry, 0x100 * entry)
+    transmitter = model.Transmitter(registers)
+    seen = []
+    _, transmitted = channel_samples(transmitter, 13, [(sample, 0x9, 10)])
+    for frame in range(4):
+        seen.append(transmitted[4 * frame][0])
+    signs = [-1, -1, 1, 1]
+    assert seen == [(sign * 511 * 255 * 0x100 * index) >> 24 for sign, index in zip(signs, indices)]
+
+
+def channel_samples(transmitter, samples, writes, channel=0):
+    """Channel samples (I, Q, pulse) and DAC samples with writes (sample, offset, data) to one channel."""
+    pending = sorted(writes)
+    outputs = []
+    transmitted = []
+    for n in range(samples):
+        while pending and pending[0][0] == n:
+            _, offset, data = pending.pop(0)
+            transmitter.write(n, model.CHANNEL_BASE + 0x10 * channel + offset, data)
+        outputs.append(transmitter.channels[channel].sample(n))
+        transmitted.append(transmitter.step(n))
+    return outputs, transmitted
+
+
+# Gold code with the reset taps, a chip every four samples and the carrier at p = 0, so that a
+# sample is (COS(0), SIN(0)) = (511, 6) for chip 0 and (-511, -6) for chip 1; chips 1100100000
+GOLD_STEADY = [(0x1, 0), (0x3, 1 << 30), (0x4, 1023), (0x8, 255), (0x9, 255), (0x0, 0x01)]
+
+
+def test_enable_written_during_run():
+    registers = channel_registers(GOLD_STEADY)
+    outputs, transmitted = channel_samples(model.Transmitter(registers), 24, [(10, 0x0, 0x00), (16, 0x0, 0x01)])
+
+    # chip 2 at samples 8 to 11, off from sample 10, and chip 4 at sample 16 because the code runs on
+    assert outputs[9] == (511, 6, True)
+    assert outputs[10:16] == [(0, 0, False)] * 6
+    assert outputs[16] == (-511, -6, True)
+    assert outputs[20] == (511, 6, True)
+
+    # the envelope of frame 4 follows sample 12, which was not pulsing, and frame 5 follows sample 16
+    assert transmitted[16] == ((-511 * 255 * 0x1000) >> 24, (-6 * 255 * 0x1000) >> 24)
+    assert transmitted[20] == ((511 * 255 * 0xFFFF) >> 24, (6 * 255 * 0xFFFF) >> 24)
+    assert transmitted[10:12] == [(0, 0)] * 2
+
+
+def test_carrier_increment_written_during_run():
+    # theta(9) = theta(8) + the new increment, so p steps by 16 from sample 9
+    registers = channel_registers(GOLD_STEADY)
+    outputs, _ = channel_samples(model.Transmitter(registers), 12, [(8, 0x1, 0x10000000)])
+    assert [sample[:2] for sample in outputs[7:11]] == [(-511, -6), (511, 6), (470, 201), (357, 366)]
+
+
+def test_code_increment_written_during_run():
+    # phi(6) = phi(5) + 3 * 2^30 carries, so chip 2 starts at sample 6, then chips 3 and 4 at 8 and 9
+    registers = channel_registers(GOLD_STEADY)
+    outputs, _ = channel_samples(model.Transmitter(registers), 10, [(5, 0x3, 0xC0000000)])
+    assert [sample[0] for sample in outputs] == [-511] * 6 + [511] * 3 + [-511]
+
+
+def test_code_source_and_taps_written_during_run():
+    # memory words of ones against the Gold code, then G2 taps 3 and 7 (PRN 2, first chips 1110010000)
+    words = [(word, 0xFFFFFFFF) for word in range(32)]
+    registers = channel_registers([(0x1, 0), (0x3, 1 << 30), (0x4, 1023), (0x8, 255), (0x9, 255), (0x0, 0x03)],
+                                  code_words=words)
+    outputs, _ = channel_samples(model.Transmitter(registers), 12, [(9, 0x0, 0x01), (10, 0x5, 0x73)])
+    assert [sample[0] for sample in outputs[8:12]] == [-511, 511, -511, -511]
+
+
+@pytest.mark.parametrize("sample, early, new_at_5", [(126, False, True), (127, False, False), (127, True, True),
+                                                     (128, True, False)])
+def test_message_word_written_during_run(sample, early, new_at_5):
+    # word 1 of four is read at sample 128 for block 1 and again for block 2; a write timed for
+    # sample n is used by reads from n + 2 on, by none up to n, and by a read at n + 1 or not
+    message = [(word, 0x11111111 * (word + 1)) for word in range(4)]
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 8), (0x8, 255), (0x9, 255), (0xA, 1), (0xB, 0x0400),
+                                   (0x0, 0x11)], message_words=message)
+    transmitter = model.Transmitter(registers)
+    for n in range(sample):
+        transmitter.step(n)
+    transmitter.write(sample, model.MESSAGE_WINDOW + 1, 0xCAFEF00D, early)
+    channel = transmitter.channels[0]
+    words = [channel.read_word(position)[1] for position in range(4, 12)]
+    assert words == [0x11111111, 0xCAFEF00D if new_at_5 else 0x22222222, 0x33333333, 0x44444444,
+                     0x11111111, 0xCAFEF00D, 0x33333333, 0x44444444]

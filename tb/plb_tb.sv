@@ -296,27 +296,33 @@ module plb_tb;
     $fclose(file);
   endtask
 
-  // Writes during the run, each with the sample from which it must be in force
+  // Writes during the run, each with the sample from which it must be in force and the placement of its last bit
   task automatic load_run_writes(input string path, output int samples[$], output logic [15:0] addresses[$],
-                                 output logic [31:0] values[$]);
+                                 output logic [31:0] values[$], output string placements[$]);
     int file;
     string line;
     int sample;
     logic [15:0] address;
     logic [31:0] value;
+    string placement;
     samples.delete();
     addresses.delete();
     values.delete();
+    placements.delete();
     file = $fopen(path, "r");
     if (file == 0)
       return;
     while ($fgets(line, file) != 0) begin
       if (line.len() >= 2 && line.substr(0, 1) == "//")
         continue;
-      if ($sscanf(line, "%d %h %h", sample, address, value) == 3) begin
+      placement = "";
+      if ($sscanf(line, "%d %h %h %s", sample, address, value, placement) >= 3) begin
+        if (!(placement inside {"q_word", "i_word", "window"}))
+          miss($sformatf("%s: write at sample %0d has no placement the bench knows ('%s')", path, sample, placement));
         samples.push_back(sample);
         addresses.push_back(address);
         values.push_back(value);
+        placements.push_back(placement);
       end
     end
     $fclose(file);
@@ -469,6 +475,19 @@ module plb_tb;
     return $sformatf("(%0d, %0d)", $signed(sample[23:12]), $signed(sample[11:0]));
   endfunction
 
+  // samples of the writes during the run, so that the first differing sample after each is shown
+  int dac_write_samples[$];
+  int dac_span_shown = -1;
+
+  function automatic int write_span(input int n);
+    int span;
+    span = 0;
+    foreach (dac_write_samples[w])
+      if (dac_write_samples[w] <= n)
+        span = w + 1;
+    return span;
+  endfunction
+
   // cases of a write during the run that the samples so far fit, one bit each
   bit dac_in_span = 1'b0;
   bit [63:0] dac_live = '0;
@@ -544,10 +563,11 @@ module plb_tb;
       end_case_span(n - 1);
     if (dac_expected[n] >= 0 && seen !== 24'(dac_expected[n])) begin
       dac_wrong++;
-      if (dac_wrong <= 8)
+      if (dac_wrong <= 8 || write_span(n) > dac_span_shown)
         miss($sformatf("%s DAC sample %0d: expected %s, seen %s", scenario, n, iq_text(24'(dac_expected[n])), iq_text(seen)));
       else
         misses++;
+      dac_span_shown = write_span(n);
     end
   endfunction
 
@@ -977,7 +997,7 @@ module plb_tb;
     jtag.scan_dr(1, 64'h1, ignored);
   endtask
 
-  // Poll token_end DONE; return the cycle of the capture that saw it
+  // Poll until DONE; return the cycle of the capture that saw it
   task automatic bist_wait(input longint limit, output logic [11:0] status, output longint captured_at);
     longint start;
     tap_ir(IR_BIST_STATUS);
@@ -1074,24 +1094,35 @@ module plb_tb;
 
   // A write during a run is in force from the first sample whose I word the DAC bus takes
   // WRITE_CYCLES or more cycles after the clk edge that takes the rising spi_sclk edge of
-  // its last data bit. That is the first clk edge after it, and an spi_sclk edge close to
-  // a clk edge may be taken at that edge or the next. The bench counts a quarter cycle as close.
+  // its last data bit. That is the first clk edge more than SYNC_BEFORE_NS after it, and an
+  // edge from SYNC_BEFORE_NS before to SYNC_AFTER_NS after a clk edge may be taken at that
+  // clk edge or the next. The window is that of the synchronizer in the layout, measured at
+  // the pins over all corners. In the RTL it closes up on the clk edge itself.
   localparam int WRITE_CYCLES = 8;
   localparam int WRITE_REGISTER_CYCLES = 4;
   localparam int WRITE_FRAME_BITS = 56;
+  localparam realtime SYNC_BEFORE_NS = 1.7;
+  localparam realtime SYNC_AFTER_NS = -0.4;
+
+  realtime clk_rise_ns = 0.0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
 
   // Find the earliest and latest sample from which the next write frame can be in force,
   // and the last sample whose I word goes out by the clk edge at which its register changes
   task automatic write_in_force(output realtime edge_ns, output int earliest, output int latest,
                                 output int last_before);
+    realtime before_ns;
     realtime clk_ns;
     int word_sample;
     int lag;
-    int taken_earlier;
-    int taken_later;
+    int first_shift;
+    int last_shift;
     wait (spi.cs_n === 1'b0);
     repeat (WRITE_FRAME_BITS) @(posedge spi.sclk);
     edge_ns = $realtime;
+    before_ns = clk_rise_ns;
 
     // take the word that dac_data changed to at the first clk edge after it
     @(posedge clk);
@@ -1100,19 +1131,27 @@ module plb_tb;
     word_sample = dac_now() - dac_base;
     lag = dac_iq === 1'b1 ? 0 : 1;
 
-    // widen by a cycle either way where the edge lies close to a clk edge
-    taken_earlier = edge_ns - (clk_ns - period_ns) < period_ns / 4.0 ? 1 : 0;
-    taken_later = clk_ns - edge_ns < period_ns / 4.0 ? 1 : 0;
-    earliest = word_sample + (WRITE_CYCLES + lag + 1 - taken_earlier) / 2;
-    latest = word_sample + (WRITE_CYCLES + lag + 1 + taken_later) / 2;
-    last_before = word_sample + (WRITE_REGISTER_CYCLES + lag + taken_later) / 2;
+    // clk edges that may take it, counted from that edge
+    if (edge_ns - before_ns <= SYNC_AFTER_NS)
+      first_shift = -1;
+    else if (clk_ns - edge_ns >= -SYNC_AFTER_NS)
+      first_shift = 0;
+    else
+      first_shift = 1;
+    last_shift = clk_ns - edge_ns > SYNC_BEFORE_NS ? 0 : 1;
+    earliest = word_sample + (WRITE_CYCLES + lag + 1 + first_shift) / 2;
+    latest = word_sample + (WRITE_CYCLES + lag + 1 + last_shift) / 2;
+    last_before = word_sample + (WRITE_REGISTER_CYCLES + lag + last_shift) / 2;
   endtask
 
   // Start the frame so that its last data bit comes half a cycle ahead of the clk edge that
-  // launches the Q word five samples before the stated one. That edge and the next both
-  // put the write in force from the stated sample.
-  task automatic wait_write_start(input int sample, input logic [15:0] address);
+  // launches the Q word five samples before the stated one (q_word), or the I word four samples
+  // before it (i_word), or in the middle of the synchronizer's window ahead of that I word (window).
+  // The first two put the write in force from the stated sample alone, the third from it or the next.
+  task automatic wait_write_start(input int sample, input logic [15:0] address, input string placement = "q_word");
     realtime frame_ns;
+    realtime ahead_ns;
+    realtime edge_ns;
     realtime start_ns;
     int lead;
     int shown_at;
@@ -1124,8 +1163,15 @@ module plb_tb;
       @(negedge clk);
     shown_at = dac_index - dac_base;
 
-    // start it from the time of that sample's I word
-    start_ns = dac_i_time + 2.0 * period_ns * (sample - shown_at) - (WRITE_CYCLES + 2) * period_ns - frame_ns;
+    // reckon the launching clk edge from that sample's I word, and snap it to the clk edges seen
+    edge_ns = dac_i_time + 2.0 * period_ns * (sample - shown_at) - (WRITE_CYCLES + 1.5) * period_ns;
+    ahead_ns = period_ns / 2.0;
+    if (placement != "q_word")
+      edge_ns += period_ns;
+    if (placement == "window")
+      ahead_ns = (SYNC_BEFORE_NS - SYNC_AFTER_NS) / 2.0;
+    edge_ns = clk_rise_ns + period_ns * $floor((edge_ns - clk_rise_ns) / period_ns + 0.5);
+    start_ns = edge_ns - ahead_ns - frame_ns;
     if (start_ns < $realtime) begin
       miss($sformatf("%s: write of %04h meant for sample %0d could not start before DAC sample %0d", scenario,
                      address, sample, shown_at));
@@ -1136,26 +1182,29 @@ module plb_tb;
 
   // Send a write started by wait_write_start and check at the pins where it fell
   task automatic timed_write(input int sample, input logic [15:0] address, input logic [31:0] value,
-                             output realtime edge_ns, output int last_before);
+                             output realtime edge_ns, output int last_before, input string placement = "q_word");
     int earliest;
     int latest;
     fork
       write_in_force(edge_ns, earliest, latest, last_before);
       reg_write(address, value);
     join
-    if (earliest != sample || latest != sample)
-      miss($sformatf("%s: the last data bit of the write of %04h at %0.1f ns puts it in force from sample %s, the vectors from %0d",
+    if (earliest != sample || latest != (placement == "window" ? sample + 1 : sample))
+      miss($sformatf("%s: the last data bit of the write of %04h at %0.1f ns puts it in force from sample %s, the vectors from %0d%s",
                      scenario, address, edge_ns,
-                     earliest == latest ? $sformatf("%0d", earliest) : $sformatf("%0d or %0d", earliest, latest), sample));
+                     earliest == latest ? $sformatf("%0d", earliest) : $sformatf("%0d or %0d", earliest, latest), sample,
+                     placement == "window" ? $sformatf(" or %0d", sample + 1) : ""));
   endtask
 
-  task automatic run_write(input int sample, input logic [15:0] address, input logic [31:0] value);
+  task automatic run_write(input int sample, input logic [15:0] address, input logic [31:0] value,
+                           input string placement);
     realtime edge_ns;
     int last_before;
-    wait_write_start(sample, address);
-    timed_write(sample, address, value, edge_ns, last_before);
-    note($sformatf("%s: %04h written with %08h during the run, last data bit at %0.1f ns, in force from sample %0d",
-                   scenario, address, value, edge_ns, sample));
+    wait_write_start(sample, address, placement);
+    timed_write(sample, address, value, edge_ns, last_before, placement);
+    note($sformatf("%s: %04h written with %08h during the run, last data bit at %0.1f ns (%s), in force from sample %0d%s",
+                   scenario, address, value, edge_ns, placement, sample,
+                   placement == "window" ? $sformatf(" or %0d", sample + 1) : ""));
   endtask
 
   // Scenarios run in one process, so that the code exists once
@@ -1189,13 +1238,15 @@ module plb_tb;
     int write_samples[$];
     logic [15:0] write_addresses[$];
     logic [31:0] write_values[$];
+    string write_placements[$];
     longint started;
     int count;
 
     scenario = name;
     reset_monitors();
     load_writes({"tests/cases/", name, "_regs.txt"}, addresses, values);
-    load_run_writes({"tests/cases/", name, "_writes.txt"}, write_samples, write_addresses, write_values);
+    load_run_writes({"tests/cases/", name, "_writes.txt"}, write_samples, write_addresses, write_values,
+                    write_placements);
     load_dac({"tests/cases/", name, "_dac.hex"});
     load_hex({"tests/cases/", name, "_rx.hex"}, rx_file);
     load_hex({"tests/cases/", name, "_clean.hex"}, clean_file);
@@ -1204,6 +1255,8 @@ module plb_tb;
       miss($sformatf("%s: vector files missing or of unequal length", name));
       return;
     end
+    dac_write_samples = write_samples;
+    dac_span_shown = -1;
     dac_first = 0;
     while (dac_first < count - 1 && dac_expected[dac_first] == 0)
       dac_first++;
@@ -1268,7 +1321,7 @@ module plb_tb;
     if (host_traffic)
       ramp_traffic(addresses, values);
     foreach (write_samples[w])
-      run_write(write_samples[w], write_addresses[w], write_values[w]);
+      run_write(write_samples[w], write_addresses[w], write_values[w], write_placements[w]);
 
     while (dac_index - dac_base < count + 100)
       @(posedge clk);
@@ -1439,13 +1492,24 @@ module plb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // lengths: each length register written below its running count
+  // lengths: each length register written below its running count, then MSG_CFG and a message
+  // word written while the encoder reads the next block
 
   task automatic test_lengths();
     run_scenario("length_code", 1'b0);
     run_scenario("length_slot", 1'b0);
     run_scenario("length_symbol", 1'b0);
     run_scenario("length_message", 1'b0);
+    run_scenario("message_switch", 1'b0);
+    run_scenario("message_write", 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // field_timing: each channel field written during a run, in force from the sample of the interface's table
+
+  task automatic test_field_timing();
+    run_scenario("field_timing", 1'b0);
+    run_scenario("field_envelope", 1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2107,13 +2171,14 @@ module plb_tb;
     int count;
     int first_kept;
     int last_kept;
-    int quiet;
-    int last;
     int matched;
     int differ;
     realtime edge_ns;
     int reset_bound;
     int adapt_bound;
+    logic [31:0] level;
+    int last_update;
+    int seen_last;
 
     // vectors, the five samples of the sequence and the model's coefficients for each last update
     name = "rx_reset_adapt";
@@ -2189,6 +2254,7 @@ module plb_tb;
     foreach (model_before[j])
       check_word($sformatf("%s coefficient %04h before RX_RESET", name, COEFFICIENTS + 16'(j)), seen_before[j],
                  32'(model_before[j]));
+    reg_read(RX_LEVEL, level);
 
     // RX_RESET timed as a channel write in force from the reset sample
     wait_write_start(points[1], CTRL);
@@ -2216,7 +2282,14 @@ module plb_tb;
     clean_mode = CLEAN_IDLE;
     dac_armed = 1'b0;
 
-    // The last update comes from the last cleaned sample before the bus carries 0.
+    // The samples taken at the seven clk edges up to the one at which RX_RESET takes effect are
+    // dropped. With the receive bus in step, the last update comes from receive sample p - 6 - L,
+    // p being the DAC sample whose word dac_data takes at that edge and L the level RX_LEVEL reads.
+    last_update = reset_bound - 6 - int'(level);
+    note($sformatf("%s: RX_RESET in force at the edge of DAC sample %0d with RX_LEVEL %0d, so the last update comes from receive sample %0d",
+                   name, reset_bound, level, last_update));
+
+    // every cleaned sample up to it as the model's, and zeros on the bus from the next one
     first_kept = -1;
     last_kept = -1;
     foreach (clean_kept[n]) begin
@@ -2224,62 +2297,52 @@ module plb_tb;
         first_kept = n;
       last_kept = n;
     end
-    last = -1;
-    quiet = 0;
-    for (int n = first_kept; n >= 0 && n <= last_kept && quiet < 8; n++) begin
-      if (!clean_kept.exists(n) || clean_kept[n] != '0) begin
-        quiet = 0;
-        last = n;
-      end else
-        quiet++;
-    end
+    seen_last = -1;
+    for (int n = first_kept; n >= 0 && n <= last_update + 8 && n <= last_kept; n++)
+      if (clean_kept.exists(n) && clean_kept[n] != '0)
+        seen_last = n;
     differ = 0;
-    for (int n = first_kept; n >= 0 && n <= last; n++)
-      if (clean_kept.exists(n) && clean_kept[n] !== clean_expected[n]) begin
+    for (int n = first_kept; n >= 0 && n <= last_update; n++)
+      if (!clean_kept.exists(n) || clean_kept[n] !== clean_expected[n]) begin
         differ++;
         if (differ <= 4)
           miss($sformatf("%s cleaned sample %0d before RX_RESET: expected %s, seen %s", name, n,
-                         iq_text(clean_expected[n]), iq_text(clean_kept[n])));
+                         iq_text(clean_expected[n]), clean_kept.exists(n) ? iq_text(clean_kept[n]) : "none"));
       end
+    note($sformatf("%s: last nonzero cleaned sample before RX_RESET %0d, %0d compared up to sample %0d, %0d differ", name,
+                   seen_last, last_update - first_kept + 1, last_update, differ));
+    if (seen_last > last_update)
+      miss($sformatf("%s: cleaned sample %0d reached the bus, but receive sample %0d is the last that RX_RESET lets through",
+                     name, seen_last, last_update));
 
-    // a last sample whose model output is 0 cannot be told from the reset's zeros
-    matched = -1;
-    foreach (cases[c]) begin
-      bit fits;
-      int sample;
-      sample = cases[c][0];
-      fits = sample >= last;
-      for (int n = last + 1; n <= sample && fits; n++)
-        fits = clean_expected[n] == '0;
-      for (int j = 0; j < 2 * TAPS; j++)
-        fits &= seen_reset[j] == 32'(cases[c][1 + j]) && seen_after[j] == 32'(cases[c][1 + 2 * TAPS + j]);
-      if (fits && matched < 0)
-        matched = sample;
-    end
-    note($sformatf("%s: last cleaned sample before RX_RESET %0d, %0d compared before it, %0d differ", name, last,
-                   last - first_kept + 1, differ));
-    if (last > reset_bound)
-      miss($sformatf("%s: receive sample %0d reached the cleaned bus, but it was sent after the RX_RESET write took effect, with sample %0d the last before it",
-                     name, last, reset_bound));
-    if (last < cases[0][0] || last > cases[cases.size() - 1][0]) begin
-      miss($sformatf("%s: last cleaned sample %0d before RX_RESET lies outside the modelled %0d to %0d", name, last,
-                     cases[0][0], cases[cases.size() - 1][0]));
-      return;
-    end
-    if (matched >= 0) begin
-      note($sformatf("%s: coefficients right after RX_RESET and after the refill fit the last update from sample %0d",
-                     name, matched));
-      return;
-    end
+    // coefficients right after the reset and after the refill, from the model's case for that sample
+    matched = 0;
     foreach (cases[c])
-      if (cases[c][0] == last) begin
+      if (cases[c][0] == last_update) begin
+        matched = 1;
         for (int j = 0; j < 2 * TAPS; j++)
           check_word($sformatf("%s coefficient %04h right after RX_RESET, last update from sample %0d", name,
-                               COEFFICIENTS + 16'(j), last), seen_reset[j], 32'(cases[c][1 + j]));
+                               COEFFICIENTS + 16'(j), last_update), seen_reset[j], 32'(cases[c][1 + j]));
         for (int j = 0; j < 2 * TAPS; j++)
           check_word($sformatf("%s coefficient %04h after the refill and adapting again", name,
                                COEFFICIENTS + 16'(j)), seen_after[j], 32'(cases[c][1 + 2 * TAPS + j]));
       end
+    if (matched == 0) begin
+      miss($sformatf("%s: last update from sample %0d lies outside the modelled %0d to %0d", name, last_update,
+                     cases[0][0], cases[cases.size() - 1][0]));
+      return;
+    end
+
+    // say which other cases the coefficients fit, for the record
+    foreach (cases[c]) begin
+      bit fits;
+      fits = 1'b1;
+      for (int j = 0; j < 2 * TAPS; j++)
+        fits &= seen_reset[j] == 32'(cases[c][1 + j]) && seen_after[j] == 32'(cases[c][1 + 2 * TAPS + j]);
+      if (fits)
+        note($sformatf("%s: coefficients right after RX_RESET and after the refill fit the last update from sample %0d",
+                       name, cases[c][0]));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2542,9 +2605,16 @@ module plb_tb;
     longint stopped_at;
     longint restart;
     logic [31:0] held[$];
+    longint switched;
+    int before_switch;
+    int predicted;
 
     words = '{32'h1, 32'h01234567, 32'h0, 32'h80000000, 32'd125, 32'h62, 32'h1, 32'h1, 32'hFF, 32'hFF};
     spi.write_burst(16'h0020, words);
+
+    // channel 1 gives no code epoch until its CODE_INC is written, near the end
+    words = '{32'h1, 32'h0, 32'h0, 32'h0, 32'd125, 32'h62, 32'h1, 32'h1, 32'h0, 32'h0};
+    spi.write_burst(16'h0030, words);
     words = '{32'h0 | (KP << 8) | (KI << 16), SECOND, MIN_WIDTH, WINDOW, OUT_WIDTH, EPOCH};
     spi.write_burst(DSC_CTRL, words);
     reg_write(IRQ_EN, PPS_SHORT | PPS_OUTSIDE | PPS_MISSING);
@@ -2842,6 +2912,42 @@ module plb_tb;
     end
     note($sformatf("loop held at LOOP_ERR %0d, LOOP_INTEG %0d and LOOP_CORR %0d through a stop of four seconds and the first pulse of the next run, then updated with LOOP_ERR %0d",
                    $signed(held[0]), $signed(held[1]), $signed(held[2]), error));
+
+    // REF_CH moved to channel 1 during the run, whose first epoch comes about 210 cycles after
+    // the next pulse, because its CODE_INC is in force about 290 cycles ahead of that pulse and
+    // an epoch takes 500 cycles. The pulse is moved so that channel 0 would give an error, so
+    // pps_out has risen with the free-running second before it.
+    shift = wrapped(error + 37) == 0 ? 60 : 37;
+    switched = restart + 3 * SECOND + shift;
+    spi.read_burst(LOOP_ERR, 3, held);
+    pps_pulse(switched, 100);
+    reg_write(DSC_CTRL, 32'h1 | (KP << 8) | (KI << 16));
+    wait_until(switched - 290 - longint'(7062.5 / period_ns));
+    reg_write(16'h0033, 32'h80000000);
+    wait_until(switched + 600);
+    expect_bits(STATUS, 32'h31F, LOCKED, "after the pulse before the first epoch of the new REF_CH");
+    check_held("the pulse before the first epoch of the new REF_CH", held);
+
+    // the next two pulses update from channel 1's epochs, which channel 0's do not match
+    predicted = wrapped(error + shift);
+    integ = held[1];
+    for (int second = 1; second <= 2; second++) begin
+      string what;
+      what = $sformatf("pulse %0d after REF_CH was moved to channel 1", second + 1);
+      pps_pulse(switched + second * SECOND, 100);
+      wait_until(switched + second * SECOND + 600);
+      expect_bits(STATUS, 32'h31F, LOCKED, $sformatf("after %s", what));
+      check_loop(what, integ, error);
+      if (second == 1 && error == predicted)
+        miss($sformatf("LOOP_ERR %0d after %s, which channel 0's epochs give as well", error, what));
+      if (second == 2 && error != before_switch)
+        miss($sformatf("LOOP_ERR %0d after %s, one second after LOOP_ERR %0d from the same epochs", error, what,
+                       before_switch));
+      before_switch = error;
+      expect_pps_out(switched + second * SECOND + latency, what);
+    end
+    note($sformatf("loop held at LOOP_ERR %0d and LOOP_INTEG %0d at the pulse after REF_CH was moved to channel 1, then updated from channel 1 with LOOP_ERR %0d where channel 0 gives %0d",
+                   $signed(held[0]), $signed(held[1]), error, predicted));
   endtask
 
   // LOOP_ERR, LOOP_INTEG and LOOP_CORR as they stood when the channels stopped
@@ -2883,7 +2989,8 @@ module plb_tb;
       "delays": watchdog_ns = 1.5e6;
       "cancel_step": watchdog_ns = 1.0e6;
       "channels": watchdog_ns = 8.0e6;
-      "lengths": watchdog_ns = 2.0e6;
+      "lengths": watchdog_ns = 3.5e6;
+      "field_timing": watchdog_ns = 1.0e6;
       "scaling": watchdog_ns = 1.5e6;
       "spi": watchdog_ns = 3.0e6;
       "bist": watchdog_ns = 2.0e6;
@@ -2896,7 +3003,7 @@ module plb_tb;
     // power-up: the TAP is left alone in the resets run, as on a board without JTAG
     // Both resets fall after time 0, and rst_n falls twice: a reset synchronizer that starts
     // at 0 gives the flops behind it no edge the first time, and flops on gated clocks keep
-    // their start state in simulation token_end one comes.
+    // their start state in simulation until one comes.
     jtag.trst_n = 1'b1;
     #(0.5);
     jtag.trst_n = test_name == "resets" ? 1'b1 : 1'b0;
@@ -2973,6 +3080,14 @@ module plb_tb;
 
   initial begin
     wait (started);
+    if (test_name == "field_timing") begin
+      test_field_timing();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "scaling") begin
       test_scaling();
       finish_bench();
@@ -3021,8 +3136,8 @@ module plb_tb;
 
   initial begin
     wait (started);
-    if (!(test_name inside {"workload", "delays", "cancel_step", "channels", "lengths", "scaling", "spi", "bist",
-                            "resets", "slips", "pps"})) begin
+    if (!(test_name inside {"workload", "delays", "cancel_step", "channels", "lengths", "field_timing",
+                            "scaling", "spi", "bist", "resets", "slips", "pps"})) begin
       miss($sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
