@@ -125,8 +125,8 @@ The plan was read against the requirements, and concrete cases were worked throu
    * - H1
      - Channel 0 with ``MSG_EN`` = 1 and ``MSG_CFG`` = ``0x0800`` (base 0, 8 words), then ``MSG_CFG`` = ``0x0840`` (base 64, 8 words) arriving at encoder position 128 of block 1. The encoder read the message memory at every bit from the live ``MSG_BASE`` plus its word count, so bits 128 to 143 of block 1 came from bits 31 to 16 of word 4 and bits 144 to 159 from bits 15 to 0 of word 68. An SPI write to the word in encoding mixed its halves in the same way, and the interface gave no outcome for it.
      - medium
-     - The encoder reads each word once, at its first bit, into a word register, and the word count steps at that read. The interface gives the sample of each read, which ``MSG_BASE`` and ``MSG_WORDS`` govern it, and which word an SPI write to the word in encoding sends. The message memory now serves 260 reads an interleaver block instead of 384 (4 message words instead of 128, and 256 symbols), besides the 8 symbol writes.
-     - ``messages``
+     - The encoder reads each word once, at its first bit, into a word register, and the word count steps right after that read with the ``MSG_WORDS`` in force at it, so a shortened length ends the pass as in release 1.2. The interface gives the sample of each read, which ``MSG_BASE`` and ``MSG_WORDS`` govern it, and which word an SPI write to the word in encoding sends. The message memory now serves 260 reads an interleaver block instead of 384 (4 message words instead of 128, and 256 symbols), besides the 8 symbol writes.
+     - ``lengths``, cases ``message_switch`` and ``message_write``
    * - H2
      - ``CH_CTRL`` written from ``ENABLE`` 1 to 0 in a run, the last data bit taken at the edge that launches the I word of sample m. The interface gives n = m + 4, and the lengths follow it, but sample m + 4 still carried the channel and m + 5 was the first at zero. A channel register changed at the fifth edge of its write in either cycle of a sample, while ``ENABLE``, the sign (``CODE_SRC``, ``MSG_EN``), ``GOLD_TAPS`` and ``CARRIER_INC`` were taken in the second cycle of a sample, the lengths in the first cycle of the next and ``CODE_INC`` in the first cycle of the sample itself. ``CODE_INC`` was always one sample late, and in the case that the interface calls exact these fields gave m + 6 for one of the two edges.
      - medium

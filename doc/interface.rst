@@ -418,9 +418,9 @@ A write to a length register changes the length of the count in progress. A coun
      - at each code epoch
    * - ``MSG_WORDS``
      - message word that the encoder reads
-     - as the encoder reads the next word
+     - as the encoder reads a word, after the read
 
-The encoder reads each message word once, at its first bit, and encodes the whole word as read. It reads the four words of interleaver block *b* + 1 while block *b* is sent, at samples *s*, *s* + 128, *s* + 256 and *s* + 384, where *s* is the first sample of transmitted symbol 256 *b* (sample 0 for block 0, whose own words are read before sample 0). At each read the word count steps with the ``MSG_WORDS`` in force at that sample, and the word is read at ``MSG_BASE`` plus the count with the ``MSG_BASE`` in force at that sample. A change of ``MSG_BASE`` or ``MSG_WORDS`` in force from sample *n* therefore governs the reads at sample *n* and later and none before. It never mixes two words, and a block whose reads fall on both sides of *n* holds whole words of both settings.
+The encoder reads each message word once, at its first bit, and encodes the whole word as read. It reads the four words of interleaver block *b* + 1 while block *b* is sent, at samples *s*, *s* + 128, *s* + 256 and *s* + 384, where *s* is the first sample of transmitted symbol 256 *b* (sample 0 for block 0, whose own words are read before sample 0). At each read the word is read at ``MSG_BASE`` plus the word count, with the ``MSG_BASE`` in force at that sample, and the count then steps with the ``MSG_WORDS`` in force at that sample. A run starts the count at 0. A count that a shortened ``MSG_WORDS`` leaves at or past the new length is therefore read once more and returns to 0 at that read. A change of ``MSG_BASE`` or ``MSG_WORDS`` in force from sample *n* therefore governs the reads at sample *n* and later and none before. It never mixes two words, and a block whose reads fall on both sides of *n* holds whole words of both settings.
 
 With ``CODE_SRC`` = 1, a write that changes ``MEM_SEL`` or ``CODE_LEN`` makes the channel read its code words again, because the code memory cannot deliver a word within one sample. The chip index follows the new ``CODE_LEN`` from sample *n*. From sample *n* + 3 on, every chip is the one that the new ``MEM_SEL`` and ``CODE_LEN`` give (plan, section Code NCO and chips), and the chips of samples *n* to *n* + 2 are not defined. This holds whatever the host does in the code memory window at the same time, because the channel's reads go first. A write that leaves both fields as they were, such as a write of ``CH_CTRL`` that changes ``MSG_EN`` alone, does not disturb the code.
 

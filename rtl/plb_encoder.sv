@@ -24,7 +24,6 @@ module plb_encoder (
   logic        word_clk;
   logic [30:0] word_bits_q;
   logic        word_first;
-  logic [6:0]  word_read;
   logic        shift_clk;
   logic        capture;
   logic        message_bit;
@@ -65,23 +64,21 @@ module plb_encoder (
   assign capture     = encoding_q && (position_q[2:0] == 3'd1);
   assign read_req    = encoding_q && (position_q[2:0] == 3'd0) && word_first;
   assign write_req   = encoding_q && (position_q[2:0] == 3'd2) && (&position_q[6:3]);
-  assign memory_addr = read_req ? {1'b0, message_base + word_read} : {4'b1000, buffer_q, position_q[9:7]};
+  assign memory_addr = read_req ? {1'b0, message_base + word_q} : {4'b1000, buffer_q, position_q[9:7]};
 
   // Step the message word at its read, 0 acting as 128
   // The compare is one bit wider, so that a count left at or past a shortened
-  // length returns to word 0 at its next step. A run starts the count at 127,
-  // which always steps to word 0.
+  // length returns to word 0 at its next step.
   assign word_next = word_q + 7'd1;
   assign word_last = (8'(word_q) + 8'd1 >= {message_words == 7'd0, message_words});
-  assign word_read = word_last ? 7'd0 : word_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_q <= '0;
     end else if (run_start) begin
-      word_q <= 7'h7F;
+      word_q <= '0;
     end else if (read_req) begin
-      word_q <= word_read;
+      word_q <= word_last ? 7'd0 : word_next;
     end
   end
 
