@@ -1,16 +1,18 @@
 Bench tests for the faults of release 1.2
 =========================================
 
-Three faults were found in the RTL of release 1.2 after its sign-off, and two figures that the bench needed were missing from the interface. Pseudolite beacon generator: interface, sections SPI frame, Channel writes during a run and Resets, and Pseudolite beacon generator: plan, sections Message, encoder and interleaver and Discipline loop, now state the behaviour that release 1.3 must have. The reference model follows them, and each has a bench test. Every test was run on the tree with the RTL of release 1.2 (commit d5a8463, unchanged since), and then on a copy of the tree with the fixed RTL.
+Three faults were found in the RTL of release 1.2 after its sign-off, and two figures that the bench needed were missing from the interface. Pseudolite beacon generator: interface, sections SPI frame, Channel writes during a run and Resets, and Pseudolite beacon generator: plan, sections Message, encoder and interleaver and Discipline loop, now state the behaviour that release 1.3 must have. The reference model follows them, and each has a bench test. Every test was run on the tree with the RTL of release 1.2 (commit d5a8463, unchanged since), then on a copy of the tree with the first fixed RTL (commit 736cf37), and last on release 1.3's RTL (commit a6d51bf).
 
 .. code-block:: sh
 
    # RTL of release 1.2, in the tree
    signoff run signoff/plb.toml --only lock,design,bench --out build/signoff/bench12c
-   # fixed RTL (commit 736cf37 of its branch), in a clone of the tree with that RTL copied over rtl/
-   git clone -q -b bench-1.3 . build/fixed && git -C ../wt-rtl archive 736cf37 rtl | tar -x -C build/fixed
+   # first fixed RTL (commit 736cf37), in a clone of the tree with that RTL copied over rtl/
+   git clone -q . build/fixed && git archive 736cf37 rtl | tar -x -C build/fixed
    cd build/fixed && signoff run signoff/plb.toml --only lock,design,bench --out build/signoff/bench13
-   signoff run signoff/plb.toml --only coverage,mutants --out build/signoff/mut
+   # RTL of release 1.3 (commit a6d51bf), in the tree
+   signoff run signoff/plb.toml --only lock,design,bench --out build/signoff/bench13
+   signoff run signoff/plb.toml --only coverage,mutants --out build/signoff/mut13
 
 Rules
 -----
@@ -54,7 +56,7 @@ Results
 
    * - Test
      - Release 1.2 RTL
-     - Fixed RTL
+     - Fixed RTL (736cf37)
    * - ``message_switch``
      - fails, 704 of 33,024 DAC samples differ from sample 16,448 on, in block 2
      - passes
@@ -111,8 +113,8 @@ Samples 400, 1,750, 2,200, 3,100 and 4,000 are the writes of ``ENABLE`` off, ``E
 
 The ``RX_RESET`` rule describes release 1.2 as it is, so ``rx_reset_adapt`` passes on it. A copy of the bench that expects the last update one sample later fails with cleaned sample 4,788 at (0, 0) and every coefficient, so the check tells the two apart.
 
-What failed on the fixed RTL
-----------------------------
+What failed on the first fixed RTL
+----------------------------------
 
 ``length_message`` fails on the fixed RTL. It writes ``MSG_WORDS`` from 16 to 3 in block 0, after block 1's reads left the word count at 7. Release 1.2 and the model read word 8 at block 2's first read, since the count stepped to 8 after word 7 and returns to 0 only at its next step, and then words 0, 1 and 2. The fixed RTL steps the count at each read with the ``MSG_WORDS`` in force then, so it reads word 0 there, as the new wording of Pseudolite beacon generator: interface, section Channel writes during a run, has it. The case passed on release 1.2 and stays in the bench unchanged, listed as a miss, since the new wording changes its outcome.
 
@@ -152,6 +154,23 @@ Sign-off's bench check on the fixed RTL gave ``FAIL bench 16 of 17 items passed`
      - 28 of 30, 19 of 20
 
 One mutant of the control draw (``plb_bist_collar.sv``, the ``STATE_MARCH`` case match stuck at 1) was proved equivalent and replaced. ``lengths`` is the first run to catch one mutant of the first draw (the symbol count's compare in the interleaver), and ``field_timing`` one of the control draw (the decode of ``GOLD_TAPS`` in the register map). Coverage and mutants were not run with ``length_message`` in place, since the checks need every run to pass.
+
+Release 1.3's RTL
+-----------------
+
+The first fix of the encoder stepped the word count at each read with the ``MSG_WORDS`` in force there and read the word at the stepped count. Commit a6d51bf reads each word at the count as it stands and steps the count right after the read, with the ``MSG_WORDS`` in force at it. A count that a shortened length leaves at or past it is then read once more and returns to 0, as in release 1.2, and the interface's ``MSG_WORDS`` row says so. ``length_message`` was not changed. On a6d51bf, with every scenario in place, sign-off's checks gave:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  bench        17 of 17 items passed, 35 s
+  PASS  coverage     3 of 3 items passed, 77 s
+  PASS  mutants      2 of 2 items passed, 186 s
+          note: all: 93.3% by the design's own bench alone, which is what binds at a release
+          note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+Lines 99.85% and branches 99.42%, and 30 of 30 and 20 of 20 mutants with both benches (28 and 19 by the main bench alone), as on release 1.2. Every test of the table above that passes on the first fixed RTL passes on a6d51bf too, ``length_message`` included.
 
 Cost
 ----
