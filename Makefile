@@ -71,6 +71,32 @@ pinout: $(FLOW_RESULTS)/6_final.def
 	$(PYTHON) scripts/pinout.py $< doc/pinout.rst \
 	  --lef $(IHP_PLATFORM)/lef/sg13g2_io.lef $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 
+# Synchronizer window of spi_sclk at every corner of the final layout
+# An edge inside the window can be taken at either of two clk edges, and the
+# window given is the union of the corners, rounded outwards to 0.1 ns.
+WINDOW_PORT = spi_sclk
+WINDOW_DIR = $(FLOW_REPORTS)/sync_window
+WINDOW_CORNERS = slow typ fast
+
+.PHONY: sync-window
+
+sync-window-%: $(FINAL_TIMING_DIR)/%.spef
+	mkdir -p $(WINDOW_DIR)
+	CORNER=$* CORNER_LIBS="$(FINAL_LIBS_$*)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$< \
+	WINDOW_PORT=$(WINDOW_PORT) WINDOW_FILE=$(WINDOW_DIR)/$*.tsv \
+	$(PNR_CMD_SMALL) $(PROJECT_DIR)/scripts/sync_window.tcl > $(WINDOW_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(WINDOW_DIR)/$*.log; exit 1; }
+	grep '^sync_window:' $(WINDOW_DIR)/$*.log
+
+sync-window:
+	rm -f $(WINDOW_DIR)/*.tsv
+	$(MAKE) --no-print-directory -j 3 $(addprefix sync-window-,$(WINDOW_CORNERS))
+	cat $(addprefix $(WINDOW_DIR)/,$(addsuffix .tsv,$(WINDOW_CORNERS))) | awk -F '\t' -v port=$(WINDOW_PORT) ' \
+	  function up(x) { x = x * 10; return (x == int(x) || x < 0 ? int(x) : int(x) + 1) / 10 } \
+	  NR == 1 || $$10 > before { before = $$10 } NR == 1 || $$11 > after { after = $$11 } \
+	  END { printf "window: %s edge from %.1f ns before to %.1f ns after a clk edge\n", port, up(before), up(after) }' \
+	  | tee $(WINDOW_DIR)/window.txt
+
 include flow/views.mk
 
 # Small picture of the final layout for the README
