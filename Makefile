@@ -19,7 +19,7 @@ help:
 	@echo "make ci            what CI runs: model, lock, design, bench, coverage, mutants, flow to placement, checks"
 	@echo "make bench         the testbench on the RTL, through sign-off's bench check"
 	@echo "make place         synthesis, floorplan and placement"
-	@echo "make eco           releases 1.0 and 1.1 rebuilt from their commits, and the change of 1.2 made by ECO on 1.1"
+	@echo "make eco           releases 1.0, 1.1 and 1.2 rebuilt from their commits, and the change of 1.3 made by ECO on 1.2"
 	@echo "make signoff       every level from a clean checkout to GDS, and the whole sign-off"
 
 # Reference model and its vectors
@@ -165,9 +165,9 @@ own-checks:
 # The whole sign-off, from a clean checkout
 # The own checks run first, so that their rows stand in signoff/pending when
 # sign-off reads it. The flow's final timing is then set against sign-off's.
-# Release 1.2 is release 1.1's layout with the change made by ECO, and 1.1 is
-# release 1.0's with its own, so both bases are rebuilt from their commits
-# first.
+# Release 1.3 is release 1.2's layout with the change made by ECO, and each
+# release before it is the one before with its own, so the three bases are
+# rebuilt from their commits first.
 RELEASE = FLOW_VARIANT=$(ECO_VARIANT)
 
 signoff: model-check

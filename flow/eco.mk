@@ -1,4 +1,4 @@
-# Functional ECO on the routed layout of release 1.1
+# Functional ECO on the routed layout of release 1.2
 
 # Each base layout is rebuilt from its release's own committed files, in a
 # tree of its own, so that it stays buildable and the change starts from
@@ -28,6 +28,19 @@ BASE11_SHA256 = 6de39d4520823e402f7964ae9cc7ddd305547fee8391440143768307d7ced94a
   1836848fda0da9662fe4d10582b9147a16cd2dd1268d72c7e1928603d58fb19e:5_route.odb \
   caca347a6acb06fd07827612e39cf8188b33da6333858982dfbd91928fd1fe20:6_final.def
 
+# Release 1.2 is release 1.1's layout with its own change, made the same way
+# The sums of 1.2's release build were not kept, so these are of a rebuild of
+# its commit. Its change, cell counts, wire length and final timing match the
+# release's (runs e03 and s07).
+BASE12_COMMIT = d5a84631f7c24252a9063e486d395a3d549594d5
+BASE12_DIR = $(PROJECT_DIR)/build/base_1.2
+BASE12_TREE = $(BASE12_DIR)/tree
+BASE12_RESULTS = $(BASE12_TREE)/build/flow/results/$(PLATFORM)/$(DESIGN_NAME)/eco
+BASE12_REPORTS = $(BASE12_TREE)/build/flow/reports/$(PLATFORM)/$(DESIGN_NAME)/eco
+BASE12_SHA256 = 50b4734b6d95d6bd84bd5a33b3f01f659516e73c2998c808d5e039231b087e9f:1_2_yosys.v \
+  a40a14f78be40b0f4f744b3594d0fa7431e86d61ff9a4d2905a83908179c4d16:5_route.odb \
+  7d19da3fc3bec02e3924e6862ccf3f4098a71a2d3d7ee4f3105dc0af63512a55:6_final.def
+
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
@@ -43,7 +56,7 @@ ECO_SETUP_MARGIN = 0.3
 
 ECO_LEF_FILES = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 
-.PHONY: base-layout base-build base-layout-1.1 base-build-1.1 eco-synth eco-layout eco-finish eco-unloaded eco
+.PHONY: base-layout base-build base-layout-1.1 base-build-1.1 base-layout-1.2 base-build-1.2 eco-synth eco-layout eco-finish eco-unloaded eco
 
 # Base layout of release 1.0
 # A base whose sums differ (a build left by an older make, say) is built anew
@@ -94,14 +107,39 @@ base-build-1.1:
 	  || { tail -n 20 $(BASE11_DIR)/eco.log; exit 1; }
 	@$(BASE11_CHECK)
 
+# Base layout of release 1.2, held to the sums of its rebuild
+# Its tree links both earlier builds, for the same reason as the tree of 1.1.
+BASE12_CHECK = ( cd $(BASE12_RESULTS) 2> /dev/null && echo "$(BASE12_SHA256)" | tr ' ' '\n' | sed 's/:/  /' \
+  | sha256sum --check --quiet > /dev/null 2>&1 )
+
+base-layout-1.2: base-layout-1.1
+	@$(BASE12_CHECK) || $(MAKE) --no-print-directory base-build-1.2 || { rm -rf $(BASE12_DIR); $(MAKE) --no-print-directory base-build-1.2; }
+	@$(BASE12_CHECK) || { echo "base-layout-1.2: FAIL, the rebuilt layout differs from release 1.2's"; exit 1; }
+	@echo "base-layout-1.2: release 1.2 routed in $(BASE12_RESULTS), identical to the checked rebuild"
+
+base-build-1.2:
+	@if [ "$$(cat $(BASE12_DIR)/commit 2>/dev/null)" != "$(BASE12_COMMIT)" ]; then \
+	  echo "base-layout-1.2: reading release 1.2 ($(BASE12_COMMIT)) into $(BASE12_TREE)"; \
+	  rm -rf $(BASE12_DIR) && mkdir -p $(BASE12_TREE) && \
+	  git -C $(PROJECT_DIR) archive $(BASE12_COMMIT) | tar -x -C $(BASE12_TREE) && \
+	  echo $(BASE12_COMMIT) > $(BASE12_DIR)/commit || exit 1; \
+	fi
+	mkdir -p $(BASE12_TREE)/build
+	ln -sfn $(BASE_DIR) $(BASE12_TREE)/build/base_1.0
+	ln -sfn $(BASE11_DIR) $(BASE12_TREE)/build/base_1.1
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u RTL_FILES -u FLOW_VARIANT \
+	  $(MAKE) --no-print-directory -C $(BASE12_TREE) eco > $(BASE12_DIR)/eco.log 2>&1 \
+	  || { tail -n 20 $(BASE12_DIR)/eco.log; exit 1; }
+	@$(BASE12_CHECK)
+
 # Netlist of the change, synthesized with the same settings
 eco-synth:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/1_2_yosys.v
 
 # Netlist with the base layout's pad ring and scan chains, then the layout
-eco-layout: base-layout-1.1 eco-synth
+eco-layout: base-layout-1.2 eco-synth
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	ODB_FILE=$(BASE11_RESULTS)/5_route.odb ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl \
+	ODB_FILE=$(BASE12_RESULTS)/5_route.odb ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl \
 	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_base_plan.tcl > $(ECO_LOGS)/5_0_plan.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/5_0_plan.log; exit 1; }
 	grep "^eco_base_plan:" $(ECO_LOGS)/5_0_plan.log
@@ -111,11 +149,11 @@ eco-layout: base-layout-1.1 eco-synth
 	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_netlist.tcl > $(ECO_LOGS)/5_0_netlist.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/5_0_netlist.log; exit 1; }
 	grep "^eco_netlist:" $(ECO_LOGS)/5_0_netlist.log
-	cp $(BASE11_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
+	cp $(BASE12_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
 	echo "source $(FLOW_SDC_FILE)" > $(ECO_RESULTS)/5_0_base.sdc
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout.tcl RUN_LOG_NAME_STEM=5_0_eco \
 	  ECO_UPDATE_TCL=$(ECO_UPDATE_TCL) ECO_HOLD_ARGS="$(ECO_HOLD_REPAIR_ARGS)" ECO_NETLIST=$(ECO_RESULTS)/eco_netlist.v ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_BASE_SCAN_REPORT=$(BASE11_REPORTS)/scan_chains.txt ECO_NEW_FLOPS=$(ECO_RESULTS)/eco_new_flops.txt \
+	  ECO_BASE_SCAN_REPORT=$(BASE12_REPORTS)/scan_chains.txt ECO_NEW_FLOPS=$(ECO_RESULTS)/eco_new_flops.txt \
 	  ECO_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt > /dev/null 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/5_0_eco.log; exit 1; }
 	grep "^eco_\|^ECO" $(ECO_LOGS)/5_0_eco.log

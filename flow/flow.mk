@@ -133,5 +133,5 @@ final-timing:
 # Seal ring and fill of the chip's GDS
 include $(FLOW_DIR)/gds.mk
 
-# Functional ECO on release 1.0's layout
+# Functional ECO on the last release's layout
 include $(FLOW_DIR)/eco.mk

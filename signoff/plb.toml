@@ -79,9 +79,9 @@ reason = "The board loads the cleaned bus with up to 8 pF, above the pad's Liber
 name = ["u_pad_jtag_tdo/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "The board loads the host outputs with up to 8 pF, above the pad's Liberty limit of about 2 pF, while its delay tables reach 15 pF (16 mA) and 30 pF (30 mA)."
 
-# the change of release 1.2, made by ECO on release 1.1's routed layout
+# the change of release 1.3, made by ECO on release 1.2's routed layout
 [frozen]
-start = "build/base_1.1/tree/build/flow/results/ihp-sg13g2/plb_chip/eco/6_final.def"
+start = "build/base_1.2/tree/build/flow/results/ihp-sg13g2/plb_chip/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # crossings and asynchronous inputs
