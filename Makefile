@@ -97,6 +97,15 @@ sync-window:
 	  END { printf "window: %s edge from %.1f ns before to %.1f ns after a clk edge\n", port, up(before), up(after) }' \
 	  | tee $(WINDOW_DIR)/window.txt
 
+# Power of each unit from a sign-off run's power of every instance
+POWER_RUN ?= $(SIGNOFF_OUT)/plb
+
+.PHONY: power-units
+
+power-units:
+	$(PYTHON) scripts/power_units.py $(POWER_RUN)/power/instances.tsv --netlist $(FLOW_RESULTS)/6_final.v \
+	  --lef $(FINAL_LEF_FILES) --report $(POWER_RUN)/report.json --output $(POWER_RUN)/power_units.md
+
 include flow/views.mk
 
 # Small picture of the final layout for the README
