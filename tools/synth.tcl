@@ -42,7 +42,14 @@ link_design $top
 # Read constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC_FILE)
 
-synthesize -effort high
+# Build the operators as a reference synthesis built them, where one is given
+# A small change of the RTL otherwise draws the cells of unrelated sums and
+# products anew, and the ECO then places and routes them again.
+if {[info exists ::env(SYNTH_REFERENCE)] && $::env(SYNTH_REFERENCE) ne ""} {
+  synthesize -effort high -like $::env(SYNTH_REFERENCE)
+} else {
+  synthesize -effort high
+}
 
 # Write netlist
 write_netlist $::env(SYNTH_NETLIST)
@@ -53,6 +60,7 @@ report_cell_usage > $reports/synth_cell_usage.txt
 report_estimate > $reports/synth_estimate.txt
 report_checks -path_count 20 > $reports/synth_checks.txt
 report_memories > $reports/synth_memories.txt
+report_choices > $reports/synth_choices.txt
 
 # Count cells by unit, without buffers
 # Placement removes the buffers of synthesis and buffers anew, so buffers are
