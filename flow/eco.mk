@@ -56,7 +56,7 @@ ECO_SETUP_MARGIN = 0.3
 
 ECO_LEF_FILES = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 
-.PHONY: base-layout base-build base-layout-1.1 base-build-1.1 base-layout-1.2 base-build-1.2 eco-synth eco-layout eco-finish eco-unloaded eco
+.PHONY: base-layout base-build base-layout-1.1 base-build-1.1 base-layout-1.2 base-build-1.2 eco-reference eco-synth eco-layout eco-finish eco-unloaded eco
 
 # Base layout of release 1.0
 # A base whose sums differ (a build left by an older make, say) is built anew
@@ -132,9 +132,29 @@ base-build-1.2:
 	  || { tail -n 20 $(BASE12_DIR)/eco.log; exit 1; }
 	@$(BASE12_CHECK)
 
-# Netlist of the change, synthesized with the same settings
-eco-synth:
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/1_2_yosys.v
+# Synthesis of release 1.2's RTL, as the reference of the change's
+# Its netlist must be 1.2's own, byte for byte, so that the operators of the
+# change are built as those of the base layout.
+ECO_REFERENCE_VARIANT = eco_reference
+ECO_REFERENCE_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_REFERENCE_VARIANT)
+ECO_REFERENCE = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_REFERENCE_VARIANT)/synth_choices.txt
+BASE12_RTL_FILES = $(addprefix $(BASE12_TREE)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BASE12_TREE)/design.json))
+
+eco-reference: base-layout-1.2
+	@cmp -s $(ECO_REFERENCE_RESULTS)/1_2_yosys.v $(BASE12_RESULTS)/1_2_yosys.v && test -s $(ECO_REFERENCE) \
+	  || { rm -f $(ECO_REFERENCE_RESULTS)/1_2_yosys.v; \
+	       env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u RTL_FILES \
+	         $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_REFERENCE_VARIANT) RTL_FILES="$(BASE12_RTL_FILES)" \
+	         FLOW_SDC_FILE=$(BASE12_TREE)/constraints/plb_flow.sdc SYNTH_REFERENCE= $(ECO_REFERENCE_RESULTS)/1_2_yosys.v; }
+	@cmp -s $(ECO_REFERENCE_RESULTS)/1_2_yosys.v $(BASE12_RESULTS)/1_2_yosys.v \
+	  || { echo "eco-reference: FAIL, the synthesis of release 1.2's RTL differs from 1.2's netlist"; exit 1; }
+	@echo "eco-reference: release 1.2's RTL synthesizes to 1.2's netlist, reference in $(ECO_REFERENCE)"
+
+# Netlist of the change, synthesized with the same settings, its operators
+# built as the reference's
+eco-synth: eco-reference
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) SYNTH_REFERENCE=$(ECO_REFERENCE) $(ECO_RESULTS)/1_2_yosys.v
 
 # Netlist with the base layout's pad ring and scan chains, then the layout
 eco-layout: base-layout-1.2 eco-synth

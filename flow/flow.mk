@@ -20,10 +20,23 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefil
 .PHONY: synth floorplan place finish picture check-floorplan check-placed
 
 # Synthesis
-$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(FLOW_SDC_FILE) $(wildcard $(dir $(FLOW_SDC_FILE))*.tcl) \
-    $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/design.mk
+# SYNTH_REFERENCE may name how an earlier synthesis built its operators, so
+# that they are built alike.
+SYNTH_REFERENCE ?=
+
+# Sums of the RTL, renewed only when they change
+# Times alone miss a switch to other RTL_FILES that are older than the netlist.
+$(FLOW_RESULTS)/rtl.sha256: FORCE
+	@mkdir -p $(FLOW_RESULTS)
+	@sha256sum $(RTL_FILES) | sed 's| .*/| |' > $@.tmp
+	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
+FORCE:
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(FLOW_RESULTS)/rtl.sha256 $(FLOW_SDC_FILE) $(wildcard $(dir $(FLOW_SDC_FILE))*.tcl) \
+    $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/design.mk $(SYNTH_REFERENCE)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
-	DESIGN_NAME=$(DESIGN_NAME) NUM_CORES=8 \
+	DESIGN_NAME=$(DESIGN_NAME) NUM_CORES=8 SYNTH_REFERENCE=$(SYNTH_REFERENCE) \
 	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC_FILE=$(FLOW_SDC_FILE) \
 	SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" SYNTH_LEF_FILES="$(SYNTH_LEF_FILES)" \
 	TECH_LEF=$(IHP_PLATFORM)/lef/sg13g2_tech.lef DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
