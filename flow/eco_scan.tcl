@@ -352,8 +352,29 @@ foreach name $new_flops {
 }
 puts "eco_scan: $moved_enables new flops take their scan enable from leaves of the enable tree"
 
-# Take each new flop's clock from the nearest leaf of its own clock that has
-# room, since the update can hang it on a leaf that is already full
+# Build a tree under each new clock gate
+# A gate that the change adds drives its flops straight, so its net gets a
+# tree of its own, with the fanout of 8 and skew bound of the flow's tree.
+set new_gates {}
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]] || [dict exists $::base [$inst getName]]} {
+    continue
+  }
+  lappend new_gates [plb_scan::plain_name [$inst getName]]
+  set net [plb_scan::pin_net $inst GCLK]
+  if {$net ne "NULL" && [llength [$net getITerms]] - 1 > $enable_limit} {
+    lappend gate_nets [$net getName]
+  }
+}
+if {[llength $gate_nets] > 0} {
+  clock_tree_synthesis -clk_nets $gate_nets -sink_clustering_size $enable_limit -max_skew 0.3
+}
+puts "eco_scan: [llength $new_gates] new clock gates, [llength $gate_nets] given a tree of their own"
+
+# Take each new flop's and gate's clock from the nearest leaf of its own
+# clock that has room, since the update can hang it on a leaf that is already
+# full
 proc clock_source {net} {
   set inverted 0
   while {$net ne "NULL"} {
@@ -388,7 +409,7 @@ foreach inst [$block getInsts] {
   dict set clock_leaves [$net getName] [list $net [clock_source $net] [plb_eco_scan::center [$driver getInst]]]
 }
 set moved_clocks 0
-foreach name $new_flops {
+foreach name [concat $new_flops $new_gates] {
   set inst [plb_scan::find_inst $block $name]
   set iterm [$inst findITerm CLK]
   set now [$iterm getNet]
@@ -416,7 +437,7 @@ foreach name $new_flops {
   $iterm connect [lindex $best 1]
   incr moved_clocks
 }
-puts "eco_scan: $moved_clocks new flops moved to clock leaves with room"
+puts "eco_scan: $moved_clocks new flops and gates moved to clock leaves with room"
 
 # Write the chain report again, with wire measured from cell to cell
 set report_file $::env(ECO_SCAN_REPORT)
