@@ -101,6 +101,50 @@ global_route -start_incremental
 source $::env(ECO_UPDATE_TCL)
 eco_update_netlist $::env(ECO_NETLIST)
 
+# Draw each new cell to the middle of the pins it connects to
+# The update puts a new cell beside one neighbour, so a chain of new cells can
+# run back and forth across its unit. Each pass moves every new cell to the
+# mean place of the other pins on its nets, nets of many pins left out, and
+# the base layout's cells anchor the chain.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lappend new_cells $inst
+  }
+}
+set spread_limit 12
+for {set pass 0} {$pass < 20} {incr pass} {
+  set places {}
+  foreach inst $new_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $spread_limit} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        lassign [$other_inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    lappend places [expr {$count ? [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]] : ""}]
+  }
+  foreach inst $new_cells place $places {
+    if {$place ne ""} {
+      $inst setLocation {*}$place
+    }
+  }
+}
+puts "eco_layout: [llength $new_cells] new cells drawn to their pins"
+
 # Legalize the new cells in the room of the fill cells
 # Every cell that the update left where the base layout had it is held in
 # place meanwhile, so that only new and changed cells move.
@@ -121,6 +165,7 @@ set held [base_cells $block $base]
 foreach inst $held {
   $inst setPlacementStatus FIRM
 }
+global_placement -incremental -timing_driven
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
