@@ -2,8 +2,9 @@
 
 # The base layout keeps its floorplan, pad ring, macros, power grid, clock
 # tree and wires. The new netlist is taken on by the layout tool's netlist
-# update, new cells are legalized beside their logic, new flops join the scan
-# chains, and only nets that changed are routed again. Setup and hold are then
+# update, new cells and their neighbours are placed incrementally and
+# legalized, new flops join the scan chains, and only nets that changed are
+# routed again. Setup and hold are then
 # repaired against the extracted layout, as the flow does after routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_base.odb 5_0_base.sdc
@@ -160,8 +161,27 @@ proc base_cells {block base} {
   return $cells
 }
 
+# The base layout's cells that share a net with a new cell are placed anew
+# with it, so that logic that the change rebuilt around them can close up.
 remove_fillers
-set held [base_cells $block $base]
+set neighbours [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $spread_limit} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[dict exists $base [$other_inst getName]] && ![[$other_inst getMaster] isSequential]
+          && ![string match hold* [$other_inst getName]]} {
+        dict set neighbours [$other_inst getName] 1
+      }
+    }
+  }
+}
+set held [lmap inst [base_cells $block $base] {expr {[dict exists $neighbours [$inst getName]] ? [continue] : $inst}}]
+puts "eco_layout: [dict size $neighbours] cells of the base layout placed anew beside the new cells"
 foreach inst $held {
   $inst setPlacementStatus FIRM
 }
