@@ -155,6 +155,15 @@ eco-reference: base-layout-1.2
 # built as the reference's
 eco-synth: eco-reference
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) SYNTH_REFERENCE=$(ECO_REFERENCE) $(ECO_RESULTS)/1_2_yosys.v
+	python3 $(PROJECT_DIR)/scripts/eco_splice.py --base $(BASE12_RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
+	  --lef $(ECO_LEF_FILES) --keep $(ECO_KEEP_UNITS) --output $(ECO_RESULTS)/1_2_kept.v
+
+# Units whose RTL the change leaves as it is
+# Synthesis builds their logic anew all the same, and the combiner's sums of
+# products then missed setup by 0.2 ns after the ECO of release 1.3's RTL. The
+# netlist of the layout therefore takes their logic from release 1.2's
+# netlist, and sign-off's equiv and rtl checks prove it.
+ECO_KEEP_UNITS = u_core.u_combiner. u_core.u_canceller.
 
 # Netlist with the base layout's pad ring and scan chains, then the layout
 eco-layout: base-layout-1.2 eco-synth
@@ -164,7 +173,7 @@ eco-layout: base-layout-1.2 eco-synth
 	  || { tail -n 20 $(ECO_LOGS)/5_0_plan.log; exit 1; }
 	grep "^eco_base_plan:" $(ECO_LOGS)/5_0_plan.log
 	DESIGN_NAME=$(DESIGN_NAME) ECO_LEF_FILES="$(ECO_LEF_FILES)" ECO_LIB_FILES="$(SYNTH_LIB_FILES)" \
-	ECO_SYNTH_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl \
+	ECO_SYNTH_NETLIST=$(ECO_RESULTS)/1_2_kept.v ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl \
 	ECO_NEW_FLOPS=$(ECO_RESULTS)/eco_new_flops.txt ECO_NETLIST=$(ECO_RESULTS)/eco_netlist.v \
 	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_netlist.tcl > $(ECO_LOGS)/5_0_netlist.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/5_0_netlist.log; exit 1; }

@@ -4,7 +4,7 @@ include = "signoff/plb.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/plb_chip/eco/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/plb_chip/eco/1_2_kept.v"
 def = "build/flow/results/ihp-sg13g2/plb_chip/eco/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/plb_chip/eco/7_chip.gds"
 
