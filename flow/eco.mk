@@ -160,9 +160,11 @@ eco-synth: eco-reference
 
 # Units whose RTL the change leaves as it is
 # Synthesis builds their logic anew all the same, and the combiner's sums of
-# products then missed setup by 0.2 ns after the ECO of release 1.3's RTL. The
-# netlist of the layout therefore takes their logic from release 1.2's
-# netlist, and sign-off's equiv and rtl checks prove it.
+# products then kept only 0.03 ns of the 0.3 ns margin after the ECO of
+# release 1.3's RTL. The netlist of the layout therefore takes their logic
+# from release 1.2's netlist. A cone can still read logic of a changed unit,
+# so sign-off's rtl check must pass on the result: the receive interface
+# failed it (capture_iq_q) and is not listed.
 ECO_KEEP_UNITS = u_core.u_combiner. u_core.u_canceller.
 
 # Netlist with the base layout's pad ring and scan chains, then the layout
