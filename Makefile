@@ -19,7 +19,7 @@ help:
 	@echo "make ci            what CI runs: model, lock, design, bench, coverage, mutants, flow to placement, checks"
 	@echo "make bench         the testbench on the RTL, through sign-off's bench check"
 	@echo "make place         synthesis, floorplan and placement"
-	@echo "make eco           releases 1.0 and 1.1 rebuilt from their commits, and the change of 1.2 made by ECO on 1.1"
+	@echo "make eco           releases 1.0, 1.1 and 1.2 rebuilt from their commits, and the change of 1.3 made by ECO on 1.2"
 	@echo "make signoff       every level from a clean checkout to GDS, and the whole sign-off"
 
 # Reference model and its vectors
@@ -70,6 +70,41 @@ scan-sim:
 pinout: $(FLOW_RESULTS)/6_final.def
 	$(PYTHON) scripts/pinout.py $< doc/pinout.rst \
 	  --lef $(IHP_PLATFORM)/lef/sg13g2_io.lef $(IHP_PLATFORM)/lef/bondpad_70x70.lef
+
+# Synchronizer window of spi_sclk at every corner of the final layout
+# An edge inside the window can be taken at either of two clk edges, and the
+# window given is the union of the corners, rounded outwards to 0.1 ns.
+WINDOW_PORT = spi_sclk
+WINDOW_DIR = $(FLOW_REPORTS)/sync_window
+WINDOW_CORNERS = slow typ fast
+
+.PHONY: sync-window
+
+sync-window-%: $(FINAL_TIMING_DIR)/%.spef
+	mkdir -p $(WINDOW_DIR)
+	CORNER=$* CORNER_LIBS="$(FINAL_LIBS_$*)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$< \
+	WINDOW_PORT=$(WINDOW_PORT) WINDOW_FILE=$(WINDOW_DIR)/$*.tsv \
+	$(PNR_CMD_SMALL) $(PROJECT_DIR)/scripts/sync_window.tcl > $(WINDOW_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(WINDOW_DIR)/$*.log; exit 1; }
+	grep '^sync_window:' $(WINDOW_DIR)/$*.log
+
+sync-window:
+	rm -f $(WINDOW_DIR)/*.tsv
+	$(MAKE) --no-print-directory -j 3 $(addprefix sync-window-,$(WINDOW_CORNERS))
+	cat $(addprefix $(WINDOW_DIR)/,$(addsuffix .tsv,$(WINDOW_CORNERS))) | awk -F '\t' -v port=$(WINDOW_PORT) ' \
+	  function up(x) { x = x * 10; return (x == int(x) || x < 0 ? int(x) : int(x) + 1) / 10 } \
+	  NR == 1 || $$10 > before { before = $$10 } NR == 1 || $$11 > after { after = $$11 } \
+	  END { printf "window: %s edge from %.1f ns before to %.1f ns after a clk edge\n", port, up(before), up(after) }' \
+	  | tee $(WINDOW_DIR)/window.txt
+
+# Power of each unit from a sign-off run's power of every instance
+POWER_RUN ?= $(SIGNOFF_OUT)/plb
+
+.PHONY: power-units
+
+power-units:
+	$(PYTHON) scripts/power_units.py $(POWER_RUN)/power/instances.tsv --netlist $(FLOW_RESULTS)/6_final.v \
+	  --lef $(FINAL_LEF_FILES) --report $(POWER_RUN)/report.json --output $(POWER_RUN)/power_units.md
 
 include flow/views.mk
 
@@ -139,9 +174,9 @@ own-checks:
 # The whole sign-off, from a clean checkout
 # The own checks run first, so that their rows stand in signoff/pending when
 # sign-off reads it. The flow's final timing is then set against sign-off's.
-# Release 1.2 is release 1.1's layout with the change made by ECO, and 1.1 is
-# release 1.0's with its own, so both bases are rebuilt from their commits
-# first.
+# Release 1.3 is release 1.2's layout with the change made by ECO, and each
+# release before it is the one before with its own, so the three bases are
+# rebuilt from their commits first.
 RELEASE = FLOW_VARIANT=$(ECO_VARIANT)
 
 signoff: model-check
