@@ -136,6 +136,34 @@ Every output is timed into 8 pF and every input from a board driver. Times are a
 
 The SPI pins and ``pps_in`` pass two-stage synchronizers, so they have no setup or hold window. ``spi_sclk`` must stay high and low for at least 50 ns each (8 MHz), ``spi_cs_n`` high for at least 100 ns between frames, and a 1PPS pulse high for at least ``PPS_MIN_WIDTH`` core cycles. ``spi_miso`` and ``irq`` leave within 10 ns of the internal change and are read as levels. From release 1.1 on, ``spi_miso`` also follows ``spi_cs_n`` through logic alone, with no clock: it goes low within 10 ns of the rise of ``spi_cs_n`` and stays low while ``spi_cs_n`` is high. Route each bus with its forwarded clock, matched in length.
 
+A synchronizer has no setup or hold window, but it decides at which ``clk`` edge a rising ``spi_sclk`` edge is taken, and so the sample from which a write during a run is in force (Pseudolite beacon generator: interface, sections SPI frame and Channel writes during a run). The first flop of the ``spi_sclk`` synchronizer can take an edge at either of two ``clk`` edges when it comes from A ns before to B ns after the later one, both at the pins. A is the data path from the pin to the flop, at its latest, less the clock path at its earliest, plus the flop's setup time, and B the clock path at its latest plus the hold time, less the data path at its earliest. The paths were timed with sign-off's extraction and on-chip variation, without clock uncertainty, because jitter moves the ``clk`` edge at the pin and at the flop alike (``make sync-window``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Data path
+     - Clock path
+     - A
+     - B
+   * - slow (1.08 V, 125 C)
+     - 2.485 to 2.747 ns
+     - 1.449 to 1.602 ns
+     - 1.62 ns
+     - -1.13 ns
+   * - typical (1.20 V, 25 C)
+     - 1.558 to 1.722 ns
+     - 0.907 to 1.003 ns
+     - 1.01 ns
+     - -0.70 ns
+   * - fast (1.32 V, -40 C)
+     - 1.053 to 1.164 ns
+     - 0.603 to 0.666 ns
+     - 0.69 ns
+     - -0.49 ns
+
+The data path is the longer, since it runs through the input pad and four hold buffers, so the whole window lies before the ``clk`` edge. Over all corners, rounded outwards to 0.1 ns, it runs from 1.7 ns to 0.4 ns before the ``clk`` edge, which is the figure that the interface gives. These figures come from the layout of release 1.2, measured on its rebuild from commit d5a8463.
+
 Start-up
 --------
 

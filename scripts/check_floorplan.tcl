@@ -284,8 +284,9 @@ verdict [expr {[llength $bare] == 0}] "macros without Metal5 straps of both supp
 # Measure utilization of the free area
 # The free area is the L less the macros and their halos, counted once where
 # they meet. A scan flop adds 15 um2 to a plain one, and the clock tree and
-# timing repair still add 15 %, so the check holds the figure projected to the
-# end of the flow to the target.
+# the repairs after placement still add cells, so the check holds the figure
+# projected to the end of the flow to the target. Release 1.0, built from its
+# RTL, went from 48.8 % placed to 51.3 % routed (5.1 %), so 6 % is allowed.
 set xs [list $core_x0 $core_x1 $notch_x]
 set ys [list $core_y0 $core_y1 $notch_y]
 foreach {halo macro_box} $halo_boxes {
@@ -334,7 +335,7 @@ foreach cell $cells {
   }
 }
 set placed [expr {100.0 * $cell_area / $free}]
-set projected [expr {100.0 * ($cell_area + 15.0 * $plain_flops) * 1.15 / $free}]
+set projected [expr {100.0 * ($cell_area + 15.0 * $plain_flops) * 1.06 / $free}]
 puts "check_floorplan: free area [format %.0f $free] um2, cells [format %.0f $cell_area] um2,\
   $plain_flops plain and $scan_flops scan flops"
 if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)} {
