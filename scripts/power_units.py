@@ -41,7 +41,7 @@ NAMED = [
 # Cells of the clock trees, and cells of synthesis and repair that carry no
 # hierarchy, which take the unit of the logic they drive
 CLOCK_TREE = re.compile(r"clkbuf_")
-UNNAMED = re.compile(r"(_\d+_(_eco\d+|_\d+)?|rebuffer\d+|hold\d+|fanout\d+|remap\d+|eco\d+|load_slew\d+|max_cap\d+)$")
+UNNAMED = re.compile(r"(_\d+_(_eco\d+|_\d+|_new)?|rebuffer\d+|hold\d+|fanout\d+|remap\d+|eco\d+|load_slew\d+|max_cap\d+)$")
 
 # Units that give no vote to the cells that drive them
 SILENT = {"pads", "rest"}
