@@ -147,22 +147,22 @@ A synchronizer has no setup or hold window, but it decides at which ``clk`` edge
      - A
      - B
    * - slow (1.08 V, 125 C)
-     - 2.485 to 2.747 ns
-     - 1.449 to 1.602 ns
-     - 1.62 ns
-     - -1.13 ns
+     - 2.497 to 2.761 ns
+     - 1.456 to 1.610 ns
+     - 1.63 ns
+     - -1.14 ns
    * - typical (1.20 V, 25 C)
-     - 1.558 to 1.722 ns
-     - 0.907 to 1.003 ns
+     - 1.566 to 1.731 ns
+     - 0.911 to 1.007 ns
      - 1.01 ns
-     - -0.70 ns
+     - -0.71 ns
    * - fast (1.32 V, -40 C)
-     - 1.053 to 1.164 ns
-     - 0.603 to 0.666 ns
-     - 0.69 ns
+     - 1.058 to 1.169 ns
+     - 0.605 to 0.669 ns
+     - 0.70 ns
      - -0.49 ns
 
-The data path is the longer, since it runs through the input pad and four hold buffers, so the whole window lies before the ``clk`` edge. Over all corners, rounded outwards to 0.1 ns, it runs from 1.7 ns to 0.4 ns before the ``clk`` edge, which is the figure that the interface gives. These figures come from the layout of release 1.2, measured on its rebuild from commit d5a8463.
+The data path is the longer, since it runs through the input pad and four hold buffers, so the whole window lies before the ``clk`` edge. Over all corners, rounded outwards to 0.1 ns, it runs from 1.7 ns to 0.4 ns before the ``clk`` edge, which is the figure that the interface gives. These figures come from the layout of release 1.3 (``make FLOW_VARIANT=eco sync-window`` on the ECO of commit 9292ce2, whose layout the release build repeats). Release 1.2's layout gave the same window, within 15 ps at every corner.
 
 Start-up
 --------
