@@ -30,7 +30,7 @@ Supplies and pad ring
      - 4 (two east, one south, one west)
      - I/O ground
 
-Bond every supply pad. The core grid is fed only through the core supply pads, each joined to the core ring by its own strap. The static drop is budgeted at 1.6% of each rail at the workload's power, so that it stays within 2% at 1.25 times that power, and was 0.264% in sign-off run s03 of release 1.0. The workload (four channels pulsing at full gain, the canceller adapting) takes 130.8 mW at the typical corner, 91.6 mW of it in the pads.
+Bond every supply pad. The core grid is fed only through the core supply pads, each joined to the core ring by its own strap. The static drop is budgeted at 1.6% of each rail at the workload's power, so that it stays within 2% at 1.25 times that power, and was 0.276% in sign-off run s09 of release 1.3. The workload (four channels pulsing at full gain, the canceller adapting) takes 131.2 mW at the typical corner, 91.4 mW of it in the pads (run s09).
 
 The DAC bus and its clock are on the south side, the receive bus on the west, the cleaned bus on the east, and the host, test and reference pins on the north. Every output is a 16 mA pad. The bond pads are 70 x 70 um on TopMetal2, and their centres lie 105 um inside the die edge.
 
@@ -241,7 +241,7 @@ All core flops outside the TAP are scan flops on eight chains. Chain *i* runs fr
 
 The tester drives ``rx_data[7:0]`` and the other inputs within 10 ns after a rising edge of ``clk``, and strobes ``dac_data[7:0]`` and the other outputs in the last 10 ns before the next one. On the layout of release 1.0 (run s03) shift mode had 19.8 ns of setup slack at the scan outputs and 26.5 ns at the scan inputs at the slow corner, and 0.29 ns of hold at the scan inputs at the fast corner, from the flow's final timing.
 
-The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the layout of release 1.0 (run s03) they are:
+The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the layout of release 1.3 (run s09) they are:
 
 .. list-table::
    :header-rows: 1
@@ -256,14 +256,14 @@ The chains are balanced within one flop and ordered by placement, so their lengt
      - 6
      - 7
    * - Flops
-     - 607
-     - 607
-     - 606
-     - 607
-     - 606
-     - 606
-     - 606
-     - 606
+     - 623
+     - 623
+     - 623
+     - 623
+     - 622
+     - 623
+     - 623
+     - 623
    * - Lockup latches
      - 0
      - 1

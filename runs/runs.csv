@@ -27,3 +27,6 @@ s06,2026-12-23,edaf7df,release,0.504,,0.109,0,0,2960288,45527,signoff run --rele
 e03,2026-12-23,cefe78f,eco,0.504,,0.109,0,,2960288,45519,change of release 1.2 made by ECO on release 1.1's routed layout: 49 cells added 55 removed 2 unloaded clock leaf buffers removed 0 resized 2 moved 175 nets routed again; ports pins outline unchanged; fill bound +0.274 ns; make eco in a clean clone 310 s
 s07,2026-12-23,d5a8463,signoff,0.504,,0.109,0,0,2960288,45519,make signoff on a clean checkout of release 1.2: rebuilt 1.0 and 1.1 from their commits and made the ECO; SIGNOFF PASS in all four modes with the kit's extra DRC rules; own checks pass; fill bound +0.274 ns
 s08,2026-12-23,d5a8463,release,0.504,,0.109,0,0,2960288,45519,signoff run --release on the build of s07: SIGNOFF PASS at the release bars (main bench alone 28/30 and 19/20 mutants)
+e04,2026-12-24,9292ce2,eco,0.415,,0.091,0,,2960288,47169,change of release 1.3 made by ECO on release 1.2's routed layout rebuilt from d5a8463: 3746 cells added 2096 removed 0 unloaded 191 resized 3581 moved 11304 nets routed again; combiner and canceller kept from 1.2's netlist; ports pins outline unchanged; wire +5.7%; fill bound +0.360 ns
+s09,2026-12-24,5a810bd,signoff,0.415,,0.091,0,0,2960288,47169,make signoff on a clean checkout of release 1.3: rebuilt 1.0 1.1 and 1.2 from their commits and made the ECO; SIGNOFF PASS in all four modes with the kit's extra DRC rules; own checks pass; fill bound +0.360 ns
+s10,2026-12-24,5a810bd,release,0.415,,0.091,0,0,2960288,47169,signoff run --release on the build of s09: SIGNOFF PASS at the release bars (main bench alone 28/30 and 19/20 mutants)
