@@ -44,6 +44,9 @@ module plb_core
   output logic [7:0]  scan_out
 );
 
+  // Clock gates open in shift and capture
+  logic            gates_open;
+
   // Clocks and resets
   logic            rx_domain_clk;
   logic            core_rst_n;
@@ -146,6 +149,8 @@ module plb_core
   logic            ramp_bist_fail;
   logic            delay_bist_done;
   logic            delay_bist_fail;
+
+  assign gates_open = scan_en | test_mode;
 
   // Clocks and resets
   plb_clocks u_clocks (
@@ -252,7 +257,7 @@ module plb_core
   plb_channel u_channel_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .scan_en      (gates_open),
     .phase        (phase),
     .run          (run),
     .run_start    (run_start),
@@ -276,7 +281,7 @@ module plb_core
   plb_channel u_channel_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .scan_en      (gates_open),
     .phase        (phase),
     .run          (run),
     .run_start    (run_start),
@@ -300,7 +305,7 @@ module plb_core
   plb_channel u_channel_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .scan_en      (gates_open),
     .phase        (phase),
     .run          (run),
     .run_start    (run_start),
@@ -324,7 +329,7 @@ module plb_core
   plb_channel u_channel_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .scan_en      (gates_open),
     .phase        (phase),
     .run          (run),
     .run_start    (run_start),
@@ -349,7 +354,7 @@ module plb_core
   plb_combiner u_combiner (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
+    .scan_en     (gates_open),
     .phase       (phase),
     .run         (run),
     .sample_valid(sample_valid[0]),
@@ -395,7 +400,7 @@ module plb_core
   plb_canceller u_canceller (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
+    .scan_en           (gates_open),
     .phase             (phase),
     .tx_valid          (tx_valid),
     .tx_i              (tx_i),
