@@ -3,10 +3,21 @@
 include = "signoff/plb.limits.toml"
 design = "design.json"
 
+# layout variant and its netlist of synthesis
+[vars]
+variant = "eco"
+synth = "1_2_kept.v"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/plb_chip/eco/1_2_kept.v"
-def = "build/flow/results/ihp-sg13g2/plb_chip/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/plb_chip/eco/7_chip.gds"
+synth = "build/flow/results/ihp-sg13g2/plb_chip/$variant/$synth"
+def = "build/flow/results/ihp-sg13g2/plb_chip/$variant/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/plb_chip/$variant/7_chip.gds"
+
+# core power at the workload, 20% below release 1.3's 39.820 mW
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 31.8
 
 # kit views with the pad ring's cells and bond pads
 [platform]
