@@ -10,8 +10,10 @@ SYNTH_EXE ?= gatesyn
 SYNTH_CMD = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 
 # Layout: the OpenROAD flow scripts, run on laypnr
+# Global placement first sources laypnr's price of clock power
+# (tools/place_power.tcl).
 PNR_EXE ?= /usr/local/bin/laypnr
-FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr PRE_GLOBAL_PLACE_TCL=$(TOOLS_DIR)/place_power.tcl
 
 # Netlist change on a loaded layout, for the ECO stage
 ECO_UPDATE_TCL = $(TOOLS_DIR)/eco_update.tcl
