@@ -19,8 +19,9 @@ help:
 	@echo "make ci            what CI runs: model, lock, design, bench, coverage, mutants, flow to placement, checks"
 	@echo "make bench         the testbench on the RTL, through sign-off's bench check"
 	@echo "make place         synthesis, floorplan and placement"
+	@echo "make finish        synthesis to the routed layout, ending with the check that every cell drives a load"
 	@echo "make eco           releases 1.0, 1.1 and 1.2 rebuilt from their commits, and the change of 1.3 made by ECO on 1.2"
-	@echo "make signoff       every level from a clean checkout to GDS, and the whole sign-off"
+	@echo "make signoff       release 1.4 from a clean checkout to GDS, and the whole sign-off"
 
 # Reference model and its vectors
 model-check:
@@ -174,13 +175,14 @@ own-checks:
 # The whole sign-off, from a clean checkout
 # The own checks run first, so that their rows stand in signoff/pending when
 # sign-off reads it. The flow's final timing is then set against sign-off's.
-# Release 1.3 is release 1.2's layout with the change made by ECO, and each
-# release before it is the one before with its own, so the three bases are
-# rebuilt from their commits first.
-RELEASE = FLOW_VARIANT=$(ECO_VARIANT)
+# Release 1.4 is implemented anew from its RTL (variant base). Sign-off's
+# frozen check holds its ports, pins and outline to release 1.0's layout, so
+# that release alone is rebuilt from its commit.
+RELEASE = FLOW_VARIANT=base
 
 signoff: model-check
-	$(MAKE) eco
+	$(MAKE) $(RELEASE) finish
+	$(MAKE) base-layout
 	$(MAKE) $(RELEASE) chip-gds
 	$(MAKE) $(RELEASE) own-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/plb; status=$$?; \

@@ -200,7 +200,9 @@ eco-finish: eco-layout
 	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.gds
 
 # Cells that drive no load
-# The ECO removes them, so any found in its final layout fails the stage.
+# The ECO and the hold repair after routing remove them, so any found in a
+# final layout fails the stage. The defaults name the ECO's layout, and
+# finish gives those of its own variant.
 UNLOADED_ODB ?= $(ECO_RESULTS)/6_final.odb
 UNLOADED_REPORT ?= $(ECO_REPORTS)/unloaded_cells.txt
 

@@ -46,6 +46,11 @@ if {[info exists ::env(ECO_HOLD_ARGS)]} {
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -verbose
 detailed_placement
 
+# Remove the cells that drive no load
+source [file join [file dirname [info script]] eco_unloaded.tcl]
+lassign [plb_unloaded::remove $block] dropped_cells dropped_nets
+puts "eco_hold: [llength $dropped_cells] cells without loads removed, [llength $dropped_nets] nets lose their wires"
+
 # Take the wires off every net of a new, moved or resized cell
 set touched [dict create]
 foreach inst [$block getInsts] {

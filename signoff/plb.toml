@@ -4,9 +4,12 @@ include = "signoff/plb.limits.toml"
 design = "design.json"
 
 # layout variant and its netlist of synthesis
+# Release 1.4 is a new implementation from its RTL (variant base), whose
+# synthesis leaves 1_2_yosys.v. Release 1.3's ECO is judged with
+# -D variant=eco -D synth=1_2_kept.v.
 [vars]
-variant = "eco"
-synth = "1_2_kept.v"
+variant = "base"
+synth = "1_2_yosys.v"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/plb_chip/$variant/$synth"
@@ -90,9 +93,9 @@ reason = "The board loads the cleaned bus with up to 8 pF, above the pad's Liber
 name = ["u_pad_jtag_tdo/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "The board loads the host outputs with up to 8 pF, above the pad's Liberty limit of about 2 pF, while its delay tables reach 15 pF (16 mA) and 30 pF (30 mA)."
 
-# the change of release 1.3, made by ECO on release 1.2's routed layout
+# ports, pins and outline held to release 1.0's layout, rebuilt from its commit
 [frozen]
-start = "build/base_1.2/tree/build/flow/results/ihp-sg13g2/plb_chip/eco/6_final.def"
+start = "build/base_1.0/tree/build/flow/results/ihp-sg13g2/plb_chip/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # crossings and asynchronous inputs
