@@ -60,19 +60,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 # within 0.3 ns of the mean arrival. Timing repair follows the tree in its own
 # hook, which reads the constraints again under a name of the flow's own, with
 # the tester's modes beside them.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+# Leaves aim at a slew of 0.2 ns at the slow corner, which reads about 0.13 ns
+# at the typical corner against sign-off's limit of 0.15 ns there. The tree
+# builder's own aim of 84 ps cost 1.3 mW more in the tree for no slack.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC_FILE = $(FLOW_SDC_FILE)
 export TEST_SDC_FILES
 export POST_CTS_TCL = $(FLOW_DIR)/after_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
+# Setup margin of every repair
+# The GDS fill, which sign-off's extraction does not hold, took up to 0.23 ns
+# off paths of release 1.1 (make fill-timing), so repairs keep 0.3 ns in hand
+# at the tree, at global routing and after routing.
+export SETUP_SLACK_MARGIN = 0.3
+
 # Routing and fill
 # Repair after global routing sees the tester's modes too.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_modes.tcl
-# Hold is repaired once more against the extracted routed layout.
+# Setup and hold are repaired once more against the extracted routed layout.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_hold.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # Decap cells break the kit's Metal1 rules, so the rows are filled with plain
 # fill cells alone. Metal fill after routing brings Metal1 to TopMetal2 to the
 # kit's densities.

@@ -34,16 +34,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold, and setup first after a functional change, and legalize the new buffers
+# Repair setup to its margin, then hold, and legalize the new buffers
+# Hold repair keeps the setup margin too, so that its delay cells never take
+# a path below it.
 global_route -start_incremental
-if {[info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 set hold_args {}
 if {[info exists ::env(ECO_HOLD_ARGS)]} {
   set hold_args $::env(ECO_HOLD_ARGS)
 }
-repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -verbose
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -verbose
 detailed_placement
 
 # Remove the cells that drive no load

@@ -275,7 +275,6 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 
 # Repair setup, then hold, against the extracted layout
 set ::all_args $route_args
-set ::env(ECO_REPAIR_SETUP) 1
 source [file join $flow_dir eco_hold.tcl]
 
 foreach inst $kept_cells {
