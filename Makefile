@@ -107,6 +107,7 @@ power-units:
 	  --lef $(FINAL_LEF_FILES) --report $(POWER_RUN)/report.json --output $(POWER_RUN)/power_units.md
 
 include flow/views.mk
+include flow/trial.mk
 
 # Small picture of the final layout for the README
 layout-picture: $(FLOW_RESULTS)/6_final.def

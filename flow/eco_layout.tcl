@@ -245,6 +245,13 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# Stop a trial here, before any net is routed again
+if {[info exists ::env(ECO_STOP_AFTER_PLACEMENT)] && $::env(ECO_STOP_AFTER_PLACEMENT)} {
+  write_db $::env(RESULTS_DIR)/3_place.odb
+  puts "eco_layout: stopped after placement, [llength [touched_nets $block $base]] nets to route again"
+  exit
+}
+
 # Take the wires off every net whose pins, cells or places changed
 proc reroute {nets} {
   set count 0

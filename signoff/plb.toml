@@ -7,10 +7,11 @@ design = "design.json"
 [vars]
 variant = "eco"
 synth = "1_2_kept.v"
+layout = "6_final.def"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/plb_chip/$variant/$synth"
-def = "build/flow/results/ihp-sg13g2/plb_chip/$variant/6_final.def"
+def = "build/flow/results/ihp-sg13g2/plb_chip/$variant/$layout"
 gds = "build/flow/results/ihp-sg13g2/plb_chip/$variant/7_chip.gds"
 
 # core power at the workload, 20% below release 1.3's 39.820 mW
