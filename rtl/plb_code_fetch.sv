@@ -28,6 +28,7 @@ module plb_code_fetch (
   logic        switch_word;
   logic        fetch_q;
   logic        reload_q;
+  logic        setting_clk;
   logic        next_clk;
   logic        current_clk;
   logic [31:0] next_word_q;
@@ -70,10 +71,8 @@ module plb_code_fetch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_q         <= 1'b0;
-      reload_q        <= 1'b0;
-      last_word_q     <= '0;
-      memory_select_q <= '0;
+      fetch_q  <= 1'b0;
+      reload_q <= 1'b0;
     end else begin
       fetch_q <= switch_word;
       if (!run) begin
@@ -83,10 +82,24 @@ module plb_code_fetch (
       end else if (!phase) begin
         reload_q <= 1'b0;
       end
-      if (!phase) begin
-        last_word_q     <= last_word;
-        memory_select_q <= memory_select;
-      end
+    end
+  end
+
+  // Take the new last word and memory in phase 0
+  plb_clock_gate u_setting_gate (
+    .clk      (clk),
+    .enable   (!phase && changed),
+    .scan_en  (scan_en),
+    .gated_clk(setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_word_q     <= '0;
+      memory_select_q <= '0;
+    end else begin
+      last_word_q     <= last_word;
+      memory_select_q <= memory_select;
     end
   end
 

@@ -172,6 +172,7 @@ module plb_core
   plb_spi u_spi (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (gates_open),
     .spi_sclk (spi_sclk),
     .spi_cs_n (spi_cs_n),
     .spi_mosi (spi_mosi),
@@ -187,6 +188,7 @@ module plb_core
   plb_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (gates_open),
     .bus_req         (bus_req),
     .bus_we          (bus_we),
     .bus_addr        (bus_addr),
@@ -382,6 +384,7 @@ module plb_core
     .rx_rst_n          (rx_rst_n),
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (gates_open),
     .rx_reset          (rx_reset),
     .phase             (phase),
     .rx_iq             (rx_iq),

@@ -21,6 +21,7 @@ module plb_encoder (
   logic        encoding_q;
   logic        buffer_q;
   logic [6:0]  word_q;
+  logic        count_clk;
   logic        word_clk;
   logic [30:0] word_bits_q;
   logic        word_first;
@@ -72,13 +73,20 @@ module plb_encoder (
   assign word_next = word_q + 7'd1;
   assign word_last = (8'(word_q) + 8'd1 >= {message_words == 7'd0, message_words});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  plb_clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   (run_start || read_req),
+    .scan_en  (scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_q <= '0;
-    end else if (run_start) begin
+    end else if (run_start || word_last) begin
       word_q <= '0;
-    end else if (read_req) begin
-      word_q <= word_last ? 7'd0 : word_next;
+    end else begin
+      word_q <= word_next;
     end
   end
 

@@ -35,6 +35,7 @@ module plb_interleaver (
   logic       pending_q;
   logic       fetch;
   logic       capture_q;
+  logic       index_clk;
   logic [8:0] fetch_index_q;
   logic       next_symbol_q;
   logic       symbol_q;
@@ -78,11 +79,9 @@ module plb_interleaver (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_q     <= 1'b0;
-      capture_q     <= 1'b0;
-      fetch_index_q <= '0;
-      next_symbol_q <= 1'b0;
-      symbol_q      <= 1'b0;
+      pending_q <= 1'b0;
+      capture_q <= 1'b0;
+      symbol_q  <= 1'b0;
     end else begin
       capture_q <= fetch;
       if (!run) begin
@@ -92,16 +91,32 @@ module plb_interleaver (
       end else if (fetch) begin
         pending_q <= 1'b0;
       end
+      if (next_symbol) begin
+        symbol_q <= next_symbol_q;
+      end
+    end
+  end
+
+  // Step the fetch index at each capture, and clear it between runs
+  plb_clock_gate u_index_gate (
+    .clk      (clk),
+    .enable   (capture_q || !run),
+    .scan_en  (scan_en),
+    .gated_clk(index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index_q <= '0;
+      next_symbol_q <= 1'b0;
+    end else begin
       if (!run) begin
         fetch_index_q <= '0;
-      end else if (capture_q) begin
+      end else begin
         fetch_index_q <= fetch_index_q + 9'd1;
       end
       if (capture_q) begin
         next_symbol_q <= memory_rdata[{fetch_index_q[0], fetch_index_q[7:4]}];
-      end
-      if (next_symbol) begin
-        symbol_q <= next_symbol_q;
       end
     end
   end

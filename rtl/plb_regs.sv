@@ -4,6 +4,7 @@ module plb_regs
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // SPI bus
   input  logic            bus_req,
@@ -137,6 +138,8 @@ module plb_regs
   logic [1:0]      channel_q;
   logic            ack_q;
   logic [31:0]     rdata_q;
+  logic            request_start;
+  logic            request_clk;
   logic            access;
   logic            write_global;
   logic            write_channel;
@@ -151,6 +154,9 @@ module plb_regs
   logic [31:0]     global_rdata_q;
   logic [31:0]     channel_rdata_q;
   logic [17:0]     coef_rdata_q;
+  logic            read_clk;
+  logic            reply_load;
+  logic            reply_clk;
 
   // Memory windows
   logic [3:0]      code_req_q;
@@ -158,6 +164,8 @@ module plb_regs
   logic            ramp_req_q;
   logic            window_ack;
   logic [31:0]     window_rdata;
+  logic            window_load;
+  logic            window_clk;
 
   // Registers
   logic            phase_q;
@@ -189,41 +197,29 @@ module plb_regs
   logic            ref_ch_change_q;
   logic            irq_q;
   channel_config_t cfg_q [4];
+  logic [3:0]      channel_clk;
+  logic            global_clk;
   logic [4:0]      status_events;
   logic            clear_slip_count;
+  logic            repeat_load;
+  logic            drop_load;
+  logic            repeat_clk;
+  logic            drop_clk;
 
   // Decode the requested address
   assign bus_channel = bus_addr[5:4] - 2'd2;
 
+  // The requester still holds req in the cycle of the acknowledge.
+  assign request_start = bus_state_q == BUS_IDLE && bus_req && !ack_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_state_q   <= BUS_IDLE;
-      addr_q        <= '0;
-      we_q          <= 1'b0;
-      wdata_q       <= '0;
-      sel_global_q  <= 1'b0;
-      sel_channel_q <= 1'b0;
-      sel_coef_q    <= 1'b0;
-      sel_code_q    <= 1'b0;
-      sel_msg_q     <= 1'b0;
-      sel_ramp_q    <= 1'b0;
-      channel_q     <= '0;
+      bus_state_q <= BUS_IDLE;
     end else begin
       case (bus_state_q)
         BUS_IDLE: begin
-          // The requester still holds req in the cycle of the acknowledge.
-          if (bus_req && !ack_q) begin
-            bus_state_q   <= BUS_ACCESS;
-            addr_q        <= bus_addr[11:0];
-            we_q          <= bus_we;
-            wdata_q       <= bus_wdata;
-            sel_global_q  <= bus_addr[15:5] == '0;
-            sel_channel_q <= channel_hit;
-            sel_coef_q    <= bus_addr[15:4] == 12'h008 && bus_addr[3:0] < 4'(2 * CANCEL_TAPS);
-            sel_code_q    <= bus_addr[15:12] == 4'h1;
-            sel_msg_q     <= bus_addr[15:10] == 6'b001000;
-            sel_ramp_q    <= bus_addr[15:8] == 8'h24;
-            channel_q     <= bus_channel;
+          if (request_start) begin
+            bus_state_q <= BUS_ACCESS;
           end
         end
         BUS_ACCESS: begin
@@ -248,6 +244,40 @@ module plb_regs
     end
   end
 
+  // Hold the request for its access
+  plb_clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   (request_start),
+    .scan_en  (scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q        <= '0;
+      we_q          <= 1'b0;
+      wdata_q       <= '0;
+      sel_global_q  <= 1'b0;
+      sel_channel_q <= 1'b0;
+      sel_coef_q    <= 1'b0;
+      sel_code_q    <= 1'b0;
+      sel_msg_q     <= 1'b0;
+      sel_ramp_q    <= 1'b0;
+      channel_q     <= '0;
+    end else begin
+      addr_q        <= bus_addr[11:0];
+      we_q          <= bus_we;
+      wdata_q       <= bus_wdata;
+      sel_global_q  <= bus_addr[15:5] == '0;
+      sel_channel_q <= channel_hit;
+      sel_coef_q    <= bus_addr[15:4] == 12'h008 && bus_addr[3:0] < 4'(2 * CANCEL_TAPS);
+      sel_code_q    <= bus_addr[15:12] == 4'h1;
+      sel_msg_q     <= bus_addr[15:10] == 6'b001000;
+      sel_ramp_q    <= bus_addr[15:8] == 8'h24;
+      channel_q     <= bus_channel;
+    end
+  end
+
   assign access        = bus_state_q == BUS_ACCESS;
   assign write_global  = access && we_q && sel_global_q;
 
@@ -258,7 +288,7 @@ module plb_regs
   // itself, which holds address and data until the acknowledge.
   assign channel_hit   = bus_addr[15:8] == '0 && bus_addr[7:4] >= 4'h2 && bus_addr[7:4] <= 4'h5;
   assign write_channel = !phase_q && bus_we && channel_hit
-                         && (access || (bus_state_q == BUS_IDLE && bus_req && !ack_q));
+                         && (access || request_start);
   assign sel_window    = sel_code_q || sel_msg_q || sel_ramp_q;
 
   // Sample phase
@@ -285,7 +315,16 @@ module plb_regs
   end
 
   // Global control registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate serves them all, opened by any global write, because the host
+  // writes them only to set up. Each register keeps its own address decode.
+  plb_clock_gate u_global_gate (
+    .clk      (clk),
+    .enable   (write_global),
+    .scan_en  (scan_en),
+    .gated_clk(global_clk)
+  );
+
+  always_ff @(posedge global_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_run_q      <= 1'b0;
       cancel_en_q     <= 1'b0;
@@ -304,7 +343,7 @@ module plb_regs
       pps_window_q    <= 24'd10_000;
       pps_out_width_q <= 32'd10_000_000;
       epoch_cycles_q  <= 32'd100_000;
-    end else if (write_global) begin
+    end else begin
       case (addr_q[4:0])
         ADDR_CTRL: begin
           ctrl_run_q  <= wdata_q[0];
@@ -363,20 +402,36 @@ module plb_regs
   // Slip counters, where a clearing write beats a count
   assign clear_slip_count = write_global && addr_q[4:0] == ADDR_SLIP_COUNT;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign repeat_load = clear_slip_count || (slip_under && repeat_count_q != 16'hFFFF);
+  assign drop_load   = clear_slip_count || (slip_over && drop_count_q != 16'hFFFF);
+
+  plb_clock_gate u_repeat_gate (
+    .clk      (clk),
+    .enable   (repeat_load),
+    .scan_en  (scan_en),
+    .gated_clk(repeat_clk)
+  );
+
+  always_ff @(posedge repeat_clk or negedge rst_n) begin
     if (!rst_n) begin
       repeat_count_q <= '0;
-      drop_count_q   <= '0;
-    end else if (clear_slip_count) begin
-      repeat_count_q <= '0;
-      drop_count_q   <= '0;
     end else begin
-      if (slip_under && repeat_count_q != 16'hFFFF) begin
-        repeat_count_q <= repeat_count_q + 16'd1;
-      end
-      if (slip_over && drop_count_q != 16'hFFFF) begin
-        drop_count_q <= drop_count_q + 16'd1;
-      end
+      repeat_count_q <= clear_slip_count ? 16'd0 : repeat_count_q + 16'd1;
+    end
+  end
+
+  plb_clock_gate u_drop_gate (
+    .clk      (clk),
+    .enable   (drop_load),
+    .scan_en  (scan_en),
+    .gated_clk(drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count_q <= '0;
+    end else begin
+      drop_count_q <= clear_slip_count ? 16'd0 : drop_count_q + 16'd1;
     end
   end
 
@@ -398,13 +453,23 @@ module plb_regs
   end
 
   // Channel registers
+  // One gate a channel, opened by a write to any of its registers, because
+  // channel setup writes are rare and a gate costs the clock of two or three
+  // flops in every cycle. Each register keeps its own offset decode.
   for (genvar k = 0; k < 4; k++) begin : g_channel
-    always_ff @(posedge clk or negedge rst_n) begin
+    plb_clock_gate u_channel_gate (
+      .clk      (clk),
+      .enable   (write_channel && bus_channel == 2'(k)),
+      .scan_en  (scan_en),
+      .gated_clk(channel_clk[k])
+    );
+
+    always_ff @(posedge channel_clk[k] or negedge rst_n) begin
       if (!rst_n) begin
         cfg_q[k]           <= '0;
         cfg_q[k].gold_tap1 <= 4'd2;
         cfg_q[k].gold_tap2 <= 4'd6;
-      end else if (write_channel && bus_channel == 2'(k)) begin
+      end else begin
         case (bus_addr[3:0])
           OFFSET_CH_CTRL: begin
             cfg_q[k].enable     <= bus_wdata[0];
@@ -594,12 +659,19 @@ module plb_regs
   end
 
   // Register the group words, then merge them for the reply
-  always_ff @(posedge clk or negedge rst_n) begin
+  plb_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (access),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       global_rdata_q  <= '0;
       channel_rdata_q <= '0;
       coef_rdata_q    <= '0;
-    end else if (access) begin
+    end else begin
       global_rdata_q  <= sel_global_q ? global_word : '0;
       channel_rdata_q <= sel_channel_q ? channel_word : '0;
       coef_rdata_q    <= sel_coef_q ? coef_word : '0;
@@ -609,18 +681,27 @@ module plb_regs
   // Memory window requests
   // While the memory test runs, window accesses are answered here with 0 and
   // writes are dropped, because a collar that has finished would take them.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign window_load = (access && !bist_running) || window_ack;
+
+  plb_clock_gate u_window_gate (
+    .clk      (clk),
+    .enable   (window_load),
+    .scan_en  (scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_req_q <= '0;
       msg_req_q  <= '0;
       ramp_req_q <= 1'b0;
-    end else if (access && !bist_running) begin
+    end else if (access) begin
       for (int k = 0; k < 4; k++) begin
         code_req_q[k] <= sel_code_q && addr_q[11:10] == 2'(k);
         msg_req_q[k]  <= sel_msg_q && addr_q[9:8] == 2'(k);
       end
       ramp_req_q <= sel_ramp_q;
-    end else if (window_ack) begin
+    end else begin
       code_req_q <= '0;
       msg_req_q  <= '0;
       ramp_req_q <= 1'b0;
@@ -660,19 +741,30 @@ module plb_regs
   end
 
   // Reply to the bus
+  assign reply_load = bus_state_q == BUS_RESPOND || (bus_state_q == BUS_WINDOW && window_ack);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_q   <= 1'b0;
-      rdata_q <= '0;
-    end else begin
       ack_q <= 1'b0;
-      if (bus_state_q == BUS_RESPOND) begin
-        ack_q   <= 1'b1;
-        rdata_q <= global_rdata_q | channel_rdata_q | {{14{coef_rdata_q[17]}}, coef_rdata_q};
-      end else if (bus_state_q == BUS_WINDOW && window_ack) begin
-        ack_q   <= 1'b1;
-        rdata_q <= window_rdata;
-      end
+    end else begin
+      ack_q <= reply_load;
+    end
+  end
+
+  plb_clock_gate u_reply_gate (
+    .clk      (clk),
+    .enable   (reply_load),
+    .scan_en  (scan_en),
+    .gated_clk(reply_clk)
+  );
+
+  always_ff @(posedge reply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else if (bus_state_q == BUS_RESPOND) begin
+      rdata_q <= global_rdata_q | channel_rdata_q | {{14{coef_rdata_q[17]}}, coef_rdata_q};
+    end else begin
+      rdata_q <= window_rdata;
     end
   end
 

@@ -4,6 +4,7 @@ module plb_rx_if (
   input  logic        rx_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rx_reset,
   input  logic        phase,
   input  logic        rx_iq,
@@ -26,6 +27,8 @@ module plb_rx_if (
   logic [3:0]  write_ptr_next;
   logic        write_i;
   logic        write_q;
+  logic [7:0]  entry_i_clk;
+  logic [7:0]  entry_q_clk;
   logic [11:0] entry_i_q [8];
   logic [11:0] entry_q_q [8];
   logic [3:0]  write_gray_sync;
@@ -38,6 +41,8 @@ module plb_rx_if (
   logic        over;
   logic [2:0]  read_index;
   logic        valid_q;
+  logic        sample_load;
+  logic        sample_clk;
   logic [11:0] sample_i_q;
   logic [11:0] sample_q_q;
   logic [3:0]  after_q;
@@ -85,17 +90,36 @@ module plb_rx_if (
     end
   end
 
-  // Entries
-  always_ff @(posedge rx_domain_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      for (int e = 0; e < 8; e++) begin
+  // Entries, each half clocked only at its own write
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    plb_clock_gate u_i_gate (
+      .clk      (rx_domain_clk),
+      .enable   (write_i && write_ptr_q[2:0] == 3'(e)),
+      .scan_en  (scan_en),
+      .gated_clk(entry_i_clk[e])
+    );
+
+    always_ff @(posedge entry_i_clk[e] or negedge rx_rst_n) begin
+      if (!rx_rst_n) begin
         entry_i_q[e] <= '0;
-        entry_q_q[e] <= '0;
+      end else begin
+        entry_i_q[e] <= capture_data_q;
       end
-    end else if (write_i) begin
-      entry_i_q[write_ptr_q[2:0]] <= capture_data_q;
-    end else if (write_q) begin
-      entry_q_q[write_ptr_q[2:0]] <= capture_data_q;
+    end
+
+    plb_clock_gate u_q_gate (
+      .clk      (rx_domain_clk),
+      .enable   (write_q && write_ptr_q[2:0] == 3'(e)),
+      .scan_en  (scan_en),
+      .gated_clk(entry_q_clk[e])
+    );
+
+    always_ff @(posedge entry_q_clk[e] or negedge rx_rst_n) begin
+      if (!rx_rst_n) begin
+        entry_q_q[e] <= '0;
+      end else begin
+        entry_q_q[e] <= capture_data_q;
+      end
     end
   end
 
@@ -151,21 +175,35 @@ module plb_rx_if (
   // Sample and slips
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_q    <= 1'b0;
-      sample_i_q <= '0;
-      sample_q_q <= '0;
-      after_q    <= '0;
-      under_q    <= 1'b0;
-      over_q     <= 1'b0;
+      valid_q <= 1'b0;
+      after_q <= '0;
+      under_q <= 1'b0;
+      over_q  <= 1'b0;
     end else begin
       valid_q <= take;
       under_q <= take && under;
       over_q  <= take && over;
-      if (take && !under) begin
-        sample_i_q <= entry_i_q[read_index];
-        sample_q_q <= entry_q_q[read_index];
-      end
       after_q <= under ? 4'd0 : (over ? occupancy - 4'd2 : occupancy - 4'd1);
+    end
+  end
+
+  // Load a sample from its entry
+  assign sample_load = take && !under;
+
+  plb_clock_gate u_sample_gate (
+    .clk      (clk),
+    .enable   (sample_load),
+    .scan_en  (scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_i_q <= '0;
+      sample_q_q <= '0;
+    end else begin
+      sample_i_q <= entry_i_q[read_index];
+      sample_q_q <= entry_q_q[read_index];
     end
   end
 

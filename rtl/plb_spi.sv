@@ -2,6 +2,7 @@
 module plb_spi (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -45,6 +46,14 @@ module plb_spi (
   logic [7:0]   command;
   logic [15:0]  address_in;
   logic [31:0]  word_in;
+  logic         shift_load;
+  logic         shift_clk;
+  logic         address_end;
+  logic         write_end;
+  logic         address_load;
+  logic         address_clk;
+  logic         data_load;
+  logic         data_clk;
 
   // Synchronize the pins
   // Chip select resets to the selected level, so that a frame cut by rst_n is not
@@ -82,13 +91,10 @@ module plb_spi (
   assign word_in    = {shift_q[30:0], mosi_sync};
 
   // Frame sequencer
-  // The shift register takes MOSI bits up to the address and through write data,
-  // and shifts read data out towards MISO.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q     <= FRAME_COMMAND;
       bit_index_q <= '0;
-      shift_q     <= '0;
       miso_q      <= 1'b0;
     end else if (!selected) begin
       state_q     <= FRAME_COMMAND;
@@ -96,9 +102,6 @@ module plb_spi (
       miso_q      <= 1'b0;
     end else if (sclk_rise) begin
       bit_index_q <= bit_index_q + 5'd1;
-      if (state_q != FRAME_READ_DATA) begin
-        shift_q <= word_in;
-      end
       case (state_q)
         FRAME_COMMAND: begin
           if (bit_index_q == 5'd7) begin
@@ -122,7 +125,6 @@ module plb_spi (
           // Start the count at 24 so that it wraps at the end of the dummy byte.
           if (bit_index_q == 5'd15) begin
             bit_index_q <= 5'd24;
-            shift_q     <= '0;
             state_q     <= FRAME_READ_DATA;
           end
         end
@@ -131,41 +133,60 @@ module plb_spi (
       endcase
     end else if (sclk_fall && state_q == FRAME_READ_DATA) begin
       if (bit_index_q == '0) begin
-        miso_q  <= data_q[31];
+        miso_q <= data_q[31];
+      end else begin
+        miso_q <= shift_q[31];
+      end
+    end
+  end
+
+  // Shift register
+  // It takes MOSI bits up to the address and through write data, and shifts
+  // read data out towards MISO.
+  assign shift_load = (sclk_rise && state_q != FRAME_READ_DATA) || (sclk_fall && state_q == FRAME_READ_DATA);
+
+  plb_clock_gate u_shift_gate (
+    .clk      (clk),
+    .enable   (shift_load),
+    .scan_en  (scan_en),
+    .gated_clk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_q <= '0;
+    end else if (sclk_fall) begin
+      if (bit_index_q == '0) begin
         shift_q <= {data_q[30:0], 1'b0};
       end else begin
-        miso_q  <= shift_q[31];
         shift_q <= {shift_q[30:0], 1'b0};
       end
+    end else if (state_q == FRAME_READ_ADDRESS && bit_index_q == 5'd15) begin
+      shift_q <= '0;
+    end else begin
+      shift_q <= word_in;
     end
   end
 
   // Bus requests
   // Reads fetch the next word as the current one starts on MISO, writes go out
   // after the last bit of each word. The address steps when a request is acknowledged.
+  assign address_end = sclk_rise && bit_index_q == 5'd15
+                       && (state_q == FRAME_WRITE_ADDRESS || state_q == FRAME_READ_ADDRESS);
+  assign write_end   = sclk_rise && bit_index_q == 5'd31 && state_q == FRAME_WRITE_DATA;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_q     <= 1'b0;
-      we_q      <= 1'b0;
-      address_q <= '0;
-      data_q    <= '0;
+      req_q <= 1'b0;
+      we_q  <= 1'b0;
     end else begin
       if (bus_ack) begin
-        req_q     <= 1'b0;
-        address_q <= address_q + 16'd1;
-        if (!we_q) begin
-          data_q <= bus_rdata;
-        end
-      end
-
-      if (sclk_rise && bit_index_q == 5'd15 && state_q == FRAME_WRITE_ADDRESS) begin
-        address_q <= address_in;
+        req_q <= 1'b0;
       end
 
       if (sclk_rise && bit_index_q == 5'd15 && state_q == FRAME_READ_ADDRESS) begin
-        req_q     <= 1'b1;
-        we_q      <= 1'b0;
-        address_q <= address_in;
+        req_q <= 1'b1;
+        we_q  <= 1'b0;
       end
 
       if (sclk_fall && bit_index_q == '0 && state_q == FRAME_READ_DATA) begin
@@ -173,11 +194,46 @@ module plb_spi (
         we_q  <= 1'b0;
       end
 
-      if (sclk_rise && bit_index_q == 5'd31 && state_q == FRAME_WRITE_DATA) begin
-        req_q  <= 1'b1;
-        we_q   <= 1'b1;
-        data_q <= word_in;
+      if (write_end) begin
+        req_q <= 1'b1;
+        we_q  <= 1'b1;
       end
+    end
+  end
+
+  // Address, loaded at the end of the address field and stepped by each acknowledge
+  assign address_load = bus_ack || address_end;
+
+  plb_clock_gate u_address_gate (
+    .clk      (clk),
+    .enable   (address_load),
+    .scan_en  (scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_q <= '0;
+    end else begin
+      address_q <= address_end ? address_in : address_q + 16'd1;
+    end
+  end
+
+  // Data, from the host for a write and from the bus for a read
+  assign data_load = (bus_ack && !we_q) || write_end;
+
+  plb_clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (data_load),
+    .scan_en  (scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_q <= '0;
+    end else begin
+      data_q <= write_end ? word_in : bus_rdata;
     end
   end
 
