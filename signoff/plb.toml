@@ -10,10 +10,11 @@ design = "design.json"
 [vars]
 variant = "base"
 synth = "1_2_yosys.v"
+layout = "6_final.def"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/plb_chip/$variant/$synth"
-def = "build/flow/results/ihp-sg13g2/plb_chip/$variant/6_final.def"
+def = "build/flow/results/ihp-sg13g2/plb_chip/$variant/$layout"
 gds = "build/flow/results/ihp-sg13g2/plb_chip/$variant/7_chip.gds"
 
 # core power at the workload, 20% below release 1.3's 39.820 mW
