@@ -30,3 +30,12 @@ s08,2026-12-23,d5a8463,release,0.504,,0.109,0,0,2960288,45519,signoff run --rele
 e04,2026-12-24,9292ce2,eco,0.415,,0.091,0,,2960288,47169,change of release 1.3 made by ECO on release 1.2's routed layout rebuilt from d5a8463: 3746 cells added 2096 removed 0 unloaded 191 resized 3581 moved 11304 nets routed again; combiner and canceller kept from 1.2's netlist; ports pins outline unchanged; wire +5.7%; fill bound +0.360 ns
 s09,2026-12-24,5a810bd,signoff,0.415,,0.091,0,0,2960288,47169,make signoff on a clean checkout of release 1.3: rebuilt 1.0 1.1 and 1.2 from their commits and made the ECO; SIGNOFF PASS in all four modes with the kit's extra DRC rules; own checks pass; fill bound +0.360 ns
 s10,2026-12-24,5a810bd,release,0.415,,0.091,0,0,2960288,47169,signoff run --release on the build of s09: SIGNOFF PASS at the release bars (main bench alone 28/30 and 19/20 mutants)
+f10,2026-12-24,f1aceb0,finish,0.613,,0.109,0,,2960288,44394,release 1.3's RTL (e5bca80) as a new implementation with the flow settings of 1.0: core power 38.716 mW; clock tree 6.717 mW; 1103 hold buffers
+f11,2026-12-24,18b00db,finish,0.890,,0.126,0,,2960288,44222,leaves of the tree at 0.2 ns of slew; clock pins priced in placement; repairs at 0.3 ns of setup margin: core 36.709 mW; clock tree 4.886 mW; 984 hold buffers (trials at the tree stage in the record)
+f12,2026-12-24,b9b6d0b,finish,0.622,,0.109,0,,2960288,44067,RTL 853607f (43 more clock gates): core 29.640 mW; clock tree 3.636 mW; 482 hold buffers after routing and 1163 in all
+f13,2026-12-24,3e8cad4,finish,0.622,,0.093,0,,2960288,43598,hold repair after routing mends only the ends that miss: 694 hold buffers; core 29.612 mW; sign-off's timing and layout checks pass; fill bound +0.428 ns
+f14,2026-12-24,b9b6d0b,finish,0.540,,0.109,0,,2960288,43565,RTL 853607f with the flow settings of release 1.3 (f1aceb0): core 31.088 mW; clock tree 4.954 mW; 1125 hold buffers
+f15,2026-12-24,3e8cad4,finish,0.477,,0.092,0,,2960288,42474,no buffering in timing-driven global placement: core 30.100 mW; not kept
+f16,2026-12-24,3e8cad4,finish,0.725,,0.096,0,,2960288,42977,clock pins priced twice as high in placement: core 29.746 mW; not kept
+f17,2026-12-24,3e8cad4,grt,,,,,,2960288,,power recovery at global routing stops on a power report that names no scene; not kept
+f18,2026-12-24,3e8cad4,finish,0.414,,0.096,0,,2960288,43390,setup repair and placement give slack beyond the target for power: core 29.461 mW; routed setup +0.151 ns before the repair after routing; not kept
