@@ -60,9 +60,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 # within 0.3 ns of the mean arrival. Timing repair follows the tree in its own
 # hook, which reads the constraints again under a name of the flow's own, with
 # the tester's modes beside them.
-# Leaves aim at a slew of 0.2 ns at the slow corner, which reads about 0.13 ns
+# Leaves aim at a slew of 0.2 ns at the slow corner, which reads about 0.12 ns
 # at the typical corner against sign-off's limit of 0.15 ns there. The tree
-# builder's own aim of 84 ps cost 1.3 mW more in the tree for no slack.
+# builder's own aim of 84 ps cost 1.4 mW more in the tree for no slack
+# (trials of run f11).
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC_FILE = $(FLOW_SDC_FILE)
