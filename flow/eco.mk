@@ -41,6 +41,19 @@ BASE12_SHA256 = 50b4734b6d95d6bd84bd5a33b3f01f659516e73c2998c808d5e039231b087e9f
   a40a14f78be40b0f4f744b3594d0fa7431e86d61ff9a4d2905a83908179c4d16:5_route.odb \
   7d19da3fc3bec02e3924e6862ccf3f4098a71a2d3d7ee4f3105dc0af63512a55:6_final.def
 
+# Release 1.3 is release 1.2's layout with its own change, made by the ECO of
+# its commit. Release 1.4 is a new implementation and starts from none of these
+# layouts, so 1.3 is rebuilt only to keep it buildable, and is held to the sums
+# of the layout that its records give. That layout was made by make eco at
+# 9292ce2, and no file that the build reads changed from there to 5a810bd.
+BASE13_COMMIT = 5a810bd2097f514e9e2e79244f5774a4c7e791cc
+BASE13_DIR = $(PROJECT_DIR)/build/base_1.3
+BASE13_TREE = $(BASE13_DIR)/tree
+BASE13_RESULTS = $(BASE13_TREE)/build/flow/results/$(PLATFORM)/$(DESIGN_NAME)/eco
+BASE13_SHA256 = 85577a3a5691bcdd961dcce53e89ec5874c14142f8ed0931b9faf8905e0c4356:1_2_kept.v \
+  a91d6bfa92f20452c55dd8188433094895d7e7d89a72e68e6d479827dc5baa29:5_route.odb \
+  999a3ecbac9631ff595f7016c781663dc3f01bd756f28582d08975a329c32290:6_final.def
+
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
@@ -56,7 +69,7 @@ ECO_SETUP_MARGIN = 0.3
 
 ECO_LEF_FILES = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 
-.PHONY: base-layout base-build base-layout-1.1 base-build-1.1 base-layout-1.2 base-build-1.2 eco-reference eco-synth eco-layout eco-finish eco-unloaded eco
+.PHONY: base-layout base-build base-layout-1.1 base-build-1.1 base-layout-1.2 base-build-1.2 base-layout-1.3 base-build-1.3 eco-reference eco-synth eco-layout eco-finish eco-unloaded eco
 
 # Base layout of release 1.0
 # A base whose sums differ (a build left by an older make, say) is built anew
@@ -131,6 +144,33 @@ base-build-1.2:
 	  $(MAKE) --no-print-directory -C $(BASE12_TREE) eco > $(BASE12_DIR)/eco.log 2>&1 \
 	  || { tail -n 20 $(BASE12_DIR)/eco.log; exit 1; }
 	@$(BASE12_CHECK)
+
+# Layout of release 1.3, held to the sums of its release build
+# Its tree links the three earlier builds, for the same reason as the tree of
+# 1.1.
+BASE13_CHECK = ( cd $(BASE13_RESULTS) 2> /dev/null && echo "$(BASE13_SHA256)" | tr ' ' '\n' | sed 's/:/  /' \
+  | sha256sum --check --quiet > /dev/null 2>&1 )
+
+base-layout-1.3: base-layout-1.2
+	@$(BASE13_CHECK) || $(MAKE) --no-print-directory base-build-1.3 || { rm -rf $(BASE13_DIR); $(MAKE) --no-print-directory base-build-1.3; }
+	@$(BASE13_CHECK) || { echo "base-layout-1.3: FAIL, the rebuilt layout differs from release 1.3's"; exit 1; }
+	@echo "base-layout-1.3: release 1.3 routed in $(BASE13_RESULTS), identical to the signed-off build"
+
+base-build-1.3:
+	@if [ "$$(cat $(BASE13_DIR)/commit 2>/dev/null)" != "$(BASE13_COMMIT)" ]; then \
+	  echo "base-layout-1.3: reading release 1.3 ($(BASE13_COMMIT)) into $(BASE13_TREE)"; \
+	  rm -rf $(BASE13_DIR) && mkdir -p $(BASE13_TREE) && \
+	  git -C $(PROJECT_DIR) archive $(BASE13_COMMIT) | tar -x -C $(BASE13_TREE) && \
+	  echo $(BASE13_COMMIT) > $(BASE13_DIR)/commit || exit 1; \
+	fi
+	mkdir -p $(BASE13_TREE)/build
+	ln -sfn $(BASE_DIR) $(BASE13_TREE)/build/base_1.0
+	ln -sfn $(BASE11_DIR) $(BASE13_TREE)/build/base_1.1
+	ln -sfn $(BASE12_DIR) $(BASE13_TREE)/build/base_1.2
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u RTL_FILES -u FLOW_VARIANT \
+	  $(MAKE) --no-print-directory -C $(BASE13_TREE) eco > $(BASE13_DIR)/eco.log 2>&1 \
+	  || { tail -n 20 $(BASE13_DIR)/eco.log; exit 1; }
+	@$(BASE13_CHECK)
 
 # Synthesis of release 1.2's RTL, as the reference of the change's
 # Its netlist must be 1.2's own, byte for byte, so that the operators of the
