@@ -372,14 +372,24 @@ def main():
     if totals.get("flops") != len(flops) - len(excluded):
         checker.fail(f"report counts {totals.get('flops')} flops, the netlist has {len(flops) - len(excluded)} to scan")
 
-    # Scan enable on every scan flop and clock gate
+    # Scan enable on every scan flop, and on every clock gate the OR of scan
+    # enable and test mode, which opens the gates in capture as well as in shift
     print("Checking scan enables")
     enable = "u_pad_scan_en/p2c"
+    gates_open = {enable, "u_pad_test_mode/p2c"}
     for inst, master in netlist.master.items():
-        if master in SCAN_FLOPS or master == "sg13g2_slgcp_1":
+        if master in SCAN_FLOPS:
             root = checker.enable_root(inst, "SCE")
             if root != enable:
                 checker.fail(f"{inst}/SCE comes from {root}, not {enable}", "enable")
+        elif master == "sg13g2_slgcp_1":
+            root = checker.enable_root(inst, "SCE")
+            cell = root.split("/")[0] if root else None
+            inputs = None
+            if cell and re.match(r"sg13g2_or2_", netlist.master.get(cell, "")):
+                inputs = {checker.enable_root(cell, "A"), checker.enable_root(cell, "B")}
+            if inputs != gates_open:
+                checker.fail(f"{inst}/SCE comes from {root}, not from the OR of {' and '.join(sorted(gates_open))}", "enable")
         elif master in CLOCK_GATES:
             checker.fail(f"{inst} is a clock gate without a test enable ({master})")
     enable_net = checker.net_of("u_pad_scan_en", "p2c")
