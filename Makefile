@@ -106,6 +106,17 @@ power-units:
 	$(PYTHON) scripts/power_units.py $(POWER_RUN)/power/instances.tsv --netlist $(FLOW_RESULTS)/6_final.v \
 	  --lef $(FINAL_LEF_FILES) --report $(POWER_RUN)/report.json --output $(POWER_RUN)/power_units.md
 
+# Power of the core by group: clock tree branches, register groups, memories,
+# hold buffers and wire, with the run's power script run again on its own
+# inputs with flops and memories quiet
+POWER_WORK = $(PROJECT_DIR)/build/power_breakdown/$(notdir $(POWER_RUN))
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --netlist $(FLOW_RESULTS)/6_final.v --def $(FLOW_RESULTS)/6_final.def \
+	  --lef $(FINAL_LEF_FILES) --work $(POWER_WORK)/quiet --output $(POWER_WORK)/power_breakdown.md
+
 include flow/views.mk
 
 # Small picture of the final layout for the README

@@ -216,20 +216,8 @@ def search(start, unit_of, step, silent=SILENT):
     return None
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("instances", help="sign-off's instances.tsv of a power run")
-    parser.add_argument("--netlist", required=True, help="final netlist of the same layout")
-    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of every cell and macro")
-    parser.add_argument("--report", help="sign-off's report.json of the same run, for its group figures")
-    parser.add_argument("--output", required=True, help="table in Markdown")
-    args = parser.parse_args()
-
-    instances = read_instances(args.instances)
-    print(f"power_units: {len(instances)} instances read from {args.instances}")
-    masters, drivers, loads, inputs, outputs = read_netlist(args.netlist, read_directions(args.lef))
-    print(f"power_units: {len(masters)} instances read from {args.netlist}", flush=True)
-
+def assign_units(instances, masters, drivers, loads, inputs, outputs, netlist):
+    """Unit of every instance, by name or by the cells around it"""
     # Name each instance's unit, or leave it to its connections
     unit_of = {}
     later = []
@@ -246,7 +234,7 @@ def main():
 
         # Physical cells are left out of the netlist, but these need it
         if name not in masters:
-            fail(f"instance {name} ({master}) is not in {args.netlist}")
+            fail(f"instance {name} ({master}) is not in {netlist}")
         if CLOCK_TREE.match(name):
             clock_cells.append(name)
         else:
@@ -293,6 +281,24 @@ def main():
     unit_of.update(found)
     print(f"power_units: {len(later)} cells without hierarchy given a unit, by their "
           + ", ".join(f"{way} {count}" for way, count in ways.items()), flush=True)
+    return unit_of
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("instances", help="sign-off's instances.tsv of a power run")
+    parser.add_argument("--netlist", required=True, help="final netlist of the same layout")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of every cell and macro")
+    parser.add_argument("--report", help="sign-off's report.json of the same run, for its group figures")
+    parser.add_argument("--output", required=True, help="table in Markdown")
+    args = parser.parse_args()
+
+    instances = read_instances(args.instances)
+    print(f"power_units: {len(instances)} instances read from {args.instances}")
+    masters, drivers, loads, inputs, outputs = read_netlist(args.netlist, read_directions(args.lef))
+    print(f"power_units: {len(masters)} instances read from {args.netlist}", flush=True)
+
+    unit_of = assign_units(instances, masters, drivers, loads, inputs, outputs, args.netlist)
 
     # Sum by unit
     sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
