@@ -125,6 +125,7 @@ module plb_core
   logic [23:0]     code_delta [4];
   logic [31:0]     carrier_inc [4];
   logic [31:0]     code_inc [4];
+  logic            increment_write;
   logic [31:0]     loop_err;
   logic [31:0]     loop_integ;
   logic [31:0]     loop_corr;
@@ -426,9 +427,14 @@ module plb_core
   );
 
   // Discipline loop
+  // A host write to a channel register (0x20 to 0x5F) may change an increment
+  // at the edge that ends any cycle of its request.
+  assign increment_write = bus_req && bus_we && ((bus_addr[15:5] == 11'd1) || (bus_addr[15:5] == 11'd2));
+
   plb_discipline u_discipline (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (gates_open),
     .pps_in          (pps_in),
     .run             (run),
     .epoch           (epoch),
@@ -444,6 +450,7 @@ module plb_core
     .epoch_cycles    (epoch_cycles),
     .carrier_inc     (carrier_inc),
     .code_inc        (code_inc),
+    .increment_write (increment_write),
     .integ_write     (integ_write),
     .integ_write_data(integ_write_data),
     .reject_clear    (reject_clear),

@@ -2,6 +2,7 @@
 module plb_discipline (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pps_in,
   input  logic        run,
   input  logic        epoch [4],
@@ -17,6 +18,7 @@ module plb_discipline (
   input  logic [31:0] epoch_cycles,
   input  logic [31:0] carrier_inc [4],
   input  logic [31:0] code_inc [4],
+  input  logic        increment_write,
   input  logic        integ_write,
   input  logic [31:0] integ_write_data,
   input  logic        reject_clear,
@@ -63,6 +65,7 @@ module plb_discipline (
   logic               second_ends;
   logic               out_next;
   logic               window_met_q;
+  logic               rise_clock;
   logic               in_window_q;
   logic               other_match_q;
   logic [31:0]        epoch_to_rise_q;
@@ -70,9 +73,14 @@ module plb_discipline (
   logic               accept;
   logic               reject;
   logic               missing;
+  logic               measure;
   logic signed [31:0] error;
+  logic               error_clock;
   logic signed [31:0] error_q;
   logic [1:0]         pi_step_q;
+  logic               follow;
+  logic               corr_differs_q;
+  logic               term_clock;
   logic [4:0]         shift;
   logic signed [63:0] scaled_error;
   logic               scaled_fits;
@@ -81,6 +89,7 @@ module plb_discipline (
   logic signed [31:0] limited;
   logic signed [31:0] integ_q;
   logic signed [31:0] corr_q;
+  logic               reject_clock;
   logic [15:0]        reject_count_q;
   logic               short_q;
   logic               outside_q;
@@ -91,6 +100,7 @@ module plb_discipline (
   plb_pps_qualifier u_qualifier (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .pps_in     (pps_in),
     .min_width  (pps_min_width),
     .rise       (rise),
@@ -119,13 +129,20 @@ module plb_discipline (
                            && !other_late_margin[33];
 
   // Judge each pulse by its rising edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  plb_clock_gate u_rise_gate (
+    .clk      (clk),
+    .enable   (rise),
+    .scan_en  (scan_en),
+    .gated_clk(rise_clock)
+  );
+
+  always_ff @(posedge rise_clock or negedge rst_n) begin
     if (!rst_n) begin
       in_window_q     <= 1'b0;
       other_match_q   <= 1'b0;
       epoch_to_rise_q <= '0;
       epoch_valid_q   <= 1'b0;
-    end else if (rise) begin
+    end else begin
       in_window_q     <= (mode_q != ACQUIRE) && (early || late);
       other_match_q   <= other_valid_q && other_in_window;
       epoch_to_rise_q <= epoch_now ? 32'd0 : since_epoch_q;
@@ -221,12 +238,20 @@ module plb_discipline (
   end
 
   // Phase error, folded to the nearest epoch
-  assign error = ({epoch_to_rise_q, 1'b0} >= 33'(epoch_cycles)) ? epoch_to_rise_q - epoch_cycles : epoch_to_rise_q;
+  assign error   = ({epoch_to_rise_q, 1'b0} >= 33'(epoch_cycles)) ? epoch_to_rise_q - epoch_cycles : epoch_to_rise_q;
+  assign measure = accept && epoch_valid_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  plb_clock_gate u_error_gate (
+    .clk      (clk),
+    .enable   (measure),
+    .scan_en  (scan_en),
+    .gated_clk(error_clock)
+  );
+
+  always_ff @(posedge error_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_q <= '0;
-    end else if (accept && epoch_valid_q) begin
+    end else begin
       error_q <= error;
     end
   end
@@ -241,7 +266,7 @@ module plb_discipline (
     end else if (integ_write) begin
       pi_step_q <= '0;
     end else begin
-      pi_step_q <= {pi_step_q[0], accept && loop_en && epoch_valid_q};
+      pi_step_q <= {pi_step_q[0], measure && loop_en};
     end
   end
 
@@ -254,7 +279,33 @@ module plb_discipline (
   assign difference     = 35'(integ_q) - 35'(scaled_limited);
   assign limited        = (difference[34:31] == {4{difference[34]}}) ? difference[31:0] : {difference[34], {31{!difference[34]}}};
 
+  // Track where the correction may differ from the integral term
+  // Out of lock, or with LOOP_EN clear, the correction copies the integral
+  // term. The copy is clocked only while the flag is set, because it would
+  // otherwise load an equal value every cycle.
+  assign follow = !(mode_q == LOCK && loop_en);
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_differs_q <= 1'b0;
+    end else if (integ_write) begin
+      corr_differs_q <= 1'b0;
+    end else if (pi_step_q[0] || pi_step_q[1]) begin
+      corr_differs_q <= 1'b1;
+    end else if (follow) begin
+      corr_differs_q <= 1'b0;
+    end
+  end
+
+  // Clock the terms at a write, a PI step or a pending copy
+  plb_clock_gate u_term_gate (
+    .clk      (clk),
+    .enable   (integ_write || pi_step_q[0] || pi_step_q[1] || (follow && corr_differs_q)),
+    .scan_en  (scan_en),
+    .gated_clk(term_clock)
+  );
+
+  always_ff @(posedge term_clock or negedge rst_n) begin
     if (!rst_n) begin
       integ_q <= '0;
       corr_q  <= '0;
@@ -265,29 +316,38 @@ module plb_discipline (
       integ_q <= limited;
     end else if (pi_step_q[1]) begin
       corr_q <= limited;
-    end else if (!(mode_q == LOCK && loop_en)) begin
+    end else begin
       corr_q <= integ_q;
     end
   end
 
   // Scale the correction to every increment
   plb_delta_multiplier u_multiplier (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .correction   (corr_q),
-    .carrier_inc  (carrier_inc),
-    .code_inc     (code_inc),
-    .carrier_delta(carrier_delta),
-    .code_delta   (code_delta)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .correction     (corr_q),
+    .carrier_inc    (carrier_inc),
+    .code_inc       (code_inc),
+    .increment_write(increment_write),
+    .carrier_delta  (carrier_delta),
+    .code_delta     (code_delta)
   );
 
   // Rejected pulses, the clearing write wins
-  always_ff @(posedge clk or negedge rst_n) begin
+  plb_clock_gate u_reject_gate (
+    .clk      (clk),
+    .enable   (reject_clear || (reject && (reject_count_q != 16'hFFFF))),
+    .scan_en  (scan_en),
+    .gated_clk(reject_clock)
+  );
+
+  always_ff @(posedge reject_clock or negedge rst_n) begin
     if (!rst_n) begin
       reject_count_q <= '0;
     end else if (reject_clear) begin
       reject_count_q <= '0;
-    end else if (reject && (reject_count_q != 16'hFFFF)) begin
+    end else begin
       reject_count_q <= reject_count_q + 16'd1;
     end
   end
