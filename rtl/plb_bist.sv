@@ -2,6 +2,7 @@
 module plb_bist (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       bist_start,
   output logic       bist_go,
   input  logic [9:0] memory_done,
@@ -16,6 +17,8 @@ module plb_bist (
   logic       start_rise;
   logic       go_q;
   logic       settle_q;
+  logic       finish;
+  logic       status_clock;
   logic       running_q;
   logic       done_q;
   logic [9:0] fail_q;
@@ -48,23 +51,37 @@ module plb_bist (
   // every collar has dropped the done level of an earlier run.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      go_q      <= 1'b0;
-      settle_q  <= 1'b0;
-      running_q <= 1'b0;
-      done_q    <= 1'b0;
-      fail_q    <= '0;
+      go_q     <= 1'b0;
+      settle_q <= 1'b0;
     end else begin
       go_q     <= start_rise;
       settle_q <= go_q;
-      if (start_rise) begin
-        running_q <= 1'b1;
-        done_q    <= 1'b0;
-        fail_q    <= '0;
-      end else if (running_q && !go_q && !settle_q && &memory_done) begin
-        running_q <= 1'b0;
-        done_q    <= 1'b1;
-        fail_q    <= memory_fail;
-      end
+    end
+  end
+
+  assign finish = running_q && !go_q && !settle_q && &memory_done;
+
+  // Clock the status at the start and the end of a test
+  plb_clock_gate u_status_gate (
+    .clk      (clk),
+    .enable   (start_rise || finish),
+    .scan_en  (scan_en),
+    .gated_clk(status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+      done_q    <= 1'b0;
+      fail_q    <= '0;
+    end else if (start_rise) begin
+      running_q <= 1'b1;
+      done_q    <= 1'b0;
+      fail_q    <= '0;
+    end else begin
+      running_q <= 1'b0;
+      done_q    <= 1'b1;
+      fail_q    <= memory_fail;
     end
   end
 

@@ -6,6 +6,7 @@ module plb_bist_collar #(
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic                             bist_go,
   input  logic [PORTS-1:0][DATA_WIDTH-1:0] test_rdata,
   output logic                             functional_off,
@@ -39,6 +40,8 @@ module plb_bist_collar #(
   logic                  fail_q;
   logic                  done_q;
   logic                  mute_q;
+  logic                  collar_clock;
+  logic                  write_step;
   logic                  last_port;
   logic                  single;
   logic                  word_done;
@@ -56,10 +59,13 @@ module plb_bist_collar #(
   assign down       = (element_q == 3'd3) || (element_q == 3'd4);
 
   // Drive the macro's test port
+  // Write and read enables stay low outside the march, because the macro
+  // takes energy at every test clock edge that finds either of them high.
+  assign write_step  = (element_q == 3'd0) || second_q;
   assign test_enable = enable_q;
   assign test_access = (state_q == STATE_MARCH);
-  assign test_write  = (element_q == 3'd0) || second_q;
-  assign test_read   = !test_write;
+  assign test_write  = test_access && write_step;
+  assign test_read   = test_access && !write_step;
   assign test_addr   = count_q ^ {ADDR_WIDTH{down}};
   assign test_data   = element_q[0];
 
@@ -67,12 +73,22 @@ module plb_bist_collar #(
   assign functional_off = bist_go || (state_q != STATE_IDLE);
   assign read_mute      = mute_q;
 
+  // Clock the collar only around a test
+  // The clock runs from the start pulse to the first idle cycle after the
+  // test, in which the read mute drops.
+  plb_clock_gate u_collar_gate (
+    .clk      (clk),
+    .enable   (functional_off || mute_q),
+    .scan_en  (scan_en),
+    .gated_clk(collar_clock)
+  );
+
   // Select the port under test
   generate
     if (PORTS == 2) begin : g_two_ports
       logic port_q;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge collar_clock or negedge rst_n) begin
         if (!rst_n) begin
           port_q <= 1'b0;
         end else if ((state_q == STATE_IDLE) && bist_go) begin
@@ -91,7 +107,7 @@ module plb_bist_collar #(
   endgenerate
 
   // Sequence the march
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clock or negedge rst_n) begin
     if (!rst_n) begin
       state_q   <= STATE_IDLE;
       enable_q  <= '0;
@@ -149,7 +165,7 @@ module plb_bist_collar #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clock or negedge rst_n) begin
     if (!rst_n) begin
       check_q    <= 1'b0;
       expect_q   <= 1'b0;
@@ -157,7 +173,7 @@ module plb_bist_collar #(
       fail_q     <= 1'b0;
       mute_q     <= 1'b0;
     end else begin
-      check_q    <= test_access && test_read;
+      check_q    <= test_read;
       expect_q   <= !element_q[0];
       mismatch_q <= mismatch;
       mute_q     <= functional_off;

@@ -106,13 +106,15 @@ module plb_canceller
     end
   end
 
+  // Read only once the buffer is filled, because the tap line takes zeros before that
   plb_sram_delay u_delay (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .wr_req   (tx_valid),
     .wr_addr  (write_addr_q),
     .wr_data  ({8'd0, tx_i, tx_q}),
-    .rd_req   (rx_valid),
+    .rd_req   (rx_valid && filled_q),
     .rd_addr  (read_addr),
     .rd_data  (read_data),
     .bist_go  (bist_go),

@@ -133,6 +133,7 @@ module plb_channel (
   plb_sram_code u_code (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .req      (code_req),
     .we       (code_we),
     .addr     (code_addr),
@@ -206,6 +207,7 @@ module plb_channel (
   plb_sram_msg u_msg (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .req      (msg_req),
     .we       (msg_we),
     .addr     (msg_addr),

@@ -134,6 +134,7 @@ module plb_combiner
   plb_sram_ramp u_ramp (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .req      (ramp_req),
     .we       (ramp_we),
     .addr     (ramp_addr),

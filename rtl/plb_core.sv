@@ -485,6 +485,7 @@ module plb_core
   plb_bist u_bist (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (gates_open),
     .bist_start  (bist_start),
     .bist_go     (bist_go),
     .memory_done (memory_done),

@@ -2,6 +2,7 @@
 module plb_sram_code (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        we,
   input  logic [9:0]  addr,
@@ -13,6 +14,7 @@ module plb_sram_code (
 );
 
   logic        functional_off;
+  logic        access;
   logic        read_mute;
   logic        test_enable;
   logic        test_access;
@@ -22,12 +24,16 @@ module plb_sram_code (
   logic        test_data;
   logic [31:0] dout;
 
-  // Macro
+  // Macro, enabled only in the cycles that read or write it
+  // The macro takes energy at every clock edge that finds A_WEN or A_REN
+  // high, even with A_MEN low.
+  assign access = req && !functional_off;
+
   RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
-    .A_MEN      (req && !functional_off),
-    .A_WEN      (we),
-    .A_REN      (!we),
+    .A_MEN      (access),
+    .A_WEN      (access && we),
+    .A_REN      (access && !we),
     .A_ADDR     (addr),
     .A_DIN      (wdata),
     .A_DLY      (1'b1),
@@ -50,6 +56,7 @@ module plb_sram_code (
   ) u_collar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .bist_go       (bist_go),
     .test_rdata    (dout),
     .functional_off(functional_off),

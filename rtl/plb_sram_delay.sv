@@ -2,6 +2,7 @@
 module plb_sram_delay (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_req,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -14,6 +15,8 @@ module plb_sram_delay (
 );
 
   logic             functional_off;
+  logic             write_access;
+  logic             read_access;
   logic             read_mute;
   logic [1:0]       test_enable;
   logic             test_access;
@@ -26,10 +29,15 @@ module plb_sram_delay (
   logic [1:0][31:0] test_rdata;
 
   // Macro, port A writes and port B reads
+  // Each port's enables are low in the cycles it is not used, because the
+  // macro takes energy at every clock edge that finds A_WEN or A_REN high.
+  assign write_access = wr_req && !functional_off;
+  assign read_access  = rd_req && !functional_off;
+
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
-    .A_MEN      (wr_req && !functional_off),
-    .A_WEN      (1'b1),
+    .A_MEN      (write_access),
+    .A_WEN      (write_access),
     .A_REN      (1'b0),
     .A_ADDR     (wr_addr),
     .A_DIN      (wr_data),
@@ -45,9 +53,9 @@ module plb_sram_delay (
     .A_BIST_DIN ({32{test_data}}),
     .A_BIST_BM  ({32{1'b1}}),
     .B_CLK      (clk),
-    .B_MEN      (rd_req && !functional_off),
+    .B_MEN      (read_access),
     .B_WEN      (1'b0),
-    .B_REN      (1'b1),
+    .B_REN      (read_access),
     .B_ADDR     (rd_addr),
     .B_DIN      ({32{1'b0}}),
     .B_DLY      (1'b1),
@@ -73,6 +81,7 @@ module plb_sram_delay (
   ) u_collar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .bist_go       (bist_go),
     .test_rdata    (test_rdata),
     .functional_off(functional_off),
