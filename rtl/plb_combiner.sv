@@ -35,7 +35,14 @@ module plb_combiner
   logic [7:0]         index_next [4];
   logic [8:0]         index_up [4];
   logic [8:0]         index_down [4];
+  logic [3:0]         index_same;
   logic               channel_read;
+  logic               reuse;
+  logic               reuse_q;
+  logic               fill_q;
+  logic [3:0]         entry_valid_q;
+  logic [3:0]         entry_clock;
+  logic [15:0]        entry_q [4];
   logic               host_access;
   logic               served_q;
   logic               ack_q;
@@ -43,8 +50,10 @@ module plb_combiner
   logic               ramp_we;
   logic [7:0]         ramp_addr;
   logic [15:0]        ramp_rdata;
+  logic               ramp_test_hold;
   logic               envelope_valid_q;
   logic [1:0]         envelope_channel_q;
+  logic [15:0]        envelope_next;
   logic [15:0]        envelope_q;
   logic [7:0]         gain_q;
   logic [23:0]        scale;
@@ -122,8 +131,58 @@ module plb_combiner
   assign channel_read = !phase && run;
   assign host_access  = phase && ramp_host.req && !served_q;
 
+  // Reuse a channel's last entry while its index stays
+  // A channel's entry is valid from its first read with the port free until
+  // its index changes, the host writes the table or a memory test holds the
+  // port. A reused read leaves the macro idle, and the envelope takes the
+  // entry in place of the macro's output.
+  for (genvar k = 0; k < 4; k++) begin : g_same
+    assign index_same[k] = index_next[k] == index_q[k];
+  end
+
+  assign reuse = channel_read && !ramp_test_hold && entry_valid_q[position] && ((position != 2'd0) || index_same[0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reuse_q <= 1'b0;
+      fill_q  <= 1'b0;
+    end else begin
+      reuse_q <= reuse;
+      fill_q  <= channel_read && !reuse && !ramp_test_hold;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+    end else if (ramp_test_hold || (host_access && ramp_host.we)) begin
+      entry_valid_q <= '0;
+    end else if (frame_start) begin
+      entry_valid_q <= entry_valid_q & index_same;
+    end else if (fill_q) begin
+      entry_valid_q[envelope_channel_q] <= 1'b1;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    plb_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (fill_q && (envelope_channel_q == 2'(k))),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clock[k])
+    );
+
+    always_ff @(posedge entry_clock[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q[k] <= '0;
+      end else begin
+        entry_q[k] <= ramp_rdata;
+      end
+    end
+  end
+
   always_comb begin
-    ramp_req  = channel_read || host_access;
+    ramp_req  = (channel_read && !reuse) || host_access;
     ramp_we   = host_access && ramp_host.we;
     ramp_addr = ramp_host.addr[7:0];
     if (!phase) begin
@@ -141,6 +200,7 @@ module plb_combiner
     .wdata    (ramp_host.wdata[15:0]),
     .rdata    (ramp_rdata),
     .bist_go  (bist_go),
+    .test_hold(ramp_test_hold),
     .bist_done(bist_done),
     .bist_fail(bist_fail)
   );
@@ -164,6 +224,8 @@ module plb_combiner
   assign ramp_resp.rdata = {16'd0, ramp_rdata};
 
   // Envelope and gain of the channel read in the cycle before
+  assign envelope_next = reuse_q ? entry_q[envelope_channel_q] : ramp_rdata;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       envelope_valid_q   <= 1'b0;
@@ -177,7 +239,7 @@ module plb_combiner
         envelope_channel_q <= position;
       end
       if (phase && envelope_valid_q) begin
-        envelope_q <= ramp_rdata;
+        envelope_q <= envelope_next;
         gain_q     <= gain[envelope_channel_q];
       end
     end

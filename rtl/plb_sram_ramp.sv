@@ -9,6 +9,7 @@ module plb_sram_ramp (
   input  logic [15:0] wdata,
   output logic [15:0] rdata,
   input  logic        bist_go,
+  output logic        test_hold,
   output logic        bist_done,
   output logic        bist_fail
 );
@@ -72,6 +73,7 @@ module plb_sram_ramp (
   );
 
   // Read 0 while the collar runs
-  assign rdata = dout & {16{!read_mute}};
+  assign rdata     = dout & {16{!read_mute}};
+  assign test_hold = functional_off;
 
 endmodule
