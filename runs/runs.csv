@@ -39,3 +39,7 @@ f15,2026-12-24,3e8cad4,finish,0.477,,0.092,0,,2960288,42474,no buffering in timi
 f16,2026-12-24,3e8cad4,finish,0.725,,0.096,0,,2960288,42977,clock pins priced twice as high in placement: core 29.746 mW; not kept
 f17,2026-12-24,3e8cad4,grt,,,,,,2960288,,power recovery at global routing stops on a power report that names no scene; not kept
 f18,2026-12-24,3e8cad4,finish,0.414,,0.096,0,,2960288,43390,setup repair and placement give slack beyond the target for power: core 29.461 mW; routed setup +0.151 ns before the repair after routing; not kept
+f19,2026-12-24,22eef6f,signoff,0.622,,0.093,0,,2960288,43598,make signoff on RTL 853607f stopped after the rtl check to take the merged RTL: every check run until then passed but the own check scan_chains (clock gates' test enable from gates_open; mended in 22eef6f)
+f20,2026-12-24,5ce21c2,finish,0.378,,0.092,0,,2960288,42980,merged RTL of 1.4 (memory enables; memory test and discipline gates; kept ramp entry): core 22.171 mW; clock tree 2.870 mW; 834 hold buffers; worst path a scan input padded for hold; tree trials in the record
+f21,2026-12-24,5ce21c2,signoff,0.378,,0.092,0,1,2960288,42980,make signoff: 28 checks and every own check pass; lvs and drc fail on one Metal2 bar of the flow's fill that the chip's fill step took out (gds/wires); core 22.171 mW; fill bound +0.088 ns; drop 0.175%
+f22,2026-12-24,5ce21c2,finish,0.464,,0.053,0,,2960288,42926,hold repairs before routing also on missed ends alone: scan input +0.968 ns; fill bound +0.387 ns setup and +0.019 ns hold; hold +0.053 ns; not kept
