@@ -100,7 +100,19 @@ puts "eco_layout: base layout of [dict size $base] cells, fill cells aside"
 # Take on the new netlist
 global_route -start_incremental
 source $::env(ECO_UPDATE_TCL)
+# Lockup latches are held against repair, but take the clock of the flop
+# that launches into them, which a new clock gate can change.
+set lockups {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend lockups $inst
+  }
+}
 eco_update_netlist $::env(ECO_NETLIST)
+foreach inst $lockups {
+  $inst setDoNotTouch 1
+}
 
 # Draw each new cell to the middle of the pins it connects to
 # The update puts a new cell beside one neighbour, so a chain of new cells can

@@ -83,6 +83,47 @@ proc swap_master {inst master_name} {
   return $new
 }
 
+# Give registers the names they have in the base layout
+# Synthesis names a register by its RTL name and the kind of flop it made, so
+# a register that a clock gate now loads (an enable flop become a plain one)
+# comes back under a new name, and the netlist update would place it anew. A
+# register of the new netlist that the base layout holds under another kind is
+# renamed to the base layout's name, where ECO_RENAME_REGISTERS asks for it
+# (the change of release 1.3 was made without).
+proc register_stem {name} {
+  regsub {\$_[A-Z0-9]+_[A-Z0-9]+_$} [plb_scan::plain_name $name] {} stem
+  return $stem
+}
+set base_stems [dict create]
+dict for {name master_name} $plan_scan {
+  dict set base_stems [register_stem $name] $name
+}
+set renamed 0
+set rename_registers [expr {[info exists ::env(ECO_RENAME_REGISTERS)] && $::env(ECO_RENAME_REGISTERS)}]
+foreach inst [expr {$rename_registers ? [$block getInsts] : {}}] {
+  set name [plb_scan::plain_name [$inst getName]]
+  if {[dict exists $plan_scan $name]} {
+    continue
+  }
+  set stem [register_stem $name]
+  if {$stem eq $name || ![dict exists $base_stems $stem]} {
+    continue
+  }
+  set base_name [dict get $base_stems $stem]
+  if {[plb_scan::find_inst $block $base_name] ne "NULL"} {
+    continue
+  }
+  if {[string first / [$inst getName]] >= 0} {
+    set base_name [string map {. /} $base_name]
+  }
+  $inst rename $base_name
+  if {[plb_scan::find_inst $block $base_name] eq "NULL"} {
+    utl::error FLW 959 "ECO netlist: $name could not take the base layout's name $base_name."
+  }
+  incr renamed
+}
+puts "eco_netlist: $renamed registers take the names of the base layout's registers of another kind"
+
 # Give the base layout's scan cells their masters
 set swapped 0
 set removed {}

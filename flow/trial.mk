@@ -24,6 +24,8 @@ trial-new: place
 # ECO on the layout of release 1.3 (made by make eco), stopped after placement
 # The netlist is synthesized with the operator choices of the ECOs, and the
 # change is placed as make eco places it, with no unit kept from the base.
+# Registers that a clock gate turned from enable flops into plain ones keep
+# their cells and places under the base layout's names.
 trial-eco:
 	@test -s $(ECO_RESULTS)/5_route.odb -a -s $(ECO_REFERENCE) \
 	  || { echo "trial-eco: FAIL, release 1.3's layout or its synthesis reference is missing (make eco)"; exit 1; }
@@ -34,7 +36,7 @@ trial-eco:
 	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_base_plan.tcl > $(TRIAL_ECO_LOGS)/5_0_plan.log 2>&1 \
 	  || { tail -n 20 $(TRIAL_ECO_LOGS)/5_0_plan.log; exit 1; }
 	DESIGN_NAME=$(DESIGN_NAME) ECO_LEF_FILES="$(ECO_LEF_FILES)" ECO_LIB_FILES="$(SYNTH_LIB_FILES)" \
-	ECO_SYNTH_NETLIST=$(TRIAL_ECO_RESULTS)/1_2_yosys.v ECO_PLAN=$(TRIAL_ECO_RESULTS)/eco_plan.tcl \
+	ECO_SYNTH_NETLIST=$(TRIAL_ECO_RESULTS)/1_2_yosys.v ECO_PLAN=$(TRIAL_ECO_RESULTS)/eco_plan.tcl ECO_RENAME_REGISTERS=1 \
 	ECO_NEW_FLOPS=$(TRIAL_ECO_RESULTS)/eco_new_flops.txt ECO_NETLIST=$(TRIAL_ECO_RESULTS)/eco_netlist.v \
 	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_netlist.tcl > $(TRIAL_ECO_LOGS)/5_0_netlist.log 2>&1 \
 	  || { tail -n 20 $(TRIAL_ECO_LOGS)/5_0_netlist.log; exit 1; }
