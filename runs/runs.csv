@@ -39,3 +39,5 @@ f15,2026-12-24,3e8cad4,finish,0.477,,0.092,0,,2960288,42474,no buffering in timi
 f16,2026-12-24,3e8cad4,finish,0.725,,0.096,0,,2960288,42977,clock pins priced twice as high in placement: core 29.746 mW; not kept
 f17,2026-12-24,3e8cad4,grt,,,,,,2960288,,power recovery at global routing stops on a power report that names no scene; not kept
 f18,2026-12-24,3e8cad4,finish,0.414,,0.096,0,,2960288,43390,setup repair and placement give slack beyond the target for power: core 29.461 mW; routed setup +0.151 ns before the repair after routing; not kept
+t01,2026-12-24,eb5dd36,cts,0.112,,-0.128,,,2960288,42891,trial of release 1.4's RTL as a new implementation to the clock tree (make trial-new): core 22.695 mW with wires estimated from placement; clock tree 3.154 mW
+t02,2026-12-24,eb5dd36,place,-0.540,,-1.121,,,2960288,48125,trial of release 1.4's RTL as an ECO on release 1.3's layout stopped after placement (make trial-eco): core 24.932 mW; 6206 nets to route again; 891 registers renamed to the base's; new implementation chosen
