@@ -118,6 +118,27 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --netlist $(FLOW_RESULTS)/6_final.v --def $(FLOW_RESULTS)/6_final.def \
 	  --lef $(FINAL_LEF_FILES) --work $(POWER_WORK)/quiet --output $(POWER_WORK)/power_breakdown.md
 
+# Power of two sign-off runs side by side: groups, units, clock gates, the
+# saving of each change, and the memories from exact access counts of the
+# workload on each run's RTL
+COMPARE_BEFORE ?= /var/cache/plb/release13_build/signoff/release
+COMPARE_BEFORE_NETLIST ?= /var/cache/plb/release13_build/flow/results/ihp-sg13g2/plb_chip/eco/6_final.v
+COMPARE_BEFORE_COMMIT ?= 5a810bd
+COMPARE_AFTER ?= $(SIGNOFF_OUT)/plb
+COMPARE_AFTER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+COMPARE_AFTER_COMMIT ?= HEAD
+COMPARE_NAME ?= $(notdir $(COMPARE_AFTER))
+COMPARE_WORK = $(PROJECT_DIR)/build/power_compare/$(COMPARE_NAME)
+
+.PHONY: power-compare
+
+power-compare:
+	SIMULATOR=$(VERIFY_TOOLS_DIR)/sim_rtl.sh SIM_THREADS=$(VERIFY_THREADS) \
+	$(PYTHON) scripts/power_compare.py --before $(COMPARE_BEFORE) --before-netlist $(COMPARE_BEFORE_NETLIST) \
+	  --before-commit $(COMPARE_BEFORE_COMMIT) --after $(COMPARE_AFTER) --after-netlist $(COMPARE_AFTER_NETLIST) \
+	  --after-commit $(COMPARE_AFTER_COMMIT) --lef $(FINAL_LEF_FILES) --work $(COMPARE_WORK) \
+	  --output $(PROJECT_DIR)/build/power_compare/$(COMPARE_NAME).md
+
 include flow/views.mk
 include flow/trial.mk
 

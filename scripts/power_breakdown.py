@@ -190,32 +190,32 @@ foreach inst [sta::network_leaf_instances] {
 """
 
 
-def run_quiet(run, folder):
-    """Sign-off's power run again, with flops and memories quiet"""
+def run_quiet(run, folder, lines=QUIET, what="quiet flops and memories"):
+    """Sign-off's power run again, with lines added after its annotation"""
     script = open(need(os.path.join(run, "power", "power.tcl"))).read()
     anchor = "source $::so::annotate\n"
     if script.count(anchor) != 1:
         fail(f"{run}/power/power.tcl does not source its annotation once")
-    script = script.replace(anchor, anchor + QUIET)
+    script = script.replace(anchor, anchor + lines)
     os.makedirs(folder, exist_ok=True)
     table = os.path.join(folder, "instances.tsv")
     log = os.path.join(folder, "power.log")
     copy = os.path.join(folder, "power.tcl")
     if (os.path.isfile(table) and os.path.isfile(log) and os.path.isfile(copy)
             and open(copy).read() == script and "SCRIPT FINISHED" in open(log).read()):
-        say(f"quiet run already in {folder}, taken as it is")
+        say(f"run with {what} already in {folder}, taken as it is")
         return table
     with open(copy, "w") as stream:
         stream.write(script)
     shutil.copy(need(os.path.join(run, "power", "ports.sdc")), folder)
-    say(f"running sta on the run's inputs with quiet flops and memories in {folder}")
+    say(f"running sta on the run's inputs with {what} in {folder}")
     with open(log, "w") as stream:
         status = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "4", "-exit", "power.tcl"],
                                 cwd=folder, stdout=stream, stderr=subprocess.STDOUT).returncode
     if status or "SCRIPT FINISHED" not in open(log).read():
-        fail(f"the quiet run failed, see {log}")
+        fail(f"the run with {what} failed, see {log}")
     if os.path.getsize(os.path.join(folder, "unannotated.txt")):
-        fail(f"the quiet run left pins unannotated, see {folder}/unannotated.txt")
+        fail(f"the run with {what} left pins unannotated, see {folder}/unannotated.txt")
     return table
 
 
