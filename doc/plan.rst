@@ -263,10 +263,88 @@ Clocks, resets and modes
 
 Crossings use only these schemes: two-stage synchronizers for the SPI inputs, ``pps_in`` and every reset release; Gray-coded FIFO pointers with data words qualified by them; the BIST start as a level from ``jtag_tck``, and the BIST status as levels that are stable before they are read. Every crossing and asynchronous port is bounded by ``set_max_delay`` of at most 10 ns.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register group that loads less often than every cycle sits behind one clock gate at its root, so the tree below the gate stops with it. Every gate is the kit's ``sg13g2_slgcp_1`` behind ``plb_clock_gate``. Its test enable is ``scan_en`` or ``test_mode``, so every gate is open in shift and in capture. A gate's enable is the group's load condition. Where one gate serves several registers of different addresses, each register keeps its own write decode behind the gate. The table gives the gates by group, with the share of clock cycles in which each opens in the workload (``clk`` cycles, and ``rx_clk`` cycles for the receive FIFO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates (under ``u_core``)
+     - Registers
+     - Flops
+     - Enable
+     - Open in the workload
+   * - ``u_regs.g_channel[k].u_channel_gate`` (4)
+     - channel registers of channel k
+     - 188 each
+     - a host write to channel k, taken at the edge that launches a Q word
+     - 0
+   * - ``u_regs.u_global_gate``
+     - global registers
+     - 172
+     - a host write to a global register
+     - 0
+   * - ``u_regs.u_request_gate``, ``u_read_gate``, ``u_reply_gate``, ``u_window_gate``
+     - bus request, read data, reply and memory window registers
+     - 53, 82, 32, 9
+     - a new bus request, a register access, a reply, a window access
+     - 0.3% to 0.6%
+   * - ``u_regs.u_repeat_gate``, ``u_drop_gate``
+     - slip counters
+     - 16 each
+     - a slip below saturation, or a clear
+     - 0
+   * - ``u_spi.u_shift_gate``, ``u_address_gate``, ``u_data_gate``
+     - SPI shift, address and data registers
+     - 32, 16, 32
+     - a synchronized ``spi_sclk`` edge that shifts, the end of the address, a write's end or a read's reply
+     - 7.6%, 0.4%, 0.3%
+   * - ``u_rx_if.g_entry[e].u_i_gate``, ``u_q_gate`` (16)
+     - I and Q half of FIFO entry e
+     - 12 each
+     - the write of that half
+     - 6.25% of ``rx_clk``
+   * - ``u_rx_if.u_sample_gate``
+     - receive sample
+     - 24
+     - a FIFO read that is not an underflow slip
+     - 50%
+   * - ``u_channel_k.u_fetch.u_setting_gate``, ``u_encoder.u_count_gate``, ``u_interleaver.u_index_gate`` (4 each)
+     - code fetch's last word and memory select, encoder word count, interleaver fetch index
+     - 11, 7, 10
+     - a changed setting, a word read or run start, a symbol capture
+     - 0 to 0.1%
+   * - ``u_discipline.u_rise_gate``, ``u_error_gate``, ``u_term_gate``, ``u_reject_gate``, ``u_qualifier.u_count_gate``
+     - pulse timing, phase error, PI terms, reject count, pulse width count
+     - 35, 32, 64, 16, 16
+     - a 1PPS rise, an accepted pulse with a valid epoch, a PI step or ``LOOP_INTEG`` write, a reject or clear, a pulse being counted
+     - 0
+   * - ``u_discipline.u_multiplier.u_round_gate``, ``u_pending_gate``, ``u_delta_gate``
+     - multiplier operands and sum, pending deltas, delta outputs
+     - 96, 168, 192
+     - a round for a slot whose correction or increment may have changed, its result, the end of such a round
+     - 0
+   * - ``u_bist.u_status_gate``, ``u_collar.u_collar_gate`` of every memory (10)
+     - memory test status, each memory's collar
+     - 12, 23 to 27
+     - a test's start and end, a collar's test from its start pulse to its first idle cycle
+     - 0
+   * - ``u_combiner.g_entry[k].u_entry_gate`` (4)
+     - kept ramp table entry of channel k
+     - 16 each
+     - a ramp table read for channel k
+     - 2.3% to 2.7%
+
+The channels' NCO outputs, chip, pulse, Gold and code fetch registers, the encoder's word and shift registers, the combiner's index, pending and active registers and the canceller's line, receive and tap registers had gates before release 1.4. Registers that step every cycle stay on the tree: the NCO phases, the encoder position, the loop's second, epoch and other counters, the multiplier's slot count, the receive capture registers and every synchronizer. In the workload 3,974 of the 5,110 flops sit behind 119 gates.
+
+A memory's functional enable and its write and read enables are high only in a cycle that writes or reads it, and its test port's enables only during its test. Each channel keeps the ramp table entry of its last read, so the table is read again only when the channel's envelope index changes, the host writes the table, or a memory test holds its port.
+
 Test
 ----
 
-All core flops outside the TAP are scan flops on eight chains, balanced within one flop and ordered by placement. Chain *i* starts at ``rx_data[i]`` on the west and ends at ``dac_data[i]`` on the south. A lockup latch stands wherever a chain passes from the receive tree to the core tree, or between branches of the core tree where shift hold cannot be closed. No chain ends on the first stage of a synchronizer. Clock gates are the kit's ``sg13g2_slgcp_1``, enabled during scan.
+All core flops outside the TAP are scan flops on eight chains, balanced within one flop and ordered by placement. Chain *i* starts at ``rx_data[i]`` on the west and ends at ``dac_data[i]`` on the south. A lockup latch stands wherever a chain passes from the receive tree to the core tree, or between branches of the core tree where shift hold cannot be closed. No chain ends on the first stage of a synchronizer. Every clock gate is open in shift and capture (section Clock gating).
 
 The memory test takes 10,240 cycles for the longest memory, plus the TAP traffic to start it and read it back (about 60 TCK cycles, or 600 core cycles), well under the 20,000 cycles allowed.
 
