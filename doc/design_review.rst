@@ -1,7 +1,7 @@
 Pseudolite beacon generator: design review
 ==========================================
 
-The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, and the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
+The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, and the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,8 @@ The plan was read against the requirements, and concrete cases were worked throu
      - medium
      - A write that changes ``REF_CH`` clears the reference epoch at the edge at which the new value takes effect, and it is valid again from the new channel's first code epoch. A pulse without a valid reference epoch is accepted but leaves ``LOOP_ERR``, ``LOOP_INTEG`` and ``LOOP_CORR`` as they are, as at a restart. A write of the same ``REF_CH`` changes nothing (plan, section Discipline loop).
      - ``pps``
+   * - I1
+     - ``HOP_SEED`` written after ``RUN``, with its register change on the edge that ends the first cycle of sample 0. The hopping register loads ``HOP_SEED`` in every first cycle until the run starts and no longer at that edge, so the write was lost, while the interface had the register take ``HOP_SEED`` at sample 0. In the same way a ``MSG_CFG`` change between ``RUN`` and sample 0 governed each of block 0's word reads from its own read on. The interface left the times of those reads open, and the model takes the registers as they stand at sample 0.
+     - low
+     - No change to the RTL. The interface has ``HOP_SEED`` written before ``RUN``, and each read of block 0's words uses the ``MSG_CFG`` in force at that read (interface, section Channel writes during a run). The model refuses a ``HOP_SEED`` write in force from sample 0 or earlier and a ``MSG_CFG`` change in force before sample 0.
+     - Documentation change alone, with no testbench run, because the testbench is held for release 1.4. The model's self-checks see both refusals.

@@ -397,7 +397,7 @@ This holds for every field of every channel register. A value in force from samp
    * - ``MSG_BASE``, ``MSG_WORDS``
      - They govern the encoder's message word reads at sample *n* and later, as below.
    * - ``HOP_SEED``
-     - No effect on the run in progress. The hopping register takes ``HOP_SEED`` only at sample 0 of a run.
+     - No effect on the run in progress. The hopping register takes ``HOP_SEED`` at the start of a run, so write it before you set ``RUN``. A write between the write that sets ``RUN`` and sample 0 may or may not reach the run.
 
 A write to a length register changes the length of the count in progress. A count below the new length runs on up to it. A count that is at or past the new length returns to 0 at its next step, just as after the last step of a full count, so the code epoch, slot, symbol or pass through the message ends at that step.
 
@@ -420,7 +420,7 @@ A write to a length register changes the length of the count in progress. A coun
      - message word that the encoder reads
      - as the encoder reads a word, after the read
 
-The encoder reads each message word once, at its first bit, and encodes the whole word as read. It reads the four words of interleaver block *b* + 1 while block *b* is sent, at samples *s*, *s* + 128, *s* + 256 and *s* + 384, where *s* is the first sample of transmitted symbol 256 *b* (sample 0 for block 0, whose own words are read before sample 0). At each read the word is read at ``MSG_BASE`` plus the word count, with the ``MSG_BASE`` in force at that sample, and the count then steps with the ``MSG_WORDS`` in force at that sample. A run starts the count at 0. A count that a shortened ``MSG_WORDS`` leaves at or past the new length is therefore read once more and returns to 0 at that read. A change of ``MSG_BASE`` or ``MSG_WORDS`` in force from sample *n* therefore governs the reads at sample *n* and later and none before. It never mixes two words, and a block whose reads fall on both sides of *n* holds whole words of both settings.
+The encoder reads each message word once, at its first bit, and encodes the whole word as read. It reads the four words of interleaver block *b* + 1 while block *b* is sent, at samples *s*, *s* + 128, *s* + 256 and *s* + 384, where *s* is the first sample of transmitted symbol 256 *b* (sample 0 for block 0, whose own words are read before sample 0). At each read the word is read at ``MSG_BASE`` plus the word count, with the ``MSG_BASE`` in force at that sample, and the count then steps with the ``MSG_WORDS`` in force at that sample. A run starts the count at 0. Block 0's own words are read between the write that sets ``RUN`` and sample 0, at times that are not part of the interface, and each of those reads uses the ``MSG_BASE`` and ``MSG_WORDS`` in force at that read. Write ``MSG_CFG`` before ``RUN`` if block 0 must come from one setting. A count that a shortened ``MSG_WORDS`` leaves at or past the new length is therefore read once more and returns to 0 at that read. A change of ``MSG_BASE`` or ``MSG_WORDS`` in force from sample *n* therefore governs the reads at sample *n* and later and none before. It never mixes two words, and a block whose reads fall on both sides of *n* holds whole words of both settings.
 
 With ``CODE_SRC`` = 1, a write that changes ``MEM_SEL`` or ``CODE_LEN`` makes the channel read its code words again, because the code memory cannot deliver a word within one sample. The chip index follows the new ``CODE_LEN`` from sample *n*. From sample *n* + 3 on, every chip is the one that the new ``MEM_SEL`` and ``CODE_LEN`` give (plan, section Code NCO and chips), and the chips of samples *n* to *n* + 2 are not defined. This holds whatever the host does in the code memory window at the same time, because the channel's reads go first. A write that leaves both fields as they were, such as a write of ``CH_CTRL`` that changes ``MSG_EN`` alone, does not disturb the code.
 

@@ -587,6 +587,11 @@ class Transmitter:
 
     def write(self, n, address, data, early=False):
         """A channel register write during the run, in force from sample n, or a message word write timed as one."""
+        if CHANNEL_BASE <= address < CHANNEL_BASE + 0x10 * CHANNELS:
+            self.check_run_start(n, address, data)
+        if n < 0:
+            raise ModelError(f"a write of {address:#06x} in force from sample {n}, before the run's first sample,"
+                             " is not modelled")
         if MESSAGE_WINDOW <= address < MESSAGE_WINDOW + 0x100 * CHANNELS:
             k, word = divmod(address - MESSAGE_WINDOW, 0x100)
             self.channels[k].write_word(n, word, data & 0xFFFFFFFF, early)
@@ -598,6 +603,19 @@ class Transmitter:
         settings = ChannelSettings(self.registers, k)
         self.channels[k].update(settings, n)
         self.settings[k] = settings
+
+    def check_run_start(self, n, address, data):
+        # The hopping register loads HOP_SEED up to sample 0, and a change that lands on the
+        # edge of sample 0 itself is lost, so a write after RUN has no single outcome.
+        k, offset = divmod(address - CHANNEL_BASE, 0x10)
+        if offset == 0x7 and n <= 0:
+            raise ModelError(f"channel {k}: HOP_SEED written after RUN and in force from sample {n}, where the chip"
+                             " may or may not seed this run with it; write HOP_SEED before RUN")
+
+        # Block 0's words are read between RUN and sample 0, each with the MSG_CFG of its own read.
+        if offset == 0xB and n < 0 and data & CHANNEL_REGISTERS[0xB][1] != self.registers.channels[k][0xB]:
+            raise ModelError(f"channel {k}: MSG_CFG changed after RUN and in force from sample {n}, among block 0's"
+                             " word reads, whose samples the interface does not give; write MSG_CFG before RUN")
 
     def state(self, n):
         combiner = self.combiner
@@ -626,7 +644,7 @@ class Transmitter:
         pending = sorted(writes)
         transmitted = []
         for n in range(samples):
-            while pending and pending[0][0] == n:
+            while pending and pending[0][0] <= n:
                 self.write(*pending.pop(0))
             transmitted.append(self.step(n))
         self.check_symbol_length()

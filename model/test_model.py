@@ -1,5 +1,6 @@
 # Reference model self-checks
 
+import copy
 import math
 import random
 
@@ -485,6 +486,36 @@ def test_writes_outside_the_modelled_set_are_refused():
     # slot 2 of four at sample 16, where a frame of two slots leaves the count undefined
     with pytest.raises(model.ModelError):
         model.Transmitter(registers).run(100, [(16, model.CHANNEL_BASE, 0x21)])
+
+
+@pytest.mark.parametrize("sample", [0, -3])
+def test_hop_seed_written_after_run_is_refused(sample):
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 16), (0x6, 2), (0x7, 0x5A), (0x8, 255), (0x9, 255),
+                                   (0x0, 0x41)])
+    with pytest.raises(model.ModelError, match="HOP_SEED written after RUN"):
+        model.Transmitter(registers).run(100, [(sample, model.CHANNEL_BASE + 0x7, 0xA7)])
+
+
+def test_hop_seed_written_from_sample_one_changes_nothing():
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 16), (0x6, 2), (0x7, 0x5A), (0x8, 255), (0x9, 255),
+                                   (0x0, 0x41)])
+    plain = model.Transmitter(copy.deepcopy(registers)).run(600)
+    written = model.Transmitter(registers).run(600, [(1, model.CHANNEL_BASE + 0x7, 0xA7)])
+    assert written == plain
+
+
+def test_message_config_changed_before_sample_zero_is_refused():
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 8), (0x8, 255), (0x9, 255), (0xA, 1), (0xB, 0x0400),
+                                   (0x0, 0x11)], message_words=[(word, 0x9E3779B9 * word & 0xFFFFFFFF)
+                                                                for word in range(72)])
+    with pytest.raises(model.ModelError, match="MSG_CFG changed after RUN"):
+        model.Transmitter(copy.deepcopy(registers)).run(100, [(-40, model.CHANNEL_BASE + 0xB, 0x0440)])
+
+    # a change in force from sample 0 comes after block 0's reads and governs block 1 on
+    transmitter = model.Transmitter(registers)
+    transmitter.write(0, model.CHANNEL_BASE + 0xB, 0x0440)
+    channel = transmitter.channels[0]
+    assert [channel.message_word(position) for position in range(8)] == [0, 1, 2, 3, 64, 65, 66, 67]
 
 
 @pytest.mark.parametrize("channel, sample, first_new", [(0, 5, 8), (0, 6, 12), (1, 6, 8), (1, 7, 12)])
