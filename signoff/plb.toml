@@ -150,11 +150,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches hold a chain's bit for half a cycle where it passes from the receive clock tree to the core tree in shift."
 
-# bench runs with checks bound to the memory macros and clock gates
+# bench runs with checks bound to the memory macros and clock gates, and the power checks
 [[extra_bench]]
 top = "plb_tb"
-files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_tb.sv", "tb/plb_macro_checks.sv"]
-plusargs = ["+test=bist", "+test=channels"]
+files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_tb.sv", "tb/plb_macro_checks.sv",
+         "tb/plb_power_checks.sv"]
+plusargs = ["+test=bist", "+test=channels", "+test=workload"]
 
 # activity from the sustained workload, over its steady part
 [power]
