@@ -66,6 +66,14 @@ scan-sim:
 	  --out $(SCAN_SIM_DIR) --faults cut,swap,cross \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(SCAN_SIM_DIR)/$(corner).sdf)
 
+# Clock gates of the final netlist
+# Every gate's test enable must be the OR of scan_en and test_mode, and its
+# clock must reach flops.
+.PHONY: check-gates
+
+check-gates:
+	$(PYTHON) scripts/check_gates.py $(FLOW_RESULTS)/6_final.v --liberty $(FINAL_LIBS_typ)
+
 # Pinout of the final layout
 pinout: $(FLOW_RESULTS)/6_final.def
 	$(PYTHON) scripts/pinout.py $< doc/pinout.rst \

@@ -1,0 +1,672 @@
+#!/usr/bin/env python3
+# Clock gate check of a netlist
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+GATE_CELL = "sg13g2_slgcp_1"
+
+
+class NetlistError(Exception):
+    pass
+
+
+# Liberty
+
+def braced(text, start):
+    """End of the group whose opening brace is at or after start."""
+    depth = 0
+    position = text.index("{", start)
+    while True:
+        match = re.compile(r"[{}]").search(text, position)
+        if match is None:
+            raise NetlistError("unbalanced braces in Liberty")
+        depth += 1 if match.group() == "{" else -1
+        position = match.end()
+        if depth == 0:
+            return position
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.outputs = {}
+        self.inputs = set()
+        self.clock_pins = set()
+        self.kind = "logic"
+
+
+def read_liberty(path, cells):
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"\\\n", " ", text)
+    for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*{", text):
+        end = braced(text, match.start())
+        body = text[match.end():end]
+        cell = Cell(match.group(1))
+
+        # pins and buses, with direction and function
+        for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w$\[\]]+)\"?\s*\)\s*{", body):
+            pin_body = body[pin.end():braced(body, pin.start())]
+            direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", pin_body)
+            function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+            name = pin.group(2)
+            if direction is None:
+                continue
+            if direction.group(1) == "output":
+                cell.outputs[name] = function.group(1) if function else None
+            elif direction.group(1) in ("input", "inout"):
+                cell.inputs.add(name)
+            if re.search(r"\bclock\s*:\s*\"?true", pin_body):
+                cell.clock_pins.add(name)
+
+        # sort the cell by its storage and function
+        flop = re.search(r"\bff\s*\([^)]*\)\s*{", body)
+        if "clock_gating_integrated_cell" in body:
+            cell.kind = "gate"
+        elif flop:
+            cell.kind = "flop"
+            clocked = re.search(r"\bclocked_on\s*:\s*\"([^\"]*)\"", body[flop.end():braced(body, flop.start())])
+            if clocked:
+                cell.clock_pins = set(re.findall(r"\w+", clocked.group(1)))
+        elif re.search(r"\blatch\s*\([^)]*\)\s*{", body):
+            cell.kind = "latch"
+        elif cell.clock_pins:
+            cell.kind = "macro"
+        elif len(cell.outputs) == 1 and len(cell.inputs) <= 1:
+            function = next(iter(cell.outputs.values())) or ""
+            compact = function.replace(" ", "")
+            if len(cell.inputs) == 1:
+                pin = next(iter(cell.inputs))
+                if compact in (pin, f"({pin})"):
+                    cell.kind = "buffer"
+                elif compact in (f"!{pin}", f"!({pin})", f"{pin}'", f"({pin})'"):
+                    cell.kind = "inverter"
+            elif compact in ("0", "1"):
+                cell.kind = "constant"
+        cells[cell.name] = cell
+
+
+class Function:
+    """Liberty function, evaluated for given pin values."""
+
+    def __init__(self, text):
+        self.tokens = re.findall(r"[\w\[\]]+|[!'()*&+|^]", text)
+        self.position = 0
+
+    def evaluate(self, values):
+        self.values = values
+        self.position = 0
+        value = self.either()
+        if self.position != len(self.tokens):
+            raise NetlistError(f"cannot read the function {' '.join(self.tokens)}")
+        return value
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def either(self):
+        value = self.both()
+        while self.peek() in ("+", "|"):
+            self.position += 1
+            value |= self.both()
+        return value
+
+    def both(self):
+        value = self.differ()
+        while self.peek() is not None and self.peek() not in ("+", "|", ")"):
+            if self.peek() in ("*", "&"):
+                self.position += 1
+            value &= self.differ()
+        return value
+
+    def differ(self):
+        value = self.unary()
+        while self.peek() == "^":
+            self.position += 1
+            value ^= self.unary()
+        return value
+
+    def unary(self):
+        token = self.peek()
+        self.position += 1
+        if token == "!":
+            return 1 - self.unary()
+        if token == "(":
+            value = self.either()
+            if self.peek() != ")":
+                raise NetlistError(f"cannot read the function {' '.join(self.tokens)}")
+            self.position += 1
+        elif token in ("0", "1"):
+            value = int(token)
+        elif token in self.values:
+            value = self.values[token]
+        else:
+            raise NetlistError(f"function names {token}, which is not an input")
+        while self.peek() == "'":
+            self.position += 1
+            value = 1 - value
+        return value
+
+
+# Verilog netlist
+
+TOKEN = re.compile(r"""
+    (?P<space>\s+)
+  | (?P<comment>//[^\n]*|/\*.*?\*/)
+  | (?P<attribute>\(\*.*?\*\))
+  | (?P<directive>`\w+[^\n]*)
+  | (?P<escaped>\\\S+)
+  | (?P<constant>\d*\s*'[sS]?[bBoOdDhH]\s*[0-9a-fA-FxXzZ_?]+)
+  | (?P<number>\d+)
+  | (?P<name>[A-Za-z_][\w$]*)
+  | (?P<symbol>[()\[\]{},;:.=#])
+""", re.S | re.X)
+
+
+def tokenize(text):
+    tokens = []
+    position = 0
+    line = 1
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if match is None:
+            raise NetlistError(f"line {line}: cannot read '{text[position:position + 40].splitlines()[0]}'")
+        kind = match.lastgroup
+        value = match.group()
+        if kind == "escaped":
+            tokens.append(("name", value[1:], line))
+        elif kind not in ("space", "comment", "attribute", "directive"):
+            tokens.append((kind, value, line))
+        line += value.count("\n")
+        position = match.end()
+    return tokens
+
+
+def constant_bits(text):
+    text = text.replace(" ", "").replace("_", "")
+    size, value = text.split("'")
+    value = value.lstrip("sS")
+    base = {"b": 2, "o": 8, "d": 10, "h": 16}[value[0].lower()]
+    digits = value[1:]
+    width = int(size) if size else 32
+    if re.search(r"[xXzZ?]", digits):
+        return ["x"] * width
+    number = int(digits, base)
+    return [str((number >> bit) & 1) for bit in reversed(range(width))]
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.directions = {}
+        self.ranges = {}
+        self.instances = []
+        self.assigns = []
+
+
+class Parser:
+    def __init__(self, tokens):
+        self.tokens = tokens
+        self.position = 0
+
+    def peek(self, offset=0):
+        index = self.position + offset
+        return self.tokens[index] if index < len(self.tokens) else (None, None, self.tokens[-1][2] if self.tokens else 0)
+
+    def take(self, value=None, kind=None):
+        token = self.peek()
+        if token[0] is None or (value is not None and token[1] != value) or (kind is not None and token[0] != kind):
+            want = value or kind or "more text"
+            raise NetlistError(f"line {token[2]}: expected {want}, found '{token[1]}'")
+        self.position += 1
+        return token
+
+    def modules(self):
+        modules = {}
+        while self.peek()[0] is not None:
+            token = self.take()
+            if token[1] not in ("module", "macromodule"):
+                raise NetlistError(f"line {token[2]}: cannot read '{token[1]}' outside a module")
+            module = self.module()
+            modules[module.name] = module
+        return modules
+
+    def module(self):
+        module = Module(self.take(kind="name")[1])
+        if self.peek()[1] == "(":
+            self.take("(")
+            while self.peek()[1] != ")":
+                if self.peek()[1] in ("input", "output", "inout"):
+                    self.declaration(module, self.take()[1], ansi=True)
+                    continue
+                module.ports.append(self.take(kind="name")[1])
+                if self.peek()[1] == ",":
+                    self.take(",")
+            self.take(")")
+        self.take(";")
+
+        # declarations, assignments and instances up to endmodule
+        while True:
+            token = self.peek()
+            if token[1] == "endmodule":
+                self.take()
+                return module
+            if token[1] in ("input", "output", "inout", "wire", "tri", "supply0", "supply1", "reg"):
+                self.take()
+                self.declaration(module, token[1])
+            elif token[1] == "assign":
+                self.take()
+                while True:
+                    left = self.expression()
+                    self.take("=")
+                    module.assigns.append((left, self.expression(), token[2]))
+                    if self.peek()[1] != ",":
+                        break
+                    self.take(",")
+                self.take(";")
+            elif token[0] == "name":
+                self.instance(module)
+            else:
+                raise NetlistError(f"line {token[2]}: cannot read '{token[1]}'")
+
+    def declaration(self, module, direction, ansi=False):
+        if self.peek()[1] in ("wire", "reg", "logic"):
+            self.take()
+        width = None
+        if self.peek()[1] == "[":
+            self.take("[")
+            high = int(self.take(kind="number")[1])
+            self.take(":")
+            low = int(self.take(kind="number")[1])
+            self.take("]")
+            width = (high, low)
+        while True:
+            name = self.take(kind="name")[1]
+            if width:
+                module.ranges[name] = width
+            if direction in ("input", "output", "inout"):
+                module.directions[name] = direction
+                if ansi:
+                    module.ports.append(name)
+            if direction in ("supply0", "supply1"):
+                module.assigns.append((("name", name, None), ("constant", "1'b0" if direction == "supply0" else "1'b1"),
+                                       self.peek()[2]))
+            if self.peek()[1] != ",":
+                break
+            if ansi and self.peek(1)[1] in ("input", "output", "inout"):
+                self.take(",")
+                return
+            self.take(",")
+        if not ansi:
+            self.take(";")
+
+    def expression(self):
+        token = self.peek()
+        if token[1] == "{":
+            self.take("{")
+            if self.peek()[0] == "number" and self.peek(1)[1] == "{":
+                count = int(self.take()[1])
+                inner = self.expression()
+                self.take("}")
+                self.take("}")
+                return ("concat", [inner] * count)
+            parts = [self.expression()]
+            while self.peek()[1] == ",":
+                self.take(",")
+                parts.append(self.expression())
+            self.take("}")
+            return ("concat", parts)
+        if token[0] == "constant":
+            self.take()
+            return ("constant", token[1])
+        if token[0] == "number":
+            self.take()
+            return ("constant", "32'd" + token[1])
+        name = self.take(kind="name")[1]
+        if self.peek()[1] == "[":
+            self.take("[")
+            high = int(self.take(kind="number")[1])
+            low = high
+            if self.peek()[1] == ":":
+                self.take(":")
+                low = int(self.take(kind="number")[1])
+            self.take("]")
+            return ("select", name, high, low)
+        return ("name", name, None)
+
+    def instance(self, module):
+        cell, line = self.take(kind="name")[1:]
+        if self.peek()[1] == "#":
+            raise NetlistError(f"line {line}: parameters of {cell} are not read")
+        name = self.take(kind="name")[1]
+        self.take("(")
+        pins = {}
+        while self.peek()[1] != ")":
+            if self.peek()[1] != ".":
+                raise NetlistError(f"line {self.peek()[2]}: {cell} {name} connects by position")
+            self.take(".")
+            pin = self.take(kind="name")[1]
+            self.take("(")
+            pins[pin] = self.expression() if self.peek()[1] != ")" else None
+            self.take(")")
+            if self.peek()[1] == ",":
+                self.take(",")
+        self.take(")")
+        self.take(";")
+        module.instances.append((cell, name, pins, line))
+
+
+class Nets:
+    """Bits of every net, joined where assignments and ports tie them."""
+
+    def __init__(self):
+        self.parent = {}
+
+    def find(self, bit):
+        self.parent.setdefault(bit, bit)
+        root = bit
+        while self.parent[root] != root:
+            root = self.parent[root]
+        while self.parent[bit] != root:
+            self.parent[bit], bit = root, self.parent[bit]
+        return root
+
+    def join(self, first, second):
+        first, second = self.find(first), self.find(second)
+        if first == second:
+            return
+        # keep a constant as the root, so that a tied net reads as its value
+        if second in ("0", "1", "x"):
+            first, second = second, first
+        self.parent[second] = first
+
+
+def bits(expression, module, prefix):
+    if expression is None:
+        return []
+    kind = expression[0]
+    if kind == "concat":
+        return [bit for part in expression[1] for bit in bits(part, module, prefix)]
+    if kind == "constant":
+        return constant_bits(expression[1])
+    name = expression[1]
+    if kind == "select":
+        high, low = expression[2], expression[3]
+    elif name in module.ranges:
+        high, low = module.ranges[name]
+    else:
+        return [prefix + name]
+    step = -1 if high >= low else 1
+    return [f"{prefix}{name}[{index}]" for index in range(high, low + step, step)]
+
+
+class Design:
+    def __init__(self, modules, cells, top):
+        self.modules = modules
+        self.cells = cells
+        self.nets = Nets()
+        self.instances = []
+        self.unknown = defaultdict(int)
+        self.top = modules[top]
+        self.elaborate(self.top, "")
+
+        # pins of every cell on each net
+        self.drivers = defaultdict(list)
+        self.loads = defaultdict(list)
+        for cell_name, name, pins in self.instances:
+            cell = self.cells[cell_name]
+            for pin, bit in pins.items():
+                net = self.nets.find(bit)
+                if pin.split("[")[0] in cell.outputs:
+                    self.drivers[net].append((name, cell_name, pin))
+                else:
+                    self.loads[net].append((name, cell_name, pin))
+        self.pins = {name: {pin: self.nets.find(bit) for pin, bit in pins.items()} for _, name, pins in self.instances}
+        self.cell_of = {name: cell_name for cell_name, name, _ in self.instances}
+
+        # top ports drive the nets of inputs
+        self.ports = {}
+        for port in self.top.ports:
+            for bit in bits(("name", port, None), self.top, ""):
+                self.ports[self.nets.find(bit)] = bit
+                if self.top.directions.get(port) == "input":
+                    self.drivers[self.nets.find(bit)].append((bit, "port", port))
+
+    def elaborate(self, module, prefix):
+        for left, right, line in module.assigns:
+            left_bits = bits(left, module, prefix)
+            right_bits = bits(right, module, prefix)
+            if len(right_bits) < len(left_bits):
+                right_bits = ["0"] * (len(left_bits) - len(right_bits)) + right_bits
+            for target, source in zip(left_bits, right_bits[-len(left_bits):]):
+                self.nets.join(source, target)
+        for cell_name, name, pins, line in module.instances:
+            if cell_name in self.modules:
+                child = self.modules[cell_name]
+                for port, expression in pins.items():
+                    inner = bits(("name", port, None), child, prefix + name + "/")
+                    outer = bits(expression, module, prefix)
+                    for first, second in zip(inner, outer):
+                        self.nets.join(first, second)
+                self.elaborate(child, prefix + name + "/")
+                continue
+            if cell_name not in self.cells:
+                if any(expression is not None for expression in pins.values()):
+                    self.unknown[cell_name] += 1
+                continue
+            scalar = {}
+            for pin, expression in pins.items():
+                pin_bits = bits(expression, module, prefix)
+                if len(pin_bits) == 1:
+                    scalar[pin] = pin_bits[0]
+                else:
+                    for index, bit in enumerate(pin_bits):
+                        scalar[f"{pin}[{len(pin_bits) - 1 - index}]"] = bit
+            self.instances.append((cell_name, prefix + name, scalar))
+
+    def driver(self, net):
+        drivers = self.drivers.get(net, [])
+        if net in ("0", "1"):
+            return ("constant", net)
+        if len(drivers) != 1:
+            return ("none" if not drivers else "many", drivers)
+        name, cell_name, pin = drivers[0]
+        if cell_name == "port":
+            return ("port", pin)
+        if self.cells[cell_name].kind == "constant":
+            return ("constant", self.cells[cell_name].outputs[pin])
+        return ("cell", name, cell_name, pin)
+
+    def cell_kind(self, cell_name, pin):
+        cell = self.cells.get(cell_name)
+        if cell is None:
+            return "unknown"
+        base = pin.split("[")[0]
+        if base not in cell.outputs and pin not in cell.outputs:
+            return "logic"
+        return cell.kind
+
+    def through_buffers(self, net):
+        """Follow a net back through buffers and inverters: the net reached, its driver and the inversions."""
+        inversions = 0
+        steps = 0
+        while True:
+            driver = self.driver(net)
+            if driver[0] != "cell" or self.cell_kind(driver[2], driver[3]) not in ("buffer", "inverter"):
+                return net, driver, inversions, steps
+            cell = self.cells[driver[2]]
+            if cell.kind == "inverter":
+                inversions += 1
+            steps += 1
+            net = self.pins[driver[1]][next(iter(cell.inputs))]
+
+
+# Checks of one gate
+
+def gate_source(design, net, sources):
+    """Describe how a net is made from the source ports; returns (table or None, text)."""
+    reached, driver, inversions, steps = design.through_buffers(net)
+    if driver[0] == "constant":
+        return None, f"a constant {driver[1]}"
+    if driver[0] == "port":
+        if driver[1] in sources:
+            table = [row[sources.index(driver[1])] ^ (inversions & 1) for row in ROWS]
+            return table, f"port {driver[1]} alone"
+        return None, f"port {driver[1]}"
+    if driver[0] in ("none", "many"):
+        return None, f"net {reached} with {'no driver' if driver[0] == 'none' else 'several drivers'}"
+
+    # one cell of logic whose inputs come from the source ports or constants
+    _, name, cell_name, pin = driver
+    cell = design.cells[cell_name]
+    function = cell.outputs.get(pin)
+    if cell.kind != "logic" or not function:
+        return None, f"{cell_name} {name}"
+    inputs = {}
+    nets = []
+    for input_pin in sorted(cell.inputs):
+        net = design.pins[name].get(input_pin, "x")
+        _, input_driver, input_inversions, _ = design.through_buffers(net)
+        if input_driver[0] == "port" and input_driver[1] in sources:
+            inputs[input_pin] = (sources.index(input_driver[1]), input_inversions & 1)
+            nets.append(net)
+        elif input_driver[0] == "constant":
+            inputs[input_pin] = (None, int(input_driver[1]))
+        else:
+            return None, f"{cell_name} {name}, whose input {input_pin} does not come from {' or '.join(sources)}"
+    table = []
+    for row in ROWS:
+        values = {input_pin: (row[source] ^ flip if source is not None else flip)
+                  for input_pin, (source, flip) in inputs.items()}
+        table.append(Function(function).evaluate(values) ^ (inversions & 1))
+    return table, f"{cell_name} {name} on {', '.join(nets)}, through {steps} buffers and inverters"
+
+
+ROWS = [(0, 0), (0, 1), (1, 0), (1, 1)]
+
+
+def loads_below(design, net, gate_cell):
+    """Flops, nested gates, macros and other loads on a clock net, through buffers and inverters."""
+    found = defaultdict(int)
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, cell_name, pin in design.loads.get(net, []):
+            cell = design.cells[cell_name]
+            if cell.kind in ("buffer", "inverter"):
+                found["buffers"] += 1
+                pending.extend(design.pins[name][output] for output in cell.outputs if output in design.pins[name])
+            elif cell.kind == "flop" and pin in cell.clock_pins:
+                found["flops"] += 1
+            elif cell_name == gate_cell and pin == "CLK":
+                found["gates"] += 1
+                below = loads_below(design, design.pins[name].get("GCLK"), gate_cell)
+                found["nested flops"] += below["flops"] + below["nested flops"]
+            elif cell.kind == "latch":
+                found["latches"] += 1
+            elif cell.kind == "macro" and pin in cell.clock_pins:
+                found["macros"] += 1
+            else:
+                found["other"] += 1
+    return found
+
+
+def default_liberty():
+    root = os.environ.get("PDK_ROOT", "")
+    kit = os.path.join(root, "ihp-sg13g2", "libs.ref")
+    return ([os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"),
+             os.path.join(kit, "sg13g2_io", "lib", "sg13g2_io_typ_1p2V_3p3V_25C.lib")]
+            + sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lib", "*_typ_1p20V_25C.lib"))))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check every clock gate of a netlist: its test enable is the OR of "
+                                                 "the scan enable and test mode inputs, and its clock reaches flops.")
+    parser.add_argument("netlist")
+    parser.add_argument("--liberty", nargs="+", default=None, help="Liberty files of every cell (default: the kit's)")
+    parser.add_argument("--top", help="top module (default: the one no other module instantiates)")
+    parser.add_argument("--gates-open", nargs=2, default=["scan_en", "test_mode"], metavar="PORT",
+                        help="the two top ports whose OR opens every gate")
+    parser.add_argument("--gate-cell", default=GATE_CELL)
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        # read the cells
+        cells = {}
+        for path in args.liberty or default_liberty():
+            if not os.path.isfile(path):
+                raise NetlistError(f"no Liberty file {path}")
+            read_liberty(path, cells)
+        if args.gate_cell not in cells:
+            raise NetlistError(f"no cell {args.gate_cell} in the Liberty files")
+        print(f"check_gates: {len(cells)} cells read from Liberty", flush=True)
+
+        # read and join the netlist
+        if not os.path.isfile(args.netlist):
+            raise NetlistError(f"no netlist {args.netlist}")
+        modules = Parser(tokenize(open(args.netlist).read())).modules()
+        if not modules:
+            raise NetlistError(f"no module in {args.netlist}")
+        used = {cell for module in modules.values() for cell, _, _, _ in module.instances}
+        top = args.top or next((name for name in modules if name not in used), None)
+        if top not in modules:
+            raise NetlistError(f"no top module {top}")
+        design = Design(modules, cells, top)
+        print(f"check_gates: {args.netlist}: top {top}, {len(design.instances)} cell instances", flush=True)
+        for cell_name, count in sorted(design.unknown.items()):
+            failures.append(f"{count} instances of {cell_name}, which no Liberty file gives")
+        for port in args.gates_open:
+            if port not in design.top.directions:
+                raise NetlistError(f"top {top} has no port {port}")
+    except (NetlistError, OSError, UnicodeDecodeError) as error:
+        print(f"check_gates: {error}")
+        print("FAIL")
+        return 1
+
+    # check each gate
+    gates = sorted(name for cell_name, name, _ in design.instances if cell_name == args.gate_cell)
+    expected = [first | second for first, second in ROWS]
+    for name in gates:
+        pins = design.pins[name]
+        problems = []
+        if "SCE" not in pins:
+            problems.append("SCE unconnected")
+            source = "unconnected"
+        else:
+            table, source = gate_source(design, pins["SCE"], args.gates_open)
+            if table != expected:
+                problems.append(f"SCE is not {args.gates_open[0]} | {args.gates_open[1]}")
+        found = loads_below(design, pins["GCLK"], args.gate_cell) if "GCLK" in pins else defaultdict(int)
+        if found["flops"] + found["nested flops"] == 0:
+            problems.append("GCLK reaches no flop")
+        extras = "".join(f", {found[kind]} {kind}" for kind in ("gates", "nested flops", "latches", "macros", "other")
+                         if found[kind])
+        verdict = "FAIL " + "; ".join(problems) if problems else "ok"
+        print(f"gate {name}: SCE from {source}; GCLK drives {found['flops']} flops through {found['buffers']} buffers"
+              f"{extras}: {verdict}")
+        if problems:
+            failures.append(f"gate {name}: {'; '.join(problems)}")
+
+    # verdict
+    if not gates:
+        failures.append(f"no {args.gate_cell} in the netlist")
+    for failure in failures:
+        print(f"check_gates: {failure}")
+    print(f"check_gates: {len(gates)} gates, {len(failures)} failures")
+    print("FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
