@@ -9,6 +9,21 @@ package plb_power_totals;
   int gates;
   int gate_edges;
 
+  // Envelope frame as the combiner's gates show it
+  // The enables are taken at the falling clock edge, so the ramp table's check
+  // reads them at the next rising edge whatever order the simulator runs them in.
+  int frame_gates;
+  int scale_gates;
+  bit frame_start;
+  bit frame_scaled;
+
+  function automatic bit contains(string text, string part);
+    for (int n = 0; n + part.len() <= text.len(); n++)
+      if (text.substr(n, n + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Print the totals from the last check to finish
   function automatic void done();
     checks--;
@@ -34,17 +49,32 @@ module plb_memory_port_check #(
   input logic                     chip_rst_n
 );
 
-  bit                       reset_seen = 1'b0;
-  bit                       active;
-  bit                       held = 1'b0;
-  bit [ADDRESS_WIDTH-1:0]   held_address = '0;
-  logic                     functional_read;
-  logic                     functional_write;
-  logic                     reread;
+  bit                     reset_seen = 1'b0;
+  bit                     active;
+  bit                     held = 1'b0;
+  bit [ADDRESS_WIDTH-1:0] held_address = '0;
+  logic                   functional_read;
+  logic                   functional_write;
+  logic                   forget;
+  logic                   repeated;
   int edges = 0;
   int reads = 0;
   int writes = 0;
-  int rereads = 0;
+  int repeats = 0;
+
+  int                     frame_cycle_q = 8;
+  int                     frame_cycle;
+  logic                   forget_frame;
+  logic                   channel_read;
+  logic [1:0]             channel;
+  logic                   channel_repeat;
+  bit                     channel_held [4] = '{default: 1'b0};
+  bit [ADDRESS_WIDTH-1:0] channel_address [4];
+  int channel_reads [4] = '{default: 0};
+  int channel_repeats = 0;
+  int host_reads = 0;
+  int unplaced_reads = 0;
+  int idle_frames = 0;
 
   initial
     plb_power_totals::checks++;
@@ -58,16 +88,43 @@ module plb_memory_port_check #(
 
   assign functional_read  = !test_enable && enable && read && !write;
   assign functional_write = !test_enable && enable && write;
-  assign reread           = functional_read && held && (address == held_address);
+  assign forget           = !chip_rst_n || test_enable || functional_write || other_write;
+  assign repeated         = functional_read && held && (address == held_address);
 
   // Follow the word that the output holds
-  // A reset, a memory test or a write anywhere in the macro forgets it.
   always @(posedge clk) begin
-    if (!chip_rst_n || test_enable || functional_write || other_write) begin
+    if (forget) begin
       held <= 1'b0;
     end else if (functional_read) begin
       held         <= 1'b1;
       held_address <= address;
+    end
+  end
+
+  // Place each ramp table read in the envelope frame
+  // Channel k reads in the first cycle of the frame's sample k, and the host
+  // in the second cycle of a sample. Cycle 8 stands for no frame seen.
+  assign frame_cycle  = plb_power_totals::frame_start ? 0 : (frame_cycle_q < 8) ? frame_cycle_q + 1 : 8;
+  assign channel      = 2'(frame_cycle / 2);
+  assign channel_read = RAMP && functional_read && (frame_cycle < 8) && (frame_cycle % 2 == 0);
+
+  // Forget every channel's read at a frame that follows a frame with RUN low
+  // The indices go to 0 while RUN is low, with no read, so a channel's next
+  // read may rightly be at the address of its last one. The scale gate opens at
+  // a frame's start only when channel 3 was read in the frame before.
+  assign forget_frame = plb_power_totals::frame_start && (plb_power_totals::scale_gates > 0)
+                        && !plb_power_totals::frame_scaled;
+
+  assign channel_repeat = channel_read && !forget && !forget_frame && channel_held[channel]
+                          && (address == channel_address[channel]);
+
+  always @(posedge clk) begin
+    frame_cycle_q <= frame_cycle;
+    if (forget || forget_frame)
+      channel_held <= '{default: 1'b0};
+    if (channel_read) begin
+      channel_held[channel]    <= 1'b1;
+      channel_address[channel] <= address;
     end
   end
 
@@ -78,28 +135,46 @@ module plb_memory_port_check #(
       plb_power_totals::memory_edges++;
       if (functional_read)
         reads++;
-      if (functional_read && RAMP)
-        plb_power_totals::ramp_reads++;
       if (functional_write)
         writes++;
-      if (reread)
-        rereads++;
+      if (repeated)
+        repeats++;
+      if (RAMP && functional_read) begin
+        plb_power_totals::ramp_reads++;
+        if (channel_read)
+          channel_reads[channel]++;
+        else if (frame_cycle < 8)
+          host_reads++;
+        else
+          unplaced_reads++;
+      end
+      if (channel_repeat)
+        channel_repeats++;
+      if (RAMP && forget_frame)
+        idle_frames++;
     end
   end
 
   a_enable : assert property (@(posedge clk) active && !test_enable && enable |-> write || read)
     else $error("MISMATCH %m: memory enabled with neither its write nor its read enable");
 
-  // The ramp table keeps its last word on its output, so a channel that needs that
-  // word again must not read it again.
-  a_reread : assert property (@(posedge clk) RAMP && active && functional_read |-> !reread)
-    else $error("MISMATCH %m: ramp table read again at address %0d with no write since the read before",
-                held_address);
+  // A channel keeps the entry of its last read while its envelope index stays, so
+  // it must not read that address again before a write, a memory test or RUN low.
+  a_reread : assert property (@(posedge clk) RAMP && active |-> !channel_repeat)
+    else $error("MISMATCH %m: channel %0d read the ramp table again at address %0d with no write, memory test or frame with RUN low since its last read",
+                $sampled(channel), $sampled(address));
 
   final begin
     if (edges > 0)
       $display("memory check %m: %0d reads and %0d writes in %0d clock edges, %0d reads at the address of the read before",
-               reads, writes, edges, rereads);
+               reads, writes, edges, repeats);
+    if (RAMP && reads > 0)
+      $display("ramp check %m: reads by channels 0 to 3 %0d %0d %0d %0d, by the host %0d, before any frame %0d, %0d frames after one with RUN low, %0d reads at the address of the same channel's last read",
+               channel_reads[0], channel_reads[1], channel_reads[2], channel_reads[3], host_reads, unplaced_reads,
+               idle_frames, channel_repeats);
+    if (RAMP && reads > 0 && plb_power_totals::frame_gates != 1)
+      $error("MISMATCH %m: %0d envelope index gates found instead of 1, so the channels' ramp reads were not told apart",
+             plb_power_totals::frame_gates);
     plb_power_totals::done();
   end
 
@@ -113,12 +188,32 @@ module plb_gate_check (
   input logic gates_open
 );
 
+  string place;
+  bit frame_gate = 1'b0;
+  bit scale_gate = 1'b0;
   int edges = 0;
   int opened = 0;
 
+  // Find the combiner's envelope index and scale gates by instance name, which
+  // every form of the design keeps
   initial begin
     plb_power_totals::checks++;
     plb_power_totals::gates++;
+    place = $sformatf("%m");
+    frame_gate = plb_power_totals::contains(place, "u_combiner.u_index_gate.");
+    scale_gate = plb_power_totals::contains(place, "u_combiner.u_active_gate.");
+    if (frame_gate)
+      plb_power_totals::frame_gates++;
+    if (scale_gate)
+      plb_power_totals::scale_gates++;
+  end
+
+  // Publish the frame's enables for the ramp table's check
+  always @(negedge clk) begin
+    if (frame_gate)
+      plb_power_totals::frame_start = enable;
+    if (scale_gate)
+      plb_power_totals::frame_scaled = enable;
   end
 
   // Count the edges that pass
