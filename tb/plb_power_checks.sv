@@ -17,6 +17,24 @@ package plb_power_totals;
   bit frame_start;
   bit frame_scaled;
 
+  // Power window of a run, from +power_from_ns and +power_to_ns
+  bit  window_read = 1'b0;
+  bit  window_given = 1'b0;
+  real window_from_ns;
+  real window_to_ns;
+
+  function automatic bit in_window();
+    if (!window_read) begin
+      window_read  = 1'b1;
+      window_given = $value$plusargs("power_from_ns=%f", window_from_ns)
+                     && $value$plusargs("power_to_ns=%f", window_to_ns);
+      if (window_given)
+        $display("power checks: counting in the power window from %0.1f ns to %0.1f ns as well", window_from_ns,
+                 window_to_ns);
+    end
+    return window_given && ($realtime >= window_from_ns) && ($realtime <= window_to_ns);
+  endfunction
+
   function automatic bit contains(string text, string part);
     for (int n = 0; n + part.len() <= text.len(); n++)
       if (text.substr(n, n + part.len() - 1) == part)
@@ -61,6 +79,9 @@ module plb_memory_port_check #(
   int reads = 0;
   int writes = 0;
   int repeats = 0;
+  int window_edges = 0;
+  int window_reads = 0;
+  int window_writes = 0;
 
   int                     frame_cycle_q = 8;
   int                     frame_cycle;
@@ -139,6 +160,13 @@ module plb_memory_port_check #(
         writes++;
       if (repeated)
         repeats++;
+      if (plb_power_totals::in_window()) begin
+        window_edges++;
+        if (functional_read)
+          window_reads++;
+        if (functional_write)
+          window_writes++;
+      end
       if (RAMP && functional_read) begin
         plb_power_totals::ramp_reads++;
         if (channel_read)
@@ -168,6 +196,9 @@ module plb_memory_port_check #(
     if (edges > 0)
       $display("memory check %m: %0d reads and %0d writes in %0d clock edges, %0d reads at the address of the read before",
                reads, writes, edges, repeats);
+    if (plb_power_totals::window_given)
+      $display("memory check %m: %0d reads and %0d writes in %0d clock edges of the power window",
+               window_reads, window_writes, window_edges);
     if (RAMP && reads > 0)
       $display("ramp check %m: reads by channels 0 to 3 %0d %0d %0d %0d, by the host %0d, before any frame %0d, %0d frames after one with RUN low, %0d reads at the address of the same channel's last read",
                channel_reads[0], channel_reads[1], channel_reads[2], channel_reads[3], host_reads, unplaced_reads,
@@ -193,6 +224,8 @@ module plb_gate_check (
   bit scale_gate = 1'b0;
   int edges = 0;
   int opened = 0;
+  int window_edges = 0;
+  int window_opened = 0;
 
   // Find the combiner's envelope index and scale gates by instance name, which
   // every form of the design keeps
@@ -222,6 +255,11 @@ module plb_gate_check (
     plb_power_totals::gate_edges++;
     if (enable || test_enable)
       opened++;
+    if (plb_power_totals::in_window()) begin
+      window_edges++;
+      if (enable || test_enable)
+        window_opened++;
+    end
   end
 
   // A test enable that is high outside test mode holds the gate open, and the pins
@@ -232,6 +270,9 @@ module plb_gate_check (
   final begin
     if (edges > 0)
       $display("gate check %m: open at %0d of %0d clock edges (%0.1f%%)", opened, edges, 100.0 * opened / edges);
+    if (window_edges > 0)
+      $display("gate check %m: open at %0d of %0d clock edges of the power window (%0.1f%%)", window_opened,
+               window_edges, 100.0 * window_opened / window_edges);
     plb_power_totals::done();
   end
 
