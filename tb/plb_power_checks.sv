@@ -35,11 +35,25 @@ package plb_power_totals;
     return window_given && ($realtime >= window_from_ns) && ($realtime <= window_to_ns);
   endfunction
 
+  // Prefetch and host reply gates of each channel's code fetch
+  int fetch_gates [4];
+  int reply_gates [4];
+  bit fetch_open [4];
+  bit reply_open [4];
+
   function automatic bit contains(string text, string part);
     for (int n = 0; n + part.len() <= text.len(); n++)
       if (text.substr(n, n + part.len() - 1) == part)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // Channel number in an instance name, -1 outside the channels
+  function automatic int channel_of(string text);
+    for (int n = 0; n + 11 <= text.len(); n++)
+      if (text.substr(n, n + 9) == "u_channel_" && text[n + 10] >= "0" && text[n + 10] <= "3")
+        return text[n + 10] - "0";
+    return -1;
   endfunction
 
   // Print the totals from the last check to finish
@@ -55,7 +69,8 @@ endpackage
 // Functional port of a memory macro
 module plb_memory_port_check #(
   parameter int ADDRESS_WIDTH = 8,
-  parameter bit RAMP = 1'b0
+  parameter bit RAMP = 1'b0,
+  parameter bit CODE = 1'b0
 ) (
   input logic                     clk,
   input logic                     test_enable,
@@ -97,8 +112,17 @@ module plb_memory_port_check #(
   int unplaced_reads = 0;
   int idle_frames = 0;
 
-  initial
+  int   code_channel = -1;
+  bit   read_q = 1'b0;
+  logic read_taken;
+  int   taken_reads = 0;
+  int   cut_reads = 0;
+
+  initial begin
     plb_power_totals::checks++;
+    if (CODE)
+      code_channel = plb_power_totals::channel_of($sformatf("%m"));
+  end
 
   // Check from the first reset on, because the enables are not defined before it
   always @(posedge clk)
@@ -149,6 +173,18 @@ module plb_memory_port_check #(
     end
   end
 
+  // Follow each code memory read to the register that takes its data
+  // The fetch takes a read's word into its prefetch register, and the host's
+  // into its reply register, at the next clock edge.
+  assign read_taken = (code_channel >= 0) && (plb_power_totals::fetch_open[code_channel]
+                                              || plb_power_totals::reply_open[code_channel]);
+
+  always @(posedge clk) begin
+    read_q <= CODE && active && functional_read;
+    if (read_q && !active)
+      cut_reads++;
+  end
+
   // Count what is checked
   always @(posedge clk) begin
     if (active && !test_enable) begin
@@ -180,6 +216,8 @@ module plb_memory_port_check #(
         channel_repeats++;
       if (RAMP && forget_frame)
         idle_frames++;
+      if (read_q && read_taken)
+        taken_reads++;
     end
   end
 
@@ -192,10 +230,22 @@ module plb_memory_port_check #(
     else $error("MISMATCH %m: channel %0d read the ramp table again at address %0d with no write, memory test or frame with RUN low since its last read",
                 $sampled(channel), $sampled(address));
 
+  // A read that no register takes costs the macro's read energy for nothing,
+  // and the pins cannot show it.
+  a_taken : assert property (@(posedge clk) CODE && active && read_q |-> read_taken)
+    else $error("MISMATCH %m: code memory read with its word taken neither by the prefetch nor by the host reply register");
+
   final begin
     if (edges > 0)
       $display("memory check %m: %0d reads and %0d writes in %0d clock edges, %0d reads at the address of the read before",
                reads, writes, edges, repeats);
+    if (CODE && reads > 0)
+      $display("code read check %m: %0d of %0d reads taken by the fetch, %0d followed by rst_n", taken_reads, reads,
+               cut_reads);
+    if (CODE && reads > 0 && (code_channel < 0 || plb_power_totals::fetch_gates[code_channel] != 1
+                              || plb_power_totals::reply_gates[code_channel] != 1))
+      $error("MISMATCH %m: the code fetch's prefetch and host reply gates of channel %0d were not found, so its reads were not followed",
+             code_channel);
     if (plb_power_totals::window_given)
       $display("memory check %m: %0d reads and %0d writes in %0d clock edges of the power window",
                window_reads, window_writes, window_edges);
@@ -206,6 +256,79 @@ module plb_memory_port_check #(
     if (RAMP && reads > 0 && plb_power_totals::frame_gates != 1)
       $error("MISMATCH %m: %0d envelope index gates found instead of 1, so the channels' ramp reads were not told apart",
              plb_power_totals::frame_gates);
+    plb_power_totals::done();
+  end
+
+endmodule
+
+// Test port of a memory macro through its March C- test
+module plb_march_check #(
+  parameter int ADDRESS_WIDTH = 8
+) (
+  input logic                     clk,
+  input logic                     test_enable,
+  input logic                     enable,
+  input logic                     write,
+  input logic                     read,
+  input logic [ADDRESS_WIDTH-1:0] address,
+  input logic                     chip_rst_n
+);
+
+  localparam int WORDS = 2 ** ADDRESS_WIDTH;
+
+  bit testing = 1'b0;
+  bit cut = 1'b0;
+  bit complete;
+  int reads_at [WORDS];
+  int writes_at [WORDS];
+  int first_wrong;
+  int tests = 0;
+  int cut_tests = 0;
+
+  initial
+    plb_power_totals::checks++;
+
+  // Count the test port's reads and writes at each address
+  // March C- reads and writes every word five times each. A test cut by rst_n
+  // is left out.
+  always @(posedge clk) begin
+    complete = 1'b1;
+    if (test_enable && !testing) begin
+      reads_at  = '{default: 0};
+      writes_at = '{default: 0};
+      cut       = 1'b0;
+    end
+    if (test_enable) begin
+      if (enable && read)
+        reads_at[address]++;
+      if (enable && write)
+        writes_at[address]++;
+      if (!chip_rst_n)
+        cut = 1'b1;
+    end
+    if (!test_enable && testing) begin
+      if (cut || !chip_rst_n) begin
+        cut_tests++;
+      end else begin
+        tests++;
+        first_wrong = -1;
+        for (int word = WORDS - 1; word >= 0; word--)
+          if (reads_at[word] != 5 || writes_at[word] != 5)
+            first_wrong = word;
+        complete = first_wrong < 0;
+      end
+    end
+    testing = test_enable;
+
+    a_march : assert (complete)
+      else $error("MISMATCH %m: memory test with %0d reads and %0d writes at address %0d, where March C- has 5 of each",
+                  reads_at[first_wrong], writes_at[first_wrong], first_wrong);
+  end
+
+  final begin
+    if (tests + cut_tests > 0)
+      $display("march check %m: %0d memory tests with every word read and written 5 times, %0d cut by rst_n",
+               tests, cut_tests);
     plb_power_totals::done();
   end
 
@@ -222,13 +345,15 @@ module plb_gate_check (
   string place;
   bit frame_gate = 1'b0;
   bit scale_gate = 1'b0;
+  int fetch_channel = -1;
+  int reply_channel = -1;
   int edges = 0;
   int opened = 0;
   int window_edges = 0;
   int window_opened = 0;
 
-  // Find the combiner's envelope index and scale gates by instance name, which
-  // every form of the design keeps
+  // Find the gates that the memory checks follow by instance name, which every
+  // form of the design keeps
   initial begin
     plb_power_totals::checks++;
     plb_power_totals::gates++;
@@ -239,14 +364,26 @@ module plb_gate_check (
       plb_power_totals::frame_gates++;
     if (scale_gate)
       plb_power_totals::scale_gates++;
+    if (plb_power_totals::contains(place, "u_fetch.u_next_gate."))
+      fetch_channel = plb_power_totals::channel_of(place);
+    if (plb_power_totals::contains(place, "u_fetch.u_host_gate."))
+      reply_channel = plb_power_totals::channel_of(place);
+    if (fetch_channel >= 0)
+      plb_power_totals::fetch_gates[fetch_channel]++;
+    if (reply_channel >= 0)
+      plb_power_totals::reply_gates[reply_channel]++;
   end
 
-  // Publish the frame's enables for the ramp table's check
+  // Publish the enables that the memory checks follow
   always @(negedge clk) begin
     if (frame_gate)
       plb_power_totals::frame_start = enable;
     if (scale_gate)
       plb_power_totals::frame_scaled = enable;
+    if (fetch_channel >= 0)
+      plb_power_totals::fetch_open[fetch_channel] = enable;
+    if (reply_channel >= 0)
+      plb_power_totals::reply_open[reply_channel] = enable;
   end
 
   // Count the edges that pass
@@ -279,7 +416,7 @@ module plb_gate_check (
 endmodule
 
 // Bind to the kit's macros and cells alone, as the other bound checks are
-bind RM_IHPSG13_1P_1024x32_c2_bm_bist plb_memory_port_check #(.ADDRESS_WIDTH(10)) u_port_check (
+bind RM_IHPSG13_1P_1024x32_c2_bm_bist plb_memory_port_check #(.ADDRESS_WIDTH(10), .CODE(1'b1)) u_port_check (
   .clk        (A_CLK),
   .test_enable(A_BIST_EN),
   .enable     (A_MEN),
@@ -331,6 +468,56 @@ bind RM_IHPSG13_2P_256x32_c2_bm_bist plb_memory_port_check #(.ADDRESS_WIDTH(8)) 
   .read       (B_REN),
   .address    (B_ADDR),
   .other_write(!A_BIST_EN && A_MEN && A_WEN),
+  .chip_rst_n (plb_tb.rst_n)
+);
+
+bind RM_IHPSG13_1P_1024x32_c2_bm_bist plb_march_check #(.ADDRESS_WIDTH(10)) u_march_check (
+  .clk        (A_BIST_CLK),
+  .test_enable(A_BIST_EN),
+  .enable     (A_BIST_MEN),
+  .write      (A_BIST_WEN),
+  .read       (A_BIST_REN),
+  .address    (A_BIST_ADDR),
+  .chip_rst_n (plb_tb.rst_n)
+);
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist plb_march_check #(.ADDRESS_WIDTH(8)) u_march_check (
+  .clk        (A_BIST_CLK),
+  .test_enable(A_BIST_EN),
+  .enable     (A_BIST_MEN),
+  .write      (A_BIST_WEN),
+  .read       (A_BIST_REN),
+  .address    (A_BIST_ADDR),
+  .chip_rst_n (plb_tb.rst_n)
+);
+
+bind RM_IHPSG13_1P_256x16_c2_bm_bist plb_march_check #(.ADDRESS_WIDTH(8)) u_march_check (
+  .clk        (A_BIST_CLK),
+  .test_enable(A_BIST_EN),
+  .enable     (A_BIST_MEN),
+  .write      (A_BIST_WEN),
+  .read       (A_BIST_REN),
+  .address    (A_BIST_ADDR),
+  .chip_rst_n (plb_tb.rst_n)
+);
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist plb_march_check #(.ADDRESS_WIDTH(8)) u_march_a_check (
+  .clk        (A_BIST_CLK),
+  .test_enable(A_BIST_EN),
+  .enable     (A_BIST_MEN),
+  .write      (A_BIST_WEN),
+  .read       (A_BIST_REN),
+  .address    (A_BIST_ADDR),
+  .chip_rst_n (plb_tb.rst_n)
+);
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist plb_march_check #(.ADDRESS_WIDTH(8)) u_march_b_check (
+  .clk        (B_BIST_CLK),
+  .test_enable(B_BIST_EN),
+  .enable     (B_BIST_MEN),
+  .write      (B_BIST_WEN),
+  .read       (B_BIST_REN),
+  .address    (B_BIST_ADDR),
   .chip_rst_n (plb_tb.rst_n)
 );
 
