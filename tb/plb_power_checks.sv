@@ -114,6 +114,7 @@ module plb_memory_port_check #(
 
   int   code_channel = -1;
   bit   read_q = 1'b0;
+  logic followed;
   logic read_taken;
   int   taken_reads = 0;
   int   cut_reads = 0;
@@ -176,8 +177,10 @@ module plb_memory_port_check #(
   // Follow each code memory read to the register that takes its data
   // The fetch takes a read's word into its prefetch register, and the host's
   // into its reply register, at the next clock edge.
-  assign read_taken = (code_channel >= 0) && (plb_power_totals::fetch_open[code_channel]
-                                              || plb_power_totals::reply_open[code_channel]);
+  assign followed   = (code_channel >= 0) && (plb_power_totals::fetch_gates[code_channel] == 1)
+                      && (plb_power_totals::reply_gates[code_channel] == 1);
+  assign read_taken = followed && (plb_power_totals::fetch_open[code_channel]
+                                   || plb_power_totals::reply_open[code_channel]);
 
   always @(posedge clk) begin
     read_q <= CODE && active && functional_read;
@@ -232,7 +235,7 @@ module plb_memory_port_check #(
 
   // A read that no register takes costs the macro's read energy for nothing,
   // and the pins cannot show it.
-  a_taken : assert property (@(posedge clk) CODE && active && read_q |-> read_taken)
+  a_taken : assert property (@(posedge clk) CODE && followed && active && read_q |-> read_taken)
     else $error("MISMATCH %m: code memory read with its word taken neither by the prefetch nor by the host reply register");
 
   final begin
@@ -242,8 +245,7 @@ module plb_memory_port_check #(
     if (CODE && reads > 0)
       $display("code read check %m: %0d of %0d reads taken by the fetch, %0d followed by rst_n", taken_reads, reads,
                cut_reads);
-    if (CODE && reads > 0 && (code_channel < 0 || plb_power_totals::fetch_gates[code_channel] != 1
-                              || plb_power_totals::reply_gates[code_channel] != 1))
+    if (CODE && reads > 0 && !followed)
       $error("MISMATCH %m: the code fetch's prefetch and host reply gates of channel %0d were not found, so its reads were not followed",
              code_channel);
     if (plb_power_totals::window_given)
