@@ -72,8 +72,15 @@ scan-sim:
 # clock must reach flops.
 .PHONY: check-gates
 
+GATES_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
 check-gates:
-	$(PYTHON) scripts/check_gates.py $(FLOW_RESULTS)/6_final.v --liberty $(FINAL_LIBS_typ)
+	$(PYTHON) scripts/check_gates.py $(GATES_NETLIST) --liberty $(FINAL_LIBS_typ)
+
+# Clock gates of the placed netlist, as CI runs it
+check-gates-placed: $(FLOW_RESULTS)/3_place.odb
+	ODB_FILE=$< NETLIST_FILE=$(FLOW_RESULTS)/3_place.v $(PNR_CMD) $(PROJECT_DIR)/scripts/write_netlist.tcl > /dev/null
+	$(MAKE) --no-print-directory check-gates GATES_NETLIST=$(FLOW_RESULTS)/3_place.v
 
 # Pinout of the final layout
 pinout: $(FLOW_RESULTS)/6_final.def
@@ -158,7 +165,7 @@ layout-picture: $(FLOW_RESULTS)/6_final.def
 
 # Everything CI runs
 # Each step runs in turn, and the first that fails ends the run with its name.
-CI_STEPS = model-check signoff-quick place check-placed check-floorplan check-scan equivalence early reset-x
+CI_STEPS = model-check signoff-quick place check-placed check-floorplan check-scan check-gates-placed equivalence early reset-x
 
 ci:
 	@passed=""; \
@@ -183,9 +190,9 @@ ci:
 # Each measures a target that sign-off does not. A failing check writes its row
 # into signoff/pending under its own key, and a passing one removes it.
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
-OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing
+OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing clock_gates
 
-.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-fill_timing
+.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-fill_timing own-clock_gates
 
 own-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_FINAL=1 $(MAKE) --no-print-directory check-floorplan
@@ -198,6 +205,8 @@ own-scan_sim: scan-sim
 own-reset_x: reset-x
 
 own-fill_timing: fill-timing
+
+own-clock_gates: check-gates
 
 own-checks:
 	@failed=""; \
