@@ -147,22 +147,22 @@ A synchronizer has no setup or hold window, but it decides at which ``clk`` edge
      - A
      - B
    * - slow (1.08 V, 125 C)
-     - 2.497 to 2.761 ns
-     - 1.456 to 1.610 ns
-     - 1.63 ns
-     - -1.14 ns
+     - 2.861 to 3.164 ns
+     - 1.686 to 1.864 ns
+     - 1.78 ns
+     - -1.23 ns
    * - typical (1.20 V, 25 C)
-     - 1.566 to 1.731 ns
-     - 0.911 to 1.007 ns
-     - 1.01 ns
-     - -0.71 ns
+     - 1.800 to 1.990 ns
+     - 1.046 to 1.157 ns
+     - 1.13 ns
+     - -0.78 ns
    * - fast (1.32 V, -40 C)
-     - 1.058 to 1.169 ns
-     - 0.605 to 0.669 ns
-     - 0.70 ns
-     - -0.49 ns
+     - 1.226 to 1.355 ns
+     - 0.677 to 0.749 ns
+     - 0.80 ns
+     - -0.57 ns
 
-The data path is the longer, since it runs through the input pad and four hold buffers, so the whole window lies before the ``clk`` edge. Over all corners, rounded outwards to 0.1 ns, it runs from 1.7 ns to 0.4 ns before the ``clk`` edge, which is the figure that the interface gives. These figures come from the layout of release 1.3 (``make FLOW_VARIANT=eco sync-window`` on the ECO of commit 9292ce2, whose layout the release build repeats). Release 1.2's layout gave the same window, within 15 ps at every corner.
+The data path is the longer, since it runs through the input pad and its hold buffers, so the whole window lies before the ``clk`` edge. Over all corners, rounded outwards to 0.1 ns, it runs from 1.8 ns to 0.5 ns before the ``clk`` edge, which is the figure that the interface gives. These figures come from the layout of release 1.4 (``make sync-window`` on the new implementation of commit 4614468, whose layout the release build repeats). Releases 1.2 and 1.3 gave 1.7 ns to 0.4 ns.
 
 Start-up
 --------
