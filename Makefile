@@ -67,6 +67,21 @@ scan-sim:
 	  --out $(SCAN_SIM_DIR) --faults cut,swap,cross \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(SCAN_SIM_DIR)/$(corner).sdf)
 
+# Clock gates of the final netlist
+# Every gate's test enable must be the OR of scan_en and test_mode, and its
+# clock must reach flops.
+.PHONY: check-gates
+
+GATES_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+check-gates:
+	$(PYTHON) scripts/check_gates.py $(GATES_NETLIST) --liberty $(FINAL_LIBS_typ)
+
+# Clock gates of the placed netlist, as CI runs it
+check-gates-placed: $(FLOW_RESULTS)/3_place.odb
+	ODB_FILE=$< NETLIST_FILE=$(FLOW_RESULTS)/3_place.v $(PNR_CMD) $(PROJECT_DIR)/scripts/write_netlist.tcl > /dev/null
+	$(MAKE) --no-print-directory check-gates GATES_NETLIST=$(FLOW_RESULTS)/3_place.v
+
 # Pinout of the final layout
 pinout: $(FLOW_RESULTS)/6_final.def
 	$(PYTHON) scripts/pinout.py $< doc/pinout.rst \
@@ -118,6 +133,27 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --netlist $(FLOW_RESULTS)/6_final.v --def $(FLOW_RESULTS)/6_final.def \
 	  --lef $(FINAL_LEF_FILES) --work $(POWER_WORK)/quiet --output $(POWER_WORK)/power_breakdown.md
 
+# Power of two sign-off runs side by side: groups, units, clock gates, the
+# saving of each change, and the memories from exact access counts of the
+# workload on each run's RTL
+COMPARE_BEFORE ?= /var/cache/plb/release13_build/signoff/release
+COMPARE_BEFORE_NETLIST ?= /var/cache/plb/release13_build/flow/results/ihp-sg13g2/plb_chip/eco/6_final.v
+COMPARE_BEFORE_COMMIT ?= 5a810bd
+COMPARE_AFTER ?= $(SIGNOFF_OUT)/plb
+COMPARE_AFTER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+COMPARE_AFTER_COMMIT ?= HEAD
+COMPARE_NAME ?= $(notdir $(COMPARE_AFTER))
+COMPARE_WORK = $(PROJECT_DIR)/build/power_compare/$(COMPARE_NAME)
+
+.PHONY: power-compare
+
+power-compare:
+	SIMULATOR=$(VERIFY_TOOLS_DIR)/sim_rtl.sh SIM_THREADS=$(VERIFY_THREADS) \
+	$(PYTHON) scripts/power_compare.py --before $(COMPARE_BEFORE) --before-netlist $(COMPARE_BEFORE_NETLIST) \
+	  --before-commit $(COMPARE_BEFORE_COMMIT) --after $(COMPARE_AFTER) --after-netlist $(COMPARE_AFTER_NETLIST) \
+	  --after-commit $(COMPARE_AFTER_COMMIT) --lef $(FINAL_LEF_FILES) --work $(COMPARE_WORK) \
+	  --output $(PROJECT_DIR)/build/power_compare/$(COMPARE_NAME).md
+
 include flow/views.mk
 include flow/trial.mk
 
@@ -129,7 +165,7 @@ layout-picture: $(FLOW_RESULTS)/6_final.def
 
 # Everything CI runs
 # Each step runs in turn, and the first that fails ends the run with its name.
-CI_STEPS = model-check signoff-quick place check-placed check-floorplan check-scan equivalence early reset-x
+CI_STEPS = model-check signoff-quick place check-placed check-floorplan check-scan check-gates-placed equivalence early reset-x
 
 ci:
 	@passed=""; \
@@ -154,9 +190,9 @@ ci:
 # Each measures a target that sign-off does not. A failing check writes its row
 # into signoff/pending under its own key, and a passing one removes it.
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
-OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing
+OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing clock_gates
 
-.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-fill_timing
+.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-fill_timing own-clock_gates
 
 own-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_FINAL=1 $(MAKE) --no-print-directory check-floorplan
@@ -169,6 +205,8 @@ own-scan_sim: scan-sim
 own-reset_x: reset-x
 
 own-fill_timing: fill-timing
+
+own-clock_gates: check-gates
 
 own-checks:
 	@failed=""; \
