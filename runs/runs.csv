@@ -45,3 +45,4 @@ f19,2026-12-24,22eef6f,signoff,0.622,,0.093,0,,2960288,43598,make signoff on RTL
 f20,2026-12-24,5ce21c2,finish,0.378,,0.092,0,,2960288,42980,merged RTL of 1.4 (memory enables; memory test and discipline gates; kept ramp entry): core 22.171 mW; clock tree 2.870 mW; 834 hold buffers; worst path a scan input padded for hold; tree trials in the record
 f21,2026-12-24,5ce21c2,signoff,0.378,,0.092,0,1,2960288,42980,make signoff: 28 checks and every own check pass; lvs and drc fail on one Metal2 bar of the flow's fill that the chip's fill step took out (gds/wires); core 22.171 mW; fill bound +0.088 ns; drop 0.175%
 f22,2026-12-24,5ce21c2,finish,0.464,,0.053,0,,2960288,42926,hold repairs before routing also on missed ends alone: scan input +0.968 ns; fill bound +0.387 ns setup and +0.019 ns hold; hold +0.053 ns; not kept
+f23,2026-12-24,565f3c1,signoff,0.378,,0.092,0,0,2960288,42980,make signoff: every own check and every sign-off check pass but record (core_power_mw missing from runs/signoff.csv; added by --only power,goals --record); core 22.171 mW; fill bound +0.088 ns; drop 0.175%; 834 hold buffers
