@@ -230,10 +230,57 @@ def drop_flow_fill(chip, metal):
     cells = [cell for cell in chip.layout.each_cell() if fnmatch.fnmatchcase(cell.name, FLOW_FILL_CELL)]
     if not cells:
         sys.exit(f"fill: no cell {FLOW_FILL_CELL} holds the flow's fill, so {metal} can't be filled anew")
+    taken = []
     for cell in cells:
         count = cell.shapes(layer).size()
+        shapes = db.Region(cell.shapes(layer))
+        shapes.merged_semantics = False
+        taken.append((cell, shapes))
         cell.shapes(layer).clear()
         log(f"{metal}: {count} shapes of the flow's fill taken out of {cell.name}")
+    return taken
+
+
+def restore_flow_fill(chip, fill_cell, metal, taken):
+    """Put back each shape of the flow's fill that the new fill does not reach."""
+    # The layout database keeps the flow's fill, and every shape of it must
+    # meet fill of its layer in the GDS. New fill nearer to a restored shape
+    # than the fill spacing is dropped.
+    layout = chip.layout
+    layer = layout.layer(METALS[metal], FILLER)
+    metal_cell = layout.cell(f"{fill_cell.name}_{metal}")
+    new = db.Region(metal_cell.shapes(layer))
+    new.merged_semantics = False
+    restored = 0
+    dropped = 0
+    # Each new fill shape dropped can leave another shape of the flow's fill
+    # unreached, so the search runs until none is left.
+    back = [db.Region() for _ in taken]
+    while True:
+        found = 0
+        for index, (cell, shapes) in enumerate(taken):
+            missing = shapes.not_interacting(new).not_interacting(back[index])
+            if missing.count() == 0:
+                continue
+            found += missing.count()
+            cell.shapes(layer).insert(missing)
+            back[index] += missing
+            back[index].merged_semantics = False
+            keep = new.not_interacting(missing.sized(um(FILL_TO_FILL) - 1))
+            keep.merged_semantics = False
+            dropped += new.count() - keep.count()
+            new = keep
+        if not found:
+            break
+        restored += found
+    metal_cell.shapes(layer).clear()
+    metal_cell.shapes(layer).insert(new)
+    everything = new + sum(back, db.Region())
+    left = everything.merged().space_check(um(FILL_TO_FILL)).count()
+    if left:
+        sys.exit(f"FAIL: {left} {metal} fill pairs nearer than {FILL_TO_FILL} um after the flow's fill was put back")
+    log(f"{metal}: {restored} shapes of the flow's fill that the new fill does not reach put back,"
+        f" {dropped} shapes of the new fill dropped beside them")
 
 
 def fill_metal(chip, fill_cell, metal, area):
@@ -450,11 +497,12 @@ def main():
 
         # Fill Metal1 to Metal4 around the drawn metal and the flow's fill
         for metal in METAL_SPACING:
-            if metal in REFILLED_METALS:
-                drop_flow_fill(chip, metal)
+            taken = drop_flow_fill(chip, metal) if metal in REFILLED_METALS else []
             area = metal_area(chip, rules, frame, metal)
             log(f"{metal} fill area: {area.area() / 1e6:.0f} um2")
             fill_metal(chip, fill_cell, metal, area)
+            if taken:
+                restore_flow_fill(chip, fill_cell, metal, taken)
 
         # Place the fill cell in the top cell
         chip.top.insert(db.CellInstArray(fill_cell.cell_index(), db.Trans()))
