@@ -7,6 +7,7 @@ plb,bench_workload_from_ns,464120
 plb,bench_workload_to_ns,564100
 plb,cell_area_um2,677726
 plb,core_area_um2,2.96029e+06
+plb,core_power_mw,22.1712
 plb,die_area_um2,5.75496e+06
 plb,excepted_endpoints,732
 plb,exceptions,26
