@@ -64,13 +64,16 @@ of the database, the DEF's fill included, to the GDS. In release 1.3 the new
 fill happened to overlap every old bar, and here one bar has no new fill over
 it.
 
-The fix keeps Metal2 out of the flow's fill (``flow/fill.json``, given to the
-flow as ``FILL_CONFIG``), so that the DEF holds only fill that the GDS keeps.
-The routed layout was filled again with it in a variant of its own (fx): the
-DEF has no Metal2 fill, and the chip GDS equals f21's on Metal1 to TopMetal2,
-drawn and fill, and on the front-end fill (the XOR of every such layer is
-empty). The timing is unchanged, since the final timing's extraction skips the
-DEF's fill and the fill bound reads the GDS.
+Two fixes were made. One keeps Metal2 out of the flow's fill (a fill
+configuration of the flow's own), so that the DEF holds only fill that the GDS
+keeps. The routed layout was filled again with it in a variant of its own: the
+DEF had no Metal2 fill, the chip GDS equalled f21's on Metal1 to TopMetal2,
+drawn and fill, and on the front-end fill, and LVS passed (27 of 27 items).
+That fix was not kept. The release keeps the flow's fill and changes the
+chip's fill step instead: it puts back each bar of the flow's Metal2 fill that
+the new fill does not reach, and drops new fill nearer than 0.6 um to it
+(commit 3ea3784). On this layout 2 bars are put back and 6 new shapes dropped,
+and Metal2 stays at 39.23% (runs s15 and s16 in the record of release 1.4).
 
 What was not run
 ----------------

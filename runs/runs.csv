@@ -45,4 +45,9 @@ f19,2026-12-24,22eef6f,signoff,0.622,,0.093,0,,2960288,43598,make signoff on RTL
 f20,2026-12-24,5ce21c2,finish,0.378,,0.092,0,,2960288,42980,merged RTL of 1.4 (memory enables; memory test and discipline gates; kept ramp entry): core 22.171 mW; clock tree 2.870 mW; 834 hold buffers; worst path a scan input padded for hold; tree trials in the record
 f21,2026-12-24,5ce21c2,signoff,0.378,,0.092,0,1,2960288,42980,make signoff: 28 checks and every own check pass; lvs and drc fail on one Metal2 bar of the flow's fill that the chip's fill step took out (gds/wires); core 22.171 mW; fill bound +0.088 ns; drop 0.175%
 f22,2026-12-24,5ce21c2,finish,0.464,,0.053,0,,2960288,42926,hold repairs before routing also on missed ends alone: scan input +0.968 ns; fill bound +0.387 ns setup and +0.019 ns hold; hold +0.053 ns; not kept
+m01,2026-12-24,7ff40b7,power,,,,,,,,release 1.3's core power of 39.820 mW split by group from run s10: 14.636 mW of the flops' 18.081 mW at clock pins; savings estimated at 13.4 mW
+s11,2026-12-24,4614468,signoff,0.378,,0.092,0,,2960288,42980,make signoff on a clean checkout: every check and own check passed but lvs and drc on one Metal2 bar of the flow's fill without new fill over it in the GDS (gds/wires); fill step mended in 3ea3784
+s12,2026-12-24,4614468,release,0.378,,0.092,0,,2960288,42980,signoff run --release beside s11: lvs failed as in s11; stopped during drc
+s13,2026-12-24,3ea3784,signoff,0.378,,0.092,0,,2960288,42980,make signoff on a clean checkout: lvs passed; stopped during drc since the record check failed in s14
+s14,2026-12-24,3ea3784,release,0.378,,0.092,0,0,2960288,42980,signoff run --release: 30 checks passed; record failed on core_power_mw missing from runs/signoff.csv; renewed with the goals check in cdfbc99
 f23,2026-12-24,565f3c1,signoff,0.378,,0.092,0,0,2960288,42980,make signoff: every own check and every sign-off check pass but record (core_power_mw missing from runs/signoff.csv; added by --only power,goals --record); core 22.171 mW; fill bound +0.088 ns; drop 0.175%; 834 hold buffers
