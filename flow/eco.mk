@@ -59,7 +59,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) $(FLOW_FILL_VARS) $(FLOW_TOOL_VARS)
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) $(FLOW_TOOL_VARS)
 
 # Setup margin of the change's repair
 # The GDS fill, which the extraction does not hold, took up to 0.23 ns off

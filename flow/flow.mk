@@ -15,16 +15,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 # synth target below writes them and rebuilds 1_synth.odb itself.
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-  $(FLOW_FILL_VARS) $(FLOW_TOOL_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
-
-# Metal fill rules of the flow
-# The flow's fill leaves Metal2 out, because the chip's fill step takes the
-# flow's Metal2 bars out of the GDS and fills that layer anew. Bars left in the
-# DEF would stand in the database that sign-off holds the GDS to, and one that
-# no new fill happened to cover failed its LVS check (run f21). The platform
-# sets its own rules over those of the design's settings, so these are given
-# on the command line.
-FLOW_FILL_VARS = FILL_CONFIG=$(FLOW_DIR)/fill.json
+  $(FLOW_TOOL_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place finish picture check-floorplan check-placed
 
