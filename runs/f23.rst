@@ -1,10 +1,13 @@
 Run f23: make signoff of release 1.4
 =====================================
 
-Run f23 is ``make signoff`` at commit 565f3c1, which holds the fill fix of
-fc09969 and main's own check of the clock gates, from an empty
-``build/flow``. It took 71 minutes on 8 threads. The layout equals f21's in
-cells, wire and timing, and its DEF has no Metal2 fill.
+Run f23 is ``make signoff`` at commit 565f3c1, from an empty ``build/flow``,
+with the own check of the clock gates and the first of the two fixes of run
+f21, which keeps Metal2 out of the flow's fill (fc09969). It took 71 minutes on
+8 threads. The layout equals f21's in cells, wire and timing, and its DEF has
+no Metal2 fill. That fix was later taken back (4006f65) for the release's, in
+which the chip's fill step puts the uncovered bars back (3ea3784, runs s13 and
+s14), so f23 shows that either fix passes LVS and DRC on this layout.
 
 Results
 -------

@@ -50,4 +50,4 @@ s11,2026-12-24,4614468,signoff,0.378,,0.092,0,,2960288,42980,make signoff on a c
 s12,2026-12-24,4614468,release,0.378,,0.092,0,,2960288,42980,signoff run --release beside s11: lvs failed as in s11; stopped during drc
 s13,2026-12-24,3ea3784,signoff,0.378,,0.092,0,,2960288,42980,make signoff on a clean checkout: lvs passed; stopped during drc since the record check failed in s14
 s14,2026-12-24,3ea3784,release,0.378,,0.092,0,0,2960288,42980,signoff run --release: 30 checks passed; record failed on core_power_mw missing from runs/signoff.csv; renewed with the goals check in cdfbc99
-f23,2026-12-24,565f3c1,signoff,0.378,,0.092,0,0,2960288,42980,make signoff: every own check and every sign-off check pass but record (core_power_mw missing from runs/signoff.csv; added by --only power,goals --record); core 22.171 mW; fill bound +0.088 ns; drop 0.175%; 834 hold buffers
+f23,2026-12-24,565f3c1,signoff,0.378,,0.092,0,0,2960288,42980,make signoff with the flow's fill kept off Metal2 (fc09969; taken back for 3ea3784): every own check and every sign-off check pass but record (core_power_mw missing from runs/signoff.csv; added by --only power,goals --record); core 22.171 mW; fill bound +0.088 ns; drop 0.175%; 834 hold buffers
