@@ -21,18 +21,23 @@ trial-new: place
 	$(MAKE) --no-print-directory trial-report TRIAL_NAME=new TRIAL_VARIANT=$(FLOW_VARIANT) \
 	  TRIAL_SYNTH=1_2_yosys.v TRIAL_ODB=$(FLOW_RESULTS)/4_cts.odb
 
-# ECO on the layout of release 1.3 (made by make eco), stopped after placement
-# The netlist is synthesized with the operator choices of the ECOs, and the
+# ECO on the layout of release 1.3, rebuilt from its commit, stopped after placement
+# The netlist is synthesized with the operator choices of the ECOs (1.3's own
+# reference, made in its tree), and the
 # change is placed as make eco places it, with no unit kept from the base.
 # Registers that a clock gate turned from enable flops into plain ones keep
 # their cells and places under the base layout's names.
-trial-eco:
-	@test -s $(ECO_RESULTS)/5_route.odb -a -s $(ECO_REFERENCE) \
-	  || { echo "trial-eco: FAIL, release 1.3's layout or its synthesis reference is missing (make eco)"; exit 1; }
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(TRIAL_ECO_VARIANT) SYNTH_REFERENCE=$(ECO_REFERENCE) \
+TRIAL_ECO_BASE_RESULTS = $(BASE13_RESULTS)
+TRIAL_ECO_BASE_REPORTS = $(BASE13_TREE)/build/flow/reports/$(PLATFORM)/$(DESIGN_NAME)/eco
+TRIAL_ECO_REFERENCE = $(BASE13_TREE)/build/flow/reports/$(PLATFORM)/$(DESIGN_NAME)/eco_reference/synth_choices.txt
+
+trial-eco: base-layout-1.3
+	@test -s $(TRIAL_ECO_BASE_RESULTS)/5_route.odb -a -s $(TRIAL_ECO_REFERENCE) \
+	  || { echo "trial-eco: FAIL, release 1.3's layout or its synthesis reference is missing"; exit 1; }
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(TRIAL_ECO_VARIANT) SYNTH_REFERENCE=$(TRIAL_ECO_REFERENCE) \
 	  $(TRIAL_ECO_RESULTS)/1_2_yosys.v
 	mkdir -p $(TRIAL_ECO_RESULTS) $(TRIAL_ECO_REPORTS) $(TRIAL_ECO_LOGS)
-	ODB_FILE=$(ECO_RESULTS)/5_route.odb ECO_PLAN=$(TRIAL_ECO_RESULTS)/eco_plan.tcl \
+	ODB_FILE=$(TRIAL_ECO_BASE_RESULTS)/5_route.odb ECO_PLAN=$(TRIAL_ECO_RESULTS)/eco_plan.tcl \
 	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_base_plan.tcl > $(TRIAL_ECO_LOGS)/5_0_plan.log 2>&1 \
 	  || { tail -n 20 $(TRIAL_ECO_LOGS)/5_0_plan.log; exit 1; }
 	DESIGN_NAME=$(DESIGN_NAME) ECO_LEF_FILES="$(ECO_LEF_FILES)" ECO_LIB_FILES="$(SYNTH_LIB_FILES)" \
@@ -41,11 +46,11 @@ trial-eco:
 	$(PNR_CMD_SMALL) $(FLOW_DIR)/eco_netlist.tcl > $(TRIAL_ECO_LOGS)/5_0_netlist.log 2>&1 \
 	  || { tail -n 20 $(TRIAL_ECO_LOGS)/5_0_netlist.log; exit 1; }
 	grep "^eco_netlist:" $(TRIAL_ECO_LOGS)/5_0_netlist.log
-	cp $(ECO_RESULTS)/5_route.odb $(TRIAL_ECO_RESULTS)/5_0_base.odb
+	cp $(TRIAL_ECO_BASE_RESULTS)/5_route.odb $(TRIAL_ECO_RESULTS)/5_0_base.odb
 	echo "source $(FLOW_SDC_FILE)" > $(TRIAL_ECO_RESULTS)/5_0_base.sdc
 	$(TRIAL_ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout.tcl RUN_LOG_NAME_STEM=5_0_eco \
 	  ECO_STOP_AFTER_PLACEMENT=1 ECO_UPDATE_TCL=$(ECO_UPDATE_TCL) ECO_NETLIST=$(TRIAL_ECO_RESULTS)/eco_netlist.v \
-	  ECO_BASE_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt ECO_NEW_FLOPS=$(TRIAL_ECO_RESULTS)/eco_new_flops.txt \
+	  ECO_BASE_SCAN_REPORT=$(TRIAL_ECO_BASE_REPORTS)/scan_chains.txt ECO_NEW_FLOPS=$(TRIAL_ECO_RESULTS)/eco_new_flops.txt \
 	  ECO_SCAN_REPORT=$(TRIAL_ECO_REPORTS)/scan_chains.txt > /dev/null 2>&1 \
 	  || { tail -n 20 $(TRIAL_ECO_LOGS)/5_0_eco.log; exit 1; }
 	grep "^eco_" $(TRIAL_ECO_LOGS)/5_0_eco.log
