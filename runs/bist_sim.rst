@@ -14,7 +14,7 @@ The commands for a sign-off output ``OUT`` and a layout are:
      --sdf slow_1p08V_125C=max:build/views/sdf/plb_chip_bist_slow_1p08V_125C.sdf \
      --sdf fast_1p32V_m40C=min:build/views/sdf/plb_chip_bist_fast_1p32V_m40C.sdf
 
-The script writes the lines quoted below to ``build/handoff/bist_sim/excerpt.txt``. The figures below are those of release 1.3's layout (the ECO of commit 9292ce2 in the working checkout, whose final DEF is identical to that of the release's clean checkout, run s09). The zero-delay figures come from sign-off's gatesim check of that layout run alone (``signoff run signoff/plb.toml --only gatesim --out build/signoff/gs13``, 24 of 24 items passed), and the runs with delays used the SDF that ``make FLOW_VARIANT=eco views-sdf`` wrote from each corner's SPEF of the final timing. The earlier records of this run, on the layouts of releases 1.0 and 1.2, gave the same cycles and status.
+The script writes the lines quoted below to ``build/handoff/bist_sim/excerpt.txt``. The figures below are those of release 1.4's layout, in the clean checkout of commit cdfbc99 that made run s15. The zero-delay figures come from s15's gatesim check (24 of 24 items passed), and the runs with delays used the SDF that ``make views-sdf`` wrote there from each corner's SPEF of the final timing. The earlier records of this run, on the layouts of releases 1.0, 1.2 and 1.3, gave the same cycles and status.
 
 Results
 -------
@@ -33,27 +33,27 @@ Results
    * - final netlist, slow corner SDF
      - 10,630
      - ``0x001``
-     - 0 (20 before the start line)
+     - 0 (231 before the start line)
    * - final netlist, fast corner SDF
      - 10,630
      - ``0x001``
-     - 0 (5 before the start line)
+     - 0 (none before the start line)
 
 ::
 
   final netlist, zero delay, seed1: 10630 cycles from the first TCK cycle of the test to the status read showing DONE, pass
-  [sdf] build/views/sdf/plb_chip_bist_slow_1p08V_125C.sdf (Max, scope plb_tb.dut): cells 46451/46451 matched
-    (0 not found, 0 CELLTYPE mismatch); IOPATH 179197 (179197 applied); INTERCONNECT/PORT 116778 (116681 applied, 65 unresolved);
-    ... 38456 check offsets (0 looser than their own limit from sharing), 10 infeasible
+  [sdf] build/views/sdf/plb_chip_bist_slow_1p08V_125C.sdf (Max, scope plb_tb.dut): cells 42308/42308 matched
+    (0 not found, 0 CELLTYPE mismatch); IOPATH 166761 (166761 applied); INTERCONNECT/PORT 110567 (110472 applied, 63 unresolved);
+    ... 39265 check offsets (0 looser than their own limit from sharing), 10 infeasible
   bist_slow_1p08V_125C: DONE 1, FAIL 0, memory fail bits: code 0 0, code 1 0, code 2 0, code 3 0,
     message 0 0, message 1 0, message 2 0, message 3 0, ramp 0, delay 0
-  bist_slow_1p08V_125C: 0 timing check violations from the start line at 410.0 ns on, 20 before it, in the first 9.0 ns
-    $setup u_core.u_channel_0.u_encoder.word_bits_q[17]$_DFF_PN0_ at 7.065 ns, short by 37 ps
+  bist_slow_1p08V_125C: 0 timing check violations from the start line at 410.0 ns on, 231 before it, in the first 216.8 ns
+    $setup u_core.u_channel_3.u_encoder.u_count_gate.u_gate at 6.696 ns, short by 56 ps
   bist_fast_1p32V_m40C: 10630 cycles from the first TCK cycle of the test to the status read showing DONE, pass
-  bist_fast_1p32V_m40C: 0 timing check violations from the start line at 410.0 ns on, 5 before it, in the first 5.7 ns
+  bist_fast_1p32V_m40C: 0 timing check violations from the start line at 410.0 ns on, 0 before it, in the first 0.0 ns
   PASS: memory test on the final netlist
 
-The 10,630 cycles are the 10,240 cycles of the 1,024-word memories plus the TAP traffic around them, well within 20,000. Every memory's fail bit reads 0. The violations before the start line are setup checks at the first clock edges (the first that the script lists are on channel 0's new message word register at the slow corner and on canceller flops at the fast corner), whose inputs are still leaving the unknown start state while the first reset is applied. Each run with delays takes 30 to 60 s. The simulator ends it at the time limit with exit status 1, so the script judges the run by its lines and not by that status.
+The 10,630 cycles are the 10,240 cycles of the 1,024-word memories plus the TAP traffic around them, well within 20,000. Every memory's fail bit reads 0. The violations before the start line are setup checks at the first clock edges (the first that the script lists, at the slow corner, are on a clock gate's enable latch and on canceller flops), whose inputs are still leaving the unknown start state while the first reset is applied. Each run with delays takes 30 to 60 s. The simulator ends it at the time limit with exit status 1, so the script judges the run by its lines and not by that status.
 
 The script was seen to fail on a copy of a log edited to 21,030 cycles and status ``0x00b`` (the fail bit of code memory 1), and on a folder without logs.
 
@@ -62,5 +62,5 @@ Not covered
 
 * The runs with delays stop after the first memory test, so the bench's later parts (``jtag_trst_n`` and ``rst_n`` swept across status reads, tests with code fetches in every other cycle) run without delays only.
 * The SDF is written from each corner's SPEF of the flow's final timing, not from sign-off's own extraction files.
-* The simulator reports 10 of 38,456 negative timing check pairs in the slow corner's SDF as infeasible to place with their delayed signals; those checks are not judged as drawn, and this was not looked into.
+* The simulator reports 10 of 39,265 negative timing check pairs in the slow corner's SDF as infeasible to place with their delayed signals; those checks are not judged as drawn, and this was not looked into.
 * No run here sees a fail bit set, because the memory models hold no faults and none is injected.

@@ -51,3 +51,5 @@ s12,2026-12-24,4614468,release,0.378,,0.092,0,,2960288,42980,signoff run --relea
 s13,2026-12-24,3ea3784,signoff,0.378,,0.092,0,,2960288,42980,make signoff on a clean checkout: lvs passed; stopped during drc since the record check failed in s14
 s14,2026-12-24,3ea3784,release,0.378,,0.092,0,0,2960288,42980,signoff run --release: 30 checks passed; record failed on core_power_mw missing from runs/signoff.csv; renewed with the goals check in cdfbc99
 f23,2026-12-24,565f3c1,signoff,0.378,,0.092,0,0,2960288,42980,make signoff with the flow's fill kept off Metal2 (fc09969; taken back for 3ea3784): every own check and every sign-off check pass but record (core_power_mw missing from runs/signoff.csv; added by --only power,goals --record); core 22.171 mW; fill bound +0.088 ns; drop 0.175%; 834 hold buffers
+s15,2026-12-24,cdfbc99,signoff,0.378,,0.092,0,0,2960288,42980,make signoff on a clean checkout of release 1.4 (new implementation from the RTL; release 1.0 rebuilt for the frozen check): SIGNOFF PASS in all four modes with the kit's extra DRC rules; own checks pass; core 22.171 mW; fill bound +0.088 ns
+s16,2026-12-24,cdfbc99,release,0.378,,0.092,0,0,2960288,42980,signoff run --release on the build of s15: SIGNOFF PASS at the release bars (main bench alone 28/30 and 17/20 mutants); core power goal 22.171 mW of at most 31.8
