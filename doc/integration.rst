@@ -30,7 +30,7 @@ Supplies and pad ring
      - 4 (two east, one south, one west)
      - I/O ground
 
-Bond every supply pad. The core grid is fed only through the core supply pads, each joined to the core ring by its own strap. The static drop is budgeted at 1.6% of each rail at the workload's power, so that it stays within 2% at 1.25 times that power, and was 0.276% in sign-off run s09 of release 1.3. The workload (four channels pulsing at full gain, the canceller adapting) takes 131.2 mW at the typical corner, 91.4 mW of it in the pads (run s09).
+Bond every supply pad. The core grid is fed only through the core supply pads, each joined to the core ring by its own strap. The static drop is budgeted at 1.6% of each rail at the workload's power, so that it stays within 2% at 1.25 times that power, and was 0.175% in sign-off run s15 of release 1.4. The workload (four channels pulsing at full gain, the canceller adapting) takes 113.5 mW at the typical corner, 91.4 mW of it in the pads and 22.2 mW in the core (run s16; 131.2 mW in release 1.3).
 
 The DAC bus and its clock are on the south side, the receive bus on the west, the cleaned bus on the east, and the host, test and reference pins on the north. Every output is a 16 mA pad. The bond pads are 70 x 70 um on TopMetal2, and their centres lie 105 um inside the die edge.
 
@@ -93,7 +93,7 @@ Tie ``test_mode`` and ``scan_en`` low in operation. On a board without JTAG, hol
 Port timing
 -----------
 
-Every output is timed into 8 pF and every input from a board driver. Times are at the pins and count from the rising edge of the named clock at its own pin. The slack columns are the worst of each group on the layout of release 1.0 (run s03), from the flow's final timing, which lies within 1 ps of sign-off's (run c04): setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), in functional mode. The receive bus's worst setup path is its scan input into a scan flop, which the functional mode times too.
+Every output is timed into 8 pF and every input from a board driver. Times are at the pins and count from the rising edge of the named clock at its own pin. The slack columns are the worst of each group on the layout of release 1.4 (run s15), from the flow's final timing, which lies within 1 ps of sign-off's: setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), in functional mode. The receive bus's worst setup path is its scan input into a scan flop, which the functional mode times too.
 
 .. list-table::
    :header-rows: 1
@@ -106,33 +106,33 @@ Every output is timed into 8 pF and every input from a board driver. Times are a
    * - ``dac_data[11:0]``, ``dac_iq``
      - ``dac_clk``
      - far device's setup up to 4.0 ns, hold 0
-     - 1.52 ns
-     - 0.25 ns
+     - 1.65 ns
+     - 0.35 ns
    * - ``pps_out``
      - ``dac_clk``
      - setup up to 5.0 ns, hold 0
-     - 1.44 ns
-     - 0.37 ns
+     - 1.37 ns
+     - 0.39 ns
    * - ``clean_data[11:0]``, ``clean_iq``
      - ``clean_clk``
      - setup up to 4.5 ns, hold 0
-     - 1.29 ns
-     - 0.37 ns
+     - 1.27 ns
+     - 0.40 ns
    * - ``rx_data[11:0]``, ``rx_iq``
      - ``rx_clk``
      - data changes 0 to 5.0 ns after the edge
-     - 0.64 ns
-     - 0.35 ns
+     - 0.38 ns
+     - 0.15 ns
    * - ``jtag_tms``, ``jtag_tdi``
      - ``jtag_tck``
      - sampled on the rising edge, valid by 40 ns after the previous one
-     - 57.4 ns
-     - 0.18 ns
+     - 56.6 ns
+     - 0.14 ns
    * - ``jtag_tdo``
      - ``jtag_tck``
      - changes after the falling edge, read on the next rising edge
-     - 3.56 ns
-     - 51.9 ns
+     - 3.22 ns
+     - 52.1 ns
 
 The SPI pins and ``pps_in`` pass two-stage synchronizers, so they have no setup or hold window. ``spi_sclk`` must stay high and low for at least 50 ns each (8 MHz), ``spi_cs_n`` high for at least 100 ns between frames, and a 1PPS pulse high for at least ``PPS_MIN_WIDTH`` core cycles. ``spi_miso`` and ``irq`` leave within 10 ns of the internal change and are read as levels. From release 1.1 on, ``spi_miso`` also follows ``spi_cs_n`` through logic alone, with no clock: it goes low within 10 ns of the rise of ``spi_cs_n`` and stays low while ``spi_cs_n`` is high. Route each bus with its forwarded clock, matched in length.
 
@@ -241,7 +241,7 @@ All core flops outside the TAP are scan flops on eight chains. Chain *i* runs fr
 
 The tester drives ``rx_data[7:0]`` and the other inputs within 10 ns after a rising edge of ``clk``, and strobes ``dac_data[7:0]`` and the other outputs in the last 10 ns before the next one. On the layout of release 1.0 (run s03) shift mode had 19.8 ns of setup slack at the scan outputs and 26.5 ns at the scan inputs at the slow corner, and 0.29 ns of hold at the scan inputs at the fast corner, from the flow's final timing.
 
-The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the layout of release 1.3 (run s09) they are:
+The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the layout of release 1.4 (run s15) they are:
 
 .. list-table::
    :header-rows: 1
@@ -256,21 +256,21 @@ The chains are balanced within one flop and ordered by placement, so their lengt
      - 6
      - 7
    * - Flops
-     - 623
-     - 623
-     - 623
-     - 623
-     - 622
-     - 623
-     - 623
-     - 623
+     - 633
+     - 632
+     - 632
+     - 633
+     - 632
+     - 633
+     - 633
+     - 632
    * - Lockup latches
-     - 0
      - 1
      - 1
-     - 0
-     - 0
      - 1
+     - 1
+     - 1
+     - 0
      - 0
      - 0
 

@@ -266,7 +266,7 @@ Crossings use only these schemes: two-stage synchronizers for the SPI inputs, ``
 Clock gating
 ~~~~~~~~~~~~
 
-A register group that loads less often than every cycle sits behind one clock gate at its root, so the tree below the gate stops with it. Every gate is the kit's ``sg13g2_slgcp_1`` behind ``plb_clock_gate``. Its test enable is ``scan_en`` or ``test_mode``, so every gate is open in shift and in capture. A gate's enable is the group's load condition. Where one gate serves several registers of different addresses, each register keeps its own write decode behind the gate. The table gives the gates by group, with the share of clock cycles in which each opens in the workload (``clk`` cycles, and ``rx_clk`` cycles for the receive FIFO).
+A register group that loads less often than every cycle sits behind one clock gate at its root, so the tree below the gate stops with it. Every gate is the kit's ``sg13g2_slgcp_1`` behind ``plb_clock_gate``. Its test enable is ``scan_en`` or ``test_mode``, so every gate is open in shift and in capture. A gate's enable is the group's load condition. Where one gate serves several registers of different addresses, each register keeps its own write decode behind the gate. The table gives the gates by group, with the share of clock cycles in which each opens in the workload (``clk`` cycles, and ``rx_clk`` cycles for the receive FIFO), from sign-off's activity of release 1.4's run s16.
 
 .. list-table::
    :header-rows: 1
