@@ -44,9 +44,6 @@ module plb_core
   output logic [7:0]  scan_out
 );
 
-  // Clock gates open in shift and capture
-  logic            gates_open;
-
   // Clocks and resets
   logic            rx_domain_clk;
   logic            core_rst_n;
@@ -151,8 +148,6 @@ module plb_core
   logic            delay_bist_done;
   logic            delay_bist_fail;
 
-  assign gates_open = scan_en | test_mode;
-
   // Clocks and resets
   plb_clocks u_clocks (
     .clk            (clk),
@@ -173,7 +168,7 @@ module plb_core
   plb_spi u_spi (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .scan_en  (gates_open),
+    .scan_en  (scan_en),
     .spi_sclk (spi_sclk),
     .spi_cs_n (spi_cs_n),
     .spi_mosi (spi_mosi),
@@ -189,7 +184,7 @@ module plb_core
   plb_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_en         (gates_open),
+    .scan_en         (scan_en),
     .bus_req         (bus_req),
     .bus_we          (bus_we),
     .bus_addr        (bus_addr),
@@ -260,7 +255,7 @@ module plb_core
   plb_channel u_channel_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (gates_open),
+    .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
     .run_start    (run_start),
@@ -284,7 +279,7 @@ module plb_core
   plb_channel u_channel_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (gates_open),
+    .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
     .run_start    (run_start),
@@ -308,7 +303,7 @@ module plb_core
   plb_channel u_channel_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (gates_open),
+    .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
     .run_start    (run_start),
@@ -332,7 +327,7 @@ module plb_core
   plb_channel u_channel_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (gates_open),
+    .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
     .run_start    (run_start),
@@ -357,7 +352,7 @@ module plb_core
   plb_combiner u_combiner (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .scan_en     (gates_open),
+    .scan_en     (scan_en),
     .phase       (phase),
     .run         (run),
     .sample_valid(sample_valid[0]),
@@ -385,7 +380,7 @@ module plb_core
     .rx_rst_n          (rx_rst_n),
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_en           (gates_open),
+    .scan_en           (scan_en),
     .rx_reset          (rx_reset),
     .phase             (phase),
     .rx_iq             (rx_iq),
@@ -404,7 +399,7 @@ module plb_core
   plb_canceller u_canceller (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_en           (gates_open),
+    .scan_en           (scan_en),
     .phase             (phase),
     .tx_valid          (tx_valid),
     .tx_i              (tx_i),
@@ -437,7 +432,7 @@ module plb_core
   plb_discipline u_discipline (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_en         (gates_open),
+    .scan_en         (scan_en),
     .pps_in          (pps_in),
     .run             (run),
     .epoch           (epoch),
@@ -488,7 +483,7 @@ module plb_core
   plb_bist u_bist (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .scan_en     (gates_open),
+    .scan_en     (scan_en),
     .bist_start  (bist_start),
     .bist_go     (bist_go),
     .memory_done (memory_done),
