@@ -1,8 +1,12 @@
 # Cells that drive no load
 
 namespace eval plb_unloaded {
-  # Fill, decap, tie, tap and antenna cells and the pad ring serve without a load
+  # Fill, decap, tie, tap and antenna cells, the pad ring and the spare cells
+  # serve without a load
   proc exempt {inst} {
+    if {[string match spare_* [$inst getName]]} {
+      return 1
+    }
     set master [$inst getMaster]
     if {[regexp {^sg13g2_(fill|decap|tie|tap|antenna)} [$master getName]]} {
       return 1

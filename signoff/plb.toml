@@ -158,7 +158,7 @@ reason = "The TAP reset is released with TMS high, so the TAP stays in Test-Logi
 [[inserted]]
 hold = { scan_en = 0 }
 stage = "layout"
-reason = "Scan flops, chain wiring and lockup latches are added after synthesis and are idle with scan_en low."
+reason = "Scan flops, chain wiring and lockup latches are added after synthesis and are idle with scan_en low. The spare cell groups (spare_*) are added at placement for later metal-only changes: their inputs are tied, their outputs are open, and their flops sit on the chains behind a clock gate whose enable is tied low, so they take no clock with scan_en low."
 
 [[allow]]
 what = "latch"
