@@ -543,7 +543,7 @@ namespace eval plb_spares {
     incr index
   }
   global_connect
-  puts "spares: $made cells in $index groups, [expr {$index * [llength [dict keys $mix]]}] function slots"
+  puts "spares: $made cells in $index groups, [expr {$index * [tcl::mathop::+ {*}[dict values $mix]]}] spares and the rest tie cells"
   foreach {function count} $mix {
     puts [format "spares:   %-6s %4d" $function [expr {$count * $index}]]
   }
