@@ -56,14 +56,15 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 
 # Spare cells for metal-only changes
-# A group holds two inverters and one cell of each other function that the
-# review fixes placed (no fix placed a multiplexer), and every logic cell must
-# lie within 172 um of a group's center, so that the farthest cell of a group
-# and detailed placement's moves keep every logic cell within 200 um of a
-# spare of each function. A group that serves more than twice the mean logic
-# gets a neighbour.
-export SPARE_MIX = inv=2 buf=1 nand2=1 nor2=1 and2=1 or2=1 xor2=1 xnor2=1 mux2=0 aoi21=1 oai21=1 flop=1 gate=1
-export SPARE_COVER_UM = 172
+# A group holds two inverters and two NOR2, the functions that the review
+# fixes placed most, one cell of each other function that they placed, and no
+# multiplexer, which none placed. Every logic cell must lie within 178 um of a
+# group's center, so that a group's own half extent (about 14 um) and
+# detailed placement's moves keep every logic cell within 200 um of a spare of
+# each function. A group that serves more than twice the mean logic gets a
+# neighbour.
+export SPARE_MIX = inv=2 buf=1 nand2=1 nor2=2 and2=1 or2=1 xor2=1 xnor2=1 mux2=0 aoi21=1 oai21=1 flop=1 gate=1
+export SPARE_COVER_UM = 178
 export SPARE_DENSE = 2.0
 
 # Clock tree
