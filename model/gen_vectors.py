@@ -375,6 +375,9 @@ def summary_lines(name, scenario, registers, transmitter, transmitted, received,
         lines.append(f"channel {k}: {source} code, {channel.chips} chips, {channel.epochs} epochs,"
                      f" {symbols} symbols, {transmitter.pulse_starts[k]} pulses,"
                      f" CARRIER_DELTA {settings.carrier_delta}, CODE_DELTA {settings.code_delta}")
+        if channel.open_samples:
+            lines.append(f"channel {k}: {channel.open_samples} samples whose table entry depends on when a changed"
+                         " increment reaches its delta")
     return lines
 
 

@@ -306,6 +306,13 @@ CODE_FIELDS = {"memory_select", "code_length"}
 MESSAGE_FIELDS = {"message_base", "message_words"}
 UNDEFINED_CHIPS = 3
 
+# The shared multiplier takes a changed increment in its next pass over the
+# eight products and shows it at the end of a round, up to about 540 cycles
+# after the write, so the new delta may be in force from any sample from n to
+# n + DELTA_LAG.
+DELTA_LAG = 300
+TABLE_STEP = 1 << 24
+
 
 def settings_fields(settings):
     return {name: value for name, value in vars(settings).items() if name not in ("carrier_delta", "code_delta")}
@@ -338,6 +345,12 @@ class Channel:
         self.hop = settings.hop_seed
         self.undefined = (0, 0)
         self.block_start = 0
+
+        # phase offsets that a late delta may give, and the delta changes still open
+        self.carrier_spread = (0, 0)
+        self.code_spread = (0, 0)
+        self.delta_changes = []
+        self.open_samples = 0
 
         # the encoder's message word count, and changes that wait for a given word read
         self.message_base = settings.message_base
@@ -373,8 +386,10 @@ class Channel:
         if changed - RUN_FIELDS:
             raise ModelError(f"channel {settings.index}: a change of {', '.join(sorted(changed - RUN_FIELDS))}"
                              " during a run is not modelled")
-        settings.carrier_delta = self.settings.carrier_delta
-        settings.code_delta = self.settings.code_delta
+        carrier_change = settings.carrier_delta - self.settings.carrier_delta
+        code_change = settings.code_delta - self.settings.code_delta
+        if carrier_change or code_change:
+            self.delta_changes.append((n + DELTA_LAG, carrier_change, code_change))
         self.settings = settings
         self.take_steps(settings)
         if self.slot_in_frame >= 1 << settings.slots_log2:
@@ -413,7 +428,9 @@ class Channel:
                 self.chip_index, self.epoch_in_symbol, self.symbol_number, self.chip_in_slot,
                 self.slot_in_frame, self.hop, gold, undefined, self.block_start, self.message_base, self.message_words,
                 self.word_count, tuple(self.words_read), tuple(sorted(self.message_changes.items())),
-                tuple(sorted((position, tuple(writes)) for position, writes in self.memory_changes.items())))
+                tuple(sorted((position, tuple(writes)) for position, writes in self.memory_changes.items())),
+                self.settings.carrier_delta, self.settings.code_delta, self.carrier_spread, self.code_spread,
+                tuple(change for change in self.delta_changes if change[0] > n))
 
     def code_chip(self, n):
         settings = self.settings
@@ -468,16 +485,39 @@ class Channel:
         symbol = self.symbol(self.symbol_number) if settings.message_enable else 0
         chip = self.code_chip(n)
         p = self.carrier_phase >> 24
+        low, high = self.carrier_spread
+        if high - low >= TABLE_STEP or (self.carrier_phase + low) % PHASE_MODULUS >> 24 != (self.carrier_phase + high) % PHASE_MODULUS >> 24:
+            self.open_samples += 1
+            chip = None
         if chip is None:
             return None, None, self.pulsing()
         sign = 1 - 2 * (chip ^ symbol)
         return sign * cosine(p), sign * sine(p), self.pulsing()
 
-    def advance(self):
+    def spread_deltas(self, n):
+        """Widen the phase offsets by each delta change that may still be late in the step from n."""
+        for until, carrier_change, code_change in self.delta_changes:
+            if n >= until:
+                continue
+            low, high = self.carrier_spread
+            self.carrier_spread = (low - max(0, carrier_change), high - min(0, carrier_change))
+            low, high = self.code_spread
+            self.code_spread = (low - max(0, code_change), high - min(0, code_change))
+        self.delta_changes = [change for change in self.delta_changes if change[0] > n + 1]
+
+    def advance(self, n=None):
         settings = self.settings
+        if self.delta_changes:
+            self.spread_deltas(n)
         self.carrier_phase = (self.carrier_phase + self.carrier_step) % PHASE_MODULUS
         total = self.code_phase + self.code_step
         self.code_phase = total % PHASE_MODULUS
+
+        # every timing of a delta change must give the same chip edges
+        low, high = self.code_spread
+        if self.code_phase + low < 0 or self.code_phase + high >= PHASE_MODULUS:
+            raise ModelError(f"channel {settings.index}: a chip edge at sample {n} depends on when a changed"
+                             " increment reaches its delta")
         if total < PHASE_MODULUS:
             return
 
@@ -574,6 +614,7 @@ class Transmitter:
     def __init__(self, registers):
         self.registers = registers
         correction = registers.loop_integ
+        self.correction = correction
         self.settings = [ChannelSettings(registers, k) for k in range(CHANNELS)]
         for settings in self.settings:
             settings.carrier_delta = frequency_deltas(settings.carrier_inc, correction)
@@ -601,6 +642,8 @@ class Transmitter:
         k = (address - CHANNEL_BASE) // 0x10
         self.registers.write(address, data)
         settings = ChannelSettings(self.registers, k)
+        settings.carrier_delta = frequency_deltas(settings.carrier_inc, self.correction)
+        settings.code_delta = frequency_deltas(settings.code_inc, self.correction)
         self.channels[k].update(settings, n)
         self.settings[k] = settings
 
@@ -632,7 +675,7 @@ class Transmitter:
             self.previous_pulse[k] = pulse
         for k, channel in enumerate(self.channels):
             symbol = channel.symbol_number
-            channel.advance()
+            channel.advance(n)
             if channel.symbol_number != symbol:
                 self.symbol_starts[k].append(n + 1)
                 if channel.symbol_number % 256 == 0:

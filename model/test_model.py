@@ -385,6 +385,32 @@ def channel_registers(offset_values, channel=0, code_words=(), message_words=())
     return registers
 
 
+def test_increment_written_under_a_correction():
+    # carrier and code on channel 0 with a correction of about -1.8e-3
+    registers = channel_registers([(0x1, 0x0E147AE1), (0x3, 1 << 30), (0x4, 1023), (0x8, 255), (0x9, 255),
+                                   (0x0, 0x01)])
+    registers.write(0x000F, -2000000000)
+    transmitter = model.Transmitter(registers)
+    transmitter.run(400, [(100, model.CHANNEL_BASE + 0x1, 0x0E1CDAE1)])
+    settings = transmitter.channels[0].settings
+    assert settings.carrier_delta == model.frequency_deltas(0x0E1CDAE1, -2000000000)
+
+    # a late delta leaves the phase behind by the change, for every sample it may be late
+    change = settings.carrier_delta - model.frequency_deltas(0x0E147AE1, -2000000000)
+    assert change < 0
+    assert transmitter.channels[0].carrier_spread == (0, -change * model.DELTA_LAG)
+
+
+def test_increment_written_without_a_correction_leaves_no_spread():
+    registers = channel_registers([(0x1, 0x0E147AE1), (0x3, 1 << 30), (0x4, 1023), (0x8, 255), (0x9, 255),
+                                   (0x0, 0x01)])
+    transmitter = model.Transmitter(registers)
+    transmitter.run(400, [(100, model.CHANNEL_BASE + 0x1, 0x0E1CDAE1), (200, model.CHANNEL_BASE + 0x3, 0x41000000)])
+    channel = transmitter.channels[0]
+    assert (channel.carrier_spread, channel.code_spread) == ((0, 0), (0, 0))
+    assert (channel.settings.carrier_delta, channel.settings.code_delta) == (0, 0)
+
+
 def test_code_length_written_below_chip_index():
     # Gold code of 100 chips, a chip every four samples, a carrier with COS > 0
     registers = channel_registers([(0x3, 1 << 30), (0x4, 100), (0x8, 255), (0x9, 255), (0x0, 0x01)])
