@@ -172,6 +172,12 @@ files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_tb.sv", "tb/plb_ma
          "tb/plb_power_checks.sv"]
 plusargs = ["+test=bist", "+test=channels", "+test=workload"]
 
+# channel increments written during a run under a nonzero loop correction
+[[extra_bench]]
+top = "plb_increment_tb"
+files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_increment_tb.sv"]
+plusargs = ["+test=increments"]
+
 # activity from the sustained workload, over its steady part
 [power]
 workload = "test=workload"
