@@ -266,7 +266,7 @@ Crossings use only these schemes: two-stage synchronizers for the SPI inputs, ``
 Clock gating
 ~~~~~~~~~~~~
 
-A register group that loads less often than every cycle sits behind one clock gate at its root, so the tree below the gate stops with it. Every gate is the kit's ``sg13g2_slgcp_1`` behind ``plb_clock_gate``. Its test enable is ``scan_en`` or ``test_mode``, so every gate is open in shift and in capture. A gate's enable is the group's load condition. Where one gate serves several registers of different addresses, each register keeps its own write decode behind the gate. The table gives the gates by group, with the share of clock cycles in which each opens in the workload (``clk`` cycles, and ``rx_clk`` cycles for the receive FIFO), from sign-off's activity of release 1.4's run s16.
+A register group that loads less often than every cycle sits behind one clock gate at its root, so the tree below the gate stops with it. Every gate is the kit's ``sg13g2_slgcp_1`` behind ``plb_clock_gate``. A gate's enable is the group's load condition, and its test enable (the cell's ``SCE``) is ``scan_en`` for all 119 gates. Every gate is therefore open in shift. In capture ``scan_en`` is low, so each gate follows its own enable and a capture pulse clocks a gated register only where its load condition holds, as in operation. A capture test then sees the enable logic, provided that no enable comes from the TAP (``u_core.u_tap``, which is off the chains and held in reset in scan) or from a port. A trace of every gate's enable fan-in in release 1.4's final netlist found none that does. Where one gate serves several registers of different addresses, each register keeps its own write decode behind the gate. The table gives the gates by group, with the share of clock cycles in which each opens in the workload (``clk`` cycles, and ``rx_clk`` cycles for the receive FIFO), from sign-off's activity of release 1.4's run s16.
 
 .. list-table::
    :header-rows: 1
@@ -275,66 +275,79 @@ A register group that loads less often than every cycle sits behind one clock ga
      - Registers
      - Flops
      - Enable
+     - Test enable
      - Open in the workload
    * - ``u_regs.g_channel[k].u_channel_gate`` (4)
      - channel registers of channel k
      - 188 each
      - a host write to channel k, taken at the edge that launches a Q word
+     - ``scan_en``
      - 0
    * - ``u_regs.u_global_gate``
      - global registers
      - 172
      - a host write to a global register
+     - ``scan_en``
      - 0
    * - ``u_regs.u_request_gate``, ``u_read_gate``, ``u_reply_gate``, ``u_window_gate``
      - bus request, read data, reply and memory window registers
      - 53, 82, 32, 9
      - a new bus request, a register access, a reply, a window access
+     - ``scan_en``
      - 0.3% to 0.6%
    * - ``u_regs.u_repeat_gate``, ``u_drop_gate``
      - slip counters
      - 16 each
      - a slip below saturation, or a clear
+     - ``scan_en``
      - 0
    * - ``u_spi.u_shift_gate``, ``u_address_gate``, ``u_data_gate``
      - SPI shift, address and data registers
      - 32, 16, 32
      - a synchronized ``spi_sclk`` edge that shifts, the end of the address, a write's end or a read's reply
+     - ``scan_en``
      - 7.6%, 0.4%, 0.3%
    * - ``u_rx_if.g_entry[e].u_i_gate``, ``u_q_gate`` (16)
      - I and Q half of FIFO entry e
      - 12 each
      - the write of that half
+     - ``scan_en``
      - 6.25% of ``rx_clk``
    * - ``u_rx_if.u_sample_gate``
      - receive sample
      - 24
      - a FIFO read that is not an underflow slip
+     - ``scan_en``
      - 50%
    * - ``u_channel_k.u_fetch.u_setting_gate``, ``u_encoder.u_count_gate``, ``u_interleaver.u_index_gate`` (4 each)
      - code fetch's last word and memory select, encoder word count, interleaver fetch index
      - 11, 7, 10
      - a changed setting, a word read or run start, a symbol capture
+     - ``scan_en``
      - 0 to 0.1%
    * - ``u_discipline.u_rise_gate``, ``u_error_gate``, ``u_term_gate``, ``u_reject_gate``, ``u_qualifier.u_count_gate``
      - pulse timing, phase error, PI terms, reject count, pulse width count
      - 35, 32, 64, 16, 16
      - a 1PPS rise, an accepted pulse with a valid epoch, a PI step or ``LOOP_INTEG`` write, a reject or clear, a pulse being counted
+     - ``scan_en``
      - 0
    * - ``u_discipline.u_multiplier.u_round_gate``, ``u_pending_gate``, ``u_delta_gate``
      - multiplier operands and sum, pending deltas, delta outputs
      - 96, 168, 192
      - a round for a slot whose correction or increment may have changed, its result, the end of such a round
+     - ``scan_en``
      - 0
    * - ``u_bist.u_status_gate``, ``u_collar.u_collar_gate`` of every memory (10)
      - memory test status, each memory's collar
      - 12, 23 to 27
      - a test's start and end, a collar's test from its start pulse to its first idle cycle
+     - ``scan_en``
      - 0
    * - ``u_combiner.g_entry[k].u_entry_gate`` (4)
      - kept ramp table entry of channel k
      - 16 each
      - a ramp table read for channel k
+     - ``scan_en``
      - 2.3% to 2.7%
 
 The channels' NCO outputs, chip, pulse, Gold and code fetch registers, the encoder's word and shift registers, the combiner's index, pending and active registers and the canceller's line, receive and tap registers had gates before release 1.4. Registers that step every cycle stay on the tree: the NCO phases, the encoder position, the loop's second, epoch and other counters, the multiplier's slot count, the receive capture registers and every synchronizer. In the workload 3,974 of the 5,110 flops sit behind 119 gates.
@@ -344,7 +357,7 @@ A memory's functional enable and its write and read enables are high only in a c
 Test
 ----
 
-All core flops outside the TAP are scan flops on eight chains, balanced within one flop and ordered by placement. Chain *i* starts at ``rx_data[i]`` on the west and ends at ``dac_data[i]`` on the south. A lockup latch stands wherever a chain passes from the receive tree to the core tree, or between branches of the core tree where shift hold cannot be closed. No chain ends on the first stage of a synchronizer. Every clock gate is open in shift and capture (section Clock gating).
+All core flops outside the TAP are scan flops on eight chains, balanced within one flop and ordered by placement. Chain *i* starts at ``rx_data[i]`` on the west and ends at ``dac_data[i]`` on the south. A lockup latch stands wherever a chain passes from the receive tree to the core tree, or between branches of the core tree where shift hold cannot be closed. No chain ends on the first stage of a synchronizer. Every clock gate is open in shift and follows its own enable in capture (section Clock gating).
 
 The memory test takes 10,240 cycles for the longest memory, plus the TAP traffic to start it and read it back (about 60 TCK cycles, or 600 core cycles), well under the 20,000 cycles allowed.
 
