@@ -357,7 +357,7 @@ A memory's functional enable and its write and read enables are high only in a c
 Test
 ----
 
-All core flops outside the TAP are scan flops on eight chains, balanced within one flop and ordered by placement. Chain *i* starts at ``rx_data[i]`` on the west and ends at ``dac_data[i]`` on the south. A lockup latch stands wherever a chain passes from the receive tree to the core tree, or between branches of the core tree where shift hold cannot be closed. No chain ends on the first stage of a synchronizer. Every clock gate is open in shift and follows its own enable in capture (section Clock gating).
+All core flops outside the TAP are scan flops on eight chains, balanced within one flop and ordered by placement. Chain *i* starts at ``rx_data[i]`` on the west and ends at ``dac_data[i]`` on the south. A lockup latch stands wherever a chain passes from the receive tree to the core tree, or between branches of the core tree where shift hold cannot be closed. No chain ends on the first stage of a synchronizer. Every clock gate is open in shift and follows its own enable in capture (section Clock gating). The spare flops are on the chains as well (section Spare cells).
 
 The memory test takes 10,240 cycles for the longest memory, plus the TAP traffic to start it and read it back (about 60 TCK cycles, or 600 core cycles), well under the 20,000 cycles allowed.
 
@@ -387,6 +387,283 @@ The floorplan scripts and their derivations are in ``flow/``. The first estimate
 Each side of the die adds 337.5 um to the core: the seal ring and its offset (70 um), the bond pad (70 um), the I/O cell (180 um) and the core ring margin (17.5 um). The die is then about 2.53 x 2.34 mm.
 
 The trial synthesis of the whole RTL with three canceller taps (run r01) gave 35,190 logic cells, 520,906 um2 of cells and 4,735 registers. Allowing 15 um2 more for each scan flop and 15% for the tree and repair, 52% utilization of the free area then needs a core box of 1847.04 x 1602.72 um (held at the width that the macro columns and the delay buffer need; the height rounds up to whole rows). With the core's corner snapped to the site and row grid, the die outline is 2523 x 2281 um, 5,754,963 um2, and this outline is frozen with the RTL. The routed cells fill 52.9% of the free area (sign-off run s03 of release 1.0). ``flow/design.mk`` holds the derivation.
+
+Spare cells
+-----------
+
+From release 1.5 on, the layout holds groups of spare cells, so that a later functional fix can be made in the metal layers alone (section Metal-only changes). A group holds one or two cells of each common function, its own tie cells and a clock gate for its flop. Every input is tied inside the group, every output is open, and the flop is on a scan chain.
+
+Sizing from the review fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are sized from the logic that the review fixes of releases 1.1 to 1.3 took in their ECO layouts (Pseudolite beacon generator: design review, rows F1 to H3). ``scripts/spare_counts.py`` compares each ECO's final netlist with that of the layout it started from, and counts the cells that the change placed. Buffers, delay cells, the repair's and the clock tree's cells, ties and fill are left out. A larger cell counts as the functions that it equals (an ``a22oi`` as an AND2 and an AOI21, a ``nor4`` as two NOR2 and an AND2), and each cell goes to the fix of the first register, macro or pad that it feeds. Where one unit took two fixes, the registers that the later fix's RTL drives decide: in the canceller G4 takes the cells that feed the receive valid bits and the update strobe, and in the register block H3 takes those that feed the ``REF_CH`` change strobe. The script's output is kept in ``runs/spare_counts.txt``. It also counts, in the synthesized netlists, every cell whose function the change altered, which runs far higher where synthesis rebuilt a sum (546 cells for G1 against the 5 that its ECO placed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells
+     - Largest in one unit
+     - INV
+     - NAND2
+     - NOR2
+     - AND2
+     - OR2
+     - XOR2
+     - XNOR2
+     - AOI21
+     - OAI21
+     - Flop
+     - Gate
+   * - F1
+     - 791
+     - 219 (channel 3)
+     - 169
+     - 88
+     - 93
+     - 116
+     - 39
+     - 23
+     - 22
+     - 126
+     - 67
+     - 48
+     - 0
+   * - F2
+     - 746
+     - 194 (channel 2)
+     - 115
+     - 16
+     - 178
+     - 165
+     - 124
+     - 0
+     - 0
+     - 68
+     - 80
+     - 0
+     - 0
+   * - F3
+     - 6
+     - 6
+     - 5
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - F4
+     - 2
+     - 2
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - G1
+     - 5
+     - 5
+     - 2
+     - 0
+     - 0
+     - 3
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - G2
+     - 43
+     - 43
+     - 3
+     - 6
+     - 17
+     - 11
+     - 2
+     - 0
+     - 0
+     - 3
+     - 0
+     - 1
+     - 0
+   * - G4
+     - 6
+     - 6
+     - 0
+     - 0
+     - 0
+     - 6
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - H1
+     - 413
+     - 114 (channel 2)
+     - 21
+     - 54
+     - 29
+     - 84
+     - 36
+     - 0
+     - 0
+     - 61
+     - 0
+     - 124
+     - 4
+   * - H2
+     - 1,081
+     - 984 (register block)
+     - 334
+     - 241
+     - 42
+     - 131
+     - 11
+     - 0
+     - 1
+     - 180
+     - 141
+     - 0
+     - 0
+   * - H3
+     - 19
+     - 14 (discipline loop)
+     - 5
+     - 2
+     - 1
+     - 2
+     - 2
+     - 1
+     - 1
+     - 2
+     - 2
+     - 1
+     - 0
+
+No fix placed a buffer or a multiplexer. G3 changed no logic. The fixes fall into two kinds. F1, F2, H1 and H2 rebuilt a counter, a register bank or the register block's write path, and placed 100 to 1,000 cells in one unit. Spares at 1% to 3% of the logic cannot hold a change of that size near its unit, so such a fix needs an ECO with placement, as releases 1.1 and 1.3 were made. F3, F4, G1, G2, G4 and H3 placed 2 to 43 cells, and the spares are sized for them.
+
+Group
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Kit cell
+     - Per group
+     - Reason
+   * - inv
+     - ``sg13g2_inv_1``
+     - 2
+     - the most common cell of every fix
+   * - buf
+     - ``sg13g2_buf_1``
+     - 1
+     - hold repair of a metal-only change, which can add no cell
+   * - nand2, nor2, and2, or2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - the gates of the small fixes
+   * - xor2, xnor2
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - compares (H3, and F1's address compares)
+   * - mux2
+     - ``sg13g2_mux2_1``
+     - 0
+     - no fix placed one
+   * - aoi21, oai21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - the enables of the small fixes, and a NAND2 or NOR2 where those run out
+   * - flop
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - G2 and H3 each added one flop
+   * - gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - clocks the group's flop
+
+An AOI21 with ``A2`` on the tie-high net is a NOR2 and with ``B1`` tied low a NAND2, and an OAI21 with ``B1`` high is a NOR2 and with ``A2`` low a NAND2. The largest small fix, G2, placed 3 inverters, 6 NAND2, 17 NOR2, 11 AND2, 2 OR2, 3 AOI21 and a flop in the discipline loop. With OAI21 spares standing in for NOR2 and a NAND2 and an inverter for one AND2, it fits in the spares of ten groups. Every other small fix fits in those of one to three groups, with an inverter made from a NAND2 or NOR2 where the inverters run out.
+
+A group has 13 logic cells and 4 tie cells: the 23 inputs that are tied low take 3 ``sg13g2_tielo`` and the flop's ``RESET_B`` one ``sg13g2_tiehi``. The cells are packed into three rows, 20.16 um wide and 11.34 um high. Release 1.5's layout holds @@SPARE_GROUPS@@ groups with @@SPARE_LOGIC_CELLS@@ spare logic cells, which is @@SPARE_SHARE@@ of the 34,421 logic cells, and @@SPARE_TIE_CELLS@@ tie cells. Utilization of what the notch, macros and halos leave is @@UTILIZATION_WITH_SPARES@@ with the spares and @@UTILIZATION_WITHOUT_SPARES@@ without them (run @@LAYOUT_RUN_1_5@@).
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` places the groups after global placement and fixes them before detailed placement, which then places the logic around them. Groups stand only on the rows of the L's standard-cell area, and the rows are cut out of every macro's halo, so no group is in a halo, the notch or the pad ring. Every standard cell must lie within 200 um Manhattan distance of a spare of each function.
+
+A cell within a distance R of a group's center lies within R + e of each of the group's spares, where e is the group's half extent: 10.08 um + 5.67 um = 15.75 um from its center to its farthest corner. Detailed placement then moves the cell by up to d. On a square grid of pitch p, the farthest point lies p/2 + p/2 = p from a grid point, so p + e + d must stay below 200 um. The flow takes R = 172 um (``SPARE_COVER_UM``), which leaves 12 um for d. It uses that grid turned by 45 degrees, which has the same reach with half as many groups: lines of groups 172 um apart, groups 344 um apart along a line, and every other line shifted by 172 um.
+
+A lattice point over a macro or the notch moves to the nearest place where the group fits. Where that leaves a cell out of reach, a group is added among the cells that are out of reach. Groups are denser where logic is denser: a group that serves more than twice the mean number of logic cells gets a second group beside it (``SPARE_DENSE``). On release 1.5's placed layout every logic cell lies within @@SPARE_REACH_MAX_UM@@ um of a spare of each function.
+
+Ties, outputs and flops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tied input is tied by a tie cell of its own group, and each tie cell drives at most 8 pins, so no tie net leaves its group or crosses the die. Outputs are left open.
+
+The group's clock gate has ``GATE`` tied low, ``SCE`` on ``scan_en`` and ``CLK`` on the core clock, and its ``GCLK`` clocks the group's flop. The flop has ``D`` tied low, ``RESET_B`` tied high, and its ``SCE`` and ``SCD`` on the chains. In operation ``scan_en`` is low, the gate stays shut and the spare flop takes no clock power. In shift the gate opens and the flop shifts with its chain, and in capture it holds its bit. Repair is kept off the group's logic cells. The flop and the gate stay free, so that scan stitching, the clock tree and hold repair wire them as they wire every other flop and gate.
+
+Names
+~~~~~
+
+Every spare instance is at the top level, and its name starts with ``spare_``. Groups are numbered from 00 with two digits (NN).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - spare cell *i* of a function (the functions of the group table)
+     - ``spare_gNN_<function><i>``, for example ``spare_g07_nand20``
+   * - the group's clock gate
+     - ``spare_gNN_gate0``
+   * - tie cells
+     - ``spare_gNN_tielo<i>``, ``spare_gNN_tiehi<i>``
+   * - tie nets
+     - ``spare_gNN_lo<i>``, ``spare_gNN_hi<i>``
+   * - the gated clock of the group's flop
+     - ``spare_gNN_gclk``
+
+.. figure:: spares.png
+   :width: 420
+   :alt: Release 1.5's layout with every spare group marked
+
+   Release 1.5's layout with every spare group marked.
+
+Metal-only changes
+------------------
+
+A functional change after release 1.5 can be made in the metal layers alone, on 1.5's routed layout. No cell is added, moved or resized, so the base layers, which hold the cells, stay as they are. The stage that makes such a change is written with the first one, and it keeps to the rules below.
+
+Each cell that the change needs is taken from a spare of the same function, or of one that stands in for it (section Spare cells), in the nearest group that has one free. That spare must lie within 200 um Manhattan distance of the cells that it connects to, the reach that the groups were placed for. A change that needs more than the groups near it hold is made as an ECO with placement instead.
+
+To use a spare input, you cut the wire of its tie net to that pin and connect the new net to the pin. The tie cell stays, and goes on driving the group's other tied pins. An input that must be high moves to the group's tie-high net in the same way.
+
+The routed database is changed by connections alone: pins leave their nets and join others, and the netlist is edited to match. Only the nets whose pins changed lose their wires and are routed again, incrementally. Antennas on those nets must be mended by the router's layer changes, because a diode is a cell. Hold is repaired with spare buffers alone, since no cell can be added. Any RTL change is a patch in ``eco/`` that make applies to a copy, and the changed netlist must be equal to the patched RTL.
+
+The change has its own sign-off configuration with the project's limits. Its ``[frozen]`` table holds the result to release 1.5's final DEF, rebuilt from 1.5's commit as release 1.0 is rebuilt today, and keeps the base layers (the same cells in the same places, fill included), the pins, their order and the outline::
+
+  [frozen]
+  start = "build/base_1.5/tree/build/flow/results/ihp-sg13g2/plb_chip/base/6_final.def"
+  keep = ["base_layers", "pins", "pin_order", "outline"]
 
 Budgets
 -------
