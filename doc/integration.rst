@@ -224,7 +224,9 @@ A passing chip reads ``0x001``. ``DONE`` and the fail bits hold until the next s
 Scan
 ----
 
-All core flops outside the TAP are scan flops on eight chains. Chain *i* runs from ``rx_data[i]`` to ``dac_data[i]`` for *i* from 0 to 7. Hold ``test_mode`` high throughout. It runs the receive domain on ``clk``, enables every clock gate, and routes every asynchronous reset straight from ``rst_n``, which you hold high. The TAP is not on the chains, and the scan testbench keeps it in Test-Logic-Reset with ``jtag_trst_n`` low and ``jtag_tck`` still.
+All core flops outside the TAP are scan flops on eight chains, the spare flops included. Chain *i* runs from ``rx_data[i]`` to ``dac_data[i]`` for *i* from 0 to 7. Hold ``test_mode`` high throughout. It runs the receive domain on ``clk`` and routes every asynchronous reset straight from ``rst_n``, which you hold high. The TAP is not on the chains, and the scan testbench keeps it in Test-Logic-Reset with ``jtag_trst_n`` low and ``jtag_tck`` still.
+
+``scan_en`` opens every clock gate, so all 119 gates are open in shift. No gate is forced open in capture: each follows its own enable, so a capture pulse loads a gated register only where its load condition holds, and your patterns must set those conditions as they set any other logic. Each spare flop is clocked through its group's gate, whose enable is tied low, so it shifts with its chain and holds its bit in capture. Release 1.4 opened every gate in capture as well (``scan_en`` or ``test_mode``), so patterns made for it expect every gated register to load in capture and must be made again for release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +243,7 @@ All core flops outside the TAP are scan flops on eight chains. Chain *i* runs fr
 
 The tester drives ``rx_data[7:0]`` and the other inputs within 10 ns after a rising edge of ``clk``, and strobes ``dac_data[7:0]`` and the other outputs in the last 10 ns before the next one. On the layout of release 1.0 (run s03) shift mode had 19.8 ns of setup slack at the scan outputs and 26.5 ns at the scan inputs at the slow corner, and 0.29 ns of hold at the scan inputs at the fast corner, from the flow's final timing.
 
-The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the layout of release 1.4 (run s15) they are:
+The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the layout of release 1.5 (run @@SIGNOFF_RUN_1_5@@) they are:
 
 .. list-table::
    :header-rows: 1
@@ -256,23 +258,32 @@ The chains are balanced within one flop and ordered by placement, so their lengt
      - 6
      - 7
    * - Flops
-     - 633
-     - 632
-     - 632
-     - 633
-     - 632
-     - 633
-     - 633
-     - 632
+     - @@CHAIN_0_FLOPS@@
+     - @@CHAIN_1_FLOPS@@
+     - @@CHAIN_2_FLOPS@@
+     - @@CHAIN_3_FLOPS@@
+     - @@CHAIN_4_FLOPS@@
+     - @@CHAIN_5_FLOPS@@
+     - @@CHAIN_6_FLOPS@@
+     - @@CHAIN_7_FLOPS@@
+   * - Spare flops among them
+     - @@CHAIN_0_SPARE_FLOPS@@
+     - @@CHAIN_1_SPARE_FLOPS@@
+     - @@CHAIN_2_SPARE_FLOPS@@
+     - @@CHAIN_3_SPARE_FLOPS@@
+     - @@CHAIN_4_SPARE_FLOPS@@
+     - @@CHAIN_5_SPARE_FLOPS@@
+     - @@CHAIN_6_SPARE_FLOPS@@
+     - @@CHAIN_7_SPARE_FLOPS@@
    * - Lockup latches
-     - 1
-     - 1
-     - 1
-     - 1
-     - 1
-     - 0
-     - 0
-     - 0
+     - @@CHAIN_0_LOCKUPS@@
+     - @@CHAIN_1_LOCKUPS@@
+     - @@CHAIN_2_LOCKUPS@@
+     - @@CHAIN_3_LOCKUPS@@
+     - @@CHAIN_4_LOCKUPS@@
+     - @@CHAIN_5_LOCKUPS@@
+     - @@CHAIN_6_LOCKUPS@@
+     - @@CHAIN_7_LOCKUPS@@
 
 A lockup latch stands where a chain passes from the receive clock tree to the core tree. It is transparent while ``clk`` is low and adds no shift cycle, so a bit driven into ``rx_data[i]`` leaves ``dac_data[i]`` as many cycles later as the chain has flops. ``make scan-sim`` shows this for every flop and latch of the routed netlist, without delays and with the delays of the slow and fast corners (run record: Scan shift simulation of the routed netlist).
 
