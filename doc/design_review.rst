@@ -1,7 +1,7 @@
 Pseudolite beacon generator: design review
 ==========================================
 
-The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, and the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
+The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,8 @@ The plan was read against the requirements, and concrete cases were worked throu
      - low
      - No change to the RTL. The interface has ``HOP_SEED`` written before ``RUN``, and each read of block 0's words uses the ``MSG_CFG`` in force at that read (interface, section Channel writes during a run). The model refuses a ``HOP_SEED`` write in force from sample 0 or earlier and a ``MSG_CFG`` change in force before sample 0.
      - Documentation change alone, with no testbench run, because the testbench is held for release 1.4. The model's self-checks see both refusals.
+   * - J1
+     - A capture cycle of release 1.4 with ``test_mode`` high and ``scan_en`` low. Every clock gate's test enable was ``scan_en`` or ``test_mode``, so all 119 gates were open in capture and every gated register loaded whatever its enable. A fault in logic that only a gate's enable uses (the write decode of a channel register gate stuck at 1 or 0, say) changed no captured bit, so capture tested none of the 119 enables, where release 1.3's 53 gates had followed their enables in capture.
+     - low
+     - Every gate's test enable is ``scan_en`` alone, so each gate is open in shift and follows its own enable in capture. A trace of every enable's fan-in in release 1.4's final netlist found none from the TAP or a port, so no gate keeps ``test_mode``. Functional and memory-test behaviour at the pins is unchanged (plan, section Clock gating).
+     - The capture test of the routed netlist, ``make capture-sim``: @@CAPTURE_SIM_RESULT@@.
