@@ -1,7 +1,7 @@
 Release 1.4: runs s15 and s16
 =============================
 
-Release 1.4 is commit cdfbc9914, the low-power version of release 1.3. What the pins show is unchanged in every cycle of every mode: the testbench and the workload's cases are held equal to release 1.3's by sign-off's lock check, and every run of them passes. The core's power at the workload falls from 39.820 mW to 22.171 mW by sign-off's power check at the typical corner, 44% less, against a goal of at most 31.8 mW (20% less).
+Release 1.4 is commit cdfbc9914, the low-power version of release 1.3. What the pins show in functional mode and in the memory test is unchanged in every cycle: the testbench and the workload's cases are held equal to release 1.3's by sign-off's lock check, and every run of them passes. Scan capture is not unchanged. Release 1.3's 53 clock gates followed their enables in capture, and release 1.4 opens every gate in capture, so a register behind one of those 53 gates loads in a capture cycle with its enable low, where in 1.3 it held (design review, row J1). The core's power at the workload falls from 39.820 mW to 22.171 mW by sign-off's power check at the typical corner, 44% less, against a goal of at most 31.8 mW (20% less).
 
 What changed
 ------------
