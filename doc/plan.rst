@@ -391,12 +391,12 @@ The trial synthesis of the whole RTL with three canceller taps (run r01) gave 35
 Spare cells
 -----------
 
-From release 1.5 on, the layout holds groups of spare cells, so that a later functional fix can be made in the metal layers alone (section Metal-only changes). A group holds one or two cells of each common function, its own tie cells and a clock gate for its flop. Every input is tied inside the group, every output is open, and the flop is on a scan chain.
+From release 1.5 on, the layout holds groups of spare cells, so that a later functional fix can be made in the metal layers alone (section Metal-only changes). A group holds one or two cells of each common function but the multiplexer, its own tie cells and a clock gate for its flop. Every input is tied inside the group, every output is open, and the flop is on a scan chain.
 
 Sizing from the review fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spares are sized from the logic that the review fixes of releases 1.1 to 1.3 took in their ECO layouts (Pseudolite beacon generator: design review, rows F1 to H3). ``scripts/spare_counts.py`` compares each ECO's final netlist with that of the layout it started from, and counts the cells that the change placed. Buffers, delay cells, the repair's and the clock tree's cells, ties and fill are left out. A larger cell counts as the functions that it equals (an ``a22oi`` as an AND2 and an AOI21, a ``nor4`` as two NOR2 and an AND2), and each cell goes to the fix of the first register, macro or pad that it feeds. Where one unit took two fixes, the registers that the later fix's RTL drives decide: in the canceller G4 takes the cells that feed the receive valid bits and the update strobe, and in the register block H3 takes those that feed the ``REF_CH`` change strobe. The script's output is kept in ``runs/spare_counts.txt``. It also counts, in the synthesized netlists, every cell whose function the change altered, which runs far higher where synthesis rebuilt a sum (546 cells for G1 against the 5 that its ECO placed).
+The spares are sized from the logic that the review fixes of releases 1.1 to 1.3 took in their ECO layouts (Pseudolite beacon generator: design review, rows F1 to H3). ``scripts/spare_counts.py`` compares each ECO's final netlist with that of the layout it started from, and counts the cells that the change placed. Buffers, delay cells, the repair's and the clock tree's cells, ties and fill are left out. A larger cell counts as the functions that it equals (an ``a22oi`` as an AND2 and an AOI21, a ``nor4`` as two NOR2 and an AND2), and each cell goes to the fix of the first register, macro or pad that it feeds. Where one unit took two fixes, the registers that the later fix's RTL drives decide. In the canceller, G4 takes the cells that feed the receive valid bits and the update strobe, and in the register block, H3 takes those that feed the ``REF_CH`` change strobe. The script's output is kept in ``runs/spare_counts.txt``. It also counts, in the synthesized netlists, every cell whose function the change altered, which runs far higher where synthesis rebuilt a sum (546 cells for G1 against the 5 that its ECO placed).
 
 .. list-table::
    :header-rows: 1
@@ -603,14 +603,14 @@ Group
 
 An AOI21 with ``A2`` on the tie-high net is a NOR2 and with ``B1`` tied low a NAND2, and an OAI21 with ``B1`` high is a NOR2 and with ``A2`` low a NAND2. The largest small fix, G2, placed 3 inverters, 6 NAND2, 17 NOR2, 11 AND2, 2 OR2, 3 AOI21 and a flop in the discipline loop. With OAI21 spares standing in for NOR2 and a NAND2 and an inverter for one AND2, it fits in the spares of ten groups. Every other small fix fits in those of one to three groups, with an inverter made from a NAND2 or NOR2 where the inverters run out.
 
-A group has 13 logic cells and 4 tie cells: the 23 inputs that are tied low take 3 ``sg13g2_tielo`` and the flop's ``RESET_B`` one ``sg13g2_tiehi``. The cells are packed into three rows, 20.16 um wide and 11.34 um high. Release 1.5's layout holds @@SPARE_GROUPS@@ groups with @@SPARE_LOGIC_CELLS@@ spare logic cells, which is @@SPARE_SHARE@@ of the 34,421 logic cells, and @@SPARE_TIE_CELLS@@ tie cells. Utilization of what the notch, macros and halos leave is @@UTILIZATION_WITH_SPARES@@ with the spares and @@UTILIZATION_WITHOUT_SPARES@@ without them (run @@LAYOUT_RUN_1_5@@).
+A group has 13 logic cells and 4 tie cells. The 23 inputs that are tied low take three ``sg13g2_tielo``, and the flop's ``RESET_B`` takes one ``sg13g2_tiehi``. The cells are packed into three rows, 20.16 um wide and 11.34 um high. Release 1.5's layout holds @@SPARE_GROUPS@@ groups with @@SPARE_LOGIC_CELLS@@ spare logic cells, which is @@SPARE_SHARE@@ of the 34,421 logic cells, and @@SPARE_TIE_CELLS@@ tie cells. Utilization of what the notch, macros and halos leave is @@UTILIZATION_WITH_SPARES@@ with the spares and @@UTILIZATION_WITHOUT_SPARES@@ without them (run @@LAYOUT_RUN_1_5@@).
 
 Placement
 ~~~~~~~~~
 
 ``flow/spares.tcl`` places the groups after global placement and fixes them before detailed placement, which then places the logic around them. Groups stand only on the rows of the L's standard-cell area, and the rows are cut out of every macro's halo, so no group is in a halo, the notch or the pad ring. Every standard cell must lie within 200 um Manhattan distance of a spare of each function.
 
-A cell within a distance R of a group's center lies within R + e of each of the group's spares, where e is the group's half extent: 10.08 um + 5.67 um = 15.75 um from its center to its farthest corner. Detailed placement then moves the cell by up to d. On a square grid of pitch p, the farthest point lies p/2 + p/2 = p from a grid point, so p + e + d must stay below 200 um. The flow takes R = 172 um (``SPARE_COVER_UM``), which leaves 12 um for d. It uses that grid turned by 45 degrees, which has the same reach with half as many groups: lines of groups 172 um apart, groups 344 um apart along a line, and every other line shifted by 172 um.
+A cell within a distance R of a group's center lies within R + e of each of the group's spares, where e is the group's half extent: 10.08 um + 5.67 um = 15.75 um from its center to its farthest corner. Detailed placement then moves the cell by up to d. On a square grid of pitch p, the farthest point lies p/2 + p/2 = p from a grid point, so p + e + d must stay below 200 um. The flow takes R = 172 um (``SPARE_COVER_UM``), which leaves 12 um for d. It places the groups on a square grid turned by 45 degrees, with lines of groups 172 um apart, groups 344 um apart along a line and every other line shifted by 172 um. Each group then reaches a square of 2 x 172 x 172 um2 turned by 45 degrees, so the grid needs half as many groups as an upright one of pitch 172 um.
 
 A lattice point over a macro or the notch moves to the nearest place where the group fits. Where that leaves a cell out of reach, a group is added among the cells that are out of reach. Groups are denser where logic is denser: a group that serves more than twice the mean number of logic cells gets a second group beside it (``SPARE_DENSE``). On release 1.5's placed layout every logic cell lies within @@SPARE_REACH_MAX_UM@@ um of a spare of each function.
 
@@ -657,7 +657,7 @@ Each cell that the change needs is taken from a spare of the same function, or o
 
 To use a spare input, you cut the wire of its tie net to that pin and connect the new net to the pin. The tie cell stays, and goes on driving the group's other tied pins. An input that must be high moves to the group's tie-high net in the same way.
 
-The routed database is changed by connections alone: pins leave their nets and join others, and the netlist is edited to match. Only the nets whose pins changed lose their wires and are routed again, incrementally. Antennas on those nets must be mended by the router's layer changes, because a diode is a cell. Hold is repaired with spare buffers alone, since no cell can be added. Any RTL change is a patch in ``eco/`` that make applies to a copy, and the changed netlist must be equal to the patched RTL.
+The routed database is changed by its connections alone. Pins leave their nets and join others, and the netlist is edited to match. Only the nets whose pins changed lose their wires and are routed again, incrementally. Antennas on those nets must be mended by the router's layer changes, because a diode is a cell. Hold is repaired with spare buffers alone, since no cell can be added. Any RTL change is a patch in ``eco/`` that make applies to a copy, and the changed netlist must be equal to the patched RTL.
 
 The change has its own sign-off configuration with the project's limits. Its ``[frozen]`` table holds the result to release 1.5's final DEF, rebuilt from 1.5's commit as release 1.0 is rebuilt today, and keeps the base layers (the same cells in the same places, fill included), the pins, their order and the outline::
 
