@@ -68,8 +68,9 @@ scan-sim:
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(SCAN_SIM_DIR)/$(corner).sdf)
 
 # Clock gates of the final netlist
-# Every gate's test enable must be the OR of scan_en and test_mode, and its
-# clock must reach flops.
+# Every gate's test enable must be the core side of the scan_en pad, through
+# buffers alone, and its clock must reach flops. A spare gate must also have
+# its gate input tied low and clock its own group's spare flops.
 .PHONY: check-gates
 
 GATES_NETLIST ?= $(FLOW_RESULTS)/6_final.v

@@ -91,68 +91,6 @@ def read_liberty(path, cells):
         cells[cell.name] = cell
 
 
-class Function:
-    """Liberty function, evaluated for given pin values."""
-
-    def __init__(self, text):
-        self.tokens = re.findall(r"[\w\[\]]+|[!'()*&+|^]", text)
-        self.position = 0
-
-    def evaluate(self, values):
-        self.values = values
-        self.position = 0
-        value = self.either()
-        if self.position != len(self.tokens):
-            raise NetlistError(f"cannot read the function {' '.join(self.tokens)}")
-        return value
-
-    def peek(self):
-        return self.tokens[self.position] if self.position < len(self.tokens) else None
-
-    def either(self):
-        value = self.both()
-        while self.peek() in ("+", "|"):
-            self.position += 1
-            value |= self.both()
-        return value
-
-    def both(self):
-        value = self.differ()
-        while self.peek() is not None and self.peek() not in ("+", "|", ")"):
-            if self.peek() in ("*", "&"):
-                self.position += 1
-            value &= self.differ()
-        return value
-
-    def differ(self):
-        value = self.unary()
-        while self.peek() == "^":
-            self.position += 1
-            value ^= self.unary()
-        return value
-
-    def unary(self):
-        token = self.peek()
-        self.position += 1
-        if token == "!":
-            return 1 - self.unary()
-        if token == "(":
-            value = self.either()
-            if self.peek() != ")":
-                raise NetlistError(f"cannot read the function {' '.join(self.tokens)}")
-            self.position += 1
-        elif token in ("0", "1"):
-            value = int(token)
-        elif token in self.values:
-            value = self.values[token]
-        else:
-            raise NetlistError(f"function names {token}, which is not an input")
-        while self.peek() == "'":
-            self.position += 1
-            value = 1 - value
-        return value
-
-
 # Verilog netlist
 
 TOKEN = re.compile(r"""
@@ -492,67 +430,40 @@ class Design:
             return "logic"
         return cell.kind
 
-    def through_buffers(self, net):
-        """Follow a net back through buffers and inverters: the net reached, its driver and the inversions."""
-        inversions = 0
+    def through_buffers(self, net, stop):
+        """Follow a net back through buffers until the stop net: the net reached, its driver and the buffers passed."""
         steps = 0
-        while True:
+        while net != stop:
             driver = self.driver(net)
-            if driver[0] != "cell" or self.cell_kind(driver[2], driver[3]) not in ("buffer", "inverter"):
-                return net, driver, inversions, steps
-            cell = self.cells[driver[2]]
-            if cell.kind == "inverter":
-                inversions += 1
+            if driver[0] != "cell" or self.cell_kind(driver[2], driver[3]) != "buffer":
+                return net, driver, steps
             steps += 1
-            net = self.pins[driver[1]][next(iter(cell.inputs))]
+            net = self.pins[driver[1]].get(next(iter(self.cells[driver[2]].inputs)))
+        return net, None, steps
 
 
 # Checks of one gate
 
-def gate_source(design, net, sources):
-    """Describe how a net is made from the source ports; returns (table or None, text)."""
-    reached, driver, inversions, steps = design.through_buffers(net)
+def enable_source(design, net, enable_net, enable_name):
+    """Describe where a test enable comes from; returns (whether it is the enable alone, text)."""
+    reached, driver, steps = design.through_buffers(net, enable_net)
+    if reached == enable_net:
+        return True, f"{enable_name} through {steps} buffers"
+    after = f" after {steps} buffers" if steps else ""
     if driver[0] == "constant":
-        return None, f"a constant {driver[1]}"
+        return False, f"a constant {driver[1]}{after}"
     if driver[0] == "port":
-        if driver[1] in sources:
-            table = [row[sources.index(driver[1])] ^ (inversions & 1) for row in ROWS]
-            return table, f"port {driver[1]} alone"
-        return None, f"port {driver[1]}"
+        return False, f"port {driver[1]}{after}"
     if driver[0] in ("none", "many"):
-        return None, f"net {reached} with {'no driver' if driver[0] == 'none' else 'several drivers'}"
-
-    # one cell of logic whose inputs come from the source ports or constants
-    _, name, cell_name, pin = driver
-    cell = design.cells[cell_name]
-    function = cell.outputs.get(pin)
-    if cell.kind != "logic" or not function:
-        return None, f"{cell_name} {name}"
-    inputs = {}
-    nets = []
-    for input_pin in sorted(cell.inputs):
-        net = design.pins[name].get(input_pin, "x")
-        _, input_driver, input_inversions, _ = design.through_buffers(net)
-        if input_driver[0] == "port" and input_driver[1] in sources:
-            inputs[input_pin] = (sources.index(input_driver[1]), input_inversions & 1)
-            nets.append(net)
-        elif input_driver[0] == "constant":
-            inputs[input_pin] = (None, int(input_driver[1]))
-        else:
-            return None, f"{cell_name} {name}, whose input {input_pin} does not come from {' or '.join(sources)}"
-    table = []
-    for row in ROWS:
-        values = {input_pin: (row[source] ^ flip if source is not None else flip)
-                  for input_pin, (source, flip) in inputs.items()}
-        table.append(Function(function).evaluate(values) ^ (inversions & 1))
-    return table, f"{cell_name} {name} on {', '.join(nets)}, through {steps} buffers and inverters"
+        return False, f"net {reached} with {'no driver' if driver[0] == 'none' else 'several drivers'}{after}"
+    return False, f"{driver[2]} {driver[1]}{after}"
 
 
-ROWS = [(0, 0), (0, 1), (1, 0), (1, 1)]
+def loads_below(design, net, gate_cell, flops=None):
+    """Flops, nested gates, macros and other loads on a clock net, through buffers and inverters.
 
-
-def loads_below(design, net, gate_cell):
-    """Flops, nested gates, macros and other loads on a clock net, through buffers and inverters."""
+    The names of the flops clocked directly are added to flops when it is given.
+    """
     found = defaultdict(int)
     pending = [net]
     seen = set()
@@ -568,6 +479,8 @@ def loads_below(design, net, gate_cell):
                 pending.extend(design.pins[name][output] for output in cell.outputs if output in design.pins[name])
             elif cell.kind == "flop" and pin in cell.clock_pins:
                 found["flops"] += 1
+                if flops is not None:
+                    flops.append(name)
             elif cell_name == gate_cell and pin == "CLK":
                 found["gates"] += 1
                 below = loads_below(design, design.pins[name].get("GCLK"), gate_cell)
@@ -589,14 +502,51 @@ def default_liberty():
             + sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lib", "*_typ_1p20V_25C.lib"))))
 
 
+def check_spare_gate(design, name, problems):
+    """Check what is particular to a spare gate; returns its group's text for the report."""
+    group = re.match(r"spare_g(\d\d)_gate0$", name)
+    if group is None:
+        problems.append("not named spare_gNN_gate0")
+        return ""
+    prefix = f"spare_g{group.group(1)}_"
+    pins = design.pins[name]
+
+    # GATE held low by a tie cell of the group
+    drivers = design.drivers.get(pins.get("GATE"), [])
+    tie = drivers[0] if len(drivers) == 1 else None
+    if tie is None or tie[1] == "port" or design.cells[tie[1]].kind != "constant" \
+            or design.cells[tie[1]].outputs[tie[2]] != "0":
+        problems.append("GATE is not tied low by a tie cell")
+        tied = "GATE not tied low"
+    else:
+        tied = f"GATE tied low by {tie[0]}"
+        if not tie[0].startswith(prefix):
+            problems.append(f"GATE tied by {tie[0]}, outside the group")
+
+    # GCLK clocks exactly the group's spare flops
+    clocked = []
+    loads_below(design, pins.get("GCLK"), design.cell_of[name], clocked)
+    group_flops = {other for cell_name, other, _ in design.instances
+                   if other.startswith(prefix + "flop") and design.cells[cell_name].kind == "flop"}
+    outside = sorted(set(clocked) - group_flops)
+    missed = sorted(group_flops - set(clocked))
+    if outside:
+        problems.append(f"GCLK clocks {len(outside)} flops that are not the group's spares ({', '.join(outside[:3])})")
+    if missed:
+        problems.append(f"GCLK misses {len(missed)} of the group's spare flops ({', '.join(missed[:3])})")
+    return f"; {tied}; group flops {len(group_flops)}"
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Check every clock gate of a netlist: its test enable is the OR of "
-                                                 "the scan enable and test mode inputs, and its clock reaches flops.")
+    parser = argparse.ArgumentParser(description="Check every clock gate of a netlist: its test enable is the scan "
+                                                 "enable alone, through buffers from its pad, and its clock reaches "
+                                                 "flops. Spare gates also have their gate input tied low and clock "
+                                                 "their own group's spare flops.")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", default=None, help="Liberty files of every cell (default: the kit's)")
     parser.add_argument("--top", help="top module (default: the one no other module instantiates)")
-    parser.add_argument("--gates-open", nargs=2, default=["scan_en", "test_mode"], metavar="PORT",
-                        help="the two top ports whose OR opens every gate")
+    parser.add_argument("--scan-enable", default="u_pad_scan_en/p2c", metavar="INSTANCE/PIN",
+                        help="pin whose net is every gate's test enable: the scan enable pad's core side")
     parser.add_argument("--gate-cell", default=GATE_CELL)
     args = parser.parse_args()
 
@@ -626,44 +576,52 @@ def main():
         print(f"check_gates: {args.netlist}: top {top}, {len(design.instances)} cell instances", flush=True)
         for cell_name, count in sorted(design.unknown.items()):
             failures.append(f"{count} instances of {cell_name}, which no Liberty file gives")
-        for port in args.gates_open:
-            if port not in design.top.directions:
-                raise NetlistError(f"top {top} has no port {port}")
+
+        # find the scan enable's net
+        enable_instance, _, enable_pin = args.scan_enable.rpartition("/")
+        enable_net = design.pins.get(enable_instance, {}).get(enable_pin)
+        if enable_net is None:
+            raise NetlistError(f"no pin {args.scan_enable} with a net")
+        print(f"check_gates: scan enable {args.scan_enable} on net {enable_net}", flush=True)
     except (NetlistError, OSError, UnicodeDecodeError) as error:
         print(f"check_gates: {error}")
         print("FAIL")
         return 1
 
-    # check each gate
+    # check each gate, the spares after the design's own
     gates = sorted(name for cell_name, name, _ in design.instances if cell_name == args.gate_cell)
-    expected = [first | second for first, second in ROWS]
-    for name in gates:
+    spares = [name for name in gates if name.startswith("spare_")]
+    for name in [name for name in gates if name not in spares] + spares:
+        if name == (spares or [None])[0]:
+            print(f"check_gates: spare gates")
         pins = design.pins[name]
         problems = []
         if "SCE" not in pins:
             problems.append("SCE unconnected")
             source = "unconnected"
         else:
-            table, source = gate_source(design, pins["SCE"], args.gates_open)
-            if table != expected:
-                problems.append(f"SCE is not {args.gates_open[0]} | {args.gates_open[1]}")
+            alone, source = enable_source(design, pins["SCE"], enable_net, args.scan_enable)
+            if not alone:
+                problems.append(f"SCE is not {args.scan_enable} through buffers alone")
         found = loads_below(design, pins["GCLK"], args.gate_cell) if "GCLK" in pins else defaultdict(int)
         if found["flops"] + found["nested flops"] == 0:
             problems.append("GCLK reaches no flop")
+        group = check_spare_gate(design, name, problems) if name in spares else ""
         extras = "".join(f", {found[kind]} {kind}" for kind in ("gates", "nested flops", "latches", "macros", "other")
                          if found[kind])
         verdict = "FAIL " + "; ".join(problems) if problems else "ok"
-        print(f"gate {name}: SCE from {source}; GCLK drives {found['flops']} flops through {found['buffers']} buffers"
-              f"{extras}: {verdict}")
+        kind = "spare gate" if name in spares else "gate"
+        print(f"{kind} {name}: SCE from {source}; GCLK drives {found['flops']} flops through {found['buffers']} buffers"
+              f"{extras}{group}: {verdict}")
         if problems:
-            failures.append(f"gate {name}: {'; '.join(problems)}")
+            failures.append(f"{kind} {name}: {'; '.join(problems)}")
 
     # verdict
-    if not gates:
-        failures.append(f"no {args.gate_cell} in the netlist")
+    if len(gates) == len(spares):
+        failures.append(f"no {args.gate_cell} in the netlist outside the spares")
     for failure in failures:
         print(f"check_gates: {failure}")
-    print(f"check_gates: {len(gates)} gates, {len(failures)} failures")
+    print(f"check_gates: {len(gates) - len(spares)} gates and {len(spares)} spare gates, {len(failures)} failures")
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0
 
