@@ -199,7 +199,7 @@ class Checker:
         self.root_cache[start] = result
         return result
 
-    def source(self, inst, pin):
+    def source(self, inst, pin, buffers_only=False):
         """Follow a pin's net back through buffers and inverter pairs to the driving cell."""
         net, invert, hops = self.net_of(inst, pin), 0, 0
         while True:
@@ -207,7 +207,7 @@ class Checker:
             if driver is None or driver[0] == "PIN":
                 return driver, invert, net
             master = self.netlist.master[driver[0]]
-            if is_buffer(master) or is_inverter(master):
+            if is_buffer(master) or (is_inverter(master) and not buffers_only):
                 invert ^= is_inverter(master)
                 net = self.net_of(driver[0], "A")
                 hops += 1
@@ -260,8 +260,8 @@ class Checker:
         elements.reverse()
         return elements
 
-    def enable_root(self, inst, pin):
-        driver, invert, _ = self.source(inst, pin)
+    def enable_root(self, inst, pin, buffers_only=False):
+        driver, invert, _ = self.source(inst, pin, buffers_only)
         if driver is None or invert:
             return None
         return f"{driver[0]}/{driver[1]}"
@@ -372,24 +372,19 @@ def main():
     if totals.get("flops") != len(flops) - len(excluded):
         checker.fail(f"report counts {totals.get('flops')} flops, the netlist has {len(flops) - len(excluded)} to scan")
 
-    # Scan enable on every scan flop, and on every clock gate the OR of scan
-    # enable and test mode, which opens the gates in capture as well as in shift
+    # Scan enable on every scan flop, and on every clock gate through buffers
+    # alone, so that a gate follows its own enable in capture
     print("Checking scan enables")
     enable = "u_pad_scan_en/p2c"
-    gates_open = {enable, "u_pad_test_mode/p2c"}
     for inst, master in netlist.master.items():
         if master in SCAN_FLOPS:
             root = checker.enable_root(inst, "SCE")
             if root != enable:
                 checker.fail(f"{inst}/SCE comes from {root}, not {enable}", "enable")
         elif master == "sg13g2_slgcp_1":
-            root = checker.enable_root(inst, "SCE")
-            cell = root.split("/")[0] if root else None
-            inputs = None
-            if cell and re.match(r"sg13g2_or2_", netlist.master.get(cell, "")):
-                inputs = {checker.enable_root(cell, "A"), checker.enable_root(cell, "B")}
-            if inputs != gates_open:
-                checker.fail(f"{inst}/SCE comes from {root}, not from the OR of {' and '.join(sorted(gates_open))}", "enable")
+            root = checker.enable_root(inst, "SCE", buffers_only=True)
+            if root != enable:
+                checker.fail(f"{inst}/SCE comes from {root}, not from {enable} through buffers alone", "gate enable")
         elif master in CLOCK_GATES:
             checker.fail(f"{inst} is a clock gate without a test enable ({master})")
     enable_net = checker.net_of("u_pad_scan_en", "p2c")
