@@ -1,17 +1,19 @@
 # Cells that drive no load
 
 namespace eval plb_unloaded {
-  # Fill, decap, tie, tap and antenna cells, the pad ring and the spare cells
-  # serve without a load
+  # Fill, decap, tie, tap and antenna cells and the pad ring serve without a load
   proc exempt {inst} {
-    if {[string match spare_* [$inst getName]]} {
-      return 1
-    }
     set master [$inst getMaster]
     if {[regexp {^sg13g2_(fill|decap|tie|tap|antenna)} [$master getName]]} {
       return 1
     }
     return [regexp {^(PAD|COVER|RING|ENDCAP)} [$master getType]]
+  }
+
+  # Spares wait without loads for a metal-only change, so they are kept by
+  # their name alone. A spare named otherwise is found like any other cell.
+  proc spare {inst} {
+    return [string match spare_* [$inst getName]]
   }
 
   proc is_load {iterm} {
@@ -45,7 +47,17 @@ namespace eval plb_unloaded {
   proc cells {block} {
     set found {}
     foreach inst [$block getInsts] {
-      if {![exempt $inst] && [unloaded $inst]} {
+      if {![exempt $inst] && ![spare $inst] && [unloaded $inst]} {
+        lappend found $inst
+      }
+    }
+    return $found
+  }
+
+  proc spares {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[spare $inst] && ![exempt $inst] && [unloaded $inst]} {
         lappend found $inst
       }
     }

@@ -21,10 +21,15 @@ foreach inst $found {
 }
 close $stream
 
+# Count the spares kept without a load
+set spares [llength [plb_unloaded::spares $block]]
+
 set total [llength [$block getInsts]]
 if {[llength $found] > 0} {
   puts "eco-unloaded: FAIL, [llength $found] of $total cells drive no load:\
-    [join [lrange [lmap inst $found {$inst getName}] 0 9] {, }]; list in $::env(CHECK_REPORT)"
+    [join [lrange [lmap inst $found {$inst getName}] 0 9] {, }]; list in $::env(CHECK_REPORT);\
+    $spares spares without a load, by name prefix spare_"
   exit 1
 }
-puts "eco-unloaded: PASS, every one of $total cells drives a load or is a fill, decap, tie, tap, antenna or pad ring cell"
+puts "eco-unloaded: PASS, $spares spares without a load, by name prefix spare_, and every other of the $total cells\
+  drives a load or is a fill, decap, tie, tap, antenna or pad ring cell"

@@ -79,8 +79,9 @@ check-placed: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 
 # Clock tree, routing and the final views
-# The hold repair after routing removes every cell that drives no load, and
-# the check below fails the run on any that is left.
+# The hold repair after routing removes every cell that drives no load, the
+# spares (named spare_) excepted, and the check below fails the run on any
+# that is left.
 finish: place
 	$(FLOW_MAKE) finish
 	$(MAKE) --no-print-directory eco-unloaded UNLOADED_ODB=$(FLOW_RESULTS)/6_final.odb \
