@@ -426,6 +426,274 @@ foreach side {north east south west} {
 verdict [expr {$corners == 4 && $bond_pads == [llength $pads] && $io_fillers > 0}] \
   "$corners corner cells, $bond_pads bond pads, $io_fillers I/O fillers"
 
+# Check the spares
+# A spare is named spare_gNN_<function><index>, where NN is its group, and
+# each function has one kit cell. The tie cells of a group hold its inputs.
+set spare_masters [dict create inv sg13g2_inv_1 buf sg13g2_buf_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 \
+  and2 sg13g2_and2_1 or2 sg13g2_or2_1 xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 \
+  aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 flop sg13g2_sdfrbp_1 gate sg13g2_slgcp_1 \
+  tielo sg13g2_tielo tiehi sg13g2_tiehi]
+set spare_functions [lrange [dict keys $spare_masters] 0 end-2]
+set spares {}
+set misnamed {}
+foreach function [dict keys $spare_masters] {
+  set spare_count($function) 0
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set kind ""
+  if {[regexp {^spare_g(\d\d)_(\w+)$} $name -> group rest]} {
+    dict for {function master} $spare_masters {
+      if {[regexp "^$function\\d+\$" $rest] && [[$inst getMaster] getName] eq $master} {
+        set kind $function
+      }
+    }
+  }
+  if {$kind eq ""} {
+    lappend misnamed "$name ([[$inst getMaster] getName])"
+    continue
+  }
+  lappend spares [list $inst $group $kind]
+  incr spare_count($kind)
+  set spare_group($group) 1
+}
+puts "check_floorplan: [llength $spares] spares in [array size spare_group] groups:\
+  [join [lmap function [dict keys $spare_masters] {string cat $function " " $spare_count($function)}] {, }]"
+verdict [expr {[llength $misnamed] == 0}] "[llength $misnamed] instances named spare_ outside the naming list\
+  [lrange $misnamed 0 2]"
+
+# Count the spares of each function against SPARE_COUNTS
+set spare_counts [expr {[info exists ::env(SPARE_COUNTS)] ? $::env(SPARE_COUNTS) : ""}]
+verdict [expr {$spare_counts ne ""}] "expected spare counts given: SPARE_COUNTS '$spare_counts'"
+set wanted [dict create]
+set unknown {}
+foreach item $spare_counts {
+  if {[regexp {^(\w+)=(\d+)$} $item -> function count] && [lsearch -exact $spare_functions $function] >= 0} {
+    dict set wanted $function $count
+  } else {
+    lappend unknown $item
+  }
+}
+verdict [expr {[llength $unknown] == 0}] "SPARE_COUNTS items outside the naming list: $unknown"
+foreach function $spare_functions {
+  set count [expr {$spare_counts eq "" ? "none" : [dict exists $wanted $function] ? [dict get $wanted $function] : 0}]
+  verdict [expr {$spare_count($function) eq $count}] \
+    "$spare_count($function) spare $function ([dict get $spare_masters $function]), $count wanted"
+}
+
+# Measure the reach of each function's spares from every logic cell
+# Spares are sorted into square buckets as wide as the reach, so that the
+# search for the nearest one looks at a few buckets around the cell's own.
+set reach [expr {[info exists ::env(SPARE_REACH_UM)] ? $::env(SPARE_REACH_UM) : ""}]
+verdict [string is double -strict $reach] "spare reach given: SPARE_REACH_UM '$reach'"
+if {[string is double -strict $reach]} {
+  set started [clock milliseconds]
+  set bucket [ord::microns_to_dbu $reach]
+  set die_box [$block getDieArea]
+  set max_ring [expr {max([$die_box dx], [$die_box dy]) / $bucket + 1}]
+  foreach spare $spares {
+    lassign $spare inst group function
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend spare_at($function,[expr {$x / $bucket}],[expr {$y / $bucket}]) $x $y
+  }
+
+  proc spare_distance {function x y} {
+    set bucket $::bucket
+    set bx [expr {$x / $bucket}]
+    set by [expr {$y / $bucket}]
+    set best -1
+    for {set ring 0} {$ring <= $::max_ring} {incr ring} {
+      if {$best >= 0 && ($ring - 1) * $bucket > $best} {
+        break
+      }
+      for {set i -$ring} {$i <= $ring} {incr i} {
+        for {set j -$ring} {$j <= $ring} {incr j} {
+          if {max(abs($i), abs($j)) != $ring} {
+            continue
+          }
+          set key $function,[expr {$bx + $i}],[expr {$by + $j}]
+          if {![info exists ::spare_at($key)]} {
+            continue
+          }
+          foreach {sx sy} $::spare_at($key) {
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$best < 0 || $distance < $best} {
+              set best $distance
+            }
+          }
+        }
+      }
+    }
+    return $best
+  }
+
+  set logic {}
+  foreach cell $cells {
+    set master [$cell getMaster]
+    if {[string match spare_* [$cell getName]] || [regexp {^sg13g2_(fill|decap|tie|tap|antenna)} [$master getName]]
+        || [regexp {^CORE_(WELLTAP|ANTENNACELL|TIEHIGH|TIELOW)} [$master getType]]} {
+      continue
+    }
+    set box [$cell getBBox]
+    lappend logic [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$cell getName]
+  }
+  foreach function $spare_functions {
+    set worst -1
+    set worst_cell ""
+    set beyond 0
+    if {$spare_count($function) > 0} {
+      foreach {x y name} $logic {
+        set distance [spare_distance $function $x $y]
+        if {$distance > $bucket} {
+          incr beyond
+        }
+        if {$distance > $worst} {
+          set worst $distance
+          set worst_cell $name
+        }
+      }
+    }
+    if {$worst < 0} {
+      verdict 0 "no spare $function to reach [expr {[llength $logic] / 3}] logic cells"
+    } else {
+      verdict [expr {$beyond == 0}] "spare $function at most [format %.1f [um $worst]] um from a logic cell\
+        (at $worst_cell), $beyond cells beyond $reach um"
+    }
+  }
+  puts "check_floorplan: reach of [llength $spare_functions] functions from [expr {[llength $logic] / 3}] logic cells\
+    measured in [expr {[clock milliseconds] - $started}] ms"
+}
+
+# Check where the spares lie and that they are fixed
+set spare_notch {}
+set spare_halo {}
+set spare_outside {}
+set spare_loose {}
+foreach spare $spares {
+  set inst [lindex $spare 0]
+  set name [$inst getName]
+  set box [box_um [$inst getBBox]]
+  lassign $box x0 y0 x1 y1
+  if {[overlaps $box $notch]} {
+    lappend spare_notch $name
+  }
+  if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+    lappend spare_outside $name
+  }
+  foreach {halo macro_box} $halo_boxes {
+    set inner [list [expr {[lindex $halo 0] + 0.01}] [expr {[lindex $halo 1] + 0.01}] \
+      [expr {[lindex $halo 2] - 0.01}] [expr {[lindex $halo 3] - 0.01}]]
+    if {[overlaps $box $inner]} {
+      lappend spare_halo $name
+      break
+    }
+  }
+  if {[lsearch -exact {FIRM LOCKED} [$inst getPlacementStatus]] < 0} {
+    lappend spare_loose "$name ([$inst getPlacementStatus])"
+  }
+}
+verdict [expr {[llength $spare_notch] == 0}] "[llength $spare_notch] spares in the notch [lrange $spare_notch 0 2]"
+verdict [expr {[llength $spare_halo] == 0}] "[llength $spare_halo] spares in macro halos of $target_halo um\
+  [lrange $spare_halo 0 2]"
+verdict [expr {[llength $spare_outside] == 0}] "[llength $spare_outside] spares outside the core, in the pad ring\
+  [lrange $spare_outside 0 2]"
+verdict [expr {[llength $spare_loose] == 0}] "[llength $spare_loose] spares not fixed [lrange $spare_loose 0 2]"
+
+# Check that every spare input is tied within its group and every output open
+# The scan pins and clock of flops and gates, a flop's Q on its chain and a
+# gate's GCLK to its group's flops are connected.
+set untied {}
+set driving {}
+foreach spare $spares {
+  lassign $spare inst group function
+  if {$function eq "tielo" || $function eq "tiehi"} {
+    continue
+  }
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {($function eq "flop" && $pin eq "Q") || ($function eq "gate" && $pin eq "GCLK") || $net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        lappend driving $name/$pin
+      }
+      continue
+    }
+    if {[lsearch -exact {flop gate} $function] >= 0 && [lsearch -exact {SCE SCD CLK} $pin] >= 0} {
+      continue
+    }
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend tie [[$other getInst] getName]
+        }
+      }
+    }
+    if {[llength $tie] != 1 || ![regexp "^spare_g${group}_tie(lo|hi)\\d+\$" $tie]} {
+      lappend untied "$name/$pin ([expr {$tie eq {} ? {no driver} : $tie}])"
+    }
+  }
+}
+verdict [expr {[llength $untied] == 0}] "[llength $untied] spare inputs not tied by their own group [lrange $untied 0 2]"
+verdict [expr {[llength $driving] == 0}] "[llength $driving] spare outputs not open [lrange $driving 0 2]"
+
+# Check the span and load of every tie net of the spares
+set max_tie_span 50.0
+set max_tie_loads 8
+set tie_nets 0
+set wide {}
+set crowded {}
+set widest 0.0
+foreach spare $spares {
+  lassign $spare inst group function
+  if {$function ne "tielo" && $function ne "tiehi"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    incr tie_nets
+    set points {}
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] ok x y
+      if {$ok} {
+        lappend points [um $x] [um $y]
+      }
+    }
+    set span 0.0
+    foreach {xa ya} $points {
+      foreach {xb yb} $points {
+        set span [expr {max($span, abs($xa - $xb) + abs($ya - $yb))}]
+      }
+    }
+    set widest [expr {max($widest, $span)}]
+    if {$span > $max_tie_span} {
+      lappend wide "[$net getName] ([format %.1f $span] um)"
+    }
+    if {[llength [$net getITerms]] - 1 > $max_tie_loads} {
+      lappend crowded "[$net getName] ([expr {[llength [$net getITerms]] - 1}] pins)"
+    }
+  }
+}
+verdict [expr {[llength $wide] == 0}] "[llength $wide] of $tie_nets spare tie nets span more than $max_tie_span um,\
+  widest [format %.1f $widest] um [lrange $wide 0 2]"
+verdict [expr {[llength $crowded] == 0}] "[llength $crowded] spare tie cells drive more than $max_tie_loads pins\
+  [lrange $crowded 0 2]"
+
 # Check the flow settings
 set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
 verdict [expr {[lsearch -exact $dont_use sg13g2_IOPad*] >= 0}] "pads barred from synthesis and repair"
