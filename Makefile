@@ -13,7 +13,7 @@ include tools/verify.mk
 
 PYTHON ?= python3
 
-.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim pinout signoff views views-layout views-sdf views-check layout-picture clean
+.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim pinout signoff views views-layout views-sdf views-check layout-picture spares-picture clean
 
 help:
 	@echo "make ci            what CI runs: model, lock, design, bench, coverage, mutants, flow to placement, checks"
@@ -161,6 +161,15 @@ include flow/trial.mk
 # Small picture of the final layout for the README
 layout-picture: $(FLOW_RESULTS)/6_final.def
 	DEF_FILE=$< IMAGE_FILE=$(PROJECT_DIR)/doc/layout.png IMAGE_HEIGHT=640 \
+	LEF_FILES="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(FLOW_DIR)/picture.tcl
+
+# Picture of the spare groups, from the final layout or else the placed one
+SPARES_DEF ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.def),$(FLOW_RESULTS)/6_final.def,$(PLACED_DEF))
+SPARES_IMAGE ?= $(PROJECT_DIR)/doc/spares.png
+
+spares-picture: $(SPARES_DEF)
+	DEF_FILE=$< IMAGE_FILE=$(SPARES_IMAGE) IMAGE_HEIGHT=1200 MARK_SPARES=1 \
 	LEF_FILES="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(FLOW_DIR)/picture.tcl
 

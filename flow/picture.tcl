@@ -5,6 +5,36 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
+# Mark the spare groups on request
+# Each group gets a box 25 um wider than its cells on every side, drawn as a
+# region of the picture's own database alone, and its cells are highlighted.
+set mark_spares [expr {[info exists ::env(MARK_SPARES)] && $::env(MARK_SPARES)}]
+set spare_cells {}
+if {$mark_spares} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g\d\d)_} [$inst getName] -> group]} {
+      continue
+    }
+    lappend spare_cells [$inst getName]
+    set box [$inst getBBox]
+    if {[info exists group_box($group)]} {
+      lassign $group_box($group) x0 y0 x1 y1
+      set group_box($group) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      set group_box($group) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set margin [ord::microns_to_dbu 25]
+  foreach group [lsort [array names group_box]] {
+    lassign $group_box($group) x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $group]
+    odb::dbBox_create $region [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  }
+  puts "picture: [array size group_box] spare groups of [llength $spare_cells] cells marked"
+}
+
 # Draw cells, macros, pads and blockages without wires or straps
 proc draw_layout {} {
   gui::set_display_controls "*" visible false
@@ -12,6 +42,12 @@ proc draw_layout {} {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {$::mark_spares} {
+    gui::set_display_controls "Misc/Regions" visible true
+    foreach name $::spare_cells {
+      gui::highlight_inst $name 1
+    }
+  }
   gui::fit
   set die [[ord::get_db_block] getDieArea]
   set height 1600.0
