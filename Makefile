@@ -69,8 +69,9 @@ scan-sim:
 
 # Clock gates of the final netlist
 # Every gate's test enable must be the core side of the scan_en pad, through
-# buffers alone, and its clock must reach flops. A spare gate must also have
-# its gate input tied low and clock its own group's spare flops.
+# buffers and inverter pairs alone, and its clock must reach flops. A spare
+# gate must also have its gate input tied low and clock its own group's spare
+# flops.
 .PHONY: check-gates
 
 GATES_NETLIST ?= $(FLOW_RESULTS)/6_final.v

@@ -430,26 +430,32 @@ class Design:
             return "logic"
         return cell.kind
 
-    def through_buffers(self, net, stop):
-        """Follow a net back through buffers until the stop net: the net reached, its driver and the buffers passed."""
-        steps = 0
+    def through_buffers(self, net, stop, kinds):
+        """Follow a net back through cells of the given kinds until the stop net.
+
+        Returns the net reached, its driver and the count of each kind passed.
+        """
+        passed = {kind: 0 for kind in kinds}
         while net != stop:
             driver = self.driver(net)
-            if driver[0] != "cell" or self.cell_kind(driver[2], driver[3]) != "buffer":
-                return net, driver, steps
-            steps += 1
+            if driver[0] != "cell" or self.cell_kind(driver[2], driver[3]) not in kinds:
+                return net, driver, passed
+            passed[self.cells[driver[2]].kind] += 1
             net = self.pins[driver[1]].get(next(iter(self.cells[driver[2]].inputs)))
-        return net, None, steps
+        return net, None, passed
 
 
 # Checks of one gate
 
-def enable_source(design, net, enable_net, enable_name):
+def enable_source(design, net, enable_net, enable_name, kinds):
     """Describe where a test enable comes from; returns (whether it is the enable alone, text)."""
-    reached, driver, steps = design.through_buffers(net, enable_net)
+    reached, driver, passed = design.through_buffers(net, enable_net, kinds)
+    path = " and ".join(f"{count} {kind}s" for kind, count in passed.items() if count) or "0 buffers"
     if reached == enable_net:
-        return True, f"{enable_name} through {steps} buffers"
-    after = f" after {steps} buffers" if steps else ""
+        if passed.get("inverter", 0) % 2:
+            return False, f"{enable_name} inverted, through {path}"
+        return True, f"{enable_name} through {path}"
+    after = f" after {path}" if sum(passed.values()) else ""
     if driver[0] == "constant":
         return False, f"a constant {driver[1]}{after}"
     if driver[0] == "port":
@@ -539,14 +545,16 @@ def check_spare_gate(design, name, problems):
 
 def main():
     parser = argparse.ArgumentParser(description="Check every clock gate of a netlist: its test enable is the scan "
-                                                 "enable alone, through buffers from its pad, and its clock reaches "
-                                                 "flops. Spare gates also have their gate input tied low and clock "
-                                                 "their own group's spare flops.")
+                                                 "enable alone, through buffers and inverter pairs from its pad, and "
+                                                 "its clock reaches flops. Spare gates also have their gate input "
+                                                 "tied low and clock their own group's spare flops.")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", default=None, help="Liberty files of every cell (default: the kit's)")
     parser.add_argument("--top", help="top module (default: the one no other module instantiates)")
     parser.add_argument("--scan-enable", default="u_pad_scan_en/p2c", metavar="INSTANCE/PIN",
                         help="pin whose net is every gate's test enable: the scan enable pad's core side")
+    parser.add_argument("--buffers-only", action="store_true",
+                        help="fail a test enable that passes an inverter, even one of a pair")
     parser.add_argument("--gate-cell", default=GATE_CELL)
     args = parser.parse_args()
 
@@ -589,6 +597,10 @@ def main():
         return 1
 
     # check each gate, the spares after the design's own
+    # Repair builds the scan enable's tree of buffers and inverter pairs, so a
+    # pair passes unless the literal rule is asked for.
+    kinds = ("buffer",) if args.buffers_only else ("buffer", "inverter")
+    rule = "buffers" if args.buffers_only else "buffers and inverter pairs"
     gates = sorted(name for cell_name, name, _ in design.instances if cell_name == args.gate_cell)
     spares = [name for name in gates if name.startswith("spare_")]
     for name in [name for name in gates if name not in spares] + spares:
@@ -600,9 +612,9 @@ def main():
             problems.append("SCE unconnected")
             source = "unconnected"
         else:
-            alone, source = enable_source(design, pins["SCE"], enable_net, args.scan_enable)
+            alone, source = enable_source(design, pins["SCE"], enable_net, args.scan_enable, kinds)
             if not alone:
-                problems.append(f"SCE is not {args.scan_enable} through buffers alone")
+                problems.append(f"SCE is not {args.scan_enable} through {rule} alone")
         found = loads_below(design, pins["GCLK"], args.gate_cell) if "GCLK" in pins else defaultdict(int)
         if found["flops"] + found["nested flops"] == 0:
             problems.append("GCLK reaches no flop")

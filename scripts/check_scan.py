@@ -296,6 +296,8 @@ def main():
     parser.add_argument("--exclude", default=r"^u_core[./]u_tap[./]",
                         help="flops kept off the chains besides those on the JTAG clock")
     parser.add_argument("--enable-fanout", type=int, help="largest fanout allowed on the scan enable's nets")
+    parser.add_argument("--buffers-only", action="store_true",
+                        help="fail a clock gate's test enable that passes an inverter, even one of a pair")
     args = parser.parse_args()
 
     for path in (args.report, args.def_file or args.verilog):
@@ -372,8 +374,8 @@ def main():
     if totals.get("flops") != len(flops) - len(excluded):
         checker.fail(f"report counts {totals.get('flops')} flops, the netlist has {len(flops) - len(excluded)} to scan")
 
-    # Scan enable on every scan flop, and on every clock gate through buffers
-    # alone, so that a gate follows its own enable in capture
+    # Scan enable on every scan flop and every clock gate, through buffers and
+    # inverter pairs alone, so that a gate follows its own enable in capture
     print("Checking scan enables")
     enable = "u_pad_scan_en/p2c"
     for inst, master in netlist.master.items():
@@ -382,9 +384,9 @@ def main():
             if root != enable:
                 checker.fail(f"{inst}/SCE comes from {root}, not {enable}", "enable")
         elif master == "sg13g2_slgcp_1":
-            root = checker.enable_root(inst, "SCE", buffers_only=True)
+            root = checker.enable_root(inst, "SCE", args.buffers_only)
             if root != enable:
-                checker.fail(f"{inst}/SCE comes from {root}, not from {enable} through buffers alone", "gate enable")
+                checker.fail(f"{inst}/SCE comes from {root}, not from {enable} alone", "gate enable")
         elif master in CLOCK_GATES:
             checker.fail(f"{inst} is a clock gate without a test enable ({master})")
     enable_net = checker.net_of("u_pad_scan_en", "p2c")
