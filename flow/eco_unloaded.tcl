@@ -77,6 +77,9 @@ namespace eval plb_unloaded {
         if {[[$inst getMaster] isBlock]} {
           utl::error FLW 981 "ECO: macro [$inst getName] drives no load."
         }
+        if {[$inst isDoNotTouch]} {
+          utl::error FLW 982 "ECO: [$inst getName] drives no load and must not be touched; a spare's name must start with spare_."
+        }
         set nets {}
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
