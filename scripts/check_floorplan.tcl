@@ -479,7 +479,7 @@ foreach item $spare_counts {
 }
 verdict [expr {[llength $unknown] == 0}] "SPARE_COUNTS items outside the naming list: $unknown"
 foreach function $spare_functions {
-  set count [expr {$spare_counts eq "" ? "none" : [dict exists $wanted $function] ? [dict get $wanted $function] : 0}]
+  set count [expr {$spare_counts eq "" ? "no count" : [dict exists $wanted $function] ? [dict get $wanted $function] : 0}]
   verdict [expr {$spare_count($function) eq $count}] \
     "$spare_count($function) spare $function ([dict get $spare_masters $function]), $count wanted"
 }
