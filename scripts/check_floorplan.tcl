@@ -542,7 +542,14 @@ if {[string is double -strict $reach]} {
     set box [$cell getBBox]
     lappend logic [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$cell getName]
   }
+  # A function that SPARE_COUNTS sets to 0 is not reached for
+  set measured 0
   foreach function $spare_functions {
+    if {[dict exists $wanted $function] && [dict get $wanted $function] == 0 && $spare_count($function) == 0} {
+      puts "check_floorplan: no spare $function wanted, its reach is not measured"
+      continue
+    }
+    incr measured
     set worst -1
     set worst_cell ""
     set beyond 0
@@ -565,7 +572,7 @@ if {[string is double -strict $reach]} {
         (at $worst_cell), $beyond cells beyond $reach um"
     }
   }
-  puts "check_floorplan: reach of [llength $spare_functions] functions from [expr {[llength $logic] / 3}] logic cells\
+  puts "check_floorplan: reach of $measured functions from [expr {[llength $logic] / 3}] logic cells\
     measured in [expr {[clock milliseconds] - $started}] ms"
 }
 
