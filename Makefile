@@ -13,7 +13,7 @@ include tools/verify.mk
 
 PYTHON ?= python3
 
-.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim pinout signoff views views-layout views-sdf views-check layout-picture clean
+.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim capture-sim pinout signoff views views-layout views-sdf views-check layout-picture clean
 
 help:
 	@echo "make ci            what CI runs: model, lock, design, bench, coverage, mutants, flow to placement, checks"
@@ -66,6 +66,20 @@ scan-sim:
 	$(PYTHON) scripts/scan_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(FLOW_REPORTS)/scan_chains.txt \
 	  --out $(SCAN_SIM_DIR) --faults cut,swap,cross \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(SCAN_SIM_DIR)/$(corner).sdf)
+
+# Capture through the clock gates of the routed netlist, with no delay and
+# with the delays of the slow and fast corners
+# Two states are shifted in and each is clocked once with scan_en low. Every
+# flop behind a gate whose enable is low must keep its bit, and every other
+# flop must take its D. The SDF is written for capture mode.
+CAPTURE_SIM_DIR ?= $(PROJECT_DIR)/build/handoff/capture_sim
+
+capture-sim:
+	mkdir -p $(CAPTURE_SIM_DIR)
+	$(foreach corner,$(SCAN_SDF_CORNERS),$(call write_sdf,$(corner),capture,$(CAPTURE_SIM_DIR)/$(corner).sdf))
+	$(PYTHON) scripts/capture_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(FLOW_REPORTS)/scan_chains.txt \
+	  --liberty $(FINAL_LIBS_typ) --out $(CAPTURE_SIM_DIR) \
+	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(CAPTURE_SIM_DIR)/$(corner).sdf)
 
 # Clock gates of the final netlist
 # Every gate's test enable must be the OR of scan_en and test_mode, and its
