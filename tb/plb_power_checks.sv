@@ -341,7 +341,7 @@ module plb_gate_check (
   input logic clk,
   input logic enable,
   input logic test_enable,
-  input logic gates_open
+  input logic scan_en
 );
 
   string place;
@@ -401,10 +401,10 @@ module plb_gate_check (
     end
   end
 
-  // A test enable that is high outside test mode holds the gate open, and the pins
-  // cannot show it.
-  a_test_enable : assert property (@(posedge clk) test_enable == gates_open)
-    else $error("MISMATCH %m: test enable at %0b while scan_en or test_mode is %0b", test_enable, gates_open);
+  // A test enable that is high outside scan shift holds the gate open in function
+  // and in capture, and the pins cannot show it.
+  a_test_enable : assert property (@(posedge clk) test_enable == scan_en)
+    else $error("MISMATCH %m: test enable at %0b while scan_en is %0b", test_enable, scan_en);
 
   final begin
     if (edges > 0)
@@ -527,5 +527,5 @@ bind sg13g2_slgcp_1 plb_gate_check u_gate_check (
   .clk        (CLK),
   .enable     (GATE),
   .test_enable(SCE),
-  .gates_open (plb_tb.scan_en || plb_tb.test_mode)
+  .scan_en    (plb_tb.scan_en)
 );
