@@ -94,9 +94,13 @@ def clock_path(design, flop):
     net = design.pins[flop]["CLK"]
     gates = []
     inversions = 0
-    while True:
-        net, driver, inverted, _ = design.through_buffers(net)
-        inversions += inverted
+    for _ in range(1000):
+        driver = design.driver(net)
+        if driver[0] == "cell" and design.cell_kind(driver[2], driver[3]) in ("buffer", "inverter"):
+            cell = design.cells[driver[2]]
+            inversions += cell.kind == "inverter"
+            net = design.pins[driver[1]].get(next(iter(cell.inputs)))
+            continue
         if driver[0] == "cell" and driver[2] == GATE_CELL and driver[3] == "GCLK":
             gates.append(driver[1])
             net = design.pins[driver[1]]["CLK"]
@@ -106,6 +110,7 @@ def clock_path(design, flop):
         if driver[0] == "cell":
             return gates, inversions, f"{driver[2]} {driver[1]}"
         raise InputError(f"clock of flop {flop} ends on net {net} with {driver[0]} driver")
+    raise InputError(f"clock of flop {flop} runs in a loop")
 
 
 def make_state(flops, seed, register, value):
