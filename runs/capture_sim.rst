@@ -45,7 +45,7 @@ Results
      - 1,690 / 1,144 / 6,958
      - 0
      - PASS in all three runs
-   * - Release 1.5 RTL, earlier layout with spare cells
+   * - Release 1.5 RTL, layout of run f24
      - 197
      - 4,052 / 1,086
      - 182 / 71
@@ -85,7 +85,7 @@ Release 1.3's 53 gates take ``scan_en`` alone, and each followed its enable:
   capture_fast_1p32V_m40C: simulator exit 0, pass, 90 s
   PASS: capture through every clock gate
 
-The earlier layout of release 1.5's RTL (``scan_en`` alone on every gate) holds 78 spare groups, each with its gate and flop on the chains, so it has 78 more gates and flops than release 1.4. The spare gates have ``GATE`` tied low and were seen shut in both states. Every SDF was annotated on all cells (43,077 on that layout) with no timing check violated.
+The layout of run f24, of release 1.5's RTL (``scan_en`` alone on every gate), holds 78 spare groups, each with its gate and flop on the chains, so it has 78 more gates and flops than release 1.4. The spare gates have ``GATE`` tied low and were seen shut in both states. Every SDF was annotated on all cells (43,077 on that layout) with no timing check violated.
 
 A first version of the testbench raised ``scan_en`` 24 ns after the capture edge and read the outputs 6 ns later. With the slow corner's delays the last flop of a chain had not yet reached ``dac_data`` through the scan output multiplexer and pad by then, and seven ungated flops failed, among them the last flops of chains 2 and 3. ``scan_en`` now rises 10 ns after the capture edge, and the outputs are read 20 ns later.
 
