@@ -52,6 +52,13 @@ Results
      - 5,838 / 2,109 / 2,124
      - 0
      - PASS in all three runs
+   * - Release 1.5 RTL, layout of run f27
+     - 186
+     - 4,041 / 1,086
+     - 166 / 64
+     - 5,937 / 2,054 / 2,172
+     - 0
+     - PASS in all three runs
 
 Counts are those of the slow corner's run and are summed over both states. The run without delays differs by a few flops whose ``D`` is unknown (136 against 132 not predicted on release 1.4).
 
@@ -85,7 +92,22 @@ Release 1.3's 53 gates take ``scan_en`` alone, and each followed its enable:
   capture_fast_1p32V_m40C: simulator exit 0, pass, 90 s
   PASS: capture through every clock gate
 
-The layout of run f24, of release 1.5's RTL (``scan_en`` alone on every gate), holds 78 spare groups, each with its gate and flop on the chains, so it has 78 more gates and flops than release 1.4. The spare gates have ``GATE`` tied low and were seen shut in both states. Every SDF was annotated on all cells (43,077 on that layout) with no timing check violated.
+The layout of run f24, of release 1.5's RTL (``scan_en`` alone on every gate), holds 78 spare groups, each with its gate and flop on the chains, so it has 78 more gates and flops than release 1.4. The spare gates have ``GATE`` tied low and were seen shut in both states. Every SDF was annotated on all cells (43,077 on that layout) with no timing check violated. Run f27's layout, with 67 spare groups, had no corner SPEF in its folder, so it was extracted into this build's own folder:
+
+.. code-block:: sh
+
+   make capture-sim FLOW_WORK=/var/cache/plb/build/flow FLOW_VARIANT=f27 \
+     FINAL_TIMING_DIR=$PWD/build/capture_timing/f27 CAPTURE_SIM_DIR=$PWD/build/handoff/capture_sim/f27 \
+     'PNR_CMD=$(PNR_CMD_SMALL)'
+
+::
+
+  5127 scan flops on 8 chains; 186 gates, 186 of them clock chain flops; 4041 flops behind a gate (0 behind two or more), 1086 ungated
+  probe: 0 mismatches, 0 behind shut gates, 0 behind open gates, 0 ungated
+  capture: simulator exit 0, pass, 6 s
+  capture_slow_1p08V_125C: simulator exit 0, pass, 76 s
+  capture_fast_1p32V_m40C: simulator exit 0, pass, 76 s
+  PASS: capture through every clock gate
 
 A first version of the testbench raised ``scan_en`` 24 ns after the capture edge and read the outputs 6 ns later. With the slow corner's delays the last flop of a chain had not yet reached ``dac_data`` through the scan output multiplexer and pad by then, and seven ungated flops failed, among them the last flops of chains 2 and 3. ``scan_en`` now rises 10 ns after the capture edge, and the outputs are read 20 ns later.
 
@@ -129,6 +151,6 @@ Not covered
 
 * Each state is captured once, so a gate is checked only in the enable that the two states give it. On release 1.4, 38 of 119 gates were seen both shut and open, 63 were seen shut alone and 18 open alone.
 * Flops whose ``D`` is unknown are not predicted (132 to 206 bit reads in a run), most of them behind the memories' outputs, which start unknown in the kit's models.
-* Release 1.5's final layout has not been run yet.
+* Release 1.5's release layout (variant base, from the release commit) has not been run. The base variant still held run f24's layout when this record was written.
 * Only rising-edge flops are predicted. The script fails on a chain flop whose clock is inverted, and none of these layouts has one.
 * The bench of the RTL does not exercise ``test_mode``, so ``a_test_enable`` cannot tell release 1.4's RTL from release 1.5's. The capture simulation of the netlist is what shows the difference.
