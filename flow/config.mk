@@ -67,6 +67,11 @@ export SPARE_MIX = inv=2 buf=1 nand2=1 nor2=2 and2=1 or2=1 xor2=1 xnor2=1 mux2=0
 export SPARE_COVER_UM = 178
 export SPARE_DENSE = 2.0
 
+# Spare counts and reach that the floorplan check holds, for the 67 groups of
+# run f27
+export SPARE_COUNTS = inv=134 buf=67 nand2=67 nor2=134 and2=67 or2=67 xor2=67 xnor2=67 mux2=0 aoi21=67 oai21=67 flop=67 gate=67
+export SPARE_REACH_UM = 200
+
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree too, and port registers must stay
 # within 0.3 ns of the mean arrival. Timing repair follows the tree in its own
