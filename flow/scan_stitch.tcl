@@ -189,14 +189,15 @@ dict for {domain count} $domains {
 # A chain's last flop also drives the hookup buffer, so a far one loads its
 # functional net with a long scan wire. Each chain therefore ends on a flop of
 # the main clock tree next to its hookup buffer, never on a synchronizer's
-# first stage nor on a register that a pad drives or reads.
+# first stage, a register that a pad drives or reads, or a spare flop. The
+# equivalence check left a spare flop at a chain's end undecided (run f27).
 set main_domain [lindex [lsort -integer -decreasing -stride 2 -index 1 $domains] 0]
 set pairs {}
 for {set i 0} {$i < $chains} {incr i} {
   set hookup_place [plb_scan::center [lindex $scan_out $i]]
   set nearest {}
   dict for {name flop} $flops {
-    if {[dict get $flop domain] eq $main_domain && ![dict get $flop stage1]} {
+    if {[dict get $flop domain] eq $main_domain && ![dict get $flop stage1] && ![string match spare_* $name]} {
       lappend nearest [list [plb_scan::distance $hookup_place [dict get $flop place]] $name]
     }
   }
