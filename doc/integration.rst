@@ -243,7 +243,7 @@ All core flops outside the TAP are scan flops on eight chains, the spare flops i
 
 The tester drives ``rx_data[7:0]`` and the other inputs within 10 ns after a rising edge of ``clk``, and strobes ``dac_data[7:0]`` and the other outputs in the last 10 ns before the next one. On the layout of release 1.0 (run s03) shift mode had 19.8 ns of setup slack at the scan outputs and 26.5 ns at the scan inputs at the slow corner, and 0.29 ns of hold at the scan inputs at the fast corner, from the flow's final timing.
 
-The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the layout of release 1.5 (run @@SIGNOFF_RUN_1_5@@) they are:
+The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the candidate layout of release 1.5 (flow run f28, which has not yet been through a whole sign-off) they are:
 
 .. list-table::
    :header-rows: 1
@@ -258,32 +258,32 @@ The chains are balanced within one flop and ordered by placement, so their lengt
      - 6
      - 7
    * - Flops
-     - @@CHAIN_0_FLOPS@@
-     - @@CHAIN_1_FLOPS@@
-     - @@CHAIN_2_FLOPS@@
-     - @@CHAIN_3_FLOPS@@
-     - @@CHAIN_4_FLOPS@@
-     - @@CHAIN_5_FLOPS@@
-     - @@CHAIN_6_FLOPS@@
-     - @@CHAIN_7_FLOPS@@
+     - 641
+     - 641
+     - 641
+     - 641
+     - 641
+     - 641
+     - 640
+     - 641
    * - Spare flops among them
-     - @@CHAIN_0_SPARE_FLOPS@@
-     - @@CHAIN_1_SPARE_FLOPS@@
-     - @@CHAIN_2_SPARE_FLOPS@@
-     - @@CHAIN_3_SPARE_FLOPS@@
-     - @@CHAIN_4_SPARE_FLOPS@@
-     - @@CHAIN_5_SPARE_FLOPS@@
-     - @@CHAIN_6_SPARE_FLOPS@@
-     - @@CHAIN_7_SPARE_FLOPS@@
+     - 9
+     - 11
+     - 12
+     - 8
+     - 7
+     - 6
+     - 8
+     - 6
    * - Lockup latches
-     - @@CHAIN_0_LOCKUPS@@
-     - @@CHAIN_1_LOCKUPS@@
-     - @@CHAIN_2_LOCKUPS@@
-     - @@CHAIN_3_LOCKUPS@@
-     - @@CHAIN_4_LOCKUPS@@
-     - @@CHAIN_5_LOCKUPS@@
-     - @@CHAIN_6_LOCKUPS@@
-     - @@CHAIN_7_LOCKUPS@@
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
 
 A lockup latch stands where a chain passes from the receive clock tree to the core tree. It is transparent while ``clk`` is low and adds no shift cycle, so a bit driven into ``rx_data[i]`` leaves ``dac_data[i]`` as many cycles later as the chain has flops. ``make scan-sim`` shows this for every flop and latch of the routed netlist, without delays and with the delays of the slow and fast corners (run record: Scan shift simulation of the routed netlist).
 

@@ -576,8 +576,12 @@ Group
      - ``sg13g2_buf_1``
      - 1
      - hold repair of a metal-only change, which can add no cell
-   * - nand2, nor2, and2, or2
-     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+   * - nor2
+     - ``sg13g2_nor2_1``
+     - 2
+     - the most common gate of G2, the largest small fix, and of F2
+   * - nand2, and2, or2
+     - ``sg13g2_nand2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
      - 1 each
      - the gates of the small fixes
    * - xor2, xnor2
@@ -601,18 +605,18 @@ Group
      - 1
      - clocks the group's flop
 
-An AOI21 with ``A2`` on the tie-high net is a NOR2 and with ``B1`` tied low a NAND2, and an OAI21 with ``B1`` high is a NOR2 and with ``A2`` low a NAND2. The largest small fix, G2, placed 3 inverters, 6 NAND2, 17 NOR2, 11 AND2, 2 OR2, 3 AOI21 and a flop in the discipline loop. With OAI21 spares standing in for NOR2 and a NAND2 and an inverter for one AND2, it fits in the spares of ten groups. Every other small fix fits in those of one to three groups, with an inverter made from a NAND2 or NOR2 where the inverters run out.
+An AOI21 with ``A2`` on the tie-high net is a NOR2 and with ``B1`` tied low a NAND2, and an OAI21 with ``B1`` high is a NOR2 and with ``A2`` low a NAND2. The largest small fix, G2, placed 3 inverters, 6 NAND2, 17 NOR2, 11 AND2, 2 OR2, 3 AOI21 and a flop in the discipline loop. With OAI21 spares standing in for NOR2 and a NAND2 and an inverter for one AND2, it takes the spares of several groups round the discipline loop. Every other small fix fits in those of one to three groups, with an inverter made from a NAND2 or NOR2 where the inverters run out.
 
-A group has 13 logic cells and 4 tie cells. The 23 inputs that are tied low take three ``sg13g2_tielo``, and the flop's ``RESET_B`` takes one ``sg13g2_tiehi``. The cells are packed into three rows, 20.16 um wide and 11.34 um high. Release 1.5's layout holds @@SPARE_GROUPS@@ groups with @@SPARE_LOGIC_CELLS@@ spare logic cells, which is @@SPARE_SHARE@@ of the 34,421 logic cells, and @@SPARE_TIE_CELLS@@ tie cells. Utilization of what the notch, macros and halos leave is @@UTILIZATION_WITH_SPARES@@ with the spares and @@UTILIZATION_WITHOUT_SPARES@@ without them (run @@LAYOUT_RUN_1_5@@).
+A group has 14 logic cells and 5 tie cells. The 25 inputs that are tied low take four ``sg13g2_tielo``, and the flop's ``RESET_B`` takes one ``sg13g2_tiehi``. The cells are packed into three rows, 21.60 um wide and 11.34 um high. The candidate layout of release 1.5 (flow run f28) holds 67 groups with 938 spare logic cells, which is 2.73% of the 34,421 logic cells, and 335 tie cells. The groups take 16,168 um2 of cell area. Utilization of what the notch, macros and halos leave is 52.8% with the spares, from detailed placement, and about 51.6% without them, since the groups take 1.2 points of the 1,310,575 um2 that global placement has free.
 
 Placement
 ~~~~~~~~~
 
 ``flow/spares.tcl`` places the groups after global placement and fixes them before detailed placement, which then places the logic around them. Groups stand only on the rows of the L's standard-cell area, and the rows are cut out of every macro's halo, so no group is in a halo, the notch or the pad ring. Every standard cell must lie within 200 um Manhattan distance of a spare of each function.
 
-A cell within a distance R of a group's center lies within R + e of each of the group's spares, where e is the group's half extent: 10.08 um + 5.67 um = 15.75 um from its center to its farthest corner. Detailed placement then moves the cell by up to d. On a square grid of pitch p, the farthest point lies p/2 + p/2 = p from a grid point, so p + e + d must stay below 200 um. The flow takes R = 172 um (``SPARE_COVER_UM``), which leaves 12 um for d. It places the groups on a square grid turned by 45 degrees, with lines of groups 172 um apart, groups 344 um apart along a line and every other line shifted by 172 um. Each group then reaches a square of 2 x 172 x 172 um2 turned by 45 degrees, so the grid needs half as many groups as an upright one of pitch 172 um.
+A cell within a distance R of a group's center lies within R + e of each of the group's spares, where e is the group's half extent: 10.80 um + 5.67 um = 16.47 um from its center to its farthest corner. Detailed placement then moves the cell by up to d. On a square grid of pitch p, the farthest point lies p/2 + p/2 = p from a grid point, so p + e + d must stay below 200 um. The flow takes R = 178 um (``SPARE_COVER_UM``), which leaves 5.5 um for d. It places the groups on a square grid turned by 45 degrees, with lines of groups 178 um apart, groups 356 um apart along a line and every other line shifted by 178 um. Each group then reaches a square of 2 x 178 x 178 um2 turned by 45 degrees, so the grid needs half as many groups as an upright one of pitch 178 um. The flow tries eight origins of the grid and keeps the one that needs the fewest groups. A first layout with R = 172 um (run f25) gave 78 groups and a largest distance of 170.9 um, so the cells that decide the reach lie near the lattice's own limit and detailed placement's moves did not add to it.
 
-A lattice point over a macro or the notch moves to the nearest place where the group fits. Where that leaves a cell out of reach, a group is added among the cells that are out of reach. Groups are denser where logic is denser: a group that serves more than twice the mean number of logic cells gets a second group beside it (``SPARE_DENSE``). On release 1.5's placed layout every logic cell lies within @@SPARE_REACH_MAX_UM@@ um of a spare of each function.
+A lattice point over a macro or the notch moves to the nearest place where the group fits. Where that leaves a cell out of reach, a group is added among the cells that are out of reach. Groups are denser where logic is denser: a group that serves more than twice the mean number of logic cells gets a second group beside it (``SPARE_DENSE``). On the layouts of runs f26 and f27, which place the same 67 groups, every logic cell lies within 180.1 um of a spare of each function (floorplan check, placed and final).
 
 Ties, outputs and flops
 ~~~~~~~~~~~~~~~~~~~~~~~
