@@ -8,6 +8,7 @@ namespace eval plb_spares {
   variable best
   variable bin
   variable bins
+  variable blocked
   variable block
   variable box
   variable cell
@@ -221,7 +222,25 @@ namespace eval plb_spares {
         return 0
       }
     }
+    variable blocked
+    set top [expr {$y + ($group_rows + 1) * $row_height}]
+    set bottom [expr {$y - $row_height}]
+    foreach box $blocked {
+      lassign $box bx0 by0 bx1 by1
+      if {$x < $bx1 && $bx0 < $x + $group_width && $bottom < $by1 && $by0 < $top} {
+        return 0
+      }
+    }
     return 1
+  }
+
+  # Keep groups a row away from placement blockages
+  # The rail along the notch's edge has no strap before routing, so a group in
+  # the row below it left its supplies cut off at placement (CI, check-placed).
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 
   # Offsets searched outward from a wanted place, nearest first

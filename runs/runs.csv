@@ -53,3 +53,8 @@ s14,2026-12-24,3ea3784,release,0.378,,0.092,0,0,2960288,42980,signoff run --rele
 f23,2026-12-24,565f3c1,signoff,0.378,,0.092,0,0,2960288,42980,make signoff with the flow's fill kept off Metal2 (fc09969; taken back for 3ea3784): every own check and every sign-off check pass but record (core_power_mw missing from runs/signoff.csv; added by --only power,goals --record); core 22.171 mW; fill bound +0.088 ns; drop 0.175%; 834 hold buffers
 s15,2026-12-24,cdfbc99,signoff,0.378,,0.092,0,0,2960288,42980,make signoff on a clean checkout of release 1.4 (new implementation from the RTL; release 1.0 rebuilt for the frozen check): SIGNOFF PASS in all four modes with the kit's extra DRC rules; own checks pass; core 22.171 mW; fill bound +0.088 ns
 s16,2026-12-24,cdfbc99,release,0.378,,0.092,0,0,2960288,42980,signoff run --release on the build of s15: SIGNOFF PASS at the release bars (main bench alone 28/30 and 17/20 mutants); core power goal 22.171 mW of at most 31.8
+f24,2026-12-24,36e71dc,signoff,0.710,,0.093,0,0,2960288,,spare groups (78 of 13 cells) and gate test enables on scan_en: equiv (a spare flop at a chain end undecided) and constrained (68 scan inputs behind spare flops) fail; core 22.451 mW; record differs from 1.4
+f25,2026-12-24,a042356,route,0.420,,0.101,0,,2960288,,78 groups with two inverters and no multiplexer; farthest logic cell 170.9 um from a spare of its function
+f26,2026-12-24,84d0d84,route,0.805,,0.098,0,,2960288,,67 groups of 14 (two NOR2) with a reach of 178 um; farthest logic cell 180.1 um
+f27,2026-12-24,ba3992a,signoff,0.815,,0.079,0,0,2960288,,as f26 with the spare gates' GATE held at 1 for timing: every check passes but equiv (spare flop at chain 6's end) and record; DRC and LVS pass; core 22.428 mW
+f28,2026-12-24,132ad9e,signoff-partial,0.616,,0.091,0,,2960288,,no chain ends on a spare flop: sign-off's equiv, timing, power (core 22.177 mW), routing and frozen checks pass; floorplan check passes with 67 groups; whole sign-off not run

@@ -1,0 +1,74 @@
+Runs f24 to f28: spare cells and the gates' test enable
+=======================================================
+
+These runs build the RTL of review row J1 (every clock gate's test enable on ``scan_en`` alone, commit da8f84e) through the flow with the spare cell groups of ``flow/spares.tcl``, as a new implementation on release 1.0's die, pad ring, floorplan, macros and grid. Each run is ``make finish`` in the working checkout, f24 as variant ``base`` and the others as variants of their own name. Runs f24 and f27 then went through the chip GDS and the whole sign-off (``signoff run``, out folders ``build/signoff/f24`` and ``f27``). Run f28 went through sign-off's equivalence, its timing, power, routing and frozen checks (``--only``, out folders ``build/signoff/f28_equiv`` and ``f28_timing``) and the floorplan check. Its goals check could not run in that selection, because the bench's figures come from the bench check. None of them is a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Spares
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Core power (mW)
+     - Sign-off
+   * - f24
+     - 36e71dc
+     - 78 groups of 13, reach 172 um
+     - +0.710
+     - +0.093
+     - 22.451
+     - fail: equiv, constrained, record
+   * - f25
+     - a042356
+     - 78 groups of 13 (two inverters, no multiplexer)
+     - +0.420 (flow)
+     - +0.101 (flow)
+     -
+     - not run
+   * - f26
+     - 84d0d84
+     - 67 groups of 14 (two NOR2), reach 178 um
+     - +0.805 (flow)
+     - +0.098 (flow)
+     -
+     - not run
+   * - f27
+     - 84d0d84, ba3992a
+     - as f26
+     - +0.815
+     - +0.079
+     - 22.428
+     - fail: equiv, record
+   * - f28
+     - 132ad9e
+     - as f26
+     - +0.616
+     - +0.091
+     - 22.177
+     - equiv and the timing, power, routing and frozen checks pass
+
+Figures marked "flow" come from the hold repair after routing. The others are sign-off's. Release 1.4 had +0.378 ns, +0.092 ns and 22.171 mW (run s15).
+
+Constrained endpoints
+---------------------
+
+Run f24 failed the check that every endpoint is timed: 68 scan inputs behind spare flops were unconstrained in all four modes. The timer derives a clock gate's output from ``GATE`` and leaves out ``SCE``, so with ``GATE`` tied low it took the spare gates as shut even in shift, and the spare flops launched nothing. Run f27 holds ``GATE`` of the spare gates at 1 for timing in every mode (``constraints/plb_clocks.tcl``, commit ba3992a), and its check passes (33 of 33 items).
+
+Equivalence
+-----------
+
+Runs f24 and f27 stopped the equivalence check with one register undecided, ``spare_g04_flop0``. In both it was the last flop of chain 6, beside its hookup buffer, which the stitcher reserves a tail flop for. The stitcher now never ends a chain on a spare flop (commit 132ad9e). Run f28 ends every chain on a core flop, and sign-off's equiv passes (6 of 6 items, out folder ``build/signoff/f28_equiv``)::
+
+  PASS  equiv        6 of 6 items passed, 24 s
+
+Run f27
+-------
+
+Every other check of run f27 passed, DRC with the kit's rules (3,120 s) and LVS among them. The record check failed on figures that differ from release 1.4's in ``runs/signoff.csv`` (setup slack 0.815 against 0.378 ns, 736 excepted endpoints against 732, 27 exceptions against 26), which a release renews. Its spares (floorplan check on the placed and final layouts of f27 and the placed layout of f28): 67 groups, 134 inverters and 134 NOR2, 67 of each other function, no multiplexer, 268 ``tielo`` and 67 ``tiehi``, every logic cell within 180.1 um of a spare of each function, the widest tie net 23.9 um. The capture test passes on f27 without delays and with the slow and fast SDF (run record Capture simulation of the routed netlist).
+
+Not run
+-------
+
+Run f28, the candidate layout of release 1.5, has not been through the whole sign-off (bench, gatesim, IR drop, LVS and DRC among it), the final timing, the scan shift, the capture test, the memory test with SDF or the hand-off views. The power of the spares alone was not split out of the core power.
