@@ -243,7 +243,7 @@ All core flops outside the TAP are scan flops on eight chains, the spare flops i
 
 The tester drives ``rx_data[7:0]`` and the other inputs within 10 ns after a rising edge of ``clk``, and strobes ``dac_data[7:0]`` and the other outputs in the last 10 ns before the next one. On the layout of release 1.0 (run s03) shift mode had 19.8 ns of setup slack at the scan outputs and 26.5 ns at the scan inputs at the slow corner, and 0.29 ns of hold at the scan inputs at the fast corner, from the flow's final timing.
 
-The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the candidate layout of release 1.5 (flow run f28, which has not yet been through a whole sign-off) they are:
+The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the candidate layout of release 1.5 (flow run f29, which has not yet been through a whole sign-off) they are:
 
 .. list-table::
    :header-rows: 1

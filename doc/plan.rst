@@ -607,7 +607,7 @@ Group
 
 An AOI21 with ``A2`` on the tie-high net is a NOR2 and with ``B1`` tied low a NAND2, and an OAI21 with ``B1`` high is a NOR2 and with ``A2`` low a NAND2. The largest small fix, G2, placed 3 inverters, 6 NAND2, 17 NOR2, 11 AND2, 2 OR2, 3 AOI21 and a flop in the discipline loop. With OAI21 spares standing in for NOR2 and a NAND2 and an inverter for one AND2, it takes the spares of several groups round the discipline loop. Every other small fix fits in those of one to three groups, with an inverter made from a NAND2 or NOR2 where the inverters run out.
 
-A group has 14 logic cells and 5 tie cells. The 25 inputs that are tied low take four ``sg13g2_tielo``, and the flop's ``RESET_B`` takes one ``sg13g2_tiehi``. The cells are packed into three rows, 21.60 um wide and 11.34 um high. The candidate layout of release 1.5 (flow run f28) holds 67 groups with 938 spare logic cells, which is 2.73% of the 34,421 logic cells, and 335 tie cells. The groups take 16,168 um2 of cell area. Utilization of what the notch, macros and halos leave is 52.8% with the spares, from detailed placement, and about 51.6% without them, since the groups take 1.2 points of the 1,310,575 um2 that global placement has free.
+A group has 14 logic cells and 5 tie cells. The 25 inputs that are tied low take four ``sg13g2_tielo``, and the flop's ``RESET_B`` takes one ``sg13g2_tiehi``. The cells are packed into three rows, 21.60 um wide and 11.34 um high. The candidate layout of release 1.5 (flow run f29) holds 67 groups with 938 spare logic cells, which is 2.73% of the 34,421 logic cells, and 335 tie cells. The groups take 16,168 um2 of cell area. Utilization of what the notch, macros and halos leave is 52.8% with the spares, from detailed placement, and about 51.6% without them, since the groups take 1.2 points of the 1,310,575 um2 that global placement has free.
 
 Placement
 ~~~~~~~~~
@@ -616,7 +616,7 @@ Placement
 
 A cell within a distance R of a group's center lies within R + e of each of the group's spares, where e is the group's half extent: 10.80 um + 5.67 um = 16.47 um from its center to its farthest corner. Detailed placement then moves the cell by up to d. On a square grid of pitch p, the farthest point lies p/2 + p/2 = p from a grid point, so p + e + d must stay below 200 um. The flow takes R = 178 um (``SPARE_COVER_UM``), which leaves 5.5 um for d. It places the groups on a square grid turned by 45 degrees, with lines of groups 178 um apart, groups 356 um apart along a line and every other line shifted by 178 um. Each group then reaches a square of 2 x 178 x 178 um2 turned by 45 degrees, so the grid needs half as many groups as an upright one of pitch 178 um. The flow tries eight origins of the grid and keeps the one that needs the fewest groups. A first layout with R = 172 um (run f25) gave 78 groups and a largest distance of 170.9 um, so the cells that decide the reach lie near the lattice's own limit and detailed placement's moves did not add to it.
 
-A lattice point over a macro or the notch moves to the nearest place where the group fits. Where that leaves a cell out of reach, a group is added among the cells that are out of reach. Groups are denser where logic is denser: a group that serves more than twice the mean number of logic cells gets a second group beside it (``SPARE_DENSE``). On the layouts of runs f26 and f27, which place the same 67 groups, every logic cell lies within 180.1 um of a spare of each function (floorplan check, placed and final).
+A lattice point over a macro or the notch moves to the nearest place where the group fits. Where that leaves a cell out of reach, a group is added among the cells that are out of reach. Groups are denser where logic is denser: a group that serves more than twice the mean number of logic cells gets a second group beside it (``SPARE_DENSE``). On the layouts of runs f26, f27 and f29 every logic cell lies within 180.1 um (179.4 um in f29) of a spare of each function (floorplan check, placed and final).
 
 Ties, outputs and flops
 ~~~~~~~~~~~~~~~~~~~~~~~

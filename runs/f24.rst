@@ -1,4 +1,4 @@
-Runs f24 to f28: spare cells and the gates' test enable
+Runs f24 to f29: spare cells and the gates' test enable
 =======================================================
 
 These runs build the RTL of review row J1 (every clock gate's test enable on ``scan_en`` alone, commit da8f84e) through the flow with the spare cell groups of ``flow/spares.tcl``, as a new implementation on release 1.0's die, pad ring, floorplan, macros and grid. Each run is ``make finish`` in the working checkout, f24 as variant ``base`` and the others as variants of their own name. Runs f24 and f27 then went through the chip GDS and the whole sign-off (``signoff run``, out folders ``build/signoff/f24`` and ``f27``). Run f28 went through sign-off's equivalence, its timing, power, routing and frozen checks (``--only``, out folders ``build/signoff/f28_equiv`` and ``f28_timing``) and the floorplan check. Its goals check could not run in that selection, because the bench's figures come from the bench check. None of them is a release.
@@ -68,7 +68,17 @@ Run f27
 
 Every other check of run f27 passed, DRC with the kit's rules (3,120 s) and LVS among them. The record check failed on figures that differ from release 1.4's in ``runs/signoff.csv`` (setup slack 0.815 against 0.378 ns, 736 excepted endpoints against 732, 27 exceptions against 26), which a release renews. Its spares (floorplan check on the placed and final layouts of f27 and the placed layout of f28): 67 groups, 134 inverters and 134 NOR2, 67 of each other function, no multiplexer, 268 ``tielo`` and 67 ``tiehi``, every logic cell within 180.1 um of a spare of each function, the widest tie net 23.9 um. The capture test passes on f27 without delays and with the slow and fast SDF (run record Capture simulation of the routed netlist).
 
+Run f29
+-------
+
+CI's check of the placed layout (``make check-placed``, in a clean clone of commit eb801ae) failed on run f28's flow: group 49 stood in the row under the notch's edge, whose ``VSS`` rail has no strap before routing, so nine of its cells had their supplies cut off::
+
+  [WARNING PSM-9098] Cut off from the main part of net VSS: 1 part(s) with 9 cell and 0 block pins.
+  check_placed: FAIL  VSS grid shapes all connected
+
+Groups now keep a row away from every placement blockage. Run f29 places 67 groups again, passes the check of the placed layout and the floorplan check (every logic cell within 179.4 um of a spare of each function), has the chains of run f28 (641 flops in seven chains and 640 in chain 6, one lockup latch, 6 to 12 spare flops a chain) and 52.8% utilization, and its hold repair after routing leaves +0.506 ns setup and +0.100 ns hold. Sign-off's equiv passes on it (out folder ``build/signoff/f29_equiv``).
+
 Not run
 -------
 
-Run f28, the candidate layout of release 1.5, has not been through the whole sign-off (bench, gatesim, IR drop, LVS and DRC among it), the final timing, the scan shift, the capture test, the memory test with SDF or the hand-off views. The power of the spares alone was not split out of the core power.
+Run f29, the candidate layout of release 1.5, has not been through the whole sign-off (bench, gatesim, IR drop, LVS and DRC among it), the final timing, the scan shift, the capture test, the memory test with SDF or the hand-off views. The power of the spares alone was not split out of the core power.

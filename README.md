@@ -15,7 +15,7 @@ A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels eac
 | 1.2 | d5a8463 | Four RTL faults fixed (design review rows G1 to G4: the LMS step at large `MU_SHIFT`, the discipline loop winding up while the channels are stopped, the usable `DELAY` range, adaptation on samples held at `RX_RESET`), made by ECO on 1.1's routed layout ([run e03](runs/e03.rst)); every cell without a load removed and checked; the bench holds writes during a run to the interface's timing ([bench_write_timing](runs/bench_write_timing.rst)); records of s07 and s08 ([record](runs/release_1.2.rst)) |
 | 1.3 | 5a810bd | Three RTL faults fixed (design review rows H1 to H3: a message word mixed from two reads, channel fields coming into force in different samples, the reference epoch kept across a change of `REF_CH`), the canceller's held samples at `RX_RESET` and the `spi_sclk` synchronizer's window given in the interface, made by ECO on 1.2's routed layout rebuilt from its commit ([run e04](runs/e04.rst)); the bench tests of the faults ([bench_1.2_faults](runs/bench_1.2_faults.rst)); records of s09 and s10 ([record](runs/release_1.3.rst)) |
 | 1.4 | cdfbc99 | The low-power version: 66 clock gates more at the roots of register groups (configuration registers, SPI and read pipeline, receive FIFO entries, discipline loop and its multiplier, memory test and collars, the remaining channel counters), memory enables high only in cycles that read or write, and the ramp table read again only when a channel's index changes; a new implementation from the RTL with release 1.0's die, pad ring, floorplan, macro placement and power grid, chosen over an ECO on 1.3's layout by trials before routing ([runs t01 and t02](runs/t01.rst)); core power at the workload 39.82 to 22.17 mW; design review row I1 in the interface; functional and memory-test pins as in 1.3, while scan capture opens every gate, where 1.3's 53 gates followed their enables; runs s15, s16 ([record](runs/release_1.4.rst)) |
-| 1.5 | not released | Design review row J1 fixed: every clock gate's test enable is `scan_en` alone, so each gate follows its own enable in capture; groups of spare cells for changes in metal alone ([plan](doc/plan.rst), sections Spare cells and Metal-only changes); a test that catches mutant 25 (channel increments written during a run while the loop corrects); functional and memory-test pins as in 1.4; a new implementation from the RTL, as 1.4; in progress: the candidate layout (flow run f28) has not yet been through a whole sign-off, see Open items |
+| 1.5 | not released | Design review row J1 fixed: every clock gate's test enable is `scan_en` alone, so each gate follows its own enable in capture; groups of spare cells for changes in metal alone ([plan](doc/plan.rst), sections Spare cells and Metal-only changes); a test that catches mutant 25 (channel increments written during a run while the loop corrects); functional and memory-test pins as in 1.4; a new implementation from the RTL, as 1.4; in progress: the candidate layout (flow run f29) has not yet been through a whole sign-off, see Open items |
 
 Releases 1.1 to 1.3 were each the layout of the release before with its change made by ECO. Releases 1.4 and 1.5 are new implementations through the flow from their RTL (`make finish`, variant `base`), so `make signoff` builds each from the RTL and rebuilds only release 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`, held to the sums of 1.0's release build), whose final DEF sign-off's frozen check holds the ports, pins, pin order and outline to. `make base-layout-1.1`, `make base-layout-1.2` and `make base-layout-1.3` rebuild the earlier ECO releases from their commits, each held to its sums, and the trial of run t02 starts from 1.3's. To rebuild any release, check out its commit in a clone (`git checkout 048056d` for 1.0, `edaf7df` for 1.1, `d5a8463` for 1.2, `5a810bd` for 1.3, `cdfbc99` for 1.4) and run `make signoff` there. Records and documents committed after cdfbc99 change no file that `make signoff` reads. `flow/trial.mk` was changed after it, so that `make trial-eco` takes release 1.3's layout from `make base-layout-1.3`.
 
@@ -90,6 +90,8 @@ The project needs, on the machine: the `signoff` command (the project's sign-off
 RTL is frozen at commit 86db6a6, the RTL of the whole sign-off run s01. Later RTL changes need a reason from a report, a review or a failing test. The die outline that 52% utilization gives is 2523 x 2281 um (5,754,963 um2), with a core box of 1847.04 x 1602.72 um.
 
 ## Open items
+
+Release 1.5 is under way and not released. Its RTL (review row J1), the spare cell groups, the capture test (`make capture-sim`), the test of mutant 25 (second bench `plb_increment_tb`) and the checks of the gates, scan chains, unloaded cells and spares are in place. The candidate layout, flow run f29, passes the check of the placed layout, the floorplan check with its spares and sign-off's equiv, and run f27, whose layout differs only in the end flop of one chain and the place of one spare group, passed every sign-off check but equiv and record ([runs f24 to f29](runs/f24.rst)). Still to do for the release: renew `runs/signoff.csv` from the candidate, run `make signoff` and the release run on a clean checkout, run the memory test, scan shift and capture test with SDF on its routed netlist, build the views, commit `doc/spares.png` (`make spares-picture`) and give the spares' own power. Mutant 25 is caught only by the second bench, which does not count at a release, because the main bench is locked and holds the twelve runs that sign-off allows.
 
 `signoff/pending` is empty: every target of the requirements and the core power goal are met at release 1.4. These were noticed and left:
 
