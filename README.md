@@ -91,7 +91,7 @@ RTL is frozen at commit 86db6a6, the RTL of the whole sign-off run s01. Later RT
 
 ## Open items
 
-Release 1.5 is under way and not released. Its RTL (review row J1), the spare cell groups, the capture test (`make capture-sim`), the test of mutant 25 (second bench `plb_increment_tb`) and the checks of the gates, scan chains, unloaded cells and spares are in place. The candidate layout, flow run f29, passes the check of the placed layout, the floorplan check with its spares and sign-off's equiv, and run f27, whose layout differs only in the end flop of one chain and the place of one spare group, passed every sign-off check but equiv and record ([runs f24 to f29](runs/f24.rst)). Still to do for the release: renew `runs/signoff.csv` from the candidate, run `make signoff` and the release run on a clean checkout, run the memory test, scan shift and capture test with SDF on its routed netlist, build the views, commit `doc/spares.png` (`make spares-picture`) and give the spares' own power. Mutant 25 is caught only by the second bench, which does not count at a release, because the main bench is locked and holds the twelve runs that sign-off allows.
+Release 1.5 is under way and not released. Its RTL (review row J1), the spare cell groups, the capture test (`make capture-sim`), the test of mutant 25 (second bench `plb_increment_tb`) and the checks of the gates, scan chains, unloaded cells and spares are in place. The candidate layout, flow run f29, passes the check of the placed layout, the floorplan check with its spares and sign-off's equiv, and run f27, made by the same flow before the fixes of the chain end and of the group under the notch, passed every sign-off check but equiv and record ([runs f24 to f29](runs/f24.rst)). Still to do for the release: renew `runs/signoff.csv` from the candidate, run `make signoff` and the release run on a clean checkout, run the memory test, scan shift and capture test with SDF on its routed netlist, build the views, commit `doc/spares.png` (`make spares-picture`) and give the spares' own power. Mutant 25 is caught only by the second bench, which does not count at a release, because the main bench is locked and holds the twelve runs that sign-off allows.
 
 `signoff/pending` is empty: every target of the requirements and the core power goal are met at release 1.4. These were noticed and left:
 
