@@ -36,6 +36,8 @@ NAMED = [
     (r"u_core\.u_clocks\.", "rest"),
     (r"(u_core\.u_scan_out_\d+$|scan_buffer_|scan_lockup_)", "rest"),
     (r"(FILLER_|ANTENNA_)", "rest"),
+    # Spare cells and their ties, from release 1.5 on
+    (r"spare_g\d+_", "spares"),
 ]
 
 # Cells of the clock trees, and cells of synthesis and repair that carry no
@@ -310,6 +312,8 @@ def main():
     grand = sum(entry[4] for entry in sums.values())
     clocks = sorted(unit for unit in sums if unit.startswith("clock tree of "))
     order = [unit for unit in UNITS if unit in sums] + clocks + ["pads", "rest"]
+    if "spares" in sums:
+        order.insert(order.index("pads"), "spares")
     missing = [unit for unit in UNITS + ["pads", "rest"] if unit not in sums]
     if missing:
         fail(f"no instance in {', '.join(missing)}")
