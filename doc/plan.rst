@@ -650,7 +650,12 @@ Every spare instance is at the top level, and its name starts with ``spare_``. G
    :width: 420
    :alt: Release 1.5's layout with every spare group marked
 
-   Release 1.5's layout with every spare group marked.
+   Release 1.5's layout with every spare group marked (``make spares-picture`` from the final DEF of flow run f30, which is the layout of run f29 built again from the RTL).
+
+Power
+~~~~~
+
+At the workload, at the typical corner, the spares take 0.140 mW by sign-off's power of every instance summed by unit (``make power-units`` on run f30): 1,273 spare and tie cells, and 28 buffers, inverters and delay cells of the flow's repair whose loads are spares (12 of them delay cells of hold repair, 0.015 mW). Almost all of it, 0.128 mW, is internal power at the clock pins of the 67 shut clock gates. The spare flops behind them take no clock power. The core takes 22.359 mW in run f30, against 22.171 mW in release 1.4, under the goal of at most 31.8 mW.
 
 Metal-only changes
 ------------------

@@ -59,3 +59,4 @@ f26,2026-12-24,84d0d84,route,0.805,,0.098,0,,2960288,,67 groups of 14 (two NOR2)
 f27,2026-12-24,ba3992a,signoff,0.815,,0.079,0,0,2960288,,as f26 with the spare gates' GATE held at 1 for timing: every check passes but equiv (spare flop at chain 6's end) and record; DRC and LVS pass; core 22.428 mW
 f28,2026-12-24,132ad9e,signoff-partial,0.616,,0.091,0,,2960288,,no chain ends on a spare flop: sign-off's equiv, timing, power (core 22.177 mW), routing and frozen checks pass; floorplan check passes with 67 groups; whole sign-off not run
 f29,2026-12-24,b920add,route,0.506,,0.100,0,,2960288,,groups a row away from placement blockages (group 49 had its supplies cut off under the notch edge at placement): check-placed, floorplan check and sign-off's equiv pass; whole sign-off not run
+f30,2026-12-24,6f3252d,signoff-partial,0.647,,0.094,0,,2960288,,layout of f29 built again from the RTL (variant base; same final DEF and netlist): own checks all pass (fill bound +0.407/+0.081 ns); signoff --only bench size timing placement routing power goals --record renewed runs/signoff.csv; core 22.359 mW of which spares 0.140 mW (make power-units)
