@@ -158,6 +158,8 @@ COMPARE_BEFORE_COMMIT ?= 5a810bd
 COMPARE_AFTER ?= $(SIGNOFF_OUT)/plb
 COMPARE_AFTER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 COMPARE_AFTER_COMMIT ?= HEAD
+COMPARE_BEFORE_NAME ?= 1.3
+COMPARE_AFTER_NAME ?= 1.4
 COMPARE_NAME ?= $(notdir $(COMPARE_AFTER))
 COMPARE_WORK = $(PROJECT_DIR)/build/power_compare/$(COMPARE_NAME)
 
@@ -167,7 +169,7 @@ power-compare:
 	SIMULATOR=$(VERIFY_TOOLS_DIR)/sim_rtl.sh SIM_THREADS=$(VERIFY_THREADS) \
 	$(PYTHON) scripts/power_compare.py --before $(COMPARE_BEFORE) --before-netlist $(COMPARE_BEFORE_NETLIST) \
 	  --before-commit $(COMPARE_BEFORE_COMMIT) --after $(COMPARE_AFTER) --after-netlist $(COMPARE_AFTER_NETLIST) \
-	  --after-commit $(COMPARE_AFTER_COMMIT) --lef $(FINAL_LEF_FILES) --work $(COMPARE_WORK) \
+	  --after-commit $(COMPARE_AFTER_COMMIT) --before-name $(COMPARE_BEFORE_NAME) --after-name $(COMPARE_AFTER_NAME) --lef $(FINAL_LEF_FILES) --work $(COMPARE_WORK) \
 	  --output $(PROJECT_DIR)/build/power_compare/$(COMPARE_NAME).md
 
 include flow/views.mk

@@ -98,6 +98,7 @@ def gate_group(name):
     name = re.sub(r"^u_core\.", "", name)
     name = re.sub(r"\.u_gate$", "", name)
     name = re.sub(r"u_channel_\d", "u_channel_*", name)
+    name = re.sub(r"^spare_g\d+_", "spare_g*_", name)
     name = re.sub(r"\.u_[iq]_gate$", ".u_i_gate, u_q_gate", name)
     name = re.sub(r"\.u_gate_(re|im)$", ".u_gate_re, u_gate_im", name)
     return re.sub(r"\[\d+\]", "[*]", name)
@@ -459,7 +460,8 @@ def main():
                  f"{run.figures['power_mw']:.3f} mW")
         sums.append(found)
     clocks = sorted({unit for found in sums for unit in found if unit.startswith("clock tree of ")})
-    order = [unit for unit in power_units.UNITS] + clocks + ["rest", "pads"]
+    spares = ["spares"] if any("spares" in found for found in sums) else []
+    order = [unit for unit in power_units.UNITS] + clocks + spares + ["rest", "pads"]
     rows = [[unit, mw(sums[0].get(unit, 0.0)), mw(sums[1].get(unit, 0.0)),
              signed(sums[1].get(unit, 0.0) - sums[0].get(unit, 0.0))] for unit in order]
     rows.append(["total", mw(sum(sums[0].values())), mw(sum(sums[1].values())),
