@@ -147,22 +147,22 @@ A synchronizer has no setup or hold window, but it decides at which ``clk`` edge
      - A
      - B
    * - slow (1.08 V, 125 C)
-     - 2.861 to 3.164 ns
-     - 1.686 to 1.864 ns
-     - 1.78 ns
-     - -1.23 ns
+     - 2.346 to 2.594 ns
+     - 1.466 to 1.621 ns
+     - 1.45 ns
+     - -0.97 ns
    * - typical (1.20 V, 25 C)
-     - 1.800 to 1.990 ns
-     - 1.046 to 1.157 ns
-     - 1.13 ns
-     - -0.78 ns
+     - 1.473 to 1.629 ns
+     - 0.914 to 1.011 ns
+     - 0.91 ns
+     - -0.61 ns
    * - fast (1.32 V, -40 C)
-     - 1.226 to 1.355 ns
-     - 0.677 to 0.749 ns
-     - 0.80 ns
-     - -0.57 ns
+     - 1.000 to 1.105 ns
+     - 0.593 to 0.656 ns
+     - 0.64 ns
+     - -0.45 ns
 
-The data path is the longer, since it runs through the input pad and its hold buffers, so the whole window lies before the ``clk`` edge. Over all corners, rounded outwards to 0.1 ns, it runs from 1.8 ns to 0.5 ns before the ``clk`` edge, which is the figure that the interface gives. These figures come from the layout of release 1.4 (``make sync-window`` on the new implementation of commit 4614468, whose layout the release build repeats). Releases 1.2 and 1.3 gave 1.7 ns to 0.4 ns.
+The data path is the longer, since it runs through the input pad and its hold buffers, so the whole window lies before the ``clk`` edge. Over all corners, rounded outwards to 0.1 ns, it runs from 1.5 ns to 0.4 ns before the ``clk`` edge. These figures come from the layout of release 1.5 (``make sync-window`` on flow run f30, whose layout the release build of run s17 repeats). Release 1.4 gave 1.8 ns to 0.5 ns, and releases 1.2 and 1.3 1.7 ns to 0.4 ns. The interface gives the window from 1.8 ns to 0.4 ns, which holds for every release from 1.2 to 1.5.
 
 Start-up
 --------

@@ -190,7 +190,7 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises.
      - further words to address + 1, + 2, ...
      - byte 7 carries data bits 7 to 0, then further words from address + 1, ...
 
-A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` that comes at least 1.8 ns after it, both taken at the pins. When the ``spi_sclk`` edge comes from 1.8 ns to 0.5 ns before a ``clk`` edge, that ``clk`` edge can take it too. The window follows from the synchronizer's first flop and the clock's arrival at it at every corner (Pseudolite beacon generator: integration notes, section Port timing). Counting the ``clk`` edge that takes it as the first, the register holds the written value from the fifth edge on, and a channel register from the fourth or fifth (section Channel writes during a run). A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
+A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` that comes at least 1.8 ns after it, both taken at the pins. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before a ``clk`` edge, that ``clk`` edge can take it too. The window follows from the synchronizer's first flop and the clock's arrival at it at every corner (Pseudolite beacon generator: integration notes, section Port timing). Counting the ``clk`` edge that takes it as the first, the register holds the written value from the fifth edge on, and a channel register from the fourth or fifth (section Channel writes during a run). A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
 
 A frame is accepted only if ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. A frame in progress when ``rst_n`` falls is lost, and the port waits for ``spi_cs_n`` to rise before it accepts another.
 
@@ -367,7 +367,7 @@ You can find *n* at the pins. Number the samples on the DAC bus from the first o
    * - Q word of sample *m*
      - *m* + 5
 
-The Q word of sample *m* and the I word of sample *m* + 1 both give *m* + 5. A write is therefore in force from exactly one sample, *m* + 5, when the rising ``spi_sclk`` edge of its last bit comes less than 0.5 ns before the ``clk`` edge that launches the I word of sample *m*, or after it, and at least 1.8 ns before the one that launches the I word of sample *m* + 1. When the ``spi_sclk`` edge comes from 1.8 ns to 0.5 ns before the ``clk`` edge that launches the I word of sample *m*, the write is in force from sample *m* + 4 or *m* + 5. The time from a write to the DAC bus is fixed by this, although the latency of the DAC bus from the start of a run is not part of the interface.
+The Q word of sample *m* and the I word of sample *m* + 1 both give *m* + 5. A write is therefore in force from exactly one sample, *m* + 5, when the rising ``spi_sclk`` edge of its last bit comes less than 0.4 ns before the ``clk`` edge that launches the I word of sample *m*, or after it, and at least 1.8 ns before the one that launches the I word of sample *m* + 1. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before the ``clk`` edge that launches the I word of sample *m*, the write is in force from sample *m* + 4 or *m* + 5. The time from a write to the DAC bus is fixed by this, although the latency of the DAC bus from the start of a run is not part of the interface.
 
 This holds for every field of every channel register. A value in force from sample *n* is used for every quantity of sample *n* and for every step from sample *n* to *n* + 1 in the plan (Pseudolite beacon generator: plan, section Function), and the value before it for every earlier sample and step. The fields then act as follows.
 
