@@ -146,4 +146,4 @@ The plan was read against the requirements, and concrete cases were worked throu
      - A capture cycle of release 1.4 with ``test_mode`` high and ``scan_en`` low. Every clock gate's test enable was ``scan_en`` or ``test_mode``, so all 119 gates were open in capture and every gated register loaded whatever its enable. A fault in logic that only a gate's enable uses (the write decode of a channel register gate stuck at 1 or 0, say) changed no captured bit, so capture tested none of the 119 enables, where release 1.3's 53 gates had followed their enables in capture.
      - low
      - Every gate's test enable is ``scan_en`` alone, so each gate is open in shift and follows its own enable in capture. A trace of every enable's fan-in in release 1.4's final netlist found none from the TAP or a port, so no gate keeps ``test_mode``. Functional and memory-test behaviour at the pins is unchanged (plan, section Clock gating).
-     - The capture test of the routed netlist, ``make capture-sim``: it fails on release 1.4's routed netlist, where 1,943 flops behind shut gates take their D, and passes on release 1.3's and on the candidate layouts of release 1.5 (flow runs f24 and f27), each without delays and with the slow and fast SDF (run record Capture simulation of the routed netlist).
+     - The capture test of the routed netlist, ``make capture-sim``: it fails on release 1.4's routed netlist, where 1,943 flops behind shut gates take their D, and passes on release 1.3's, on the trial layouts of flow runs f24 and f27 and on release 1.5's (run s17's build), each without delays and with the slow and fast SDF (run record Capture simulation of the routed netlist).

@@ -226,7 +226,7 @@ Scan
 
 All core flops outside the TAP are scan flops on eight chains, the spare flops included. Chain *i* runs from ``rx_data[i]`` to ``dac_data[i]`` for *i* from 0 to 7. Hold ``test_mode`` high throughout. It runs the receive domain on ``clk`` and routes every asynchronous reset straight from ``rst_n``, which you hold high. The TAP is not on the chains, and the scan testbench keeps it in Test-Logic-Reset with ``jtag_trst_n`` low and ``jtag_tck`` still.
 
-``scan_en`` opens every clock gate, so all 119 gates are open in shift. No gate is forced open in capture: each follows its own enable, so a capture pulse loads a gated register only where its load condition holds, and your patterns must set those conditions as they set any other logic. Each spare flop is clocked through its group's gate, whose enable is tied low, so it shifts with its chain and holds its bit in capture. Release 1.4 opened every gate in capture as well (``scan_en`` or ``test_mode``), so patterns made for it expect every gated register to load in capture and must be made again for release 1.5.
+``scan_en`` opens every clock gate, so all 186 gates, the logic's 119 and the spare groups' 67, are open in shift. No gate is forced open in capture: each follows its own enable, so a capture pulse loads a gated register only where its load condition holds, and your patterns must set those conditions as they set any other logic. Each spare flop is clocked through its group's gate, whose enable is tied low, so it shifts with its chain and holds its bit in capture. Release 1.4 opened every gate in capture as well (``scan_en`` or ``test_mode``), so patterns made for it expect every gated register to load in capture and must be made again for release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ All core flops outside the TAP are scan flops on eight chains, the spare flops i
 
 The tester drives ``rx_data[7:0]`` and the other inputs within 10 ns after a rising edge of ``clk``, and strobes ``dac_data[7:0]`` and the other outputs in the last 10 ns before the next one. On the layout of release 1.0 (run s03) shift mode had 19.8 ns of setup slack at the scan outputs and 26.5 ns at the scan inputs at the slow corner, and 0.29 ns of hold at the scan inputs at the fast corner, from the flow's final timing.
 
-The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For the candidate layout of release 1.5 (flow run f29, which has not yet been through a whole sign-off) they are:
+The chains are balanced within one flop and ordered by placement, so their lengths and order come with each layout in the stitcher's report (``scan_chains.txt`` of the flow's reports). For release 1.5's layout (run s17, which is the layout of flow runs f29 and f30) they are:
 
 .. list-table::
    :header-rows: 1

@@ -607,7 +607,7 @@ Group
 
 An AOI21 with ``A2`` on the tie-high net is a NOR2 and with ``B1`` tied low a NAND2, and an OAI21 with ``B1`` high is a NOR2 and with ``A2`` low a NAND2. The largest small fix, G2, placed 3 inverters, 6 NAND2, 17 NOR2, 11 AND2, 2 OR2, 3 AOI21 and a flop in the discipline loop. With OAI21 spares standing in for NOR2 and a NAND2 and an inverter for one AND2, it takes the spares of several groups round the discipline loop. Every other small fix fits in those of one to three groups, with an inverter made from a NAND2 or NOR2 where the inverters run out.
 
-A group has 14 logic cells and 5 tie cells. The 25 inputs that are tied low take four ``sg13g2_tielo``, and the flop's ``RESET_B`` takes one ``sg13g2_tiehi``. The cells are packed into three rows, 21.60 um wide and 11.34 um high. The candidate layout of release 1.5 (flow run f29) holds 67 groups with 938 spare logic cells, which is 2.73% of the 34,421 logic cells, and 335 tie cells. The groups take 16,168 um2 of cell area. Utilization of what the notch, macros and halos leave is 52.8% with the spares, from detailed placement, and about 51.6% without them, since the groups take 1.2 points of the 1,310,575 um2 that global placement has free.
+A group has 14 logic cells and 5 tie cells. The 25 inputs that are tied low take four ``sg13g2_tielo``, and the flop's ``RESET_B`` takes one ``sg13g2_tiehi``. The cells are packed into three rows, 21.60 um wide and 11.34 um high. Release 1.5's layout (run s17, the same layout as flow runs f29 and f30) holds 67 groups with 938 spare logic cells, which is 2.74% of its 34,277 logic cells from synthesis (sign-off's count, which leaves the spares out), and 335 tie cells. The groups take 16,168 um2 of cell area. Utilization of what the notch, macros and halos leave is 52.8% with the spares at detailed placement, and about 51.6% without them, since the groups take 1.2 points of the 1,310,575 um2 that global placement has free. Sign-off, which counts the routed layout's cells with the clock tree and hold repair, gives 53.3% with the spares, and 52.0% without them when their cell area is taken out (run f30; release 1.4 gave 52.7%).
 
 Placement
 ~~~~~~~~~
@@ -655,7 +655,7 @@ Every spare instance is at the top level, and its name starts with ``spare_``. G
 Power
 ~~~~~
 
-At the workload, at the typical corner, the spares take 0.140 mW by sign-off's power of every instance summed by unit (``make power-units`` on run f30): 1,273 spare and tie cells, and 28 buffers, inverters and delay cells of the flow's repair whose loads are spares (12 of them delay cells of hold repair, 0.015 mW). Almost all of it, 0.128 mW, is internal power at the clock pins of the 67 shut clock gates. The spare flops behind them take no clock power. The core takes 22.359 mW in run f30, against 22.171 mW in release 1.4, under the goal of at most 31.8 mW.
+At the workload, at the typical corner, the spares take 0.140 mW by sign-off's power of every instance summed by unit (``make power-units`` on run f30): 1,273 spare and tie cells, and 28 buffers, inverters and delay cells of the flow's repair whose loads are spares (12 of them delay cells of hold repair, 0.015 mW). Almost all of it, 0.128 mW, is internal power at the clock pins of the 67 shut clock gates. The spare flops behind them take no clock power. The core clock tree also drives the 67 gates' clock pins, and its share for them is not split out of the tree's power (release 1.5's record compares the tree with release 1.4's). The core takes 22.359 mW in run f30, against 22.171 mW in release 1.4, under the goal of at most 31.8 mW.
 
 Metal-only changes
 ------------------

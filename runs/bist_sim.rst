@@ -57,6 +57,15 @@ The 10,630 cycles are the 10,240 cycles of the 1,024-word memories plus the TAP 
 
 The script was seen to fail on a copy of a log edited to 21,030 cycles and status ``0x00b`` (the fail bit of code memory 1), and on a folder without logs.
 
+Release 1.5
+-----------
+
+The same commands ran in the clean checkout of commit 3ecb0a1 that made run s17, on release 1.5's layout, with the SDF of ``make views-sdf`` there (runs/release_1.5.rst). The zero-delay runs of s17's gatesim check (24 of 24 items passed) and the runs with the slow and fast SDF each took 10,630 cycles to a status of ``0x001``, with every memory's fail bit 0. No timing check was violated from the start line on, and 72 (slow) and 2 (fast) were violated before it, in the first 7 ns::
+
+  bist_slow_1p08V_125C: 0 timing check violations from the start line at 410.0 ns on, 72 before it, in the first 6.7 ns
+  bist_fast_1p32V_m40C: 0 timing check violations from the start line at 410.0 ns on, 2 before it, in the first 5.6 ns
+  PASS: memory test on the final netlist
+
 Not covered
 -----------
 

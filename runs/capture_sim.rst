@@ -59,8 +59,15 @@ Results
      - 5,937 / 2,054 / 2,172
      - 0
      - PASS in all three runs
+   * - Release 1.5 (3ecb0a1, the build of run s17 in its release clone)
+     - 186
+     - 4,041 / 1,086
+     - 166 / 62
+     - 5,996 / 1,993 / 2,172
+     - 0
+     - PASS in all three runs
 
-Counts are those of the slow corner's run and are summed over both states. The run without delays differs by a few flops whose ``D`` is unknown (136 against 132 not predicted on release 1.4).
+Counts are those of the slow corner's run and are summed over both states (on release 1.5 the run without delays checks 1,941 flops behind open gates against 1,993 with delays, and leaves 145 unpredicted against 93). Release 1.5's runs are in its record (runs/release_1.5.rst); its layout is that of flow runs f29 and f30, on which the test also passed in the working checkout. The run without delays differs by a few flops whose ``D`` is unknown (136 against 132 not predicted on release 1.4).
 
 On release 1.4 every gate takes ``scan_en or test_mode`` as its test enable, so all 119 were open in capture whatever their enable said. Each of the 1,943 mismatches is a flop behind a shut gate whose ``D`` differed from its bit (1,009 in the first state and 934 in the second), and no flop behind an open gate or without a gate failed:
 

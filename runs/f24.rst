@@ -81,4 +81,4 @@ Groups now keep a row away from every placement blockage. Run f29 places 67 grou
 Not run
 -------
 
-Run f29, the candidate layout of release 1.5, has not been through the whole sign-off (bench, gatesim, IR drop, LVS and DRC among it), the final timing, the scan shift, the capture test, the memory test with SDF or the hand-off views. The power of the spares alone was not split out of the core power.
+Run f29 itself went through no more than is given above. Its layout, built again from the RTL as run f30 and in the release clone of commit 3ecb0a1, became release 1.5, which went through the whole sign-off, the final timing, the scan shift, the capture test, the memory test with SDF and the hand-off views in runs s17 and s18 (runs/release_1.5.rst). The spares' own power is given there and in the plan, section Spare cells.

@@ -60,3 +60,5 @@ f27,2026-12-24,ba3992a,signoff,0.815,,0.079,0,0,2960288,,as f26 with the spare g
 f28,2026-12-24,132ad9e,signoff-partial,0.616,,0.091,0,,2960288,,no chain ends on a spare flop: sign-off's equiv, timing, power (core 22.177 mW), routing and frozen checks pass; floorplan check passes with 67 groups; whole sign-off not run
 f29,2026-12-24,b920add,route,0.506,,0.100,0,,2960288,,groups a row away from placement blockages (group 49 had its supplies cut off under the notch edge at placement): check-placed, floorplan check and sign-off's equiv pass; whole sign-off not run
 f30,2026-12-24,6f3252d,signoff-partial,0.647,,0.094,0,,2960288,,layout of f29 built again from the RTL (variant base; same final DEF and netlist): own checks all pass (fill bound +0.407/+0.081 ns); signoff --only bench size timing placement routing power goals --record renewed runs/signoff.csv; core 22.359 mW of which spares 0.140 mW (make power-units)
+s17,2026-12-24,3ecb0a1,signoff,0.647,,0.094,0,0,2960288,44101,make signoff on a clean checkout of release 1.5 (new implementation from the RTL with 67 spare groups; release 1.0 rebuilt for the frozen check): own checks all pass; SIGNOFF PASS in all four modes with the kit's extra DRC rules; core 22.359 mW; flow's final timing within 0.002 ns of sign-off
+s18,2026-12-24,3ecb0a1,release,0.647,,0.094,0,0,2960288,44101,signoff run --release on the build of s17: SIGNOFF PASS at the release bars (main bench alone 28/30 and 17/20 mutants); core power goal 22.359 mW of at most 31.8; capture test, memory test and scan shift with slow and fast SDF and views-check pass in the same clone

@@ -120,3 +120,14 @@ Not covered
 * The simulator reports 10 of 39,265 negative timing check pairs in the slow corner's SDF as infeasible to place with their delayed signals; those checks are not judged as drawn, and this was not looked into.
 * 95 of 110,567 wire delays in the SDF are not applied (63 of them unresolved), most of them on the nets to the bond pads, which are not in the netlist.
 * The faults are simulated without delays only.
+
+Release 1.5
+-----------
+
+The own check scan_sim of ``make signoff`` in the clean checkout of commit 3ecb0a1 (run s17) passed on release 1.5's layout without delays and with the slow and fast SDF, with no timing check violated, and failed on its three planted faults. The chains hold 5,127 scan flops, the 67 spare flops among them, with 641 flops in seven chains and 640 in chain 6, and one lockup latch, ``scan_lockup_1_0``, where chain 1 passes from the receive clock tree to the core tree::
+
+  5127 scan flops on 8 chains, the report matches the netlist; 50 flops off the chains, 50 of them in the TAP and its reset synchronizer
+  probe: 5128 elements, each compared 1412 times or more, 0 mismatches, 0 never toggled
+  PROBE PASS: every flop and lockup latch passed its bit
+  [tchk] timing checks (report-only, unit 1ps): 0 violation(s) on 0 instance(s)
+  scan_shift_fast_1p32V_m40C: simulator exit 0, end-to-end pass, probe pass, 26 s
