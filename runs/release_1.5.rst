@@ -401,6 +401,11 @@ The core takes 0.188 mW more than in release 1.4. The spares' unit takes 0.140 m
 
 Corrected core power counts every memory's access edges in the workload simulated on the RTL (release 1.4's record explains why sign-off counts about half of the delay memory's). The memories' accesses are the same in both releases.
 
+Documents corrected after the release commit
+--------------------------------------------
+
+The interface of commit 3ecb0a1 still gave release 1.4's window of the ``spi_sclk`` synchronizer, 1.8 ns to 0.5 ns before a ``clk`` edge. ``make sync-window`` on the same layout (run f30) gives 1.5 ns to 0.4 ns, which ends later, so the interface and the integration notes were corrected after the release (commit a47c395) to 1.8 ns to 0.4 ns, which holds for releases 1.2 to 1.5. No file that ``make signoff`` reads changed.
+
 Not run
 -------
 
