@@ -385,9 +385,9 @@ This holds for every field of every channel register. A value in force from samp
    * - ``SLOTS_LOG2``
      - It gives the pulse state of sample *n* and the slot count's step from *n* to *n* + 1.
    * - ``CARRIER_INC``
-     - θ(*n* + 1) = θ(*n*) + ``CARRIER_INC`` + ``CARRIER_DELTA`` with the new value. θ(*n*) is not changed.
+     - θ(*n* + 1) = θ(*n*) + ``CARRIER_INC`` + ``CARRIER_DELTA`` with the new value. θ(*n*) is not changed. While the discipline loop corrects (``LOOP_CORR`` not 0), ``CARRIER_DELTA`` takes the value of the new increment, (``CARRIER_INC`` · correction) >>> 40, from a sample from *n* to *n* + 300 and keeps the old one until then (plan, section Discipline loop).
    * - ``CODE_INC``
-     - φ(*n* + 1) = φ(*n*) + ``CODE_INC`` + ``CODE_DELTA`` with the new value, so it decides whether the chip advances at *n* + 1.
+     - φ(*n* + 1) = φ(*n*) + ``CODE_INC`` + ``CODE_DELTA`` with the new value, so it decides whether the chip advances at *n* + 1. While the discipline loop corrects, ``CODE_DELTA`` takes the value of the new increment from a sample from *n* to *n* + 300, as ``CARRIER_DELTA`` does.
    * - ``CODE_LEN``, ``SLOT_LEN``, ``SYM_EPOCHS``
      - The length governs its count's step from *n* to *n* + 1, as below.
    * - ``GAIN`` of channel *k*

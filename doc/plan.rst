@@ -192,7 +192,7 @@ In holdover and in acquisition the correction is the integral term alone, corr =
 
 The phase error needs a reference epoch of the run in progress. The reference epoch is valid from the reference channel's first code epoch after ``RUN`` is set until ``RUN`` is cleared, both as the channels take ``RUN`` at a sample boundary. A write that changes ``REF_CH`` makes it not valid from the ``clk`` edge at which the new value takes effect until the new reference channel's first code epoch after that edge, so no pulse is measured against one channel's epoch while another is the reference. A write that leaves ``REF_CH`` as it was, such as one that changes only ``KP_SHIFT``, does not affect it. A pulse whose rising edge finds no valid reference epoch (``RUN`` = 0, a run that has not yet given its first reference epoch, or a new ``REF_CH`` whose channel has not yet given one) updates neither term, so integ and corr keep their values, and ``LOOP_ERR`` keeps the last measured error. It still counts as accepted for the window, the expected second, the local second and the lock state. A stopped run therefore leaves the loop locked and its correction unchanged, and the first pulse after the first epoch of the next run updates the loop as usual.
 
-The correction is a fractional frequency offset in units of 2^-40. Every time it changes, one shared sequential multiplier scales it to each NCO's own increment: ``CARRIER_DELTA`` = (``CARRIER_INC`` · corr) >>> 40 and ``CODE_DELTA`` = (``CODE_INC`` · corr) >>> 40, with the increments unsigned. All eight deltas take effect together, within 400 cycles of the change. A channel on a slower code therefore gets a proportionally smaller correction.
+The correction is a fractional frequency offset in units of 2^-40. Every time it changes, one shared sequential multiplier scales it to each NCO's own increment: ``CARRIER_DELTA`` = (``CARRIER_INC`` · corr) >>> 40 and ``CODE_DELTA`` = (``CODE_INC`` · corr) >>> 40, with the increments unsigned. All eight deltas take effect together, within 400 cycles of the change. A channel on a slower code therefore gets a proportionally smaller correction. A write of ``CARRIER_INC`` or ``CODE_INC`` makes the multiplier scale that NCO's delta again in its next pass over the eight products, and the delta of the new increment is shown at the end of a round. A slot can wait almost a whole round before it is computed and a further round before it is shown, so the new delta is in force within about 540 cycles: the reference model takes it from some sample from *n* to *n* + 300, where *n* is the sample from which the new increment is in force, and leaves the samples between undecided.
 
 ``pps_out`` is high for the first ``PPS_OUT_WIDTH`` cycles of each local second. The local second restarts at each accepted pulse's rising edge and runs on freely by ``SEC_CYCLES`` in holdover. In acquisition ``pps_out`` is low.
 

@@ -104,7 +104,6 @@ RTL is frozen at commit 86db6a6, the RTL of the whole sign-off run s01. Later RT
 - The spares cost 0.140 mW at the workload, nearly all at the clock pins of their 67 shut gates. The core clock tree takes 0.397 mW more than in 1.4, and its share for those gates was not split out.
 - The worst setup path in `func` is the scan input `rx_data[6]` into chain 6's first flop, `u_spi.u_sync.stage1_q[0]`, a first stage of the SPI pins' synchronizer, against its 10 ns bound (+0.647 ns). Its bound with the GDS fill is +0.407 ns, 0.24 ns less. Register paths have more slack. The fill is in no sign-off figure, because sign-off's extraction does not read it.
 - Mutant 25 (`bus_addr[15]` stuck at 1 in the delta multiplier's channel decode) is caught by the second bench's run `increments`, which writes each channel's increments while the loop corrects, but not by the main bench, which is locked and holds the twelve runs that sign-off allows; at a release, where the main bench alone counts, it stays a survivor. `u_spi.address_q` without reset (mutant 105) is caught by no check, since every frame loads it before use and no pin can show its reset value ([mutant25](runs/mutant25.rst)). Three more are caught only by the second bench's checks bound to the macros and clock gates: the code memory enable stuck high, a collar that never reads in its test, and a code-fetch strobe without reset.
-- The model's timing of an increment write during a run with the loop correcting (the delta in force between samples n and n + 300, with the multiplier's rounds taking up to about 540 cycles) is in the model and the second bench, not yet in the plan or the interface.
 - The testbench is held for release 1.4, so row I1 of the design review (`HOP_SEED` before `RUN`, block 0's word reads) is a change of the interface and the model alone, with no bench test. The bench's figures for the `spi_sclk` synchronizer's window are those of releases 1.2 and 1.3 (1.7 ns to 0.4 ns before a `clk` edge); release 1.4's layout gives 1.8 ns to 0.5 ns and release 1.5's 1.5 ns to 0.4 ns, and the interface states 1.8 ns to 0.4 ns, which holds for all of them. The bench's placements give the same samples under each.
 - The main bench's runs take about 42 s of simulator time against 17 s in 1.3, probably because each gated clock is a clock of its own to the simulator. This was not looked into.
 - The new checks of the second bench (`a_reread`, `a_taken`) find the clock gates by instance name and fail a run in which they find none, so they cannot run on a netlist whose cells are written as logic. Gate-level runs of the second bench were not made.
