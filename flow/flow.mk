@@ -153,3 +153,6 @@ include $(FLOW_DIR)/gds.mk
 
 # Functional ECO on the last release's layout
 include $(FLOW_DIR)/eco.mk
+
+# Change in metal alone on the last release's layout
+include $(FLOW_DIR)/metal.mk
