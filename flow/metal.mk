@@ -36,3 +36,48 @@ base-build-1.5:
 	  || { tail -n 20 $(BASE15_DIR)/finish.log; exit 1; }
 	@$(BASE15_CHECK)
 
+# Release 1.6: its RTL synthesized, and its change made on release 1.5's
+# routed layout in metal alone
+METAL_VARIANT = metal
+METAL_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(METAL_VARIANT)
+METAL_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(METAL_VARIANT)
+METAL_LOGS = $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(METAL_VARIANT)
+METAL_TABLE = $(FLOW_DIR)/metal_1.6.map
+METAL_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(METAL_VARIANT) $(FLOW_TOOL_VARS)
+
+.PHONY: metal-synth metal-diff metal-layout metal-finish metal
+
+metal-synth:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(METAL_VARIANT) $(METAL_RESULTS)/1_2_yosys.v
+
+# Registers that the new RTL adds, drops or feeds otherwise, against release
+# 1.5's netlist, held to the change table
+metal-diff: base-layout-1.5 metal-synth
+	mkdir -p $(METAL_REPORTS)
+	$(PYTHON) $(PROJECT_DIR)/scripts/metal_diff.py --base $(BASE15_RESULTS)/1_2_yosys.v \
+	  --new $(METAL_RESULTS)/1_2_yosys.v --table $(METAL_TABLE) --report $(METAL_REPORTS)/metal_diff.txt
+
+# The change on a copy of release 1.5's routed database
+metal-layout: metal-diff
+	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	cp $(BASE15_RESULTS)/5_route.odb $(METAL_RESULTS)/5_0_base.odb
+	echo "source $(FLOW_SDC_FILE)" > $(METAL_RESULTS)/5_0_base.sdc
+	$(METAL_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/metal_change.tcl RUN_LOG_NAME_STEM=5_0_metal \
+	  METAL_CHANGE_TABLE=$(METAL_TABLE) > /dev/null 2>&1 \
+	  || { tail -n 20 $(METAL_LOGS)/5_0_metal.log; exit 1; }
+	grep "^metal_change:" $(METAL_LOGS)/5_0_metal.log
+
+# Final views: the flow's metal fill, report, DEF, netlist and GDS, then the
+# chip's seal ring and fill
+metal-finish: metal-layout
+	$(METAL_FLOW_MAKE) do-finish > $(METAL_LOGS)/6_metal_finish.log 2>&1 \
+	  || { tail -n 20 $(METAL_LOGS)/6_metal_finish.log; exit 1; }
+	$(METAL_FLOW_MAKE) do-gds > $(METAL_LOGS)/6_metal_gds.log 2>&1 \
+	  || { tail -n 20 $(METAL_LOGS)/6_metal_gds.log; exit 1; }
+	rm -f $(METAL_RESULTS)/7_1_seal.gds $(METAL_RESULTS)/7_chip.gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(METAL_VARIANT) chip-gds
+
+metal: metal-finish
+	$(MAKE) --no-print-directory eco-unloaded UNLOADED_ODB=$(METAL_RESULTS)/6_final.odb \
+	  UNLOADED_REPORT=$(METAL_REPORTS)/unloaded_cells.txt
