@@ -1,0 +1,166 @@
+# Pseudolite beacon generator, chip level: views, modes, memories and checks shared by every layout
+
+include = "signoff/plb.limits.toml"
+design = "design.json"
+
+# core power at the workload, 20% below release 1.3's 39.820 mW
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 31.8
+
+# kit views with the pad ring's cells and bond pads
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# pad views by corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/plb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plb_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/plb_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/plb_bist.sdc"]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[timing]
+max_fanout = 8
+
+# output pads drive the board
+[[timing.macro_pin]]
+name = ["u_pad_dac_*/pad", "u_pad_pps_out/pad"]
+reason = "The board loads the DAC bus and the 1PPS output with up to 8 pF, above the pad's Liberty limit of about 2 pF, while its delay tables reach 15 pF (16 mA) and 30 pF (30 mA)."
+
+[[timing.macro_pin]]
+name = ["u_pad_clean_*/pad"]
+reason = "The board loads the cleaned bus with up to 8 pF, above the pad's Liberty limit of about 2 pF, while its delay tables reach 15 pF (16 mA) and 30 pF (30 mA)."
+
+[[timing.macro_pin]]
+name = ["u_pad_jtag_tdo/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "The board loads the host outputs with up to 8 pF, above the pad's Liberty limit of about 2 pF, while its delay tables reach 15 pF (16 mA) and 30 pF (30 mA)."
+
+# crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi", "pps_in"]
+modes = ["func", "bist"]
+reason = "The SPI pins and the 1PPS input come from the board with no relation to clk, each through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_if.write_gray_q"]
+reason = "The FIFO write pointer is Gray coded, so one bit changes a step, and it enters the core through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_if.entry_i_q", "u_core.u_rx_if.entry_q_q"]
+reason = "The core reads a FIFO word only once the synchronized write pointer shows it written, and the word is held until the pointer wraps."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.start_q"]
+reason = "The BIST start is a level from the TAP that enters the core through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_bist.done_q"]
+reason = "The BIST done flag is a level that enters the TAP clock domain through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_bist.fail_q"]
+reason = "The fail levels settle before done rises and are taken into the TAP only while the synchronized done is high."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "The chip reset asserts asynchronously and is released through two-stage synchronizers in the clk, rx_clk and jtag_tck domains."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.rx_reset_q"]
+modes = ["func", "bist"]
+reason = "The receive reset bit asserts the receive domain reset asynchronously, and its release passes the receive domain reset synchronizer."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "In test mode the synchronizers are bypassed and the tester drives rst_n directly, changing it only while jtag_tck is stopped."
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "The TAP reset is released with TMS high, so the TAP stays in Test-Logic-Reset whatever TCK edge the release meets, and BIST control and done stay cleared."
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "Scan flops, chain wiring and lockup latches are added after synthesis and are idle with scan_en low. The spare cell groups (spare_*) are added at placement for later metal-only changes: their inputs are tied, their outputs are open, and their flops sit on the chains behind a clock gate whose enable is tied low, so they take no clock with scan_en low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches hold a chain's bit for half a cycle where it passes from the receive clock tree to the core tree in shift."
+
+# bench runs with checks bound to the memory macros and clock gates, and the power checks
+[[extra_bench]]
+top = "plb_tb"
+files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_tb.sv", "tb/plb_macro_checks.sv",
+         "tb/plb_power_checks.sv"]
+plusargs = ["+test=bist", "+test=channels", "+test=workload"]
+
+# channel increments written during a run under a nonzero loop correction
+[[extra_bench]]
+top = "plb_increment_tb"
+files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_increment_tb.sv"]
+plusargs = ["+test=increments"]
+
+# activity from the sustained workload, over its steady part
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

@@ -1,0 +1,22 @@
+# Pseudolite beacon generator, chip level: release 1.6, a change in metal alone
+
+include = "signoff/plb_design.toml"
+name = "plb-metal"
+
+# Release 1.5's routed layout with 1.6's change made through its spare cells
+# (make metal), and 1.6's RTL synthesized, so that equivalence proves the
+# changed netlist against it
+[vars]
+variant = "metal"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/plb_chip/$variant/1_2_yosys.v"
+def = "build/flow/results/ihp-sg13g2/plb_chip/$variant/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/plb_chip/$variant/7_chip.gds"
+
+# cells, fill cells, ports, pins and outline held to release 1.5's final
+# layout, rebuilt from its commit, so that only metal changed
+[frozen]
+start = "build/base_1.5/tree/build/flow/results/ihp-sg13g2/plb_chip/base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "Release 1.6 is made in metal alone on release 1.5's layout: no cell may be added, removed, moved or resized, fill cells included."
