@@ -21,7 +21,8 @@ help:
 	@echo "make place         synthesis, floorplan and placement"
 	@echo "make finish        synthesis to the routed layout, ending with the check that every cell drives a load"
 	@echo "make eco           releases 1.0, 1.1 and 1.2 rebuilt from their commits, and the change of 1.3 made by ECO on 1.2"
-	@echo "make signoff       release 1.4 from a clean checkout to GDS, and the whole sign-off"
+	@echo "make metal         release 1.6: release 1.5 rebuilt from its commit, and 1.6's change made in metal alone"
+	@echo "make signoff       release 1.6 from a clean checkout to GDS, and the whole sign-off"
 
 # Reference model and its vectors
 model-check:
@@ -175,9 +176,10 @@ power-compare:
 include flow/views.mk
 include flow/trial.mk
 
-# Small picture of the final layout for the README
+# Small picture of the final layout for the README, with the spares that a
+# change took into use marked
 layout-picture: $(FLOW_RESULTS)/6_final.def
-	DEF_FILE=$< IMAGE_FILE=$(PROJECT_DIR)/doc/layout.png IMAGE_HEIGHT=640 \
+	DEF_FILE=$< IMAGE_FILE=$(PROJECT_DIR)/doc/layout.png IMAGE_HEIGHT=640 MARK_USED_SPARES=1 \
 	LEF_FILES="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(FLOW_DIR)/picture.tcl
 
@@ -249,21 +251,23 @@ own-checks:
 	done; \
 	echo "own checks failed:$${failed:- none}"
 
-# The whole sign-off, from a clean checkout
-# The own checks run first, so that their rows stand in signoff/pending when
+# The whole sign-off of release 1.6, from a clean checkout
+# Releases 1.0 and 1.5 are rebuilt from their commits, each held to its sums:
+# 1.0 gives the ports, pins and outline that the base configuration holds, and
+# 1.5 the routed layout that 1.6 changes in metal alone. The own checks run
+# on 1.6's layout first, so that their rows stand in signoff/pending when
 # sign-off reads it. The flow's final timing is then set against sign-off's.
-# Release 1.4 is implemented anew from its RTL (variant base). Sign-off's
-# frozen check holds its ports, pins and outline to release 1.0's layout, so
-# that release alone is rebuilt from its commit.
-RELEASE = FLOW_VARIANT=base
+RELEASE = FLOW_VARIANT=metal
+RELEASE_CONFIG = signoff/plb_metal.toml
+RELEASE_OUT = $(SIGNOFF_OUT)/plb_metal
 
 signoff: model-check
-	$(MAKE) $(RELEASE) finish
 	$(MAKE) base-layout
-	$(MAKE) $(RELEASE) chip-gds
+	$(MAKE) base-layout-1.5
+	$(MAKE) metal
 	$(MAKE) $(RELEASE) own-checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/plb; status=$$?; \
-	$(MAKE) $(RELEASE) final-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/plb/report.json || status=1; \
+	signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out $(RELEASE_OUT); status=$$?; \
+	$(MAKE) $(RELEASE) final-timing SIGNOFF_REPORT=$(RELEASE_OUT)/report.json || status=1; \
 	exit $$status
 
 clean:

@@ -35,6 +35,45 @@ if {$mark_spares} {
   puts "picture: [array size group_box] spare groups of [llength $spare_cells] cells marked"
 }
 
+# Mark the spares that a change took into use on request
+# A spare is in use once any of its inputs but the clock and scan pins has left
+# its group's tie nets. Each gets a box 60 um wider than the cell on every
+# side, so that it shows at the size of the whole die, and a highlight of its
+# own colour.
+set mark_used [expr {[info exists ::env(MARK_USED_SPARES)] && $::env(MARK_USED_SPARES)}]
+set used_cells {}
+if {$mark_used} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 60]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SCD SCE}
+          || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT" && [regexp {^sg13g2_tie(lo|hi)$} [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} {
+        lappend used_cells [$inst getName]
+        set box [$inst getBBox]
+        set region [odb::dbRegion_create $block used_[$inst getName]]
+        odb::dbBox_create $region [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+        break
+      }
+    }
+  }
+  puts "picture: [llength $used_cells] spares in use marked ([join $used_cells {, }])"
+}
+
 # Draw cells, macros, pads and blockages without wires or straps
 proc draw_layout {} {
   gui::set_display_controls "*" visible false
@@ -42,11 +81,14 @@ proc draw_layout {} {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  if {$::mark_spares} {
+  if {$::mark_spares || $::mark_used} {
     gui::set_display_controls "Misc/Regions" visible true
-    foreach name $::spare_cells {
-      gui::highlight_inst $name 1
-    }
+  }
+  foreach name $::spare_cells {
+    gui::highlight_inst $name 1
+  }
+  foreach name $::used_cells {
+    gui::highlight_inst $name 3
   }
   gui::fit
   set die [[ord::get_db_block] getDieArea]
