@@ -81,3 +81,40 @@ metal-finish: metal-layout
 metal: metal-finish
 	$(MAKE) --no-print-directory eco-unloaded UNLOADED_ODB=$(METAL_RESULTS)/6_final.odb \
 	  UNLOADED_REPORT=$(METAL_REPORTS)/unloaded_cells.txt
+
+# Timing through every moved pin before and after the change, setup at the
+# slow corner and hold at the fast one, in operation
+METAL_PATHS_DIR = $(METAL_REPORTS)/paths
+METAL_PATHS_CORNERS = slow fast
+
+.PHONY: metal-paths metal-paths-layout
+
+define metal_paths_corner
+CORNER_LIBS="$(FINAL_LIBS_$(1))" ODB_FILE=$(PATHS_RESULTS)/6_final.odb \
+	  SPEF_FILE=$(METAL_PATHS_DIR)/$(PATHS_NAME)/final_timing/$(1).spef MODE_SDC=$(PROJECT_DIR)/constraints/plb_func.sdc \
+	  CHANGES_FILE=$(METAL_REPORTS)/metal_changes.txt PATHS_FILE=$(METAL_PATHS_DIR)/$(PATHS_NAME)_$(1).tsv \
+	  $(PNR_CMD_SMALL) $(PROJECT_DIR)/scripts/metal_paths.tcl > $(METAL_PATHS_DIR)/$(PATHS_NAME)_$(1).log 2>&1 \
+	  || { tail -n 20 $(METAL_PATHS_DIR)/$(PATHS_NAME)_$(1).log; exit 1; }
+
+endef
+
+metal-paths-layout:
+	$(MAKE) --no-print-directory FLOW_RESULTS=$(PATHS_RESULTS) FLOW_REPORTS=$(METAL_PATHS_DIR)/$(PATHS_NAME) \
+	  $(addprefix $(METAL_PATHS_DIR)/$(PATHS_NAME)/final_timing/,$(addsuffix .spef,$(METAL_PATHS_CORNERS)))
+	$(foreach corner,$(METAL_PATHS_CORNERS),$(call metal_paths_corner,$(corner)))
+
+metal-paths:
+	mkdir -p $(METAL_PATHS_DIR)
+	$(MAKE) --no-print-directory metal-paths-layout PATHS_RESULTS=$(BASE15_RESULTS) PATHS_NAME=before
+	$(MAKE) --no-print-directory metal-paths-layout PATHS_RESULTS=$(METAL_RESULTS) PATHS_NAME=after
+	@printf 'pin\tsetup before\tsetup after\thold before\thold after\n' > $(METAL_PATHS_DIR)/table.tsv
+	@paste $(METAL_PATHS_DIR)/before_slow.tsv $(METAL_PATHS_DIR)/after_slow.tsv $(METAL_PATHS_DIR)/before_fast.tsv \
+	  $(METAL_PATHS_DIR)/after_fast.tsv | awk -F '\t' -v OFS='\t' '{ print $$1, $$2, $$5, $$9, $$12 }' >> $(METAL_PATHS_DIR)/table.tsv
+	column -t -s '	' $(METAL_PATHS_DIR)/table.tsv
+
+# Wire of the nets that the change routed again, by layer, before and after
+.PHONY: metal-wires
+
+metal-wires:
+	$(PYTHON) $(PROJECT_DIR)/scripts/metal_wires.py $(BASE15_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def \
+	  --output $(METAL_REPORTS)/metal_wires.tsv
