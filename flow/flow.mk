@@ -98,10 +98,14 @@ picture: $(FLOW_RESULTS)/3_place.odb
 
 # Floorplan targets held against the placed layout
 # The check runs in the flow's own environment, so it reads the settings as
-# the flow used them.
+# the flow used them. After a change in metal alone SPARE_FREE_COUNTS gives
+# the free spares of each function, in the form of SPARE_COUNTS, which stands
+# in for it while it is empty.
+SPARE_FREE_COUNTS ?=
+
 check-floorplan:
-	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan
+	$(FLOW_MAKE) run NUM_CORES=4 RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan SPARE_FREE_COUNTS="$(SPARE_FREE_COUNTS)"
 
 # Final timing of every mode at every corner
 # The routed layout is extracted as sign-off extracts it, capacitance is scaled

@@ -484,9 +484,59 @@ foreach function $spare_functions {
     "$spare_count($function) spare $function ([dict get $spare_masters $function]), $count wanted"
 }
 
-# Measure the reach of each function's spares from every logic cell
+# Sort the spares into free and in use by their connections
+source [file join [file dirname [info script]] .. flow eco_spares.tcl]
+foreach function $spare_functions {
+  set free_count($function) 0
+}
+set used {}
+set free_spares {}
+foreach spare $spares {
+  lassign $spare inst group function
+  if {$function eq "tielo" || $function eq "tiehi"} {
+    continue
+  }
+  lassign [plb_spare_use::state $inst] state reasons
+  if {$state eq "free"} {
+    incr free_count($function)
+    lappend free_spares $spare
+  } else {
+    lappend used "[$inst getName] ([join $reasons {; }])"
+  }
+}
+foreach item $used {
+  puts "check_floorplan: spare in use $item"
+}
+
+# Count the free spares of each function against SPARE_FREE_COUNTS
+# Before any change every spare is free, so SPARE_COUNTS stands in for it.
+set free_counts [expr {[info exists ::env(SPARE_FREE_COUNTS)] ? [string trim $::env(SPARE_FREE_COUNTS)] : ""}]
+set free_source SPARE_FREE_COUNTS
+if {$free_counts eq ""} {
+  set free_counts $spare_counts
+  set free_source "SPARE_COUNTS, as SPARE_FREE_COUNTS is not set"
+}
+puts "check_floorplan: [llength $free_spares] spares free and [llength $used] in use, free counts wanted from $free_source"
+set free_wanted [dict create]
+set unknown {}
+foreach item $free_counts {
+  if {[regexp {^(\w+)=(\d+)$} $item -> function count] && [lsearch -exact $spare_functions $function] >= 0} {
+    dict set free_wanted $function $count
+  } else {
+    lappend unknown $item
+  }
+}
+verdict [expr {[llength $unknown] == 0}] "free count items outside the naming list: $unknown"
+foreach function $spare_functions {
+  set count [expr {$free_counts eq "" ? "no count" : [dict exists $free_wanted $function] ? [dict get $free_wanted $function] : 0}]
+  verdict [expr {$free_count($function) eq $count}] "$free_count($function) free spare $function, $count wanted"
+}
+
+# Measure the reach of each function's free spares from every logic cell
 # Spares are sorted into square buckets as wide as the reach, so that the
-# search for the nearest one looks at a few buckets around the cell's own.
+# search for the nearest one looks at a few buckets around the cell's own. A
+# function with spares in use is measured and reported but not held to the
+# reach, since a change takes the nearest spare and leaves a hole behind.
 set reach [expr {[info exists ::env(SPARE_REACH_UM)] ? $::env(SPARE_REACH_UM) : ""}]
 verdict [string is double -strict $reach] "spare reach given: SPARE_REACH_UM '$reach'"
 if {[string is double -strict $reach]} {
@@ -494,7 +544,7 @@ if {[string is double -strict $reach]} {
   set bucket [ord::microns_to_dbu $reach]
   set die_box [$block getDieArea]
   set max_ring [expr {max([$die_box dx], [$die_box dy]) / $bucket + 1}]
-  foreach spare $spares {
+  foreach spare $free_spares {
     lassign $spare inst group function
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -553,7 +603,7 @@ if {[string is double -strict $reach]} {
     set worst -1
     set worst_cell ""
     set beyond 0
-    if {$spare_count($function) > 0} {
+    if {$free_count($function) > 0} {
       foreach {x y name} $logic {
         set distance [spare_distance $function $x $y]
         if {$distance > $bucket} {
@@ -565,7 +615,13 @@ if {[string is double -strict $reach]} {
         }
       }
     }
-    if {$worst < 0} {
+    set taken [expr {$spare_count($function) - $free_count($function)}]
+    if {$taken > 0 && $worst < 0} {
+      puts "check_floorplan: note  spare $function all in use, none free to reach a logic cell"
+    } elseif {$taken > 0} {
+      puts "check_floorplan: note  spare $function with $taken in use, the free ones at most [format %.1f [um $worst]] um\
+        from a logic cell (at $worst_cell), $beyond cells beyond $reach um, not held to the reach"
+    } elseif {$worst < 0} {
       verdict 0 "no spare $function to reach [expr {[llength $logic] / 3}] logic cells"
     } else {
       verdict [expr {$beyond == 0}] "spare $function at most [format %.1f [um $worst]] um from a logic cell\
@@ -611,50 +667,47 @@ verdict [expr {[llength $spare_outside] == 0}] "[llength $spare_outside] spares 
   [lrange $spare_outside 0 2]"
 verdict [expr {[llength $spare_loose] == 0}] "[llength $spare_loose] spares not fixed [lrange $spare_loose 0 2]"
 
-# Check that every spare input is tied within its group and every output open
-# The scan pins and clock of flops and gates, a flop's Q on its chain and a
-# gate's GCLK to its group's flops are connected.
-set untied {}
-set driving {}
+# Check that every spare input is driven, and tied only within its group
+# A free spare is tied by its own group alone. An input that a change took
+# must have one driver, and a tie cell of another group is never one, so that
+# no tie net leaves its group.
+set undriven {}
+set foreign {}
 foreach spare $spares {
   lassign $spare inst group function
   if {$function eq "tielo" || $function eq "tiehi"} {
     continue
   }
-  set name [$inst getName]
   foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} {
+      continue
+    }
     set pin [[$iterm getMTerm] getName]
-    set net [$iterm getNet]
-    if {[$iterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      if {($function eq "flop" && $pin eq "Q") || ($function eq "gate" && $pin eq "GCLK") || $net eq "NULL"} {
-        continue
-      }
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        lappend driving $name/$pin
-      }
-      continue
-    }
     if {[lsearch -exact {flop gate} $function] >= 0 && [lsearch -exact {SCE SCD CLK} $pin] >= 0} {
       continue
     }
-    set tie ""
+    set net [$iterm getNet]
+    set drivers {}
     if {$net ne "NULL"} {
       foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
-          lappend tie [[$other getInst] getName]
+          lappend drivers [[$other getInst] getName]
         }
       }
+      foreach bterm [$net getBTerms] {
+        lappend drivers [$bterm getName]
+      }
     }
-    if {[llength $tie] != 1 || ![regexp "^spare_g${group}_tie(lo|hi)\\d+\$" $tie]} {
-      lappend untied "$name/$pin ([expr {$tie eq {} ? {no driver} : $tie}])"
+    if {[llength $drivers] != 1} {
+      lappend undriven "[$inst getName]/$pin ([llength $drivers] drivers)"
+    } elseif {[regexp {^spare_g(\d\d)_tie} [lindex $drivers 0] -> tie_group] && $tie_group ne $group} {
+      lappend foreign "[$inst getName]/$pin ([lindex $drivers 0])"
     }
   }
 }
-verdict [expr {[llength $untied] == 0}] "[llength $untied] spare inputs not tied by their own group [lrange $untied 0 2]"
-verdict [expr {[llength $driving] == 0}] "[llength $driving] spare outputs not open [lrange $driving 0 2]"
+verdict [expr {[llength $undriven] == 0}] "[llength $undriven] spare inputs without exactly one driver\
+  [lrange $undriven 0 2]"
+verdict [expr {[llength $foreign] == 0}] "[llength $foreign] spare inputs tied by another group [lrange $foreign 0 2]"
 
 # Check the span and load of every tie net of the spares
 set max_tie_span 50.0
