@@ -286,9 +286,54 @@ def read_report(path):
     return totals, summary, order
 
 
+def lockup_places(elements):
+    """Each lockup with the count of flops ahead of it."""
+    places, ahead = [], 0
+    for kind, name in elements:
+        if kind == "flop":
+            ahead += 1
+        else:
+            places.append((ahead, name))
+    return places
+
+
+def compare_reference(checker, traced, path):
+    """Hold the traced chains to an earlier layout's report: chains, flop order, lengths and lockup places."""
+    totals, _, order = read_report(path)
+    print(f"Comparing the netlist's chains with the reference {path}")
+    if totals.get("chains") != len(order):
+        checker.fail(f"reference lists {totals.get('chains')} chains but orders {len(order)}")
+    for index in sorted(set(order) | set(traced)):
+        if index not in order:
+            checker.fail(f"chain {index}: traced, but not in the reference")
+            continue
+        if index not in traced:
+            checker.fail(f"chain {index}: in the reference, but not traced")
+            continue
+        reference = [(kind, name) for kind, name, _ in order[index]]
+        found = traced[index]
+        reference_flops = [name for kind, name in reference if kind == "flop"]
+        found_flops = [name for kind, name in found if kind == "flop"]
+        if len(found_flops) != len(reference_flops):
+            checker.fail(f"chain {index}: {len(found_flops)} flops, {len(reference_flops)} in the reference",
+                         "reference length")
+        for position, (first, second) in enumerate(zip(found_flops, reference_flops)):
+            if first != second:
+                checker.fail(f"chain {index}: flop {position} is {first}, {second} in the reference", "reference order")
+                break
+        if lockup_places(found) != lockup_places(reference):
+            checker.fail(f"chain {index}: lockups after flops {lockup_places(found)}, "
+                         f"{lockup_places(reference)} in the reference", "reference lockups")
+        elif found == reference:
+            count = len(lockup_places(found))
+            print(f"  chain {index}: {len(found_flops)} flops and {count} lockup{'' if count == 1 else 's'} "
+                  f"as in the reference")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a stitched netlist and its chain report to the scan targets.")
-    parser.add_argument("--report", required=True, help="chain report of the stitching step")
+    parser.add_argument("--report", help="chain report of the stitching step (default: the reference)")
+    parser.add_argument("--reference", help="chain report of an earlier layout, whose chains must stay as they are")
     parser.add_argument("--def", dest="def_file", help="placed DEF")
     parser.add_argument("--verilog", help="flat gate-level netlist, in place of the DEF")
     parser.add_argument("--lef", action="append", help="LEF files for pin directions (default: the kit's)")
@@ -300,7 +345,8 @@ def main():
                         help="fail a clock gate's test enable that passes an inverter, even one of a pair")
     args = parser.parse_args()
 
-    for path in (args.report, args.def_file or args.verilog):
+    args.report = args.report or args.reference
+    for path in (args.report, args.def_file or args.verilog) + ((args.reference,) if args.reference else ()):
         if not path or not os.path.isfile(path):
             print(f"FAIL: input {path} not found")
             return 1
@@ -356,6 +402,10 @@ def main():
             found = (row["length"], row["lockups"], row["first"], row["last"], row["scan_in"], row["scan_out"])
             if expected != found:
                 checker.fail(f"chain {index}: summary row {found} does not match the netlist {expected}")
+
+    # Chains against an earlier layout's, which a change in metal alone keeps
+    if args.reference:
+        compare_reference(checker, traced, args.reference)
 
     # Every flop outside the excluded block on exactly one chain
     print("Checking flop coverage")
