@@ -508,46 +508,69 @@ def default_liberty():
             + sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lib", "*_typ_1p20V_25C.lib"))))
 
 
-def check_spare_gate(design, name, problems):
-    """Check what is particular to a spare gate; returns its group's text for the report."""
+def gate_enable(design, net, enable_net, enable_name):
+    """Describe a used spare gate's enable; returns (whether logic drives it, text)."""
+    reached, driver, passed = design.through_buffers(net, enable_net, ("buffer", "inverter"))
+    path = " and ".join(f"{count} {kind}s" for kind, count in passed.items() if count)
+    after = f" through {path}" if path else ""
+    if reached == enable_net:
+        return False, f"{enable_name}{after}"
+    if driver[0] == "constant":
+        return False, f"a constant {driver[1]}{after}"
+    if driver[0] == "port":
+        return False, f"port {driver[1]}{after}"
+    if driver[0] in ("none", "many"):
+        return False, f"net {reached} with {'no driver' if driver[0] == 'none' else 'several drivers'}{after}"
+    return True, f"{driver[2]} {driver[1]}/{driver[3]}{after}"
+
+
+def check_spare_gate(design, name, problems, enable_net, enable_name):
+    """Check what is particular to a spare gate; returns whether it is in use and its text for the report.
+
+    A gate whose GATE is tied low by its own group is free, and any other is in use.
+    """
     group = re.match(r"spare_g(\d\d)_gate0$", name)
     if group is None:
         problems.append("not named spare_gNN_gate0")
-        return ""
+        return False, ""
     prefix = f"spare_g{group.group(1)}_"
     pins = design.pins[name]
 
-    # GATE held low by a tie cell of the group
+    # GATE held low by a tie cell of the group, or else a functional enable
     drivers = design.drivers.get(pins.get("GATE"), [])
     tie = drivers[0] if len(drivers) == 1 else None
-    if tie is None or tie[1] == "port" or design.cells[tie[1]].kind != "constant" \
-            or design.cells[tie[1]].outputs[tie[2]] != "0":
-        problems.append("GATE is not tied low by a tie cell")
-        tied = "GATE not tied low"
+    if tie is not None and tie[1] != "port" and design.cells[tie[1]].kind == "constant" \
+            and design.cells[tie[1]].outputs[tie[2]] == "0" and tie[0].startswith(prefix):
+        used = False
+        text = f"; free, GATE tied low by {tie[0]}"
     else:
-        tied = f"GATE tied low by {tie[0]}"
-        if not tie[0].startswith(prefix):
-            problems.append(f"GATE tied by {tie[0]}, outside the group")
+        used = True
+        logic, source = gate_enable(design, pins.get("GATE"), enable_net, enable_name)
+        if not logic:
+            problems.append(f"GATE is in use but not driven by logic ({source})")
+        text = f"; in use, GATE from {source}"
 
-    # GCLK clocks exactly the group's spare flops
+    # GCLK of a free gate clocks exactly the group's spare flops
     clocked = []
     loads_below(design, pins.get("GCLK"), design.cell_of[name], clocked)
     group_flops = {other for cell_name, other, _ in design.instances
                    if other.startswith(prefix + "flop") and design.cells[cell_name].kind == "flop"}
-    outside = sorted(set(clocked) - group_flops)
-    missed = sorted(group_flops - set(clocked))
-    if outside:
-        problems.append(f"GCLK clocks {len(outside)} flops that are not the group's spares ({', '.join(outside[:3])})")
-    if missed:
-        problems.append(f"GCLK misses {len(missed)} of the group's spare flops ({', '.join(missed[:3])})")
-    return f"; {tied}; group flops {len(group_flops)}"
+    if not used:
+        outside = sorted(set(clocked) - group_flops)
+        missed = sorted(group_flops - set(clocked))
+        if outside:
+            problems.append(f"GCLK clocks {len(outside)} flops that are not the group's spares ({', '.join(outside[:3])})")
+        if missed:
+            problems.append(f"GCLK misses {len(missed)} of the group's spare flops ({', '.join(missed[:3])})")
+    return used, f"{text}; group flops {len(group_flops)}"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check every clock gate of a netlist: its test enable is the scan "
                                                  "enable alone, through buffers and inverter pairs from its pad, and "
-                                                 "its clock reaches flops. Spare gates also have their gate input "
-                                                 "tied low and clock their own group's spare flops.")
+                                                 "its clock reaches flops. A free spare gate also has its gate input "
+                                                 "tied low and clocks its own group's spare flops, and one in use has "
+                                                 "its gate input driven by logic.")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", default=None, help="Liberty files of every cell (default: the kit's)")
     parser.add_argument("--top", help="top module (default: the one no other module instantiates)")
@@ -603,6 +626,7 @@ def main():
     rule = "buffers" if args.buffers_only else "buffers and inverter pairs"
     gates = sorted(name for cell_name, name, _ in design.instances if cell_name == args.gate_cell)
     spares = [name for name in gates if name.startswith("spare_")]
+    in_use = []
     for name in [name for name in gates if name not in spares] + spares:
         if name == (spares or [None])[0]:
             print(f"check_gates: spare gates")
@@ -618,7 +642,10 @@ def main():
         found = loads_below(design, pins["GCLK"], args.gate_cell) if "GCLK" in pins else defaultdict(int)
         if found["flops"] + found["nested flops"] == 0:
             problems.append("GCLK reaches no flop")
-        group = check_spare_gate(design, name, problems) if name in spares else ""
+        used, group = check_spare_gate(design, name, problems, enable_net, args.scan_enable) \
+            if name in spares else (False, "")
+        if used:
+            in_use.append(name)
         extras = "".join(f", {found[kind]} {kind}" for kind in ("gates", "nested flops", "latches", "macros", "other")
                          if found[kind])
         verdict = "FAIL " + "; ".join(problems) if problems else "ok"
@@ -633,7 +660,9 @@ def main():
         failures.append(f"no {args.gate_cell} in the netlist outside the spares")
     for failure in failures:
         print(f"check_gates: {failure}")
-    print(f"check_gates: {len(gates) - len(spares)} gates and {len(spares)} spare gates, {len(failures)} failures")
+    print(f"check_gates: spare gates in use: {', '.join(in_use) or 'none'}")
+    print(f"check_gates: {len(gates) - len(spares)} gates and {len(spares)} spare gates ({len(spares) - len(in_use)} free, "
+          f"{len(in_use)} in use), {len(failures)} failures")
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0
 
