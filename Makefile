@@ -47,6 +47,13 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
+# Chain report that the scan checks and simulations read
+# A layout changed in metal alone keeps the chains of the layout it started
+# from, so SCAN_REPORT can name that layout's report, and SCAN_REFERENCE holds
+# the final layout's chains to it flop by flop.
+SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.txt
+SCAN_REFERENCE ?=
+
 # Scan chains of the placed layout
 check-scan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_scan.py --report $(FLOW_REPORTS)/scan_chains.txt --def $(PLACED_DEF) --enable-fanout 8
@@ -63,7 +70,7 @@ SCAN_DELAYS_fast_1p32V_m40C = min
 scan-sim:
 	mkdir -p $(SCAN_SIM_DIR)
 	$(foreach corner,$(SCAN_SDF_CORNERS),$(call write_sdf,$(corner),shift,$(SCAN_SIM_DIR)/$(corner).sdf))
-	$(PYTHON) scripts/scan_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(FLOW_REPORTS)/scan_chains.txt \
+	$(PYTHON) scripts/scan_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(SCAN_REPORT) \
 	  --out $(SCAN_SIM_DIR) --faults cut,swap,cross \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(SCAN_SIM_DIR)/$(corner).sdf)
 
@@ -77,7 +84,7 @@ CAPTURE_SIM_DIR ?= $(PROJECT_DIR)/build/handoff/capture_sim
 capture-sim:
 	mkdir -p $(CAPTURE_SIM_DIR)
 	$(foreach corner,$(SCAN_SDF_CORNERS),$(call write_sdf,$(corner),capture,$(CAPTURE_SIM_DIR)/$(corner).sdf))
-	$(PYTHON) scripts/capture_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(FLOW_REPORTS)/scan_chains.txt \
+	$(PYTHON) scripts/capture_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(SCAN_REPORT) \
 	  --liberty $(FINAL_LIBS_typ) --out $(CAPTURE_SIM_DIR) \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(CAPTURE_SIM_DIR)/$(corner).sdf)
 
@@ -216,16 +223,25 @@ ci:
 # The project's own checks on the final layout
 # Each measures a target that sign-off does not. A failing check writes its row
 # into signoff/pending under its own key, and a passing one removes it.
+# FLOW_VARIANT names the layout. After a change in metal alone,
+# SPARE_FREE_COUNTS gives the spares left free and SCAN_REFERENCE the chain
+# report that the chains must keep, and own-unloaded lists the spares free and
+# in use.
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing clock_gates
 
-.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-fill_timing own-clock_gates
+.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-fill_timing own-clock_gates own-unloaded
 
 own-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_FINAL=1 $(MAKE) --no-print-directory check-floorplan
 
 own-scan_chains:
-	$(PYTHON) scripts/check_scan.py --report $(FLOW_REPORTS)/scan_chains.txt --def $(FINAL_DEF) --enable-fanout 8
+	$(PYTHON) scripts/check_scan.py --report $(SCAN_REPORT) --def $(FINAL_DEF) --enable-fanout 8 \
+	  $(if $(SCAN_REFERENCE),--reference $(SCAN_REFERENCE))
+
+own-unloaded:
+	$(MAKE) --no-print-directory eco-unloaded UNLOADED_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  UNLOADED_REPORT=$(FLOW_REPORTS)/unloaded_cells.txt
 
 own-scan_sim: scan-sim
 
@@ -243,7 +259,7 @@ own-checks:
 	    echo "own check $$check: PASS"; \
 	  else \
 	    failed="$$failed $$check"; \
-	    printf '%-22s %s\n' $$check "failed on the layout of commit $$(git rev-parse --short HEAD); 'make $(RELEASE) own-$$check' gives its report" >> signoff/pending; \
+	    printf '%-22s %s\n' $$check "failed on the layout of commit $$(git rev-parse --short HEAD); 'make FLOW_VARIANT=$(FLOW_VARIANT) own-$$check' gives its report" >> signoff/pending; \
 	    echo "own check $$check: FAIL, row written to signoff/pending"; \
 	  fi; \
 	done; \
