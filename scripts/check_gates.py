@@ -524,6 +524,18 @@ def gate_enable(design, net, enable_net, enable_name):
     return True, f"{driver[2]} {driver[1]}/{driver[3]}{after}"
 
 
+def group_tie(design, net, prefix, value):
+    """Name of the group's tie cell that alone drives a net at a value, or None."""
+    drivers = design.drivers.get(net, [])
+    if len(drivers) != 1:
+        return None
+    name, cell_name, pin = drivers[0]
+    if cell_name == "port" or design.cells[cell_name].kind != "constant" \
+            or design.cells[cell_name].outputs[pin] != value or not name.startswith(prefix):
+        return None
+    return name
+
+
 def check_spare_gate(design, name, problems, enable_net, enable_name):
     """Check what is particular to a spare gate; returns whether it is in use and its text for the report.
 
@@ -537,12 +549,10 @@ def check_spare_gate(design, name, problems, enable_net, enable_name):
     pins = design.pins[name]
 
     # GATE held low by a tie cell of the group, or else a functional enable
-    drivers = design.drivers.get(pins.get("GATE"), [])
-    tie = drivers[0] if len(drivers) == 1 else None
-    if tie is not None and tie[1] != "port" and design.cells[tie[1]].kind == "constant" \
-            and design.cells[tie[1]].outputs[tie[2]] == "0" and tie[0].startswith(prefix):
+    tie = group_tie(design, pins.get("GATE"), prefix, "0")
+    if tie:
         used = False
-        text = f"; free, GATE tied low by {tie[0]}"
+        text = f"; free, GATE tied low by {tie}"
     else:
         used = True
         logic, source = gate_enable(design, pins.get("GATE"), enable_net, enable_name)
@@ -558,6 +568,12 @@ def check_spare_gate(design, name, problems, enable_net, enable_name):
     if not used:
         outside = sorted(set(clocked) - group_flops)
         missed = sorted(group_flops - set(clocked))
+        # a flop taken into use behind a shut gate would never load
+        taken = sorted(flop for flop in group_flops & set(clocked)
+                       if not group_tie(design, design.pins[flop].get("D"), prefix, "0")
+                       or not group_tie(design, design.pins[flop].get("RESET_B"), prefix, "1"))
+        if taken:
+            problems.append(f"GATE tied low, but GCLK clocks {len(taken)} spare flops in use ({', '.join(taken[:3])})")
         if outside:
             problems.append(f"GCLK clocks {len(outside)} flops that are not the group's spares ({', '.join(outside[:3])})")
         if missed:
