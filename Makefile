@@ -230,7 +230,7 @@ ci:
 # report that the chains must keep, and own-unloaded lists the spares free and
 # in use.
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
-OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing clock_gates
+OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing clock_gates unloaded
 
 .PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-fill_timing own-clock_gates own-unloaded
 
