@@ -158,6 +158,8 @@ CHANNEL_REGISTERS = {
     0xB: ("MSG_CFG", 0x7F7F, 0),
 }
 
+CONTROL = 0x0001
+DAC_SCALE_FIELD = 0x30
 CHANNEL_BASE = 0x0020
 COEFFICIENT_BASE = 0x0080
 CODE_WINDOW = 0x1000
@@ -554,11 +556,16 @@ class Channel:
 
 # Combiner
 
+def scale_word(total, dac_scale):
+    return saturate(total >> (24 - dac_scale), 12)
+
+
 class Combiner:
     def __init__(self, settings, ramp, dac_scale):
         self.settings = settings
         self.ramp = ramp
-        self.shift = 24 - dac_scale
+        self.dac_scale = dac_scale
+        self.sums = (0, 0)
         self.index = [0] * CHANNELS
         self.frame_pulse = [False] * CHANNELS
         self.frame_step = [0] * CHANNELS
@@ -600,10 +607,15 @@ class Combiner:
             sum_i += i * scale
             sum_q += q * scale
         if undefined:
+            self.sums = None
             return None
-        dac_i = saturate(sum_i >> self.shift, 12)
-        dac_q = saturate(sum_q >> self.shift, 12)
-        if dac_i != sum_i >> self.shift or dac_q != sum_q >> self.shift:
+
+        # both words of a sample take one DAC_SCALE
+        self.sums = (sum_i, sum_q)
+        shift = 24 - self.dac_scale
+        dac_i = scale_word(sum_i, self.dac_scale)
+        dac_q = scale_word(sum_q, self.dac_scale)
+        if dac_i != sum_i >> shift or dac_q != sum_q >> shift:
             self.saturations += 1
         return dac_i, dac_q
 
@@ -627,7 +639,8 @@ class Transmitter:
         self.previous_pulse = [False] * CHANNELS
 
     def write(self, n, address, data, early=False):
-        """A channel register write during the run, in force from sample n, or a message word write timed as one."""
+        """A channel register or DAC_SCALE write during the run, in force from sample n, or a message word
+        write timed as a channel register write."""
         if CHANNEL_BASE <= address < CHANNEL_BASE + 0x10 * CHANNELS:
             self.check_run_start(n, address, data)
         if n < 0:
@@ -636,6 +649,9 @@ class Transmitter:
         if MESSAGE_WINDOW <= address < MESSAGE_WINDOW + 0x100 * CHANNELS:
             k, word = divmod(address - MESSAGE_WINDOW, 0x100)
             self.channels[k].write_word(n, word, data & 0xFFFFFFFF, early)
+            return
+        if address == CONTROL:
+            self.write_control(n, data)
             return
         if not CHANNEL_BASE <= address < CHANNEL_BASE + 0x10 * CHANNELS:
             raise ModelError(f"a write of {address:#06x} during a run is not modelled")
@@ -646,6 +662,16 @@ class Transmitter:
         settings.code_delta = frequency_deltas(settings.code_inc, self.correction)
         self.channels[k].update(settings, n)
         self.settings[k] = settings
+
+    def write_control(self, n, data):
+        """A CTRL write during the run that changes DAC_SCALE alone, in force from sample n."""
+        old = self.registers.globals[CONTROL]
+        new = data & GLOBAL_REGISTERS[CONTROL][1]
+        if (old ^ new) & ~DAC_SCALE_FIELD:
+            raise ModelError(f"a CTRL write during a run from {old:#04x} to {new:#04x} changes more than DAC_SCALE,"
+                             " which is not modelled")
+        self.registers.write(CONTROL, new)
+        self.combiner.dac_scale = self.registers.dac_scale
 
     def check_run_start(self, n, address, data):
         # The hopping register loads HOP_SEED up to sample 0, and a change that lands on the
@@ -664,7 +690,8 @@ class Transmitter:
         combiner = self.combiner
         return (tuple(channel.state(n) for channel in self.channels), tuple(combiner.index),
                 tuple(combiner.frame_pulse), tuple(combiner.frame_step), tuple(combiner.frame_gain),
-                tuple(tuple(gains) for gains in combiner.recent_gains), tuple(self.previous_pulse))
+                tuple(tuple(gains) for gains in combiner.recent_gains), tuple(self.previous_pulse),
+                combiner.dac_scale)
 
     def step(self, n):
         channel_samples = [channel.sample(n) for channel in self.channels]

@@ -588,6 +588,28 @@ def channel_samples(transmitter, samples, writes, channel=0):
 GOLD_STEADY = [(0x1, 0), (0x3, 1 << 30), (0x4, 1023), (0x8, 255), (0x9, 255), (0x0, 0x01)]
 
 
+@pytest.mark.parametrize("before, after", [(0, 3), (3, 0), (1, 2), (2, 1)])
+def test_dac_scale_written_during_run(before, after):
+    # chip 2 at samples 8 to 11 gives (511, 6) in the frame of RAMP[255]; both words of a sample take one scale
+    registers = channel_registers(GOLD_STEADY)
+    registers.write(model.CONTROL, 0x01 | before << 4)
+    transmitter = model.Transmitter(registers)
+    transmitted = transmitter.run(12, [(10, model.CONTROL, 0x01 | after << 4)])
+    total = 255 * 0xFFFF
+    assert transmitted[9] == (min(2047, (511 * total) >> (24 - before)), (6 * total) >> (24 - before))
+    assert transmitted[10:12] == [(min(2047, (511 * total) >> (24 - after)), (6 * total) >> (24 - after))] * 2
+    assert registers.dac_scale == after
+
+
+@pytest.mark.parametrize("address, data", [(model.CONTROL, 0x33), (model.CONTROL, 0x00), (0x0005, 0x0405),
+                                           (0x000F, 1000)])
+def test_other_global_writes_during_run_are_refused(address, data):
+    registers = channel_registers(GOLD_STEADY)
+    registers.write(model.CONTROL, 0x01)
+    with pytest.raises(model.ModelError):
+        model.Transmitter(registers).run(12, [(10, address, data)])
+
+
 def test_enable_written_during_run():
     registers = channel_registers(GOLD_STEADY)
     outputs, transmitted = channel_samples(model.Transmitter(registers), 24, [(10, 0x0, 0x00), (16, 0x0, 0x01)])
