@@ -16,6 +16,7 @@ import plb_model as model
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 OUTPUT_SUFFIXES = ("_regs.txt", "_regs.hex", "_dac.hex", "_rx.hex", "_clean.hex", "_summary.txt")
 RUN_WRITES_SUFFIX = "_writes.txt"
+SCALES_SUFFIX = "_scales.hex"
 COEFFICIENTS_SUFFIX = "_coefficients.txt"
 # Last updating samples modelled around the sample at which RX_RESET is written
 RESET_SPAN = (-24, 8)
@@ -68,7 +69,7 @@ def load_scenario(path):
     for sample, address, _, placement in writes:
         if not 0 < sample < scenario["samples"]:
             raise model.ModelError(f"{path.name}: a write at sample {sample} lies outside the run")
-        if placement == "window" and message_word(address):
+        if placement == "window" and (message_word(address) or address == model.CONTROL):
             raise model.ModelError(f"{path.name}: a write of {address:04X} in the window is not modelled")
     if writes != sorted(writes):
         raise model.ModelError(f"{path.name}: run_writes must be in order of their samples")
@@ -230,10 +231,11 @@ def write_cases(sample, address, placement):
 def transmit(registers, samples, writes):
     """Transmit samples with the writes at their stated samples, and with each other case of each write.
 
-    Returns the samples of the stated cases, the transmitter, and for each write
-    the first and last sample that its cases change, the distinct runs of samples
-    over that span, the stated case first, each with the cases that give it, and
-    the code word switches of each channel up to the write.
+    Returns the samples of the stated cases, the combiner's sums before scaling
+    of each of them, the transmitter, and for each write the first and last sample
+    that its cases change, the distinct runs of samples over that span, the stated
+    case first, each with the cases that give it, and the code word switches of
+    each channel up to the write.
     """
     starts = {min(case[0] for case in write_cases(sample, address, placement))
               for sample, address, _, placement in writes}
@@ -247,6 +249,7 @@ def transmit(registers, samples, writes):
     states = {}
     switches = {}
     transmitted = []
+    sums = []
     for n in range(samples):
         if n in starts:
             copies[n] = copy.deepcopy(transmitter)
@@ -256,6 +259,7 @@ def transmit(registers, samples, writes):
         if any(0 <= n - sample <= MEET_WITHIN for sample, _, _, _ in writes):
             states[n] = transmitter.state(n)
         transmitted.append(transmitter.step(n))
+        sums.append(transmitter.combiner.sums)
     transmitter.check_symbol_length()
 
     spans = []
@@ -304,7 +308,7 @@ def transmit(registers, samples, writes):
         if later["low"] <= earlier["high"]:
             raise model.ModelError(f"the writes at samples {earlier['sample']} and {later['sample']}"
                                    " change the same samples")
-    return transmitted, transmitter, spans
+    return transmitted, sums, transmitter, spans
 
 
 def settled_from(cleaned, within):
@@ -413,6 +417,18 @@ def write_lines(spans, transmitter):
     return lines
 
 
+def scale_lines(sums):
+    """The sample at each DAC_SCALE from 0 to 3, for telling which scale a word came from."""
+    lines = []
+    for total in sums:
+        if total is None:
+            lines.append(" ".join(["XXXXXX"] * 4))
+            continue
+        lines.append(" ".join(sample_word((model.scale_word(total[0], scale), model.scale_word(total[1], scale)))
+                              for scale in range(4)))
+    return lines
+
+
 def dac_lines(transmitted, spans):
     lines = [sample_word(sample) for sample in transmitted]
     for span in spans:
@@ -434,7 +450,7 @@ def generate(path, folder):
     # Run the transmitter on past the last sample, because a negative pairing
     # reads transmit samples ahead of the receive sample.
     lookahead = max(0, -scenario["canceller_latency"], READ_SAMPLES if "rx_reset" in scenario else 0)
-    transmitted, transmitter, spans = transmit(registers, scenario["samples"] + lookahead, writes)
+    transmitted, sums, transmitter, spans = transmit(registers, scenario["samples"] + lookahead, writes)
     received = receive(transmitted[:scenario["samples"]], scenario["echo"])
     cleaned, canceller = cancel(registers, transmitted, received, scenario["canceller_latency"])
     ahead = transmitted
@@ -458,6 +474,8 @@ def generate(path, folder):
     if writes:
         files[RUN_WRITES_SUFFIX] = [f"{sample} {address:04X} {data:08X} {placement}"
                                     for sample, address, data, placement in writes]
+    if any(address == model.CONTROL for _, address, _, _ in writes):
+        files[SCALES_SUFFIX] = scale_lines(sums[:scenario["samples"]])
     if "rx_reset" in scenario:
         before, cases = reset_cases(name, registers, ahead, received, scenario["canceller_latency"],
                                     scenario["rx_reset"])
@@ -476,7 +494,7 @@ def check(paths):
         for path in paths:
             generate(path, scratch)
             suffixes = OUTPUT_SUFFIXES
-            for suffix in (RUN_WRITES_SUFFIX, COEFFICIENTS_SUFFIX):
+            for suffix in (RUN_WRITES_SUFFIX, COEFFICIENTS_SUFFIX, SCALES_SUFFIX):
                 if (scratch / f"{path.stem}{suffix}").exists():
                     suffixes += (suffix,)
                 elif (CASES / f"{path.stem}{suffix}").exists():
@@ -495,7 +513,7 @@ def check(paths):
 
     # look for outputs left behind by a removed scenario
     for output in sorted(CASES.iterdir()):
-        for suffix in OUTPUT_SUFFIXES + (RUN_WRITES_SUFFIX, COEFFICIENTS_SUFFIX):
+        for suffix in OUTPUT_SUFFIXES + (RUN_WRITES_SUFFIX, COEFFICIENTS_SUFFIX, SCALES_SUFFIX):
             stem = output.name[:-len(suffix)]
             if output.name.endswith(suffix) and not (CASES / f"{stem}.json").exists():
                 print(f"STALE {output.name}")
