@@ -172,11 +172,11 @@ files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_tb.sv", "tb/plb_ma
          "tb/plb_power_checks.sv"]
 plusargs = ["+test=bist", "+test=channels", "+test=workload"]
 
-# channel increments written during a run under a nonzero loop correction
+# channel increments written during a run under a nonzero loop correction, and DAC_SCALE written during a run
 [[extra_bench]]
 top = "plb_increment_tb"
-files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_increment_tb.sv"]
-plusargs = ["+test=increments"]
+files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv"]
+plusargs = ["+test=increments", "+test=dac_scale"]
 
 # activity from the sustained workload, over its steady part
 [power]

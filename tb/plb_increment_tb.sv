@@ -1,4 +1,4 @@
-// Increment writes under a loop correction
+// Increment and DAC_SCALE writes during a run
 module plb_increment_tb;
 
   timeunit 1ns;
@@ -65,6 +65,14 @@ module plb_increment_tb;
     .spi_cs_n    (spi.cs_n),
     .spi_mosi    (spi.mosi),
     .spi_miso    (spi_miso)
+  );
+
+  plb_dac_scale_test dac_scale (
+    .spi     (spi),
+    .clk     (clk),
+    .dac_clk (dac_clk),
+    .dac_iq  (dac_iq),
+    .dac_data(dac_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -542,12 +550,14 @@ module plb_increment_tb;
     note($sformatf("start, clock period %0.2f ns", period_ns));
     started = 1'b1;
 
-    if (test_name != "increments")
-      miss($sformatf("unknown test '%s'", test_name));
-    else begin
+    if (test_name == "increments") begin
       run_writes_scenario();
       run_loop();
-    end
+    end else if (test_name == "dac_scale") begin
+      dac_scale.run();
+      misses += dac_scale.misses;
+    end else
+      miss($sformatf("unknown test '%s'", test_name));
 
     if (irq_high != 0)
       miss($sformatf("irq high in %0d cycles with no interrupt enabled", irq_high));
