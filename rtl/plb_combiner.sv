@@ -65,6 +65,8 @@ module plb_combiner
   logic signed [33:0] term [4];
   logic signed [35:0] total;
   logic signed [14:0] total_q;
+  logic               scale_clock;
+  logic [1:0]         dac_scale_q;
   logic signed [14:0] shifted;
   logic [11:0]        dac_next;
   logic [11:0]        dac_next_q;
@@ -322,8 +324,26 @@ module plb_combiner
     end
   end
 
+  // DAC_SCALE of the sample, taken at the end of each sample period
+  // The I word of a sample is scaled in phase 0 and its Q word in phase 1, so
+  // the register holds one value across both.
+  plb_clock_gate u_scale_gate (
+    .clk      (clk),
+    .enable   (phase),
+    .scan_en  (scan_en),
+    .gated_clk(scale_clock)
+  );
+
+  always_ff @(posedge scale_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dac_scale_q <= '0;
+    end else begin
+      dac_scale_q <= dac_scale;
+    end
+  end
+
   // Scale and saturate, I in phase 0 and Q in phase 1
-  assign shifted  = total_q >>> (2'd3 - dac_scale);
+  assign shifted  = total_q >>> (2'd3 - dac_scale_q);
   assign dac_next = (shifted[14:11] == {4{shifted[14]}}) ? shifted[11:0] : {shifted[14], {11{!shifted[14]}}};
 
   // DAC bus, I word in phase 0, a sample period after the sum
