@@ -230,6 +230,7 @@ module plb_dac_scale_test (
     realtime frame_ns;
     realtime edge_ns;
     realtime last_ns;
+    realtime taken_ns;
     realtime gap_ns;
     int lead;
     int shown;
@@ -259,8 +260,15 @@ module plb_dac_scale_test (
         repeat (FRAME_BITS) @(posedge spi.sclk);
         last_ns = $realtime;
         @(posedge clk);
-        gap_ns = $realtime - last_ns;
-        @(negedge dac_clk);
+        taken_ns = $realtime;
+        gap_ns = taken_ns - last_ns;
+
+        // The routed clock tree and pads can delay dac_clk by more than half a
+        // cycle, so the word is read at the first falling edge of dac_clk that
+        // comes half a cycle or more after the taking edge.
+        do
+          @(negedge dac_clk);
+        while ($realtime < taken_ns + period_ns / 2.0 - 0.001);
         #(period_ns / 10.0);
         word_sample = bus_sample - base;
         word_q = last_q;
