@@ -13,7 +13,7 @@ include tools/verify.mk
 
 PYTHON ?= python3
 
-.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim capture-sim pinout signoff views views-layout views-sdf views-check layout-picture spares-picture clean
+.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim capture-sim scale-sim pinout signoff views views-layout views-sdf views-check layout-picture spares-picture clean
 
 help:
 	@echo "make ci            what CI runs: model, lock, design, bench, coverage, mutants, flow to placement, checks"
@@ -80,6 +80,22 @@ capture-sim:
 	$(PYTHON) scripts/capture_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(FLOW_REPORTS)/scan_chains.txt \
 	  --liberty $(FINAL_LIBS_typ) --out $(CAPTURE_SIM_DIR) \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(CAPTURE_SIM_DIR)/$(corner).sdf)
+
+# DAC_SCALE written during a run, on the routed netlist with no delay and with
+# the delays of the slow and fast corners
+# The second bench's run dac_scale drives the netlist at its pins. SCALE_NETLIST
+# can name another netlist. The SDF is written for functional mode from the
+# layout, unless SCALE_SDF_slow_1p08V_125C and SCALE_SDF_fast_1p32V_m40C name
+# files, such as those of make views-sdf.
+SCALE_SIM_DIR ?= $(PROJECT_DIR)/build/handoff/scale_sim
+SCALE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+scale_sdf = $(or $(SCALE_SDF_$(1)),$(SCALE_SIM_DIR)/$(1).sdf)
+
+scale-sim:
+	mkdir -p $(SCALE_SIM_DIR)
+	$(foreach corner,$(SCAN_SDF_CORNERS),$(if $(SCALE_SDF_$(corner)),,$(call write_sdf,$(corner),func,$(call scale_sdf,$(corner)))))
+	$(PYTHON) scripts/scale_sim.py --netlist $(SCALE_NETLIST) --out $(SCALE_SIM_DIR) \
+	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(call scale_sdf,$(corner)))
 
 # Clock gates of the final netlist
 # Every gate's test enable must be the core side of the scan_en pad, through
