@@ -424,6 +424,25 @@ The encoder reads each message word once, at its first bit, and encodes the whol
 
 With ``CODE_SRC`` = 1, a write that changes ``MEM_SEL`` or ``CODE_LEN`` makes the channel read its code words again, because the code memory cannot deliver a word within one sample. The chip index follows the new ``CODE_LEN`` from sample *n*. From sample *n* + 3 on, every chip is the one that the new ``MEM_SEL`` and ``CODE_LEN`` give (plan, section Code NCO and chips), and the chips of samples *n* to *n* + 2 are not defined. This holds whatever the host does in the code memory window at the same time, because the channel's reads go first. A write that leaves both fields as they were, such as a write of ``CH_CTRL`` that changes ``MSG_EN`` alone, does not disturb the code.
 
+DAC_SCALE writes during a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``DAC_SCALE`` is the one field of ``CTRL`` that you can change while a run is in progress. Write ``CTRL`` with every other field as it stands. The combiner takes ``DAC_SCALE`` once a sample period, so both words of a sample are always scaled by one value. A new value is in force from a sample *n*: it scales the I and Q words of sample *n* and of every later sample, and the old value scales both words of every earlier sample (plan, section Combiner and envelope).
+
+You can find *n* at the pins, as for a channel register. ``CTRL`` holds the new value from the fifth ``clk`` edge, counting the edge that takes the rising ``spi_sclk`` edge of the last data bit as the first (section SPI frame), and the combiner takes it at the next edge that launches an I word on ``dac_data``, the sixth or the seventh. The table gives *n* from the word that ``dac_data`` takes at the edge that takes the last bit (on the matching rising edge of ``dac_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word that ``dac_data`` takes at that ``clk`` edge
+     - *n*
+   * - I word of sample *m*
+     - *m* + 4
+   * - Q word of sample *m*
+     - *m* + 4
+
+Both words of sample *m* give *m* + 4, so the synchronizer's window matters only ahead of an edge that launches a Q word. A write is in force from exactly one sample, *m* + 4, when the rising ``spi_sclk`` edge of its last bit comes less than 0.4 ns before the ``clk`` edge that launches the Q word of sample *m* − 1, or after it, and at least 1.8 ns before the one that launches the Q word of sample *m*. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before the ``clk`` edge that launches the Q word of sample *m*, the write is in force from sample *m* + 4 or *m* + 5. In either case no sample is scaled by two values. Note that a channel register write whose last bit is taken with a Q word is in force one sample later than a ``DAC_SCALE`` write taken with the same word.
+
 Canceller coefficients
 ~~~~~~~~~~~~~~~~~~~~~~
 
