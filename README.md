@@ -70,6 +70,7 @@ The project needs, on the machine: the `signoff` command (the project's sign-off
 | `make views`, `make views-check` | Hand-off views under `build/views`: GDS, LEF, netlist, SDC, and for each corner the SPEF, Liberty and SDF of the extraction that sign-off times; `views-check` reads each back in a fresh session and runs `views-ports`, which holds each Liberty's port arcs to sign-off's port slacks within 25 ps |
 | `make fill-timing` | Timing with the GDS's metal fill brought into the extraction, as a bound |
 | `make scan-sim`, `make capture-sim`, `make pinout` | Scan shift simulation of the routed netlist; one capture pulse between two shifts, checking that every flop behind a shut gate keeps its bit and every other takes its D, zero delay and slow and fast SDF; the pinout from the final DEF |
+| `make scale-sim` | The second bench's run `dac_scale` (`DAC_SCALE` written during a run) on the routed netlist with zero delay and with the slow and fast SDF of functional mode; `SCALE_NETLIST=` names another netlist, and `SCALE_SDF_slow_1p08V_125C=` and `SCALE_SDF_fast_1p32V_m40C=` name SDF files in place of writing them from the layout ([k1_dac_scale](runs/k1_dac_scale.rst)) |
 | `make check-floorplan`, `make spares-picture` | The placed or final layout held to the floorplan and scan targets and to the spares' count by function and reach; the picture of the spare groups in the plan |
 | `make sync-window`, `make check-gates` | The window of the `spi_sclk` synchronizer at every corner; every clock gate of the final netlist with its test enable on `scan_en` alone and driving flops |
 | `make power-units`, `make power-breakdown`, `make power-compare` | A sign-off run's power of every instance summed by unit (`POWER_RUN=` names the run), split by register group, clock branch, memory and wire, and two releases' runs side by side with each gate's enable rate and the memories' access edges counted (`COMPARE_AFTER=` names the run) |
@@ -96,6 +97,7 @@ RTL is frozen at commit 86db6a6, the RTL of the whole sign-off run s01. Later RT
 
 `signoff/pending` is empty: every target of the requirements and the core power goal are met at release 1.5. These were noticed and left:
 
+- Release 1.5 scales the I and Q words of one sample by two `DAC_SCALE` values when a write during a run reaches the combiner between them (review row K1). The RTL after release 1.5 takes `DAC_SCALE` once a sample period, and the interface gives the sample from which a write is in force. The increment bench's run `dac_scale` fails on 1.5's RTL and passes on the fix, and `make scale-sim` fails on 1.5's routed netlist. No layout of the fixed RTL has been built ([k1_dac_scale](runs/k1_dac_scale.rst)).
 - No change has yet been made in metal alone, so the stage that makes one, with its hold repair from spare buffers and its `[frozen]` check of the base layers against 1.5's final DEF, is planned (plan, section Metal-only changes) but not written or run. The large fixes of the review (F1, F2, H1, H2: 100 to 1,000 cells in one unit) would not fit in spares at 1% to 3%; they need an ECO with placement.
 - Spare group names carry two digits, so a layout with 100 groups or more would break the naming rule that the checks read.
 - The checks of the gates' test enables (`check_gates.py`, `check_scan.py`) accept a pair of inverters between `scan_en` and a gate's `SCE`, which repair inserts; `--buffers-only` gives the literal rule, which the repaired netlist fails.
