@@ -266,7 +266,7 @@ Crossings use only these schemes: two-stage synchronizers for the SPI inputs, ``
 Clock gating
 ~~~~~~~~~~~~
 
-A register group that loads less often than every cycle sits behind one clock gate at its root, so the tree below the gate stops with it. Every gate is the kit's ``sg13g2_slgcp_1`` behind ``plb_clock_gate``. A gate's enable is the group's load condition, and its test enable (the cell's ``SCE``) is ``scan_en`` for all 119 gates. Every gate is therefore open in shift. In capture ``scan_en`` is low, so each gate follows its own enable and a capture pulse clocks a gated register only where its load condition holds, as in operation. A capture test then sees the enable logic, provided that no enable comes from the TAP (``u_core.u_tap``, which is off the chains and held in reset in scan) or from a port. A trace of every gate's enable fan-in in release 1.4's final netlist found none that does. Where one gate serves several registers of different addresses, each register keeps its own write decode behind the gate. The table gives the gates by group, with the share of clock cycles in which each opens in the workload (``clk`` cycles, and ``rx_clk`` cycles for the receive FIFO), from sign-off's activity of release 1.4's run s16.
+A register group that loads less often than every cycle sits behind one clock gate at its root, so the tree below the gate stops with it. Every gate is the kit's ``sg13g2_slgcp_1`` behind ``plb_clock_gate``. A gate's enable is the group's load condition, and its test enable (the cell's ``SCE``) is ``scan_en`` for every gate. The RTL has 120 gates from release 1.6 on, where the combiner's ``DAC_SCALE`` register joined them (design review, row K1). Release 1.6's layout has 1.5's 119 and stands two spare gates in for the 120th, one for each spare flop that holds a bit of that register (section Metal-only changes). Every gate is therefore open in shift. In capture ``scan_en`` is low, so each gate follows its own enable and a capture pulse clocks a gated register only where its load condition holds, as in operation. A capture test then sees the enable logic, provided that no enable comes from the TAP (``u_core.u_tap``, which is off the chains and held in reset in scan) or from a port. A trace of every gate's enable fan-in in release 1.4's final netlist found none that does. Where one gate serves several registers of different addresses, each register keeps its own write decode behind the gate. The table gives the gates by group, with the share of clock cycles in which each opens in the workload (``clk`` cycles, and ``rx_clk`` cycles for the receive FIFO), from sign-off's activity of release 1.4's run s16.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +350,7 @@ A register group that loads less often than every cycle sits behind one clock ga
      - ``scan_en``
      - 2.3% to 2.7%
 
-The channels' NCO outputs, chip, pulse, Gold and code fetch registers, the encoder's word and shift registers, the combiner's index, pending and active registers and the canceller's line, receive and tap registers had gates before release 1.4. Registers that step every cycle stay on the tree: the NCO phases, the encoder position, the loop's second, epoch and other counters, the multiplier's slot count, the receive capture registers and every synchronizer. In the workload 3,974 of the 5,110 flops sit behind 119 gates.
+The channels' NCO outputs, chip, pulse, Gold and code fetch registers, the encoder's word and shift registers, the combiner's index, pending and active registers and the canceller's line, receive and tap registers had gates before release 1.4. Registers that step every cycle stay on the tree: the NCO phases, the encoder position, the loop's second, epoch and other counters, the multiplier's slot count, the receive capture registers and every synchronizer. In release 1.4's workload 3,974 of the 5,110 flops sit behind 119 gates.
 
 A memory's functional enable and its write and read enables are high only in a cycle that writes or reads it, and its test port's enables only during its test. Each channel keeps the ramp table entry of its last read, so the table is read again only when the channel's envelope index changes, the host writes the table, or a memory test holds its port.
 
@@ -392,6 +392,8 @@ Spare cells
 -----------
 
 From release 1.5 on, the layout holds groups of spare cells, so that a later functional fix can be made in the metal layers alone (section Metal-only changes). A group holds one or two cells of each common function but the multiplexer, its own tie cells and a clock gate for its flop. Every input is tied inside the group, every output is open, and the flop is on a scan chain.
+
+Release 1.6 took two flops and their groups' gates (groups 13 and 16, beside the combiner). The free flops and gates then lie up to 312 um and 316 um from a logic cell, and about 780 logic cells around the combiner are more than 200 um from a free flop or gate (the floorplan check on release 1.6's layout). Every other function keeps its reach of 179.4 um. A later change near the combiner that needs a register must therefore be made as an ECO with placement, or take a flop from a farther group where its timing allows.
 
 Sizing from the review fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,19 +662,52 @@ At the workload, at the typical corner, the spares take 0.140 mW by sign-off's p
 Metal-only changes
 ------------------
 
-A functional change after release 1.5 can be made in the metal layers alone, on 1.5's routed layout. No cell is added, moved or resized, so the base layers, which hold the cells, stay as they are. The stage that makes such a change is written with the first one, and it keeps to the rules below.
+From release 1.6 on, a functional change can be made in the metal layers alone on release 1.5's routed layout. No cell is added, removed, moved or resized, so the base layers, which hold the cells and the fill cells, stay as they are. ``make metal`` makes such a change in these steps.
 
-Each cell that the change needs is taken from a spare of the same function, or of one that stands in for it (section Spare cells), in the nearest group that has one free. That spare must lie within 200 um Manhattan distance of the cells that it connects to, the reach that the groups were placed for. A change that needs more than the groups near it hold is made as an ECO with placement instead.
+1. Release 1.5's layout is rebuilt from its commit (``make base-layout-1.5``) and must match the sums of the build of its sign-off run s17.
+2. The new RTL is synthesized with the flow's settings. ``scripts/metal_diff.py`` compares its netlist with 1.5's register by register. Every register and clock gate that the new RTL adds, and every input of an existing register whose function changed, must appear in the change table (``flow/metal_1.6.map``). No register may go. The script simulates both netlists from the same random words at every register output. It also checks that the changed inputs read the new registers exactly where they read the table's data sources.
+3. ``flow/metal_change.tcl`` applies the table by query to a copy of 1.5's routed database (``5_route.odb``), as described below.
+4. The flow writes the final views from the changed database, metal fill included. ``make chip-gds`` then adds the seal ring and the chip's own fill.
 
-To use a spare input, you cut the wire of its tie net to that pin and connect the new net to the pin. The tie cell stays, and goes on driving the group's other tied pins. An input that must be high moves to the group's tie-high net in the same way.
+The change table is short. Each new register of the RTL names the spare flop that takes it and the register whose output it loads. Each new clock gate names the spare gates that stand in for it and the register that gives its enable. One line names the unit whose registers give the spare flops their reset, and one names the registers that read the new registers. For release 1.6 (design review, row K1) it takes two spare flops and the two gates that clock them:
 
-The routed database is changed by its connections alone. Pins leave their nets and join others, and the netlist is edited to match. Only the nets whose pins changed lose their wires and are routed again, incrementally. Antennas on those nets must be mended by the router's layer changes, because a diode is a cell. Hold is repaired with spare buffers alone, since no cell can be added. Any RTL change is a patch in ``eco/`` that make applies to a copy, and the changed netlist must be equal to the patched RTL.
+.. list-table::
+   :header-rows: 1
 
-The change has its own sign-off configuration with the project's limits. Its ``[frozen]`` table holds the result to release 1.5's final DEF, rebuilt from 1.5's commit as release 1.0 is rebuilt today, and keeps the base layers (the same cells in the same places, fill included), the pins, their order and the outline::
+   * - RTL cell
+     - Spare
+     - Loads
+     - Input
+   * - ``u_core.u_combiner.dac_scale_q[0]``
+     - ``spare_g13_flop0``
+     - 3 cells of the shift, 152 um at most
+     - ``u_core.u_regs.dac_scale_q[0]``
+   * - ``u_core.u_combiner.dac_scale_q[1]``
+     - ``spare_g16_flop0``
+     - 4 cells of the shift, 164 um at most
+     - ``u_core.u_regs.dac_scale_q[1]``
+   * - ``u_core.u_combiner.u_scale_gate.u_gate``
+     - ``spare_g13_gate0``, ``spare_g16_gate0``
+     - its group's flop
+     - ``u_core.u_regs.phase_q``
+
+The script finds every pin that it moves by tracing the netlist. It never goes by a net's name. It walks the data source's output tree through buffers and inverters, and sorts each load by the registers that the load reaches. A load that reaches only the table's registers (here the combiner's ``dac_next_q``) moves to the spare flop's ``Q``, or to ``Q_N`` where the tree has inverted it. The spare's ``D`` takes the first net of true polarity whose loads all move, so the driver of that net now drives ``D`` alone. A load that reaches the table's registers and others as well stops the change, because it would need logic that a flop cannot give. A scan pin never moves. ``RESET_B`` leaves the group's tie-high net for the nearest reset net of the named unit that has room for a load. A gate's ``GATE`` leaves its tie-low net for the nearest net of true polarity in the enable register's tree that has room. Liberty's fanout limit of 8 bounds every net that gains a load. The spare named in the table must be free, with every input on its group's tie nets. No free spare of its function may lie nearer to the cells that it drives, and the farthest of those cells must lie within 200 um.
+
+The data input is not held to that reach. In release 1.6 the source registers sit in the register block, about 1 mm from the combiner, and a long net with repeaters already carried each bit there. ``D`` joins that net where it arrives, 714 um and 461 um from its drivers, and the path has a whole cycle, with 7.5 ns of setup slack at the slow corner on release 1.6's layout (run f31).
+
+Only the nets whose pins changed lose their wires. The router takes them incrementally (``global_route -start_incremental`` and ``-end_incremental``, then ``detailed_route``). A tie cell stays where it is and goes on driving its group's other tied pins. Antennas must be mended by the router's layer changes alone, because a diode is a cell, so the stage fails on any antenna violation. Hold could be repaired only with spare buffers, because no cell can be added. The stage fails if a cell is added, removed, moved or resized, fill cells included, and writes its moves into ``metal_changes.txt``. ``make metal-paths`` reports the timing through every moved pin before and after the change, and ``make metal-wires`` reports the rerouted wire by layer.
+
+The change has its own sign-off configuration (``signoff/plb_metal.toml``) with the project's limits. Its ``files.synth`` is the new RTL's netlist, so equivalence proves the changed netlist against it, and the rtl check compares the layout with the new RTL. Its ``[frozen]`` table holds the result to release 1.5's final DEF, rebuilt from 1.5's commit. It keeps the base layers (the same cells in the same places, fill cells included), the ports, the pins, their order and the outline:
+
+.. code-block:: toml
 
   [frozen]
   start = "build/base_1.5/tree/build/flow/results/ihp-sg13g2/plb_chip/base/6_final.def"
-  keep = ["base_layers", "pins", "pin_order", "outline"]
+  keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+
+The spare gates' ``set_case_analysis`` (section Spare cells) applies only to gates whose ``GATE`` is still driven by a tie cell. It finds them from the net's driver, so the gates taken into use are timed from their enables. The own checks hold the changed layout as follows. The no-load check lists the spares still free and those in use. The floorplan check holds the free spares to 1.5's counts less those taken, and gives each function's reach over the free spares alone. The scan check holds the chains to 1.5's report, and the gate check holds every gate in use to a functional enable on ``GATE`` and ``scan_en`` on ``SCE``.
+
+A change that needs more than the groups near its logic hold, a cell with a reach above 200 um, or logic shared with other registers is made as an ECO with placement instead.
 
 Budgets
 -------
