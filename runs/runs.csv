@@ -62,3 +62,5 @@ f29,2026-12-24,b920add,route,0.506,,0.100,0,,2960288,,groups a row away from pla
 f30,2026-12-24,6f3252d,signoff-partial,0.647,,0.094,0,,2960288,,layout of f29 built again from the RTL (variant base; same final DEF and netlist): own checks all pass (fill bound +0.407/+0.081 ns); signoff --only bench size timing placement routing power goals --record renewed runs/signoff.csv; core 22.359 mW of which spares 0.140 mW (make power-units)
 s17,2026-12-24,3ecb0a1,signoff,0.647,,0.094,0,0,2960288,44101,make signoff on a clean checkout of release 1.5 (new implementation from the RTL with 67 spare groups; release 1.0 rebuilt for the frozen check): own checks all pass; SIGNOFF PASS in all four modes with the kit's extra DRC rules; core 22.359 mW; flow's final timing within 0.002 ns of sign-off
 s18,2026-12-24,3ecb0a1,release,0.647,,0.094,0,0,2960288,44101,signoff run --release on the build of s17: SIGNOFF PASS at the release bars (main bench alone 28/30 and 17/20 mutants); core power goal 22.359 mW of at most 31.8; capture test, memory test and scan shift with slow and fast SDF and views-check pass in the same clone
+f31,2026-12-24,75e8026,signoff,0.647,,0.093,0,0,2960288,44101,release 1.6 made in metal alone on release 1.5's rebuilt layout (make metal: 2 spare flops and their gates taken, 13 pins moved, 13 nets routed again, 0 cells added/removed/moved/resized): signoff of plb_metal.toml 30 checks pass with the kit's extra DRC rules; only record fails (no row yet); core 22.374 mW; own checks and K1's test on the netlist (zero delay, slow and fast SDF) pass
+f32,2026-12-24,7deef01,signoff-partial,0.647,,0.093,0,,2960288,,layout of f31: signoff of plb_metal.toml --only bench size slack placement routing power goals --record wrote the configuration's 16 rows into runs/signoff.csv

@@ -19,3 +19,19 @@ plb,setup_slack_ns,0.646601
 plb,synth_cells,35917
 plb,timed_endpoints,65510
 plb,wire_length_um,2.64469e+06
+plb-metal,bench_bist_cycles,10630
+plb-metal,bench_clean_cycles_per_sample,2
+plb-metal,bench_cycles,56612
+plb-metal,bench_dac_cycles_per_sample,2
+plb-metal,bench_workload_from_ns,464120
+plb-metal,bench_workload_to_ns,564100
+plb-metal,cell_area_um2,693910
+plb-metal,core_area_um2,2.96029e+06
+plb-metal,core_power_mw,22.3741
+plb-metal,die_area_um2,5.75496e+06
+plb-metal,hold_slack_ns,0.09347
+plb-metal,period_ns,10
+plb-metal,power_mw,113.719
+plb-metal,setup_slack_ns,0.646601
+plb-metal,synth_cells,35874
+plb-metal,wire_length_um,2.64468e+06

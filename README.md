@@ -1,8 +1,8 @@
 # Pseudolite beacon generator
 
-A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels each build a ranging signal from a carrier NCO, a code NCO, a Gold or stored memory code, time-hopped pulses and a rate-1/2 K=7 coded message. A combiner sums them onto a 12-bit I/Q DAC bus. An adaptive canceller removes the transmitter's leakage from a co-located receiver's samples, and a discipline loop steers every NCO to an external 1PPS. The chip has 34,277 logic cells (35,917 cells at synthesis, run s17), ten SRAM macros and a 76-pad ring, and is configured over SPI and tested through an IEEE 1149.1 TAP with March C- BIST and eight scan chains. From release 1.4 on, 119 clock gates hold 3,974 of its 5,110 registers, and the core takes 22.4 mW at the workload. From release 1.5 on, 67 groups of spare cells (938 cells and their ties) let a later fix be made in the metal layers alone.
+A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels each build a ranging signal from a carrier NCO, a code NCO, a Gold or stored memory code, time-hopped pulses and a rate-1/2 K=7 coded message. A combiner sums them onto a 12-bit I/Q DAC bus. An adaptive canceller removes the transmitter's leakage from a co-located receiver's samples, and a discipline loop steers every NCO to an external 1PPS. The chip has 34,277 logic cells (35,917 cells at synthesis, run s17), ten SRAM macros and a 76-pad ring, and is configured over SPI and tested through an IEEE 1149.1 TAP with March C- BIST and eight scan chains. From release 1.4 on, 119 clock gates hold 3,974 of its 5,110 registers, and the core takes 22.4 mW at the workload. From release 1.5 on, 67 groups of spare cells (938 cells and their ties) let a later fix be made in the metal layers alone, and release 1.6 is the first such fix: two spare flops and their gates took a new register of the combiner on 1.5's routed layout, with no cell added, moved or resized.
 
-<img src="doc/layout.png" alt="Final layout: L-shaped core with the notch at the north-east, ten SRAMs and the pad ring" width="420">
+<img src="doc/layout.png" alt="Final layout of release 1.6: L-shaped core with the notch at the north-east, ten SRAMs, the pad ring, and the two spare groups taken into use marked near the combiner at the south-east" width="420">
 
 **Status: release 1.5 (commit 3ecb0a1).** `make signoff` on a clean checkout gave SIGNOFF PASS at the chip level in `func`, `shift`, `capture` and `bist` with every own check passing (run s17), and `signoff run --release` passed the release bars (run s18). The memory test, scan shift and capture test with slow and fast SDF and the hand-off views passed in the same clone. `signoff/pending` is empty. The record is [runs/release_1.5.rst](runs/release_1.5.rst).
 
@@ -15,9 +15,10 @@ A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels eac
 | 1.2 | d5a8463 | Four RTL faults fixed (design review rows G1 to G4: the LMS step at large `MU_SHIFT`, the discipline loop winding up while the channels are stopped, the usable `DELAY` range, adaptation on samples held at `RX_RESET`), made by ECO on 1.1's routed layout ([run e03](runs/e03.rst)); every cell without a load removed and checked; the bench holds writes during a run to the interface's timing ([bench_write_timing](runs/bench_write_timing.rst)); records of s07 and s08 ([record](runs/release_1.2.rst)) |
 | 1.3 | 5a810bd | Three RTL faults fixed (design review rows H1 to H3: a message word mixed from two reads, channel fields coming into force in different samples, the reference epoch kept across a change of `REF_CH`), the canceller's held samples at `RX_RESET` and the `spi_sclk` synchronizer's window given in the interface, made by ECO on 1.2's routed layout rebuilt from its commit ([run e04](runs/e04.rst)); the bench tests of the faults ([bench_1.2_faults](runs/bench_1.2_faults.rst)); records of s09 and s10 ([record](runs/release_1.3.rst)) |
 | 1.4 | cdfbc99 | The low-power version: 66 clock gates more at the roots of register groups (configuration registers, SPI and read pipeline, receive FIFO entries, discipline loop and its multiplier, memory test and collars, the remaining channel counters), memory enables high only in cycles that read or write, and the ramp table read again only when a channel's index changes; a new implementation from the RTL with release 1.0's die, pad ring, floorplan, macro placement and power grid, chosen over an ECO on 1.3's layout by trials before routing ([runs t01 and t02](runs/t01.rst)); core power at the workload 39.82 to 22.17 mW; design review row I1 in the interface; functional and memory-test pins as in 1.3, while scan capture opens every gate, where 1.3's 53 gates followed their enables; runs s15, s16 ([record](runs/release_1.4.rst)) |
+| 1.6 | RELEASE_COMMIT | Design review row K1 fixed: the combiner takes `DAC_SCALE` into a register of its own once a sample period, so both words of every sample use one value, with a second-bench test that fails on 1.5 and passes on 1.6's RTL and routed netlist ([k1_dac_scale](runs/k1_dac_scale.rst)); made in metal alone on release 1.5's routed layout, rebuilt from its commit: two spare flops and their groups' gates taken, 13 pins moved and 13 nets routed again, no cell added, removed, moved or resized ([run f31](runs/f31.rst)); rows K2 to K4 stated in the interface with bench cases; functional and memory-test pins as in 1.5 but for `DAC_SCALE` written during a run; RELEASE_RUNS |
 | 1.5 | 3ecb0a1 | Design review row J1 fixed: every clock gate's test enable is `scan_en` alone, so each gate follows its own enable in capture, with a capture test of the routed netlist that fails on 1.4 and passes on 1.5 ([capture_sim](runs/capture_sim.rst)); 67 groups of spare cells (938 spares, 2.74% of the logic cells, each logic cell within 179.4 um of a spare of each function) for changes in metal alone ([plan](doc/plan.rst), sections Spare cells and Metal-only changes); a second-bench test that catches mutant 25 ([mutant25](runs/mutant25.rst)); functional and memory-test pins as in 1.4; a new implementation from the RTL, as 1.4; core power at the workload 22.36 mW, of which the spares take 0.14 mW; runs s17, s18 ([record](runs/release_1.5.rst)) |
 
-Releases 1.1 to 1.3 were each the layout of the release before with its change made by ECO. Releases 1.4 and 1.5 are new implementations through the flow from their RTL (`make finish`, variant `base`), so `make signoff` builds each from the RTL and rebuilds only release 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`, held to the sums of 1.0's release build), whose final DEF sign-off's frozen check holds the ports, pins, pin order and outline to. `make base-layout-1.1`, `make base-layout-1.2` and `make base-layout-1.3` rebuild the earlier ECO releases from their commits, each held to its sums, and the trial of run t02 starts from 1.3's. To rebuild any release, check out its commit in a clone (`git checkout 048056d` for 1.0, `edaf7df` for 1.1, `d5a8463` for 1.2, `5a810bd` for 1.3, `cdfbc99` for 1.4, `3ecb0a1` for 1.5) and run `make signoff` there. Commits after 3ecb0a1 change records, documents and the power tables' scripts (`make power-units`, `make power-compare`), none of which `make signoff` runs. `flow/trial.mk` was changed after cdfbc99, so that `make trial-eco` takes release 1.3's layout from `make base-layout-1.3`.
+Releases 1.1 to 1.3 were each the layout of the release before with its change made by ECO. Releases 1.4 and 1.5 are new implementations through the flow from their RTL (`make finish`, variant `base`). Release 1.6 is release 1.5's routed layout with its change made in metal alone (`make metal`, variant `metal`, signed off with `signoff/plb_metal.toml`). `make signoff` rebuilds release 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`), whose final DEF the base configuration's frozen check holds the ports, pins, pin order and outline to, and release 1.5 from commit 3ecb0a1 into `build/base_1.5` (`make base-layout-1.5`), the layout that 1.6 changes and whose final DEF 1.6's frozen check holds the cells, fill, ports, pins and outline to. Each is held to the sums of its release build. `make base-layout-1.1`, `make base-layout-1.2` and `make base-layout-1.3` rebuild the earlier ECO releases from their commits, each held to its sums, and the trial of run t02 starts from 1.3's. To rebuild any release, check out its commit in a clone (`git checkout 048056d` for 1.0, `edaf7df` for 1.1, `d5a8463` for 1.2, `5a810bd` for 1.3, `cdfbc99` for 1.4, `3ecb0a1` for 1.5, RELEASE_COMMIT for 1.6) and run `make signoff` there. `make finish` on 1.6's commit implements 1.6's RTL anew (variant `base`), as CI places it; that layout is not a release.
 
 ## Targets and results
 
@@ -60,12 +61,14 @@ The project needs, on the machine: the `signoff` command (the project's sign-off
 |---|---|
 | `make ci` | What CI runs (about 10 minutes): model checks, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the checks after placement, the floorplan, scan and clock gate checks, equivalence of the placed netlist with the RTL, `signoff run --early` in every mode, and the four-state reset check. `.ci/run` calls it. |
 | `make bench` | The testbench on the RTL through sign-off's bench check |
-| `make place`, `make finish` | Synthesis to placement, and on to the routed layout with its hold repair after routing and the check that every cell drives a load, from the RTL alone (variant `base`, the released layout of 1.5), with the spare groups placed after global placement |
-| `make base-layout`, `make base-layout-1.1`, `make base-layout-1.2`, `make base-layout-1.3` | Releases 1.0 to 1.3 rebuilt from their commits, each held to its sums |
+| `make place`, `make finish` | Synthesis to placement, and on to the routed layout with its hold repair after routing and the check that every cell drives a load, from the RTL alone (variant `base`, the released layout of 1.5 on its commit), with the spare groups placed after global placement |
+| `make base-layout`, `make base-layout-1.1`, `make base-layout-1.2`, `make base-layout-1.3`, `make base-layout-1.5` | Releases 1.0 to 1.3 and 1.5 rebuilt from their commits, each held to its sums |
+| `make metal` | Release 1.6: 1.5's layout rebuilt, 1.6's RTL synthesized and compared with 1.5's netlist register by register (`make metal-diff`), the change table `flow/metal_1.6.map` applied by query to 1.5's routed database, the changed nets routed again, the final views and the chip's GDS, and the check that every cell but the free spares drives a load ([plan](doc/plan.rst), section Metal-only changes) |
+| `make metal-paths`, `make metal-wires` | Timing through every pin that the change moved, before and after, and the rerouted wire by layer |
 | `make trial-new`, `make trial-eco` | Trials before routing of the current RTL: the flow to the clock tree, and an ECO on release 1.3's rebuilt layout stopped after placement, each with setup at the slow corner and the workload's power at the typical corner |
 | `make eco` | The ECO of releases 1.1 to 1.3: the current RTL's change made on 1.2's rebuilt layout (variant `eco`). At 5a810bd it makes release 1.3; on 1.4's RTL it stops in its netlist step, because a flop that launched into a lockup latch of 1.2's layout is gone |
 | `make chip-gds` | The chip's GDS: the kit's seal ring and the project's fill cell added to the routed GDS |
-| `make signoff` | Every stage from a clean checkout to the chip's GDS, release 1.0's layout for the frozen check, the project's own checks on the final layout (floorplan, scan chains, scan simulation, four-state reset, fill timing, clock gates), the whole sign-off, and the flow's final timing against sign-off's |
+| `make signoff` | Release 1.6 from a clean checkout: releases 1.0 and 1.5 rebuilt, the change in metal alone to the chip's GDS, the project's own checks on its layout (floorplan, scan chains, scan simulation, four-state reset, fill timing, clock gates, cells without a load), the whole sign-off of `signoff/plb_metal.toml`, and the flow's final timing against sign-off's |
 | `make final-timing` | Every mode at every corner, extracted as sign-off extracts, one session each; with `SIGNOFF_REPORT=` it sets the figures against a sign-off report |
 | `make views`, `make views-check` | Hand-off views under `build/views`: GDS, LEF, netlist, SDC, and for each corner the SPEF, Liberty and SDF of the extraction that sign-off times; `views-check` reads each back in a fresh session and runs `views-ports`, which holds each Liberty's port arcs to sign-off's port slacks within 25 ps |
 | `make fill-timing` | Timing with the GDS's metal fill brought into the extraction, as a bound |
@@ -97,8 +100,12 @@ RTL is frozen at commit 86db6a6, the RTL of the whole sign-off run s01. Later RT
 
 `signoff/pending` is empty: every target of the requirements and the core power goal are met at release 1.5. These were noticed and left:
 
-- Release 1.5 scales the I and Q words of one sample by two `DAC_SCALE` values when a write during a run reaches the combiner between them (review row K1). The RTL after release 1.5 takes `DAC_SCALE` once a sample period, and the interface gives the sample from which a write is in force. The increment bench's run `dac_scale` fails on 1.5's RTL and passes on the fix, and `make scale-sim` fails on 1.5's routed netlist. No layout of the fixed RTL has been built ([k1_dac_scale](runs/k1_dac_scale.rst)).
-- No change has yet been made in metal alone, so the stage that makes one, with its hold repair from spare buffers and its `[frozen]` check of the base layers against 1.5's final DEF, is planned (plan, section Metal-only changes) but not written or run. The large fixes of the review (F1, F2, H1, H2: 100 to 1,000 cells in one unit) would not fit in spares at 1% to 3%; they need an ECO with placement.
+- The change of release 1.6 takes its spare flops beside the logic that they drive (within 165 um), but their data inputs join the nets that already carried `DAC_SCALE` from the register block, 461 um and 714 um from their drivers, and group 13's gate takes its enable from a net whose driver lies 219 um away. Those paths have a whole cycle and 5.5 ns of setup slack or more ([run f31](runs/f31.rst)). The stage holds only the driven cells to the 200 um reach.
+- After release 1.6, the free spare flops and gates lie up to 312 um and 316 um from a logic cell, and about 780 cells around the combiner are more than 200 um from a free flop or gate. A later change there that needs a register would take a farther group or an ECO with placement.
+- Sign-off's frozen check counts 14 nets rerouted, where the stage and a comparison of the two final DEFs find 13. The 14th was not identified.
+- The stage of a change in metal alone can repair hold only with spare buffers, and that repair is not written: release 1.6 needed none (worst new hold +0.261 ns). It stops on any antenna violation, since a diode is a cell, and on a load that serves the changed registers and others, since a flop cannot give that logic.
+- The large fixes of the review (F1, F2, H1, H2: 100 to 1,000 cells in one unit) would not fit in spares at 1% to 3%; they need an ECO with placement.
+- `make power-units` counts the spares by name, so the two flops and gates that release 1.6 took are counted in the spares' unit.
 - Spare group names carry two digits, so a layout with 100 groups or more would break the naming rule that the checks read.
 - The checks of the gates' test enables (`check_gates.py`, `check_scan.py`) accept a pair of inverters between `scan_en` and a gate's `SCE`, which repair inserts; `--buffers-only` gives the literal rule, which the repaired netlist fails.
 - The capture test uses two random states at each corner. No test pattern generation was run, so the fault coverage of scan capture is not known. The main bench never raises `test_mode`, so it cannot show review row J1; only the netlist capture test does.
