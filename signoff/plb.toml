@@ -178,6 +178,13 @@ top = "plb_increment_tb"
 files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_increment_tb.sv"]
 plusargs = ["+test=increments"]
 
+# register landing edges, BIST_CTRL after rst_n and rst_n during the memory test, with checks
+# bound to the memory ports and the register groups' clock gates
+[[extra_bench]]
+top = "plb_timing_tb"
+files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_timing_tb.sv", "tb/plb_timing_checks.sv"]
+plusargs = ["+test=register_landing", "+test=start_after_reset", "+test=bist_reset"]
+
 # activity from the sustained workload, over its steady part
 [power]
 workload = "test=workload"
