@@ -190,7 +190,23 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises.
      - further words to address + 1, + 2, ...
      - byte 7 carries data bits 7 to 0, then further words from address + 1, ...
 
-A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` that comes at least 1.8 ns after it, both taken at the pins. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before a ``clk`` edge, that ``clk`` edge can take it too. The window follows from the synchronizer's first flop and the clock's arrival at it at every corner (Pseudolite beacon generator: integration notes, section Port timing). Counting the ``clk`` edge that takes it as the first, the register holds the written value from the fifth edge on, and a channel register from the fourth or fifth (section Channel writes during a run). A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
+A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` that comes at least 1.8 ns after it, both taken at the pins. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before a ``clk`` edge, that ``clk`` edge can take it too. The window follows from the synchronizer's first flop and the clock's arrival at it at every corner (Pseudolite beacon generator: integration notes, section Port timing). Counting the ``clk`` edge that takes it as the first, a register holds the written value from the edge that the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Written value held from edge
+   * - Global registers from ``CTRL`` to ``EPOCH_CYCLES``, including the clearing of ``STATUS`` bits and of ``SLIP_COUNT``
+     - 5
+   * - ``LOOP_INTEG`` (and ``LOOP_CORR`` with it), the clearing of ``REJECT_COUNT``, and the canceller coefficients
+     - 6
+   * - Channel registers
+     - 4 or 5, whichever launches a Q word on ``dac_data`` (section Channel writes during a run)
+
+The registers of the second row are kept in the canceller and the discipline loop, which take a write from a strobe that the register map sets at the fifth edge, so they hold the value one edge later. Where the outcome of a write that meets an event in the same cycle is given (section Shared resources), that cycle is the one that ends at the edge in the table.
+
+A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
 
 A frame is accepted only if ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. A frame in progress when ``rst_n`` falls is lost, and the port waits for ``spi_cs_n`` to rise before it accepts another.
 
