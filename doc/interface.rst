@@ -559,6 +559,10 @@ Resets
 
 After ``rst_n`` rises, the ``clk`` domain leaves reset within 3 cycles, the receive domain within 3 ``rx_clk`` cycles, and the first SPI frame may start 100 ns later. While ``RX_RESET`` is set or the receive FIFO is filling, ``clean_data`` carries 0, the canceller does not adapt, and ``RX_READY`` reads 0. In test mode every asynchronous reset comes straight from ``rst_n``, except the TAP's: ``jtag_trst_n`` alone resets the TAP, which is not on the scan chains.
 
+BIST_CTRL's reset is released through two flops on ``jtag_tck``, at the second rising edge of ``jtag_tck`` after ``rst_n`` rises. The TAP writes BIST_CTRL at the rising edge of ``jtag_tck`` that leaves Update-DR, so counting the rising edges after ``rst_n`` rises, BIST_CTRL takes an update from the third edge on. An update at the first or second edge is lost: ``START`` stays 0, no memory test starts and ``DONE`` stays 0, and a later write of 1 starts a test as usual. Only a scan that has reached Exit1-DR, Exit2-DR or Update-DR when ``rst_n`` rises can end that early, because a scan from Run-Test/Idle leaves Update-DR at the sixth edge at the earliest. The release reaches the TAP up to 10 ns after ``rst_n`` rises at the pin, so a rising edge of ``jtag_tck`` within 10 ns of the rise may or may not count as the first.
+
+An ``rst_n`` during a memory test ends the test at once. ``START``, ``DONE`` and the fail bits read 0 afterwards, and every memory holds what the test had written up to the reset, so load the memories again before use. SPI frames and the channels' memory accesses after the reset work as after any other reset, and a write of 1 to BIST_CTRL starts a new test.
+
 A reset of the receive domain alone leaves the canceller's coefficients and the delay buffer as they were. A run in progress continues through it.
 
 The core side takes a receive sample from the FIFO at every ``clk`` edge that launches a Q word on ``dac_data``. The sample updates the coefficients and reaches the cleaned bus at the seventh ``clk`` edge after the one that took it. Let E be the ``clk`` edge at which ``RX_RESET`` takes effect, the fifth edge of its write (section SPI frame). The samples taken at the edges from E − 6 to E are dropped, so none of them updates a coefficient or reaches the cleaned bus. These are three samples when E launches an I word and four when it launches a Q word, and the last update comes from the sample taken at E − 7 or E − 8 respectively.

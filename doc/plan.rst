@@ -62,6 +62,8 @@ Memories
 
 Each macro sits behind a wrapper that holds its BIST collar and ties ``A_DLY`` and ``B_DLY`` to 1. A macro's functional and BIST clock pins share one clock net, because the kit's Liberty times read data from ``A_CLK`` only. The wrapper leaves the macro idle in the cycle before and the cycle after ``A_BIST_EN`` changes.
 
+An ``rst_n`` during a memory test clears the collars' enables at once. The test's last access can then fall in the cycle before the change, which no logic can avoid for a reset that comes without warning, and the test is lost anyway. The same reset clears every functional requester (the channels' code fetch, encoder and interleaver, the combiner's ramp reads, the canceller's delay buffer ports and the register map's window requests) and holds it until the reset's release has passed the core's synchronizer at the second ``clk`` edge after ``rst_n`` rises. The first functional access therefore comes at the third edge after ``rst_n`` rises at the earliest, more than ten edges after the enables fall when ``rst_n`` is held low for its 100 ns, and never in the cycle after the change.
+
 The code memory read is the tightest path on the chip: the 1024x32 macro gives data 7.26 ns after its clock at the slow corner. Its outputs go straight into a register placed at the macro's pins, and each channel prefetches the next code word into a second register.
 
 Function
