@@ -1,7 +1,7 @@
 Pseudolite beacon generator: design review
 ==========================================
 
-The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
+The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,23 @@ The plan was read against the requirements, and concrete cases were worked throu
      - low
      - Every gate's test enable is ``scan_en`` alone, so each gate is open in shift and follows its own enable in capture. A trace of every enable's fan-in in release 1.4's final netlist found none from the TAP or a port, so no gate keeps ``test_mode``. Functional and memory-test behaviour at the pins is unchanged (plan, section Clock gating).
      - The capture test of the routed netlist, ``make capture-sim``: it fails on release 1.4's routed netlist, where 1,943 flops behind shut gates take their D, and passes on release 1.3's, on the trial layouts of flow runs f24 and f27 and on release 1.5's (run s17's build), each without delays and with the slow and fast SDF (run record Capture simulation of the routed netlist).
+   * - K1
+     - ``DAC_SCALE`` written during a run. The combiner shifted each DAC word by ``DAC_SCALE`` as it stood when the word was formed, and the register changes at the fifth ``clk`` edge of its write, which can fall between the I and Q words of one sample. That sample then left with its two words scaled by different values.
+     - low
+     - The combiner takes ``DAC_SCALE`` into a register of its own once per sample period, so the I and Q words of every sample are scaled by one value.
+     - ``dac_scale`` of the increment bench (``plb_increment_tb``), with 24 writes of ``DAC_SCALE`` during a run, each change between two of the values 0 to 3 taken at an I word and at a Q word. It fails on release 1.5's RTL and passes on release 1.6's.
+   * - K2
+     - A scan of 1 into BIST_CTRL that has reached Exit1-DR when ``rst_n`` rises and leaves Update-DR at the second rising ``jtag_tck`` edge after it. BIST_CTRL's reset is released through two flops on ``jtag_tck``, while ``rst_n`` leaves the rest of the TAP as it was, so the update was lost: ``START`` stayed 0, no test started and ``DONE`` never came. The interface gave no rule for it.
+     - low
+     - No change to the RTL. The interface gives the rule: counting the rising ``jtag_tck`` edges after ``rst_n`` rises, BIST_CTRL takes an update from the third edge on, an update at the first or second is lost, and an edge within 10 ns of the rise may or may not count (interface, section Resets).
+     - ``start_after_reset`` of the timing bench (``plb_timing_tb``): a scan parked in Update-DR, Exit1-DR or Pause-DR while ``rst_n`` is low, so that it leaves Update-DR at edge 1 to 5. At edges 1 and 2, ``START`` reads 0, a window read shows that no test runs, ``DONE`` stays 0, and a later write of 1 starts a test that passes. At edges 3 to 5 the test starts and passes.
+   * - K3
+     - Writes of the canceller coefficients, ``LOOP_INTEG`` and ``REJECT_COUNT``. The interface had every register hold a write from the fifth ``clk`` edge of its write. These registers are written from strobes that the register map sets at the fifth edge, so they change at the sixth, with ``LOOP_CORR``, and a write meets an LMS update, a loop update or a rejected pulse one edge later than the interface gave.
+     - low
+     - No change to the RTL. The interface gives the edge of each group in a table: the fifth for the global registers and the clearing of ``STATUS`` and ``SLIP_COUNT``, the sixth for the coefficients, ``LOOP_INTEG`` and the clearing of ``REJECT_COUNT``, and the fourth or fifth for channel registers (interface, section SPI frame). No placement of the second and third benches rests on the fifth edge. The main bench's ``scaling`` run samples a delta 399 edges after a ``LOOP_INTEG`` write lands, while the delta is in force 257 edges after it, so that run passes as before.
+     - ``register_landing`` of the timing bench: every writable global register, both clearing writes, ``LOOP_INTEG``, all six coefficient parts and a channel register at both placements, each measured at the clock gate of its register, and ``IRQ_EN`` and the ``STATUS`` clearing at the ``irq`` pin.
+   * - K4
+     - ``rst_n`` during the memory test. It clears every collar's test enable at once, without the idle cycle that the memory macro's documentation asks for on each side of a change of ``A_BIST_EN`` or ``B_BIST_EN``.
+     - low
+     - No change to the RTL. The same reset clears every functional requester and holds it until its release has passed the core's synchronizer, so the first functional access comes at the third ``clk`` edge after ``rst_n`` rises at the earliest, more than ten edges after the enables fall. Only the cycle before the fall can hold a test access, which a reset without warning cannot avoid, and the cut test is lost anyway (plan, section Memories). The interface says that the memories must be loaded again after such a reset (section Resets).
+     - ``bist_reset`` of the timing bench, with checks bound to every port of every macro that fail on an access through either port in the cycle after its BIST enable changes, and in the cycle before a change that ``rst_n`` did not make. Five tests are cut by ``rst_n`` from 4 to 9,500 cycles in, each followed by window writes and reads from the first frame allowed and a run of channel 0 compared with a run before any test, and a last test passes. The earliest functional access after a cut came 15 edges after the fall, a delay buffer write.
