@@ -190,7 +190,23 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises.
      - further words to address + 1, + 2, ...
      - byte 7 carries data bits 7 to 0, then further words from address + 1, ...
 
-A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` that comes at least 1.8 ns after it, both taken at the pins. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before a ``clk`` edge, that ``clk`` edge can take it too. The window follows from the synchronizer's first flop and the clock's arrival at it at every corner (Pseudolite beacon generator: integration notes, section Port timing). Counting the ``clk`` edge that takes it as the first, the register holds the written value from the fifth edge on, and a channel register from the fourth or fifth (section Channel writes during a run). A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
+A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` that comes at least 1.8 ns after it, both taken at the pins. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before a ``clk`` edge, that ``clk`` edge can take it too. The window follows from the synchronizer's first flop and the clock's arrival at it at every corner (Pseudolite beacon generator: integration notes, section Port timing). Counting the ``clk`` edge that takes it as the first, a register holds the written value from the edge that the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Written value held from edge
+   * - Global registers from ``CTRL`` to ``EPOCH_CYCLES``, including the clearing of ``STATUS`` bits and of ``SLIP_COUNT``
+     - 5
+   * - ``LOOP_INTEG`` (and ``LOOP_CORR`` with it), the clearing of ``REJECT_COUNT``, and the canceller coefficients
+     - 6
+   * - Channel registers
+     - 4 or 5, whichever launches a Q word on ``dac_data`` (section Channel writes during a run)
+
+The registers of the second row are kept in the canceller and the discipline loop, which take a write from a strobe that the register map sets at the fifth edge, so they hold the value one edge later. Where the outcome of a write that meets an event in the same cycle is given (section Shared resources), that cycle is the one that ends at the edge in the table.
+
+A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
 
 A frame is accepted only if ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. A frame in progress when ``rst_n`` falls is lost, and the port waits for ``spi_cs_n`` to rise before it accepts another.
 
@@ -561,6 +577,10 @@ Resets
      - 50 ns
 
 After ``rst_n`` rises, the ``clk`` domain leaves reset within 3 cycles, the receive domain within 3 ``rx_clk`` cycles, and the first SPI frame may start 100 ns later. While ``RX_RESET`` is set or the receive FIFO is filling, ``clean_data`` carries 0, the canceller does not adapt, and ``RX_READY`` reads 0. In test mode every asynchronous reset comes straight from ``rst_n``, except the TAP's: ``jtag_trst_n`` alone resets the TAP, which is not on the scan chains.
+
+BIST_CTRL's reset is released through two flops on ``jtag_tck``, at the second rising edge of ``jtag_tck`` after ``rst_n`` rises. The TAP writes BIST_CTRL at the rising edge of ``jtag_tck`` that leaves Update-DR, so counting the rising edges after ``rst_n`` rises, BIST_CTRL takes an update from the third edge on. An update at the first or second edge is lost: ``START`` stays 0, no memory test starts and ``DONE`` stays 0, and a later write of 1 starts a test as usual. Only a scan that has reached Exit1-DR, Exit2-DR or Update-DR when ``rst_n`` rises can end that early, because a scan from Run-Test/Idle leaves Update-DR at the sixth edge at the earliest. The release reaches the TAP up to 10 ns after ``rst_n`` rises at the pin, so a rising edge of ``jtag_tck`` within 10 ns of the rise may or may not count as the first.
+
+An ``rst_n`` during a memory test ends the test at once. ``START``, ``DONE`` and the fail bits read 0 afterwards, and every memory holds what the test had written up to the reset, so load the memories again before use. SPI frames and the channels' memory accesses after the reset work as after any other reset, and a write of 1 to BIST_CTRL starts a new test.
 
 A reset of the receive domain alone leaves the canceller's coefficients and the delay buffer as they were. A run in progress continues through it.
 
