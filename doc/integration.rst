@@ -162,7 +162,7 @@ A synchronizer has no setup or hold window, but it decides at which ``clk`` edge
      - 0.64 ns
      - -0.45 ns
 
-The data path is the longer, since it runs through the input pad and its hold buffers, so the whole window lies before the ``clk`` edge. Over all corners, rounded outwards to 0.1 ns, it runs from 1.5 ns to 0.4 ns before the ``clk`` edge. These figures come from the layout of release 1.5 (``make sync-window`` on flow run f30, whose layout the release build of run s17 repeats). Release 1.4 gave 1.8 ns to 0.5 ns, and releases 1.2 and 1.3 1.7 ns to 0.4 ns. The interface gives the window from 1.8 ns to 0.4 ns, which holds for every release from 1.2 to 1.5.
+The data path is the longer, since it runs through the input pad and its hold buffers, so the whole window lies before the ``clk`` edge. Over all corners, rounded outwards to 0.1 ns, it runs from 1.5 ns to 0.4 ns before the ``clk`` edge. These figures come from the layout of release 1.5 (``make sync-window`` on flow run f30, whose layout the release build of run s17 repeats). Release 1.4 gave 1.8 ns to 0.5 ns, and releases 1.2 and 1.3 1.7 ns to 0.4 ns. Release 1.6's layout gives 1.5 ns to 0.4 ns as 1.5's does (``make sync-window`` on the layout of run f31). The interface gives the window from 1.8 ns to 0.4 ns, which holds for every release from 1.2 to 1.6.
 
 Start-up
 --------
@@ -226,7 +226,7 @@ Scan
 
 All core flops outside the TAP are scan flops on eight chains, the spare flops included. Chain *i* runs from ``rx_data[i]`` to ``dac_data[i]`` for *i* from 0 to 7. Hold ``test_mode`` high throughout. It runs the receive domain on ``clk`` and routes every asynchronous reset straight from ``rst_n``, which you hold high. The TAP is not on the chains, and the scan testbench keeps it in Test-Logic-Reset with ``jtag_trst_n`` low and ``jtag_tck`` still.
 
-``scan_en`` opens every clock gate, so all 186 gates, the logic's 119 and the spare groups' 67, are open in shift. No gate is forced open in capture: each follows its own enable, so a capture pulse loads a gated register only where its load condition holds, and your patterns must set those conditions as they set any other logic. Each spare flop is clocked through its group's gate, whose enable is tied low, so it shifts with its chain and holds its bit in capture. Release 1.4 opened every gate in capture as well (``scan_en`` or ``test_mode``), so patterns made for it expect every gated register to load in capture and must be made again for release 1.5.
+``scan_en`` opens every clock gate, so all 186 gates, the logic's 119 and the spare groups' 67, are open in shift. No gate is forced open in capture: each follows its own enable, so a capture pulse loads a gated register only where its load condition holds, and your patterns must set those conditions as they set any other logic. Each free spare flop is clocked through its group's gate, whose enable is tied low, so it shifts with its chain and holds its bit in capture. From release 1.6 on, the flops and gates of spare groups 13 and 16 hold the combiner's ``DAC_SCALE`` register: their gates follow ``u_core.u_regs.phase_q`` in capture, as the RTL's gate of that register does, and your patterns must treat them as design flops. Release 1.4 opened every gate in capture as well (``scan_en`` or ``test_mode``), so patterns made for it expect every gated register to load in capture and must be made again for release 1.5.
 
 .. list-table::
    :header-rows: 1
