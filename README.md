@@ -4,7 +4,7 @@ A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels eac
 
 <img src="doc/layout.png" alt="Final layout of release 1.6: L-shaped core with the notch at the north-east, ten SRAMs, the pad ring, and the two spare groups taken into use marked near the combiner at the south-east" width="420">
 
-**Status: release 1.5 (commit 3ecb0a1).** `make signoff` on a clean checkout gave SIGNOFF PASS at the chip level in `func`, `shift`, `capture` and `bist` with every own check passing (run s17), and `signoff run --release` passed the release bars (run s18). The memory test, scan shift and capture test with slow and fast SDF and the hand-off views passed in the same clone. `signoff/pending` is empty. The record is [runs/release_1.5.rst](runs/release_1.5.rst).
+**Status: release 1.6 in sign-off.** Release 1.6 is release 1.5's layout with the fix of review row K1 made in metal alone (`make metal`). Its first build passed every check of the whole sign-off but `record`, whose rows were then written (runs f31 and f32), and every own check and K1's test on its routed netlist passed. The release runs on a clean checkout follow in [runs/release_1.6.rst](runs/release_1.6.rst). Release 1.5 (commit 3ecb0a1) is the last signed-off release, and the figures below are still its own (runs s17 and s18, [runs/release_1.5.rst](runs/release_1.5.rst)).
 
 ## Releases
 
@@ -15,10 +15,10 @@ A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels eac
 | 1.2 | d5a8463 | Four RTL faults fixed (design review rows G1 to G4: the LMS step at large `MU_SHIFT`, the discipline loop winding up while the channels are stopped, the usable `DELAY` range, adaptation on samples held at `RX_RESET`), made by ECO on 1.1's routed layout ([run e03](runs/e03.rst)); every cell without a load removed and checked; the bench holds writes during a run to the interface's timing ([bench_write_timing](runs/bench_write_timing.rst)); records of s07 and s08 ([record](runs/release_1.2.rst)) |
 | 1.3 | 5a810bd | Three RTL faults fixed (design review rows H1 to H3: a message word mixed from two reads, channel fields coming into force in different samples, the reference epoch kept across a change of `REF_CH`), the canceller's held samples at `RX_RESET` and the `spi_sclk` synchronizer's window given in the interface, made by ECO on 1.2's routed layout rebuilt from its commit ([run e04](runs/e04.rst)); the bench tests of the faults ([bench_1.2_faults](runs/bench_1.2_faults.rst)); records of s09 and s10 ([record](runs/release_1.3.rst)) |
 | 1.4 | cdfbc99 | The low-power version: 66 clock gates more at the roots of register groups (configuration registers, SPI and read pipeline, receive FIFO entries, discipline loop and its multiplier, memory test and collars, the remaining channel counters), memory enables high only in cycles that read or write, and the ramp table read again only when a channel's index changes; a new implementation from the RTL with release 1.0's die, pad ring, floorplan, macro placement and power grid, chosen over an ECO on 1.3's layout by trials before routing ([runs t01 and t02](runs/t01.rst)); core power at the workload 39.82 to 22.17 mW; design review row I1 in the interface; functional and memory-test pins as in 1.3, while scan capture opens every gate, where 1.3's 53 gates followed their enables; runs s15, s16 ([record](runs/release_1.4.rst)) |
-| 1.6 | RELEASE_COMMIT | Design review row K1 fixed: the combiner takes `DAC_SCALE` into a register of its own once a sample period, so both words of every sample use one value, with a second-bench test that fails on 1.5 and passes on 1.6's RTL and routed netlist ([k1_dac_scale](runs/k1_dac_scale.rst)); made in metal alone on release 1.5's routed layout, rebuilt from its commit: two spare flops and their groups' gates taken, 13 pins moved and 13 nets routed again, no cell added, removed, moved or resized ([run f31](runs/f31.rst)); rows K2 to K4 stated in the interface with bench cases; functional and memory-test pins as in 1.5 but for `DAC_SCALE` written during a run; RELEASE_RUNS |
+| 1.6 | the commit that [its record](runs/release_1.6.rst) names | Design review row K1 fixed: the combiner takes `DAC_SCALE` into a register of its own once a sample period, so both words of every sample use one value, with a second-bench test that fails on 1.5 and passes on 1.6's RTL and routed netlist ([k1_dac_scale](runs/k1_dac_scale.rst)); made in metal alone on release 1.5's routed layout, rebuilt from its commit: two spare flops and their groups' gates taken, 13 pins moved and 13 nets routed again, no cell added, removed, moved or resized ([run f31](runs/f31.rst)); rows K2 to K4 stated in the interface with bench cases; functional and memory-test pins as in 1.5 but for `DAC_SCALE` written during a run; runs s19, s20 ([record](runs/release_1.6.rst)) |
 | 1.5 | 3ecb0a1 | Design review row J1 fixed: every clock gate's test enable is `scan_en` alone, so each gate follows its own enable in capture, with a capture test of the routed netlist that fails on 1.4 and passes on 1.5 ([capture_sim](runs/capture_sim.rst)); 67 groups of spare cells (938 spares, 2.74% of the logic cells, each logic cell within 179.4 um of a spare of each function) for changes in metal alone ([plan](doc/plan.rst), sections Spare cells and Metal-only changes); a second-bench test that catches mutant 25 ([mutant25](runs/mutant25.rst)); functional and memory-test pins as in 1.4; a new implementation from the RTL, as 1.4; core power at the workload 22.36 mW, of which the spares take 0.14 mW; runs s17, s18 ([record](runs/release_1.5.rst)) |
 
-Releases 1.1 to 1.3 were each the layout of the release before with its change made by ECO. Releases 1.4 and 1.5 are new implementations through the flow from their RTL (`make finish`, variant `base`). Release 1.6 is release 1.5's routed layout with its change made in metal alone (`make metal`, variant `metal`, signed off with `signoff/plb_metal.toml`). `make signoff` rebuilds release 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`), whose final DEF the base configuration's frozen check holds the ports, pins, pin order and outline to, and release 1.5 from commit 3ecb0a1 into `build/base_1.5` (`make base-layout-1.5`), the layout that 1.6 changes and whose final DEF 1.6's frozen check holds the cells, fill, ports, pins and outline to. Each is held to the sums of its release build. `make base-layout-1.1`, `make base-layout-1.2` and `make base-layout-1.3` rebuild the earlier ECO releases from their commits, each held to its sums, and the trial of run t02 starts from 1.3's. To rebuild any release, check out its commit in a clone (`git checkout 048056d` for 1.0, `edaf7df` for 1.1, `d5a8463` for 1.2, `5a810bd` for 1.3, `cdfbc99` for 1.4, `3ecb0a1` for 1.5, RELEASE_COMMIT for 1.6) and run `make signoff` there. `make finish` on 1.6's commit implements 1.6's RTL anew (variant `base`), as CI places it; that layout is not a release.
+Releases 1.1 to 1.3 were each the layout of the release before with its change made by ECO. Releases 1.4 and 1.5 are new implementations through the flow from their RTL (`make finish`, variant `base`). Release 1.6 is release 1.5's routed layout with its change made in metal alone (`make metal`, variant `metal`, signed off with `signoff/plb_metal.toml`). `make signoff` rebuilds release 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`), whose final DEF the base configuration's frozen check holds the ports, pins, pin order and outline to, and release 1.5 from commit 3ecb0a1 into `build/base_1.5` (`make base-layout-1.5`), the layout that 1.6 changes and whose final DEF 1.6's frozen check holds the cells, fill, ports, pins and outline to. Each is held to the sums of its release build. `make base-layout-1.1`, `make base-layout-1.2` and `make base-layout-1.3` rebuild the earlier ECO releases from their commits, each held to its sums, and the trial of run t02 starts from 1.3's. To rebuild any release, check out its commit in a clone (`git checkout 048056d` for 1.0, `edaf7df` for 1.1, `d5a8463` for 1.2, `5a810bd` for 1.3, `cdfbc99` for 1.4, `3ecb0a1` for 1.5, and for 1.6 the commit that its record names) and run `make signoff` there. `make finish` on 1.6's commit implements 1.6's RTL anew (variant `base`), as CI places it; that layout is not a release.
 
 ## Targets and results
 
