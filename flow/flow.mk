@@ -101,11 +101,15 @@ picture: $(FLOW_RESULTS)/3_place.odb
 # the flow used them. After a change in metal alone SPARE_FREE_COUNTS gives
 # the free spares of each function, in the form of SPARE_COUNTS, which stands
 # in for it while it is empty.
+# SPARE_LAYOUT_COUNTS, where set, gives the spares that the layout was built
+# with, in place of the flow's SPARE_COUNTS.
 SPARE_FREE_COUNTS ?=
+SPARE_LAYOUT_COUNTS ?=
 
 check-floorplan:
 	$(FLOW_MAKE) run NUM_CORES=4 RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan SPARE_FREE_COUNTS="$(SPARE_FREE_COUNTS)"
+	  RUN_LOG_NAME_STEM=check_floorplan SPARE_FREE_COUNTS="$(SPARE_FREE_COUNTS)" \
+	  $(if $(SPARE_LAYOUT_COUNTS),SPARE_COUNTS="$(SPARE_LAYOUT_COUNTS)")
 
 # Final timing of every mode at every corner
 # The routed layout is extracted as sign-off extracts it, capacitance is scaled

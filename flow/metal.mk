@@ -122,14 +122,15 @@ metal-wires:
 # Own checks on the changed layout
 # The change keeps 1.5's scan chains, so their report is 1.5's and the chains
 # of the final DEF must match it. The spares left free are 1.5's less those
-# that the change table takes.
+# that the change table takes, from the spare counts of 1.5's own settings.
 ifeq ($(FLOW_VARIANT),$(METAL_VARIANT))
 SCAN_REPORT = $(BASE15_REPORTS)/scan_chains.txt
 SCAN_REFERENCE = $(BASE15_REPORTS)/scan_chains.txt
+SPARE_LAYOUT_COUNTS = $(METAL_SPARE_COUNTS)
 SPARE_FREE_COUNTS = $(strip $(foreach item,$(METAL_SPARE_COUNTS),$(call metal_free,$(item))))
 endif
 
 metal_taken = $(shell grep -c '^$(1) ' $(METAL_TABLE))
 metal_free = $(word 1,$(subst =, ,$(1)))=$(shell expr $(word 2,$(subst =, ,$(1))) - \
   $(if $(filter flop gate,$(word 1,$(subst =, ,$(1)))),$(call metal_taken,$(word 1,$(subst =, ,$(1)))),0))
-METAL_SPARE_COUNTS = $(shell sed -n 's/^export SPARE_COUNTS = //p' $(FLOW_DIR)/config.mk)
+METAL_SPARE_COUNTS = $(shell sed -n 's/^export SPARE_COUNTS = //p' $(BASE15_TREE)/flow/config.mk)
