@@ -127,6 +127,8 @@ ifeq ($(FLOW_VARIANT),$(METAL_VARIANT))
 SCAN_REPORT = $(BASE15_REPORTS)/scan_chains.txt
 SCAN_REFERENCE = $(BASE15_REPORTS)/scan_chains.txt
 SPARE_LAYOUT_COUNTS = $(METAL_SPARE_COUNTS)
+VIEW_SIGNOFF_DIR = $(PROJECT_DIR)/$(SIGNOFF_OUT)/plb_metal
+POWER_RUN = $(SIGNOFF_OUT)/plb_metal
 SPARE_FREE_COUNTS = $(strip $(foreach item,$(METAL_SPARE_COUNTS),$(call metal_free,$(item))))
 endif
 

@@ -81,7 +81,7 @@ views-check:
 # session gives the credit for the clock trunk that a bus shares with its
 # forwarded clock inside the chip, which sign-off takes off the output paths
 # and which no Liberty arc can hold.
-VIEW_SIGNOFF_DIR = $(PROJECT_DIR)/$(SIGNOFF_OUT)/plb
+VIEW_SIGNOFF_DIR ?= $(PROJECT_DIR)/$(SIGNOFF_OUT)/plb
 VIEW_PORTS_DIR = $(dir $(VIEW_CHECK_LOG))views_ports
 VIEW_PORTS_CORNERS = $(VIEW_CORNERS)
 
