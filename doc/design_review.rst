@@ -151,7 +151,7 @@ The plan was read against the requirements, and concrete cases were worked throu
      - ``DAC_SCALE`` written during a run. The combiner shifted each DAC word by ``DAC_SCALE`` as it stood when the word was formed, and the register changes at the fifth ``clk`` edge of its write, which can fall between the I and Q words of one sample. That sample then left with its two words scaled by different values.
      - low
      - The combiner takes ``DAC_SCALE`` into a register of its own once per sample period, so the I and Q words of every sample are scaled by one value.
-     - ``dac_scale`` of the increment bench (``plb_increment_tb``), with 24 writes of ``DAC_SCALE`` during a run, each change between two of the values 0 to 3 taken at an I word and at a Q word. It fails on release 1.5's RTL and passes on release 1.6's.
+     - ``dac_scale`` of the increment bench (``plb_increment_tb``), with 24 writes of ``DAC_SCALE`` during a run, each change between two of the values 0 to 3 taken at an I word and at a Q word. It fails on release 1.5's RTL and routed netlist, and passes on release 1.6's RTL and on its routed netlist with no delay and with the slow and fast SDF (``make scale-sim``).
    * - K2
      - A scan of 1 into BIST_CTRL that has reached Exit1-DR when ``rst_n`` rises and leaves Update-DR at the second rising ``jtag_tck`` edge after it. BIST_CTRL's reset is released through two flops on ``jtag_tck``, while ``rst_n`` leaves the rest of the TAP as it was, so the update was lost: ``START`` stayed 0, no test started and ``DONE`` never came. The interface gave no rule for it.
      - low

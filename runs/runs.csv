@@ -64,3 +64,6 @@ s17,2026-12-24,3ecb0a1,signoff,0.647,,0.094,0,0,2960288,44101,make signoff on a 
 s18,2026-12-24,3ecb0a1,release,0.647,,0.094,0,0,2960288,44101,signoff run --release on the build of s17: SIGNOFF PASS at the release bars (main bench alone 28/30 and 17/20 mutants); core power goal 22.359 mW of at most 31.8; capture test, memory test and scan shift with slow and fast SDF and views-check pass in the same clone
 f31,2026-12-24,75e8026,signoff,0.647,,0.093,0,0,2960288,44101,release 1.6 made in metal alone on release 1.5's rebuilt layout (make metal: 2 spare flops and their gates taken, 13 pins moved, 13 nets routed again, 0 cells added/removed/moved/resized): signoff of plb_metal.toml 30 checks pass with the kit's extra DRC rules; only record fails (no row yet); core 22.374 mW; own checks and K1's test on the netlist (zero delay, slow and fast SDF) pass
 f32,2026-12-24,7deef01,signoff-partial,0.647,,0.093,0,,2960288,,layout of f31: signoff of plb_metal.toml --only bench size slack placement routing power goals --record wrote the configuration's 16 rows into runs/signoff.csv
+s19,2026-12-24,4239ec4,signoff,0.647,,0.093,0,,2960288,44101,make signoff on a clean clone: releases 1.0 and 1.5 rebuilt identical to their builds; make metal gave f31's layout (same DEF and netlists); own checks all pass; sign-off passed every check up to LVS and was stopped in DRC once s20 had found the record incomplete (a first start at 2cd4951 was stopped after CI failed check-floorplan on the 1.6 RTL's 68 spare groups)
+s20,2026-12-24,4239ec4,release,0.647,,0.093,0,,2960288,44101,signoff run --release on s19's build: SIGNOFF FAIL on record alone: 4 figures of the constrained and exceptions checks (timed_endpoints, exceptions, excepted_endpoints, max_delays_ns) had no row for plb-metal, since f32 recorded without those checks; every other check passed, DRC without the extra rules included
+f33,2026-12-24,855ff7e,signoff-partial,,,,,,,,layout of f31: signoff of plb_metal.toml --only constrained exceptions --record wrote the 4 missing rows into runs/signoff.csv

@@ -29,9 +29,13 @@ plb-metal,cell_area_um2,693910
 plb-metal,core_area_um2,2.96029e+06
 plb-metal,core_power_mw,22.3741
 plb-metal,die_area_um2,5.75496e+06
+plb-metal,excepted_endpoints,736
+plb-metal,exceptions,27
 plb-metal,hold_slack_ns,0.09347
+plb-metal,max_delays_ns,10
 plb-metal,period_ns,10
 plb-metal,power_mw,113.719
 plb-metal,setup_slack_ns,0.646601
 plb-metal,synth_cells,35874
+plb-metal,timed_endpoints,65534
 plb-metal,wire_length_um,2.64468e+06
