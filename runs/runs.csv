@@ -67,3 +67,5 @@ f32,2026-12-24,7deef01,signoff-partial,0.647,,0.093,0,,2960288,,layout of f31: s
 s19,2026-12-24,4239ec4,signoff,0.647,,0.093,0,,2960288,44101,make signoff on a clean clone: releases 1.0 and 1.5 rebuilt identical to their builds; make metal gave f31's layout (same DEF and netlists); own checks all pass; sign-off passed every check up to LVS and was stopped in DRC once s20 had found the record incomplete (a first start at 2cd4951 was stopped after CI failed check-floorplan on the 1.6 RTL's 68 spare groups)
 s20,2026-12-24,4239ec4,release,0.647,,0.093,0,,2960288,44101,signoff run --release on s19's build: SIGNOFF FAIL on record alone: 4 figures of the constrained and exceptions checks (timed_endpoints, exceptions, excepted_endpoints, max_delays_ns) had no row for plb-metal, since f32 recorded without those checks; every other check passed, DRC without the extra rules included
 f33,2026-12-24,855ff7e,signoff-partial,,,,,,,,layout of f31: signoff of plb_metal.toml --only constrained exceptions --record wrote the 4 missing rows into runs/signoff.csv
+s21,2026-12-24,2f93e77,signoff,0.647,,0.093,0,0,2960288,44101,make signoff on a clean checkout of release 1.6: releases 1.0 and 1.5 rebuilt identical to their builds; change in metal alone identical to f31 (0 cells added/removed/resized/moved, 13 pins, 13 nets); own checks all pass; SIGNOFF PASS in all four modes with the kit's extra DRC rules; core 22.374 mW; flow's final timing within 0.002 ns of sign-off
+s22,2026-12-24,2f93e77,release,0.647,,0.093,0,0,2960288,44101,signoff run --release on the build of s21: SIGNOFF PASS (record 22/22; main bench alone 28/30 and 17/20 mutants); K1's test, capture test, memory test and scan shift with slow and fast SDF, views and views-check pass in the same clone

@@ -4,7 +4,7 @@ A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels eac
 
 <img src="doc/layout.png" alt="Final layout of release 1.6: L-shaped core with the notch at the north-east, ten SRAMs, the pad ring, and the two spare groups taken into use marked near the combiner at the south-east" width="420">
 
-**Status: release 1.6 in sign-off.** Release 1.6 is release 1.5's layout with the fix of review row K1 made in metal alone (`make metal`). Its first build passed every check of the whole sign-off but `record`, whose rows were then written (runs f31 and f32), and every own check and K1's test on its routed netlist passed. The release runs on a clean checkout follow in [runs/release_1.6.rst](runs/release_1.6.rst). Release 1.5 (commit 3ecb0a1) is the last signed-off release, and the figures below are still its own (runs s17 and s18, [runs/release_1.5.rst](runs/release_1.5.rst)).
+**Status: release 1.6 (commit 2f93e77).** Release 1.6 is release 1.5's routed layout with review row K1 fixed in metal alone. `make signoff` on a clean checkout gave SIGNOFF PASS at the chip level in `func`, `shift`, `capture` and `bist` with every own check passing (run s21), and `signoff run --release` passed the release bars (run s22). K1's test, the memory test, scan shift and capture test with slow and fast SDF and the hand-off views passed in the same clone. `signoff/pending` is empty. The record is [runs/release_1.6.rst](runs/release_1.6.rst).
 
 ## Releases
 
@@ -15,43 +15,45 @@ A standalone ground-transmitter chip in IHP SG13G2 at 100 MHz. Four channels eac
 | 1.2 | d5a8463 | Four RTL faults fixed (design review rows G1 to G4: the LMS step at large `MU_SHIFT`, the discipline loop winding up while the channels are stopped, the usable `DELAY` range, adaptation on samples held at `RX_RESET`), made by ECO on 1.1's routed layout ([run e03](runs/e03.rst)); every cell without a load removed and checked; the bench holds writes during a run to the interface's timing ([bench_write_timing](runs/bench_write_timing.rst)); records of s07 and s08 ([record](runs/release_1.2.rst)) |
 | 1.3 | 5a810bd | Three RTL faults fixed (design review rows H1 to H3: a message word mixed from two reads, channel fields coming into force in different samples, the reference epoch kept across a change of `REF_CH`), the canceller's held samples at `RX_RESET` and the `spi_sclk` synchronizer's window given in the interface, made by ECO on 1.2's routed layout rebuilt from its commit ([run e04](runs/e04.rst)); the bench tests of the faults ([bench_1.2_faults](runs/bench_1.2_faults.rst)); records of s09 and s10 ([record](runs/release_1.3.rst)) |
 | 1.4 | cdfbc99 | The low-power version: 66 clock gates more at the roots of register groups (configuration registers, SPI and read pipeline, receive FIFO entries, discipline loop and its multiplier, memory test and collars, the remaining channel counters), memory enables high only in cycles that read or write, and the ramp table read again only when a channel's index changes; a new implementation from the RTL with release 1.0's die, pad ring, floorplan, macro placement and power grid, chosen over an ECO on 1.3's layout by trials before routing ([runs t01 and t02](runs/t01.rst)); core power at the workload 39.82 to 22.17 mW; design review row I1 in the interface; functional and memory-test pins as in 1.3, while scan capture opens every gate, where 1.3's 53 gates followed their enables; runs s15, s16 ([record](runs/release_1.4.rst)) |
-| 1.6 | the commit that [its record](runs/release_1.6.rst) names | Design review row K1 fixed: the combiner takes `DAC_SCALE` into a register of its own once a sample period, so both words of every sample use one value, with a second-bench test that fails on 1.5 and passes on 1.6's RTL and routed netlist ([k1_dac_scale](runs/k1_dac_scale.rst)); made in metal alone on release 1.5's routed layout, rebuilt from its commit: two spare flops and their groups' gates taken, 13 pins moved and 13 nets routed again, no cell added, removed, moved or resized ([run f31](runs/f31.rst)); rows K2 to K4 stated in the interface with bench cases; functional and memory-test pins as in 1.5 but for `DAC_SCALE` written during a run; runs s19, s20 ([record](runs/release_1.6.rst)) |
+| 1.6 | 2f93e77 | Design review row K1 fixed: the combiner takes `DAC_SCALE` into a register of its own once a sample period, so both words of every sample use one value, with a second-bench test that fails on 1.5 and passes on 1.6's RTL and routed netlist ([k1_dac_scale](runs/k1_dac_scale.rst)); made in metal alone on release 1.5's routed layout, rebuilt from its commit: two spare flops and their groups' gates taken, 13 pins moved and 13 nets routed again, no cell added, removed, moved or resized ([run f31](runs/f31.rst)); rows K2 to K4 stated in the interface with bench cases; functional and memory-test pins as in 1.5 but for `DAC_SCALE` written during a run; runs s21, s22 ([record](runs/release_1.6.rst)) |
 | 1.5 | 3ecb0a1 | Design review row J1 fixed: every clock gate's test enable is `scan_en` alone, so each gate follows its own enable in capture, with a capture test of the routed netlist that fails on 1.4 and passes on 1.5 ([capture_sim](runs/capture_sim.rst)); 67 groups of spare cells (938 spares, 2.74% of the logic cells, each logic cell within 179.4 um of a spare of each function) for changes in metal alone ([plan](doc/plan.rst), sections Spare cells and Metal-only changes); a second-bench test that catches mutant 25 ([mutant25](runs/mutant25.rst)); functional and memory-test pins as in 1.4; a new implementation from the RTL, as 1.4; core power at the workload 22.36 mW, of which the spares take 0.14 mW; runs s17, s18 ([record](runs/release_1.5.rst)) |
 
-Releases 1.1 to 1.3 were each the layout of the release before with its change made by ECO. Releases 1.4 and 1.5 are new implementations through the flow from their RTL (`make finish`, variant `base`). Release 1.6 is release 1.5's routed layout with its change made in metal alone (`make metal`, variant `metal`, signed off with `signoff/plb_metal.toml`). `make signoff` rebuilds release 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`), whose final DEF the base configuration's frozen check holds the ports, pins, pin order and outline to, and release 1.5 from commit 3ecb0a1 into `build/base_1.5` (`make base-layout-1.5`), the layout that 1.6 changes and whose final DEF 1.6's frozen check holds the cells, fill, ports, pins and outline to. Each is held to the sums of its release build. `make base-layout-1.1`, `make base-layout-1.2` and `make base-layout-1.3` rebuild the earlier ECO releases from their commits, each held to its sums, and the trial of run t02 starts from 1.3's. To rebuild any release, check out its commit in a clone (`git checkout 048056d` for 1.0, `edaf7df` for 1.1, `d5a8463` for 1.2, `5a810bd` for 1.3, `cdfbc99` for 1.4, `3ecb0a1` for 1.5, and for 1.6 the commit that its record names) and run `make signoff` there. `make finish` on 1.6's commit implements 1.6's RTL anew (variant `base`), as CI places it; that layout is not a release.
+Releases 1.1 to 1.3 were each the layout of the release before with its change made by ECO. Releases 1.4 and 1.5 are new implementations through the flow from their RTL (`make finish`, variant `base`). Release 1.6 is release 1.5's routed layout with its change made in metal alone (`make metal`, variant `metal`, signed off with `signoff/plb_metal.toml`). `make signoff` rebuilds release 1.0 from commit 048056d into `build/base_1.0` (`make base-layout`), whose final DEF the base configuration's frozen check holds the ports, pins, pin order and outline to, and release 1.5 from commit 3ecb0a1 into `build/base_1.5` (`make base-layout-1.5`), the layout that 1.6 changes and whose final DEF 1.6's frozen check holds the cells, fill, ports, pins and outline to. Each is held to the sums of its release build. `make base-layout-1.1`, `make base-layout-1.2` and `make base-layout-1.3` rebuild the earlier ECO releases from their commits, each held to its sums, and the trial of run t02 starts from 1.3's. To rebuild any release, check out its commit in a clone (`git checkout 048056d` for 1.0, `edaf7df` for 1.1, `d5a8463` for 1.2, `5a810bd` for 1.3, `cdfbc99` for 1.4, `3ecb0a1` for 1.5, `2f93e77` for 1.6) and run `make signoff` there. `make finish` on 1.6's commit implements 1.6's RTL anew (variant `base`), as CI places it; that layout is not a release.
 
 ## Targets and results
 
-Figures come from the sign-off runs of release 1.5 named in the last column (s17: `make signoff` on a clean checkout of 3ecb0a1, s18: `signoff run --release` on its build) and from the tests run in the same clone; `runs/` holds the table of runs and a record of each.
+Figures come from the sign-off runs of release 1.6 named in the last column (s21: `make signoff` on a clean checkout of 2f93e77, s22: `signoff run --release` on its build) and from the tests run in the same clone; `runs/` holds the table of runs and a record of each.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 100 MHz at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty | setup slack >= 0, and 0.3 ns kept by every repair | +0.647 ns (func, bist: the scan input `rx_data[6]` against its 10 ns bound); +3.594 ns (shift, capture at 40 ns) | s17 |
-| Hold at the fast corner, every mode | hold slack >= 0 | +0.094 ns | s17 |
-| Flow's final timing against sign-off's, every mode and corner | about 25 ps | within 2 ps | s17 |
-| Timing with the GDS fill in the extraction (grounded, a bound) | slack >= 0 | +0.407 ns setup (func, bist), +0.081 ns hold | s17 (own check fill_timing; method in [fill_timing](runs/fill_timing.rst)) |
-| One complex sample every two cycles on the DAC and cleaned buses | 2.0 cycles | 2.0 and 2.0 | s17 |
-| Core power at the workload, typical corner (sign-off's goal `core_power_mw`) | 31.8 mW (20% below release 1.3's 39.820 mW) | 22.359 mW, of which the spares take 0.140 mW; 24.067 mW with the memories' access edges counted ([record](runs/release_1.5.rst)) | s18 |
-| Power of the workload, pads included | none | 113.7 mW, of which 91.3 mW in the pads | s18 |
-| Static IR drop at the workload's power, fed at the core pads alone | 1.6% | 0.169% (VDD), 0.162% (VSS) | s18 |
-| Utilization of what the notch, macros and halos leave | 52% | 53.3% with the spares, 52.0% with their cell area taken out (sign-off; the die was sized from 52% at the RTL freeze) | s17 |
-| Die outline, seal ring included | 5,755,000 um2 | 2523 x 2281 um, 5,754,963 um2, unchanged from 1.0 (sign-off's frozen check against 1.0: ports, pins, pin order and outline unchanged) | s17 |
-| March C- BIST through the TAP, RTL and final netlist | < 20,000 cycles | 10,630, also in sign-off's gate-level runs of the final netlist and with slow and fast SDF ([bist_sim](runs/bist_sim.rst)) | s17 |
-| Scan chains of the routed netlist | 8, within one flop | 8 of 640 to 641 flops, the 67 spare flops among them, 1 lockup latch; every clock gate open in shift and following its own enable in capture; shift and capture simulated at 40 ns, zero delay and slow and fast SDF ([scan_sim](runs/scan_sim.rst), [capture_sim](runs/capture_sim.rst)) | s17 |
-| Spare cells for changes in metal alone | 1% to 3% of the logic cells, every cell within 200 um of a spare of each function | 67 groups, 938 spares (2.74%), farthest logic cell 179.4 um; held by CI's floorplan check ([plan](doc/plan.rst), section Spare cells) | s17 (own check floorplan) |
-| Planned size | about 32,000 cells | 35,917 cells after synthesis (36,084 in 1.4) | s17 |
-| Port budgets, skew of port registers, slew, capacitance, fanout | as locked | pass | s17 |
-| Coverage | 90% of lines and branches | 99.86% and 99.45% | s18 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 by the main bench alone, which binds at a release; every mutant but 105 with all benches (s17) | s18 |
-| Equivalence of the final netlist with the synthesized netlist | proof | pass, with scan_en at 0 | s17 |
-| Final netlist against the RTL | proof | pass, but not a full proof: 96 of 17,008 compare points (the canceller's sums `u_canceller.sum_q`) rest on random runs, as in 1.3 and 1.4 | s17 |
-| Crossings, structure | pass | pass | s17 |
-| Density of every layer, global and in 800 um windows, 2 points inside the kit's limits | the kit's | pass; lowest windows Metal2 31.3%, Metal3 28.6%, Metal4 31.3% against 25%, smallest margin 2.99 points (GatPoly) (the fill report of s17) | s17 |
-| DRC without waivers | clean | 0 markers counted, with the kit's extra rules (s17) and without (s18); 929 recommended-rule markers inside the kit's pad cells are noted | s17, s18 |
-| LVS | clean | pass | s17 |
-| Every cell drives a load | none without one but the listed spares | 804 spares without a load, by name; every other of 220,502 cells drives one | s17 |
+| Core clock 100 MHz at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty | setup slack >= 0, and 0.3 ns kept by every repair | +0.647 ns (func, bist: the scan input `rx_data[6]` against its 10 ns bound); +3.594 ns (shift, capture at 40 ns) | s21 |
+| Hold at the fast corner, every mode | hold slack >= 0 | +0.093 ns | s21 |
+| Flow's final timing against sign-off's, every mode and corner | about 25 ps | within 2 ps | s21 |
+| Timing with the GDS fill in the extraction (grounded, a bound) | slack >= 0 | +0.407 ns setup (func, bist), +0.081 ns hold | s21 (own check fill_timing; method in [fill_timing](runs/fill_timing.rst)) |
+| One complex sample every two cycles on the DAC and cleaned buses | 2.0 cycles | 2.0 and 2.0 | s21 |
+| Both words of every sample scaled by one `DAC_SCALE` (review row K1) | every sample | 10,000 samples over 24 writes during a run: 0 off the model, 0 split, on the RTL and on the final netlist with no delay and slow and fast SDF ([k1_dac_scale](runs/k1_dac_scale.rst), [record](runs/release_1.6.rst)) | s21, release clone |
+| Change in metal alone on release 1.5's layout | no cell added, removed, moved or resized | 0, 0, 0 and 0, fill cells included (sign-off's frozen check of base layers, ports, pins, pin order and outline against 1.5's rebuilt final DEF); 13 pins moved, 13 nets routed again (14 by sign-off's count) ([run f31](runs/f31.rst)) | s21 |
+| Core power at the workload, typical corner (sign-off's goal `core_power_mw`) | 31.8 mW (20% below release 1.3's 39.820 mW) | 22.374 mW (1.5: 22.359), of which the spare units take 0.164 mW, the four spares in use included | s22 |
+| Power of the workload, pads included | none | 113.7 mW, of which 91.3 mW in the pads | s22 |
+| Static IR drop at the workload's power, fed at the core pads alone | 1.6% | 0.169% | s22 |
+| Utilization of what the notch, macros and halos leave | 52% | 53.3% with the spares, as 1.5 (the cells are 1.5's) | s21 |
+| Die outline, seal ring included | 5,755,000 um2 | 2523 x 2281 um, 5,754,963 um2, unchanged from 1.0 and 1.5 | s21 |
+| March C- BIST through the TAP, RTL and final netlist | < 20,000 cycles | 10,630, also in sign-off's gate-level runs of the final netlist and with slow and fast SDF | s21, release clone |
+| Scan chains of the routed netlist | 8, within one flop | 8 of 640 to 641 flops, the chains of 1.5's report, 1 lockup latch; shift and capture simulated at 40 ns, zero delay and slow and fast SDF | s21, release clone |
+| Spare cells for changes in metal alone | 1% to 3% of the logic cells, every cell within 200 um of a spare of each function | 934 of 938 spares free after 1.6; each function the change left whole within 179.4 um; the free flops and gates within 312.4 and 315.8 um ([plan](doc/plan.rst), section Spare cells) | s21 (own check floorplan) |
+| Planned size | about 32,000 cells | 35,874 cells at the synthesis of 1.6's RTL; the layout keeps 1.5's 35,917 | s21 |
+| Port budgets, skew of port registers, slew, capacitance, fanout | as locked | pass | s21 |
+| Coverage | 90% of lines and branches | 99.86% and 99.45% | s22 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 by the main bench alone, which binds at a release; every mutant but 105 with all benches (s21) | s22 |
+| Equivalence of the final netlist with the synthesized netlist of 1.6's RTL | proof | pass, with scan_en at 0 | s21 |
+| Final netlist against the RTL | proof | pass, but not a full proof: 99 of 17,014 compare points (the canceller's sums `u_canceller.sum_q`) rest on random runs, as in 1.3 to 1.5 (96 of 17,008 there) | s22 |
+| Crossings, structure | pass | pass | s21 |
+| Density of every layer, 2 points inside the kit's limits | the kit's | pass, smallest margin 2.99 points (GatPoly) | s21 |
+| DRC without waivers | clean | 0 markers counted, with the kit's extra rules (s21) and without (s22) | s21, s22 |
+| LVS | clean | pass | s21 |
+| Every cell drives a load | none without one but the free spares | 934 free spares without one, told by their connections; every other of 220,502 cells drives one or is a fill, tie, tap or pad ring cell | s21 |
 
-Release 1.5's pins show in functional mode and in the memory test exactly what release 1.4's show: the testbench and the workload's cases are held equal to release 1.4's by sign-off's lock check, and every run passes. Its scan capture differs from 1.4's at every gate whose enable is low in the shifted state, which now stays shut (design review row J1), so scan patterns made for 1.4 must be made again.
+Release 1.6's pins show in functional mode and in the memory test exactly what release 1.5's show, except the DAC bus after a write of `DAC_SCALE` during a run (interface, section DAC_SCALE writes during a run): the testbench and the workload's cases are held equal to 1.5's by sign-off's lock check, and every run passes. Its scan capture differs from 1.5's only at the two spare flops that it took, whose gates now follow their enable.
 
 ## Using the repository
 
@@ -98,11 +100,14 @@ RTL is frozen at commit 86db6a6, the RTL of the whole sign-off run s01. Later RT
 
 ## Open items
 
-`signoff/pending` is empty: every target of the requirements and the core power goal are met at release 1.5. These were noticed and left:
+`signoff/pending` is empty: every target of the requirements and the core power goal are met at release 1.6. These were noticed and left:
 
 - The change of release 1.6 takes its spare flops beside the logic that they drive (within 165 um), but their data inputs join the nets that already carried `DAC_SCALE` from the register block, 461 um and 714 um from their drivers, and group 13's gate takes its enable from a net whose driver lies 219 um away. Those paths have a whole cycle and 5.5 ns of setup slack or more ([run f31](runs/f31.rst)). The stage holds only the driven cells to the 200 um reach.
 - After release 1.6, the free spare flops and gates lie up to 312 um and 316 um from a logic cell, and about 780 cells around the combiner are more than 200 um from a free flop or gate. A later change there that needs a register would take a farther group or an ECO with placement.
 - Sign-off's frozen check counts 14 nets rerouted, where the stage and a comparison of the two final DEFs find 13. The 14th was not identified.
+- The memory test with SDF ends with the simulator's exit code 1 in both corners, as it did on release 1.5, while the bench reports the test done and passed and no timing check fires after its start line. `scripts/bist_record.py` judges from the bench's lines, and the exit code's cause was not looked into.
+- The bench `plb_timing_tb` (rows K2 to K4) and the second bench run on the RTL and, in sign-off's coverage and mutant checks, only there: sign-off's gate-level runs take the main bench alone. K1's test ran on the routed netlist by `make scale-sim`. No write of `DAC_SCALE` was placed inside the `spi_sclk` synchronizer's window in a simulation.
+- CI places the current RTL anew (variant `base`), which gives 68 spare groups on 1.6's RTL, so the base variant's floorplan check holds 68. Release 1.6's checks take 1.5's 67 from 1.5's own settings.
 - The stage of a change in metal alone can repair hold only with spare buffers, and that repair is not written: release 1.6 needed none (worst new hold +0.261 ns). It stops on any antenna violation, since a diode is a cell, and on a load that serves the changed registers and others, since a flop cannot give that logic.
 - The large fixes of the review (F1, F2, H1, H2: 100 to 1,000 cells in one unit) would not fit in spares at 1% to 3%; they need an ECO with placement.
 - `make power-units` counts the spares by name, so the two flops and gates that release 1.6 took are counted in the spares' unit.
