@@ -1,7 +1,7 @@
 # Scan capture mode
 
 # Clocks at the tester's rate
-create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name clk -period $::env(PERIOD) [get_ports clk]
 create_clock -name jtag_tck -period 100.0 [get_ports jtag_tck]
 source [file join [file dirname [info script]] plb_clocks.tcl]
 

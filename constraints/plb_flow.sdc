@@ -1,8 +1,10 @@
 # Layout constraints
 
 # Functional clocks
-create_clock -name clk -period 10.0 [get_ports clk]
-create_clock -name rx_clk -period 10.0 [get_ports rx_clk]
+# PERIOD and FUNC_PERIOD are the periods of the functional mode that the
+# layout is built for.
+create_clock -name clk -period $::env(PERIOD) [get_ports clk]
+create_clock -name rx_clk -period $::env(FUNC_PERIOD) [get_ports rx_clk]
 create_clock -name jtag_tck -period 100.0 [get_ports jtag_tck]
 source [file join [file dirname [info script]] plb_clocks.tcl]
 
@@ -30,9 +32,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
   # The receive domain on rx_clk crosses to the core as in the functional mode,
   # through the Gray pointer's synchronizer and the receive reset synchronizer.
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rx_domain_rx] -to [get_clocks clk]
+  set_max_delay $::env(FUNC_PERIOD) -ignore_clock_latency -from [get_clocks rx_domain_rx] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks rx_domain_rx] -to [get_clocks clk]
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rx_domain_rx]
+  set_max_delay $::env(FUNC_PERIOD) -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rx_domain_rx]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_domain_rx]
 
   # The receive bus is timed on rx_clk only while test_mode is low. With it high

@@ -1,8 +1,10 @@
 # Functional mode
 
 # Clocks
-create_clock -name clk -period 10.0 [get_ports clk]
-create_clock -name rx_clk -period 10.0 [get_ports rx_clk]
+# PERIOD is the core clock's period in this mode and FUNC_PERIOD the speed
+# grade's functional period, which the receive clock runs at.
+create_clock -name clk -period $::env(PERIOD) [get_ports clk]
+create_clock -name rx_clk -period $::env(FUNC_PERIOD) [get_ports rx_clk]
 create_clock -name jtag_tck -period 100.0 [get_ports jtag_tck]
 source [file join [file dirname [info script]] plb_clocks.tcl]
 

@@ -23,6 +23,20 @@ endif
 FLOW_SDC_FILE ?= $(PROJECT_DIR)/constraints/plb_flow.sdc
 TEST_SDC_FILES = $(PROJECT_DIR)/constraints/plb_shift.sdc $(PROJECT_DIR)/constraints/plb_capture.sdc
 
+# Periods by speed grade and mode
+# Each sign-off configuration gives the constraints of every mode their
+# periods. The layout is built for the functional mode of the faster grade,
+# and the modes timed beside it take that grade's periods too.
+LAYOUT_GRADE_CONFIG = $(PROJECT_DIR)/signoff/plb125.toml
+GRADE_CONFIG ?= $(LAYOUT_GRADE_CONFIG)
+mode_vars = $(if $(2),$(shell python3 $(PROJECT_DIR)/scripts/mode_vars.py $(1) $(2)))
+MODE_VARS = python3 $(PROJECT_DIR)/scripts/mode_vars.py $(GRADE_CONFIG)
+LAYOUT_PERIODS := $(call mode_vars,$(LAYOUT_GRADE_CONFIG),func)
+export PERIOD := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(LAYOUT_PERIODS)))
+export FUNC_PERIOD := $(patsubst FUNC_PERIOD=%,%,$(filter FUNC_PERIOD=%,$(LAYOUT_PERIODS)))
+export PERIOD_shift := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),shift)))
+export PERIOD_capture := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),capture)))
+
 # SRAM macros
 MACRO_NAMES = RM_IHPSG13_1P_1024x32_c2_bm_bist \
               RM_IHPSG13_1P_256x32_c2_bm_bist \

@@ -143,7 +143,8 @@ $(FINAL_TIMING_DIR)/%.spef: $(FINAL_TIMING_DIR)/nominal.spef
 
 final-timing-%: $(FINAL_TIMING_DIR)/%.spef $(FLOW_RESULTS)/6_final.odb
 	for mode in $(FINAL_MODES); do \
-	  CORNER_LIBS="$(FINAL_LIBS_$*)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$< \
+	  periods=$$($(MODE_VARS) $$mode) || exit 1; \
+	  env $$periods CORNER_LIBS="$(FINAL_LIBS_$*)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$< \
 	  MODE_SDC=$(PROJECT_DIR)/constraints/plb_$$mode.sdc TIMING_NAME=$${mode}_$* TIMING_DIR=$(FINAL_TIMING_DIR) \
 	  $(PNR_CMD_SMALL) $(FLOW_DIR)/final_timing.tcl > $(FINAL_TIMING_DIR)/$${mode}_$*.log 2>&1 \
 	    || { tail -n 20 $(FINAL_TIMING_DIR)/$${mode}_$*.log; exit 1; }; \

@@ -95,7 +95,8 @@ $(FILL_TIMING_DIR)/%_fast.spef: $(FILL_TIMING_DIR)/%.spef
 fill-timing-%: $(FILL_TIMING_DIR)/%.spef $(FILL_TIMING_ODB)
 	mkdir -p $(FILL_TIMING_DIR)/$(firstword $(subst _, ,$*))
 	for mode in $(FINAL_MODES); do \
-	  CORNER_LIBS="$(FINAL_LIBS_$(lastword $(subst _, ,$*)))" ODB_FILE=$(FILL_TIMING_ODB) SPEF_FILE=$< \
+	  periods=$$($(MODE_VARS) $$mode) || exit 1; \
+	  env $$periods CORNER_LIBS="$(FINAL_LIBS_$(lastword $(subst _, ,$*)))" ODB_FILE=$(FILL_TIMING_ODB) SPEF_FILE=$< \
 	  MODE_SDC=$(PROJECT_DIR)/constraints/plb_$$mode.sdc TIMING_NAME=$${mode}_$(lastword $(subst _, ,$*)) \
 	  TIMING_DIR=$(FILL_TIMING_DIR)/$(firstword $(subst _, ,$*)) \
 	  $(PNR_CMD_SMALL) $(FLOW_DIR)/final_timing.tcl > $(FILL_TIMING_DIR)/$*_$${mode}.log 2>&1 \

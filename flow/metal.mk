@@ -91,7 +91,7 @@ METAL_PATHS_CORNERS = slow fast
 
 define metal_paths_corner
 CORNER_LIBS="$(FINAL_LIBS_$(1))" ODB_FILE=$(PATHS_RESULTS)/6_final.odb \
-	  SPEF_FILE=$(METAL_PATHS_DIR)/$(PATHS_NAME)/final_timing/$(1).spef MODE_SDC=$(PROJECT_DIR)/constraints/plb_func.sdc \
+	  $(call mode_vars,$(GRADE_CONFIG),func) SPEF_FILE=$(METAL_PATHS_DIR)/$(PATHS_NAME)/final_timing/$(1).spef MODE_SDC=$(PROJECT_DIR)/constraints/plb_func.sdc \
 	  CHANGES_FILE=$(METAL_REPORTS)/metal_changes.txt PATHS_FILE=$(METAL_PATHS_DIR)/$(PATHS_NAME)_$(1).tsv \
 	  $(PNR_CMD_SMALL) $(PROJECT_DIR)/scripts/metal_paths.tcl > $(METAL_PATHS_DIR)/$(PATHS_NAME)_$(1).log 2>&1 \
 	  || { tail -n 20 $(METAL_PATHS_DIR)/$(PATHS_NAME)_$(1).log; exit 1; }

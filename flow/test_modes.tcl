@@ -9,8 +9,10 @@ set ::clock_tree_built 1
 set_mode layout
 source $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
+set layout_period $::env(PERIOD)
 foreach sdc_file $::env(TEST_SDC_FILES) {
   set mode [regsub {^plb_} [file rootname [file tail $sdc_file]] {}]
+  set ::env(PERIOD) $::env(PERIOD_$mode)
   read_sdc -mode $mode $sdc_file
   set_mode $mode
   set_propagated_clock [all_clocks]
@@ -18,6 +20,7 @@ foreach sdc_file $::env(TEST_SDC_FILES) {
     define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
   }
 }
+set ::env(PERIOD) $layout_period
 set_mode layout
 puts "test_modes: timing [llength [sta::scenes]] scenes"
 

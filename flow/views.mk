@@ -27,7 +27,7 @@ VIEW_LEFS = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFOR
 define write_sdf
 	$(MAKE) --no-print-directory $(VIEW_SPEF_$(1))
 	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_SPEF_$(1)) \
-	SDF_SDC=constraints/plb_$(2).sdc SDF_FILE=$(3) SDF_LIBS="$(call CORNER_LIBS,$(1))" \
+	$(call mode_vars,$(GRADE_CONFIG),$(2)) SDF_SDC=constraints/plb_$(2).sdc SDF_FILE=$(3) SDF_LIBS="$(call CORNER_LIBS,$(1))" \
 	$(PNR_CMD) scripts/write_sdf.tcl > $(3).log 2>&1; \
 	status=$$?; grep "^write_sdf:" $(3).log; exit $$status
 
@@ -46,7 +46,7 @@ views-layout: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_chip.gds
 # Parasitics and timing view of one corner, with only its own libraries loaded
 views-%: $(FLOW_RESULTS)/6_final.odb views-layout
 	cp $(VIEW_SPEF_$*) $(VIEW_DIR)/plb_chip_$*.spef
-	ODB_FILE=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SDC=constraints/plb_func.sdc \
+	ODB_FILE=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* $(call mode_vars,$(GRADE_CONFIG),func) VIEW_SDC=constraints/plb_func.sdc \
 	SPEF_FILE=$(VIEW_SPEF_$*) VIEW_LIBS="$(call CORNER_LIBS,$*)" \
 	$(PNR_CMD) $(FLOW_DIR)/views.tcl
 
@@ -96,7 +96,7 @@ views-ports: $(FLOW_RESULTS)/6_final.odb $(foreach corner,$(VIEW_PORTS_CORNERS),
 
 # One session of the port timing: corner, layout or view, and what it reads
 define time_ports
-	@PORTS_NETLIST=$(2) $(3) PORTS_LIBS="$(call CORNER_LIBS,$(1))" PORTS_SDC=constraints/plb_func.sdc \
+	@PORTS_NETLIST=$(2) $(3) PORTS_LIBS="$(call CORNER_LIBS,$(1))" $(call mode_vars,$(GRADE_CONFIG),func) PORTS_SDC=constraints/plb_func.sdc \
 	PORTS_FILE=$(VIEW_PORTS_DIR)/$(2)_$(1).tsv \
 	$(PNR_CMD) scripts/views_ports.tcl > $(VIEW_PORTS_DIR)/$(2)_$(1).log 2>&1 \
 	  || { tail -n 20 $(VIEW_PORTS_DIR)/$(2)_$(1).log; echo "FAIL views-ports: $(2) session of $(1)"; exit 1; }

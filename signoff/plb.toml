@@ -1,6 +1,6 @@
-# Pseudolite beacon generator, chip level: a new implementation from the RTL
+# Pseudolite beacon generator, chip level: the 100 MHz speed grade of a new implementation from the RTL
 
-include = "signoff/plb_design.toml"
+include = ["signoff/plb.limits.toml", "signoff/plb_design.toml"]
 
 # layout variant and its netlist of synthesis
 # The RTL implemented anew (variant base), as CI places and checks it, whose
@@ -21,3 +21,25 @@ gds = "build/flow/results/ihp-sg13g2/plb_chip/$variant/7_chip.gds"
 [frozen]
 start = "build/base_1.0/tree/build/flow/results/ihp-sg13g2/plb_chip/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# modes, each with the core clock's period and the speed grade's functional
+# period, which times the receive clock and bounds every crossing
+[[mode]]
+name = "func"
+sdc = ["constraints/plb_func.sdc"]
+vars = { PERIOD = "10.0", FUNC_PERIOD = "10.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plb_shift.sdc"]
+vars = { PERIOD = "40.0", FUNC_PERIOD = "10.0" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/plb_capture.sdc"]
+vars = { PERIOD = "40.0", FUNC_PERIOD = "10.0" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/plb_bist.sdc"]
+vars = { PERIOD = "10.0", FUNC_PERIOD = "10.0" }

@@ -1,6 +1,5 @@
-# Pseudolite beacon generator, chip level: views, modes, memories and checks shared by every layout
+# Pseudolite beacon generator, chip level: views, memories and checks shared by every layout and speed grade
 
-include = "signoff/plb.limits.toml"
 design = "design.json"
 
 # core power at the workload, 20% below release 1.3's 39.820 mW
@@ -33,23 +32,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/plb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/plb_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/plb_capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/plb_bist.sdc"]
 
 # memories
 [[macro]]
