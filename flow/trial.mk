@@ -65,7 +65,7 @@ trial-eco: base-layout-1.3
 define trial_corner
 CORNER=$(1) CORNER_LIBS="$(FINAL_LIBS_$(1))" LEF_FILES="$(FINAL_LEF_FILES)" DEF_FILE=$(TRIAL_ODB:.odb=.def) \
 	  PLATFORM_DIR=$(IHP_PLATFORM) \
-	  MODE_SDC=$(PROJECT_DIR)/constraints/plb_$(TRIAL_MODE).sdc TRIAL_NAME=$(TRIAL_NAME) TRIAL_DIR=$(TRIAL_DIR) \
+	  $(call mode_vars,$(GRADE_CONFIG),$(TRIAL_MODE)) MODE_SDC=$(PROJECT_DIR)/constraints/plb_$(TRIAL_MODE).sdc TRIAL_NAME=$(TRIAL_NAME) TRIAL_DIR=$(TRIAL_DIR) \
 	  ACTIVITY_FILE=$(PROJECT_DIR)/$(SIGNOFF_OUT)/trial_$(TRIAL_NAME)/activity/activity.tcl \
 	  openroad -exit -no_init -no_splash -threads 4 $(FLOW_DIR)/trial_report.tcl > $(TRIAL_DIR)/$(TRIAL_NAME)_$(1).log 2>&1 \
 	  || { tail -n 20 $(TRIAL_DIR)/$(TRIAL_NAME)_$(1).log; exit 1; }
@@ -83,3 +83,32 @@ trial-report:
 	rm -f $(TRIAL_DIR)/$(TRIAL_NAME).txt
 	$(foreach corner,slow typ,$(call trial_corner,$(corner)))
 	cat $(TRIAL_DIR)/$(TRIAL_NAME).txt
+
+# Failing setup ends of the placed layout at the slow corner, grouped by cause
+# Each group's worst path is reported in full.
+TRIAL_ENDS_NAME ?= placed
+TRIAL_ENDS_DIR = $(TRIAL_DIR)/ends_$(TRIAL_ENDS_NAME)
+TRIAL_ENDS_MODE ?= func
+TRIAL_ENDS_ODB ?= $(FLOW_RESULTS)/3_place.odb
+TRIAL_ENDS_CLOCKS ?= ideal
+TRIAL_ENDS_SLACK ?= 0.0
+
+define trial_ends_session
+$(call mode_vars,$(GRADE_CONFIG),$(TRIAL_ENDS_MODE)) CORNER_LIBS="$(FINAL_LIBS_slow)" PLATFORM_DIR=$(IHP_PLATFORM) ODB_FILE=$(TRIAL_ENDS_ODB) CLOCKS=$(TRIAL_ENDS_CLOCKS) SLACK_MAX=$(TRIAL_ENDS_SLACK) \
+	  MODE_SDC=$(PROJECT_DIR)/constraints/plb_$(TRIAL_ENDS_MODE).sdc ENDPOINTS_FILE=$(TRIAL_ENDS_DIR)/ends.tsv \
+	  PATHS_FILE=$(TRIAL_ENDS_DIR)/worst_paths.rpt $(1) \
+	  $(PNR_CMD_SMALL) $(FLOW_DIR)/trial_endpoints.tcl > $(TRIAL_ENDS_DIR)/$(2).log 2>&1 \
+	  || { tail -n 20 $(TRIAL_ENDS_DIR)/$(2).log; exit 1; }
+	grep '^trial_endpoints:' $(TRIAL_ENDS_DIR)/$(2).log
+endef
+
+.PHONY: trial-ends
+
+trial-ends: $(TRIAL_ENDS_ODB)
+	rm -rf $(TRIAL_ENDS_DIR)
+	mkdir -p $(TRIAL_ENDS_DIR)
+	$(call trial_ends_session,,ends)
+	python3 $(PROJECT_DIR)/scripts/endpoint_groups.py $(TRIAL_ENDS_DIR)/ends.tsv \
+	  --worst $(TRIAL_ENDS_DIR)/worst.tsv --output $(TRIAL_ENDS_DIR)/groups.txt
+	$(call trial_ends_session,WORST_PATHS=$(TRIAL_ENDS_DIR)/worst.tsv,paths)
+	cat $(TRIAL_ENDS_DIR)/groups.txt
