@@ -69,3 +69,4 @@ s20,2026-12-24,4239ec4,release,0.647,,0.093,0,,2960288,44101,signoff run --relea
 f33,2026-12-24,855ff7e,signoff-partial,,,,,,,,layout of f31: signoff of plb_metal.toml --only constrained exceptions --record wrote the 4 missing rows into runs/signoff.csv
 s21,2026-12-24,2f93e77,signoff,0.647,,0.093,0,0,2960288,44101,make signoff on a clean checkout of release 1.6: releases 1.0 and 1.5 rebuilt identical to their builds; change in metal alone identical to f31 (0 cells added/removed/resized/moved, 13 pins, 13 nets); own checks all pass; SIGNOFF PASS in all four modes with the kit's extra DRC rules; core 22.374 mW; flow's final timing within 0.002 ns of sign-off
 s22,2026-12-24,2f93e77,release,0.647,,0.093,0,0,2960288,44101,signoff run --release on the build of s21: SIGNOFF PASS (record 22/22; main bench alone 28/30 and 17/20 mutants); K1's test, capture test, memory test and scan shift with slow and fast SDF, views and views-check pass in the same clone
+t03,2026-12-24,8f85d6e,cts,-1.005,,,,,2960288,,trial of release 1.6's RTL at 8 ns (125 MHz grade): placed (ideal clocks) 371 ends below +0.3 ns: code reads -0.998 (256); collar compares -1.145; message/ramp reads -0.310; phase_q fan-out -0.151; combiner sum -0.077; canceller -0.035; output ports -1.383 ideal only; after the tree 276 fail (code reads; collars; phase_q -0.161); CODE_LEN to A_ADDR +0.461
