@@ -129,8 +129,12 @@ pinout: $(FLOW_RESULTS)/6_final.def
 
 # Synchronizer window of spi_sclk at every corner of the final layout
 # An edge inside the window can be taken at either of two clk edges, and the
-# window given is the union of the corners, rounded outwards to 0.1 ns.
+# window given is the union of the corners, rounded outwards to 0.1 ns. It is
+# measured from the delays alone, so it holds in both speed grades, and it
+# must lie within the window that the interface states.
 WINDOW_PORT = spi_sclk
+WINDOW_STATED_BEFORE = 1.8
+WINDOW_STATED_AFTER = 0.4
 WINDOW_DIR = $(FLOW_REPORTS)/sync_window
 WINDOW_CORNERS = slow typ fast
 
@@ -152,6 +156,10 @@ sync-window:
 	  NR == 1 || $$10 > before { before = $$10 } NR == 1 || $$11 > after { after = $$11 } \
 	  END { printf "window: %s edge from %.1f ns before to %.1f ns after a clk edge\n", port, up(before), up(after) }' \
 	  | tee $(WINDOW_DIR)/window.txt
+	awk -v before=$(WINDOW_STATED_BEFORE) -v after=$(WINDOW_STATED_AFTER) \
+	  '{ if ($$5 + 0 > before || $$9 + 0 > after) { print "FAIL sync-window: outside the stated " before " ns before to " after " ns after"; exit 1 } \
+	     print "PASS sync-window: within the stated " before " ns before to " after " ns after" } \
+	   END { if (NR != 1) { print "FAIL sync-window: no window measured"; exit 1 } }' $(WINDOW_DIR)/window.txt
 
 # Power of each unit from a sign-off run's power of every instance
 POWER_RUN ?= $(SIGNOFF_OUT)/plb
@@ -244,11 +252,12 @@ ci:
 # FLOW_VARIANT names the layout. After a change in metal alone,
 # SPARE_FREE_COUNTS gives the spares left free and SCAN_REFERENCE the chain
 # report that the chains must keep, and own-unloaded lists the spares free and
-# in use.
+# in use. Timing with the fill depends on the period, so it runs once for each
+# speed grade.
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
-OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing clock_gates unloaded
+OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing_plb fill_timing_plb125 sync_window clock_gates unloaded
 
-.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-fill_timing own-clock_gates own-unloaded
+.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-sync_window own-clock_gates own-unloaded
 
 own-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_FINAL=1 $(MAKE) --no-print-directory check-floorplan
@@ -265,7 +274,10 @@ own-scan_sim: scan-sim
 
 own-reset_x: reset-x
 
-own-fill_timing: fill-timing
+own-fill_timing_%:
+	$(MAKE) --no-print-directory fill-timing GRADE_CONFIG=signoff/$*.toml
+
+own-sync_window: sync-window
 
 own-clock_gates: check-gates
 
@@ -283,23 +295,27 @@ own-checks:
 	done; \
 	echo "own checks failed:$${failed:- none}"
 
-# The whole sign-off of release 1.6, from a clean checkout
-# Releases 1.0 and 1.5 are rebuilt from their commits, each held to its sums:
-# 1.0 gives the ports, pins and outline that the base configuration holds, and
-# 1.5 the routed layout that 1.6 changes in metal alone. The own checks run
-# on 1.6's layout first, so that their rows stand in signoff/pending when
-# sign-off reads it. The flow's final timing is then set against sign-off's.
-RELEASE = FLOW_VARIANT=metal
-RELEASE_CONFIG = signoff/plb_metal.toml
-RELEASE_OUT = $(SIGNOFF_OUT)/plb_metal
+# The whole sign-off of release 2.0, from a clean checkout
+# Release 1.0 is rebuilt from its commit, since sign-off's frozen check holds
+# the new layout's ports, pins and outline to it. The layout is built once from
+# the RTL (variant base), and the own checks run on it first, so that their
+# rows stand in signoff/pending when sign-off reads it. Sign-off then judges
+# the one layout in each speed grade, and the flow's final timing is set
+# against sign-off's in each.
+RELEASE = FLOW_VARIANT=base
+GRADES = plb plb125
 
 signoff: model-check
+	$(MAKE) $(RELEASE) finish
 	$(MAKE) base-layout
-	$(MAKE) base-layout-1.5
-	$(MAKE) metal
+	$(MAKE) $(RELEASE) chip-gds
 	$(MAKE) $(RELEASE) own-checks
-	signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out $(RELEASE_OUT); status=$$?; \
-	$(MAKE) $(RELEASE) final-timing SIGNOFF_REPORT=$(RELEASE_OUT)/report.json || status=1; \
+	status=0; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
+	  $(MAKE) $(RELEASE) final-timing GRADE_CONFIG=signoff/$$grade.toml \
+	    SIGNOFF_REPORT=$(SIGNOFF_OUT)/$$grade/report.json || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -18,6 +18,11 @@ source [file join [file dirname [info script]] plb_ports.tcl]
 source [file join [file dirname [info script]] plb_jtag.tcl]
 source [file join [file dirname [info script]] plb_functional.tcl]
 
+# Functional memory reads
+# The memory test's compares are timed in the memory test mode, which the
+# layout times beside these constraints once the clock tree stands.
+source [file join [file dirname [info script]] plb_reads.tcl]
+
 # Receive-domain clock mux
 # With test_mode free the mux passes rx_clk and clk alike, so each input gets a
 # generated clock at the mux output, and the two never run at once. The tree

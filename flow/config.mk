@@ -67,11 +67,12 @@ export SPARE_MIX = inv=2 buf=1 nand2=1 nor2=2 and2=1 or2=1 xor2=1 xnor2=1 mux2=0
 export SPARE_COVER_UM = 178
 export SPARE_DENSE = 2.0
 
-# Spare counts and reach that the floorplan check holds on a placement of the
-# current RTL, as CI makes it: 68 groups on release 1.6's RTL (67 on release
-# 1.5's, whose layout release 1.6 keeps and whose own settings give its
-# counts)
-export SPARE_COUNTS = inv=136 buf=68 nand2=68 nor2=136 and2=68 or2=68 xor2=68 xnor2=68 mux2=0 aoi21=68 oai21=68 flop=68 gate=68
+# Spare groups where release 1.5 placed them
+# The groups keep 1.5's 67 corners and names (flow/spares_1.5.txt, written by
+# scripts/spare_places.py from 1.5's final layout), so the floorplan check
+# holds 67 groups.
+export SPARE_PLACES = $(FLOW_DIR)/spares_1.5.txt
+export SPARE_COUNTS = inv=134 buf=67 nand2=67 nor2=134 and2=67 or2=67 xor2=67 xnor2=67 mux2=0 aoi21=67 oai21=67 flop=67 gate=67
 export SPARE_REACH_UM = 200
 
 # Clock tree

@@ -19,9 +19,11 @@ endif
 
 # Constraints of synthesis and layout
 # The test pins stay free here, so that hold repair sees the shift paths and
-# the scan enable gets a buffer tree. Sign-off holds them by mode.
+# the scan enable gets a buffer tree. Sign-off holds them by mode. The tester's
+# modes and the memory test are timed beside these once the tree stands.
 FLOW_SDC_FILE ?= $(PROJECT_DIR)/constraints/plb_flow.sdc
-TEST_SDC_FILES = $(PROJECT_DIR)/constraints/plb_shift.sdc $(PROJECT_DIR)/constraints/plb_capture.sdc
+TEST_SDC_FILES = $(PROJECT_DIR)/constraints/plb_shift.sdc $(PROJECT_DIR)/constraints/plb_capture.sdc \
+                 $(PROJECT_DIR)/constraints/plb_bist.sdc
 
 # Periods by speed grade and mode
 # Each sign-off configuration gives the constraints of every mode their
@@ -31,11 +33,13 @@ LAYOUT_GRADE_CONFIG = $(PROJECT_DIR)/signoff/plb125.toml
 GRADE_CONFIG ?= $(LAYOUT_GRADE_CONFIG)
 mode_vars = $(if $(2),$(shell python3 $(PROJECT_DIR)/scripts/mode_vars.py $(1) $(2)))
 MODE_VARS = python3 $(PROJECT_DIR)/scripts/mode_vars.py $(GRADE_CONFIG)
+GRADE = $(basename $(notdir $(GRADE_CONFIG)))
 LAYOUT_PERIODS := $(call mode_vars,$(LAYOUT_GRADE_CONFIG),func)
 export PERIOD := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(LAYOUT_PERIODS)))
 export FUNC_PERIOD := $(patsubst FUNC_PERIOD=%,%,$(filter FUNC_PERIOD=%,$(LAYOUT_PERIODS)))
 export PERIOD_shift := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),shift)))
 export PERIOD_capture := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),capture)))
+export PERIOD_bist := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),bist)))
 
 # SRAM macros
 MACRO_NAMES = RM_IHPSG13_1P_1024x32_c2_bm_bist \

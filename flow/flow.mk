@@ -142,19 +142,21 @@ $(FINAL_TIMING_DIR)/%.spef: $(FINAL_TIMING_DIR)/nominal.spef
 	python3 $(PROJECT_DIR)/scripts/corner_spef.py $< $@ --cap-scale $(FINAL_CAP_SCALE_$*)
 
 final-timing-%: $(FINAL_TIMING_DIR)/%.spef $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(FINAL_TIMING_DIR)/$(GRADE)
 	for mode in $(FINAL_MODES); do \
 	  periods=$$($(MODE_VARS) $$mode) || exit 1; \
 	  env $$periods CORNER_LIBS="$(FINAL_LIBS_$*)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$< \
-	  MODE_SDC=$(PROJECT_DIR)/constraints/plb_$$mode.sdc TIMING_NAME=$${mode}_$* TIMING_DIR=$(FINAL_TIMING_DIR) \
-	  $(PNR_CMD_SMALL) $(FLOW_DIR)/final_timing.tcl > $(FINAL_TIMING_DIR)/$${mode}_$*.log 2>&1 \
-	    || { tail -n 20 $(FINAL_TIMING_DIR)/$${mode}_$*.log; exit 1; }; \
-	  grep '^final_timing:' $(FINAL_TIMING_DIR)/$${mode}_$*.log; \
+	  MODE_SDC=$(PROJECT_DIR)/constraints/plb_$$mode.sdc TIMING_NAME=$${mode}_$* TIMING_DIR=$(FINAL_TIMING_DIR)/$(GRADE) \
+	  $(PNR_CMD_SMALL) $(FLOW_DIR)/final_timing.tcl > $(FINAL_TIMING_DIR)/$(GRADE)/$${mode}_$*.log 2>&1 \
+	    || { tail -n 20 $(FINAL_TIMING_DIR)/$(GRADE)/$${mode}_$*.log; exit 1; }; \
+	  grep '^final_timing:' $(FINAL_TIMING_DIR)/$(GRADE)/$${mode}_$*.log; \
 	done
 
 final-timing:
-	rm -f $(FINAL_TIMING_DIR)/*.tsv
+	mkdir -p $(FINAL_TIMING_DIR)/$(GRADE)
+	rm -f $(FINAL_TIMING_DIR)/$(GRADE)/*.tsv
 	$(MAKE) --no-print-directory -j 3 final-timing-slow final-timing-typ final-timing-fast
-	python3 $(PROJECT_DIR)/scripts/timing_table.py $(FINAL_TIMING_DIR) --output $(FINAL_TIMING_DIR)/table.rst \
+	python3 $(PROJECT_DIR)/scripts/timing_table.py $(FINAL_TIMING_DIR)/$(GRADE) --output $(FINAL_TIMING_DIR)/$(GRADE)/table.rst \
 	  $(if $(SIGNOFF_REPORT),--signoff $(SIGNOFF_REPORT))
 
 # Seal ring and fill of the chip's GDS

@@ -93,19 +93,20 @@ $(FILL_TIMING_DIR)/%_fast.spef: $(FILL_TIMING_DIR)/%.spef
 
 # Each extraction at each corner, every mode in a session of its own
 fill-timing-%: $(FILL_TIMING_DIR)/%.spef $(FILL_TIMING_ODB)
-	mkdir -p $(FILL_TIMING_DIR)/$(firstword $(subst _, ,$*))
+	mkdir -p $(FILL_TIMING_DIR)/$(GRADE)/$(firstword $(subst _, ,$*))
 	for mode in $(FINAL_MODES); do \
 	  periods=$$($(MODE_VARS) $$mode) || exit 1; \
 	  env $$periods CORNER_LIBS="$(FINAL_LIBS_$(lastword $(subst _, ,$*)))" ODB_FILE=$(FILL_TIMING_ODB) SPEF_FILE=$< \
 	  MODE_SDC=$(PROJECT_DIR)/constraints/plb_$$mode.sdc TIMING_NAME=$${mode}_$(lastword $(subst _, ,$*)) \
-	  TIMING_DIR=$(FILL_TIMING_DIR)/$(firstword $(subst _, ,$*)) \
-	  $(PNR_CMD_SMALL) $(FLOW_DIR)/final_timing.tcl > $(FILL_TIMING_DIR)/$*_$${mode}.log 2>&1 \
-	    || { tail -n 20 $(FILL_TIMING_DIR)/$*_$${mode}.log; exit 1; }; \
-	  echo "$*: $$(grep '^final_timing:' $(FILL_TIMING_DIR)/$*_$${mode}.log)"; \
+	  TIMING_DIR=$(FILL_TIMING_DIR)/$(GRADE)/$(firstword $(subst _, ,$*)) \
+	  $(PNR_CMD_SMALL) $(FLOW_DIR)/final_timing.tcl > $(FILL_TIMING_DIR)/$(GRADE)/$*_$${mode}.log 2>&1 \
+	    || { tail -n 20 $(FILL_TIMING_DIR)/$(GRADE)/$*_$${mode}.log; exit 1; }; \
+	  echo "$*: $$(grep '^final_timing:' $(FILL_TIMING_DIR)/$(GRADE)/$*_$${mode}.log)"; \
 	done
 
+# Timing with the fill in one speed grade, GRADE_CONFIG's
 fill-timing:
-	rm -f $(foreach variant,$(FILL_VARIANTS),$(FILL_TIMING_DIR)/$(variant)/*.tsv)
+	rm -f $(foreach variant,$(FILL_VARIANTS),$(FILL_TIMING_DIR)/$(GRADE)/$(variant)/*.tsv)
 	$(MAKE) --no-print-directory -j 4 \
 	  $(foreach variant,$(FILL_VARIANTS),$(foreach corner,$(FILL_CORNERS),fill-timing-$(variant)_$(corner)))
-	$(PYTHON) $(PROJECT_DIR)/scripts/fill_timing.py $(FILL_TIMING_DIR) --output $(FILL_TIMING_DIR)/table.rst
+	$(PYTHON) $(PROJECT_DIR)/scripts/fill_timing.py $(FILL_TIMING_DIR)/$(GRADE) --output $(FILL_TIMING_DIR)/$(GRADE)/table.rst

@@ -447,39 +447,60 @@ namespace eval plb_spares {
     return [list $lattice $reached]
   }
 
-  # Try eight origins and keep the one with fewest groups
-  set best {}
-  foreach origin_x [list 0 [expr {$cover / 2}] $cover [expr {3 * $cover / 2}]] {
-    foreach origin_y [list 0 [expr {$cover / 2}]] {
-      lassign [plan $origin_x $origin_y] lattice reached
-      puts "spares: origin [expr {$origin_x / $units}] [expr {$origin_y / $units}] um gives [llength $taken] groups ($lattice on the lattice, $reached for reach)"
-      if {$best eq "" || [llength $taken] < [lindex $best 0]} {
-        set best [list [llength $taken] $origin_x $origin_y]
+  # Take the groups' corners from a file where one is given
+  # A new implementation can keep an earlier layout's groups where they stood,
+  # so that their places and names carry over. Each line gives a group's
+  # number and its lower left corner in database units.
+  set places [expr {[info exists ::env(SPARE_PLACES)] ? $::env(SPARE_PLACES) : ""}]
+  if {$places ne ""} {
+    set input [open $places]
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      lassign $line index x y
+      if {![legal $x $y]} {
+        utl::error FLW 965 "Spares: group $index of [file tail $places] has no legal place at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um."
+      }
+      lappend taken [list $x $y]
+    }
+    close $input
+    puts "spares: [llength $taken] groups from [file tail $places]"
+  } else {
+    # Try eight origins and keep the one with fewest groups
+    set best {}
+    foreach origin_x [list 0 [expr {$cover / 2}] $cover [expr {3 * $cover / 2}]] {
+      foreach origin_y [list 0 [expr {$cover / 2}]] {
+        lassign [plan $origin_x $origin_y] lattice reached
+        puts "spares: origin [expr {$origin_x / $units}] [expr {$origin_y / $units}] um gives [llength $taken] groups ($lattice on the lattice, $reached for reach)"
+        if {$best eq "" || [llength $taken] < [lindex $best 0]} {
+          set best [list [llength $taken] $origin_x $origin_y]
+        }
       }
     }
-  }
-  lassign [plan [lindex $best 1] [lindex $best 2]] lattice reached
-  lassign [assign] counts sums uncovered
+    lassign [plan [lindex $best 1] [lindex $best 2]] lattice reached
+    lassign [assign] counts sums uncovered
 
-  # Add a group beside each group that serves far more logic than the mean
-  set mean [expr {double([llength $logic]) / [llength $taken]}]
-  set added 0
-  set k 0
-  foreach count $counts sum $sums {
-    if {$count > $dense * $mean} {
-      lassign $sum sx sy
-      lassign [group_center [lindex $taken $k]] gx gy
-      set cx [expr {2 * $sx / $count - $gx}]
-      set cy [expr {2 * $sy / $count - $gy}]
-      set corner [nearest_legal $cx $cy]
-      if {$corner ne ""} {
-        lappend taken $corner
-        incr added
+    # Add a group beside each group that serves far more logic than the mean
+    set mean [expr {double([llength $logic]) / [llength $taken]}]
+    set added 0
+    set k 0
+    foreach count $counts sum $sums {
+      if {$count > $dense * $mean} {
+        lassign $sum sx sy
+        lassign [group_center [lindex $taken $k]] gx gy
+        set cx [expr {2 * $sx / $count - $gx}]
+        set cy [expr {2 * $sy / $count - $gy}]
+        set corner [nearest_legal $cx $cy]
+        if {$corner ne ""} {
+          lappend taken $corner
+          incr added
+        }
       }
+      incr k
     }
-    incr k
+    puts "spares: [llength $taken] groups: $lattice on the lattice, $reached for reach, $added for density"
   }
-  puts "spares: [llength $taken] groups: $lattice on the lattice, $reached for reach, $added for density"
 
   # Make one group
   proc make_group {index corner} {

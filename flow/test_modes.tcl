@@ -1,10 +1,12 @@
-# Layout constraints and the tester's modes
+# Layout constraints, the tester's modes and the memory test
 
-# Time the tester's modes beside the layout constraints
+# Time the tester's modes and the memory test beside the layout constraints
 # The layout constraints bound the host pins and the chip reset as
 # asynchronous inputs, while in scan shift and capture the tester drives them
 # on clk, so their hold and removal against the built tree are seen only in
-# those modes. Each mode is timed at every corner, and repairs see them all.
+# those modes. The memory test's compares are false in the layout constraints
+# and timed at the memory test's own period. Each mode is timed at every
+# corner, and repairs see them all.
 set ::clock_tree_built 1
 set_mode layout
 source $::env(LAYOUT_SDC_FILE)
