@@ -13,16 +13,16 @@ include tools/verify.mk
 
 PYTHON ?= python3
 
-.PHONY: help ci model-check bench signoff-quick early check-scan scan-sim capture-sim scale-sim pinout signoff views views-layout views-sdf views-check layout-picture spares-picture clean
+.PHONY: help ci model-check bench signoff-quick bench125 early check-scan scan-sim capture-sim scale-sim pinout signoff views views-layout views-sdf views-check layout-picture spares-picture clean
 
 help:
-	@echo "make ci            what CI runs: model, lock, design, bench, coverage, mutants, flow to placement, checks"
+	@echo "make ci            what CI runs: model, lock, design, bench at 10 and 8 ns, coverage, mutants, flow to placement, checks"
 	@echo "make bench         the testbench on the RTL, through sign-off's bench check"
 	@echo "make place         synthesis, floorplan and placement"
 	@echo "make finish        synthesis to the routed layout, ending with the check that every cell drives a load"
 	@echo "make eco           releases 1.0, 1.1 and 1.2 rebuilt from their commits, and the change of 1.3 made by ECO on 1.2"
 	@echo "make metal         release 1.6: release 1.5 rebuilt from its commit, and 1.6's change made in metal alone"
-	@echo "make signoff       release 1.6 from a clean checkout to GDS, and the whole sign-off"
+	@echo "make signoff       release 2.0 from a clean checkout to GDS, and the whole sign-off in both speed grades"
 
 # Reference model and its vectors
 model-check:
@@ -39,6 +39,10 @@ bench:
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/quick
 
+# Lock, design and testbench in the 125 MHz grade, whose runs take 8 ns
+bench125:
+	signoff run signoff/plb125.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench125
+
 # Constraints of every mode on the placed layout
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
@@ -47,6 +51,7 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	signoff run signoff/plb125.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early125
 
 # Chain report that the scan checks and simulations read
 # A layout changed in metal alone keeps the chains of the layout it started
@@ -225,7 +230,7 @@ spares-picture: $(SPARES_DEF)
 
 # Everything CI runs
 # Each step runs in turn, and the first that fails ends the run with its name.
-CI_STEPS = model-check signoff-quick place check-placed check-floorplan check-scan check-gates-placed equivalence early reset-x
+CI_STEPS = model-check signoff-quick bench125 place check-placed check-floorplan check-scan check-gates-placed equivalence early reset-x
 
 ci:
 	@passed=""; \
