@@ -78,7 +78,7 @@ namespace eval plb_spare_use {
     return "[[$load getInst] getName]/[[$load getMTerm] getName]"
   }
 
-  # Loads that are neither a scan chain's next flop nor the group's own flop
+  # Loads that are neither a scan chain's next flop or latch nor the group's own flop
   proc functional_loads {inst group pin} {
     set found {}
     set net [[$inst findITerm $pin] getNet]
@@ -91,6 +91,12 @@ namespace eval plb_spare_use {
         set load_pin [[$load getMTerm] getName]
         set load_master [[$other getMaster] getName]
         if {$pin eq "Q" && $load_pin eq "SCD" && [regexp {^sg13g2_sdf} $load_master]} {
+          continue
+        }
+
+        # Skip the chain's latches, which take a flop's bit or a gate's clock
+        if {[regexp {^sg13g2_dl[hl]} $load_master] && (($pin eq "Q" && $load_pin eq "D")
+            || ($pin eq "GCLK" && $load_pin in {GATE GATE_N}))} {
           continue
         }
         if {$pin eq "GCLK" && $load_pin eq "CLK" && [regexp "^spare_g${group}_flop\\d+\$" [$other getName]]} {

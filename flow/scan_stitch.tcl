@@ -130,6 +130,7 @@ set top_module [$block getTopModule]
 set chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 8}]
 set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 set lockup_master [$db findMaster sg13g2_dllrq_1]
+set input_master [$db findMaster sg13g2_dlhq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set buffer_master [$db findMaster sg13g2_buf_1]
 set buffer_distance [expr {[info exists ::env(SCAN_BUFFER_DISTANCE)] ? $::env(SCAN_BUFFER_DISTANCE) : 100.0}]
@@ -382,6 +383,25 @@ for {set i 0} {$i < $chains} {incr i} {
   }
   lappend order [dict get $tails $i]
 
+  # Start each chain on the tails' tree, at its flop nearest the pad
+  # The receive tree runs on rx_clk in operation, and an input latch on it
+  # would close half a cycle after the receive bus's input delay. A latch on
+  # the core tree is bounded as an asynchronous input instead.
+  if {[dict get $flops [lindex $order 0] domain] ne $main_domain} {
+    set pad_place [plb_scan::center [lindex $scan_in $i]]
+    set nearest {}
+    foreach name [lrange $order 0 end-1] {
+      if {[dict get $flops $name domain] eq $main_domain && ![dict get $flops $name stage1]} {
+        lappend nearest [list [plb_scan::distance $pad_place [dict get $flops $name place]] $name]
+      }
+    }
+    if {[llength $nearest] == 0} {
+      utl::error FLW 918 "Scan stitching: chain $i has no flop of the tree $main_domain to start on."
+    }
+    set head [lindex [lsort -real -index 0 $nearest] 0 1]
+    set order [concat [list $head] [lsearch -all -inline -not -exact $order $head]]
+  }
+
   # Keep synchronizer first stages away from the chain's end and from lockups
   for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
     set name [lindex $order $k]
@@ -475,6 +495,25 @@ for {set i 0} {$i < $chains} {incr i} {
       incr buffers
     }
 
+    # Take the scan input through a latch on the first flop's clock net
+    # The latch opens at the rising edge that the tester's bit follows and
+    # holds the bit from the falling edge on, so shift hold at the scan input
+    # needs no delay cells. It has no reset, because every shift cycle loads it.
+    if {$previous eq ""} {
+      set latch_name "scan_lockup_in_$i"
+      set latch [odb::dbInst_create $block $input_master $latch_name 0 $top_module]
+      set latch_net [odb::dbNet_create $block "${latch_name}_q"]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm GATE] connect [plb_scan::pin_net $inst CLK]
+      [$latch findITerm Q] connect $latch_net
+      lassign [$inst getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      $latch setDoNotTouch 1
+      set previous_net $latch_net
+      lappend lines [format "%d %d input %s %s" $i $position $latch_name $domain]
+    }
+
     set scan_data [$inst findITerm SCD]
     set old_net [$scan_data getNet]
     $scan_data disconnect
@@ -528,6 +567,7 @@ puts $stream "# Scan chains of [$block getName]"
 puts $stream "chains $chains"
 puts $stream "flops $flop_count"
 puts $stream "lockups $lockup_total"
+puts $stream "input_latches $chains"
 puts $stream [format "wire_um %.0f" $wire_total]
 puts $stream ""
 puts $stream [format "%-5s %-6s %-7s %-8s %-22s %-22s %s | %s" chain length lockups wire_um scan_in scan_out first last]
@@ -546,7 +586,7 @@ foreach row $report {
 close $stream
 
 set lengths [lsort -integer [lmap row $report {lindex $row 1}]]
-puts "Scan stitching: $chains chains of [lindex $lengths 0] to [lindex $lengths end] flops, $lockup_total lockups, $buffer_total buffers, [format %.0f $wire_total] um of scan wire; report in $report_file"
+puts "Scan stitching: $chains chains of [lindex $lengths 0] to [lindex $lengths end] flops, $chains input latches, $lockup_total lockups, $buffer_total buffers, [format %.0f $wire_total] um of scan wire; report in $report_file"
 foreach row $report {
   lassign $row i length lockups first last wire lines gap
   puts [format "  chain %d: %5d flops, %d lockups, %6.0f um, %s .. %s, %.0f um from its hookup" \

@@ -126,7 +126,7 @@ reason = "Scan flops, chain wiring and lockup latches are added after synthesis 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "Lockup latches hold a chain's bit for half a cycle where it passes from the receive clock tree to the core tree in shift."
+reason = "Lockup latches hold a chain's bit for half a cycle in shift. The latch at the head of every chain is open while its first flop's clock is high, so it passes the tester's bit only after the rising edge that the bit follows, and shift hold at the scan inputs needs no delay cells. The others stand where a chain passes from one clock tree to another."
 
 # bench runs with checks bound to the memory macros and clock gates, and the power checks
 [[extra_bench]]
