@@ -60,7 +60,7 @@ check-scan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_scan.py --report $(FLOW_REPORTS)/scan_chains.txt --def $(PLACED_DEF) --enable-fanout 8
 
 # Scan shift through the routed netlist, with no delay and with the delays
-# of the slow and fast corners, and with three faults that must fail
+# of the slow and fast corners, and with four faults that must fail
 # The delays are written afresh every time, because FLOW_RESULTS can name
 # another layout than the last run's.
 SCAN_SIM_DIR = $(PROJECT_DIR)/build/handoff/scan_sim
@@ -72,7 +72,7 @@ scan-sim:
 	mkdir -p $(SCAN_SIM_DIR)
 	$(foreach corner,$(SCAN_SDF_CORNERS),$(call write_sdf,$(corner),shift,$(SCAN_SIM_DIR)/$(corner).sdf))
 	$(PYTHON) scripts/scan_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(SCAN_REPORT) \
-	  --out $(SCAN_SIM_DIR) --faults cut,swap,cross \
+	  --out $(SCAN_SIM_DIR) --faults cut,swap,cross,bypass \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(SCAN_SIM_DIR)/$(corner).sdf)
 
 # Capture through the clock gates of the routed netlist, with no delay and

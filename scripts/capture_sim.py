@@ -27,19 +27,26 @@ class InputError(Exception):
 
 
 def read_chains(path):
-    """Chain lengths and flops in shift order; any line that is not understood is an error."""
-    header, lengths, flops, latches = {}, {}, {}, {}
+    """Chain lengths, flops in shift order, lockup and input latches; any line that is not understood is an error."""
+    header, lengths, flops, latches, inputs = {}, {}, {}, {}, {}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) == 2 and words[0] in ("chains", "flops", "lockups", "wire_um") and words[1].isdigit():
+            if len(words) == 2 and words[0] in ("chains", "flops", "lockups", "input_latches", "wire_um") \
+                    and words[1].isdigit():
                 header[words[0]] = int(words[1])
             elif words[:4] == ["chain", "length", "lockups", "wire_um"]:
                 continue
             elif len(words) == 9 and words[0].isdigit() and words[1].isdigit() and words[7] == "|":
                 lengths[int(words[0])] = int(words[1])
+            elif len(words) == 5 and words[0].isdigit() and words[1].isdigit() and words[2] == "input":
+                # An input latch comes ahead of every other element of its chain
+                chain, position = int(words[0]), int(words[1])
+                if position != 0 or flops.get(chain) or latches.get(chain) or inputs.get(chain):
+                    raise InputError(f"{path}:{number}: input latch {words[3]} is not the first element of chain {chain}")
+                inputs[chain] = [words[3]]
             elif len(words) == 5 and words[0].isdigit() and words[1].isdigit() and words[2] in ("flop", "lockup"):
                 # A latch either takes a position of its own or shares that of the next flop
                 chain, position = int(words[0]), int(words[1])
@@ -59,7 +66,7 @@ def read_chains(path):
     for chain in range(CHAINS):
         if len(flops[chain]) != lengths[chain]:
             raise InputError(f"{path}: chain {chain} lists {len(flops[chain])} flops, its row says {lengths[chain]}")
-        if lengths[chain] > STRIDE:
+        if lengths[chain] + len(inputs.get(chain, [])) > STRIDE:
             raise InputError(f"{path}: chain {chain} has {lengths[chain]} flops, more than the bench takes")
     total = sum(lengths.values())
     if header.get("chains") != CHAINS or header.get("flops") != total:
@@ -67,7 +74,9 @@ def read_chains(path):
                          f"the lists {CHAINS} and {total}")
     if header.get("lockups") != sum(len(names) for names in latches.values()):
         raise InputError(f"{path}: header gives {header.get('lockups')} lockup latches, the lists another count")
-    return lengths, flops, latches
+    if header.get("input_latches", 0) != len(inputs):
+        raise InputError(f"{path}: header gives {header.get('input_latches', 0)} input latches, the lists {len(inputs)}")
+    return lengths, flops, latches, inputs
 
 
 def read_netlist(path, liberty):
@@ -123,11 +132,13 @@ def make_state(flops, seed, register, value):
     raise InputError(f"register {register} is on no chain")
 
 
-def write_states(states, path):
+def write_states(states, stages, path):
+    """Write each chain's bits by shift position; an input latch's stage takes position 0 and holds no bit."""
     with open(path, "w") as stream:
         for state in states:
             for chain in range(CHAINS):
-                bits = state[chain] + [0] * (STRIDE - len(state[chain]))
+                bits = [0] * stages[chain] + state[chain]
+                bits += [0] * (STRIDE - len(bits))
                 stream.write("\n".join(str(bit) for bit in bits) + "\n")
 
 
@@ -139,8 +150,9 @@ def sv_names(names):
     return "'{\n    " + ",\n    ".join(f'"{name}"' for name in names) + "}"
 
 
-def write_probe(flops, paths, gates, lengths, states, period, path):
-    order = [(chain, position, name) for chain in range(CHAINS) for position, name in enumerate(flops[chain])]
+def write_probe(flops, paths, gates, lengths, stages, states, period, path):
+    order = [(chain, stages[chain] + position, name) for chain in range(CHAINS)
+             for position, name in enumerate(flops[chain])]
     gate_index = {name: index for index, name in enumerate(gates)}
     first, count, members = [], [], []
     for _, _, name in order:
@@ -164,7 +176,8 @@ module {PROBE};
   localparam int STRIDE = {STRIDE};
   localparam int STATES = {states};
   localparam real PERIOD = {period};
-  localparam int LENGTH [CHAINS] = {sv_list(lengths[chain] for chain in range(CHAINS))};
+  localparam int LENGTH [CHAINS] = {sv_list(lengths[chain] + stages[chain] for chain in range(CHAINS))};
+  localparam int FIRST [CHAINS] = {sv_list(stages[chain] for chain in range(CHAINS))};
   localparam int CHAIN [FLOPS] = {sv_list(chain for chain, _, _ in order)};
   localparam int POSITION [FLOPS] = {sv_list(position for _, position, _ in order)};
   localparam int PATH_FIRST [FLOPS] = {sv_list(first)};
@@ -293,7 +306,7 @@ module {PROBE};
     logic value;
     for (int i = 0; i < CHAINS; i++) begin
       position = LENGTH[i] - 1 - {TOP}.unload_cycle;
-      if (position < 0) continue;
+      if (position < FIRST[i]) continue;
       n = flop_at[i][position];
       value = {TOP}.dac_data[i];
       read_back++;
@@ -423,12 +436,14 @@ def main():
                 raise InputError(f"{path} not found")
 
         # Read the chains and hold them to the netlist
-        lengths, flops, latches = read_chains(args.report)
+        lengths, flops, latches, inputs = read_chains(args.report)
         print(f"Reading {args.netlist}", flush=True)
         text = open(args.netlist).read()
         elements = {chain: [("flop", name) for name in flops[chain]] for chain in range(CHAINS)}
         for chain, names in latches.items():
             elements[chain] += [("lockup", name) for name in names]
+        for chain, names in inputs.items():
+            elements[chain] = [("input", name) for name in names] + elements[chain]
         errors, _ = scan_sim.check_report(lengths, elements, text)
         for error in errors[:10]:
             print(f"  {error}")
@@ -461,15 +476,25 @@ def main():
         if not gates:
             raise InputError(f"no {GATE_CELL} in the netlist")
 
+        # Count an input latch as a stage of its chain
+        # The testbench drives each bit three quarters into the cycle, while
+        # the latch is shut, so the bit reaches the first flop one edge later.
+        stages = {chain: len(inputs.get(chain, [])) for chain in range(CHAINS)}
+        if any(stages.values()):
+            line = (f"{sum(stages.values())} input latches, each one shift cycle in the testbench ahead of "
+                    f"its chain's first flop")
+            print(line)
+            record.append(line)
+
         # Choose the states: random bits, with the phase register at 1 and then at 0
         states = [make_state(flops, args.seed, args.register, 1), make_state(flops, args.seed + 1, args.register, 0)]
         state_file = os.path.join(args.out, "states.mem")
-        write_states(states, state_file)
+        write_states(states, stages, state_file)
         print(f"States: seeds {args.seed} and {args.seed + 1}, {args.register} at 1 and at 0")
 
         # Write the probe and the file list
         probe = os.path.join(args.out, "capture_probe.sv")
-        write_probe(flops, paths, gates, lengths, len(states), args.period, probe)
+        write_probe(flops, paths, gates, lengths, stages, len(states), args.period, probe)
         files = [os.path.join(ROOT, "tb/scan/plb_capture_tb.sv"), probe, args.netlist] + scan_sim.model_files(text)
         for path in files:
             if not os.path.isfile(path):
@@ -485,9 +510,10 @@ def main():
         corner, _, rest = item.partition("=")
         delays, _, path = rest.partition(":")
         runs.append((f"capture_{corner}", (delays, path)))
+    shift_lengths = {chain: lengths[chain] + stages[chain] for chain in range(CHAINS)}
     failed = []
     for label, sdf in runs:
-        passed, lines = simulate(label, args, files, lengths, len(states), state_file, sdf)
+        passed, lines = simulate(label, args, files, shift_lengths, len(states), state_file, sdf)
         record += lines
         if not passed:
             failed.append(label)

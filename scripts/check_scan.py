@@ -11,6 +11,7 @@ from collections import Counter, defaultdict
 SCAN_FLOPS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfbbp_1"}
 PLAIN_FLOPS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_dfrbp_2"}
 LOCKUP = "sg13g2_dllrq_1"
+INPUT_LATCHES = {"sg13g2_dlhq_1", "sg13g2_dlhrq_1", "sg13g2_dlhr_1"}
 CLOCK_GATES = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
 
 
@@ -250,6 +251,9 @@ class Checker:
             elif master == LOCKUP and output == "Q":
                 elements.append(("lockup", cell))
                 inst, pin = cell, "D"
+            elif master in INPUT_LATCHES and output == "Q":
+                elements.append(("input", cell))
+                inst, pin = cell, "D"
             elif master.startswith("sg13g2_IOPadIn"):
                 if cell != f"u_pad_rx_data_{index}" or output != "p2c":
                     self.fail(f"chain {index}: starts at {cell}/{output}, not at u_pad_rx_data_{index}/p2c")
@@ -259,6 +263,20 @@ class Checker:
                 return None
         elements.reverse()
         return elements
+
+    def path_cells(self, inst, pin):
+        """Buffers and inverters that drive a pin, nearest first."""
+        cells, net = [], self.net_of(inst, pin)
+        while net and len(cells) < 1000:
+            driver = self.driver(net)
+            if driver is None or driver[0] == "PIN":
+                break
+            master = self.netlist.master[driver[0]]
+            if not (is_buffer(master) or is_inverter(master)):
+                break
+            cells.append((driver[0], master))
+            net = self.net_of(driver[0], "A")
+        return cells
 
     def enable_root(self, inst, pin, buffers_only=False):
         driver, invert, _ = self.source(inst, pin, buffers_only)
@@ -275,9 +293,9 @@ def read_report(path):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) == 2 and words[0] in ("chains", "flops", "lockups", "wire_um"):
+            if len(words) == 2 and words[0] in ("chains", "flops", "lockups", "input_latches", "wire_um"):
                 totals[words[0]] = int(float(words[1]))
-            elif len(words) == 5 and words[2] in ("flop", "lockup"):
+            elif len(words) == 5 and words[2] in ("flop", "lockup", "input"):
                 order[int(words[0])].append((words[2], words[3], words[4]))
             elif words[0].isdigit() and "|" in words:
                 summary[int(words[0])] = {"length": int(words[1]), "lockups": int(words[2]),
@@ -292,7 +310,7 @@ def lockup_places(elements):
     for kind, name in elements:
         if kind == "flop":
             ahead += 1
-        else:
+        elif kind == "lockup":
             places.append((ahead, name))
     return places
 
@@ -321,6 +339,11 @@ def compare_reference(checker, traced, path):
             if first != second:
                 checker.fail(f"chain {index}: flop {position} is {first}, {second} in the reference", "reference order")
                 break
+        inputs = [name for kind, name in found if kind == "input"]
+        reference_inputs = [name for kind, name in reference if kind == "input"]
+        if inputs != reference_inputs:
+            checker.fail(f"chain {index}: input latches {inputs or 'none'}, {reference_inputs or 'none'} in the reference",
+                         "reference inputs")
         if lockup_places(found) != lockup_places(reference):
             checker.fail(f"chain {index}: lockups after flops {lockup_places(found)}, "
                          f"{lockup_places(reference)} in the reference", "reference lockups")
@@ -460,6 +483,8 @@ def main():
         previous = None
         pending = []
         for kind, name in elements:
+            if kind == "input":
+                continue
             if kind == "lockup":
                 pending.append(name)
                 continue
@@ -493,10 +518,63 @@ def main():
         if flops_in_chain and "stage1_q" in flops_in_chain[-1]:
             checker.fail(f"chain {index} ends on the synchronizer first stage {flops_in_chain[-1]}")
 
+    # Input latches and delay cells at the scan inputs
+    # Chains held to a reference keep its inputs, which may have no latch.
+    print("Checking input latches")
+    required = not args.reference
+    if required and totals.get("input_latches") != args.chains:
+        checker.fail(f"report counts {totals.get('input_latches')} input latches, {args.chains} expected")
+    input_count, shared_nets, delay_cells = 0, 0, 0
+    for index, elements in traced.items():
+        inputs = [position for position, (kind, _) in enumerate(elements) if kind == "input"]
+        flops_in_chain = [name for kind, name in elements if kind == "flop"]
+        if not flops_in_chain:
+            continue
+        first = flops_in_chain[0]
+        if len(inputs) > 1 or inputs not in ([], [0]):
+            checker.fail(f"chain {index}: input latches at positions {inputs}, one expected ahead of the first flop")
+            continue
+        if inputs:
+            latch = elements[0][1]
+            path = checker.path_cells(latch, "D") + checker.path_cells(first, "SCD")
+        else:
+            latch = None
+            path = checker.path_cells(first, "SCD")
+            if required:
+                checker.fail(f"chain {index}: no input latch between u_pad_rx_data_{index} and its first flop", "no input")
+
+        # Delay cells between the pad and the first flop
+        delays = [f"{cell} ({master})" for cell, master in path if master.startswith("sg13g2_dlygate")]
+        delay_cells += len(delays)
+        if required and delays:
+            checker.fail(f"chain {index}: delay cells on the scan input: {', '.join(delays)}", "input delay")
+        if latch is None:
+            print(f"  chain {index}: no input latch, {len(path)} cells on the scan input, {len(delays)} delay cells")
+            continue
+
+        # Latch clock from the first flop's own clock source, on the tails' tree
+        input_count += 1
+        gate_net, clock_net = checker.net_of(latch, "GATE"), checker.net_of(first, "CLK")
+        gate_source, gate_invert, _ = checker.source(latch, "GATE")
+        clock_source, clock_invert, _ = checker.source(first, "CLK")
+        if gate_net is None or (gate_source, gate_invert) != (clock_source, clock_invert):
+            gate_from = "/".join(gate_source or ["nothing"]) + (" inverted" if gate_invert else "")
+            clock_from = "/".join(clock_source or ["nothing"]) + (" inverted" if clock_invert else "")
+            checker.fail(f"{latch}: GATE on net {gate_net} from {gate_from}, the first flop {first} on net "
+                         f"{clock_net} from {clock_from}", "input clock")
+        shared_nets += gate_net == clock_net
+        if checker.clock_root(clock_net) != checker.clock_root(checker.net_of(flops_in_chain[-1], "CLK")):
+            checker.fail(f"chain {index}: starts on the tree {checker.clock_root(clock_net)}, not on its tail's")
+        print(f"  chain {index}: {latch} ({netlist.master[latch]}) ahead of {first} "
+              f"{'on its clock net' if gate_net == clock_net else 'on a clock leaf of the same source'}, "
+              f"{len(path)} cells on the scan input, {len(delays)} delay cells")
+    print(f"  {input_count} input latches, {shared_nets} on their first flop's own clock net, "
+          f"{delay_cells} delay cells on the scan inputs")
+
     domains = Counter(checker.clock_root(checker.net_of(name, "CLK"))
                       for elements in traced.values() for kind, name in elements if kind == "flop")
     print(f"Chains: {len(traced)} traced, lengths {min(lengths.values(), default=0)} to {max(lengths.values(), default=0)}, "
-          f"{sum(lengths.values())} flops ({len(excluded)} left out), {lockup_count} lockups")
+          f"{sum(lengths.values())} flops ({len(excluded)} left out), {input_count} input latches, {lockup_count} lockups")
     for domain, count in sorted(domains.items()):
         print(f"  clock tree {domain}: {count} flops")
     if checker.failures:

@@ -13,16 +13,18 @@ PDK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 TOP = "plb_scan_tb"
 PROBE = "plb_scan_probe"
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
-LOCKUP = re.compile(r"sg13g2_dl[hl]\w+")
+LATCH = re.compile(r"sg13g2_dl[hl]\w+")
+PATTERNS = {"flop": SCAN_FLOP, "lockup": re.compile(r"sg13g2_dll\w+"), "input": re.compile(r"sg13g2_dlh\w+")}
+KINDS = {"flop": 0, "lockup": 1, "input": 2}
 
 
 def chain_report(path):
-    """Read chain lengths and elements in shift order; a lockup latch is listed ahead of the flop it feeds."""
+    """Read chain lengths and elements in shift order; a latch is listed ahead of the flop it feeds."""
     lengths, elements = {}, {}
     with open(path) as stream:
         for line in stream:
             words = line.split()
-            if len(words) == 5 and words[2] in ("flop", "lockup") and words[0].isdigit():
+            if len(words) == 5 and words[2] in KINDS and words[0].isdigit():
                 elements.setdefault(int(words[0]), []).append((words[2], words[3]))
             elif words and words[0].isdigit() and "|" in words:
                 lengths[int(words[0])] = int(words[1])
@@ -46,12 +48,11 @@ def check_report(lengths, elements, netlist_text):
             errors.append(f"chain {chain}: report header says {lengths.get(chain)} flops, its list has {flops}")
         for kind, name in elements[chain]:
             master = masters.get(name)
-            pattern = SCAN_FLOP if kind == "flop" else LOCKUP
-            if master is None or not pattern.fullmatch(master):
+            if master is None or not PATTERNS[kind].fullmatch(master):
                 errors.append(f"chain {chain}: {kind} {name} is {master or 'missing'} in the netlist")
     listed = {name for items in elements.values() for _, name in items}
     for name, master in sorted(masters.items()):
-        if (SCAN_FLOP.fullmatch(master) or LOCKUP.fullmatch(master)) and name not in listed:
+        if (SCAN_FLOP.fullmatch(master) or LATCH.fullmatch(master)) and name not in listed:
             errors.append(f"{master} {name} is on no chain")
     others = sorted(name for name, master in masters.items() if re.fullmatch(r"sg13g2_(dfr|dfrbp|dfrbpq)\w*", master))
     return errors, others
@@ -94,14 +95,26 @@ def physical_stubs(netlist_text, files, out_dir):
     return [path]
 
 
+def input_stages(elements):
+    """Shift cycles that each chain's input latch adds in the testbench.
+
+    The testbench drives a bit three quarters into the cycle, while an input
+    latch is shut. The bit passes when the latch opens at the next rising edge
+    and reaches the first flop one edge later.
+    """
+    return {chain: sum(kind == "input" for kind, _ in items) for chain, items in elements.items()}
+
+
 def write_probe(elements, period, path):
     """Write a second top that reads every chain element's output in each shift cycle.
 
     After the n-th rising edge, flop f of a chain (counting flops only) holds the
-    bit that the testbench drove n - f cycles before. A lockup latch follows the
-    flop before it while the clock is low, and holds that flop's previous bit
-    while the clock is high.
+    bit that the testbench drove n - f - s cycles before, s being the stages
+    that an input latch adds. An input latch holds the bit driven last. A
+    lockup latch follows the flop before it while the clock is low, and holds
+    that flop's previous bit while the clock is high.
     """
+    stages = input_stages(elements)
     rows, chains, index, kinds = [], [], [], []
     for chain in sorted(elements):
         flop = -1
@@ -110,8 +123,8 @@ def write_probe(elements, period, path):
                 flop += 1
             rows.append(f"  assign q[{len(chains)}] = {TOP}.dut.\\{name} .Q;")
             chains.append(chain)
-            index.append(flop)
-            kinds.append(1 if kind == "lockup" else 0)
+            index.append(flop + stages[chain] if kind != "input" else -1)
+            kinds.append(KINDS[kind])
     count = len(chains)
     names = ",\n    ".join(f'"{name}"' for chain in sorted(elements) for _, name in elements[chain])
     text = f"""// Scan element probe, written by scripts/scan_sim.py
@@ -123,9 +136,11 @@ module {PROBE};
   localparam real PERIOD = {period};
   localparam int CHAIN [ELEMENTS] = '{{{", ".join(map(str, chains))}}};
   localparam int FLOP [ELEMENTS] = '{{{", ".join(map(str, index))}}};
-  localparam bit LATCH [ELEMENTS] = '{{{", ".join(map(str, kinds))}}};
+  localparam int KIND [ELEMENTS] = '{{{", ".join(map(str, kinds))}}};
   localparam string NAME [ELEMENTS] = '{{
     {names}}};
+
+  localparam string KIND_NAME [3] = '{{"flop", "lockup", "input"}};
 
   wire [ELEMENTS-1:0] q;
 {chr(10).join(rows)}
@@ -142,8 +157,8 @@ module {PROBE};
     int position;
     logic expected;
     for (int n = 0; n < ELEMENTS; n++) begin
-      if (LATCH[n] && FLOP[n] < 0) position = 0;
-      else if (LATCH[n] && high) position = FLOP[n] + 1;
+      if (FLOP[n] < 0) position = 0;
+      else if (KIND[n] == 1 && high) position = FLOP[n] + 1;
       else position = FLOP[n];
       if (position < history[CHAIN[n]].size()) begin
         expected = history[CHAIN[n]][position];
@@ -154,7 +169,7 @@ module {PROBE};
           errors++;
           if (errors <= 10)
             $display("probe: chain %0d %s %s is %b in cycle %0d with the clock %s, expected %b", CHAIN[n],
-                     LATCH[n] ? "lockup" : "flop", NAME[n], q[n], cycle, high ? "high" : "low", expected);
+                     KIND_NAME[KIND[n]], NAME[n], q[n], cycle, high ? "high" : "low", expected);
         end
       end
     end
@@ -174,15 +189,18 @@ module {PROBE};
   final begin
     int flops;
     int latches;
+    int inputs;
     int idle;
     int fewest;
     fewest = 1 << 30;
     for (int chain = 0; chain < 8; chain++) begin
       flops = 0;
       latches = 0;
+      inputs = 0;
       for (int n = 0; n < ELEMENTS; n++) begin
         if (CHAIN[n] != chain) continue;
-        if (LATCH[n]) latches++;
+        if (KIND[n] == 1) latches++;
+        else if (KIND[n] == 2) inputs++;
         else flops++;
         if (checked[n] < fewest) fewest = checked[n];
         if (!(seen_zero[n] && seen_one[n])) begin
@@ -190,12 +208,13 @@ module {PROBE};
           if (idle <= 10) $display("probe: chain %0d %s never held both 0 and 1", chain, NAME[n]);
         end
       end
-      $display("probe: chain %0d, %0d flops and %0d lockup latches read in every cycle", chain, flops, latches);
+      $display("probe: chain %0d, %0d flops, %0d input latch and %0d lockup latches read in every cycle", chain,
+               flops, inputs, latches);
     end
     $display("probe: %0d elements, each compared %0d times or more, %0d mismatches, %0d never toggled",
              ELEMENTS, fewest, errors, idle);
     if (errors == 0 && idle == 0 && fewest >= 64)
-      $display("PROBE PASS: every flop and lockup latch passed its bit");
+      $display("PROBE PASS: every flop and latch passed its bit");
     else
       $error("PROBE FAIL: %0d mismatches, %0d elements that never toggled", errors, idle);
   end
@@ -259,7 +278,16 @@ def cross_chains(text, elements):
     return text, f"chains 2 and 3 crossed at {one} and {other}"
 
 
-FAULTS = {"cut": cut_chain, "swap": swap_flops, "cross": cross_chains}
+def bypass_input(text, elements):
+    """Take chain 4's input latch out, so that its first flop reads the pad's scan net."""
+    latches = [name for kind, name in elements[4] if kind == "input"]
+    if not latches:
+        return None, "chain 4 has no input latch to take out"
+    first = flops_of(elements, 4)[0]
+    return set_pin(text, first, "SCD", pin_net(text, latches[0], "D")), f"chain 4 without its input latch {latches[0]}"
+
+
+FAULTS = {"cut": cut_chain, "swap": swap_flops, "cross": cross_chains, "bypass": bypass_input}
 
 
 def simulate(label, netlist, lengths, probe, out_dir, args, sdf=None):
@@ -317,7 +345,7 @@ def simulate(label, netlist, lengths, probe, out_dir, args, sdf=None):
             passed = False
     print("  " + summary)
     quoted = [line for line in lines if re.match(r"(\[sdf\]|\[tchk\]|PASS|PROBE|FATAL|ERROR|probe: \d+ elements)", line)]
-    quoted += [line for line in lines if re.match(r"(probe: chain \d+ (flop|lockup) |chain \d+ cycle )", line)][:2]
+    quoted += [line for line in lines if re.match(r"(probe: chain \d+ (flop|lockup|input) |chain \d+ cycle )", line)][:2]
     return passed, [summary] + quoted
 
 
@@ -335,7 +363,7 @@ def main():
                         help="command that takes DELAYS:SCOPE=SDF, then what --simulator takes")
     parser.add_argument("--sdf", action="append", default=[], metavar="CORNER=DELAYS:FILE",
                         help="also run with delays from an SDF file, e.g. slow=max:slow.sdf")
-    parser.add_argument("--faults", default="", help="comma-separated faults that must fail: cut, swap, cross")
+    parser.add_argument("--faults", default="", help="comma-separated faults that must fail: cut, swap, cross, bypass")
     args = parser.parse_args()
 
     for path in (args.netlist, args.report):
@@ -357,9 +385,18 @@ def main():
     if errors:
         print(f"FAIL: {len(errors)} differences between the chain report and the netlist")
         return 1
+    stages = input_stages(elements)
     for chain in sorted(elements):
         latches = [name for kind, name in elements[chain] if kind == "lockup"]
-        line = f"chain {chain}: {lengths[chain]} flops, {len(latches)} lockup latches {' '.join(latches)}".rstrip()
+        inputs = [name for kind, name in elements[chain] if kind == "input"]
+        line = (f"chain {chain}: {lengths[chain]} flops, input latch {' '.join(inputs) or 'none'}, "
+                f"{len(latches)} lockup latches {' '.join(latches)}").rstrip()
+        print(line)
+        record.append(line)
+    shift_lengths = {chain: lengths[chain] + stages.get(chain, 0) for chain in lengths}
+    if any(stages.values()):
+        line = ("shift lengths in the testbench: each chain's flops and one cycle for its input latch, "
+                "which the testbench drives while the latch is shut")
         print(line)
         record.append(line)
     line = (f"{sum(lengths.values())} scan flops on 8 chains, the report matches the netlist; "
@@ -382,7 +419,7 @@ def main():
             return 1
         runs.append((f"scan_shift_{corner}", (delays, path)))
     for label, sdf in runs:
-        passed, lines = simulate(label, args.netlist, lengths, probe, args.out, args, sdf)
+        passed, lines = simulate(label, args.netlist, shift_lengths, probe, args.out, args, sdf)
         record += lines
         if not passed:
             failed.append(label)
@@ -390,11 +427,15 @@ def main():
     # Plant each fault in a copy of the netlist, which must fail
     for fault in filter(None, args.faults.split(",")):
         text, what = FAULTS[fault](netlist_text, elements)
+        if text is None:
+            print(f"Fault {fault}: not planted, {what}")
+            record.append(f"fault {fault}: not planted, {what}")
+            continue
         broken = os.path.join(args.out, f"fault_{fault}.v")
         with open(broken, "w") as stream:
             stream.write(text)
         print(f"Fault {fault}: {what}")
-        passed, lines = simulate(f"fault_{fault}", broken, lengths, probe, args.out, args)
+        passed, lines = simulate(f"fault_{fault}", broken, shift_lengths, probe, args.out, args)
         record += [f"fault {fault}: {what}"] + lines
         if passed is not False:
             print(f"  FAIL: fault {fault} was not detected")
