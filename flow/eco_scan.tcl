@@ -33,7 +33,7 @@ set header {}
 set stream [open $::env(ECO_BASE_SCAN_REPORT)]
 while {[gets $stream line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
-  if {[llength $words] == 5 && [lsearch -exact {flop lockup} [lindex $words 2]] >= 0} {
+  if {[llength $words] == 5 && [lsearch -exact {flop lockup input} [lindex $words 2]] >= 0} {
     lassign $words chain position kind name clock
     dict lappend chains $chain [list $kind $name $clock]
   }
@@ -68,7 +68,7 @@ proc next_scan_pin {chain elements k} {
   if {$k + 1 < [llength $elements]} {
     lassign [lindex $elements [expr {$k + 1}]] kind name
     set inst [plb_scan::find_inst $::block $name]
-    return [$inst findITerm [expr {$kind eq "lockup" ? "D" : "SCD"}]]
+    return [$inst findITerm [expr {$kind eq "flop" ? "SCD" : "D"}]]
   }
   return [[plb_scan::find_inst $::block u_core.u_scan_out_$chain] findITerm A]
 }
@@ -445,6 +445,7 @@ set rows {}
 set lines {}
 set flop_total 0
 set lockup_total 0
+set input_total 0
 set wire_total 0.0
 dict for {chain elements} [lsort -stride 2 -integer -index 0 $chains] {
   set wire 0.0
@@ -456,16 +457,19 @@ dict for {chain elements} [lsort -stride 2 -integer -index 0 $chains] {
     set wire [expr {$wire + [plb_eco_scan::distance $previous $here]}]
     set previous $here
     lappend lines [format "%d %d %s %s %s" $chain $position $kind $name $clock]
-    incr position
+    if {$kind ne "input"} {
+      incr position
+    }
   }
   set wire [expr {$wire + [plb_eco_scan::distance $previous [plb_eco_scan::center [plb_scan::find_inst $block u_core.u_scan_out_$chain]]]}]
   set flops [flop_count $elements]
-  set lockups [expr {[llength $elements] - $flops}]
+  set lockups [llength [lsearch -all -index 0 $elements lockup]]
   set flop_names [lmap element $elements {expr {[lindex $element 0] eq "flop" ? [lindex $element 1] : [continue]}}]
   lappend rows [format "%-5d %-6d %-7d %-8.0f %-22s %-22s %s | %s" $chain $flops $lockups [expr {$wire / $units}] \
     u_pad_rx_data_$chain/p2c u_core.u_scan_out_$chain/A [lindex $flop_names 0] [lindex $flop_names end]]
   incr flop_total $flops
   incr lockup_total $lockups
+  incr input_total [llength [lsearch -all -index 0 $elements input]]
   set wire_total [expr {$wire_total + $wire / $units}]
 }
 set stream [open $report_file w]
@@ -473,6 +477,9 @@ puts $stream "# Scan chains of [$block getName]"
 puts $stream "chains $chain_count"
 puts $stream "flops $flop_total"
 puts $stream "lockups $lockup_total"
+if {$input_total > 0} {
+  puts $stream "input_latches $input_total"
+}
 puts $stream [format "wire_um %.0f" $wire_total]
 puts $stream ""
 puts $stream [format "%-5s %-6s %-7s %-8s %-22s %-22s %s | %s" chain length lockups wire_um scan_in scan_out first last]
