@@ -49,3 +49,33 @@ foreach {group pins direction} $port_groups {
   puts $out [join [concat $group $slacks] \t]
 }
 close $out
+
+# Report the worst paths of each scan input, and those into its chain's input latch
+set out [open $::env(TIMING_DIR)/${name}_scan_inputs.tsv w]
+puts $out [join {input setup setup_end hold hold_end latch_setup latch_hold} \t]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [get_ports "rx_data\[$chain\]"]
+  set row [list "rx_data\[$chain\]"]
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      lappend row none none
+    } else {
+      lappend row [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+    }
+  }
+  set latch_pin [get_pins -quiet scan_lockup_in_$chain/D]
+  foreach delay {max min} {
+    set path ""
+    if {$latch_pin ne ""} {
+      set path [lindex [find_timing_paths -from $port -to $latch_pin -path_delay $delay -group_path_count 1] 0]
+    }
+    if {$path eq ""} {
+      lappend row none
+    } else {
+      lappend row [format %.3f [get_property $path slack]]
+    }
+  }
+  puts $out [join $row \t]
+}
+close $out
