@@ -95,6 +95,13 @@ from = ["u_core.u_bist.fail_q"]
 reason = "The fail levels settle before done rises and are taken into the TAP only while the synchronized done is high."
 
 [[crossing]]
+scheme = "other"
+from = ["rx_data"]
+to = ["scan_lockup_in_*"]
+modes = ["func", "bist"]
+reason = "Each chain's input latch follows its receive bus pin while clk is high. Its output reaches only the scan data input of the chain's first flop, which scan_en deselects outside shift, so nothing takes it in operation, and the path is bounded by one functional period."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
