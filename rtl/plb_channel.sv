@@ -31,6 +31,7 @@ module plb_channel (
   logic        prime;
   logic        start;
   logic [13:0] code_length;
+  logic        symbol_prime;
   logic [15:0] slot_length;
   logic        advance;
   logic [13:0] chip;
@@ -63,11 +64,13 @@ module plb_channel (
   assign slot_length = {cfg.slot_len[15:1], cfg.slot_len[0] || (cfg.slot_len == 16'd0)};
 
   // Warm up while the first block is encoded
-  // Both memories prefetch at prime, and sample 0 enters the pipeline at start,
-  // two cycles before its output, so that it leaves exactly 1024 cycles after
-  // run_start.
-  assign prime = !started_q && (position == 10'd1019);
-  assign start = !started_q && (position == 10'd1021);
+  // The code memory prefetches at prime and the message memory two cycles
+  // earlier, because its word is taken from a register. Sample 0 enters the
+  // pipeline at start, two cycles before its output, so that it leaves exactly
+  // 1024 cycles after run_start.
+  assign prime        = !started_q && (position == 10'd1019);
+  assign symbol_prime = !started_q && (position == 10'd1017);
+  assign start        = !started_q && (position == 10'd1021);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,7 +186,7 @@ module plb_channel (
     .phase        (phase),
     .run          (run),
     .started      (started_q),
-    .prime        (prime),
+    .prime        (symbol_prime),
     .start        (start),
     .advance      (advance),
     .chip_last    (chip_last),

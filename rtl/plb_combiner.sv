@@ -45,11 +45,13 @@ module plb_combiner
   logic [15:0]        entry_q [4];
   logic               host_access;
   logic               served_q;
+  logic               granted_q;
   logic               ack_q;
   logic               ramp_req;
   logic               ramp_we;
   logic [7:0]         ramp_addr;
   logic [15:0]        ramp_rdata;
+  logic [15:0]        ramp_registered_rdata;
   logic               ramp_test_hold;
   logic               envelope_valid_q;
   logic [1:0]         envelope_channel_q;
@@ -193,27 +195,31 @@ module plb_combiner
   end
 
   plb_sram_ramp u_ramp (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .req      (ramp_req),
-    .we       (ramp_we),
-    .addr     (ramp_addr),
-    .wdata    (ramp_host.wdata[15:0]),
-    .rdata    (ramp_rdata),
-    .bist_go  (bist_go),
-    .test_hold(ramp_test_hold),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .req             (ramp_req),
+    .we              (ramp_we),
+    .addr            (ramp_addr),
+    .wdata           (ramp_host.wdata[15:0]),
+    .rdata           (ramp_rdata),
+    .registered_rdata(ramp_registered_rdata),
+    .bist_go         (bist_go),
+    .test_hold       (ramp_test_hold),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail)
   );
 
   // Host handshake, one access per request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      served_q <= 1'b0;
-      ack_q    <= 1'b0;
+      served_q  <= 1'b0;
+      granted_q <= 1'b0;
+      ack_q     <= 1'b0;
     end else begin
-      ack_q <= host_access;
+  // The reply waits a cycle for the table's output register.
+      granted_q <= host_access;
+      ack_q     <= granted_q;
       if (!ramp_host.req) begin
         served_q <= 1'b0;
       end else if (host_access) begin
@@ -223,7 +229,7 @@ module plb_combiner
   end
 
   assign ramp_resp.ack   = ack_q;
-  assign ramp_resp.rdata = {16'd0, ramp_rdata};
+  assign ramp_resp.rdata = {16'd0, ramp_registered_rdata};
 
   // Envelope and gain of the channel read in the cycle before
   assign envelope_next = reuse_q ? entry_q[envelope_channel_q] : ramp_rdata;

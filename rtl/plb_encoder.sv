@@ -60,11 +60,12 @@ module plb_encoder (
   end
 
   // Read each message word once, in cycle 0 of its first bit
-  // Take the bit in cycle 1 and write symbols in cycle 2.
+  // Take the bit in cycle 2, from the memory's output register, and write
+  // symbols in cycle 3.
   assign word_first  = position_q[7:3] == 5'd0;
-  assign capture     = encoding_q && (position_q[2:0] == 3'd1);
+  assign capture     = encoding_q && (position_q[2:0] == 3'd2);
   assign read_req    = encoding_q && (position_q[2:0] == 3'd0) && word_first;
-  assign write_req   = encoding_q && (position_q[2:0] == 3'd2) && (&position_q[6:3]);
+  assign write_req   = encoding_q && (position_q[2:0] == 3'd3) && (&position_q[6:3]);
   assign memory_addr = read_req ? {1'b0, message_base + word_q} : {4'b1000, buffer_q, position_q[9:7]};
 
   // Step the message word at its read, 0 acting as 128

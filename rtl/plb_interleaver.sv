@@ -34,6 +34,7 @@ module plb_interleaver (
   logic       next_symbol;
   logic       pending_q;
   logic       fetch;
+  logic       fetched_q;
   logic       capture_q;
   logic       index_clk;
   logic [8:0] fetch_index_q;
@@ -43,6 +44,7 @@ module plb_interleaver (
   logic       channel_go;
   logic       host_go;
   logic       served_q;
+  logic       granted_q;
   logic       ack_q;
 
   // Count code epochs into symbols, 0 acting as 256
@@ -73,17 +75,21 @@ module plb_interleaver (
   assign next_symbol = (!phase && advance && chip_last && symbol_last) || start;
   assign block_start = next_symbol && (fetch_index_q[7:0] == 8'd1);
 
-  // Keep symbol reads out of the encoder's cycles 0 to 2
-  // so that the host never waits more than two cycles.
-  assign fetch = (pending_q || prime) && (encoder_step[2] || (&encoder_step[1:0]));
+  // Keep symbol reads out of the encoder's cycles 0 to 3
+  // so that the host never waits more than two cycles. A word is taken two
+  // cycles after its read, from the memory's output register, so the warm-up
+  // read comes earlier, at prime, in a cycle that the encoder leaves free.
+  assign fetch = prime || (pending_q && encoder_step[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
+      fetched_q <= 1'b0;
       capture_q <= 1'b0;
       symbol_q  <= 1'b0;
     end else begin
-      capture_q <= fetch;
+      fetched_q <= fetch;
+      capture_q <= fetched_q;
       if (!run) begin
         pending_q <= 1'b0;
       end else if (next_symbol) begin
@@ -126,13 +132,16 @@ module plb_interleaver (
   assign channel_go = encoder_go || fetch;
   assign host_go    = host.req && !served_q && !channel_go;
 
+  // Acknowledge when the registered word is there
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      served_q <= 1'b0;
-      ack_q    <= 1'b0;
+      served_q  <= 1'b0;
+      granted_q <= 1'b0;
+      ack_q     <= 1'b0;
     end else begin
-      served_q <= host_go || (served_q && host.req);
-      ack_q    <= host_go;
+      served_q  <= host_go || (served_q && host.req);
+      granted_q <= host_go;
+      ack_q     <= granted_q;
     end
   end
 

@@ -23,6 +23,10 @@ module plb_sram_msg (
   logic [7:0]  test_addr;
   logic        test_data;
   logic [31:0] dout;
+  logic        read_q;
+  logic        read_clock;
+  logic [31:0] dout_q;
+  logic        mute_q;
 
   // Macro, enabled only in the cycles that read or write it
   // The macro takes energy at every clock edge that finds A_WEN or A_REN
@@ -71,7 +75,36 @@ module plb_sram_msg (
     .bist_fail     (bist_fail)
   );
 
+  // Take each read's word in the next cycle, with no gate in front
+  // The data comes 5.0 to 5.6 ns after the clock at the slow corner, too late
+  // for logic ahead of a register at 8 ns, so the mute goes behind it and
+  // every reader takes the word two cycles after its read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= req && !we;
+    end
+  end
+
+  plb_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (read_q),
+    .scan_en  (scan_en),
+    .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dout_q <= '0;
+      mute_q <= 1'b0;
+    end else begin
+      dout_q <= dout;
+      mute_q <= read_mute;
+    end
+  end
+
   // Read 0 while the collar runs
-  assign rdata = dout & {32{!read_mute}};
+  assign rdata = dout_q & {32{!mute_q}};
 
 endmodule
