@@ -3,7 +3,6 @@ module plb_carrier_nco (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        phase,
   input  logic        started,
   input  logic [31:0] carrier_phase,
   input  logic [31:0] carrier_inc,
@@ -14,9 +13,15 @@ module plb_carrier_nco (
   output logic [9:0]  sample_q
 );
 
+  (* keep *)
+  logic        phase_q;
   logic        output_clk;
-  logic [31:0] theta_q;
+  logic [15:0] theta_low_q;
+  logic [15:0] theta_high_q;
+  logic        theta_carry_q;
   logic [31:0] addend;
+  logic [16:0] low_sum;
+  logic [15:0] theta_high;
   logic [7:0]  top;
   logic [5:0]  cosine_index;
   logic [5:0]  sine_index;
@@ -100,23 +105,49 @@ module plb_carrier_nco (
     endcase
   endfunction
 
-  // Step the phase in two halves, increment first and correction second
-  // The phase is whole in the second cycle of each sample period, where the
-  // sample is computed.
-  assign addend = phase ? carrier_inc : {{8{carrier_delta[23]}}, carrier_delta};
-
+  // Own copy of the sample phase
+  // The register map's phase_q cannot reach the adders of all four channels
+  // in time. The copy toggles beside the adder from the same reset, and
+  // synthesis must keep it apart from the equal registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      theta_q <= '0;
-    end else if (started) begin
-      theta_q <= theta_q + addend;
+      phase_q <= 1'b0;
     end else begin
-      theta_q <= carrier_phase;
+      phase_q <= !phase_q;
     end
   end
 
+  // Step the phase in two halves, increment first and correction second
+  // The phase is whole in the second cycle of each sample period, where the
+  // sample is computed.
+  assign addend = phase_q ? carrier_inc : {{8{carrier_delta[23]}}, carrier_delta};
+
+  // Add the low and high words apart, with the carry between them a cycle late
+  // The high word then lacks the carry of the last low add, which waits in its
+  // own register and joins the high word where the phase is read. This keeps
+  // a 32-bit carry chain out of the cycle.
+  assign low_sum = {1'b0, theta_low_q} + {1'b0, addend[15:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      theta_low_q   <= '0;
+      theta_high_q  <= '0;
+      theta_carry_q <= 1'b0;
+    end else if (started) begin
+      theta_low_q   <= low_sum[15:0];
+      theta_high_q  <= theta_high_q + addend[31:16] + 16'(theta_carry_q);
+      theta_carry_q <= low_sum[16];
+    end else begin
+      theta_low_q   <= carrier_phase[15:0];
+      theta_high_q  <= carrier_phase[31:16];
+      theta_carry_q <= 1'b0;
+    end
+  end
+
+  assign theta_high = theta_high_q + 16'(theta_carry_q);
+
   // Fold the phase into the first quadrant
-  assign top              = theta_q[31:24];
+  assign top              = theta_high[15:8];
   assign sine_index       = top[5:0] ^ {6{top[6]}};
   assign cosine_index     = top[5:0] ^ {6{!top[6]}};
   assign sine_magnitude   = quarter_wave(sine_index);
@@ -130,7 +161,7 @@ module plb_carrier_nco (
 
   plb_clock_gate u_output_gate (
     .clk      (clk),
-    .enable   (phase),
+    .enable   (phase_q),
     .scan_en  (scan_en),
     .gated_clk(output_clk)
   );

@@ -23,15 +23,17 @@ module plb_channel (
   output logic [1:0]              bist_fail
 );
 
+  (* keep *)
+  logic        phase_q;
   logic        started_q;
   logic        valid_q;
   logic        pulse_q;
   logic        epoch_q;
   logic [9:0]  position;
   logic        prime;
+  logic        symbol_prime;
   logic        start;
   logic [13:0] code_length;
-  logic        symbol_prime;
   logic [15:0] slot_length;
   logic        advance;
   logic [13:0] chip;
@@ -58,6 +60,18 @@ module plb_channel (
   logic        encoder_write;
   logic [7:0]  encoder_addr;
   logic [31:0] encoder_wdata;
+
+  // Own copy of the sample phase for the code NCO
+  // The register map's phase_q cannot reach the NCO adders of all four
+  // channels in time. The copy toggles beside them from the same reset, and
+  // synthesis must keep it apart from the equal registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= !phase_q;
+    end
+  end
 
   // Lengths, 0 acting as 1
   assign code_length = {cfg.code_len[13:1], cfg.code_len[0] || (cfg.code_len == 14'd0)};
@@ -87,7 +101,7 @@ module plb_channel (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .phase      (phase),
+    .phase      (phase_q),
     .started    (started_q),
     .code_inc   (cfg.code_inc),
     .code_delta (code_delta),
@@ -228,7 +242,6 @@ module plb_channel (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .phase        (phase),
     .started      (started_q),
     .carrier_phase(cfg.carrier_phase),
     .carrier_inc  (cfg.carrier_inc),

@@ -149,10 +149,10 @@ module plb_regs
 
   // Read pipeline
   logic [31:0]     global_word;
-  logic [31:0]     channel_word;
+  logic [31:0]     channel_word [4];
   logic [17:0]     coef_word;
   logic [31:0]     global_rdata_q;
-  logic [31:0]     channel_rdata_q;
+  logic [31:0]     channel_rdata_q [4];
   logic [17:0]     coef_rdata_q;
   logic            read_clk;
   logic            reply_load;
@@ -187,6 +187,8 @@ module plb_regs
   logic [4:0]      kp_shift_q;
   logic [4:0]      ki_shift_q;
   logic [31:0]     sec_cycles_q;
+  (* keep *)
+  logic [31:0]     loop_sec_cycles_q;
   logic [15:0]     pps_min_width_q;
   logic [23:0]     pps_window_q;
   logic [31:0]     pps_out_width_q;
@@ -383,6 +385,17 @@ module plb_regs
         default: begin
         end
       endcase
+    end
+  end
+
+  // Copy of SEC_CYCLES for the discipline loop
+  // The loop's compares lie far from the register map, so they take a copy
+  // that loads with SEC_CYCLES and that synthesis must keep apart from it.
+  always_ff @(posedge global_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_sec_cycles_q <= 32'd100_000_000;
+    end else if (addr_q[4:0] == ADDR_SEC_CYCLES) begin
+      loop_sec_cycles_q <= wdata_q;
     end
   end
 
@@ -591,61 +604,66 @@ module plb_regs
     endcase
   end
 
-  // Select the channel register word
-  always_comb begin
-    channel_word = '0;
-    case (addr_q[3:0])
-      OFFSET_CH_CTRL: begin
-        channel_word[0]   = cfg_q[channel_q].enable;
-        channel_word[1]   = cfg_q[channel_q].code_src;
-        channel_word[3:2] = cfg_q[channel_q].mem_sel;
-        channel_word[4]   = cfg_q[channel_q].msg_en;
-        channel_word[7:5] = cfg_q[channel_q].slots_log2;
-      end
-      OFFSET_CARRIER_INC: begin
-        channel_word = cfg_q[channel_q].carrier_inc;
-      end
-      OFFSET_CARRIER_PHASE: begin
-        channel_word = cfg_q[channel_q].carrier_phase;
-      end
-      OFFSET_CODE_INC: begin
-        channel_word = cfg_q[channel_q].code_inc;
-      end
-      OFFSET_CODE_LEN: begin
-        channel_word[13:0] = cfg_q[channel_q].code_len;
-      end
-      OFFSET_GOLD_TAPS: begin
-        channel_word[3:0] = cfg_q[channel_q].gold_tap1;
-        channel_word[7:4] = cfg_q[channel_q].gold_tap2;
-      end
-      OFFSET_SLOT_LEN: begin
-        channel_word[15:0] = cfg_q[channel_q].slot_len;
-      end
-      OFFSET_HOP_SEED: begin
-        channel_word[7:0] = cfg_q[channel_q].hop_seed;
-      end
-      OFFSET_GAIN: begin
-        channel_word[7:0] = cfg_q[channel_q].gain;
-      end
-      OFFSET_RAMP_STEP: begin
-        channel_word[7:0] = cfg_q[channel_q].ramp_step;
-      end
-      OFFSET_SYM_EPOCHS: begin
-        channel_word[7:0] = cfg_q[channel_q].sym_epochs;
-      end
-      OFFSET_MSG_CFG: begin
-        channel_word[6:0]  = cfg_q[channel_q].msg_base;
-        channel_word[14:8] = cfg_q[channel_q].msg_words;
-      end
-      OFFSET_CARRIER_DELTA: begin
-        channel_word = {{8{carrier_delta[channel_q][23]}}, carrier_delta[channel_q]};
-      end
-      OFFSET_CODE_DELTA: begin
-        channel_word = {{8{code_delta[channel_q][23]}}, code_delta[channel_q]};
-      end
-      default: begin
-      end
-    endcase
+  // Select each channel's register word
+  // Each channel's word has a read register of its own, and the reply ORs the
+  // four, because the registers of the four channels lie too far apart for one
+  // select in the access cycle.
+  for (genvar k = 0; k < 4; k++) begin : g_channel_word
+    always_comb begin
+      channel_word[k] = '0;
+      case (addr_q[3:0])
+        OFFSET_CH_CTRL: begin
+          channel_word[k][0]   = cfg_q[k].enable;
+          channel_word[k][1]   = cfg_q[k].code_src;
+          channel_word[k][3:2] = cfg_q[k].mem_sel;
+          channel_word[k][4]   = cfg_q[k].msg_en;
+          channel_word[k][7:5] = cfg_q[k].slots_log2;
+        end
+        OFFSET_CARRIER_INC: begin
+          channel_word[k] = cfg_q[k].carrier_inc;
+        end
+        OFFSET_CARRIER_PHASE: begin
+          channel_word[k] = cfg_q[k].carrier_phase;
+        end
+        OFFSET_CODE_INC: begin
+          channel_word[k] = cfg_q[k].code_inc;
+        end
+        OFFSET_CODE_LEN: begin
+          channel_word[k][13:0] = cfg_q[k].code_len;
+        end
+        OFFSET_GOLD_TAPS: begin
+          channel_word[k][3:0] = cfg_q[k].gold_tap1;
+          channel_word[k][7:4] = cfg_q[k].gold_tap2;
+        end
+        OFFSET_SLOT_LEN: begin
+          channel_word[k][15:0] = cfg_q[k].slot_len;
+        end
+        OFFSET_HOP_SEED: begin
+          channel_word[k][7:0] = cfg_q[k].hop_seed;
+        end
+        OFFSET_GAIN: begin
+          channel_word[k][7:0] = cfg_q[k].gain;
+        end
+        OFFSET_RAMP_STEP: begin
+          channel_word[k][7:0] = cfg_q[k].ramp_step;
+        end
+        OFFSET_SYM_EPOCHS: begin
+          channel_word[k][7:0] = cfg_q[k].sym_epochs;
+        end
+        OFFSET_MSG_CFG: begin
+          channel_word[k][6:0]  = cfg_q[k].msg_base;
+          channel_word[k][14:8] = cfg_q[k].msg_words;
+        end
+        OFFSET_CARRIER_DELTA: begin
+          channel_word[k] = {{8{carrier_delta[k][23]}}, carrier_delta[k]};
+        end
+        OFFSET_CODE_DELTA: begin
+          channel_word[k] = {{8{code_delta[k][23]}}, code_delta[k]};
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
   // Select the coefficient word
@@ -669,11 +687,15 @@ module plb_regs
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       global_rdata_q  <= '0;
-      channel_rdata_q <= '0;
+      for (int k = 0; k < 4; k++) begin
+        channel_rdata_q[k] <= '0;
+      end
       coef_rdata_q    <= '0;
     end else begin
       global_rdata_q  <= sel_global_q ? global_word : '0;
-      channel_rdata_q <= sel_channel_q ? channel_word : '0;
+      for (int k = 0; k < 4; k++) begin
+        channel_rdata_q[k] <= (sel_channel_q && channel_q == 2'(k)) ? channel_word[k] : '0;
+      end
       coef_rdata_q    <= sel_coef_q ? coef_word : '0;
     end
   end
@@ -762,7 +784,8 @@ module plb_regs
     if (!rst_n) begin
       rdata_q <= '0;
     end else if (bus_state_q == BUS_RESPOND) begin
-      rdata_q <= global_rdata_q | channel_rdata_q | {{14{coef_rdata_q[17]}}, coef_rdata_q};
+      rdata_q <= global_rdata_q | channel_rdata_q[0] | channel_rdata_q[1] | channel_rdata_q[2]
+                 | channel_rdata_q[3] | {{14{coef_rdata_q[17]}}, coef_rdata_q};
     end else begin
       rdata_q <= window_rdata;
     end
@@ -798,7 +821,7 @@ module plb_regs
   assign ref_ch_change    = ref_ch_change_q;
   assign kp_shift         = kp_shift_q;
   assign ki_shift         = ki_shift_q;
-  assign sec_cycles       = sec_cycles_q;
+  assign sec_cycles       = loop_sec_cycles_q;
   assign pps_min_width    = pps_min_width_q;
   assign pps_window       = pps_window_q;
   assign pps_out_width    = pps_out_width_q;
