@@ -64,9 +64,14 @@ module plb_combiner
   logic               active_clock;
   logic [23:0]        scale_active_q [4];
   logic signed [9:0]  operand_q [4];
-  logic signed [33:0] term [4];
-  logic signed [35:0] total;
-  logic signed [14:0] total_q;
+  logic [35:0]        partial_sum;
+  logic [35:0]        partial_carry;
+  logic [35:0]        partial_sum_q;
+  logic [35:0]        partial_carry_q;
+  logic [21:0]        low_sum;
+  logic [14:0]        high_sum;
+  logic [14:0]        high_sum_carried;
+  logic signed [14:0] total;
   logic               scale_clock;
   logic [1:0]         dac_scale_q;
   logic signed [14:0] shifted;
@@ -211,13 +216,13 @@ module plb_combiner
   );
 
   // Host handshake, one access per request
+  // The reply waits a cycle for the table's output register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       served_q  <= 1'b0;
       granted_q <= 1'b0;
       ack_q     <= 1'b0;
     end else begin
-  // The reply waits a cycle for the table's output register.
       granted_q <= host_access;
       ack_q     <= granted_q;
       if (!ramp_host.req) begin
@@ -312,23 +317,56 @@ module plb_combiner
     end
   end
 
-  // Sum of the four channels, I in phase 1 and Q in phase 0
-  // Only bits 35 to 21 reach the DAC word, since the shift is 21 or more.
+  // Sum of the four products in carry-save form, I in phase 1 and Q in phase 0
+  // Each channel word is recoded into five radix-4 digits, whose rows of 0, 1
+  // or 2 times the scale are compressed with those of the other channels into
+  // two words, modulo 2^36. The plus one of a negated row sits in a free bit
+  // of the channel's next row, or for the last rows in a row of their own.
   always_comb begin
-    total = '0;
+    logic [10:0] bits;
+    logic [2:0]  digit;
+    logic [35:0] multiple;
+    logic [2:0]  last_negations;
+    logic [35:0] words [59];
+    last_negations = '0;
     for (int k = 0; k < 4; k++) begin
-      term[k] = operand_q[k] * $signed({1'b0, scale_active_q[k]});
-      total   = total + 36'(term[k]);
+      bits = {operand_q[k], 1'b0};
+      for (int i = 0; i < 5; i++) begin
+        digit        = bits[2*i+:3];
+        multiple     = select_multiple(scale_active_q[k], digit);
+        words[5*k+i] = (digit[2] ? ~multiple : multiple) << (2 * i);
+      end
+      for (int i = 1; i < 5; i++) begin
+        words[5*k+i][2*i-2] = bits[2*i];
+      end
+      last_negations = last_negations + 3'(bits[10]);
     end
+    words[20] = 36'(last_negations) << 8;
+    for (int s = 0; s < 19; s++) begin
+      {words[21+2*s], words[22+2*s]} = compress(words[3*s], words[3*s+1], words[3*s+2]);
+    end
+    partial_sum   = words[57];
+    partial_carry = words[58];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      total_q <= '0;
+      partial_sum_q   <= '0;
+      partial_carry_q <= '0;
     end else begin
-      total_q <= total[35:21];
+      partial_sum_q   <= partial_sum;
+      partial_carry_q <= partial_carry;
     end
   end
+
+  // Final add, I in phase 0 and Q in phase 1
+  // Only bits 35 to 21 of the sum reach the DAC word, since the shift is 21
+  // or more. The bits below give just their carry, which selects one of two
+  // sums of the bits above, so that no carry chain runs through all 36 bits.
+  assign low_sum          = {1'b0, partial_sum_q[20:0]} + {1'b0, partial_carry_q[20:0]};
+  assign high_sum         = partial_sum_q[35:21] + partial_carry_q[35:21];
+  assign high_sum_carried = partial_sum_q[35:21] + partial_carry_q[35:21] + 15'd1;
+  assign total            = low_sum[21] ? high_sum_carried : high_sum;
 
   // DAC_SCALE of the sample, taken at the end of each sample period
   // The I word of a sample is scaled in phase 0 and its Q word in phase 1, so
@@ -349,10 +387,10 @@ module plb_combiner
   end
 
   // Scale and saturate, I in phase 0 and Q in phase 1
-  assign shifted  = total_q >>> (2'd3 - dac_scale_q);
+  assign shifted  = total >>> (2'd3 - dac_scale_q);
   assign dac_next = (shifted[14:11] == {4{shifted[14]}}) ? shifted[11:0] : {shifted[14], {11{!shifted[14]}}};
 
-  // DAC bus, I word in phase 0, a sample period after the sum
+  // DAC bus, I word in phase 0, a sample period after the carry-save sum
   // The extra cycle keeps the I word in phase 0, so the delay buffer is still
   // written two cycles after the I word leaves, and the pairing of receive and
   // transmit samples does not change.
@@ -389,5 +427,28 @@ module plb_combiner
   assign tx_valid = tx_valid_q;
   assign tx_i     = tx_i_q;
   assign tx_q     = tx_q_q;
+
+  // Scale times a digit magnitude of 0, 1 or 2
+  function automatic logic [35:0] select_multiple(input logic [23:0] scale, input logic [2:0] digit);
+    logic one;
+    logic two;
+    one = digit[1] ^ digit[0];
+    two = (digit[2] ^ digit[1]) && !one;
+    if (one) begin
+      return 36'(scale);
+    end else if (two) begin
+      return 36'(scale) << 1;
+    end
+    return '0;
+  endfunction
+
+  // Three words to a sum and a carry word of the same total
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
+    logic [35:0] sum;
+    logic [35:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
 
 endmodule
