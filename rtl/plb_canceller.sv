@@ -59,10 +59,16 @@ module plb_canceller
   logic               update_q;
   logic [WIDTH-1:0]   product_sum [TAPS];
   logic [WIDTH-1:1]   product_carry [TAPS];
-  logic [WIDTH-1:0]   tap_sum;
-  logic signed [16:0] sum_q;
+  logic [WIDTH-1:0]   partial_sum;
+  logic [WIDTH-1:0]   partial_carry;
+  logic [16:0]        low_sum;
+  logic [WIDTH-17:0]  high_sum_q;
+  logic [WIDTH-17:0]  high_carry_q;
+  logic               low_carry_q;
+  logic [WIDTH-17:0]  tap_sum;
   logic signed [16:0] replica_re_q;
   logic signed [16:0] replica_im_q;
+  logic signed [17:0] error_i_q;
   logic signed [17:0] error_i;
   logic signed [17:0] error_q;
   logic [11:0]        clean_i;
@@ -240,36 +246,66 @@ module plb_canceller
   end
 
   // Sum of taps, real part in phase 0 and imaginary part in phase 1
-  // The taps hand over carry-save words, added here modulo 2^WIDTH.
+  // The taps hand over carry-save words, which three-to-two compressors bring
+  // down to two, modulo 2^WIDTH. Each compressor takes the three oldest words
+  // left, so the words pass through a tree. Only bits 16 and up reach the
+  // replica, so the low 16 bits are added here for their carry alone.
   always_comb begin
-    tap_sum = '0;
+    logic [WIDTH-1:0] words [6*TAPS-4];
     for (int j = 0; j < TAPS; j++) begin
-      tap_sum = tap_sum + product_sum[j] + {product_carry[j], 1'b0};
+      words[2*j]   = product_sum[j];
+      words[2*j+1] = {product_carry[j], 1'b0};
     end
+    for (int k = 0; k < 2 * TAPS - 2; k++) begin
+      {words[2*TAPS+2*k], words[2*TAPS+2*k+1]} = compress(words[3*k], words[3*k+1], words[3*k+2]);
+    end
+    partial_sum   = words[6*TAPS-6];
+    partial_carry = words[6*TAPS-5];
   end
+
+  assign low_sum = {1'b0, partial_sum[15:0]} + {1'b0, partial_carry[15:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_q <= '0;
+      high_sum_q   <= '0;
+      high_carry_q <= '0;
+      low_carry_q  <= 1'b0;
     end else begin
-      sum_q <= 17'($signed(tap_sum[WIDTH-1:16]));
+      high_sum_q   <= partial_sum[WIDTH-1:16];
+      high_carry_q <= partial_carry[WIDTH-1:16];
+      low_carry_q  <= low_sum[16];
     end
   end
 
-  // Replica
+  // Replica, the last add of the sum of taps
+  // The add takes the cycle that a register of the whole sum took before, so
+  // the loop keeps its six cycles.
+  assign tap_sum = high_sum_q + high_carry_q + (WIDTH-16)'(low_carry_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replica_re_q <= '0;
       replica_im_q <= '0;
     end else if (phase) begin
-      replica_re_q <= sum_q;
+      replica_re_q <= 17'($signed(tap_sum));
     end else begin
-      replica_im_q <= sum_q;
+      replica_im_q <= 17'($signed(tap_sum));
     end
   end
 
   // Error and its signs, in phase 1
-  assign error_i = 18'($signed(receive_i_q[2])) - 18'(replica_re_q);
+  // The real error is taken a cycle early, at the end of phase 0, because its
+  // operands change only at the end of phase 1. This keeps the subtraction off
+  // the path to the cleaned bus, whose register sits at the pads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_i_q <= '0;
+    end else if (!phase) begin
+      error_i_q <= 18'($signed(receive_i_q[2])) - 18'(replica_re_q);
+    end
+  end
+
+  assign error_i = error_i_q;
   assign error_q = 18'($signed(receive_q_q[2])) - 18'(replica_im_q);
 
   // Each tap takes its own copy of the signs, which steer every bit of its update.
@@ -326,6 +362,15 @@ module plb_canceller
 
   assign clean_data = clean_data_q;
   assign clean_iq   = clean_iq_q;
+
+  // Three words to a sum and a carry word of the same total
+  function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic [WIDTH-1:0] c);
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
 
   // Check the loop latency
   // The replica in the error stage must be the FIR of the coefficients and the
