@@ -23,12 +23,15 @@ module plb_channel (
   output logic [1:0]              bist_fail
 );
 
+  (* keep *)
+  logic        phase_q;
   logic        started_q;
   logic        valid_q;
   logic        pulse_q;
   logic        epoch_q;
   logic [9:0]  position;
   logic        prime;
+  logic        symbol_prime;
   logic        start;
   logic [13:0] code_length;
   logic [15:0] slot_length;
@@ -58,16 +61,30 @@ module plb_channel (
   logic [7:0]  encoder_addr;
   logic [31:0] encoder_wdata;
 
+  // Own copy of the sample phase for the code NCO
+  // The register map's phase_q cannot reach the NCO adders of all four
+  // channels in time. The copy toggles beside them from the same reset, and
+  // synthesis must keep it apart from the equal registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= !phase_q;
+    end
+  end
+
   // Lengths, 0 acting as 1
   assign code_length = {cfg.code_len[13:1], cfg.code_len[0] || (cfg.code_len == 14'd0)};
   assign slot_length = {cfg.slot_len[15:1], cfg.slot_len[0] || (cfg.slot_len == 16'd0)};
 
   // Warm up while the first block is encoded
-  // Both memories prefetch at prime, and sample 0 enters the pipeline at start,
-  // two cycles before its output, so that it leaves exactly 1024 cycles after
-  // run_start.
-  assign prime = !started_q && (position == 10'd1019);
-  assign start = !started_q && (position == 10'd1021);
+  // The code memory prefetches at prime and the message memory two cycles
+  // earlier, because its word is taken from a register. Sample 0 enters the
+  // pipeline at start, two cycles before its output, so that it leaves exactly
+  // 1024 cycles after run_start.
+  assign prime        = !started_q && (position == 10'd1019);
+  assign symbol_prime = !started_q && (position == 10'd1017);
+  assign start        = !started_q && (position == 10'd1021);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,7 +101,7 @@ module plb_channel (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .phase      (phase),
+    .phase      (phase_q),
     .started    (started_q),
     .code_inc   (cfg.code_inc),
     .code_delta (code_delta),
@@ -183,7 +200,7 @@ module plb_channel (
     .phase        (phase),
     .run          (run),
     .started      (started_q),
-    .prime        (prime),
+    .prime        (symbol_prime),
     .start        (start),
     .advance      (advance),
     .chip_last    (chip_last),
@@ -225,7 +242,6 @@ module plb_channel (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .phase        (phase),
     .started      (started_q),
     .carrier_phase(cfg.carrier_phase),
     .carrier_inc  (cfg.carrier_inc),
