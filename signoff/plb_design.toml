@@ -135,11 +135,15 @@ files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_tb.sv", "tb/plb_ma
          "tb/plb_power_checks.sv"]
 plusargs = ["+test=bist", "+test=channels", "+test=workload"]
 
-# channel increments written during a run under a nonzero loop correction, and DAC_SCALE written during a run
+# channel increments written during a run under a nonzero loop correction, DAC_SCALE written during a run,
+# memory codes read over two cycles, with checks bound to the code memories and the BIST collars, and the
+# host settings of the 125 MHz grade
 [[extra_bench]]
 top = "plb_increment_tb"
-files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv"]
-plusargs = ["+test=increments", "+test=dac_scale"]
+files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_code_read_delay.sv", "tb/plb_collar_checks.sv",
+         "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv"]
+plusargs = ["+test=increments", "+test=dac_scale", "+test=code_start", "+test=code_mem_sel",
+            "+test=code_short_word", "+test=host_125"]
 
 # register landing edges, BIST_CTRL after rst_n and rst_n during the memory test, with checks
 # bound to the memory ports and the register groups' clock gates
