@@ -146,6 +146,7 @@ module plb_dac_scale_test (
   bit i_seen = 1'b0;
   bit last_q = 1'b0;
   int compared = 0;
+  int dac_edges = 0;
   int open = 0;
   int wrong = 0;
   int split = 0;
@@ -194,6 +195,7 @@ module plb_dac_scale_test (
   endfunction
 
   always @(negedge dac_clk) begin
+    dac_edges++;
     if (dac_iq === 1'b1) begin
       bus_sample++;
       i_seen = 1'b1;
@@ -250,6 +252,14 @@ module plb_dac_scale_test (
     // The bus lags clk by the clock and pad delays of a netlist, so the edge
     // is rounded down to the clk grid.
     edge_ns = clk_rise_ns + period_ns * $floor((edge_ns - clk_rise_ns) / period_ns + 0.01);
+
+    // Skip and fail a write whose frame should already have started, because a
+    // negative delay would stop the simulator without a verdict.
+    if (edge_ns - period_ns / 2.0 - frame_ns < $realtime) begin
+      miss($sformatf("write at sample %0d skipped, its frame was due to start %0.1f ns ago", sample,
+                     $realtime - (edge_ns - period_ns / 2.0 - frame_ns)));
+      return;
+    end
     #(edge_ns - period_ns / 2.0 - frame_ns - $realtime);
 
     // send the frame and follow its last bit to the bus
@@ -299,6 +309,7 @@ module plb_dac_scale_test (
 
   task automatic run();
     int scale;
+    int edges;
     void'($value$plusargs("period_ns=%f", period_ns));
     load_scenario();
     if (expected.size() == 0)
@@ -316,10 +327,12 @@ module plb_dac_scale_test (
     armed = 1'b1;
     foreach (reg_addresses[n])
       spi.write(reg_addresses[n], reg_values[n]);
+    edges = dac_edges;
     for (int n = 0; n < 20000 && !aligned; n++)
       @(posedge clk);
     if (!aligned) begin
-      miss("no nonzero DAC sample within 20000 cycles of RUN");
+      miss($sformatf("no nonzero DAC sample and %0d falling dac_clk edges within 20000 cycles of RUN",
+                     dac_edges - edges));
       return;
     end
     note($sformatf("sample %0d on the DAC bus at DAC_SCALE %0d, comparing %0d samples", first, scale,
