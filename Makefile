@@ -91,18 +91,21 @@ capture-sim:
 
 # DAC_SCALE written during a run, on the routed netlist with no delay and with
 # the delays of the slow and fast corners
-# The second bench's run dac_scale drives the netlist at its pins. SCALE_NETLIST
-# can name another netlist. The SDF is written for functional mode from the
-# layout, unless SCALE_SDF_slow_1p08V_125C and SCALE_SDF_fast_1p32V_m40C name
-# files, such as those of make views-sdf.
+# The second bench's run dac_scale drives the netlist at its pins, with clk at
+# the functional period of the grade in GRADE_CONFIG (8 ns for plb125, 10 ns for
+# plb) unless SCALE_PERIOD_NS names another. SCALE_NETLIST can name another
+# netlist. The SDF is written for functional mode from the layout, unless
+# SCALE_SDF_slow_1p08V_125C and SCALE_SDF_fast_1p32V_m40C name files, such as
+# those of make views-sdf.
 SCALE_SIM_DIR ?= $(PROJECT_DIR)/build/handoff/scale_sim
 SCALE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCALE_PERIOD_NS ?= $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(GRADE_CONFIG),func)))
 scale_sdf = $(or $(SCALE_SDF_$(1)),$(SCALE_SIM_DIR)/$(1).sdf)
 
 scale-sim:
 	mkdir -p $(SCALE_SIM_DIR)
 	$(foreach corner,$(SCAN_SDF_CORNERS),$(if $(SCALE_SDF_$(corner)),,$(call write_sdf,$(corner),func,$(call scale_sdf,$(corner)))))
-	$(PYTHON) scripts/scale_sim.py --netlist $(SCALE_NETLIST) --out $(SCALE_SIM_DIR) \
+	$(PYTHON) scripts/scale_sim.py --netlist $(SCALE_NETLIST) --period-ns $(SCALE_PERIOD_NS) --out $(SCALE_SIM_DIR) \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(call scale_sdf,$(corner)))
 
 # Clock gates of the final netlist

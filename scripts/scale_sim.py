@@ -13,13 +13,21 @@ import scan_sim  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "plb_increment_tb"
-BENCH = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv"]
-PLUSARGS = ["+test=dac_scale", "+period_ns=10"]
+SPI_FIRST_STAGE = re.compile(r"\.u_spi\.u_sync\.stage1_q\[\d+\]")
+BENCH = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_code_read_delay.sv", "tb/plb_collar_checks.sv",
+         "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv"]
 
 
-def judge(label, text, timed):
+def judge(label, text, timed, period_ns):
     """Lines for the record and the failures of one run's log."""
     lines, failures = [], []
+
+    # Check the period, because the bench runs at 10 ns when it cannot read +period_ns
+    clock = re.search(r"^\[.*\] dac_scale: start, clock period ([\d.]+) ns$", text, re.M)
+    if not clock or abs(float(clock.group(1)) - period_ns) > 1e-6:
+        failures.append(f"{label}: the bench did not run at {period_ns} ns")
+        lines.append(clock.group(0) if clock else f"{label}: no start line")
+
     mismatches = re.findall(r"^MISMATCH.*$", text, re.M)
     lines += mismatches[:6]
     if len(mismatches) > 6:
@@ -48,8 +56,14 @@ def judge(label, text, timed):
             times = [(float(time_ns), line) for line, time_ns in found]
             early = [line for time_ns, line in times if time_ns < start_ns]
             late = [line for time_ns, line in times if time_ns >= start_ns]
+
+            # Count the violations at the SPI synchronizer's first stage without failing
+            # them. It samples free-running pins, so at 8 ns some spi_sclk edges fall in
+            # its setup window, and the checks only report, so the stage takes either value.
+            sampled = [line for line in late if SPI_FIRST_STAGE.search(line)]
+            late = [line for line in late if not SPI_FIRST_STAGE.search(line)]
             lines.append(f"{label}: {len(late)} timing check violations from the start line at {start_ns} ns on, "
-                         f"{len(early)} before it")
+                         f"{len(early)} before it, {len(sampled)} at the first stage of the SPI synchronizer")
             lines += (late or early)[:3]
             if late:
                 failures.append(f"{label}: {len(late)} timing check violations after the start")
@@ -58,7 +72,7 @@ def judge(label, text, timed):
 
 def simulate(label, command, out, timeout):
     log = os.path.join(out, f"{label}.log")
-    print(f"Simulating {label}", flush=True)
+    print(f"Simulating {label} ({' '.join(command[-2:])})", flush=True)
     start = time.time()
     try:
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -74,6 +88,8 @@ def main():
     parser = argparse.ArgumentParser(description="Run the increment bench's dac_scale run on a routed netlist, "
                                                  "with no delay and with the delays of SDF files.")
     parser.add_argument("--netlist", required=True, help="flat gate-level netlist of plb_chip")
+    parser.add_argument("--period-ns", type=float, required=True,
+                        help="clk period of the speed grade, 8 for 125 MHz and 10 for 100 MHz")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/handoff/scale_sim"))
     parser.add_argument("--simulator", default=os.path.join(ROOT, "tools/sim_gate.sh"),
                         help="command that takes a file list, a top and plusargs")
@@ -86,7 +102,8 @@ def main():
 
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
-    record = [f"netlist {args.netlist}"]
+    record = [f"netlist {args.netlist}", f"clk period {args.period_ns:g} ns"]
+    plusargs = ["+test=dac_scale", f"+period_ns={args.period_ns:g}"]
 
     # Write the file list
     try:
@@ -108,19 +125,19 @@ def main():
         stream.write("\n".join(files) + "\n")
 
     # Without and with delays
-    runs = [("scale", args.simulator.split() + [file_list, TOP] + PLUSARGS, False)]
+    runs = [("scale", args.simulator.split() + [file_list, TOP] + plusargs, False)]
     for item in args.sdf:
         corner, _, rest = item.partition("=")
         delays, _, path = rest.partition(":")
         command = args.timed_simulator.split() + [f"{delays}:{TOP}.dut={os.path.abspath(path)}", file_list, TOP]
-        runs.append((f"scale_{corner}", command + PLUSARGS, True))
+        runs.append((f"scale_{corner}", command + plusargs, True))
     failed = []
     for label, command, timed in runs:
         text, summary = simulate(label, command, args.out, args.timeout)
         if text is None:
             lines, failures = [], [summary]
         else:
-            lines, failures = judge(label, text, timed)
+            lines, failures = judge(label, text, timed, args.period_ns)
         lines.append(summary)
         for line in lines:
             print("  " + line, flush=True)
@@ -128,7 +145,8 @@ def main():
         if failures:
             failed.append(label)
 
-    verdict = f"FAIL: DAC_SCALE simulation: {', '.join(failed)}" if failed else "PASS: DAC_SCALE writes on the netlist"
+    verdict = (f"FAIL: DAC_SCALE simulation at {args.period_ns:g} ns: {', '.join(failed)}" if failed
+               else f"PASS: DAC_SCALE writes on the netlist at {args.period_ns:g} ns")
     record.append(verdict)
     with open(os.path.join(args.out, "excerpt.txt"), "w") as stream:
         stream.write("\n".join(record) + "\n")
