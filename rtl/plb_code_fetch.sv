@@ -23,10 +23,14 @@ module plb_code_fetch (
 );
 
   logic        crossing;
+  logic        same_word;
   logic        changed;
   logic        refetch;
   logic        switch_word;
-  logic        fetch_q;
+  logic        in_flight;
+  logic        channel_read;
+  logic        read_q;
+  logic        arriving_q;
   logic        reload_q;
   logic        setting_clk;
   logic        next_clk;
@@ -42,6 +46,7 @@ module plb_code_fetch (
   logic [9:0]  fetch_addr;
   logic        host_go;
   logic        served_q;
+  logic        access_q;
   logic        ack_q;
   logic        host_ack_q;
   logic        host_clk;
@@ -54,11 +59,13 @@ module plb_code_fetch (
   // A refetch reads the word of the chip that is current after this cycle, and
   // the first cycle of the next sample moves it into place and prefetches the
   // word after it. If the chip crosses a word boundary in that cycle, the word
-  // read is no longer current and the refetch is repeated. Warm-up runs the
-  // same two steps from prime, which falls in the first cycle of a sample.
+  // read is no longer current and the refetch is repeated, except in a one-word
+  // code, which crosses back into the same word. Warm-up runs the same two
+  // steps from prime, which falls in the first cycle of a sample.
   assign last_word   = 9'((code_length - 14'd1) >> 5);
   assign changed     = (last_word != last_word_q) || (memory_select != memory_select_q);
-  assign refetch     = prime || (!phase && run && changed) || (reload_q && crossing);
+  assign same_word   = chip_last && (chip_word == 9'd0);
+  assign refetch     = prime || (!phase && run && changed) || (reload_q && crossing && !same_word);
   assign switch_word = crossing || refetch || (reload_q && !phase);
 
   // Fetch the current chip's word on a refetch, else the word after it
@@ -69,12 +76,23 @@ module plb_code_fetch (
   assign base_high  = {memory_select, 2'b00} + {2'b00, memory_select};
   assign fetch_addr = {base_high + {1'b0, fetch_word[8:6]}, fetch_word[5:0]};
 
+  // Read the macro at the first edge of a sample only
+  // Code reads take two cycles. Every read is launched at the edge that ends
+  // phase 0 and its data are taken at the next such edge, which the multicycle
+  // path on the code read registers assumes. A one-word code at one chip a
+  // sample reads in every sample and would leave the host no edge, so while
+  // the host waits, a read of the word already in flight is left out.
+  assign in_flight    = arriving_q && crossing && same_word && !changed && host.req && !served_q;
+  assign channel_read = switch_word && !in_flight;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_q  <= 1'b0;
-      reload_q <= 1'b0;
+      read_q     <= 1'b0;
+      arriving_q <= 1'b0;
+      reload_q   <= 1'b0;
     end else begin
-      fetch_q <= switch_word;
+      read_q     <= channel_read;
+      arriving_q <= read_q;
       if (!run) begin
         reload_q <= 1'b0;
       end else if (refetch) begin
@@ -106,7 +124,7 @@ module plb_code_fetch (
   // Capture the macro outputs straight into the prefetch register
   plb_clock_gate u_next_gate (
     .clk      (clk),
-    .enable   (fetch_q),
+    .enable   (arriving_q),
     .scan_en  (scan_en),
     .gated_clk(next_clk)
   );
@@ -126,9 +144,14 @@ module plb_code_fetch (
     .gated_clk(current_clk)
   );
 
+  // Take a word that is needed one sample after its read from the macro
+  // This happens at run start, after a refetch and after a one-chip last word,
+  // and the path is the same two-cycle read as into the prefetch register.
   always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_word_q <= '0;
+    end else if (arriving_q) begin
+      current_word_q <= memory_rdata;
     end else begin
       current_word_q <= next_word_q;
     end
@@ -136,25 +159,30 @@ module plb_code_fetch (
 
   assign chip_bit = current_word_q[~chip_offset];
 
-  // Give the host the cycles the channel leaves free
-  assign host_go = host.req && !served_q && !switch_word;
+  // Give the host the first edges of samples that the channel leaves free
+  // The host's access then has the same two cycles as a code read, and the
+  // channel never reads in the cycle after it.
+  assign host_go = host.req && !served_q && !phase && !channel_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       served_q <= 1'b0;
+      access_q <= 1'b0;
       ack_q    <= 1'b0;
     end else begin
       served_q <= host_go || (served_q && host.req);
-      ack_q    <= host_go;
+      access_q <= host_go;
+      ack_q    <= access_q;
     end
   end
 
-  assign memory_req          = switch_word || host_go;
-  assign memory_we           = host.we && !switch_word;
-  assign memory_addr         = switch_word ? fetch_addr : host.addr;
-  assign memory_wdata        = host.wdata;
-  // Register host read data at the macro, because the macro's 7.3 ns access
-  // leaves no time for the register map's read multiplexer in the same cycle.
+  assign memory_req   = channel_read || host_go;
+  assign memory_we    = host.we && !channel_read;
+  assign memory_addr  = channel_read ? fetch_addr : host.addr;
+  assign memory_wdata = host.wdata;
+
+  // Register host read data at the macro, at the second edge after the access
+  // The register map's read multiplexer then follows a register.
   plb_clock_gate u_host_gate (
     .clk      (clk),
     .enable   (ack_q),
