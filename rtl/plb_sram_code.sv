@@ -74,4 +74,12 @@ module plb_sram_code (
   // Read 0 while the collar runs
   assign rdata = dout & {32{!read_mute}};
 
+  // Check the idle cycle after each read
+  // Reads are timed as two-cycle paths in the functional mode, so an access at
+  // the next edge would change A_DOUT before the fetch registers take it.
+  read_gap : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(access && !we) |-> !access
+  ) else $error("code memory accessed at address %0d in the cycle after a read", addr);
+
 endmodule
