@@ -114,6 +114,7 @@ module plb_memory_port_check #(
 
   int   code_channel = -1;
   bit   read_q = 1'b0;
+  bit   read_qq = 1'b0;
   logic followed;
   logic read_taken;
   int   taken_reads = 0;
@@ -175,8 +176,9 @@ module plb_memory_port_check #(
   end
 
   // Follow each code memory read to the register that takes its data
-  // The fetch takes a read's word into its prefetch register, and the host's
-  // into its reply register, at the next clock edge.
+  // A code read takes two cycles, so the fetch takes a read's word into its
+  // prefetch register, and the host's into its reply register, at the second
+  // clock edge after the read.
   assign followed   = (code_channel >= 0) && (plb_power_totals::fetch_gates[code_channel] == 1)
                       && (plb_power_totals::reply_gates[code_channel] == 1);
   assign read_taken = followed && (plb_power_totals::fetch_open[code_channel]
@@ -184,6 +186,7 @@ module plb_memory_port_check #(
 
   always @(posedge clk) begin
     read_q <= CODE && active && functional_read;
+    read_qq <= read_q && active;
     if (read_q && !active)
       cut_reads++;
   end
@@ -219,7 +222,7 @@ module plb_memory_port_check #(
         channel_repeats++;
       if (RAMP && forget_frame)
         idle_frames++;
-      if (read_q && read_taken)
+      if (read_qq && read_taken)
         taken_reads++;
     end
   end
@@ -235,7 +238,7 @@ module plb_memory_port_check #(
 
   // A read that no register takes costs the macro's read energy for nothing,
   // and the pins cannot show it.
-  a_taken : assert property (@(posedge clk) CODE && followed && active && read_q |-> read_taken)
+  a_taken : assert property (@(posedge clk) CODE && followed && active && read_qq |-> read_taken)
     else $error("MISMATCH %m: code memory read with its word taken neither by the prefetch nor by the host reply register");
 
   final begin
