@@ -43,3 +43,9 @@ vars = { PERIOD = "40.0", FUNC_PERIOD = "10.0" }
 name = "bist"
 sdc = ["constraints/plb_bist.sdc"]
 vars = { PERIOD = "10.0", FUNC_PERIOD = "10.0" }
+
+# activity from the sustained workload, over its steady part
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

@@ -44,3 +44,11 @@ vars = { PERIOD = "40.0", FUNC_PERIOD = "8.0" }
 name = "bist"
 sdc = ["constraints/plb_bist.sdc"]
 vars = { PERIOD = "10.0", FUNC_PERIOD = "8.0" }
+
+# activity from the sustained workload, over its steady part
+# The workload runs at the grade's 8 ns, given ahead of the bench's own
+# period, which the testbench takes from the first such argument.
+[power]
+workload = "test=workload +period_ns=8.0"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

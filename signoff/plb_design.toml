@@ -159,8 +159,8 @@ top = "plb_timing_tb"
 files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_timing_tb.sv", "tb/plb_timing_checks.sv"]
 plusargs = ["+test=register_landing", "+test=start_after_reset", "+test=bist_reset"]
 
-# activity from the sustained workload, over its steady part
-[power]
-workload = "test=workload"
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
+# the code fetch of release 1.6 with the code memory read over two cycles, which
+# the second bench's code runs must fail (review row S2)
+[[fault]]
+patch = "tests/faults/fetch_one_cycle.patch"
+fails = "coverage"
