@@ -1,7 +1,7 @@
 Pseudolite beacon generator: design review
 ==========================================
 
-The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
+The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. The S rows come from reading the plan against the budgets of the 125 MHz speed grade, and release 2.0 deals with them. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,28 @@ The plan was read against the requirements, and concrete cases were worked throu
      - low
      - No change to the RTL. The same reset clears every functional requester and holds it until its release has passed the core's synchronizer, so the first functional access comes at the third ``clk`` edge after ``rst_n`` rises at the earliest, more than ten edges after the enables fall. Only the cycle before the fall can hold a test access, which a reset without warning cannot avoid, and the cut test is lost anyway (plan, section Memories). The interface says that the memories must be loaded again after such a reset (section Resets).
      - ``bist_reset`` of the timing bench, with checks bound to every port of every macro that fail on an access through either port in the cycle after its BIST enable changes, and in the cycle before a change that ``rst_n`` did not make. Five tests are cut by ``rst_n`` from 4 to 9,500 cycles in, each followed by window writes and reads from the first frame allowed and a run of channel 0 compared with a run before any test, and a last test passes. The earliest functional access after a cut came 15 edges after the fall, a delay buffer write.
+   * - S1
+     - Scan inputs at 125 MHz. The scan chains take their inputs from ``rx_data[7:0]``, which in ``func`` is an asynchronous input bounded by one functional period. Release 1.6's worst ``func`` path was ``rx_data[6]`` into a chain's first flop against the 10 ns bound (+0.647 ns), and it carried about 3.1 ns of delay cells that met shift hold against the tester's input delay of 0 ns. At 8 ns the bound leaves no room for them: release 1.6's RTL routed at 8 ns (run f34) kept the bound and missed shift hold at the scan inputs by up to 1.060 ns.
+     - high
+     - Each chain takes its scan input through a latch that is open while ``clk`` is high (``scan_lockup_in_N``, ``sg13g2_dlhq_1``), on the clock net of the chain's first flop, and every chain starts on the core's clock tree. A tester's bit that changes after a rising edge passes the latch only once it opens at that edge, so shift hold is met by the latch and no delay cell is needed. The bound on every asynchronous input stays, and the paths into the latches have a crossing entry of their own.
+     - Sign-off's ``func`` timing of every scan input at 8 ns and 10 ns (the flow's final timing writes each input's slack into its latch and into the functional registers); ``check-scan``, which fails on a chain without its input latch, a latch on another clock net or a delay cell on a scan input; ``scan-sim`` and ``capture-sim`` through the latches with no delay and with slow and fast SDF, with a planted fault that takes a latch out.
+   * - S2
+     - Code reads at 125 MHz. The 1024x32 code macro gives read data 7.25 to 7.55 ns after its clock at the slow corner, so a code read cannot close in one 8 ns cycle. With the read spread over two cycles and the fetch unchanged, every memory-code run starts with a stale word (``prime`` reads word 0 and the reload two cycles later takes the old prefetch register), the same happens at each ``MEM_SEL`` or ``CODE_LEN`` refetch, and with ``CODE_LEN`` = 33 at the largest ``CODE_INC`` chips 0 to 31 come from word 1.
+     - high
+     - Every code read is launched at the edge that ends the first cycle of a sample, nothing accesses the macro at the next edge, and the fetch takes the data at the second edge. When a word is needed one sample after its read (run start, a refetch, a one-chip last word) the fetch loads the current word straight from the macro's output. The prefetch and host reply registers take the data at the second edge too. The code reads carry a multicycle path of two periods in ``func``, and the code memory wrapper asserts that no access follows a read at the next edge. The host's code window waits at most 5 cycles for a pair of free cycles (interface, section Shared resources).
+     - Second-bench runs ``code_start``, ``code_mem_sel`` and ``code_short_word`` against the model, with each code macro's output hidden from the first edge after every read (``tb/plb_code_read_delay.sv``); they fail on release 1.6's fetch and pass on release 2.0's, and sign-off plants release 1.6's fetch as a fault that the coverage check must fail. The wrapper's assertion ``read_gap`` is active in every run of every bench.
+   * - S3
+     - BIST collar compares at 125 MHz. Each collar compares ``A_DOUT`` in the cycle of the read, which cannot close at 8 ns. Holding the collars' clock gates shut by case analysis in ``func`` would leave their registers launching nothing, so the loads of ``mute_q``, ``functional_off``, ``bist_done`` and ``bist_fail`` would go untimed.
+     - medium
+     - The collars stay clocked. In ``func`` the paths from the macros to the collars' compare registers carry a false path, whose reason is that no memory test runs in functional operation. The memory test mode times them at its own 10 ns, and the layout is repaired in that mode too.
+     - Sign-off's constrained and exceptions checks in ``func`` at 8 ns; a check bound to every collar in the second bench (``tb/plb_collar_checks.sv``) that the collar's clock gate enable and its compare qualifier stay low outside a memory test, and that the qualifier follows test reads alone, in every run of that bench.
+   * - S4
+     - Memory test at 125 MHz. The test compares ``A_DOUT`` (7.25 to 7.55 ns after the clock at the slow corner) and a byte reduction within one cycle, so at 8 ns it would fail good memories or miss faults.
+     - medium
+     - The interface states that the memory test needs ``clk`` at 100 MHz or below, and ``bist`` is timed at 10 ns in both grades. A board of the 125 MHz grade runs the test from a 100 MHz clock.
+     - Sign-off's ``bist`` timing at 10 ns in both configurations; the memory test on the routed netlist with slow and fast SDF at 10 ns (``make bist-sim``).
+   * - S5
+     - Host settings of the 125 MHz grade. ``SEC_CYCLES`` and ``EPOCH_CYCLES`` reset to their 100 MHz values, so a 125 MHz part counts a local second of 0.8 s. With the bench's scaled second the loop never locks: each 1PPS pulse comes 10,000 cycles after the last, outside the expected 8,000 cycles and its window, so it is taken as a new candidate, ``LOCKED`` stays 0 and ``pps_out`` never rises.
+     - medium
+     - The interface tells the host of the 125 MHz grade to write ``SEC_CYCLES`` = 125,000,000 and ``EPOCH_CYCLES`` = 125,000 right after reset and then clear ``STATUS`` and ``REJECT_COUNT``, and states that ``pps_out`` is not valid before.
+     - Second-bench run ``host_125`` at 8 ns with the bench's scaled second (10,000 cycles): the writes in that order, then every ``STATUS`` flag, ``REJECT_COUNT`` and ``irq`` held at 0, ``LOCKED`` from the second pulse and ``pps_out`` at its period. The same run first applies the 100 MHz values and requires those checks to fail.
