@@ -1,7 +1,7 @@
 Pseudolite beacon generator: design review
 ==========================================
 
-The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan. The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. The S rows come from reading the plan against the budgets of the 125 MHz speed grade, and release 2.0 deals with them. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
+The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan (rows Q1 to Q4, named S1 to S4 before release 2.0). The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. The S rows come from reading the plan against the budgets of the 125 MHz speed grade, and release 2.0 deals with them. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
 
 .. list-table::
    :header-rows: 1
@@ -62,22 +62,22 @@ The plan was read against the requirements, and concrete cases were worked throu
      - medium
      - 16 mA or 30 mA pads, each pad's outside pin held to its tables' range, delay on the data side of the forwarded buses.
      - Sign-off electrical and slack checks at the slow and fast corners.
-   * - S1
+   * - Q1
      - Shortening the lag by one at every drop, and never restoring it, lost cancellation after four drops at a 100 ppm offset, and the fill from four to eight entries was not allowed for.
      - high
      - The lag is ``DELAY`` plus the occupancy after the sample is taken, less 3, with no running sum of slips.
      - ``slips`` with leakage generated from transmit time through hundreds of slips.
-   * - S2
+   * - Q2
      - With no reacquisition rule, a drift during holdover or a stray first pulse put every later pulse outside the window, for good.
      - high
      - Acquisition needs two pulses one second apart. In lock, two rejected pulses one second apart recentre the window.
      - ``pps`` with a stray first pulse and a drift beyond the window.
-   * - S3
+   * - Q3
      - One correction word added to every NCO gave a channel at a tenth of the reference's code rate ten times its correction.
      - high
      - The correction is a fractional frequency offset, scaled to each NCO's own increment by a shared multiplier.
      - ``scaling`` with two channels at different code rates and carriers.
-   * - S4
+   * - Q4
      - Holding the whole last correction in holdover kept the proportional term, which turned a 200 ns phase error into a lasting frequency error.
      - medium
      - Holdover keeps the integral term alone.
