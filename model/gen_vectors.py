@@ -158,7 +158,8 @@ def cancel(registers, transmitted, received, latency):
 
 
 # Samples a coefficient read needs, at 8 MHz with six words in one burst
-READ_SAMPLES = 1500
+# and a clk of 8 ns, where the 28.2 us frame spans 1,760 samples
+READ_SAMPLES = 1800
 
 
 def reset_cases(name, registers, transmitted, received, latency, points):
