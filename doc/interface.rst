@@ -1,7 +1,7 @@
 Pseudolite beacon generator: interface
 ======================================
 
-This document gives everything that is seen at the chip's pins and registers. You can verify the chip from it, together with the function definitions in the plan (Pseudolite beacon generator: plan, section Function). All times refer to the core clock ``clk`` at 100 MHz unless a clock is named.
+This document gives everything that is seen at the chip's pins and registers. You can verify the chip from it, together with the function definitions in the plan (Pseudolite beacon generator: plan, section Function). The chip comes in two speed grades, 100 MHz and 125 MHz, which are the same die and differ only in the period of the core clock ``clk``. A time that depends on the period is given for both grades. Every other time holds in both, and cycles are ``clk`` cycles unless a clock is named.
 
 Ports
 -----
@@ -15,18 +15,21 @@ Every signal passes through a pad of the kit's I/O library. Outputs use 16 mA or
      - Dir
      - Side
      - Clock
-     - Timing
+     - Timing at 100 MHz
+     - Timing at 125 MHz
      - Function
    * - ``clk``
      - in
      - north
      - own
      - 10 ns (40 ns in scan)
+     - 8 ns (10 ns in the memory test, 40 ns in scan)
      - Core clock
    * - ``rst_n``
      - in
      - north
      - async
+     - two-stage synchronizer
      - two-stage synchronizer
      - Chip reset, active low
    * - ``test_mode``
@@ -34,11 +37,13 @@ Every signal passes through a pad of the kit's I/O library. Outputs use 16 mA or
      - north
      - static
      -
+     -
      - Selects scan and test clocking
    * - ``scan_en``
      - in
      - north
      - static
+     -
      -
      - Scan shift enable
    * - ``irq``
@@ -46,11 +51,13 @@ Every signal passes through a pad of the kit's I/O library. Outputs use 16 mA or
      - north
      - async
      - ``set_max_delay`` 10 ns
+     - ``set_max_delay`` 8 ns
      - Interrupt, active high, level
    * - ``dac_clk``
      - out
      - south
      - forwarded ``clk``
+     -
      -
      - DAC clock
    * - ``dac_iq``
@@ -58,35 +65,41 @@ Every signal passes through a pad of the kit's I/O library. Outputs use 16 mA or
      - south
      - ``dac_clk``
      - output delay 4.0 ns
+     - output delay 3.2 ns
      - High while the I word is on ``dac_data``
    * - ``dac_data[11:0]``
      - out
      - south
      - ``dac_clk``
      - output delay 4.0 ns
+     - output delay 3.2 ns
      - Transmit sample, two's complement; scan outputs on bits 7 to 0
    * - ``rx_clk``
      - in
      - west
      - own
      - 10 ns, asynchronous to ``clk``
+     - 8 ns, asynchronous to ``clk``
      - Receive clock
    * - ``rx_iq``
      - in
      - west
      - ``rx_clk``
      - input delay 5.0 ns
+     - input delay 4.0 ns
      - High while the I word is on ``rx_data``
    * - ``rx_data[11:0]``
      - in
      - west
      - ``rx_clk``
      - input delay 5.0 ns
+     - input delay 4.0 ns
      - Receive sample, two's complement; scan inputs on bits 7 to 0
    * - ``clean_clk``
      - out
      - east
      - forwarded ``clk``
+     -
      -
      - Cleaned-output clock
    * - ``clean_iq``
@@ -94,17 +107,20 @@ Every signal passes through a pad of the kit's I/O library. Outputs use 16 mA or
      - east
      - ``clean_clk``
      - output delay 4.5 ns
+     - output delay 3.6 ns
      - High while the I word is on ``clean_data``
    * - ``clean_data[11:0]``
      - out
      - east
      - ``clean_clk``
      - output delay 4.5 ns
+     - output delay 3.6 ns
      - Cleaned receive sample, two's complement
    * - ``pps_in``
      - in
      - north
      - async
+     - two-stage synchronizer
      - two-stage synchronizer
      - 1PPS reference input, active high
    * - ``pps_out``
@@ -112,11 +128,13 @@ Every signal passes through a pad of the kit's I/O library. Outputs use 16 mA or
      - north
      - ``dac_clk``
      - output delay 5.0 ns
+     - output delay 4.0 ns
      - 1PPS output, active high
    * - ``jtag_tck``
      - in
      - north
      - own
+     - 100 ns, asynchronous
      - 100 ns, asynchronous
      - Test clock
    * - ``jtag_tms``, ``jtag_tdi``
@@ -124,11 +142,13 @@ Every signal passes through a pad of the kit's I/O library. Outputs use 16 mA or
      - north
      - ``jtag_tck``
      - input delay 40 ns
+     - input delay 40 ns
      - TAP inputs, sampled on the rising edge of ``jtag_tck``
    * - ``jtag_tdo``
      - out
      - north
      - ``jtag_tck``
+     - output delay 40 ns
      - output delay 40 ns
      - TAP output, changes on the falling edge of ``jtag_tck``
    * - ``jtag_trst_n``
@@ -136,11 +156,13 @@ Every signal passes through a pad of the kit's I/O library. Outputs use 16 mA or
      - north
      - async
      -
+     -
      - TAP reset, active low. Hold it low on boards that do not use JTAG.
    * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
      - in
      - north
      - async
+     - two-stage synchronizers
      - two-stage synchronizers
      - SPI slave, mode 0, up to 8 MHz
    * - ``spi_miso``
@@ -148,7 +170,12 @@ Every signal passes through a pad of the kit's I/O library. Outputs use 16 mA or
      - north
      - async
      - ``set_max_delay`` 10 ns
+     - ``set_max_delay`` 8 ns
      - SPI data out. It follows ``spi_cs_n`` without a clock and is low whenever ``spi_cs_n`` is high.
+
+In the memory test of the 125 MHz grade ``clk`` runs at 10 ns (section Test access port), so the outputs keep the output delays of the 100 MHz grade (4.0 ns on the DAC bus, 4.5 ns on the cleaned bus and 5.0 ns on ``pps_out``). ``rx_clk`` stays at 8 ns there, with its input delay of 4.0 ns.
+
+In scan shift and capture ``clk`` runs at 40 ns in both grades. The tester drives every input within 10 ns after a rising edge of ``clk`` and strobes every output in the last 10 ns before the next one. Each chain takes its scan input from ``rx_data[7:0]`` through a latch that is open while ``clk`` is high. A bit driven in the first half of the period after a rising edge passes the latch while it is open and reaches the chain's first flop at the next rising edge, so a chain shifts in as many cycles as it has flops. A bit driven in the second half passes the latch only when it opens at the next rising edge, and the chain then needs one shift cycle more.
 
 The ring also holds five core VDD, five core VSS, four I/O VDD and four I/O VSS pads. The plan (section Pad ring) gives the order on each side.
 
@@ -164,7 +191,7 @@ The DAC bus carries transmit sample *n* of a run (plan, section Function) at a f
 SPI frame
 ---------
 
-The SPI port is a mode 0 slave (clock idle low, data sampled on the rising edge of ``spi_sclk`` and changed on its falling edge), most significant bit first. It is oversampled on ``clk`` through synchronizers, so ``spi_sclk`` must stay high and low for at least 50 ns each, which allows 8 MHz. ``spi_cs_n`` must stay high for at least 100 ns between frames.
+The SPI port is a mode 0 slave (clock idle low, data sampled on the rising edge of ``spi_sclk`` and changed on its falling edge), most significant bit first. It is oversampled on ``clk`` through synchronizers, so ``spi_sclk`` must stay high and low for at least 50 ns each, which allows 8 MHz. ``spi_cs_n`` must stay high for at least 100 ns between frames. These limits are the same in both grades.
 
 A frame starts when ``spi_cs_n`` falls and ends when it rises.
 
@@ -190,7 +217,7 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises.
      - further words to address + 1, + 2, ...
      - byte 7 carries data bits 7 to 0, then further words from address + 1, ...
 
-A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` that comes at least 1.8 ns after it, both taken at the pins. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before a ``clk`` edge, that ``clk`` edge can take it too. The window follows from the synchronizer's first flop and the clock's arrival at it at every corner (Pseudolite beacon generator: integration notes, section Port timing). Counting the ``clk`` edge that takes it as the first, a register holds the written value from the edge that the table gives.
+A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` that comes at least 1.8 ns after it, both taken at the pins. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before a ``clk`` edge, that ``clk`` edge can take it too. The window follows from the synchronizer's first flop and the clock's arrival at it at every corner (Pseudolite beacon generator: integration notes, section Port timing). It depends on delays alone and not on the period, so it is the same in both grades. Counting the ``clk`` edge that takes it as the first, a register holds the written value from the edge that the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +233,7 @@ A write takes effect when the last bit of its fourth data byte has been sampled.
 
 The registers of the second row are kept in the canceller and the discipline loop, which take a write from a strobe that the register map sets at the fifth edge, so they hold the value one edge later. Where the outcome of a write that meets an event in the same cycle is given (section Shared resources), that cycle is the one that ends at the edge in the table.
 
-A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. MISO is low outside the data bytes of a read.
+A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. The slowest window read, a code memory read that waits 5 cycles and gives its data 3 cycles after its access (section Shared resources), ends well within that time in both grades. MISO is low outside the data bytes of a read.
 
 A frame is accepted only if ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. A frame in progress when ``rst_n`` falls is lost, and the port waits for ``spi_cs_n`` to rise before it accepts another.
 
@@ -270,7 +297,7 @@ Global registers
      - ``SEC_CYCLES``
      - RW
      - 100000000
-     - Core cycles in one second
+     - Core cycles in one second. The 125 MHz grade needs 125000000 (section Host settings of the 125 MHz grade).
    * - ``0x000A``
      - ``PPS_MIN_WIDTH``
      - RW
@@ -290,7 +317,7 @@ Global registers
      - ``EPOCH_CYCLES``
      - RW
      - 100000
-     - Nominal core cycles in one code epoch of the reference channel
+     - Nominal core cycles in one code epoch of the reference channel. The 125 MHz grade needs 125000 (section Host settings of the 125 MHz grade).
    * - ``0x000E``
      - ``LOOP_ERR``
      - RO
@@ -500,13 +527,13 @@ Where two requests can meet on one address or resource, the outcome is as below.
      - Outcome
    * - Code memory of a channel
      - SPI window and the channel's code prefetch
-     - The channel's read goes first and is never delayed. The SPI access waits for the next free cycle, at most 2 cycles. A word that the channel has already fetched is used as fetched, so a write reaches the code on the word's next pass. The order of an SPI write and a channel fetch of the same word is otherwise free.
+     - The channel's read goes first and is never delayed. Every access of the code memory takes two cycles and starts at the edge that ends the first cycle of a sample, so the SPI access waits for a free pair of cycles, at most 5 cycles (50 ns at 100 MHz, 40 ns at 125 MHz), and its read data comes 3 cycles after the access. After a write that changes ``MEM_SEL`` or ``CODE_LEN``, the channel's reads can fill four consecutive samples, a wait of 9 cycles, but no window access can meet them, because the SPI port carries one frame at a time. A word that the channel has already fetched is used as fetched, so a write reaches the code on the word's next pass. The order of an SPI write and a channel fetch of the same word is otherwise free.
    * - Message memory of a channel
      - SPI window and the channel's message reads, interleaver writes and symbol reads
-     - The channel goes first. The SPI access waits for a free cycle, at most 2 cycles while the channel encodes and at most 1 otherwise. An SPI write into the message word that the encoder reads at sample *r* (section Channel writes during a run) is sent whole in either case. It is used by that read if the same write to a channel register would be in force from sample *r* − 2 or earlier, and not used if it would be in force from *r* or later, and the word then takes it at its next read. For a write that would be in force from *r* − 1 the order is free. An SPI write into the interleaver words (128 to 143) while ``MSG_EN`` is set changes transmitted symbols, and its order against the encoder is free.
+     - The channel goes first. The SPI access waits for a free cycle, at most 2 cycles while the channel encodes and at most 1 otherwise. A word that the window reads is taken from a register at the memory two cycles after the read. An SPI write into the message word that the encoder reads at sample *r* (section Channel writes during a run) is sent whole in either case. It is used by that read if the same write to a channel register would be in force from sample *r* − 2 or earlier, and not used if it would be in force from *r* or later, and the word then takes it at its next read. For a write that would be in force from *r* − 1 the order is free. An SPI write into the interleaver words (128 to 143) while ``MSG_EN`` is set changes transmitted symbols, and its order against the encoder is free.
    * - Ramp table
      - SPI window and the four channels' envelope reads
-     - Eight-cycle frame: ch0, host, ch1, host, ch2, host, ch3, host. A host access waits at most one cycle. A write is used by the next channel read of that word.
+     - Eight-cycle frame: ch0, host, ch1, host, ch2, host, ch3, host. A host access waits at most one cycle, and a word that it reads is taken from a register at the table two cycles after the read. A write is used by the next channel read of that word.
    * - Delay buffer ports
      - Port A write and port B read
      - Port A writes in the first cycle of a sample period and port B reads in the second, so both ports never address one word in one cycle. A lag of 0 returns the sample written one cycle earlier.
@@ -557,6 +584,8 @@ The TAP follows IEEE 1149.1 on ``jtag_tck``, with a 4-bit instruction register t
 
 To run the memory test, shift ``0b1000`` into the instruction register, shift 1 into BIST_CTRL, and poll BIST_STATUS until ``DONE`` is 1. The engine starts on a rising edge of ``START`` that it sees after its own reset has ended: ``START`` must be seen at 0 first, so neither a power-up state nor ``rst_n`` can start a run. To run again, write 0 and then 1. ``DONE`` and the fail bits hold until the next start or ``rst_n``. A run takes 10,300 core cycles or fewer, and stop the channels (``RUN`` = 0) before you start one.
 
+The memory test needs ``clk`` at 100 MHz or below in both grades, because each collar compares a read's data, which the code memories give up to 7.55 ns after the clock, within one cycle. A board of the 125 MHz grade runs the test from a 100 MHz clock. At 100 MHz a run takes at most 103 us.
+
 Resets
 ------
 
@@ -576,9 +605,9 @@ Resets
      - The TAP alone: Test-Logic-Reset, IDCODE selected, BIST_CTRL cleared.
      - 50 ns
 
-After ``rst_n`` rises, the ``clk`` domain leaves reset within 3 cycles, the receive domain within 3 ``rx_clk`` cycles, and the first SPI frame may start 100 ns later. While ``RX_RESET`` is set or the receive FIFO is filling, ``clean_data`` carries 0, the canceller does not adapt, and ``RX_READY`` reads 0. In test mode every asynchronous reset comes straight from ``rst_n``, except the TAP's: ``jtag_trst_n`` alone resets the TAP, which is not on the scan chains.
+After ``rst_n`` rises, the ``clk`` domain leaves reset within 3 cycles, the receive domain within 3 ``rx_clk`` cycles (each 30 ns at 100 MHz and 24 ns at 125 MHz), and the first SPI frame may start 100 ns later. The minimum lengths in the table are the same in both grades. While ``RX_RESET`` is set or the receive FIFO is filling, ``clean_data`` carries 0, the canceller does not adapt, and ``RX_READY`` reads 0. In test mode every asynchronous reset comes straight from ``rst_n``, except the TAP's: ``jtag_trst_n`` alone resets the TAP, which is not on the scan chains.
 
-BIST_CTRL's reset is released through two flops on ``jtag_tck``, at the second rising edge of ``jtag_tck`` after ``rst_n`` rises. The TAP writes BIST_CTRL at the rising edge of ``jtag_tck`` that leaves Update-DR, so counting the rising edges after ``rst_n`` rises, BIST_CTRL takes an update from the third edge on. An update at the first or second edge is lost: ``START`` stays 0, no memory test starts and ``DONE`` stays 0, and a later write of 1 starts a test as usual. Only a scan that has reached Exit1-DR, Exit2-DR or Update-DR when ``rst_n`` rises can end that early, because a scan from Run-Test/Idle leaves Update-DR at the sixth edge at the earliest. The release reaches the TAP up to 10 ns after ``rst_n`` rises at the pin, so a rising edge of ``jtag_tck`` within 10 ns of the rise may or may not count as the first.
+BIST_CTRL's reset is released through two flops on ``jtag_tck``, at the second rising edge of ``jtag_tck`` after ``rst_n`` rises. The TAP writes BIST_CTRL at the rising edge of ``jtag_tck`` that leaves Update-DR, so counting the rising edges after ``rst_n`` rises, BIST_CTRL takes an update from the third edge on. An update at the first or second edge is lost: ``START`` stays 0, no memory test starts and ``DONE`` stays 0, and a later write of 1 starts a test as usual. Only a scan that has reached Exit1-DR, Exit2-DR or Update-DR when ``rst_n`` rises can end that early, because a scan from Run-Test/Idle leaves Update-DR at the sixth edge at the earliest. The release reaches the TAP up to 10 ns after ``rst_n`` rises at the pin in either grade, so a rising edge of ``jtag_tck`` within 10 ns of the rise may or may not count as the first.
 
 An ``rst_n`` during a memory test ends the test at once. ``START``, ``DONE`` and the fail bits read 0 afterwards, and every memory holds what the test had written up to the reset, so load the memories again before use. SPI frames and the channels' memory accesses after the reset work as after any other reset, and a write of 1 to BIST_CTRL starts a new test.
 
@@ -591,3 +620,58 @@ A receive sample enters the FIFO at the rising edge of ``rx_clk`` after the one 
 For a receive bus driven in step with the DAC bus, number the receive samples as the DAC samples, so that the I word of receive sample k goes onto ``rx_data`` at the first rising edge of ``rx_clk`` after the ``clk`` edge that launches the I word of DAC sample k, and let ``rx_clk`` run 2.5 ns behind ``clk``. The level is then steady and the last receive sample that updates the coefficients and reaches the cleaned bus is sample p − 6 − L, where p is the DAC sample whose I or Q word ``dac_data`` takes at E. L is 4 in this case once the FIFO has filled, and stays so until a slip.
 
 Stopping the channels (``RUN`` = 0, as for a memory test) leaves the discipline loop qualifying 1PPS and keeping its lock state, but accepted pulses do not update ``LOOP_INTEG`` or ``LOOP_CORR`` until the reference channel has given its first code epoch of the next run (plan, section Discipline loop).
+
+Host settings of the 125 MHz grade
+----------------------------------
+
+``SEC_CYCLES`` and ``EPOCH_CYCLES`` reset to their values for 100 MHz. In the 125 MHz grade, write them right after reset and then clear ``STATUS`` and ``REJECT_COUNT``, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Register
+     - Address
+     - Data
+   * - 1
+     - ``SEC_CYCLES``
+     - ``0x0009``
+     - 125000000 (``0x07735940``)
+   * - 2
+     - ``EPOCH_CYCLES``
+     - ``0x000D``
+     - 125000 (``0x0001E848``)
+   * - 3
+     - ``STATUS``
+     - ``0x0002``
+     - ``0x0000001F``, which clears every W1C bit
+   * - 4
+     - ``REJECT_COUNT``
+     - ``0x0011``
+     - any value, since the write clears it
+
+``pps_out`` is not valid before these writes. With the reset values a 125 MHz part counts a local second of 0.8 s, so every pulse of a steady 1PPS falls outside the expected second and becomes a new candidate, ``LOCKED`` stays 0 and ``pps_out`` stays low.
+
+The other registers that count core cycles keep their reset counts in both grades, so their times are shorter in the 125 MHz grade. Write them with counts for 125 MHz if your system needs the times of the 100 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset value
+     - At 100 MHz
+     - At 125 MHz
+   * - ``PPS_MIN_WIDTH``
+     - 1000
+     - 10 us
+     - 8 us
+   * - ``PPS_WINDOW``
+     - 10000
+     - ±100 us
+     - ±80 us
+   * - ``PPS_OUT_WIDTH``
+     - 10000000
+     - 100 ms
+     - 80 ms
+
+Every time that this document gives in ns or us alone, such as the reset lengths, the SPI timing and the ``spi_sclk`` synchronizer's window, holds in both grades.

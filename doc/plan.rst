@@ -1,7 +1,7 @@
 Pseudolite beacon generator: plan
 =================================
 
-The pseudolite beacon generator is a standalone ground-transmitter chip. It builds four ranging signals, sums them, and sends the sum as interleaved I/Q samples to an external DAC and upconverter. It also takes the samples of a co-located receiver, removes the transmitter's own leakage from them with an adaptive canceller, and passes the cleaned samples on. The chip is built in IHP SG13G2 with the kit's standard cells, SRAMs and I/O cells, and runs from one 100 MHz core clock. It is implemented flat, as one level named ``plb`` with top module ``plb_chip``, so no hierarchical timing script is needed.
+The pseudolite beacon generator is a standalone ground-transmitter chip. It builds four ranging signals, sums them, and sends the sum as interleaved I/Q samples to an external DAC and upconverter. It also takes the samples of a co-located receiver, removes the transmitter's own leakage from them with an adaptive canceller, and passes the cleaned samples on. The chip is built in IHP SG13G2 with the kit's standard cells, SRAMs and I/O cells, and runs from one core clock, at 100 MHz or 125 MHz by speed grade (section Speed grades). It is implemented flat, as one level named ``plb`` with top module ``plb_chip``, so no hierarchical timing script is needed.
 
 This plan is the specification. The pins, registers and resets are in Pseudolite beacon generator: interface.
 
@@ -64,7 +64,13 @@ Each macro sits behind a wrapper that holds its BIST collar and ties ``A_DLY`` a
 
 An ``rst_n`` during a memory test clears the collars' enables at once. The test's last access can then fall in the cycle before the change, which no logic can avoid for a reset that comes without warning, and the test is lost anyway. The same reset clears every functional requester (the channels' code fetch, encoder and interleaver, the combiner's ramp reads, the canceller's delay buffer ports and the register map's window requests) and holds it until the reset's release has passed the core's synchronizer at the second ``clk`` edge after ``rst_n`` rises. The first functional access therefore comes at the third edge after ``rst_n`` rises at the earliest, more than ten edges after the enables fall when ``rst_n`` is held low for its 100 ns, and never in the cycle after the change.
 
-The code memory read is the tightest path on the chip: the 1024x32 macro gives data 7.26 ns after its clock at the slow corner. Its outputs go straight into a register placed at the macro's pins, and each channel prefetches the next code word into a second register.
+Each collar takes the macro's read data into its compare registers at the edge after a test read, so the comparison has a single cycle. In ``func`` the collars stay clocked, and the paths from the macros to their compare registers are false, because no memory test runs in functional operation. The second testbench checks in every run that each collar's clock gate and compare qualifier stay low outside a memory test. The memory test mode times these paths at its own 10 ns, and so does the layout's repair.
+
+The code memory read is the tightest path on the chip. The 1024x32 macro gives its data 7.25 to 7.55 ns after its clock at the slow corner, so every code read takes two cycles. The fetch launches a read only at the edge that ends the first cycle of a sample, leaves the macro idle at the next edge, and takes the data at the second edge. The paths from the macro to the registers that take the data (the prefetch register, the current word and the host's reply register) carry a multicycle path of 2 in ``func``. The code memory wrapper's assertion ``read_gap`` fails on any access in the cycle after a read.
+
+Each channel normally prefetches the next code word, and the current word loads from the prefetch register at a word boundary. A word can also be needed one sample after its read: at run start, at a refetch after a change of ``MEM_SEL`` or ``CODE_LEN``, and at a one-chip last word at the highest chip rate (``CODE_LEN`` = 33 with the largest ``CODE_INC``). The current word is then loaded straight from the macro's output at the second edge. A host access to the code window takes a free edge that ends the first cycle of a sample, so it has the same two cycles and the channel never reads at the edge after it. A one-word code at one chip a sample would read in every sample and leave the host no edge, so while the host waits, the fetch leaves out the read of the word that it already holds. The host then waits at most 5 cycles and gets its data 3 cycles after its access (Pseudolite beacon generator: interface, section Shared resources).
+
+The 256-word macros give their data 5.0 to 5.6 ns after the clock. Each message memory's wrapper takes a read's word into a register with no logic in front of it, behind a read gate of its own, and every reader takes the word two cycles after the read. The encoder therefore takes its bit in its cycle 2 and writes symbols in cycle 3, the interleaver's symbol reads fall in the encoder's cycles 4 to 7, and the warm-up's first symbol read comes at encoder position 1017, two cycles before the code prefetch. The ramp table's wrapper registers the host's word in the same way, while the envelope's own reads still take the macro's output into each channel's kept entry. The message and ramp windows reply one cycle later than in release 1.6, still within the SPI dummy byte, and the host waits at most 2 cycles at a message memory while its channel encodes, 1 otherwise, and 1 at the ramp table.
 
 Function
 --------
@@ -172,7 +178,7 @@ The shifted terms lie between −4096 and 4094, so the step resolution is set by
    * - 12 to 15
      - 1 where the sum or difference is negative, else 0, so these settings act alike
 
-Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. As a measure of convergence, from reset, with a transmit signal of about 1,000 LSBs (one channel at full gain, ``DAC_SCALE`` 1), a tap-0 coefficient of +0.03125 or −0.03125 (2,048 LSBs, with an imaginary part of −512 or +512 LSBs) is learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within ±3 LSB, and at ``MU_SHIFT`` 4 within 100 samples, after which every cleaned sample lies within ±12 LSB. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps (5) and replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus. A sample whose error stage came before the write took effect completes its update. These are three or four samples, as Pseudolite beacon generator: interface, section Resets gives them. The tap line keeps the transmit samples that the dropped samples had taken in, so the first replicas after the FIFO has refilled use transmit samples from both sides of the reset, as around a slip.
+Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. As a measure of convergence, from reset, with a transmit signal of about 1,000 LSBs (one channel at full gain, ``DAC_SCALE`` 1), a tap-0 coefficient of +0.03125 or −0.03125 (2,048 LSBs, with an imaginary part of −512 or +512 LSBs) is learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within ±3 LSB, and at ``MU_SHIFT`` 4 within 100 samples, after which every cleaned sample lies within ±12 LSB. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps in carry-save form (5), and its last add with the replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus. A sample whose error stage came before the write took effect completes its update. These are three or four samples, as Pseudolite beacon generator: interface, section Resets gives them. The tap line keeps the transmit samples that the dropped samples had taken in, so the first replicas after the FIFO has refilled use transmit samples from both sides of the reset, as around a slip.
 
 ``CANCEL_TAPS`` is 3. The first synthesis of the whole chip gave 35,190 logic cells with 3 taps, 38,133 with 4, 41,204 with 5 and 43,470 with 6 (buffers left out), so 3 taps come nearest the planned 32,000 cells. The record of that synthesis is in runs/.
 
@@ -201,7 +207,7 @@ The correction is a fractional frequency offset in units of 2^-40. Every time it
 Memory test
 ~~~~~~~~~~~
 
-The BIST engine runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0), ten operations a word with all-zero and all-one words, on all ten memories at once. Each collar runs its own address sequence and compares its own read data. The 1024-word memories take 10,240 cycles, the 256-word ones 2,560, and the two-port memory 2,560 through port A and then 2,560 through port B.
+The BIST engine runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0), ten operations a word with all-zero and all-one words, on all ten memories at once. Each collar runs its own address sequence and compares its own read data. The 1024-word memories take 10,240 cycles, the 256-word ones 2,560, and the two-port memory 2,560 through port A and then 2,560 through port B. The test runs with ``clk`` at 100 MHz or below in both speed grades (section Speed grades).
 
 Clocks, resets and modes
 ------------------------
@@ -211,27 +217,21 @@ Clocks, resets and modes
 
    * - Clock
      - Source
-     - Period
      - Domain
    * - ``clk``
      - pad ``clk``
-     - 10 ns (40 ns in scan)
      - all core logic, SRAMs, BIST
    * - ``rx_clk``
-     - pad ``rx_clk``
-     - 10 ns, asynchronous
+     - pad ``rx_clk``, asynchronous
      - receive capture and FIFO write side; in test mode the domain runs on ``clk``
    * - ``jtag_tck``
-     - pad ``jtag_tck``
-     - 100 ns, asynchronous
+     - pad ``jtag_tck``, asynchronous
      - TAP only
    * - ``dac_clk``
      - generated on port ``dac_clk`` from ``clk``
-     - 10 ns
      - forwarded with the DAC bus
    * - ``clean_clk``
      - generated on port ``clean_clk`` from ``clk``
-     - 10 ns
      - forwarded with the cleaned bus
 
 .. list-table::
@@ -245,12 +245,12 @@ Clocks, resets and modes
    * - ``func``
      - 0
      - 0
-     - ``clk`` 10 ns, ``rx_clk`` 10 ns, ``jtag_tck`` 100 ns
+     - ``clk``, ``rx_clk``, ``jtag_tck``
      - function, with the BIST ports held off
    * - ``shift``
      - 1
      - 1
-     - ``clk`` 40 ns with the receive domain on ``clk``, ``jtag_tck`` 100 ns
+     - ``clk`` at the tester's rate with the receive domain on ``clk``, ``jtag_tck``
      - scan shift through eight chains
    * - ``capture``
      - 1
@@ -260,15 +260,17 @@ Clocks, resets and modes
    * - ``bist``
      - 0
      - 0
-     - as ``func``
+     - as ``func``, with ``clk`` at the memory test's period
      - macros through their BIST ports under TAP control
 
-Crossings use only these schemes: two-stage synchronizers for the SPI inputs, ``pps_in`` and every reset release; Gray-coded FIFO pointers with data words qualified by them; the BIST start as a level from ``jtag_tck``, and the BIST status as levels that are stable before they are read. Every crossing and asynchronous port is bounded by ``set_max_delay`` of at most 10 ns.
+The periods of every clock in each speed grade and mode are in section Speed grades.
+
+Crossings use only these schemes: two-stage synchronizers for the SPI inputs, ``pps_in`` and every reset release; Gray-coded FIFO pointers with data words qualified by them; the BIST start as a level from ``jtag_tck``, and the BIST status as levels that are stable before they are read. Every crossing and asynchronous port is bounded by ``set_max_delay`` of one functional period of the speed grade, in every mode.
 
 Clock gating
 ~~~~~~~~~~~~
 
-A register group that loads less often than every cycle sits behind one clock gate at its root, so the tree below the gate stops with it. Every gate is the kit's ``sg13g2_slgcp_1`` behind ``plb_clock_gate``. A gate's enable is the group's load condition, and its test enable (the cell's ``SCE``) is ``scan_en`` for every gate. The RTL has 120 gates from release 1.6 on, where the combiner's ``DAC_SCALE`` register joined them (design review, row K1). Release 1.6's layout has 1.5's 119 and stands two spare gates in for the 120th, one for each spare flop that holds a bit of that register (section Metal-only changes). Every gate is therefore open in shift. In capture ``scan_en`` is low, so each gate follows its own enable and a capture pulse clocks a gated register only where its load condition holds, as in operation. A capture test then sees the enable logic, provided that no enable comes from the TAP (``u_core.u_tap``, which is off the chains and held in reset in scan) or from a port. A trace of every gate's enable fan-in in release 1.4's final netlist found none that does. Where one gate serves several registers of different addresses, each register keeps its own write decode behind the gate. The table gives the gates by group, with the share of clock cycles in which each opens in the workload (``clk`` cycles, and ``rx_clk`` cycles for the receive FIFO), from sign-off's activity of release 1.4's run s16.
+A register group that loads less often than every cycle sits behind one clock gate at its root, so the tree below the gate stops with it. Every gate is the kit's ``sg13g2_slgcp_1`` behind ``plb_clock_gate``. A gate's enable is the group's load condition, and its test enable (the cell's ``SCE``) is ``scan_en`` for every gate. The RTL has 125 gates from release 2.0 on. Release 1.6 added the gate of the combiner's ``DAC_SCALE`` register (design review, row K1), which its layout made from two spare gates (section Metal-only changes). Release 2.0 adds a read gate in each of the four message memories and in the ramp table (section Memories), and its layout is built from the RTL, so each of the 125 is a gate of its own. Every gate is therefore open in shift. In capture ``scan_en`` is low, so each gate follows its own enable and a capture pulse clocks a gated register only where its load condition holds, as in operation. A capture test then sees the enable logic, provided that no enable comes from the TAP (``u_core.u_tap``, which is off the chains and held in reset in scan) or from a port. A trace of every gate's enable fan-in in release 1.4's final netlist found none that does. Where one gate serves several registers of different addresses, each register keeps its own write decode behind the gate. The table gives the gates by group, with the share of clock cycles in which each opens in the workload (``clk`` cycles, and ``rx_clk`` cycles for the receive FIFO), from sign-off's activity of release 1.4's run s16.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +353,12 @@ A register group that loads less often than every cycle sits behind one clock ga
      - a ramp table read for channel k
      - ``scan_en``
      - 2.3% to 2.7%
+   * - ``u_channel_k.u_msg.u_read_gate`` (4), ``u_combiner.u_ramp.u_read_gate``
+     - registered read word and its mute bit, from release 2.0 on
+     - 33, 17
+     - a read in the cycle before
+     - ``scan_en``
+     - not measured
 
 The channels' NCO outputs, chip, pulse, Gold and code fetch registers, the encoder's word and shift registers, the combiner's index, pending and active registers and the canceller's line, receive and tap registers had gates before release 1.4. Registers that step every cycle stay on the tree: the NCO phases, the encoder position, the loop's second, epoch and other counters, the multiplier's slot count, the receive capture registers and every synchronizer. In release 1.4's workload 3,974 of the 5,110 flops sit behind 119 gates.
 
@@ -359,14 +367,16 @@ A memory's functional enable and its write and read enables are high only in a c
 Test
 ----
 
-All core flops outside the TAP are scan flops on eight chains, balanced within one flop and ordered by placement. Chain *i* starts at ``rx_data[i]`` on the west and ends at ``dac_data[i]`` on the south. A lockup latch stands wherever a chain passes from the receive tree to the core tree, or between branches of the core tree where shift hold cannot be closed. No chain ends on the first stage of a synchronizer. Every clock gate is open in shift and follows its own enable in capture (section Clock gating). The spare flops are on the chains as well (section Spare cells).
+All core flops outside the TAP are scan flops on eight chains, balanced within one flop and ordered by placement. Chain *i* starts at ``rx_data[i]`` on the west and ends at ``dac_data[i]`` on the south. Every chain starts on the core clock tree and takes its scan input through a latch (``scan_lockup_in_i``, ``sg13g2_dlhq_1``) that is open while ``clk`` is high and sits on the clock net of the chain's first flop. The tester drives each scan input within the first half of the period after a rising edge, so the bit passes the latch while it is open and is held from the falling edge on. Shift hold at the scan inputs therefore needs no delay cells, and the receive bus keeps its bound of one functional period into the chains. In shift and capture the timing reports show a setup slack of 0 ns into these latches, because a latch passes data while it is open and the path borrows time, while the path from each latch to its first flop keeps about 29 ns of slack. In ``func`` and ``bist`` the paths from the receive bus into the latches carry a crossing entry whose reason is that the latch's output reaches only a scan data input, which ``scan_en`` deselects outside shift.
+
+A lockup latch (``sg13g2_dllrq_1``, open while the launching flop's clock is low) stands wherever a chain passes from one clock tree to another. On release 2.0's layout chain 0 has two. No chain ends on the first stage of a synchronizer. Every clock gate is open in shift and follows its own enable in capture (section Clock gating). The spare flops are on the chains as well (section Spare cells).
 
 The memory test takes 10,240 cycles for the longest memory, plus the TAP traffic to start it and read it back (about 60 TCK cycles, or 600 core cycles), well under the 20,000 cycles allowed.
 
 Floorplan
 ---------
 
-The floorplan scripts and their derivations are in ``flow/``. The first estimate, from the planned cell count, is below. The synthesized cell area replaces it.
+The floorplan scripts and their derivations are in ``flow/``. The first estimate, from the planned cell count, is below. The synthesized cell area replaces it. Release 2.0 is a new implementation from the RTL on release 1.5's die, pad ring, macro placement and power grid, with the spare groups at 1.5's corners (section Spare cells), and it is built at the 125 MHz grade's periods (section Speed grades).
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +405,7 @@ Spare cells
 
 From release 1.5 on, the layout holds groups of spare cells, so that a later functional fix can be made in the metal layers alone (section Metal-only changes). A group holds one or two cells of each common function but the multiplexer, its own tie cells and a clock gate for its flop. Every input is tied inside the group, every output is open, and the flop is on a scan chain.
 
-Release 1.6 took two flops and their groups' gates (groups 13 and 16, beside the combiner). The free flops and gates then lie up to 312 um and 316 um from a logic cell, and about 780 logic cells around the combiner are more than 200 um from a free flop or gate (the floorplan check on release 1.6's layout). Every other function keeps its reach of 179.4 um. A later change near the combiner that needs a register must therefore be made as an ECO with placement, or take a flop from a farther group where its timing allows.
+Release 1.6 took two flops and their groups' gates (groups 13 and 16, beside the combiner). On its layout the free flops and gates then lay up to 312 um and 316 um from a logic cell, and about 780 logic cells around the combiner were more than 200 um from a free flop or gate (the floorplan check on release 1.6's layout). Release 2.0 builds its layout anew from the RTL, in which ``DAC_SCALE`` has a register of its own, so all 67 groups are free again.
 
 Sizing from the review fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,7 +626,7 @@ A group has 14 logic cells and 5 tie cells. The 25 inputs that are tied low take
 Placement
 ~~~~~~~~~
 
-``flow/spares.tcl`` places the groups after global placement and fixes them before detailed placement, which then places the logic around them. Groups stand only on the rows of the L's standard-cell area, and the rows are cut out of every macro's halo, so no group is in a halo, the notch or the pad ring. Every standard cell must lie within 200 um Manhattan distance of a spare of each function.
+``flow/spares.tcl`` places the groups after global placement and fixes them before detailed placement, which then places the logic around them. From release 2.0 on, it places the 67 groups at release 1.5's corners and under 1.5's names, so that each group keeps its place and name. ``scripts/spare_places.py`` writes these corners from 1.5's final layout into ``flow/spares_1.5.txt``, which the flow names in ``SPARE_PLACES``, and the script fails on a corner with no legal place. The lattice below is how 1.5's corners were found, and it is used only where no such file is named. Groups stand only on the rows of the L's standard-cell area, and the rows are cut out of every macro's halo, so no group is in a halo, the notch or the pad ring. Every standard cell must lie within 200 um Manhattan distance of a spare of each function.
 
 A cell within a distance R of a group's center lies within R + e of each of the group's spares, where e is the group's half extent: 10.80 um + 5.67 um = 16.47 um from its center to its farthest corner. Detailed placement then moves the cell by up to d. On a square grid of pitch p, the farthest point lies p/2 + p/2 = p from a grid point, so p + e + d must stay below 200 um. The flow takes R = 178 um (``SPARE_COVER_UM``), which leaves 5.5 um for d. It places the groups on a square grid turned by 45 degrees, with lines of groups 178 um apart, groups 356 um apart along a line and every other line shifted by 178 um. Each group then reaches a square of 2 x 178 x 178 um2 turned by 45 degrees, so the grid needs half as many groups as an upright one of pitch 178 um. The flow tries eight origins of the grid and keeps the one that needs the fewest groups. A first layout with R = 172 um (run f25) gave 78 groups and a largest distance of 170.9 um, so the cells that decide the reach lie near the lattice's own limit and detailed placement's moves did not add to it.
 
@@ -714,6 +724,135 @@ A change that needs more than the groups near its logic hold, a cell with a reac
 Budgets
 -------
 
-The static drop is at most 2% of each rail at 1.25 times the workload's power, so the limit at the workload's own power is 2% / 1.25 = 1.6%. The workload runs all four channels pulsing continuously at full gain while the canceller adapts. Supply enters only at the core pads.
+The static drop is at most 2% of each rail at 1.25 times the workload's power, so the limit at the workload's own power is 2% / 1.25 = 1.6%. The workload runs all four channels pulsing continuously at full gain while the canceller adapts. Supply enters only at the core pads. Sign-off takes the power and the drop at each speed grade's own workload, so the 125 MHz grade's drop is the binding one.
 
-A DAC or cleaned-bus register launches at the edge that also launches the forwarded clock, so both share the clock pad, the tree and an output pad of the same kind. The far device captures on the next edge, which leaves the data about 4.5 ns of setup margin at the slow corner. Hold at the fast corner is about 0.5 ns short, because the pad's fall is faster than its rise, so delay is added on the data side.
+A DAC or cleaned-bus register launches at the edge that also launches the forwarded clock, so both share the clock pad, the tree and an output pad of the same kind. The far device captures on the next edge, which leaves the data about 4.5 ns of setup margin at the slow corner at 100 MHz. Hold at the fast corner is about 0.5 ns short, because the pad's fall is faster than its rise, so delay is added on the data side.
+
+Speed grades
+------------
+
+Release 2.0 is one RTL and one layout signed off in two speed grades. The 100 MHz grade (configuration ``plb``) keeps the specification's limits, and the 125 MHz grade (configuration ``plb125``) has its own. A part of either grade is the same die, so everything that does not depend on the period is the same in both: the uncertainty of 0.3 ns for setup and 0.05 ns for hold, 5% OCV, the corners, the 8 pF loads, the IR limit, one complex sample every two cycles, the memory test's limit of 20,000 cycles, the cell count limit and the die outline.
+
+Clocks by mode
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` at 100 MHz
+     - ``clk`` at 125 MHz
+     - ``rx_clk`` at 100 MHz
+     - ``rx_clk`` at 125 MHz
+   * - ``func``
+     - 10 ns
+     - 8 ns
+     - 10 ns
+     - 8 ns
+   * - ``shift``, ``capture``
+     - 40 ns
+     - 40 ns
+     - on ``clk``
+     - on ``clk``
+   * - ``bist``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - 8 ns
+
+``jtag_tck`` is 100 ns in every mode of both grades, and ``dac_clk`` and ``clean_clk`` are forwarded from ``clk``. ``rx_clk`` is asynchronous wherever it runs, and it follows the transmit rate because the canceller needs the same sample rate on both sides. Scan keeps the tester's 25 MHz in both grades.
+
+The memory test runs at 10 ns in both grades. Each collar compares the 1024x32 macro's read data, which comes 7.25 to 7.55 ns after the clock at the slow corner, and reduces it within one cycle. An 8 ns cycle leaves 7.7 ns after the setup uncertainty, before OCV, the flop's setup and any wire, so at 125 MHz the test would fail good memories or miss faults. The memory test therefore needs ``clk`` at 100 MHz or below, and a board of the 125 MHz grade runs it from a 100 MHz clock.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port budget keeps the specification's share of its clock's period. The outputs follow ``clk`` and the receive input follows ``rx_clk``, so in the memory test of the 125 MHz grade the outputs keep the shares of 10 ns while the receive input has 4.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Share
+     - 100 MHz
+     - 125 MHz
+     - 125 MHz, ``bist``
+   * - DAC bus, output delay
+     - 40% of ``clk``
+     - 4.0 ns
+     - 3.2 ns
+     - 4.0 ns
+   * - Receive input, input delay
+     - 50% of ``rx_clk``
+     - 5.0 ns
+     - 4.0 ns
+     - 4.0 ns
+   * - Cleaned output, output delay
+     - 45% of ``clk``
+     - 4.5 ns
+     - 3.6 ns
+     - 4.5 ns
+   * - ``pps_out``, output delay
+     - 50% of ``clk``
+     - 5.0 ns
+     - 4.0 ns
+     - 5.0 ns
+   * - JTAG, input and output delay
+     - fixed
+     - 40 ns
+     - 40 ns
+     - 40 ns
+   * - Tester in ``shift`` and ``capture``, input and output delay
+     - 25% of ``clk``
+     - 10 ns
+     - 10 ns
+     - not used
+   * - Crossings and asynchronous ports, ``set_max_delay``
+     - one functional period
+     - 10 ns
+     - 8 ns
+     - 8 ns
+
+Every crossing and asynchronous port is bounded by one functional period of the grade in every mode, so that the bits of a Gray pointer reach their synchronizer within one cycle of each other at the rate at which the chip operates.
+
+The constraints take the core clock's period in the mode (``PERIOD``) and the grade's functional period (``FUNC_PERIOD``, the period of ``rx_clk`` and of every crossing bound) from the environment. Each sign-off configuration sets both for every mode in its mode variables, so one set of SDC files serves both grades.
+
+What limits the clock
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's RTL placed at 8 ns (run t03) showed every path that limits the clock. The code macro's read data leaves no room for a single-cycle code read or a collar compare at 125 MHz (section Clocks by mode). The 256-word macros give their data after 5.0 to 5.6 ns, which closes in one cycle only with the data registered before any logic. The other paths missed by 0.035 to 0.310 ns. Each group has its own change in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst setup slack at 8 ns (placed, slow corner)
+     - Change in release 2.0
+   * - Code reads
+     - -0.998 ns
+     - Two-cycle reads with a multicycle path of 2 (section Memories)
+   * - Collar compares
+     - -1.145 ns
+     - False in ``func``, timed in ``bist`` at 10 ns (section Memories)
+   * - Message and ramp reads
+     - -0.310 ns
+     - The word registered straight off ``A_DOUT`` (section Memories)
+   * - Register fan-out (``u_regs.phase_q`` to the NCOs)
+     - -0.151 ns
+     - Each carrier and code NCO has its own copy of the sample phase, and the carrier phase is added as two 16-bit words with the carry a cycle late, giving the same phase values. The discipline loop has its own copy of ``SEC_CYCLES``, and each channel's register word has its own read register.
+   * - Combiner sum
+     - -0.077 ns
+     - The four channel products summed in carry-save form, with the final add split at bit 21
+   * - Canceller tap sum
+     - -0.035 ns
+     - The tap sum carry-saved with its last add in the replica's cycle, and the real error taken a cycle early
+   * - Scan inputs
+     - no setup miss, but shift hold missed by up to 1.060 ns once routed (design review, row S1)
+     - Input latches in place of delay cells (section Test)
+
+``CODE_LEN`` to ``A_ADDR`` kept +0.461 ns and needed no change. Every change keeps the cycle counts of release 1.6: every count visible at the pins, every register landing edge in the interface, the canceller's six-cycle loop and its latency, the workload's cycle count and the memory test's 10,630 cycles.
+
+Timing of the layout
+~~~~~~~~~~~~~~~~~~~~
+
+The layout is built at the 125 MHz grade's periods, since each of its setup requirements is the tighter of the two, and sign-off then judges the one layout in both configurations. After the clock tree, the layout's repair times the memory test mode at 10 ns beside shift and capture, so the collars' compares are repaired at the period at which they run. Timing with the fill is checked once for each grade. An own check holds the ``spi_sclk`` synchronizer's window on the layout to the interface's (Pseudolite beacon generator: interface, section SPI frame). The window comes from delays alone, so it is the same in both grades.
