@@ -170,7 +170,7 @@ sync-window:
 	   END { if (NR != 1) { print "FAIL sync-window: no window measured"; exit 1 } }' $(WINDOW_DIR)/window.txt
 
 # Power of each unit from a sign-off run's power of every instance
-POWER_RUN ?= $(SIGNOFF_OUT)/plb
+POWER_RUN ?= $(SIGNOFF_OUT)/$(GRADE)
 
 .PHONY: power-units
 

@@ -5,7 +5,8 @@
 # timing views and delays of each corner come from the corner SPEF of the final
 # timing, which is extracted and scaled as sign-off's, with the nets between
 # bond pads and I/O cells left unannotated.
-VIEW_DIR = $(PROJECT_DIR)/build/views
+# Each speed grade has views of its own, from its configuration's periods.
+VIEW_DIR = $(PROJECT_DIR)/build/views/$(GRADE)
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_IO_slow_1p08V_125C = sg13g2_io_slow_1p08V_3p0V_125C
 VIEW_IO_typ_1p20V_25C = sg13g2_io_typ_1p2V_3p3V_25C
@@ -40,7 +41,12 @@ views-layout: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_chip.gds
 	mkdir -p $(VIEW_DIR)/sdc
 	rm -f $(VIEW_DIR)/plb_chip* $(VIEW_DIR)/sdc/*
 	cp $(FLOW_RESULTS)/7_chip.gds $(VIEW_DIR)/plb_chip.gds
-	cp $(foreach mode,$(VIEW_MODES),constraints/plb_$(mode).sdc) constraints/*.tcl $(VIEW_DIR)/sdc/
+	cp constraints/*.tcl $(VIEW_DIR)/sdc/
+	# Set the grade's periods at the head of each mode's constraints, so that
+	# the hand-off files read alone
+	$(foreach mode,$(VIEW_MODES),{ echo "# Speed grade $(GRADE), mode $(mode)"; \
+	  for setting in $(call mode_vars,$(GRADE_CONFIG),$(mode)); do echo "set ::env($${setting%%=*}) $${setting#*=}"; done; \
+	  cat constraints/plb_$(mode).sdc; } > $(VIEW_DIR)/sdc/plb_$(mode).sdc;)
 	ODB_FILE=$< VIEW_DIR=$(VIEW_DIR) $(PNR_CMD) $(FLOW_DIR)/views_layout.tcl
 
 # Parasitics and timing view of one corner, with only its own libraries loaded
@@ -59,7 +65,7 @@ views-sdf: $(FLOW_RESULTS)/6_final.odb
 	  $(call write_sdf,$(corner),$(mode),$(VIEW_DIR)/sdf/plb_chip_$(mode)_$(corner).sdf)))
 
 # Every view read back in a fresh session, the GDS in KLayout, and the port timing
-VIEW_CHECK_LOG = $(PROJECT_DIR)/build/handoff/views_check.log
+VIEW_CHECK_LOG = $(PROJECT_DIR)/build/handoff/views_check_$(GRADE).log
 
 views-check:
 	mkdir -p $(dir $(VIEW_CHECK_LOG))
@@ -81,8 +87,8 @@ views-check:
 # session gives the credit for the clock trunk that a bus shares with its
 # forwarded clock inside the chip, which sign-off takes off the output paths
 # and which no Liberty arc can hold.
-VIEW_SIGNOFF_DIR ?= $(PROJECT_DIR)/$(SIGNOFF_OUT)/plb
-VIEW_PORTS_DIR = $(dir $(VIEW_CHECK_LOG))views_ports
+VIEW_SIGNOFF_DIR ?= $(PROJECT_DIR)/$(SIGNOFF_OUT)/$(GRADE)
+VIEW_PORTS_DIR = $(dir $(VIEW_CHECK_LOG))views_ports_$(GRADE)
 VIEW_PORTS_CORNERS = $(VIEW_CORNERS)
 
 views-ports: $(FLOW_RESULTS)/6_final.odb $(foreach corner,$(VIEW_PORTS_CORNERS),$(VIEW_SPEF_$(corner)))
