@@ -70,3 +70,5 @@ f33,2026-12-24,855ff7e,signoff-partial,,,,,,,,layout of f31: signoff of plb_meta
 s21,2026-12-24,2f93e77,signoff,0.647,,0.093,0,0,2960288,44101,make signoff on a clean checkout of release 1.6: releases 1.0 and 1.5 rebuilt identical to their builds; change in metal alone identical to f31 (0 cells added/removed/resized/moved, 13 pins, 13 nets); own checks all pass; SIGNOFF PASS in all four modes with the kit's extra DRC rules; core 22.374 mW; flow's final timing within 0.002 ns of sign-off
 s22,2026-12-24,2f93e77,release,0.647,,0.093,0,0,2960288,44101,signoff run --release on the build of s21: SIGNOFF PASS (record 22/22; main bench alone 28/30 and 17/20 mutants); K1's test, capture test, memory test and scan shift with slow and fast SDF, views and views-check pass in the same clone
 t03,2026-12-24,8f85d6e,cts,-1.005,,,,,2960288,,trial of release 1.6's RTL at 8 ns (125 MHz grade): placed (ideal clocks) 371 ends below +0.3 ns: code reads -0.998 (256); collar compares -1.145; message/ramp reads -0.310; phase_q fan-out -0.151; combiner sum -0.077; canceller -0.035; output ports -1.383 ideal only; after the tree 276 fail (code reads; collars; phase_q -0.161); CODE_LEN to A_ADDR +0.461
+f34,2026-12-25,d448ce2,route,-0.833,,-1.060,0,,2960288,,release 1.6's RTL routed at 8 ns with the flow changed during the run (informational): func -0.833 at code reads; shift hold -1.060 at the scan inputs (rx_data into chain heads) which the 8 ns func bound kept the hold repair from mending (review row S1); ports dac +0.432 clean +0.272 pps +0.417
+f35,2026-12-25,924d86a,route,0.391,,0.090,0,,2960288,,release 2.0's RTL (two-cycle code reads; registered message/ramp reads; carry-save sums; scan input latches) at 8 ns: func slow +0.391 (the DAC port) and bist +0.824 at 10 ns; 100 MHz grade func +1.556; hold +0.090; shift/capture setup 0.000 by time borrowing at the input latches; signoff plb125 --only 10 layout/timing checks PASS: power 143.75 mW (core 29.56), IR 0.2285%
