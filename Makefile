@@ -308,23 +308,32 @@ own-checks:
 # the new layout's ports, pins and outline to it. The layout is built once from
 # the RTL (variant base), and the own checks run on it first, so that their
 # rows stand in signoff/pending when sign-off reads it. Sign-off then judges
-# the one layout in each speed grade, and the flow's final timing is set
-# against sign-off's in each.
+# the one layout in both speed grades side by side, each run with a log of its
+# own, and the flow's final timing is set against sign-off's in each.
 RELEASE = FLOW_VARIANT=base
 GRADES = plb plb125
+SIGNOFF_JOBS = 6
+
+.PHONY: signoff-grades $(addprefix signoff-grade-,$(GRADES))
+
+$(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	status=$$?; tail -n 3 $(SIGNOFF_OUT)/$*.log; \
+	$(MAKE) --no-print-directory $(RELEASE) final-timing GRADE_CONFIG=signoff/$*.toml \
+	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/$*/report.json > $(SIGNOFF_OUT)/$*_final_timing.log 2>&1 || status=1; \
+	tail -n 12 $(SIGNOFF_OUT)/$*_final_timing.log; \
+	exit $$status
+
+signoff-grades:
+	$(MAKE) --no-print-directory -j $(words $(GRADES)) $(addprefix signoff-grade-,$(GRADES))
 
 signoff: model-check
 	$(MAKE) $(RELEASE) finish
 	$(MAKE) base-layout
 	$(MAKE) $(RELEASE) chip-gds
 	$(MAKE) $(RELEASE) own-checks
-	status=0; \
-	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
-	  $(MAKE) $(RELEASE) final-timing GRADE_CONFIG=signoff/$$grade.toml \
-	    SIGNOFF_REPORT=$(SIGNOFF_OUT)/$$grade/report.json || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) signoff-grades
 
 clean:
 	rm -rf build/flow build/signoff
