@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
 # Gate-level simulation with SDF delays, summed up
-# Usage: sim_timed.py DELAYS:SCOPE=SDF FILE_LIST TOP [PLUSARGS...]
+# Usage: sim_timed.py [--stop-ns NS] DELAYS:SCOPE=SDF FILE_LIST TOP [PLUSARGS...]
 # Runs sim_gate_sdf.sh with every timing check violation written to a
 # report, and ends the log with lines that start with "timed:": the cells
-# that the SDF reached, each violation with its time, and their count. The
-# exit status is the simulator's.
+# that the SDF reached, the design's instances that it annotated, how the
+# run ended, each violation with its time, and their count. The exit status
+# is the simulator's.
+#
+# Poppy exits 1 when --stop-ns (its -timeout) ends a run before $finish,
+# even with no error, so the "timed: stopped" line gives the status that the
+# run had at that time.
 
 import os
 import re
@@ -16,13 +21,20 @@ TOOLS = os.path.dirname(os.path.abspath(__file__))
 
 
 def main():
-    if len(sys.argv) < 4:
-        print("usage: sim_timed.py DELAYS:SCOPE=SDF FILE_LIST TOP [PLUSARGS...]", file=sys.stderr)
+    arguments = sys.argv[1:]
+    stop = []
+    if arguments[:1] == ["--stop-ns"] and len(arguments) > 1:
+        stop = ["-timeout", str(round(float(arguments[1]) * 1000))]
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        print("usage: sim_timed.py [--stop-ns NS] DELAYS:SCOPE=SDF FILE_LIST TOP [PLUSARGS...]", file=sys.stderr)
         return 2
-    sdf, files, top = sys.argv[1:4]
+    sdf, files, top = arguments[:3]
     with tempfile.TemporaryDirectory() as scratch:
         report = os.path.join(scratch, "violations.tsv")
-        command = [os.path.join(TOOLS, "sim_gate_sdf.sh"), sdf, files, top, "-tchk_report", report] + sys.argv[4:]
+        status = os.path.join(scratch, "status.txt")
+        command = [os.path.join(TOOLS, "sim_gate_sdf.sh"), sdf, files, top, "-tchk_report", report,
+                   "--status", status, "--status-ended"] + stop + arguments[3:]
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         sys.stdout.write(result.stdout)
 
@@ -33,6 +45,27 @@ def main():
                   f"{annotated.group(3)} parse errors")
         else:
             print("timed: delays on 0 of 0 cells, no annotation reported")
+
+        # Instances of the design that the SDF reached, fully or in part
+        # A cell left out of the SDF still matches every cell that the file
+        # names, so only Poppy's coverage count shows it.
+        coverage = re.search(r"coverage: (\d+) of (\d+) annotatable instances fully annotated "
+                             r"\((\d+) partial, (\d+) not", result.stdout)
+        if coverage:
+            print(f"timed: {coverage.group(1)} of {coverage.group(2)} instances fully annotated, "
+                  f"{coverage.group(3)} in part, {coverage.group(4)} not at all")
+        else:
+            print("timed: no instance coverage reported")
+
+        # How the run ended: "ran" or "stopped" with the run's own status, then
+        # "finish" or "timeout" with the time in ticks of 1 ps
+        ended = open(status).read().split() if os.path.isfile(status) else []
+        if len(ended) == 4 and ended[2] == "finish":
+            print(f"timed: finished at {int(ended[3]) / 1000:.3f} ns, status {ended[1]}")
+        elif len(ended) == 4 and ended[2] == "timeout":
+            print(f"timed: stopped at the time limit, {int(ended[3]) / 1000:.3f} ns, status {ended[1]}")
+        else:
+            print(f"timed: end of run not reported ({' '.join(ended) or 'no status'})")
 
         # Violations in time order, the report's first line being its header
         rows = []
