@@ -113,6 +113,23 @@ scale-sim:
 	$(PYTHON) scripts/scale_sim.py --netlist $(SCALE_NETLIST) --period-ns $(SCALE_PERIOD_NS) --out $(SCALE_SIM_DIR) \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(call scale_sdf,$(corner)))
 
+# The main bench's workload on the routed netlist, with no delay and with the
+# delays of the slow and fast corners
+# clk runs at the functional period of the grade in GRADE_CONFIG, and each
+# grade keeps its own folder. The SDF is written for functional mode.
+.PHONY: workload-sim
+
+WORKLOAD_SIM_DIR ?= $(PROJECT_DIR)/build/handoff/workload_sim/$(GRADE)
+WORKLOAD_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+WORKLOAD_PERIOD_NS ?= $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(GRADE_CONFIG),func)))
+
+workload-sim:
+	mkdir -p $(WORKLOAD_SIM_DIR)
+	$(foreach corner,$(SCAN_SDF_CORNERS),$(call write_sdf,$(corner),func,$(WORKLOAD_SIM_DIR)/$(corner).sdf))
+	$(PYTHON) scripts/workload_sim.py --netlist $(WORKLOAD_NETLIST) --period-ns $(WORKLOAD_PERIOD_NS) \
+	  --out $(WORKLOAD_SIM_DIR) \
+	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(WORKLOAD_SIM_DIR)/$(corner).sdf)
+
 # Clock gates of the final netlist
 # Every gate's test enable must be the core side of the scan_en pad, through
 # buffers and inverter pairs alone, and its clock must reach flops. A spare
