@@ -117,7 +117,7 @@ scale-sim:
 # delays of the slow and fast corners
 # clk runs at the functional period of the grade in GRADE_CONFIG, and each
 # grade keeps its own folder. The SDF is written for functional mode.
-.PHONY: workload-sim
+.PHONY: workload-sim bist-sim
 
 WORKLOAD_SIM_DIR ?= $(PROJECT_DIR)/build/handoff/workload_sim/$(GRADE)
 WORKLOAD_NETLIST ?= $(FLOW_RESULTS)/6_final.v
@@ -129,6 +129,23 @@ workload-sim:
 	$(PYTHON) scripts/workload_sim.py --netlist $(WORKLOAD_NETLIST) --period-ns $(WORKLOAD_PERIOD_NS) \
 	  --out $(WORKLOAD_SIM_DIR) \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(WORKLOAD_SIM_DIR)/$(corner).sdf)
+
+# The memory test on the routed netlist, with no delay and with the delays of
+# the slow and fast corners up to the end of its first test
+# clk runs at the period of bist mode in GRADE_CONFIG (10 ns in both grades),
+# and the SDF is written for bist mode. BIST_GATESIM can name the gatesim
+# folder of a sign-off output, whose logs then stand for the zero-delay run.
+BIST_SIM_DIR ?= $(PROJECT_DIR)/build/handoff/bist_sim/$(GRADE)
+BIST_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+BIST_PERIOD_NS ?= $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(GRADE_CONFIG),bist)))
+BIST_GATESIM ?=
+
+bist-sim:
+	mkdir -p $(BIST_SIM_DIR)
+	$(foreach corner,$(SCAN_SDF_CORNERS),$(call write_sdf,$(corner),bist,$(BIST_SIM_DIR)/$(corner).sdf))
+	$(PYTHON) scripts/bist_record.py --netlist $(BIST_NETLIST) --period-ns $(BIST_PERIOD_NS) --out $(BIST_SIM_DIR) \
+	  $(if $(BIST_GATESIM),--gatesim $(BIST_GATESIM)) \
+	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(BIST_SIM_DIR)/$(corner).sdf)
 
 # Clock gates of the final netlist
 # Every gate's test enable must be the core side of the scan_en pad, through

@@ -5,27 +5,31 @@ import argparse
 import glob
 import os
 import re
-import subprocess
 import sys
-import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scale_sim  # noqa: E402
+import workload_sim  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-PDK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+TOP = "plb_tb"
 LIMIT = 20000
 MEMORIES = ["code 0", "code 1", "code 2", "code 3", "message 0", "message 1", "message 2", "message 3",
             "ramp", "delay"]
-MACROS = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
-          "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
 
-def judge(label, text, complete=True):
+def judge(label, text, period_ns, complete=True):
     """Take the cycle count and status of the first memory test from a log of the bench's bist run."""
     lines, failures = [], []
+    started = re.search(r"^\[\s*([\d.]+) ns\] bist: start, clock period ([\d.]+) ns$", text, re.M)
+    lines.append(started.group(0) if started else f"{label}: no start line")
+    if not started or abs(float(started.group(2)) - period_ns) > 1e-6:
+        failures.append(f"{label}: the bench did not start at {period_ns:g} ns")
     figure = re.search(r"^FIGURE bist_cycles (\d+)$", text, re.M)
     done = re.search(r"^.*bist: memory test done after (\d+) cycles with TAP traffic, status ([0-9a-fA-FxXzZ]+)$",
                      text, re.M)
     if not figure or not done:
-        return [f"{label}: no memory test result in the log"], [f"{label}: no result"]
+        return lines + [f"{label}: no memory test result in the log"], failures + [f"{label}: no result"]
     lines += [figure.group(0).strip(), done.group(0).strip()]
     cycles = int(done.group(1))
     if cycles >= LIMIT:
@@ -61,107 +65,134 @@ def signoff_logs(gatesim):
     return [path for path in paths if not path.endswith(".cmd")]
 
 
-def delay_run(label, netlist, delays, sdf, args):
-    """Run the bench's bist run on the netlist with SDF delays, up to the end of its first memory test."""
-    files = [os.path.join(ROOT, "rtl/plb_pkg.sv")]
-    files += [os.path.join(ROOT, "tb", name) for name in ("plb_spi_host.sv", "plb_jtag_host.sv", "plb_tb.sv")]
-    files += [netlist,
-              os.path.join(PDK, "sg13g2_stdcell/verilog/sg13g2_udp.v"),
-              os.path.join(PDK, "sg13g2_stdcell/verilog/sg13g2_stdcell.v"),
-              os.path.join(PDK, "sg13g2_io/verilog/sg13g2_io.v"),
-              os.path.join(PDK, "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
-              os.path.join(PDK, "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
-    files += [os.path.join(PDK, f"sg13g2_sram/verilog/{macro}.v") for macro in MACROS]
-    for path in files + [sdf]:
-        if not os.path.isfile(path):
-            return [f"{label}: {path} not found"], [f"{label}: missing input"]
-    file_list = os.path.join(args.out, f"{label}.f")
-    with open(file_list, "w") as stream:
-        stream.write("\n".join(files) + "\n")
+def zero_delay_run(file_list, args):
+    """Run the whole bist run on the netlist without delays."""
+    label = "bist"
+    command = args.simulator.split() + [file_list, TOP, "+test=bist", f"+period_ns={args.period_ns:g}"]
+    text, summary = scale_sim.simulate(label, command, args.out, args.timeout)
+    if text is None:
+        return [summary], [summary]
+    lines, failures = judge(f"final netlist, zero delay, {label}", text, args.period_ns)
+    if not re.search(r"simulator exit 0,", summary):
+        failures.append(f"{label}: the simulator did not end with status 0")
+    return [f"{label}: zero delay"] + lines + [summary], failures
 
-    # The run stops after the first memory test; its later parts sweep resets across status reads.
-    command = args.sdf_simulator.split() + [f"{delays}:plb_tb.dut={sdf}", file_list, "plb_tb",
-                                            "-timeout", str(int(args.stop_ns * 1000)),
-                                            "-tchk_report", os.path.join(args.out, f"{label}.tchk"),
-                                            "+test=bist", "+period_ns=10"]
-    log = os.path.join(args.out, f"{label}.log")
-    print(f"Simulating {label}: {netlist}, {delays} delays of {sdf}, to {args.stop_ns:.0f} ns")
-    start = time.time()
-    try:
-        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=args.timeout)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        return [f"{label}: simulator did not run: {error}"], [f"{label}: did not run"]
-    with open(log, "w") as stream:
-        stream.write(" ".join(command) + "\n" + result.stdout)
-    lines, failures = judge(label, result.stdout, complete=False)
-    annotated = re.search(r"^\[sdf\].*$", result.stdout, re.M)
-    lines = [annotated.group(0) if annotated else f"{label}: no SDF annotation reported"] + lines
-    if not annotated or not re.search(r"cells (\d+)/\1 matched .*parse errors 0", annotated.group(0)):
-        failures.append(f"{label}: SDF not annotated on every cell")
+
+def delay_run(label, file_list, delays, sdf, args):
+    """Run the bench's bist run on the netlist with SDF delays, up to the end of its first memory test."""
+    if not os.path.isfile(sdf):
+        return [f"{label}: {sdf} not found"], [f"{label}: missing input"]
+
+    # Stop after the first memory test, because the later parts sweep resets across status reads
+    # The time limit ends the run before the bench's $finish, so the simulator
+    # exits 1, and the status that the run had at the limit is judged instead.
+    command = args.timed_simulator.split() + ["--stop-ns", f"{args.stop_ns:g}", f"{delays}:{TOP}.dut={sdf}",
+                                              file_list, TOP, "+test=bist", f"+period_ns={args.period_ns:g}"]
+    text, summary = scale_sim.simulate(label, command, args.out, args.timeout)
+    if text is None:
+        return [summary], [summary]
+    lines, failures = judge(label, text, args.period_ns, complete=False)
+
+    # Check that the SDF reached every cell and every instance
+    annotated = re.search(r"^timed: delays on (\d+) of (\d+) cells, (\d+) parse errors$", text, re.M)
+    covered = re.search(r"^timed: (\d+) of (\d+) instances fully annotated, (\d+) in part, (\d+) not at all$",
+                        text, re.M)
+    lines = [f"{label}: {delays} delays of {sdf}",
+             annotated.group(0) if annotated else f"{label}: no annotation summary",
+             covered.group(0) if covered else f"{label}: no instance coverage"] + lines
+    if not annotated or annotated.group(1) != annotated.group(2) or annotated.group(3) != "0":
+        failures.append(f"{label}: SDF not matched on every cell it names")
+    if not covered or covered.group(4) != "0":
+        failures.append(f"{label}: SDF missing on {covered.group(4) if covered else 'unknown'} instances")
+
+    # Check how the run ended
+    stopped = re.search(r"^timed: stopped at the time limit, ([\d.]+) ns, status (\d+)$", text, re.M)
+    finished = re.search(r"^timed: finished at ([\d.]+) ns, status (\d+)$", text, re.M)
+    ended = stopped or finished
+    lines.append(ended.group(0) if ended else f"{label}: end of the run not reported")
+    exit_code = re.search(r"simulator exit (-?\d+),", summary)
+    expected = "1" if stopped else "0"
+    if not ended or ended.group(2) != "0" or not exit_code or exit_code.group(1) != expected:
+        failures.append(f"{label}: the run ended with an error")
 
     # Judge timing checks from the bench's start line on
-    # Before it the bench applies both resets twice while every input settles
-    # from the simulator's start, so violations there are counted apart.
-    started = re.search(r"^\[\s*([\d.]+) ns\] bist: start", result.stdout, re.M)
-    report = os.path.join(args.out, f"{label}.tchk")
-    if not started or not os.path.isfile(report):
-        failures.append(f"{label}: no start line or no timing check report")
+    # Before it the bench pulses both resets twice while every input settles
+    # from the start of the simulation, so violations there are counted apart.
+    started = re.search(r"^\[\s*([\d.]+) ns\] bist: start", text, re.M)
+    if not started or not re.search(r"^timed: \d+ violations$", text, re.M):
+        failures.append(f"{label}: no start line or no violation count")
     else:
-        start_ps = float(started.group(1)) * 1000
-        rows = [line.split("\t") for line in open(report).read().splitlines()[1:] if line.strip()]
-        early = [row for row in rows if float(row[0]) < start_ps]
-        late = [row for row in rows if float(row[0]) >= start_ps]
-        lines.append(f"{label}: {len(late)} timing check violations from the start line at {started.group(1)} ns on, "
-                     f"{len(early)} before it, in the first {max([float(row[0]) for row in early] or [0]) / 1000:.1f} ns")
-        lines += [f"  {row[3]} {row[1].removeprefix('plb_tb.dut.')} at {float(row[0]) / 1000:.3f} ns, short by "
-                  f"{row[7]} ps" for row in (late or early)[:3]]
+        late, found = workload_sim.violations(label, text, float(started.group(1)))
+        lines += found
         if late:
             failures.append(f"{label}: {len(late)} timing check violations after the start")
-    lines.append(f"{label}: simulator exit {result.returncode}, {time.time() - start:.0f} s, log {log}")
+    lines.append(summary)
     return lines, failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Take the memory test's cycles and status from the gate-level "
-                                                 "logs of the bench's bist run, and optionally run it with delays.")
-    parser.add_argument("--gatesim", default=os.path.join(ROOT, "build/signoff/plb/gatesim"),
-                        help="the gatesim folder of a sign-off output")
+    parser = argparse.ArgumentParser(description="Run the bench's bist run on a routed netlist with no delay and "
+                                                 "with SDF delays, or take its figures from sign-off's logs.")
+    parser.add_argument("--gatesim", help="the gatesim folder of a sign-off output, whose zero-delay logs of the "
+                                          "bist run are read in place of a zero-delay run of --netlist")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/handoff/bist_sim"))
-    parser.add_argument("--netlist", help="routed netlist for the runs with delays")
+    parser.add_argument("--netlist", help="routed netlist for the runs")
+    parser.add_argument("--period-ns", type=float, default=10.0, help="clk period of bist mode")
     parser.add_argument("--sdf", action="append", default=[], metavar="CORNER=DELAYS:FILE",
                         help="run with delays from an SDF file, e.g. slow=max:slow.sdf")
-    parser.add_argument("--sdf-simulator", default=os.path.join(ROOT, "tools/sim_gate_sdf.sh"))
+    parser.add_argument("--simulator", default=os.path.join(ROOT, "tools/sim_gate.sh"),
+                        help="command that takes a file list, a top and plusargs")
+    parser.add_argument("--timed-simulator", default=os.path.join(ROOT, "tools/sim_timed.py"),
+                        help="command that takes --stop-ns NS and DELAYS:SCOPE=SDF, then what --simulator takes")
     parser.add_argument("--stop-ns", type=float, default=180000.0, help="end of the runs with delays")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each run with delays")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each run")
     args = parser.parse_args()
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
-    record, failures = [], []
-
-    # Logs of sign-off's runs on the final netlist, which have no delays
-    logs = signoff_logs(args.gatesim)
-    if not logs:
-        print(f"FAIL: no log of the bist run under {args.gatesim}/final")
+    record, failures = [f"clk period {args.period_ns:g} ns"], []
+    if not args.gatesim and not args.netlist:
+        print("FAIL: memory test record: give --gatesim, --netlist or both")
         return 1
-    for path in logs:
-        label = "final netlist, zero delay, " + re.search(r"run\.test=bist\.(\w+)\.log$", path).group(1)
-        record.append(f"log {os.path.relpath(path, ROOT)}")
-        lines, missed = judge(label, open(path, errors="replace").read())
+
+    # Write the file list
+    file_list = None
+    if args.netlist:
+        record.insert(0, f"netlist {args.netlist}")
+        try:
+            file_list = workload_sim.write_file_list(args.netlist, os.path.join(args.out, "bist.f"))
+        except (OSError, UnicodeDecodeError) as error:
+            print(f"FAIL: memory test record: {error}")
+            return 1
+
+    # Take the zero-delay figures from sign-off's logs, or else run the netlist
+    if args.gatesim:
+        logs = signoff_logs(args.gatesim)
+        if not logs:
+            failures.append(f"no log of the bist run under {args.gatesim}/final")
+        for path in logs:
+            label = "final netlist, zero delay, " + re.search(r"run\.test=bist\.(\w+)\.log$", path).group(1)
+            record.append(f"log {os.path.relpath(path, ROOT)}")
+            lines, missed = judge(label, open(path, errors="replace").read(), args.period_ns)
+            record += lines
+            failures += missed
+    else:
+        lines, missed = zero_delay_run(file_list, args)
         record += lines
         failures += missed
 
-    # Runs with the delays of each corner
+    # Run with the delays of each corner
     for item in args.sdf:
-        if not args.netlist:
+        if not file_list:
             print("FAIL: --sdf needs --netlist")
             return 1
         corner, _, rest = item.partition("=")
         delays, _, path = rest.partition(":")
-        lines, missed = delay_run(f"bist_{corner}", args.netlist, delays, path, args)
+        lines, missed = delay_run(f"bist_{corner}", file_list, delays, os.path.abspath(path), args)
         record += lines
         failures += missed
 
-    verdict = "FAIL: " + "; ".join(failures) if failures else "PASS: memory test on the final netlist"
+    verdict = ("FAIL: " + "; ".join(failures) if failures
+               else f"PASS: memory test on the final netlist at {args.period_ns:g} ns")
     record.append(verdict)
     for line in record:
         print(line)
