@@ -46,6 +46,10 @@ def judge(label, text, timed, period_ns):
         lines.append(annotated.group(0) if annotated else f"{label}: no annotation summary")
         if not annotated or annotated.group(1) != annotated.group(2) or annotated.group(3) != "0":
             failures.append(f"{label}: SDF not annotated on every cell")
+        covered = re.search(r"^timed: \d+ of \d+ instances fully annotated, \d+ in part, (\d+) not at all$", text, re.M)
+        lines.append(covered.group(0) if covered else f"{label}: no instance coverage")
+        if not covered or covered.group(1) != "0":
+            failures.append(f"{label}: SDF missing on {covered.group(1) if covered else 'unknown'} instances")
         started = re.search(r"^\[\s*([\d.]+) ns\] dac_scale: start", text, re.M)
         count = re.search(r"^timed: (\d+) violations$", text, re.M)
         if not started or not count:
