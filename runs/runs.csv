@@ -72,3 +72,6 @@ s22,2026-12-24,2f93e77,release,0.647,,0.093,0,0,2960288,44101,signoff run --rele
 t03,2026-12-24,8f85d6e,cts,-1.005,,,,,2960288,,trial of release 1.6's RTL at 8 ns (125 MHz grade): placed (ideal clocks) 371 ends below +0.3 ns: code reads -0.998 (256); collar compares -1.145; message/ramp reads -0.310; phase_q fan-out -0.151; combiner sum -0.077; canceller -0.035; output ports -1.383 ideal only; after the tree 276 fail (code reads; collars; phase_q -0.161); CODE_LEN to A_ADDR +0.461
 f34,2026-12-25,d448ce2,route,-0.833,,-1.060,0,,2960288,,release 1.6's RTL routed at 8 ns with the flow changed during the run (informational): func -0.833 at code reads; shift hold -1.060 at the scan inputs (rx_data into chain heads) which the 8 ns func bound kept the hold repair from mending (review row S1); ports dac +0.432 clean +0.272 pps +0.417
 f35,2026-12-25,924d86a,route,0.391,,0.090,0,,2960288,,release 2.0's RTL (two-cycle code reads; registered message/ramp reads; carry-save sums; scan input latches) at 8 ns: func slow +0.391 (the DAC port) and bist +0.824 at 10 ns; 100 MHz grade func +1.556; hold +0.090; shift/capture setup 0.000 by time borrowing at the input latches; signoff plb125 --only 10 layout/timing checks PASS: power 143.75 mW (core 29.56), IR 0.2285%
+f36,2026-12-25,cb4b757,signoff-partial,0.000,,0.089,0,,2960288,,layout of f35: signoff plb125 --only structure crossings electrical slack power constrained clocks exceptions sdc ir: 10 PASS; power 143.75 mW (core 29.56) with the workload at 8 ns; IR 0.2285%; func slow +0.391; shift/capture setup 0.000 by time borrowing at the scan input latches
+f37,2026-12-25,9255f77,signoff-partial,0.000,,0.089,0,,2960288,,layout of f35: signoff plb --only lock design bench size placement routing power slack constrained exceptions goals --record: 11 PASS; core 23.66 mW; synth 39090 cells; rows of plb renewed in runs/signoff.csv
+f38,2026-12-25,9255f77,signoff-partial,0.000,,0.089,0,,2960288,,layout of f35: the same with plb125 --record: 11 PASS; core 29.56 mW at the 8 ns workload; rows of plb125 added to runs/signoff.csv

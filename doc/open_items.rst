@@ -1,0 +1,29 @@
+Pseudolite beacon generator: open items
+=======================================
+
+This list gives what release 2.0 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
+
+Speed grades
+------------
+
+- Sign-off's bench check runs the main testbench at the first clock of the design description, 10 ns, in both configurations, and the second and timing benches run only in its coverage and mutant checks, also at 10 ns. The 125 MHz grade's configuration runs its power workload at 8 ns by giving ``+period_ns=8.0`` ahead of the bench's own argument. The main testbench at 8 ns was run outside sign-off: ``workload``, ``spi``, ``slips``, ``delays``, ``cancel_step``, ``channels``, ``lengths``, ``resets`` and ``field_timing`` pass, and ``bist``, ``pps`` and ``scaling`` fail identically on release 1.6's RTL. Their causes are times and counts fixed for 10 ns inside the locked testbench (``bist`` writes a register 600 cycles into a memory test that ends before the write at 8 ns, and runs the memory test at 8 ns, which the interface does not allow; ``pps`` lets its host traffic run past the free-running second; ``scaling`` spaces its writes 1,840 cycles apart, shorter than a write, a wait and a read at 8 ns). No change outside the locked files can make them pass, so they stay listed misses of the 125 MHz grade. ``resets`` and ``field_timing`` passed at 8 ns once the project's own vectors kept every write at least 455 samples from the last and the first at sample 470 or later (testbench guide, section Runs at 8 ns).
+- The forwarded clocks lose duty cycle in the ``clk`` input pad (0.171 ns rise against 0.834 ns fall at the slow corner), so at 125 MHz ``dac_clk`` and ``clean_clk`` are low for 3.64 ns of 8 ns at the pin at the slow corner (45%), with 3 ns edges into 8 pF. The pad's Liberty gives no minimum pulse width, and the DAC's minimum low time is not in the documents. The simulator rejects a pulse shorter than a cell's delay, so the simulations of the routed netlist give the two forwarded clock pads a zero pulse limit in their SDF copies. A fix that delays only the rising edge at ``plb_clock_out`` (an AND of the clock with itself through one delay cell) would give about 4.05 ns low at the pin at the slow corner and take DAC hold at the fast corner from +0.318 ns to about +0.13 ns. It was not made, since no report of the trial or review row asks for it.
+- A second round of RTL changes for paths that missed the 0.3 ns repair margin at placement with ideal clocks (the code NCOs' phase add, the discipline loop's window compares and ``pps_out``) was written but not taken into release 2.0. After the clock tree and its repair, the release RTL had no register path below the margin, while that round added 80 registers, moved the effect of ``SEC_CYCLES`` and ``PPS_WINDOW`` writes on the window edges one edge later, and took the floorplan check's projected utilization over its limit.
+- In shift and capture, timing into the scan input latches reads 0 ns of setup slack at every corner, because each latch passes the tester's bit while open and the timer reports the borrowed time. The path from each latch to its chain's first flop has about 29 ns.
+- The locked scan testbench drives the scan inputs 30 ns after the rising edge, while the input latches are shut, so ``make scan-sim`` and ``make capture-sim`` shift each chain for one cycle more than it has flops. A tester that drives within the interface's 10 ns shifts exactly as many cycles as flops.
+- With the 100 MHz values of ``SEC_CYCLES`` and ``EPOCH_CYCLES``, a 125 MHz part never locks to the 1PPS in the second testbench's run ``host_125``: every pulse is taken as a new candidate, ``LOCKED`` stays 0 and ``pps_out`` stays low. It does not drive ``pps_out`` every 0.8 s, as a first reading of the hazard had it.
+- The DAC bus ports are the worst ``func`` path of the 125 MHz grade (+0.391 ns, +0.192 ns with the fill), with hold delay cells on the data that the fast corner needs.
+
+Carried over from earlier releases
+----------------------------------
+
+- Mutant 25 (``bus_addr[15]`` stuck at 1 in the delta multiplier's channel decode) is caught by the second testbench's run ``increments`` but not by the locked main testbench, and ``u_spi.address_q`` without reset (mutant 105) is caught by no check, since every frame loads it before use.
+- The capture test uses two random states at each corner. No test pattern generation was run, so the fault coverage of scan capture is not known.
+- The checks of the gates' test enables accept a pair of inverters between ``scan_en`` and a gate's ``SCE``, which repair inserts.
+- Sign-off's power check weighs a memory's power states by the product of its enables' duties, so it counts about half the delay memory's access energy (release 1.5's record).
+- The equivalence job of CI gives no counterexample on a faulty netlist: it ends with no answer after a budget of about 400 s.
+- Paths bounded by a maximum delay that ignores clock latency (synchronized inputs, receive-bus scan inputs, ``spi_miso``, ``irq``) become plain clock arcs in the Liberty views; the integration notes say how to time the board against them.
+- Sign-off notes recommended-rule markers (Pad.fR) inside the kit's pad cells where bond pads meet I/O cells; they are not counted.
+- In the RTL and in zero-delay netlist simulation the ``spi_sclk`` synchronizer always takes an edge inside its window at the first ``clk`` edge, and no simulation with delays places a write there.
+- Spare group names carry two digits, so a layout with 100 groups or more would break the naming rule that the checks read.
+- Release 1.6's change in metal alone (``make metal``) and the ECOs of releases 1.1 to 1.3 (``make eco``) run only on their own commits.
