@@ -4,8 +4,8 @@
 # Runs sim_gate_sdf.sh with every timing check violation written to a
 # report, and ends the log with lines that start with "timed:": the cells
 # that the SDF reached, the design's instances that it annotated, how the
-# run ended, each violation with its time, and their count. The exit status
-# is the simulator's.
+# run ended, each violation with its time and the time of its reference
+# event, and their count. The exit status is the simulator's.
 #
 # Poppy exits 1 when --stop-ns (its -timeout) ends a run before $finish,
 # even with no error, so the "timed: stopped" line gives the status that the
@@ -73,7 +73,8 @@ def main():
             with open(report) as stream:
                 rows = [line.rstrip("\n").split("\t") for line in stream.readlines()[1:] if line.strip()]
         for row in sorted(rows, key=lambda row: float(row[0])):
-            print(f"timed: violation at {float(row[0]) / 1000:.3f} ns: {row[3]} {row[1]}, short by {row[7]} ps")
+            print(f"timed: violation at {float(row[0]) / 1000:.3f} ns: {row[3]} {row[1]}, short by {row[7]} ps, "
+                  f"reference at {float(row[4]) / 1000:.3f} ns")
         print(f"timed: {len(rows)} violations" + ("" if os.path.isfile(report) else ", no report written"))
     return result.returncode
 
