@@ -101,7 +101,8 @@ capture-sim:
 # plb) unless SCALE_PERIOD_NS names another. SCALE_NETLIST can name another
 # netlist. The SDF is written for functional mode from the layout, unless
 # SCALE_SDF_slow_1p08V_125C and SCALE_SDF_fast_1p32V_m40C name files, such as
-# those of make views-sdf.
+# those of make views-sdf. The runs take copies of the SDF with no pulse
+# limit at the forwarded clock pads, and the files named stay as they are.
 SCALE_SIM_DIR ?= $(PROJECT_DIR)/build/handoff/scale_sim
 SCALE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCALE_PERIOD_NS ?= $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(GRADE_CONFIG),func)))
@@ -116,7 +117,8 @@ scale-sim:
 # The main bench's workload on the routed netlist, with no delay and with the
 # delays of the slow and fast corners
 # clk runs at the functional period of the grade in GRADE_CONFIG, and each
-# grade keeps its own folder. The SDF is written for functional mode.
+# grade keeps its own folder. The SDF is written for functional mode, and the
+# runs take a copy with no pulse limit at the forwarded clock pads.
 .PHONY: workload-sim bist-sim
 
 WORKLOAD_SIM_DIR ?= $(PROJECT_DIR)/build/handoff/workload_sim/$(GRADE)
@@ -133,8 +135,9 @@ workload-sim:
 # The memory test on the routed netlist, with no delay and with the delays of
 # the slow and fast corners up to the end of its first test
 # clk runs at the period of bist mode in GRADE_CONFIG (10 ns in both grades),
-# and the SDF is written for bist mode. BIST_GATESIM can name the gatesim
-# folder of a sign-off output, whose logs then stand for the zero-delay run.
+# and the SDF is written for bist mode, with the same copies as above.
+# BIST_GATESIM can name the gatesim folder of a sign-off output, whose logs
+# then stand for the zero-delay run.
 BIST_SIM_DIR ?= $(PROJECT_DIR)/build/handoff/bist_sim/$(GRADE)
 BIST_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 BIST_PERIOD_NS ?= $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(GRADE_CONFIG),bist)))

@@ -8,6 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gate_timing  # noqa: E402
 import scale_sim  # noqa: E402
 import workload_sim  # noqa: E402
 
@@ -78,16 +79,18 @@ def zero_delay_run(file_list, args):
     return [f"{label}: zero delay"] + lines + [summary], failures
 
 
-def delay_run(label, file_list, delays, sdf, args):
+def delay_run(label, file_list, delays, sdf, nets, args):
     """Run the bench's bist run on the netlist with SDF delays, up to the end of its first memory test."""
-    if not os.path.isfile(sdf):
-        return [f"{label}: {sdf} not found"], [f"{label}: missing input"]
+    history = os.path.join(args.out, f"{label}_resets.txt")
+    if os.path.exists(history):
+        os.remove(history)
 
     # Stop after the first memory test, because the later parts sweep resets across status reads
     # The time limit ends the run before the bench's $finish, so the simulator
     # exits 1, and the status that the run had at the limit is judged instead.
     command = args.timed_simulator.split() + ["--stop-ns", f"{args.stop_ns:g}", f"{delays}:{TOP}.dut={sdf}",
-                                              file_list, TOP, "+test=bist", f"+period_ns={args.period_ns:g}"]
+                                              file_list, TOP, "--top", gate_timing.PROBE, "+test=bist",
+                                              f"+period_ns={args.period_ns:g}", f"+reset_probe={history}"]
     text, summary = scale_sim.simulate(label, command, args.out, args.timeout)
     if text is None:
         return [summary], [summary]
@@ -122,7 +125,8 @@ def delay_run(label, file_list, delays, sdf, args):
     if not started or not re.search(r"^timed: \d+ violations$", text, re.M):
         failures.append(f"{label}: no start line or no violation count")
     else:
-        late, found = workload_sim.violations(label, text, float(started.group(1)))
+        resets = gate_timing.reset_history(history, nets, TOP)
+        late, found = workload_sim.violations(label, text, float(started.group(1)), resets)
         lines += found
         if late:
             failures.append(f"{label}: {len(late)} timing check violations after the start")
@@ -146,6 +150,8 @@ def main():
                         help="command that takes --stop-ns NS and DELAYS:SCOPE=SDF, then what --simulator takes")
     parser.add_argument("--stop-ns", type=float, default=180000.0, help="end of the runs with delays")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each run")
+    parser.add_argument("--sdf-as-written", action="store_true",
+                        help="keep the SDF's pulse limits on the forwarded clock pads")
     args = parser.parse_args()
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
@@ -154,12 +160,17 @@ def main():
         print("FAIL: memory test record: give --gatesim, --netlist or both")
         return 1
 
-    # Write the file list
+    # Write the file lists and the reset probe
     file_list = None
     if args.netlist:
         record.insert(0, f"netlist {args.netlist}")
         try:
             file_list = workload_sim.write_file_list(args.netlist, os.path.join(args.out, "bist.f"))
+            nets = gate_timing.reset_nets(open(args.netlist).read())
+            probe = gate_timing.write_reset_probe(nets, TOP, os.path.join(args.out, "reset_probe.sv"))
+            timed_list = os.path.join(args.out, "bist_timed.f")
+            with open(timed_list, "w") as stream:
+                stream.write(open(file_list).read() + probe + "\n")
         except (OSError, UnicodeDecodeError) as error:
             print(f"FAIL: memory test record: {error}")
             return 1
@@ -181,13 +192,28 @@ def main():
         failures += missed
 
     # Run with the delays of each corner
+    if args.sdf and not file_list:
+        print("FAIL: --sdf needs --netlist")
+        return 1
+    if args.sdf:
+        record.append(f"reset probe on the RESET_B nets of {len(nets)} flops ({len(set(nets.values()))} nets)")
+        record.append("SDF as written" if args.sdf_as_written else
+                      f"SDF copies with no pulse limit at {' and '.join(gate_timing.CLOCK_PADS)}")
     for item in args.sdf:
-        if not file_list:
-            print("FAIL: --sdf needs --netlist")
-            return 1
         corner, _, rest = item.partition("=")
         delays, _, path = rest.partition(":")
-        lines, missed = delay_run(f"bist_{corner}", file_list, delays, os.path.abspath(path), args)
+        label = f"bist_{corner}"
+        try:
+            if not os.path.isfile(path):
+                raise OSError(f"{path} not found")
+            if not args.sdf_as_written:
+                path = gate_timing.clock_pad_sdf(path, args.out)
+                print(f"SDF of {corner} with no pulse limit at {' and '.join(gate_timing.CLOCK_PADS)}: {path}")
+        except (OSError, ValueError) as error:
+            record.append(f"{label}: {error}")
+            failures.append(f"{label}: no SDF")
+            continue
+        lines, missed = delay_run(label, timed_list, delays, os.path.abspath(path), nets, args)
         record += lines
         failures += missed
 

@@ -9,6 +9,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gate_timing  # noqa: E402
 import scan_sim  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -102,6 +103,8 @@ def main():
     parser.add_argument("--sdf", action="append", default=[], metavar="CORNER=DELAYS:FILE",
                         help="also run with delays from an SDF file, e.g. slow=max:slow.sdf")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each run")
+    parser.add_argument("--sdf-as-written", action="store_true",
+                        help="keep the SDF's pulse limits on the forwarded clock pads")
     args = parser.parse_args()
 
     args.out = os.path.abspath(args.out)
@@ -109,7 +112,7 @@ def main():
     record = [f"netlist {args.netlist}", f"clk period {args.period_ns:g} ns"]
     plusargs = ["+test=dac_scale", f"+period_ns={args.period_ns:g}"]
 
-    # Write the file list
+    # Write the file list and the SDF copies
     try:
         for path in [args.netlist] + [item.partition(":")[2] for item in args.sdf]:
             if not os.path.isfile(path):
@@ -121,19 +124,27 @@ def main():
             if not os.path.isfile(path):
                 raise OSError(f"{path} not found")
         files += scan_sim.physical_stubs(text, files[len(BENCH):], args.out)
-    except (OSError, UnicodeDecodeError) as error:
+        sdf = []
+        for item in args.sdf:
+            corner, _, rest = item.partition("=")
+            delays, _, path = rest.partition(":")
+            if not args.sdf_as_written:
+                path = gate_timing.clock_pad_sdf(path, args.out)
+                print(f"SDF of {corner} with no pulse limit at {' and '.join(gate_timing.CLOCK_PADS)}: {path}")
+            sdf.append((corner, delays, os.path.abspath(path)))
+    except (OSError, UnicodeDecodeError, ValueError) as error:
         print(f"FAIL: DAC_SCALE simulation: {error}")
         return 1
     file_list = os.path.join(args.out, "scale.f")
     with open(file_list, "w") as stream:
         stream.write("\n".join(files) + "\n")
+    record.append("SDF as written" if args.sdf_as_written else
+                  f"SDF copies with no pulse limit at {' and '.join(gate_timing.CLOCK_PADS)}")
 
     # Without and with delays
     runs = [("scale", args.simulator.split() + [file_list, TOP] + plusargs, False)]
-    for item in args.sdf:
-        corner, _, rest = item.partition("=")
-        delays, _, path = rest.partition(":")
-        command = args.timed_simulator.split() + [f"{delays}:{TOP}.dut={os.path.abspath(path)}", file_list, TOP]
+    for corner, delays, path in sdf:
+        command = args.timed_simulator.split() + [f"{delays}:{TOP}.dut={path}", file_list, TOP]
         runs.append((f"scale_{corner}", command + plusargs, True))
     failed = []
     for label, command, timed in runs:

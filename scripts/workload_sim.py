@@ -7,6 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gate_timing  # noqa: E402
 import scale_sim  # noqa: E402
 import scan_sim  # noqa: E402
 
@@ -42,22 +43,41 @@ def write_file_list(netlist, path):
     return path
 
 
-def violations(label, text, start_ns):
-    """Violations from the start line on that fail, and lines for the record."""
+def violations(label, text, start_ns, resets=None):
+    """Violations from the start line on that fail, and lines for the record.
+
+    resets holds the changes at the RESET_B pins of the reset flops, from the
+    reset probe. Without it no violation is set apart as inside a reset.
+    """
     found = [(float(time_ns), line) for line, time_ns in
              re.findall(r"^(timed: violation at ([\d.]+) ns: .*)$", text, re.M)]
     early = [line for time_ns, line in found if time_ns < start_ns]
     late = [line for time_ns, line in found if time_ns >= start_ns]
     exempt = {reason: [line for line in late if pattern.search(line)] for pattern, reason in EXEMPT}
     late = [line for line in late if not any(pattern.search(line) for pattern, _ in EXEMPT)]
+
+    # Set apart the checks at data inputs of flops held in reset
+    # A flop whose RESET_B is low ignores D, SCD and SCE, so a setup or hold
+    # check there cannot change its state. It is set apart only when RESET_B
+    # stays low from the data event to the clock edge, with a margin.
+    held = [line for line in late if gate_timing.held_in_reset(line, resets)]
+    late = [line for line in late if line not in held]
+
     lines = [f"{label}: {len(late)} timing check violations from the start line at {start_ns:g} ns on, "
              f"{len(early)} before it"]
     lines += [f"{label}: {len(rows)} at the {reason}, not failed" for reason, rows in exempt.items()]
+    if resets is None:
+        lines.append(f"{label}: no record of the reset probe, so no violation is set apart as inside a reset")
+    else:
+        lines.append(f"{label}: {len(held)} at data inputs of flops held in reset (RESET_B low from "
+                     f"{gate_timing.RESET_MARGIN_NS:g} ns before the violation to {gate_timing.RESET_MARGIN_NS:g} ns "
+                     f"after its reference event), not failed")
+        lines += ["  " + line for line in held]
     lines += (late or early)[:3]
     return late, lines
 
 
-def judge(label, text, timed, period_ns):
+def judge(label, text, timed, period_ns, resets=None):
     """Lines for the record and the failures of one run's log."""
     lines, failures = [], []
 
@@ -110,7 +130,7 @@ def judge(label, text, timed, period_ns):
     if not started or not count:
         failures.append(f"{label}: no start line or no violation count")
         return lines, failures
-    late, found = violations(label, text, float(started.group(1)))
+    late, found = violations(label, text, float(started.group(1)), resets)
     lines += found
     if late:
         failures.append(f"{label}: {len(late)} timing check violations after the start")
@@ -131,6 +151,8 @@ def main():
     parser.add_argument("--sdf", action="append", default=[], metavar="CORNER=DELAYS:FILE",
                         help="also run with delays from an SDF file, e.g. slow=max:slow.sdf")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each run")
+    parser.add_argument("--sdf-as-written", action="store_true",
+                        help="keep the SDF's pulse limits on the forwarded clock pads")
     args = parser.parse_args()
 
     args.out = os.path.abspath(args.out)
@@ -138,30 +160,51 @@ def main():
     record = [f"netlist {args.netlist}", f"clk period {args.period_ns:g} ns"]
     plusargs = ["+test=workload", f"+period_ns={args.period_ns:g}"]
 
-    # Write the file list
+    # Write the file lists, the reset probe and the SDF copies
     try:
         for path in [item.partition(":")[2] for item in args.sdf]:
             if not os.path.isfile(path):
                 raise OSError(f"{path} not found")
         file_list = write_file_list(args.netlist, os.path.join(args.out, "workload.f"))
-    except (OSError, UnicodeDecodeError) as error:
+        nets = gate_timing.reset_nets(open(args.netlist).read())
+        probe = gate_timing.write_reset_probe(nets, TOP, os.path.join(args.out, "reset_probe.sv"))
+        timed_list = os.path.join(args.out, "workload_timed.f")
+        with open(timed_list, "w") as stream:
+            stream.write(open(file_list).read() + probe + "\n")
+        sdf = []
+        for item in args.sdf:
+            corner, _, rest = item.partition("=")
+            delays, _, path = rest.partition(":")
+            if not args.sdf_as_written:
+                path = gate_timing.clock_pad_sdf(path, args.out)
+                print(f"SDF of {corner} with no pulse limit at {' and '.join(gate_timing.CLOCK_PADS)}: {path}")
+            sdf.append((corner, delays, os.path.abspath(path)))
+    except (OSError, UnicodeDecodeError, ValueError) as error:
         print(f"FAIL: workload simulation: {error}")
         return 1
+    record.append(f"reset probe on the RESET_B nets of {len(nets)} flops ({len(set(nets.values()))} nets)")
+    record.append("SDF as written" if args.sdf_as_written else
+                  f"SDF copies with no pulse limit at {' and '.join(gate_timing.CLOCK_PADS)}")
 
     # Run without and with delays
     runs = [("workload", args.simulator.split() + [file_list, TOP] + plusargs, False)]
-    for item in args.sdf:
-        corner, _, rest = item.partition("=")
-        delays, _, path = rest.partition(":")
-        command = args.timed_simulator.split() + [f"{delays}:{TOP}.dut={os.path.abspath(path)}", file_list, TOP]
-        runs.append((f"workload_{corner}", command + plusargs, True))
+    for corner, delays, path in sdf:
+        label = f"workload_{corner}"
+        command = args.timed_simulator.split() + [f"{delays}:{TOP}.dut={path}", timed_list, TOP,
+                                                  "--top", gate_timing.PROBE]
+        runs.append((label, command + plusargs + [f"+reset_probe={os.path.join(args.out, label + '_resets.txt')}"],
+                     True))
     failed = []
     for label, command, timed in runs:
+        history = os.path.join(args.out, f"{label}_resets.txt")
+        if os.path.exists(history):
+            os.remove(history)
         text, summary = scale_sim.simulate(label, command, args.out, args.timeout)
         if text is None:
             lines, failures = [], [summary]
         else:
-            lines, failures = judge(label, text, timed, args.period_ns)
+            resets = gate_timing.reset_history(history, nets, TOP) if timed else None
+            lines, failures = judge(label, text, timed, args.period_ns, resets)
             if not re.search(r"simulator exit 0,", summary):
                 failures.append(f"{label}: the simulator did not end with status 0")
         lines.append(summary)
