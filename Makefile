@@ -13,7 +13,7 @@ include tools/verify.mk
 
 PYTHON ?= python3
 
-.PHONY: help ci model-check bench signoff-quick bench125 early check-scan scan-sim capture-sim scale-sim pinout signoff views views-layout views-sdf views-check layout-picture spares-picture clean
+.PHONY: help ci model-check bench signoff-quick bench125 code-runs early check-scan scan-sim capture-sim scale-sim pinout signoff views views-layout views-sdf views-check layout-picture spares-picture clean
 
 help:
 	@echo "make ci            what CI runs: model, lock, design, bench at 10 and 8 ns, coverage, mutants, flow to placement, checks"
@@ -93,6 +93,11 @@ capture-sim:
 	$(PYTHON) scripts/capture_sim.py --netlist $(FLOW_RESULTS)/6_final.v --report $(SCAN_REPORT) \
 	  --liberty $(FINAL_LIBS_typ) --out $(CAPTURE_SIM_DIR) \
 	  $(foreach corner,$(SCAN_SDF_CORNERS),--sdf $(corner)=$(SCAN_DELAYS_$(corner)):$(CAPTURE_SIM_DIR)/$(corner).sdf)
+
+# Code read runs of the second testbench on the RTL (review row S2), with the
+# code macros' read data hidden from the first edge after every read
+code-runs:
+	$(PYTHON) scripts/code_runs.py
 
 # DAC_SCALE written during a run, on the routed netlist with no delay and with
 # the delays of the slow and fast corners

@@ -160,7 +160,10 @@ files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_timing_tb.sv", "tb
 plusargs = ["+test=register_landing", "+test=start_after_reset", "+test=bist_reset"]
 
 # the code fetch of release 1.6 with the code memory read over two cycles, which
-# the second bench's code runs must fail (review row S2)
+# the second bench's code runs must fail (review row S2); the coverage check
+# stops on a failing run instead of failing an item, so the runs are made by an
+# own command
 [[fault]]
 patch = "tests/faults/fetch_one_cycle.patch"
-fails = "coverage"
+command = "make code-runs"
+says = "code-runs: FAIL"
