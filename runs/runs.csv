@@ -75,3 +75,5 @@ f35,2026-12-25,924d86a,route,0.391,,0.090,0,,2960288,,release 2.0's RTL (two-cyc
 f36,2026-12-25,cb4b757,signoff-partial,0.000,,0.089,0,,2960288,,layout of f35: signoff plb125 --only structure crossings electrical slack power constrained clocks exceptions sdc ir: 10 PASS; power 143.75 mW (core 29.56) with the workload at 8 ns; IR 0.2285%; func slow +0.391; shift/capture setup 0.000 by time borrowing at the scan input latches
 f37,2026-12-25,9255f77,signoff-partial,0.000,,0.089,0,,2960288,,layout of f35: signoff plb --only lock design bench size placement routing power slack constrained exceptions goals --record: 11 PASS; core 23.66 mW; synth 39090 cells; rows of plb renewed in runs/signoff.csv
 f38,2026-12-25,9255f77,signoff-partial,0.000,,0.089,0,,2960288,,layout of f35: the same with plb125 --record: 11 PASS; core 29.56 mW at the 8 ns workload; rows of plb125 added to runs/signoff.csv
+s23,2026-12-25,485c76e,signoff,1.555,,0.089,0,0,2960288,39090,make signoff on a clean clone of 485c76e (plb): layout identical to f35; own checks all pass; 31 checks pass with the kit's extra DRC rules; FAIL faults alone (the planted fetch_one_cycle made coverage stop on a failing run instead of failing an item); core 23.66 mW; IR 0.183%; flow's final timing within 0.011 ns of sign-off
+s24,2026-12-25,485c76e,signoff,0.391,,0.089,0,0,2960288,39090,the same make signoff (plb125) beside s23: 31 checks pass; FAIL faults alone as s23; func +0.391 at 8 ns (DAC port); core 29.56 mW at the 8 ns workload; IR 0.2285%; flow's final timing within 0.011 ns
