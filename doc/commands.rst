@@ -74,6 +74,8 @@ Simulations of the routed netlist
      - The second testbench's run ``dac_scale`` (``DAC_SCALE`` written during a run) at the grade's period, with no delay and slow and fast SDF
    * - ``make scan-sim``, ``make capture-sim``
      - Scan shift at 40 ns through the input latches with planted faults, and one capture pulse between two shifts, with no delay and slow and fast SDF
+   * - ``make code-runs``
+     - The second testbench's three code read runs on the RTL with the code macros' read data hidden from the first edge after every read; sign-off's planted fault of review row S2 must fail them
    * - ``make check-scan``, ``make check-gates``, ``make check-floorplan``
      - The chains, clock gates and floorplan targets of the placed or final layout
    * - ``make equivalence``, ``make reset-x``

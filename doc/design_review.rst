@@ -176,7 +176,7 @@ The plan was read against the requirements, and concrete cases were worked throu
      - Code reads at 125 MHz. The 1024x32 code macro gives read data 7.25 to 7.55 ns after its clock at the slow corner, so a code read cannot close in one 8 ns cycle. With the read spread over two cycles and the fetch unchanged, every memory-code run starts with a stale word (``prime`` reads word 0 and the reload two cycles later takes the old prefetch register), the same happens at each ``MEM_SEL`` or ``CODE_LEN`` refetch, and with ``CODE_LEN`` = 33 at the largest ``CODE_INC`` chips 0 to 31 come from word 1.
      - high
      - Every code read is launched at the edge that ends the first cycle of a sample, nothing accesses the macro at the next edge, and the fetch takes the data at the second edge. When a word is needed one sample after its read (run start, a refetch, a one-chip last word) the fetch loads the current word straight from the macro's output. The prefetch and host reply registers take the data at the second edge too. The code reads carry a multicycle path of two periods in ``func``, and the code memory wrapper asserts that no access follows a read at the next edge. The host's code window waits at most 5 cycles for a pair of free cycles (interface, section Shared resources).
-     - Second-bench runs ``code_start``, ``code_mem_sel`` and ``code_short_word`` against the model, with each code macro's output hidden from the first edge after every read (``tb/plb_code_read_delay.sv``); they fail on release 1.6's fetch and pass on release 2.0's, and sign-off plants release 1.6's fetch as a fault that the coverage check must fail. The wrapper's assertion ``read_gap`` is active in every run of every bench.
+     - Second-bench runs ``code_start``, ``code_mem_sel`` and ``code_short_word`` against the model, with each code macro's output hidden from the first edge after every read (``tb/plb_code_read_delay.sv``); they fail on release 1.6's fetch and pass on release 2.0's, and sign-off plants release 1.6's fetch as a fault that ``make code-runs``, which makes these three runs, must fail. The wrapper's assertion ``read_gap`` is active in every run of every bench.
    * - S3
      - BIST collar compares at 125 MHz. Each collar compares ``A_DOUT`` in the cycle of the read, which cannot close at 8 ns. Holding the collars' clock gates shut by case analysis in ``func`` would leave their registers launching nothing, so the loads of ``mute_q``, ``functional_off``, ``bist_done`` and ``bist_fail`` would go untimed.
      - medium

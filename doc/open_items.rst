@@ -12,6 +12,8 @@ Speed grades
 - In shift and capture, timing into the scan input latches reads 0 ns of setup slack at every corner, because each latch passes the tester's bit while open and the timer reports the borrowed time. The path from each latch to its chain's first flop has about 29 ns.
 - The locked scan testbench drives the scan inputs 30 ns after the rising edge, while the input latches are shut, so ``make scan-sim`` and ``make capture-sim`` shift each chain for one cycle more than it has flops. A tester that drives within the interface's 10 ns shifts exactly as many cycles as flops.
 - With the 100 MHz values of ``SEC_CYCLES`` and ``EPOCH_CYCLES``, a 125 MHz part never locks to the 1PPS in the second testbench's run ``host_125``: every pulse is taken as a new candidate, ``LOCKED`` stays 0 and ``pps_out`` stays low. It does not drive ``pps_out`` every 0.8 s, as a first reading of the hazard had it.
+- Sign-off's coverage check stops on a failing bench run instead of failing an item, so a planted fault that breaks a run of the second testbench is not caught by it. The fault of review row S2 is judged by ``make code-runs`` instead, which runs the three code read runs with the simulator.
+- The simulations of the routed netlist count, but do not fail, timing check violations at the first stage of the synchronizers of asynchronous pins (``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``pps_in``; 37 at the slow and 224 at the fast corner in the 8 ns workload) and at the data inputs of flops held in reset (4 at the fast corner at 8 ns, 14 to 24 ps short, inside the testbench's own ``rst_n`` pulse).
 - The DAC bus ports are the worst ``func`` path of the 125 MHz grade (+0.391 ns, +0.192 ns with the fill), with hold delay cells on the data that the fast corner needs.
 
 Carried over from earlier releases
