@@ -118,3 +118,30 @@ Each run used the final netlist and the SDF of its mode and corner, written from
    * - ``make scan-sim`` (own check), ``make capture-sim``
      - 40 ns
      - pass: 5,531 flops on 8 chains through the input latches, the four planted faults caught; capture with 0 mismatches
+
+Runs s25 and s26: signoff run --release
+---------------------------------------
+
+On the same build, with the clone at adb68e0, ``signoff run signoff/plb.toml --release -j 6 --out build/signoff/release_plb`` (s25) and the same with ``signoff/plb125.toml`` (s26) ran side by side. Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells; s23 and s24 ran them::
+
+  PASS  coverage     3 of 3 items passed, 609 s
+  PASS  gatesim      24 of 24 items passed, 1208 s
+  PASS  lvs          27 of 27 items passed, 1238 s
+  PASS  mutants      2 of 2 items passed, 1481 s
+  PASS  drc          3 of 3 items passed, 2049 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  faults       1 of 1 items passed, 17 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS plb125: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS plb: 32 passed; not applicable: rebuilt, levels
+
+Hand-off views and views-check
+------------------------------
+
+In the release clone, ``make views`` and ``make views-sdf`` wrote each grade's views under ``build/views/plb`` and ``build/views/plb125``, each mode's SDC with the grade's periods at its head. ``make views-check`` passed in both grades::
+
+  PASS views-ports: 240 port checks within 0.025 ns of sign-off, largest -0.009 ns (pps_out hold at slow_1p08V_125C)
+  PASS views-check
+
+Not judged here: the main testbench at 8 ns, whose runs ``bist``, ``pps`` and ``scaling`` fail from times fixed inside the locked testbench and are in no sign-off verdict, since sign-off runs the bench at the design description's 10 ns in both configurations (open items).
+

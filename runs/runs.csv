@@ -77,3 +77,5 @@ f37,2026-12-25,9255f77,signoff-partial,0.000,,0.089,0,,2960288,,layout of f35: s
 f38,2026-12-25,9255f77,signoff-partial,0.000,,0.089,0,,2960288,,layout of f35: the same with plb125 --record: 11 PASS; core 29.56 mW at the 8 ns workload; rows of plb125 added to runs/signoff.csv
 s23,2026-12-25,485c76e,signoff,1.555,,0.089,0,0,2960288,39090,make signoff on a clean clone of 485c76e (plb): layout identical to f35; own checks all pass; 31 checks pass with the kit's extra DRC rules; FAIL faults alone (the planted fetch_one_cycle made coverage stop on a failing run instead of failing an item); core 23.66 mW; IR 0.183%; flow's final timing within 0.011 ns of sign-off
 s24,2026-12-25,485c76e,signoff,0.391,,0.089,0,0,2960288,39090,the same make signoff (plb125) beside s23: 31 checks pass; FAIL faults alone as s23; func +0.391 at 8 ns (DAC port); core 29.56 mW at the 8 ns workload; IR 0.2285%; flow's final timing within 0.011 ns
+s25,2026-12-25,adb68e0,release,1.555,,0.089,0,0,2960288,39090,signoff run signoff/plb.toml --release -j 6 on the build of s23 with the clone at adb68e0 (fault judged by make code-runs): SIGNOFF PASS plb 32 checks (kit's extra DRC rules left out of a release); workload/bist/scale/scan/capture sims with SDF and views-check pass in the same clone
+s26,2026-12-25,adb68e0,release,0.391,,0.089,0,0,2960288,39090,signoff run signoff/plb125.toml --release -j 6 beside s25: SIGNOFF PASS plb125 32 checks; workload and scale sims at 8 ns with slow and fast SDF pass

@@ -4,24 +4,29 @@ A standalone ground-transmitter chip in IHP SG13G2, sold in two speed grades, 10
 
 <img src="doc/layout.png" alt="Final layout of release 2.0: L-shaped core with the notch at the north-east, ten SRAMs and the pad ring" width="420">
 
-**Status: release 2.0 candidate (layout of run f35).** The 125 MHz grade's RTL changes (design review rows S1 to S5, and the paths of trial run t03) are in, and the layout built at 8 ns passes every own check and sign-off's layout and timing checks in both grades (runs f35 to f38). The clean-checkout sign-off and release runs of both grades follow. [Open items](doc/open_items.rst) lists what is not met or not checked.
+**Status: release 2.0 (commit adb68e0), signed off in both grades.** One layout, built from the RTL at the 125 MHz grade's periods, is signed off in both grades. On a clean clone, `make signoff` passed every own check and 31 of sign-off's 32 checks in each grade, with the kit's extra DRC rules (runs s23 and s24); its planted fault of review row S2 went uncaught only because sign-off's coverage check stops on a failing run, and commit adb68e0 judges it with an own command. `signoff run --release` on that build gave SIGNOFF PASS in both grades, 32 checks each (runs s25 and s26). The simulations of the routed netlist with slow and fast SDF, the hand-off views of each grade and `views-check` passed in the same clone. The [record](runs/release_2.0.rst) holds the verdict lines, and [open items](doc/open_items.rst) lists what is not met or not checked, among them three runs of the locked testbench that fail at 8 ns.
 
 ## Targets and results
 
-Figures of both grades come from the one layout of run f35 (`runs/runs.csv`); each row names its run.
+Figures of both grades come from one layout, signed off in runs s23 (100 MHz) and s24 (125 MHz) on a clean clone of 485c76e, and from the simulations in that clone (`runs/runs.csv`, [record](runs/release_2.0.rst)).
 
-| Target (requirements) | Limit | 100 MHz grade | 125 MHz grade | Run |
-|---|---|---|---|---|
-| Setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty | >= 0 | func +1.556 ns, bist +0.824 ns at 10 ns | func +0.391 ns at 8 ns (the DAC bus port), bist +0.824 ns at 10 ns | f35 |
-| Hold at the fast corner, every mode | >= 0 | +0.089 ns | +0.089 ns | f35 |
-| Timing with the GDS fill (a bound) | >= 0 | +1.392 ns setup, +0.085 ns hold | +0.192 ns setup, +0.085 ns hold | f35 |
-| One complex sample every two cycles, both buses | 2.0 | 2.0 | 2.0 | f37, f38 |
-| Core power at the workload, typical corner | 31.8 mW | 23.66 mW | 29.56 mW (workload at 8 ns) | f37, f38 |
-| Power with the pads | none | 115.0 mW | 143.8 mW | f37, f38 |
-| Static IR drop at the grade's workload | 1.6% | | 0.229% | f36 |
-| March C- BIST through the TAP | < 20,000 cycles | 10,630 at 10 ns | 10,630 at 10 ns (the test needs clk at 100 MHz or below) | f37 |
-| Die outline | 5,755,000 um2 | 2523 x 2281 um | same die | f37 |
-| Scan chains | 8, within one flop | 8, each with an input latch | same | f35 |
+| Target (requirements) | Limit | 100 MHz grade | 125 MHz grade |
+|---|---|---|---|
+| Setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty | >= 0 | func +1.555 ns, bist +0.835 ns | func +0.391 ns at 8 ns (the DAC bus port), bist +0.835 ns at 10 ns |
+| Hold at the fast corner, every mode | >= 0 | +0.089 ns | +0.089 ns |
+| Timing with the GDS fill (a bound, own check) | >= 0 | +1.392 ns setup, +0.085 ns hold | +0.192 ns setup, +0.085 ns hold |
+| Flow's final timing against sign-off's | about 25 ps | within 11 ps | within 11 ps |
+| One complex sample every two cycles, both buses | 2.0 | 2.0 | 2.0, also with slow and fast SDF at 8 ns |
+| Core power at the workload, typical corner | 31.8 mW | 23.66 mW | 29.56 mW (workload at 8 ns) |
+| Power with the pads | none | 115.0 mW | 143.8 mW |
+| Static IR drop at the grade's workload | 1.6% | 0.183% | 0.229% |
+| March C- BIST through the TAP | < 20,000 cycles | 10,630 at 10 ns, also with SDF | the same; the test needs `clk` at 100 MHz or below |
+| Scan chains | 8, within one flop | 8 of 691 to 692 flops, each through an input latch; shift and capture with SDF at 40 ns | the same |
+| Coverage, lines and branches, main bench | 90% | 99.9%, 99.5% | the same |
+| Mutants, main bench | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | the same |
+| Utilization (sign-off's) and die outline | 52%, 5,755,000 um2 | 55.0%, 2523 x 2281 um | the same die |
+| DRC without waivers, LVS | clean | 0 markers, pass | the same |
+| Spare cells | 1% to 3%, within 200 um | 67 groups at release 1.5's corners, 938 spares, all free | the same |
 
 ## Releases
 
@@ -34,7 +39,7 @@ Figures of both grades come from the one layout of run f35 (`runs/runs.csv`); ea
 | 1.4 | cdfbc99 | Low power: 66 more clock gates, a new implementation on 1.0's floorplan; core 22.2 mW ([record](runs/release_1.4.rst)) |
 | 1.5 | 3ecb0a1 | Review row J1 fixed and 67 spare cell groups placed, a new implementation ([record](runs/release_1.5.rst)) |
 | 1.6 | 2f93e77 | Review row K1 fixed in metal alone on 1.5's layout ([record](runs/release_1.6.rst)) |
-| 2.0 | (this branch) | The 125 MHz speed grade: review rows S1 to S5, the paths of run t03, one new implementation signed off in both grades |
+| 2.0 | adb68e0 | The 125 MHz speed grade: review rows S1 to S5 and the paths of trial run t03, one new implementation signed off in both grades ([record](runs/release_2.0.rst)) |
 
 To rebuild a release, clone the repository, check out its commit and run `make signoff` there. Releases 1.1 to 1.3 are ECOs and 1.6 a change in metal alone, each on the layout of the release before, which `make signoff` rebuilds from that release's commit.
 
