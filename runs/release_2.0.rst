@@ -135,6 +135,39 @@ On the same build, with the clone at adb68e0, ``signoff run signoff/plb.toml --r
   SIGNOFF PASS plb125: 32 passed; not applicable: rebuilt, levels
   SIGNOFF PASS plb: 32 passed; not applicable: rebuilt, levels
 
+Port slack
+----------
+
+Worst setup at the slow corner and worst hold at the fast corner of each port group in ``func``, from the flow's final timing of the release clone (``build/flow/reports/.../final_timing/GRADE/func_*_ports.tsv``), which lies within 0.011 ns of sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, 100 MHz
+     - Setup, 125 MHz
+     - Hold, fast corner
+   * - DAC bus
+     - +1.591 ns
+     - +0.391 ns
+     - +0.318 ns
+   * - ``pps_out``
+     - +1.556 ns
+     - +0.556 ns
+     - +0.428 ns
+   * - cleaned bus
+     - +1.719 ns
+     - +0.619 ns
+     - +0.366 ns
+   * - receive bus (input)
+     - +1.970 ns
+     - +0.970 ns
+     - +0.362 ns
+   * - JTAG inputs
+     - +57.466 ns
+     - +57.466 ns
+     - +0.154 ns
+
 Hand-off views and views-check
 ------------------------------
 
