@@ -13,7 +13,7 @@ include tools/verify.mk
 
 PYTHON ?= python3
 
-.PHONY: help ci model-check bench signoff-quick bench125 code-runs early check-scan scan-sim capture-sim scale-sim pinout signoff views views-layout views-sdf views-check layout-picture spares-picture clean
+.PHONY: help ci model-check bench signoff-quick bench125 code-runs bench-runs early check-scan scan-sim capture-sim scale-sim pinout signoff views views-layout views-sdf views-check layout-picture spares-picture clean
 
 help:
 	@echo "make ci            what CI runs: model, lock, design, bench at 10 and 8 ns, coverage, mutants, flow to placement, checks"
@@ -98,6 +98,13 @@ capture-sim:
 # code macros' read data hidden from the first edge after every read
 code-runs:
 	$(PYTHON) scripts/code_runs.py
+
+# Runs of an own testbench on the RTL, for example
+# make bench-runs BENCH_TOP=plb_timing_tb BENCH_RUNS=register_landing
+BENCH_TOP ?= plb_increment_tb
+BENCH_RUNS ?= code_start
+bench-runs:
+	$(PYTHON) scripts/bench_runs.py --top $(BENCH_TOP) $(BENCH_RUNS)
 
 # DAC_SCALE written during a run, on the routed netlist with no delay and with
 # the delays of the slow and fast corners
