@@ -150,7 +150,7 @@ top = "plb_increment_tb"
 files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_code_read_delay.sv", "tb/plb_collar_checks.sv",
          "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv"]
 plusargs = ["+test=increments", "+test=dac_scale", "+test=code_start", "+test=code_mem_sel",
-            "+test=code_short_word", "+test=host_125"]
+            "+test=code_short_word", "+test=host_125", "+test=code_refetch"]
 
 # register landing edges, BIST_CTRL after rst_n and rst_n during the memory test, with checks
 # bound to the memory ports and the register groups' clock gates
