@@ -57,6 +57,8 @@ module plb_canceller
   logic [TAPS-1:0]    negative_q_q;
   logic [TAPS-1:0]    opposite_signs_q;
   logic               update_q;
+  logic               write_late_q;
+  logic               write_now;
   logic [WIDTH-1:0]   product_sum [TAPS];
   logic [WIDTH-1:1]   product_carry [TAPS];
   logic [WIDTH-1:0]   partial_sum;
@@ -218,6 +220,21 @@ module plb_canceller
 
   assign receive_present = receive_valid_q[2] && !rx_reset;
 
+  // Land register writes at the end of phase 0 only
+  // The real and imaginary products of one sample are formed in the two
+  // cycles on either side of a phase-1 edge, so a write strobed in phase 1 is
+  // held for one cycle to give both products the same coefficients. The
+  // register map holds the write's address and data for the whole frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_late_q <= 1'b0;
+    end else begin
+      write_late_q <= coef_write && phase;
+    end
+  end
+
+  assign write_now = !phase && (coef_write || write_late_q);
+
   // Taps
   for (genvar j = 0; j < TAPS; j++) begin : g_tap
     plb_lms_tap #(
@@ -235,8 +252,8 @@ module plb_canceller
       .negative_q        (negative_q_q[j]),
       .opposite_signs    (opposite_signs_q[j]),
       .update            (update_q),
-      .write_re          (coef_write && (coef_write_index == 4'(2 * j))),
-      .write_im          (coef_write && (coef_write_index == 4'(2 * j + 1))),
+      .write_re          (write_now && (coef_write_index == 4'(2 * j))),
+      .write_im          (write_now && (coef_write_index == 4'(2 * j + 1))),
       .write_data        (coef_write_data),
       .coef_re           (coef[2*j]),
       .coef_im           (coef[2*j+1]),
@@ -376,8 +393,8 @@ module plb_canceller
   // The replica in the error stage must be the FIR of the coefficients and the
   // tap line of its product cycles, four cycles back for the real part and three
   // for the imaginary part. Those coefficients hold the update of the error
-  // stage six cycles back and none later, and they change only after an error
-  // stage or a register write.
+  // stage six cycles back and none later, and they change only at the end of
+  // phase 0, between the product pairs of two samples.
   function automatic logic signed [16:0] replica_of(input logic [36*TAPS-1:0] coefficients,
                                                     input logic [24*TAPS-1:0] samples,
                                                     input logic imaginary);
@@ -418,8 +435,8 @@ module plb_canceller
 
   update_slot : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !phase && !$past(coef_write) |-> $stable(weights)
-  ) else $error("coefficients changed outside the update stage");
+    !phase |-> $stable(weights)
+  ) else $error("coefficients changed at the end of phase 1");
 
   // Check the sample cadence of both inputs
   tx_in_phase_0 : assert property (@(posedge clk) disable iff (!rst_n) tx_valid |-> !phase)

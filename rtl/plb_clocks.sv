@@ -25,8 +25,10 @@ module plb_clocks (
     .rx_domain_clk(rx_domain_clk)
   );
 
-  // Release the core reset
-  plb_reset_sync u_core_reset (
+  // Assert the core reset at a clk edge and release it through the synchronizer
+  plb_reset_sync #(
+    .ASSERT_AT_EDGE(1'b1)
+  ) u_core_reset (
     .clk        (clk),
     .rst_async_n(rst_n),
     .test_mode  (test_mode),

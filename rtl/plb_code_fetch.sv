@@ -7,6 +7,7 @@ module plb_code_fetch (
   input  logic                   run,
   input  logic                   prime,
   input  logic                   advance,
+  input  logic                   advance_next,
   input  logic [8:0]             chip_word,
   input  logic [4:0]             chip_offset,
   input  logic                   chip_last,
@@ -26,6 +27,12 @@ module plb_code_fetch (
   logic        same_word;
   logic        changed;
   logic        refetch;
+  logic [13:0] chip_after;
+  logic        word_end_after;
+  logic        last_after;
+  logic [8:0]  word_after;
+  logic        read_ahead;
+  logic        ahead_q;
   logic        switch_word;
   logic        in_flight;
   logic        channel_read;
@@ -65,14 +72,29 @@ module plb_code_fetch (
   assign last_word   = 9'((code_length - 14'd1) >> 5);
   assign changed     = (last_word != last_word_q) || (memory_select != memory_select_q);
   assign same_word   = chip_last && (chip_word == 9'd0);
-  assign refetch     = prime || (!phase && run && changed) || (reload_q && crossing && !same_word);
+  assign refetch     = prime || (!phase && run && changed)
+                       || (reload_q && !phase && (ahead_q ? !crossing : (crossing && !same_word)));
   assign switch_word = crossing || refetch || (reload_q && !phase);
 
   // Fetch the current chip's word on a refetch, else the word after it
   // A chip left past a shortened code is followed by word 0, as the chip index
   // returns to 0 at its next step.
   assign word_index = crossing ? (chip_last ? 9'd0 : chip_word + 9'd1) : chip_word;
-  assign fetch_word = refetch ? word_index : ((word_index >= last_word_q) ? 9'd0 : word_index + 9'd1);
+
+  // Read ahead on a refetch whose chip leaves its word at the next step
+  // A refetch's data comes one sample later. When the chip after this cycle
+  // ends its word and the code NCO foresees a step at the end of the next
+  // sample's first cycle, the refetch reads the word after it, so that a code
+  // whose words follow each other at every sample, as a one-chip last word
+  // does, is in hand from the third sample. A read ahead that the chip does
+  // not follow is read again for the current word.
+  assign chip_after     = advance ? (chip_last ? 14'd0 : {chip_word, chip_offset} + 14'd1) : {chip_word, chip_offset};
+  assign last_after     = (chip_after + 14'd1) >= code_length;
+  assign word_end_after = last_after || (&chip_after[4:0]);
+  assign word_after     = last_after ? 9'd0 : word_index + 9'd1;
+  assign read_ahead     = refetch && !prime && advance_next && word_end_after && (word_after != word_index);
+  assign fetch_word     = read_ahead ? word_after
+                          : refetch ? word_index : ((word_index >= last_word_q) ? 9'd0 : word_index + 9'd1);
   assign base_high  = {memory_select, 2'b00} + {2'b00, memory_select};
   assign fetch_addr = {base_high + {1'b0, fetch_word[8:6]}, fetch_word[5:0]};
 
@@ -90,15 +112,19 @@ module plb_code_fetch (
       read_q     <= 1'b0;
       arriving_q <= 1'b0;
       reload_q   <= 1'b0;
+      ahead_q    <= 1'b0;
     end else begin
       read_q     <= channel_read;
       arriving_q <= read_q;
       if (!run) begin
         reload_q <= 1'b0;
+        ahead_q  <= 1'b0;
       end else if (refetch) begin
         reload_q <= 1'b1;
+        ahead_q  <= read_ahead;
       end else if (!phase) begin
         reload_q <= 1'b0;
+        ahead_q  <= 1'b0;
       end
     end
   end

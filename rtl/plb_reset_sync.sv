@@ -1,5 +1,7 @@
 // Reset synchronizer
-module plb_reset_sync (
+module plb_reset_sync #(
+  parameter bit ASSERT_AT_EDGE = 1'b0
+) (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
@@ -9,6 +11,7 @@ module plb_reset_sync (
 
   logic stage1_q;
   logic stage2_q;
+  logic functional_n;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
@@ -20,11 +23,29 @@ module plb_reset_sync (
     end
   end
 
+  // Assert the reset at the first clk edge after the pad's fall
+  // A reset that clears the memory requesters inside a cycle can reach a
+  // macro's enable, address and data pins at different times before its setup
+  // point. Holding the output high until the next edge makes every register
+  // behind the macros leave its state at an edge, as in any other cycle. The
+  // release keeps the synchronizer's timing.
+  if (ASSERT_AT_EDGE) begin : g_edge
+    logic held_q;
+
+    always_ff @(posedge clk) begin
+      held_q <= stage2_q;
+    end
+
+    assign functional_n = stage2_q || held_q;
+  end else begin : g_pad
+    assign functional_n = stage2_q;
+  end
+
   // Take the reset straight from the pad in test mode, so that the tester controls it.
   // A kit mux keeps synthesis from merging the pad's reset into the functional
   // path, which would let the raw reset reach the flops in functional mode.
   sg13g2_mux2_1 u_mux (
-    .A0(stage2_q),
+    .A0(functional_n),
     .A1(test_rst_n),
     .S (test_mode),
     .X (rst_sync_n)
