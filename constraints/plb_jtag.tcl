@@ -17,7 +17,8 @@ set_max_delay $::env(FUNC_PERIOD) -ignore_clock_latency -from [get_clocks jtag_t
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
 
 # The BIST done level enters the TAP domain through a synchronizer and the fail
-# levels are read only once done is seen. In test mode the tester's rst_n also
-# clears the TAP's BIST control directly. These paths are bounded instead of timed.
+# levels are read only once done is seen, so these paths are bounded instead of
+# timed. In test mode rst_n reaches no jtag_tck flop, since jtag_trst_n alone
+# resets the TAP, and the tester constraints time rst_n against clk.
 set_max_delay $::env(FUNC_PERIOD) -ignore_clock_latency -from [get_clocks clk] -to [get_clocks jtag_tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks jtag_tck]

@@ -105,7 +105,7 @@ reason = "Each chain's input latch follows its receive bus pin while clk is high
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "The chip reset asserts asynchronously and is released through two-stage synchronizers in the clk, rx_clk and jtag_tck domains."
+reason = "The chip reset asserts asynchronously in the rx_clk and jtag_tck domains and at the first clk edge after its fall in the clk domain, and is released through two-stage synchronizers in all three."
 
 [[crossing]]
 scheme = "reset"
@@ -117,7 +117,7 @@ reason = "The receive reset bit asserts the receive domain reset asynchronously,
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "In test mode the synchronizers are bypassed and the tester drives rst_n directly, changing it only while jtag_tck is stopped."
+reason = "In test mode the synchronizers are bypassed and rst_n is the reset of the clk and receive domains, timed against clk by the tester constraints. It reaches no jtag_tck flop, because jtag_trst_n alone resets the TAP in test mode."
 
 [[crossing]]
 scheme = "other"
