@@ -152,12 +152,13 @@ files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_code_read_delay.sv
 plusargs = ["+test=increments", "+test=dac_scale", "+test=code_start", "+test=code_mem_sel",
             "+test=code_short_word", "+test=host_125"]
 
-# register landing edges, BIST_CTRL after rst_n and rst_n during the memory test, with checks
-# bound to the memory ports and the register groups' clock gates
+# register landing edges, BIST_CTRL after rst_n, rst_n during the memory test and during memory
+# accesses, with checks bound to the memory ports and the register groups' clock gates
 [[extra_bench]]
 top = "plb_timing_tb"
-files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_timing_tb.sv", "tb/plb_timing_checks.sv"]
-plusargs = ["+test=register_landing", "+test=start_after_reset", "+test=bist_reset"]
+files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_reset_access.sv", "tb/plb_timing_tb.sv",
+         "tb/plb_timing_checks.sv"]
+plusargs = ["+test=register_landing", "+test=start_after_reset", "+test=bist_reset", "+test=reset_access"]
 
 # the code fetch of release 1.6 with the code memory read over two cycles, which
 # the second bench's code runs must fail (review row S2); the coverage check

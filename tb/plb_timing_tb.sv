@@ -52,6 +52,7 @@ module plb_timing_tb;
 
   plb_spi_host spi (.clk(clk), .miso(spi_miso));
   plb_jtag_host jtag (.tdo(jtag_tdo));
+  plb_reset_access_test reset_access (.spi(spi), .clk(clk));
 
   plb_chip dut (
     .clk         (clk),
@@ -632,8 +633,18 @@ module plb_timing_tb;
       "register_landing": test_register_landing();
       "start_after_reset": test_start_after_reset();
       "bist_reset": test_bist_reset();
+      "reset_access": begin
+        reset_access.run();
+        misses += reset_access.misses;
+      end
       default: miss($sformatf("unknown test '%s'", test_name));
     endcase
+
+    // memory ports changed between clk edges
+    plb_port_timing::report();
+    if (plb_port_timing::ports != 11)
+      miss($sformatf("port timing check bound to %0d memory ports, expected 11", plb_port_timing::ports));
+    misses += plb_port_timing::misses;
 
     misses += spi.misses;
     note($sformatf("done after %0d cycles, %0d SPI frames, %0d TCK cycles", edges, spi.frames, jtag.cycles));
