@@ -191,7 +191,9 @@ The DAC bus carries transmit sample *n* of a run (plan, section Function) at a f
 SPI frame
 ---------
 
-The SPI port is a mode 0 slave (clock idle low, data sampled on the rising edge of ``spi_sclk`` and changed on its falling edge), most significant bit first. It is oversampled on ``clk`` through synchronizers, so ``spi_sclk`` must stay high and low for at least 50 ns each, which allows 8 MHz. ``spi_cs_n`` must stay high for at least 100 ns between frames. These limits are the same in both grades.
+The SPI port is a mode 0 slave (clock idle low, data sampled on the rising edge of ``spi_sclk`` and changed on its falling edge), most significant bit first. It is oversampled on ``clk`` through synchronizers, so ``spi_sclk`` needs a period of at least 125 ns (8 MHz), each phase at least 50 ns. ``spi_cs_n`` must fall at least 50 ns before the first rising ``spi_sclk`` edge of a frame, rise at least 50 ns after its last falling edge, and stay high for at least 100 ns between frames. These limits are the same in both grades.
+
+``spi_miso`` is valid from 44 ns (100 MHz grade) or 36 ns (125 MHz grade) after each falling ``spi_sclk`` edge at the pins. The edge passes the synchronizer and the edge register before the MISO register loads, at most three periods and 1.8 ns after the pin edge, and the clock's latency and the output path add at most 1.6 ns and one period. Reads therefore need ``spi_sclk`` low for that time plus the host's setup time at MISO, which the 50 ns low phase leaves 6 ns and 14 ns for.
 
 A frame starts when ``spi_cs_n`` falls and ends when it rises.
 
@@ -226,14 +228,16 @@ A write takes effect when the last bit of its fourth data byte has been sampled.
      - Written value held from edge
    * - Global registers from ``CTRL`` to ``EPOCH_CYCLES``, including the clearing of ``STATUS`` bits and of ``SLIP_COUNT``
      - 5
-   * - ``LOOP_INTEG`` (and ``LOOP_CORR`` with it), the clearing of ``REJECT_COUNT``, and the canceller coefficients
+   * - ``LOOP_INTEG`` (and ``LOOP_CORR`` with it) and the clearing of ``REJECT_COUNT``
      - 6
+   * - Canceller coefficients
+     - 6 or 7, whichever launches a Q word on ``dac_data`` (section Canceller coefficients)
    * - Channel registers
      - 4 or 5, whichever launches a Q word on ``dac_data`` (section Channel writes during a run)
 
-The registers of the second row are kept in the canceller and the discipline loop, which take a write from a strobe that the register map sets at the fifth edge, so they hold the value one edge later. Where the outcome of a write that meets an event in the same cycle is given (section Shared resources), that cycle is the one that ends at the edge in the table.
+The registers of the second and third rows are kept in the discipline loop and the canceller, which take a write from a strobe that the register map sets at the fifth edge, so they hold the value one edge later. The canceller holds a strobe that comes at an edge launching an I word for one more edge. Where the outcome of a write that meets an event in the same cycle is given (section Shared resources), that cycle is the one that ends at the edge in the table.
 
-A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. The slowest window read, a code memory read that waits 5 cycles and gives its data 3 cycles after its access (section Shared resources), ends well within that time in both grades. MISO is low outside the data bytes of a read.
+A word that is cut short by ``spi_cs_n`` rising is discarded, and so is a frame with any other command. Reads fetch each word ahead of its first data bit, so the dummy byte gives the chip 1 us at 8 MHz to fetch the first word. A register read takes the register's value at the fifth ``clk`` edge, counting the edge that takes the rising ``spi_sclk`` edge of the last address bit as the first, and for each further word of a burst the edge that takes the falling ``spi_sclk`` edge that starts the word before it. The read returns what the register holds between the fourth and the fifth edge. The slowest window read, a code memory read that waits 5 cycles and gives its data 3 cycles after its access (section Shared resources), ends well within that time in both grades. MISO is low outside the data bytes of a read.
 
 A frame is accepted only if ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. A frame in progress when ``rst_n`` falls is lost, and the port waits for ``spi_cs_n`` to rise before it accepts another.
 
@@ -267,7 +271,7 @@ Global registers
      - ``STATUS``
      - W1C / RO
      - 0
-     - W1C: [0] ``SLIP_UNDER``, [1] ``SLIP_OVER``, [2] ``PPS_SHORT``, [3] ``PPS_OUTSIDE``, [4] ``PPS_MISSING``. RO: [8] ``LOCKED``, [9] ``HOLDOVER``, [10] ``RX_READY``
+     - W1C: [0] ``SLIP_UNDER``, [1] ``SLIP_OVER``, [2] ``PPS_SHORT``, [3] ``PPS_OUTSIDE``, [4] ``PPS_MISSING``. RO: [8] ``LOCKED``, [9] ``HOLDOVER``, [10] ``RX_READY``. ``LOCKED`` reads 0 in holdover.
    * - ``0x0003``
      - ``IRQ_EN``
      - RW
@@ -322,7 +326,7 @@ Global registers
      - ``LOOP_ERR``
      - RO
      - 0
-     - Last measured phase error, signed, in core cycles
+     - Last measured phase error, signed, in core cycles, measured at every accepted pulse that finds a valid reference epoch, with ``LOOP_EN`` 0 or 1. It is 0 when the I word of the first sample of a reference channel's code epoch leaves ``dac_data`` at the fifth ``clk`` edge after the one that takes the rising edge of ``pps_in``, and e when that I word leaves e cycles earlier. The rising edge is taken with the synchronizer's window of section SPI frame.
    * - ``0x000F``
      - ``LOOP_INTEG``
      - RW
@@ -396,7 +400,7 @@ Channel *k* (0 to 3) has its registers at ``0x0020 + 0x10 * k`` plus the offset 
 Channel writes during a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While a run is in progress, a write to a channel register other than ``CARRIER_PHASE`` takes effect at the next sample (plan, section Runs). Below, that sample is called *n*.
+While a run is in progress, a write to a channel register other than ``CARRIER_PHASE`` takes effect at the next sample (plan, section Runs). Below, that sample is called *n*. Write no channel register other than ``HOP_SEED`` and ``MSG_CFG``, whose rules are given below, from the write that sets ``RUN`` until ``dac_data`` takes the I word of sample 0, because *n* is given only from the words of the run.
 
 You can find *n* at the pins. Number the samples on the DAC bus from the first one of the run. The write is in force from the first sample whose I word ``dac_data`` takes 8 or more ``clk`` cycles after the ``clk`` edge that takes the rising ``spi_sclk`` edge of its last data bit (section SPI frame). Channel registers change only at ``clk`` edges that launch a Q word on ``dac_data``. Counting the edge that takes the last bit as the first, a channel register therefore changes at the fourth or the fifth edge, whichever launches a Q word, 5 cycles before the I word of sample *n*. The table gives *n* from the word that ``dac_data`` takes at the edge that takes the last bit (on the matching rising edge of ``dac_clk``).
 
@@ -426,7 +430,7 @@ This holds for every field of every channel register. A value in force from samp
    * - ``MEM_SEL``
      - The memory code changes over as given below for a write with ``CODE_SRC`` = 1.
    * - ``SLOTS_LOG2``
-     - It gives the pulse state of sample *n* and the slot count's step from *n* to *n* + 1.
+     - It gives the pulse state of sample *n* and the slot count's step from *n* to *n* + 1. The slot number is the low ``SLOTS_LOG2`` bits of a slot count, and a frame ends when those bits step past all ones, so a smaller value with the slot count at or past the new frame goes on from the count's low bits.
    * - ``CARRIER_INC``
      - θ(*n* + 1) = θ(*n*) + ``CARRIER_INC`` + ``CARRIER_DELTA`` with the new value. θ(*n*) is not changed. While the discipline loop corrects (``LOOP_CORR`` not 0), ``CARRIER_DELTA`` takes the value of the new increment, (``CARRIER_INC`` · correction) >>> 40, from a sample from *n* to *n* + 300 and keeps the old one until then (plan, section Discipline loop).
    * - ``CODE_INC``
@@ -470,7 +474,7 @@ With ``CODE_SRC`` = 1, a write that changes ``MEM_SEL`` or ``CODE_LEN`` makes th
 DAC_SCALE writes during a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``DAC_SCALE`` is the one field of ``CTRL`` that you can change while a run is in progress. Write ``CTRL`` with every other field as it stands. The combiner takes ``DAC_SCALE`` once a sample period, so both words of a sample are always scaled by one value. A new value is in force from a sample *n*: it scales the I and Q words of sample *n* and of every later sample, and the old value scales both words of every earlier sample (plan, section Combiner and envelope).
+The fields of ``CTRL`` that you can change while a run is in progress are ``DAC_SCALE``, ``CANCEL_EN``, ``ADAPT``, ``RX_RESET`` and ``LOOP_EN``. Write ``CTRL`` with ``RUN`` set and every other field as it stands. Sections Canceller coefficients and Resets give when the canceller's fields take effect, and this section gives ``DAC_SCALE``. The combiner takes ``DAC_SCALE`` once a sample period, so both words of a sample are always scaled by one value. A new value is in force from a sample *n*: it scales the I and Q words of sample *n* and of every later sample, and the old value scales both words of every earlier sample (plan, section Combiner and envelope).
 
 You can find *n* at the pins, as for a channel register. ``CTRL`` holds the new value from the fifth ``clk`` edge, counting the edge that takes the rising ``spi_sclk`` edge of the last data bit as the first (section SPI frame), and the combiner takes it at the next edge that launches an I word on ``dac_data``, the sixth or the seventh. The table gives *n* from the word that ``dac_data`` takes at the edge that takes the last bit (on the matching rising edge of ``dac_clk``).
 
@@ -490,6 +494,10 @@ Canceller coefficients
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Tap *j* has its real part at ``0x0080 + 2 * j`` and its imaginary part at ``0x0081 + 2 * j``, for *j* below ``CANCEL_TAPS`` (3 in this chip). Each is an 18-bit two's complement value with 16 fractional bits, sign-extended to 32 bits on reads. Writes take the low 18 bits. Addresses of taps that the chip does not have read 0.
+
+``CANCEL_EN``, ``ADAPT``, ``DELAY`` and ``MU_SHIFT`` can be written during a run. Let W be the edge from which ``CTRL`` or ``CANCEL_CFG`` holds the new value, the fifth edge of its write (section SPI frame). A new ``CANCEL_EN`` or ``ADAPT`` is used for every receive sample taken at edge W − 6 or later, both for its cleaned sample and for its update, and the old value for every earlier sample. A new ``DELAY`` pairs every receive sample taken after edge W with its transmit sample. A new ``MU_SHIFT`` applies to each transmit sample from its entry into the tap line, whose shifted terms are formed once and move along the line with it, so tap *j* steps with the new value *j* samples after tap 0: tap 0 from the update of the receive sample taken at edge W − 6 or later, tap 1 from the next sample and tap 2 from the one after.
+
+Coefficients change only at ``clk`` edges that launch a Q word on ``dac_data``, both by writes and by updates, so both parts of every replica come from one value of each coefficient. A write lands at the sixth or the seventh edge of its write, whichever launches a Q word (section SPI frame). If it lands at edge W, the receive sample taken at edge W − 2 is the first whose replica uses the new value, and every earlier sample uses the old value in both parts.
 
 With ``ADAPT`` set, every ``MU_SHIFT`` adapts the coefficients toward positive and negative values alike. From 12 to 15 a coefficient moves by 0 or 1 LSB a sample, so these settings learn a coefficient of c LSBs in no fewer than c samples (plan, section Canceller). ``DELAY`` must lie between 5 and 254. At 255 the lag wraps to 0 while the receive FIFO runs high, which it does when ``rx_clk`` is faster than ``clk``, and the echo is then neither cancelled nor learned.
 
@@ -545,18 +553,18 @@ Where two requests can meet on one address or resource, the outcome is as below.
      - The event wins: the bit stays set.
    * - ``SLIP_COUNT``, ``REJECT_COUNT``
      - Clearing write and a count
-     - The write wins: the counter reads 0 and the count in that cycle is lost.
+     - The write wins: the counter reads 0 and the count in that cycle is lost. A slip is counted at the edge after the take that slips (section Resets), one edge before ``irq`` shows it. A rejected pulse is counted at edge ``PPS_MIN_WIDTH`` + 2 (4 for values below 2), counting the edge that takes the rising edge of ``pps_in`` as the first, two edges before ``irq`` shows ``PPS_OUTSIDE``.
    * - Coefficient registers
      - SPI write and the LMS update of that coefficient
      - The SPI write wins, and that update is lost.
    * - ``LOOP_INTEG``
      - SPI write and a loop update
-     - The SPI write wins. ``LOOP_CORR`` then equals the written value until the next accepted 1PPS pulse.
+     - The SPI write wins. ``LOOP_CORR`` then equals the written value until the next accepted 1PPS pulse. Counting the edge that takes the rising edge of the accepted pulse as the first, ``LOOP_ERR`` changes at edge ``PPS_MIN_WIDTH`` + 2, ``LOOP_INTEG`` at edge ``PPS_MIN_WIDTH`` + 3 and ``LOOP_CORR`` at edge ``PPS_MIN_WIDTH`` + 4 (values below 2 count as 2). A write that lands at any of the edges from ``PPS_MIN_WIDTH`` + 2 to + 4 wins and the update is lost, and one that lands earlier is updated.
 
 Interrupt
 ---------
 
-``irq`` is high while any bit of ``STATUS[4:0]`` is set together with its ``IRQ_EN`` bit. Writing 1 to the status bit clears it.
+``irq`` is high while any bit of ``STATUS[4:0]`` is set together with its ``IRQ_EN`` bit. Writing 1 to the status bit clears it. ``irq`` changes at the ``clk`` edge after the one that changes ``STATUS`` or ``IRQ_EN``.
 
 Test access port
 ----------------
@@ -582,7 +590,7 @@ The TAP follows IEEE 1149.1 on ``jtag_tck``, with a 4-bit instruction register t
      - BYPASS
      - 1 bit, captures 0
 
-To run the memory test, shift ``0b1000`` into the instruction register, shift 1 into BIST_CTRL, and poll BIST_STATUS until ``DONE`` is 1. The engine starts on a rising edge of ``START`` that it sees after its own reset has ended: ``START`` must be seen at 0 first, so neither a power-up state nor ``rst_n`` can start a run. To run again, write 0 and then 1. ``DONE`` and the fail bits hold until the next start or ``rst_n``. A run takes 10,300 core cycles or fewer, and stop the channels (``RUN`` = 0) before you start one.
+To run the memory test, shift ``0b1000`` into the instruction register, shift 1 into BIST_CTRL, and poll BIST_STATUS until ``DONE`` is 1. The engine starts on a rising edge of ``START`` that it sees after its own reset has ended: ``START`` must be seen at 0 first, so neither a power-up state nor ``rst_n`` can start a run. To run again, write 0 and then 1. Only a rising edge of ``START`` acts. A falling one, from a write of 0 or from ``jtag_trst_n`` clearing BIST_CTRL, does not stop a test in progress. ``DONE`` and the fail bits hold until the next start or ``rst_n``. A run takes 10,300 core cycles or fewer, and stop the channels (``RUN`` = 0) before you start one.
 
 The memory test needs ``clk`` at 100 MHz or below in both grades, because each collar compares a read's data, which the code memories give up to 7.55 ns after the clock, within one cycle. A board of the 125 MHz grade runs the test from a 100 MHz clock. At 100 MHz a run takes at most 103 us.
 
@@ -596,7 +604,7 @@ Resets
      - What it clears
      - Minimum length
    * - ``rst_n`` low
-     - Every register in the ``clk`` and receive domains, the SPI port and the TAP's BIST_CTRL bit. Memory contents and the rest of the TAP are kept.
+     - Every register in the ``clk`` and receive domains, the SPI port and the TAP's BIST_CTRL bit. Memory contents and the rest of the TAP are kept. The ``clk`` domain enters reset at the first rising edge of ``clk`` after ``rst_n`` falls, so a memory access that this edge takes completes and no memory word changes otherwise.
      - 100 ns, with ``clk`` running. The receive domain and the TAP's BIST_CTRL bit need no running clock to enter reset.
    * - ``RX_RESET`` set
      - The receive domain alone. The core side of the receive FIFO is held empty from the write of the bit until the receive side's release has come back through a synchronizer, and then fills to half before the first sample leaves it.
@@ -613,7 +621,7 @@ An ``rst_n`` during a memory test ends the test at once. ``START``, ``DONE`` and
 
 A reset of the receive domain alone leaves the canceller's coefficients and the delay buffer as they were. A run in progress continues through it.
 
-The core side takes a receive sample from the FIFO at every ``clk`` edge that launches a Q word on ``dac_data``. The sample updates the coefficients and reaches the cleaned bus at the seventh ``clk`` edge after the one that took it. Let E be the ``clk`` edge at which ``RX_RESET`` takes effect, the fifth edge of its write (section SPI frame). The samples taken at the edges from E − 6 to E are dropped, so none of them updates a coefficient or reaches the cleaned bus. These are three samples when E launches an I word and four when it launches a Q word, and the last update comes from the sample taken at E − 7 or E − 8 respectively.
+The core side takes a receive sample from the FIFO at every ``clk`` edge that launches a Q word on ``dac_data``. The sample reaches the cleaned bus at the seventh ``clk`` edge after the one that took it, and its update is in the coefficients from the eighth. Let E be the ``clk`` edge at which ``RX_RESET`` takes effect, the fifth edge of its write (section SPI frame). The samples taken at the edges from E − 6 to E are dropped, so none of them updates a coefficient or reaches the cleaned bus. These are three samples when E launches an I word and four when it launches a Q word, and the last update comes from the sample taken at E − 7 or E − 8 respectively.
 
 A receive sample enters the FIFO at the rising edge of ``rx_clk`` after the one that captures its Q word, and the core side sees it from the second ``clk`` edge after that entry. When the entry falls close to a ``clk`` edge, the synchronizer can make this one edge later. Each take hands over the oldest sample that the core side sees. While the FIFO level is steady, ``RX_LEVEL`` reads the number L of samples that the core side sees in the cycle of a take, so the sample taken at an edge is the L-th newest of them.
 

@@ -94,7 +94,7 @@ The carrier phase is θ(0) = ``CARRIER_PHASE`` and θ(n+1) = θ(n) + ``CARRIER_I
 Code NCO and chips
 ~~~~~~~~~~~~~~~~~~
 
-The code phase is φ(0) = 0 and φ(n+1) = φ(n) + ``CODE_INC`` + ``CODE_DELTA`` (mod 2^32). When that sum carries out of bit 31, the chip index advances at sample n+1. The chip index c starts at 0 and returns to 0 after ``CODE_LEN`` − 1. That return is a code epoch. Each epoch restarts both Gold registers.
+The code phase is φ(0) = 0 and φ(n+1) = φ(n) + ``CODE_INC`` + ``CODE_DELTA`` (mod 2^32). When that sum carries out of bit 31, the chip index advances at sample n+1. ``CODE_INC`` + ``CODE_DELTA`` must stay below 2^32, because the chip index advances at most once a sample. The chip index c starts at 0 and returns to 0 after ``CODE_LEN`` − 1. That return is a code epoch. Each epoch restarts both Gold registers.
 
 With ``CODE_SRC`` = 0 the chip is a Gold code. G1 and G2 are 10-bit registers, numbered 1 to 10, both all ones at chip 0. For each chip, the output is g1[10] xor g2[s1] xor g2[s2], with s1 and s2 from ``GOLD_TAPS``. Then both shift toward 10, with g1's new bit 1 = g1[3] xor g1[10] and g2's new bit 1 = g2[2] xor g2[3] xor g2[6] xor g2[8] xor g2[9] xor g2[10]. With the reset taps (2 and 6) the first ten chips are 1100100000.
 
@@ -178,7 +178,7 @@ The shifted terms lie between −4096 and 4094, so the step resolution is set by
    * - 12 to 15
      - 1 where the sum or difference is negative, else 0, so these settings act alike
 
-Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. As a measure of convergence, from reset, with a transmit signal of about 1,000 LSBs (one channel at full gain, ``DAC_SCALE`` 1), a tap-0 coefficient of +0.03125 or −0.03125 (2,048 LSBs, with an imaginary part of −512 or +512 LSBs) is learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within ±3 LSB, and at ``MU_SHIFT`` 4 within 100 samples, after which every cleaned sample lies within ±12 LSB. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps in carry-save form (5), and its last add with the replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus. A sample whose error stage came before the write took effect completes its update. These are three or four samples, as Pseudolite beacon generator: interface, section Resets gives them. The tap line keeps the transmit samples that the dropped samples had taken in, so the first replicas after the FIFO has refilled use transmit samples from both sides of the reset, as around a slip.
+Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. As a measure of convergence, from reset, with a transmit signal of about 1,000 LSBs (one channel at full gain, ``DAC_SCALE`` 1, ``CARRIER_INC`` ``0x4D2C5A3B``, ``CODE_INC`` ``0xF0000000`` and a Gold code of 1,023 chips), a tap-0 coefficient of +0.03125 or −0.03125 (2,048 LSBs, with an imaginary part of −512 or +512 LSBs) is learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within ±3 LSB, and at ``MU_SHIFT`` 4 within 100 samples, after which every cleaned sample lies within ±12 LSB. These figures hold for that signal. Other signals can settle at a larger residual: with ``CARRIER_INC`` and ``CODE_INC`` both ``0x80000000`` (a carrier at half the sample rate) the largest cleaned sample at ``MU_SHIFT`` 13 after 5,500 samples is still 21 LSB for the coefficient of +0.03125 and 16 LSB for −0.03125. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps in carry-save form (5), and its last add with the replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus. A sample whose error stage came before the write took effect completes its update. These are three or four samples, as Pseudolite beacon generator: interface, section Resets gives them. The tap line keeps the transmit samples that the dropped samples had taken in, so the first replicas after the FIFO has refilled use transmit samples from both sides of the reset, as around a slip.
 
 ``CANCEL_TAPS`` is 3. The first synthesis of the whole chip gave 35,190 logic cells with 3 taps, 38,133 with 4, 41,204 with 5 and 43,470 with 6 (buffers left out), so 3 taps come nearest the planned 32,000 cells. The record of that synthesis is in runs/.
 
@@ -189,8 +189,8 @@ The loop compares the reference channel's code epochs (``REF_CH``) with the 1PPS
 
 * A pulse is valid when it stays high for ``PPS_MIN_WIDTH`` cycles. A shorter one sets ``PPS_SHORT`` and is ignored. The pulse's time is its rising edge.
 * In acquisition (after reset), a valid pulse that follows a candidate pulse by ``SEC_CYCLES`` within ± ``PPS_WINDOW`` is accepted, and the loop locks. Any other valid pulse becomes the new candidate.
-* In lock or holdover, a valid pulse within ± ``PPS_WINDOW`` of the expected second is accepted. Any other valid pulse is rejected: it sets ``PPS_OUTSIDE`` and counts in ``REJECT_COUNT``. If it follows the previous rejected pulse by ``SEC_CYCLES`` within the window, with no accepted pulse between them, it is accepted instead, and the window is centred on it. A steady 1PPS is therefore acquired again after any drift or stray pulse.
-* If no pulse is accepted by the end of the window, the loop goes into holdover, sets ``PPS_MISSING`` and ``HOLDOVER``, and moves the expected second on by ``SEC_CYCLES``. An accepted pulse ends holdover.
+* In lock or holdover, a valid pulse within ± ``PPS_WINDOW`` of the expected second is accepted. Any other valid pulse is rejected: it sets ``PPS_OUTSIDE`` and counts in ``REJECT_COUNT``. If it follows the previous rejected pulse by ``SEC_CYCLES`` within the window, with no accepted pulse between them, it is accepted instead, and neither sets ``PPS_OUTSIDE`` nor counts in ``REJECT_COUNT``, and the window is centred on it. A steady 1PPS is therefore acquired again after any drift or stray pulse.
+* If no pulse that rises within the window is accepted, the loop goes into holdover ``PPS_MIN_WIDTH`` cycles (at least 2) after the window's end, sets ``PPS_MISSING`` and ``HOLDOVER``, and moves the expected second on by ``SEC_CYCLES``. An accepted pulse ends holdover.
 
 Each accepted pulse sets the expected second to its time plus ``SEC_CYCLES``. Its phase error is the number of cycles t from the reference channel's last code epoch to the pulse, taken as t − ``EPOCH_CYCLES`` when t ≥ ``EPOCH_CYCLES`` / 2. With ``LOOP_EN`` = 1 each accepted pulse updates
 
@@ -202,7 +202,7 @@ The phase error needs a reference epoch of the run in progress. The reference ep
 
 The correction is a fractional frequency offset in units of 2^-40. Every time it changes, one shared sequential multiplier scales it to each NCO's own increment: ``CARRIER_DELTA`` = (``CARRIER_INC`` · corr) >>> 40 and ``CODE_DELTA`` = (``CODE_INC`` · corr) >>> 40, with the increments unsigned. All eight deltas take effect together, within 400 cycles of the change. A channel on a slower code therefore gets a proportionally smaller correction. A write of ``CARRIER_INC`` or ``CODE_INC`` makes the multiplier scale that NCO's delta again in its next pass over the eight products, and the delta of the new increment is shown at the end of a round. A slot can wait almost a whole round before it is computed and a further round before it is shown, so the new delta is in force within about 540 cycles: the reference model takes it from some sample from *n* to *n* + 300, where *n* is the sample from which the new increment is in force, and leaves the samples between undecided.
 
-``pps_out`` is high for the first ``PPS_OUT_WIDTH`` cycles of each local second. The local second restarts at each accepted pulse's rising edge and runs on freely by ``SEC_CYCLES`` in holdover. In acquisition ``pps_out`` is low.
+``pps_out`` is high for the first ``PPS_OUT_WIDTH`` cycles of each local second. The local second restarts at each accepted pulse's rising edge and runs on freely by ``SEC_CYCLES`` in holdover. In acquisition ``pps_out`` is low. A pulse is known to be accepted only ``PPS_MIN_WIDTH`` cycles after its rising edge, so in the second in which the loop locks, and after a pulse early in the window, ``pps_out`` rises at the acceptance and falls ``PPS_OUT_WIDTH`` cycles after the rising edge, and after a late pulse it stays high longer. ``pps_out`` rises at the pin one ``clk`` cycle after the edge at which a local second starts, which is the second edge after the one that takes the pulse's rising edge (Pseudolite beacon generator: interface, section SPI frame, gives the synchronizer's window), and every ``SEC_CYCLES`` cycles after that.
 
 Memory test
 ~~~~~~~~~~~

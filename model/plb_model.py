@@ -394,9 +394,6 @@ class Channel:
             self.delta_changes.append((n + DELTA_LAG, carrier_change, code_change))
         self.settings = settings
         self.take_steps(settings)
-        if self.slot_in_frame >= 1 << settings.slots_log2:
-            raise ModelError(f"channel {settings.index}: SLOTS_LOG2 written below slot {self.slot_in_frame} of the frame"
-                             " is not modelled")
         self.gold.first_tap = settings.first_tap
         self.gold.second_tap = settings.second_tap
         if settings.code_source == 1 and changed & CODE_FIELDS:
@@ -477,7 +474,7 @@ class Channel:
 
     def pulsing(self):
         mask = (1 << self.settings.slots_log2) - 1
-        return self.slot_in_frame == self.hop & mask
+        return self.slot_in_frame & mask == self.hop & mask
 
     def sample(self, n):
         """Return (I, Q, pulse) for sample n, with None for I and Q where the chip is not defined."""
@@ -544,12 +541,16 @@ class Channel:
 
         # count slots and frames, stepping the hop register
         if self.chip_in_slot + 1 >= settings.slot_length:
+            # The slot number is the low SLOTS_LOG2 bits of a 4-bit slot count, so after
+            # a smaller SLOTS_LOG2 the frame ends when those bits step past all ones.
             self.chip_in_slot = 0
-            self.slot_in_frame += 1
-            if self.slot_in_frame == 1 << settings.slots_log2:
+            mask = (1 << settings.slots_log2) - 1
+            if self.slot_in_frame & mask == mask:
                 self.slot_in_frame = 0
                 feedback = ((self.hop >> 7) ^ (self.hop >> 5) ^ (self.hop >> 4) ^ (self.hop >> 3)) & 1
                 self.hop = ((self.hop << 1) & 0xFF) | feedback
+            else:
+                self.slot_in_frame = (self.slot_in_frame + 1) % 16
         else:
             self.chip_in_slot += 1
 
@@ -685,6 +686,12 @@ class Transmitter:
         if offset == 0xB and n < 0 and data & CHANNEL_REGISTERS[0xB][1] != self.registers.channels[k][0xB]:
             raise ModelError(f"channel {k}: MSG_CFG changed after RUN and in force from sample {n}, among block 0's"
                              " word reads, whose samples the interface does not give; write MSG_CFG before RUN")
+
+        # The earliest write whose sample the DAC bus gives is taken with the I word of sample 0 and is
+        # in force from sample 4, so other registers have no rule before that.
+        if offset not in (0x7, 0xB) and n < 4:
+            raise ModelError(f"channel {k}: register {offset:#x} written after RUN and in force from sample {n},"
+                             " before sample 0 has left dac_data, where the interface gives no sample")
 
     def state(self, n):
         combiner = self.combiner

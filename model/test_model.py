@@ -509,9 +509,24 @@ def test_writes_outside_the_modelled_set_are_refused():
     with pytest.raises(model.ModelError):
         model.Transmitter(registers).run(100, [(50, model.RAMP_WINDOW, 0)])
 
-    # slot 2 of four at sample 16, where a frame of two slots leaves the count undefined
-    with pytest.raises(model.ModelError):
-        model.Transmitter(registers).run(100, [(16, model.CHANNEL_BASE, 0x21)])
+
+
+def test_slots_log2_written_below_the_slot_count():
+    # slot 2 of eight at sample 16, then frames of two slots: the slot number is
+    # the count's low bit, so slot 3 follows and the frame ends after it
+    registers = channel_registers([(0x3, 1 << 30), (0x4, 16), (0x6, 2), (0x8, 255), (0x9, 255), (0x0, 0x61)])
+    transmitter = model.Transmitter(registers)
+    channel = transmitter.channels[0]
+    slots = {}
+    for n in range(48):
+        if n == 16:
+            transmitter.write(16, model.CHANNEL_BASE, 0x21)
+        slots[n] = (channel.slot_in_frame, channel.hop)
+        transmitter.step(n)
+    hop = slots[16][1]
+    assert slots[16] == (2, hop) and slots[23] == (2, hop)
+    assert slots[24] == (3, hop) and slots[31] == (3, hop)
+    assert slots[32][0] == 0 and slots[32][1] != hop
 
 
 @pytest.mark.parametrize("sample", [0, -3])
