@@ -1,7 +1,7 @@
 Pseudolite beacon generator: design review
 ==========================================
 
-The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan (rows Q1 to Q4, named S1 to S4 before release 2.0). The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. The S rows come from reading the plan against the budgets of the 125 MHz speed grade, and release 2.0 deals with them. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
+The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan (rows Q1 to Q4, named S1 to S4 before release 2.0). The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. The S rows come from reading the plan against the budgets of the 125 MHz speed grade, and release 2.0 deals with them. The T rows are faults found in release 2.0 after its sign-off and fixed in release 2.1. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,28 @@ The plan was read against the requirements, and concrete cases were worked throu
      - medium
      - The interface tells the host of the 125 MHz grade to write ``SEC_CYCLES`` = 125,000,000 and ``EPOCH_CYCLES`` = 125,000 right after reset and then clear ``STATUS`` and ``REJECT_COUNT``, and states that ``pps_out`` is not valid before.
      - Second-bench run ``host_125`` at 8 ns with the bench's scaled second (10,000 cycles): the writes in that order, then every ``STATUS`` flag, ``REJECT_COUNT`` and ``irq`` held at 0, ``LOCKED`` from the second pulse and ``pps_out`` at its period. The same run first applies the 100 MHz values and requires those checks to fail.
+   * - T1
+     - A coefficient write tears one cleaned sample. Each tap forms the real products of a sample in the cycle before an edge that launches an I word and the imaginary products in the cycle after it. LMS updates change the coefficients only at edges that launch a Q word, but a register write changed them at any edge, so a write that landed at an edge launching an I word formed the sample's I word with the old value and its Q word with the new one (for example (818, −1499) where the old value gives (818, −1458) and the new one (840, −1499)).
+     - medium
+     - The canceller holds a write strobe that comes in the second cycle of a sample period for one cycle, so every coefficient changes only at an edge that launches a Q word, between the product pairs of two samples. A write lands at the sixth or seventh edge of its write, whichever launches a Q word, and the receive sample taken two edges before it is the first formed with the new value (interface, section Canceller coefficients). The assertion ``update_slot`` no longer excepts writes.
+     - Second-bench run ``coef_write``, which writes coefficient parts at both placements against an echo and checks that every cleaned sample comes from one value of each coefficient and that the new value starts at the stated sample; ``register_landing`` of the timing bench at the sixth or seventh edge. Sign-off plants release 2.0's canceller as a fault that ``coef_write`` must fail.
+   * - T2
+     - Carrier and code corrections took effect one sample apart. Both NCOs add the correction in the first cycle of a sample period and the increment in the second, but the code NCO puts a sample's correction into the step that ends that sample, while the carrier's phase for a sample already held the correction of its own first cycle. A delta change therefore reached the carrier one sample before the code, and the code then stayed one sample's change behind, so a chip boundary near it moved by one sample.
+     - low
+     - The carrier NCO takes each sample's correction from a register loaded in the first cycle of the sample before, so a delta change enters the carrier's and the code's steps at the same sample (plan, section Discipline loop). With a steady correction every sample is as before.
+     - Second-bench run ``delta_align``, with ``LOOP_INTEG`` written several times during a run so that both deltas change. Sign-off plants release 2.0's carrier NCO as a fault that ``delta_align`` must fail.
+   * - T3
+     - One wrong chip after a code refetch next to a one-chip last word. A refetch reads the word of the chip that is current after its cycle, and its data arrive one sample later. When the chip crossed word boundaries in consecutive samples (a ``CODE_LEN`` of 32k + 1 at one chip a sample), every repeated refetch was one sample late, so after a ``MEM_SEL`` or ``CODE_LEN`` change with *n* at chip index 30, sample *n* + 3 took its chip from the one-chip last word instead of word 0.
+     - low
+     - The code NCO foresees in the first cycle of a sample whether the chip steps at the end of the next sample's first cycle. A refetch whose chip ends its word when such a step comes reads the word after it instead, so the word is in hand when the chip enters it. A read ahead that the chip does not follow is read again for the current word. The interface's rule (every chip from sample *n* + 3 on) stands.
+     - Second-bench run ``code_refetch``: ``MEM_SEL`` written with *n* at each of the 33 chip indices of a 33-chip code at one chip a sample, and ``CODE_LEN`` changes between 33, 65 and 97 around the one-chip last words, every other sample compared with the model. Sign-off plants release 2.0's fetch as a fault that ``code_refetch`` must fail.
+   * - T4
+     - An ``rst_n`` during a memory access could corrupt a memory word that a reset keeps. The core reset cleared every register behind the macros' enable, address and data pins as soon as ``rst_n`` fell, and the clears reach the pins at different times within the cycle, so at the macro's setup point a partly cleared address could meet enables that were still high and the macro could write a wrong word. Zero-delay simulation and static timing, which treats ``rst_n`` as asynchronous, do not show it.
+     - high
+     - The core reset asserts at the first ``clk`` edge after ``rst_n`` falls: the synchronizer's output is held high by a register of its own last stage until that edge, and its release is as before. Every macro pin then changes only at a ``clk`` edge, and the access that this edge takes completes (interface, section Resets). The receive and TAP domains, which drive no macro, keep their asynchronous assertion.
+     - Timing-bench check bound to all eleven functional ports of the ten memories, which fails when an enable changes, or the address or data under an enable changes, other than at a rising ``clk`` edge; run ``reset_access`` drops ``rst_n`` 3 ns into a window write, an interleaver write and a code read and reads the memory words back. The check is active in every run of the timing bench. Sign-off plants release 2.0's reset as a fault that ``reset_access`` must fail.
+   * - T5
+     - Two exception reasons described logic that is gone: the bound from ``clk`` to ``jtag_tck`` said that the tester's ``rst_n`` clears the TAP's BIST control in test mode, and the waiver of ``rst_n`` in ``shift`` and ``capture`` said that the tester changes it only while ``jtag_tck`` is stopped. Since release 1.4 ``rst_n`` reaches no ``jtag_tck`` flop in test mode.
+     - low
+     - Both reasons now state that in test mode ``rst_n`` is timed against ``clk`` by the tester constraints and that ``jtag_trst_n`` alone resets the TAP. The exceptions are unchanged.
+     - Sign-off's exceptions and crossings checks, which read the reasons.

@@ -168,3 +168,26 @@ plusargs = ["+test=register_landing", "+test=start_after_reset", "+test=bist_res
 patch = "tests/faults/fetch_one_cycle.patch"
 command = "make code-runs"
 says = "code-runs: FAIL"
+
+# release 2.0's RTL for each fault mended in release 2.1, which the fault's own
+# run must fail (review rows T1 to T4); the patches are made by git diff from
+# the mend's commit to release 2.0's
+[[fault]]
+patch = "tests/faults/coef_write_any_edge.patch"
+command = "make bench-runs BENCH_TOP=plb_increment_tb BENCH_RUNS=coef_write"
+says = "bench-runs: FAIL"
+
+[[fault]]
+patch = "tests/faults/carrier_delta_early.patch"
+command = "make bench-runs BENCH_TOP=plb_increment_tb BENCH_RUNS=delta_align"
+says = "bench-runs: FAIL"
+
+[[fault]]
+patch = "tests/faults/refetch_late.patch"
+command = "make bench-runs BENCH_TOP=plb_increment_tb BENCH_RUNS=code_refetch"
+says = "bench-runs: FAIL"
+
+[[fault]]
+patch = "tests/faults/reset_in_cycle.patch"
+command = "make bench-runs BENCH_TOP=plb_timing_tb BENCH_RUNS=reset_access"
+says = "bench-runs: FAIL"
