@@ -81,6 +81,14 @@ module plb_increment_tb;
     .dac_data(dac_data)
   );
 
+  plb_delta_align_test delta_align (
+    .spi     (spi),
+    .clk     (clk),
+    .dac_clk (dac_clk),
+    .dac_iq  (dac_iq),
+    .dac_data(dac_data)
+  );
+
   // ---------------------------------------------------------------------------
   // Reporting
 
@@ -934,6 +942,10 @@ module plb_increment_tb;
       "dac_scale": begin
         dac_scale.run();
         misses += dac_scale.misses;
+      end
+      "delta_align": begin
+        delta_align.run();
+        misses += delta_align.misses;
       end
       "code_start": run_code_start();
       "code_mem_sel": play("code_mem_sel", 1'b1, 1'b0);
