@@ -148,9 +148,9 @@ plusargs = ["+test=bist", "+test=channels", "+test=workload"]
 [[extra_bench]]
 top = "plb_increment_tb"
 files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_code_read_delay.sv", "tb/plb_collar_checks.sv",
-         "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv"]
+         "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv", "tb/plb_coef_write_test.sv"]
 plusargs = ["+test=increments", "+test=dac_scale", "+test=code_start", "+test=code_mem_sel",
-            "+test=code_short_word", "+test=host_125"]
+            "+test=code_short_word", "+test=host_125", "+test=coef_write"]
 
 # register landing edges, BIST_CTRL after rst_n and rst_n during the memory test, with checks
 # bound to the memory ports and the register groups' clock gates

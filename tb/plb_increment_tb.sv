@@ -41,6 +41,8 @@ module plb_increment_tb;
   wire irq;
   wire jtag_tdo;
   wire spi_miso;
+  wire chip_rx_iq;
+  wire [11:0] chip_rx_data;
 
   plb_spi_host spi (.clk(clk), .miso(spi_miso));
   plb_jtag_host jtag (.tdo(jtag_tdo));
@@ -55,8 +57,8 @@ module plb_increment_tb;
     .dac_iq      (dac_iq),
     .dac_data    (dac_data),
     .rx_clk      (rx_clk),
-    .rx_iq       (rx_iq),
-    .rx_data     (12'h000),
+    .rx_iq       (chip_rx_iq),
+    .rx_data     (chip_rx_data),
     .clean_clk   (clean_clk),
     .clean_iq    (clean_iq),
     .clean_data  (clean_data),
@@ -79,6 +81,22 @@ module plb_increment_tb;
     .dac_clk (dac_clk),
     .dac_iq  (dac_iq),
     .dac_data(dac_data)
+  );
+
+  // The run coef_write drives the receive bus, the others leave it at 0
+  plb_coef_write_test coef_write (
+    .spi        (spi),
+    .clk        (clk),
+    .rx_clk     (rx_clk),
+    .bench_rx_iq(rx_iq),
+    .dac_clk    (dac_clk),
+    .dac_iq     (dac_iq),
+    .dac_data   (dac_data),
+    .clean_clk  (clean_clk),
+    .clean_iq   (clean_iq),
+    .clean_data (clean_data),
+    .rx_iq      (chip_rx_iq),
+    .rx_data    (chip_rx_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -934,6 +952,10 @@ module plb_increment_tb;
       "dac_scale": begin
         dac_scale.run();
         misses += dac_scale.misses;
+      end
+      "coef_write": begin
+        coef_write.run();
+        misses += coef_write.misses;
       end
       "code_start": run_code_start();
       "code_mem_sel": play("code_mem_sel", 1'b1, 1'b0);

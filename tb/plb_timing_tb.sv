@@ -227,6 +227,26 @@ module plb_timing_tb;
       note($sformatf("%s lands at edge %0d of its write", name, landing));
   endtask
 
+  // A coefficient lands at edge 6 where that edge launches a Q word on dac_data, else at edge 7
+  task automatic coefficient_landing(input int part, input int delay);
+    longint taken;
+    logic first_word_i;
+    int landing;
+    int count;
+    int expected;
+    placed_write(COEFFICIENTS + 16'(part), 32'h00012340 + 32'(part), delay, taken, first_word_i);
+    expected = first_word_i === 1'b1 ? LATE_EDGE : LATE_EDGE + 1;
+    wait_cycles(16);
+    wait (spi.busy === 1'b0);
+    landing = gate_landing(GATE_TAP + part, taken, count);
+    if (count != 1 || landing != expected)
+      miss($sformatf("coefficient %04h lands at edge %0d of its write (gate opened %0d times), expected %0d, as edge 6 launches %s word",
+                     COEFFICIENTS + 16'(part), landing, count, expected, first_word_i === 1'b1 ? "a Q" : "an I"));
+    else
+      note($sformatf("coefficient %04h lands at edge %0d of its write, which launches a Q word",
+                     COEFFICIENTS + 16'(part), landing));
+  endtask
+
   // The first edge of the write after which irq has the given level
   task automatic irq_landing(input logic [15:0] address, input logic [31:0] value, input logic expected,
                              output int landing);
@@ -275,8 +295,8 @@ module plb_timing_tb;
     check_landing("LOOP_INTEG", LOOP_INTEG, 32'h00C0FFEE, GATE_TERM, LATE_EDGE);
     check_landing("REJECT_COUNT clearing", REJECT_COUNT, 32'h0, GATE_REJECT, LATE_EDGE);
     for (int part = 0; part < 2 * TAPS; part++)
-      check_landing($sformatf("coefficient %04h", COEFFICIENTS + 16'(part)), COEFFICIENTS + 16'(part),
-                    32'h00012340 + 32'(part), GATE_TAP + part, LATE_EDGE);
+      for (int delay = 0; delay < 2; delay++)
+        coefficient_landing(part, delay);
 
     // the written values read back
     expect_reg(CTRL, 32'h00000030, "after its timed write");
