@@ -105,7 +105,7 @@ reason = "Each chain's input latch follows its receive bus pin while clk is high
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "The chip reset asserts asynchronously and is released through two-stage synchronizers in the clk, rx_clk and jtag_tck domains."
+reason = "The chip reset asserts asynchronously in the rx_clk and jtag_tck domains and at the first clk edge after its fall in the clk domain, and is released through two-stage synchronizers in all three."
 
 [[crossing]]
 scheme = "reset"
@@ -117,7 +117,7 @@ reason = "The receive reset bit asserts the receive domain reset asynchronously,
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "In test mode the synchronizers are bypassed and the tester drives rst_n directly, changing it only while jtag_tck is stopped."
+reason = "In test mode the synchronizers are bypassed and rst_n is the reset of the clk and receive domains, timed against clk by the tester constraints. It reaches no jtag_tck flop, because jtag_trst_n alone resets the TAP in test mode."
 
 [[crossing]]
 scheme = "other"
@@ -150,14 +150,15 @@ top = "plb_increment_tb"
 files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_code_read_delay.sv", "tb/plb_collar_checks.sv",
          "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv", "tb/plb_coef_write_test.sv"]
 plusargs = ["+test=increments", "+test=dac_scale", "+test=code_start", "+test=code_mem_sel",
-            "+test=code_short_word", "+test=host_125", "+test=coef_write"]
+            "+test=code_short_word", "+test=host_125", "+test=code_refetch", "+test=coef_write"]
 
-# register landing edges, BIST_CTRL after rst_n and rst_n during the memory test, with checks
-# bound to the memory ports and the register groups' clock gates
+# register landing edges, BIST_CTRL after rst_n, rst_n during the memory test and during memory
+# accesses, with checks bound to the memory ports and the register groups' clock gates
 [[extra_bench]]
 top = "plb_timing_tb"
-files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_timing_tb.sv", "tb/plb_timing_checks.sv"]
-plusargs = ["+test=register_landing", "+test=start_after_reset", "+test=bist_reset"]
+files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_reset_access.sv", "tb/plb_timing_tb.sv",
+         "tb/plb_timing_checks.sv"]
+plusargs = ["+test=register_landing", "+test=start_after_reset", "+test=bist_reset", "+test=reset_access"]
 
 # the code fetch of release 1.6 with the code memory read over two cycles, which
 # the second bench's code runs must fail (review row S2); the coverage check
