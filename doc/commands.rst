@@ -76,6 +76,8 @@ Simulations of the routed netlist
      - Scan shift at 40 ns through the input latches with planted faults, and one capture pulse between two shifts, with no delay and slow and fast SDF
    * - ``make code-runs``
      - The second testbench's three code read runs on the RTL with the code macros' read data hidden from the first edge after every read; sign-off's planted fault of review row S2 must fail them
+   * - ``make bench-runs BENCH_TOP=... BENCH_RUNS="..."``
+     - Any runs of the second or timing testbench on the RTL with the simulator, each judged by its verdict line; sign-off's planted faults of review rows T1 to T4 must fail their runs
    * - ``make check-scan``, ``make check-gates``, ``make check-floorplan``
      - The chains, clock gates and floorplan targets of the placed or final layout
    * - ``make equivalence``, ``make reset-x``
