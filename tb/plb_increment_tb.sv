@@ -797,6 +797,9 @@ module plb_increment_tb;
 
     // channel 0 gives the reference epoch every 500 cycles, one chip every four cycles
     words = '{32'h1, 32'h01234567, 32'h0, 32'h80000000, 32'(EPOCH_125 / 4), 32'h62, 32'h1, 32'h1, 32'hFF, 32'hFF};
+    // load the ramp entries that the channel's envelope reads
+    spi.write(16'h2400, 32'h1000);
+    spi.write(16'h24FF, 32'hFFFF);
     spi.write_burst(16'h0020, words);
     spi.write(DSC_CTRL, 32'h0);
     spi.write(CTRL, RUN);
