@@ -973,6 +973,8 @@ module plb_increment_tb;
       "code_mem_sel": play("code_mem_sel", 1'b1, 1'b0);
       "code_short_word": play("code_short_word", 1'b1, 1'b1);
       "code_refetch": play("code_refetch", 1'b1, 1'b0);
+      "code_refetch_rates": play("code_refetch_rates", 1'b1, 1'b0);
+      "code_refetch_rates2": play("code_refetch_rates2", 1'b1, 1'b0);
       "host_125": run_host_125();
       default: miss($sformatf("unknown test '%s'", test_name));
     endcase
