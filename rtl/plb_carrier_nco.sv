@@ -19,8 +19,6 @@ module plb_carrier_nco (
   logic [15:0] theta_low_q;
   logic [15:0] theta_high_q;
   logic        theta_carry_q;
-  logic        delta_clk;
-  logic [23:0] delta_q;
   logic [31:0] addend;
   logic [16:0] low_sum;
   logic [15:0] theta_high;
@@ -119,30 +117,10 @@ module plb_carrier_nco (
     end
   end
 
-  // Hold the correction of each sample's first cycle for the next sample
-  // The code NCO adds the correction of a sample's first cycle to the step
-  // that ends the sample, while this phase takes its correction after the
-  // increment. Taking it one sample later puts a changed delta into both steps
-  // of the same sample.
-  plb_clock_gate u_delta_gate (
-    .clk      (clk),
-    .enable   (!phase_q),
-    .scan_en  (scan_en),
-    .gated_clk(delta_clk)
-  );
-
-  always_ff @(posedge delta_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delta_q <= '0;
-    end else begin
-      delta_q <= carrier_delta;
-    end
-  end
-
   // Step the phase in two halves, increment first and correction second
   // The phase is whole in the second cycle of each sample period, where the
   // sample is computed.
-  assign addend = phase_q ? carrier_inc : {{8{delta_q[23]}}, delta_q};
+  assign addend = phase_q ? carrier_inc : {{8{carrier_delta[23]}}, carrier_delta};
 
   // Add the low and high words apart, with the carry between them a cycle late
   // The high word then lacks the carry of the last low add, which waits in its

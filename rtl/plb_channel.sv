@@ -36,7 +36,6 @@ module plb_channel (
   logic [13:0] code_length;
   logic [15:0] slot_length;
   logic        advance;
-  logic        advance_next;
   logic [13:0] chip;
   logic        chip_last;
   logic        gold_bit;
@@ -108,7 +107,6 @@ module plb_channel (
     .code_delta (code_delta),
     .code_length(code_length),
     .advance    (advance),
-    .advance_next(advance_next),
     .chip       (chip),
     .chip_last  (chip_last)
   );
@@ -134,7 +132,6 @@ module plb_channel (
     .run          (run),
     .prime        (prime),
     .advance      (advance),
-    .advance_next (advance_next),
     .chip_word    (chip[13:5]),
     .chip_offset  (chip[4:0]),
     .chip_last    (chip_last),

@@ -7,7 +7,6 @@ module plb_code_fetch (
   input  logic                   run,
   input  logic                   prime,
   input  logic                   advance,
-  input  logic                   advance_next,
   input  logic [8:0]             chip_word,
   input  logic [4:0]             chip_offset,
   input  logic                   chip_last,
@@ -26,19 +25,17 @@ module plb_code_fetch (
   logic        crossing;
   logic        same_word;
   logic        changed;
-  logic        refetch;
-  logic [13:0] chip_after;
-  logic        word_end_after;
-  logic        last_after;
-  logic [8:0]  word_after;
-  logic        read_ahead;
-  logic        ahead_q;
+  logic        refill;
+  logic        own_read;
+  logic        own_arriving;
+  logic        keep_next;
   logic        switch_word;
   logic        in_flight;
   logic        channel_read;
   logic        read_q;
   logic        arriving_q;
   logic        reload_q;
+  logic [1:0]  refill_q;
   logic        setting_clk;
   logic        next_clk;
   logic        current_clk;
@@ -48,6 +45,7 @@ module plb_code_fetch (
   logic [8:0]  last_word_q;
   logic [1:0]  memory_select_q;
   logic [8:0]  word_index;
+  logic [8:0]  next_word;
   logic [8:0]  fetch_word;
   logic [3:0]  base_high;
   logic [9:0]  fetch_addr;
@@ -63,38 +61,29 @@ module plb_code_fetch (
   assign crossing = !phase && advance && (chip_last || (&chip_offset));
 
   // Read the words in hand again after a change of code or of last word
-  // A refetch reads the word of the chip that is current after this cycle, and
-  // the first cycle of the next sample moves it into place and prefetches the
-  // word after it. If the chip crosses a word boundary in that cycle, the word
-  // read is no longer current and the refetch is repeated, except in a one-word
-  // code, which crosses back into the same word. Warm-up runs the same two
-  // steps from prime, which falls in the first cycle of a sample.
-  assign last_word   = 9'((code_length - 14'd1) >> 5);
-  assign changed     = (last_word != last_word_q) || (memory_select != memory_select_q);
-  assign same_word   = chip_last && (chip_word == 9'd0);
-  assign refetch     = prime || (!phase && run && changed)
-                       || (reload_q && !phase && (ahead_q ? !crossing : (crossing && !same_word)));
-  assign switch_word = crossing || refetch || (reload_q && !phase);
+  // A read's data come one sample later, when the chip may have stepped into
+  // the next word, and at a one-chip last word it can step again in the
+  // sample after. A refill therefore reads the word after the chip's word
+  // first, and in the next sample the chip's own word unless the chip has
+  // crossed into the first one by then. From the sample after the second read
+  // both words are in hand whichever way the chip steps. Warm-up reads word 0
+  // at prime, which falls in the first cycle of a sample, and moves it into
+  // place in the next sample while it prefetches the word after it.
+  assign last_word    = 9'((code_length - 14'd1) >> 5);
+  assign changed      = (last_word != last_word_q) || (memory_select != memory_select_q);
+  assign same_word    = chip_last && (chip_word == 9'd0);
+  assign refill       = !phase && run && changed && !prime;
+  assign own_read     = !phase && refill_q[0] && !crossing;
+  assign own_arriving = !phase && refill_q[1];
+  assign switch_word  = crossing || (reload_q && !phase) || own_arriving;
 
-  // Fetch the current chip's word on a refetch, else the word after it
+  // Fetch the chip's own word at prime and in a refill's second read, else the word after it
   // A chip left past a shortened code is followed by word 0, as the chip index
-  // returns to 0 at its next step.
+  // returns to 0 at its next step. The last word takes its new value at a
+  // refill's first read and is the one in use at every other read.
   assign word_index = crossing ? (chip_last ? 9'd0 : chip_word + 9'd1) : chip_word;
-
-  // Read ahead on a refetch whose chip leaves its word at the next step
-  // A refetch's data comes one sample later. When the chip after this cycle
-  // ends its word and the code NCO foresees a step at the end of the next
-  // sample's first cycle, the refetch reads the word after it, so that a code
-  // whose words follow each other at every sample, as a one-chip last word
-  // does, is in hand from the third sample. A read ahead that the chip does
-  // not follow is read again for the current word.
-  assign chip_after     = advance ? (chip_last ? 14'd0 : {chip_word, chip_offset} + 14'd1) : {chip_word, chip_offset};
-  assign last_after     = (chip_after + 14'd1) >= code_length;
-  assign word_end_after = last_after || (&chip_after[4:0]);
-  assign word_after     = last_after ? 9'd0 : word_index + 9'd1;
-  assign read_ahead     = refetch && !prime && advance_next && word_end_after && (word_after != word_index);
-  assign fetch_word     = read_ahead ? word_after
-                          : refetch ? word_index : ((word_index >= last_word_q) ? 9'd0 : word_index + 9'd1);
+  assign next_word  = (word_index >= last_word) ? 9'd0 : word_index + 9'd1;
+  assign fetch_word = (prime || own_read) ? word_index : next_word;
   assign base_high  = {memory_select, 2'b00} + {2'b00, memory_select};
   assign fetch_addr = {base_high + {1'b0, fetch_word[8:6]}, fetch_word[5:0]};
 
@@ -105,26 +94,27 @@ module plb_code_fetch (
   // sample reads in every sample and would leave the host no edge, so while
   // the host waits, a read of the word already in flight is left out.
   assign in_flight    = arriving_q && crossing && same_word && !changed && host.req && !served_q;
-  assign channel_read = switch_word && !in_flight;
+  assign channel_read = (crossing || prime || refill || own_read || (reload_q && !phase)) && !in_flight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q     <= 1'b0;
       arriving_q <= 1'b0;
       reload_q   <= 1'b0;
-      ahead_q    <= 1'b0;
+      refill_q   <= '0;
     end else begin
       read_q     <= channel_read;
       arriving_q <= read_q;
       if (!run) begin
         reload_q <= 1'b0;
-        ahead_q  <= 1'b0;
-      end else if (refetch) begin
+        refill_q <= '0;
+      end else if (prime) begin
         reload_q <= 1'b1;
-        ahead_q  <= read_ahead;
+      end else if (refill) begin
+        refill_q <= 2'b01;
       end else if (!phase) begin
         reload_q <= 1'b0;
-        ahead_q  <= 1'b0;
+        refill_q <= {own_read, 1'b0};
       end
     end
   end
@@ -148,9 +138,13 @@ module plb_code_fetch (
   end
 
   // Capture the macro outputs straight into the prefetch register
+  // A refill's second read is the chip's own word and leaves the first, the
+  // word after it, in the prefetch register.
+  assign keep_next = refill_q[1];
+
   plb_clock_gate u_next_gate (
     .clk      (clk),
-    .enable   (arriving_q),
+    .enable   (arriving_q && !keep_next),
     .scan_en  (scan_en),
     .gated_clk(next_clk)
   );
@@ -171,12 +165,14 @@ module plb_code_fetch (
   );
 
   // Take a word that is needed one sample after its read from the macro
-  // This happens at run start, after a refetch and after a one-chip last word,
+  // This happens at run start, in a refill and after a one-chip last word,
   // and the path is the same two-cycle read as into the prefetch register.
+  // A chip that crosses as a refill's own word arrives takes the prefetched
+  // word instead.
   always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_word_q <= '0;
-    end else if (arriving_q) begin
+    end else if (arriving_q && !(own_arriving && crossing)) begin
       current_word_q <= memory_rdata;
     end else begin
       current_word_q <= next_word_q;

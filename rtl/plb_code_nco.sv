@@ -9,7 +9,6 @@ module plb_code_nco (
   input  logic [23:0] code_delta,
   input  logic [13:0] code_length,
   output logic        advance,
-  output logic        advance_next,
   output logic [13:0] chip,
   output logic        chip_last
 );
@@ -19,7 +18,6 @@ module plb_code_nco (
   logic        advance_q;
   logic [32:0] addend;
   logic [32:0] code_sum;
-  logic [32:0] step_sum;
   logic [13:0] chip_q;
   logic [13:0] chip_next;
 
@@ -50,13 +48,6 @@ module plb_code_nco (
       advance_q <= started && code_sum[32];
     end
   end
-
-  // Foresee in phase 0 the carry that the sample's whole step will give
-  // The code fetch reads the macro at the end of phase 0, a sample ahead of the
-  // chip that the read is for, and needs to know whether the chip will step
-  // again at the end of the next sample's first cycle.
-  assign step_sum     = {1'b0, code_phase_q[31:0]} + {{9{code_delta[23]}}, code_delta} + {1'b0, code_inc};
-  assign advance_next = started && !phase && step_sum[32];
 
   // Count chips one cycle after the carry
   plb_clock_gate u_chip_gate (
