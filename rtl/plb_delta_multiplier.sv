@@ -33,7 +33,10 @@ module plb_delta_multiplier (
   logic [31:0]        increment;
   logic               pending_clock;
   logic [23:0]        pending_q [7];
+  logic               show;
+  logic [1:0]         show_late_q;
   logic               delta_clock;
+  logic               carrier_clock;
   logic [23:0]        delta_q [8];
 
   // Start again whenever the correction differs from the one in use
@@ -155,24 +158,60 @@ module plb_delta_multiplier (
     end
   end
 
+  // Show the code deltas at the end of the round and the carrier deltas one
+  // sample later
+  // The code NCO puts a sample's correction into the step that ends the
+  // sample, and the carrier NCO into the phase of the sample itself, so a
+  // carrier delta that changes two cycles later enters both steps of the same
+  // sample. The pending carrier products stay until the next round's first
+  // slot ends, 32 cycles on.
+  assign show = round_end && (changed_q || active_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      show_late_q <= '0;
+    end else begin
+      show_late_q <= {show_late_q[0], show};
+    end
+  end
+
   plb_clock_gate u_delta_gate (
     .clk      (clk),
-    .enable   (round_end && (changed_q || active_q)),
+    .enable   (show),
     .scan_en  (scan_en),
     .gated_clk(delta_clock)
   );
 
   always_ff @(posedge delta_clock or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 4; k < 8; k++) begin
         delta_q[k] <= '0;
       end
     end else begin
-      for (int k = 0; k < 7; k++) begin
+      for (int k = 4; k < 7; k++) begin
         delta_q[k] <= pending_q[k];
       end
       if (active_q) begin
         delta_q[7] <= accumulator_next[31:8];
+      end
+    end
+  end
+
+  plb_clock_gate u_carrier_gate (
+    .clk      (clk),
+    .enable   (show_late_q[1]),
+    .scan_en  (scan_en),
+    .gated_clk(carrier_clock)
+  );
+
+  always_ff @(posedge carrier_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        delta_q[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        delta_q[k] <= pending_q[k];
       end
     end
   end
