@@ -390,6 +390,8 @@ module plb_canceller
   endfunction
 
   // Check the loop latency
+  // These checks take an unknown reset as reset, as at power-up in four-state
+  // simulation.
   // The replica in the error stage must be the FIR of the coefficients and the
   // tap line of its product cycles, four cycles back for the real part and three
   // for the imaginary part. Those coefficients hold the update of the error
@@ -427,22 +429,22 @@ module plb_canceller
   end
 
   replica_latency : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     phase && $past(rst_n, 4) |->
       replica_re_q == $past(replica_of(weights, line, 1'b0), 4) &&
       replica_im_q == $past(replica_of(weights, line, 1'b1), 3)
   ) else $error("replica does not match the coefficients of its product cycles");
 
   update_slot : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !phase |-> $stable(weights)
   ) else $error("coefficients changed at the end of phase 1");
 
   // Check the sample cadence of both inputs
-  tx_in_phase_0 : assert property (@(posedge clk) disable iff (!rst_n) tx_valid |-> !phase)
+  tx_in_phase_0 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tx_valid |-> !phase)
     else $error("transmit sample outside phase 0");
 
-  rx_in_phase_1 : assert property (@(posedge clk) disable iff (!rst_n) rx_valid |-> phase)
+  rx_in_phase_1 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rx_valid |-> phase)
     else $error("receive sample outside phase 1");
 
 endmodule

@@ -23,20 +23,21 @@ module plb_reset_sync #(
     end
   end
 
-  // Assert the reset at the first clk edge after the pad's fall
+  // Assert the reset at the second clk edge after the pad's fall
   // A reset that clears the memory requesters inside a cycle can reach a
   // macro's enable, address and data pins at different times before its setup
-  // point. Holding the output high until the next edge makes every register
-  // behind the macros leave its state at an edge, as in any other cycle. The
+  // point. Holding the output high until the fall has passed two flops of its
+  // own makes every register behind the macros leave its state at an edge, as
+  // in any other cycle, and no metastable level reaches the reset tree. The
   // release keeps the synchronizer's timing.
   if (ASSERT_AT_EDGE) begin : g_edge
-    logic held_q;
+    logic [1:0] held_q;
 
     always_ff @(posedge clk) begin
-      held_q <= stage2_q;
+      held_q <= {held_q[0], stage2_q};
     end
 
-    assign functional_n = stage2_q || held_q;
+    assign functional_n = stage2_q || held_q[1];
   end else begin : g_pad
     assign functional_n = stage2_q;
   end

@@ -75,10 +75,11 @@ module plb_sram_code (
   assign rdata = dout & {32{!read_mute}};
 
   // Check the idle cycle after each read
+  // An unknown reset counts as reset, as at power-up in four-state simulation.
   // Reads are timed as two-cycle paths in the functional mode, so an access at
   // the next edge would change A_DOUT before the fetch registers take it.
   read_gap : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     $past(access && !we) |-> !access
   ) else $error("code memory accessed at address %0d in the cycle after a read", addr);
 

@@ -101,9 +101,11 @@ module plb_sram_delay (
 
   // Check that the ports never meet on one word
   // The macro has no conflict handling and its model returns the old word,
-  // so a same-word access would pass in simulation and fail in silicon.
+  // so a same-word access would pass in simulation and fail in silicon. An
+  // unknown reset counts as reset, because the core reset stays unknown for
+  // two edges at power-up in four-state simulation.
   ports_apart : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(wr_req && rd_req && (wr_addr == rd_addr))
   ) else $error("delay buffer ports address word %0d in one cycle", wr_addr);
 

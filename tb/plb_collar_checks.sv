@@ -80,6 +80,7 @@ module plb_compare_check (
   string ports[$];
   bit reset_seen = 1'b0;
   bit looked = 1'b0;
+  int reset_edges = 0;
   int edges = 0;
   int open_edges = 0;
   int compares = 0;
@@ -102,12 +103,17 @@ module plb_compare_check (
       plb_collar_record::fault($sformatf("compare check %s: no memory macro beside the collar", wrapper));
   endfunction
 
+  // count the edges that find rst_n low, since the core enters reset at the second
+  always @(posedge clk)
+    if (!chip_rst_n && reset_edges < 2)
+      reset_edges++;
+
   // judge the next edge from the values that it will take
   always @(negedge clk) begin
     bit accessed;
     bit tested;
 
-    if (!chip_rst_n)
+    if (reset_edges >= 2)
       reset_seen = 1'b1;
     if (!looked)
       find_ports();
