@@ -55,17 +55,12 @@ module plb_prefetch_check (
         prefetch = 1'b1;
   end
 
-  // The core enters reset at the first clk edge after rst_n falls, so the gate
-  // is shut from the edge after that one while rst_n stays low.
-  bit reset_taken = 1'b0;
-
-  always @(posedge clk) begin
-    if (prefetch && !chip_rst_n && reset_taken)
+  always @(posedge clk)
+    if (prefetch && !chip_rst_n)
       checked++;
-    reset_taken <= !chip_rst_n;
-  end
 
-  a_reset : assert property (@(posedge clk) prefetch && !chip_rst_n && reset_taken |-> !enable)
+  // rst_n clears the strobe at once, so the gate is shut from the first edge in reset
+  a_reset : assert property (@(posedge clk) prefetch && !chip_rst_n |-> !enable)
     else $error("MISMATCH %m: prefetch strobe high while rst_n is low");
 
   final
