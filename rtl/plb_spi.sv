@@ -54,6 +54,17 @@ module plb_spi (
   logic         address_clk;
   logic         data_load;
   logic         data_clk;
+  logic         sclk_delayed;
+
+  // Delay spi_sclk ahead of its synchronizer
+  // The interface gives the window in which a clk edge may or may not take a
+  // spi_sclk edge as 1.8 ns to 0.4 ns before the clk edge. The pad and the wire
+  // to the first flop alone can end it less than 0.4 ns before at the fast
+  // corner, so a kit delay cell, which layout keeps as written, moves it earlier.
+  sg13g2_dlygate4sd1_1 u_sclk_delay (
+    .A(spi_sclk),
+    .X(sclk_delayed)
+  );
 
   // Synchronize the pins
   // Chip select resets to the selected level, so that a frame cut by rst_n is not
@@ -64,7 +75,7 @@ module plb_spi (
   ) u_sync (
     .clk  (clk),
     .rst_n(rst_n),
-    .d    ({spi_sclk, spi_cs_n, spi_mosi}),
+    .d    ({sclk_delayed, spi_cs_n, spi_mosi}),
     .q    ({sclk_sync, cs_n_sync, mosi_sync})
   );
 
