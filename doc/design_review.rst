@@ -200,17 +200,17 @@ The plan was read against the requirements, and concrete cases were worked throu
    * - T2
      - Carrier and code corrections took effect one sample apart. Both NCOs add the correction in the first cycle of a sample period and the increment in the second, but the code NCO puts a sample's correction into the step that ends that sample, while the carrier's phase for a sample already held the correction of its own first cycle. A delta change therefore reached the carrier one sample before the code, and the code then stayed one sample's change behind, so a chip boundary near it moved by one sample.
      - low
-     - The carrier NCO takes each sample's correction from a register loaded in the first cycle of the sample before, so a delta change enters the carrier's and the code's steps at the same sample (plan, section Discipline loop). With a steady correction every sample is as before.
+     - The shared multiplier shows the four carrier deltas two cycles, one sample period, after the four code deltas, from the same products, so a delta change enters the carrier's and the code's steps at the same sample (plan, section Discipline loop). With a steady correction every sample is as before.
      - Second-bench run ``delta_align``, with ``LOOP_INTEG`` written several times during a run so that both deltas change. Sign-off plants release 2.0's carrier NCO as a fault that ``delta_align`` must fail.
    * - T3
      - One wrong chip after a code refetch next to a one-chip last word. A refetch reads the word of the chip that is current after its cycle, and its data arrive one sample later. When the chip crossed word boundaries in consecutive samples (a ``CODE_LEN`` of 32k + 1 at one chip a sample), every repeated refetch was one sample late, so after a ``MEM_SEL`` or ``CODE_LEN`` change with *n* at chip index 30, sample *n* + 3 took its chip from the one-chip last word instead of word 0.
      - low
-     - The code NCO foresees in the first cycle of a sample whether the chip steps at the end of the next sample's first cycle. A refetch whose chip ends its word when such a step comes reads the word after it instead, so the word is in hand when the chip enters it. A read ahead that the chip does not follow is read again for the current word. The interface's rule (every chip from sample *n* + 3 on) stands.
-     - Second-bench run ``code_refetch``: ``MEM_SEL`` written with *n* at each of the 33 chip indices of a 33-chip code at one chip a sample, and ``CODE_LEN`` changes between 33, 65 and 97 around the one-chip last words, every other sample compared with the model. Sign-off plants release 2.0's fetch as a fault that ``code_refetch`` must fail.
+     - A refill after a ``MEM_SEL`` or ``CODE_LEN`` change reads the word after the chip's word first, and in the next sample the chip's own word unless the chip has crossed into the first one by then. The first word goes to the prefetch register and the chip's own word straight into place, or the prefetched word when the chip crosses as it arrives, so from the sample after the second read both words are in hand whichever way the chip steps, and nothing is read again. The interface's rule (every chip from sample *n* + 3 on) stands.
+     - Second-bench run ``code_refetch``: ``MEM_SEL`` written with *n* at each of the 33 chip indices of a 33-chip code at one chip a sample, and ``CODE_LEN`` changes between 33, 65 and 97 around the one-chip last words, every other sample compared with the model; ``code_refetch_rates`` and ``code_refetch_rates2`` do the same at 0.75, 0.625, 0.875 and just over 0.5 chips a sample, where the chip steps in some samples next to a word end and not in others. Sign-off plants release 2.0's fetch as a fault that ``code_refetch`` must fail.
    * - T4
      - An ``rst_n`` during a memory access could corrupt a memory word that a reset keeps. The core reset cleared every register behind the macros' enable, address and data pins as soon as ``rst_n`` fell, and the clears reach the pins at different times within the cycle, so at the macro's setup point a partly cleared address could meet enables that were still high and the macro could write a wrong word. Zero-delay simulation and static timing, which treats ``rst_n`` as asynchronous, do not show it.
      - high
-     - The core reset asserts at the first ``clk`` edge after ``rst_n`` falls: the synchronizer's output is held high by a register of its own last stage until that edge, and its release is as before. Every macro pin then changes only at a ``clk`` edge, and the access that this edge takes completes (interface, section Resets). The receive and TAP domains, which drive no macro, keep their asynchronous assertion.
+     - The core reset asserts at the second ``clk`` edge after ``rst_n`` falls: the synchronizer's output is held high until the fall of its last stage has passed two flops of its own, so no metastable level reaches the reset tree, and its release is as before. Every macro pin then changes only at a ``clk`` edge, and every access up to that edge completes (interface, section Resets). The receive and TAP domains, which drive no macro, keep their asynchronous assertion.
      - Timing-bench check bound to all eleven functional ports of the ten memories, which fails when an enable changes, or the address or data under an enable changes, other than at a rising ``clk`` edge; run ``reset_access`` drops ``rst_n`` 3 ns into a window write, an interleaver write and a code read and reads the memory words back. The check is active in every run of the timing bench. Sign-off plants release 2.0's reset as a fault that ``reset_access`` must fail.
    * - T5
      - Two exception reasons described logic that is gone: the bound from ``clk`` to ``jtag_tck`` said that the tester's ``rst_n`` clears the TAP's BIST control in test mode, and the waiver of ``rst_n`` in ``shift`` and ``capture`` said that the tester changes it only while ``jtag_tck`` is stopped. Since release 1.4 ``rst_n`` reaches no ``jtag_tck`` flop in test mode.
