@@ -105,7 +105,7 @@ reason = "Each chain's input latch follows its receive bus pin while clk is high
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "The chip reset asserts asynchronously in the rx_clk and jtag_tck domains and at the first clk edge after its fall in the clk domain, and is released through two-stage synchronizers in all three."
+reason = "The chip reset asserts asynchronously in the rx_clk and jtag_tck domains and at the second clk edge after its fall in the clk domain, and is released through two-stage synchronizers in all three."
 
 [[crossing]]
 scheme = "reset"
