@@ -1,7 +1,7 @@
 Pseudolite beacon generator: open items
 =======================================
 
-This list gives what release 2.0 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
+This list gives what release 2.1 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
 
 Speed grades
 ------------
@@ -15,6 +15,14 @@ Speed grades
 - Sign-off's coverage check stops on a failing bench run instead of failing an item, so a planted fault that breaks a run of the second testbench is not caught by it. The fault of review row S2 is judged by ``make code-runs`` instead, which runs the three code read runs with the simulator.
 - The simulations of the routed netlist count, but do not fail, timing check violations at the first stage of the synchronizers of asynchronous pins (``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``pps_in``; 37 at the slow and 224 at the fast corner in the 8 ns workload) and at the data inputs of flops held in reset (4 at the fast corner at 8 ns, 14 to 24 ps short, inside the testbench's own ``rst_n`` pulse).
 - The DAC bus ports are the worst ``func`` path of the 125 MHz grade (+0.391 ns, +0.192 ns with the fill), with hold delay cells on the data that the fast corner needs.
+
+Faults mended in release 2.1
+----------------------------
+
+- The core reset is unknown for the first two ``clk`` edges after power-up in four-state simulation, because the two flops that hold it off until the second edge after ``rst_n`` falls have no reset (review row T4). The RTL assertions take an unknown reset as reset, and the second bench's compare check starts two edges into reset. The locked macro checks of the main bench's extra runs (``bist``, ``channels``, ``workload``) do not: with the simulator in ``tools/`` the prefetch check and the collar start check fire at those first edges. Sign-off runs these runs in two-state simulation, where they pass.
+- The timing bench's check of the memory ports judges changes against the ``clk`` edge in zero-delay simulation only, and its read-back after each cut reset cannot fail there, because a zero-delay reset clears every register at once. The hazard of review row T4 lives in the layout's delays, and no simulation with delays places ``rst_n`` inside a cycle.
+- ``delta_align`` is sure to see a late change only one change at a time, and it allows 230 samples for the pipeline from the NCOs to the DAC bus, which the interface does not give. It uses the combiner's arithmetic at full gain, so a fault there fails it too. ``coef_write`` takes the receive timing of the interface (``RX_LEVEL`` 4, the cleaned I word 7 edges after its take) and pin delays below half a cycle, so it runs on the RTL and zero-delay netlists only.
+- The code fetch's refill (review row T3) reads the word after the chip's word first, so samples *n* + 1 and *n* + 2 after a ``MEM_SEL`` or ``CODE_LEN`` change carry the old code more often than in release 2.0. The interface leaves them undefined.
 
 Carried over from earlier releases
 ----------------------------------
