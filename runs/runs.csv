@@ -79,3 +79,8 @@ s23,2026-12-25,485c76e,signoff,1.555,,0.089,0,0,2960288,39090,make signoff on a 
 s24,2026-12-25,485c76e,signoff,0.391,,0.089,0,0,2960288,39090,the same make signoff (plb125) beside s23: 31 checks pass; FAIL faults alone as s23; func +0.391 at 8 ns (DAC port); core 29.56 mW at the 8 ns workload; IR 0.2285%; flow's final timing within 0.011 ns
 s25,2026-12-25,adb68e0,release,1.555,,0.089,0,0,2960288,39090,signoff run signoff/plb.toml --release -j 6 on the build of s23 with the clone at adb68e0 (fault judged by make code-runs): SIGNOFF PASS plb 32 checks (kit's extra DRC rules left out of a release); workload/bist/scale/scan/capture sims with SDF and views-check pass in the same clone
 s26,2026-12-25,adb68e0,release,0.391,,0.089,0,0,2960288,39090,signoff run signoff/plb125.toml --release -j 6 beside s25: SIGNOFF PASS plb125 32 checks; workload and scale sims at 8 ns with slow and fast SDF pass
+f39,2026-12-25,acc1d57,route,0.537,,0.087,0,,2960288,39738,first mends of release 2.0's faults (coefficient write held to phase 0; carrier delta register in each NCO; forecast read of the code fetch with a three-operand carry; core reset held one edge) at 8 ns: func slow +0.537 bist +0.984 hold +0.087; own checks floorplan FAIL (57.6% routed; 55.5% placed 58.4% projected) and sync_window FAIL (window ends 0.3 ns before a clk edge at the fast corner)
+f40,2026-12-25,eb53407+tree,route,0.342,,0.089,0,,2960288,,carrier deltas shown a sample later by the multiplier in place of 96 NCO flops; fetch reuse of the last-word compare: 56.9% routed (pass by 0.1) but 55.3% placed 58.1% projected (CI FAIL); sync_window FAIL; func slow +0.342 bist +0.784
+f41,2026-12-25,eb53407+tree,route,,,,0,,2960288,,forecast from the NCO's own first-cycle sum; kit delay cell ahead of the spi_sclk synchronizer: sync_window PASS (1.60 ns before at slow to 0.49 ns before at fast); 57.2% routed FAIL; 54.8% placed 57.7% projected FAIL; timing not taken
+f43,2026-12-25,adb68e0,route,,,,0,,2960288,,"release 2.0 rebuilt from its commit for comparison: 54.1% placed 56.9% projected; 56.2% routed; cells by origin against f41: synthesis +3.8k um2, remaps +5.9k, hold buffers +1.0k"
+f42,2026-12-25,24b5142,route,0.584,,0.097,0,,2960288,,release 2.1 candidate: code fetch refill without a forecast; core reset held two edges; spi_sclk delay cell: synthesis 564.1k um2 (2.0 569.0k); 53.8% placed 56.6% projected; 56.1% routed; sync window pass; func slow +0.584 bist +0.874 hold +0.097 (8 ns)
