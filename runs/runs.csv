@@ -84,3 +84,5 @@ f40,2026-12-25,eb53407+tree,route,0.342,,0.089,0,,2960288,,carrier deltas shown 
 f41,2026-12-25,eb53407+tree,route,,,,0,,2960288,,forecast from the NCO's own first-cycle sum; kit delay cell ahead of the spi_sclk synchronizer: sync_window PASS (1.60 ns before at slow to 0.49 ns before at fast); 57.2% routed FAIL; 54.8% placed 57.7% projected FAIL; timing not taken
 f43,2026-12-25,adb68e0,route,,,,0,,2960288,,"release 2.0 rebuilt from its commit for comparison: 54.1% placed 56.9% projected; 56.2% routed; cells by origin against f41: synthesis +3.8k um2, remaps +5.9k, hold buffers +1.0k"
 f42,2026-12-25,24b5142,route,0.584,,0.097,0,,2960288,,release 2.1 candidate: code fetch refill without a forecast; core reset held two edges; spi_sclk delay cell: synthesis 564.1k um2 (2.0 569.0k); 53.8% placed 56.6% projected; 56.1% routed; sync window pass; func slow +0.584 bist +0.874 hold +0.097 (8 ns)
+f44,2026-12-25,9252645,signoff-partial,1.677,,0.097,0,,2960288,38392,layout of f42: signoff plb --only lock design bench size placement routing power slack constrained exceptions goals --record: 11 PASS; core 23.93 mW; power 115.29 mW; rows of plb renewed in runs/signoff.csv
+f45,2026-12-25,9252645,signoff-partial,0.584,,0.097,0,,2960288,38392,the same with plb125 --record: 11 PASS; core 29.90 mW at the 8 ns workload; power 144.08 mW; rows of plb125 renewed in runs/signoff.csv
