@@ -7,6 +7,7 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_timing  # noqa: E402
@@ -15,8 +16,18 @@ import scan_sim  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "plb_increment_tb"
 SPI_FIRST_STAGE = re.compile(r"\.u_spi\.u_sync\.stage1_q\[\d+\]")
-BENCH = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_code_read_delay.sv", "tb/plb_collar_checks.sv",
-         "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv"]
+
+
+def bench_files():
+    """The second bench's files, as its sign-off entry lists them."""
+    with open(os.path.join(ROOT, "signoff", "plb_design.toml"), "rb") as handle:
+        benches = [bench for bench in tomllib.load(handle).get("extra_bench", []) if bench["top"] == TOP]
+    if len(benches) != 1:
+        raise SystemExit(f"FAIL: no single [[extra_bench]] entry for {TOP}")
+    return benches[0]["files"]
+
+
+BENCH = bench_files()
 
 
 def judge(label, text, timed, period_ns):

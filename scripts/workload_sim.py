@@ -21,9 +21,15 @@ RATES = ["dac_cycles_per_sample", "clean_cycles_per_sample"]
 # times. Its flops sample the pin at any phase, so a setup or hold check there
 # will fail now and then, and the stage behind it gives the value a cycle to
 # settle.
+# The release of rst_n into a reset synchronizer is as free as a pin: its
+# first stage takes a tied high at one edge or the next, and its second stage
+# still holds and takes the first stage's low at that edge, so a recovery or
+# removal check at either stage changes nothing behind them.
 EXEMPT = [
     (re.compile(r"\.u_spi\.u_sync\.stage1_q\[\d+\]"), "first stage of the SPI synchronizer (spi_sclk, spi_cs_n, spi_mosi)"),
     (re.compile(r"\.u_pps_sync\.stage1_q\$"), "first stage of the PPS synchronizer (pps_in)"),
+    (re.compile(r"\$(recovery|removal) \S*\.u_clocks\.u_(core|rx|tck)_reset\.stage[12]_q\$"),
+     "release of rst_n into a reset synchronizer (recovery and removal)"),
 ]
 
 
