@@ -202,7 +202,7 @@ The phase error needs a reference epoch of the run in progress. The reference ep
 
 The correction is a fractional frequency offset in units of 2^-40. Every time it changes, one shared sequential multiplier scales it to each NCO's own increment: ``CARRIER_DELTA`` = (``CARRIER_INC`` · corr) >>> 40 and ``CODE_DELTA`` = (``CODE_INC`` · corr) >>> 40, with the increments unsigned. All eight deltas take effect together, within 400 cycles of the change. A channel on a slower code therefore gets a proportionally smaller correction. A write of ``CARRIER_INC`` or ``CODE_INC`` makes the multiplier scale that NCO's delta again in its next pass over the eight products, and the delta of the new increment is shown at the end of a round. A slot can wait almost a whole round before it is computed and a further round before it is shown, so the new delta is in force within about 540 cycles: the reference model takes it from some sample from *n* to *n* + 300, where *n* is the sample from which the new increment is in force, and leaves the samples between undecided.
 
-``pps_out`` is high for the first ``PPS_OUT_WIDTH`` cycles of each local second. The local second restarts at each accepted pulse's rising edge and runs on freely by ``SEC_CYCLES`` in holdover. In acquisition ``pps_out`` is low. A pulse is known to be accepted only ``PPS_MIN_WIDTH`` cycles after its rising edge, so in the second in which the loop locks, and after a pulse early in the window, ``pps_out`` rises at the acceptance and falls ``PPS_OUT_WIDTH`` cycles after the rising edge, and after a late pulse it stays high longer. ``pps_out`` rises at the pin one ``clk`` cycle after the edge at which a local second starts, which is the second edge after the one that takes the pulse's rising edge (Pseudolite beacon generator: interface, section SPI frame, gives the synchronizer's window), and every ``SEC_CYCLES`` cycles after that.
+``pps_out`` is high for the first ``PPS_OUT_WIDTH`` cycles of each local second. The local second restarts at each accepted pulse's rising edge and runs on freely by ``SEC_CYCLES`` in holdover. In acquisition ``pps_out`` is low. A pulse is known to be accepted only ``PPS_MIN_WIDTH`` cycles after its rising edge, so in the second in which the loop locks, and after a pulse early in the window, ``pps_out`` rises at the acceptance and falls ``PPS_OUT_WIDTH`` cycles after the rising edge, and after a late pulse it stays high longer. ``pps_out`` rises at the ``clk`` edge at which a local second starts, the edge after the one that takes the accepted pulse's rising edge and every ``SEC_CYCLES`` cycles after it, so at the pins it follows a pulse on time by one to two ``clk`` cycles with the synchronizer's window (Pseudolite beacon generator: interface, section SPI frame) and the output delay added.
 
 Memory test
 ~~~~~~~~~~~
