@@ -7,7 +7,7 @@
 # buffer removal and repair must leave them as written.
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {(^|[./])u_(scan_out_[0-9]+|buf|mux|sclk_delay)$} [$inst getName]]} {
+  if {[regexp {(^|[./])u_(scan_out_[0-9]+|buf|mux|pin_mux|sclk_delay)$} [$inst getName]]} {
     $inst setDoNotTouch 1
     incr kept
   }

@@ -4,6 +4,7 @@ module plb_canceller
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        scan_en,
   input  logic        phase,
   input  logic        tx_valid,
@@ -363,17 +364,19 @@ module plb_canceller
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clean_data_q   <= '0;
       clean_q_hold_q <= '0;
-      clean_iq_q     <= 1'b0;
+    end else if (phase) begin
+      clean_q_hold_q <= clean_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      clean_data_q <= '0;
+      clean_iq_q   <= 1'b0;
     end else begin
-      clean_iq_q <= phase;
-      if (phase) begin
-        clean_data_q   <= clean_i;
-        clean_q_hold_q <= clean_q;
-      end else begin
-        clean_data_q <= clean_q_hold_q;
-      end
+      clean_iq_q   <= phase;
+      clean_data_q <= phase ? clean_i : clean_q_hold_q;
     end
   end
 

@@ -8,6 +8,7 @@ module plb_clocks (
   input  logic rx_reset,
   output logic rx_domain_clk,
   output logic core_rst_n,
+  output logic pin_rst_n,
   output logic rx_rst_n,
   output logic bist_ctrl_rst_n,
   output logic dac_clk,
@@ -33,7 +34,8 @@ module plb_clocks (
     .rst_async_n(rst_n),
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
-    .rst_sync_n (core_rst_n)
+    .rst_sync_n (core_rst_n),
+    .rst_pin_n  (pin_rst_n)
   );
 
   // Release the receive-domain reset
@@ -46,7 +48,8 @@ module plb_clocks (
     .rst_async_n(rx_rst_async_n),
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
-    .rst_sync_n (rx_rst_n)
+    .rst_sync_n (rx_rst_n),
+    .rst_pin_n  ()
   );
 
   // Release the BIST control reset in the TAP clock
@@ -59,7 +62,8 @@ module plb_clocks (
     .rst_async_n(tck_rst_async_n),
     .test_mode  (test_mode),
     .test_rst_n (1'b1),
-    .rst_sync_n (bist_ctrl_rst_n)
+    .rst_sync_n (bist_ctrl_rst_n),
+    .rst_pin_n  ()
   );
 
   // Forward the core clock

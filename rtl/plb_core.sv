@@ -47,6 +47,7 @@ module plb_core
   // Clocks and resets
   logic            rx_domain_clk;
   logic            core_rst_n;
+  logic            pin_rst_n;
   logic            rx_rst_n;
   logic            bist_ctrl_rst_n;
 
@@ -158,6 +159,7 @@ module plb_core
     .rx_reset       (rx_reset),
     .rx_domain_clk  (rx_domain_clk),
     .core_rst_n     (core_rst_n),
+    .pin_rst_n      (pin_rst_n),
     .rx_rst_n       (rx_rst_n),
     .bist_ctrl_rst_n(bist_ctrl_rst_n),
     .dac_clk        (dac_clk),
@@ -168,6 +170,7 @@ module plb_core
   plb_spi u_spi (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .pin_rst_n(pin_rst_n),
     .scan_en  (scan_en),
     .spi_sclk (spi_sclk),
     .spi_cs_n (spi_cs_n),
@@ -184,6 +187,7 @@ module plb_core
   plb_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .pin_rst_n       (pin_rst_n),
     .scan_en         (scan_en),
     .bus_req         (bus_req),
     .bus_we          (bus_we),
@@ -399,6 +403,7 @@ module plb_core
   plb_canceller u_canceller (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .pin_rst_n         (pin_rst_n),
     .scan_en           (scan_en),
     .phase             (phase),
     .tx_valid          (tx_valid),
@@ -432,6 +437,7 @@ module plb_core
   plb_discipline u_discipline (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .pin_rst_n       (pin_rst_n),
     .scan_en         (scan_en),
     .pps_in          (pps_in),
     .run             (run),

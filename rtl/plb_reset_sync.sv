@@ -6,7 +6,8 @@ module plb_reset_sync #(
   input  logic rst_async_n,
   input  logic test_mode,
   input  logic test_rst_n,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_pin_n
 );
 
   logic stage1_q;
@@ -51,5 +52,19 @@ module plb_reset_sync #(
     .S (test_mode),
     .X (rst_sync_n)
   );
+
+  // Clear the registers at the pins at once
+  // They drive no memory and nothing else in the chip, so an output such as
+  // pps_out shows no state of the logic before its reset.
+  if (ASSERT_AT_EDGE) begin : g_pin
+    sg13g2_mux2_1 u_pin_mux (
+      .A0(stage2_q),
+      .A1(test_rst_n),
+      .S (test_mode),
+      .X (rst_pin_n)
+    );
+  end else begin : g_same
+    assign rst_pin_n = rst_sync_n;
+  end
 
 endmodule

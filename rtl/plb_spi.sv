@@ -2,6 +2,7 @@
 module plb_spi (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        scan_en,
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
@@ -106,11 +107,9 @@ module plb_spi (
     if (!rst_n) begin
       state_q     <= FRAME_COMMAND;
       bit_index_q <= '0;
-      miso_q      <= 1'b0;
     end else if (!selected) begin
       state_q     <= FRAME_COMMAND;
       bit_index_q <= '0;
-      miso_q      <= 1'b0;
     end else if (sclk_rise) begin
       bit_index_q <= bit_index_q + 5'd1;
       case (state_q)
@@ -142,12 +141,17 @@ module plb_spi (
         default: begin
         end
       endcase
+    end
+  end
+
+  // Drive read data onto MISO at the falling edges of a read
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      miso_q <= 1'b0;
+    end else if (!selected) begin
+      miso_q <= 1'b0;
     end else if (sclk_fall && state_q == FRAME_READ_DATA) begin
-      if (bit_index_q == '0) begin
-        miso_q <= data_q[31];
-      end else begin
-        miso_q <= shift_q[31];
-      end
+      miso_q <= (bit_index_q == '0) ? data_q[31] : shift_q[31];
     end
   end
 
