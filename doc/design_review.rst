@@ -210,7 +210,7 @@ The plan was read against the requirements, and concrete cases were worked throu
    * - T4
      - An ``rst_n`` during a memory access could corrupt a memory word that a reset keeps. The core reset cleared every register behind the macros' enable, address and data pins as soon as ``rst_n`` fell, and the clears reach the pins at different times within the cycle, so at the macro's setup point a partly cleared address could meet enables that were still high and the macro could write a wrong word. Zero-delay simulation and static timing, which treats ``rst_n`` as asynchronous, do not show it.
      - high
-     - The core reset asserts at the second ``clk`` edge after ``rst_n`` falls: the synchronizer's output is held high until the fall of its last stage has passed two flops of its own, so no metastable level reaches the reset tree, and its release is as before. Every macro pin then changes only at a ``clk`` edge, and every access up to that edge completes (interface, section Resets). The receive and TAP domains, which drive no macro, keep their asynchronous assertion.
+     - The core reset asserts at the second ``clk`` edge after ``rst_n`` falls: the synchronizer's output is held high until the fall of its last stage has passed two flops of its own, so no metastable level reaches the reset tree, and its release is as before. Every macro pin then changes only at a ``clk`` edge, and every access up to that edge completes (interface, section Resets). The registers at ``pps_out``, ``irq``, ``spi_miso`` and the cleaned bus, which drive no memory, still clear at once, so no output shows the logic's state at power-up. The receive and TAP domains, which drive no macro, keep their asynchronous assertion.
      - Timing-bench check bound to all eleven functional ports of the ten memories, which fails when an enable changes, or the address or data under an enable changes, other than at a rising ``clk`` edge; run ``reset_access`` drops ``rst_n`` 3 ns into a window write, an interleaver write and a code read and reads the memory words back. The check is active in every run of the timing bench. Sign-off plants release 2.0's reset as a fault that ``reset_access`` must fail.
    * - T5
      - Two exception reasons described logic that is gone: the bound from ``clk`` to ``jtag_tck`` said that the tester's ``rst_n`` clears the TAP's BIST control in test mode, and the waiver of ``rst_n`` in ``shift`` and ``capture`` said that the tester changes it only while ``jtag_tck`` is stopped. Since release 1.4 ``rst_n`` reaches no ``jtag_tck`` flop in test mode.

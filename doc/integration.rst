@@ -94,7 +94,7 @@ Resets
      - 50 ns
      - the TAP alone: Test-Logic-Reset, IDCODE selected, BIST_CTRL cleared
 
-``rst_n`` asserts at once in the receive domain and the TAP, and at the second ``clk`` edge after its fall in the ``clk`` domain, so that no memory access is cut inside a cycle. It is released through a synchronizer in each domain. After it rises, the ``clk`` domain leaves reset within 3 cycles and the receive domain within 3 ``rx_clk`` cycles (30 ns at 100 MHz, 24 ns at 125 MHz), and the first SPI frame may start 100 ns later. The minimum lengths are the same in both grades. The exact rules are in Pseudolite beacon generator: interface, section Resets.
+``rst_n`` asserts at once in the receive domain and the TAP, and at the second ``clk`` edge after its fall in the ``clk`` domain, so that no memory access is cut inside a cycle. ``pps_out``, ``irq``, ``spi_miso`` and the cleaned bus go to 0 at once. It is released through a synchronizer in each domain. After it rises, the ``clk`` domain leaves reset within 3 cycles and the receive domain within 3 ``rx_clk`` cycles (30 ns at 100 MHz, 24 ns at 125 MHz), and the first SPI frame may start 100 ns later. The minimum lengths are the same in both grades. The exact rules are in Pseudolite beacon generator: interface, section Resets.
 
 Tie ``test_mode`` and ``scan_en`` low in operation. On a board without JTAG, hold ``jtag_trst_n`` low so that the TAP stays in Test-Logic-Reset. If no 1PPS reference is fitted, tie ``pps_in`` low: the discipline loop then stays in acquisition and ``pps_out`` stays low.
 

@@ -604,7 +604,7 @@ Resets
      - What it clears
      - Minimum length
    * - ``rst_n`` low
-     - Every register in the ``clk`` and receive domains, the SPI port and the TAP's BIST_CTRL bit. Memory contents and the rest of the TAP are kept. The ``clk`` domain enters reset at the second rising edge of ``clk`` after ``rst_n`` falls, so every memory access up to that edge completes and no memory word changes otherwise.
+     - Every register in the ``clk`` and receive domains, the SPI port and the TAP's BIST_CTRL bit. Memory contents and the rest of the TAP are kept. The ``clk`` domain enters reset at the second rising edge of ``clk`` after ``rst_n`` falls, so every memory access up to that edge completes and no memory word changes otherwise. ``pps_out``, ``irq``, ``spi_miso`` and the cleaned bus go to 0 at once.
      - 100 ns, with ``clk`` running. The receive domain and the TAP's BIST_CTRL bit need no running clock to enter reset.
    * - ``RX_RESET`` set
      - The receive domain alone. The core side of the receive FIFO is held empty from the write of the bit until the receive side's release has come back through a synchronizer, and then fills to half before the first sample leaves it.
