@@ -4,7 +4,7 @@ module plb_canceller
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        pin_rst_n,
+  input  logic        immediate_rst_n,
   input  logic        scan_en,
   input  logic        phase,
   input  logic        tx_valid,
@@ -370,8 +370,8 @@ module plb_canceller
     end
   end
 
-  always_ff @(posedge clk or negedge pin_rst_n) begin
-    if (!pin_rst_n) begin
+  always_ff @(posedge clk or negedge immediate_rst_n) begin
+    if (!immediate_rst_n) begin
       clean_data_q <= '0;
       clean_iq_q   <= 1'b0;
     end else begin

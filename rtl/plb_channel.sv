@@ -2,6 +2,7 @@
 module plb_channel (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    immediate_rst_n,
   input  logic                    scan_en,
   input  logic                    phase,
   input  logic                    run,
@@ -125,8 +126,9 @@ module plb_channel (
   );
 
   plb_code_fetch u_fetch (
-    .clk          (clk),
-    .rst_n        (rst_n),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .immediate_rst_n(immediate_rst_n),
     .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),

@@ -8,7 +8,7 @@ module plb_clocks (
   input  logic rx_reset,
   output logic rx_domain_clk,
   output logic core_rst_n,
-  output logic pin_rst_n,
+  output logic immediate_rst_n,
   output logic rx_rst_n,
   output logic bist_ctrl_rst_n,
   output logic dac_clk,
@@ -35,7 +35,7 @@ module plb_clocks (
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .rst_sync_n (core_rst_n),
-    .rst_pin_n  (pin_rst_n)
+    .rst_immediate_n  (immediate_rst_n)
   );
 
   // Release the receive-domain reset
@@ -49,7 +49,7 @@ module plb_clocks (
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .rst_sync_n (rx_rst_n),
-    .rst_pin_n  ()
+    .rst_immediate_n  ()
   );
 
   // Release the BIST control reset in the TAP clock
@@ -63,7 +63,7 @@ module plb_clocks (
     .test_mode  (test_mode),
     .test_rst_n (1'b1),
     .rst_sync_n (bist_ctrl_rst_n),
-    .rst_pin_n  ()
+    .rst_immediate_n  ()
   );
 
   // Forward the core clock

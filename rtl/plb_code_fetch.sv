@@ -2,6 +2,7 @@
 module plb_code_fetch (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   immediate_rst_n,
   input  logic                   scan_en,
   input  logic                   phase,
   input  logic                   run,
@@ -139,12 +140,14 @@ module plb_code_fetch (
 
   // Capture the macro outputs straight into the prefetch register
   // A refill's second read is the chip's own word and leaves the first, the
-  // word after it, in the prefetch register.
+  // word after it, in the prefetch register. The gate shuts as soon as rst_n
+  // falls, ahead of the fetch's own reset at a clk edge, so that no word is
+  // taken in reset. The register drives no memory pin.
   assign keep_next = refill_q[1];
 
   plb_clock_gate u_next_gate (
     .clk      (clk),
-    .enable   (arriving_q && !keep_next),
+    .enable   (arriving_q && !keep_next && immediate_rst_n),
     .scan_en  (scan_en),
     .gated_clk(next_clk)
   );

@@ -47,7 +47,7 @@ module plb_core
   // Clocks and resets
   logic            rx_domain_clk;
   logic            core_rst_n;
-  logic            pin_rst_n;
+  logic            immediate_rst_n;
   logic            rx_rst_n;
   logic            bist_ctrl_rst_n;
 
@@ -159,7 +159,7 @@ module plb_core
     .rx_reset       (rx_reset),
     .rx_domain_clk  (rx_domain_clk),
     .core_rst_n     (core_rst_n),
-    .pin_rst_n      (pin_rst_n),
+    .immediate_rst_n      (immediate_rst_n),
     .rx_rst_n       (rx_rst_n),
     .bist_ctrl_rst_n(bist_ctrl_rst_n),
     .dac_clk        (dac_clk),
@@ -170,7 +170,7 @@ module plb_core
   plb_spi u_spi (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .pin_rst_n(pin_rst_n),
+    .immediate_rst_n(immediate_rst_n),
     .scan_en  (scan_en),
     .spi_sclk (spi_sclk),
     .spi_cs_n (spi_cs_n),
@@ -187,7 +187,7 @@ module plb_core
   plb_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .pin_rst_n       (pin_rst_n),
+    .immediate_rst_n       (immediate_rst_n),
     .scan_en         (scan_en),
     .bus_req         (bus_req),
     .bus_we          (bus_we),
@@ -257,8 +257,9 @@ module plb_core
 
   // Channels
   plb_channel u_channel_0 (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .immediate_rst_n(immediate_rst_n),
     .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
@@ -281,8 +282,9 @@ module plb_core
   );
 
   plb_channel u_channel_1 (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .immediate_rst_n(immediate_rst_n),
     .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
@@ -305,8 +307,9 @@ module plb_core
   );
 
   plb_channel u_channel_2 (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .immediate_rst_n(immediate_rst_n),
     .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
@@ -329,8 +332,9 @@ module plb_core
   );
 
   plb_channel u_channel_3 (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .immediate_rst_n(immediate_rst_n),
     .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
@@ -403,7 +407,7 @@ module plb_core
   plb_canceller u_canceller (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .pin_rst_n         (pin_rst_n),
+    .immediate_rst_n         (immediate_rst_n),
     .scan_en           (scan_en),
     .phase             (phase),
     .tx_valid          (tx_valid),
@@ -437,7 +441,7 @@ module plb_core
   plb_discipline u_discipline (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .pin_rst_n       (pin_rst_n),
+    .immediate_rst_n       (immediate_rst_n),
     .scan_en         (scan_en),
     .pps_in          (pps_in),
     .run             (run),

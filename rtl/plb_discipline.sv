@@ -2,7 +2,7 @@
 module plb_discipline (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        pin_rst_n,
+  input  logic        immediate_rst_n,
   input  logic        scan_en,
   input  logic        pps_in,
   input  logic        run,
@@ -379,8 +379,8 @@ module plb_discipline (
     end
   end
 
-  always_ff @(posedge clk or negedge pin_rst_n) begin
-    if (!pin_rst_n) begin
+  always_ff @(posedge clk or negedge immediate_rst_n) begin
+    if (!immediate_rst_n) begin
       pps_out_q <= 1'b0;
     end else begin
       pps_out_q <= (accept || (mode_q != ACQUIRE)) && out_next;

@@ -4,7 +4,7 @@ module plb_regs
 (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            pin_rst_n,
+  input  logic            immediate_rst_n,
   input  logic            scan_en,
 
   // SPI bus
@@ -793,8 +793,8 @@ module plb_regs
   end
 
   // Interrupt
-  always_ff @(posedge clk or negedge pin_rst_n) begin
-    if (!pin_rst_n) begin
+  always_ff @(posedge clk or negedge immediate_rst_n) begin
+    if (!immediate_rst_n) begin
       irq_q <= 1'b0;
     end else begin
       irq_q <= |(status_q & irq_en_q);

@@ -7,7 +7,7 @@ module plb_reset_sync #(
   input  logic test_mode,
   input  logic test_rst_n,
   output logic rst_sync_n,
-  output logic rst_pin_n
+  output logic rst_immediate_n
 );
 
   logic stage1_q;
@@ -61,10 +61,10 @@ module plb_reset_sync #(
       .A0(stage2_q),
       .A1(test_rst_n),
       .S (test_mode),
-      .X (rst_pin_n)
+      .X (rst_immediate_n)
     );
   end else begin : g_same
-    assign rst_pin_n = rst_sync_n;
+    assign rst_immediate_n = rst_sync_n;
   end
 
 endmodule

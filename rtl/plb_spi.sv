@@ -2,7 +2,7 @@
 module plb_spi (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        pin_rst_n,
+  input  logic        immediate_rst_n,
   input  logic        scan_en,
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
@@ -145,8 +145,8 @@ module plb_spi (
   end
 
   // Drive read data onto MISO at the falling edges of a read
-  always_ff @(posedge clk or negedge pin_rst_n) begin
-    if (!pin_rst_n) begin
+  always_ff @(posedge clk or negedge immediate_rst_n) begin
+    if (!immediate_rst_n) begin
       miso_q <= 1'b0;
     end else if (!selected) begin
       miso_q <= 1'b0;

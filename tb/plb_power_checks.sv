@@ -35,10 +35,12 @@ package plb_power_totals;
     return window_given && ($realtime >= window_from_ns) && ($realtime <= window_to_ns);
   endfunction
 
-  // Prefetch and host reply gates of each channel's code fetch
+  // Prefetch, current word and host reply gates of each channel's code fetch
   int fetch_gates [4];
+  int current_gates [4];
   int reply_gates [4];
   bit fetch_open [4];
+  bit current_open [4];
   bit reply_open [4];
 
   function automatic bit contains(string text, string part);
@@ -177,11 +179,16 @@ module plb_memory_port_check #(
 
   // Follow each code memory read to the register that takes its data
   // A code read takes two cycles, so the fetch takes a read's word into its
-  // prefetch register, and the host's into its reply register, at the second
-  // clock edge after the read.
+  // prefetch register or its current word, and the host's into its reply
+  // register, at the second clock edge after the read. A refill's second read
+  // takes the current word alone. When the chip crosses into the prefetched
+  // word as that read arrives, the current word takes the prefetched word and
+  // the read is dropped, which this check counts as taken.
   assign followed   = (code_channel >= 0) && (plb_power_totals::fetch_gates[code_channel] == 1)
+                      && (plb_power_totals::current_gates[code_channel] == 1)
                       && (plb_power_totals::reply_gates[code_channel] == 1);
   assign read_taken = followed && (plb_power_totals::fetch_open[code_channel]
+                                   || plb_power_totals::current_open[code_channel]
                                    || plb_power_totals::reply_open[code_channel]);
 
   always @(posedge clk) begin
@@ -239,7 +246,7 @@ module plb_memory_port_check #(
   // A read that no register takes costs the macro's read energy for nothing,
   // and the pins cannot show it.
   a_taken : assert property (@(posedge clk) CODE && followed && active && read_qq |-> read_taken)
-    else $error("MISMATCH %m: code memory read with its word taken neither by the prefetch nor by the host reply register");
+    else $error("MISMATCH %m: code memory read with its word taken by none of the prefetch, current word and host reply registers");
 
   final begin
     if (edges > 0)
@@ -249,7 +256,7 @@ module plb_memory_port_check #(
       $display("code read check %m: %0d of %0d reads taken by the fetch, %0d followed by rst_n", taken_reads, reads,
                cut_reads);
     if (CODE && reads > 0 && !followed)
-      $error("MISMATCH %m: the code fetch's prefetch and host reply gates of channel %0d were not found, so its reads were not followed",
+      $error("MISMATCH %m: the code fetch's prefetch, current word and host reply gates of channel %0d were not found, so its reads were not followed",
              code_channel);
     if (plb_power_totals::window_given)
       $display("memory check %m: %0d reads and %0d writes in %0d clock edges of the power window",
@@ -352,6 +359,7 @@ module plb_gate_check (
   bit scale_gate = 1'b0;
   int fetch_channel = -1;
   int reply_channel = -1;
+  int current_channel = -1;
   int edges = 0;
   int opened = 0;
   int window_edges = 0;
@@ -373,8 +381,12 @@ module plb_gate_check (
       fetch_channel = plb_power_totals::channel_of(place);
     if (plb_power_totals::contains(place, "u_fetch.u_host_gate."))
       reply_channel = plb_power_totals::channel_of(place);
+    if (plb_power_totals::contains(place, "u_fetch.u_current_gate."))
+      current_channel = plb_power_totals::channel_of(place);
     if (fetch_channel >= 0)
       plb_power_totals::fetch_gates[fetch_channel]++;
+    if (current_channel >= 0)
+      plb_power_totals::current_gates[current_channel]++;
     if (reply_channel >= 0)
       plb_power_totals::reply_gates[reply_channel]++;
   end
@@ -387,6 +399,8 @@ module plb_gate_check (
       plb_power_totals::frame_scaled = enable;
     if (fetch_channel >= 0)
       plb_power_totals::fetch_open[fetch_channel] = enable;
+    if (current_channel >= 0)
+      plb_power_totals::current_open[current_channel] = enable;
     if (reply_channel >= 0)
       plb_power_totals::reply_open[reply_channel] = enable;
   end
