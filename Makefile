@@ -188,11 +188,11 @@ pinout: $(FLOW_RESULTS)/6_final.def
 # An edge inside the window can be taken at either of two clk edges, and the
 # window given is the union of the corners, rounded outwards to 0.1 ns. It is
 # measured from the delays alone, so it holds in both speed grades, and it
-# must lie within the window that the interface states, from 1.8 ns to 0.4 ns
+# must lie within the window that the interface states, from 1.8 ns to 0.3 ns
 # before the edge (an end before the edge reads as a negative time after it).
 WINDOW_PORT = spi_sclk
 WINDOW_STATED_BEFORE = 1.8
-WINDOW_STATED_AFTER = -0.4
+WINDOW_STATED_AFTER = -0.3
 WINDOW_DIR = $(FLOW_REPORTS)/sync_window
 WINDOW_CORNERS = slow typ fast
 

@@ -49,7 +49,7 @@ Timing, power and views
    * - ``make fill-timing``
      - Timing of the grade with the GDS's metal fill brought into the extraction, as a bound
    * - ``make sync-window``
-     - The window of the ``spi_sclk`` synchronizer at every corner, held to the interface's 1.8 ns to 0.4 ns
+     - The window of the ``spi_sclk`` synchronizer at every corner, held to the interface's 1.8 ns to 0.3 ns
    * - ``make views``, ``make views-sdf``, ``make views-check``
      - Hand-off views of the grade under ``build/views/GRADE``: GDS, LEF, netlist, SDC with the grade's periods set, and for each corner the SPEF, Liberty and SDF of the extraction that sign-off times; ``views-check`` reads each back and compares the Liberty views' port timing with the grade's sign-off run
    * - ``make power-units``, ``make power-breakdown``, ``make power-compare``

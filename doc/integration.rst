@@ -139,7 +139,7 @@ While a 125 MHz board runs the memory test with ``clk`` at 100 MHz, the outputs 
 
 The SPI pins and ``pps_in`` pass two-stage synchronizers, so they have no setup or hold window. ``spi_sclk`` needs a period of at least 125 ns (8 MHz), each phase at least 50 ns, ``spi_cs_n`` must lead the first rising ``spi_sclk`` edge and lag the last falling one by at least 50 ns and stay high for at least 100 ns between frames, and a 1PPS pulse high for at least ``PPS_MIN_WIDTH`` core cycles, in both grades. ``spi_miso`` and ``irq`` leave within one period of the grade (10 ns at 100 MHz, 8 ns at 125 MHz) of the internal change and are read as levels, so ``spi_miso`` is valid 44 ns (100 MHz) or 36 ns (125 MHz) after a falling ``spi_sclk`` edge (Pseudolite beacon generator: interface, section SPI frame). ``spi_miso`` also follows ``spi_cs_n`` through logic alone, with no clock: it goes low within that time of the rise of ``spi_cs_n`` and stays low while ``spi_cs_n`` is high. Route each bus with its forwarded clock, matched in length.
 
-A synchronizer has no setup or hold window, but it decides at which ``clk`` edge a rising ``spi_sclk`` edge is taken, and so the sample from which a write during a run is in force (Pseudolite beacon generator: interface, sections SPI frame and Channel writes during a run). The first flop of the ``spi_sclk`` synchronizer can take an edge at either of two ``clk`` edges when it comes from A ns before to B ns after the later one, both at the pins. A is the data path from the pin to the flop, at its latest, less the clock path at its earliest, plus the flop's setup time, and B the clock path at its latest plus the hold time, less the data path at its earliest. The paths are timed with sign-off's extraction and on-chip variation, without clock uncertainty, because jitter moves the ``clk`` edge at the pin and at the flop alike (``make sync-window``). The window depends on these delays alone and not on the period, so it is the same in both grades. The project's own check ``sync_window``, which runs with sign-off, holds the layout to the interface's window, and releases 1.2 to 1.6 all lay within it.
+A synchronizer has no setup or hold window, but it decides at which ``clk`` edge a rising ``spi_sclk`` edge is taken, and so the sample from which a write during a run is in force (Pseudolite beacon generator: interface, sections SPI frame and Channel writes during a run). The first flop of the ``spi_sclk`` synchronizer can take an edge at either of two ``clk`` edges when it comes from A ns before to B ns after the later one, both at the pins. A is the data path from the pin to the flop, at its latest, less the clock path at its earliest, plus the flop's setup time, and B the clock path at its latest plus the hold time, less the data path at its earliest. The paths are timed with sign-off's extraction and on-chip variation, without clock uncertainty, because jitter moves the ``clk`` edge at the pin and at the flop alike (``make sync-window``). The window depends on these delays alone and not on the period, so it is the same in both grades. The project's own check ``sync_window``, which runs with sign-off, holds the layout to the interface's window.
 
 Start-up
 --------

@@ -219,7 +219,7 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises.
      - further words to address + 1, + 2, ...
      - byte 7 carries data bits 7 to 0, then further words from address + 1, ...
 
-A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` that comes at least 1.8 ns after it, both taken at the pins. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before a ``clk`` edge, that ``clk`` edge can take it too. The window follows from the synchronizer's first flop and the clock's arrival at it at every corner (Pseudolite beacon generator: integration notes, section Port timing). It depends on delays alone and not on the period, so it is the same in both grades. Counting the ``clk`` edge that takes it as the first, a register holds the written value from the edge that the table gives.
+A write takes effect when the last bit of its fourth data byte has been sampled. The synchronizer takes the rising ``spi_sclk`` edge of that bit at the first rising edge of ``clk`` that comes at least 1.8 ns after it, both taken at the pins. When the ``spi_sclk`` edge comes from 1.8 ns to 0.3 ns before a ``clk`` edge, that ``clk`` edge can take it too. The window follows from the synchronizer's first flop and the clock's arrival at it at every corner (Pseudolite beacon generator: integration notes, section Port timing). It depends on delays alone and not on the period, so it is the same in both grades. Counting the ``clk`` edge that takes it as the first, a register holds the written value from the edge that the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,7 @@ You can find *n* at the pins. Number the samples on the DAC bus from the first o
    * - Q word of sample *m*
      - *m* + 5
 
-The Q word of sample *m* and the I word of sample *m* + 1 both give *m* + 5. A write is therefore in force from exactly one sample, *m* + 5, when the rising ``spi_sclk`` edge of its last bit comes less than 0.4 ns before the ``clk`` edge that launches the I word of sample *m*, or after it, and at least 1.8 ns before the one that launches the I word of sample *m* + 1. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before the ``clk`` edge that launches the I word of sample *m*, the write is in force from sample *m* + 4 or *m* + 5. The time from a write to the DAC bus is fixed by this, although the latency of the DAC bus from the start of a run is not part of the interface.
+The Q word of sample *m* and the I word of sample *m* + 1 both give *m* + 5. A write is therefore in force from exactly one sample, *m* + 5, when the rising ``spi_sclk`` edge of its last bit comes less than 0.3 ns before the ``clk`` edge that launches the I word of sample *m*, or after it, and at least 1.8 ns before the one that launches the I word of sample *m* + 1. When the ``spi_sclk`` edge comes from 1.8 ns to 0.3 ns before the ``clk`` edge that launches the I word of sample *m*, the write is in force from sample *m* + 4 or *m* + 5. The time from a write to the DAC bus is fixed by this, although the latency of the DAC bus from the start of a run is not part of the interface.
 
 This holds for every field of every channel register. A value in force from sample *n* is used for every quantity of sample *n* and for every step from sample *n* to *n* + 1 in the plan (Pseudolite beacon generator: plan, section Function), and the value before it for every earlier sample and step. The fields then act as follows.
 
@@ -488,7 +488,7 @@ You can find *n* at the pins, as for a channel register. ``CTRL`` holds the new 
    * - Q word of sample *m*
      - *m* + 4
 
-Both words of sample *m* give *m* + 4, so the synchronizer's window matters only ahead of an edge that launches a Q word. A write is in force from exactly one sample, *m* + 4, when the rising ``spi_sclk`` edge of its last bit comes less than 0.4 ns before the ``clk`` edge that launches the Q word of sample *m* − 1, or after it, and at least 1.8 ns before the one that launches the Q word of sample *m*. When the ``spi_sclk`` edge comes from 1.8 ns to 0.4 ns before the ``clk`` edge that launches the Q word of sample *m*, the write is in force from sample *m* + 4 or *m* + 5. In either case no sample is scaled by two values. Note that a channel register write whose last bit is taken with a Q word is in force one sample later than a ``DAC_SCALE`` write taken with the same word.
+Both words of sample *m* give *m* + 4, so the synchronizer's window matters only ahead of an edge that launches a Q word. A write is in force from exactly one sample, *m* + 4, when the rising ``spi_sclk`` edge of its last bit comes less than 0.3 ns before the ``clk`` edge that launches the Q word of sample *m* − 1, or after it, and at least 1.8 ns before the one that launches the Q word of sample *m*. When the ``spi_sclk`` edge comes from 1.8 ns to 0.3 ns before the ``clk`` edge that launches the Q word of sample *m*, the write is in force from sample *m* + 4 or *m* + 5. In either case no sample is scaled by two values. Note that a channel register write whose last bit is taken with a Q word is in force one sample later than a ``DAC_SCALE`` write taken with the same word.
 
 Canceller coefficients
 ~~~~~~~~~~~~~~~~~~~~~~

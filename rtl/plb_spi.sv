@@ -59,9 +59,9 @@ module plb_spi (
 
   // Delay spi_sclk ahead of its synchronizer
   // The interface gives the window in which a clk edge may or may not take a
-  // spi_sclk edge as 1.8 ns to 0.4 ns before the clk edge. The pad and the wire
-  // to the first flop alone can end it less than 0.4 ns before at the fast
-  // corner, so a kit delay cell, which layout keeps as written, moves it earlier.
+  // spi_sclk edge as 1.8 ns to 0.3 ns before the clk edge. The pad and the wire
+  // to the first flop alone leave it little room at the fast corner, so a kit
+  // delay cell, which layout keeps as written, moves the window earlier.
   sg13g2_dlygate4sd1_1 u_sclk_delay (
     .A(spi_sclk),
     .X(sclk_delayed)
