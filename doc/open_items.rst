@@ -19,7 +19,7 @@ Speed grades
 Faults mended in release 2.1
 ----------------------------
 
-- The core reset is unknown for the first two ``clk`` edges after power-up in four-state simulation, because the two flops that hold it off until the second edge after ``rst_n`` falls have no reset (review row T4). The RTL assertions take an unknown reset as reset, and the second bench's compare check starts two edges into reset. The locked macro checks of the main bench's extra runs (``bist``, ``channels``, ``workload``) do not: with the simulator in ``tools/`` the prefetch check and the collar start check fire at those first edges. Sign-off runs these runs in two-state simulation, where they pass.
+- The core reset is unknown for the first two ``clk`` edges after power-up in four-state simulation, because the two flops that hold it off until the second edge after ``rst_n`` falls have no reset (review row T4). The RTL assertions take an unknown reset as reset, and the second bench's compare check starts two edges into reset. The locked collar start check of the main bench's extra runs (``bist``, ``channels``, ``workload``) does not: with the simulator in ``tools/`` it fires once at those first edges in each run. Sign-off runs these runs in two-state simulation, where they pass, and its gate-level runs from random and all-ones flop states pass.
 - The timing bench's check of the memory ports judges changes against the ``clk`` edge in zero-delay simulation only, and its read-back after each cut reset cannot fail there, because a zero-delay reset clears every register at once. The hazard of review row T4 lives in the layout's delays, and no simulation with delays places ``rst_n`` inside a cycle.
 - ``delta_align`` is sure to see a late change only one change at a time, and it allows 230 samples for the pipeline from the NCOs to the DAC bus, which the interface does not give. It uses the combiner's arithmetic at full gain, so a fault there fails it too. ``coef_write`` takes the receive timing of the interface (``RX_LEVEL`` 4, the cleaned I word 7 edges after its take) and pin delays below half a cycle, so it runs on the RTL and zero-delay netlists only.
 - The code fetch's refill (review row T3) reads the word after the chip's word first, so samples *n* + 1 and *n* + 2 after a ``MEM_SEL`` or ``CODE_LEN`` change carry the old code more often than in release 2.0. The interface leaves them undefined.
