@@ -86,3 +86,7 @@ f43,2026-12-25,adb68e0,route,,,,0,,2960288,,"release 2.0 rebuilt from its commit
 f42,2026-12-25,24b5142,route,0.584,,0.097,0,,2960288,,release 2.1 candidate: code fetch refill without a forecast; core reset held two edges; spi_sclk delay cell: synthesis 564.1k um2 (2.0 569.0k); 53.8% placed 56.6% projected; 56.1% routed; sync window pass; func slow +0.584 bist +0.874 hold +0.097 (8 ns)
 f44,2026-12-25,9252645,signoff-partial,1.677,,0.097,0,,2960288,38392,layout of f42: signoff plb --only lock design bench size placement routing power slack constrained exceptions goals --record: 11 PASS; core 23.93 mW; power 115.29 mW; rows of plb renewed in runs/signoff.csv
 f45,2026-12-25,9252645,signoff-partial,0.584,,0.097,0,,2960288,38392,the same with plb125 --record: 11 PASS; core 29.90 mW at the 8 ns workload; power 144.08 mW; rows of plb125 renewed in runs/signoff.csv
+s27,2026-12-25,265e83a,release,1.677,,0.097,0,0,2960288,38392,"make signoff steps on a clean clone of 9252645 (layout identical to f42, own checks all pass), then signoff run --release on the clone at 265e83a (plb): 31 PASS; FAIL gatesim: the pps run from random and all-ones flop states saw pps_out rise at cycle 1 in acquisition (the core reset held two edges let the power-up state run)"
+s28,2026-12-25,265e83a,release,0.584,,0.097,0,0,2960288,38392,"the same with plb125 beside s27: 31 PASS (drc, lvs, faults 5 of 5, record 23 of 23); FAIL gatesim as s27"
+f46,2026-12-25,3e20978,route,0.461,,0.087,0,,2960288,,"registers at the output pins cleared at once by rst_n: synthesis 568.5k um2 (f42 564.1k with the same operators; the rest is the mapper's noise); 54.4% placed (57.2% projected with 1.051, 56.8% with 1.044); 56.7% routed; sync window pass; func slow +0.461 (8 ns) +1.561 (10 ns); bist +0.459 (the code read into current_word_q, single-cycle in bist); hold +0.087"
+f47,2026-12-25,b44ad2c,route,0.700,,0.076,0,,2960288,,"prefetch gate shut at once by rst_n; power check follows the current word's gate: synthesis 562.3k um2; 53.9% placed 56.3% projected (4.4%); 55.8% routed; window 1.28 to 0.34 ns before (fails the stated 0.4, passes 0.3); func slow +0.700 (8 ns) +1.741 (10 ns); bist +0.714; hold +0.076"
