@@ -19,6 +19,8 @@ Speed grades
 Faults mended in release 2.1
 ----------------------------
 
+- ``make workload-sim`` fails on release 2.1's routed netlist with slow and fast SDF in both grades, while it passes with no delay: every cleaned sample after the first is compared one place off. The cause is in the locked main testbench, which reacts to the DAC bus at the pins as its bits change. In this layout ``dac_data[2]`` reaches its pin 56 ps (fast corner) to 95 ps (slow corner) before ``dac_iq`` as the first nonzero word leaves. The testbench takes that moment for a Q word and puts a nonzero value on the receive bus in the middle of a receive word, so the chip receives and cleans a sample (0, −1) that the model does not have, and the testbench places every later cleaned sample by it. At 10 ns at the fast corner ``dac_clk`` also rises 22 ps ahead of the testbench's receive clock edge, which makes the testbench pair an I word of one sample with the Q word of the sample before. Traced slot by slot, the chip's cleaned samples with the fast SDF are those without delays, apart from that one sample. The interface gives no order of the bits within a word (section Sample buses), so no rule of the chip is broken, and release 2.0's layout passed with ``dac_iq`` 73 ps ahead at the fast corner. A layout that puts ``dac_iq`` ahead of every data bit at the pins, and ``dac_clk``'s rise after the testbench's receive edge, was not made. The memory test, ``scale-sim``, scan shift and capture with SDF, and the views pass on the same netlist.
+
 - The core reset is unknown for the first two ``clk`` edges after power-up in four-state simulation, because the two flops that hold it off until the second edge after ``rst_n`` falls have no reset (review row T4). The RTL assertions take an unknown reset as reset, and the second bench's compare check starts two edges into reset. The locked collar start check of the main bench's extra runs (``bist``, ``channels``, ``workload``) does not: with the simulator in ``tools/`` it fires once at those first edges in each run. Sign-off runs these runs in two-state simulation, where they pass, and its gate-level runs from random and all-ones flop states pass.
 - The timing bench's check of the memory ports judges changes against the ``clk`` edge in zero-delay simulation only, and its read-back after each cut reset cannot fail there, because a zero-delay reset clears every register at once. The hazard of review row T4 lives in the layout's delays, and no simulation with delays places ``rst_n`` inside a cycle.
 - ``delta_align`` is sure to see a late change only one change at a time, and it allows 230 samples for the pipeline from the NCOs to the DAC bus, which the interface does not give. It uses the combiner's arithmetic at full gain, so a fault there fails it too. ``coef_write`` takes the receive timing of the interface (``RX_LEVEL`` 4, the cleaned I word 7 edges after its take) and pin delays below half a cycle, so it runs on the RTL and zero-delay netlists only.
