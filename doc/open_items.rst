@@ -26,6 +26,8 @@ Faults mended in release 2.1
 - ``delta_align`` is sure to see a late change only one change at a time, and it allows 230 samples for the pipeline from the NCOs to the DAC bus, which the interface does not give. It uses the combiner's arithmetic at full gain, so a fault there fails it too. ``coef_write`` takes the receive timing of the interface (``RX_LEVEL`` 4, the cleaned I word 7 edges after its take) and pin delays below half a cycle, so it runs on the RTL and zero-delay netlists only.
 - The code fetch's refill (review row T3) reads the word after the chip's word first, so samples *n* + 1 and *n* + 2 after a ``MEM_SEL`` or ``CODE_LEN`` change carry the old code more often than in release 2.0. The interface leaves them undefined.
 
+- Sign-off's mutant check of release 2.1 leaves four mutants alive on the main testbench: 26 (``bus_addr[15]`` stuck at 1 in the delta multiplier's channel decode), 91 (a BIST collar's ``write_step`` stuck at 1), 105 (``u_spi.address_q`` without reset) and 110 (``chip_word == 0`` inverted in the code fetch's one-word test, which steers the host's slot at a one-word code). Whether the second bench's ``code_short_word`` catches 110 was not run.
+
 Carried over from earlier releases
 ----------------------------------
 

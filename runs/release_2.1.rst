@@ -1,7 +1,7 @@
-Release 2.1: runs f39 to f49 and s27 to s30
+Release 2.1: runs f39 to f49 and s27 to s32
 ===========================================
 
-Release 2.1 is commit RELEASE_COMMIT. It mends four faults of release 2.0 and brings two exception reasons to the RTL (design review, rows T1 to T5), and it is one new layout, signed off in both speed grades: 100 MHz with ``signoff/plb.toml`` and 125 MHz with ``signoff/plb125.toml``.
+Release 2.1 is commit 20b5c1e. It mends four faults of release 2.0 and brings two exception reasons to the RTL (design review, rows T1 to T5), and it is one new layout, signed off in both speed grades: 100 MHz with ``signoff/plb.toml`` and 125 MHz with ``signoff/plb125.toml``.
 
 Choice of a new implementation
 ------------------------------
@@ -121,15 +121,118 @@ Each fault has a run of an own testbench that fails on release 2.0's RTL and pas
 
 While the documents were brought to the chip, a simulation of the main testbench's ``slips`` run with the counters watched showed a slip counted at the edge after the take that slips and ``irq`` one edge later, so a clearing write that lands at the edge at which ``irq`` first shows the slip loses its count. The interface states that edge.
 
-Runs s29 and s30: the release on a clean clone
-----------------------------------------------
+Runs s29 to s32: the release on a clean clone
+---------------------------------------------
 
-RELEASE_RUNS
+A clean clone of 09c8b03 built the layout, release 1.0's rebuilt layout and the chip's GDS, and passed every own check::
+
+  own check floorplan: PASS        (55.8 % of the routed layout)
+  own check sync_window: PASS      (1.3 ns to 0.34 ns before a clk edge)
+  own checks failed: none
+
+Its final DEF and netlist of synthesis have f47's checksums. Runs f48 and f49 recorded sign-off's figures there (11 checks pass in each grade), and the clone was brought forward to 123a0c2, whose only change to a file that the build reads is ``runs/signoff.csv``.
+
+The release runs s29 (``plb``) and s30 (``plb125``) passed 31 checks each and could not run two planted faults, because the code fetch had gained a port after their patches were made::
+
+  ERROR faults       3 of 5 items passed, 13 s
+        error refetch_late: patch exited with 1: 1 out of 6 hunks FAILED
+
+Commit 20b5c1e makes every planted fault again from the final RTL, and each was seen to build and fail its run on ``MISMATCH`` lines. On the same build, brought forward to 20b5c1e, ``make signoff-grades SIGNOFF_FLAGS=--release`` ran both grades side by side (s31 and s32). Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells. The verdicts of s32, alike in s31 but for the timing and power figures::
+
+  PASS  coverage     3 of 3 items passed, 252 s
+  PASS  gatesim      24 of 24 items passed, 1032 s
+  PASS  mutants      2 of 2 items passed, 1403 s
+  PASS  lvs          27 of 27 items passed, 1502 s
+  PASS  drc          3 of 3 items passed, 1986 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  faults       5 of 5 items passed, 28 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS plb125: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS plb: 32 passed; not applicable: rebuilt, levels
+  PASS timing_table: largest difference 0.005 ns against 0.025 ns
+
+s30 was still running when the clone was brought forward to 20b5c1e, and it ended in SIGNOFF PASS with its faults check reading the new patches. Because the tree changed under it, it is not taken as a release run, and s32 ran the 125 MHz grade again.
+
+.. list-table:: Figures of s31 and s32
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz (s31)
+     - 125 MHz (s32)
+   * - setup, slow corner, ``func``
+     - +1.741 ns
+     - +0.700 ns (the DAC bus port)
+   * - setup, slow corner, ``bist`` at 10 ns
+     - +0.714 ns
+     - +0.714 ns
+   * - setup, ``shift`` and ``capture``
+     - 0.000 ns (time borrowed at the scan input latches)
+     - 0.000 ns
+   * - hold, fast corner, every mode
+     - +0.076 ns
+     - +0.076 ns
+   * - core power at the workload, typical corner
+     - 24.01 mW
+     - 30.00 mW (workload at 8 ns)
+   * - power with the pads
+     - 115.37 mW
+     - 144.18 mW
+   * - static IR drop at the workload
+     - 0.189%
+     - 0.237%
+   * - utilization (sign-off's)
+     - 54.9%
+     - 54.9%
+   * - cells at synthesis
+     - 38,108
+     - 38,108
+   * - coverage by the main bench, lines and branches
+     - 99.9%, 99.5%
+     - 99.9%, 99.5%
+   * - mutants by the main bench, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - DRC markers, LVS
+     - 0, pass
+     - 0, pass
+
+Against release 2.0 the ``func`` setup margins are larger in both grades (2.0: +1.555 and +0.391 ns), while ``bist`` at 10 ns (2.0: +0.835 ns) and hold (2.0: +0.089 ns) are smaller, and core power is 0.3 to 0.4 mW higher (2.0: 23.66 and 29.56 mW). The worst ``bist`` path is a code read into the fetch's current word, which ``bist`` times in one cycle.
 
 Simulations of the routed netlist in the release clone
 ------------------------------------------------------
 
-SIMS
+Each run used the final netlist and the SDF of its mode and corner, written from the final timing's extraction, with no pulse limit at the two forwarded clock pads (open items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Period
+     - Result
+   * - ``make workload-sim`` (main bench's workload), no delay, slow and fast SDF
+     - 8 ns and 10 ns
+     - no delay: pass, 5,000 DAC and 5,000 cleaned samples, 0 differ, 20.0 cycles behind. Slow and fast SDF: FAIL, 0 DAC samples differ and 4,945 to 4,990 cleaned samples differ, "cleaned 18.0 cycles behind", from a sample that the locked testbench itself puts on the receive bus (below)
+   * - ``make scale-sim`` (review row K1's test), no delay, slow and fast SDF
+     - 8 ns and 10 ns
+     - pass: 12,500 samples, 0 differ, 0 scaled by two values
+   * - ``make bist-sim`` (memory test), no delay, slow and fast SDF
+     - 10 ns in both grades
+     - pass: 10,630 cycles, every fail bit 0, 0 violations after the start line
+   * - ``make scan-sim`` (own check), ``make capture-sim``
+     - 40 ns
+     - pass: 5,544 flops on 8 chains through the input latches, the four planted faults caught; capture with 0 mismatches
+   * - ``make views``, ``make views-sdf``, ``make views-check``
+     - both grades
+     - pass: 240 port checks within 0.025 ns of sign-off, largest -0.008 ns (``clean_data[2]`` hold at the slow corner)
+
+The workload's failure was traced with monitors at the pins (slow, fast and no delay at 8 ns, slow and fast at 10 ns, and release 2.0 rebuilt at 8 ns). The first nonzero DAC word of the run has bit 2 set, and in this layout ``dac_data[2]`` reaches its pin before ``dac_iq``::
+
+  2.1 slow   dac_data first bit 462052.335 ns, dac_iq 462052.422 ns
+  2.1 fast   dac_data first bit 462047.426 ns, dac_iq 462047.482 ns
+  2.0 slow   dac_data first bit 462053.031 ns, dac_iq 462052.560 ns
+  2.0 fast   dac_data first bit 462047.660 ns, dac_iq 462047.587 ns
+
+The locked testbench sets the receive bus from the DAC bus as soon as a nonzero word shows with ``dac_iq`` low, so for those tens of picoseconds it puts a word on ``rx_data`` in the middle of a receive word, 6.3 ns after the receive edge at the slow corner, where the interface allows 0 to 4.0 ns (the slow run's one setup violation, at ``u_rx_if.capture_data_q[5]``). The chip takes a receive sample (0, −1) that the model does not have, cleans it, and the testbench places every later cleaned sample by that first nonzero one. Compared slot by slot from DAC sample 0, the cleaned samples of the fast SDF run and of the run without delays differ in that one slot alone. At 10 ns at the fast corner ``dac_clk`` also rises 22 ps before the testbench's receive edge, and the testbench pairs an I word with the Q word of the sample before. The interface gives no order of the bits within a word, so the chip breaks no rule, and release 2.0 passed with ``dac_iq`` 73 ps ahead at the fast corner. Layout f42 gave 0 differing samples in the same runs at 8 ns and 10 ns in the clone of s27 and s28; its slow run at 8 ns failed there only on two recovery checks at the receive reset synchronizer, 14 ps short, which the runs now count as the release of an asynchronous pin.
 
 Port slack
 ----------

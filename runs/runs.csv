@@ -90,3 +90,9 @@ s27,2026-12-25,265e83a,release,1.677,,0.097,0,0,2960288,38392,"make signoff step
 s28,2026-12-25,265e83a,release,0.584,,0.097,0,0,2960288,38392,"the same with plb125 beside s27: 31 PASS (drc, lvs, faults 5 of 5, record 23 of 23); FAIL gatesim as s27"
 f46,2026-12-25,3e20978,route,0.461,,0.087,0,,2960288,,"registers at the output pins cleared at once by rst_n: synthesis 568.5k um2 (f42 564.1k with the same operators; the rest is the mapper's noise); 54.4% placed (57.2% projected with 1.051, 56.8% with 1.044); 56.7% routed; sync window pass; func slow +0.461 (8 ns) +1.561 (10 ns); bist +0.459 (the code read into current_word_q, single-cycle in bist); hold +0.087"
 f47,2026-12-25,b44ad2c,route,0.700,,0.076,0,,2960288,,"prefetch gate shut at once by rst_n; power check follows the current word's gate: synthesis 562.3k um2; 53.9% placed 56.3% projected (4.4%); 55.8% routed; window 1.28 to 0.34 ns before (fails the stated 0.4, passes 0.3); func slow +0.700 (8 ns) +1.741 (10 ns); bist +0.714; hold +0.076"
+f48,2026-12-25,0aee09a,signoff-partial,0.700,,0.076,0,,2960288,38108,release clone (layout identical to f47): signoff plb125 --only lock design bench size placement routing power slack constrained exceptions goals --record: 11 PASS; core 30.00 mW at the 8 ns workload; power 144.18 mW; rows of plb125 renewed
+f49,2026-12-25,0aee09a,signoff-partial,1.741,,0.076,0,,2960288,38108,the same with plb --record: 11 PASS; core 24.01 mW; power 115.37 mW; rows of plb renewed (committed as 123a0c2)
+s29,2026-12-25,123a0c2,release,1.741,,0.076,0,0,2960288,38108,"make signoff steps on a clean clone of 09c8b03 (layout identical to f47; own checks all pass; f48/f49 recorded there), then signoff run --release at 123a0c2 (plb): 31 PASS; ERROR faults: refetch_late and fetch_one_cycle patches no longer applied to the fetch"
+s30,2026-12-25,123a0c2,release,0.700,,0.076,0,0,2960288,38108,the same with plb125 beside s29; still running when the clone was brought forward to 20b5c1e and ended in SIGNOFF PASS with the new patches; not taken as a release run
+s31,2026-12-25,20b5c1e,release,1.741,,0.076,0,0,2960288,38108,"signoff run signoff/plb.toml --release on the same build at 20b5c1e: SIGNOFF PASS plb 32 checks; IR 0.189%; coverage 99.9/99.5; mutants 29 of 30, 17 of 20; flow's final timing within 0.005 ns"
+s32,2026-12-25,20b5c1e,release,0.700,,0.076,0,0,2960288,38108,"signoff run signoff/plb125.toml --release on the same build: SIGNOFF PASS plb125 32 checks; core 30.00 mW; IR 0.237%; in the clone scale-sim, bist-sim, capture-sim, scan-sim and views pass; workload-sim with SDF fails in both grades (locked testbench reads the DAC bus bit by bit)"
