@@ -219,6 +219,28 @@ sync-window:
 	     print "PASS sync-window: within the stated " before " ns before to " after " ns after" } \
 	   END { if (NR != 1) { print "FAIL sync-window: no window measured"; exit 1 } }' $(WINDOW_DIR)/window.txt
 
+# Order of the DAC bus pins at the slow and fast corners of the final layout
+# dac_iq must rise ahead of every data bit that rises with it, which layout
+# holds with a margin of DAC_ORDER_MARGIN (flow/config.mk), and this check with
+# one corner loaded in each session.
+DAC_ORDER_CHECK = 0.03
+DAC_ORDER_DIR = $(FLOW_REPORTS)/dac_order
+DAC_ORDER_CORNERS = slow fast
+
+.PHONY: dac-order
+
+dac-order-%: $(FINAL_TIMING_DIR)/%.spef
+	mkdir -p $(DAC_ORDER_DIR)
+	env $(call mode_vars,$(GRADE_CONFIG),func) CORNER=$* CORNER_LIBS="$(FINAL_LIBS_$*)" \
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$< DAC_ORDER_CHECK=$(DAC_ORDER_CHECK) \
+	ORDER_FILE=$(DAC_ORDER_DIR)/$*.tsv \
+	$(PNR_CMD_SMALL) $(PROJECT_DIR)/scripts/dac_order.tcl > $(DAC_ORDER_DIR)/$*.log 2>&1; \
+	status=$$?; grep '^dac_order: \(PASS\|FAIL\)' $(DAC_ORDER_DIR)/$*.log || tail -n 20 $(DAC_ORDER_DIR)/$*.log; \
+	exit $$status
+
+dac-order:
+	$(MAKE) --no-print-directory -j 2 $(addprefix dac-order-,$(DAC_ORDER_CORNERS))
+
 # Power of each unit from a sign-off run's power of every instance
 POWER_RUN ?= $(SIGNOFF_OUT)/$(GRADE)
 
@@ -313,9 +335,9 @@ ci:
 # in use. Timing with the fill depends on the period, so it runs once for each
 # speed grade.
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
-OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing_plb fill_timing_plb125 sync_window clock_gates unloaded
+OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing_plb fill_timing_plb125 sync_window dac_order clock_gates unloaded
 
-.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-sync_window own-clock_gates own-unloaded
+.PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-sync_window own-dac_order own-clock_gates own-unloaded
 
 own-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_FINAL=1 $(MAKE) --no-print-directory check-floorplan
@@ -336,6 +358,8 @@ own-fill_timing_%:
 	$(MAKE) --no-print-directory fill-timing GRADE_CONFIG=signoff/$*.toml
 
 own-sync_window: sync-window
+
+own-dac_order: dac-order
 
 own-clock_gates: check-gates
 

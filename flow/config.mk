@@ -101,9 +101,18 @@ export SETUP_SLACK_MARGIN = 0.3
 # Repair after global routing sees the tester's modes too.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_modes.tcl
 # Setup and hold are repaired once more against the extracted routed layout.
+# The routed repair keeps a larger hold margin, since routing its own buffers
+# and the final extraction took up to 25 ps off the worst hold ends, the
+# memory inputs (run f47: 0.101 ns after its repair, 0.076 ns at sign-off).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_hold.tcl
-export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_HOLD_MARGIN = 0.13
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# The routed repair also keeps dac_iq's rise at least DAC_ORDER_MARGIN ns ahead
+# of every DAC data bit's rise at both corners, with delay cells ahead of the
+# data pads (flow/dac_order.tcl). Hold repair sizes each pin's delay on its
+# own, and it left dac_data[2] rising 59 to 90 ps ahead of dac_iq (run f47).
+export DAC_ORDER_MARGIN = 0.08
+export DAC_ORDER_CELL = sg13g2_dlygate4sd1_1
 # Decap cells break the kit's Metal1 rules, so the rows are filled with plain
 # fill cells alone. Metal fill after routing brings Metal1 to TopMetal2 to the
 # kit's densities.

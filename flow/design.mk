@@ -39,7 +39,13 @@ export PERIOD := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(LAYOUT_PERIODS)))
 export FUNC_PERIOD := $(patsubst FUNC_PERIOD=%,%,$(filter FUNC_PERIOD=%,$(LAYOUT_PERIODS)))
 export PERIOD_shift := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),shift)))
 export PERIOD_capture := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),capture)))
-export PERIOD_bist := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),bist)))
+# The memory test is built BIST_LAYOUT_TIGHTEN ns shorter than its period, so
+# that repair, which stops at its setup margin, leaves the memory reads that it
+# times in one cycle about 0.95 ns at sign-off's period. Without it the
+# reads' slack followed placement from 0.71 to 0.98 ns (runs f39 to f47).
+BIST_LAYOUT_TIGHTEN = 0.65
+BIST_PERIOD := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),bist)))
+export PERIOD_bist := $(shell python3 -c "print(round($(BIST_PERIOD) - $(BIST_LAYOUT_TIGHTEN), 3))")
 
 # SRAM macros
 MACRO_NAMES = RM_IHPSG13_1P_1024x32_c2_bm_bist \

@@ -44,6 +44,11 @@ if {[info exists ::env(ECO_HOLD_ARGS)]} {
   set hold_args $::env(ECO_HOLD_ARGS)
 }
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -verbose
+
+# Keep dac_iq's rise ahead of the DAC data bits' rises at the pins
+source [file join [file dirname [info script]] dac_order.tcl]
+set order_cells [plb_dac_order::repair $::env(DAC_ORDER_MARGIN) $::env(DAC_ORDER_CELL) 3]
+puts "eco_hold: [llength $order_cells] delay cells ahead of DAC data pads"
 detailed_placement
 
 # Remove the cells that drive no load
