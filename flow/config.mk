@@ -108,10 +108,14 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_hold.tcl
 export ECO_HOLD_MARGIN = 0.13
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # The routed repair also keeps dac_iq's rise at least DAC_ORDER_MARGIN ns ahead
-# of every DAC data bit's rise at both corners, with delay cells ahead of the
-# data pads (flow/dac_order.tcl). Hold repair sizes each pin's delay on its
-# own, and it left dac_data[2] rising 59 to 90 ps ahead of dac_iq (run f47).
+# of every DAC data bit's rise at both corners (flow/dac_order.tcl). Hold
+# repair sizes each pin's delay on its own: it left dac_data[2] rising 59 to
+# 90 ps ahead of dac_iq (run f47), and dac_iq with 0.73 ns of hold at the
+# fast corner against its margin of 0.1 ns (run f50). The repair shortens
+# dac_iq's delay cells while its hold keeps DAC_ORDER_HOLD ns, and puts a
+# delay cell ahead of a data pad only if that is not enough.
 export DAC_ORDER_MARGIN = 0.08
+export DAC_ORDER_HOLD = 0.15
 export DAC_ORDER_CELL = sg13g2_dlygate4sd1_1
 # Decap cells break the kit's Metal1 rules, so the rows are filled with plain
 # fill cells alone. Metal fill after routing brings Metal1 to TopMetal2 to the

@@ -63,36 +63,112 @@ namespace eval plb_dac_order {
     return $result
   }
 
-  # Delay each data bit whose lead is below the margin at either corner
-  # Called on a loaded layout whose corners are slow and fast, each with its
-  # own parasitics. A delay cell goes ahead of the bit's pad, and the bit is
-  # timed again, up to max_cells cells a bit, with the new nets unextracted.
-  # Returns the new cells.
-  proc repair {margin cell max_cells} {
-    variable data_bits
-    set added {}
-    for {set round 0} {$round < $max_cells} {incr round} {
-      set short {}
-      foreach {delay corner} {max slow min fast} {
-        foreach pair [leads $delay $corner] {
-          lassign $pair bit lead
-          puts [format "dac_order: round %d, %s corner, dac_data\[%d\] rises %.3f ns after dac_iq" $round $corner $bit $lead]
-          if {$lead < $margin && [lsearch -exact $short $bit] < 0} {
-            lappend short $bit
-          }
+  # Least lead over both corners, and the bits below the margin
+  proc short_bits {margin} {
+    set least {}
+    set short {}
+    foreach {delay corner} {max slow min fast} {
+      foreach pair [leads $delay $corner] {
+        lassign $pair bit lead
+        if {$least eq "" || $lead < $least} {
+          set least $lead
+        }
+        if {$lead < $margin && [lsearch -exact $short $bit] < 0} {
+          lappend short $bit
         }
       }
-      if {[llength $short] == 0} {
+    }
+    return [list $least [lsort -integer $short]]
+  }
+
+  # Hold slack of a port at the fast corner, in ns
+  proc hold_slack {port} {
+    set ends [find_timing_paths -to [get_ports $port] -path_delay min -corner fast]
+    return [expr {[[lindex $ends 0] slack] * 1e9}]
+  }
+
+  # Buffers, inverters and delay cells between a port's pad and the first
+  # cell of any other kind, from the pad backwards
+  proc chain_cells {port} {
+    set cells {}
+    set pin [get_pins "u_pad_${port}/c2p"]
+    while {1} {
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
         break
       }
-      foreach bit [lsort -integer $short] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![regexp {^sg13g2_(buf|inv|dlygate4sd)[0-9]*_[0-9]+$} $master]} {
+        break
+      }
+      lappend cells [get_full_name $cell]
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $pin] != 1} {
+        break
+      }
+    }
+    return $cells
+  }
+
+  # Make the DAC bus keep its order, on a loaded layout whose corners are
+  # slow and fast, each with its own parasitics
+  # Hold repair sizes each pin's delay on its own and can leave dac_iq with
+  # more delay than its hold needs. First each delay cell on dac_iq's way to
+  # its pad steps down to a shorter one, as long as dac_iq keeps hold_keep ns
+  # of hold at the fast corner, until every data bit rises margin ns after
+  # dac_iq. A data bit still short then gets a delay cell ahead of its pad, up
+  # to max_cells cells a bit, and is timed again with the new nets unextracted.
+  # Returns the cells changed and added.
+  proc repair {margin cell max_cells hold_keep} {
+    variable iq_port
+    set steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+    set changed {}
+    lassign [short_bits $margin] least short
+    puts [format "dac_order: least lead %.3f ns, %d data bits short of %.3f ns, dac_iq hold %.3f ns at the fast corner" \
+      $least [llength $short] $margin [hold_slack $iq_port]]
+    set candidates [lreverse [chain_cells $iq_port]]
+    while {[llength $short] > 0 && [llength $candidates] > 0} {
+      set inst [lindex $candidates 0]
+      set master [get_property [get_cells $inst] ref_name]
+      set at [lsearch -exact $steps $master]
+      if {$at < 0 || $at == [llength $steps] - 1} {
+        set candidates [lrange $candidates 1 end]
+        continue
+      }
+      set shorter [lindex $steps [expr {$at + 1}]]
+      replace_cell $inst $shorter
+      if {[hold_slack $iq_port] < $hold_keep} {
+        replace_cell $inst $master
+        set candidates [lrange $candidates 1 end]
+        continue
+      }
+      if {[lsearch -exact $changed $inst] < 0} {
+        lappend changed $inst
+      }
+      lassign [short_bits $margin] least short
+      puts [format "dac_order: %s from %s to %s, least lead %.3f ns, dac_iq hold %.3f ns" \
+        $inst $master $shorter $least [hold_slack $iq_port]]
+    }
+    for {set round 0} {[llength $short] > 0 && $round < $max_cells} {incr round} {
+      foreach bit $short {
         set pad_pin [get_pins "u_pad_dac_data_$bit/c2p"]
         set inst [insert_buffer -buffer_cell $cell -load_pins $pad_pin \
           -buffer_name "dac_order_${bit}_" -net_name "dac_order_${bit}_"]
-        lappend added $inst
+        lappend changed [get_full_name $inst]
         puts "dac_order: $cell ahead of dac_data\[$bit\]'s pad"
       }
+      lassign [short_bits $margin] least short
     }
-    return $added
+    foreach {delay corner} {max slow min fast} {
+      foreach pair [leads $delay $corner] {
+        lassign $pair bit lead
+        puts [format "dac_order: %s corner, dac_data\[%d\] rises %.3f ns after dac_iq" $corner $bit $lead]
+      }
+    }
+    puts [format "dac_order: least lead %.3f ns, %d data bits short, dac_iq hold %.3f ns at the fast corner" \
+      $least [llength $short] [hold_slack $iq_port]]
+    return $changed
   }
 }

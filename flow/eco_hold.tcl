@@ -47,8 +47,8 @@ repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(E
 
 # Keep dac_iq's rise ahead of the DAC data bits' rises at the pins
 source [file join [file dirname [info script]] dac_order.tcl]
-set order_cells [plb_dac_order::repair $::env(DAC_ORDER_MARGIN) $::env(DAC_ORDER_CELL) 3]
-puts "eco_hold: [llength $order_cells] delay cells ahead of DAC data pads"
+set order_cells [plb_dac_order::repair $::env(DAC_ORDER_MARGIN) $::env(DAC_ORDER_CELL) 2 $::env(DAC_ORDER_HOLD)]
+puts "eco_hold: [llength $order_cells] cells changed or added for the DAC bus order"
 detailed_placement
 
 # Remove the cells that drive no load
