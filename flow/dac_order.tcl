@@ -88,14 +88,17 @@ namespace eval plb_dac_order {
   }
 
   # Buffers, inverters and delay cells between a port's pad and the first
-  # cell of any other kind, from the pad backwards
+  # cell of any other kind or net with other loads, from the pad backwards
   proc chain_cells {port} {
     set cells {}
-    set pin [get_pins "u_pad_${port}/c2p"]
+    set pin [get_pins "u_pad_[regsub {\[([0-9]+)\]$} $port {_\1}]/c2p"]
     while {1} {
       set net [get_nets -of_objects $pin]
       set driver [get_pins -of_objects $net -filter "direction == output"]
       if {[llength $driver] != 1} {
+        break
+      }
+      if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
         break
       }
       set cell [get_cells -of_objects $driver]
@@ -110,6 +113,56 @@ namespace eval plb_dac_order {
       }
     }
     return $cells
+  }
+
+  # Step the delay cells on a port's way to its pad down to shorter ones, as
+  # long as the port keeps keep ns of hold at the fast corner
+  # Returns the cells changed.
+  proc trim {port keep} {
+    set steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+    set changed {}
+    set before [hold_slack $port]
+    foreach inst [lreverse [chain_cells $port]] {
+      while {1} {
+        set master [get_property [get_cells $inst] ref_name]
+        set at [lsearch -exact $steps $master]
+        if {$at < 0 || $at == [llength $steps] - 1} {
+          break
+        }
+        replace_cell $inst [lindex $steps [expr {$at + 1}]]
+        if {[hold_slack $port] < $keep} {
+          replace_cell $inst $master
+          break
+        }
+        if {[lsearch -exact $changed $inst] < 0} {
+          lappend changed $inst
+        }
+      }
+    }
+    puts [format "dac_order: %s hold %.3f to %.3f ns at the fast corner, %d delay cells shorter" \
+      $port $before [hold_slack $port] [llength $changed]]
+    return $changed
+  }
+
+  # Take back the hold delay that the forwarded buses' ports do not need
+  # Hold repair gives these ports more delay than their hold margin asks (run
+  # f51: 0.36 to 0.45 ns of hold at the fast corner against 0.1 ns), and each
+  # 0.1 ns there costs about 0.25 ns of setup at the slow corner. Every port
+  # keeps keep ns, and the DAC data bits keep data_keep ns, so that dac_iq can
+  # rise ahead of them.
+  proc trim_ports {keep data_keep} {
+    variable data_bits
+    set changed {}
+    foreach port {pps_out clean_iq dac_iq} {
+      lappend changed {*}[trim $port $keep]
+    }
+    for {set bit 0} {$bit < 12} {incr bit} {
+      lappend changed {*}[trim "clean_data\[$bit\]" $keep]
+    }
+    for {set bit 0} {$bit < $data_bits} {incr bit} {
+      lappend changed {*}[trim "dac_data\[$bit\]" $data_keep]
+    }
+    return $changed
   }
 
   # Make the DAC bus keep its order, on a loaded layout whose corners are

@@ -45,8 +45,11 @@ if {[info exists ::env(ECO_HOLD_ARGS)]} {
 }
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -verbose
 
-# Keep dac_iq's rise ahead of the DAC data bits' rises at the pins
+# Take back hold delay that the forwarded buses do not need, and keep
+# dac_iq's rise ahead of the DAC data bits' rises at the pins
 source [file join [file dirname [info script]] dac_order.tcl]
+set trimmed_cells [plb_dac_order::trim_ports $::env(PORT_HOLD_KEEP) $::env(DAC_DATA_HOLD_KEEP)]
+puts "eco_hold: [llength $trimmed_cells] delay cells shorter on the forwarded buses"
 set order_cells [plb_dac_order::repair $::env(DAC_ORDER_MARGIN) $::env(DAC_ORDER_CELL) 2 $::env(DAC_ORDER_HOLD)]
 puts "eco_hold: [llength $order_cells] cells changed or added for the DAC bus order"
 detailed_placement
