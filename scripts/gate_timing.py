@@ -5,9 +5,13 @@ import re
 
 CLOCK_PADS = ["u_pad_dac_clk", "u_pad_clean_clk"]
 RESET_FLOP = re.compile(r"sg13g2_s?dfrbpq?_\d+")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+")
+CLOCK_BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
 DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
 PROBE = "plb_reset_probe"
 RESET_MARGIN_NS = 1.0
+GATE_SETTLE_NS = 10.0
 BACKSLASH = "\\"
 VIOLATION = re.compile(r"^timed: violation at ([\d.]+) ns: (\S+) (\S+), short by \S+ ps, reference at ([\d.]+) ns$")
 
@@ -125,3 +129,80 @@ def held_in_reset(line, history):
     changes = history[found.group(3)]
     before = [value for time_ns, value in changes if time_ns < first]
     return bool(before) and before[-1] == "0" and not any(first <= time_ns <= last for time_ns, _ in changes)
+
+
+def instances(netlist_text):
+    """Each cell of the netlist as (master, name, {pin: net})."""
+    cells = []
+    for master, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", netlist_text, re.M | re.S):
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|\w+(?:\[\d+\])?)\s*\)", body))
+        cells.append((master, name.lstrip(BACKSLASH), pins))
+    return cells
+
+
+def gated_flops(netlist_text):
+    """Flops that each clock gate clocks, through the buffers and inverters of its tree, by the gate's name.
+
+    A gate whose clock also reaches anything else than the CLK pin of a flop
+    with an asynchronous reset is left out.
+    """
+    cells = instances(netlist_text)
+    loads = {}
+    for master, name, pins in cells:
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append((master, name, pin))
+    outputs = {name: pins for master, name, pins in cells}
+    gates = {}
+    for master, name, pins in cells:
+        if not CLOCK_GATE.fullmatch(master) or "GCLK" not in pins:
+            continue
+        flops, nets, seen, other = [], [pins["GCLK"]], set(), False
+        while nets and not other:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load_master, load, pin in loads.get(net, []):
+                if load == name:
+                    continue
+                if CLOCK_BUFFER.fullmatch(load_master) and pin == "A":
+                    nets += [outputs[load][out] for out in ("X", "Y") if out in outputs[load]]
+                elif RESET_FLOP.fullmatch(load_master) and pin == "CLK":
+                    flops.append(load)
+                else:
+                    other = True
+        if flops and not other:
+            gates[name] = flops
+    return gates
+
+
+def gate_held_in_reset(line, history, gates, top):
+    """Whether a violation is at a clock gate whose flops are all held in reset until it has settled.
+
+    A gate's latch that misses its setup or hold may pass a short or a missing
+    pulse, and settles while the clock is high. If every flop behind the gate
+    has RESET_B low from RESET_MARGIN_NS before the violation to GATE_SETTLE_NS
+    after its reference event, one period of the 100 MHz grade, no flop takes
+    that pulse.
+    """
+    found = VIOLATION.match(line)
+    if not found or not history or found.group(2) not in DATA_CHECKS:
+        return False
+    prefix = f"{top}.dut."
+    if not found.group(3).startswith(prefix):
+        return False
+    flops = gates.get(found.group(3)[len(prefix):])
+    if not flops:
+        return False
+    first, last = sorted((float(found.group(1)), float(found.group(4))))
+    first -= RESET_MARGIN_NS
+    last += GATE_SETTLE_NS
+    for flop in flops:
+        changes = history.get(prefix + flop)
+        if changes is None:
+            return False
+        before = [value for time_ns, value in changes if time_ns < first]
+        if not before or before[-1] != "0" or any(first <= time_ns <= last for time_ns, _ in changes):
+            return False
+    return True

@@ -49,11 +49,12 @@ def write_file_list(netlist, path):
     return path
 
 
-def violations(label, text, start_ns, resets=None):
+def violations(label, text, start_ns, resets=None, gates=None):
     """Violations from the start line on that fail, and lines for the record.
 
     resets holds the changes at the RESET_B pins of the reset flops, from the
-    reset probe. Without it no violation is set apart as inside a reset.
+    reset probe, and gates the flops behind each clock gate. Without resets no
+    violation is set apart as inside a reset.
     """
     found = [(float(time_ns), line) for line, time_ns in
              re.findall(r"^(timed: violation at ([\d.]+) ns: .*)$", text, re.M)]
@@ -69,6 +70,13 @@ def violations(label, text, start_ns, resets=None):
     held = [line for line in late if gate_timing.held_in_reset(line, resets)]
     late = [line for line in late if line not in held]
 
+    # Set apart the checks at clock gates whose flops are all held in reset
+    # The core reset asserts through its tree within a cycle, so a gate's
+    # enable can change just ahead of a clk edge while the flops behind the
+    # gate are already in reset, and stay so until the gate has settled.
+    gated = [line for line in late if gate_timing.gate_held_in_reset(line, resets, gates or {}, TOP)]
+    late = [line for line in late if line not in gated]
+
     lines = [f"{label}: {len(late)} timing check violations from the start line at {start_ns:g} ns on, "
              f"{len(early)} before it"]
     lines += [f"{label}: {len(rows)} at the {reason}, not failed" for reason, rows in exempt.items()]
@@ -79,11 +87,15 @@ def violations(label, text, start_ns, resets=None):
                      f"{gate_timing.RESET_MARGIN_NS:g} ns before the violation to {gate_timing.RESET_MARGIN_NS:g} ns "
                      f"after its reference event), not failed")
         lines += ["  " + line for line in held]
+        lines.append(f"{label}: {len(gated)} at clock gates whose flops are all held in reset (RESET_B low from "
+                     f"{gate_timing.RESET_MARGIN_NS:g} ns before the violation to {gate_timing.GATE_SETTLE_NS:g} ns "
+                     f"after its reference event), not failed")
+        lines += ["  " + line for line in gated]
     lines += (late or early)[:3]
     return late, lines
 
 
-def judge(label, text, timed, period_ns, resets=None):
+def judge(label, text, timed, period_ns, resets=None, gates=None):
     """Lines for the record and the failures of one run's log."""
     lines, failures = [], []
 
@@ -136,7 +148,7 @@ def judge(label, text, timed, period_ns, resets=None):
     if not started or not count:
         failures.append(f"{label}: no start line or no violation count")
         return lines, failures
-    late, found = violations(label, text, float(started.group(1)), resets)
+    late, found = violations(label, text, float(started.group(1)), resets, gates)
     lines += found
     if late:
         failures.append(f"{label}: {len(late)} timing check violations after the start")
@@ -172,7 +184,9 @@ def main():
             if not os.path.isfile(path):
                 raise OSError(f"{path} not found")
         file_list = write_file_list(args.netlist, os.path.join(args.out, "workload.f"))
-        nets = gate_timing.reset_nets(open(args.netlist).read())
+        netlist_text = open(args.netlist).read()
+        nets = gate_timing.reset_nets(netlist_text)
+        gates = gate_timing.gated_flops(netlist_text)
         probe = gate_timing.write_reset_probe(nets, TOP, os.path.join(args.out, "reset_probe.sv"))
         timed_list = os.path.join(args.out, "workload_timed.f")
         with open(timed_list, "w") as stream:
@@ -210,7 +224,7 @@ def main():
             lines, failures = [], [summary]
         else:
             resets = gate_timing.reset_history(history, nets, TOP) if timed else None
-            lines, failures = judge(label, text, timed, args.period_ns, resets)
+            lines, failures = judge(label, text, timed, args.period_ns, resets, gates)
             if not re.search(r"simulator exit 0,", summary):
                 failures.append(f"{label}: the simulator did not end with status 0")
         lines.append(summary)
