@@ -22,7 +22,7 @@ help:
 	@echo "make finish        synthesis to the routed layout, ending with the check that every cell drives a load"
 	@echo "make eco           releases 1.0, 1.1 and 1.2 rebuilt from their commits, and the change of 1.3 made by ECO on 1.2"
 	@echo "make metal         release 1.6: release 1.5 rebuilt from its commit, and 1.6's change made in metal alone"
-	@echo "make signoff       release 2.0 from a clean checkout to GDS, and the whole sign-off in both speed grades"
+	@echo "make signoff       the release from a clean checkout to GDS, and the whole sign-off in both speed grades"
 
 # Reference model and its vectors
 model-check:
@@ -377,7 +377,7 @@ own-checks:
 	done; \
 	echo "own checks failed:$${failed:- none}"
 
-# The whole sign-off of release 2.0, from a clean checkout
+# The whole sign-off of the release, from a clean checkout
 # Release 1.0 is rebuilt from its commit, since sign-off's frozen check holds
 # the new layout's ports, pins and outline to it. The layout is built once from
 # the RTL (variant base), and the own checks run on it first, so that their

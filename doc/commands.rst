@@ -23,9 +23,9 @@ Build and sign-off
    * - ``make chip-gds``
      - The chip's GDS: the kit's seal ring and the project's fill added to the routed GDS
    * - ``make signoff``
-     - Release 2.0 from a clean checkout: the layout built once, release 1.0 rebuilt from its commit for the frozen check, the chip's GDS, the own checks, and the whole sign-off of ``signoff/plb.toml`` and ``signoff/plb125.toml`` side by side (logs in ``build/signoff/plb.log`` and ``plb125.log``), each followed by the flow's final timing against sign-off's
+     - The release from a clean checkout: the layout built once, release 1.0 rebuilt from its commit for the frozen check, the chip's GDS, the own checks, and the whole sign-off of ``signoff/plb.toml`` and ``signoff/plb125.toml`` side by side (logs in ``build/signoff/plb.log`` and ``plb125.log``), each followed by the flow's final timing against sign-off's
    * - ``make own-checks``
-     - The project's own checks on the final layout: floorplan, scan chains, scan simulation, four-state reset, timing with the fill in each grade, the ``spi_sclk`` window, clock gates and cells without a load. A failing check writes its row into ``signoff/pending``.
+     - The project's own checks on the final layout: floorplan, scan chains, scan simulation, four-state reset, timing with the fill in each grade, the ``spi_sclk`` window, the DAC bus order, clock gates and cells without a load. A failing check writes its row into ``signoff/pending``.
    * - ``make base-layout``, ``make base-layout-1.1`` to ``make base-layout-1.5``
      - Releases 1.0 to 1.3 and 1.5 rebuilt from their commits, each held to its sums
    * - ``make trial-ends``
@@ -33,7 +33,7 @@ Build and sign-off
    * - ``make trial-new``, ``make trial-eco``
      - Trials before routing of the current RTL: the flow to the clock tree, and an ECO on release 1.3's rebuilt layout stopped after placement, each with setup and the workload's power
    * - ``make eco``, ``make metal``
-     - The ECO of releases 1.1 to 1.3 and the change in metal alone of release 1.6. Each works on the commit of its release (``5a810bd``, ``2f93e77``), not on release 2.0's RTL.
+     - The ECO of releases 1.1 to 1.3 and the change in metal alone of release 1.6. Each works on the commit of its release (``5a810bd``, ``2f93e77``), not on the present RTL.
 
 Timing, power and views
 -----------------------
@@ -50,6 +50,8 @@ Timing, power and views
      - Timing of the grade with the GDS's metal fill brought into the extraction, as a bound
    * - ``make sync-window``
      - The window of the ``spi_sclk`` synchronizer at every corner, held to the interface's 1.8 ns to 0.3 ns
+   * - ``make dac-order``
+     - The lead of ``dac_iq``'s rise on each DAC data bit's rise at the pins, at the slow and fast corners of the final layout, one corner a session, held to 0.03 ns
    * - ``make views``, ``make views-sdf``, ``make views-check``
      - Hand-off views of the grade under ``build/views/GRADE``: GDS, LEF, netlist, SDC with the grade's periods set, and for each corner the SPEF, Liberty and SDF of the extraction that sign-off times; ``views-check`` reads each back and compares the Liberty views' port timing with the grade's sign-off run
    * - ``make power-units``, ``make power-breakdown``, ``make power-compare``

@@ -182,7 +182,7 @@ The ring also holds five core VDD, five core VSS, four I/O VDD and four I/O VSS 
 Sample buses
 ------------
 
-Each of the three sample buses carries one complex sample every two core cycles, as an I word followed by a Q word. The ``*_iq`` signal is high while the I word is on the bus. A word changes on the rising edge of the bus's own forwarded clock and is captured by the far device on the next rising edge. The forwarded clocks run continuously while ``clk`` runs, including during reset.
+Each of the three sample buses carries one complex sample every two core cycles, as an I word followed by a Q word. The ``*_iq`` signal is high while the I word is on the bus. A word changes on the rising edge of the bus's own forwarded clock and is captured by the far device on the next rising edge. The forwarded clocks run continuously while ``clk`` runs, including during reset. At the pins, ``dac_iq`` rises ahead of every ``dac_data`` bit that rises with it, by at least 0.03 ns at the slow and the fast corner; the interface gives no other order of the bits within a word.
 
 After reset and before the first sample of a run, ``dac_data`` carries zero while ``dac_iq`` keeps alternating. ``clean_data`` carries zero while the receive FIFO fills after a reset, and from then on the cleaned receive samples, whether or not a run is in progress (with ``CANCEL_EN`` = 0, the receive samples unchanged). The receive bus must alternate ``rx_iq`` in the same way. A Q word without a preceding I word is ignored.
 

@@ -1,13 +1,13 @@
 Pseudolite beacon generator: open items
 =======================================
 
-This list gives what release 2.1 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
+This list gives what release 2.2 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
 
 Speed grades
 ------------
 
 - Sign-off's bench check runs the main testbench at the first clock of the design description, 10 ns, in both configurations, and the second and timing benches run only in its coverage and mutant checks, also at 10 ns. The 125 MHz grade's configuration runs its power workload at 8 ns by giving ``+period_ns=8.0`` ahead of the bench's own argument. The main testbench at 8 ns was run outside sign-off: ``workload``, ``spi``, ``slips``, ``delays``, ``cancel_step``, ``channels``, ``lengths``, ``resets`` and ``field_timing`` pass, and ``bist``, ``pps`` and ``scaling`` fail identically on release 1.6's RTL. Their causes are times and counts fixed for 10 ns inside the locked testbench (``bist`` writes a register 600 cycles into a memory test that ends before the write at 8 ns, and runs the memory test at 8 ns, which the interface does not allow; ``pps`` lets its host traffic run past the free-running second; ``scaling`` spaces its writes 1,840 cycles apart, shorter than a write, a wait and a read at 8 ns). No change outside the locked files can make them pass, so they stay listed misses of the 125 MHz grade. ``resets`` and ``field_timing`` passed at 8 ns once the project's own vectors kept every write at least 455 samples from the last and the first at sample 470 or later (testbench guide, section Runs at 8 ns).
-- The forwarded clocks lose duty cycle in the ``clk`` input pad (0.171 ns rise against 0.834 ns fall at the slow corner), so at 125 MHz ``dac_clk`` and ``clean_clk`` are low for 3.64 ns of 8 ns at the pin at the slow corner (45%), with 3 ns edges into 8 pF. The pad's Liberty gives no minimum pulse width, and the DAC's minimum low time is not in the documents. The simulator rejects a pulse shorter than a cell's delay, so the simulations of the routed netlist give the two forwarded clock pads a zero pulse limit in their SDF copies. A fix that delays only the rising edge at ``plb_clock_out`` (an AND of the clock with itself through one delay cell) would give about 4.05 ns low at the pin at the slow corner and take DAC hold at the fast corner from +0.318 ns to about +0.13 ns. It was not made, since no report of the trial or review row asks for it.
+- The forwarded clocks lose duty cycle in the ``clk`` input pad (0.171 ns rise against 0.834 ns fall at the slow corner), so at 125 MHz ``dac_clk`` and ``clean_clk`` are low for 3.64 ns of 8 ns at the pin at the slow corner (45%), with 3 ns edges into 8 pF. The pad's Liberty gives no minimum pulse width, and the DAC's minimum low time is not in the documents. The simulator rejects a pulse shorter than a cell's delay, so the simulations of the routed netlist give the two forwarded clock pads a zero pulse limit in their SDF copies. The forwarded clock's delay cell in ``plb_clock_out`` delays both edges alike. A fix that delays only the rising edge (an AND of the clock with the delay cell's output) would give about 4.05 ns low at the pin at the slow corner, and its hold cost on the buses was not worked out for release 2.2's layout. It was not made, since no report of the trial or review row asks for it.
 - A second round of RTL changes for paths that missed the 0.3 ns repair margin at placement with ideal clocks (the code NCOs' phase add, the discipline loop's window compares and ``pps_out``) was written but not taken into release 2.0. After the clock tree and its repair, the release RTL had no register path below the margin, while that round added 80 registers, moved the effect of ``SEC_CYCLES`` and ``PPS_WINDOW`` writes on the window edges one edge later, and took the floorplan check's projected utilization over its limit.
 - In shift and capture, timing into the scan input latches reads 0 ns of setup slack at every corner, because each latch passes the tester's bit while open and the timer reports the borrowed time. The path from each latch to its chain's first flop has about 29 ns.
 - The locked scan testbench drives the scan inputs 30 ns after the rising edge, while the input latches are shut, so ``make scan-sim`` and ``make capture-sim`` shift each chain for one cycle more than it has flops. A tester that drives within the interface's 10 ns shifts exactly as many cycles as flops.
@@ -19,7 +19,7 @@ Speed grades
 Faults mended in release 2.1
 ----------------------------
 
-- ``make workload-sim`` fails on release 2.1's routed netlist with slow and fast SDF in both grades, while it passes with no delay: every cleaned sample after the first is compared one place off. The cause is in the locked main testbench, which reacts to the DAC bus at the pins as its bits change. In this layout ``dac_data[2]`` reaches its pin 56 ps (fast corner) to 95 ps (slow corner) before ``dac_iq`` as the first nonzero word leaves. The testbench takes that moment for a Q word and puts a nonzero value on the receive bus in the middle of a receive word, so the chip receives and cleans a sample (0, −1) that the model does not have, and the testbench places every later cleaned sample by it. At 10 ns at the fast corner ``dac_clk`` also rises 22 ps ahead of the testbench's receive clock edge, which makes the testbench pair an I word of one sample with the Q word of the sample before. Traced slot by slot, the chip's cleaned samples with the fast SDF are those without delays, apart from that one sample. The interface gives no order of the bits within a word (section Sample buses), so no rule of the chip is broken, and release 2.0's layout passed with ``dac_iq`` 73 ps ahead at the fast corner. A layout that puts ``dac_iq`` ahead of every data bit at the pins, and ``dac_clk``'s rise after the testbench's receive edge, was not made. The memory test, ``scale-sim``, scan shift and capture with SDF, and the views pass on the same netlist.
+- The core reset asserts at a ``clk`` edge and reaches the flops through its tree within the cycle, so a flop cleared early can change the enable of a clock gate, or the data of a flop, that the tree reaches later, just ahead of the next edge. Static timing does not follow a path through a flop's reset to its output, so no timing check covers this. The workload simulation with SDF sets apart such misses when every flop behind the gate, or the flop itself, is held in reset from 1 ns before the miss to 10 ns after its edge: at 8 ns and the slow corner release 2.2's layout has one at the epoch gate of channel 1's interleaver (6 ps). In release 2.1's layout the same run had such misses only at flops held in reset. Whether a register that stays out of reset can take such a value was not worked out.
 
 - The core reset is unknown for the first two ``clk`` edges after power-up in four-state simulation, because the two flops that hold it off until the second edge after ``rst_n`` falls have no reset (review row T4). The RTL assertions take an unknown reset as reset, and the second bench's compare check starts two edges into reset. The locked collar start check of the main bench's extra runs (``bist``, ``channels``, ``workload``) does not: with the simulator in ``tools/`` it fires once at those first edges in each run. Sign-off runs these runs in two-state simulation, where they pass, and its gate-level runs from random and all-ones flop states pass.
 - The timing bench's check of the memory ports judges changes against the ``clk`` edge in zero-delay simulation only, and its read-back after each cut reset cannot fail there, because a zero-delay reset clears every register at once. The hazard of review row T4 lives in the layout's delays, and no simulation with delays places ``rst_n`` inside a cycle.

@@ -64,7 +64,7 @@ Each macro sits behind a wrapper that holds its BIST collar and ties ``A_DLY`` a
 
 An ``rst_n`` during a memory test clears the collars' enables at once. The test's last access can then fall in the cycle before the change, which no logic can avoid for a reset that comes without warning, and the test is lost anyway. The same reset clears every functional requester (the channels' code fetch, encoder and interleaver, the combiner's ramp reads, the canceller's delay buffer ports and the register map's window requests) and holds it until the reset's release has passed the core's synchronizer at the second ``clk`` edge after ``rst_n`` rises. The first functional access therefore comes at the third edge after ``rst_n`` rises at the earliest, more than ten edges after the enables fall when ``rst_n`` is held low for its 100 ns, and never in the cycle after the change.
 
-Each collar takes the macro's read data into its compare registers at the edge after a test read, so the comparison has a single cycle. In ``func`` the collars stay clocked, and the paths from the macros to their compare registers are false, because no memory test runs in functional operation. The second testbench checks in every run that each collar's clock gate and compare qualifier stay low outside a memory test. The memory test mode times these paths at its own 10 ns, and so does the layout's repair.
+Each collar takes the macro's read data into its compare registers at the edge after a test read, so the comparison has a single cycle. In ``func`` the collars stay clocked, and the paths from the macros to their compare registers are false, because no memory test runs in functional operation. The second testbench checks in every run that each collar's clock gate and compare qualifier stay low outside a memory test. The memory test mode times these paths at its own 10 ns, and the layout's repair times them 0.65 ns shorter (section Timing of the layout).
 
 The code memory read is the tightest path on the chip. The 1024x32 macro gives its data 7.25 to 7.55 ns after its clock at the slow corner, so every code read takes two cycles. The fetch launches a read only at the edge that ends the first cycle of a sample, leaves the macro idle at the next edge, and takes the data at the second edge. The paths from the macro to the registers that take the data (the prefetch register, the current word and the host's reply register) carry a multicycle path of 2 in ``func``. The code memory wrapper's assertion ``read_gap`` fails on any access in the cycle after a read.
 
@@ -726,7 +726,7 @@ Budgets
 
 The static drop is at most 2% of each rail at 1.25 times the workload's power, so the limit at the workload's own power is 2% / 1.25 = 1.6%. The workload runs all four channels pulsing continuously at full gain while the canceller adapts. Supply enters only at the core pads. Sign-off takes the power and the drop at each speed grade's own workload, so the 125 MHz grade's drop is the binding one.
 
-A DAC or cleaned-bus register launches at the edge that also launches the forwarded clock, so both share the clock pad, the tree and an output pad of the same kind. The far device captures on the next edge, which leaves the data about 4.5 ns of setup margin at the slow corner at 100 MHz. Hold at the fast corner is about 0.5 ns short, because the pad's fall is faster than its rise, so delay is added on the data side.
+A DAC or cleaned-bus register launches at the edge that also launches the forwarded clock, so both share the clock pad, the tree and an output pad of the same kind. The forwarded clock passes a kit delay cell ahead of its buffer, which puts its edges about 0.2 ns later at the fast corner, so that its rising edge comes after the point 2.5 ns behind ``clk`` at which a receive bus in step with the DAC bus changes, as the bus words do. The far device captures on the next edge, which leaves the data about 4.5 ns of setup margin at the slow corner at 100 MHz. Hold at the fast corner is short, because the pad's fall is faster than its rise and the clock is delayed, so delay is added on the data side. Hold repair gives each port more delay than its hold needs, and each 0.1 ns there costs about 0.25 ns of setup at the slow corner, so the routed repair steps the delay cells of each forwarded-bus port down while the port keeps 0.15 ns of hold at the fast corner (the DAC data bits 0.25 ns). It then keeps ``dac_iq``'s rise at least 0.08 ns ahead of every DAC data bit's rise at both corners, first by shortening ``dac_iq``'s delay and then by a delay cell ahead of a data pad, and the own check ``dac_order`` holds the final layout to 0.03 ns.
 
 Speed grades
 ------------
@@ -855,4 +855,4 @@ Release 1.6's RTL placed at 8 ns (run t03) showed every path that limits the clo
 Timing of the layout
 ~~~~~~~~~~~~~~~~~~~~
 
-The layout is built at the 125 MHz grade's periods, since each of its setup requirements is the tighter of the two, and sign-off then judges the one layout in both configurations. After the clock tree, the layout's repair times the memory test mode at 10 ns beside shift and capture, so the collars' compares are repaired at the period at which they run. Timing with the fill is checked once for each grade. An own check holds the ``spi_sclk`` synchronizer's window on the layout to the interface's (Pseudolite beacon generator: interface, section SPI frame). The window comes from delays alone, so it is the same in both grades.
+The layout is built at the 125 MHz grade's periods, since each of its setup requirements is the tighter of the two, and sign-off then judges the one layout in both configurations. After the clock tree, the layout's repair times the memory test mode beside shift and capture at 9.35 ns, 0.65 ns shorter than its period, since repair stops at its setup margin of 0.3 ns and the memory reads that the memory test times in one cycle then kept from 0.71 to 0.98 ns at 10 ns from layout to layout. Routing and the final extraction took up to 25 ps off the worst hold ends, the memory inputs, so the routed repair keeps 0.13 ns of hold where the earlier repairs keep 0.1 ns. Timing with the fill is checked once for each grade. An own check holds the ``spi_sclk`` synchronizer's window on the layout to the interface's (Pseudolite beacon generator: interface, section SPI frame). The window comes from delays alone, so it is the same in both grades.

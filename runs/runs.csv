@@ -96,3 +96,8 @@ s29,2026-12-25,123a0c2,release,1.741,,0.076,0,0,2960288,38108,"make signoff step
 s30,2026-12-25,123a0c2,release,0.700,,0.076,0,0,2960288,38108,the same with plb125 beside s29; still running when the clone was brought forward to 20b5c1e and ended in SIGNOFF PASS with the new patches; not taken as a release run
 s31,2026-12-25,20b5c1e,release,1.741,,0.076,0,0,2960288,38108,"signoff run signoff/plb.toml --release on the same build at 20b5c1e: SIGNOFF PASS plb 32 checks; IR 0.189%; coverage 99.9/99.5; mutants 29 of 30, 17 of 20; flow's final timing within 0.005 ns"
 s32,2026-12-25,20b5c1e,release,0.700,,0.076,0,0,2960288,38108,"signoff run signoff/plb125.toml --release on the same build: SIGNOFF PASS plb125 32 checks; core 30.00 mW; IR 0.237%; in the clone scale-sim, bist-sim, capture-sim, scan-sim and views pass; workload-sim with SDF fails in both grades (locked testbench reads the DAC bus bit by bit)"
+f50,2026-12-25,704c702,route,,,0.128,0,,2960288,37862,"forwarded clocks through a kit delay cell; memory test built at 9.35 ns; routed hold margin 0.13 ns; DAC order repair by delay cells ahead of the data pads: dac_iq had 0.73 ns of hold at the fast corner, data bits led it by up to 0.56 ns, 28 delay cells did not close it (least lead +0.009 ns at the fast corner) and took the flow's setup to -0.334 ns; not taken"
+f51,2026-12-25,9755df3,route,0.304,,0.102,0,,2960288,37862,"DAC order repair shortens dac_iq's delay cells first: two cells, least lead 0.096 ns; func slow +0.304 (8 ns, pps_out) +1.304 (10 ns); bist +0.926; hold +0.102; the forwarded buses' ports kept 0.36 to 0.65 ns of hold at the fast corner"
+f52,2026-12-25,f38369c,route,0.724,,0.102,0,,2960288,37862,"forwarded-bus ports' delay cells stepped down to 0.15 ns of hold (DAC data 0.25 ns), 40 cells; DAC order least lead 0.088 ns in the repair, own check 0.085 ns fast and 0.377 ns slow; func slow +0.724 (8 ns) +1.830 (10 ns); bist +0.926; hold +0.102; 53.8% placed 56.2% projected; 56.6% routed; window 1.3 to 0.3 ns before; workload-sim with SDF passes at 10 ns and, with gate misses in reset set apart, at 8 ns"
+f53,2026-12-25,d278cb7,signoff-partial,0.724,,0.102,0,,2960288,37834,release clone (layout identical to f52; own checks all pass): signoff plb125 --only lock design bench size placement routing power slack constrained exceptions goals --record: 11 PASS; core 30.29 mW at the 8 ns workload; power 144.45 mW; rows of plb125 renewed
+f54,2026-12-25,d278cb7,signoff-partial,1.830,,0.102,0,,2960288,37834,the same with plb --record: 11 PASS; core 24.25 mW; power 115.59 mW; rows of plb renewed
