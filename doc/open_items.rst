@@ -16,8 +16,8 @@ Speed grades
 - The simulations of the routed netlist count, but do not fail, timing check violations at the first stage of the synchronizers of asynchronous pins (``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``pps_in``; 37 at the slow and 224 at the fast corner in the 8 ns workload) and at the data inputs of flops held in reset (4 at the fast corner at 8 ns, 14 to 24 ps short, inside the testbench's own ``rst_n`` pulse).
 - The DAC bus ports are the worst ``func`` path of the 125 MHz grade (+0.391 ns, +0.192 ns with the fill), with hold delay cells on the data that the fast corner needs.
 
-Faults mended in release 2.1
-----------------------------
+Releases 2.1 and 2.2
+--------------------
 
 - The core reset asserts at a ``clk`` edge and reaches the flops through its tree within the cycle, so a flop cleared early can change the enable of a clock gate, or the data of a flop, that the tree reaches later, just ahead of the next edge. Static timing does not follow a path through a flop's reset to its output, so no timing check covers this. The workload simulation with SDF sets apart such misses when every flop behind the gate, or the flop itself, is held in reset from 1 ns before the miss to 10 ns after its edge: at 8 ns and the slow corner release 2.2's layout has one at the epoch gate of channel 1's interleaver (6 ps). In release 2.1's layout the same run had such misses only at flops held in reset. Whether a register that stays out of reset can take such a value was not worked out.
 
@@ -26,7 +26,9 @@ Faults mended in release 2.1
 - ``delta_align`` is sure to see a late change only one change at a time, and it allows 230 samples for the pipeline from the NCOs to the DAC bus, which the interface does not give. It uses the combiner's arithmetic at full gain, so a fault there fails it too. ``coef_write`` takes the receive timing of the interface (``RX_LEVEL`` 4, the cleaned I word 7 edges after its take) and pin delays below half a cycle, so it runs on the RTL and zero-delay netlists only.
 - The code fetch's refill (review row T3) reads the word after the chip's word first, so samples *n* + 1 and *n* + 2 after a ``MEM_SEL`` or ``CODE_LEN`` change carry the old code more often than in release 2.0. The interface leaves them undefined.
 
-- Sign-off's mutant check of release 2.1 leaves four mutants alive on the main testbench: 26 (``bus_addr[15]`` stuck at 1 in the delta multiplier's channel decode), 91 (a BIST collar's ``write_step`` stuck at 1), 105 (``u_spi.address_q`` without reset) and 110 (``chip_word == 0`` inverted in the code fetch's one-word test, which steers the host's slot at a one-word code). Whether the second bench's ``code_short_word`` catches 110 was not run.
+- Sign-off's mutant checks of releases 2.1 and 2.2 leave four mutants alive on the main testbench: 26 (``bus_addr[15]`` stuck at 1 in the delta multiplier's channel decode), 91 (a BIST collar's ``write_step`` stuck at 1), 105 (``u_spi.address_q`` without reset) and 110 (``chip_word == 0`` inverted in the code fetch's one-word test, which steers the host's slot at a one-word code). Whether the second bench's ``code_short_word`` catches 110 was not run.
+
+- Core power at the workload is 24.24 mW (100 MHz) and 30.29 mW (125 MHz), 0.58 and 0.73 mW above release 2.0's and 0.23 and 0.29 mW above release 2.1's, and the static IR drop 0.192% and 0.240% against 0.183% and 0.229%, all within their limits. The mends of release 2.1 added logic, and release 2.2's layout repairs the memory test's reads at 9.35 ns and keeps more hold after routing. Where the increase lies by unit was not worked out.
 
 Carried over from earlier releases
 ----------------------------------
