@@ -100,6 +100,6 @@ f50,2026-12-25,704c702,route,,,0.128,0,,2960288,37862,"forwarded clocks through 
 f51,2026-12-25,9755df3,route,0.304,,0.102,0,,2960288,37862,"DAC order repair shortens dac_iq's delay cells first: two cells, least lead 0.096 ns; func slow +0.304 (8 ns, pps_out) +1.304 (10 ns); bist +0.926; hold +0.102; the forwarded buses' ports kept 0.36 to 0.65 ns of hold at the fast corner"
 f52,2026-12-25,f38369c,route,0.724,,0.102,0,,2960288,37862,"forwarded-bus ports' delay cells stepped down to 0.15 ns of hold (DAC data 0.25 ns), 40 cells; DAC order least lead 0.088 ns in the repair, own check 0.085 ns fast and 0.377 ns slow; func slow +0.724 (8 ns) +1.830 (10 ns); bist +0.926; hold +0.102; 53.8% placed 56.2% projected; 56.6% routed; window 1.3 to 0.3 ns before; workload-sim with SDF passes at 10 ns and, with gate misses in reset set apart, at 8 ns"
 f53,2026-12-25,d278cb7,signoff-partial,0.724,,0.102,0,,2960288,37834,release clone (layout identical to f52; own checks all pass): signoff plb125 --only lock design bench size placement routing power slack constrained exceptions goals --record: 11 PASS; core 30.29 mW at the 8 ns workload; power 144.45 mW; rows of plb125 renewed
-f54,2026-12-25,d278cb7,signoff-partial,1.830,,0.102,0,,2960288,37834,the same with plb --record: 11 PASS; core 24.25 mW; power 115.59 mW; rows of plb renewed
+f54,2026-12-25,d278cb7,signoff-partial,1.830,,0.102,0,,2960288,37834,the same with plb --record: 11 PASS; core 24.24 mW (24.245 printed, 24.2445 in its report); power 115.59 mW; rows of plb renewed
 s33,2026-12-25,c480079,release,1.830,,0.102,0,0,2960288,37834,"make signoff steps on a clean clone of d278cb7 (layout identical to f52; own checks all pass; f53/f54 recorded there), then signoff run signoff/plb.toml --release at c480079: SIGNOFF PASS plb 32 checks; bist +0.933; IR 0.192%; coverage 99.9/99.5; mutants 29 of 30, 17 of 20; flow's final timing within 0.007 ns"
 s34,2026-12-25,c480079,release,0.724,,0.102,0,0,2960288,37834,"signoff run signoff/plb125.toml --release beside s33: SIGNOFF PASS plb125 32 checks; core 30.29 mW; IR 0.240%; workload, memory test, DAC_SCALE and scan capture with SDF pass on f52 (same checksums), scan shift with SDF in the clone's own checks"

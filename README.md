@@ -17,7 +17,7 @@ Figures of both grades come from one layout, signed off in runs s33 (100 MHz) an
 | Timing with the GDS fill (a bound, own check) | >= 0 | +1.796 ns setup, +0.099 ns hold | +0.483 ns setup, +0.099 ns hold |
 | Flow's final timing against sign-off's | about 25 ps | within 7 ps | within 7 ps |
 | One complex sample every two cycles, both buses | 2.0 | 2.0, also with SDF | 2.0, also with SDF |
-| Core power at the workload, typical corner | 31.8 mW | 24.25 mW | 30.29 mW (workload at 8 ns) |
+| Core power at the workload, typical corner | 31.8 mW | 24.24 mW | 30.29 mW (workload at 8 ns) |
 | Power with the pads | none | 115.6 mW | 144.5 mW |
 | Static IR drop at the grade's workload | 1.6% | 0.192% | 0.240% |
 | March C- BIST through the TAP | < 20,000 cycles | 10,630 at 10 ns, also with SDF | the same; the test needs `clk` at 100 MHz or below |
