@@ -148,10 +148,12 @@ plusargs = ["+test=bist", "+test=channels", "+test=workload"]
 [[extra_bench]]
 top = "plb_increment_tb"
 files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_code_read_delay.sv", "tb/plb_collar_checks.sv",
-         "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv", "tb/plb_delta_align_test.sv", "tb/plb_coef_write_test.sv"]
+         "tb/plb_increment_tb.sv", "tb/plb_dac_scale_test.sv", "tb/plb_delta_align_test.sv", "tb/plb_coef_write_test.sv",
+         "tb/plb_pps_window_test.sv"]
 plusargs = ["+test=increments", "+test=dac_scale", "+test=code_start", "+test=code_mem_sel",
             "+test=code_short_word", "+test=host_125", "+test=code_refetch", "+test=delta_align", "+test=coef_write",
-            "+test=code_refetch_rates", "+test=code_refetch_rates2"]
+            "+test=code_refetch_rates", "+test=code_refetch_rates2",
+            "+test=pps_window", "+test=pps_window_wide"]
 
 # register landing edges, BIST_CTRL after rst_n, rst_n during the memory test and during memory
 # accesses, with checks bound to the memory ports and the register groups' clock gates

@@ -43,6 +43,7 @@ module plb_increment_tb;
   wire spi_miso;
   wire chip_rx_iq;
   wire [11:0] chip_rx_data;
+  wire window_pps;
 
   plb_spi_host spi (.clk(clk), .miso(spi_miso));
   plb_jtag_host jtag (.tdo(jtag_tdo));
@@ -62,7 +63,7 @@ module plb_increment_tb;
     .clean_clk   (clean_clk),
     .clean_iq    (clean_iq),
     .clean_data  (clean_data),
-    .pps_in      (pps_in),
+    .pps_in      (pps_in | window_pps),
     .pps_out     (pps_out),
     .jtag_tck    (jtag.tck),
     .jtag_tms    (jtag.tms),
@@ -89,6 +90,13 @@ module plb_increment_tb;
     .dac_clk (dac_clk),
     .dac_iq  (dac_iq),
     .dac_data(dac_data)
+  );
+
+  plb_pps_window_test pps_window (
+    .spi (spi),
+    .clk (clk),
+    .irq (irq),
+    .pps (window_pps)
   );
 
   // The run coef_write drives the receive bus, the others leave it at 0
@@ -971,6 +979,11 @@ module plb_increment_tb;
       "coef_write": begin
         coef_write.run();
         misses += coef_write.misses;
+      end
+      "pps_window", "pps_window_wide": begin
+        irq_counted = 1'b0;
+        pps_window.run(test_name == "pps_window_wide");
+        misses += pps_window.misses;
       end
       "code_start": run_code_start();
       "code_mem_sel": play("code_mem_sel", 1'b1, 1'b0);
