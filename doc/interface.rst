@@ -495,7 +495,7 @@ Canceller coefficients
 
 Tap *j* has its real part at ``0x0080 + 2 * j`` and its imaginary part at ``0x0081 + 2 * j``, for *j* below ``CANCEL_TAPS`` (3 in this chip). Each is an 18-bit two's complement value with 16 fractional bits, sign-extended to 32 bits on reads. Writes take the low 18 bits. Addresses of taps that the chip does not have read 0.
 
-``CANCEL_EN``, ``ADAPT``, ``DELAY`` and ``MU_SHIFT`` can be written during a run. Let W be the edge from which ``CTRL`` or ``CANCEL_CFG`` holds the new value, the fifth edge of its write (section SPI frame). A new ``CANCEL_EN`` or ``ADAPT`` is used for every receive sample taken at edge W − 6 or later, both for its cleaned sample and for its update, and the old value for every earlier sample. A new ``DELAY`` pairs every receive sample taken after edge W with its transmit sample. A new ``MU_SHIFT`` applies to each transmit sample from its entry into the tap line, whose shifted terms are formed once and move along the line with it, so tap *j* steps with the new value *j* samples after tap 0: tap 0 from the update of the receive sample taken at edge W − 6 or later, tap 1 from the next sample and tap 2 from the one after.
+``CANCEL_EN``, ``ADAPT``, ``DELAY`` and ``MU_SHIFT`` can be written during a run. Let W be the edge from which ``CTRL`` or ``CANCEL_CFG`` holds the new value, the fifth edge of its write (section SPI frame). A new ``CANCEL_EN`` or ``ADAPT`` is used for every receive sample taken at edge W − 6 or later, both for its cleaned sample and for its update, and the old value for every earlier sample. A new ``DELAY`` pairs every receive sample taken at edge W or later with its transmit sample. A new ``MU_SHIFT`` applies to each transmit sample from its entry into the tap line, whose shifted terms are formed once and move along the line with it, so tap *j* steps with the new value *j* samples after tap 0: tap 0 from the update of the receive sample taken at edge W − 5 or later, tap 1 from the next sample and tap 2 from the one after.
 
 Coefficients change only at ``clk`` edges that launch a Q word on ``dac_data``, both by writes and by updates, so both parts of every replica come from one value of each coefficient. A write lands at the sixth or the seventh edge of its write, whichever launches a Q word (section SPI frame). If it lands at edge W, the receive sample taken at edge W − 2 is the first whose replica uses the new value, and every earlier sample uses the old value in both parts.
 

@@ -178,7 +178,7 @@ The shifted terms lie between −4096 and 4094, so the step resolution is set by
    * - 12 to 15
      - 1 where the sum or difference is negative, else 0, so these settings act alike
 
-Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. As a measure of convergence, from reset, with a transmit signal of about 1,000 LSBs (one channel at full gain, ``DAC_SCALE`` 1, ``CARRIER_INC`` ``0x4D2C5A3B``, ``CODE_INC`` ``0xF0000000`` and a Gold code of 1,023 chips), a tap-0 coefficient of +0.03125 or −0.03125 (2,048 LSBs, with an imaginary part of −512 or +512 LSBs) is learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within ±3 LSB, and at ``MU_SHIFT`` 4 within 100 samples, after which every cleaned sample lies within ±12 LSB. These figures hold for that signal. Other signals can settle at a larger residual: with ``CARRIER_INC`` and ``CODE_INC`` both ``0x80000000`` (a carrier at half the sample rate) the largest cleaned sample at ``MU_SHIFT`` 13 after 5,500 samples is still 21 LSB for the coefficient of +0.03125 and 16 LSB for −0.03125. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps in carry-save form (5), and its last add with the replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus. A sample whose error stage came before the write took effect completes its update. These are three or four samples, as Pseudolite beacon generator: interface, section Resets gives them. The tap line keeps the transmit samples that the dropped samples had taken in, so the first replicas after the FIFO has refilled use transmit samples from both sides of the reset, as around a slip.
+Every setting adapts toward a positive or a negative coefficient. A coefficient moves by at most 2^(12 − ``MU_SHIFT``) LSBs a sample below 12 and by at most 1 LSB from 12 on, so learning a coefficient of c LSBs at those settings takes at least c samples. As a measure of convergence, take the settings of the testbench's run ``cancel_step`` (Pseudolite beacon generator: testbench, section Runs). One channel runs from reset at full gain (``GAIN`` 255 and ``DAC_SCALE`` 1, with the envelope at ramp entry 255, ``0xFFFF``) on a Gold code of 1,023 chips with ``GOLD_TAPS`` ``0x84``, ``CARRIER_INC`` ``0x4D2C5A3B``, ``CARRIER_PHASE`` ``0x12345678`` and ``CODE_INC`` ``0xF0000000``, a transmit signal of about 1,000 LSBs. Its echo arrives 3 samples late with no noise and is cancelled at ``DELAY`` 8, with ``ADAPT`` set in the write that sets ``RUN``. A tap-0 coefficient of +0.03125 or −0.03125 (2,048 LSBs, with an imaginary part of −512 or +512 LSBs) is then learned at ``MU_SHIFT`` 13 within 5,500 samples, after which every cleaned sample lies within ±3 LSB, and at ``MU_SHIFT`` 4 within 100 samples, after which every cleaned sample lies within ±12 LSB. The residual depends on each of these settings, so another carrier phase, pair of Gold taps, echo delay, first sample of adaptation or signal can leave a larger one. The adaptation loop takes six core cycles: error and signs (1), coefficient update (2), products (3 and 4), sum of taps in carry-save form (5), and its last add with the replica register (6). The replica for sample n therefore uses every update from samples up to n − 3 and none after. Updates happen only with ``CANCEL_EN`` and ``ADAPT`` both set and a receive sample present. The receive samples that the canceller holds when ``RX_RESET`` is set are dropped, so none of them updates a coefficient or reaches the cleaned bus. A sample whose error stage came before the write took effect completes its update. These are three or four samples, as Pseudolite beacon generator: interface, section Resets gives them. The tap line keeps the transmit samples that the dropped samples had taken in, so the first replicas after the FIFO has refilled use transmit samples from both sides of the reset, as around a slip.
 
 ``CANCEL_TAPS`` is 3. The first synthesis of the whole chip gave 35,190 logic cells with 3 taps, 38,133 with 4, 41,204 with 5 and 43,470 with 6 (buffers left out), so 3 taps come nearest the planned 32,000 cells. The record of that synthesis is in runs/.
 
@@ -187,7 +187,7 @@ Discipline loop
 
 The loop compares the reference channel's code epochs (``REF_CH``) with the 1PPS input. The synchronized ``pps_in`` is qualified first:
 
-* A pulse is valid when it stays high for ``PPS_MIN_WIDTH`` cycles. A shorter one sets ``PPS_SHORT`` and is ignored. The pulse's time is its rising edge.
+* A pulse is valid when it stays high for ``PPS_MIN_WIDTH`` cycles. A shorter one sets ``PPS_SHORT`` and is ignored. The pulse's time is its rising edge. A pulse that is high when the ``clk`` domain leaves reset counts as rising at that edge, and what remains of it is judged as any other pulse.
 * In acquisition (after reset), a valid pulse that follows a candidate pulse by ``SEC_CYCLES`` within ± ``PPS_WINDOW`` is accepted, and the loop locks. Any other valid pulse becomes the new candidate.
 * In lock or holdover, a valid pulse within ± ``PPS_WINDOW`` of the expected second is accepted. Any other valid pulse is rejected: it sets ``PPS_OUTSIDE`` and counts in ``REJECT_COUNT``. If it follows the previous rejected pulse by ``SEC_CYCLES`` within the window, with no accepted pulse between them, it is accepted instead, and neither sets ``PPS_OUTSIDE`` nor counts in ``REJECT_COUNT``, and the window is centred on it. A steady 1PPS is therefore acquired again after any drift or stray pulse.
 * If no pulse that rises within the window is accepted, the loop goes into holdover ``PPS_MIN_WIDTH`` cycles (at least 2) after the window's end, sets ``PPS_MISSING`` and ``HOLDOVER``, and moves the expected second on by ``SEC_CYCLES``. An accepted pulse ends holdover.

@@ -813,6 +813,8 @@ class DisciplineLoop:
     """Event model of the 1PPS loop, in core cycles of the synchronized pps_in.
 
     Pulses are (rise, width) pairs and epochs are the cycles of the reference channel's code epochs.
+    A pulse that is high when the clk domain leaves reset rises at that cycle, with the width that
+    remains of it.
     Runs are [start, stop) spans of RUN = 1; without them the channels run throughout. Switches are
     (cycle, epochs) pairs, a change of REF_CH at that cycle to a channel with those epochs.
     """
