@@ -55,17 +55,17 @@ module plb_discipline (
   logic [31:0]        since_epoch_q;
   logic               epoch_now;
   logic               epoch_valid;
-  logic               window_wraps;
-  logic signed [33:0] early_margin;
-  logic signed [33:0] other_early_margin;
-  logic signed [33:0] other_late_margin;
+  logic [32:0]        second_length;
+  logic signed [34:0] from_expected_q;
+  logic signed [34:0] from_expected_next;
+  logic signed [34:0] from_next;
+  logic signed [34:0] other_from_second;
+  logic signed [34:0] window;
   logic [24:0]        missing_point;
-  logic               early;
-  logic               late;
+  logic               in_window;
   logic               other_in_window;
   logic               second_ends;
   logic               out_next;
-  logic               window_met_q;
   logic               rise_clock;
   logic               in_window_q;
   logic               other_match_q;
@@ -111,23 +111,22 @@ module plb_discipline (
   );
 
   // Windows around the expected second
-  // Each compare is the sign of one three-term sum, so that the register values
-  // pass a single carry network. The early edge is SEC_CYCLES - PPS_WINDOW
-  // modulo 2^32, so where the window is wider than the second the edge wraps
-  // and the sum must reach 2^32 instead of 0.
-  assign window_wraps       = sec_cycles < 32'(pps_window);
-  assign early_margin       = 34'(second_q) + 34'(pps_window) - 34'(sec_cycles);
-  assign other_early_margin = 34'(other_q) + 34'(pps_window) - 34'(sec_cycles);
-  assign other_late_margin  = 34'(sec_cycles) + 34'(pps_window) - 34'(other_q);
-  assign missing_point      = 25'(pps_window) + ((pps_min_width < 16'd2) ? 25'd2 : 25'(pps_min_width));
+  // from_expected_q is the number of cycles from the expected second, negative
+  // ahead of it. A pulse is judged by the count at its rising edge. One that
+  // rises after the window's end is qualified only once the missing point has
+  // moved the expected second on by a second, so it is judged against the
+  // next expected second. A SEC_CYCLES of 0 is a second of 2^32 cycles.
+  assign second_length     = {sec_cycles == 32'd0, sec_cycles};
+  assign window            = 35'(pps_window);
+  assign missing_point     = 25'(pps_window) + ((pps_min_width < 16'd2) ? 25'd2 : 25'(pps_min_width));
+  assign from_next         = from_expected_q - 35'(second_length);
+  assign other_from_second = 35'(other_q) - 35'(second_length);
 
-  // An accepted pulse restarts the count near 0, so the late side of the
-  // window is open only while no pulse of this window has been accepted.
-  assign early = window_wraps ? (early_margin[33:32] == 2'b01) : !early_margin[33];
-  assign late  = (second_q <= 32'(pps_window)) && !window_met_q;
+  assign in_window = (from_expected_q <= window)
+                     ? (from_expected_q >= -window)
+                     : ((from_next >= -window) && (from_next <= window));
 
-  assign other_in_window = (window_wraps ? (other_early_margin[33:32] == 2'b01) : !other_early_margin[33])
-                           && !other_late_margin[33];
+  assign other_in_window = (other_from_second >= -window) && (other_from_second <= window);
 
   // Judge each pulse by its rising edge
   plb_clock_gate u_rise_gate (
@@ -144,7 +143,7 @@ module plb_discipline (
       epoch_to_rise_q <= '0;
       epoch_valid_q   <= 1'b0;
     end else begin
-      in_window_q     <= (mode_q != ACQUIRE) && (early || late);
+      in_window_q     <= (mode_q != ACQUIRE) && in_window;
       other_match_q   <= other_valid_q && other_in_window;
       epoch_to_rise_q <= epoch_now ? 32'd0 : since_epoch_q;
       epoch_valid_q   <= epoch_valid;
@@ -157,27 +156,45 @@ module plb_discipline (
   // in the qualifier, so that a pulse accepted in that cycle is never missing.
   assign accept  = valid && (in_window_q || other_match_q);
   assign reject  = valid && !accept && (mode_q != ACQUIRE);
-  assign missing = (mode_q != ACQUIRE) && !window_met_q && (second_q == 32'(missing_point));
+  assign missing = (mode_q != ACQUIRE) && (from_expected_q == 35'(missing_point));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_q        <= ACQUIRE;
-      window_met_q  <= 1'b0;
       other_valid_q <= 1'b0;
     end else begin
-      if (early) begin
-        window_met_q <= 1'b0;
-      end
       if (missing) begin
         mode_q <= HOLDOVER;
       end
       if (accept) begin
         mode_q        <= LOCK;
-        window_met_q  <= 1'b1;
         other_valid_q <= 1'b0;
       end else if (valid) begin
         other_valid_q <= 1'b1;
       end
+    end
+  end
+
+  // Cycles from the expected second
+  // An accepted pulse sets the expected second to its rising edge plus a
+  // second, and a missing pulse moves it on by a second. Out of acquisition the
+  // count stays between minus a second and the missing point. In acquisition
+  // it is not used, and an accepted pulse sets it before it is.
+  always_comb begin
+    if (accept) begin
+      from_expected_next = 35'(high_cycles) - 35'(second_length);
+    end else if (missing) begin
+      from_expected_next = from_next + 35'sd1;
+    end else begin
+      from_expected_next = from_expected_q + 35'sd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      from_expected_q <= '0;
+    end else begin
+      from_expected_q <= from_expected_next;
     end
   end
 
