@@ -9,6 +9,7 @@ module plb_clocks (
   output logic rx_domain_clk,
   output logic core_rst_n,
   output logic immediate_rst_n,
+  output logic mem_access,
   output logic rx_rst_n,
   output logic bist_ctrl_rst_n,
   output logic dac_clk,
@@ -35,7 +36,8 @@ module plb_clocks (
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .rst_sync_n (core_rst_n),
-    .rst_immediate_n  (immediate_rst_n)
+    .rst_immediate_n  (immediate_rst_n),
+    .access_enable(mem_access)
   );
 
   // Release the receive-domain reset
@@ -49,7 +51,8 @@ module plb_clocks (
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .rst_sync_n (rx_rst_n),
-    .rst_immediate_n  ()
+    .rst_immediate_n  (),
+    .access_enable()
   );
 
   // Release the BIST control reset in the TAP clock
@@ -63,7 +66,8 @@ module plb_clocks (
     .test_mode  (test_mode),
     .test_rst_n (1'b1),
     .rst_sync_n (bist_ctrl_rst_n),
-    .rst_immediate_n  ()
+    .rst_immediate_n  (),
+    .access_enable()
   );
 
   // Forward the core clock

@@ -4,6 +4,7 @@ module plb_combiner
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           mem_access,
   input  logic           scan_en,
   input  logic           phase,
   input  logic           run,
@@ -203,6 +204,7 @@ module plb_combiner
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .mem_access      (mem_access),
     .req             (ramp_req),
     .we              (ramp_we),
     .addr            (ramp_addr),

@@ -48,6 +48,7 @@ module plb_core
   logic            rx_domain_clk;
   logic            core_rst_n;
   logic            immediate_rst_n;
+  logic            mem_access;
   logic            rx_rst_n;
   logic            bist_ctrl_rst_n;
 
@@ -160,6 +161,7 @@ module plb_core
     .rx_domain_clk  (rx_domain_clk),
     .core_rst_n     (core_rst_n),
     .immediate_rst_n      (immediate_rst_n),
+    .mem_access     (mem_access),
     .rx_rst_n       (rx_rst_n),
     .bist_ctrl_rst_n(bist_ctrl_rst_n),
     .dac_clk        (dac_clk),
@@ -260,6 +262,7 @@ module plb_core
     .clk            (clk),
     .rst_n          (core_rst_n),
     .immediate_rst_n(immediate_rst_n),
+    .mem_access     (mem_access),
     .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
@@ -285,6 +288,7 @@ module plb_core
     .clk            (clk),
     .rst_n          (core_rst_n),
     .immediate_rst_n(immediate_rst_n),
+    .mem_access     (mem_access),
     .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
@@ -310,6 +314,7 @@ module plb_core
     .clk            (clk),
     .rst_n          (core_rst_n),
     .immediate_rst_n(immediate_rst_n),
+    .mem_access     (mem_access),
     .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
@@ -335,6 +340,7 @@ module plb_core
     .clk            (clk),
     .rst_n          (core_rst_n),
     .immediate_rst_n(immediate_rst_n),
+    .mem_access     (mem_access),
     .scan_en      (scan_en),
     .phase        (phase),
     .run          (run),
@@ -360,6 +366,7 @@ module plb_core
   plb_combiner u_combiner (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .mem_access  (mem_access),
     .scan_en     (scan_en),
     .phase       (phase),
     .run         (run),
@@ -408,6 +415,7 @@ module plb_core
     .clk               (clk),
     .rst_n             (core_rst_n),
     .immediate_rst_n         (immediate_rst_n),
+    .mem_access        (mem_access),
     .scan_en           (scan_en),
     .phase             (phase),
     .tx_valid          (tx_valid),

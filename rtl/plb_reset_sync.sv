@@ -7,7 +7,8 @@ module plb_reset_sync #(
   input  logic test_mode,
   input  logic test_rst_n,
   output logic rst_sync_n,
-  output logic rst_immediate_n
+  output logic rst_immediate_n,
+  output logic access_enable
 );
 
   logic stage1_q;
@@ -33,14 +34,29 @@ module plb_reset_sync #(
   // release keeps the synchronizer's timing.
   if (ASSERT_AT_EDGE) begin : g_edge
     logic [1:0] held_q;
+    logic       access_q;
 
     always_ff @(posedge clk) begin
       held_q <= {held_q[0], stage2_q};
     end
 
     assign functional_n = stage2_q || held_q[1];
+
+    // Stop the memory accesses at the edge at which the reset asserts
+    // The clears reach the registers behind the macros through the reset
+    // tree late in the cycle, and through logic after that. This register
+    // falls at the same edge as held_q[1] and rises at the same edge as
+    // stage2_q, from the same flops, and the macros' enables pass only while
+    // it is high, so from that edge on no memory takes an access, whenever
+    // the clears arrive. Its path to the enables is timed as any other.
+    always_ff @(posedge clk) begin
+      access_q <= stage1_q || held_q[0];
+    end
+
+    assign access_enable = access_q;
   end else begin : g_pad
-    assign functional_n = stage2_q;
+    assign functional_n  = stage2_q;
+    assign access_enable = 1'b1;
   end
 
   // Take the reset straight from the pad in test mode, so that the tester controls it.

@@ -3,6 +3,7 @@ module plb_sram_delay (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        mem_access,
   input  logic        wr_req,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -31,8 +32,8 @@ module plb_sram_delay (
   // Macro, port A writes and port B reads
   // Each port's enables are low in the cycles it is not used, because the
   // macro takes energy at every clock edge that finds A_WEN or A_REN high.
-  assign write_access = wr_req && !functional_off;
-  assign read_access  = rd_req && !functional_off;
+  assign write_access = wr_req && !functional_off && mem_access;
+  assign read_access  = rd_req && !functional_off && mem_access;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK      (clk),

@@ -3,6 +3,7 @@ module plb_sram_msg (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        mem_access,
   input  logic        req,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -31,7 +32,7 @@ module plb_sram_msg (
   // Macro, enabled only in the cycles that read or write it
   // The macro takes energy at every clock edge that finds A_WEN or A_REN
   // high, even with A_MEN low.
-  assign access = req && !functional_off;
+  assign access = req && !functional_off && mem_access;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
