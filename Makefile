@@ -241,6 +241,34 @@ dac-order-%: $(FINAL_TIMING_DIR)/%.spef
 dac-order:
 	$(MAKE) --no-print-directory -j 2 $(addprefix dac-order-,$(DAC_ORDER_CORNERS))
 
+# Core reset entry at the memory pins, at the slow and fast corners of the
+# final layout in the speed grade of GRADE_CONFIG
+# Every path from the clk edge at which the core reset asserts, through the
+# registers' clears, to a functional pin of a memory must meet setup at the
+# next edge at the slow corner, or the port's enables must be held low from
+# that edge by the access register, with every such path settled while the
+# shortest reset (RESET_MIN_NS, interface section Resets) holds them. At the
+# fast corner they must meet hold at the asserting edge.
+RESET_MIN_NS = 100
+RESET_ENTRY_DIR = $(FLOW_REPORTS)/reset_entry/$(GRADE)
+RESET_ENTRY_CORNERS = slow fast
+
+.PHONY: reset-entry
+
+reset-entry-%: $(FINAL_TIMING_DIR)/%.spef
+	mkdir -p $(RESET_ENTRY_DIR)
+	periods="$(call mode_vars,$(GRADE_CONFIG),func)"; period=$${periods#PERIOD=}; period=$${period%% *}; \
+	env $$periods CORNER=$* CORNER_LIBS="$(FINAL_LIBS_$*)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$< \
+	SETTLE_EDGES=$$(python3 -c "import math; print(math.floor($(RESET_MIN_NS) / $$period) - 1)") \
+	ENTRY_FILE=$(RESET_ENTRY_DIR)/$*.tsv \
+	$(PNR_CMD_SMALL) $(PROJECT_DIR)/scripts/reset_entry.tcl > $(RESET_ENTRY_DIR)/$*.log 2>&1; \
+	status=$$?; grep '^reset_entry: \(PASS\|FAIL\)' $(RESET_ENTRY_DIR)/$*.log || { tail -n 20 $(RESET_ENTRY_DIR)/$*.log; status=1; }; \
+	exit $$status
+
+reset-entry:
+	rm -f $(RESET_ENTRY_DIR)/*.tsv
+	$(MAKE) --no-print-directory -j 2 $(addprefix reset-entry-,$(RESET_ENTRY_CORNERS))
+
 # Power of each unit from a sign-off run's power of every instance
 POWER_RUN ?= $(SIGNOFF_OUT)/$(GRADE)
 
@@ -335,7 +363,8 @@ ci:
 # in use. Timing with the fill depends on the period, so it runs once for each
 # speed grade.
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
-OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing_plb fill_timing_plb125 sync_window dac_order clock_gates unloaded
+OWN_CHECKS = floorplan scan_chains scan_sim reset_x fill_timing_plb fill_timing_plb125 sync_window dac_order \
+  reset_entry_plb reset_entry_plb125 clock_gates unloaded
 
 .PHONY: own-checks own-floorplan own-scan_chains own-scan_sim own-reset_x own-sync_window own-dac_order own-clock_gates own-unloaded
 
@@ -356,6 +385,9 @@ own-reset_x: reset-x
 
 own-fill_timing_%:
 	$(MAKE) --no-print-directory fill-timing GRADE_CONFIG=signoff/$*.toml
+
+own-reset_entry_%:
+	$(MAKE) --no-print-directory reset-entry GRADE_CONFIG=signoff/$*.toml
 
 own-sync_window: sync-window
 
