@@ -29,8 +29,8 @@ module plb_pps_window_test (
   localparam logic [31:0] LOOP_STATE = 32'h31F;
 
   // Loop settings
-  // SEC_CYCLES is odd and no multiple of the epoch, so that each second moves
-  // the phase error by 161 cycles and an accepted pulse always changes LOOP_ERR.
+  // SEC_CYCLES is no multiple of the epoch, so each second moves the phase
+  // error by 161 cycles and every accepted pulse changes LOOP_ERR.
   localparam int SECOND = 8161;
   localparam int MIN_WIDTH = 7;
   localparam int OUT_WIDTH = 1000;
@@ -41,11 +41,10 @@ module plb_pps_window_test (
 
   // A rejected pulse shows on irq at edge PPS_MIN_WIDTH + 4, counting the edge
   // that takes its rising edge as the first. A missing pulse is declared
-  // PPS_MIN_WIDTH cycles after the window's last cycle, as late as a pulse
-  // rising one cycle after the window would be rejected, so irq must rise from
-  // 1 to 4 edges after that point.
-  localparam int MISSING_FROM = MIN_WIDTH + 1;
-  localparam int MISSING_TO = MIN_WIDTH + 4;
+  // PPS_MIN_WIDTH cycles after the window's last cycle, where a pulse taken one
+  // edge after the window would be rejected, so irq must rise at the same edge,
+  // PPS_MIN_WIDTH + 4 edges after the window's last edge.
+  localparam int MISSING_EDGE = MIN_WIDTH + 4;
 
   string name = "pps_window";
   int misses = 0;
@@ -158,6 +157,7 @@ module plb_pps_window_test (
     if ((seen & LOOP_STATE) !== expected) begin
       miss($sformatf("STATUS %08h %s: %s set, expected %s", seen, when, state_text(seen & LOOP_STATE),
                      state_text(expected)));
+      // clear unexpected flags, so that the next check stands alone
       if ((seen & 32'h1F) & ~expected)
         spi.write(STATUS, (seen & 32'h1F) & ~expected);
     end
@@ -260,15 +260,15 @@ module plb_pps_window_test (
                      what));
 
     // irq at the declared holdover
-    wait_until(window_end + MISSING_TO + 8);
+    wait_until(window_end + MISSING_EDGE + 8);
     new_rises(rises);
     if (rises.size() == 0)
       miss($sformatf("irq low up to edge %0d, %0d edges after the window of %s ends, PPS_MISSING is not shown",
                      cycle, cycle - window_end, what));
     foreach (rises[n])
-      if (rises[n] < window_end + MISSING_FROM || rises[n] > window_end + MISSING_TO)
-        miss($sformatf("irq rose %0d edges after the window of %s ends, expected %0d to %0d", rises[n] - window_end,
-                       what, MISSING_FROM, MISSING_TO));
+      if (rises[n] != window_end + MISSING_EDGE)
+        miss($sformatf("irq rose %0d edges after the window of %s ends, expected %0d", rises[n] - window_end, what,
+                       MISSING_EDGE));
       else
         note($sformatf("irq rose %0d edges after the window of %s ends (edge %0d)", rises[n] - window_end, what,
                        rises[n]));
