@@ -194,3 +194,11 @@ says = "bench-runs: FAIL"
 patch = "tests/faults/reset_in_cycle.patch"
 command = "make bench-runs BENCH_TOP=plb_timing_tb BENCH_RUNS=reset_access"
 says = "bench-runs: FAIL"
+
+# release 2.2's RTL for each fault mended in release 2.3, which the fault's own
+# run must fail (review row U1); the patch is made by git diff from the mend's
+# commit to release 2.2's
+[[fault]]
+patch = "tests/faults/window_closed.patch"
+command = "make bench-runs BENCH_TOP=plb_increment_tb BENCH_RUNS=pps_window"
+says = "bench-runs: FAIL"
