@@ -80,7 +80,7 @@ module plb_core
   logic            ref_ch_change;
   logic [4:0]      kp_shift;
   logic [4:0]      ki_shift;
-  logic [31:0]     sec_cycles;
+  logic [31:0]     second_last;
   logic [15:0]     pps_min_width;
   logic [23:0]     pps_window;
   logic [31:0]     pps_out_width;
@@ -228,7 +228,7 @@ module plb_core
     .ref_ch_change   (ref_ch_change),
     .kp_shift        (kp_shift),
     .ki_shift        (ki_shift),
-    .sec_cycles      (sec_cycles),
+    .second_last     (second_last),
     .pps_min_width   (pps_min_width),
     .pps_window      (pps_window),
     .pps_out_width   (pps_out_width),
@@ -459,7 +459,7 @@ module plb_core
     .ref_ch_change   (ref_ch_change),
     .kp_shift        (kp_shift),
     .ki_shift        (ki_shift),
-    .sec_cycles      (sec_cycles),
+    .second_last     (second_last),
     .pps_min_width   (pps_min_width),
     .pps_window      (pps_window),
     .pps_out_width   (pps_out_width),

@@ -12,7 +12,7 @@ module plb_discipline (
   input  logic        ref_ch_change,
   input  logic [4:0]  kp_shift,
   input  logic [4:0]  ki_shift,
-  input  logic [31:0] sec_cycles,
+  input  logic [31:0] second_last,
   input  logic [15:0] pps_min_width,
   input  logic [23:0] pps_window,
   input  logic [31:0] pps_out_width,
@@ -55,7 +55,7 @@ module plb_discipline (
   logic [31:0]        since_epoch_q;
   logic               epoch_now;
   logic               epoch_valid;
-  logic [32:0]        second_length;
+  logic [34:0]        minus_second;
   logic signed [34:0] from_expected_q;
   logic signed [34:0] from_expected_next;
   logic signed [34:0] from_next;
@@ -115,12 +115,14 @@ module plb_discipline (
   // ahead of it. A pulse is judged by the count at its rising edge. One that
   // rises after the window's end is qualified only once the missing point has
   // moved the expected second on by a second, so it is judged against the
-  // next expected second. A SEC_CYCLES of 0 is a second of 2^32 cycles.
-  assign second_length     = {sec_cycles == 32'd0, sec_cycles};
+  // next expected second. second_last is SEC_CYCLES - 1 modulo 2^32, so a
+  // SEC_CYCLES of 0 is a second of 2^32 cycles, and its complement is minus
+  // a second.
+  assign minus_second      = ~35'(second_last);
   assign window            = 35'(pps_window);
   assign missing_point     = 25'(pps_window) + ((pps_min_width < 16'd2) ? 25'd2 : 25'(pps_min_width));
-  assign from_next         = from_expected_q - 35'(second_length);
-  assign other_from_second = 35'(other_q) - 35'(second_length);
+  assign from_next         = from_expected_q + minus_second;
+  assign other_from_second = 35'(other_q) + minus_second;
 
   assign in_window = (from_expected_q <= window)
                      ? (from_expected_q >= -window)
@@ -180,15 +182,10 @@ module plb_discipline (
   // second, and a missing pulse moves it on by a second. Out of acquisition the
   // count stays between minus a second and the missing point. In acquisition
   // it is not used, and an accepted pulse sets it before it is.
-  always_comb begin
-    if (accept) begin
-      from_expected_next = 35'(high_cycles) - 35'(second_length);
-    end else if (missing) begin
-      from_expected_next = from_next + 35'sd1;
-    end else begin
-      from_expected_next = from_expected_q + 35'sd1;
-    end
-  end
+  // Each case is one add, with the step of 1 as its carry.
+  assign from_expected_next = (accept ? 35'(high_cycles) : from_expected_q)
+                              + ((accept || missing) ? minus_second : 35'd0)
+                              + 35'(!accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,7 +198,7 @@ module plb_discipline (
   // Local second, restarted at each accepted pulse's rising edge
   // The second ends at SEC_CYCLES - 1 modulo 2^32, which is 2^32 - 1 for a
   // SEC_CYCLES of 0.
-  assign second_ends = 33'(second_q) + 33'd1 >= {sec_cycles == 32'd0, sec_cycles};
+  assign second_ends = second_q >= second_last;
 
   always_comb begin
     if (accept) begin

@@ -57,7 +57,7 @@ module plb_regs
   output logic            ref_ch_change,
   output logic [4:0]      kp_shift,
   output logic [4:0]      ki_shift,
-  output logic [31:0]     sec_cycles,
+  output logic [31:0]     second_last,
   output logic [15:0]     pps_min_width,
   output logic [23:0]     pps_window,
   output logic [31:0]     pps_out_width,
@@ -189,7 +189,7 @@ module plb_regs
   logic [4:0]      ki_shift_q;
   logic [31:0]     sec_cycles_q;
   (* keep *)
-  logic [31:0]     loop_sec_cycles_q;
+  logic [31:0]     second_last_q;
   logic [15:0]     pps_min_width_q;
   logic [23:0]     pps_window_q;
   logic [31:0]     pps_out_width_q;
@@ -389,14 +389,15 @@ module plb_regs
     end
   end
 
-  // Copy of SEC_CYCLES for the discipline loop
+  // Last cycle of the local second for the discipline loop
   // The loop's compares lie far from the register map, so they take a copy
-  // that loads with SEC_CYCLES and that synthesis must keep apart from it.
+  // that loads with SEC_CYCLES. It holds SEC_CYCLES - 1 modulo 2^32, so that
+  // the loop's count from the expected second moves by a second in one add.
   always_ff @(posedge global_clk or negedge rst_n) begin
     if (!rst_n) begin
-      loop_sec_cycles_q <= 32'd100_000_000;
+      second_last_q <= 32'd99_999_999;
     end else if (addr_q[4:0] == ADDR_SEC_CYCLES) begin
-      loop_sec_cycles_q <= wdata_q;
+      second_last_q <= wdata_q - 32'd1;
     end
   end
 
@@ -822,7 +823,7 @@ module plb_regs
   assign ref_ch_change    = ref_ch_change_q;
   assign kp_shift         = kp_shift_q;
   assign ki_shift         = ki_shift_q;
-  assign sec_cycles       = loop_sec_cycles_q;
+  assign second_last      = second_last_q;
   assign pps_min_width    = pps_min_width_q;
   assign pps_window       = pps_window_q;
   assign pps_out_width    = pps_out_width_q;
