@@ -39,11 +39,12 @@ proc ns {value} {
   return [format %.3f $value]
 }
 
-# Find the asserting flop and the access register
+# Find the asserting flop and the access register, by name among the clocked cells
 proc one_flop {pattern what} {
   set found {}
   foreach cell [get_cells -hierarchical *u_core_reset*] {
-    if {[regexp $pattern [get_full_name $cell]]} {
+    if {[regexp $pattern [get_full_name $cell]]
+        && [llength [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]] == 1} {
       lappend found $cell
     }
   }
