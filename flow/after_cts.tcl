@@ -1,5 +1,8 @@
 # After the clock tree
 
+source [file join [file dirname [info script]] macro_clocks.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # Read the constraints again on the built tree
 # Port budgets that count from the clock's arrival at the registers take their
 # reference from the tree, so the constraints are read once it stands.

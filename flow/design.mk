@@ -40,10 +40,14 @@ export FUNC_PERIOD := $(patsubst FUNC_PERIOD=%,%,$(filter FUNC_PERIOD=%,$(LAYOUT
 export PERIOD_shift := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),shift)))
 export PERIOD_capture := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),capture)))
 # The memory test is built BIST_LAYOUT_TIGHTEN ns shorter than its period, so
-# that repair, which stops at its setup margin, leaves the memory reads that it
-# times in one cycle about 0.95 ns at sign-off's period. Without it the
-# reads' slack followed placement from 0.71 to 0.98 ns (runs f39 to f47).
-BIST_LAYOUT_TIGHTEN = 0.65
+# that repair, which stops at its setup margin, works on the memory reads that
+# it times in one cycle. Without it their slack followed placement from 0.71 to
+# 0.98 ns at sign-off's period (runs f39 to f47). Repair can take little off
+# them, since the memory's access is 7.7 ns of the path and its clock came
+# 0.25 ns after the registers' (0.838 ns at 0.65 here in run f55, 0.843 ns at
+# 0.8 in run f56), so the memories' clock pins are also moved one buffer
+# nearer the root after the tree is built (flow/macro_clocks.tcl).
+BIST_LAYOUT_TIGHTEN = 0.8
 BIST_PERIOD := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),bist)))
 export PERIOD_bist := $(shell python3 -c "print(round($(BIST_PERIOD) - $(BIST_LAYOUT_TIGHTEN), 3))")
 
