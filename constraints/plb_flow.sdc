@@ -18,6 +18,14 @@ source [file join [file dirname [info script]] plb_ports.tcl]
 source [file join [file dirname [info script]] plb_jtag.tcl]
 source [file join [file dirname [info script]] plb_functional.tcl]
 
+# The reset muxes pass the tester's rst_n to the core and receive domains only
+# in test mode, where the scan modes time it against clk. With test_mode free
+# here, those paths would fall under the bound of rst_n as an asynchronous
+# input, which left hold repair no room for the removal delay that the scan
+# modes need ahead of the muxes (run f60).
+set_false_path -from [get_ports rst_n] -through [get_pins {u_core.u_clocks.u_core_reset.u_mux/A1
+  u_core.u_clocks.u_core_reset.g_pin.u_pin_mux/A1 u_core.u_clocks.u_rx_reset.u_mux/A1}]
+
 # Functional memory reads
 # The memory test's compares are timed in the memory test mode, which the
 # layout times beside these constraints once the clock tree stands.
