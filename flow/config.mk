@@ -100,12 +100,20 @@ export SETUP_SLACK_MARGIN = 0.3
 # Routing and fill
 # Repair after global routing sees the tester's modes too.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_modes.tcl
-# Setup and hold are repaired once more against the extracted routed layout.
-# The routed repair keeps a larger hold margin, since routing its own buffers
-# and the final extraction took up to 25 ps off the worst hold ends, the
-# memory inputs (run f47: 0.101 ns after its repair, 0.076 ns at sign-off).
+# After each hold repair ahead of routing, the receive inputs keep RX_HOLD_KEEP
+# ns of hold at the fast corner in every mode and give back the rest of their
+# delay (flow/rx_trim.tcl). It is above the repair's 0.1 ns, since the routed
+# repair does not time the scan modes.
+export RX_HOLD_KEEP = 0.2
+# Setup and hold are repaired once more against the extracted routed layout,
+# which the routed repair extracts as sign-off does, from its DEF with the
+# kit's views, in a session of the open extractor. It keeps a larger hold
+# margin, since routing its own buffers took up to 7 ps off the worst hold
+# ends, the memory inputs (run f56: 0.130 ns repaired, 0.123 ns routed).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_hold.tcl
 export ECO_HOLD_MARGIN = 0.13
+export EXTRACT_EXE = openroad
+export EXTRACT_LEF_FILES = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(SYNTH_LEF_FILES) $(IHP_PLATFORM)/lef/bondpad_70x70.lef
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # The routed repair also keeps dac_iq's rise at least DAC_ORDER_MARGIN ns ahead
 # of every DAC data bit's rise at both corners (flow/dac_order.tcl). Hold

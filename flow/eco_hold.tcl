@@ -8,23 +8,46 @@ set eco_dir $::env(RESULTS_DIR)/eco_hold
 file mkdir $eco_dir
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 
+# Extract from the DEF in a session of sign-off's extractor
+# The layout session's own extraction gave the memory pins' hold up to 33 ps
+# more than sign-off's (run f55: 0.130 ns after the repair, 0.097 ns in the
+# final timing), so the repair now reads sign-off's parasitics.
 proc eco_hold_extract {eco_dir project_dir} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $eco_dir/nominal.spef
+  write_def $eco_dir/routed.def
+  set ::env(LEF_FILES) $::env(EXTRACT_LEF_FILES)
+  set ::env(DEF_FILE) $eco_dir/routed.def
+  set ::env(SPEF_FILE) $eco_dir/nominal.spef
+  exec $::env(EXTRACT_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $project_dir/flow/extract.tcl > $eco_dir/extract.log 2>@1
+  file delete $eco_dir/routed.def
   foreach {corner scale} $::layer_rc_scales {
     exec python3 $project_dir/scripts/corner_spef.py $eco_dir/nominal.spef $eco_dir/$corner.spef \
       --cap-scale $scale >@ stdout
     read_spef -corner $corner $eco_dir/$corner.spef
+    read_spef -name routed_$corner $eco_dir/$corner.spef
   }
 }
 
 proc eco_hold_report {label} {
-  puts [format "eco_hold: %s: hold %.3f ns at the fast corner, setup %.3f ns at the slow corner" $label \
-    [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
+  set figures {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    if {$name eq "fast" || [string match *_fast $name]} {
+      lappend figures [format "hold %.3f ns in %s" [sta::worst_slack -min -scene $name] $name]
+    } else {
+      lappend figures [format "setup %.3f ns in %s" [sta::worst_slack -max -scene $name] $name]
+    }
+  }
+  puts "eco_hold: $label: [join $figures {, }]"
 }
 
-# Time the routed layout
+# Time the routed layout, in the scan modes and the memory test too
+# Repair after routing otherwise saw the layout constraints alone, and left the
+# tester's rst_n with 0.08 ns too little removal at the fast corner, which the
+# estimates before routing had shown met (run f60).
 eco_hold_extract $eco_dir $project_dir
+source [file join [file dirname [info script]] modes.tcl]
+plb_define_modes routed
 eco_hold_report "routed"
 
 # Record every cell's place and master

@@ -7,23 +7,8 @@
 # those modes. The memory test's compares are false in the layout constraints
 # and timed at the memory test's own period. Each mode is timed at every
 # corner, and repairs see them all.
-set ::clock_tree_built 1
-set_mode layout
-source $::env(LAYOUT_SDC_FILE)
-set_propagated_clock [all_clocks]
-set layout_period $::env(PERIOD)
-foreach sdc_file $::env(TEST_SDC_FILES) {
-  set mode [regsub {^plb_} [file rootname [file tail $sdc_file]] {}]
-  set ::env(PERIOD) $::env(PERIOD_$mode)
-  read_sdc -mode $mode $sdc_file
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
-  }
-}
-set ::env(PERIOD) $layout_period
-set_mode layout
+source [file join [file dirname [info script]] modes.tcl]
+plb_define_modes ""
 puts "test_modes: timing [llength [sta::scenes]] scenes"
 
 # Repair setup and hold each at its own corner's wire loads
@@ -33,6 +18,7 @@ puts "test_modes: timing [llength [sta::scenes]] scenes"
 if {![info exists ::repair_estimate]} {
   set ::repair_estimate -global_routing
 }
+source [file join [file dirname [info script]] rx_trim.tcl]
 if {[info procs ::repair_timing_both_corners] eq ""} {
   rename ::repair_timing_helper ::repair_timing_both_corners
   proc ::repair_timing_helper {args} {
@@ -40,6 +26,7 @@ if {[info procs ::repair_timing_both_corners] eq ""} {
     layer_rc_for fast
     estimate_parasitics $::repair_estimate
     ::repair_timing_both_corners -hold {*}$args
+    plb_rx_trim::trim_inputs $::env(RX_HOLD_KEEP)
     layer_rc_for slow
     estimate_parasitics $::repair_estimate
   }
