@@ -25,7 +25,7 @@ Build and sign-off
    * - ``make signoff``
      - The release from a clean checkout: the layout built once, release 1.0 rebuilt from its commit for the frozen check, the chip's GDS, the own checks, and the whole sign-off of ``signoff/plb.toml`` and ``signoff/plb125.toml`` side by side (logs in ``build/signoff/plb.log`` and ``plb125.log``), each followed by the flow's final timing against sign-off's
    * - ``make own-checks``
-     - The project's own checks on the final layout: floorplan, scan chains, scan simulation, four-state reset, timing with the fill in each grade, the ``spi_sclk`` window, the DAC bus order, clock gates and cells without a load. A failing check writes its row into ``signoff/pending``.
+     - The project's own checks on the final layout: floorplan, scan chains, scan simulation, four-state reset, timing with the fill in each grade, the ``spi_sclk`` window, the DAC bus order, the core reset's entry at the memory pins in each grade, clock gates and cells without a load. A failing check writes its row into ``signoff/pending``.
    * - ``make base-layout``, ``make base-layout-1.1`` to ``make base-layout-1.5``
      - Releases 1.0 to 1.3 and 1.5 rebuilt from their commits, each held to its sums
    * - ``make trial-ends``
@@ -52,6 +52,8 @@ Timing, power and views
      - The window of the ``spi_sclk`` synchronizer at every corner, held to the interface's 1.8 ns to 0.3 ns
    * - ``make dac-order``
      - The lead of ``dac_iq``'s rise on each DAC data bit's rise at the pins, at the slow and fast corners of the final layout, one corner a session, held to 0.03 ns
+   * - ``make reset-entry``
+     - Every path from the ``clk`` edge at which the core reset asserts, through the registers' clears, to the functional pins of the memories, at the slow and fast corners of the final layout in the grade of ``GRADE_CONFIG``, one corner a session: setup at the next edge or enables held low by the access register, and hold at the asserting edge
    * - ``make views``, ``make views-sdf``, ``make views-check``
      - Hand-off views of the grade under ``build/views/GRADE``: GDS, LEF, netlist, SDC with the grade's periods set, and for each corner the SPEF, Liberty and SDF of the extraction that sign-off times; ``views-check`` reads each back and compares the Liberty views' port timing with the grade's sign-off run
    * - ``make power-units``, ``make power-breakdown``, ``make power-compare``

@@ -1,7 +1,7 @@
 Pseudolite beacon generator: design review
 ==========================================
 
-The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan (rows Q1 to Q4, named S1 to S4 before release 2.0). The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. The S rows come from reading the plan against the budgets of the 125 MHz speed grade, and release 2.0 deals with them. The T rows are faults found in release 2.0 after its sign-off and fixed in release 2.1. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
+The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan (rows Q1 to Q4, named S1 to S4 before release 2.0). The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. The S rows come from reading the plan against the budgets of the 125 MHz speed grade, and release 2.0 deals with them. The T rows are faults found in release 2.0 after its sign-off and fixed in release 2.1, and the U rows faults found in release 2.2 after its sign-off and fixed in release 2.3. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +210,20 @@ The plan was read against the requirements, and concrete cases were worked throu
    * - T4
      - An ``rst_n`` during a memory access could corrupt a memory word that a reset keeps. The core reset cleared every register behind the macros' enable, address and data pins as soon as ``rst_n`` fell, and the clears reach the pins at different times within the cycle, so at the macro's setup point a partly cleared address could meet enables that were still high and the macro could write a wrong word. Zero-delay simulation and static timing, which treats ``rst_n`` as asynchronous, do not show it.
      - high
-     - The core reset asserts at the second ``clk`` edge after ``rst_n`` falls: the synchronizer's output is held high until the fall of its last stage has passed two flops of its own, so no metastable level reaches the reset tree, and its release is as before. Every macro pin then changes only at a ``clk`` edge, and every access up to that edge completes (interface, section Resets). The registers at ``pps_out``, ``irq``, ``spi_miso`` and the cleaned bus, which drive no memory, still clear at once, so no output shows the logic's state at power-up. The receive and TAP domains, which drive no macro, keep their asynchronous assertion.
+     - The core reset asserts at the second ``clk`` edge after ``rst_n`` falls: the synchronizer's output is held high until the fall of its last stage has passed two flops of its own, so no metastable level reaches the reset tree, and its release is as before. Every access up to that edge completes (interface, section Resets), and from release 2.3 no memory takes an access after it (row U2). The registers at ``pps_out``, ``irq``, ``spi_miso`` and the cleaned bus, which drive no memory, still clear at once, so no output shows the logic's state at power-up. The receive and TAP domains, which drive no macro, keep their asynchronous assertion.
      - Timing-bench check bound to all eleven functional ports of the ten memories, which fails when an enable changes, or the address or data under an enable changes, other than at a rising ``clk`` edge; run ``reset_access`` drops ``rst_n`` 3 ns into a window write, an interleaver write and a code read and reads the memory words back. The check is active in every run of the timing bench. Sign-off plants release 2.0's reset as a fault that ``reset_access`` must fail.
    * - T5
      - Two exception reasons described logic that is gone: the bound from ``clk`` to ``jtag_tck`` said that the tester's ``rst_n`` clears the TAP's BIST control in test mode, and the waiver of ``rst_n`` in ``shift`` and ``capture`` said that the tester changes it only while ``jtag_tck`` is stopped. Since release 1.4 ``rst_n`` reaches no ``jtag_tck`` flop in test mode.
      - low
      - Both reasons now state that in test mode ``rst_n`` is timed against ``clk`` by the tester constraints and that ``jtag_trst_n`` alone resets the TAP. The exceptions are unchanged.
      - Sign-off's exceptions and crossings checks, which read the reasons.
+   * - U1
+     - With ``PPS_WINDOW`` 0 a locked loop rejected every other pulse on the expected second and never went into holdover. An accepted pulse closed the late side of the window until the early side of the next one opened, at ``SEC_CYCLES`` − ``PPS_WINDOW``, which the local second never reaches for a window of 0. The same held for a window wider than the second, whose early side wrapped modulo 2^32, and for any window with ``PPS_WINDOW`` + ``PPS_MIN_WIDTH`` at or above ``SEC_CYCLES``, whose missing point the local second never reached. ``PPS_OUTSIDE`` and ``irq`` flagged pulses that were on time, ``REJECT_COUNT`` counted them, the loop updated once every two seconds, and with the pulses gone ``LOCKED`` stayed 1 with the last proportional term in ``LOOP_CORR``.
+     - medium
+     - The loop counts the cycles from the expected second. An accepted pulse sets the count to minus a second plus the pulse's age, and a missing pulse takes a second off it. The window, the missing point and the window after a rejected pulse compare that count against ± ``PPS_WINDOW``, so every window from 0 up to the register's limit behaves as the plan states (section Discipline loop). The local second and ``pps_out`` are as before.
+     - Second-bench runs ``pps_window`` (``PPS_WINDOW`` 0) and ``pps_window_wide`` (``PPS_WINDOW`` equal to ``SEC_CYCLES``, then 1.5 times it): lock, on-time pulses with every loop update, then missed seconds with ``STATUS``, ``REJECT_COUNT``, the ``irq`` edge and ``LOOP_CORR`` in holdover checked. Sign-off plants release 2.2's loop as a fault that ``pps_window`` must fail.
+   * - U2
+     - The core reset's effect at the memory pins was timed by no check. The reset asserts at a ``clk`` edge, but every register behind a macro's enables, address and data left its state through its clear, which arrives through the reset tree and then passes logic to the pin. On release 2.2's layout these paths ran up to 15.4 ns from the asserting edge at the slow corner, 5.1 ns past the macro's setup point at the next edge at 8 ns and 3.1 ns past it at 10 ns, so a code, message or ramp word could change while the interface says the memories survive a reset.
+     - high
+     - A register of the core reset synchronizer falls at the edge at which the reset asserts and rises at the edge at which it is released, from the synchronizer's own stages, and every memory's enables pass only while it is high. From the asserting edge no macro takes an access, whenever the clears arrive, and the register's path to the enables is timed as any other.
+     - Own check ``reset_entry`` in sign-off for each grade: every path from the asserting edge through the clears to a functional macro pin, with the clear arcs timed, must meet hold at that edge at the fast corner, and at the slow corner either meet setup at the next edge or reach a port whose enables the register holds low, with its own paths meeting setup and every path settled while the shortest reset lasts. It fails on release 2.2's layout (run f52) at the slow corner in both grades.
