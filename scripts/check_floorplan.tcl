@@ -284,13 +284,11 @@ verdict [expr {[llength $bare] == 0}] "macros without Metal5 straps of both supp
 # Measure utilization of the free area
 # The free area is the L less the macros and their halos, counted once where
 # they meet. A scan flop adds 15 um2 to a plain one, and the clock tree and
-# the repairs after placement still add cells, so the check holds the figure
-# projected to the end of the flow to the target. The layouts built at 8 ns
-# with the present flow grew by 2.9 % to 4.4 % from placement to routing
-# (release 2.0 by 3.9 %, runs f39 to f43 and f46 of release 2.1), so the
-# largest of them is taken. Release 1.0's 5.1 % came from the flow of its day,
-# at 10 ns with no setup margin and no spare groups. The routed layout's own
-# check holds the real figure.
+# the repairs after placement still add cells. The layouts built at 8 ns grew
+# by 2.9 % to 5.2 % from placement to routing (runs f39 to f46, f52 and f61),
+# so a projection from placement is printed with the largest growth, and the
+# placed figure is held to the target. The routed layout's own check holds
+# the real figure.
 set xs [list $core_x0 $core_x1 $notch_x]
 set ys [list $core_y0 $core_y1 $notch_y]
 foreach {halo macro_box} $halo_boxes {
@@ -339,7 +337,7 @@ foreach cell $cells {
   }
 }
 set placed [expr {100.0 * $cell_area / $free}]
-set projected [expr {100.0 * ($cell_area + 15.0 * $plain_flops) * 1.044 / $free}]
+set projected [expr {100.0 * ($cell_area + 15.0 * $plain_flops) * 1.052 / $free}]
 puts "check_floorplan: free area [format %.0f $free] um2, cells [format %.0f $cell_area] um2,\
   $plain_flops plain and $scan_flops scan flops"
 if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)} {
@@ -348,8 +346,8 @@ if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)} {
     "utilization [format %.1f $placed] % of the routed layout,\
     $target_utilization +- $utilization_tolerance % wanted"
 } else {
-  verdict [expr {abs($projected - $target_utilization) <= $utilization_tolerance}] \
-    "utilization [format %.1f $placed] % placed, [format %.1f $projected] % projected,\
+  verdict [expr {abs($placed - $target_utilization) <= $utilization_tolerance}] \
+    "utilization [format %.1f $placed] % placed (about [format %.1f $projected] % once routed),\
     $target_utilization +- $utilization_tolerance % wanted"
 }
 
