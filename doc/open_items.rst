@@ -1,7 +1,7 @@
 Pseudolite beacon generator: open items
 =======================================
 
-This list gives what release 2.2 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
+This list gives what release 2.3 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
 
 Speed grades
 ------------
@@ -16,13 +16,24 @@ Speed grades
 - The simulations of the routed netlist count, but do not fail, timing check violations at the first stage of the synchronizers of asynchronous pins (``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``pps_in``; 37 at the slow and 224 at the fast corner in the 8 ns workload) and at the data inputs of flops held in reset (4 at the fast corner at 8 ns, 14 to 24 ps short, inside the testbench's own ``rst_n`` pulse).
 - The DAC bus ports are the worst ``func`` path of the 125 MHz grade (+0.391 ns, +0.192 ns with the fill), with hold delay cells on the data that the fast corner needs.
 
+Release 2.3
+-----------
+
+- The main testbench's workload run on the routed netlist with SDF fails at the slow corner in both grades (``make workload-sim``), on its sample-rate check alone: every DAC and cleaned sample matches the model. The locked testbench takes the rate from the real times of the first and last compared samples and fails it above 2.0, and at the slow corner those times carry a fraction of a picosecond in the simulator's floating point (at 8 ns, 542038.707 − 462054.707 ns comes to 79984.00000000006 ns, a rate of 2.0000000000000018). The rate probe that the script now binds beside the testbench counts no falling edge of ``dac_clk`` or ``clean_clk`` off the period after the start, and puts the first and last samples exactly 9,998 periods apart (runs/release_2.3.rst). The run stays a listed miss, since the testbench is locked.
+- The own check ``reset_entry`` covers the memory pins alone. A clear that reaches a clock gate's enable or another register's data late in the cycle of the reset's assertion is still timed by no check (section Releases 2.1 and 2.2).
+- ``reset_entry`` takes a port as held when a constant 0 at the access register's output makes all its enables constant, and times the register's own paths. It does not prove from the netlist that the register falls at the asserting edge; that comes from the RTL and is seen in simulation.
+- The new window logic of the discipline loop took synthesis from 37,862 to 38,909 cells, and the routed layout's utilization to 56.9% against the own check's limit of 57%.
+- The layout's multi-mode timing session gives a scene no parasitics unless the scene names them, and then it timed the scan modes' hold about 0.2 ns better than a session of one mode did (a probe on run f60). The routed repair names the routed parasitics in every scene; the repairs before routing use estimates in every scene, as before.
+- The interface gives the ``irq`` edge of a rejected pulse, but not that of a missing one. The second testbench's window runs take it as ``PPS_MIN_WIDTH`` + 4 edges after the window's last edge, as for a pulse that rises one edge after the window, and the RTL meets it.
+- The plan's convergence figures are given for the settings of the testbench's run ``cancel_step``; no bound over carrier phases, Gold taps, echo delays and start samples was derived.
+
 Releases 2.1 and 2.2
 --------------------
 
-- The core reset asserts at a ``clk`` edge and reaches the flops through its tree within the cycle, so a flop cleared early can change the enable of a clock gate, or the data of a flop, that the tree reaches later, just ahead of the next edge. Static timing does not follow a path through a flop's reset to its output, so no timing check covers this. The workload simulation with SDF sets apart such misses when every flop behind the gate, or the flop itself, is held in reset from 1 ns before the miss to 10 ns after its edge: at 8 ns and the slow corner release 2.2's layout has one at the epoch gate of channel 1's interleaver (6 ps). In release 2.1's layout the same run had such misses only at flops held in reset. Whether a register that stays out of reset can take such a value was not worked out.
+- The core reset asserts at a ``clk`` edge and reaches the flops through its tree within the cycle, so a flop cleared early can change the enable of a clock gate, or the data of a flop, that the tree reaches later, just ahead of the next edge. From release 2.3 the memories take no access from that edge, and ``reset_entry`` times the clears' paths to their pins, but sign-off's timing does not follow a path through a flop's reset to its output, so no check covers gates and registers. The workload simulation with SDF sets apart such misses when every flop behind the gate, or the flop itself, is held in reset from 1 ns before the miss to 10 ns after its edge: at 8 ns and the slow corner release 2.2's layout has one at the epoch gate of channel 1's interleaver (6 ps). In release 2.1's layout the same run had such misses only at flops held in reset. Whether a register that stays out of reset can take such a value was not worked out.
 
 - The core reset is unknown for the first two ``clk`` edges after power-up in four-state simulation, because the two flops that hold it off until the second edge after ``rst_n`` falls have no reset (review row T4). The RTL assertions take an unknown reset as reset, and the second bench's compare check starts two edges into reset. The locked collar start check of the main bench's extra runs (``bist``, ``channels``, ``workload``) does not: with the simulator in ``tools/`` it fires once at those first edges in each run. Sign-off runs these runs in two-state simulation, where they pass, and its gate-level runs from random and all-ones flop states pass.
-- The timing bench's check of the memory ports judges changes against the ``clk`` edge in zero-delay simulation only, and its read-back after each cut reset cannot fail there, because a zero-delay reset clears every register at once. The hazard of review row T4 lives in the layout's delays, and no simulation with delays places ``rst_n`` inside a cycle.
+- The timing bench's check of the memory ports judges changes against the ``clk`` edge in zero-delay simulation only, and its read-back after each cut reset cannot fail there, because a zero-delay reset clears every register at once. The hazard of review rows T4 and U2 lives in the layout's delays, and no simulation with delays places ``rst_n`` inside a cycle; from release 2.3 the own check ``reset_entry`` times its paths.
 - ``delta_align`` is sure to see a late change only one change at a time, and it allows 230 samples for the pipeline from the NCOs to the DAC bus, which the interface does not give. It uses the combiner's arithmetic at full gain, so a fault there fails it too. ``coef_write`` takes the receive timing of the interface (``RX_LEVEL`` 4, the cleaned I word 7 edges after its take) and pin delays below half a cycle, so it runs on the RTL and zero-delay netlists only.
 - The code fetch's refill (review row T3) reads the word after the chip's word first, so samples *n* + 1 and *n* + 2 after a ``MEM_SEL`` or ``CODE_LEN`` change carry the old code more often than in release 2.0. The interface leaves them undefined.
 

@@ -103,3 +103,10 @@ f53,2026-12-25,d278cb7,signoff-partial,0.724,,0.102,0,,2960288,37834,release clo
 f54,2026-12-25,d278cb7,signoff-partial,1.830,,0.102,0,,2960288,37834,the same with plb --record: 11 PASS; core 24.24 mW (24.245 printed, 24.2445 in its report); power 115.59 mW; rows of plb renewed
 s33,2026-12-25,c480079,release,1.830,,0.102,0,0,2960288,37834,"make signoff steps on a clean clone of d278cb7 (layout identical to f52; own checks all pass; f53/f54 recorded there), then signoff run signoff/plb.toml --release at c480079: SIGNOFF PASS plb 32 checks; bist +0.933; IR 0.192%; coverage 99.9/99.5; mutants 29 of 30, 17 of 20; flow's final timing within 0.007 ns"
 s34,2026-12-25,c480079,release,0.724,,0.102,0,0,2960288,37834,"signoff run signoff/plb125.toml --release beside s33: SIGNOFF PASS plb125 32 checks; core 30.29 mW; IR 0.240%; workload, memory test, DAC_SCALE and scan capture with SDF pass on f52 (same checksums), scan shift with SDF in the clone's own checks"
+f55,2026-12-25,09ce8d6,route,0.868,,0.097,0,,2960288,38909,"release 2.3's RTL (window counted from the expected second; access register at the memories' enables), flow of release 2.2: func slow +0.868 (8 ns) +2.050 (10 ns); bist +0.838 (code memory read to its collar: memory clock 2.106 ns, compare registers 1.837 ns); hold +0.097 at a memory BIST pin where the routed repair's own extraction gave 0.130; reset_entry passes in both grades (release 2.2's layout f52 fails it at the slow corner)"
+f56,2026-12-25,09ce8d6,route,0.366,,0.123,0,,2960288,38909,"f55 with the routed repair on sign-off's extraction and the memory test built at 9.2 ns (uncommitted flow): hold +0.123; bist +0.843, the same memory clock skew; func slow +0.366 at 8 ns on the new count from the expected second (two adds in series), +2.022 at 10 ns; not taken"
+f57,2026-12-25,8713eea,route,0.347,,0.128,0,,2960288,38909,"the count in one add (8713eea) and the memories' clock pins one buffer nearer the root (uncommitted): bist +1.000; hold +0.128; func slow +0.347 at 8 ns: hold repair put 2.3 ns of delay cells into the core reset tree for the scan modes' removal of rst_n, on the functional release's recovery path; rx inputs +0.453; not taken"
+f58,2026-12-25,8713eea,route,0.805,,0.130,0,,2960288,38909,"f57 with the core reset tree kept from repair after the clock tree: func slow +0.805 (8 ns) +1.805 (10 ns), both on rx_data inputs padded to 0.30-0.42 ns of hold in the scan modes; bist +1.034; hold +0.130; not taken (10 ns short of release 2.2's +1.830)"
+f59,2026-12-25,8713eea,route,0.806,,0.130,0,,2960288,38909,"f58 with the receive inputs' hold trim, stepping only cells in a single-load chain from the pad: 3 cells shorter, func slow +0.806 at 8 ns; not taken"
+f60,2026-12-25,8713eea,route,0.835,,-0.079,0,,2960288,38909,"trim along each input's path of least hold (6 cells shorter ahead of routing): func slow +0.835 (8 ns) +1.993 (10 ns); bist +1.032; hold +0.130 in func but -0.079 in shift and capture, the tester's rst_n removal at the core reset tree: repair before routing had estimated it met, the routed repair did not time the scan modes, and rst_n's layout bound through the muxes' test inputs left no room; not taken"
+f61,2026-12-25,5e6c702,route,0.790,,0.130,0,,2960288,38909,"release 2.3's layout: layout constraints free the tester's rst_n through the reset muxes' test inputs; the routed repair times the scan modes and the memory test on sign-off's extraction; 13 receive delay cells shorter ahead of routing; func slow +0.790 (8 ns) +2.050 (10 ns); bist +1.065; hold +0.130 in every mode; reset_entry passes in both grades (clears settle by 13.6 ns, access register +4.436 ns at 8 ns, hold +0.187 ns); dac_order least lead 0.077 ns fast, 0.215 ns slow; utilization 56.9% routed"
