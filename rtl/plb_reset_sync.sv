@@ -34,7 +34,6 @@ module plb_reset_sync #(
   // release keeps the synchronizer's timing.
   if (ASSERT_AT_EDGE) begin : g_edge
     logic [1:0] held_q;
-    logic       access_q;
 
     always_ff @(posedge clk) begin
       held_q <= {held_q[0], stage2_q};
@@ -44,16 +43,12 @@ module plb_reset_sync #(
 
     // Stop the memory accesses at the edge at which the reset asserts
     // The clears reach the registers behind the macros through the reset
-    // tree late in the cycle, and through logic after that. This register
-    // falls at the same edge as held_q[1] and rises at the same edge as
-    // stage2_q, from the same flops, and the macros' enables pass only while
-    // it is high, so from that edge on no memory takes an access, whenever
-    // the clears arrive. Its path to the enables is timed as any other.
-    always_ff @(posedge clk) begin
-      access_q <= stage1_q || held_q[0];
-    end
-
-    assign access_enable = access_q;
+    // tree late in the cycle, and through logic after that. The macros'
+    // enables pass only while the synchronizer's output is high, which
+    // held_q[1] takes low at that edge through a path timed as any other, so
+    // from that edge on no memory takes an access, whenever the clears
+    // arrive. It rises with stage2_q at the release.
+    assign access_enable = functional_n;
   end else begin : g_pad
     assign functional_n  = stage2_q;
     assign access_enable = 1'b1;
