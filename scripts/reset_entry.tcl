@@ -8,12 +8,13 @@
 # session, with the functional constraints at the period given.
 #
 # At the slow corner a port passes when every such path meets setup at edge
-# X + 1, or when the access register (access_q of the same synchronizer), which
-# falls at edge X, holds every enable of the port low: its paths to the enables
-# must meet setup at edge X + 1, and every path through the clears must settle
-# before the last edge that the shortest reset holds the register low for
-# (SETTLE_EDGES after X). At the fast corner every path through the clears, and
-# the access register's paths to the enables, must meet hold at edge X.
+# X + 1, or when the synchronizer's output holds every enable of the port low
+# from edge X: with held_q[1] and stage2_q low, as they are from that edge, the
+# enables must be constant 0, the paths from held_q[1] to them must meet setup
+# at edge X + 1, and every path through the clears must settle before the last
+# edge that the shortest reset holds the output low for (SETTLE_EDGES after X).
+# At the fast corner every path through the clears, and held_q[1]'s paths to
+# the enables, must meet hold at edge X.
 
 foreach library $::env(CORNER_LIBS) {
   read_liberty $library
@@ -39,7 +40,7 @@ proc ns {value} {
   return [format %.3f $value]
 }
 
-# Find the asserting flop and the access register, by name among the clocked cells
+# Find the asserting flop and the second stage, by name among the clocked cells
 proc one_flop {pattern what} {
   set found {}
   foreach cell [get_cells -hierarchical *u_core_reset*] {
@@ -64,16 +65,18 @@ if {[llength $start_pin] != 1} {
 }
 puts "reset_entry: asserting flop [get_full_name $start]"
 
-set gate [one_flop {\.g_edge\.access_q} "access register"]
-if {$gate ne ""} {
-  set gate_clock [get_pins -of_objects $gate -filter "direction == input && is_clock"]
-  set gate_out [get_pins -of_objects $gate -filter "direction == output"]
-  if {[llength $gate_clock] != 1 || [llength $gate_out] != 1} {
-    fail "the access register [get_full_name $gate] has [llength $gate_clock] clock and [llength $gate_out] output pins"
+set release [one_flop {\.stage2_q} "synchronizer's second stage"]
+if {$release eq ""} {
+  fail "no second stage stage2_q in the core reset synchronizer"
+}
+set gate_clock $start_pin
+set gate_outs {}
+foreach flop [list $start $release] {
+  set out [get_pins -of_objects $flop -filter "direction == output"]
+  if {[llength $out] != 1} {
+    fail "[get_full_name $flop] has [llength $out] output pins"
   }
-  puts "reset_entry: access register [get_full_name $gate]"
-} else {
-  puts "reset_entry: no access register, so every port is judged at edge X + 1"
+  lappend gate_outs $out
 }
 
 # Collect the functional pins of every memory port
@@ -93,23 +96,21 @@ if {[dict size $ports] != 11} {
   fail "[dict size $ports] memory ports found, 11 expected"
 }
 
-# Find the ports whose enables the access register holds low
+# Find the ports whose enables the synchronizer's output holds low
 set held {}
-if {$gate ne ""} {
-  set_case_analysis 0 $gate_out
-  foreach key [dict keys $ports] {
-    set low 1
-    foreach pin [dict get $enables $key] {
-      if {[sta::pin_sim_logic_value $pin] ne "0"} {
-        set low 0
-      }
-    }
-    if {$low} {
-      lappend held $key
+set_case_analysis 0 $gate_outs
+foreach key [dict keys $ports] {
+  set low 1
+  foreach pin [dict get $enables $key] {
+    if {[sta::pin_sim_logic_value $pin] ne "0"} {
+      set low 0
     }
   }
-  unset_case_analysis $gate_out
+  if {$low} {
+    lappend held $key
+  }
 }
+unset_case_analysis $gate_outs
 
 # Worst path to each pin from a start pin
 proc worst {from pins delay} {
@@ -135,9 +136,12 @@ foreach key [dict keys $ports] {
   set clear [worst $start_pin $pins $delay]
   set gate_slack ""
   if {$is_held} {
+    # Time held_q[1]'s own paths to the enables, with the clears left out
+    set sta_preset_clear_arcs_enabled 0
     set gate_path [worst $gate_clock [dict get $enables $key] $delay]
+    set sta_preset_clear_arcs_enabled 1
     if {$gate_path eq ""} {
-      fail "no timed path from the access register to the enables of $key"
+      fail "no timed path from held_q\[1\] to the enables of $key"
     }
     set gate_slack [lindex $gate_path 0]
   }
@@ -166,7 +170,7 @@ foreach key [dict keys $ports] {
   set gate_figure [expr {$gate_slack eq "" ? "none" : [ns $gate_slack]}]
   puts $out [join [list $corner $key [expr {$is_held ? "yes" : "no"}] $clear_slack $clear_arrival \
     [lindex $clear 2] $gate_figure $rule $result] \t]
-  puts [format "reset_entry: %s corner, %s: %s, clears %s ns (arrival %s ns at %s), access register %s ns, %s" \
+  puts [format "reset_entry: %s corner, %s: %s, clears %s ns (arrival %s ns at %s), held_q\[1\] to the enables %s ns, %s" \
     $corner $key $rule $clear_slack $clear_arrival [lindex $clear 2] $gate_figure $result]
 }
 close $out
@@ -175,4 +179,4 @@ if {$failures > 0} {
   puts "reset_entry: FAIL at the $corner corner, period $period ns, $failures of [dict size $ports] memory ports"
   exit 1
 }
-puts "reset_entry: PASS at the $corner corner, period $period ns, [dict size $ports] memory ports, [llength $held] held by the access register"
+puts "reset_entry: PASS at the $corner corner, period $period ns, [dict size $ports] memory ports, [llength $held] held by the synchronizer's output"
