@@ -47,8 +47,13 @@ module plb_reset_sync #(
     // enables pass only while the synchronizer's output is high, which
     // held_q[1] takes low at that edge through a path timed as any other, so
     // from that edge on no memory takes an access, whenever the clears
-    // arrive. It rises with stage2_q at the release.
-    assign access_enable = functional_n;
+    // arrive. It rises with stage2_q at the release. A kit gate of its own
+    // keeps the enables' wires off the reset tree's root.
+    sg13g2_or2_1 u_access (
+      .A(stage2_q),
+      .B(held_q[1]),
+      .X(access_enable)
+    );
   end else begin : g_pad
     assign functional_n  = stage2_q;
     assign access_enable = 1'b1;
