@@ -89,6 +89,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC_FILE = $(FLOW_SDC_FILE)
 export TEST_SDC_FILES
 export POST_CTS_TCL = $(FLOW_DIR)/after_cts.tcl
+# Each memory's clock pins move MACRO_CLOCK_LEVELS buffers nearer the root
+# after the tree is built (flow/macro_clocks.tcl). One level left the memory
+# test's reads of channel 1's code memory 0.876 ns at 10 ns, its clock still
+# 0.16 ns after the fetch registers' (run f64).
+export MACRO_CLOCK_LEVELS = 2
 export HOLD_SLACK_MARGIN = 0.1
 
 # Setup margin of every repair

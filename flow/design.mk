@@ -45,9 +45,11 @@ export PERIOD_capture := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_var
 # 0.98 ns at sign-off's period (runs f39 to f47). Repair can take little off
 # them, since the memory's access is 7.7 ns of the path and its clock came
 # 0.25 ns after the registers' (0.838 ns at 0.65 here in run f55, 0.843 ns at
-# 0.8 in run f56), so the memories' clock pins are also moved one buffer
-# nearer the root after the tree is built (flow/macro_clocks.tcl).
-BIST_LAYOUT_TIGHTEN = 0.8
+# 0.8 in run f56), so the memories' clock pins are moved nearer the root after
+# the tree is built (flow/macro_clocks.tcl). With 0.8 here and the pins moved,
+# repair sized cells on reads that it could not mend and took the routed
+# utilization to 57.3% (run f65).
+BIST_LAYOUT_TIGHTEN = 0.65
 BIST_PERIOD := $(patsubst PERIOD=%,%,$(filter PERIOD=%,$(call mode_vars,$(LAYOUT_GRADE_CONFIG),bist)))
 export PERIOD_bist := $(shell python3 -c "print(round($(BIST_PERIOD) - $(BIST_LAYOUT_TIGHTEN), 3))")
 

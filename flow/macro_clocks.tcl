@@ -5,9 +5,10 @@
 # about 0.25 ns after the clocks of the registers that take its read data. The
 # memory test times those reads in one cycle, and they kept 0.84 ns at 10 ns
 # (run f56) where the memory's access takes 7.7 ns. Each such buffer is taken
-# out and the pins join the net ahead of it. Hold into the memories gains by
-# the same amount, and setup into them loses it, which repair after the tree
-# sees.
+# out and the pins join the net ahead of it, and then the net ahead of each
+# further buffer up to MACRO_CLOCK_LEVELS levels in all; those buffers keep
+# their other loads. Hold into the memories gains by the same amount, and
+# setup into them loses it, which repair after the tree sees.
 set block [ord::get_db_block]
 set memories {}
 foreach inst [$block getInsts] {
@@ -59,6 +60,26 @@ foreach inst $memories {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     incr bypassed
+
+    # Move them on ahead of further buffers, which keep their other loads
+    for {set level 1} {$level < $::env(MACRO_CLOCK_LEVELS)} {incr level} {
+      set driver ""
+      foreach iterm [$upstream getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set next [[[$driver getInst] findITerm A] getNet]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $next
+      }
+      puts "macro_clocks: [$inst getName] $pin moved on ahead of [[$driver getInst] getName] to [$next getName]"
+      set upstream $next
+    }
   }
 }
 puts "macro_clocks: $bypassed memory clock buffers taken out"
