@@ -62,7 +62,7 @@ Memories
 
 Each macro sits behind a wrapper that holds its BIST collar and ties ``A_DLY`` and ``B_DLY`` to 1. A macro's functional and BIST clock pins share one clock net, because the kit's Liberty times read data from ``A_CLK`` only. The wrapper leaves the macro idle in the cycle before and the cycle after ``A_BIST_EN`` changes.
 
-An ``rst_n`` during a memory test clears the collars' enables at once. The test's last access can then fall in the cycle before the change, which no logic can avoid for a reset that comes without warning, and the test is lost anyway. The same reset clears every functional requester (the channels' code fetch, encoder and interleaver, the combiner's ramp reads, the canceller's delay buffer ports and the register map's window requests) and holds it until the reset's release has passed the core's synchronizer at the second ``clk`` edge after ``rst_n`` rises. The clears reach the requesters through the reset tree late in the cycle of the edge at which the reset asserts, and pass their logic to the macro pins up to 14 ns after that edge, so each wrapper passes its macro's enables only while a register of the core's synchronizer (``access_q``) is high. It falls at the edge at which the reset asserts and rises at the edge at which the reset is released, so from the asserting edge no macro takes an access, whenever the clears arrive. An own check times every path from that edge through the clears to the macro pins, with the clear arcs timed, in each grade (section Timing of the layout). The first functional access therefore comes at the third edge after ``rst_n`` rises at the earliest, more than ten edges after the enables fall when ``rst_n`` is held low for its 100 ns, and never in the cycle after the change.
+An ``rst_n`` during a memory test clears the collars' enables at once. The test's last access can then fall in the cycle before the change, which no logic can avoid for a reset that comes without warning, and the test is lost anyway. The same reset clears every functional requester (the channels' code fetch, encoder and interleaver, the combiner's ramp reads, the canceller's delay buffer ports and the register map's window requests) and holds it until the reset's release has passed the core's synchronizer at the second ``clk`` edge after ``rst_n`` rises. The first functional access therefore comes at the third edge after ``rst_n`` rises at the earliest, more than ten edges after the enables fall when ``rst_n`` is held low for its 100 ns, and never in the cycle after the change. The clears reach the requesters through the reset tree late in the cycle of the edge at which the reset asserts, and pass their logic to the macro pins up to 14 ns after that edge, so each wrapper passes its macro's enables only while the core synchronizer's output is high, which a kit gate of its own repeats for the memories. The synchronizer's last flop (``held_q[1]``) takes it low at the edge at which the reset asserts, and its second stage takes it high at the edge at which the reset is released, so from the asserting edge no macro takes an access, whenever the clears arrive. An own check times every path from that edge through the clears to the macro pins, with the clear arcs timed, in each grade (section Timing of the layout).
 
 Each collar takes the macro's read data into its compare registers at the edge after a test read, so the comparison has a single cycle. In ``func`` the collars stay clocked, and the paths from the macros to their compare registers are false, because no memory test runs in functional operation. The second testbench checks in every run that each collar's clock gate and compare qualifier stay low outside a memory test. The memory test mode times these paths at its own 10 ns, and the layout's repair times them 0.65 ns shorter (section Timing of the layout).
 
@@ -855,4 +855,4 @@ Release 1.6's RTL placed at 8 ns (run t03) showed every path that limits the clo
 Timing of the layout
 ~~~~~~~~~~~~~~~~~~~~
 
-The layout is built at the 125 MHz grade's periods, since each of its setup requirements is the tighter of the two, and sign-off then judges the one layout in both configurations. After the clock tree, the memories' clock pins are moved onto the net ahead of the last buffer that the tree builder gives each memory alone, so a memory's clock comes about 0.2 ns earlier. The memory reads that the memory test times in one cycle are mostly the memory's 7.7 ns access, so repair can take little off them, and with the memory's clock 0.25 ns behind the registers that take the data they kept 0.84 ns at 10 ns. The layout's repair times the memory test mode beside shift and capture at 9.2 ns, 0.8 ns shorter than its period. The nets of the core reset tree are kept from repair after the clock tree, and the layout constraints leave out the tester's rst_n through the reset muxes' test inputs, so the delay that removal needs in the scan modes goes ahead of the muxes and not into the tree that the functional release takes. Hold repair pads the receive inputs for the scan modes in steps, so after each repair ahead of routing their delay cells step down while each input keeps 0.2 ns of hold at the fast corner in every mode. The routed repair extracts the layout as sign-off does and times the scan modes and the memory test beside the layout constraints. Routing its own buffers takes a few picoseconds off the worst hold ends, the memory inputs, so it keeps 0.13 ns of hold where the earlier repairs keep 0.1 ns. An own check times every path from the edge at which the core reset asserts, through the registers' clears, to the memories' functional pins in each grade (section Memories). Timing with the fill is checked once for each grade. An own check holds the ``spi_sclk`` synchronizer's window on the layout to the interface's (Pseudolite beacon generator: interface, section SPI frame). The window comes from delays alone, so it is the same in both grades.
+The layout is built at the 125 MHz grade's periods, since each of its setup requirements is the tighter of the two, and sign-off then judges the one layout in both configurations. After the clock tree, the last buffer that the tree builder gives each memory's clock pins alone is taken out, and the pins move on ahead of one more buffer, so a memory's clock comes about 0.3 ns earlier. The memory reads that the memory test times in one cycle are mostly the memory's 7.7 ns access, so repair can take little off them, and with the memory's clock 0.25 ns behind the registers that take the data they kept 0.84 ns at 10 ns. The layout's repair times the memory test mode beside shift and capture at 9.35 ns, 0.65 ns shorter than its period. The nets of the core reset tree are kept from repair after the clock tree, and the layout constraints leave out the tester's rst_n through the reset muxes' test inputs, so the delay that removal needs in the scan modes goes ahead of the muxes and not into the tree that the functional release takes. Hold repair pads the receive inputs for the scan modes in steps, so after each repair ahead of routing their delay cells step down while each input keeps 0.2 ns of hold at the fast corner in every mode. The routed repair extracts the layout as sign-off does and times the scan modes and the memory test beside the layout constraints. Routing its own buffers takes a few picoseconds off the worst hold ends, the memory inputs, so it keeps 0.13 ns of hold where the earlier repairs keep 0.1 ns. An own check times every path from the edge at which the core reset asserts, through the registers' clears, to the memories' functional pins in each grade (section Memories). Timing with the fill is checked once for each grade. An own check holds the ``spi_sclk`` synchronizer's window on the layout to the interface's (Pseudolite beacon generator: interface, section SPI frame). The window comes from delays alone, so it is the same in both grades.
