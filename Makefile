@@ -246,7 +246,7 @@ dac-order:
 # Every path from the clk edge at which the core reset asserts, through the
 # registers' clears, to a functional pin of a memory must meet setup at the
 # next edge at the slow corner, or the port's enables must be held low from
-# that edge by the access register, with every such path settled while the
+# that edge by the reset synchronizer's output, with every such path settled while the
 # shortest reset (RESET_MIN_NS, interface section Resets) holds them. At the
 # fast corner they must meet hold at the asserting edge.
 RESET_MIN_NS = 100

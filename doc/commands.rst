@@ -53,7 +53,7 @@ Timing, power and views
    * - ``make dac-order``
      - The lead of ``dac_iq``'s rise on each DAC data bit's rise at the pins, at the slow and fast corners of the final layout, one corner a session, held to 0.03 ns
    * - ``make reset-entry``
-     - Every path from the ``clk`` edge at which the core reset asserts, through the registers' clears, to the functional pins of the memories, at the slow and fast corners of the final layout in the grade of ``GRADE_CONFIG``, one corner a session: setup at the next edge or enables held low by the access register, and hold at the asserting edge
+     - Every path from the ``clk`` edge at which the core reset asserts, through the registers' clears, to the functional pins of the memories, at the slow and fast corners of the final layout in the grade of ``GRADE_CONFIG``, one corner a session: setup at the next edge or enables held low by the reset synchronizer's output, and hold at the asserting edge
    * - ``make views``, ``make views-sdf``, ``make views-check``
      - Hand-off views of the grade under ``build/views/GRADE``: GDS, LEF, netlist, SDC with the grade's periods set, and for each corner the SPEF, Liberty and SDF of the extraction that sign-off times; ``views-check`` reads each back and compares the Liberty views' port timing with the grade's sign-off run
    * - ``make power-units``, ``make power-breakdown``, ``make power-compare``

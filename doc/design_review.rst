@@ -225,5 +225,5 @@ The plan was read against the requirements, and concrete cases were worked throu
    * - U2
      - The core reset's effect at the memory pins was timed by no check. The reset asserts at a ``clk`` edge, but every register behind a macro's enables, address and data left its state through its clear, which arrives through the reset tree and then passes logic to the pin. On release 2.2's layout these paths ran up to 15.4 ns from the asserting edge at the slow corner, 5.1 ns past the macro's setup point at the next edge at 8 ns and 3.1 ns past it at 10 ns, so a code, message or ramp word could change while the interface says the memories survive a reset.
      - high
-     - A register of the core reset synchronizer falls at the edge at which the reset asserts and rises at the edge at which it is released, from the synchronizer's own stages, and every memory's enables pass only while it is high. From the asserting edge no macro takes an access, whenever the clears arrive, and the register's path to the enables is timed as any other.
-     - Own check ``reset_entry`` in sign-off for each grade: every path from the asserting edge through the clears to a functional macro pin, with the clear arcs timed, must meet hold at that edge at the fast corner, and at the slow corner either meet setup at the next edge or reach a port whose enables the register holds low, with its own paths meeting setup and every path settled while the shortest reset lasts. It fails on release 2.2's layout (run f52) at the slow corner in both grades.
+     - Every memory's enables pass only while the core reset synchronizer's output is high. Its last flop takes the output low at the edge at which the reset asserts, through a path timed as any other, and its second stage takes it high at the release. From the asserting edge no macro takes an access, whenever the clears arrive.
+     - Own check ``reset_entry`` in sign-off for each grade: every path from the asserting edge through the clears to a functional macro pin, with the clear arcs timed, must meet hold at that edge at the fast corner, and at the slow corner either meet setup at the next edge or reach a port whose enables the synchronizer's output holds low, with its paths to them meeting setup and every path settled while the shortest reset lasts. It fails on release 2.2's layout (run f52) at the slow corner in both grades.

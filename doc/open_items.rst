@@ -21,7 +21,7 @@ Release 2.3
 
 - The main testbench's workload run on the routed netlist with SDF fails at the slow corner in both grades (``make workload-sim``), on its sample-rate check alone: every DAC and cleaned sample matches the model. The locked testbench takes the rate from the real times of the first and last compared samples and fails it above 2.0, and at the slow corner those times carry a fraction of a picosecond in the simulator's floating point (at 8 ns, 542038.707 − 462054.707 ns comes to 79984.00000000006 ns, a rate of 2.0000000000000018). The rate probe that the script now binds beside the testbench counts no falling edge of ``dac_clk`` or ``clean_clk`` off the period after the start, and puts the first and last samples exactly 9,998 periods apart (runs/release_2.3.rst). The run stays a listed miss, since the testbench is locked.
 - The own check ``reset_entry`` covers the memory pins alone. A clear that reaches a clock gate's enable or another register's data late in the cycle of the reset's assertion is still timed by no check (section Releases 2.1 and 2.2).
-- ``reset_entry`` takes a port as held when a constant 0 at the access register's output makes all its enables constant, and times the register's own paths. It does not prove from the netlist that the register falls at the asserting edge; that comes from the RTL and is seen in simulation.
+- ``reset_entry`` takes a port as held when its enables are constant 0 with the synchronizer's ``held_q[1]`` and ``stage2_q`` at 0, and times ``held_q[1]``'s own paths to them. That both are low from the asserting edge on comes from the RTL and is seen in simulation, not from the netlist.
 - The new window logic of the discipline loop took synthesis from 37,862 to 38,909 cells, and the routed layout's utilization to 56.9% against the own check's limit of 57%.
 - The layout's multi-mode timing session gives a scene no parasitics unless the scene names them, and then it timed the scan modes' hold about 0.2 ns better than a session of one mode did (a probe on run f60). The routed repair names the routed parasitics in every scene; the repairs before routing use estimates in every scene, as before.
 - The interface gives the ``irq`` edge of a rejected pulse, but not that of a missing one. The second testbench's window runs take it as ``PPS_MIN_WIDTH`` + 4 edges after the window's last edge, as for a pulse that rises one edge after the window, and the RTL meets it.
