@@ -94,6 +94,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/after_cts.tcl
 # test's reads of channel 1's code memory 0.876 ns at 10 ns, its clock still
 # 0.16 ns after the fetch registers' (run f64).
 export MACRO_CLOCK_LEVELS = 2
+# Sign-off's largest fanout (signoff/plb_design.toml); one level up, f67's
+# buffer ahead of channel 1's memories came to 10.
+export MACRO_CLOCK_MAX_FANOUT = 8
 export HOLD_SLACK_MARGIN = 0.1
 
 # Setup margin of every repair

@@ -7,8 +7,20 @@
 # (run f56) where the memory's access takes 7.7 ns. Each such buffer is taken
 # out and the pins join the net ahead of it, and then the net ahead of each
 # further buffer up to MACRO_CLOCK_LEVELS levels in all; those buffers keep
-# their other loads. Hold into the memories gains by the same amount, and
-# setup into them loses it, which repair after the tree sees.
+# their other loads. No net is taken past MACRO_CLOCK_MAX_FANOUT loads, the
+# fanout that sign-off allows. Hold into the memories gains by the same
+# amount, and setup into them loses it, which repair after the tree sees.
+# Input pins on a net
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 set block [ord::get_db_block]
 set memories {}
 foreach inst [$block getInsts] {
@@ -50,6 +62,9 @@ foreach inst $memories {
       continue
     }
     set upstream [[$buffer findITerm A] getNet]
+    if {[llength [load_pins $upstream]] - 1 + [llength $loads] > $::env(MACRO_CLOCK_MAX_FANOUT)} {
+      continue
+    }
 
     # Move the pins ahead of the buffer and remove it
     foreach iterm $loads {
@@ -73,6 +88,9 @@ foreach inst $memories {
         break
       }
       set next [[[$driver getInst] findITerm A] getNet]
+      if {[llength [load_pins $next]] + [llength $loads] > $::env(MACRO_CLOCK_MAX_FANOUT)} {
+        break
+      }
       foreach iterm $loads {
         $iterm disconnect
         $iterm connect $next
