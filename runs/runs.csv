@@ -110,3 +110,13 @@ f58,2026-12-25,8713eea,route,0.805,,0.130,0,,2960288,38909,"f57 with the core re
 f59,2026-12-25,8713eea,route,0.806,,0.130,0,,2960288,38909,"f58 with the receive inputs' hold trim, stepping only cells in a single-load chain from the pad: 3 cells shorter, func slow +0.806 at 8 ns; not taken"
 f60,2026-12-25,8713eea,route,0.835,,-0.079,0,,2960288,38909,"trim along each input's path of least hold (6 cells shorter ahead of routing): func slow +0.835 (8 ns) +1.993 (10 ns); bist +1.032; hold +0.130 in func but -0.079 in shift and capture, the tester's rst_n removal at the core reset tree: repair before routing had estimated it met, the routed repair did not time the scan modes, and rst_n's layout bound through the muxes' test inputs left no room; not taken"
 f61,2026-12-25,5e6c702,route,0.790,,0.130,0,,2960288,38909,"release 2.3's layout: layout constraints free the tester's rst_n through the reset muxes' test inputs; the routed repair times the scan modes and the memory test on sign-off's extraction; 13 receive delay cells shorter ahead of routing; func slow +0.790 (8 ns) +2.050 (10 ns); bist +1.065; hold +0.130 in every mode; reset_entry passes in both grades (clears settle by 13.6 ns, access register +4.436 ns at 8 ns, hold +0.187 ns); dac_order least lead 0.077 ns fast, 0.215 ns slow; utilization 56.9% routed"
+f62,2026-12-25,8feb5df,signoff-partial,0.790,,0.130,0,,2960288,38881,"clean clone of 8feb5df (layout identical to f61; every own check passes): signoff plb125 --only lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,goals --record: 11 PASS; core 30.04 mW; power 144.22 mW"
+f63,2026-12-25,8feb5df,signoff-partial,2.050,,0.130,0,,2960288,38881,the same with plb --record: 11 PASS; core 24.04 mW; power 115.40 mW; sign-off utilization 55.4%
+s35,2026-12-25,8617b55,release-stopped,,,,,,2960288,38881,"signoff run signoff/plb.toml --release on the clone of f61, stopped after crossings failed: the access register took its data from stage1_q, the first stage of rst_n's release synchronizer, which must feed the second stage alone"
+f64,2026-12-25,8ba7832,route,0.857,,0.125,0,,2960288,,"enables gated by the synchronizer's output (953a480): func slow +0.857 (8 ns) +1.857 (10 ns); bist +0.876 (channel 1's code memory read into its fetch registers, memory clock 0.16 ns after theirs with one buffer level taken out); hold +0.125; reset_entry passes; not taken"
+f65,2026-12-25,8ba7832,route,0.966,,0.127,0,,2960288,,"memory clock pins two buffer levels nearer the root (uncommitted): func slow +0.966 (8 ns) +2.162 (10 ns); bist +1.020; hold +0.127; reset_entry and dac_order pass; routed utilization 57.3% above the own check's 57%; not taken"
+f66,2026-12-25,8ba7832,route,,,,0,,2960288,,"f65 with the memory test built 0.65 ns short again (uncommitted): bist +0.996 at 10 ns; func slow +2.102 at 10 ns; routed utilization 57.4%; not taken"
+f67,2026-12-25,720affc,route,0.764,,0.121,0,,2960288,39028,"not taken (sign-off's electrical check: a clock buffer with 10 loads, since memory clock pins had moved onto its net): a kit OR gate of its own (u_access) drives the memories' enables, memory clock pins two levels nearer the root, memory test built at 9.35 ns: func slow +0.764 (8 ns, channel 0's code NCO advance) +1.988 (10 ns, pps_out); bist +1.139; hold +0.121 in every mode; reset_entry passes in both grades (held_q[1] to the enables +3.073 setup at 8 ns, +0.443 hold; clears settle by 13.4 ns); dac_order least lead 0.104 ns fast, 0.345 ns slow; utilization 56.7% routed"
+f68,2026-12-25,7dbed90,route,0.801,,0.130,0,,2960288,39028,"release 2.3's layout: memory clock pins moved only onto nets that keep 8 loads; func slow +0.801 (8 ns, KP_SHIFT into LOOP_CORR) +2.082 (10 ns, pps_out); bist +1.126; hold +0.130 in every mode; reset_entry passes in both grades (held_q[1] to the enables +3.326 setup at 8 ns, +0.329 hold; clears settle by 13.1 ns); dac_order least lead 0.100 ns fast, 0.380 ns slow; utilization 56.8% routed; sign-off's structure, equiv, crossings and electrical pass in the working tree"
+f69,2026-12-25,7dbed90,signoff-partial,0.801,,0.130,0,,2960288,39000,"clean clone of 7dbed90 (layout identical to f68; every own check passes): signoff plb125 --only lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,goals --record: 11 PASS; core 30.52 mW; power 144.70 mW"
+f70,2026-12-25,7dbed90,signoff-partial,2.082,,0.130,0,,2960288,39000,the same with plb --record: 11 PASS; core 24.43 mW; power 115.78 mW
