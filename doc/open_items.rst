@@ -19,10 +19,10 @@ Speed grades
 Release 2.3
 -----------
 
-- The main testbench's workload run on the routed netlist with SDF fails at the slow corner in both grades (``make workload-sim``), on its sample-rate check alone: every DAC and cleaned sample matches the model. The locked testbench takes the rate from the real times of the first and last compared samples and fails it above 2.0, and at the slow corner those times carry a fraction of a picosecond in the simulator's floating point (at 8 ns, 542038.707 − 462054.707 ns comes to 79984.00000000006 ns, a rate of 2.0000000000000018). The rate probe that the script now binds beside the testbench counts no falling edge of ``dac_clk`` or ``clean_clk`` off the period after the start, and puts the first and last samples exactly 9,998 periods apart (runs/release_2.3.rst). The run stays a listed miss, since the testbench is locked.
+- The main testbench's workload run on the routed netlist with SDF fails at the slow corner in both grades (``make workload-sim``), on its sample-rate check alone: every DAC and cleaned sample matches the model. The locked testbench takes the rate from the real times of the first and last compared samples and fails it above 2.0, and at the slow corner those times carry a fraction of a picosecond in the simulator's floating point (at 8 ns, 542038.761 − 462054.761 ns comes to 79984.00000000006 ns, a rate of 2.0000000000000018). The rate probe that the script now binds beside the testbench counts no falling edge of ``dac_clk`` or ``clean_clk`` off the period after the start, and puts the first and last samples exactly 9,998 periods apart (runs/release_2.3.rst). The run stays a listed miss, since the testbench is locked.
 - The own check ``reset_entry`` covers the memory pins alone. A clear that reaches a clock gate's enable or another register's data late in the cycle of the reset's assertion is still timed by no check (section Releases 2.1 and 2.2).
 - ``reset_entry`` takes a port as held when its enables are constant 0 with the synchronizer's ``held_q[1]`` and ``stage2_q`` at 0, and times ``held_q[1]``'s own paths to them. That both are low from the asserting edge on comes from the RTL and is seen in simulation, not from the netlist.
-- The new window logic of the discipline loop took synthesis from 37,862 to 38,909 cells, and the routed layout's utilization to 56.9% against the own check's limit of 57%.
+- The new window logic of the discipline loop took synthesis from 37,862 to 39,028 cells (sign-off counts 39,000), and the routed layout's utilization to 56.8% against the own check's limit of 57%. The check at placement holds the placed figure (54.6% in CI) to the band since release 2.3, and prints a projection with the largest growth seen (57.5%), which no longer decides.
 - The layout's multi-mode timing session gives a scene no parasitics unless the scene names them, and then it timed the scan modes' hold about 0.2 ns better than a session of one mode did (a probe on run f60). The routed repair names the routed parasitics in every scene; the repairs before routing use estimates in every scene, as before.
 - The interface gives the ``irq`` edge of a rejected pulse, but not that of a missing one. The second testbench's window runs take it as ``PPS_MIN_WIDTH`` + 4 edges after the window's last edge, as for a pulse that rises one edge after the window, and the RTL meets it.
 - The plan's convergence figures are given for the settings of the testbench's run ``cancel_step``; no bound over carrier phases, Gold taps, echo delays and start samples was derived.
@@ -39,7 +39,7 @@ Releases 2.1 and 2.2
 
 - Sign-off's mutant checks of releases 2.1 and 2.2 leave four mutants alive on the main testbench: 26 (``bus_addr[15]`` stuck at 1 in the delta multiplier's channel decode), 91 (a BIST collar's ``write_step`` stuck at 1), 105 (``u_spi.address_q`` without reset) and 110 (``chip_word == 0`` inverted in the code fetch's one-word test, which steers the host's slot at a one-word code). Whether the second bench's ``code_short_word`` catches 110 was not run.
 
-- Core power at the workload is 24.24 mW (100 MHz) and 30.29 mW (125 MHz), 0.58 and 0.73 mW above release 2.0's and 0.23 and 0.29 mW above release 2.1's, and the static IR drop 0.192% and 0.240% against 0.183% and 0.229%, all within their limits. The mends of release 2.1 added logic, and release 2.2's layout repairs the memory test's reads at 9.35 ns and keeps more hold after routing. Where the increase lies by unit was not worked out.
+- Core power at the workload is 24.43 mW (100 MHz) and 30.52 mW (125 MHz) in release 2.3, 0.19 and 0.23 mW above release 2.2's, 0.77 and 0.96 mW above release 2.0's, and within the limit of 31.8 mW. The mends of releases 2.1 and 2.3 added logic (release 2.3's window logic about 1,050 cells), and the layouts of 2.2 and 2.3 keep more hold after routing. Where the increase lies by unit was not worked out.
 
 Carried over from earlier releases
 ----------------------------------

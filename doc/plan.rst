@@ -855,4 +855,4 @@ Release 1.6's RTL placed at 8 ns (run t03) showed every path that limits the clo
 Timing of the layout
 ~~~~~~~~~~~~~~~~~~~~
 
-The layout is built at the 125 MHz grade's periods, since each of its setup requirements is the tighter of the two, and sign-off then judges the one layout in both configurations. After the clock tree, the last buffer that the tree builder gives each memory's clock pins alone is taken out, and the pins move on ahead of one more buffer, so a memory's clock comes about 0.3 ns earlier. The memory reads that the memory test times in one cycle are mostly the memory's 7.7 ns access, so repair can take little off them, and with the memory's clock 0.25 ns behind the registers that take the data they kept 0.84 ns at 10 ns. The layout's repair times the memory test mode beside shift and capture at 9.35 ns, 0.65 ns shorter than its period. The nets of the core reset tree are kept from repair after the clock tree, and the layout constraints leave out the tester's rst_n through the reset muxes' test inputs, so the delay that removal needs in the scan modes goes ahead of the muxes and not into the tree that the functional release takes. Hold repair pads the receive inputs for the scan modes in steps, so after each repair ahead of routing their delay cells step down while each input keeps 0.2 ns of hold at the fast corner in every mode. The routed repair extracts the layout as sign-off does and times the scan modes and the memory test beside the layout constraints. Routing its own buffers takes a few picoseconds off the worst hold ends, the memory inputs, so it keeps 0.13 ns of hold where the earlier repairs keep 0.1 ns. An own check times every path from the edge at which the core reset asserts, through the registers' clears, to the memories' functional pins in each grade (section Memories). Timing with the fill is checked once for each grade. An own check holds the ``spi_sclk`` synchronizer's window on the layout to the interface's (Pseudolite beacon generator: interface, section SPI frame). The window comes from delays alone, so it is the same in both grades.
+The layout is built at the 125 MHz grade's periods, since each of its setup requirements is the tighter of the two, and sign-off then judges the one layout in both configurations. After the clock tree, the last buffer that the tree builder gives each memory's clock pins alone is taken out, and the pins move on ahead of one more buffer where its net keeps the fanout of 8, so a memory's clock comes up to about 0.3 ns earlier. The memory reads that the memory test times in one cycle are mostly the memory's 7.7 ns access, so repair can take little off them, and with the memory's clock 0.25 ns behind the registers that take the data they kept 0.84 ns at 10 ns. The layout's repair times the memory test mode beside shift and capture at 9.35 ns, 0.65 ns shorter than its period. The nets of the core reset tree are kept from repair after the clock tree, and the layout constraints leave out the tester's rst_n through the reset muxes' test inputs, so the delay that removal needs in the scan modes goes ahead of the muxes and not into the tree that the functional release takes. Hold repair pads the receive inputs for the scan modes in steps, so after each repair ahead of routing their delay cells step down while each input keeps 0.2 ns of hold at the fast corner in every mode. The routed repair extracts the layout as sign-off does and times the scan modes and the memory test beside the layout constraints. Routing its own buffers takes a few picoseconds off the worst hold ends, the memory inputs, so it keeps 0.13 ns of hold where the earlier repairs keep 0.1 ns. An own check times every path from the edge at which the core reset asserts, through the registers' clears, to the memories' functional pins in each grade (section Memories). Timing with the fill is checked once for each grade. An own check holds the ``spi_sclk`` synchronizer's window on the layout to the interface's (Pseudolite beacon generator: interface, section SPI frame). The window comes from delays alone, so it is the same in both grades.

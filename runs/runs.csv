@@ -120,3 +120,6 @@ f67,2026-12-25,720affc,route,0.764,,0.121,0,,2960288,39028,"not taken (sign-off'
 f68,2026-12-25,7dbed90,route,0.801,,0.130,0,,2960288,39028,"release 2.3's layout: memory clock pins moved only onto nets that keep 8 loads; func slow +0.801 (8 ns, KP_SHIFT into LOOP_CORR) +2.082 (10 ns, pps_out); bist +1.126; hold +0.130 in every mode; reset_entry passes in both grades (held_q[1] to the enables +3.326 setup at 8 ns, +0.329 hold; clears settle by 13.1 ns); dac_order least lead 0.100 ns fast, 0.380 ns slow; utilization 56.8% routed; sign-off's structure, equiv, crossings and electrical pass in the working tree"
 f69,2026-12-25,7dbed90,signoff-partial,0.801,,0.130,0,,2960288,39000,"clean clone of 7dbed90 (layout identical to f68; every own check passes): signoff plb125 --only lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,goals --record: 11 PASS; core 30.52 mW; power 144.70 mW"
 f70,2026-12-25,7dbed90,signoff-partial,2.082,,0.130,0,,2960288,39000,the same with plb --record: 11 PASS; core 24.43 mW; power 115.78 mW
+s36,2026-12-25,091f9c5,release-stopped,2.082,,0.130,0,0,2960288,39000,"make signoff-grades SIGNOFF_FLAGS=--release on the clone of f68: plb SIGNOFF FAIL, 31 checks pass and faults fails: tests/faults/window_closed.patch, made against the first form of the mend, no longer applies (3 of 5 hunks); plb125 stopped"
+s37,2026-12-25,69f0c36,release,2.082,,0.130,0,0,2960288,39000,"make signoff-grades SIGNOFF_FLAGS=--release on the clean clone of 7dbed90 brought forward to 69f0c36 (layout identical to f68): SIGNOFF PASS plb, 32 checks; bist +1.132; core 24.43 mW; IR 0.174%; coverage 99.9/99.5; mutants 29 of 30, 17 of 20; faults 6 of 6; flow's final timing within 0.006 ns"
+s38,2026-12-25,69f0c36,release,0.801,,0.130,0,0,2960288,39000,"signoff run signoff/plb125.toml --release beside s37: SIGNOFF PASS plb125, 32 checks; core 30.52 mW; power 144.70 mW; IR 0.218%; DRC 0, LVS pass"
