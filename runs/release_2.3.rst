@@ -32,9 +32,9 @@ The mends
 
 Row U1. With ``PPS_WINDOW`` 0 a locked loop rejected every other pulse on the expected second and never went into holdover: an accepted pulse closed the late side of the window until the early side opened at ``SEC_CYCLES`` − ``PPS_WINDOW``, which the local second never reaches for a window of 0, nor for a window wider than the second, whose early edge wrapped modulo 2^32, and the missing point, taken on the local second, was never reached once ``PPS_WINDOW`` + ``PPS_MIN_WIDTH`` came to ``SEC_CYCLES``. The loop now counts the cycles from the expected second (commits 3f1f175 and 8713eea). The second testbench's new runs ``pps_window`` and ``pps_window_wide``, written from the plan and the interface, fail on release 2.2's RTL with 23 and 26 mismatches, and pass on the mended RTL at 10 ns and 8 ns. Sign-off plants release 2.2's loop as a fault that ``pps_window`` must fail (``tests/faults/window_closed.patch``); on a copy of the tree with it applied the run gave 24 mismatch lines and ``bench-runs: FAIL``.
 
-Row U2. The own check ``reset_entry`` times every path from the ``clk`` edge at which the core reset asserts (``held_q[1]`` of its synchronizer) through the reset tree, the registers' clears and the logic to the functional pins of the eleven memory ports, with the clear arcs timed, one corner a session. On release 2.2's layout (f52) it fails at the slow corner in both grades::
+Row U2. The own check ``reset_entry`` times every path from the ``clk`` edge at which the core reset asserts (``held_q[1]`` of its synchronizer) through the reset tree, the registers' clears and the logic to the functional pins of the eleven memory ports, with the clear arcs timed, one corner a session. On release 2.2's layout (f52) it fails at the slow corner in both grades (the first line and the 8 ns verdict from the check as it stands at 8ba7832, the 10 ns verdict from its first form at 09ce8d6)::
 
-  reset_entry: slow corner, u_core.u_channel_3.u_code.u_macro A: setup at edge X + 1, clears -5.055 ns (arrival 15.327 ns at u_core.u_channel_3.u_code.u_macro/A_ADDR[9]), access register none ns, FAIL
+  reset_entry: slow corner, u_core.u_channel_3.u_code.u_macro A: setup at edge X + 1, clears -5.055 ns (arrival 15.327 ns at u_core.u_channel_3.u_code.u_macro/A_ADDR[9]), held_q[1] to the enables none ns, FAIL
   reset_entry: FAIL at the slow corner, period 8.0 ns, 11 of 11 memory ports
   reset_entry: FAIL at the slow corner, period 10.0 ns, 9 of 11 memory ports
 
