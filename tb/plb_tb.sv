@@ -1344,17 +1344,25 @@ module plb_tb;
   task automatic test_workload();
     realtime dac_rate;
     realtime clean_rate;
+    longint  period_ps;
+    longint  dac_span_ps;
+    longint  clean_span_ps;
     run_scenario("workload", 1'b1);
     if (dac_compared < 2 || clean_compared < 2)
       return;
-    dac_rate = (dac_last_ns - dac_first_ns) / period_ns / real'(dac_compared - 1);
-    clean_rate = (clean_last_ns - clean_first_ns) / period_ns / real'(clean_compared - 1);
+    // Spans in whole picoseconds, the time precision, so that the floating
+    // point of times with delays does not add a fraction to an exact span
+    period_ps     = longint'($floor(period_ns * 1000.0 + 0.5));
+    dac_span_ps   = longint'($floor((dac_last_ns - dac_first_ns) * 1000.0 + 0.5));
+    clean_span_ps = longint'($floor((clean_last_ns - clean_first_ns) * 1000.0 + 0.5));
+    dac_rate = real'(dac_span_ps) / real'(period_ps) / real'(dac_compared - 1);
+    clean_rate = real'(clean_span_ps) / real'(period_ps) / real'(clean_compared - 1);
     $display("FIGURE dac_cycles_per_sample %0.3f", dac_rate);
     $display("FIGURE clean_cycles_per_sample %0.3f", clean_rate);
     $display("FIGURE workload_from_ns %0.1f", dac_first_ns);
     $display("FIGURE workload_to_ns %0.1f", dac_last_ns);
     $display("FIGURE cycles %0d", cycle);
-    if (dac_rate > 2.0 || clean_rate > 2.0)
+    if (dac_span_ps > 2 * period_ps * longint'(dac_compared - 1) || clean_span_ps > 2 * period_ps * longint'(clean_compared - 1))
       miss($sformatf("sample rate: %0.3f and %0.3f cycles per sample, the buses carry one every 2", dac_rate, clean_rate));
   endtask
 
