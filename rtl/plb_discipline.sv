@@ -156,9 +156,11 @@ module plb_discipline (
   // A missing pulse is declared once a pulse that rose in the last cycle of
   // the window would have been qualified. The width counts as at least 2, as
   // in the qualifier, so that a pulse accepted in that cycle is never missing.
+  // A write of PPS_WINDOW or PPS_MIN_WIDTH can move the point below the count,
+  // so the count at or past the point declares it, at the next edge.
   assign accept  = valid && (in_window_q || other_match_q);
   assign reject  = valid && !accept && (mode_q != ACQUIRE);
-  assign missing = (mode_q != ACQUIRE) && (from_expected_q == 35'(missing_point));
+  assign missing = (mode_q != ACQUIRE) && (from_expected_q >= $signed(35'(missing_point)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,8 +182,9 @@ module plb_discipline (
   // Cycles from the expected second
   // An accepted pulse sets the expected second to its rising edge plus a
   // second, and a missing pulse moves it on by a second. Out of acquisition the
-  // count stays between minus a second and the missing point. In acquisition
-  // it is not used, and an accepted pulse sets it before it is.
+  // count stays between minus a second and the missing point, or comes back
+  // below the point a second at a time after a write has moved the point. In
+  // acquisition it is not used, and an accepted pulse sets it before it is.
   // Each case is one add, with the step of 1 as its carry.
   assign from_expected_next = (accept ? 35'(high_cycles) : from_expected_q)
                               + ((accept || missing) ? minus_second : 35'd0)
