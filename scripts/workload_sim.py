@@ -14,7 +14,6 @@ import scan_sim  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "plb_tb"
 BENCH = ["rtl/plb_pkg.sv", "tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_tb.sv"]
-RATE_PROBE = ("tb/plb_rate_probe.sv", "plb_rate_probe")
 RATES = ["dac_cycles_per_sample", "clean_cycles_per_sample"]
 
 # Timing checks that are counted and not failed
@@ -191,7 +190,7 @@ def main():
         probe = gate_timing.write_reset_probe(nets, TOP, os.path.join(args.out, "reset_probe.sv"))
         timed_list = os.path.join(args.out, "workload_timed.f")
         with open(timed_list, "w") as stream:
-            stream.write(open(file_list).read() + probe + "\n" + os.path.join(ROOT, RATE_PROBE[0]) + "\n")
+            stream.write(open(file_list).read() + probe + "\n")
         sdf = []
         for item in args.sdf:
             corner, _, rest = item.partition("=")
@@ -212,7 +211,7 @@ def main():
     for corner, delays, path in sdf:
         label = f"workload_{corner}"
         command = args.timed_simulator.split() + [f"{delays}:{TOP}.dut={path}", timed_list, TOP,
-                                                  "--top", gate_timing.PROBE, "--top", RATE_PROBE[1]]
+                                                  "--top", gate_timing.PROBE]
         runs.append((label, command + plusargs + [f"+reset_probe={os.path.join(args.out, label + '_resets.txt')}"],
                      True))
     failed = []
@@ -226,8 +225,6 @@ def main():
         else:
             resets = gate_timing.reset_history(history, nets, TOP) if timed else None
             lines, failures = judge(label, text, timed, args.period_ns, resets, gates)
-            # The bench's rate check takes real times, so also show the span in whole picoseconds
-            lines += [f"{label}: {line.strip()}" for line in text.splitlines() if line.strip().startswith("RATE ")]
             if not re.search(r"simulator exit 0,", summary):
                 failures.append(f"{label}: the simulator did not end with status 0")
         lines.append(summary)
