@@ -980,9 +980,9 @@ module plb_increment_tb;
         coef_write.run();
         misses += coef_write.misses;
       end
-      "pps_window", "pps_window_wide": begin
+      "pps_window", "pps_window_wide", "pps_window_change": begin
         irq_counted = 1'b0;
-        pps_window.run(test_name == "pps_window_wide");
+        pps_window.run(test_name);
         misses += pps_window.misses;
       end
       "code_start": run_code_start();

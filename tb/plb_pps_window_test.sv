@@ -13,6 +13,7 @@ module plb_pps_window_test (
   localparam logic [15:0] STATUS = 16'h0002;
   localparam logic [15:0] IRQ_EN = 16'h0003;
   localparam logic [15:0] DSC_CTRL = 16'h0008;
+  localparam logic [15:0] PPS_MIN_WIDTH = 16'h000A;
   localparam logic [15:0] PPS_WINDOW = 16'h000B;
   localparam logic [15:0] LOOP_ERR = 16'h000E;
   localparam logic [15:0] LOOP_INTEG = 16'h000F;
@@ -39,12 +40,11 @@ module plb_pps_window_test (
   localparam int KI = 8;
   localparam int PULSE_WIDTH = 10;
 
-  // A rejected pulse shows on irq at edge PPS_MIN_WIDTH + 4, counting the edge
-  // that takes its rising edge as the first. A missing pulse is declared
-  // PPS_MIN_WIDTH cycles after the window's last cycle, where a pulse taken one
-  // edge after the window would be rejected, so irq must rise at the same edge,
-  // PPS_MIN_WIDTH + 4 edges after the window's last edge.
-  localparam int MISSING_EDGE = MIN_WIDTH + 4;
+  // pps_window_change sets its own second and widths
+  int second_cycles = SECOND;
+  int min_width = MIN_WIDTH;
+  int pulse_width = PULSE_WIDTH;
+  int window_now = 0;
 
   string name = "pps_window";
   int misses = 0;
@@ -125,11 +125,13 @@ module plb_pps_window_test (
 
   // Raise pps at the falling edge ahead of rising edge take, so that edge takes it
   task automatic pulse_at(input longint take);
+    int width;
+    width = pulse_width;
     fork
       begin
         wait_until(take - 1);
         pps = 1'b1;
-        repeat (PULSE_WIDTH) @(negedge clk);
+        repeat (width) @(negedge clk);
         pps = 1'b0;
       end
     join_none
@@ -191,7 +193,7 @@ module plb_pps_window_test (
     if (error < -EPOCH / 2 || error >= EPOCH / 2)
       miss($sformatf("LOOP_ERR %0d after %s, outside half an epoch", error, what));
     if (last_second >= 0) begin
-      expected = wrapped(last_error + (second - last_second) * SECOND);
+      expected = wrapped(last_error + (second - last_second) * second_cycles);
       if (wrapped(error - expected) > 2 || wrapped(error - expected) < -2)
         miss($sformatf("LOOP_ERR %0d after %s, expected %0d within 2 cycles from LOOP_ERR %0d at pulse %0d", error,
                        what, expected, last_error, last_second));
@@ -218,7 +220,7 @@ module plb_pps_window_test (
 
   // Pulse 1 is taken at edge origin
   function automatic longint take_of(input int second);
-    return origin + longint'(second - 1) * SECOND;
+    return origin + longint'(second - 1) * second_cycles;
   endfunction
 
   // Check a pulse of the 1PPS grid: a candidate in acquisition, else accepted
@@ -229,7 +231,7 @@ module plb_pps_window_test (
 
     take = take_of(second);
     what = $sformatf("pulse %0d", second);
-    wait_until(take + 300);
+    wait_until(take + min_width + 300);
     new_rises(rises);
     foreach (rises[n])
       miss($sformatf("irq rose at edge %0d, edge %0d of %s counting its take as edge 1, with no flag due", rises[n],
@@ -244,36 +246,10 @@ module plb_pps_window_test (
       miss($sformatf("irq high after %s with every flag cleared", what));
   endtask
 
-  // Check the holdover of a second with no pulse, whose expected pulse would be taken at edge expected
-  task automatic check_missing(input longint expected, input int window, input bit held, input string what);
-    longint window_end;
-    longint rises[$];
+  // Check the state that a declared missing pulse leaves, then clear PPS_MISSING
+  task automatic check_holdover(input string what);
     logic [31:0] seen[$];
 
-    // the state before the window can have ended
-    window_end = expected + window;
-    wait_until(window_end - 2000);
-    expect_state(held ? HOLDOVER : LOCKED, $sformatf("2,000 edges before the window of %s ends", what));
-    new_rises(rises);
-    foreach (rises[n])
-      miss($sformatf("irq rose at edge %0d, %0d edges before the window of %s ends", rises[n], window_end - rises[n],
-                     what));
-
-    // irq at the declared holdover
-    wait_until(window_end + MISSING_EDGE + 8);
-    new_rises(rises);
-    if (rises.size() == 0)
-      miss($sformatf("irq low up to edge %0d, %0d edges after the window of %s ends, PPS_MISSING is not shown",
-                     cycle, cycle - window_end, what));
-    foreach (rises[n])
-      if (rises[n] != window_end + MISSING_EDGE)
-        miss($sformatf("irq rose %0d edges after the window of %s ends, expected %0d", rises[n] - window_end, what,
-                       MISSING_EDGE));
-      else
-        note($sformatf("irq rose %0d edges after the window of %s ends (edge %0d)", rises[n] - window_end, what,
-                       rises[n]));
-
-    // holdover holds the integral term alone
     expect_state(PPS_MISSING | HOLDOVER, $sformatf("after %s", what));
     expect_no_rejects($sformatf("after %s", what));
     spi.read_burst(LOOP_INTEG, 2, seen);
@@ -290,6 +266,45 @@ module plb_pps_window_test (
     note($sformatf("%s: holdover, LOOP_CORR %0d", what, $signed(seen[1])));
   endtask
 
+  // Check the holdover of a second with no pulse, whose expected pulse would be taken at edge expected
+  task automatic check_missing(input longint expected, input int window, input bit held, input string what);
+    longint window_end;
+    longint rises[$];
+    int missing_edge;
+
+    // the state before the window can have ended
+    window_end = expected + window;
+    wait_until(window_end - 2000);
+    expect_state(held ? HOLDOVER : LOCKED, $sformatf("2,000 edges before the window of %s ends", what));
+    new_rises(rises);
+    foreach (rises[n])
+      miss($sformatf("irq rose at edge %0d, %0d edges before the window of %s ends", rises[n], window_end - rises[n],
+                     what));
+
+    // irq at the declared holdover
+    // A rejected pulse shows on irq at edge PPS_MIN_WIDTH + 4, counting the edge
+    // that takes its rising edge as the first. A missing pulse is declared
+    // PPS_MIN_WIDTH cycles after the window's last cycle, where a pulse taken one
+    // edge after the window would be rejected, so irq must rise at the same edge,
+    // PPS_MIN_WIDTH + 4 edges after the window's last edge.
+    missing_edge = min_width + 4;
+    wait_until(window_end + missing_edge + 8);
+    new_rises(rises);
+    if (rises.size() == 0)
+      miss($sformatf("irq low up to edge %0d, %0d edges after the window of %s ends, PPS_MISSING is not shown",
+                     cycle, cycle - window_end, what));
+    foreach (rises[n])
+      if (rises[n] != window_end + missing_edge)
+        miss($sformatf("irq rose %0d edges after the window of %s ends, expected %0d", rises[n] - window_end, what,
+                       missing_edge));
+      else
+        note($sformatf("irq rose %0d edges after the window of %s ends (edge %0d)", rises[n] - window_end, what,
+                       rises[n]));
+
+    // holdover holds the integral term alone
+    check_holdover(what);
+  endtask
+
   // Lock on pulses first to last of the grid, then miss the seconds after the last
   task automatic lock_and_hold(input int window, input int first, input int last, input int missing, input bit acquire);
     for (int second = first; second <= last; second++)
@@ -297,6 +312,118 @@ module plb_pps_window_test (
     for (int second = 1; second <= missing; second++)
       check_missing(take_of(last + second), window, second > 1,
                     $sformatf("second %0d (PPS_WINDOW %0d)", last + second, window));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Windows and widths written in a second with no pulse
+
+  // Place the last spi_sclk edge of a write half a cycle ahead of edge land - 4,
+  // which takes it, so that the register holds the value from edge land
+  task automatic write_landing(input logic [15:0] address, input logic [31:0] data, input longint land);
+    realtime period;
+    realtime last_bit;
+    realtime rise;
+    longint taken;
+
+    @(posedge clk);
+    rise = $realtime;
+    @(posedge clk);
+    period = $realtime - rise;
+    // the last of a write's 56 rising spi_sclk edges comes 111 half periods after spi_cs_n falls
+    last_bit = spi.half_ns * 111;
+    wait_until(land - 7 - longint'($ceil(last_bit / period)));
+    #((land - 5 - cycle) * period - last_bit);
+
+    // check the placement at the pins
+    fork
+      spi.write(address, data);
+      begin
+        repeat (56) @(posedge spi.sclk);
+        taken = cycle + 1;
+        rise = $realtime;
+        @(posedge clk);
+        if (taken != land - 4 || $realtime - rise < period / 2 - 0.001 || $realtime - rise > period / 2 + 0.001)
+          miss($sformatf("last spi_sclk edge %0.3f ns ahead of edge %0d, expected half a cycle ahead of edge %0d",
+                         $realtime - rise, taken, land - 4));
+      end
+    join
+  endtask
+
+  // Move the missing point below the count in a second with no pulse
+  // The old point is still ahead, so a loop that waits for the count to meet
+  // the point exactly would keep its lock until the count wraps.
+  task automatic check_moved_point(input longint expected, input logic [15:0] address, input int value,
+                                   input longint land, input string what);
+    longint rises[$];
+
+    // the state before the window
+    wait_until(expected - 2000);
+    expect_state(LOCKED, $sformatf("2,000 edges before the expected pulse of %s", what));
+    new_rises(rises);
+    foreach (rises[n])
+      miss($sformatf("irq rose at edge %0d, before the expected pulse of %s", rises[n], what));
+
+    // write the register to land past the new point
+    write_landing(address, 32'(value), land);
+    if (address == PPS_WINDOW)
+      window_now = value;
+    else
+      min_width = value;
+    note($sformatf("%s: %s %0d landed at edge %0d, %0d edges after the expected pulse, past the missing point at %0d",
+                   what, address == PPS_WINDOW ? "PPS_WINDOW" : "PPS_MIN_WIDTH", value, land, land - expected,
+                   window_now + min_width));
+
+    // irq at once
+    // The new point applies from the landing edge, which then takes the place
+    // of the point, so irq must rise within 4 edges of it, as after the point
+    // in a normal second. An earlier edge is allowed, because the count is
+    // already past the point when the write lands.
+    wait_until(land + 4 + 8);
+    new_rises(rises);
+    if (rises.size() == 0)
+      miss($sformatf("irq low up to edge %0d, %0d edges after the write of %s landed, PPS_MISSING is not shown",
+                     cycle, cycle - land, what));
+    foreach (rises[n])
+      if (rises[n] <= land || rises[n] > land + 4)
+        miss($sformatf("irq rose %0d edges after the write of %s landed, expected 1 to 4", rises[n] - land, what));
+      else
+        note($sformatf("irq rose %0d edges after the write of %s landed (edge %0d)", rises[n] - land, what,
+                       rises[n]));
+
+    check_holdover(what);
+  endtask
+
+  task automatic run_change();
+    second_cycles = 8000;
+    min_width = 10;
+    pulse_width = min_width + 10;
+    window_now = 2000;
+    configure(window_now);
+    origin = cycle + 2000;
+
+    // PPS_WINDOW from 2,000 to 100 in the second after pulse 3
+    for (int second = 1; second <= 3; second++)
+      pulse_at(take_of(second));
+    for (int second = 1; second <= 3; second++)
+      check_pulse(second, second == 1);
+    check_moved_point(take_of(4), PPS_WINDOW, 100, take_of(4) + 500, "second 4");
+    for (int second = 5; second <= 6; second++)
+      check_missing(take_of(second), window_now, 1'b1, $sformatf("second %0d (PPS_WINDOW %0d)", second,
+                                                                 window_now));
+
+    // PPS_MIN_WIDTH from 1,500 to 10 in the second after pulse 9
+    min_width = 1500;
+    pulse_width = min_width + 10;
+    spi.write(PPS_MIN_WIDTH, 32'(min_width));
+    note($sformatf("PPS_MIN_WIDTH %0d written in holdover, pulses %0d cycles high", min_width, pulse_width));
+    for (int second = 7; second <= 9; second++)
+      pulse_at(take_of(second));
+    for (int second = 7; second <= 9; second++)
+      check_pulse(second, 1'b0);
+    check_moved_point(take_of(10), PPS_MIN_WIDTH, 10, take_of(10) + 600, "second 10");
+    for (int second = 11; second <= 12; second++)
+      check_missing(take_of(second), window_now, 1'b1, $sformatf("second %0d (PPS_MIN_WIDTH %0d)", second,
+                                                                 min_width));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -312,7 +439,7 @@ module plb_pps_window_test (
     // channel 0 gives the reference epoch every 500 cycles, one chip every four cycles
     words = '{32'h1, 32'h01234567, 32'h0, 32'h80000000, 32'(EPOCH / 4), 32'h62, 32'h1, 32'h1, 32'hFF, 32'hFF};
     spi.write_burst(CH_CTRL, words);
-    words = '{32'(KP << 8 | KI << 16), 32'(SECOND), 32'(MIN_WIDTH), 32'(window), 32'(OUT_WIDTH), 32'(EPOCH)};
+    words = '{32'(KP << 8 | KI << 16), 32'(second_cycles), 32'(min_width), 32'(window), 32'(OUT_WIDTH), 32'(EPOCH)};
     spi.write_burst(DSC_CTRL, words);
     spi.write(LOOP_INTEG, 32'h0);
     spi.write(STATUS, 32'h1F);
@@ -321,15 +448,21 @@ module plb_pps_window_test (
     spi.write(CTRL, RUN | LOOP_EN);
     integ = 32'h0;
     last_second = -1;
-    note($sformatf("SEC_CYCLES %0d, PPS_MIN_WIDTH %0d, PPS_WINDOW %0d, IRQ_EN 0x18, pulses %0d cycles high", SECOND,
-                   MIN_WIDTH, window, PULSE_WIDTH));
+    note($sformatf("SEC_CYCLES %0d, PPS_MIN_WIDTH %0d, PPS_WINDOW %0d, IRQ_EN 0x18, pulses %0d cycles high",
+                   second_cycles, min_width, window, pulse_width));
   endtask
 
-  task automatic run(input bit wide);
+  task automatic run(input string mode);
     longint rises[$];
     int window;
+    bit wide;
 
-    name = wide ? "pps_window_wide" : "pps_window";
+    name = mode;
+    if (mode == "pps_window_change") begin
+      run_change();
+      return;
+    end
+    wide = mode == "pps_window_wide";
     window = wide ? SECOND : 0;
     configure(window);
     origin = cycle + 2000;
