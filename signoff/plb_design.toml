@@ -153,7 +153,7 @@ files = ["tb/plb_spi_host.sv", "tb/plb_jtag_host.sv", "tb/plb_code_read_delay.sv
 plusargs = ["+test=increments", "+test=dac_scale", "+test=code_start", "+test=code_mem_sel",
             "+test=code_short_word", "+test=host_125", "+test=code_refetch", "+test=delta_align", "+test=coef_write",
             "+test=code_refetch_rates", "+test=code_refetch_rates2",
-            "+test=pps_window", "+test=pps_window_wide"]
+            "+test=pps_window", "+test=pps_window_wide", "+test=pps_window_change"]
 
 # register landing edges, BIST_CTRL after rst_n, rst_n during the memory test and during memory
 # accesses, with checks bound to the memory ports and the register groups' clock gates
@@ -201,4 +201,12 @@ says = "bench-runs: FAIL"
 [[fault]]
 patch = "tests/faults/window_closed.patch"
 command = "make bench-runs BENCH_TOP=plb_increment_tb BENCH_RUNS=pps_window"
+says = "bench-runs: FAIL"
+
+# release 2.3's RTL for the fault mended in release 2.4, which the fault's own
+# run must fail (review row U3); the patch is made by git diff from the mend's
+# commit to release 2.3's
+[[fault]]
+patch = "tests/faults/missing_at_point.patch"
+command = "make bench-runs BENCH_TOP=plb_increment_tb BENCH_RUNS=pps_window_change"
 says = "bench-runs: FAIL"
