@@ -137,8 +137,9 @@ export DAC_ORDER_CELL = sg13g2_dlygate4sd1_1
 # bus port while the port keeps PORT_HOLD_KEEP ns of hold at the fast corner,
 # the DAC data bits DAC_DATA_HOLD_KEEP ns. Hold repair gave these ports 0.36
 # to 0.45 ns (run f51), and the delay costs setup at the slow corner about 2.5
-# times over: pps_out had 0.30 ns at 8 ns.
-export PORT_HOLD_KEEP = 0.15
+# times over: pps_out had 0.30 ns at 8 ns. A port keeps the repair's hold
+# margin and the 7 ps that routing the repair's cells has taken off a hold end.
+export PORT_HOLD_KEEP = 0.137
 export DAC_DATA_HOLD_KEEP = 0.25
 # Decap cells break the kit's Metal1 rules, so the rows are filled with plain
 # fill cells alone. Metal fill after routing brings Metal1 to TopMetal2 to the

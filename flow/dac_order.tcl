@@ -115,14 +115,79 @@ namespace eval plb_dac_order {
     return $cells
   }
 
+  # Whether every load that a cell drives, and every load after those, leads
+  # to the pad pin alone, through no register
+  proc leads_only_to {cell pad_pin} {
+    set pad_name [get_full_name $pad_pin]
+    set frontier [list $cell]
+    for {set count 0} {[llength $frontier] > 0} {incr count} {
+      if {$count > 40} {
+        return 0
+      }
+      set current [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach output [get_pins -of_objects $current -filter "direction == output"] {
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+          if {[get_full_name $load] eq $pad_name} {
+            continue
+          }
+          set next [get_cells -of_objects $load]
+          if {![regexp {^sg13g2_(buf|inv|dlygate4sd|nand|nor|and|or|a2|o2|mux)} [get_property $next ref_name]]} {
+            return 0
+          }
+          lappend frontier $next
+        }
+      }
+    }
+    return 1
+  }
+
+  # Cells on a DAC data bit's way from its functional register to its pad
+  # that lead to that pad alone, from the register onwards
+  # Hold repair can put delay cells between the register and the test
+  # multiplexer ahead of the pad, where the walk back from the pad stops (run
+  # f71: 1.57 ns of delay cells ahead of dac_data[5]'s multiplexer, with 0.40
+  # ns of hold at the fast corner).
+  proc functional_cells {port} {
+    set register [register_of $port]
+    set pad_pin [get_pins "u_pad_[regsub {\[([0-9]+)\]$} $port {_\1}]/c2p"]
+    set cells {}
+    foreach edge {rise fall} {
+      foreach end [find_timing_paths -from [get_cells $register] -to [get_ports $port] -${edge}_to [get_ports $port] \
+                     -path_delay max] {
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output"} {
+            continue
+          }
+          set cell [get_cells -of_objects $pin]
+          set name [get_full_name $cell]
+          if {$name eq $register || [lsearch -exact $cells $name] >= 0} {
+            continue
+          }
+          if {[leads_only_to $cell $pad_pin]} {
+            lappend cells $name
+          }
+        }
+      }
+    }
+    return $cells
+  }
+
   # Step the delay cells on a port's way to its pad down to shorter ones, as
   # long as the port keeps keep ns of hold at the fast corner
-  # Returns the cells changed.
+  # The cells are taken from the far end first, and a DAC data bit's from its
+  # functional path. Returns the cells changed.
   proc trim {port keep} {
     set steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
     set changed {}
     set before [hold_slack $port]
-    foreach inst [lreverse [chain_cells $port]] {
+    if {[string match "dac_data*" $port]} {
+      set cells [functional_cells $port]
+    } else {
+      set cells [lreverse [chain_cells $port]]
+    }
+    foreach inst $cells {
       while {1} {
         set master [get_property [get_cells $inst] ref_name]
         set at [lsearch -exact $steps $master]
