@@ -227,3 +227,8 @@ The plan was read against the requirements, and concrete cases were worked throu
      - high
      - Every memory's enables pass only while the core reset synchronizer's output is high. Its last flop takes the output low at the edge at which the reset asserts, through a path timed as any other, and its second stage takes it high at the release. From the asserting edge no macro takes an access, whenever the clears arrive.
      - Own check ``reset_entry`` in sign-off for each grade: every path from the asserting edge through the clears to a functional macro pin, with the clear arcs timed, must meet hold at that edge at the fast corner, and at the slow corner either meet setup at the next edge or reach a port whose enables the synchronizer's output holds low, with its paths to them meeting setup and every path settled while the shortest reset lasts. It fails on release 2.2's layout (run f52) at the slow corner in both grades.
+   * - U3
+     - A smaller ``PPS_WINDOW`` or ``PPS_MIN_WIDTH`` written in a second with no pulse could leave the loop locked with its 1PPS gone. The loop declared a missing pulse only when its count of cycles from the expected second equalled the missing point, so a write that landed after the new point and before the old one left the count past the point, and it came round again only after about 2^35 cycles (340 s at 100 MHz). Until then ``irq`` stayed low, ``STATUS`` read ``LOCKED`` with no ``PPS_MISSING`` or ``HOLDOVER``, and ``LOOP_CORR`` kept the last update's proportional term. Release 2.2's loop compared the local second, which wraps every second.
+     - medium
+     - The loop declares a missing pulse once the count is at or past the point. Such a write puts it into holdover at the next edge, and each later second with no pulse at the new point (plan, section Discipline loop). Every other count in the RTL that ends at a bound a register sets (code length, slot length, message words, symbol epochs, the local second and the qualifier's width) already ends at or past the bound.
+     - Second-bench run ``pps_window_change``: lock, leave out a pulse, and land a smaller ``PPS_WINDOW`` 500 edges into the second, and later a smaller ``PPS_MIN_WIDTH`` 600 edges in, each between the two points, with ``irq``, ``STATUS``, ``REJECT_COUNT`` and ``LOOP_CORR`` checked in that second and the next two. Release 2.3's RTL fails it with 26 checks. Sign-off plants release 2.3's loop as a fault that ``pps_window_change`` must fail.

@@ -1,7 +1,7 @@
 Pseudolite beacon generator: open items
 =======================================
 
-This list gives what release 2.3 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
+This list gives what release 2.4 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
 
 Speed grades
 ------------
@@ -16,10 +16,17 @@ Speed grades
 - The simulations of the routed netlist count, but do not fail, timing check violations at the first stage of the synchronizers of asynchronous pins (``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``pps_in``; 37 at the slow and 224 at the fast corner in the 8 ns workload) and at the data inputs of flops held in reset (4 at the fast corner at 8 ns, 14 to 24 ps short, inside the testbench's own ``rst_n`` pulse).
 - The DAC bus ports are the worst ``func`` path of the 125 MHz grade (+0.391 ns, +0.192 ns with the fill), with hold delay cells on the data that the fast corner needs.
 
+Release 2.4
+-----------
+
+- The interface gives no exact ``irq`` edge for a ``PPS_WINDOW`` or ``PPS_MIN_WIDTH`` write that puts the holdover point behind the count. The plan says that the loop goes into holdover at the next edge, the RTL raises ``irq`` 3 edges after the landing edge, and ``pps_window_change`` accepts 1 to 4 edges.
+- A pulse that rose inside the old window and is still being qualified when such a write lands is declared missing and then accepted in the same second, so ``PPS_MISSING`` and ``irq`` show beside ``LOCKED``. This was found by reading the RTL and was not simulated.
+- The model takes ``PPS_WINDOW`` and ``PPS_MIN_WIDTH`` as fixed for a run, so no model vector covers a write of either inside a run. The second bench's window runs are the only check of the rule.
+- ``pps_window_change`` uses a ``SEC_CYCLES`` of 8,000, a multiple of its 500-cycle epoch, so ``LOOP_ERR`` is the same at every pulse. Its test that a pulse updated the loop would miss a pulse that was not accepted if that error were exactly 0. At 10 ns and 8 ns it is −7 and −1.
+
 Release 2.3
 -----------
 
-- The main testbench's workload run on the routed netlist with SDF fails at the slow corner in both grades (``make workload-sim``), on its sample-rate check alone: every DAC and cleaned sample matches the model. The locked testbench takes the rate from the real times of the first and last compared samples and fails it above 2.0, and at the slow corner those times carry a fraction of a picosecond in the simulator's floating point (at 8 ns, 542038.761 − 462054.761 ns comes to 79984.00000000006 ns, a rate of 2.0000000000000018). The rate probe that the script now binds beside the testbench counts no falling edge of ``dac_clk`` or ``clean_clk`` off the period after the start, and puts the first and last samples exactly 9,998 periods apart (runs/release_2.3.rst). The run stays a listed miss, since the testbench is locked.
 - The own check ``reset_entry`` covers the memory pins alone. A clear that reaches a clock gate's enable or another register's data late in the cycle of the reset's assertion is still timed by no check (section Releases 2.1 and 2.2).
 - ``reset_entry`` takes a port as held when its enables are constant 0 with the synchronizer's ``held_q[1]`` and ``stage2_q`` at 0, and times ``held_q[1]``'s own paths to them. That both are low from the asserting edge on comes from the RTL and is seen in simulation, not from the netlist.
 - The new window logic of the discipline loop took synthesis from 37,862 to 39,028 cells (sign-off counts 39,000), and the routed layout's utilization to 56.8% against the own check's limit of 57%. The check at placement holds the placed figure (54.6% in CI) to the band since release 2.3, and prints a projection with the largest growth seen (57.5%), which no longer decides.

@@ -190,7 +190,7 @@ The loop compares the reference channel's code epochs (``REF_CH``) with the 1PPS
 * A pulse is valid when it stays high for ``PPS_MIN_WIDTH`` cycles. A shorter one sets ``PPS_SHORT`` and is ignored. The pulse's time is its rising edge. A pulse that is high when the ``clk`` domain leaves reset counts as rising at that edge, and what remains of it is judged as any other pulse.
 * In acquisition (after reset), a valid pulse that follows a candidate pulse by ``SEC_CYCLES`` within ± ``PPS_WINDOW`` is accepted, and the loop locks. Any other valid pulse becomes the new candidate.
 * In lock or holdover, a valid pulse within ± ``PPS_WINDOW`` of the expected second is accepted. Any other valid pulse is rejected: it sets ``PPS_OUTSIDE`` and counts in ``REJECT_COUNT``. If it follows the previous rejected pulse by ``SEC_CYCLES`` within the window, with no accepted pulse between them, it is accepted instead, and neither sets ``PPS_OUTSIDE`` nor counts in ``REJECT_COUNT``, and the window is centred on it. A steady 1PPS is therefore acquired again after any drift or stray pulse.
-* If no pulse that rises within the window is accepted, the loop goes into holdover ``PPS_MIN_WIDTH`` cycles (at least 2) after the window's end, sets ``PPS_MISSING`` and ``HOLDOVER``, and moves the expected second on by ``SEC_CYCLES``. An accepted pulse ends holdover.
+* If no pulse that rises within the window is accepted, the loop goes into holdover ``PPS_MIN_WIDTH`` cycles (at least 2) after the window's end, sets ``PPS_MISSING`` and ``HOLDOVER``, and moves the expected second on by ``SEC_CYCLES``. A new ``PPS_WINDOW`` or ``PPS_MIN_WIDTH`` applies from the edge at which it lands. If the holdover point that it gives has already passed in the current second, the loop goes into holdover at the next edge. An accepted pulse ends holdover.
 
 Each accepted pulse sets the expected second to its time plus ``SEC_CYCLES``. Its phase error is the number of cycles t from the reference channel's last code epoch to the pulse, taken as t − ``EPOCH_CYCLES`` when t ≥ ``EPOCH_CYCLES`` / 2. With ``LOOP_EN`` = 1 each accepted pulse updates
 
