@@ -123,3 +123,7 @@ f70,2026-12-25,7dbed90,signoff-partial,2.082,,0.130,0,,2960288,39000,the same wi
 s36,2026-12-25,091f9c5,release-stopped,2.082,,0.130,0,0,2960288,39000,"make signoff-grades SIGNOFF_FLAGS=--release on the clone of f68: plb SIGNOFF FAIL, 31 checks pass and faults fails: tests/faults/window_closed.patch, made against the first form of the mend, no longer applies (3 of 5 hunks); plb125 stopped"
 s37,2026-12-25,69f0c36,release,2.082,,0.130,0,0,2960288,39000,"make signoff-grades SIGNOFF_FLAGS=--release on the clean clone of 7dbed90 brought forward to 69f0c36 (layout identical to f68): SIGNOFF PASS plb, 32 checks; bist +1.132; core 24.43 mW; IR 0.174%; coverage 99.9/99.5; mutants 29 of 30, 17 of 20; faults 6 of 6; flow's final timing within 0.006 ns"
 s38,2026-12-25,69f0c36,release,0.801,,0.130,0,0,2960288,39000,"signoff run signoff/plb125.toml --release beside s37: SIGNOFF PASS plb125, 32 checks; core 30.52 mW; power 144.70 mW; IR 0.218%; DRC 0, LVS pass"
+f71,2026-12-26,6973921,route,0.772,,0.130,0,,2960288,39095,"the loop's missing compare at or past the point, on release 2.3's flow (new implementation): func slow +0.772 (8 ns, dac_data[5]) +1.972 (10 ns, dac_data[5]); bist +1.151; hold +0.130; hold repair had put 1.57 ns of delay cells between dac_data_q[5] and the test multiplexer ahead of its pad, out of reach of the port trim (hold 0.398 ns at the fast corner); pps_out +2.034 at 10 ns with 0.178 ns of hold; reset_entry passes in both grades; not taken, below release 2.3's func margins"
+f72,2026-12-26,35ebe71,route,1.012,,0.130,0,,2960288,39095,"release 2.4's layout: the port trim also takes a DAC data bit's functional path, ports keep 0.137 ns of hold; func slow +1.012 (8 ns, the loop's PI step into LOOP_INTEG) +2.164 (10 ns, pps_out); bist +1.151; hold +0.130 in every mode; every own check passes (fill bound +0.889/+2.089 setup, +0.119 hold; utilization 56.9% routed; reset_entry held_q[1] to the enables +2.991 setup at 8 ns, +0.238 hold, clears settle by 12.4 ns; dac_order least lead 0.140 ns fast, 0.417 ns slow; spi_sclk window 1.37 to 0.35 ns before clk); sign-off's structure, equiv, crossings, rtl and electrical pass in the working tree; workload, bist, scale and capture simulations with slow and fast SDF pass in both grades"
+f73,2026-12-26,dcf2f6e,signoff-partial,1.012,,0.130,0,,2960288,39067,"f72 in the working tree: signoff plb125 --only lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,goals --record: 11 PASS; core 30.00 mW; power 144.19 mW"
+f74,2026-12-26,dcf2f6e,signoff-partial,2.164,,0.130,0,,2960288,39067,the same with plb --record: 11 PASS; core 24.02 mW; power 115.37 mW
