@@ -22,6 +22,8 @@ Release 2.4
 - The interface gives no exact ``irq`` edge for a ``PPS_WINDOW`` or ``PPS_MIN_WIDTH`` write that puts the holdover point behind the count. The plan says that the loop goes into holdover at the next edge, the RTL raises ``irq`` 3 edges after the landing edge, and ``pps_window_change`` accepts 1 to 4 edges.
 - A pulse that rose inside the old window and is still being qualified when such a write lands is declared missing and then accepted in the same second, so ``PPS_MISSING`` and ``irq`` show beside ``LOCKED``. This was found by reading the RTL and was not simulated.
 - The model takes ``PPS_WINDOW`` and ``PPS_MIN_WIDTH`` as fixed for a run, so no model vector covers a write of either inside a run. The second bench's window runs are the only check of the rule.
+- The new layout lowered core power but raised the static IR drop to 0.216% and 0.270% (release 2.3: 0.174% and 0.218%). The worst node moved to a canceller cluster near the core's east edge. Where the canceller's cells are placed against the straps was not worked out.
+- Three figures of the own checks came out below release 2.3's, each within its limit: hold with the fill as a bound (+0.119 ns, at a memory data pin, against +0.124 ns), the routed utilization (56.9% against 56.8%, limit 57%) and ``held_q[1]``'s paths to the memory enables in ``reset_entry`` (+2.991 ns setup at 8 ns and +0.238 ns hold, against +3.326 and +0.329 ns).
 - ``pps_window_change`` uses a ``SEC_CYCLES`` of 8,000, a multiple of its 500-cycle epoch, so ``LOOP_ERR`` is the same at every pulse. Its test that a pulse updated the loop would miss a pulse that was not accepted if that error were exactly 0. At 10 ns and 8 ns it is −7 and −1.
 
 Release 2.3

@@ -127,3 +127,5 @@ f71,2026-12-26,6973921,route,0.772,,0.130,0,,2960288,39095,"the loop's missing c
 f72,2026-12-26,35ebe71,route,1.012,,0.130,0,,2960288,39095,"release 2.4's layout: the port trim also takes a DAC data bit's functional path, ports keep 0.137 ns of hold; func slow +1.012 (8 ns, the loop's PI step into LOOP_INTEG) +2.164 (10 ns, pps_out); bist +1.151; hold +0.130 in every mode; every own check passes (fill bound +0.889/+2.089 setup, +0.119 hold; utilization 56.9% routed; reset_entry held_q[1] to the enables +2.991 setup at 8 ns, +0.238 hold, clears settle by 12.4 ns; dac_order least lead 0.140 ns fast, 0.417 ns slow; spi_sclk window 1.37 to 0.35 ns before clk); sign-off's structure, equiv, crossings, rtl and electrical pass in the working tree; workload, bist, scale and capture simulations with slow and fast SDF pass in both grades"
 f73,2026-12-26,dcf2f6e,signoff-partial,1.012,,0.130,0,,2960288,39067,"f72 in the working tree: signoff plb125 --only lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,goals --record: 11 PASS; core 30.00 mW; power 144.19 mW"
 f74,2026-12-26,dcf2f6e,signoff-partial,2.164,,0.130,0,,2960288,39067,the same with plb --record: 11 PASS; core 24.02 mW; power 115.37 mW
+s39,2026-12-26,81ee051,release,2.164,,0.130,0,0,2960288,39067,"make signoff-grades SIGNOFF_FLAGS=--release on the clean clone of dcf2f6e brought forward to 81ee051 (layout identical to f72): SIGNOFF PASS plb, 32 checks; bist +1.159; core 24.02 mW; IR 0.216%; coverage 99.9/99.5; mutants 29 of 30, 17 of 20; faults 7 of 7; flow's final timing within 0.008 ns; make views views-check passes"
+s40,2026-12-26,81ee051,release,1.013,,0.130,0,0,2960288,39067,"signoff run signoff/plb125.toml --release beside s39: SIGNOFF PASS plb125, 32 checks; core 30.00 mW; power 144.19 mW; IR 0.270%; DRC 0, LVS pass; make views views-check passes"

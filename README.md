@@ -1,31 +1,31 @@
 # Pseudolite beacon generator
 
-A standalone ground-transmitter chip in IHP SG13G2, sold in two speed grades, 100 MHz and 125 MHz, from one RTL and one layout. Four channels each build a ranging signal from a carrier NCO, a code NCO, a Gold or stored memory code, time-hopped pulses and a rate-1/2 K=7 coded message. A combiner sums them onto a 12-bit I/Q DAC bus. An adaptive canceller removes the transmitter's leakage from a co-located receiver's samples, and a discipline loop steers every NCO to an external 1PPS. The chip has ten SRAM macros and a 76-pad ring, 39,000 cells at synthesis, 125 clock gates, and 67 groups of spare cells for later changes in metal alone. It is configured over SPI and tested through an IEEE 1149.1 TAP with March C- BIST and eight scan chains.
+A standalone ground-transmitter chip in IHP SG13G2, sold in two speed grades, 100 MHz and 125 MHz, from one RTL and one layout. Four channels each build a ranging signal from a carrier NCO, a code NCO, a Gold or stored memory code, time-hopped pulses and a rate-1/2 K=7 coded message. A combiner sums them onto a 12-bit I/Q DAC bus. An adaptive canceller removes the transmitter's leakage from a co-located receiver's samples, and a discipline loop steers every NCO to an external 1PPS. The chip has ten SRAM macros and a 76-pad ring, 39,067 cells at synthesis, 125 clock gates, and 67 groups of spare cells for later changes in metal alone. It is configured over SPI and tested through an IEEE 1149.1 TAP with March C- BIST and eight scan chains.
 
-<img src="doc/layout.png" alt="Final layout of release 2.3: L-shaped core with the notch at the north-east, ten SRAMs and the pad ring" width="420">
+<img src="doc/layout.png" alt="Final layout of release 2.4: L-shaped core with the notch at the north-east, ten SRAMs and the pad ring" width="420">
 
-**Status: release 2.3 (commit 69f0c36), signed off in both grades.** Release 2.3 mends the discipline loop's window at `PPS_WINDOW` 0 and at windows as wide as the second or wider (design review, row U1), and stops every memory access at the `clk` edge at which the core reset asserts through the reset synchronizer's output, which the new own check `reset_entry` times to every memory pin in both grades (row U2). It also corrects the plan's convergence figures, two edges of the canceller fields written during a run, and states how a 1PPS pulse across `rst_n` counts. The layout is a new implementation by the flow of release 2.2 with four changes: the memories' clock pins nearer the root, the core reset tree kept from repair, the receive inputs' surplus hold delay given back, and the routed repair on sign-off's extraction in every mode. It keeps every timing margin of release 2.2. On a clean clone the layout, release 1.0's rebuilt layout, the chip's GDS and every own check passed, and `signoff run --release` gave SIGNOFF PASS in both grades (runs s37 and s38). The memory test, `DAC_SCALE`, scan shift and capture simulations of the routed netlist with slow and fast SDF passed; the workload simulation matched every sample but fails the locked testbench's sample-rate check at the slow corner through floating-point rounding (open items). The [record](runs/release_2.3.rst) holds the verdict lines and the runs that decided the layout, and [open items](doc/open_items.rst) lists what is not met or not checked.
+**Status: release 2.4 (commit 81ee051), signed off in both grades.** Release 2.4 mends the discipline loop's holdover after a smaller `PPS_WINDOW` or `PPS_MIN_WIDTH` that lands past the new holdover point (design review, row U3), and takes the locked main testbench, whose sample-rate check now counts whole picoseconds. The layout is a new implementation by the flow of release 2.3, whose routed repair now also trims hold delay cells on a DAC data bit's path ahead of its test multiplexer. It keeps every timing margin of release 2.3 in sign-off and lowers core power by 0.4 and 0.5 mW, while the static IR drop rose from 0.174% and 0.218% to 0.216% and 0.270%, and some figures of the own checks moved down within their limits (record). On a clean clone the layout, release 1.0's rebuilt layout, the chip's GDS and every own check passed, and `signoff run --release` gave SIGNOFF PASS in both grades (runs s39 and s40). The workload, memory test, `DAC_SCALE`, scan shift and capture simulations of the routed netlist with slow and fast SDF passed in both grades. The [record](runs/release_2.4.rst) holds the verdict lines and the runs that decided the layout, and [open items](doc/open_items.rst) lists what is not met or not checked.
 
 ## Targets and results
 
-Figures of both grades come from one layout, signed off in runs s37 (100 MHz) and s38 (125 MHz) on a clean clone, from the flow's final timing and own checks in that clone, from the recording runs f69 and f70 on the same layout, and from the simulations of run f68, whose layout has the same checksums (`runs/runs.csv`, [record](runs/release_2.3.rst)).
+Figures of both grades come from one layout, signed off in runs s39 (100 MHz) and s40 (125 MHz) on a clean clone, from the flow's final timing and own checks in that clone, from the recording runs f73 and f74 on the same layout, and from the simulations of run f72, whose layout has the same checksums (`runs/runs.csv`, [record](runs/release_2.4.rst)).
 
 | Target (requirements) | Limit | 100 MHz grade | 125 MHz grade |
 |---|---|---|---|
-| Setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty | >= 0 | func +2.082 ns, bist +1.132 ns | func +0.801 ns at 8 ns (the discipline loop's PI step into `LOOP_CORR`), bist +1.132 ns at 10 ns |
+| Setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty | >= 0 | func +2.164 ns, bist +1.159 ns | func +1.012 ns at 8 ns (the discipline loop's PI step into `LOOP_INTEG`), bist +1.159 ns at 10 ns |
 | Hold at the fast corner, every mode | >= 0 | +0.130 ns | +0.130 ns |
 | Core reset entry at the memory pins (own check `reset_entry`) | every port held or met | 11 of 11 ports held from the asserting edge | the same at 8 ns |
-| Timing with the GDS fill (a bound, own check) | >= 0 | +1.969 ns setup, +0.124 ns hold | +0.756 ns setup, +0.124 ns hold |
-| Flow's final timing against sign-off's | about 25 ps | within 6 ps | within 6 ps |
-| One complex sample every two cycles, both buses | 2.0 | 2.0, also with SDF (span in whole picoseconds) | the same |
-| Core power at the workload, typical corner | 31.8 mW | 24.43 mW | 30.52 mW (workload at 8 ns) |
-| Power with the pads | none | 115.8 mW | 144.7 mW |
-| Static IR drop at the grade's workload | 1.6% | 0.174% | 0.218% |
+| Timing with the GDS fill (a bound, own check) | >= 0 | +2.089 ns setup, +0.119 ns hold | +0.889 ns setup, +0.119 ns hold |
+| Flow's final timing against sign-off's | about 25 ps | within 8 ps | within 8 ps |
+| One complex sample every two cycles, both buses | 2.0 | 2.000, also with slow and fast SDF | the same at 8 ns |
+| Core power at the workload, typical corner | 31.8 mW | 24.02 mW | 30.00 mW (workload at 8 ns) |
+| Power with the pads | none | 115.4 mW | 144.2 mW |
+| Static IR drop at the grade's workload | 1.6% | 0.216% | 0.270% |
 | March C- BIST through the TAP | < 20,000 cycles | 10,630 at 10 ns, also with SDF | the same; the test needs `clk` at 100 MHz or below |
 | Scan chains | 8, within one flop | 8 of 697 to 698 flops, each through an input latch; shift and capture with SDF at 40 ns | the same |
 | Coverage, lines and branches, main bench | 90% | 99.9%, 99.5% | the same |
 | Mutants, main bench | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | the same |
-| Utilization (sign-off's; own check of the routed layout) and die outline | 52%, 5,755,000 um2 | 55.3%; 56.8%; 2523 x 2281 um | the same die |
+| Utilization (sign-off's; own check of the routed layout) and die outline | 52%, 5,755,000 um2 | 55.4%; 56.9%; 2523 x 2281 um | the same die |
 | DRC without waivers, LVS | clean | 0 markers, pass | the same |
 | Spare cells | 1% to 3%, within 200 um | 67 groups at release 1.5's corners, 938 spares, all free | the same |
 
@@ -44,6 +44,7 @@ Figures of both grades come from one layout, signed off in runs s37 (100 MHz) an
 | 2.1 | 20b5c1e | Review rows T1 to T5: coefficient writes, carrier and code deltas, the code refill and the reset's entry mended, a new implementation signed off in both grades ([record](runs/release_2.1.rst)) |
 | 2.2 | c480079 | Release 2.1's function on a new layout that keeps release 2.0's timing margins and passes the workload simulation with SDF: forwarded clocks through a delay cell, the DAC bus pins in order, the forwarded buses' hold delay trimmed ([record](runs/release_2.2.rst)) |
 | 2.3 | 69f0c36 | Review rows U1 and U2: the 1PPS window at `PPS_WINDOW` 0 and beyond the second, and memory accesses stopped at the reset's asserting edge, timed by the own check `reset_entry`; plan and interface corrections; a new implementation signed off in both grades ([record](runs/release_2.3.rst)) |
+| 2.4 | 81ee051 | Review row U3: holdover after a smaller window or width that lands past the new point; the locked testbench's picosecond rate check, with the workload simulation passing with SDF; a new implementation signed off in both grades ([record](runs/release_2.4.rst)) |
 
 To rebuild a release, clone the repository, check out its commit and run `make signoff` there. Releases 1.1 to 1.3 are ECOs and 1.6 a change in metal alone, each on the layout of the release before, which `make signoff` rebuilds from that release's commit. The scripts of those changes stay in the tree outside the build and CI, and each runs at its own release's commit: `make eco` (flow/eco.mk and flow/eco_*.tcl) at 5a810bd for release 1.3, with 1.1 and 1.2 rebuilt by it from edaf7df and d5a8463, and `make metal` (flow/metal.mk, flow/metal_change.tcl and flow/metal_1.6.map) at 2f93e77 for release 1.6.
 
