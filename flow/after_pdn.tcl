@@ -6,9 +6,11 @@ source [file join $flow_dir pad_straps.tcl]
 source [file join $flow_dir pdn_check.tcl]
 
 # Keep signal wires 5 um from the wide supply shapes on TopMetal2
-# The kit wants 5 um beside TopMetal2 lines wider than 2.5 um that run side by
-# side for over 50 um, a rule that the technology LEF leaves out, so the router
-# sees each such shape widened by the difference to the LEF's own spacing.
+# The kit wants 5 um beside a TopMetal2 line wider than 5.0 um where two lines
+# run side by side for over 50 um (rule TM2.bR), a rule that the technology LEF
+# leaves out, so the router sees each supply shape on TopMetal2 wider than
+# 2.5 um, the ring's 5.0 um lines among them, widened by the difference to the
+# LEF's own spacing.
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set margin [expr {[ord::microns_to_dbu 5.0] - [$layer getSpacing]}]

@@ -21,7 +21,13 @@ define_pdn_grid -name core -voltage_domains CORE
 # It fills the margin between the core and the pad cells, and runs round the
 # whole core box, so it passes along the outer edges of the notch. Each core
 # supply pad is joined to it by its own strap after the grid is built.
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 6.0 -spacings 2.0 \
+# TopMetal1 runs on the east and west sides, TopMetal2 on the north and south.
+# The kit wants 5 um beside a TopMetal2 line wider than 5.0 um where two lines
+# run side by side for over 50 um (rule TM2.bR), and the margin has no room for
+# that between two lines of 6 um. So the TopMetal2 lines are 5.0 um wide, and
+# the 4 um between them keeps the ring's outer edge 16.5 um from the core, as
+# on TopMetal1.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {6.0 5.0} -spacings {2.0 4.0} \
   -core_offsets 2.5
 
 # Rails and straps
