@@ -398,6 +398,8 @@ The floorplan scripts and their derivations are in ``flow/``. The first estimate
 
 Each side of the die adds 337.5 um to the core: the seal ring and its offset (70 um), the bond pad (70 um), the I/O cell (180 um) and the core ring margin (17.5 um). The die is then about 2.53 x 2.34 mm.
 
+The core ring lies in that margin, 2.5 um from the core, with VSS inside and VDD outside. On the east and west sides it is on TopMetal1, two lines of 6 um with 2 um between them. On the north and south sides it is on TopMetal2, two lines of 5.0 um with 4 um between them, since the kit wants 5 um beside a TopMetal2 line wider than 5.0 um where two lines run side by side for over 50 um (rule TM2.bR), and the margin has no room for 5 um between lines of 6 um. Both end 16.5 um from the core. Sign-off's DRC does not report TM2.bR, and the kit's deck finds no marker even for two 6 um lines 2 um apart, so ``make drc-topmetal2`` checks the rule on the chip's GDS with the project's script, which first checks itself on cases drawn broken and met.
+
 The trial synthesis of the whole RTL with three canceller taps (run r01) gave 35,190 logic cells, 520,906 um2 of cells and 4,735 registers. Allowing 15 um2 more for each scan flop and 15% for the tree and repair, 52% utilization of the free area then needs a core box of 1847.04 x 1602.72 um (held at the width that the macro columns and the delay buffer need; the height rounds up to whole rows). With the core's corner snapped to the site and row grid, the die outline is 2523 x 2281 um, 5,754,963 um2, and this outline is frozen with the RTL. The routed cells fill 52.9% of the free area (sign-off run s03 of release 1.0). ``flow/design.mk`` holds the derivation.
 
 Spare cells
