@@ -413,7 +413,8 @@ own-checks:
 # Release 1.0 is rebuilt from its commit, since sign-off's frozen check holds
 # the new layout's ports, pins and outline to it. The layout is built once from
 # the RTL (variant base), and the own checks run on it first, so that their
-# rows stand in signoff/pending when sign-off reads it. Sign-off then judges
+# rows stand in signoff/pending when sign-off reads it. The check of the kit's
+# rule TM2.bR runs on the chip's GDS before them. Sign-off then judges
 # the one layout in both speed grades side by side, each run with a log of its
 # own, and the flow's final timing is set against sign-off's in each.
 RELEASE = FLOW_VARIANT=base
@@ -438,6 +439,7 @@ signoff: model-check
 	$(MAKE) $(RELEASE) finish
 	$(MAKE) base-layout
 	$(MAKE) $(RELEASE) chip-gds
+	$(MAKE) $(RELEASE) drc-topmetal2
 	$(MAKE) $(RELEASE) own-checks
 	$(MAKE) signoff-grades
 

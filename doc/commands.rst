@@ -22,8 +22,10 @@ Build and sign-off
      - Synthesis to placement, and on to the routed layout with its hold repair after routing and the check that every cell drives a load, from the RTL alone (variant ``base``). The layout is built at the 125 MHz grade's periods, with the spare groups at release 1.5's corners.
    * - ``make chip-gds``
      - The chip's GDS: the kit's seal ring and the project's fill added to the routed GDS
+   * - ``make drc-topmetal2``
+     - The kit's rule TM2.bR (5 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um) on the chip's GDS, by the project's script, since sign-off's DRC does not report it and the kit's deck finds no marker where it is broken. The script first checks itself on cases drawn broken and met, and fails on any marker.
    * - ``make signoff``
-     - The release from a clean checkout: the layout built once, release 1.0 rebuilt from its commit for the frozen check, the chip's GDS, the own checks, and the whole sign-off of ``signoff/plb.toml`` and ``signoff/plb125.toml`` side by side (logs in ``build/signoff/plb.log`` and ``plb125.log``), each followed by the flow's final timing against sign-off's
+     - The release from a clean checkout: the layout built once, release 1.0 rebuilt from its commit for the frozen check, the chip's GDS and its check of rule TM2.bR, the own checks, and the whole sign-off of ``signoff/plb.toml`` and ``signoff/plb125.toml`` side by side (logs in ``build/signoff/plb.log`` and ``plb125.log``), each followed by the flow's final timing against sign-off's
    * - ``make own-checks``
      - The project's own checks on the final layout: floorplan, scan chains, scan simulation, four-state reset, timing with the fill in each grade, the ``spi_sclk`` window, the DAC bus order, the core reset's entry at the memory pins in each grade, clock gates and cells without a load. A failing check writes its row into ``signoff/pending``.
    * - ``make base-layout``, ``make base-layout-1.1`` to ``make base-layout-1.5``

@@ -45,6 +45,23 @@ $(FLOW_RESULTS)/7_chip.gds: $(FLOW_RESULTS)/7_1_seal.gds $(PROJECT_DIR)/scripts/
 
 chip-gds: $(FLOW_RESULTS)/7_chip.gds
 
+# Space beside wide TopMetal2 lines on the chip GDS (the kit's rule TM2.bR)
+# The kit wants 5 um beside a TopMetal2 line wider than 5.0 um where two lines
+# run side by side for over 50 um. Sign-off's DRC does not report the rule,
+# and the kit's own deck finds no marker even where two 6 um lines run 2 um
+# apart, so the project's script checks it, first on cases drawn broken and
+# met, and fails on any marker.
+DRC_TOPMETAL2_DIR = $(FLOW_REPORTS)/drc_topmetal2
+DRC_TOPMETAL2_GDS ?= $(FLOW_RESULTS)/7_chip.gds
+
+.PHONY: drc-topmetal2
+
+drc-topmetal2: $(DRC_TOPMETAL2_GDS) $(PROJECT_DIR)/scripts/tm2_wide_space.py
+	mkdir -p $(DRC_TOPMETAL2_DIR)
+	$(PYTHON) $(PROJECT_DIR)/scripts/tm2_wide_space.py --self-test
+	$(PYTHON) $(PROJECT_DIR)/scripts/tm2_wide_space.py $(DRC_TOPMETAL2_GDS) --top plb_chip \
+	  --report $(DRC_TOPMETAL2_DIR)/tm2_wide_space.txt
+
 # Final timing with the chip's metal fill
 # The fill of the chip GDS, the flow's and the fill step's alike, goes into
 # the routed DEF as a grounded net, which bounds the capacitance that any
