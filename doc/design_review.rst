@@ -1,7 +1,7 @@
 Pseudolite beacon generator: design review
 ==========================================
 
-The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan (rows Q1 to Q4, named S1 to S4 before release 2.0). The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. The S rows come from reading the plan against the budgets of the 125 MHz speed grade, and release 2.0 deals with them. The T rows are faults found in release 2.0 after its sign-off and fixed in release 2.1, and the U rows faults found in release 2.2 after its sign-off and fixed in release 2.3. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
+The plan was read against the requirements, and concrete cases were worked through it step by step. A second set of cases came from a later reading of the plan (rows Q1 to Q4, named S1 to S4 before release 2.0). The F rows are faults found in release 1.0 after its sign-off and fixed in release 1.1. The G rows are faults found in release 1.1 after its sign-off and fixed in release 1.2, the H rows faults found in release 1.2 after its sign-off and fixed in release 1.3, the I rows faults found in release 1.3 after its sign-off and dealt with in release 1.4, and the J rows faults found in release 1.4 after its sign-off and fixed in release 1.5. The K rows come from a reading of release 1.5's RTL after its sign-off. K1 is fixed in release 1.6, K2 and K3 correct the interface and leave the RTL as it is, and K4 is a hazard that the RTL was shown to avoid. The S rows come from reading the plan against the budgets of the 125 MHz speed grade, and release 2.0 deals with them. The T rows are faults found in release 2.0 after its sign-off and fixed in release 2.1, the U rows faults found in releases 2.2 and 2.3 after their sign-off and fixed in releases 2.3 (U1, U2) and 2.4 (U3), and the V rows faults found in release 2.4 after its sign-off and fixed in release 2.5. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Testbench runs are named by their ``+test=`` argument (Pseudolite beacon generator: testbench).
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,8 @@ The plan was read against the requirements, and concrete cases were worked throu
      - medium
      - The loop declares a missing pulse once the count is at or past the point. Such a write puts it into holdover at the next edge, and each later second with no pulse at the new point (plan, section Discipline loop). Every other count in the RTL that ends at a bound a register sets (code length, slot length, message words, symbol epochs, the local second and the qualifier's width) already ends at or past the bound.
      - Second-bench run ``pps_window_change``: lock, leave out a pulse, and land a smaller ``PPS_WINDOW`` 500 edges into the second, and later a smaller ``PPS_MIN_WIDTH`` 600 edges in, each between the two points, with ``irq``, ``STATUS``, ``REJECT_COUNT`` and ``LOOP_CORR`` checked in that second and the next two. Release 2.3's RTL fails it with 26 checks. Sign-off plants release 2.3's loop as a fault that ``pps_window_change`` must fail.
+   * - V1
+     - The core ring broke the kit's rule TM2.bR, 5 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um. On the north and south sides its two TopMetal2 lines were 6 um wide and 2 um apart along the whole core (1,869 um), two markers on release 2.4's GDS. Sign-off's DRC does not report the rule, and the kit's deck finds no marker for it.
+     - medium
+     - The ring's TopMetal2 lines are 5.0 um wide with 4 um between them, ending 16.5 um from the core as the TopMetal1 sides do (plan, section Floorplan). Signal wires keep 5 um from every TopMetal2 supply shape wider than 2.5 um, as before.
+     - ``make drc-topmetal2``, run by ``make signoff`` on the chip's GDS: the project's check of TM2.bR, which first checks itself on ten cases drawn broken and met. It fails on release 2.4's GDS with the two markers.
