@@ -129,3 +129,8 @@ f73,2026-12-26,dcf2f6e,signoff-partial,1.012,,0.130,0,,2960288,39067,"f72 in the
 f74,2026-12-26,dcf2f6e,signoff-partial,2.164,,0.130,0,,2960288,39067,the same with plb --record: 11 PASS; core 24.02 mW; power 115.37 mW
 s39,2026-12-26,81ee051,release,2.164,,0.130,0,0,2960288,39067,"make signoff-grades SIGNOFF_FLAGS=--release on the clean clone of dcf2f6e brought forward to 81ee051 (layout identical to f72): SIGNOFF PASS plb, 32 checks; bist +1.159; core 24.02 mW; IR 0.216%; coverage 99.9/99.5; mutants 29 of 30, 17 of 20; faults 7 of 7; flow's final timing within 0.008 ns; make views views-check passes"
 s40,2026-12-26,81ee051,release,1.013,,0.130,0,0,2960288,39067,"signoff run signoff/plb125.toml --release beside s39: SIGNOFF PASS plb125, 32 checks; core 30.00 mW; power 144.19 mW; IR 0.270%; DRC 0, LVS pass; make views views-check passes"
+f75,2026-12-26,1348594,route,1.012,,0.130,0,,2960288,39095,"release 2.5's layout: the core ring's TopMetal2 lines 5.0 um wide and 4 um apart (rule TM2.bR); components and signal nets of the final DEF equal f72's; func slow +1.012 (8 ns) +2.164 (10 ns); bist +1.151; hold +0.130 in every mode; every own check passes with f72's figures; make drc-topmetal2 passes, 0 markers (2 on f72's GDS); workload, bist, scale, capture and scan simulations with slow and fast SDF pass in both grades"
+f76,2026-12-26,18efc6d,signoff-partial,1.012,,0.130,0,,2960288,39067,"f75 in the working tree: signoff plb125 --only lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,goals --record: 11 PASS; core 30.00 mW; power 144.19 mW; runs/signoff.csv unchanged"
+f77,2026-12-26,18efc6d,signoff-partial,2.164,,0.130,0,,2960288,39067,the same with plb --record: 11 PASS; core 24.02 mW; power 115.37 mW
+f78,2026-12-26,18efc6d,signoff-partial,,,,,,2960288,,"f75 in the working tree: signoff plb125 --only grid,ir: PASS; IR 0.279% (VSS, 3.34 mV at (2113.94, 1111.61)); VDD 0.225%"
+f79,2026-12-26,18efc6d,signoff-partial,,,,,,2960288,,"the same with plb: PASS; IR 0.223%"
