@@ -1,7 +1,7 @@
 Pseudolite beacon generator: open items
 =======================================
 
-This list gives what release 2.4 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
+This list gives what release 2.5 leaves open or unchecked, and what was noticed and left. ``signoff/pending`` holds the rows that sign-off reads, and each row there has its reason.
 
 Speed grades
 ------------
@@ -16,13 +16,22 @@ Speed grades
 - The simulations of the routed netlist count, but do not fail, timing check violations at the first stage of the synchronizers of asynchronous pins (``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``pps_in``; 37 at the slow and 224 at the fast corner in the 8 ns workload) and at the data inputs of flops held in reset (4 at the fast corner at 8 ns, 14 to 24 ps short, inside the testbench's own ``rst_n`` pulse).
 - The DAC bus ports are the worst ``func`` path of the 125 MHz grade (+0.391 ns, +0.192 ns with the fill), with hold delay cells on the data that the fast corner needs.
 
+Release 2.5
+-----------
+
+- Sign-off's DRC does not report the kit's rule TM2.bR, and the kit's KLayout deck finds no marker for it, even for two 6 um lines 2 um apart over 200 um, in flat and in deep mode. The project's script (``make drc-topmetal2``) stands in. ``make signoff`` runs it on the chip's GDS, but sign-off and CI do not.
+- That script reads the drawn TopMetal2 (134/0). The fill on TopMetal2 is not part of its input, and the kit's fill rules in sign-off's DRC judge it.
+- The script takes a parallel run as one part of a wide outline beside the other line. A line beside several wide straps that join one narrow line, each strap less than 50 um wide, has a run at each strap, and the runs are not added up. The rule's text does not say which reading it means.
+- The kit's other recommended rules (Pad.fR, MIM.gR, npn13G2.bR) were not run on the chip's GDS by the project. The design has no MIM capacitor or npn device.
+- The ring's TopMetal2 lines are a sixth narrower, and the static IR drop rose to 0.223% and 0.279% (release 2.4: 0.216% and 0.270%), well inside the 1.6% limit.
+
 Release 2.4
 -----------
 
 - The interface gives no exact ``irq`` edge for a ``PPS_WINDOW`` or ``PPS_MIN_WIDTH`` write that puts the holdover point behind the count. The plan says that the loop goes into holdover at the next edge, the RTL raises ``irq`` 3 edges after the landing edge, and ``pps_window_change`` accepts 1 to 4 edges.
 - A pulse that rose inside the old window and is still being qualified when such a write lands is declared missing and then accepted in the same second, so ``PPS_MISSING`` and ``irq`` show beside ``LOCKED``. This was found by reading the RTL and was not simulated.
 - The model takes ``PPS_WINDOW`` and ``PPS_MIN_WIDTH`` as fixed for a run, so no model vector covers a write of either inside a run. The second bench's window runs are the only check of the rule.
-- The new layout lowered core power but raised the static IR drop to 0.216% and 0.270% (release 2.3: 0.174% and 0.218%). The worst node moved to a canceller cluster near the core's east edge. Where the canceller's cells are placed against the straps was not worked out.
+- Release 2.4's layout lowered core power but raised the static IR drop to 0.216% and 0.270% (release 2.3: 0.174% and 0.218%). The worst node moved to a canceller cluster near the core's east edge, where it stays in release 2.5. Where the canceller's cells are placed against the straps was not worked out.
 - Three figures of the own checks came out below release 2.3's, each within its limit: hold with the fill as a bound (+0.119 ns, at a memory data pin, against +0.124 ns), the routed utilization (56.9% against 56.8%, limit 57%) and ``held_q[1]``'s paths to the memory enables in ``reset_entry`` (+2.991 ns setup at 8 ns and +0.238 ns hold, against +3.326 and +0.329 ns).
 - ``pps_window_change`` uses a ``SEC_CYCLES`` of 8,000, a multiple of its 500-cycle epoch, so ``LOOP_ERR`` is the same at every pulse. Its test that a pulse updated the loop would miss a pulse that was not accepted if that error were exactly 0. At 10 ns and 8 ns it is −7 and −1.
 
