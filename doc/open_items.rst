@@ -19,10 +19,10 @@ Speed grades
 Release 2.5
 -----------
 
-- Sign-off's DRC does not report the kit's rule TM2.bR, and the kit's KLayout deck finds no marker for it, even for two 6 um lines 2 um apart over 200 um, in flat and in deep mode. The project's script (``make drc-topmetal2``) stands in. ``make signoff`` runs it on the chip's GDS, but sign-off and CI do not.
+- Sign-off's DRC runs the kit's KLayout deck with its recommended rules (it notes the deck's Pad.fR markers at the bond pads in runs s41 and s42), but the deck's rule TM2.bR finds no marker, even for two 6 um lines 2 um apart over 200 um, in flat and in deep mode. The project's script (``make drc-topmetal2``) stands in. ``make signoff`` runs it on the chip's GDS, but sign-off and CI do not.
 - That script reads the drawn TopMetal2 (134/0). The fill on TopMetal2 is not part of its input, and the kit's fill rules in sign-off's DRC judge it.
 - The script takes a parallel run as one part of a wide outline beside the other line. A line beside several wide straps that join one narrow line, each strap less than 50 um wide, has a run at each strap, and the runs are not added up. The rule's text does not say which reading it means.
-- The kit's other recommended rules (Pad.fR, MIM.gR, npn13G2.bR) were not run on the chip's GDS by the project. The design has no MIM capacitor or npn device.
+- Whether the deck's other recommended rules (Pad.fR, MIM.gR, npn13G2.bR) find what they should was not looked into. The design has no MIM capacitor or npn device.
 - The ring's TopMetal2 lines are a sixth narrower, and the static IR drop rose to 0.223% and 0.279% (release 2.4: 0.216% and 0.270%), well inside the 1.6% limit.
 
 Release 2.4

@@ -1,4 +1,4 @@
-Release 2.5: runs f75 to f79 and s41 to s42
+Release 2.5: runs f75 to f79, s41 and s42
 ===========================================
 
 Release 2.5 mends one fault of release 2.4's layout (design review, row V1): the core ring's TopMetal2 lines broke the kit's rule TM2.bR. The layout is release 2.4's with a new core ring, built by the flow from the RTL. Every cell, every signal net and every figure of timing and power is release 2.4's. The static IR drop rose from 0.216% and 0.270% to 0.223% and 0.279%, since the ring's TopMetal2 lines lost a sixth of their width.
@@ -37,3 +37,49 @@ The runs
 - f76 and f77 (18efc6d): sign-off's lock, design, bench, size, placement, routing, power, slack, constrained, exceptions and goals checks with ``--record`` on f75, ``plb125`` then ``plb``: 11 PASS each, with every figure of ``runs/signoff.csv`` as in release 2.4 (core 30.00 and 24.02 mW, power 144.19 and 115.37 mW, setup and hold as above).
 - On f75 in the working tree, the simulations of the routed netlist with slow and fast SDF passed in both grades: the workload (5,000 DAC and 5,000 cleaned samples, none differing, 2.000 cycles a sample on both buses), the memory test (10,630 cycles), ``DAC_SCALE`` writes at 8 and 10 ns, scan capture through every clock gate, and scan shift through every chain (own check ``scan_sim``).
 - f78 and f79 (18efc6d): sign-off's grid and ir checks on f75, ``plb125`` and ``plb`` side by side, each with its own output folder: PASS. The static IR drop is 0.279% at 8 ns and 0.223% at 10 ns (release 2.4: 0.270% and 0.216%). The worst node is on VSS in the canceller cluster near the core's east edge, as in release 2.4, at (2113.94, 1111.61), 3.34 mV at 8 ns (3.24 mV in release 2.4); the worst on VDD is 2.7 mV at (1918.08, 789.53). Both are well inside the 1.6% of the requirements.
+
+Runs s41 and s42: the release on a clean clone
+----------------------------------------------
+
+A clean clone of fd55d3e ran ``make signoff SIGNOFF_FLAGS=--release``. It built the layout, release 1.0's rebuilt layout and the chip's GDS, and the check of TM2.bR and every own check passed::
+
+  tm2_wide_space: self test PASS, 10 of 10 cases
+  tm2_wide_space: 208 TopMetal2 polygons, 155 wide parts, 2 spaces under 5.0 um over more than 50.0 um, 0 markers
+  tm2_wide_space: PASS
+  own check floorplan: PASS
+  own check scan_chains: PASS
+  own check scan_sim: PASS
+  own check reset_x: PASS
+  own check fill_timing_plb: PASS
+  own check fill_timing_plb125: PASS
+  own check sync_window: PASS
+  own check dac_order: PASS
+  own check reset_entry_plb: PASS
+  own check reset_entry_plb125: PASS
+  own check clock_gates: PASS
+  own check unloaded: PASS
+  own checks failed: none
+
+Its final DEF has f75's checksum. Both grades then ran side by side, beside a CI run for the first 15 minutes, in 47 minutes (s41 ``plb``, s42 ``plb125``)::
+
+  PASS  coverage     3 of 3 items passed, 348 s
+  PASS  gatesim      24 of 24 items passed, 1329 s
+  PASS  lvs          27 of 27 items passed, 1707 s
+  PASS  mutants      2 of 2 items passed, 1741 s
+  PASS  drc          3 of 3 items passed, 2789 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+        note: not counted: 929 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+  PASS  faults       7 of 7 items passed, 31 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS plb: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS plb125: 32 passed; not applicable: rebuilt, levels
+  PASS timing_table: largest difference 0.008 ns against 0.025 ns
+
+These are the verdicts of s42, alike in s41 but for the timing and power figures. Sign-off's DRC ran the kit's deck with its recommended rules, as its Pad.fR note shows, and so also the deck's TM2.bR, which finds nothing on either layout. Sign-off reads ``func`` +1.013 ns at 8 ns and +2.164 ns at 10 ns, ``bist`` +1.159 ns and hold +0.130 ns in every mode, core power 24.02 mW and 30.00 mW, a static IR drop of 0.223% and 0.279%, and a utilization of 55.4%, each as in release 2.4 but the drop. The mutant check leaves the four survivors of release 2.3 (26, 91, 105 and 110), 29 of 30 and 17 of 20, and the fault check holds seven planted faults.
+
+The hand-off views of both grades were made again on the clone (``make views views-check``): every view read back, and the Liberty views' port timing came within 0.009 ns of sign-off's in 240 port checks a grade::
+
+  PASS views-ports: 240 port checks within 0.025 ns of sign-off, largest -0.009 ns (dac_data[10] hold at slow_1p08V_125C)
+  PASS views-check
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of fd55d3e in 884 s, beside the release run.

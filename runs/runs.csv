@@ -134,3 +134,5 @@ f76,2026-12-26,18efc6d,signoff-partial,1.012,,0.130,0,,2960288,39067,"f75 in the
 f77,2026-12-26,18efc6d,signoff-partial,2.164,,0.130,0,,2960288,39067,the same with plb --record: 11 PASS; core 24.02 mW; power 115.37 mW
 f78,2026-12-26,18efc6d,signoff-partial,,,,,,2960288,,"f75 in the working tree: signoff plb125 --only grid,ir: PASS; IR 0.279% (VSS, 3.34 mV at (2113.94, 1111.61)); VDD 0.225%"
 f79,2026-12-26,18efc6d,signoff-partial,,,,,,2960288,,"the same with plb: PASS; IR 0.223%"
+s41,2026-12-26,fd55d3e,release,2.164,,0.130,0,0,2960288,39067,"make signoff SIGNOFF_FLAGS=--release on a clean clone of fd55d3e (layout identical to f75; make drc-topmetal2 and every own check pass): SIGNOFF PASS plb, 32 checks; bist +1.159; core 24.02 mW; IR 0.223%; coverage 99.9/99.5; mutants 29 of 30, 17 of 20; faults 7 of 7; flow's final timing within 0.008 ns; make views views-check passes"
+s42,2026-12-26,fd55d3e,release,1.013,,0.130,0,0,2960288,39067,"signoff run signoff/plb125.toml --release beside s41: SIGNOFF PASS plb125, 32 checks; core 30.00 mW; power 144.19 mW; IR 0.279%; DRC 0, LVS pass; make views views-check passes"
