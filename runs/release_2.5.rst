@@ -15,7 +15,7 @@ The kit's KLayout deck has the rule among its recommended ones. Its table ``topm
 - every space under 5 um, by projection, over a run of more than 50 um;
 - of those, each in which one edge runs on one part of the wide part's outline for more than 50 um beside the other edge.
 
-Each run first draws ten cases, four broken and six met, and fails unless exactly the broken ones get a marker. The met cases include the ring's own shapes: 5.0 um lines 4 um apart with a 10 um strap joined to one, and three 20 um straps 3 um apart joined to a 5.0 um line. On release 2.4's GDS the script fails with two markers, one in each of the two gaps::
+Each run first draws ten cases, three broken and seven met, and fails unless exactly the broken ones get a marker. The met cases include the ring's own shapes: 5.0 um lines 4 um apart with a 10 um strap joined to one, and three 20 um straps 3 um apart joined to a 5.0 um line. On release 2.4's GDS the script fails with two markers, one in each of the two gaps::
 
   TM2.bR: space 2.00 um over a run of 1869.46 um, box (324.00, 1951.42) to (2193.46, 1953.42), centre (1258.73, 1952.42)
   TM2.bR: space 2.00 um over a run of 1869.46 um, box (324.00, 329.70) to (2193.46, 331.70), centre (1258.73, 330.70)
